@@ -1,0 +1,60 @@
+1.1 Signal figures
+------------------
+
+The block serves the normal carrier mode with FFT sizes 1K to 8K, at the 8 MHz
+elementary period T = 7/64 us (9.143 Msps). The figures in the following table
+come from ETSI EN 302 755, clause 9.5 (OFDM parameters) and clause 9.8 (P2
+symbols).
+
+====== ====== =========== ==================== ======================================
+Size   N      Carriers    P2 symbols (N_P2)    Guard fractions served
+====== ====== =========== ==================== ======================================
+1K     1024   853         16                   1/16, 1/8, 1/4
+2K     2048   1705        8                    1/32, 1/16, 1/8, 1/4
+4K     4096   3409        4                    1/32, 1/16, 1/8, 1/4
+8K     8192   6817        2                    1/128, 1/32, 1/16, 19/256, 1/8, 19/128, 1/4
+====== ====== =========== ==================== ======================================
+
+Carriers run from Kmin = 0 to Kmax = carriers - 1. The guard interval holds
+G = N x fraction samples.
+
+The P1 symbol (clause 9.8.2) is 2,048 samples long and built from a 1K part A of
+1,024 samples. Part C, sent first, is the first 542 samples of A shifted up in
+frequency by fSH = 1/(1024 T). Part B, sent last, is the last 482 samples of A
+shifted by the same fSH. The order is C, A, B, so each sample of C leads its
+copy in A by 542 samples and each sample of B follows its copy in A by 482
+samples. Part A carries 384 active carriers. The P1 detector does not depend on
+which carriers are active, so test signals use 384 carriers chosen by the
+signal generator, with random BPSK.
+
+The scattered pilot patterns (clause 9.2.3, scattered pilot insertion) are
+listed in the following table with their amplitudes A_SP. A carrier k of
+symbol l is a scattered pilot when k mod (Dx x Dy) = Dx x (l mod Dy). Edge
+pilots at k = Kmin and k = Kmax have the amplitude A_SP in every data symbol.
+
+======= ==== ==== =========
+Pattern Dx   Dy   A_SP
+======= ==== ==== =========
+PP1     3    4    4/3
+PP2     6    2    4/3
+PP3     6    4    7/4
+PP4     12   2    7/4
+PP5     12   4    7/3
+PP6     24   2    7/3
+PP7     24   4    7/3
+PP8     6    16   7/3
+======= ==== ==== =========
+
+P2 pilots (clause 9.2.6) stand on every carrier with k mod 3 = 0 of a P2
+symbol, and at both edges, with amplitude A_P2 = sqrt(31)/5 in single-input
+transmission. Continual pilots (clause 9.2.4) have A_CP = 4/3 in 1K and 2K,
+4 sqrt(2)/3 in 4K and 8/3 in 8K. The block does not estimate from continual
+pilots. They reach the demapper like data cells, and the demapper skips them
+by carrier index.
+
+Each pilot is real. Its value is 2 A (1/2 - r(l,k)), with the reference bit
+r(l,k) = w(k) XOR pn(l) (clause 9.2.2). w(k) is the output of the generator
+X^11 + X^2 + 1 started from all ones, one bit for each carrier from k = 0.
+pn(l) is the frame-level PN sequence of clause 9.2.3, indexed by the symbol
+index l in the frame, from l = 0 at the first P2 symbol. The block holds its
+first 64 chips, 4DC2AF7BD8C3C9A1 in hexadecimal, most significant bit first.
