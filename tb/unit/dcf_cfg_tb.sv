@@ -1,0 +1,175 @@
+// ============================================================================
+// dcf_cfg_tb.sv
+// Unit testbench of dcf_cfg against the cycle model
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dcf_cfg_tb;
+
+  localparam int    MAX_CYCLES = 20000;
+  localparam string STIMULUS   = "tests/cases/cfg_unit_stimulus.mem";
+  localparam string EXPECTED   = "tests/cases/cfg_unit_expected.mem";
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                clk;
+  logic                rst_n;
+  logic                cfg_in_valid;
+  logic                cfg_in_ready;
+  logic [15:0]         cfg_in_data;
+  logic                cfg_out_valid;
+  logic                cfg_out_ready;
+  logic [15:0]         cfg_out_data;
+  logic                p1_accept;
+  dcf_pkg::frame_cfg_t frame_cfg;
+  logic [7:0]          p1_threshold;
+  logic                fifo_overflow_a;
+  logic                fifo_overflow_b;
+  logic                p1_found_a;
+  logic                p1_found_b;
+  logic                branch_missing;
+  logic                fft_overrun;
+  logic                void_symbol;
+  logic                tag_missing;
+  logic                tag_overflow;
+
+  dcf_cfg dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_in_valid    (cfg_in_valid),
+    .cfg_in_ready    (cfg_in_ready),
+    .cfg_in_data     (cfg_in_data),
+    .cfg_out_valid   (cfg_out_valid),
+    .cfg_out_ready   (cfg_out_ready),
+    .cfg_out_data    (cfg_out_data),
+    .p1_accept       (p1_accept),
+    .frame_cfg       (frame_cfg),
+    .p1_threshold    (p1_threshold),
+    .fifo_overflow_a (fifo_overflow_a),
+    .fifo_overflow_b (fifo_overflow_b),
+    .p1_found_a      (p1_found_a),
+    .p1_found_b      (p1_found_b),
+    .branch_missing  (branch_missing),
+    .fft_overrun     (fft_overrun),
+    .void_symbol     (void_symbol),
+    .tag_missing     (tag_missing),
+    .tag_overflow    (tag_overflow)
+  );
+
+  initial clk = 1'b0;
+
+  always #6.25 clk = ~clk;
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  logic [31:0] stimulus [MAX_CYCLES];
+  logic [47:0] expected [MAX_CYCLES];
+  logic [47:0] seen;
+  int          cycles;
+  int          errors;
+  int          words_out;
+
+  assign seen = {1'b0, cfg_in_ready, cfg_out_valid, cfg_out_data, frame_cfg, p1_threshold};
+
+  initial begin
+    for (int index = 0; index < MAX_CYCLES; index++) begin
+      stimulus[index] = '1;
+    end
+    $readmemh(STIMULUS, stimulus);
+    $readmemh(EXPECTED, expected);
+    cycles = 0;
+    while (cycles < MAX_CYCLES && stimulus[cycles] != '1) begin
+      cycles++;
+    end
+  end
+
+  // ==========================================================================
+  // Drive and compare
+  // ==========================================================================
+
+  // Inputs change 1 ns after the rising edge and outputs are compared at the
+  // falling edge, so a reset asserted in a cycle is seen in that cycle.
+  initial begin
+    errors    = 0;
+    words_out = 0;
+    {rst_n, cfg_in_valid, cfg_in_data, cfg_out_ready, p1_accept} = '0;
+    {fifo_overflow_a, fifo_overflow_b, p1_found_a, p1_found_b, branch_missing} = '0;
+    {fft_overrun, void_symbol, tag_missing, tag_overflow} = '0;
+    #1;
+    if (cycles < 100) begin
+      $display("BENCH FAIL: %0d cycles read from %s", cycles, STIMULUS);
+      $error("no cases");
+      $finish;
+    end
+
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge clk);
+      #1;
+      {rst_n, cfg_in_valid, cfg_in_data, cfg_out_ready, p1_accept,
+       fifo_overflow_a, fifo_overflow_b, p1_found_a, p1_found_b,
+       branch_missing, fft_overrun, void_symbol, tag_missing,
+       tag_overflow} = stimulus[cycle][28:0];
+      @(negedge clk);
+      if (seen !== expected[cycle]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("cycle %0d: ready %b valid %b data %04x frame %06x threshold %02x",
+                   cycle, seen[46], seen[45], seen[44:29], seen[28:8], seen[7:0]);
+          $display("  expected ready %b valid %b data %04x frame %06x threshold %02x",
+                   expected[cycle][46], expected[cycle][45], expected[cycle][44:29],
+                   expected[cycle][28:8], expected[cycle][7:0]);
+        end
+      end
+      if (cfg_out_valid && cfg_out_ready) begin
+        words_out++;
+      end
+    end
+
+    $display("FIGURE cfg_cycles %0d", cycles);
+    $display("FIGURE cfg_words_out %0d", words_out);
+    if (errors == 0 && words_out > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d cycles differ from the model", errors);
+      $error("mismatch");
+    end
+    $finish;
+  end
+
+  // ==========================================================================
+  // Port rules
+  // ==========================================================================
+
+  logic        held_valid;
+  logic [15:0] held_data;
+
+  always @(posedge clk) begin
+    if (rst_n && held_valid) begin
+      assert (cfg_out_valid && cfg_out_data == held_data)
+        else $error("status word dropped or changed while cfg_out_ready was low");
+    end
+    held_valid <= rst_n && cfg_out_valid && !cfg_out_ready;
+    held_data  <= cfg_out_data;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      assert (!cfg_in_ready && !cfg_out_valid)
+        else $error("port active in reset");
+    end
+  end
+
+  // watchdog
+  initial begin
+    #(12.5 * (MAX_CYCLES + 100));
+    $display("BENCH FAIL: watchdog");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
