@@ -1,0 +1,133 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of the dcf block
+# ============================================================================
+
+BUILD     := build
+THREADS   ?= 4
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+KIT_REF      := $(PDK_ROOT)/sky130A/libs.ref
+STD_LIB_SLOW := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF     := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF     := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+MACROS       := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/lef/$(macro).lef)
+MACRO_LIBS   := $(foreach macro,$(MACROS),$(BUILD)/kit/lib/$(macro)_TT_1p8V_25C.lib)
+SYNTH_LEFS   := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# design.json gives the source order once it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := rtl/dcf_pkg.sv $(filter-out rtl/dcf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+UNIT_NAMES := dcf_smp_fifo dcf_pacer dcf_p1_detect dcf_cfo_cordic dcf_nco_derot dcf_gi_corr \
+              dcf_aligner dcf_fft_out dcf_cell_seq dcf_pilot_est dcf_freq_interp dcf_combiner dcf_cfg
+UNITS      := $(foreach unit,$(UNIT_NAMES),$(if $(wildcard rtl/$(unit).sv),$(unit)))
+
+include tools/tools.mk
+
+.PHONY: all cells check-cells check-cell-list-cases kit-views synth synth-unit synth-units \
+        equiv check-equiv-mutant early clean-synth
+
+all: synth
+
+# ============================================================================
+# Cell list
+# ============================================================================
+
+CELLS_DIR := $(BUILD)/cells
+
+cells: $(CELLS_DIR)/dont_use.txt
+
+$(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/approved.txt: scripts/cell_list.py
+	python3 scripts/cell_list.py --out $(CELLS_DIR)
+
+CHECKED ?= $(BUILD)/synth/dcf.v
+
+check-cells: $(CELLS_DIR)/approved.txt
+	python3 scripts/check_cell_list.py $(CHECKED) --approved $(CELLS_DIR)/approved.txt --macro 'sky130_sram_*'
+
+# the check must pass on the good cases and fail on the banned cells
+check-cell-list-cases: $(CELLS_DIR)/approved.txt
+	for case in good.v good.def; do \
+	  python3 scripts/check_cell_list.py tests/cases/cell_list/$$case --macro 'sky130_sram_*' || exit 1; \
+	done
+	for case in bad.v bad.def; do \
+	  if python3 scripts/check_cell_list.py tests/cases/cell_list/$$case --macro 'sky130_sram_*'; then \
+	    echo "check_cell_list passed $$case, which holds banned cells"; exit 1; \
+	  fi; \
+	done
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+# Run-time copies of the SRAM timing views without their 0.04 ns pin slew
+# limit, which no cell can meet; the constraints set the limit instead.
+kit-views: $(MACRO_LIBS)
+
+$(BUILD)/kit/lib/%_TT_1p8V_25C.lib: $(KIT_REF)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(dir $@)
+	sed '/^ *max_transition *: *0\.04 *; *$$/d' $< > $@
+	! grep -q 'max_transition *: *0\.04' $@
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_DIR   := $(BUILD)/synth
+SYNTH_SDC   := constraints/dcf_flow.sdc
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) \
+               tools/synth.tcl tools/tools.mk
+
+synth: $(SYNTH_DIR)/dcf.v
+
+$(SYNTH_DIR)/dcf.v: $(SYNTH_INPUTS)
+	mkdir -p $(SYNTH_DIR)
+	$(call run_synthesis,dcf,$(SYNTH_DIR),$(RTL_FILES),$(SYNTH_SDC),rst_core_n rst_sample_n,$(SYNTH_DIR)/synth.log)
+	$(synthesis_summary) $(SYNTH_DIR)
+
+# one unit alone as its own top, for its cell count: make synth-unit UNIT=dcf_cfg
+synth-unit:
+	mkdir -p $(SYNTH_DIR)/units/$(UNIT)
+	$(call run_synthesis,$(UNIT),$(SYNTH_DIR)/units/$(UNIT),$(RTL_FILES),constraints/dcf_unit.sdc,rst_n,$(SYNTH_DIR)/units/$(UNIT)/synth.log)
+
+synth-units: $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS)
+	for unit in $(UNITS); do $(MAKE) --no-print-directory synth-unit UNIT=$$unit || exit 1; done
+	$(synthesis_summary) $(addprefix $(SYNTH_DIR)/units/,$(UNITS))
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(SYNTH_DIR)/dcf.v
+	mkdir -p $(EQUIV_DIR)
+	$(call run_equivalence,dcf,$(SYNTH_DIR),$(SYNTH_DIR)/dcf.v,$(EQUIV_DIR)/synth,clk_core clk_sample,$(EQUIV_DIR)/synth.log)
+	tail -3 $(EQUIV_DIR)/synth.log
+
+# the equivalence check must fail on the netlist with one NAND turned into a NOR
+check-equiv-mutant: $(SYNTH_DIR)/dcf.v
+	mkdir -p $(EQUIV_DIR)/mutant
+	sed '0,/sky130_fd_sc_hd__nand2_2 /s//sky130_fd_sc_hd__nor2_2 /' $< > $(EQUIV_DIR)/mutant/dcf.v
+	! cmp -s $< $(EQUIV_DIR)/mutant/dcf.v
+	if $(EQUIVALENCE) dcf $(SYNTH_DIR) $(EQUIV_DIR)/mutant/dcf.v $(EQUIV_DIR)/mutant/work \
+	     '$(STD_LIB_SLOW) $(MACRO_LIBS)' 'clk_core clk_sample' > $(EQUIV_DIR)/mutant.log 2>&1; then \
+	  echo "the equivalence check passed a changed netlist"; exit 1; \
+	fi
+	tail -2 $(EQUIV_DIR)/mutant.log
+
+# ============================================================================
+# Early sign-off
+# ============================================================================
+
+early: $(SYNTH_DIR)/dcf.v
+	signoff run signoff/dcf.toml --early $(SYNTH_DIR)/dcf.v

@@ -1,0 +1,9 @@
+# ============================================================================
+# dcf_flow.sdc
+# Functional constraints for synthesis and layout, test ports free
+# ============================================================================
+
+set dcf_mode       func
+set dcf_test_ports free
+
+source [file join [file dirname [info script]] dcf_common.sdc]
