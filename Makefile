@@ -43,7 +43,7 @@ CELLS_DIR := $(BUILD)/cells
 
 cells: $(CELLS_DIR)/dont_use.txt
 
-$(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/approved.txt: scripts/cell_list.py
+$(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/approved.txt &: scripts/cell_list.py
 	python3 scripts/cell_list.py --out $(CELLS_DIR)
 
 CHECKED ?= $(BUILD)/synth/dcf.v

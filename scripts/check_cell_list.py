@@ -27,7 +27,7 @@ def verilog_instances(path):
     text = strip_comments(open(path).read())
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
     modules = {}
-    for match in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S):
+    for match in re.finditer(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)(.*?)\bendmodule\b", text, re.S):
         body = match.group(2)
         masters = collections.Counter()
         for statement in body.split(";"):
