@@ -31,7 +31,7 @@ UNITS      := $(foreach unit,$(UNIT_NAMES),$(if $(wildcard rtl/$(unit).sv),$(uni
 include tools/tools.mk
 
 .PHONY: all cells check-cells check-cell-list-cases kit-views synth synth-unit synth-units \
-        equiv check-equiv-mutant early clean-synth
+        equiv equiv-units check-equiv-mutant early clean-synth
 
 all: synth
 
@@ -113,6 +113,14 @@ equiv: $(SYNTH_DIR)/dcf.v
 	mkdir -p $(EQUIV_DIR)
 	$(call run_equivalence,dcf,$(SYNTH_DIR),$(SYNTH_DIR)/dcf.v,$(EQUIV_DIR)/synth,clk_core clk_sample,$(EQUIV_DIR)/synth.log)
 	tail -3 $(EQUIV_DIR)/synth.log
+
+# each unit netlist of synth-units against its own RTL
+equiv-units: synth-units
+	for unit in $(UNITS); do \
+	  $(EQUIVALENCE) $$unit $(SYNTH_DIR)/units/$$unit $(SYNTH_DIR)/units/$$unit/$$unit.v $(EQUIV_DIR)/units/$$unit \
+	    '$(STD_LIB_SLOW) $(MACRO_LIBS)' clk > $(EQUIV_DIR)/$$unit.log 2>&1 || { tail -5 $(EQUIV_DIR)/$$unit.log; exit 1; }; \
+	  tail -1 $(EQUIV_DIR)/$$unit.log; \
+	done
 
 # the equivalence check must fail on the netlist with one NAND turned into a NOR
 check-equiv-mutant: $(SYNTH_DIR)/dcf.v
