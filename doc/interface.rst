@@ -1,0 +1,343 @@
+==========================================================
+Contrail-DCF interface
+==========================================================
+
+1 Ports
+=======
+
+The block ``dcf`` has four data interfaces, one on each edge, and a group of
+clock, reset and test ports on the south edge. Every port is listed in the
+following table. The budget is the external delay, held against the mean
+clock arrival at the port registers, and applies to inputs and outputs alike.
+Samples are signed two's complement.
+
+============== ===== ===== ========== ===== =========================================
+Port           Width Dir.  Clock      Edge  Budget and function
+============== ===== ===== ========== ===== =========================================
+smp_a_i        12    in    clk_sample West  12.3 ns, branch A in-phase sample
+smp_a_q        12    in    clk_sample West  12.3 ns, branch A quadrature sample
+smp_a_valid    1     in    clk_sample West  12.3 ns, branch A sample valid
+smp_b_i        12    in    clk_sample West  12.3 ns, branch B in-phase sample
+smp_b_q        12    in    clk_sample West  12.3 ns, branch B quadrature sample
+smp_b_valid    1     in    clk_sample West  12.3 ns, branch B sample valid
+fft_out_valid  1     out   clk_core   North 5.0 ns, pair valid
+fft_out_ready  1     in    clk_core   North 5.0 ns, pair ready
+fft_out_a_re   12    out   clk_core   North 5.0 ns, branch A real part
+fft_out_a_im   12    out   clk_core   North 5.0 ns, branch A imaginary part
+fft_out_b_re   12    out   clk_core   North 5.0 ns, branch B real part
+fft_out_b_im   12    out   clk_core   North 5.0 ns, branch B imaginary part
+fft_out_symbol 1     out   clk_core   North 5.0 ns, first pair of a symbol
+fft_in_valid   1     in    clk_core   North 5.0 ns, cell valid
+fft_in_ready   1     out   clk_core   North 5.0 ns, cell ready
+fft_in_a_re    12    in    clk_core   North 5.0 ns, branch A cell real part
+fft_in_a_im    12    in    clk_core   North 5.0 ns, branch A cell imaginary part
+fft_in_b_re    12    in    clk_core   North 5.0 ns, branch B cell real part
+fft_in_b_im    12    in    clk_core   North 5.0 ns, branch B cell imaginary part
+fft_in_carrier 13    in    clk_core   North 5.0 ns, carrier index k
+dmp_valid      1     out   clk_core   East  6.25 ns, combined cell valid
+dmp_ready      1     in    clk_core   East  6.25 ns, combined cell ready
+dmp_re         12    out   clk_core   East  6.25 ns, combined cell real part
+dmp_im         12    out   clk_core   East  6.25 ns, combined cell imaginary part
+dmp_csi        8     out   clk_core   East  6.25 ns, channel state information
+dmp_carrier    13    out   clk_core   East  6.25 ns, carrier index k
+cfg_in_valid   1     in    clk_core   South 6.9 ns, packet word valid
+cfg_in_ready   1     out   clk_core   South 6.9 ns, packet word ready
+cfg_in_data    16    in    clk_core   South 6.9 ns, packet word
+cfg_out_valid  1     out   clk_core   South 6.9 ns, status word valid
+cfg_out_ready  1     in    clk_core   South 6.9 ns, status word ready
+cfg_out_data   16    out   clk_core   South 6.9 ns, status word
+clk_core       1     in               South 12.5 ns period (80 MHz)
+clk_sample     1     in               South 27.34 ns period (36.571 MHz)
+rst_core_n     1     in    async      South core reset, active low
+rst_sample_n   1     in    async      South sample reset, active low
+scan_en        1     in    static     South scan shift enable
+test_mode      1     in    static     South test mode
+scan_in        8     in    clk_core   South 20 ns of 50 ns in shift, chain inputs
+scan_out       8     out   clk_core   South 20 ns of 50 ns in shift, chain outputs
+============== ===== ===== ========== ===== =========================================
+
+2 Port timing
+=============
+
+Every data and valid input is captured by a register with no logic in front,
+and every output is driven by a register with no logic behind. Inputs are
+taken as driven by ``sky130_fd_sc_hd__buf_4`` and outputs as loaded with
+10 fF. Every port is timed at the rising edge of its clock.
+
+The three ready inputs are the exception to the rule above. Each one selects,
+in the same cycle, whether a two-entry skid stage in front of its output
+registers advances. The time left inside the block for that path is the
+period less the budget and the setup uncertainty of 0.38 ns, as listed in the
+following table. The ready outputs come from registers.
+
+============= ===========
+Ready input   Time inside
+============= ===========
+fft_out_ready 7.12 ns
+dmp_ready     5.87 ns
+cfg_out_ready 5.22 ns
+============= ===========
+
+In the ``shift`` mode both clocks are driven at 20 MHz as one synchronous
+pair, every port has a budget of 20 ns of the 50 ns period, and ``scan_en``
+and ``test_mode`` are both high. In the ``func`` mode both are low. Neither
+changes within a mode.
+
+3 Handshakes
+============
+
+3.1 Valid and ready
+-------------------
+
+Every interface on ``clk_core`` uses valid and ready. A word is transferred at
+a rising edge of ``clk_core`` at which valid and ready are both high. A sender
+holds valid and the word until the transfer. The block follows this rule on
+``fft_out``, ``dmp`` and ``cfg_out``. The block sets each ready output one
+edge ahead and never withdraws a word it has offered.
+
+3.2 Samples
+-----------
+
+The sample port has no ready. Each branch is captured at every rising edge of
+``clk_sample`` at which its valid is high. The line rate is one sample per
+branch every fourth edge, and the block removes one pair every 8 core cycles
+at most (100 ns). A branch that delivers faster fills its 8-entry FIFO and
+sets the sticky ``fifo_overflow`` event of that branch, and the samples that
+do not fit are lost. The two branches are popped together, so they must
+deliver at the same mean rate.
+
+3.3 FFT output
+--------------
+
+Each symbol is sent as N pairs, one sample of each branch in a pair, in
+time order, with the guard interval removed. ``fft_out_symbol`` is high on the
+first pair of each symbol and low on the others. With samples offered at the
+line rate and ``fft_out_ready`` high, the pairs of one symbol leave at one pair
+every 8 core cycles on average. The scaling of the samples, and the content
+of a padded void symbol, are given in section 4.6 of the specification.
+
+3.4 FFT input
+-------------
+
+The FFT engine returns the cells of both branches of one symbol in increasing
+carrier order, from k = 0 to Kmax. A cell with ``fft_in_carrier`` 0 starts a
+symbol. Symbols return in the order in which they were sent. The block takes
+one cell every 8 core cycles at most. Cells of a symbol that the block did not
+send, or sent as void, are dropped.
+
+3.5 Demapper output
+-------------------
+
+Each cell that is taken and not dropped gives one combined cell on ``dmp``,
+in the same order, with its carrier index. With ``dmp_ready`` high, the
+combined cell is valid at most 10 core cycles after the handshake of its cell
+at ``fft_in``. The scaling of ``dmp_re``, ``dmp_im`` and ``dmp_csi`` is given
+in section 4.7 of the specification.
+
+3.6 Configuration and status
+----------------------------
+
+``cfg_in`` carries packets from the L1 decoder, one 16-bit word per
+transfer. A stream of write packets is taken at one word a cycle.
+``cfg_in_ready`` is low while a read response waits to be built. Because
+ready is set one edge ahead, one more word can be taken after a read header
+before ready falls. ``cfg_out`` carries read responses and event packets. The two words of a packet are sent
+in order, and words of different packets never interleave.
+
+4 Resets
+========
+
+Each reset port is asserted asynchronously and released through two
+``dcf_reset_sync`` stages in its own clock domain. When ``rst_core_n`` rises,
+the core logic leaves reset at the second rising edge of ``clk_core``. When
+``rst_sample_n`` rises, the sample side leaves reset at the second rising edge
+of ``clk_sample``. With ``test_mode`` high, both follow their ports directly.
+While the core domain is in reset, every ready and valid output is low and no
+transfer takes place. While the sample domain is in reset, the sample port
+takes no sample.
+
+What is seen at each interface when one domain is reset alone is listed in
+the following table.
+
+============ ================================================ ================================================
+Interface    Core reset alone                                 Sample reset alone
+============ ================================================ ================================================
+smp          Both FIFOs are held empty from the read side,    Samples are ignored and both FIFOs are emptied.
+             so samples are lost until the core leaves        Capture starts again when the sample side
+             reset.                                           leaves reset.
+fft_out      Valid is low. Pairs in flight are dropped. The   The symbol in progress is padded to N pairs and
+             next symbol sent is the first P2 symbol of a     tagged void. No symbol follows until the next
+             frame found after the reset.                     accepted P1.
+fft_in       Ready is low. After the reset, cells of symbols  Unaffected.
+             sent before it have no tag and are dropped.
+dmp          Valid is low. Cells in flight are dropped.       No cell of the void symbol is sent. The frame
+                                                              count restarts at the next P2 symbol.
+cfg_in       Ready is low. It rises at the third rising       Unaffected.
+             edge of ``clk_core`` after ``rst_core_n``
+             rises (the fourth when the release falls
+             close to an edge). The first word is taken
+             at the following edge.
+cfg_out      Valid is low. Queued responses and pending       A ``void_symbol`` event is sent when a symbol
+             events are dropped. Every register returns to    was padded. The registers are kept.
+             its reset value.
+============ ================================================ ================================================
+
+After a core reset the first frame is received with the reset configuration,
+unless packets written before its P1 change it (section 5.5).
+
+5 Configuration and status packets
+==================================
+
+5.1 Header
+----------
+
+Every packet starts with a header word, laid out as in the following table.
+A write packet has one data word after its header, a read packet has none,
+and every status packet has one.
+
+====== ======== ===========================================================
+Bits   Field    Meaning
+====== ======== ===========================================================
+15:12  opcode   packet kind (section 5.2)
+11:8   address  register address (section 5.3), 0 in an event packet
+7:0    reserved ignored in packets in, 0 in status packets
+====== ======== ===========================================================
+
+5.2 Packets
+-----------
+
+The packet kinds are listed in the following table, where A is the register
+address.
+
+============== ========= ====== =================== ===========================
+Packet         Direction Opcode Header              Data word
+============== ========= ====== =================== ===========================
+write          in        0x1    0x1A00              new register value
+read           in        0x2    0x2A00              none
+read response  out       0x8    0x8A00              register value
+event          out       0x9    0x9000              event bits (section 5.4)
+============== ========= ====== =================== ===========================
+
+A read response carries the value of the register after every word taken
+before the read header and before any word taken after it. Responses are
+sent in the order of the reads. A header with another opcode, a read of an
+address above 5 and a write to an address above 2 raise the ``bad_packet``
+event and change no register. A read of an unknown address gets no response.
+A write to an unknown or read-only address still takes its data word, so the
+next word is a header.
+
+5.3 Registers
+-------------
+
+The registers are listed in the following table. Bits not named read as 0 and
+are ignored when written.
+
+======= =============== ====== ================================== ======== ===============================
+Address Name            Access Bits                               Reset    Takes effect
+======= =============== ====== ================================== ======== ===============================
+0       MODE            R/W    1:0 FFT size, 6:4 guard,           0x0143   at the next accepted P1
+                               10:8 pilot pattern
+1       SYMBOLS         R/W    11:0 data symbols per frame         0x003C   at the next accepted P1
+2       THRESHOLD       R/W    7:0 P1 threshold                   0x0060   at once
+3       APPLIED_MODE    R      1:0, 6:4, 10:8 as MODE,            0x0143
+                               15 generation
+4       APPLIED_SYMBOLS R      11:0 as SYMBOLS                    0x003C
+5       STATUS          R      7 fifo_overflow_a,                 0x0000
+                               8 fifo_overflow_b, 9 fft_overrun,
+                               10 tag_overflow, 15 update waiting
+======= =============== ====== ================================== ======== ===============================
+
+The reset configuration is therefore 8K, guard 1/8, PP2 and 60 data
+symbols, with threshold 96. The meaning of the threshold is given in section
+4.5 of the specification. The codes of the ``MODE`` fields are listed in the
+following table. They are those of ``dcf_pkg``.
+
+==== ========= ============ =============
+Code FFT size  Guard        Pilot pattern
+==== ========= ============ =============
+0    1K        1/128        PP1
+1    2K        1/32         PP2
+2    4K        1/16         PP3
+3    8K        19/256       PP4
+4              1/8          PP5
+5              19/128       PP6
+6              1/4          PP7
+7                           PP8
+==== ========= ============ =============
+
+The ``STATUS`` bits 7 to 10 show the sticky overflow flags as they are when
+the read header is decoded. Bit 15 is high while the pending ``MODE`` or
+``SYMBOLS`` differs from the applied one.
+
+5.4 Events
+----------
+
+The event bits are listed in the following table. Pulse events are raised
+when they occur, and the four sticky flags are raised when they rise.
+
+===== ================ ========================================================
+Bit   Event            Raised when
+===== ================ ========================================================
+0     p1_found_a       a P1 is found on branch A
+1     p1_found_b       a P1 is found on branch B
+2     p1_accept        a frame is started
+3     cfg_applied      a frame is started with a new configuration
+4     branch_missing   the second branch had no P1 within 511 samples
+5     void_symbol      a symbol was padded and tagged void
+6     tag_missing      cells arrived at ``fft_in`` with no tag
+7     fifo_overflow_a  the sample FIFO of branch A overflowed
+8     fifo_overflow_b  the sample FIFO of branch B overflowed
+9     fft_overrun      the FFT output overran
+10    tag_overflow     the tag FIFO overflowed
+11    cfg_refused      a ``MODE`` or ``SYMBOLS`` write was refused
+12    bad_packet       a packet had an unknown opcode or address
+===== ================ ========================================================
+
+Each event is held in a sticky bit until an event packet carries it. An
+event packet is sent whenever a bit is set and the status port is free. It
+carries every bit set when it is built and clears them. An event in the same
+cycle is kept for the next packet. Events of one kind that occur before their
+packet is built merge into one bit. When a read response and an event packet
+wait together, the kind not sent last goes first, and after reset the read
+response goes first.
+
+5.5 Applying a configuration
+----------------------------
+
+``MODE`` and ``SYMBOLS`` writes are held as pending values. At each accepted
+P1 (event ``p1_accept``), the pending values replace the applied ones if any
+field differs, and the generation bit in ``APPLIED_MODE`` is inverted. The
+frame that this P1 starts uses the new values throughout, at the front end
+and in the cell path. A write that arrives during a frame does not change that
+frame. A write whose data word is decoded in the cycle of the P1 applies at
+the following P1.
+
+A ``MODE`` write is refused, with event ``cfg_refused`` and no field
+changed, when its guard is not served at its FFT size or when it sets PP1 in
+8K. The guard intervals served are listed in section 1.1 of the
+specification. A ``SYMBOLS`` write of 0 is refused in the same way.
+
+6 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is listed
+in the following table.
+
+=========================== =========================================== ==========================================================
+Resource                    Requests                                    Outcome
+=========================== =========================================== ==========================================================
+pilot store, one grid point estimate write and window prefetch read      defined in section 4.7 of the specification
+                            in one cycle
+SRAM, one address           write port and read port at one edge        never issued, and every unit that could issue it asserts
+                                                                        against it
+frame configuration         packet during a frame                       pending until the next accepted P1
+frame configuration         data word decoded in the cycle of a P1      applied at the following P1
+one register                write and read in the packet stream         in stream order, a read returns every earlier write
+status port                 events while ``cfg_out_ready`` is low       merged in sticky bits, none lost, all sent in the next
+                                                                        event packet
+status port                 read response and event packet waiting      the kind not sent last goes first
+read queue                  read header while a response is queued      cannot occur, ``cfg_in_ready`` is low until the response
+                                                                        has been built
+cfg_in                      core reset between a write header and its   the write is forgotten, the next word is a header
+                            data word
+=========================== =========================================== ==========================================================

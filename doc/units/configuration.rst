@@ -1,0 +1,208 @@
+4.8 Configuration unit
+----------------------
+
+The configuration unit (``dcf_cfg``, instance ``u_cfg``) connects the block to
+the L1 decoder. It decodes the packets that arrive on ``cfg_in``, keeps the
+frame settings in pending registers until the next accepted P1, drives the
+P1 threshold at once, and returns read responses and event packets on
+``cfg_out``. The packet format, the register map with its reset values and
+the event bits are given in section 5 of *Contrail-DCF interface*. This
+section describes how the unit produces them.
+
+4.8.1 Ports
+~~~~~~~~~~~
+
+The unit has no clock gate and no memory, so it takes neither ``scan_en`` nor
+``test_mode``. Its ports are listed in the following table. The ``cfg_`` ports
+are the top-level pins, connected with no logic in between.
+
+=============== ===== ====== ==================================================
+Port            Dir.  Width  Function
+=============== ===== ====== ==================================================
+clk             in    1      ``clk_core``
+rst_n           in    1      synchronized core reset, active low
+cfg_in_valid    in    1      packet word valid
+cfg_in_ready    out   1      packet word ready, from a register
+cfg_in_data     in    16     packet word
+cfg_out_valid   out   1      status word valid, from a register
+cfg_out_ready   in    1      status word ready, selects the skid stage
+cfg_out_data    out   16     status word, from a register
+p1_accept       in    1      pulse, a frame is started (from the framing units)
+frame_cfg       out   21     applied configuration (``dcf_pkg::frame_cfg_t``)
+p1_threshold    out   8      P1 detection threshold (section 4.5)
+fifo_overflow_a in    1      level, sticky overflow of ``u_fifo_a``
+fifo_overflow_b in    1      level, sticky overflow of ``u_fifo_b``
+p1_found_a      in    1      pulse, P1 found on branch A
+p1_found_b      in    1      pulse, P1 found on branch B
+branch_missing  in    1      pulse, second branch had no P1 within 511 samples
+fft_overrun     in    1      level, sticky FFT output overrun
+void_symbol     in    1      pulse, a symbol was padded and tagged void
+tag_missing     in    1      pulse, cells arrived with no tag
+tag_overflow    in    1      level, sticky tag FIFO overflow
+=============== ===== ====== ==================================================
+
+4.8.2 Packet path
+~~~~~~~~~~~~~~~~~
+
+``cfg_in_valid`` and ``cfg_in_data`` are captured in registers at every edge,
+with no logic in front, together with a copy of ``cfg_in_ready``. A captured
+word counts only when both the captured valid and the captured ready are high,
+and it is decoded in the following cycle. A word is a header unless it follows
+a write header, in which case it is that write's data word.
+
+A read header loads the value of the addressed register into a two-entry read
+queue in its decode cycle. The response therefore holds the state after every
+word taken before the read and before any word taken after it. The packet
+builder takes a read response or an event packet when it is idle or while it
+sends the last word of the previous packet, and sends the header and then the
+data word. Two packets never interleave.
+
+``cfg_in_ready`` is a register that is high when the read queue will be empty
+after the current edge. Because it is set one edge before the words that it
+admits are decoded, the queue needs two entries: one for the word in decode
+and one for the word captured behind it. A stream of writes is taken at one
+word a cycle. ``cfg_in_ready`` falls in the second cycle after a read header
+is taken and stays low until the response has left the queue for the packet
+builder.
+
+The output is a two-entry skid stage: the output registers that drive
+``cfg_out_valid`` and ``cfg_out_data``, and one skid register behind them.
+``cfg_out_ready`` selects in the same cycle whether the output registers load
+and whether the skid register loads. The builder pushes a word only when the
+skid register is empty, so ``cfg_out_ready`` reaches no other logic, and this
+path keeps within the 5.22 ns that the port budget leaves.
+
+The latencies in the following table hold when ``cfg_out_ready`` is high and
+the builder is idle. Cycle 0 is the cycle of the handshake or of the input
+pulse.
+
+================================================ ===========================
+Step                                             First cycle of the result
+================================================ ===========================
+read header taken, response header on cfg_out    4
+status input pulse, event header on cfg_out      3
+threshold data word taken, new p1_threshold      2
+p1_accept high, new frame_cfg                    1
+================================================ ===========================
+
+4.8.3 Applying a configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes to ``MODE`` and ``SYMBOLS`` load the pending registers. In a cycle in
+which ``p1_accept`` is high, the pending values are compared with
+``frame_cfg``. If any field differs, ``frame_cfg`` takes the pending values at
+the end of that cycle, its ``generation`` bit is inverted and the
+``cfg_applied`` event is raised. If none differs, ``frame_cfg`` keeps its
+value and its generation. The framing units read ``frame_cfg`` from the cycle
+after ``p1_accept`` for the frame that this P1 starts, and the cell path
+switches when it pops the first tag that carries the new generation.
+
+A data word decoded in the same cycle as ``p1_accept`` becomes pending and is
+applied at the following P1, because the comparison uses the pending values
+held in that cycle. A packet that arrives during a frame therefore never
+changes that frame. A write that restores the applied values before the next
+P1 leaves the generation unchanged.
+
+A write to ``THRESHOLD`` drives ``p1_threshold`` from the second cycle after
+its data word is taken, without waiting for a P1, so that the detectors can be
+tuned while they search.
+
+4.8.4 Refused settings
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ``MODE`` write is taken whole or not at all. It is refused when its guard
+code is not served at its FFT size (section 1.1, code 7 included) or when it
+sets PP1 in 8K. PP1 in 8K needs 2,273 grid points, and the pilot store holds
+2,048. A ``SYMBOLS`` write of zero is refused. A refused write leaves every
+pending field as it was and raises ``cfg_refused``. Because the FFT size and
+the pattern travel in one word, no order of writes can form PP1 in 8K.
+
+4.8.5 Status events
+~~~~~~~~~~~~~~~~~~~
+
+Each event sets its own bit in a pending-event register. Pulse inputs set
+their bit in the cycle they are high. Level inputs (the sticky overflow flags)
+set their bit in the cycle they rise, and a level that falls and rises again
+is reported again. ``cfg_applied``, ``cfg_refused`` and ``bad_packet`` are
+raised by the unit itself.
+
+An event packet carries every pending bit and clears them when the builder
+takes it. An event in that same cycle stays pending for the next packet, so
+no event is lost. Events of one kind that occur while a packet waits merge
+into one bit. While ``cfg_out_ready`` is low the bits accumulate, and the
+packet that follows reports all of them together. When a read response and an
+event packet both wait, the kind that was not sent last goes first, starting
+with the read response after reset, so neither kind can hold the other off.
+
+4.8.6 Reset
+~~~~~~~~~~~
+
+A core reset returns every register of the unit to its reset value, including
+the pending and applied settings and ``p1_threshold``, with ``generation`` 0.
+A write header whose data word has not arrived is forgotten, so the first
+word after reset is a header. Queued responses, pending events and status
+words in the skid stage are dropped. ``cfg_in_ready`` and ``cfg_out_valid``
+are low during reset. ``cfg_in_ready`` rises at the first edge after the
+release, so a word offered in the first cycle after the release is taken at
+the second edge.
+
+A reset of the sample domain alone does not reset this unit. Its effects
+reach the unit only as status events (``void_symbol`` from the aligner, and
+the overflow levels when they change).
+
+4.8.7 Verification
+~~~~~~~~~~~~~~~~~~
+
+``model/config.py`` holds the packet helpers, the reset values and a cycle
+model of the unit. The same file writes the unit testbench cases
+(``tests/cases/cfg_unit_stimulus.mem`` and ``cfg_unit_expected.mem``). The
+testbench ``tb/unit/dcf_cfg_tb.sv`` drives the stimulus cycle by cycle and
+compares every output of the unit with the model in every cycle. It also
+checks that a status word held against a low ``cfg_out_ready`` does not
+change and that both ports are idle in reset. The cases are written by
+``python3 model/config.py tests/cases``. The testbench is built with
+``verilator --binary --timing --top-module dcf_cfg_tb rtl/dcf_pkg.sv
+rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv`` and run from the project root, where
+it finds its cases.
+
+The cases run 2,131 cycles. They read every address after reset, write
+served and refused settings, apply them at P1 (also with a write and a P1 at
+the same edge), stall ``cfg_out`` while every kind of event arrives, send
+random packets (bad opcodes and addresses included) at five mixes of offered
+rate, ready rate and event rate, and reset the core in mid-traffic and between
+a write header and its data word. The case writer also checks the model's
+status stream at packet level, independently of timing: every packet is
+whole, responses follow the reads in order, the writable registers read back
+what was written or refused, and every event is reported by a packet that
+arrives after it. The results are listed in the following table.
+
+=============================================== ==============================
+Run                                             Result
+=============================================== ==============================
+unit testbench, Verilator 5.046                 pass, 626 status words
+unit testbench, four-state simulator            pass
+one expected word altered                       fails, 1 cycle differs
+seven altered copies of the RTL                 each fails
+two altered copies of the model                 packet-level check fails
+=============================================== ==============================
+
+The altered RTL copies inverted the turn-taking of the builder, refused PP2
+instead of PP1 in 8K, cleared events that arrived as a packet was taken,
+let ``cfg_in_ready`` stay high with one read queued, fixed ``generation`` at
+1, advanced the output registers only on ``cfg_out_ready``, and overwrote a
+held status word. The queue assertion of the unit caught the ready change,
+the port check of the testbench caught the overwrite, and the comparison with
+the model caught the others.
+
+A synthesis of the unit alone with the approved cell list at ss 1.60 V
+100 C (``make synth-unit UNIT=dcf_cfg``) gave 586 cells, 193 of them
+flip-flops, with 2.98 ns of estimated slack. The plan estimated 1,800 cells
+for this unit, and nothing was added to reach that size.
+
+The cycle model and the RTL were written together, so a rule that both
+misread would pass the comparison. The packet-level check covers ordering, read
+values of the writable registers and event delivery, but not the values of
+``APPLIED_MODE``, ``APPLIED_SYMBOLS`` and ``STATUS``, which only the cycle
+model checks. The unit testbench is not one of the sign-off runs, so the
+coverage and mutants of this unit count only what the top-level testbench
+sends to it.
