@@ -196,8 +196,9 @@ the model caught the others.
 
 A synthesis of the unit alone with the approved cell list at ss 1.60 V
 100 C (``make synth-unit UNIT=dcf_cfg``) gave 586 cells, 193 of them
-flip-flops, with 2.98 ns of estimated slack. The plan estimated 1,800 cells
-for this unit, and nothing was added to reach that size.
+flip-flops, with 2.98 ns of estimated slack. The equivalence check proved
+that netlist equal to the RTL. The plan estimated 1,800 cells for this unit,
+and nothing was added to reach that size.
 
 The cycle model and the RTL were written together, so a rule that both
 misread would pass the comparison. The packet-level check covers ordering, read
