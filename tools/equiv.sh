@@ -6,8 +6,9 @@
 
 # usage: equiv.sh TOP SYNTH_DIR NETLIST WORK_DIR "LIBERTY FILES" "CLOCKS" [scan]
 # SYNTH_DIR holds reference.v, reference.v.boxes, reference.findings and the
-# stages of the synthesis run. With "scan" the scan enable is held at 0 and the
-# scan outputs are taken off both designs.
+# stages of the synthesis run. With "scan" (a netlist after scan insertion) the
+# scan enable is held at 0, and the scan outputs are taken off a reference
+# written anew from EQUIV_SOURCES and off a copy of the netlist.
 set -e
 
 top="$1"
@@ -36,9 +37,37 @@ cp "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" "$work_dir/in/"
 cp -r "$synth_dir/stages" "$work_dir/in/stages"
 cp "$netlist" "$work_dir/in/netlist.v"
 
+findings="$synth_dir/reference.findings"
+if [ "$scan" = "scan" ]; then
+  if [ -z "${EQUIV_SOURCES:-}" ]; then
+    echo "equiv.sh: FAIL, EQUIV_SOURCES names no RTL for the reference"
+    exit 1
+  fi
+  gatesyn ref --top "$top" --lib "$libraries" -I rtl --remove-port scan_out \
+      --findings "$work_dir/in/reference.findings" -o "$work_dir/in/reference.v" $EQUIV_SOURCES
+  findings="$work_dir/in/reference.findings"
+
+  # the scan outputs become inner wires of the netlist copy
+  python3 - "$work_dir/in/netlist.v" "$top" <<'EDIT'
+import re, sys
+path, top = sys.argv[1], sys.argv[2]
+text = open(path).read()
+header = re.search(r"\bmodule\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
+if not header:
+    sys.exit("equiv.sh: no module %s in %s" % (top, path))
+ports = [port.strip() for port in header.group(1).split(",")]
+if "scan_out" not in ports:
+    sys.exit("equiv.sh: the netlist has no scan_out port")
+kept = ", ".join(port for port in ports if port != "scan_out")
+body_start = header.end()
+body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[body_start:], count=1)
+open(path, "w").write(text[:header.start(1)] + kept + text[header.end(1):body_start] + body)
+EDIT
+fi
+
 # an x or a free case item in the RTL lets either value pass
 golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case)[[:space:]]' "$synth_dir/reference.findings"; then
+if grep -Eq '^(x|undriven|full_case|parallel_case)[[:space:]]' "$findings"; then
   golden_x=dont_care
 fi
 
