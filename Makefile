@@ -31,7 +31,7 @@ UNITS      := $(foreach unit,$(UNIT_NAMES),$(if $(wildcard rtl/$(unit).sv),$(uni
 include tools/tools.mk
 
 .PHONY: all cells check-cells check-cell-list-cases kit-views synth synth-unit synth-units \
-        equiv equiv-units check-equiv-mutant early clean-synth
+        equiv equiv-units equiv-placed check-equiv-mutant early clean-synth
 
 all: synth
 
@@ -114,6 +114,16 @@ equiv: $(SYNTH_DIR)/dcf.v
 	$(call run_equivalence,dcf,$(SYNTH_DIR),$(SYNTH_DIR)/dcf.v,$(EQUIV_DIR)/synth,clk_core clk_sample,$(EQUIV_DIR)/synth.log)
 	tail -3 $(EQUIV_DIR)/synth.log
 
+# the netlist of the layout, scan chains stitched, against the RTL
+PLACED_NETLIST ?= $(BUILD)/layout/placed.v
+
+equiv-placed: $(SYNTH_DIR)/dcf.v $(PLACED_NETLIST)
+	mkdir -p $(EQUIV_DIR)
+	EQUIV_SOURCES='$(RTL_FILES)' $(EQUIVALENCE) dcf $(SYNTH_DIR) $(PLACED_NETLIST) $(EQUIV_DIR)/placed \
+	  '$(STD_LIB_SLOW) $(MACRO_LIBS)' 'clk_core clk_sample' scan > $(EQUIV_DIR)/placed.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/placed.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/placed.log
+
 # each unit netlist of synth-units against its own RTL
 equiv-units: synth-units
 	for unit in $(UNITS); do \
@@ -139,3 +149,57 @@ check-equiv-mutant: $(SYNTH_DIR)/dcf.v
 
 early: $(SYNTH_DIR)/dcf.v
 	signoff run signoff/dcf.toml --early $(SYNTH_DIR)/dcf.v
+
+# ============================================================================
+# Layout: floorplan, power grid, scan and placement
+# ============================================================================
+
+LAYOUT_DIR     := $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/dcf.v
+LAYOUT_ENV      = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+                  LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)
+LAYOUT_INPUTS  := flow/settings.tcl flow/common.tcl constraints/dcf_flow.sdc constraints/dcf_common.sdc \
+                  $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS)
+
+include tools/layout.mk
+
+.PHONY: floorplan place layout-picture check-floorplan check-floorplan-case
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.png
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(LAYOUT_INPUTS)
+	$(call run_layout,floorplan)
+
+$(LAYOUT_DIR)/2_scan_swap.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_swap.tcl flow/scan_trace.tcl
+	$(call run_layout,scan_swap)
+
+$(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan_swap.odb flow/pdn.tcl
+	$(call run_layout,pdn)
+
+$(LAYOUT_DIR)/4_scan_stitch.odb: $(LAYOUT_DIR)/3_pdn.odb flow/scan_stitch.tcl flow/scan_trace.tcl
+	$(call run_layout,scan_stitch)
+
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl
+	$(call run_layout,place)
+
+# the picture is drawn by OpenROAD's viewer from the DEF
+layout-picture: $(LAYOUT_DIR)/5_place.png
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
+	env LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -gui flow/picture.tcl > $(LAYOUT_DIR)/picture_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture_$*.log; exit 1; }
+	test -s $@
+
+check-floorplan: $(LAYOUT_DIR)/5_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	  --placed $(LAYOUT_DIR)/5_place.def --settings flow/settings.tcl
+
+# the check must fail on settings that route signals on met5 with four chains
+check-floorplan-case: $(LAYOUT_DIR)/5_place.odb
+	if python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	     --placed $(LAYOUT_DIR)/5_place.def --settings tests/cases/floorplan/bad_settings.tcl; then \
+	  echo "check_floorplan passed settings that break the layer and chain targets"; exit 1; \
+	fi
