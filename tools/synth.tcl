@@ -14,6 +14,7 @@ set lef_files  $env(SYNTH_LEFS)
 set dont_use   $env(SYNTH_DONT_USE)
 set threads    $env(SYNTH_THREADS)
 set resets     $env(SYNTH_RESETS)
+set parameters [expr {[info exists env(SYNTH_PARAMETERS)] ? $env(SYNTH_PARAMETERS) : ""}]
 
 file mkdir $out_dir
 
@@ -57,6 +58,9 @@ set_keep_hierarchy -all
 # Design and constraints
 # ============================================================================
 
+foreach parameter $parameters {
+  read_rtl -parameter $parameter
+}
 read_rtl -top $top -include rtl {*}$sources
 set_reset_inputs $resets
 read_sdc -read_dir /opt/signoff $sdc_file
