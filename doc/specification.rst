@@ -79,7 +79,7 @@ passes from one clock domain to the other does so through a lock-up latch.
 3 Ports
 =======
 
-The ports are listed by edge in ``interface.rst``. Every data and valid input is
+The ports are listed by edge in the interface description, section 1. Every data and valid input is
 captured by a register, and every output is driven by a register. The three
 ready inputs (``fft_out_ready``, ``dmp_ready``, ``cfg_out_ready``) each select
 the advance of a two-entry skid stage in front of their output registers in
@@ -174,7 +174,8 @@ drot_valid, drot_re,     u_nco_*        u_gi_*,          derotated sample with i
 drot_im, drot_n                         u_align_*
 pair_valid, pair, symbol u_align_*      u_fft_out        aligned samples of both branches, symbol start
 tag_push, tag            u_fft_out      u_cell_seq       symbol tag (dcf_pkg::symbol_tag_t) for each symbol sent
-frame_cfg, apply         u_cfg          units            configuration applied at an accepted P1
+p1_accept                u_fft_out      u_cfg            a frame was started at an accepted P1
+frame_cfg                u_cfg          units            configuration applied at that P1
 status events            all units      u_cfg            flags for status packets
 ======================== ============== ================ ==========================================================
 
