@@ -95,25 +95,24 @@ The units are listed in data-flow order in the following table. Instance names
 are those of the top module ``dcf``. Units marked A and B have one copy for
 each branch, with suffixes ``_a`` and ``_b``.
 
-=================== ============== ===================== ===========================================
-Unit                Module         Instances             Memory wrapper instances
-=================== ============== ===================== ===========================================
-Reset synchronizers dcf_reset_sync u_rst_core,
-                                   u_rst_sample
-Sample FIFO         dcf_smp_fifo   u_fifo_a, u_fifo_b
-Sample pacer        dcf_pacer      u_pacer
-P1 detector         dcf_p1_detect  u_p1_a, u_p1_b        u_delay_line (dcf_sram_1024x8)
-Offset estimator    dcf_cfo_cordic u_cfo_a, u_cfo_b
-NCO derotator       dcf_nco_derot  u_nco_a, u_nco_b
-Guard correlator    dcf_gi_corr    u_gi_a, u_gi_b        u_window (dcf_sram_512x32)
-Branch aligner      dcf_aligner    u_align_a, u_align_b  u_delay_line (dcf_sram_512x32)
-FFT output          dcf_fft_out    u_fft_out
-Cell sequencer      dcf_cell_seq   u_cell_seq
-Pilot estimator     dcf_pilot_est  u_pilot_a, u_pilot_b u_store0, u_store1 (dcf_sram_512x32)
-Frequency interp.   dcf_freq_interp u_interp_a, u_interp_b
-Combiner            dcf_combiner   u_combiner
-Configuration unit  dcf_cfg        u_cfg
-=================== ============== ===================== ===========================================
+====================== =============== ======================== ====================================
+Unit                   Module          Instances                Memory wrapper instances
+====================== =============== ======================== ====================================
+Reset synchronizers    dcf_reset_sync  u_rst_core, u_rst_sample
+Sample FIFO            dcf_smp_fifo    u_fifo_a, u_fifo_b
+Sample pacer           dcf_pacer       u_pacer
+P1 detector            dcf_p1_detect   u_p1_a, u_p1_b           u_delay_line (dcf_sram_1024x8)
+Offset estimator       dcf_cfo_cordic  u_cfo_a, u_cfo_b
+NCO derotator          dcf_nco_derot   u_nco_a, u_nco_b
+Guard correlator       dcf_gi_corr     u_gi_a, u_gi_b           u_window (dcf_sram_512x32)
+Branch aligner         dcf_aligner     u_align_a, u_align_b     u_delay_line (dcf_sram_512x32)
+FFT output             dcf_fft_out     u_fft_out
+Cell sequencer         dcf_cell_seq    u_cell_seq
+Pilot estimator        dcf_pilot_est   u_pilot_a, u_pilot_b     u_store0, u_store1 (dcf_sram_512x32)
+Frequency interpolator dcf_freq_interp u_interp_a, u_interp_b
+Combiner               dcf_combiner    u_combiner
+Configuration unit     dcf_cfg         u_cfg
+====================== =============== ======================== ====================================
 
 Inside each SRAM wrapper the kit macro is instance ``u_macro``.
 
