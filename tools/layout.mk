@@ -1,0 +1,16 @@
+# ============================================================================
+# layout.mk
+# Commands of the team's place-and-route tool
+# ============================================================================
+
+LAYOUT_TOOL := laypnr
+
+# $(call run_layout,stage): runs flow/STAGE.tcl, logs to the layout folder
+# and prints the stage's wall time
+define run_layout
+mkdir -p $(LAYOUT_DIR)
+start=$$(date +%s); \
+env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+  || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+echo "layout $(1): $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/times.txt
+endef
