@@ -1,0 +1,75 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macros, pins and taps of the dcf block
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+require_file $netlist_file
+load_libraries
+read_verilog $netlist_file
+link_design $design_name
+apply_dont_use
+load_timing
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ============================================================================
+# Core size from the netlist area
+# ============================================================================
+
+# Utilization counts standard cells and macros over the core area.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site        [find_site $site_name]
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+
+set core_area   [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
+set core_width  [expr {sqrt($core_area * $core_aspect)}]
+set core_height [expr {$core_width / $core_aspect}]
+set site_count  [expr {int(ceil($core_width / $site_width))}]
+set row_count   [expr {int(ceil($core_height / $row_height))}]
+set core_width  [expr {$site_count * $site_width}]
+set core_height [expr {$row_count * $row_height}]
+
+# The margin is rounded to whole sites and rows so that no row is lost.
+set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+puts [format "netlist area: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "core: %.2f x %.2f um (%d rows of %d sites), utilization %.2f %%" \
+  $core_width $core_height $row_count $site_count \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y \
+                   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
+  -site $site_name
+source $platform_dir/make_tracks.tcl
+
+# ============================================================================
+# Macros, pins and taps
+# ============================================================================
+
+source $project_root/flow/macros.tcl
+source $project_root/flow/pins.tcl
+
+tapcell -distance $tap_distance -tapcell_master $tap_master
+
+report_design_area
+save_stage 1_floorplan

@@ -1,0 +1,29 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of a saved stage, drawn from its DEF
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set stage    [setting_from_env PICTURE_STAGE 5_place]
+set picture  [setting_from_env PICTURE_FILE $layout_dir/$stage.png]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_def $layout_dir/$stage.def
+
+# Cells and macros as outlines, without the power grid and routing layers
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Blockages/*" visible true
+
+# The offscreen renderer has no window size, so the area is given.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+save_image -area $area -width 1200 $picture
+puts "picture $picture"

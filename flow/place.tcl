@@ -1,0 +1,52 @@
+# ============================================================================
+# place.tcl
+# Timing-driven placement of the stitched dcf block
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 4_scan_stitch
+load_timing
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# Goes on from the placement that the chains were stitched on.
+global_placement -timing_driven -skip_initial_place \
+  -density $place_density -random_seed $place_seed
+
+# ============================================================================
+# Design repair
+# ============================================================================
+
+# The fanout bound gives scan_en and the resets a buffer tree.
+set_max_fanout $scan_enable_max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+  -digits 3 > $report_dir/place_setup.txt
+report_checks -path_delay max -format end -group_path_count 40 > $report_dir/place_setup_ends.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
+
+save_stage 5_place
+write_verilog $layout_dir/placed.v

@@ -1,0 +1,110 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of the dcf block, by stage
+# ============================================================================
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ============================================================================
+# Inputs and outputs
+# ============================================================================
+
+set design_name   dcf
+set project_root  [file normalize [file join [file dirname [info script]] ..]]
+set layout_dir    [file normalize [setting_from_env LAYOUT_DIR $project_root/build/layout]]
+set netlist_file  [setting_from_env NETLIST       $project_root/build/synth/dcf.v]
+set sdc_file      [setting_from_env LAYOUT_SDC    $project_root/constraints/dcf_flow.sdc]
+set dont_use_file [setting_from_env DONT_USE_FILE $project_root/build/cells/dont_use.txt]
+set thread_count  [setting_from_env THREADS       4]
+set report_dir    $layout_dir/reports
+
+file mkdir $layout_dir $report_dir
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_masters  {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set slow_lib      $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib      $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# The SRAM Liberty views set a 0.04 ns slew limit on address and mask pins
+# that no cell meets, so the flow reads the build's run-time copies without it.
+set view_dir      [setting_from_env KIT_VIEW_DIR $project_root/build/kit/lib]
+set sram_lefs     {}
+set sram_libs     {}
+foreach master $sram_masters {
+  lappend sram_lefs $sram_dir/lef/$master.lef
+  lappend sram_libs $view_dir/${master}_TT_1p8V_25C.lib
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site_name         unithd
+set core_utilization  48.0
+set core_aspect       1.25
+set core_margin       10.0
+set macro_channel     60.0
+set macro_top_grid    6.9
+set macro_top_offset  0.8
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set pin_corner_keepout   80.0
+
+# ============================================================================
+# Taps and power grid
+# ============================================================================
+
+set tap_master        sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance      14
+set power_net         VPWR
+set ground_net        VGND
+set rail_width        0.48
+set strap4_width      1.6
+set strap4_pitch      50.0
+set strap5_width      3.2
+set strap5_pitch      50.0
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set signal_layer_min  met1
+set signal_layer_max  met4
+set power_layers      {met1 met4 met5}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chain_count  8
+set scan_enable_port  scan_en
+set scan_in_prefix    scan_in
+set scan_out_prefix   scan_out
+set lockup_master     sky130_fd_sc_hd__dlxtn_1
+set scan_enable_max_fanout 20
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density     0.55
+set place_seed        1

@@ -1,0 +1,713 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Floorplan, pin, layer and scan targets of the layout
+# ============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+# ============================================================================
+# Targets of the specification
+# ============================================================================
+
+UTILIZATION_PCT = 48.0
+UTILIZATION_TOLERANCE = 0.5
+ASPECT = 1.25
+ASPECT_TOLERANCE = 0.01
+CHANNEL_UM = 60.0
+SCAN_CHAINS = 8
+SIGNAL_LAYERS = ("met1", "met4")
+POWER_LAYERS = {"met1", "met4", "met5"}
+SUPPLY_PIN_LAYER = "met5"
+LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
+MANUFACTURING_GRID = 5
+
+# Macro, its place in the data flow and its orientation
+MACROS = {
+    "u_p1_a/u_delay_line/u_macro":   ("west", "north", "MX"),
+    "u_gi_a/u_window/u_macro":       ("west", "north", "MX"),
+    "u_p1_b/u_delay_line/u_macro":   ("west", "south", "R0"),
+    "u_gi_b/u_window/u_macro":       ("west", "south", "R0"),
+    "u_align_a/u_delay_line/u_macro": ("top", "north", "MX"),
+    "u_align_b/u_delay_line/u_macro": ("top", "north", "MX"),
+    "u_pilot_a/u_store0/u_macro":    ("east", "north", "R180"),
+    "u_pilot_a/u_store1/u_macro":    ("east", "north", "R180"),
+    "u_pilot_b/u_store1/u_macro":    ("east", "south", "MY"),
+    "u_pilot_b/u_store0/u_macro":    ("east", "south", "MY"),
+}
+EAST_ORDER = ["u_pilot_a/u_store0/u_macro", "u_pilot_a/u_store1/u_macro",
+              "u_pilot_b/u_store1/u_macro", "u_pilot_b/u_store0/u_macro"]
+
+# Port edge by interface
+PIN_SIDES = [
+    (r"^smp_", "W"),
+    (r"^fft_", "N"),
+    (r"^dmp_", "E"),
+    (r"^cfg_", "S"),
+    (r"^(clk_core|clk_sample|rst_core_n|rst_sample_n|scan_en|test_mode|scan_in|scan_out)\b", "S"),
+]
+
+DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+              "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<26} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def fatal(message):
+    print(f"FAIL  {'input':<26} {message}")
+    sys.exit(1)
+
+
+# ============================================================================
+# LEF
+# ============================================================================
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        if not os.path.exists(path):
+            fatal(f"missing LEF {path}")
+        text = open(path).read()
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?", body)
+            pins = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            masters[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": " ".join(part for part in kind.groups() if part) if kind else "",
+                "pins": pins,
+            }
+    return masters
+
+
+# ============================================================================
+# DEF
+# ============================================================================
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    if not match:
+        fatal(f"no {name} section")
+    return match.group(1)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    if not os.path.exists(path):
+        fatal(f"missing DEF {path}")
+    text = open(path).read()
+    design = {}
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        fatal(f"{path} has no UNITS or DIEAREA")
+    design["dbu"] = int(units.group(1))
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      text, re.M)
+    if not rows:
+        fatal(f"{path} has no rows")
+    design["rows"] = [tuple(int(value) for value in row) for row in rows]
+
+    components = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section(text, "COMPONENTS"), re.S | re.M):
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        components[unescape(name)] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);", section(text, "PINS"), re.S | re.M):
+        name, net, rest = match.groups()
+        layer = re.search(r"LAYER\s+(\S+)", rest)
+        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        direction = re.search(r"DIRECTION\s+(\w+)", rest)
+        pins[unescape(name)] = {
+            "net": unescape(net),
+            "special": "+ SPECIAL" in rest,
+            "layers": set(re.findall(r"LAYER\s+(\S+)", rest)),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "direction": direction.group(1) if direction else "",
+        }
+    design["pins"] = pins
+
+    blockages = []
+    blockage_text = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
+    if blockage_text:
+        for match in re.finditer(r"PLACEMENT(.*?)RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 blockage_text.group(1)):
+            blockages.append((int(match.group(2)), int(match.group(3)), int(match.group(4)),
+                              int(match.group(5)), "SOFT" in match.group(1)))
+    design["blockages"] = blockages
+
+    special_layers = defaultdict(set)
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.S | re.M)
+    if special:
+        for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", special.group(1), re.S | re.M):
+            for segment in re.split(r"\b(?:ROUTED|NEW)\s+", match.group(2))[1:]:
+                # a wire has two points, a via one point and its name, and
+                # DRCFILL patches belong to via stacks
+                if len(re.findall(r"\(", segment)) >= 2 and "DRCFILL" not in segment:
+                    special_layers[unescape(match.group(1))].add(segment.split()[0])
+    design["special_layers"] = special_layers
+
+    nets = {}
+    signal_layers = set()
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section(text, "NETS"), re.S | re.M):
+        body = match.group(2)
+        wiring = body.split("+ ROUTED", 1)
+        connections = [(unescape(inst), pin) for inst, pin in
+                       re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", wiring[0])]
+        nets[unescape(match.group(1))] = connections
+        if len(wiring) > 1:
+            signal_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", "+ ROUTED" + wiring[1]))
+    design["nets"] = nets
+    design["signal_layers"] = signal_layers
+    return design
+
+
+def read_settings(path):
+    if not os.path.exists(path):
+        fatal(f"missing settings {path}")
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            value = match.group(2)
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1].split()
+            settings[match.group(1)] = value
+    return settings
+
+
+def setting(settings, name):
+    if name not in settings:
+        fatal(f"settings have no {name}")
+    return settings[name]
+
+
+# ============================================================================
+# Geometry
+# ============================================================================
+
+def core_box(design):
+    boxes = []
+    for x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        boxes.append((x, y, x + count_x * step_x, y + count_y * step_y))
+    left = min(box[0] for box in boxes)
+    bottom = min(box[1] for box in boxes)
+    return left, bottom, max(box[2] for box in boxes), max(box[3] for box in boxes), boxes
+
+
+def placed_box(component, master):
+    width = round(master["width"] * 1000)
+    height = round(master["height"] * 1000)
+    if DEF_ORIENT.get(component["orient"], "R0") in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def gap(first, second):
+    dx = max(second[0] - first[2], first[0] - second[2])
+    dy = max(second[1] - first[3], first[1] - second[3])
+    return max(dx, dy)
+
+
+def is_tap(master_name):
+    return "tapvpwrvgnd" in master_name
+
+
+def is_physical(master_name):
+    return re.search(r"__(tapvpwrvgnd|fill|decap|diode)", master_name) is not None
+
+
+def is_buffer(master_name):
+    return re.search(r"__(clk)?(buf|inv)_", master_name) is not None
+
+
+# ============================================================================
+# Floorplan checks
+# ============================================================================
+
+def check_floorplan(check, floorplan, masters):
+    dbu = floorplan["dbu"]
+    left, bottom, right, top, _ = core_box(floorplan)
+    core_area = (right - left) * (top - bottom) / dbu / dbu
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in floorplan["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            fatal(f"no LEF for {component['master']}")
+        area = master["width"] * master["height"]
+        if master["class"].startswith("BLOCK"):
+            macro_area += area
+        elif not is_physical(component["master"]):
+            cell_area += area
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    check.result("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.2f} % of the core at the floorplan (cells {cell_area:.0f} um2, "
+                 f"macros {macro_area:.0f} um2), target {UTILIZATION_PCT} %")
+
+    die = floorplan["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    core_aspect = (right - left) / (top - bottom)
+    check.result("outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE
+                 and abs(core_aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+                 f"die {(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, "
+                 f"width:height {aspect:.4f}, core {core_aspect:.4f}, target {ASPECT}")
+
+
+def find_macros(check, design, masters):
+    found = {}
+    for path in MACROS:
+        pattern = re.compile("^" + path.replace("/", "[./]") + "$")
+        hits = [name for name, component in design["components"].items()
+                if pattern.match(name) and masters[component["master"]]["class"].startswith("BLOCK")]
+        if len(hits) != 1:
+            check.result("macros", False, f"{path} matched {len(hits)} instances")
+            continue
+        found[path] = hits[0]
+    blocks = [name for name, component in design["components"].items()
+              if masters[component["master"]]["class"].startswith("BLOCK")]
+    check.result("macros", len(found) == len(MACROS) and len(blocks) == len(MACROS),
+                 f"{len(found)} of {len(MACROS)} macros found by name, {len(blocks)} blocks in all")
+    return found
+
+
+def check_macros(check, design, masters, found):
+    dbu = design["dbu"]
+    channel = round(CHANNEL_UM * dbu)
+    left, bottom, right, top, _ = core_box(design)
+    site = design["rows"][0][4]
+    boxes = {}
+    for path, name in found.items():
+        component = design["components"][name]
+        boxes[path] = placed_box(component, masters[component["master"]])
+
+    # orientation and status
+    wrong = [f"{path} {DEF_ORIENT.get(design['components'][name]['orient'])} (not {MACROS[path][2]})"
+             for path, name in found.items()
+             if DEF_ORIENT.get(design["components"][name]["orient"]) != MACROS[path][2]]
+    check.result("macro orientation", not wrong, "; ".join(wrong) or "every macro turned toward its logic")
+    loose = [path for path, name in found.items()
+             if design["components"][name]["status"] not in ("FIXED", "FIRM")]
+    check.result("macro status", not loose, ", ".join(loose) or "every macro fixed")
+
+    # grid
+    off_grid = [path for path, box in boxes.items()
+                if box[0] % MANUFACTURING_GRID or box[1] % MANUFACTURING_GRID or (box[0] - left) % site]
+    check.result("macro grid", not off_grid, ", ".join(off_grid) or "on the manufacturing grid, x on the site grid")
+
+    # channels to the core edge and between macros
+    narrow = []
+    for path, box in boxes.items():
+        edges = {"W": box[0] - left, "S": box[1] - bottom, "E": right - box[2], "N": top - box[3]}
+        for edge, distance in edges.items():
+            if distance < channel:
+                narrow.append(f"{path} {edge} edge {distance / dbu:.2f} um from the core edge")
+    paths = list(boxes)
+    for index, first in enumerate(paths):
+        for second in paths[index + 1:]:
+            distance = gap(boxes[first], boxes[second])
+            if distance < channel:
+                narrow.append(f"{first} and {second} {distance / dbu:.2f} um apart")
+    check.result("macro channels", not narrow, "; ".join(narrow) or f"at least {CHANNEL_UM} um on every edge")
+
+    # keep-outs over the channels
+    soft = [blockage for blockage in design["blockages"] if blockage[4]]
+    uncovered = []
+    for path, box in boxes.items():
+        wanted = (max(left, box[0] - channel), max(bottom, box[1] - channel),
+                  min(right, box[2] + channel), min(top, box[3] + channel))
+        if not any(b[0] <= wanted[0] and b[1] <= wanted[1] and b[2] >= wanted[2] and b[3] >= wanted[3]
+                   for b in soft):
+            uncovered.append(path)
+    check.result("channel keep-outs", not uncovered,
+                 ", ".join(uncovered) or f"{len(soft)} soft blockages cover every channel")
+
+    # data-flow positions
+    middle = (bottom + top) / 2
+    misplaced = []
+    for path, box in boxes.items():
+        column, half, _ = MACROS[path]
+        centre = (box[1] + box[3]) / 2
+        if half == "north" and centre < middle or half == "south" and centre > middle:
+            misplaced.append(f"{path} not in the {half} half")
+        if column == "west" and not channel <= box[0] - left < channel + dbu:
+            misplaced.append(f"{path} not in the west column")
+        if column == "east" and not channel <= right - box[2] < channel + dbu:
+            misplaced.append(f"{path} not in the east column")
+    east = [boxes[path][1] for path in EAST_ORDER if path in boxes]
+    if east != sorted(east, reverse=True):
+        misplaced.append("pilot stores not ordered A0, A1, B1, B0 from the top")
+    top_row = [path for path in ("u_align_a/u_delay_line/u_macro", "u_align_b/u_delay_line/u_macro")
+               if path in boxes and top - boxes[path][3] < channel + 7 * dbu]
+    row_need = (masters["sky130_sram_1kbyte_1rw1r_8x1024_8"]["width"]
+                + 3 * masters["sky130_sram_2kbyte_1rw1r_32x512_8"]["width"] + 5 * CHANNEL_UM)
+    fits = row_need <= (right - left) / dbu
+    if "u_align_a/u_delay_line/u_macro" not in top_row:
+        misplaced.append("aligner A not under the north edge")
+    if fits and len(top_row) != 2:
+        misplaced.append(f"top row fits ({row_need:.1f} um) but an aligner left it")
+    if not fits and len(top_row) != 1:
+        misplaced.append(f"top row needs {row_need:.1f} um but both aligners are in it")
+    check.result("macro data flow", not misplaced,
+                 "; ".join(misplaced) or f"front ends west, aligners north ({len(top_row)} in the top row, "
+                 f"which needs {row_need:.1f} of {(right - left) / dbu:.1f} um), pilot stores east")
+
+
+def check_cells_in_channels(check, design, masters, found):
+    # Channel area is taken in bins of 10 um, so overlapping keep-outs and
+    # the macros themselves count once and not at all.
+    dbu = design["dbu"]
+    step = 10 * dbu
+    macro_boxes = []
+    for name in found.values():
+        component = design["components"][name]
+        macro_boxes.append(placed_box(component, masters[component["master"]]))
+    soft = [blockage for blockage in design["blockages"] if blockage[4]]
+    channel_bins = set()
+    for left, bottom, right, top, _ in soft:
+        for x in range(left // step, (right - 1) // step + 1):
+            for y in range(bottom // step, (top - 1) // step + 1):
+                centre_x = x * step + step // 2
+                centre_y = y * step + step // 2
+                if not any(b[0] <= centre_x <= b[2] and b[1] <= centre_y <= b[3] for b in macro_boxes):
+                    channel_bins.add((x, y))
+    cell_area = 0.0
+    count = 0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if master["class"].startswith("BLOCK") or is_physical(component["master"]) or component["x"] is None:
+            continue
+        x = int(component["x"] + master["width"] * dbu / 2)
+        y = int(component["y"] + master["height"] * dbu / 2)
+        if (x // step, y // step) in channel_bins:
+            cell_area += master["width"] * master["height"]
+            count += 1
+    channel_area = len(channel_bins) * 100.0
+    density = 100.0 * cell_area / channel_area if channel_area else 100.0
+    # Cells drawn to macro pins and ports (ties, capture registers, buffers)
+    # may stand in a channel. A channel counts as filled once its cells take
+    # over 5 % of it, a tenth of the density the placer aims at elsewhere.
+    check.result("channel fill", channel_area > 0 and density <= 5.0,
+                 f"{count} cells, {cell_area:.0f} um2 in {channel_area:.0f} um2 of channels ({density:.2f} %)")
+
+
+def check_pins(check, design):
+    dbu = design["dbu"]
+    die = design["die"]
+    wrong = []
+    unplaced = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["x"] is None:
+            unplaced.append(name)
+            continue
+        distances = {"W": pin["x"] - die[0], "E": die[2] - pin["x"], "S": pin["y"] - die[1], "N": die[3] - pin["y"]}
+        side = min(distances, key=distances.get)
+        wanted = next((edge for pattern, edge in PIN_SIDES if re.search(pattern, name)), None)
+        if wanted is None:
+            wrong.append(f"{name} belongs to no interface")
+        elif side != wanted or distances[side] > dbu:
+            wrong.append(f"{name} on {side} (not {wanted})")
+        if LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(SIGNAL_LAYERS[1]):
+            wrong.append(f"{name} on {pin['layer']}")
+    count = sum(1 for pin in design["pins"].values() if not pin["special"])
+    check.result("pin sides", not wrong and not unplaced and count > 0,
+                 "; ".join(wrong[:8] + unplaced[:8]) or
+                 f"{count} ports: samples west, FFT north, demapper east, configuration, clocks and test south")
+
+
+def check_layers(check, design, settings):
+    low = setting(settings, "signal_layer_min")
+    high = setting(settings, "signal_layer_max")
+    power = set(setting(settings, "power_layers"))
+    problems = []
+    if (low, high) != SIGNAL_LAYERS:
+        problems.append(f"settings route signals on {low} to {high}")
+    if power != POWER_LAYERS:
+        problems.append(f"settings put power on {sorted(power)}")
+    top = LAYER_ORDER.index(SIGNAL_LAYERS[1])
+    high_signal = [layer for layer in design["signal_layers"] if LAYER_ORDER.index(layer) > top]
+    if high_signal:
+        problems.append(f"signal wires on {sorted(high_signal)}")
+    supply_nets = [name for name, pin in design["pins"].items() if pin["special"]]
+    for net in ("VPWR", "VGND"):
+        layers = design["special_layers"].get(net, set())
+        if not layers:
+            problems.append(f"{net} has no grid")
+        elif not layers <= POWER_LAYERS:
+            problems.append(f"{net} wires on {sorted(layers - POWER_LAYERS)}")
+        pins = [pin for pin in design["pins"].values() if pin["special"] and pin["net"] == net]
+        if not pins or any(pin["layers"] != {SUPPLY_PIN_LAYER} for pin in pins):
+            problems.append(f"{net} block pins not on {SUPPLY_PIN_LAYER} alone")
+    check.result("routing layers", not problems,
+                 "; ".join(problems) or f"signals {low} to {high}, grid on {sorted(power)}, "
+                 f"supply pins {SUPPLY_PIN_LAYER} ({len(supply_nets)} nets)")
+
+
+# ============================================================================
+# Scan checks
+# ============================================================================
+
+def check_scan(check, design, masters, settings):
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    port_net = {name: pin["net"] for name, pin in design["pins"].items()}
+
+    def master_of(inst):
+        return components[inst]["master"] if inst in components else ""
+
+    def direction(inst, pin):
+        return masters[master_of(inst)]["pins"].get(pin, "INOUT") if inst != "PIN" else ""
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif direction(inst, pin) == "OUTPUT":
+                return (inst, pin)
+        return None
+
+    def is_scan_flop(inst):
+        return re.search(r"__s(e)?df[a-z]+_\d+$", master_of(inst)) is not None
+
+    def is_latch(inst):
+        return re.search(r"__dlx[a-z]+_\d+$", master_of(inst)) is not None
+
+    def clock_of(inst, pin):
+        edge = "rise" if pin != "CLK_N" and pin != "GATE_N" else "fall"
+        net = pin_net.get((inst, pin))
+        for _ in range(64):
+            if net is None:
+                return None
+            source = driver(net)
+            if source is None:
+                return None
+            cell, out = source
+            if cell == "PIN":
+                return f"{out}:{edge}"
+            master = master_of(cell)
+            if re.search(r"__s?dlclkp_", master):
+                net = pin_net.get((cell, "CLK"))
+            elif re.search(r"__(clk)?buf_", master):
+                net = pin_net.get((cell, "A"))
+            elif re.search(r"__(clk)?inv_", master):
+                edge = "fall" if edge == "rise" else "rise"
+                net = pin_net.get((cell, "A"))
+            else:
+                return None
+        return None
+
+    def register_clock(inst):
+        pin = "CLK" if "CLK" in masters[master_of(inst)]["pins"] else "CLK_N"
+        return clock_of(inst, pin)
+
+    def successors(net):
+        # chain pins reached from a net through buffers
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN":
+                    if pin.startswith(scan_out_prefix + "["):
+                        found.append(("PIN", pin))
+                elif pin == "SCD" and is_scan_flop(inst):
+                    found.append((inst, pin))
+                elif pin == "D" and is_latch(inst) and inst.startswith("scan_lockup"):
+                    found.append((inst, pin))
+                elif pin == "A" and is_buffer(master_of(inst)):
+                    out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
+                    if out:
+                        pending.append(out)
+        return found
+
+    def is_first_stage(inst, clock):
+        if "first_stage" in inst:
+            return True
+        net = pin_net.get((inst, "D"))
+        for _ in range(16):
+            source = driver(net) if net else None
+            if source is None or source[0] == "PIN":
+                return False
+            cell = source[0]
+            if is_buffer(master_of(cell)):
+                net = pin_net.get((cell, "A"))
+                continue
+            return is_scan_flop(cell) and register_clock(cell) != clock
+        return False
+
+    chain_count = int(setting(settings, "scan_chain_count"))
+    scan_in_prefix = setting(settings, "scan_in_prefix")
+    scan_out_prefix = setting(settings, "scan_out_prefix")
+    scan_registers = [name for name in components if is_scan_flop(name)]
+    problems = []
+    if chain_count != SCAN_CHAINS:
+        problems.append(f"settings ask for {chain_count} chains")
+
+    lengths = []
+    lockups = 0
+    stitched = set()
+    for chain in range(SCAN_CHAINS):
+        port = f"{scan_in_prefix}[{chain}]"
+        if port not in port_net:
+            problems.append(f"no port {port}")
+            continue
+        net = port_net[port]
+        previous_clock = None
+        members = []
+        ended = None
+        for _ in range(len(components) + 1):
+            nexts = successors(net)
+            if len(nexts) != 1:
+                problems.append(f"chain {chain} forks or breaks after {len(members)} registers "
+                                f"({len(nexts)} successors)")
+                break
+            inst, pin = nexts[0]
+            if inst == "PIN":
+                ended = pin
+                break
+            if pin == "D":
+                latch_clock = clock_of(inst, "GATE_N")
+                if previous_clock is None or latch_clock is None or \
+                        latch_clock.split(":")[0] != previous_clock.split(":")[0]:
+                    problems.append(f"chain {chain} lock-up {inst} not on the launching clock")
+                lockups += 1
+                net = pin_net.get((inst, "Q"))
+                previous_clock = "latch:" + (previous_clock or "")
+                continue
+            clock = register_clock(inst)
+            if clock is None:
+                problems.append(f"chain {chain} register {inst} has no traceable clock")
+            if previous_clock and not previous_clock.startswith("latch:") and clock != previous_clock:
+                problems.append(f"chain {chain} changes clock at {inst} without a lock-up latch")
+            if inst in stitched:
+                problems.append(f"chain {chain} loops at {inst}")
+                break
+            stitched.add(inst)
+            members.append(inst)
+            previous_clock = clock
+            net = pin_net.get((inst, "Q"))
+        if ended != f"{scan_out_prefix}[{chain}]":
+            problems.append(f"chain {chain} from {port} ends at {ended}")
+        if members and is_first_stage(members[-1], register_clock(members[-1])):
+            problems.append(f"chain {chain} ends on synchronizer first stage {members[-1]}")
+        lengths.append(len(members))
+
+    missing = len(scan_registers) - len(stitched)
+    if missing:
+        problems.append(f"{missing} scan registers in no chain")
+    if lengths and max(lengths) - min(lengths) > 1:
+        problems.append(f"chain lengths {min(lengths)} to {max(lengths)}")
+    check.result("scan chains", not problems and len(lengths) == SCAN_CHAINS,
+                 "; ".join(problems[:8]) or
+                 f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} registers, "
+                 f"{len(stitched)} registers, {lockups} lock-up latches")
+
+    # scan enable tree
+    enable = setting(settings, "scan_enable_port")
+    limit = int(setting(settings, "scan_enable_max_fanout"))
+    reached = set()
+    worst = 0
+    pending = [port_net.get(enable)]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        loads = [(inst, pin) for inst, pin in nets.get(net, []) if inst != "PIN"]
+        worst = max(worst, len(loads))
+        for inst, pin in loads:
+            if pin == "SCE":
+                reached.add(inst)
+            elif pin == "A" and is_buffer(master_of(inst)):
+                pending.append(pin_net.get((inst, "X")) or pin_net.get((inst, "Y")))
+    unreached = [name for name in scan_registers if name not in reached]
+    check.result("scan enable tree", not unreached and worst <= limit and len(seen) > 1,
+                 f"{len(reached)} enable pins over {len(seen)} nets, largest fanout {worst} "
+                 f"(limit {limit}), {len(unreached)} scan registers not reached")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds the layout to its floorplan and scan targets.")
+    parser.add_argument("--floorplan", default="build/layout/1_floorplan.def")
+    parser.add_argument("--placed", default="build/layout/5_place.def")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd", "lef")
+    srams = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_sram_macros", "lef")
+    masters = read_lef([os.path.join(platform, "sky130_fd_sc_hd_merged.lef"),
+                        os.path.join(srams, "sky130_sram_1kbyte_1rw1r_8x1024_8.lef"),
+                        os.path.join(srams, "sky130_sram_2kbyte_1rw1r_32x512_8.lef")])
+    settings = read_settings(args.settings)
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    for design in (floorplan, placed):
+        unknown = {c["master"] for c in design["components"].values()} - set(masters)
+        if unknown:
+            fatal(f"no LEF for {sorted(unknown)[:5]}")
+
+    check = Check()
+    check_floorplan(check, floorplan, masters)
+    found = find_macros(check, placed, masters)
+    check_macros(check, placed, masters, found)
+    check_cells_in_channels(check, placed, masters, found)
+    check_pins(check, placed)
+    check_layers(check, placed, settings)
+    check_scan(check, placed, masters, settings)
+
+    print(f"{'FAIL' if check.failures else 'PASS'}  floorplan check, {check.failures} failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
