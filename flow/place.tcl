@@ -50,3 +50,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 save_stage 5_place
 write_verilog $layout_dir/placed.v
+
+# ============================================================================
+# Congestion estimate
+# ============================================================================
+
+# A global route of the placement, for its congestion report only. The
+# database is not saved again, so routing starts afresh in its own stage.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt

@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_trace.tcl
-# Net queries shared by the scan swap and stitch
+# Net queries of the scan swap and stitch
 # ============================================================================
 
 proc net_driver {net} {
