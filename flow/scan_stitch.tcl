@@ -151,6 +151,11 @@ proc drive_scan_out {port net} {
   }
 }
 
+if {[$db findMaster $lockup_master] eq "NULL" || [is_dont_use $lockup_master]} {
+  puts stderr "ERROR: lock-up latch $lockup_master is not an approved cell"
+  exit 1
+}
+
 set lockup_count 0
 set report [open $report_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
