@@ -1,0 +1,665 @@
+# ============================================================================
+# make_cases.py
+# Writes the top-level testbench cases from the unit models
+# ============================================================================
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# model/signal.py hides the standard signal module while model/ leads the
+# search path, so the models are imported as a package from the project root.
+sys.path = [entry for entry in sys.path if Path(entry or ".").resolve() != ROOT / "model"]
+sys.path.insert(0, str(ROOT))
+
+from model import cell_path as cell_model          # noqa: E402
+from model import config as config_model           # noqa: E402
+from model import framing as framing_model         # noqa: E402
+from model import front_end as front_end_model     # noqa: E402
+from model import signal as test_signal            # noqa: E402
+
+# ============================================================================
+# Bench figures
+# ============================================================================
+
+FORMAT_VERSION = 1
+CORE_PS        = 12500
+SAMPLE_PS      = 27340
+CAPACITY_PS    = 25000
+
+LEVEL      = 512.0
+CELL_GAIN  = 0.5
+CELL_LIMIT = 2047
+LEAD_IN    = 1200
+TAIL       = 600
+REF_MARGIN = 8
+REF_SCALE  = 4.0
+
+# The residual bound never exceeds 0.01 carrier spacing, so that an offset the
+# loop leaves for good (0.011 in the sign-bit bias case) fails whatever the
+# model gives.
+RESIDUAL_LIMIT = 0.01
+
+EVENT_CFG_WORD     = 1
+EVENT_RESET_CORE   = 2
+EVENT_RESET_SAMPLE = 3
+EVENT_PAUSE        = 4
+
+CORE_RESET_CYCLES    = 24
+SAMPLE_RESET_CYCLES  = 12
+DRAIN_SLOTS          = 48
+RESUME_SLOTS         = 8
+
+# The sample offered on the first edge after a sample reset meets the capture
+# register still held by its reset synchronizer, so the models never see it.
+FIRST_SAMPLE_AFTER_RESET_TAKEN = False
+
+NEVER_EVENTS = ((1 << config_model.EV_FIFO_OVERFLOW_A) | (1 << config_model.EV_FIFO_OVERFLOW_B)
+                | (1 << config_model.EV_FFT_OVERRUN) | (1 << config_model.EV_TAG_OVERFLOW)
+                | (1 << config_model.EV_CFG_REFUSED) | (1 << config_model.EV_BAD_PACKET))
+
+MODEL_EVENTS = ((1 << config_model.EV_P1_FOUND_A) | (1 << config_model.EV_P1_FOUND_B)
+                | (1 << config_model.EV_BRANCH_MISSING) | (1 << config_model.EV_VOID_SYMBOL)
+                | (1 << config_model.EV_TAG_MISSING))
+
+PATTERN_CODE = {pattern: pattern - 1 for pattern in test_signal.PILOT_PATTERNS}
+
+
+# ============================================================================
+# Case description
+# ============================================================================
+
+@dataclass
+class Piece:
+    kind: str
+    spec: test_signal.FrameSpec
+    symbols: float = None
+    length: int = 0
+
+
+@dataclass
+class Action:
+    piece: int
+    code: int
+    argument: int = 0
+
+
+@dataclass
+class Case:
+    name: str
+    title: str
+    pieces: list
+    channels: tuple
+    actions: list = field(default_factory=list)
+    configs: dict = field(default_factory=dict)
+    sample_ps: int = SAMPLE_PS
+    seed: int = 1
+    reference: bool = False
+    exact_symbols: int = 0
+    residual_from: int = 0
+
+
+def frame_config(spec, threshold=front_end_model.P1_THRESHOLD_DEFAULT):
+    return config_model.config_packets(test_signal.FFT_SIZE_CODE[spec.fft_size], spec.guard_code,
+                                       PATTERN_CODE[spec.pattern], spec.data_symbols,
+                                       threshold=threshold)
+
+
+def lead(spec, length=LEAD_IN):
+    return Piece("filler", spec, length=length)
+
+
+def frame(spec, symbols=None):
+    return Piece("frame", spec, symbols=symbols)
+
+
+def standard_channels(offset_a=0.21, offset_b=-0.13, delay_b=23, noise_db=-30.0):
+    branch_a = test_signal.Channel(gain_db=0.0, delay=0,
+                                   echoes=[(3, 0.25 * np.exp(0.7j)), (11, 0.12 * np.exp(-2.0j))],
+                                   offset=offset_a / 1024, phase=0.3, noise_db=noise_db)
+    branch_b = test_signal.Channel(gain_db=-2.0, delay=delay_b,
+                                   echoes=[(5, 0.3 * np.exp(2.1j))],
+                                   offset=offset_b / 1024, phase=1.9, noise_db=noise_db + 2)
+    return branch_a, branch_b
+
+
+def spec(size, guard, pattern, data_symbols):
+    return test_signal.FrameSpec(size, guard, pattern, data_symbols)
+
+
+GI_1_32, GI_1_16, GI_1_8, GI_1_4 = 1, 2, 4, 6
+
+
+def case_list():
+    workload = spec(2048, GI_1_32, 7, 2)
+    capacity = spec(1024, GI_1_4, 1, 4)
+    core = spec(1024, GI_1_8, 2, 4)
+    sample = spec(1024, GI_1_8, 3, 4)
+    pressure = spec(1024, GI_1_16, 4, 4)
+    before = spec(1024, GI_1_16, 4, 1)
+    after = spec(2048, GI_1_32, 7, 1)
+    fade = spec(1024, GI_1_8, 2, 4)
+    edge = spec(2048, GI_1_4, 1, 2)
+    exact = spec(1024, GI_1_16, 5, 4)
+    pn = spec(1024, GI_1_8, 3, 4)
+    residual = spec(2048, GI_1_8, 3, 4)
+
+    faded_a, faded_b = standard_channels()
+    faded_b.gain_db = -15.0
+    faded_b.noise_db = -12.0
+    # the offset steps by a tenth of a carrier after the first P2 symbol, so the loop has to pull it in
+    stepped = standard_channels(offset_a=0.44 / 2, offset_b=-0.31 / 2, noise_db=-24.0)
+    step_at = LEAD_IN + test_signal.P1_LENGTH + residual.fft_size + residual.guard
+    stepped[0].step = 0.1 / residual.fft_size
+    stepped[0].step_at = step_at
+    stepped[1].step = -0.08 / residual.fft_size
+    stepped[1].step_at = step_at + stepped[1].delay
+    clean_a = test_signal.Channel(offset=0.17 / 1024, phase=0.4, noise_db=-60.0)
+    clean_b = test_signal.Channel(gain_db=-1.0, delay=9, offset=-0.08 / 1024, phase=2.2, noise_db=-60.0)
+
+    return [
+        Case("workload", "2K GI 1/32 PP7 frame, both clocks at their stated periods",
+             [lead(workload), frame(workload), lead(workload, TAIL)], standard_channels(), seed=11),
+        Case("capacity", "1K GI 1/4 PP1, samples every 8 core cycles",
+             [lead(capacity), frame(capacity, 6.0), lead(capacity, TAIL)], standard_channels(),
+             sample_ps=CAPACITY_PS, seed=12),
+        Case("reset_core", "1K GI 1/8 PP2, core reset in the fourth symbol, then a new frame",
+             [lead(core), frame(core, 3.4), lead(core), frame(core, 4.0), lead(core, TAIL)],
+             standard_channels(),
+             actions=[Action(2, EVENT_RESET_CORE, CORE_RESET_CYCLES)], seed=13),
+        Case("reset_sample", "1K GI 1/8 PP3, sample reset in the fourth symbol, then a new frame",
+             [lead(sample), frame(sample, 3.5), lead(sample), frame(sample, 4.0), lead(sample, TAIL)],
+             standard_channels(),
+             actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
+                      Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)], seed=14),
+        Case("backpressure", "1K GI 1/16 PP4, every ready toggling each cycle",
+             [lead(pressure), frame(pressure, 6.0), lead(pressure, TAIL)], standard_channels(), seed=15),
+        Case("cfg_change", "1K GI 1/16 PP4 frame, then 2K GI 1/32 PP7 set in mid-frame",
+             [lead(before), frame(before), frame(after), lead(after, TAIL)], standard_channels(),
+             configs={2: after}, seed=16),
+        Case("fade", "1K GI 1/8 PP2, branch b faded by 15 dB",
+             [lead(fade), frame(fade, 4.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
+        Case("offset", "1K GI 1/8 PP2, branch b 600 samples behind branch a",
+             [lead(fade), frame(fade, 4.0), lead(fade, TAIL)], standard_channels(delay_b=600), seed=18),
+        Case("band_edge", "2K GI 1/4 PP1 frame, grid spacing 3 up to both band edges",
+             [lead(edge), frame(edge), lead(edge, TAIL)], standard_channels(), seed=19),
+        Case("p1_exact", "1K GI 1/16 PP5, clean signal, P1 position and first P2 window",
+             [lead(exact), frame(exact, 3.0), lead(exact, TAIL)], (clean_a, clean_b),
+             reference=True, exact_symbols=1, seed=20),
+        Case("pn_frame", "1K GI 1/8 PP3 frame of 20 symbols, pn(l) = 1 in nine",
+             [lead(pn), frame(pn), lead(pn, TAIL)], standard_channels(), seed=21),
+        Case("cfo_residual", "2K GI 1/8 PP3, offsets of 0.44 and -0.31 carrier, steps after P2 symbol 0",
+             [lead(residual), frame(residual, 10.0), lead(residual, TAIL)], stepped,
+             reference=True, residual_from=6, seed=22),
+    ]
+
+
+# ============================================================================
+# Stimulus
+# ============================================================================
+
+@dataclass
+class Stimulus:
+    samples: np.ndarray
+    clean: list
+    piece_start: list
+    frames: list
+
+
+def build_stimulus(case, rng):
+    transmitted = []
+    piece_start = []
+    frames = []
+    position = 0
+    for piece in case.pieces:
+        piece_start.append(position)
+        spec = piece.spec
+        if piece.kind == "filler":
+            signal = test_signal.filler(spec.fft_size, spec.guard, piece.length, rng)
+        else:
+            whole = test_signal.make_frame(spec, rng)
+            length = len(whole.samples)
+            if piece.symbols is not None:
+                length = test_signal.P1_LENGTH + int(piece.symbols * (spec.fft_size + spec.guard))
+            signal = whole.samples[:length]
+            frames.append((position, whole))
+        transmitted.append(signal)
+        position += len(signal)
+    piece_start.append(position)
+    transmitted = np.concatenate(transmitted)
+
+    received = []
+    clean = []
+    for channel in case.channels:
+        received.append(test_signal.quantize(channel.apply(transmitted, rng), LEVEL))
+        clean.append(channel.apply(transmitted, rng, clean=True))
+    samples = np.stack([received[0][0], received[0][1], received[1][0], received[1][1]], axis=1)
+    return Stimulus(samples, clean, piece_start, frames)
+
+
+# ============================================================================
+# Model composition
+# ============================================================================
+
+class Registers:
+    """Frame configuration as the configuration unit holds and applies it."""
+
+    def __init__(self):
+        self.applied = dict(config_model.DEFAULT_FRAME_CFG)
+        self.pending = {key: self.applied[key] for key in ("fft_size", "guard", "pilot", "data_symbols")}
+        self.threshold = config_model.DEFAULT_THRESHOLD
+        self.applied_count = 0
+
+    def write(self, words):
+        for position in range(0, len(words), 2):
+            address = (words[position] >> 8) & 0xF
+            value = words[position + 1]
+            if address == config_model.ADDR_MODE:
+                size, guard, pilot = config_model.split_mode(value)
+                self.pending.update(fft_size=size, guard=guard, pilot=pilot)
+            elif address == config_model.ADDR_SYMBOLS:
+                self.pending["data_symbols"] = value & 0xFFF
+            elif address == config_model.ADDR_THRESHOLD:
+                self.threshold = value & 0xFF
+
+    def next_applied(self):
+        if all(self.pending[key] == self.applied[key] for key in self.pending):
+            return dict(self.applied)
+        return dict(self.pending, generation=self.applied["generation"] ^ 1)
+
+    def accept(self):
+        following = self.next_applied()
+        if following["generation"] != self.applied["generation"]:
+            self.applied_count += 1
+        self.applied = following
+
+
+class Composition:
+    """Unit models run sample by sample from one core reset."""
+
+    def __init__(self, words):
+        self.registers = Registers()
+        self.registers.write(words)
+        self.front_ends = [front_end_model.BranchFrontEnd(self.registers.threshold),
+                           front_end_model.BranchFrontEnd(self.registers.threshold)]
+        self.framing = framing_model.Framing()
+        self.framing.set_cfg(self.registers.next_applied())
+        self.n = 0
+        self.pairs = []
+        self.tags = []
+        self.tag_cfg = []
+        self.flags = 0
+        self.accepts = 0
+        self.padded = None
+
+    def write(self, words):
+        self.registers.write(words)
+        for front_end in self.front_ends:
+            front_end.detector.threshold = self.registers.threshold
+        self.framing.set_cfg(self.registers.next_applied())
+
+    def collect(self, events):
+        self.pairs.extend(events["pairs"])
+        for tag in events["tags"]:
+            self.tags.append(tag)
+            self.tag_cfg.append(dict(self.registers.applied))
+        if events["branch_missing"]:
+            self.flags |= 1 << config_model.EV_BRANCH_MISSING
+        if events["void_symbol"]:
+            self.flags |= 1 << config_model.EV_VOID_SYMBOL
+
+    def push(self, sample):
+        i_a, q_a, i_b, q_b = (int(value) for value in sample)
+        out_a = self.front_ends[0].push(self.n, i_a, q_a)
+        out_b = self.front_ends[1].push(self.n, i_b, q_b)
+        p1_a = out_a["p1"][0] if out_a["p1"] is not None else None
+        p1_b = out_b["p1"][0] if out_b["p1"] is not None else None
+        if p1_a is not None:
+            self.flags |= 1 << config_model.EV_P1_FOUND_A
+        if p1_b is not None:
+            self.flags |= 1 << config_model.EV_P1_FOUND_B
+
+        events = self.framing.push(self.n, out_a["drot"][1:], out_b["drot"][1:], p1_a, p1_b)
+        if events["p1_accept"]:
+            # the registers are applied before the tags of the frame are made
+            self.registers.accept()
+            self.accepts += 1
+            self.flags |= 1 << config_model.EV_P1_ACCEPT
+            for front_end in self.front_ends:
+                front_end.fft_size = self.registers.applied["fft_size"]
+            self.framing.set_cfg(self.registers.next_applied())
+        self.collect(events)
+        for branch, gi_n, real, imag in events["gi"]:
+            self.front_ends[branch].gi_vector(gi_n, real, imag)
+        self.n = (self.n + 1) & 0xFFFF
+
+    def sample_reset(self):
+        # a symbol cut by the reset is dropped in the cell path even when its tag went out whole
+        if self.framing.state == framing_model.RUN and self.framing.pair_count:
+            self.padded = len(self.tags) - 1
+        self.collect(self.framing.sample_reset())
+
+
+def symbol_cells(pairs, fft_size_code):
+    size = framing_model.fft_length(fft_size_code)
+    carriers = cell_model.KMAX[fft_size_code] + 1
+    data = np.array(pairs, dtype=np.int64)
+    bins = test_signal.carrier_bins(size, carriers)
+    cells = []
+    for column in (0, 2):
+        spectrum = np.fft.fft(data[:, column] + 1j * data[:, column + 1]) / np.sqrt(size) * CELL_GAIN
+        chosen = spectrum[bins]
+        cells.append(np.stack([np.clip(np.round(chosen.real), -CELL_LIMIT - 1, CELL_LIMIT),
+                               np.clip(np.round(chosen.imag), -CELL_LIMIT - 1, CELL_LIMIT)],
+                              axis=1).astype(np.int64))
+    return cells
+
+
+@dataclass
+class Segment:
+    pairs: list
+    symbols: list
+    cells: list
+    demap: list
+
+
+def split_symbols(composition):
+    """Pairs grouped by symbol, with the cells and demapper cells of each."""
+    path = cell_model.CellPath()
+    symbols = []
+    cells = []
+    demap = []
+    pairs = composition.pairs
+    starts = [index for index, pair in enumerate(pairs) if pair[4]]
+    for number, start in enumerate(starts):
+        tag = dict(composition.tags[number])
+        cfg = composition.tag_cfg[number]
+        size = framing_model.fft_length(cfg["fft_size"])
+        block = pairs[start:start + size]
+        if len(block) < size:
+            symbols.append((size, 0, True))
+            continue
+        if number == composition.padded:
+            tag["kind"] = cell_model.SYM_VOID
+        cells_a, cells_b = symbol_cells([pair[:4] for pair in block], cfg["fft_size"])
+        outputs = path.symbol(tag, cfg, cells_a, cells_b)
+        symbols.append((size, len(cells_a), len(outputs) == 0))
+        cells.extend(zip(cells_a.tolist(), cells_b.tolist()))
+        demap.extend(outputs)
+    return Segment(list(pairs), symbols, cells, demap)
+
+
+# ============================================================================
+# Case run
+# ============================================================================
+
+@dataclass
+class Result:
+    case: Case
+    stimulus: Stimulus
+    samples: np.ndarray
+    events: list
+    segments: list
+    seen: int
+    never: int
+    accepts: int
+    applied: int
+    reads: list
+    reference: list
+    reference_symbols: int
+    residual_bound: float
+    compositions: list
+
+
+def run_case(case):
+    rng = np.random.default_rng(case.seed)
+    stimulus = build_stimulus(case, rng)
+    first = case.pieces[1].spec if case.pieces[0].kind == "filler" else case.pieces[0].spec
+    words = frame_config(first)
+
+    events = [(0, EVENT_CFG_WORD, word) for word in words]
+    for piece, update in case.configs.items():
+        start = stimulus.piece_start[piece]
+        middle = stimulus.piece_start[piece - 1] + (start - stimulus.piece_start[piece - 1]) // 2
+        events += [(middle, EVENT_CFG_WORD, word) for word in frame_config(update)]
+    for action in case.actions:
+        index = stimulus.piece_start[action.piece]
+        events.append((index, action.code, action.argument))
+        if action.code == EVENT_RESET_CORE:
+            events += [(index, EVENT_CFG_WORD, word) for word in frame_config(case.pieces[action.piece + 1].spec)]
+            events.append((index, EVENT_PAUSE, RESUME_SLOTS))
+    events.sort(key=lambda item: item[0])
+
+    compositions = [Composition(words)]
+    scheduled = {}
+    for index, code, argument in events:
+        scheduled.setdefault(index, []).append((code, argument))
+
+    skip = set()
+    pending_words = []
+    for index in range(len(stimulus.samples) + 1):
+        for code, argument in scheduled.get(index, []):
+            if code == EVENT_CFG_WORD and index > 0:
+                pending_words.append(argument)
+            elif code == EVENT_RESET_CORE:
+                pending_words = []
+                compositions.append(None)
+            elif code == EVENT_RESET_SAMPLE:
+                compositions[-1].sample_reset()
+                if not FIRST_SAMPLE_AFTER_RESET_TAKEN:
+                    skip.add(index)
+        if compositions[-1] is None:
+            compositions[-1] = Composition(pending_words)
+            pending_words = []
+        elif pending_words:
+            compositions[-1].write(pending_words)
+            pending_words = []
+        if index < len(stimulus.samples) and index not in skip:
+            compositions[-1].push(stimulus.samples[index])
+
+    segments = [split_symbols(composition) for composition in compositions]
+
+    # end-of-run register reads
+    last = compositions[-1].registers
+    reads = [(config_model.ADDR_APPLIED_MODE,
+              config_model.mode_word(last.applied["fft_size"], last.applied["guard"], last.applied["pilot"])
+              | (last.applied["generation"] << 15)),
+             (config_model.ADDR_STATUS, 0)]
+    for address, _ in reads:
+        events.append((len(stimulus.samples), EVENT_CFG_WORD, config_model.read_packet(address)[0]))
+
+    flags = 0
+    for composition in compositions:
+        flags |= composition.flags
+    seen = flags | (1 << config_model.EV_P1_ACCEPT) | (1 << config_model.EV_CFG_APPLIED)
+    never = NEVER_EVENTS | (MODEL_EVENTS & ~flags)
+    if len(compositions) > 1:
+        # cells in return across a core reset may or may not start a symbol
+        never &= ~(1 << config_model.EV_TAG_MISSING)
+    reference, count, bound = make_reference(case, stimulus, segments[0])
+    return Result(case, stimulus, stimulus.samples, events, segments, seen, never,
+                  sum(c.accepts for c in compositions),
+                  sum(c.registers.applied_count for c in compositions), reads, reference, count,
+                  bound, compositions)
+
+
+# ============================================================================
+# Reference windows
+# ============================================================================
+
+def residual_of(reference, output):
+    size = len(output)
+    product = np.conj(reference) * output
+    first = product[:size // 2].sum()
+    second = product[size // 2:].sum()
+    return np.angle(second * np.conj(first)) / np.pi
+
+
+def make_reference(case, stimulus, segment):
+    if not case.reference:
+        return [], 0, 0.0
+    position, whole = stimulus.frames[0]
+    spec = whole.spec
+    size = spec.fft_size
+    starts = [index for index, pair in enumerate(segment.pairs) if pair[4]]
+    words = []
+    worst = 0.0
+    count = 0
+    for number, start in enumerate(starts):
+        block = np.array(segment.pairs[start:start + size], dtype=np.int64)
+        if len(block) < size:
+            break
+        window = position + test_signal.P1_LENGTH + number * (size + spec.guard) + spec.guard
+        parts = []
+        for branch in (0, 1):
+            channel = case.channels[branch]
+            begin = window + channel.delay - REF_MARGIN
+            clean = stimulus.clean[branch][begin:begin + size + 2 * REF_MARGIN] * LEVEL * REF_SCALE
+            parts.append(np.round(clean.real).astype(np.int64) + 1j * np.round(clean.imag).astype(np.int64))
+            output = block[:, 2 * branch] + 1j * block[:, 2 * branch + 1]
+            lags = [abs(np.vdot(clean[REF_MARGIN + lag:REF_MARGIN + lag + size], output))
+                    for lag in range(-REF_MARGIN, REF_MARGIN + 1)]
+            lag = int(np.argmax(lags)) - REF_MARGIN
+            residual = residual_of(clean[REF_MARGIN + lag:REF_MARGIN + lag + size], output)
+            print(f"  {case.name} symbol {number} branch {'ab'[branch]}: model window lag {lag}, "
+                  f"residual {residual:+.5f} carrier")
+            if number >= case.residual_from:
+                worst = max(worst, abs(residual))
+        for sample in range(size + 2 * REF_MARGIN):
+            values = [parts[0][sample].real, parts[0][sample].imag,
+                      parts[1][sample].real, parts[1][sample].imag]
+            word = 0
+            for value in values:
+                word = (word << 16) | (int(value) & 0xFFFF)
+            words.append(word)
+        count += 1
+    bound = min(1.5 * worst + 0.002, RESIDUAL_LIMIT) if case.residual_from else 0.0
+    return words, count, bound
+
+
+# ============================================================================
+# Case files
+# ============================================================================
+
+NOTE = "// generated by model/make_cases.py from the unit models, do not edit\n"
+
+
+def signed(value, bits):
+    return int(value) & ((1 << bits) - 1)
+
+
+def write_words(path, words, digits, comment=""):
+    lines = [NOTE]
+    if comment:
+        lines.append(f"// {comment}\n")
+    lines.extend(f"{word:0{digits}x}\n" for word in words)
+    path.write_text("".join(lines))
+
+
+def write_case(result, directory):
+    case = result.case
+    directory.mkdir(parents=True, exist_ok=True)
+
+    sample_words = [(signed(s[0], 12) << 36) | (signed(s[1], 12) << 24) | (signed(s[2], 12) << 12)
+                    | signed(s[3], 12) for s in result.samples]
+    pair_words = []
+    symbol_words = []
+    cell_words = []
+    demap_words = []
+    segment_info = []
+    for segment in result.segments:
+        segment_info.append((len(pair_words), len(symbol_words), len(demap_words), len(cell_words)))
+        for pair in segment.pairs:
+            pair_words.append((pair[4] << 48) | (signed(pair[0], 12) << 36) | (signed(pair[1], 12) << 24)
+                              | (signed(pair[2], 12) << 12) | signed(pair[3], 12))
+        for size, count, dropped in segment.symbols:
+            symbol_words.append((int(dropped) << 30) | (size << 16) | count)
+        for cell_a, cell_b in segment.cells:
+            cell_words.append((signed(cell_a[0], 12) << 36) | (signed(cell_a[1], 12) << 24)
+                              | (signed(cell_b[0], 12) << 12) | signed(cell_b[1], 12))
+        for real, imag, csi, carrier in segment.demap:
+            demap_words.append((carrier << 32) | (csi << 24) | (signed(real, 12) << 12) | signed(imag, 12))
+    event_words = [(index << 32) | (code << 24) | (argument & 0xFFFFFF) for index, code, argument in result.events]
+    read_words = [(address << 16) | value for address, value in result.reads]
+
+    slot_cycles = 4 * case.sample_ps / CORE_PS
+    pauses = sum(argument for _, code, argument in result.events if code == EVENT_PAUSE)
+    watchdog = int(1.25 * (len(result.samples) + pauses) * slot_cycles) + 80000
+
+    info = [0] * 64
+    names = [""] * 64
+    entries = [
+        (0, FORMAT_VERSION, "format"),
+        (1, len(sample_words), "samples"),
+        (2, len(pair_words), "fft_out pairs"),
+        (3, len(symbol_words), "symbols"),
+        (4, len(cell_words), "cells returned by the FFT engine"),
+        (5, len(demap_words), "demapper cells"),
+        (6, len(event_words), "events"),
+        (7, len(result.segments), "segments"),
+        (8, case.sample_ps, "sample clock period, ps"),
+        (9, watchdog, "watchdog, core cycles"),
+        (10, result.seen, "status events that must be seen"),
+        (11, result.never, "status events that must not be seen"),
+        (12, result.reference_symbols, "reference symbols"),
+        (13, REF_MARGIN, "reference margin, samples"),
+        (14, case.exact_symbols, "symbols with an exact window"),
+        (15, case.residual_from, "first symbol with a residual bound"),
+        (16, int(round(result.residual_bound * 1e6)), "residual bound, 1e-6 carrier"),
+        (17, result.accepts, "event packets with P1 accepted"),
+        (18, result.applied, "event packets with a configuration applied"),
+        (19, len(read_words), "register reads at the end"),
+    ]
+    for number, (pairs, symbols, demap, cells) in enumerate(segment_info):
+        base = 32 + 4 * number
+        entries += [(base, pairs, f"segment {number}: first pair"),
+                    (base + 1, symbols, f"segment {number}: first symbol"),
+                    (base + 2, demap, f"segment {number}: first demapper cell"),
+                    (base + 3, cells, f"segment {number}: first cell")]
+    for position, value, name in entries:
+        info[position] = value & 0xFFFFFFFF
+        names[position] = name
+    lines = [NOTE, f"// {case.name}: {case.title}\n"]
+    for value, name in zip(info, names):
+        lines.append(f"{value:08x}" + (f"  // {name}\n" if name else "\n"))
+    (directory / "info.hex").write_text("".join(lines))
+
+    write_words(directory / "samples.hex", sample_words, 12, "a_i a_q b_i b_q")
+    write_words(directory / "pairs.hex", pair_words, 13, "symbol a_re a_im b_re b_im")
+    write_words(directory / "symbols.hex", symbol_words, 8, "dropped, N, cells")
+    write_words(directory / "cells.hex", cell_words, 12, "a_re a_im b_re b_im")
+    write_words(directory / "demap.hex", demap_words, 12, "carrier csi re im")
+    write_words(directory / "events.hex", event_words, 16, "sample index, code, argument")
+    write_words(directory / "reads.hex", read_words, 8, "address, value")
+    if case.reference:
+        write_words(directory / "reference.hex", result.reference, 16, "a_re a_im b_re b_im, clean")
+
+
+def summary(result):
+    total_pairs = sum(len(s.pairs) for s in result.segments)
+    total_symbols = sum(len(s.symbols) for s in result.segments)
+    total_demap = sum(len(s.demap) for s in result.segments)
+    print(f"{result.case.name}: {len(result.samples)} samples, {total_pairs} pairs, {total_symbols} symbols, "
+          f"{total_demap} demapper cells, {result.accepts} frames, events {result.seen:04x}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("names", nargs="*", help="cases to write, all when none")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    arguments = parser.parse_args()
+    for case in case_list():
+        if arguments.names and case.name not in arguments.names:
+            continue
+        result = run_case(case)
+        write_case(result, Path(arguments.out) / case.name)
+        summary(result)
+
+
+if __name__ == "__main__":
+    main()
