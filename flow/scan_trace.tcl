@@ -21,6 +21,23 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+# Port that drives a net, through buffers and inverters, or an empty string
+proc source_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {__(clk)?(buf|bufbuf|inv|invlp|bufinv)_} [master_name [$driver getInst]]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 proc master_name {inst} {
   return [[$inst getMaster] getName]
 }
@@ -37,7 +54,6 @@ proc is_scan_flop {inst} {
 # clock gates. Returns the port and edge, and why the register cannot shift
 # when a clock gate on the way has no working test enable.
 proc clock_of {inst} {
-  set scan_enable_net [port_net $::scan_enable_port]
   set edge rise
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} {
@@ -65,16 +81,16 @@ proc clock_of {inst} {
     set cell [$driver getInst]
     set master [master_name $cell]
     if {[regexp {__sdlclkp_} $master]} {
-      if {[[$cell findITerm SCE] getNet] ne $scan_enable_net} {
+      if {[source_port [[$cell findITerm SCE] getNet]] ne $::scan_enable_port} {
         set problem "clock gate [$cell getName] has its test enable off scan_en"
       }
       set net [[$cell findITerm CLK] getNet]
     } elseif {[regexp {__dlclkp_} $master]} {
       set problem "clock gate [$cell getName] has no test enable"
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?buf_} $master]} {
+    } elseif {[regexp {__(clk)?(buf|bufbuf)_} $master]} {
       set net [[$cell findITerm A] getNet]
-    } elseif {[regexp {__(clk)?inv_} $master]} {
+    } elseif {[regexp {__(clk)?(inv|invlp|bufinv)_} $master]} {
       set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
       set net [[$cell findITerm A] getNet]
     } else {

@@ -52,6 +52,8 @@ PIN_SIDES = [
     (r"^(clk_core|clk_sample|rst_core_n|rst_sample_n|scan_en|test_mode|scan_in|scan_out)\b", "S"),
 ]
 
+SITES = {}
+
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
@@ -74,6 +76,17 @@ def fatal(message):
 # ============================================================================
 # LEF
 # ============================================================================
+
+def read_sites(path):
+    if not os.path.exists(path):
+        fatal(f"missing LEF {path}")
+    sites = {}
+    for match in re.finditer(r"^\s*SITE\s+(\S+)(.*?)^\s*END\s+\1\s*$", open(path).read(), re.S | re.M):
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+        if size:
+            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sites
+
 
 def read_lef(paths):
     masters = {}
@@ -125,11 +138,11 @@ def read_def(path):
     design["dbu"] = int(units.group(1))
     design["die"] = tuple(int(value) for value in die.groups())
 
-    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+    rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                       text, re.M)
     if not rows:
         fatal(f"{path} has no rows")
-    design["rows"] = [tuple(int(value) for value in row) for row in rows]
+    design["rows"] = [(row[0],) + tuple(int(value) for value in row[1:]) for row in rows]
 
     components = {}
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section(text, "COMPONENTS"), re.S | re.M):
@@ -222,8 +235,13 @@ def setting(settings, name):
 
 def core_box(design):
     boxes = []
-    for x, y, count_x, count_y, step_x, step_y in design["rows"]:
-        boxes.append((x, y, x + count_x * step_x, y + count_y * step_y))
+    dbu = design["dbu"]
+    for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        if site not in SITES:
+            fatal(f"no LEF for site {site}")
+        width = round(SITES[site][0] * dbu)
+        height = round(SITES[site][1] * dbu)
+        boxes.append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
     left = min(box[0] for box in boxes)
     bottom = min(box[1] for box in boxes)
     return left, bottom, max(box[2] for box in boxes), max(box[3] for box in boxes), boxes
@@ -252,7 +270,7 @@ def is_physical(master_name):
 
 
 def is_buffer(master_name):
-    return re.search(r"__(clk)?(buf|inv)_", master_name) is not None
+    return re.search(r"__(clk)?(buf|bufbuf|bufinv|inv|invlp)_\d+$", master_name) is not None
 
 
 # ============================================================================
@@ -309,7 +327,7 @@ def check_macros(check, design, masters, found):
     dbu = design["dbu"]
     channel = round(CHANNEL_UM * dbu)
     left, bottom, right, top, _ = core_box(design)
-    site = design["rows"][0][4]
+    site = round(SITES[design["rows"][0][0]][0] * dbu)
     boxes = {}
     for path, name in found.items():
         component = design["components"][name]
@@ -528,9 +546,9 @@ def check_scan(check, design, masters, settings):
             master = master_of(cell)
             if re.search(r"__s?dlclkp_", master):
                 net = pin_net.get((cell, "CLK"))
-            elif re.search(r"__(clk)?buf_", master):
+            elif re.search(r"__(clk)?(buf|bufbuf)_", master):
                 net = pin_net.get((cell, "A"))
-            elif re.search(r"__(clk)?inv_", master):
+            elif re.search(r"__(clk)?(inv|invlp|bufinv)_", master):
                 edge = "fall" if edge == "rise" else "rise"
                 net = pin_net.get((cell, "A"))
             else:
@@ -688,6 +706,7 @@ def main():
     masters = read_lef([os.path.join(platform, "sky130_fd_sc_hd_merged.lef"),
                         os.path.join(srams, "sky130_sram_1kbyte_1rw1r_8x1024_8.lef"),
                         os.path.join(srams, "sky130_sram_2kbyte_1rw1r_32x512_8.lef")])
+    SITES.update(read_sites(os.path.join(platform, "sky130_fd_sc_hd.tlef")))
     settings = read_settings(args.settings)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
