@@ -132,19 +132,21 @@ def spec(size, guard, pattern, data_symbols):
     return test_signal.FrameSpec(size, guard, pattern, data_symbols)
 
 
-GI_1_32, GI_1_16, GI_1_8, GI_1_4 = 1, 2, 4, 6
+GI_1_128, GI_1_32, GI_1_16, GI_1_8, GI_19_128, GI_1_4 = 0, 1, 2, 4, 5, 6
 
 
 def case_list():
     workload = spec(2048, GI_1_32, 7, 2)
     capacity = spec(1024, GI_1_4, 1, 4)
     core = spec(1024, GI_1_8, 2, 4)
+    restart = spec(4096, GI_1_32, 4, 4)
     sample = spec(1024, GI_1_8, 3, 4)
     pressure = spec(1024, GI_1_16, 4, 4)
     before = spec(1024, GI_1_16, 4, 1)
-    after = spec(2048, GI_1_32, 7, 1)
-    fade = spec(1024, GI_1_8, 2, 4)
-    edge = spec(2048, GI_1_4, 1, 2)
+    after = spec(8192, GI_1_128, 7, 1)
+    fade = spec(1024, GI_1_8, 6, 4)
+    apart = spec(1024, GI_1_8, 8, 4)
+    edge = spec(8192, GI_19_128, 2, 1)
     exact = spec(1024, GI_1_16, 5, 4)
     pn = spec(1024, GI_1_8, 3, 4)
     residual = spec(2048, GI_1_8, 3, 4)
@@ -168,8 +170,8 @@ def case_list():
         Case("capacity", "1K GI 1/4 PP1, samples every 8 core cycles",
              [lead(capacity), frame(capacity, 6.0), lead(capacity, TAIL)], standard_channels(),
              sample_ps=CAPACITY_PS, seed=12),
-        Case("reset_core", "1K GI 1/8 PP2, core reset in the fourth symbol, then a new frame",
-             [lead(core), frame(core, 3.4), lead(core), frame(core, 4.0), lead(core, TAIL)],
+        Case("reset_core", "1K GI 1/8 PP2, core reset in the fourth symbol, then a 4K GI 1/32 PP4 frame",
+             [lead(core), frame(core, 3.4), lead(restart), frame(restart, 2.0), lead(restart, TAIL)],
              standard_channels(),
              actions=[Action(2, EVENT_RESET_CORE, CORE_RESET_CYCLES)], seed=13),
         Case("reset_sample", "1K GI 1/8 PP3, sample reset in the fourth symbol, then a new frame",
@@ -179,14 +181,14 @@ def case_list():
                       Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)], seed=14),
         Case("backpressure", "1K GI 1/16 PP4, every ready toggling each cycle",
              [lead(pressure), frame(pressure, 6.0), lead(pressure, TAIL)], standard_channels(), seed=15),
-        Case("cfg_change", "1K GI 1/16 PP4 frame, then 2K GI 1/32 PP7 set in mid-frame",
+        Case("cfg_change", "1K GI 1/16 PP4 frame, then 8K GI 1/128 PP7 set in mid-frame",
              [lead(before), frame(before), frame(after), lead(after, TAIL)], standard_channels(),
              configs={2: after}, seed=16),
-        Case("fade", "1K GI 1/8 PP2, branch b faded by 15 dB",
+        Case("fade", "1K GI 1/8 PP6, branch b faded by 15 dB",
              [lead(fade), frame(fade, 4.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
-        Case("offset", "1K GI 1/8 PP2, branch b 600 samples behind branch a",
-             [lead(fade), frame(fade, 4.0), lead(fade, TAIL)], standard_channels(delay_b=600), seed=18),
-        Case("band_edge", "2K GI 1/4 PP1 frame, grid spacing 3 up to both band edges",
+        Case("offset", "1K GI 1/8 PP8, branch b 600 samples behind branch a",
+             [lead(apart), frame(apart, 4.0), lead(apart, TAIL)], standard_channels(delay_b=600), seed=18),
+        Case("band_edge", "8K GI 19/128 PP2 frame, carriers 3 and 6813 between the last grid points",
              [lead(edge), frame(edge), lead(edge, TAIL)], standard_channels(), seed=19),
         Case("p1_exact", "1K GI 1/16 PP5, clean signal, P1 position and first P2 window",
              [lead(exact), frame(exact, 3.0), lead(exact, TAIL)], (clean_a, clean_b),
