@@ -1,0 +1,293 @@
+4.5 Front end
+-------------
+
+Each branch has its own acquisition front end. The samples of a branch are
+captured on ``clk_sample`` and cross into ``clk_core`` through a sample FIFO.
+The sample pacer pops both FIFOs together and gives each popped pair its index
+n. The raw sample of each branch goes to the P1 detector and to the NCO
+derotator. The P1 detector finds the end of the P1 symbol and measures the
+P1 correlation vector. The offset estimator turns that vector, and the guard
+vector returned by the guard correlator, into the phase step of the NCO. The
+NCO derotator removes the offset and hands the derotated samples to the
+framing units.
+
+Every unit after the FIFOs takes a sample strobe at any spacing of 8 core
+cycles or more. Signed values are two's complement. The Python model
+``model/front_end.py`` (class ``BranchFrontEnd``) is bit-accurate with the RTL
+for every value named in this section.
+
+4.5.1 Sample FIFO
+^^^^^^^^^^^^^^^^^
+
+``dcf_smp_fifo`` (``u_fifo_a``, ``u_fifo_b``) captures the sample pins in port
+registers on ``clk_sample``. A captured sample with ``in_valid`` high is
+written into an 8-entry FIFO whose pointers cross in Gray code through two
+register stages in each direction. When the FIFO is full the sample is
+dropped, and ``overflow`` is set in the core domain and held until a core
+reset. The entry at the read pointer (``head_i``, ``head_q``) is read
+combinationally and is stable while ``not_empty`` is high. A sample on the
+pins at a ``clk_sample`` edge is written at the next one, and ``not_empty``
+rises after the second core edge that follows the write. The ports are listed
+in the following table.
+
+=============== ==== ====== ==========================================================
+Port            Dir. Clock  Function
+=============== ==== ====== ==========================================================
+clk_sample      in          sample clock
+rst_sample_n    in          synchronized sample-domain reset, active low
+in_i, in_q      in   sample sample pins, 12 bits each
+in_valid        in   sample sample strobe
+clk             in          core clock
+rst_n           in          synchronized core reset, active low
+scan_en         in          clock-gate test enable
+test_mode       in          each side takes its own reset port only
+pop             in   core   removes the head entry (ignored when empty)
+not_empty       out  core   at least one entry
+head_i, head_q  out  core   head entry, 12 bits each
+overflow        out  core   a sample was dropped, sticky until a core reset
+sample_in_reset out  core   sample domain in reset, until its release has crossed
+=============== ==== ====== ==========================================================
+
+4.5.2 Sample pacer
+^^^^^^^^^^^^^^^^^^
+
+``dcf_pacer`` (``u_pacer``) asserts ``pop`` when both FIFOs are non-empty and
+at least 8 cycles have passed since the previous pop. ``pop`` is combinational
+on the two ``not_empty`` flags, so a pair is never popped from an emptied FIFO.
+``n`` is the index of the pair popped in the current cycle. It is 0 for the
+first pop after a core reset and counts pops modulo 2^16. A sample reset does
+not change ``n``. The ports are listed in the following table.
+
+=========== ==== ================================================
+Port        Dir. Function
+=========== ==== ================================================
+clk, rst_n  in   core clock and reset
+not_empty_a in   FIFO of branch A non-empty
+not_empty_b in   FIFO of branch B non-empty
+pop         out  pops both FIFOs, the sample strobe of every unit
+n[15:0]     out  index of the pair popped in this cycle
+=========== ==== ================================================
+
+4.5.3 P1 detector
+^^^^^^^^^^^^^^^^^
+
+Quantization
+""""""""""""
+
+``dcf_p1_detect`` (``u_p1_a``, ``u_p1_b``) works on raw samples. Each of I
+and Q is cut to a 4-bit code q, bits 10 to 7 of the sample, saturated to -8
+to 7. The code stands for the level v = 2q + 1, an odd value from -15 to 15.
+The codes of the last 1,024 samples are held in ``u_delay_line``
+(``dcf_sram_1024x8``, I code in bits 7:4, Q code in bits 3:0) at address
+n mod 1024. Four taps are read for every sample, A at n-482, B at n-542, C at
+n-964 and D at n-1024, and the new code is written afterwards. A tap that lies
+before the first sample after a core reset reads as level 0.
+
+Correlations
+""""""""""""
+
+Let u(m) be level v(m) turned by exp(-j 2 pi m / 1024), with m the sample's
+own index. The rotation uses the phase of the middle of each block of 16
+samples, coefficients c = round(31 cos t) and s = round(31 sin t) for
+t = 2 pi (k + 0.5) / 64, k = bits 9:4 of m, and each part of the product is
+shifted right by 3 (floor). The detector keeps two running correlations over
+482 products and their energies.
+
+======== ====================================== ================================== =====================================================
+Sum      Product entering at sample n           Product leaving at sample n        Energy, k from n-481 to n
+======== ====================================== ================================== =====================================================
+S_BA     conj(v(n-482)) u(n)                    conj(v(n-964)) u(n-482)            E_BA = sum of abs(v(k))^2 + abs(v(k-482))^2
+S_CA     conj(u(n-542)) v(n)                    conj(u(n-1024)) v(n-482)           E_CA = sum of abs(v(k))^2 + abs(v(k-542))^2
+======== ====================================== ================================== =====================================================
+
+The leaving product is recomputed from the taps, so each sum is exact and
+never drifts. The sums are 22 bits signed per part, the energies 19 bits. With
+the frequency shift referenced to the first sample of the P1 symbol (sample m
+of the symbol shifted by exp(j 2 pi m / 1024)), S_BA peaks at the last sample
+of part B with phase -2 pi s / 1024, and S_CA holds a 61-sample plateau from
+the end of part A with phase +2 pi s / 1024, for a P1 starting at index s.
+
+Metric and threshold
+""""""""""""""""""""
+
+For each sum the magnitude is M' = max(M, M - M/8 + m/2), where M and m are
+the larger and the smaller absolute part (shifts floor). The scaled energy is
+E3 = 2E - E/16. The metric is D = M' - E3. Because the rotated products carry
+a gain of 3.875, D is close to 0 when every pair in the window matches, and
+each pair that does not match lowers it, so D peaks at the exact end of part B
+even where the magnitude alone has a flat or noisy top. A sum passes the
+threshold when M' > p1_threshold x floor(E3 / 256). The threshold is a
+correlation coefficient in units of 1/256. Its reset value in the
+configuration unit is 96 (0.375). A threshold of 0 passes any non-zero sum.
+
+Peak search
+"""""""""""
+
+The C-A plateau comes 964 to 1,024 samples before the B-A peak, so the
+detector holds it rather than delaying S_CA. The following steps run once per
+sample, in this order.
+
+1. C-A hold: a valid hold ages by one and expires at an age of 1,088. A
+   passing S_CA is taken into the hold (metric, vector, age 0) when the hold
+   is not valid or its metric is larger than the held one.
+2. B-A candidate: a passing S_BA while the hold is valid becomes the candidate
+   when there is none or its metric is larger. Otherwise a candidate ages by
+   one sample.
+3. Declaration: a candidate that has not been replaced for 24 samples is a P1.
+   The candidate and the hold are cleared, and steps 1 and 2 are skipped for
+   the next 4 samples.
+
+``p1_index`` is the candidate's index plus one, the first sample after the P1
+symbol. The correlation vector is the product S_BA x S_CA of the candidate and
+the hold, whose angle is 2 pi df x 1024 for an offset of df cycles per sample.
+Both sums are shifted right together (floor) until all four parts fit 11 bits
+signed, multiplied exactly, and shifted right by 7, so ``p1_corr_re`` and
+``p1_corr_im`` lie within -2^14 to 2^14.
+
+Timing
+""""""
+
+The sample schedule takes 12 cycles after the pop. The vector takes at most 25
+cycles after the declaration, so ``p1_found`` rises at most 37 cycles after
+the pop of sample p1_index + 23, and always before the derotated sample
+p1_index + 32 leaves the NCO. The ports are listed in the following table.
+
+======================== ==== ========================================================
+Port                     Dir. Function
+======================== ==== ========================================================
+clk, rst_n               in   core clock and reset
+scan_en, test_mode       in   clock-gate test enable, SRAM selects held in test mode
+smp_valid                in   sample strobe (``pop``)
+smp_n[15:0]              in   index of the sample
+smp_i[11:0], smp_q[11:0] in   raw sample (FIFO head)
+p1_threshold[7:0]        in   threshold, applies from the next sample
+p1_found                 out  one-cycle pulse per P1
+p1_index[15:0]           out  first sample after the P1 symbol, held
+p1_corr_re, p1_corr_im   out  correlation vector, 16 bits signed, held
+======================== ==== ========================================================
+
+4.5.4 Offset estimator
+^^^^^^^^^^^^^^^^^^^^^^
+
+``dcf_cfo_cordic`` (``u_cfo_a``, ``u_cfo_b``) measures the angle of a P1
+vector or a guard vector with a vectoring CORDIC. The vector is shifted left
+by 3, turned by half a cycle when its real part is negative, and run through
+18 iterations on 22-bit parts. The angle is in units of 2^-20 cycles, wrapping
+modulo one cycle. Each iteration takes two cycles, so an estimate is ready 38
+cycles after its event strobe. A P1 event is served first when both are
+waiting. The phase step is updated as follows, with rounding by adding half
+before the arithmetic shift.
+
+=========== ====================================== ===========================================
+Event       New phase step                         Meaning
+=========== ====================================== ===========================================
+P1          round(angle / 2^6)                     angle over 1,024 samples
+Guard       step + round(angle / 2^(7 + fft_size)) angle over N samples, loop gain 1/2
+=========== ====================================== ===========================================
+
+The guard update adds to the newest step, including one that has not yet
+taken effect, and wraps modulo 2^24. The P1 estimate covers offsets within
+half a P1 carrier spacing (1/2048 cycles per sample). A new step applies to
+every sample whose index is at least the event index plus 64, modulo 2^16.
+The event index is ``p1_index`` for a P1 and ``gi_n`` for a guard vector. The
+event strobe must therefore come at least 40 cycles before the pop of sample
+event index + 63, which an assertion checks. An event that arrives before the
+previous step has taken effect replaces it. The phase step is not reset at a
+P1. The ports are listed in the following table.
+
+======================== ==== ==========================================================
+Port                     Dir. Function
+======================== ==== ==========================================================
+clk, rst_n, scan_en      in   core clock, reset and clock-gate test enable
+p1_found, p1_index       in   P1 event and its index
+p1_corr_re, p1_corr_im   in   P1 vector, 16 bits signed
+gi_valid, gi_n           in   guard vector event and the index of its last sample
+gi_re, gi_im             in   guard vector, 16 bits signed
+fft_size[1:0]            in   FFT size code of the current frame
+smp_valid, smp_n         in   sample strobe and index
+phase_step[23:0]         out  cycles per sample x 2^24, signed
+======================== ==== ==========================================================
+
+4.5.5 NCO derotator
+^^^^^^^^^^^^^^^^^^^
+
+``dcf_nco_derot`` (``u_nco_a``, ``u_nco_b``) keeps a 24-bit phase in cycles.
+For sample n the phase is phase(n) = phase(n-1) + step(n), with phase 0
+before the first sample after a core reset, and the output is the sample
+times exp(-j 2 pi phase(n)). The top 18 bits of the phase give the angle. The
+sample is turned by the nearest quarter cycle exactly, scaled by 311/16 (32
+over the CORDIC gain, floor) into 18-bit parts, and turned by the remaining angle,
+at most an eighth of a cycle, in 15 pipelined CORDIC iterations. Each output
+part is (x + 16) >> 5, saturated to -2048 to 2047. ``drot_valid`` is high 19
+cycles after the pop of the sample it carries. The ports are listed in the
+following table.
+
+======================== ==== ==================================================
+Port                     Dir. Function
+======================== ==== ==================================================
+clk, rst_n, scan_en      in   core clock, reset and clock-gate test enable
+smp_valid, smp_n         in   sample strobe and index
+smp_i, smp_q             in   raw sample, 12 bits signed
+phase_step[23:0]         in   taken in the pop cycle of each sample
+drot_valid               out  one-cycle pulse per sample
+drot_re, drot_im         out  derotated sample, 12 bits signed
+drot_n[15:0]             out  index of the derotated sample
+======================== ==== ==================================================
+
+4.5.6 Resets
+^^^^^^^^^^^^
+
+Each FIFO side is held in reset by its own reset and by the other domain's
+reset carried across through a ``dcf_sync``, so a reset of either domain
+empties the FIFO and both pointers restart at 0 together. A reset of the
+sample domain alone empties both FIFOs and raises ``sample_in_reset`` until
+two core edges after the release. Samples on the pins during that reset are
+lost, and the first sample on the pins after the release is kept. The core
+units run on, ``n`` continues, and the P1 detector finds the next P1 once its
+taps hold samples after the gap. A reset of the core domain alone clears
+``n``, the delay-line fill count, the sums, the hold and candidate, the phase
+step and the phase, and empties both FIFOs. The sample side of each FIFO
+leaves that reset two ``clk_sample`` edges after the core release, so a sample
+on the pins in the first sample cycle after a core reset is lost.
+
+4.5.7 Model and unit testbench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tb/unit/front_end_case.py`` writes a case from a test signal of two P1
+symbols among OFDM-like noise, with a frequency offset and added noise, and
+three guard vectors injected after the first P1. ``tb/unit/front_end_tb.sv``
+runs branch A's FIFO, the pacer, the P1 detector, the offset estimator and the
+NCO on it, with a second FIFO fed one sample edge later, and compares every
+derotated sample and P1 event with the model. Its runs are ``stream``,
+``core_reset`` (core reset in mid-traffic, a sample in the first cycle after
+it, then the case again from its start) and ``sample_reset`` (sample reset in
+mid-traffic, the first sample after it). ``tb/unit/run_front_end.sh`` builds
+and runs them. The results are given in the following table.
+
+============================= ============ ================================================
+Run                           Result       Compared
+============================= ============ ================================================
+stream, seed 1                pass         9,596 derotated samples, 2 P1 events
+core_reset, seed 1            pass         9,596 derotated samples, 2 P1 events
+sample_reset, seed 1          pass         5,199 derotated samples, 1 P1 event, every pop
+============================= ============ ================================================
+
+``tb/unit/p1_position.py`` measures the P1 position error of the model over
+60 seeds for each condition, on a P1 symbol between OFDM-like noise of the
+same power. Its results are given in the following table.
+
+====================== ============ ======= ===========================================
+Offset (P1 spacings)   Added noise  RMS     Error in samples: cases
+====================== ============ ======= ===========================================
+0.0                    none         400     -2: 1, 0: 57, 1: 2
+0.3                    none         400     0: 59, 2: 1
+0.3                    20 dB SNR    400     0: 58, 1: 1, 2: 1
+0.2                    none         1200    -1: 2, 0: 57, 3: 1
+0.1                    none         150     -2: 2, -1: 3, 0: 51, 1: 4
+0.3                    10 dB SNR    400     -2: 2, -1: 2, 0: 50, 1: 3, 2: 2, 4: 1
+====================== ============ ======= ===========================================
+
+The position is therefore exact in most but not every clean case. The 4-bit
+delay line is the limit, because the quantization error of a matching pair can
+exceed the mismatch of an unrelated pair of small samples, and at 150 rms most
+codes are the two smallest levels.
