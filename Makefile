@@ -127,8 +127,9 @@ equiv-placed: $(SYNTH_DIR)/dcf.v $(PLACED_NETLIST)
 # each unit netlist of synth-units against its own RTL
 equiv-units: synth-units
 	for unit in $(UNITS); do \
+	  clocks=clk; grep -q 'input.*\bclk_sample\b' rtl/$$unit.sv && clocks='clk clk_sample'; \
 	  $(EQUIVALENCE) $$unit $(SYNTH_DIR)/units/$$unit $(SYNTH_DIR)/units/$$unit/$$unit.v $(EQUIV_DIR)/units/$$unit \
-	    '$(STD_LIB_SLOW) $(MACRO_LIBS)' clk > $(EQUIV_DIR)/$$unit.log 2>&1 || { tail -5 $(EQUIV_DIR)/$$unit.log; exit 1; }; \
+	    '$(STD_LIB_SLOW) $(MACRO_LIBS)' "$$clocks" > $(EQUIV_DIR)/$$unit.log 2>&1 || { tail -5 $(EQUIV_DIR)/$$unit.log; exit 1; }; \
 	  tail -1 $(EQUIV_DIR)/$$unit.log; \
 	done
 
