@@ -85,11 +85,13 @@ module dcf_cfo_cordic (
   // ==========================================================================
 
   // Each iteration takes two cycles, a shift and an add, because a variable
-  // shift and a 22-bit add do not fit one cycle at the slow corner.
-  typedef enum logic [1:0] {
+  // shift and a 22-bit add do not fit one cycle at the slow corner. The
+  // direction and the arctangent are registered with the shifted parts.
+  typedef enum logic [2:0] {
     ESTIMATE_IDLE,
     ESTIMATE_SHIFT,
     ESTIMATE_ADD,
+    ESTIMATE_ROUND,
     ESTIMATE_STEP
   } estimate_state_t;
 
@@ -124,6 +126,8 @@ module dcf_cfo_cordic (
   logic signed [WIDTH-1:0] y;
   logic signed [WIDTH-1:0] x_shifted;
   logic signed [WIDTH-1:0] y_shifted;
+  logic [ANGLE_BITS-1:0]   angle_step;
+  logic                    turn_up;
   logic [ANGLE_BITS-1:0]   angle;
   logic signed [WIDTH-1:0] load_x;
   logic signed [WIDTH-1:0] load_y;
@@ -147,6 +151,8 @@ module dcf_cfo_cordic (
       y           <= '0;
       x_shifted   <= '0;
       y_shifted   <= '0;
+      angle_step  <= '0;
+      turn_up     <= 1'b0;
       angle       <= '0;
     end else begin
       case (state)
@@ -169,22 +175,27 @@ module dcf_cfo_cordic (
           end
         end
         ESTIMATE_SHIFT: begin
-          x_shifted <= x >>> step;
-          y_shifted <= y >>> step;
-          state     <= ESTIMATE_ADD;
+          x_shifted  <= x >>> step;
+          y_shifted  <= y >>> step;
+          angle_step <= arctangent(step);
+          turn_up    <= y[WIDTH-1];
+          state      <= ESTIMATE_ADD;
         end
         ESTIMATE_ADD: begin
-          if (y < 0) begin
+          if (turn_up) begin
             x     <= x - y_shifted;
             y     <= y + x_shifted;
-            angle <= angle - arctangent(step);
+            angle <= angle - angle_step;
           end else begin
             x     <= x + y_shifted;
             y     <= y - x_shifted;
-            angle <= angle + arctangent(step);
+            angle <= angle + angle_step;
           end
           step  <= step + 5'd1;
-          state <= (step == 5'(STEPS - 1)) ? ESTIMATE_STEP : ESTIMATE_SHIFT;
+          state <= (step == 5'(STEPS - 1)) ? ESTIMATE_ROUND : ESTIMATE_SHIFT;
+        end
+        ESTIMATE_ROUND: begin
+          state <= ESTIMATE_STEP;
         end
         default: begin
           state <= ESTIMATE_IDLE;
@@ -205,6 +216,7 @@ module dcf_cfo_cordic (
   logic signed [ANGLE_BITS:0] angle_wide;
   logic signed [ANGLE_BITS:0] rounded_p1;
   logic signed [ANGLE_BITS:0] rounded_gi;
+  logic signed [ANGLE_BITS:0] correction;
   logic [3:0]              gi_shift;
   logic [15:0]             apply_distance;
   logic                    apply_now;
@@ -219,16 +231,20 @@ module dcf_cfo_cordic (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      correction <= '0;
       target     <= '0;
       apply_last <= '0;
       armed      <= 1'b0;
       phase_step <= '0;
     end else begin
+      if (state == ESTIMATE_ROUND) begin
+        correction <= event_is_p1 ? rounded_p1 : rounded_gi;
+      end
       if (state == ESTIMATE_STEP) begin
         if (event_is_p1) begin
-          target <= 24'(rounded_p1);
+          target <= 24'(correction);
         end else begin
-          target <= target + 24'(rounded_gi);
+          target <= target + 24'(correction);
         end
         apply_last <= event_index + 16'd63;
         armed      <= 1'b1;

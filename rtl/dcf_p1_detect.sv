@@ -37,14 +37,15 @@ module dcf_p1_detect (
 
   // stage[t] is high t cycles after the pop. Every resource below is used
   // within one span of at most 8 stages, so pops 8 or more cycles apart
-  // never meet on a resource.
-  logic [12:1] stage;
+  // never meet on a resource. S_BA is read last in stage 13, before the
+  // next sample changes it in its stage 5.
+  logic [13:1] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[11:1], smp_valid};
+      stage <= {stage[12:1], smp_valid};
     end
   end
 
@@ -408,23 +409,47 @@ module dcf_p1_detect (
     end
   end
 
-  dcf_clock_gate u_energy_ba_gate (.clk(clk), .enable(stage[6]), .scan_en(scan_en), .gclk(energy_ba_clock));
-  dcf_clock_gate u_energy_ca_gate (.clk(clk), .enable(stage[5]), .scan_en(scan_en), .gclk(energy_ca_clock));
+  // energy changes, C-A in stage 5 and B-A in stage 6, added a stage later
+  logic signed [10:0] energy_change;
+  logic signed [10:0] energy_change_next;
+  logic               energy_change_clock;
 
-  always_ff @(posedge energy_ba_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      energy_ba <= '0;
+  always_comb begin
+    if (stage[5]) begin
+      energy_change_next = 11'(power(newest_re, newest_im)) + 11'(power(tap_b_re, tap_b_im))
+                         - 11'(power(tap_a_re, tap_a_im)) - 11'(power(tap_d_re, tap_d_im));
     end else begin
-      energy_ba <= energy_ba + ENERGY_BITS'(power(newest_re, newest_im)) - ENERGY_BITS'(power(tap_c_re, tap_c_im));
+      energy_change_next = 11'(power(newest_re, newest_im)) - 11'(power(tap_c_re, tap_c_im));
     end
   end
+
+  dcf_clock_gate u_energy_change_gate (
+    .clk     (clk),
+    .enable  (stage[5] | stage[6]),
+    .scan_en (scan_en),
+    .gclk    (energy_change_clock)
+  );
+
+  always_ff @(posedge energy_change_clock) begin
+    energy_change <= energy_change_next;
+  end
+
+  dcf_clock_gate u_energy_ca_gate (.clk(clk), .enable(stage[6]), .scan_en(scan_en), .gclk(energy_ca_clock));
+  dcf_clock_gate u_energy_ba_gate (.clk(clk), .enable(stage[7]), .scan_en(scan_en), .gclk(energy_ba_clock));
 
   always_ff @(posedge energy_ca_clock or negedge rst_n) begin
     if (!rst_n) begin
       energy_ca <= '0;
     end else begin
-      energy_ca <= energy_ca + ENERGY_BITS'(power(newest_re, newest_im)) + ENERGY_BITS'(power(tap_b_re, tap_b_im))
-                 - ENERGY_BITS'(power(tap_a_re, tap_a_im)) - ENERGY_BITS'(power(tap_d_re, tap_d_im));
+      energy_ca <= energy_ca + ENERGY_BITS'(energy_change);
+    end
+  end
+
+  always_ff @(posedge energy_ba_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_ba <= '0;
+    end else begin
+      energy_ba <= energy_ba + ENERGY_BITS'(energy_change);
     end
   end
 
@@ -446,15 +471,15 @@ module dcf_p1_detect (
   logic [ENERGY_BITS-1:0] energy_pick;
   logic [11:0]            bound_energy;
 
-  assign energy_pick  = stage[6] ? energy_ca : energy_ba;
+  assign energy_pick  = stage[7] ? energy_ca : energy_ba;
   assign scaled_next  = {energy_pick, 1'b0} - SCALED_BITS'(energy_pick >> 4);
-  assign bound_energy = stage[7] ? scaled_ca[19:8] : scaled_ba[19:8];
+  assign bound_energy = stage[8] ? scaled_ca[19:8] : scaled_ba[19:8];
   assign bound_next   = p1_threshold * bound_energy;
 
-  dcf_clock_gate u_scaled_ca_gate (.clk(clk), .enable(stage[6]), .scan_en(scan_en), .gclk(scaled_ca_clock));
-  dcf_clock_gate u_scaled_ba_gate (.clk(clk), .enable(stage[7]), .scan_en(scan_en), .gclk(scaled_ba_clock));
-  dcf_clock_gate u_bound_ca_gate  (.clk(clk), .enable(stage[7]), .scan_en(scan_en), .gclk(bound_ca_clock));
-  dcf_clock_gate u_bound_ba_gate  (.clk(clk), .enable(stage[8]), .scan_en(scan_en), .gclk(bound_ba_clock));
+  dcf_clock_gate u_scaled_ca_gate (.clk(clk), .enable(stage[7]), .scan_en(scan_en), .gclk(scaled_ca_clock));
+  dcf_clock_gate u_scaled_ba_gate (.clk(clk), .enable(stage[8]), .scan_en(scan_en), .gclk(scaled_ba_clock));
+  dcf_clock_gate u_bound_ca_gate  (.clk(clk), .enable(stage[8]), .scan_en(scan_en), .gclk(bound_ca_clock));
+  dcf_clock_gate u_bound_ba_gate  (.clk(clk), .enable(stage[9]), .scan_en(scan_en), .gclk(bound_ba_clock));
 
   always_ff @(posedge scaled_ca_clock) begin
     scaled_ca <= scaled_next;
@@ -476,14 +501,14 @@ module dcf_p1_detect (
   // Magnitude and metric
   // ==========================================================================
 
-  // Three stages, C-A in stages 8 to 10 and B-A in stages 9 to 11.
+  // Four stages, C-A in stages 8 to 11 and B-A in stages 9 to 12.
   // magnitude = max(M, M - M/8 + m/2), metric = magnitude - scaled energy
   logic signed [SUM_BITS-1:0]    mag_in_re;
   logic signed [SUM_BITS-1:0]    mag_in_im;
   logic [SUM_BITS-1:0]           abs_re;
   logic [SUM_BITS-1:0]           abs_im;
-  logic [SUM_BITS:0]             blend_re_first;
-  logic [SUM_BITS:0]             blend_im_first;
+  logic [SUM_BITS-1:0]           sorted_larger;
+  logic [SUM_BITS-1:0]           sorted_smaller;
   logic [SUM_BITS:0]             larger;
   logic [SUM_BITS:0]             blend;
   logic signed [METRIC_BITS-1:0] metric_larger;
@@ -491,6 +516,7 @@ module dcf_p1_detect (
   logic signed [METRIC_BITS-1:0] metric;
   logic                          pass;
   logic                          abs_clock;
+  logic                          sort_clock;
   logic                          blend_clock;
   logic                          metric_clock;
   logic [SCALED_BITS-1:0]        scaled_pick;
@@ -499,30 +525,33 @@ module dcf_p1_detect (
   assign mag_in_re = stage[8] ? sum_ca_re : sum_ba_re;
   assign mag_in_im = stage[8] ? sum_ca_im : sum_ba_im;
 
-  dcf_clock_gate u_abs_gate    (.clk(clk), .enable(stage[8] | stage[9]),  .scan_en(scan_en), .gclk(abs_clock));
-  dcf_clock_gate u_blend_gate  (.clk(clk), .enable(stage[9] | stage[10]), .scan_en(scan_en), .gclk(blend_clock));
-  dcf_clock_gate u_metric_gate (.clk(clk), .enable(stage[10] | stage[11]), .scan_en(scan_en), .gclk(metric_clock));
+  dcf_clock_gate u_abs_gate    (.clk(clk), .enable(stage[8] | stage[9]),   .scan_en(scan_en), .gclk(abs_clock));
+  dcf_clock_gate u_sort_gate   (.clk(clk), .enable(stage[9] | stage[10]),  .scan_en(scan_en), .gclk(sort_clock));
+  dcf_clock_gate u_blend_gate  (.clk(clk), .enable(stage[10] | stage[11]), .scan_en(scan_en), .gclk(blend_clock));
+  dcf_clock_gate u_metric_gate (.clk(clk), .enable(stage[11] | stage[12]), .scan_en(scan_en), .gclk(metric_clock));
 
   always_ff @(posedge abs_clock) begin
     abs_re <= mag_in_re[SUM_BITS-1] ? SUM_BITS'(-mag_in_re) : SUM_BITS'(mag_in_re);
     abs_im <= mag_in_im[SUM_BITS-1] ? SUM_BITS'(-mag_in_im) : SUM_BITS'(mag_in_im);
   end
 
-  assign blend_re_first = (SUM_BITS+1)'(abs_re) - (SUM_BITS+1)'(abs_re >> 3) + (SUM_BITS+1)'(abs_im >> 1);
-  assign blend_im_first = (SUM_BITS+1)'(abs_im) - (SUM_BITS+1)'(abs_im >> 3) + (SUM_BITS+1)'(abs_re >> 1);
-
-  always_ff @(posedge blend_clock) begin
+  always_ff @(posedge sort_clock) begin
     if (abs_re >= abs_im) begin
-      larger <= (SUM_BITS+1)'(abs_re);
-      blend  <= blend_re_first;
+      sorted_larger  <= abs_re;
+      sorted_smaller <= abs_im;
     end else begin
-      larger <= (SUM_BITS+1)'(abs_im);
-      blend  <= blend_im_first;
+      sorted_larger  <= abs_im;
+      sorted_smaller <= abs_re;
     end
   end
 
-  assign scaled_pick   = stage[10] ? scaled_ca : scaled_ba;
-  assign bound_pick    = stage[10] ? bound_ca : bound_ba;
+  always_ff @(posedge blend_clock) begin
+    larger <= (SUM_BITS+1)'(sorted_larger);
+    blend  <= (SUM_BITS+1)'(sorted_larger) - (SUM_BITS+1)'(sorted_larger >> 3) + (SUM_BITS+1)'(sorted_smaller >> 1);
+  end
+
+  assign scaled_pick   = stage[11] ? scaled_ca : scaled_ba;
+  assign bound_pick    = stage[11] ? bound_ca : bound_ba;
   assign metric_larger = METRIC_BITS'(larger) - METRIC_BITS'(scaled_pick);
   assign metric_blend  = METRIC_BITS'(blend) - METRIC_BITS'(scaled_pick);
 
@@ -559,8 +588,8 @@ module dcf_p1_detect (
   logic                          decide_ca;
   logic                          decide_ba;
 
-  assign decide_ca  = stage[11] & (blank == 3'd0);
-  assign decide_ba  = stage[12] & (blank == 3'd0);
+  assign decide_ca  = stage[12] & (blank == 3'd0);
+  assign decide_ba  = stage[13] & (blank == 3'd0);
   assign hold_still = hold_valid & (hold_age != HOLD_LAST);
   assign hold_take  = decide_ca & pass & (~hold_still | (metric > hold_metric));
   assign peak_take  = decide_ba & pass & hold_valid & (~peak_valid | (metric > peak_metric));
@@ -611,7 +640,7 @@ module dcf_p1_detect (
       blank <= '0;
     end else if (declare) begin
       blank <= BLANK_COUNT;
-    end else if (stage[12] & (blank != 3'd0)) begin
+    end else if (stage[13] & (blank != 3'd0)) begin
       blank <= blank - 3'd1;
     end
   end
@@ -621,9 +650,10 @@ module dcf_p1_detect (
   // ==========================================================================
 
   // The peak and hold sums are shifted right in place until all four parts
-  // fit 11 bits, then multiplied bit-serially, most significant bit first.
-  // Hold and peak updates are blanked for 4 samples, which covers the at
-  // most 23 cycles of this sequence.
+  // fit 11 bits, then multiplied bit-serially, most significant bit first,
+  // with each partial product registered a cycle ahead of its add. Hold and
+  // peak updates are blanked for 4 samples, which covers the at most 24
+  // cycles of this sequence.
   typedef enum logic [1:0] {
     VECTOR_IDLE,
     VECTOR_NORMALIZE,
@@ -631,16 +661,17 @@ module dcf_p1_detect (
     VECTOR_DONE
   } vector_state_t;
 
-  vector_state_t     vector_state;
-  logic [3:0]        bit_count;
-  logic              fits;
+  vector_state_t      vector_state;
+  logic [3:0]         bit_count;
+  logic               fits;
+  logic               load_term;
   logic signed [22:0] product_acc_re;
   logic signed [22:0] product_acc_im;
-  logic signed [10:0] factor_re;
-  logic signed [10:0] factor_im;
-  logic signed [22:0] term_re;
-  logic signed [22:0] term_im;
-  logic               first_bit;
+  logic signed [11:0] term_re;
+  logic signed [11:0] term_im;
+  logic signed [11:0] term_next_re;
+  logic signed [11:0] term_next_im;
+  logic               term_negative;
   logic               vector_busy;
 
   function automatic logic fits_11(input logic signed [SUM_BITS-1:0] value);
@@ -649,22 +680,16 @@ module dcf_p1_detect (
 
   assign fits        = fits_11(peak_re) & fits_11(peak_im) & fits_11(hold_re) & fits_11(hold_im);
   assign vector_busy = (vector_state != VECTOR_IDLE);
-  assign factor_re   = peak_re[10:0];
-  assign factor_im   = peak_im[10:0];
-  assign first_bit   = (bit_count == 4'd0);
+  assign load_term   = ((vector_state == VECTOR_NORMALIZE) & fits) | (vector_state == VECTOR_MULTIPLY);
 
   // partial products of the current bit of the hold factor
   always_comb begin
-    logic signed [22:0] from_re;
-    logic signed [22:0] from_im;
-    from_re = 23'(factor_re);
-    from_im = 23'(factor_im);
-    term_re = (hold_re[10] ? from_re : 23'sd0) - (hold_im[10] ? from_im : 23'sd0);
-    term_im = (hold_im[10] ? from_re : 23'sd0) + (hold_re[10] ? from_im : 23'sd0);
-    if (first_bit) begin
-      term_re = -term_re;
-      term_im = -term_im;
-    end
+    logic signed [11:0] from_re;
+    logic signed [11:0] from_im;
+    from_re      = 12'($signed(peak_re[10:0]));
+    from_im      = 12'($signed(peak_im[10:0]));
+    term_next_re = (hold_re[10] ? from_re : 12'sd0) - (hold_im[10] ? from_im : 12'sd0);
+    term_next_im = (hold_im[10] ? from_re : 12'sd0) + (hold_re[10] ? from_im : 12'sd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -673,7 +698,15 @@ module dcf_p1_detect (
       bit_count      <= '0;
       product_acc_re <= '0;
       product_acc_im <= '0;
+      term_re        <= '0;
+      term_im        <= '0;
+      term_negative  <= 1'b0;
     end else begin
+      if (load_term) begin
+        term_re       <= term_next_re;
+        term_im       <= term_next_im;
+        term_negative <= (vector_state == VECTOR_NORMALIZE);
+      end
       case (vector_state)
         VECTOR_IDLE: begin
           if (declare) begin
@@ -689,9 +722,15 @@ module dcf_p1_detect (
           end
         end
         VECTOR_MULTIPLY: begin
-          product_acc_re <= (product_acc_re <<< 1) + term_re;
-          product_acc_im <= (product_acc_im <<< 1) + term_im;
-          bit_count      <= bit_count + 4'd1;
+          // the sign bit of the hold factor weighs -2^10
+          if (term_negative) begin
+            product_acc_re <= (product_acc_re <<< 1) - 23'(term_re);
+            product_acc_im <= (product_acc_im <<< 1) - 23'(term_im);
+          end else begin
+            product_acc_re <= (product_acc_re <<< 1) + 23'(term_re);
+            product_acc_im <= (product_acc_im <<< 1) + 23'(term_im);
+          end
+          bit_count <= bit_count + 4'd1;
           if (bit_count == 4'd10) begin
             vector_state <= VECTOR_DONE;
           end
@@ -741,7 +780,7 @@ module dcf_p1_detect (
     end else if (hold_take) begin
       hold_re <= sum_ca_re;
       hold_im <= sum_ca_im;
-    end else if (vector_state == VECTOR_MULTIPLY) begin
+    end else if (load_term) begin
       hold_re <= {hold_re[SUM_BITS-1:11], hold_re[9:0], 1'b0};
       hold_im <= {hold_im[SUM_BITS-1:11], hold_im[9:0], 1'b0};
     end else if (!fits) begin

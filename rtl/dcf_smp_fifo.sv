@@ -76,6 +76,7 @@ module dcf_smp_fifo (
 
   logic [3:0] write_binary;
   logic [3:0] write_gray;
+  logic [3:0] read_gray;
   logic [3:0] read_gray_meta;
   logic [3:0] read_gray_sample;
   logic [3:0] read_binary_sample;
@@ -145,7 +146,6 @@ module dcf_smp_fifo (
   // ==========================================================================
 
   logic [3:0] read_binary;
-  logic [3:0] read_gray;
   logic [3:0] write_gray_meta;
   logic [3:0] write_gray_core;
   logic       dropped_core;
