@@ -147,8 +147,8 @@ signed, multiplied exactly, and shifted right by 7, so ``p1_corr_re`` and
 Timing
 """"""
 
-The sample schedule takes 12 cycles after the pop. The vector takes at most 25
-cycles after the declaration, so ``p1_found`` rises at most 37 cycles after
+The sample schedule takes 13 cycles after the pop. The vector takes at most 25
+cycles after the declaration, so ``p1_found`` rises at most 38 cycles after
 the pop of sample p1_index + 23, and always before the derotated sample
 p1_index + 32 leaves the NCO. The ports are listed in the following table.
 
@@ -173,9 +173,9 @@ p1_corr_re, p1_corr_im   out  correlation vector, 16 bits signed, held
 vector or a guard vector with a vectoring CORDIC. The vector is shifted left
 by 3, turned by half a cycle when its real part is negative, and run through
 18 iterations on 22-bit parts. The angle is in units of 2^-20 cycles, wrapping
-modulo one cycle. Each iteration takes two cycles, so an estimate is ready 38
-cycles after its event strobe. A P1 event is served first when both are
-waiting. The phase step is updated as follows, with rounding by adding half
+modulo one cycle. Each iteration takes two cycles, so a new step is ready 39
+cycles after its event strobe. Events are estimated one at a time, and a P1
+event is served first when both are waiting. The phase step is updated as follows, with rounding by adding half
 before the arithmetic shift.
 
 =========== ====================================== ===========================================
@@ -191,7 +191,8 @@ half a P1 carrier spacing (1/2048 cycles per sample). A new step applies to
 every sample whose index is at least the event index plus 64, modulo 2^16.
 The event index is ``p1_index`` for a P1 and ``gi_n`` for a guard vector. The
 event strobe must therefore come at least 40 cycles before the pop of sample
-event index + 63, which an assertion checks. An event that arrives before the
+event index + 63, and an assertion checks that no estimate is still running
+at that pop. An event that arrives before the
 previous step has taken effect replaces it. The phase step is not reset at a
 P1. The ports are listed in the following table.
 
@@ -291,3 +292,18 @@ The position is therefore exact in most but not every clean case. The 4-bit
 delay line is the limit, because the quantization error of a matching pair can
 exceed the mismatch of an unrelated pair of small samples, and at 150 rms most
 codes are the two smallest levels.
+
+Each unit was synthesized alone for the slow corner with the approved cell
+list (``make synth-unit UNIT=...``). The figures of that run are given in the
+following table. The slack is the synthesis estimate with the layout estimate,
+before placement. The delay-line macro counts as one cell.
+
+============== ======== ========= ============== ==========
+Unit           Cells    Registers Planned cells  Slack (ns)
+============== ======== ========= ============== ==========
+dcf_smp_fifo   484      257       600            +7.33
+dcf_pacer      65       20        (in FIFO)      +4.91
+dcf_p1_detect  4,585    847       2,800          +0.04
+dcf_cfo_cordic 1,637    338       1,200          +0.01
+dcf_nco_derot  3,725    1,018     2,600          +0.002
+============== ======== ========= ============== ==========

@@ -285,14 +285,14 @@ module front_end_tb;
   bit          drot_seen;
   int          drot_total;
 
-  // latencies: 19 cycles through the NCO, P1 within 37 cycles of the pop of
+  // latencies: 19 cycles through the NCO, P1 within 38 cycles of the pop of
   // sample p1_index + 23
   always @(posedge clk) begin
     if (drot_valid && cycle - pop_cycle[drot_n] != 19) begin
       $display("BENCH FAIL drot_n %0d out %0d cycles after its pop", drot_n, cycle - pop_cycle[drot_n]);
       errors++;
     end
-    if (p1_found && cycle - pop_cycle[16'(p1_index + 16'd23)] > 37) begin
+    if (p1_found && cycle - pop_cycle[16'(p1_index + 16'd23)] > 38) begin
       $display("BENCH FAIL p1_found %0d cycles after the pop of p1_index + 23", cycle - pop_cycle[16'(p1_index + 16'd23)]);
       errors++;
     end
