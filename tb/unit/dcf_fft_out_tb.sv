@@ -1,0 +1,355 @@
+// ============================================================================
+// dcf_fft_out_tb.sv
+// Framing units of both branches against the framing model
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dcf_fft_out_tb;
+
+  localparam int MAX_STEPS = 131072;
+  localparam int MAX_PAIRS = 131072;
+  localparam int MAX_TAGS  = 256;
+  localparam int MAX_GI    = 256;
+
+  // ==========================================================================
+  // Clock, reset and options
+  // ==========================================================================
+
+  logic  clk = 1'b0;
+  logic  rst_n = 1'b0;
+  string case_path = "build/framing/cases/offset";
+  int    ready_mode = 0;
+  int    seed = 1;
+  int    gap_mode = 0;
+  int    errors = 0;
+
+  always #6.25 clk = ~clk;
+
+  // ==========================================================================
+  // Units under test
+  // ==========================================================================
+
+  logic                 drot_valid;
+  logic [15:0]          drot_n;
+  logic [11:0]          a_re;
+  logic [11:0]          a_im;
+  logic [11:0]          b_re;
+  logic [11:0]          b_im;
+  logic                 p1_found_a;
+  logic                 p1_found_b;
+  logic [15:0]          p1_index_a;
+  logic [15:0]          p1_index_b;
+  logic                 sample_in_reset;
+  dcf_pkg::frame_cfg_t  frame_cfg;
+  dcf_pkg::frame_cfg_t  pending_cfg;
+  logic                 p1_accept;
+
+  logic                 timing_start_a;
+  logic                 timing_start_b;
+  logic [15:0]          timing_index_a;
+  logic [15:0]          timing_index_b;
+  logic                 timing_stop;
+  logic                 window_valid_a;
+  logic                 window_valid_b;
+  logic                 window_open_a;
+  logic                 window_open_b;
+  logic                 gi_valid_a;
+  logic                 gi_valid_b;
+  logic [15:0]          gi_n_a;
+  logic [15:0]          gi_n_b;
+  logic [15:0]          gi_re_a;
+  logic [15:0]          gi_re_b;
+  logic [15:0]          gi_im_a;
+  logic [15:0]          gi_im_b;
+  logic                 available_a;
+  logic                 available_b;
+  logic                 not_empty_a;
+  logic                 not_empty_b;
+  logic                 overflow_a;
+  logic                 overflow_b;
+  logic                 take;
+  logic [11:0]          sample_a_re;
+  logic [11:0]          sample_a_im;
+  logic [11:0]          sample_b_re;
+  logic [11:0]          sample_b_im;
+
+  logic                 fft_out_valid;
+  logic                 fft_out_ready;
+  logic [11:0]          fft_out_a_re;
+  logic [11:0]          fft_out_a_im;
+  logic [11:0]          fft_out_b_re;
+  logic [11:0]          fft_out_b_im;
+  logic                 fft_out_symbol;
+  logic                 tag_push;
+  dcf_pkg::symbol_tag_t tag;
+  logic                 branch_missing;
+  logic                 fft_overrun;
+  logic                 void_symbol;
+
+  dcf_gi_corr u_gi_a (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0),
+    .drot_valid (drot_valid), .drot_re (a_re), .drot_im (a_im), .drot_n (drot_n),
+    .timing_start (timing_start_a), .timing_index (timing_index_a), .timing_stop (timing_stop),
+    .frame_cfg (frame_cfg),
+    .window_valid (window_valid_a), .window_open (window_open_a),
+    .gi_valid (gi_valid_a), .gi_n (gi_n_a), .gi_re (gi_re_a), .gi_im (gi_im_a)
+  );
+
+  dcf_gi_corr u_gi_b (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0),
+    .drot_valid (drot_valid), .drot_re (b_re), .drot_im (b_im), .drot_n (drot_n),
+    .timing_start (timing_start_b), .timing_index (timing_index_b), .timing_stop (timing_stop),
+    .frame_cfg (frame_cfg),
+    .window_valid (window_valid_b), .window_open (window_open_b),
+    .gi_valid (gi_valid_b), .gi_n (gi_n_b), .gi_re (gi_re_b), .gi_im (gi_im_b)
+  );
+
+  dcf_aligner u_align_a (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0),
+    .drot_valid (drot_valid), .drot_re (a_re), .drot_im (a_im),
+    .window_valid (window_valid_a), .window_open (window_open_a), .flush (timing_start_a),
+    .take (take), .available (available_a), .not_empty (not_empty_a),
+    .out_re (sample_a_re), .out_im (sample_a_im), .overflow (overflow_a)
+  );
+
+  dcf_aligner u_align_b (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0),
+    .drot_valid (drot_valid), .drot_re (b_re), .drot_im (b_im),
+    .window_valid (window_valid_b), .window_open (window_open_b), .flush (timing_start_b),
+    .take (take), .available (available_b), .not_empty (not_empty_b),
+    .out_re (sample_b_re), .out_im (sample_b_im), .overflow (overflow_b)
+  );
+
+  dcf_fft_out dut (
+    .clk (clk), .rst_n (rst_n),
+    .p1_found_a (p1_found_a), .p1_index_a (p1_index_a),
+    .p1_found_b (p1_found_b), .p1_index_b (p1_index_b),
+    .drot_valid_a (drot_valid), .drot_n_a (drot_n),
+    .drot_valid_b (drot_valid), .drot_n_b (drot_n),
+    .sample_in_reset (sample_in_reset), .frame_cfg (frame_cfg), .p1_accept (p1_accept),
+    .timing_start_a (timing_start_a), .timing_start_b (timing_start_b),
+    .timing_index_a (timing_index_a), .timing_index_b (timing_index_b),
+    .timing_stop (timing_stop),
+    .available_a (available_a), .available_b (available_b),
+    .not_empty_a (not_empty_a), .not_empty_b (not_empty_b),
+    .overflow_a (overflow_a), .overflow_b (overflow_b),
+    .take (take),
+    .sample_a_re (sample_a_re), .sample_a_im (sample_a_im),
+    .sample_b_re (sample_b_re), .sample_b_im (sample_b_im),
+    .fft_out_valid (fft_out_valid), .fft_out_ready (fft_out_ready),
+    .fft_out_a_re (fft_out_a_re), .fft_out_a_im (fft_out_a_im),
+    .fft_out_b_re (fft_out_b_re), .fft_out_b_im (fft_out_b_im),
+    .fft_out_symbol (fft_out_symbol),
+    .tag_push (tag_push), .tag (tag),
+    .branch_missing (branch_missing), .fft_overrun (fft_overrun), .void_symbol (void_symbol)
+  );
+
+  // ==========================================================================
+  // Expected results
+  // ==========================================================================
+
+  logic [127:0] steps [MAX_STEPS];
+  logic [48:0]  pairs [MAX_PAIRS];
+  logic [15:0]  tags [MAX_TAGS];
+  logic [47:0]  gi_a [MAX_GI];
+  logic [47:0]  gi_b [MAX_GI];
+  logic [31:0]  counts [8];
+
+  int pair_count = 0;
+  int tag_count = 0;
+  int gi_a_count = 0;
+  int gi_b_count = 0;
+  int accept_count = 0;
+  int missing_count = 0;
+  int void_count = 0;
+  bit checking = 1'b1;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 10) begin
+      $error("%s", what);
+    end
+  endtask
+
+  // configuration unit stand-in
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_cfg <= '0;
+    end else if (p1_accept) begin
+      frame_cfg <= pending_cfg;
+    end
+  end
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (fft_out_valid && fft_out_ready) begin
+        if (checking && pair_count < int'(counts[1])
+            && pairs[pair_count] != {fft_out_symbol, fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im}) begin
+          fail($sformatf("pair %0d is %013h, expected %013h", pair_count,
+                         {fft_out_symbol, fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im}, pairs[pair_count]));
+        end
+        pair_count++;
+      end
+      if (tag_push) begin
+        if (checking && tag_count < int'(counts[2]) && tags[tag_count] != tag) begin
+          fail($sformatf("tag %0d is %04h, expected %04h", tag_count, tag, tags[tag_count]));
+        end
+        tag_count++;
+      end
+      if (gi_valid_a) begin
+        if (checking && gi_a_count < int'(counts[3]) && gi_a[gi_a_count] != {gi_n_a, gi_re_a, gi_im_a}) begin
+          fail($sformatf("gi A %0d is %012h, expected %012h", gi_a_count, {gi_n_a, gi_re_a, gi_im_a}, gi_a[gi_a_count]));
+        end
+        gi_a_count++;
+      end
+      if (gi_valid_b) begin
+        if (checking && gi_b_count < int'(counts[4]) && gi_b[gi_b_count] != {gi_n_b, gi_re_b, gi_im_b}) begin
+          fail($sformatf("gi B %0d is %012h, expected %012h", gi_b_count, {gi_n_b, gi_re_b, gi_im_b}, gi_b[gi_b_count]));
+        end
+        gi_b_count++;
+      end
+      accept_count  += int'(p1_accept);
+      missing_count += int'(branch_missing);
+      void_count    += int'(void_symbol);
+    end
+  end
+
+  // ==========================================================================
+  // Back-pressure
+  // ==========================================================================
+
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    case (ready_mode)
+      1:       fft_out_ready <= ~fft_out_ready;
+      2:       fft_out_ready <= ($urandom % 4) != 0;
+      3:       fft_out_ready <= !(cycle >= 60000 && cycle < 66000);
+      default: fft_out_ready <= 1'b1;
+    endcase
+  end
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  task automatic idle_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  initial begin
+    int step_total;
+    logic [127:0] step;
+
+    void'($value$plusargs("case=%s", case_path));
+    void'($value$plusargs("ready=%d", ready_mode));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gap=%d", gap_mode));
+    void'($urandom(seed));
+    checking = ready_mode != 3;
+
+    $readmemh({case_path, "/counts.mem"}, counts);
+    $readmemh({case_path, "/stimulus.mem"}, steps);
+    $readmemh({case_path, "/pairs.mem"}, pairs);
+    if (counts[2] != 0) $readmemh({case_path, "/tags.mem"}, tags);
+    if (counts[3] != 0) $readmemh({case_path, "/gi_a.mem"}, gi_a);
+    if (counts[4] != 0) $readmemh({case_path, "/gi_b.mem"}, gi_b);
+    step_total = int'(counts[0]);
+
+    drot_valid      = 1'b0;
+    drot_n          = '0;
+    a_re            = '0;
+    a_im            = '0;
+    b_re            = '0;
+    b_im            = '0;
+    p1_found_a      = 1'b0;
+    p1_found_b      = 1'b0;
+    p1_index_a      = '0;
+    p1_index_b      = '0;
+    sample_in_reset = 1'b0;
+    pending_cfg     = '0;
+    fft_out_ready   = 1'b1;
+
+    idle_cycles(5);
+    rst_n = 1'b1;
+    idle_cycles(5);
+
+    for (int k = 0; k < step_total; k++) begin
+      step = steps[k];
+      case (step[127:124])
+        4'd0: begin
+          idle_cycles(gap_mode == 0 ? 7 : 7 + int'($urandom % 5));
+          @(negedge clk);
+          drot_valid = 1'b1;
+          drot_n     = step[123:108];
+          a_re       = step[107:96];
+          a_im       = step[95:84];
+          b_re       = step[83:72];
+          b_im       = step[71:60];
+          p1_found_a = step[59];
+          p1_found_b = step[58];
+          p1_index_a = step[57:42];
+          p1_index_b = step[41:26];
+          @(negedge clk);
+          drot_valid = 1'b0;
+          p1_found_a = 1'b0;
+          p1_found_b = 1'b0;
+        end
+        4'd1: begin
+          idle_cycles(8);
+          @(negedge clk);
+          sample_in_reset = 1'b1;
+          idle_cycles(64);
+          @(negedge clk);
+          sample_in_reset = 1'b0;
+          idle_cycles(16);
+        end
+        default: begin
+          pending_cfg.fft_size     = step[20:19];
+          pending_cfg.guard        = step[18:16];
+          pending_cfg.pilot        = step[15:13];
+          pending_cfg.data_symbols = step[12:1];
+          pending_cfg.generation   = step[0];
+        end
+      endcase
+    end
+
+    idle_cycles(20000);
+
+    if (checking) begin
+      if (pair_count != int'(counts[1])) fail($sformatf("%0d pairs, expected %0d", pair_count, counts[1]));
+      if (tag_count != int'(counts[2])) fail($sformatf("%0d tags, expected %0d", tag_count, counts[2]));
+      if (gi_a_count != int'(counts[3])) fail($sformatf("%0d gi A, expected %0d", gi_a_count, counts[3]));
+      if (gi_b_count != int'(counts[4])) fail($sformatf("%0d gi B, expected %0d", gi_b_count, counts[4]));
+      if (fft_overrun) fail("overrun without back-pressure");
+    end else begin
+      if (!fft_overrun) fail("no overrun after a long stall");
+    end
+    if (accept_count != int'(counts[5])) fail($sformatf("%0d P1 accepted, expected %0d", accept_count, counts[5]));
+    if (missing_count != int'(counts[6])) fail($sformatf("%0d branch_missing, expected %0d", missing_count, counts[6]));
+    if (void_count != int'(counts[7])) fail($sformatf("%0d void_symbol, expected %0d", void_count, counts[7]));
+
+    $display("pairs %0d tags %0d gi %0d/%0d accepted %0d missing %0d void %0d overrun %0d",
+             pair_count, tag_count, gi_a_count, gi_b_count, accept_count, missing_count, void_count, fft_overrun);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(12.5 * 4000000);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+# ============================================================================
+# framing_cases.py
+# Stimulus and expected results for the framing unit benches
+# ============================================================================
+"""Writes one folder per case under the given output folder:
+
+stimulus.mem  one 128-bit step per line (sample pair, sample reset or
+              configuration), read by tb/unit/dcf_fft_out_tb.sv
+pairs.mem     expected FFT-output pairs {symbol, a_re, a_im, b_re, b_im}
+tags.mem      expected symbol tags
+gi_a.mem      expected guard vectors of branch A {gi_n, re, im}
+gi_b.mem      the same for branch B
+counts.mem    pairs, tags, gi A, gi B, p1_accept, branch_missing, void_symbol
+
+Every file is generated from model/framing.py and a seeded test signal.
+"""
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'model'))
+import framing  # noqa: E402
+
+STEP_SAMPLE = 0
+STEP_RESET = 1
+STEP_CONFIG = 2
+
+P1_LENGTH = 2048
+AMPLITUDE = 400.0
+
+
+# ============================================================================
+# Test signal
+# ============================================================================
+
+class Stream:
+    """Branch A samples with frame positions, and branch B derived from it."""
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+        self.samples = []
+        self.frames = []
+
+    def noise(self, count):
+        values = self.rng.normal(0.0, AMPLITUDE, (count, 2))
+        self.samples.extend(complex(re, im) for re, im in values)
+
+    def frame(self, cfg, symbols=None):
+        fft = framing.fft_length(cfg['fft_size'])
+        guard = framing.guard_length(cfg['fft_size'], cfg['guard'])
+        if symbols is None:
+            symbols = framing.p2_symbols(cfg['fft_size']) + cfg['data_symbols']
+        self.noise(P1_LENGTH)
+        start = len(self.samples)
+        self.frames.append(start)
+        self.fft = fft
+        self.guard = guard
+        for _ in range(symbols):
+            useful = self.rng.normal(0.0, AMPLITUDE, (fft, 2))
+            body = [complex(re, im) for re, im in useful]
+            self.samples.extend(body[fft - guard:] + body)
+        return start
+
+    def tie(self, start):
+        """Edits the symbol whose guard starts at start so that offsets -1
+        and +1 correlate equally and better than 0."""
+        fft = self.fft
+        guard = self.guard
+        x = self.samples
+        x[start + fft] = -x[start]
+        x[start + fft + guard - 1] = -x[start + guard - 1]
+        x[start + fft - 1] = x[start - 1]
+        x[start + fft + guard] = x[start + guard]
+        x[start + fft + guard + fft] = x[start + fft + guard]
+
+    def slip(self, position):
+        """Repeats one sample, so everything after it arrives one sample later."""
+        self.samples.insert(position, self.samples[position])
+
+    def quantized(self, residual, delay, rotate):
+        """Samples with a residual offset; delay is a number or a function of n."""
+        count = len(self.samples)
+        delay_at = delay if callable(delay) else (lambda n: delay)
+        values = np.array(self.samples, dtype=complex)
+        values = values * np.exp(2j * np.pi * residual * np.arange(count))
+        if rotate:
+            values = values * 1j + self.rng.normal(0.0, 20.0, count) + 1j * self.rng.normal(0.0, 20.0, count)
+        result = []
+        for n in range(count):
+            source = n - delay_at(n)
+            value = values[source] if 0 <= source < count else 0j
+            result.append((clip(value.real), clip(value.imag)))
+        return result
+
+
+def clip(value):
+    return int(max(-2048, min(2047, round(value))))
+
+
+# ============================================================================
+# Case writer
+# ============================================================================
+
+class Case:
+
+    def __init__(self, name, first_n=0):
+        self.name = name
+        self.first_n = first_n
+        self.steps = []
+        self.model = framing.Framing()
+        self.pairs = []
+        self.tags = []
+        self.gi = ([], [])
+        self.counts = dict(p1_accept=0, branch_missing=0, void_symbol=0)
+
+    def collect(self, events):
+        self.pairs.extend(events['pairs'])
+        self.tags.extend(events['tags'])
+        for branch, gi_n, re, im in events['gi']:
+            self.gi[branch].append((gi_n, re, im))
+        for key in self.counts:
+            self.counts[key] += int(events[key])
+
+    def config(self, cfg):
+        self.model.set_cfg(cfg)
+        word = (cfg['fft_size'] << 19) | (cfg['guard'] << 16) | (cfg['pilot'] << 13) \
+            | (cfg['data_symbols'] << 1) | cfg['generation']
+        self.steps.append((STEP_CONFIG << 124) | word)
+
+    def sample(self, n, a, b, p1_a=None, p1_b=None):
+        n &= 0xFFFF
+        word = STEP_SAMPLE << 124
+        word |= n << 108
+        word |= (a[0] & 0xFFF) << 96 | (a[1] & 0xFFF) << 84
+        word |= (b[0] & 0xFFF) << 72 | (b[1] & 0xFFF) << 60
+        if p1_a is not None:
+            word |= 1 << 59 | (p1_a & 0xFFFF) << 42
+        if p1_b is not None:
+            word |= 1 << 58 | (p1_b & 0xFFFF) << 26
+        self.steps.append(word)
+        self.collect(self.model.push(n, a, b, p1_a, p1_b))
+
+    def sample_reset(self):
+        self.steps.append(STEP_RESET << 124)
+        self.collect(self.model.sample_reset())
+
+    def write(self, folder):
+        path = os.path.join(folder, self.name)
+        os.makedirs(path, exist_ok=True)
+        header = '// generated by tb/unit/framing_cases.py from model/framing.py\n'
+
+        def dump(name, lines):
+            with open(os.path.join(path, name), 'w') as handle:
+                handle.write(header)
+                for line in lines:
+                    handle.write(line + '\n')
+
+        dump('stimulus.mem', ['%032x' % step for step in self.steps])
+        dump('pairs.mem', ['%013x' % ((symbol << 48) | (a_re & 0xFFF) << 36 | (a_im & 0xFFF) << 24
+                                      | (b_re & 0xFFF) << 12 | (b_im & 0xFFF))
+                           for a_re, a_im, b_re, b_im, symbol in self.pairs])
+        dump('tags.mem', ['%04x' % ((tag['frame_start'] << 15) | (tag['kind'] << 13)
+                                    | (tag['index'] << 1) | tag['generation'])
+                          for tag in self.tags])
+        for branch, name in ((0, 'gi_a.mem'), (1, 'gi_b.mem')):
+            dump(name, ['%012x' % ((gi_n << 32) | (re & 0xFFFF) << 16 | (im & 0xFFFF))
+                        for gi_n, re, im in self.gi[branch]])
+        counts = [len(self.steps), len(self.pairs), len(self.tags), len(self.gi[0]), len(self.gi[1]),
+                  self.counts['p1_accept'], self.counts['branch_missing'], self.counts['void_symbol']]
+        dump('counts.mem', ['%08x' % value for value in counts])
+        return path
+
+
+def play(case, a, b, events, resets=()):
+    """Pushes every sample; events maps a sample number to (p1_a, p1_b)."""
+    for k in range(len(a)):
+        if k in resets:
+            case.sample_reset()
+        p1_a, p1_b = events.get(k, (None, None))
+        n = case.first_n + k
+        case.sample(n, a[k], b[k],
+                    None if p1_a is None else case.first_n + p1_a,
+                    None if p1_b is None else case.first_n + p1_b)
+
+
+def report(events, k, branch, index):
+    """P1 of one branch with index, reported at sample k."""
+    entry = list(events.get(k, (None, None)))
+    entry[branch] = index
+    events[k] = tuple(entry)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def cfg(fft_size, guard, data_symbols, generation, pilot=0):
+    return dict(fft_size=fft_size, guard=guard, pilot=pilot,
+                data_symbols=data_symbols, generation=generation)
+
+
+def case_offset():
+    """B 300 samples late, a one-sample slip mid-frame, two frames across the index wrap."""
+    case = Case('offset', first_n=65536 - 30000)
+    stream = Stream(11)
+    first = cfg(0, 2, 2, 1)
+    second = cfg(1, 1, 1, 0)
+    stream.noise(1500)
+    p1_one = stream.frame(first)
+    stream.tie(p1_one + 10 * 1088)
+    stream.slip(p1_one + 5 * 1088 + 700)
+    p1_two = stream.frame(second)
+    stream.noise(4000)
+    delay = 300
+    a = stream.quantized(0.015 / 1024, 0, False)
+    b = stream.quantized(0.015 / 1024, delay, True)
+    events = {}
+    report(events, p1_one + 9, 0, p1_one)
+    report(events, p1_one + delay + 32, 1, p1_one + delay)
+    report(events, p1_two + 1, 0, p1_two)
+    report(events, p1_two + delay + 3, 1, p1_two + delay)
+    case.config(first)
+    for k in range(len(a)):
+        if k == p1_one + 40:
+            case.config(second)
+        p1_a, p1_b = events.get(k, (None, None))
+        n = case.first_n + k
+        case.sample(n, a[k], b[k],
+                    None if p1_a is None else case.first_n + p1_a,
+                    None if p1_b is None else case.first_n + p1_b)
+    return case
+
+
+def case_early():
+    """8K frame, B 20 samples early but reported after A."""
+    case = Case('early')
+    stream = Stream(12)
+    frame_cfg = cfg(3, 0, 1, 1)
+    stream.noise(600)
+    p1 = stream.frame(frame_cfg)
+    stream.noise(3000)
+    delay = -20
+    a = stream.quantized(-0.01 / 8192, 0, False)
+    b = stream.quantized(-0.01 / 8192, delay, True)
+    events = {}
+    report(events, p1 + 4, 0, p1)
+    report(events, p1 + delay + 32, 1, p1 + delay)
+    case.config(frame_cfg)
+    play(case, a, b, events)
+    return case
+
+
+def case_span():
+    """B at the 511-sample limit, then at 512 (refused), then no P1 on B at all."""
+    case = Case('span')
+    stream = Stream(13)
+    frame_cfg = cfg(0, 4, 1, 0)
+    stream.noise(800)
+    p1_one = stream.frame(frame_cfg)
+    p1_two = stream.frame(frame_cfg)
+    p1_three = stream.frame(frame_cfg)
+    stream.noise(3000)
+    a = stream.quantized(0.0, 0, False)
+    b = stream.quantized(0.0, lambda n: 511 if n < p1_two - 1000 else 512 if n < p1_three - 1000 else 0, True)
+    events = {}
+    report(events, p1_one + 2, 0, p1_one)
+    report(events, p1_one + 511 + 30, 1, p1_one + 511)
+    report(events, p1_two + 2, 0, p1_two)
+    report(events, p1_two + 512 + 20, 1, p1_two + 512)
+    report(events, p1_three + 32, 0, p1_three)
+    case.config(frame_cfg)
+    play(case, a, b, events)
+    return case
+
+
+def case_reset():
+    """Sample reset inside a window (cut symbol), inside a guard (void symbol), then a clean frame."""
+    case = Case('reset')
+    stream = Stream(14)
+    frame_cfg = cfg(0, 6, 2, 1)
+    stream.noise(700)
+    p1_one = stream.frame(frame_cfg)
+    p1_two = stream.frame(frame_cfg)
+    p1_three = stream.frame(frame_cfg)
+    stream.noise(3000)
+    delay = 200
+    a = stream.quantized(0.0, 0, False)
+    b = stream.quantized(0.0, delay, True)
+    symbol = 1024 + 256
+    events = {}
+    report(events, p1_one + 7, 0, p1_one)
+    report(events, p1_one + delay + 11, 1, p1_one + delay)
+    report(events, p1_two + 7, 0, p1_two)
+    report(events, p1_two + delay + 11, 1, p1_two + delay)
+    report(events, p1_three + 7, 0, p1_three)
+    report(events, p1_three + delay + 11, 1, p1_three + delay)
+    cut = p1_one + 3 * symbol + 256 + 600
+    void = p1_two + 4 * symbol + delay + 100
+    case.config(frame_cfg)
+    play(case, a, b, events, resets=(cut, void))
+    return case
+
+
+def case_late():
+    """B reported after A with an index before it: 512 early is refused, 511 accepted.
+
+    A report this late breaks the 32-sample rule of the P1 detector, so the
+    case only checks the span compare on its negative side."""
+    case = Case('late')
+    stream = Stream(15)
+    frame_cfg = cfg(0, 2, 0, 0)
+    stream.noise(900)
+    p1_one = stream.frame(frame_cfg)
+    p1_two = stream.frame(frame_cfg)
+    stream.noise(3000)
+    a = stream.quantized(0.0, 0, False)
+    b = stream.quantized(0.0, 0, True)
+    events = {}
+    report(events, p1_one + 3, 0, p1_one)
+    report(events, p1_one + 10, 1, p1_one - 512)
+    report(events, p1_two + 3, 0, p1_two)
+    report(events, p1_two + 10, 1, p1_two - 511)
+    case.config(frame_cfg)
+    play(case, a, b, events)
+    return case
+
+
+CASES = (case_offset, case_early, case_span, case_reset, case_late)
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else 'build/framing/cases'
+    names = sys.argv[2:]
+    for make in CASES:
+        case = make()
+        if names and case.name not in names:
+            continue
+        path = case.write(folder)
+        print('%-8s steps %6d pairs %6d tags %3d gi %3d/%3d accept %d missing %d void %d fill %d  %s'
+              % (case.name, len(case.steps), len(case.pairs), len(case.tags), len(case.gi[0]),
+                 len(case.gi[1]), case.counts['p1_accept'], case.counts['branch_missing'],
+                 case.counts['void_symbol'], case.model.max_fill, path))
+
+
+if __name__ == '__main__':
+    main()
