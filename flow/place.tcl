@@ -42,6 +42,7 @@ estimate_parasitics -placement
 report_design_area
 report_wns
 report_tns
+report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
   -digits 3 > $report_dir/place_setup.txt
 report_checks -path_delay max -format end -group_path_count 40 > $report_dir/place_setup_ends.txt
