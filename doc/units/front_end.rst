@@ -258,20 +258,39 @@ on the pins in the first sample cycle after a core reset is lost.
 symbols among OFDM-like noise, with a frequency offset and added noise, and
 three guard vectors injected after the first P1. ``tb/unit/front_end_tb.sv``
 runs branch A's FIFO, the pacer, the P1 detector, the offset estimator and the
-NCO on it, with a second FIFO fed one sample edge later, and compares every
-derotated sample and P1 event with the model. Its runs are ``stream``,
-``core_reset`` (core reset in mid-traffic, a sample in the first cycle after
-it, then the case again from its start) and ``sample_reset`` (sample reset in
-mid-traffic, the first sample after it). ``tb/unit/run_front_end.sh`` builds
-and runs them. The results are given in the following table.
+NCO on it, with a second FIFO fed one sample edge later. It compares every
+derotated sample, P1 event and popped sample with the case, checks the pop
+spacing, the NCO latency of 19 cycles and the P1 strobe bound, and stops on an
+unexpected overflow. ``tb/unit/run_front_end.sh`` writes four cases, builds
+the testbench and runs the following runs, whose results are given in the
+table.
 
-============================= ============ ================================================
-Run                           Result       Compared
-============================= ============ ================================================
-stream, seed 1                pass         9,596 derotated samples, 2 P1 events
-core_reset, seed 1            pass         9,596 derotated samples, 2 P1 events
-sample_reset, seed 1          pass         5,199 derotated samples, 1 P1 event, every pop
-============================= ============ ================================================
+============= ===================================== ====== =============================================
+Run           Case                                  Result Compared
+============= ===================================== ====== =============================================
+stream_case1  seed 1, offset 0.31 spacings, 25 dB   pass   9,596 derotated samples, 2 P1 events
+stream_case2  seed 3, -0.46 spacings, 1200 rms,     pass   9,596 derotated samples, 2 P1 events
+              15 dB, clipped input
+stream_case3  seed 4, 150 rms, FFT size 8K          pass   9,596 derotated samples, 2 P1 events
+stream_case4  seed 5, threshold 40                  pass   9,596 derotated samples, 2 P1 events
+core_reset    case 1, core reset in mid-traffic,    pass   9,596 derotated samples, 2 P1 events after
+              a sample in the first cycle after            the reset, no activity during it
+sample_reset  case 1, sample reset in mid-traffic,  pass   5,199 derotated samples, 1 P1 event before
+              the feed going on                            the reset, every pop after it
+overflow      case 1, samples every 72 ns           pass   overflow held through a sample reset,
+                                                           cleared by a core reset
+============= ===================================== ====== =============================================
+
+The runs used the Verilator build of the script. The runs stream_case1,
+stream_case3, core_reset, sample_reset and overflow also passed in the team's
+four-state simulator. Each
+check was seen to fail on a bad input: a corrupted expected sample, a FIFO
+whose sample side ignores the core reset, a P1 confirmation of 32 samples, an
+overflow flag that is not sticky and a pop spacing of 7 cycles. A blanking of
+one sample instead of four after a detection is not seen by any run, because
+no hold or candidate forms in the samples after a P1 of these cases.
+
+In case 3 the model places the first P1 one sample late, as measured below.
 
 ``tb/unit/p1_position.py`` measures the P1 position error of the model over
 60 seeds for each condition, on a P1 symbol between OFDM-like noise of the

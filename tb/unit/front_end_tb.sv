@@ -19,8 +19,10 @@ module front_end_tb;
   logic rst_n;
   logic rst_sample_n;
 
+  real sample_half = 13.67;
+
   always #6.25 clk = ~clk;
-  always #13.67 clk_sample = ~clk_sample;
+  always #(sample_half) clk_sample = ~clk_sample;
 
   // ==========================================================================
   // Units under test
@@ -60,6 +62,7 @@ module front_end_tb;
   logic [11:0] drot_im;
   logic [15:0] drot_n;
   logic [7:0]  p1_threshold;
+  logic [1:0]  fft_size;
 
   dcf_smp_fifo u_fifo_a (
     .clk_sample      (clk_sample),
@@ -134,7 +137,7 @@ module front_end_tb;
     .gi_n       (gi_n),
     .gi_re      (gi_re),
     .gi_im      (gi_im),
-    .fft_size   (2'd0),
+    .fft_size   (fft_size),
     .smp_valid  (pop),
     .smp_n      (n),
     .phase_step (phase_step)
@@ -225,6 +228,7 @@ module front_end_tb;
   int  last_pop_cycle;
   int  cycle;
   bit  resync_pending;
+  bit  check_pops;
   int  pop_cycle [65536];
 
   always @(posedge clk) begin
@@ -238,18 +242,18 @@ module front_end_tb;
       last_pop_cycle <= cycle;
       pop_cycle[n]   <= cycle;
       expected = resync_pending ? resync_index : pop_expect;
-      if ({head_i, head_q} !== samples[expected]) begin
+      if (check_pops && {head_i, head_q} !== samples[expected]) begin
         $display("BENCH FAIL pop n=%0d head %h expected sample %0d %h", n, {head_i, head_q}, expected, samples[expected]);
         errors++;
       end
-      if ({head_b_i, head_b_q} !== samples[expected]) begin
+      if (check_pops && {head_b_i, head_b_q} !== samples[expected]) begin
         $display("BENCH FAIL branch B pop n=%0d head %h expected %h", n, {head_b_i, head_b_q}, samples[expected]);
         errors++;
       end
       pop_expect     <= expected + 1;
       resync_pending <= 1'b0;
     end
-    if (overflow_a | overflow_b) begin
+    if ((overflow_a | overflow_b) && test_name != "overflow") begin
       $display("BENCH FAIL FIFO overflow");
       errors++;
       $finish;
@@ -374,6 +378,7 @@ module front_end_tb;
     compare_below = 0;
     resync_pending = 1'b0;
     resync_armed  = 1'b0;
+    check_pops    = 1'b1;
     feed_enable   = 1'b0;
     feed_marker   = 1'b0;
     last_pop_cycle = -100;
@@ -386,6 +391,7 @@ module front_end_tb;
     gi_re         = '0;
     gi_im         = '0;
     p1_threshold  = 8'd96;
+    fft_size      = 2'd0;
     clear_expectations();
 
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -395,6 +401,11 @@ module front_end_tb;
       test_name = "stream";
     end
     void'($value$plusargs("corrupt=%d", corrupt));
+    void'($value$plusargs("threshold=%d", p1_threshold));
+    void'($value$plusargs("fft_size=%d", fft_size));
+    if (test_name == "overflow") begin
+      sample_half = 9.0;
+    end
     $readmemh({case_dir, "/counts.hex"}, counts);
     sample_count = int'(counts[0]);
     p1_count     = int'(counts[1]);
@@ -468,6 +479,39 @@ module front_end_tb;
           $display("BENCH FAIL no pop after the sample reset");
           errors++;
         end
+      end
+
+      "overflow": begin
+        // samples every 72 ns against pops every 100 ns: the FIFOs must
+        // fill, drop samples and hold the flag
+        compare_all   = 1'b0;
+        compare_below = 0;
+        check_pops    = 1'b0;
+        wait (overflow_a & overflow_b);
+        // the flag survives a sample reset and clears with a core reset
+        sample_half = 13.67;
+        @(posedge clk_sample);
+        #5 rst_sample_n = 1'b0;
+        repeat (10) @(posedge clk_sample);
+        rst_sample_n <= 1'b1;
+        repeat (2000) begin
+          @(posedge clk);
+          if (!(overflow_a & overflow_b)) begin
+            $display("BENCH FAIL overflow flag not held");
+            errors++;
+          end
+        end
+        @(posedge clk);
+        #3 rst_n = 1'b0;
+        repeat (4) @(posedge clk);
+        drot_seen = 1'b0;
+        rst_n <= 1'b1;
+        repeat (200) @(posedge clk);
+        if (overflow_a | overflow_b) begin
+          $display("BENCH FAIL overflow flag not cleared by the core reset");
+          errors++;
+        end
+        drot_total = 1;
       end
 
       default: begin

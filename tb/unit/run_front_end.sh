@@ -9,8 +9,12 @@ cd "$(dirname "$0")/../.."
 work=build/front_end_unit
 mkdir -p "$work"
 
-# case from the model
+# cases from the model: nominal, full scale with clipping, small samples in
+# 8K, low threshold
 python3 tb/unit/front_end_case.py "$work/case1" --seed 1
+python3 tb/unit/front_end_case.py "$work/case2" --seed 3 --offset=-0.45e-3 --rms 1200 --snr 15
+python3 tb/unit/front_end_case.py "$work/case3" --seed 4 --rms 150 --fft-size 3
+python3 tb/unit/front_end_case.py "$work/case4" --seed 5 --offset=0.2e-3 --threshold 40
 
 # build
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -22,10 +26,19 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 
 # runs, each must end in BENCH PASS
 failed=0
-for test in stream core_reset sample_reset; do
-  "$work/obj/front_end_tb" +case="$work/case1" +test=$test > "$work/$test.log" 2>&1 || true
-  result=$(grep -E '^BENCH (PASS|FAIL)' "$work/$test.log" | tail -n 1)
-  echo "$test: ${result:-no result}"
+run() {
+  name=$1
+  shift
+  "$work/obj/front_end_tb" "$@" > "$work/$name.log" 2>&1 || true
+  result=$(grep -E '^BENCH (PASS|FAIL)' "$work/$name.log" | tail -n 1)
+  echo "$name: ${result:-no result}"
   [ "$result" = "BENCH PASS" ] || failed=1
-done
+}
+run stream_case1 +case="$work/case1" +test=stream
+run stream_case2 +case="$work/case2" +test=stream
+run stream_case3 +case="$work/case3" +test=stream +fft_size=3
+run stream_case4 +case="$work/case4" +test=stream +threshold=40
+run core_reset   +case="$work/case1" +test=core_reset
+run sample_reset +case="$work/case1" +test=sample_reset
+run overflow     +case="$work/case1" +test=overflow
 exit $failed
