@@ -6,6 +6,7 @@
 module dcf_fft_out (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  p1_found_a,
   input  logic [15:0]           p1_index_a,
@@ -123,16 +124,23 @@ module dcf_fft_out (
   logic [4:0]  p2_symbols;
   logic [4:0]  cfg_p2_symbols;
 
+  logic        frame_clock;
+
   assign cfg_p2_symbols = 5'd16 >> frame_cfg.fft_size;
   assign fft_last       = 13'((14'd1024 << fft_code) - 14'd1);
   assign p2_symbols     = 5'd16 >> fft_code;
 
-  always_ff @(posedge clk) begin
-    if (frame_load) begin
-      fft_code    <= frame_cfg.fft_size;
-      symbol_last <= 13'(cfg_p2_symbols) + frame_cfg.data_symbols - 13'd1;
-      generation  <= frame_cfg.generation;
-    end
+  dcf_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (frame_load),
+    .scan_en (scan_en),
+    .gclk    (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
+    fft_code    <= frame_cfg.fft_size;
+    symbol_last <= 13'(cfg_p2_symbols) + frame_cfg.data_symbols - 13'd1;
+    generation  <= frame_cfg.generation;
   end
 
   // ==========================================================================
@@ -288,6 +296,8 @@ module dcf_fft_out (
   // ==========================================================================
 
   logic [1:0] kind;
+  logic       tag_load;
+  logic       tag_clock;
 
   always_comb begin
     if (void_next) begin
@@ -299,10 +309,19 @@ module dcf_fft_out (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign tag_load = take & (pair_count == 13'd0);
+
+  dcf_clock_gate u_tag_gate (
+    .clk     (clk),
+    .enable  (tag_load),
+    .scan_en (scan_en),
+    .gclk    (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;
-    end else if (take && pair_count == 13'd0) begin
+    end else begin
       tag.frame_start <= symbol_index == 13'd0;
       tag.kind        <= kind;
       tag.index       <= symbol_index[11:0];
@@ -339,7 +358,7 @@ module dcf_fft_out (
     end else begin
       take_first    <= take;
       take_second   <= take_first;
-      symbol_first  <= take & (pair_count == 13'd0);
+      symbol_first  <= tag_load;
       symbol_second <= symbol_first;
       occupancy     <= occupancy + 2'(take) - 2'(fire);
     end

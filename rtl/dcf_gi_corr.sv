@@ -186,7 +186,7 @@ module dcf_gi_corr (
     end
   end
 
-  // Window_open falls with the write of the last window sample, so the
+  // The open flag falls with the write of the last window sample, so the
   // aligner never pads while that sample is still on its way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,7 +216,6 @@ module dcf_gi_corr (
     sign_shift <= {stage1_sign_q, stage1_sign_i, sign_shift[29:2]};
   end
 
-
   assign store_write     = stage1_valid & (stage1_n[3:0] == 4'd15);
   assign store_word      = {stage1_sign_q, stage1_sign_i, sign_shift};
   assign store_read      = drot_valid & (drot_n[3:0] == 4'd0);
@@ -233,6 +232,14 @@ module dcf_gi_corr (
     .rd_addr   (store_read_addr),
     .rd_data   (delayed_word)
   );
+
+  // Writes come with the last sample of a block and reads with the first,
+  // so they meet only if samples come closer than 8 cycles apart.
+  always_ff @(posedge clk) begin
+    if (store_write && store_read) begin
+      assert (stage1_n[12:4] != store_read_addr);
+    end
+  end
 
   // ==========================================================================
   // Correlation sums

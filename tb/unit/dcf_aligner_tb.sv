@@ -76,8 +76,8 @@ module dcf_aligner_tb;
   // Checks run just before each rising edge, on the inputs of that edge.
   always @(negedge clk) begin
     if (rst_n) begin
-      if (not_empty != (queue.size() != 0)) fail($sformatf("not_empty %0d with %0d queued", not_empty, queue.size()));
-      if (available != (not_empty | ~window_open)) fail("available is not not_empty or a closed window");
+      if (not_empty !== (queue.size() != 0)) fail($sformatf("not_empty %0d with %0d queued", not_empty, queue.size()));
+      if (available !== (not_empty | ~window_open)) fail("available is not not_empty or a closed window");
     end
   end
 
@@ -88,10 +88,10 @@ module dcf_aligner_tb;
 
       // output of a take two cycles back
       if (expected.size() != 0 && out_check[1]) begin
-        if ({out_re, out_im} != expected[0]) fail($sformatf("read %06h, expected %06h", {out_re, out_im}, expected[0]));
+        if ({out_re, out_im} !== expected[0]) fail($sformatf("read %06h, expected %06h", {out_re, out_im}, expected[0]));
         void'(expected.pop_front());
       end
-      if (overflow != expect_overflow) fail($sformatf("overflow %0d, expected %0d", overflow, expect_overflow));
+      if (overflow !== expect_overflow) fail($sformatf("overflow %0d, expected %0d", overflow, expect_overflow));
       expect_overflow = 1'b0;
 
       if (flush) begin

@@ -122,7 +122,7 @@ module dcf_fft_out_tb;
   );
 
   dcf_fft_out dut (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .p1_found_a (p1_found_a), .p1_index_a (p1_index_a),
     .p1_found_b (p1_found_b), .p1_index_b (p1_index_b),
     .drot_valid_a (drot_valid), .drot_n_a (drot_n),
@@ -187,28 +187,33 @@ module dcf_fft_out_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if ($isunknown({fft_out_valid, fft_out_symbol, tag_push, gi_valid_a, gi_valid_b, p1_accept,
+                      branch_missing, void_symbol, fft_overrun, take, timing_start_a, timing_start_b,
+                      timing_stop, window_valid_a, window_valid_b, window_open_a, window_open_b})) begin
+        fail("unknown control output");
+      end
       if (fft_out_valid && fft_out_ready) begin
         if (checking && pair_count < int'(counts[1])
-            && pairs[pair_count] != {fft_out_symbol, fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im}) begin
+            && pairs[pair_count] !== {fft_out_symbol, fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im}) begin
           fail($sformatf("pair %0d is %013h, expected %013h", pair_count,
                          {fft_out_symbol, fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im}, pairs[pair_count]));
         end
         pair_count++;
       end
       if (tag_push) begin
-        if (checking && tag_count < int'(counts[2]) && tags[tag_count] != tag) begin
+        if (checking && tag_count < int'(counts[2]) && tags[tag_count] !== tag) begin
           fail($sformatf("tag %0d is %04h, expected %04h", tag_count, tag, tags[tag_count]));
         end
         tag_count++;
       end
       if (gi_valid_a) begin
-        if (checking && gi_a_count < int'(counts[3]) && gi_a[gi_a_count] != {gi_n_a, gi_re_a, gi_im_a}) begin
+        if (checking && gi_a_count < int'(counts[3]) && gi_a[gi_a_count] !== {gi_n_a, gi_re_a, gi_im_a}) begin
           fail($sformatf("gi A %0d is %012h, expected %012h", gi_a_count, {gi_n_a, gi_re_a, gi_im_a}, gi_a[gi_a_count]));
         end
         gi_a_count++;
       end
       if (gi_valid_b) begin
-        if (checking && gi_b_count < int'(counts[4]) && gi_b[gi_b_count] != {gi_n_b, gi_re_b, gi_im_b}) begin
+        if (checking && gi_b_count < int'(counts[4]) && gi_b[gi_b_count] !== {gi_n_b, gi_re_b, gi_im_b}) begin
           fail($sformatf("gi B %0d is %012h, expected %012h", gi_b_count, {gi_n_b, gi_re_b, gi_im_b}, gi_b[gi_b_count]));
         end
         gi_b_count++;

@@ -158,7 +158,7 @@ module dcf_gi_corr_tb;
       @(posedge clk);
       @(posedge clk);
       @(negedge clk);
-      if ((marked != marked_before) != want) begin
+      if ((marked != marked_before) !== want) begin
         fail($sformatf("size %0d guard %0d sample %0d marked %0d, expected %0d",
                        size, guard, k, marked != marked_before, want));
       end
@@ -169,7 +169,7 @@ module dcf_gi_corr_tb;
         vectors_due++;
         if (gi_seen != gi_before + 1) begin
           fail($sformatf("size %0d guard %0d no vector after sample %0d", size, guard, k));
-        end else if (seen_n != n || seen_re != 16'(guard_table[size][guard]) || seen_im != 16'd0) begin
+        end else if (seen_n !== n || seen_re !== 16'(guard_table[size][guard]) || seen_im !== 16'd0) begin
           fail($sformatf("size %0d guard %0d vector %0d %0d at %0d, expected %0d 0 at %0d",
                          size, guard, $signed(seen_re), $signed(seen_im), seen_n, guard_table[size][guard], n));
         end

@@ -1,0 +1,512 @@
+4.6 Framing
+-----------
+
+The framing units turn the two derotated sample streams into whole FFT
+windows of both branches, side by side. Each branch has a guard correlator
+(``dcf_gi_corr``) and an aligner (``dcf_aligner``). The correlator holds the
+symbol timing of its branch. It marks the samples of each FFT window, measures
+the guard correlation at five offsets around the expected symbol start, moves
+the timing by at most one sample per symbol and returns the residual offset
+vector to the offset estimator. The aligner is a FIFO of window samples in its
+512-word delay line. The FFT output unit (``dcf_fft_out``) starts each frame
+from the P1 events of both branches, pops one sample of each branch as a pair,
+counts N pairs a symbol, sends them through a two-entry skid stage to the FFT
+port and pushes one symbol tag for each symbol.
+
+Both branches are aligned by their FIFOs. The branch whose windows start
+earlier fills its FIFO first, and pairs leave only when both FIFOs hold a
+sample, so the difference of the two window starts stays in the earlier
+branch's FIFO. No delay is computed. Guard samples are never written, so the
+FFT port sees only window samples.
+
+Every sample index is the pair index n (section 4.4), modulo 2^16, and every
+difference of indices is taken modulo 2^16. The Python model
+``model/framing.py`` (class ``Framing``) is bit-accurate with the RTL for
+every pair, tag, guard vector and status event named in this section, as long
+as no overrun occurs.
+
+4.6.1 Frame and symbol timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A frame is timed from the P1 index P of its branch, the first sample of the
+guard interval of P2 symbol 0. Symbol s of the frame has its guard start at
+S(s), with S(0) = P, and its FFT window is the N samples from S(s) + G to
+S(s) + G + N - 1. The next guard start is S(s+1) = S(s) + N + G + m(s), where
+the timing move m(s) of symbol s is one of -1, 0 and +1 (section 4.6.2). A
+frame has
+L = N_P2 + ``data_symbols`` symbols, with N_P2 taken from section 1.1 (16, 8,
+4 and 2 for 1K to 8K). After symbol L - 1 the correlator idles until it is
+started again, so the P1 and everything up to the next accepted P1 is
+dropped.
+
+N and G come from ``frame_cfg`` in the cycle of ``timing_start``. G is N
+times the guard fraction of the code in the following table, for every FFT
+size, and code 7 is taken as 1/4. Section 1.1 lists the combinations that are
+served. Every guard length is a multiple of 4 samples.
+
+====== ========== ====== ====== ====== ======
+Code   Fraction   1K     2K     4K     8K
+====== ========== ====== ====== ====== ======
+0      1/128      8      16     32     64
+1      1/32       32     64     128    256
+2      1/16       64     128    256    512
+3      19/256     76     152    304    608
+4      1/8        128    256    512    1024
+5      19/128     152    304    608    1216
+6      1/4        256    512    1024   2048
+====== ========== ====== ====== ====== ======
+
+4.6.2 Guard correlator
+^^^^^^^^^^^^^^^^^^^^^^
+
+Sign store
+""""""""""
+
+``dcf_gi_corr`` (``u_gi_a``, ``u_gi_b``) keeps the sign bits of the last
+8,192 derotated samples in ``u_window``. Sample n takes bit 2p (sign of I)
+and bit 2p + 1 (sign of Q) of word n[12:4], with p = n[3:0]. A sign bit is 1
+for a negative part. The word is written once, with the last sample of its
+block of 16, and every sample is written whether or not a frame is running.
+At the first sample of each block the word holding sample n - N is read, at
+address n[12:4] - N/16, and its read register serves the whole block. In 8K
+that is the word about to be rewritten, which is read 15 samples before the
+write. Port 0 writes at a sample with p = 15 and port 1 reads at a sample with
+p = 0, so the two never meet at one edge while samples come at least 8 cycles
+apart, which an assertion checks.
+
+Correlation
+"""""""""""
+
+Each sample pairs with the sample N earlier (its guard copy when the timing
+is right). With the sign values a = (1 - 2 sign(I)) + j (1 - 2 sign(Q)) of the
+earlier sample and b of the later, the term is conj(a) b / 2, so its real and
+imaginary parts are each -1, 0 or +1. For offset k - 2 (k = 0 to 4) the sums
+take the terms of the samples whose lag q = n - (S + N - 2) lies from k to
+k + G - 1. The five sums run side by side over lags 0 to G + 3 and are 13 bits
+signed for each part.
+
+With the timing right and no residual offset, offset 0 sums to exactly G in
+the real part and 0 in the imaginary part. A residual offset of df cycles per
+sample turns the sum by +2 pi df N, which is the sign convention of the
+offset estimator.
+
+Offset decision
+"""""""""""""""
+
+After the sample at lag G + 3 the metric of each offset is the sum of the
+magnitudes of its two parts, taken as one's complement (a negative part x
+counts as -x - 1). The offsets are searched in the order 0, -1, +1, -2, +2, and an
+offset replaces the best one found so far only when its metric is strictly
+larger. Ties therefore keep the timing, and favour the earlier of two equal
+neighbours. The chosen offset o gives the move m = sign(o), which applies from
+the next symbol on. The move is limited to one sample a symbol and has no
+limit in total, because a frame restarts from its own P1.
+
+Residual offset vector
+""""""""""""""""""""""
+
+The sums of the chosen offset are sent as ``gi_re`` and ``gi_im``, sign
+extended to 16 bits, with ``gi_n`` = S + N + G + 1, the index of the sample at
+lag G + 3. ``gi_valid`` is high for one cycle, 10 cycles after the
+``drot_valid`` of that sample, and the vector is valid only in that cycle. One
+vector is sent for every symbol of the frame, the last one included, and none
+for a symbol cut by a stop. A decision in progress when ``timing_stop``
+arrives still completes and sends its vector.
+
+Window marks
+""""""""""""
+
+A sample is marked with ``window_valid``, two cycles after its
+``drot_valid``, when a frame is running and the sample lies in the FFT window
+of the current symbol. ``window_open`` is high from the cycle after
+``timing_start`` until the write of the last window sample of the frame, or
+until ``timing_stop``. A sample whose ``drot_valid`` comes in the cycle before
+``timing_start``, in the cycle of ``timing_start`` or in the cycle before
+``timing_stop`` is neither marked nor correlated.
+
+The ports are listed in the following table.
+
+========================= ==== ===========================================================
+Port                      Dir. Function
+========================= ==== ===========================================================
+clk, rst_n                in   core clock and reset
+scan_en                   in   clock-gate test enable
+test_mode                 in   holds the sign-store selects inactive
+drot_valid                in   sample strobe, at most one every 8 cycles
+drot_re, drot_im          in   derotated sample, 12 bits signed (sign bits used)
+drot_n[15:0]              in   index of the sample
+timing_start              in   starts the frame timing at timing_index, latches frame_cfg
+timing_index[15:0]        in   P1 index of the frame for this branch
+timing_stop               in   stops the timing at once
+frame_cfg                 in   dcf_pkg::frame_cfg_t (fft_size, guard, data_symbols)
+window_valid              out  the sample two cycles back lies in an FFT window
+window_open               out  more window samples of the frame are due
+gi_valid                  out  one-cycle pulse per symbol
+gi_n[15:0]                out  index of the last correlated sample, held
+gi_re[15:0], gi_im[15:0]  out  residual offset vector, signed, valid with gi_valid
+========================= ==== ===========================================================
+
+4.6.3 Aligner
+^^^^^^^^^^^^^
+
+``dcf_aligner`` (``u_align_a``, ``u_align_b``) captures each derotated sample
+at ``drot_valid`` and writes it to the tail of a 512-entry FIFO in
+``u_delay_line`` when ``window_valid`` marks it. The sample is stored as
+{``drot_re``, ``drot_im``} in bits 23 to 0, and the upper byte is never
+written. A ``take`` reads the head and gives it on ``out_re`` and ``out_im``
+two cycles later. A take of an empty FIFO gives a zero sample, which is how a
+cut or short symbol is padded. ``not_empty`` follows the registered fill
+count. ``available`` is ``not_empty`` or ``window_open`` low, so a branch
+whose frame has ended is padded and never stalls the other. A mark that finds
+the FIFO full is dropped and gives a one-cycle ``overflow``. ``flush`` (wired
+to ``timing_start`` of the same branch) empties the FIFO and wins over a write
+or read in the same cycle.
+
+Port 0 writes the tail and port 1 reads the head. They address one word only
+when the FIFO is empty or full, and neither case issues both, which an
+assertion checks. The ports are listed in the following table.
+
+========================= ==== ===========================================================
+Port                      Dir. Function
+========================= ==== ===========================================================
+clk, rst_n                in   core clock and reset
+scan_en                   in   clock-gate test enable
+test_mode                 in   holds the delay-line selects inactive
+drot_valid                in   sample strobe
+drot_re, drot_im          in   derotated sample, 12 bits signed
+window_valid              in   writes the captured sample (from the correlator)
+window_open               in   more window samples are due (from the correlator)
+flush                     in   empties the FIFO
+take                      in   reads the head, or a zero sample when empty
+available                 out  not_empty, or window_open low
+not_empty                 out  at least one sample held
+out_re, out_im            out  sample of the take two cycles back, 12 bits signed
+overflow                  out  a marked sample was dropped (one-cycle pulse)
+========================= ==== ===========================================================
+
+4.6.4 Frame start and branch alignment
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``dcf_fft_out`` (``u_fft_out``) is idle until a P1 is found on either branch
+while ``sample_in_reset`` is low. The first P1, with index P, starts the frame.
+``p1_accept`` is high in the next cycle, the configuration unit applies its
+pending registers then, and two cycles after ``p1_found`` both correlators get
+``timing_start`` with index P and both aligners are flushed. Branch A wins
+when both branches report in the same cycle.
+
+The other branch's P1 is accepted when its index lies within 511 samples of P
+on either side (the difference, taken as a signed 16-bit value, from -511 to
++511). That branch is then started again from its own index and its FIFO is
+flushed, which drops any samples it held under the first timing. A later P1
+of the first branch, or one of the other branch outside that span, is
+ignored. When a sample of the first branch arrives with n - P at least 544,
+and no second P1 was accepted, ``branch_missing`` is high for one cycle and
+both branches keep the timing from P, so both are sent. The 544 samples are
+the span of 511 plus the 32 samples by which the P1 detector may report late,
+plus one. Pairs start to leave once every start and flush has taken effect,
+two or more cycles after the decision. Once the second P1 is accepted or the
+wait has timed out, every further P1 is ignored until the last pair of the
+frame has been taken.
+
+A P1 event counts for the samples after the pair with which it is reported.
+Under the 32-sample rule of the P1 detector every window of the new timing
+lies in the future, so the result does not depend on the cycle in which
+``p1_found`` arrives. The model takes a P1 with the pair in whose
+``drot_valid`` cycle, or before which, it arrives.
+
+With a difference d between the window starts of the two branches, the
+earlier FIFO holds d or d + 1 samples in steady flow. At d = 511 it reaches
+512, which is full but not an overflow. With the fallback timing the FIFOs
+hold up to 544 - G samples at the decision, and the output drains them faster
+than the line rate (section 4.6.5).
+
+4.6.5 FFT output
+^^^^^^^^^^^^^^^^
+
+Pairs
+"""""
+
+A pair is taken from both aligners together (``take``) when both are
+``available`` and fewer than two pairs are in the skid stage or on their way
+to it. The N pairs of each symbol are counted, the first one carries
+``fft_out_symbol``, and after the N pairs of symbol L - 1 the frame ends. The
+take count alone decides the symbol flag, so the FFT sees exactly N pairs per
+symbol even after an overrun.
+
+The aligners answer a take two cycles later, and the pair is registered at
+the port in the cycle after that. With ``fft_out_ready`` high, a pair leaves
+six cycles after the ``drot_valid`` of the later branch's sample, so in steady
+flow the port carries one pair every 8 cycles within each symbol, at the
+sample rate. The output can take at most one pair every two cycles, which is
+how the backlog of the fallback timing drains.
+
+Skid stage
+""""""""""
+
+The port registers (``fft_out_valid``, ``fft_out_symbol`` and the four sample
+parts) form the first entry of a two-entry skid stage. ``fft_out_ready``
+selects, in the same cycle, whether the port registers load (from the second
+entry when it is full, otherwise from the arriving pair) or hold, in which
+case an arriving pair goes to the second entry. The path from
+``fft_out_ready`` is one OR gate to the load select of the port registers and
+the second entry. Because the take decision counts the pairs on their way, an
+arriving pair always finds a free entry, and no take depends on the ready
+input in the same cycle. An assertion checks that a pair never arrives while
+the second entry is full. A pair is transferred on a rising edge with
+``fft_out_valid`` and ``fft_out_ready`` high, and the same pair is never sent
+twice.
+
+Back-pressure and overrun
+"""""""""""""""""""""""""
+
+While the port is held off, window samples collect in the aligner FIFOs. The
+earlier branch's FIFO already holds the branch difference d, so the port can
+be held off for about 512 - d samples (8 cycles each) before a FIFO is full.
+The next mark then overflows, the sample is dropped and ``fft_overrun`` is
+set and held until a core reset. The symbol count is unaffected. The short
+branch is shifted by the dropped samples for the rest of the frame and is
+padded with zero samples at its end, so the frame still ends after L times N
+pairs. The model does not cover an overrun.
+
+The ports of ``dcf_fft_out`` are listed in the following table.
+
+================================= ==== =======================================================
+Port                              Dir. Function
+================================= ==== =======================================================
+clk, rst_n                        in   core clock and reset
+scan_en                           in   clock-gate test enable
+p1_found_a, p1_index_a[15:0]      in   P1 event of branch A
+p1_found_b, p1_index_b[15:0]      in   P1 event of branch B
+drot_valid_a, drot_n_a[15:0]      in   sample strobe and index of branch A
+drot_valid_b, drot_n_b[15:0]      in   sample strobe and index of branch B
+sample_in_reset                   in   sample domain in reset (from u_fifo_a)
+frame_cfg                         in   dcf_pkg::frame_cfg_t, read two cycles after p1_found
+p1_accept                         out  one-cycle pulse, a frame is started
+timing_start_a, timing_start_b    out  start pulse to the correlator and flush to the aligner
+timing_index_a, timing_index_b    out  P1 index for each branch, 16 bits
+timing_stop                       out  stops both correlators
+available_a, available_b          in   from the aligners
+not_empty_a, not_empty_b          in   from the aligners
+overflow_a, overflow_b            in   from the aligners
+take                              out  pops one sample of each aligner
+sample_a_re, sample_a_im          in   branch A sample of the take two cycles back
+sample_b_re, sample_b_im          in   branch B sample of the take two cycles back
+fft_out_valid                     out  port register
+fft_out_ready                     in   port, selects the skid stage in the same cycle
+fft_out_a_re, fft_out_a_im        out  port registers, branch A, 12 bits signed
+fft_out_b_re, fft_out_b_im        out  port registers, branch B, 12 bits signed
+fft_out_symbol                    out  port register, first pair of a symbol
+tag_push                          out  a symbol's first pair is transferred in this cycle
+tag                               out  dcf_pkg::symbol_tag_t of that symbol
+branch_missing                    out  one-cycle pulse, no second P1 within 511 samples
+fft_overrun                       out  an aligner overflowed, held until a core reset
+void_symbol                       out  one-cycle pulse, a symbol was padded after a cut
+================================= ==== =======================================================
+
+The framing signals are joined in the top module as listed in the following
+table, for each branch x of a and b.
+
+=============================== =============================================
+Signal                          Connection
+=============================== =============================================
+drot stream of branch x         u_nco_x to u_gi_x, u_align_x and u_fft_out
+p1_found, p1_index of branch x  u_p1_x to u_fft_out
+timing_start_x, timing_index_x  u_fft_out to u_gi_x, and timing_start_x to
+                                flush of u_align_x
+timing_stop                     u_fft_out to u_gi_a and u_gi_b
+window_valid, window_open       u_gi_x to u_align_x
+gi_valid, gi_n, gi_re, gi_im    u_gi_x to u_cfo_x
+available, not_empty, overflow  u_align_x to u_fft_out
+take                            u_fft_out to u_align_a and u_align_b
+out_re, out_im                  u_align_x to sample_x_re, sample_x_im
+tag_push, tag                   u_fft_out to u_cell_seq
+p1_accept and status            u_fft_out to u_cfg
+=============================== =============================================
+
+4.6.6 Symbol tags
+^^^^^^^^^^^^^^^^^
+
+The tag of a symbol is formed when its first pair is taken and is pushed
+with ``tag_push`` in the cycle in which that pair is transferred at the port
+(``fft_out_valid``, ``fft_out_ready`` and ``fft_out_symbol`` high). Its fields
+are listed in the following table.
+
+============ ====== ===================================================================
+Field        Bits   Value
+============ ====== ===================================================================
+frame_start  15     1 for symbol l = 0, the first P2 symbol
+kind         14:13  SYM_P2 for l < N_P2, SYM_DATA after, SYM_VOID for a void symbol
+index        12:1   symbol index l, counted from 0 at the first P2 symbol, modulo 4096
+generation   0      frame_cfg.generation read at the start of the frame
+============ ====== ===================================================================
+
+4.6.7 Sample-domain reset
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When ``sample_in_reset`` rises during a frame, ``timing_stop`` follows in the
+next cycle. Every sample whose ``drot_valid`` comes before the first cycle
+with ``sample_in_reset`` high is kept, and later ones are dropped. Pairs with
+a sample on both sides still leave as usual. The output then waits two cycles
+for marks in flight and decides as follows.
+
+* If pairs of the current symbol have been sent, or either FIFO still holds
+  samples, one symbol is completed to N pairs. Each branch gives its held
+  samples first and zero samples after them. ``void_symbol`` is high for one
+  cycle.
+* The tag of that symbol is SYM_VOID when none of its pairs had been sent.
+  Otherwise its tag was pushed with its first pair, with the kind it had then.
+* The frame then ends. Samples left in a FIFO are dropped at the next frame
+  start.
+
+A reset before the second P1 was decided ends the frame with no pair sent.
+While ``sample_in_reset`` is high no P1 is accepted, and the next P1 after it
+starts a new frame. Because the tag goes out with the first pair, a symbol
+cut after its first pair keeps its P2 or data tag, so the cell path receives
+that padded symbol as a normal symbol. Only a symbol that the reset cuts
+before any of its pairs leaves (the later branch in its guard interval, the
+earlier branch already in its window) is sent void.
+
+4.6.8 Core reset
+^^^^^^^^^^^^^^^^
+
+A core reset clears every control register. The FIFOs are empty, the
+correlators idle, ``fft_out_valid`` is low and the port registers are zero.
+The sign store and the delay lines keep stale contents, which are never read
+before they are written again.
+
+4.6.9 Formats and latencies
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The number formats are listed in the following table.
+
+===================================== ==========================================================
+Value                                 Format
+===================================== ==========================================================
+Sample parts at the aligners and port 12 bits signed, as derotated, unchanged
+Guard sums                            13 bits signed per part, magnitude at most G
+gi_re, gi_im                          guard sums sign-extended to 16 bits
+Indices (n, P, gi_n)                  16 bits, modulo 2^16
+Symbol index l in the tag             12 bits, modulo 4096
+===================================== ==========================================================
+
+The latencies, in core cycles and measured in the unit testbench, are listed
+in the following table.
+
+====================================================== ========
+From, to                                               Cycles
+====================================================== ========
+p1_found to p1_accept                                  1
+p1_found to timing_start, frame_cfg read               2
+drot_valid to window_valid                             2
+drot_valid of the last correlated sample to gi_valid   10
+take to out_re, out_im                                 2
+drot_valid of the later branch to fft_out_valid        6
+timeout sample to branch_missing                       1
+sample_in_reset to timing_stop                         1
+====================================================== ========
+
+4.6.10 Model and unit testbenches
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tb/unit/framing_cases.py`` writes five cases from seeded OFDM-like signals
+(random Gaussian symbols with cyclic prefixes and the model's output) into the
+build folder, and ``tb/unit/run_framing.sh`` builds and runs the three unit
+testbenches. The cases are listed in the following table.
+
+======= ===================================================================================
+Case    Content
+======= ===================================================================================
+offset  1K 1/16 then 2K 1/32, B 300 samples late and rotated with noise, a one-sample slip
+        and a guard edited so that offsets -1 and +1 tie above 0, indices across the wrap
+early   8K 1/128, B 20 samples early but reported after A
+span    1K 1/8, B at +511 (accepted), then at +512 (refused, fallback), then no P1 on B
+reset   1K 1/4, B 200 late, a sample reset inside a window (cut symbol) and one in B's
+        guard with A in its window (void symbol), then a clean frame
+late    1K 1/16, B reported after A at P - 512 (refused) and at P - 511 (accepted)
+======= ===================================================================================
+
+The reports of the late case break the 32-sample rule on purpose, to reach
+the negative side of the span compare, and the accepted one starts B in the
+middle of its first window.
+
+``dcf_fft_out_tb`` runs both correlators, both aligners and the FFT output
+unit on a case. It compares every pair at the port, every tag, every guard
+vector of both branches and the counts of ``p1_accept``, ``branch_missing``
+and ``void_symbol`` with the model. The port ready is held high, toggled every
+cycle, or random at 3 in 4, and the sample gap is 8 cycles or random from 8
+to 12. A fourth ready pattern holds the port off for 6,000 cycles and requires
+``fft_overrun``. ``dcf_gi_corr_tb`` runs the correlator alone on a signal with
+exact cyclic prefixes for all 28 combinations of FFT size and guard code. It
+checks every window mark against the guard table of section 4.6.1 typed into
+it, every vector (G and 0 at the index of section 4.6.2) and, for guard code
+2 of each size, the end of the frame after N_P2 + 1 symbols.
+``dcf_aligner_tb`` checks the aligner against a queue under random writes,
+takes and flushes, filled past full and drained with the window closed.
+
+The results of the last run are given in the following table.
+
+================================================== ======== ===============================
+Run                                                Result   Compared
+================================================== ======== ===============================
+dcf_aligner_tb, seeds 1 to 3                       pass     every output, fill, overflow
+dcf_gi_corr_tb                                     pass     265,216 marks, 82 vectors
+dcf_fft_out_tb offset, ready high, toggled, random pass     36,864 pairs, 27 tags, 54 gi
+dcf_fft_out_tb early, three ready patterns         pass     24,576 pairs, 3 tags, 6 gi
+dcf_fft_out_tb span, three ready patterns          pass     52,224 pairs, 51 tags, 102 gi
+dcf_fft_out_tb reset, three ready patterns         pass     27,648 pairs, 27 tags, 50 gi
+dcf_fft_out_tb late, three ready patterns          pass     32,768 pairs, 32 tags, 64 gi
+dcf_fft_out_tb offset, 6,000-cycle stall           pass     overrun set, counts of events
+================================================== ======== ===============================
+
+Each testbench was also run on a fault put into a copy of the RTL or of the
+expected data, and each such run failed. The faults were one flipped bit
+of an expected pair, a swapped search order of offsets -1 and +1, a span
+compare that accepts -512, a padding value of 1, a full flag one entry early
+and a wrong 19/128 guard length. The swapped search order and the -512 compare
+first passed, and the tie and late cases were added for them.
+
+The three testbenches were also run in the four-state simulator, the
+FFT-output testbench on all five cases with random ready and gaps, where it
+also requires every control output of the units to be known after reset. All
+passed, and a copy with the reset of ``fft_out_valid`` removed failed there.
+The gate-level netlists of these units were not simulated.
+
+Each unit was synthesized alone for the slow corner with the approved cell
+list (``make synth-unit UNIT=...``). The figures of that run are given in the
+following table. The slack is the synthesis estimate with the layout
+estimate, before placement, and a macro counts as one cell.
+
+============ ======= ========== ============ =================
+Unit         Cells   Registers  Plan cells   Slack at 12.5 ns
+============ ======= ========== ============ =================
+dcf_gi_corr  1,719   370        1,400        met, 0.04 ns
+dcf_aligner  196     80         700          met, 0.20 ns
+dcf_fft_out  922     231        300          met, 0.07 ns
+============ ======= ========== ============ =================
+
+The frame start and the second-P1 window sit in ``dcf_fft_out``, which is why
+it exceeds its plan figure. The five pairs of guard sums account for most of
+``dcf_gi_corr``.
+
+4.6.11 Limitations
+^^^^^^^^^^^^^^^^^^
+
+The limits of the framing units are the following.
+
+* A symbol cut by a sample-domain reset after its first pair keeps its P2 or
+  data tag (section 4.6.7). Pushing each tag with the last pair of its symbol
+  would let every cut symbol be tagged void, because the FFT cannot return a
+  symbol before its last pair.
+* The aligner FIFOs hold 512 samples. A branch difference near 511 leaves
+  almost no room for fine-timing moves that drive the branches apart or for
+  back-pressure, and either then gives an overrun.
+* On sign bits one unmatched term at the window edge can tie with the
+  matched one, and ties keep the timing, so a true offset of one sample may
+  take more than one symbol to be followed.
+* ``tag_push`` is the AND of ``fft_out_valid``, ``fft_out_symbol`` and the
+  ``fft_out_ready`` port, so the path from that port reaches the tag FIFO
+  write enable in ``dcf_cell_seq`` within the 7.12 ns of the port budget.
+* A guard shorter than 32 samples (1K 1/128) can start the first window
+  before a P1 that is reported late, which cuts the first symbol of that
+  branch. Every served combination has G of 64 or more.
+* The tag index wraps at 4096 symbols.
