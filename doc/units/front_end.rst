@@ -104,8 +104,9 @@ The leaving product is recomputed from the taps, so each sum is exact and
 never drifts. The sums are 22 bits signed per part, the energies 19 bits. With
 the frequency shift referenced to the first sample of the P1 symbol (sample m
 of the symbol shifted by exp(j 2 pi m / 1024)), S_BA peaks at the last sample
-of part B with phase -2 pi s / 1024, and S_CA holds a 61-sample plateau from
-the end of part A with phase +2 pi s / 1024, for a P1 starting at index s.
+of part B (s + 2047) with phase -2 pi s / 1024, and S_CA holds a 61-sample
+plateau from s + 1023 to s + 1083 with phase +2 pi s / 1024, for a P1 starting
+at index s.
 
 Metric and threshold
 """"""""""""""""""""
