@@ -370,9 +370,10 @@ earlier branch already in its window) is sent void.
 ^^^^^^^^^^^^^^^^
 
 A core reset clears every control register. The FIFOs are empty, the
-correlators idle, ``fft_out_valid`` is low and the port registers are zero.
-The sign store and the delay lines keep stale contents, which are never read
-before they are written again.
+correlators idle, ``fft_out_valid`` is low and the port registers are zero. A
+symbol that was partly sent stays partly sent, and the next frame starts at
+the next P1. The sign store and the delay lines keep stale contents, which are
+never read before they are written again.
 
 4.6.9 Formats and latencies
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -420,8 +421,9 @@ offset  1K 1/16 then 2K 1/32, B 300 samples late and rotated with noise, a one-s
         and a guard edited so that offsets -1 and +1 tie above 0, indices across the wrap
 early   8K 1/128, B 20 samples early but reported after A
 span    1K 1/8, B at +511 (accepted), then at +512 (refused, fallback), then no P1 on B
-reset   1K 1/4, B 200 late, a sample reset inside a window (cut symbol) and one in B's
-        guard with A in its window (void symbol), then a clean frame
+reset   1K 1/4, B 200 late, a sample reset inside a window (cut symbol), one in B's
+        guard with A in its window (void symbol), a core reset inside a frame, then a
+        clean frame
 late    1K 1/16, B reported after A at P - 512 (refused) and at P - 511 (accepted)
 ======= ===================================================================================
 
@@ -434,7 +436,10 @@ unit on a case. It compares every pair at the port, every tag, every guard
 vector of both branches and the counts of ``p1_accept``, ``branch_missing``
 and ``void_symbol`` with the model. The port ready is held high, toggled every
 cycle, or random at 3 in 4, and the sample gap is 8 cycles or random from 8
-to 12. A fourth ready pattern holds the port off for 6,000 cycles and requires
+to 12. After each sample reset and each core reset the next sample, with any
+P1 event, comes in the first cycle after the reset ends. The core reset comes
+40 cycles after the last sample, so no pair is left in flight, and the model
+starts afresh with the pair index counting from 0. A fourth ready pattern holds the port off for 6,000 cycles and requires
 ``fft_overrun``. ``dcf_gi_corr_tb`` runs the correlator alone on a signal with
 exact cyclic prefixes for all 28 combinations of FFT size and guard code. It
 checks every window mark against the guard table of section 4.6.1 typed into
@@ -453,7 +458,7 @@ dcf_gi_corr_tb                                     pass     265,216 marks, 82 ve
 dcf_fft_out_tb offset, ready high, toggled, random pass     36,864 pairs, 27 tags, 54 gi
 dcf_fft_out_tb early, three ready patterns         pass     24,576 pairs, 3 tags, 6 gi
 dcf_fft_out_tb span, three ready patterns          pass     52,224 pairs, 51 tags, 102 gi
-dcf_fft_out_tb reset, three ready patterns         pass     27,648 pairs, 27 tags, 50 gi
+dcf_fft_out_tb reset, three ready patterns         pass     33,836 pairs, 34 tags, 62 gi
 dcf_fft_out_tb late, three ready patterns          pass     32,768 pairs, 32 tags, 64 gi
 dcf_fft_out_tb offset, 6,000-cycle stall           pass     overrun set, counts of events
 ================================================== ======== ===============================
@@ -461,8 +466,8 @@ dcf_fft_out_tb offset, 6,000-cycle stall           pass     overrun set, counts 
 Each testbench was also run on a fault put into a copy of the RTL or of the
 expected data, and each such run failed. The faults were one flipped bit
 of an expected pair, a swapped search order of offsets -1 and +1, a span
-compare that accepts -512, a padding value of 1, a full flag one entry early
-and a wrong 19/128 guard length. The swapped search order and the -512 compare
+compare that accepts -512, a padding value of 1, a full flag one entry early,
+a wrong 19/128 guard length and a correlator left active by a core reset. The swapped search order and the -512 compare
 first passed, and the tie and late cases were added for them.
 
 The three testbenches were also run in the four-state simulator, the

@@ -251,6 +251,7 @@ module dcf_fft_out_tb;
   initial begin
     int step_total;
     logic [127:0] step;
+    bit just_released;
 
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("ready=%d", ready_mode));
@@ -284,13 +285,18 @@ module dcf_fft_out_tb;
     idle_cycles(5);
     rst_n = 1'b1;
     idle_cycles(5);
+    just_released = 1'b0;
 
+    // After each reset the next sample comes in the first cycle out of reset.
     for (int k = 0; k < step_total; k++) begin
       step = steps[k];
       case (step[127:124])
         4'd0: begin
-          idle_cycles(gap_mode == 0 ? 7 : 7 + int'($urandom % 5));
-          @(negedge clk);
+          if (!just_released) begin
+            idle_cycles(gap_mode == 0 ? 7 : 7 + int'($urandom % 5));
+            @(negedge clk);
+          end
+          just_released = 1'b0;
           drot_valid = 1'b1;
           drot_n     = step[123:108];
           a_re       = step[107:96];
@@ -313,7 +319,17 @@ module dcf_fft_out_tb;
           idle_cycles(64);
           @(negedge clk);
           sample_in_reset = 1'b0;
-          idle_cycles(16);
+          just_released = 1'b1;
+        end
+        4'd3: begin
+          idle_cycles(40);
+          @(negedge clk);
+          rst_n = 1'b0;
+          idle_cycles(5);
+          @(negedge clk);
+          rst_n = 1'b1;
+          pending_cfg = '0;
+          just_released = 1'b1;
         end
         default: begin
           pending_cfg.fft_size     = step[20:19];

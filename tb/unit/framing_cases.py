@@ -5,8 +5,8 @@
 # ============================================================================
 """Writes one folder per case under the given output folder:
 
-stimulus.mem  one 128-bit step per line (sample pair, sample reset or
-              configuration), read by tb/unit/dcf_fft_out_tb.sv
+stimulus.mem  one 128-bit step per line (sample pair, sample reset,
+              configuration or core reset), read by tb/unit/dcf_fft_out_tb.sv
 pairs.mem     expected FFT-output pairs {symbol, a_re, a_im, b_re, b_im}
 tags.mem      expected symbol tags
 gi_a.mem      expected guard vectors of branch A {gi_n, re, im}
@@ -27,6 +27,7 @@ import framing  # noqa: E402
 STEP_SAMPLE = 0
 STEP_RESET = 1
 STEP_CONFIG = 2
+STEP_CORE_RESET = 3
 
 P1_LENGTH = 2048
 AMPLITUDE = 400.0
@@ -147,6 +148,11 @@ class Case:
         self.steps.append(STEP_RESET << 124)
         self.collect(self.model.sample_reset())
 
+    def core_reset(self):
+        """Everything in flight is lost and the pair index restarts at 0."""
+        self.steps.append(STEP_CORE_RESET << 124)
+        self.model = framing.Framing()
+
     def write(self, folder):
         path = os.path.join(folder, self.name)
         os.makedirs(path, exist_ok=True)
@@ -174,16 +180,24 @@ class Case:
         return path
 
 
-def play(case, a, b, events, resets=()):
-    """Pushes every sample; events maps a sample number to (p1_a, p1_b)."""
+def play(case, a, b, events, resets=(), core_resets=None):
+    """Pushes every sample; events maps a sample number to (p1_a, p1_b).
+
+    core_resets maps a sample number to the configuration given after a core
+    reset before that sample, from which the pair index counts from 0 again."""
+    base = case.first_n
+    core_resets = core_resets or {}
     for k in range(len(a)):
         if k in resets:
             case.sample_reset()
+        if k in core_resets:
+            case.core_reset()
+            case.config(core_resets[k])
+            base = -k
         p1_a, p1_b = events.get(k, (None, None))
-        n = case.first_n + k
-        case.sample(n, a[k], b[k],
-                    None if p1_a is None else case.first_n + p1_a,
-                    None if p1_b is None else case.first_n + p1_b)
+        case.sample(base + k, a[k], b[k],
+                    None if p1_a is None else base + p1_a,
+                    None if p1_b is None else base + p1_b)
 
 
 def report(events, k, branch, index):
@@ -277,7 +291,8 @@ def case_span():
 
 
 def case_reset():
-    """Sample reset inside a window (cut symbol), inside a guard (void symbol), then a clean frame."""
+    """Sample reset inside a window (cut symbol), inside a guard (void symbol),
+    a core reset inside a frame, then a clean frame."""
     case = Case('reset')
     stream = Stream(14)
     frame_cfg = cfg(0, 6, 2, 1)
@@ -285,6 +300,7 @@ def case_reset():
     p1_one = stream.frame(frame_cfg)
     p1_two = stream.frame(frame_cfg)
     p1_three = stream.frame(frame_cfg)
+    p1_four = stream.frame(frame_cfg)
     stream.noise(3000)
     delay = 200
     a = stream.quantized(0.0, 0, False)
@@ -297,10 +313,13 @@ def case_reset():
     report(events, p1_two + delay + 11, 1, p1_two + delay)
     report(events, p1_three + 7, 0, p1_three)
     report(events, p1_three + delay + 11, 1, p1_three + delay)
+    report(events, p1_four + 7, 0, p1_four)
+    report(events, p1_four + delay + 11, 1, p1_four + delay)
     cut = p1_one + 3 * symbol + 256 + 600
     void = p1_two + 4 * symbol + delay + 100
+    core = p1_three + 6 * symbol + 500
     case.config(frame_cfg)
-    play(case, a, b, events, resets=(cut, void))
+    play(case, a, b, events, resets=(cut, void), core_resets={core: frame_cfg})
     return case
 
 
