@@ -90,6 +90,8 @@ $(SYNTH_DIR)/dcf.v: $(SYNTH_INPUTS)
 	mkdir -p $(SYNTH_DIR)
 	$(call run_synthesis,dcf,$(SYNTH_DIR),$(RTL_FILES),$(SYNTH_SDC),rst_core_n rst_sample_n,$(SYNTH_DIR)/synth.log)
 	$(synthesis_summary) $(SYNTH_DIR)
+	python3 scripts/check_cell_list.py $@ --by-instance > $(SYNTH_DIR)/cells_by_unit.txt
+	cat $(SYNTH_DIR)/cells_by_unit.txt
 
 # one unit alone as its own top, for its cell count: make synth-unit UNIT=dcf_cfg
 synth-unit:

@@ -22,14 +22,14 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
-def verilog_instances(path):
-    """Flat instance counts by master, hierarchy expanded."""
+def verilog_modules(path):
+    """Instances of each module as (master, name) pairs, and the top."""
     text = strip_comments(open(path).read())
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
     modules = {}
     for match in re.finditer(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)(.*?)\bendmodule\b", text, re.S):
         body = match.group(2)
-        masters = collections.Counter()
+        instances = []
         for statement in body.split(";"):
             words = statement.split()
             if len(words) < 2 or words[0] in ("input", "output", "inout", "wire", "reg", "logic",
@@ -39,27 +39,48 @@ def verilog_instances(path):
             instance = re.match(r"\s*(\\\S+|[A-Za-z_][\w$]*)\s*(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(",
                                 statement, re.S)
             if instance:
-                masters[instance.group(1)] += 1
-        modules[match.group(1)] = masters
+                instances.append((instance.group(1), instance.group(3)))
+        modules[match.group(1)] = instances
     if not modules:
         raise ValueError("no module found in %s" % path)
 
-    instantiated = {master for masters in modules.values() for master in masters}
+    instantiated = {master for instances in modules.values() for master, _ in instances}
     tops = [name for name in modules if name not in instantiated]
     if len(tops) != 1:
         raise ValueError("expected one top module in %s, found %s" % (path, ", ".join(tops) or "none"))
+    return modules, tops[0]
 
-    flat = collections.Counter()
 
-    def expand(module, factor):
-        for master, count in modules[module].items():
-            if master in modules:
-                expand(master, factor * count)
-            else:
-                flat[master] += factor * count
+def flat_counts(modules, module):
+    counts = collections.Counter()
+    for master, _ in modules[module]:
+        if master in modules:
+            counts.update(flat_counts(modules, master))
+        else:
+            counts[master] += 1
+    return counts
 
-    expand(tops[0], 1)
-    return flat
+
+def verilog_instances(path):
+    """Flat instance counts by master, hierarchy expanded."""
+    modules, top = verilog_modules(path)
+    return flat_counts(modules, top)
+
+
+def print_by_instance(path):
+    """Flat cell and macro counts of each module instance of the top."""
+    modules, top = verilog_modules(path)
+    print("%-28s %-28s %8s %7s" % ("instance", "module", "cells", "macros"))
+    total = collections.Counter()
+    for master, name in sorted(modules[top], key=lambda pair: pair[1]):
+        counts = flat_counts(modules, master) if master in modules else collections.Counter({master: 1})
+        macros = sum(count for cell, count in counts.items() if not cell.startswith(KIT_PREFIXES))
+        cells = sum(counts.values()) - macros
+        total.update(counts)
+        if master in modules:
+            print("%-28s %-28s %8d %7d" % (name.lstrip("\\"), master, cells, macros))
+    loose = sum(count for master, count in total.items() if master.startswith(KIT_PREFIXES))
+    print("%-28s %-28s %8d" % ("(all)", top, loose))
 
 
 def def_instances(path):
@@ -89,7 +110,13 @@ def main():
     parser.add_argument("--approved", default="build/cells/approved.txt")
     parser.add_argument("--macro", action="append", default=[],
                         help="pattern of a macro master that may stand in the design")
+    parser.add_argument("--by-instance", action="store_true",
+                        help="only list the cells of each module instance of the top")
     args = parser.parse_args()
+
+    if args.by_instance:
+        print_by_instance(args.design)
+        return 0
 
     try:
         approved = {line.strip() for line in open(args.approved) if line.strip()}
