@@ -1,0 +1,88 @@
+==========================================
+Run record: first synthesis of the units
+==========================================
+
+1 Runs
+======
+
+The units were synthesized one at a time as their own tops
+(``make synth-units``), and each netlist was proved equal to its RTL
+(``make equiv-units``). The run was made at commit 76e9a32 on the working tree,
+in which ``dcf_cell_seq``, ``dcf_pilot_est``, ``dcf_freq_interp``,
+``dcf_combiner`` and the edits to ``dcf_fft_out`` were not yet committed. Each
+unit ran at the slow corner (ss, 1.60 V, 100 C) against a 12.5 ns clock on its
+``clk`` port (``constraints/dcf_unit.sdc``), with no port budgets, the SRAM
+macros from their typical view and every cell of the dont-use list barred.
+``FI_TAPS`` was 4.
+
+The results are listed in the following table. The slack is that of the
+synthesis estimate of the layout. Timing through the SRAM macros rests on their
+typical-only view, so these figures are estimates.
+
+================ ======= ========= ============ ==============
+Unit             Cells   Registers Slack (ns)   Equivalence
+================ ======= ========= ============ ==============
+dcf_smp_fifo     484     257       +7.33        proved
+dcf_pacer        65      20        +4.91        proved
+dcf_p1_detect    4,585   847       +0.04        proved
+dcf_cfo_cordic   1,637   338       +0.01        proved
+dcf_nco_derot    3,725   1,018     +0.002       proved
+dcf_gi_corr      1,719   370       +0.04        proved
+dcf_aligner      196     80        +0.20        proved
+dcf_fft_out      974     234       +0.04        proved
+dcf_cell_seq     1,352   350       +0.13        proved
+dcf_pilot_est    895     240       +0.03        proved
+dcf_freq_interp  2,866   547       +0.12        proved
+dcf_combiner     3,162   559       +0.03        proved
+dcf_cfg          586     193       +2.78        proved
+================ ======= ========= ============ ==============
+
+With two copies of each branch unit, the units add up to about 38,400 cells,
+against the 37,000 of the requirements. The frequency interpolator alone gave
+1,447, 2,866, 4,249 and 5,596 cells at 2, 4, 6 and 8 taps, so each tap moves
+the block by about 1,400 cells over both branches, before the cell sequencer's
+share. Every unit netlist passed the approved-list check.
+
+2 First synthesis of the top
+============================
+
+``make synth`` on the top as first written (the cell path not yet connected,
+so ``dmp_*`` and ``fft_in_ready`` had no driver) gave 27,422 cells, 6,249 of
+them registers, and six of the ten macros. The estimate met 12.5 ns with
+0.16 ns to spare. Synthesis took 15 s on 4 threads, and the proof against the
+RTL 66 s. ``make check-equiv-mutant`` turned one NAND into a NOR and the proof
+then failed, as it must.
+
+The early sign-off run (lock, sdc, constrained, exceptions) passed on this
+netlist in 40 s. It ran through a configuration under ``build/`` that names the
+RTL files, since ``design.json`` did not exist yet. An earlier run on a
+stand-in top under ``build/`` had failed the exceptions check, because the two
+core-to-sample crossing bounds matched no path there. The real sample FIFO
+returns its read pointer to the sample side, and both bounds match paths.
+
+3 Faults found and fixed
+========================
+
+The following faults were found in these runs and fixed in the scripts.
+
+=========================================== ===========================================================
+Fault                                       Fix
+=========================================== ===========================================================
+The sample FIFO proof ended without an      The unit jobs list ``clk_sample`` as a second clock where
+answer, as its job named only ``clk``       the unit has one, and the proof then passes
+The approved-list check failed the pilot    Module names with a dollar sign are read, and the test
+estimator on a kept module variant          cases hold such a variant
+(``dcf_clock_gate$1``) that it took for an
+unknown cell
+In the layout constraints, the reset ports  The layout constraints time the reset ports like the test
+were only bounded, so the removal checks    ports, so the layout repairs them, while the functional
+that shift mode makes through the reset     sign-off mode keeps the bound
+bypass would not be repaired
+=========================================== ===========================================================
+
+4 Not run
+=========
+
+Scan insertion and layout had not run, so the proof of the placed netlist
+(``make equiv-placed``) and the approved-list count of the routed netlist are
+still open. No sign-off run beyond the early checks was made.
