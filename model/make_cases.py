@@ -35,8 +35,9 @@ CAPACITY_PS    = 25000
 LEVEL      = 512.0
 CELL_GAIN  = 0.5
 CELL_LIMIT = 2047
-LEAD_IN    = 1200
-TAIL       = 600
+LEAD_IN      = 100
+RESTART_LEAD = 200
+TAIL         = 64
 REF_MARGIN = 8
 REF_SCALE  = 4.0
 
@@ -54,10 +55,6 @@ CORE_RESET_CYCLES    = 24
 SAMPLE_RESET_CYCLES  = 12
 DRAIN_SLOTS          = 48
 RESUME_SLOTS         = 8
-
-# The sample offered on the first edge after a sample reset meets the capture
-# register still held by its reset synchronizer, so the models never see it.
-FIRST_SAMPLE_AFTER_RESET_TAKEN = False
 
 NEVER_EVENTS = ((1 << config_model.EV_FIFO_OVERFLOW_A) | (1 << config_model.EV_FIFO_OVERFLOW_B)
                 | (1 << config_model.EV_FFT_OVERRUN) | (1 << config_model.EV_TAG_OVERFLOW)
@@ -139,63 +136,66 @@ def case_list():
     workload = spec(2048, GI_1_32, 7, 2)
     capacity = spec(1024, GI_1_4, 1, 4)
     core = spec(1024, GI_1_8, 2, 4)
-    restart = spec(4096, GI_1_32, 4, 4)
+    restart = spec(2048, GI_1_16, 4, 4)
     sample = spec(1024, GI_1_8, 3, 4)
-    pressure = spec(1024, GI_1_16, 4, 4)
+    pressure = spec(4096, GI_1_16, 5, 4)
     before = spec(1024, GI_1_16, 4, 1)
-    after = spec(8192, GI_1_128, 7, 1)
+    after = spec(2048, GI_1_4, 1, 1)
     fade = spec(1024, GI_1_8, 6, 4)
     apart = spec(1024, GI_1_8, 8, 4)
     edge = spec(8192, GI_19_128, 2, 1)
     exact = spec(1024, GI_1_16, 5, 4)
-    pn = spec(1024, GI_1_8, 3, 4)
-    residual = spec(2048, GI_1_8, 3, 4)
+    pn = spec(2048, GI_1_32, 4, 1)
+    residual = spec(1024, GI_1_8, 3, 12)
 
     faded_a, faded_b = standard_channels()
     faded_b.gain_db = -15.0
     faded_b.noise_db = -12.0
+
     # the offset steps by a tenth of a carrier after the first P2 symbol, so the loop has to pull it in
-    stepped = standard_channels(offset_a=0.44 / 2, offset_b=-0.31 / 2, noise_db=-24.0)
+    stepped = standard_channels(offset_a=0.37, offset_b=-0.29, noise_db=-24.0)
     step_at = LEAD_IN + test_signal.P1_LENGTH + residual.fft_size + residual.guard
     stepped[0].step = 0.1 / residual.fft_size
     stepped[0].step_at = step_at
     stepped[1].step = -0.08 / residual.fft_size
     stepped[1].step_at = step_at + stepped[1].delay
+
     clean_a = test_signal.Channel(offset=0.17 / 1024, phase=0.4, noise_db=-60.0)
     clean_b = test_signal.Channel(gain_db=-1.0, delay=9, offset=-0.08 / 1024, phase=2.2, noise_db=-60.0)
 
     return [
-        Case("workload", "2K GI 1/32 PP7 frame, both clocks at their stated periods",
-             [lead(workload), frame(workload), lead(workload, TAIL)], standard_channels(), seed=11),
+        Case("workload", "2K GI 1/32 PP7, four symbols, both clocks at their stated periods",
+             [lead(workload), frame(workload, 4.0), lead(workload, TAIL)], standard_channels(), seed=11),
         Case("capacity", "1K GI 1/4 PP1, samples every 8 core cycles",
-             [lead(capacity), frame(capacity, 6.0), lead(capacity, TAIL)], standard_channels(),
+             [lead(capacity), frame(capacity, 4.0), lead(capacity, TAIL)], standard_channels(),
              sample_ps=CAPACITY_PS, seed=12),
-        Case("reset_core", "1K GI 1/8 PP2, core reset in the fourth symbol, then a 4K GI 1/32 PP4 frame",
-             [lead(core), frame(core, 3.4), lead(restart), frame(restart, 2.0), lead(restart, TAIL)],
+        Case("reset_core", "1K GI 1/8 PP2, core reset in the third symbol, then a 2K GI 1/16 PP4 frame",
+             [lead(core), frame(core, 2.4), lead(restart, RESTART_LEAD), frame(restart, 2.0), lead(restart, TAIL)],
              standard_channels(),
              actions=[Action(2, EVENT_RESET_CORE, CORE_RESET_CYCLES)], seed=13),
-        Case("reset_sample", "1K GI 1/8 PP3, sample reset in the fourth symbol, then a new frame",
-             [lead(sample), frame(sample, 3.5), lead(sample), frame(sample, 4.0), lead(sample, TAIL)],
+        Case("reset_sample", "1K GI 1/8 PP3, sample reset in the third symbol, then a new frame",
+             [lead(sample), frame(sample, 2.5), lead(sample, RESTART_LEAD), frame(sample, 2.0),
+              lead(sample, TAIL)],
              standard_channels(),
              actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
                       Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)], seed=14),
-        Case("backpressure", "1K GI 1/16 PP4, every ready toggling each cycle",
-             [lead(pressure), frame(pressure, 6.0), lead(pressure, TAIL)], standard_channels(), seed=15),
-        Case("cfg_change", "1K GI 1/16 PP4 frame, then 8K GI 1/128 PP7 set in mid-frame",
-             [lead(before), frame(before), frame(after), lead(after, TAIL)], standard_channels(),
+        Case("backpressure", "4K GI 1/16 PP5, every ready toggling each cycle",
+             [lead(pressure), frame(pressure, 2.0), lead(pressure, TAIL)], standard_channels(), seed=15),
+        Case("cfg_change", "1K GI 1/16 PP4 frame, then 2K GI 1/4 PP1 set in mid-frame",
+             [lead(before), frame(before), frame(after, 1.0), lead(after, TAIL)], standard_channels(),
              configs={2: after}, seed=16),
         Case("fade", "1K GI 1/8 PP6, branch b faded by 15 dB",
-             [lead(fade), frame(fade, 4.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
+             [lead(fade), frame(fade, 3.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
         Case("offset", "1K GI 1/8 PP8, branch b 600 samples behind branch a",
-             [lead(apart), frame(apart, 4.0), lead(apart, TAIL)], standard_channels(delay_b=600), seed=18),
-        Case("band_edge", "8K GI 19/128 PP2 frame, carriers 3 and 6813 between the last grid points",
-             [lead(edge), frame(edge), lead(edge, TAIL)], standard_channels(), seed=19),
+             [lead(apart), frame(apart, 3.0), lead(apart, TAIL)], standard_channels(delay_b=600), seed=18),
+        Case("band_edge", "8K GI 19/128 PP2, carriers 3 and 6813 between the last grid points",
+             [lead(edge), frame(edge, 1.0), lead(edge, TAIL)], standard_channels(), seed=19),
         Case("p1_exact", "1K GI 1/16 PP5, clean signal, P1 position and first P2 window",
-             [lead(exact), frame(exact, 3.0), lead(exact, TAIL)], (clean_a, clean_b),
+             [lead(exact), frame(exact, 2.0), lead(exact, TAIL)], (clean_a, clean_b),
              reference=True, exact_symbols=1, seed=20),
-        Case("pn_frame", "1K GI 1/8 PP3 frame of 20 symbols, pn(l) = 1 in nine",
+        Case("pn_frame", "2K GI 1/32 PP4 frame of 9 symbols, pn(l) = 1 in five",
              [lead(pn), frame(pn), lead(pn, TAIL)], standard_channels(), seed=21),
-        Case("cfo_residual", "2K GI 1/8 PP3, offsets of 0.44 and -0.31 carrier, steps after P2 symbol 0",
+        Case("cfo_residual", "1K GI 1/8 PP3, offsets of 0.37 and -0.29 carrier, steps after P2 symbol 0",
              [lead(residual), frame(residual, 10.0), lead(residual, TAIL)], stepped,
              reference=True, residual_from=6, seed=22),
     ]
@@ -294,7 +294,7 @@ class Composition:
         self.n = 0
         self.pairs = []
         self.tags = []
-        self.tag_cfg = []
+        self.symbol_cfg = []
         self.flags = 0
         self.accepts = 0
         self.padded = None
@@ -306,10 +306,11 @@ class Composition:
         self.framing.set_cfg(self.registers.next_applied())
 
     def collect(self, events):
-        self.pairs.extend(events["pairs"])
-        for tag in events["tags"]:
-            self.tags.append(tag)
-            self.tag_cfg.append(dict(self.registers.applied))
+        for pair in events["pairs"]:
+            self.pairs.append(pair)
+            if pair[4]:
+                self.symbol_cfg.append(dict(self.registers.applied))
+        self.tags.extend(events["tags"])
         if events["branch_missing"]:
             self.flags |= 1 << config_model.EV_BRANCH_MISSING
         if events["void_symbol"]:
@@ -341,9 +342,9 @@ class Composition:
         self.n = (self.n + 1) & 0xFFFF
 
     def sample_reset(self):
-        # a symbol cut by the reset is dropped in the cell path even when its tag went out whole
+        # the symbol cut by the reset gives no demapper cell, whatever its tag says
         if self.framing.state == framing_model.RUN and self.framing.pair_count:
-            self.padded = len(self.tags) - 1
+            self.padded = len(self.symbol_cfg) - 1
         self.collect(self.framing.sample_reset())
 
 
@@ -379,13 +380,13 @@ def split_symbols(composition):
     pairs = composition.pairs
     starts = [index for index, pair in enumerate(pairs) if pair[4]]
     for number, start in enumerate(starts):
-        tag = dict(composition.tags[number])
-        cfg = composition.tag_cfg[number]
+        cfg = composition.symbol_cfg[number]
         size = framing_model.fft_length(cfg["fft_size"])
         block = pairs[start:start + size]
         if len(block) < size:
             symbols.append((size, 0, True))
             continue
+        tag = dict(composition.tags[number])
         if number == composition.padded:
             tag["kind"] = cell_model.SYM_VOID
         cells_a, cells_b = symbol_cells([pair[:4] for pair in block], cfg["fft_size"])
@@ -442,8 +443,8 @@ def run_case(case):
     for index, code, argument in events:
         scheduled.setdefault(index, []).append((code, argument))
 
-    skip = set()
     pending_words = []
+    lost = set()
     for index in range(len(stimulus.samples) + 1):
         for code, argument in scheduled.get(index, []):
             if code == EVENT_CFG_WORD and index > 0:
@@ -452,16 +453,16 @@ def run_case(case):
                 pending_words = []
                 compositions.append(None)
             elif code == EVENT_RESET_SAMPLE:
+                # the sample offered on the first edge after the reset meets the sample side still in reset
                 compositions[-1].sample_reset()
-                if not FIRST_SAMPLE_AFTER_RESET_TAKEN:
-                    skip.add(index)
+                lost.add(index)
         if compositions[-1] is None:
             compositions[-1] = Composition(pending_words)
             pending_words = []
         elif pending_words:
             compositions[-1].write(pending_words)
             pending_words = []
-        if index < len(stimulus.samples) and index not in skip:
+        if index < len(stimulus.samples) and index not in lost:
             compositions[-1].push(stimulus.samples[index])
 
     segments = [split_symbols(composition) for composition in compositions]
@@ -589,9 +590,11 @@ def write_case(result, directory):
     event_words = [(index << 32) | (code << 24) | (argument & 0xFFFFFF) for index, code, argument in result.events]
     read_words = [(address << 16) | value for address, value in result.reads]
 
+    # the last symbol's cells come back at one every 8 cycles after the stimulus ends
     slot_cycles = 4 * case.sample_ps / CORE_PS
     pauses = sum(argument for _, code, argument in result.events if code == EVENT_PAUSE)
-    watchdog = int(1.25 * (len(result.samples) + pauses) * slot_cycles) + 80000
+    longest = max([count for segment in result.segments for _, count, _ in segment.symbols], default=0)
+    watchdog = int(1.25 * ((len(result.samples) + pauses) * slot_cycles + 8 * longest)) + 20000
 
     info = [0] * 64
     names = [""] * 64

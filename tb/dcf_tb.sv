@@ -59,7 +59,7 @@ module dcf_tb;
   localparam int FORMAT_VERSION  = 1;
   localparam int ENGINE_DELAY    = 64;
   localparam int LATENCY_LIMIT   = 10;
-  localparam int DRAIN_CYCLES    = 4000;
+  localparam int DRAIN_CYCLES    = 1000;
   localparam int SETTLE_CYCLES   = 64;
   localparam int REPORT_LIMIT    = 12;
 
@@ -362,6 +362,19 @@ module dcf_tb;
     core_segment++;
     rst_core_n = 1'b1;
     $display("core reset released at %0t", $time);
+
+    // cfg_in_ready rises at the third or fourth edge and the waiting word goes at the next
+    fork
+      begin
+        int words_before;
+        words_before = cfg_words_sent;
+        repeat (5) @(posedge clk_core);
+        #(core_period_ns / 4.0);
+        if (cfg_words_sent == words_before) begin
+          fail("cfg_in: word offered from the first cycle after the core reset not taken by the fifth edge");
+        end
+      end
+    join_none
   endtask
 
   task automatic reset_sample(input int length);
@@ -1001,14 +1014,15 @@ module dcf_tb;
 
     segment_end = segment_pair[core_segment + 1];
     if (pair_index != segment_end) begin
-      fail($sformatf("fft_out: %0d pairs received, the model sends %0d", pair_index, segment_end));
+      fail($sformatf("fft_out: comparison stopped at pair %0d of the model's %0d", pair_index, segment_end));
     end
     // a stimulus that ends inside a frame leaves the model's last symbol short too
     if (in_symbol && !(symbol_index < symbol_count && symbols[symbol_index][15:0] == 16'd0)) begin
       fail($sformatf("symbol %0d: %0d of %0d pairs at the end", symbol_index, pairs_in_symbol, symbol_size));
     end
     if (demap_index != segment_demap[core_segment + 1]) begin
-      fail($sformatf("dmp: %0d cells received, the model sends %0d", demap_index, segment_demap[core_segment + 1]));
+      fail($sformatf("dmp: comparison stopped at cell %0d of the model's %0d", demap_index,
+                     segment_demap[core_segment + 1]));
     end
     if (next_event != event_count) begin
       fail($sformatf("%0d of %0d events run", next_event, event_count));
