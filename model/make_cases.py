@@ -99,6 +99,7 @@ class Case:
     reference: bool = False
     exact_symbols: int = 0
     residual_from: int = 0
+    register_checks: bool = False
 
 
 def frame_config(spec, threshold=front_end_model.P1_THRESHOLD_DEFAULT):
@@ -183,7 +184,7 @@ def case_list():
              [lead(pressure), frame(pressure, 2.0), lead(pressure, TAIL)], standard_channels(), seed=15),
         Case("cfg_change", "1K GI 1/16 PP4 frame, then 2K GI 1/4 PP1 set in mid-frame",
              [lead(before), frame(before), frame(after, 1.0), lead(after, TAIL)], standard_channels(),
-             configs={2: after}, seed=16),
+             configs={2: after}, register_checks=True, seed=16),
         Case("fade", "1K GI 1/8 PP6, branch b faded by 15 dB",
              [lead(fade), frame(fade, 3.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
         Case("offset", "1K GI 1/8 PP8, branch b 600 samples behind branch a",
@@ -467,20 +468,41 @@ def run_case(case):
 
     segments = [split_symbols(composition) for composition in compositions]
 
-    # end-of-run register reads
+    # end-of-run register reads, after refused and bad packets where the case asks
     last = compositions[-1].registers
-    reads = [(config_model.ADDR_APPLIED_MODE,
-              config_model.mode_word(last.applied["fft_size"], last.applied["guard"], last.applied["pilot"])
-              | (last.applied["generation"] << 15)),
-             (config_model.ADDR_STATUS, 0)]
-    for address, _ in reads:
-        events.append((len(stimulus.samples), EVENT_CFG_WORD, config_model.read_packet(address)[0]))
+    words = []
+    addresses = [config_model.ADDR_APPLIED_MODE, config_model.ADDR_STATUS]
+    if case.register_checks:
+        words += config_model.write_packet(config_model.ADDR_MODE, config_model.mode_word(
+            config_model.FFT_8K, config_model.GI_1_8, config_model.PP1))
+        words += config_model.write_packet(config_model.ADDR_SYMBOLS, 0)
+        words += config_model.write_packet(config_model.ADDR_APPLIED_MODE, 0x1234)
+        addresses = list(config_model.READABLE)
+    values = {
+        config_model.ADDR_MODE: config_model.mode_word(last.pending["fft_size"], last.pending["guard"],
+                                                       last.pending["pilot"]),
+        config_model.ADDR_SYMBOLS: last.pending["data_symbols"],
+        config_model.ADDR_THRESHOLD: last.threshold,
+        config_model.ADDR_APPLIED_MODE: config_model.mode_word(last.applied["fft_size"], last.applied["guard"],
+                                                               last.applied["pilot"])
+        | (last.applied["generation"] << 15),
+        config_model.ADDR_APPLIED_SYMBOLS: last.applied["data_symbols"],
+        config_model.ADDR_STATUS: 0,
+    }
+    reads = [(address, values[address]) for address in addresses]
+    for address in addresses:
+        words += config_model.read_packet(address)
+    events += [(len(stimulus.samples), EVENT_CFG_WORD, word) for word in words]
 
     flags = 0
     for composition in compositions:
         flags |= composition.flags
     seen = flags | (1 << config_model.EV_P1_ACCEPT) | (1 << config_model.EV_CFG_APPLIED)
     never = NEVER_EVENTS | (MODEL_EVENTS & ~flags)
+    if case.register_checks:
+        packet_events = (1 << config_model.EV_CFG_REFUSED) | (1 << config_model.EV_BAD_PACKET)
+        seen |= packet_events
+        never &= ~packet_events
     if len(compositions) > 1:
         # cells in return across a core reset may or may not start a symbol
         never &= ~(1 << config_model.EV_TAG_MISSING)

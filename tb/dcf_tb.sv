@@ -302,11 +302,9 @@ module dcf_tb;
   // ==========================================================================
 
   bit core_in_reset;
-  bit sample_in_reset;
   int core_segment;
 
   always_comb core_in_reset = !rst_core_n;
-  always_comb sample_in_reset = !rst_sample_n;
 
   // ==========================================================================
   // Tuners: samples in
