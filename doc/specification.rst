@@ -172,7 +172,8 @@ phase_step               u_cfo_*        u_nco_*          NCO phase increment per
 drot_valid, drot_re,     u_nco_*        u_gi_*,          derotated sample with its index n
 drot_im, drot_n                         u_align_*
 pair_valid, pair, symbol u_align_*      u_fft_out        aligned samples of both branches, symbol start
-tag_push, tag            u_fft_out      u_cell_seq       symbol tag (dcf_pkg::symbol_tag_t) for each symbol sent
+tag_push, tag            u_fft_out      u_cell_seq       symbol tag (dcf_pkg::symbol_tag_t), pushed in the cycle
+                                                         in which the last pair of its symbol is transferred
 p1_accept                u_fft_out      u_cfg            a frame was started at an accepted P1
 frame_cfg                u_cfg          units            configuration applied at that P1
 status events            all units      u_cfg            flags for status packets

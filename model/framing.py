@@ -180,7 +180,6 @@ class Framing:
         self.pair_count = 0
         self.symbol_index = 0
         self.padding = False
-        self.void = False
         self.max_fill = 0
         self.reset_events()
 
@@ -206,7 +205,6 @@ class Framing:
         self.pair_count = 0
         self.symbol_index = 0
         self.padding = False
-        self.void = False
         for branch in (0, 1):
             self.correlators[branch].start(index, self.cfg)
             self.fifos[branch].clear()
@@ -237,7 +235,8 @@ class Framing:
     # output
 
     def make_tag(self):
-        if self.void:
+        # every pair taken while padding belongs to the symbol cut by the reset
+        if self.padding:
             kind = SYM_VOID
         elif self.symbol_index < self.p2:
             kind = SYM_P2
@@ -249,11 +248,11 @@ class Framing:
 
     def pop(self, values):
         first = self.pair_count == 0
-        if first:
-            self.events['tags'].append(self.make_tag())
         self.events['pairs'].append(values + (int(first),))
         self.pair_count += 1
         if self.pair_count == self.fft:
+            # the tag goes out with the last pair of its symbol
+            self.events['tags'].append(self.make_tag())
             self.pair_count = 0
             self.symbol_index += 1
             if self.symbol_index == self.symbols or self.padding:
@@ -318,7 +317,6 @@ class Framing:
             # every pair with data on both sides has already gone out
             if self.pair_count != 0 or self.fifos[0] or self.fifos[1]:
                 self.events['void_symbol'] = True
-                self.void = self.pair_count == 0
                 self.padding = True
                 self.drain(padding=True)
             else:

@@ -149,11 +149,12 @@ module dcf_fft_out (
 
   logic [1:0]  mode;
   logic [1:0]  drain_hold;
-  logic        void_next;
   logic [12:0] pair_count;
   logic [12:0] symbol_index;
   logic [1:0]  occupancy;
   logic        can_take;
+  logic        first_take;
+  logic        last_take;
   logic        drain_end;
   logic        frame_end;
   logic        fire;
@@ -166,10 +167,12 @@ module dcf_fft_out (
     endcase
   end
 
-  assign take      = go & (occupancy != 2'd2) & can_take;
-  assign drain_end = go & (mode == MODE_DRAIN) & (drain_hold == 2'd0) & ~(not_empty_a & not_empty_b);
-  assign frame_end = take & (pair_count == fft_last) & ((symbol_index == symbol_last) | (mode == MODE_PAD));
-  assign fire      = fft_out_valid & fft_out_ready;
+  assign take       = go & (occupancy != 2'd2) & can_take;
+  assign first_take = take & (pair_count == 13'd0);
+  assign last_take  = take & (pair_count == fft_last);
+  assign drain_end  = go & (mode == MODE_DRAIN) & (drain_hold == 2'd0) & ~(not_empty_a & not_empty_b);
+  assign frame_end  = last_take & ((symbol_index == symbol_last) | (mode == MODE_PAD));
+  assign fire       = fft_out_valid & fft_out_ready;
 
   // ==========================================================================
   // Control
@@ -191,7 +194,6 @@ module dcf_fft_out (
       aborted        <= 1'b0;
       mode           <= MODE_NORMAL;
       drain_hold     <= 2'd0;
-      void_next      <= 1'b0;
       p1_accept      <= 1'b0;
       branch_missing <= 1'b0;
       void_symbol    <= 1'b0;
@@ -254,8 +256,7 @@ module dcf_fft_out (
             drain_hold <= 2'd2;
           end else if (drain_end) begin
             if (pair_count != 13'd0 || not_empty_a || not_empty_b) begin
-              mode      <= MODE_PAD;
-              void_next <= pair_count == 13'd0;
+              mode <= MODE_PAD;
             end else begin
               state   <= IDLE;
               go      <= 1'b0;
@@ -267,7 +268,6 @@ module dcf_fft_out (
             go        <= 1'b0;
             aborted   <= 1'b0;
             mode      <= MODE_NORMAL;
-            void_next <= 1'b0;
           end
         end
       endcase
@@ -282,7 +282,7 @@ module dcf_fft_out (
       pair_count   <= 13'd0;
       symbol_index <= 13'd0;
     end else if (take) begin
-      if (pair_count == fft_last) begin
+      if (last_take) begin
         pair_count   <= 13'd0;
         symbol_index <= symbol_index + 13'd1;
       end else begin
@@ -296,11 +296,13 @@ module dcf_fft_out (
   // ==========================================================================
 
   logic [1:0] kind;
-  logic       tag_load;
   logic       tag_clock;
+  logic       port_last;
 
+  // Every pair taken in pad mode belongs to the one symbol cut by a
+  // sample-domain reset, so the kind is decided at its last take.
   always_comb begin
-    if (void_next) begin
+    if (mode == MODE_PAD) begin
       kind = dcf_pkg::SYM_VOID;
     end else if (symbol_index < 13'(p2_symbols)) begin
       kind = dcf_pkg::SYM_P2;
@@ -309,11 +311,11 @@ module dcf_fft_out (
     end
   end
 
-  assign tag_load = take & (pair_count == 13'd0);
-
+  // One tag register is enough. The next last take is N takes later, and at
+  // most two pairs are in flight or in the skid stage.
   dcf_clock_gate u_tag_gate (
     .clk     (clk),
-    .enable  (tag_load),
+    .enable  (last_take),
     .scan_en (scan_en),
     .gclk    (tag_clock)
   );
@@ -329,7 +331,7 @@ module dcf_fft_out (
     end
   end
 
-  assign tag_push = fire & fft_out_symbol;
+  assign tag_push = fire & port_last;
 
   // ==========================================================================
   // Read pipeline and skid stage
@@ -342,9 +344,12 @@ module dcf_fft_out (
   logic        take_second;
   logic        symbol_first;
   logic        symbol_second;
+  logic        last_first;
+  logic        last_second;
   logic        skid_valid;
   logic [47:0] skid_data;
   logic        skid_symbol;
+  logic        skid_last;
   logic [47:0] arriving;
   logic        load_port;
 
@@ -354,12 +359,16 @@ module dcf_fft_out (
       take_second   <= 1'b0;
       symbol_first  <= 1'b0;
       symbol_second <= 1'b0;
+      last_first    <= 1'b0;
+      last_second   <= 1'b0;
       occupancy     <= 2'd0;
     end else begin
       take_first    <= take;
       take_second   <= take_first;
-      symbol_first  <= tag_load;
+      symbol_first  <= first_take;
       symbol_second <= symbol_first;
+      last_first    <= last_take;
+      last_second   <= last_first;
       occupancy     <= occupancy + 2'(take) - 2'(fire);
     end
   end
@@ -371,27 +380,32 @@ module dcf_fft_out (
     if (!rst_n) begin
       fft_out_valid  <= 1'b0;
       fft_out_symbol <= 1'b0;
+      port_last      <= 1'b0;
       fft_out_a_re   <= 12'd0;
       fft_out_a_im   <= 12'd0;
       fft_out_b_re   <= 12'd0;
       fft_out_b_im   <= 12'd0;
       skid_valid     <= 1'b0;
       skid_symbol    <= 1'b0;
+      skid_last      <= 1'b0;
       skid_data      <= 48'd0;
     end else if (load_port) begin
       if (skid_valid) begin
         fft_out_valid  <= 1'b1;
         fft_out_symbol <= skid_symbol;
+        port_last      <= skid_last;
         {fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im} <= skid_data;
         skid_valid     <= 1'b0;
       end else begin
         fft_out_valid  <= take_second;
         fft_out_symbol <= symbol_second;
+        port_last      <= last_second;
         {fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im} <= arriving;
       end
     end else if (take_second) begin
       skid_valid  <= 1'b1;
       skid_symbol <= symbol_second;
+      skid_last   <= last_second;
       skid_data   <= arriving;
     end
   end

@@ -11,7 +11,7 @@ vector to the offset estimator. The aligner is a FIFO of window samples in its
 512-word delay line. The FFT output unit (``dcf_fft_out``) starts each frame
 from the P1 events of both branches, pops one sample of each branch as a pair,
 counts N pairs a symbol, sends them through a two-entry skid stage to the FFT
-port and pushes one symbol tag for each symbol.
+port and pushes the tag of each symbol with its last pair.
 
 Both branches are aligned by their FIFOs. The branch whose windows start
 earlier fills its FIFO first, and pairs leave only when both FIFOs hold a
@@ -243,8 +243,11 @@ how the backlog of the fallback timing drains.
 Skid stage
 """"""""""
 
-The port registers (``fft_out_valid``, ``fft_out_symbol`` and the four sample
-parts) form the first entry of a two-entry skid stage. ``fft_out_ready``
+The port registers (``fft_out_valid``, ``fft_out_symbol``, the four sample
+parts and an internal flag that marks the last pair of a symbol) form the
+first entry of a two-entry skid stage. The last-pair flag is set at the take
+of pair N - 1 of each symbol and travels with the pair, beside the symbol
+flag, through the read pipeline and both entries. ``fft_out_ready``
 selects, in the same cycle, whether the port registers load (from the second
 entry when it is full, otherwise from the arriving pair) or hold, in which
 case an arriving pair goes to the second entry. The path from
@@ -296,7 +299,7 @@ fft_out_ready                     in   port, selects the skid stage in the same 
 fft_out_a_re, fft_out_a_im        out  port registers, branch A, 12 bits signed
 fft_out_b_re, fft_out_b_im        out  port registers, branch B, 12 bits signed
 fft_out_symbol                    out  port register, first pair of a symbol
-tag_push                          out  a symbol's first pair is transferred in this cycle
+tag_push                          out  a symbol's last pair is transferred in this cycle
 tag                               out  dcf_pkg::symbol_tag_t of that symbol
 branch_missing                    out  one-cycle pulse, no second P1 within 511 samples
 fft_overrun                       out  an aligner overflowed, held until a core reset
@@ -326,16 +329,20 @@ p1_accept and status            u_fft_out to u_cfg
 4.6.6 Symbol tags
 ^^^^^^^^^^^^^^^^^
 
-The tag of a symbol is formed when its first pair is taken and is pushed
-with ``tag_push`` in the cycle in which that pair is transferred at the port
-(``fft_out_valid``, ``fft_out_ready`` and ``fft_out_symbol`` high). Its fields
-are listed in the following table.
+The tag of a symbol is formed when its last pair is taken and is pushed with
+``tag_push`` in the cycle in which that pair is transferred at the port
+(``fft_out_valid``, ``fft_out_ready`` and the last-pair flag high). Tags
+therefore go out in symbol order, one for every symbol whose N pairs have all
+been sent. The FFT can return carrier 0 of a symbol only after it has received
+all N pairs, so the tag is already in the tag FIFO of the cell path when
+carrier 0 arrives at ``fft_in``. Its fields are listed in the following
+table.
 
 ============ ====== ===================================================================
 Field        Bits   Value
 ============ ====== ===================================================================
 frame_start  15     1 for symbol l = 0, the first P2 symbol
-kind         14:13  SYM_P2 for l < N_P2, SYM_DATA after, SYM_VOID for a void symbol
+kind         14:13  SYM_P2 for l < N_P2, SYM_DATA after, SYM_VOID for a padded symbol
 index        12:1   symbol index l, counted from 0 at the first P2 symbol, modulo 4096
 generation   0      frame_cfg.generation read at the start of the frame
 ============ ====== ===================================================================
@@ -353,18 +360,16 @@ for marks in flight and decides as follows.
   samples, one symbol is completed to N pairs. Each branch gives its held
   samples first and zero samples after them. ``void_symbol`` is high for one
   cycle.
-* The tag of that symbol is SYM_VOID when none of its pairs had been sent.
-  Otherwise its tag was pushed with its first pair, with the kind it had then.
+* The tag of that symbol is SYM_VOID, whether the reset came before its
+  first pair or after it. The kind is decided at its last take, which always
+  falls in the padding.
 * The frame then ends. Samples left in a FIFO are dropped at the next frame
   start.
 
-A reset before the second P1 was decided ends the frame with no pair sent.
-While ``sample_in_reset`` is high no P1 is accepted, and the next P1 after it
-starts a new frame. Because the tag goes out with the first pair, a symbol
-cut after its first pair keeps its P2 or data tag, so the cell path receives
-that padded symbol as a normal symbol. Only a symbol that the reset cuts
-before any of its pairs leaves (the later branch in its guard interval, the
-earlier branch already in its window) is sent void.
+A symbol whose remaining pairs all find a held sample on both sides is
+completed before the decision and keeps its P2 or data tag. A reset before the second P1 was decided ends the
+frame with no pair sent. While ``sample_in_reset`` is high no P1 is accepted,
+and the next P1 after it starts a new frame.
 
 4.6.8 Core reset
 ^^^^^^^^^^^^^^^^
@@ -372,8 +377,11 @@ earlier branch already in its window) is sent void.
 A core reset clears every control register. The FIFOs are empty, the
 correlators idle, ``fft_out_valid`` is low and the port registers are zero. A
 symbol that was partly sent stays partly sent, and the next frame starts at
-the next P1. The sign store and the delay lines keep stale contents, which are
-never read before they are written again.
+the next P1. No tag is pushed for the cut symbol, because its last pair never
+leaves. The cell path is reset with the core and its tag FIFO is emptied, so
+any cells that the FFT returns for a symbol sent before the reset find no tag
+and are dropped. The sign store and the delay lines keep stale contents,
+which are never read before they are written again.
 
 4.6.9 Formats and latencies
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -434,46 +442,72 @@ middle of its first window.
 ``dcf_fft_out_tb`` runs both correlators, both aligners and the FFT output
 unit on a case. It compares every pair at the port, every tag, every guard
 vector of both branches and the counts of ``p1_accept``, ``branch_missing``
-and ``void_symbol`` with the model. The port ready is held high, toggled every
-cycle, or random at 3 in 4, and the sample gap is 8 cycles or random from 8
-to 12. After each sample reset and each core reset the next sample, with any
-P1 event, comes in the first cycle after the reset ends. The core reset comes
-40 cycles after the last sample, so no pair is left in flight, and the model
-starts afresh with the pair index counting from 0. A fourth ready pattern holds the port off for 6,000 cycles and requires
-``fft_overrun``. ``dcf_gi_corr_tb`` runs the correlator alone on a signal with
-exact cyclic prefixes for all 28 combinations of FFT size and guard code. It
-checks every window mark against the guard table of section 4.6.1 typed into
-it, every vector (G and 0 at the index of section 4.6.2) and, for guard code
-2 of each size, the end of the frame after N_P2 + 1 symbols.
-``dcf_aligner_tb`` checks the aligner against a queue under random writes,
+and ``void_symbol`` with the model. Two tag rules are also checked without
+the model. ``tag_push`` must be high exactly in the cycles in which the last
+pair of a symbol is transferred, counted from its symbol flag with N taken
+from ``frame_cfg``. Every void tag must follow a ``void_symbol`` pulse that
+no earlier void tag has answered, and the two counts must be equal at the
+end.
+
+The port ready is held high, toggled every cycle, random at 3 in 4, or held
+low for 12 cycles while the port holds either of the last two pairs of a
+symbol, which sends the last pair and the next symbol flag through the
+second skid entry. The sample gap is 8 cycles or random from 8 to 12. After
+each sample reset and each core reset the next sample, with any P1 event,
+comes in the first cycle after the reset ends. The core reset comes 40
+cycles after the last sample, so no pair is left in flight, and the model
+starts afresh with the pair index counting from 0. A fifth ready pattern
+holds the port off for 6,000 cycles and requires ``fft_overrun``.
+
+``dcf_gi_corr_tb`` runs the correlator alone on a signal with exact cyclic
+prefixes for all 28 combinations of FFT size and guard code. It checks every
+window mark against the guard table of section 4.6.1 typed into it, every
+vector (G and 0 at the index of section 4.6.2) and, for guard code 2 of each
+size, the end of the frame after N_P2 + 1 symbols. ``dcf_aligner_tb`` checks the aligner against a queue under random writes,
 takes and flushes, filled past full and drained with the window closed.
 
 The results of the last run are given in the following table.
 
-================================================== ======== ===============================
-Run                                                Result   Compared
-================================================== ======== ===============================
-dcf_aligner_tb, seeds 1 to 3                       pass     every output, fill, overflow
-dcf_gi_corr_tb                                     pass     265,216 marks, 82 vectors
-dcf_fft_out_tb offset, ready high, toggled, random pass     36,864 pairs, 27 tags, 54 gi
-dcf_fft_out_tb early, three ready patterns         pass     24,576 pairs, 3 tags, 6 gi
-dcf_fft_out_tb span, three ready patterns          pass     52,224 pairs, 51 tags, 102 gi
-dcf_fft_out_tb reset, three ready patterns         pass     33,836 pairs, 34 tags, 62 gi
-dcf_fft_out_tb late, three ready patterns          pass     32,768 pairs, 32 tags, 64 gi
-dcf_fft_out_tb offset, 6,000-cycle stall           pass     overrun set, counts of events
-================================================== ======== ===============================
+==================================================== ======== ======================================
+Run                                                  Result   Compared
+==================================================== ======== ======================================
+dcf_aligner_tb, seeds 1 to 3                         pass     every output, fill, overflow
+dcf_gi_corr_tb                                       pass     265,216 marks, 82 vectors
+dcf_fft_out_tb offset, four ready patterns           pass     36,864 pairs, 27 tags, 54 gi
+dcf_fft_out_tb early, four ready patterns            pass     24,576 pairs, 3 tags, 6 gi
+dcf_fft_out_tb span, four ready patterns             pass     52,224 pairs, 51 tags, 102 gi
+dcf_fft_out_tb reset, four ready patterns            pass     33,836 pairs, 33 tags (2 void), 62 gi
+dcf_fft_out_tb late, four ready patterns             pass     32,768 pairs, 32 tags, 64 gi
+dcf_fft_out_tb offset, 6,000-cycle stall             pass     overrun set, counts of events
+==================================================== ======== ======================================
 
 Each testbench was also run on a fault put into a copy of the RTL or of the
 expected data, and each such run failed. The faults were one flipped bit
 of an expected pair, a swapped search order of offsets -1 and +1, a span
 compare that accepts -512, a padding value of 1, a full flag one entry early,
-a wrong 19/128 guard length and a correlator left active by a core reset. The swapped search order and the -512 compare
-first passed, and the tie and late cases were added for them.
+a wrong 19/128 guard length and a correlator left active by a core reset.
+The swapped search order and the -512 compare first passed, and the tie and
+late cases were added for them.
+
+The tag checks were run on four faulty copies of ``dcf_fft_out``. The
+copies were a unit that pushes each tag with the first pair of its symbol, a
+kind that ignores the padding, a void kind also given to symbol 5, and a port
+register that takes the last-pair flag of the arriving pair instead of the
+second entry's. On the reset case the first copy failed on the tag timing,
+and the second on the model tags and the void count, with ready high,
+toggled and held at symbol ends. The third failed on the offset case with
+ready high, on the model tags and the void order. The fourth passed the
+toggled and random patterns on every case, ready high on the reset case and
+the 6,000-cycle stall, and the pattern that holds the last two pairs was
+added for it. It fails that pattern at all
+33 symbol ends of the reset case.
 
 The three testbenches were also run in the four-state simulator, the
-FFT-output testbench on all five cases with random ready and gaps, where it
-also requires every control output of the units to be known after reset. All
-passed, and a copy with the reset of ``fft_out_valid`` removed failed there.
+FFT-output testbench on all five cases with random ready and with ready held
+at symbol ends, both with random gaps. There it also requires every control
+output of the units to be known after reset. All passed. A copy with the
+reset of ``fft_out_valid`` removed failed there in an earlier run, and the
+copy whose kind ignores the padding failed there on the void count.
 The gate-level netlists of these units were not simulated.
 
 Each unit was synthesized alone for the slow corner with the approved cell
@@ -486,11 +520,12 @@ Unit         Cells   Registers  Plan cells   Slack at 12.5 ns
 ============ ======= ========== ============ =================
 dcf_gi_corr  1,719   370        1,400        met, 0.04 ns
 dcf_aligner  196     80         700          met, 0.20 ns
-dcf_fft_out  922     231        300          met, 0.07 ns
+dcf_fft_out  974     234        300          met, 0.04 ns
 ============ ======= ========== ============ =================
 
 The frame start and the second-P1 window sit in ``dcf_fft_out``, which is why
-it exceeds its plan figure. The five pairs of guard sums account for most of
+it exceeds its plan figure. Its worst path runs through the timeout compare of
+that window. The five pairs of guard sums account for most of
 ``dcf_gi_corr``.
 
 4.6.11 Limitations
@@ -498,19 +533,20 @@ it exceeds its plan figure. The five pairs of guard sums account for most of
 
 The limits of the framing units are the following.
 
-* A symbol cut by a sample-domain reset after its first pair keeps its P2 or
-  data tag (section 4.6.7). Pushing each tag with the last pair of its symbol
-  would let every cut symbol be tagged void, because the FFT cannot return a
-  symbol before its last pair.
 * The aligner FIFOs hold 512 samples. A branch difference near 511 leaves
   almost no room for fine-timing moves that drive the branches apart or for
   back-pressure, and either then gives an overrun.
 * On sign bits one unmatched term at the window edge can tie with the
   matched one, and ties keep the timing, so a true offset of one sample may
   take more than one symbol to be followed.
-* ``tag_push`` is the AND of ``fft_out_valid``, ``fft_out_symbol`` and the
+* ``tag_push`` is the AND of ``fft_out_valid``, the last-pair flag and the
   ``fft_out_ready`` port, so the path from that port reaches the tag FIFO
-  write enable in ``dcf_cell_seq`` within the 7.12 ns of the port budget.
+  write enable in ``dcf_cell_seq`` within the 7.12 ns of the port budget. In
+  the unit netlist of the table above, with 5.0 ns of input delay and ideal
+  wires at the slow corner, ``tag_push`` leaves 0.74 ns after the port and
+  the slowest skid register input is reached 3.06 ns after it. The path into
+  ``dcf_cell_seq`` has not been timed, because the top-level netlist of the
+  same synthesis run holds no cell path yet.
 * A guard shorter than 32 samples (1K 1/128) can start the first window
   before a P1 that is reported late, which cuts the first symbol of that
   branch. Every served combination has G of 64 or more.

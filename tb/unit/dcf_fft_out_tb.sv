@@ -163,6 +163,10 @@ module dcf_fft_out_tb;
   int accept_count = 0;
   int missing_count = 0;
   int void_count = 0;
+  int void_tag_count = 0;
+  int void_due = 0;
+  int symbol_position = 0;
+  int symbol_length = 1024;
   bit checking = 1'b1;
 
   task automatic fail(input string what);
@@ -206,6 +210,30 @@ module dcf_fft_out_tb;
         end
         tag_count++;
       end
+
+      // tag timing and void rule, independent of the model
+      if (fft_out_valid && fft_out_ready) begin
+        if (fft_out_symbol) begin
+          symbol_position = 0;
+          symbol_length = 1024 << frame_cfg.fft_size;
+        end else begin
+          symbol_position++;
+        end
+      end
+      if (tag_push !== (fft_out_valid && fft_out_ready && symbol_position == symbol_length - 1)) begin
+        fail($sformatf("tag_push %0d at pair %0d of a symbol of %0d", tag_push, symbol_position, symbol_length));
+      end
+      if (void_symbol) begin
+        void_due++;
+      end
+      if (tag_push && tag.kind == dcf_pkg::SYM_VOID) begin
+        if (void_due == 0) begin
+          fail($sformatf("void tag %0d without void_symbol", tag_count - 1));
+        end else begin
+          void_due--;
+        end
+        void_tag_count++;
+      end
       if (gi_valid_a) begin
         if (checking && gi_a_count < int'(counts[3]) && gi_a[gi_a_count] !== {gi_n_a, gi_re_a, gi_im_a}) begin
           fail($sformatf("gi A %0d is %012h, expected %012h", gi_a_count, {gi_n_a, gi_re_a, gi_im_a}, gi_a[gi_a_count]));
@@ -229,6 +257,8 @@ module dcf_fft_out_tb;
   // ==========================================================================
 
   int cycle = 0;
+  int hold_count = 0;
+  int port_position;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -236,8 +266,29 @@ module dcf_fft_out_tb;
       1:       fft_out_ready <= ~fft_out_ready;
       2:       fft_out_ready <= ($urandom % 4) != 0;
       3:       fft_out_ready <= !(cycle >= 60000 && cycle < 66000);
+      4:       ;
       default: fft_out_ready <= 1'b1;
     endcase
+  end
+
+  // Holding the last two pairs of every symbol for 12 cycles sends the last
+  // pair and the next symbol flag through the second skid entry.
+  always @(negedge clk) begin
+    if (ready_mode == 4) begin
+      port_position = fft_out_symbol ? 0 : symbol_position + 1;
+      if (fft_out_valid && port_position >= symbol_length - 2 && hold_count < 12) begin
+        fft_out_ready = 1'b0;
+        hold_count++;
+      end else begin
+        fft_out_ready = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fft_out_valid && fft_out_ready) begin
+      hold_count = 0;
+    end
   end
 
   // ==========================================================================
@@ -355,9 +406,11 @@ module dcf_fft_out_tb;
     if (accept_count != int'(counts[5])) fail($sformatf("%0d P1 accepted, expected %0d", accept_count, counts[5]));
     if (missing_count != int'(counts[6])) fail($sformatf("%0d branch_missing, expected %0d", missing_count, counts[6]));
     if (void_count != int'(counts[7])) fail($sformatf("%0d void_symbol, expected %0d", void_count, counts[7]));
+    if (void_tag_count != void_count) fail($sformatf("%0d void tags for %0d void_symbol", void_tag_count, void_count));
 
-    $display("pairs %0d tags %0d gi %0d/%0d accepted %0d missing %0d void %0d overrun %0d",
-             pair_count, tag_count, gi_a_count, gi_b_count, accept_count, missing_count, void_count, fft_overrun);
+    $display("pairs %0d tags %0d void tags %0d gi %0d/%0d accepted %0d missing %0d void %0d overrun %0d",
+             pair_count, tag_count, void_tag_count, gi_a_count, gi_b_count, accept_count, missing_count,
+             void_count, fft_overrun);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -59,6 +59,7 @@ for case in offset early span reset late; do
     run "$case ready=high" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/$case"
     run "$case ready=toggle" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/$case" +ready=1 +gap=1 +seed=2
     run "$case ready=random" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/$case" +ready=2 +gap=1 +seed=3
+    run "$case ready=ends" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/$case" +ready=4 +gap=1 +seed=4
 done
 run "offset ready=stall" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/offset" +ready=3
 
