@@ -1,0 +1,206 @@
+# ============================================================================
+# cell_path.py
+# Bit-accurate model of the cell path
+# ============================================================================
+
+import numpy as np
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+SYM_P2, SYM_DATA, SYM_VOID = 0, 1, 2
+
+KMAX = {0: 852, 1: 1704, 2: 3408, 3: 6816}
+
+# pilot code: (Dx, Dy), code = pattern number less one
+PATTERN = {
+    0: (3, 4),
+    1: (6, 2),
+    2: (6, 4),
+    3: (12, 2),
+    4: (12, 4),
+    5: (24, 2),
+    6: (24, 4),
+    7: (6, 16),
+}
+
+# 1/A in units of 2^-8
+RECIP_P2      = 230
+RECIP_PATTERN = {0: 192, 1: 192, 2: 146, 3: 146, 4: 110, 5: 110, 6: 110, 7: 110}
+
+PN_CHIPS = 0x4DC2AF7BD8C3C9A1
+
+GRID_WORDS  = 2048
+PHASES      = 24
+COEF_FRAC   = 10
+EST_SHIFT   = 11
+COMB_SHIFT  = 6
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def prbs_bits(count):
+    # w(k) = w(k-11) xor w(k-9), w(0..10) = 1
+    bits = [1] * max(count, 11)
+    for k in range(11, count):
+        bits[k] = bits[k - 11] ^ bits[k - 9]
+    return np.array(bits[:count], dtype=np.int64)
+
+
+def pn_bit(index):
+    return (PN_CHIPS >> (63 - (index % 64))) & 1
+
+
+def grid_last(fft_size, pilot):
+    return KMAX[fft_size] // PATTERN[pilot][0]
+
+
+# ============================================================================
+# Interpolation coefficients
+# ============================================================================
+
+def coefficient(taps, tap, position):
+    # Lagrange weight of tap at position/24 grid spacings from tap 0, in 2^-10
+    numerator = 1
+    denominator = 1
+    for node in range(taps):
+        if node != tap:
+            numerator *= position - PHASES * node
+            denominator *= PHASES * (tap - node)
+    if denominator < 0:
+        numerator = -numerator
+        denominator = -denominator
+    scaled = numerator << COEF_FRAC
+    return (2 * scaled + denominator) // (2 * denominator)
+
+
+def coefficient_table(taps):
+    positions = PHASES * (taps - 1) + 1
+    return [[coefficient(taps, tap, position) for tap in range(taps)]
+            for position in range(positions)]
+
+
+# ============================================================================
+# Cell path
+# ============================================================================
+
+class CellPath:
+    def __init__(self, fi_taps=4):
+        if not 2 <= fi_taps <= 8:
+            raise ValueError("fi_taps must lie in 2..8")
+        self.taps = fi_taps
+        self.center = (fi_taps - 1) // 2
+        self.table = coefficient_table(fi_taps)
+        self.loaded = False
+        self.generation = 0
+        self.fft_size = 0
+        self.pilot = 0
+        self.fill = 0
+        # store[branch, grid, re/im]
+        self.store = np.zeros((2, GRID_WORDS, 2), dtype=np.int64)
+        self.prbs = prbs_bits(KMAX[3] + 1)
+
+    def clear(self):
+        self.fill = 0
+        self.store[:] = 0
+
+    def load(self, frame_cfg):
+        changed = (not self.loaded or frame_cfg["fft_size"] != self.fft_size or
+                   frame_cfg["pilot"] != self.pilot)
+        self.loaded = True
+        self.generation = frame_cfg["generation"]
+        self.fft_size = frame_cfg["fft_size"]
+        self.pilot = frame_cfg["pilot"]
+        if changed:
+            self.clear()
+
+    def view(self, branch, grid):
+        if grid < self.fill:
+            return self.store[branch, grid]
+        return np.zeros(2, dtype=np.int64)
+
+    def estimate(self, cell, negate, recip):
+        result = []
+        for part in cell:
+            product = int(part) * recip
+            if negate:
+                product = -product
+            result.append(saturate((product + (1 << (EST_SHIFT - 1))) >> EST_SHIFT, 8))
+        return np.array(result, dtype=np.int64)
+
+    def symbol(self, tag, frame_cfg, cells_a, cells_b):
+        # tag: None (no tag) or dict(kind, index, generation)
+        if tag is None or tag["kind"] == SYM_VOID:
+            return []
+        if not self.loaded or tag["generation"] != self.generation:
+            self.load(frame_cfg)
+
+        cells = [as_pairs(cells_a), as_pairs(cells_b)]
+        p2 = tag["kind"] == SYM_P2
+        index = tag["index"]
+        pn = pn_bit(index)
+        dx, dy = PATTERN[self.pilot]
+        kmax = KMAX[self.fft_size]
+        last = kmax // dx
+        top = last - self.taps + 1
+        recip = RECIP_P2 if p2 else RECIP_PATTERN[self.pilot]
+        count = min(len(cells[0]), len(cells[1]), kmax + 1)
+
+        outputs = []
+        for k in range(count):
+            grid = k // dx
+            phase = (k % dx) * (PHASES // dx)
+            first = min(max(grid - self.center, 0), top)
+            slot = grid - first
+            position = PHASES * slot + (0 if slot == self.taps - 1 else phase)
+
+            # class and reference sign
+            on_grid = k % dx == 0
+            if p2:
+                pilot = k % 3 == 0 or k == kmax
+            else:
+                scattered = on_grid and grid % dy == index % dy
+                pilot = scattered or k == 0 or k == kmax
+            negate = bool(self.prbs[k] ^ pn)
+            write = pilot and on_grid and (p2 or grid < self.fill)
+
+            # LS estimate and store
+            if write:
+                for branch in range(2):
+                    self.store[branch, grid] = self.estimate(cells[branch][k], negate, recip)
+                if p2 and grid == self.fill:
+                    self.fill += 1
+
+            # interpolation and combining
+            weights = self.table[position]
+            total_re = 0
+            total_im = 0
+            power = 0
+            for branch in range(2):
+                channel = np.zeros(2, dtype=np.int64)
+                for tap in range(self.taps):
+                    channel += weights[tap] * self.view(branch, first + tap)
+                half = 1 << (COEF_FRAC - 1)
+                h_re = saturate((int(channel[0]) + half) >> COEF_FRAC, 8)
+                h_im = saturate((int(channel[1]) + half) >> COEF_FRAC, 8)
+                y_re, y_im = (int(v) for v in cells[branch][k])
+                total_re += h_re * y_re + h_im * y_im
+                total_im += h_re * y_im - h_im * y_re
+                power += h_re * h_re + h_im * h_im
+            half = 1 << (COMB_SHIFT - 1)
+            out_re = saturate((total_re + half) >> COMB_SHIFT, 12)
+            out_im = saturate((total_im + half) >> COMB_SHIFT, 12)
+            csi = min(255, (power + half) >> COMB_SHIFT)
+            outputs.append((out_re, out_im, csi, k))
+        return outputs
+
+
+def as_pairs(cells):
+    cells = np.asarray(cells)
+    if np.iscomplexobj(cells):
+        return np.stack([cells.real, cells.imag], axis=1).astype(np.int64)
+    return cells.astype(np.int64).reshape(-1, 2)

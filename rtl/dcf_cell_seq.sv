@@ -1,0 +1,576 @@
+// ============================================================================
+// dcf_cell_seq.sv
+// FFT input port, symbol tags and carrier sequencing
+// ============================================================================
+
+module dcf_cell_seq
+  import dcf_pkg::*;
+#(
+  parameter int FI_TAPS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // FFT input port
+  input  logic                  fft_in_valid,
+  output logic                  fft_in_ready,
+  input  logic [11:0]           fft_in_a_re,
+  input  logic [11:0]           fft_in_a_im,
+  input  logic [11:0]           fft_in_b_re,
+  input  logic [11:0]           fft_in_b_im,
+  input  logic [12:0]           fft_in_carrier,
+
+  // tags and configuration
+  input  logic                  tag_push,
+  input  symbol_tag_t           tag,
+  input  frame_cfg_t            frame_cfg,
+  output logic                  tag_missing,
+  output logic                  tag_overflow,
+
+  // cycle 1 to the pilot estimators
+  output logic                  cell_valid,
+  output logic [11:0]           cell_a_re,
+  output logic [11:0]           cell_a_im,
+  output logic [11:0]           cell_b_re,
+  output logic [11:0]           cell_b_im,
+  output logic [7:0]            cell_recip,
+
+  // cycle 2 to the pilot estimators and interpolators
+  output logic                  ctrl_valid,
+  output logic                  ctrl_negate,
+  output logic                  ctrl_write,
+  output logic [10:0]           ctrl_grid,
+  output logic                  ctrl_head,
+  output logic [2:0]            ctrl_slot,
+  output logic                  ctrl_start,
+  output logic                  ctrl_shift,
+  output logic                  ctrl_clear,
+  output logic                  ctrl_fetch,
+  output logic [10:0]           ctrl_fetch_grid,
+  output logic                  ctrl_fetch_valid,
+
+  // cycle 3 to the interpolators
+  output logic [12*FI_TAPS-1:0] weights,
+
+  // cycle 6 to the combiner
+  output logic                  comb_valid,
+  output logic [12:0]           comb_carrier,
+  input  logic                  cell_done
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int CENTER    = (FI_TAPS - 1) / 2;
+  localparam int POSITIONS = 24 * (FI_TAPS - 1) + 1;
+  localparam int ROWS      = 2 ** $clog2(POSITIONS);
+
+  localparam logic [63:0] PN_CHIPS  = 64'h4DC2AF7BD8C3C9A1;
+  localparam logic [7:0]  RECIP_P2  = 8'd230;
+  localparam logic [10:0] PRBS_INIT = 11'h7ff;
+
+  // 1/A of the scattered and edge pilots, in units of 2^-8
+  function automatic logic [7:0] recip_of(input logic [2:0] pilot);
+    case (pilot)
+      3'd0, 3'd1: recip_of = 8'd192;
+      3'd2, 3'd3: recip_of = 8'd146;
+      default:    recip_of = 8'd110;
+    endcase
+  endfunction
+
+  // log2(Dx / 3)
+  function automatic logic [1:0] spacing_of(input logic [2:0] pilot);
+    case (pilot)
+      3'd0:       spacing_of = 2'd0;
+      3'd1, 3'd2: spacing_of = 2'd1;
+      3'd3, 3'd4: spacing_of = 2'd2;
+      3'd7:       spacing_of = 2'd1;
+      default:    spacing_of = 2'd3;
+    endcase
+  endfunction
+
+  // Dy - 1
+  function automatic logic [3:0] period_mask_of(input logic [2:0] pilot);
+    case (pilot)
+      3'd1, 3'd3, 3'd5: period_mask_of = 4'd1;
+      3'd7:             period_mask_of = 4'd15;
+      default:          period_mask_of = 4'd3;
+    endcase
+  endfunction
+
+  // Lagrange weight in units of 2^-10, position in 1/24 grid spacings from tap 0
+  function automatic logic [11:0] lagrange(input int tap, input int position);
+    longint numerator;
+    longint denominator;
+    longint twice;
+    longint quotient;
+    numerator   = 1;
+    denominator = 1;
+    for (int node = 0; node < FI_TAPS; node++) begin
+      if (node != tap) begin
+        numerator   = numerator * (longint'(position) - 24 * longint'(node));
+        denominator = denominator * (24 * (longint'(tap) - longint'(node)));
+      end
+    end
+    if (denominator < 0) begin
+      numerator   = -numerator;
+      denominator = -denominator;
+    end
+    twice = 2 * (numerator * 1024) + denominator;
+    if (twice >= 0) begin
+      quotient = twice / (2 * denominator);
+    end else begin
+      quotient = -((-twice + 2 * denominator - 1) / (2 * denominator));
+    end
+    lagrange = quotient[11:0];
+  endfunction
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  logic        ready_q;
+  logic        ready_seen;
+  logic        in_valid;
+  logic [12:0] in_carrier;
+  logic [11:0] in_a_re;
+  logic [11:0] in_a_im;
+  logic [11:0] in_b_re;
+  logic [11:0] in_b_im;
+  logic        accepted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid   <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      in_valid   <= fft_in_valid;
+      ready_seen <= ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_carrier <= fft_in_carrier;
+    in_a_re    <= fft_in_a_re;
+    in_a_im    <= fft_in_a_im;
+    in_b_re    <= fft_in_b_re;
+    in_b_im    <= fft_in_b_im;
+  end
+
+  assign accepted     = in_valid & ready_seen;
+  assign fft_in_ready = ready_q;
+
+  // ==========================================================================
+  // Tag FIFO
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       generation;
+    logic [3:0] index;
+    logic       pn;
+  } entry_t;
+
+  entry_t     entries [4];
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [2:0] count;
+  entry_t     head;
+  logic       have_tag;
+  logic       pop;
+  logic       push_taken;
+
+  assign head       = entries[read_pointer];
+  assign have_tag   = (count != 3'd0);
+  assign push_taken = tag_push & ((count != 3'd4) | pop);
+
+  always_ff @(posedge clk) begin
+    if (push_taken) begin
+      entries[write_pointer].kind       <= tag.kind;
+      entries[write_pointer].generation <= tag.generation;
+      entries[write_pointer].index      <= tag.index[3:0];
+      entries[write_pointer].pn         <= PN_CHIPS[6'd63 - tag.index[5:0]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      count         <= 3'd0;
+      tag_overflow  <= 1'b0;
+    end else begin
+      if (push_taken) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + {2'd0, push_taken} - {2'd0, pop};
+      if (tag_push & ~push_taken) begin
+        tag_overflow <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Symbol start and configuration
+  // ==========================================================================
+
+  logic        cfg_loaded;
+  logic        cfg_generation;
+  logic [1:0]  cfg_fft_size;
+  logic [2:0]  cfg_pilot;
+
+  logic        start;
+  logic        keep_symbol;
+  logic        load;
+  logic        clear;
+  logic [1:0]  size_now;
+  logic [2:0]  pilot_now;
+
+  assign start       = accepted & (in_carrier == 13'd0);
+  assign pop         = start & have_tag;
+  assign keep_symbol = have_tag & (head.kind != SYM_VOID);
+  assign load        = start & keep_symbol & (~cfg_loaded | (head.generation != cfg_generation));
+  assign clear       = load & (~cfg_loaded | (frame_cfg.fft_size != cfg_fft_size) |
+                               (frame_cfg.pilot != cfg_pilot));
+  assign size_now    = load ? frame_cfg.fft_size : cfg_fft_size;
+  assign pilot_now   = load ? frame_cfg.pilot : cfg_pilot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_loaded     <= 1'b0;
+      cfg_generation <= 1'b0;
+      cfg_fft_size   <= 2'd0;
+      cfg_pilot      <= 3'd0;
+    end else if (load) begin
+      cfg_loaded     <= 1'b1;
+      cfg_generation <= head.generation;
+      cfg_fft_size   <= frame_cfg.fft_size;
+      cfg_pilot      <= frame_cfg.pilot;
+    end
+  end
+
+  // band and grid limits of the configuration in use
+  logic [12:0] kmax;
+  logic [11:0] grid_third;
+  logic [10:0] grid_last;
+  logic [10:0] shift_limit;
+  logic [4:0]  phase_step;
+  logic [3:0]  period_mask;
+
+  assign kmax        = 13'd852 << size_now;
+  assign grid_third  = 12'd284 << size_now;
+  assign grid_last   = 11'(grid_third >> spacing_of(pilot_now));
+  assign shift_limit = grid_last - 11'(FI_TAPS - 1 - CENTER);
+  assign phase_step  = 5'd8 >> spacing_of(pilot_now);
+  assign period_mask = period_mask_of(pilot_now);
+
+  // ==========================================================================
+  // Carrier position
+  // ==========================================================================
+
+  logic        sym_active;
+  logic        sym_p2;
+  logic [3:0]  sym_index;
+  logic        sym_pn;
+  logic [12:0] expect_carrier;
+  logic [1:0]  third;
+  logic [4:0]  phase;
+  logic [10:0] grid;
+  logic [10:0] first;
+  logic [2:0]  slot;
+  logic        shift_due;
+  logic [10:0] prbs;
+  logic [10:0] fill;
+
+  logic        cur_p2;
+  logic [3:0]  cur_index;
+  logic        cur_pn;
+  logic [1:0]  cur_third;
+  logic [4:0]  cur_phase;
+  logic [10:0] cur_grid;
+  logic [10:0] cur_first;
+  logic [2:0]  cur_slot;
+  logic        cur_shift;
+  logic [10:0] cur_prbs;
+  logic [10:0] fill_now;
+  logic        keep;
+
+  always_comb begin
+    if (start) begin
+      cur_p2    = (head.kind == SYM_P2);
+      cur_index = head.index;
+      cur_pn    = head.pn;
+      cur_third = 2'd0;
+      cur_phase = 5'd0;
+      cur_grid  = 11'd0;
+      cur_first = 11'd0;
+      cur_slot  = 3'd0;
+      cur_shift = 1'b0;
+      cur_prbs  = PRBS_INIT;
+    end else begin
+      cur_p2    = sym_p2;
+      cur_index = sym_index;
+      cur_pn    = sym_pn;
+      cur_third = third;
+      cur_phase = phase;
+      cur_grid  = grid;
+      cur_first = first;
+      cur_slot  = slot;
+      cur_shift = shift_due;
+      cur_prbs  = prbs;
+    end
+  end
+
+  assign keep     = start ? keep_symbol : (accepted & sym_active & (in_carrier == expect_carrier));
+  assign fill_now = clear ? 11'd0 : fill;
+
+  // ==========================================================================
+  // Carrier class and reference sign
+  // ==========================================================================
+
+  logic       at_kmax;
+  logic       on_grid;
+  logic       scattered;
+  logic       pilot;
+  logic       grid_write;
+  logic       negate;
+  logic       fill_step;
+  logic [7:0] recip;
+
+  assign at_kmax    = (in_carrier == kmax);
+  assign on_grid    = (cur_phase == 5'd0);
+  assign scattered  = on_grid & (((cur_grid[3:0] ^ cur_index) & period_mask) == 4'd0);
+  assign pilot      = cur_p2 ? ((cur_third == 2'd0) | at_kmax) : (scattered | start | at_kmax);
+  assign grid_write = pilot & on_grid & (cur_p2 | (cur_grid < fill_now));
+  assign negate     = cur_prbs[0] ^ cur_pn;
+  assign fill_step  = keep & grid_write & cur_p2 & (cur_grid == fill_now);
+  assign recip      = cur_p2 ? RECIP_P2 : recip_of(pilot_now);
+
+  // ==========================================================================
+  // Window control
+  // ==========================================================================
+
+  logic [10:0] fill_next;
+  logic [10:0] fetch_grid;
+  logic        fetch;
+  logic        fetch_valid;
+  logic [7:0]  position;
+
+  assign fill_next   = fill_now + {10'd0, fill_step};
+  assign fetch_grid  = cur_first + 11'(FI_TAPS);
+  assign fetch       = start | (cur_shift & (fetch_grid <= grid_last));
+  assign fetch_valid = (fetch_grid < fill_next);
+  assign position    = (cur_slot == 3'(FI_TAPS - 1)) ? 8'(24 * (FI_TAPS - 1)) :
+                       8'(24 * cur_slot) + {3'd0, cur_phase};
+
+  // ==========================================================================
+  // Next carrier
+  // ==========================================================================
+
+  logic [5:0]  phase_sum;
+  logic        grid_step;
+  logic [10:0] grid_next;
+  logic        shift_next;
+
+  assign phase_sum  = {1'b0, cur_phase} + {1'b0, phase_step};
+  assign grid_step  = (phase_sum == 6'd24);
+  assign grid_next  = cur_grid + {10'd0, grid_step};
+  assign shift_next = grid_step & (grid_next > 11'(CENTER)) & (grid_next <= shift_limit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_active <= 1'b0;
+      fill       <= 11'd0;
+    end else begin
+      if (accepted) begin
+        sym_active <= keep & ~at_kmax;
+      end
+      if (keep) begin
+        fill <= fill_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep) begin
+      sym_p2         <= cur_p2;
+      sym_index      <= cur_index;
+      sym_pn         <= cur_pn;
+      expect_carrier <= in_carrier + 13'd1;
+      third          <= (cur_third == 2'd2) ? 2'd0 : cur_third + 2'd1;
+      phase          <= grid_step ? 5'd0 : phase_sum[4:0];
+      grid           <= grid_next;
+      first          <= cur_first + {10'd0, shift_next};
+      slot           <= cur_slot + {2'd0, grid_step & ~shift_next};
+      shift_due      <= shift_next;
+      prbs           <= {cur_prbs[0] ^ cur_prbs[2], cur_prbs[10:1]};
+    end
+  end
+
+  // ==========================================================================
+  // Input credit
+  // ==========================================================================
+
+  // Ready is raised for one cycle at a time, so a handshake is always seen
+  // through the port register before ready can rise again.
+  logic [1:0] outstanding;
+  logic [1:0] outstanding_next;
+  logic [2:0] gap;
+  logic [2:0] gap_next;
+
+  assign outstanding_next = outstanding + {1'b0, keep} - {1'b0, cell_done};
+  assign gap_next         = accepted ? 3'd6 : (gap - {2'd0, gap != 3'd0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= 2'd0;
+      gap         <= 3'd0;
+      ready_q     <= 1'b0;
+      tag_missing <= 1'b0;
+    end else begin
+      outstanding <= outstanding_next;
+      gap         <= gap_next;
+      ready_q     <= ~ready_q & ~accepted & (gap_next == 3'd0) & (outstanding_next <= 2'd1);
+      tag_missing <= start & ~have_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 1 outputs
+  // ==========================================================================
+
+  assign cell_valid = keep;
+  assign cell_a_re  = in_a_re;
+  assign cell_a_im  = in_a_im;
+  assign cell_b_re  = in_b_re;
+  assign cell_b_im  = in_b_im;
+  assign cell_recip = recip;
+
+  // ==========================================================================
+  // Stage 1 registers
+  // ==========================================================================
+
+  logic        stage1_clock;
+  logic [7:0]  position_s1;
+  logic [12:0] carrier_s1;
+
+  dcf_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (keep),
+    .scan_en (scan_en),
+    .gclk    (stage1_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
+    ctrl_negate      <= negate;
+    ctrl_write       <= grid_write;
+    ctrl_grid        <= cur_grid;
+    ctrl_head        <= grid_write & (cur_grid < 11'(FI_TAPS));
+    ctrl_slot        <= cur_slot;
+    ctrl_start       <= start;
+    ctrl_shift       <= cur_shift;
+    ctrl_clear       <= clear;
+    ctrl_fetch       <= fetch;
+    ctrl_fetch_grid  <= fetch_grid;
+    ctrl_fetch_valid <= fetch_valid;
+    position_s1      <= position;
+    carrier_s1       <= in_carrier;
+  end
+
+  // ==========================================================================
+  // Stage 2: interpolation weights
+  // ==========================================================================
+
+  // Rows past the last position are never addressed and hold zero.
+  wire [12*FI_TAPS-1:0] weight_table [ROWS];
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar tap = 0; tap < FI_TAPS; tap++) begin : g_tap
+      localparam logic [11:0] WEIGHT = (row < POSITIONS) ? lagrange(tap, row) : 12'd0;
+      assign weight_table[row][12*tap +: 12] = WEIGHT;
+    end
+  end
+
+  logic        stage2_clock;
+  logic [12:0] carrier_s2;
+  logic [12:0] carrier_s3;
+  logic [12:0] carrier_s4;
+  logic        valid_s2;
+  logic        valid_s3;
+  logic        valid_s4;
+
+  dcf_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .enable  (ctrl_valid),
+    .scan_en (scan_en),
+    .gclk    (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
+    weights    <= weight_table[position_s1[$clog2(ROWS)-1:0]];
+    carrier_s2 <= carrier_s1;
+  end
+
+  // ==========================================================================
+  // Carrier to the combiner
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_valid <= 1'b0;
+      valid_s2   <= 1'b0;
+      valid_s3   <= 1'b0;
+      valid_s4   <= 1'b0;
+      comb_valid <= 1'b0;
+    end else begin
+      ctrl_valid <= keep;
+      valid_s2   <= ctrl_valid;
+      valid_s3   <= valid_s2;
+      valid_s4   <= valid_s3;
+      comb_valid <= valid_s4;
+    end
+  end
+
+  logic stage3_clock;
+  logic stage4_clock;
+  logic stage5_clock;
+
+  dcf_clock_gate u_stage3_gate (
+    .clk     (clk),
+    .enable  (valid_s2),
+    .scan_en (scan_en),
+    .gclk    (stage3_clock)
+  );
+
+  dcf_clock_gate u_stage4_gate (
+    .clk     (clk),
+    .enable  (valid_s3),
+    .scan_en (scan_en),
+    .gclk    (stage4_clock)
+  );
+
+  dcf_clock_gate u_stage5_gate (
+    .clk     (clk),
+    .enable  (valid_s4),
+    .scan_en (scan_en),
+    .gclk    (stage5_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
+    carrier_s3 <= carrier_s2;
+  end
+
+  always_ff @(posedge stage4_clock) begin
+    carrier_s4 <= carrier_s3;
+  end
+
+  always_ff @(posedge stage5_clock) begin
+    comb_carrier <= carrier_s4;
+  end
+
+endmodule

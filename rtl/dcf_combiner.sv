@@ -1,0 +1,232 @@
+// ============================================================================
+// dcf_combiner.sv
+// Maximum-ratio combining and demapper port
+// ============================================================================
+
+module dcf_combiner (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // cycle 6
+  input  logic        comb_valid,
+  input  logic [12:0] comb_carrier,
+  input  logic [7:0]  chan_a_re,
+  input  logic [7:0]  chan_a_im,
+  input  logic [11:0] cell_a_re,
+  input  logic [11:0] cell_a_im,
+  input  logic [7:0]  chan_b_re,
+  input  logic [7:0]  chan_b_im,
+  input  logic [11:0] cell_b_re,
+  input  logic [11:0] cell_b_im,
+
+  // demapper port
+  output logic        dmp_valid,
+  input  logic        dmp_ready,
+  output logic [11:0] dmp_re,
+  output logic [11:0] dmp_im,
+  output logic [7:0]  dmp_csi,
+  output logic [12:0] dmp_carrier,
+
+  output logic        cell_done
+);
+
+  // ==========================================================================
+  // Stage 6: partial conjugate products and squares
+  // ==========================================================================
+
+  // Each 8-bit channel estimate is split into a low unsigned and a high
+  // signed nibble, so a conjugate product spans stages 6 and 7.
+  typedef struct packed {
+    logic signed [15:0] re_by_re_low;
+    logic signed [15:0] re_by_re_high;
+    logic signed [15:0] im_by_im_low;
+    logic signed [15:0] im_by_im_high;
+    logic signed [15:0] im_by_re_low;
+    logic signed [15:0] im_by_re_high;
+    logic signed [15:0] re_by_im_low;
+    logic signed [15:0] re_by_im_high;
+    logic signed [15:0] square_re;
+    logic signed [15:0] square_im;
+  } partial_t;
+
+  function automatic partial_t partial(input logic [7:0]  chan_re,
+                                       input logic [7:0]  chan_im,
+                                       input logic [11:0] cell_re,
+                                       input logic [11:0] cell_im);
+    partial.re_by_re_low  = $signed(cell_re) * $signed({1'b0, chan_re[3:0]});
+    partial.re_by_re_high = $signed(cell_re) * $signed(chan_re[7:4]);
+    partial.im_by_im_low  = $signed(cell_im) * $signed({1'b0, chan_im[3:0]});
+    partial.im_by_im_high = $signed(cell_im) * $signed(chan_im[7:4]);
+    partial.im_by_re_low  = $signed(cell_im) * $signed({1'b0, chan_re[3:0]});
+    partial.im_by_re_high = $signed(cell_im) * $signed(chan_re[7:4]);
+    partial.re_by_im_low  = $signed(cell_re) * $signed({1'b0, chan_im[3:0]});
+    partial.re_by_im_high = $signed(cell_re) * $signed(chan_im[7:4]);
+    partial.square_re     = $signed(chan_re) * $signed(chan_re);
+    partial.square_im     = $signed(chan_im) * $signed(chan_im);
+  endfunction
+
+  logic        valid_s6;
+  logic        valid_s7;
+  logic        stage6_clock;
+  logic        stage7_clock;
+  partial_t    partial_a;
+  partial_t    partial_b;
+  logic [12:0] carrier_s6;
+
+  dcf_clock_gate u_stage6_gate (
+    .clk     (clk),
+    .enable  (comb_valid),
+    .scan_en (scan_en),
+    .gclk    (stage6_clock)
+  );
+
+  always_ff @(posedge stage6_clock) begin
+    partial_a  <= partial(chan_a_re, chan_a_im, cell_a_re, cell_a_im);
+    partial_b  <= partial(chan_b_re, chan_b_im, cell_b_re, cell_b_im);
+    carrier_s6 <= comb_carrier;
+  end
+
+  // ==========================================================================
+  // Stage 7: conjugate products and squared magnitudes per branch
+  // ==========================================================================
+
+  typedef struct packed {
+    logic signed [20:0] re;
+    logic signed [20:0] im;
+    logic [16:0]        power;
+  } branch_t;
+
+  function automatic branch_t branch_sum(input partial_t terms);
+    branch_sum.re    = 21'(terms.re_by_re_low) + (21'(terms.re_by_re_high) <<< 4) +
+                       21'(terms.im_by_im_low) + (21'(terms.im_by_im_high) <<< 4);
+    branch_sum.im    = 21'(terms.im_by_re_low) + (21'(terms.im_by_re_high) <<< 4) -
+                       21'(terms.re_by_im_low) - (21'(terms.re_by_im_high) <<< 4);
+    branch_sum.power = 17'(unsigned'(terms.square_re)) + 17'(unsigned'(terms.square_im));
+  endfunction
+
+  branch_t     branch_a;
+  branch_t     branch_b;
+  logic [12:0] carrier_s7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s6 <= 1'b0;
+      valid_s7 <= 1'b0;
+    end else begin
+      valid_s6 <= comb_valid;
+      valid_s7 <= valid_s6;
+    end
+  end
+
+  dcf_clock_gate u_stage7_gate (
+    .clk     (clk),
+    .enable  (valid_s6),
+    .scan_en (scan_en),
+    .gclk    (stage7_clock)
+  );
+
+  always_ff @(posedge stage7_clock) begin
+    branch_a   <= branch_sum(partial_a);
+    branch_b   <= branch_sum(partial_b);
+    carrier_s7 <= carrier_s6;
+  end
+
+  // ==========================================================================
+  // Stage 8: branch sum, scaling and saturation
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [11:0] re;
+    logic [11:0] im;
+    logic [7:0]  csi;
+    logic [12:0] carrier;
+  } cell_t;
+
+  function automatic logic [11:0] scale_cell(input logic signed [20:0] first,
+                                              input logic signed [20:0] second);
+    logic signed [21:0] total;
+    logic signed [15:0] scaled;
+    total  = 22'(first) + 22'(second) + 22'sd32;
+    scaled = total[21:6];
+    if (scaled > 16'sd2047) begin
+      scale_cell = 12'h7ff;
+    end else if (scaled < -16'sd2048) begin
+      scale_cell = 12'h800;
+    end else begin
+      scale_cell = scaled[11:0];
+    end
+  endfunction
+
+  function automatic logic [7:0] scale_csi(input logic [16:0] first,
+                                           input logic [16:0] second);
+    logic [17:0] total;
+    logic [11:0] scaled;
+    total  = 18'(first) + 18'(second) + 18'd32;
+    scaled = total[17:6];
+    scale_csi = (scaled > 12'd255) ? 8'hff : scaled[7:0];
+  endfunction
+
+  cell_t result;
+
+  assign result.re      = scale_cell(branch_a.re, branch_b.re);
+  assign result.im      = scale_cell(branch_a.im, branch_b.im);
+  assign result.csi     = scale_csi(branch_a.power, branch_b.power);
+  assign result.carrier = carrier_s7;
+
+  // ==========================================================================
+  // Output register and skid entry
+  // ==========================================================================
+
+  // dmp_ready only selects between two values prepared without it, to keep
+  // the path from the port short.
+  cell_t out_cell;
+  cell_t skid_cell;
+  logic  skid_valid;
+  cell_t hold_out;
+  cell_t hold_skid;
+  logic  hold_out_valid;
+  logic  hold_skid_valid;
+  cell_t move_out;
+  cell_t move_skid;
+  logic  move_out_valid;
+  logic  move_skid_valid;
+
+  assign hold_out        = dmp_valid ? out_cell : result;
+  assign hold_out_valid  = dmp_valid | valid_s7;
+  assign hold_skid       = (dmp_valid & valid_s7) ? result : skid_cell;
+  assign hold_skid_valid = skid_valid | (dmp_valid & valid_s7);
+  assign move_out        = skid_valid ? skid_cell : result;
+  assign move_out_valid  = skid_valid | valid_s7;
+  assign move_skid       = result;
+  assign move_skid_valid = skid_valid & valid_s7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dmp_valid  <= 1'b0;
+      out_cell   <= '0;
+      skid_valid <= 1'b0;
+      skid_cell  <= '0;
+      cell_done  <= 1'b0;
+    end else begin
+      dmp_valid  <= dmp_ready ? move_out_valid : hold_out_valid;
+      out_cell   <= dmp_ready ? move_out : hold_out;
+      skid_valid <= dmp_ready ? move_skid_valid : hold_skid_valid;
+      skid_cell  <= dmp_ready ? move_skid : hold_skid;
+      cell_done  <= dmp_valid & dmp_ready;
+    end
+  end
+
+  assign dmp_re      = out_cell.re;
+  assign dmp_im      = out_cell.im;
+  assign dmp_csi     = out_cell.csi;
+  assign dmp_carrier = out_cell.carrier;
+
+  // the input credit leaves room for every cell in flight
+  always_ff @(posedge clk) begin
+    if (valid_s7 & dmp_valid & ~dmp_ready) begin
+      assert (!skid_valid);
+    end
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+#!/bin/sh
+# ============================================================================
+# run_cell_path.sh
+# Builds and runs the cell path bench
+# ============================================================================
+#
+# Usage: tb/unit/run_cell_path.sh [build folder], from the repository root.
+# The kit's cell and SRAM simulation models are expected in
+# build/models/kit_models.sv. The cases in tests/cases are written by
+# tb/unit/cell_path_cases.py. Exits non-zero when any run fails.
+
+set -eu
+
+out=${1:-build/cell_path}
+models=build/models/kit_models.sv
+threads=4
+failed=0
+
+if [ ! -f "$models" ]; then
+    echo "FAIL: $models is missing"
+    exit 1
+fi
+mkdir -p "$out"
+
+# build, one binary for each interpolator size
+build() {
+    taps=$1
+    verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style \
+        -GFI_TAPS="$taps" --top-module dcf_cell_path_tb -Mdir "$out/obj_taps$taps" \
+        "$models" rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv \
+        rtl/dcf_cell_seq.sv rtl/dcf_pilot_est.sv rtl/dcf_freq_interp.sv rtl/dcf_combiner.sv \
+        tb/unit/dcf_cell_path_tb.sv \
+        > "$out/taps$taps.build.log" 2>&1 || { tail -20 "$out/taps$taps.build.log"; echo "FAIL: build with $taps taps"; exit 1; }
+}
+
+for taps in 2 3 4 5 8; do
+    build $taps
+done
+
+# runs
+run() {
+    name=$1
+    shift
+    log="$out/$(echo "$name" | tr ' =' '__').log"
+    if "$@" > "$log" 2>&1 && [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS$')" = 1 ] \
+            && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+        echo "pass  $name  $(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    else
+        echo "FAIL  $name  ($log)"
+        failed=1
+    fi
+}
+
+sim4="$out/obj_taps4/Vdcf_cell_path_tb"
+run "main ready=high" "$sim4" +case=main
+run "main ready=toggle" "$sim4" +case=main +ready=-1
+run "main ready=50%" "$sim4" +case=main +ready=50 +seed=2
+run "main ready=10%" "$sim4" +case=main +ready=10 +seed=3
+for taps in 2 3 5 8; do
+    run "short taps=$taps" "$out/obj_taps$taps/Vdcf_cell_path_tb" +case=short
+done
+
+exit $failed
