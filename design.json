@@ -1,0 +1,107 @@
+{
+ "top": "dcf",
+ "files": [
+  "rtl/dcf_pkg.sv",
+  "rtl/dcf_clock_gate.sv",
+  "rtl/dcf_sync.sv",
+  "rtl/dcf_reset_sync.sv",
+  "rtl/dcf_sram_1024x8.sv",
+  "rtl/dcf_sram_512x32.sv",
+  "rtl/dcf_smp_fifo.sv",
+  "rtl/dcf_pacer.sv",
+  "rtl/dcf_p1_detect.sv",
+  "rtl/dcf_cfo_cordic.sv",
+  "rtl/dcf_nco_derot.sv",
+  "rtl/dcf_gi_corr.sv",
+  "rtl/dcf_aligner.sv",
+  "rtl/dcf_fft_out.sv",
+  "rtl/dcf_cell_seq.sv",
+  "rtl/dcf_pilot_est.sv",
+  "rtl/dcf_freq_interp.sv",
+  "rtl/dcf_combiner.sv",
+  "rtl/dcf_cfg.sv",
+  "rtl/dcf.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 12.5,
+   "target_ns": 12.5
+  },
+  {
+   "port": "clk_sample",
+   "period_ns": 27.34,
+   "target_ns": 27.34
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_sample_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "dcf_tb",
+  "files": [
+   "tb/dcf_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/workload",
+   "tests/cases/capacity",
+   "tests/cases/reset_core",
+   "tests/cases/reset_sample",
+   "tests/cases/backpressure",
+   "tests/cases/cfg_change",
+   "tests/cases/fade",
+   "tests/cases/offset",
+   "tests/cases/band_edge",
+   "tests/cases/p1_exact",
+   "tests/cases/pn_frame",
+   "tests/cases/cfo_residual"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=capacity",
+   "+test=reset_core",
+   "+test=reset_sample",
+   "+test=backpressure",
+   "+test=cfg_change",
+   "+test=fade",
+   "+test=offset",
+   "+test=band_edge",
+   "+test=p1_exact",
+   "+test=pn_frame",
+   "+test=cfo_residual"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/make_cases.py",
+ "macros": [
+  "sky130_sram_1kbyte_1rw1r_8x1024_8",
+  "sky130_sram_2kbyte_1rw1r_32x512_8"
+ ],
+ "platform": "sky130hd",
+ "flow": {
+  "config": "flow/settings.tcl",
+  "sdc": [
+   "constraints/dcf_func.sdc",
+   "constraints/dcf_shift.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "ETSI EN 302 755, Frame structure channel coding and modulation for a second generation digital terrestrial television broadcasting system (DVB-T2)"
+  ]
+ }
+}
