@@ -175,45 +175,38 @@ module dcf_combiner (
   assign result.carrier = carrier_s7;
 
   // ==========================================================================
-  // Output register and skid entry
+  // Output register and waiting entry
   // ==========================================================================
 
-  // dmp_ready only selects between two values prepared without it, to keep
-  // the path from the port short.
+  // The stage 7 registers are the second entry: a cell that finds the
+  // output register full waits there, and the input credit keeps the next
+  // cell out of stage 7 until it has moved on. dmp_ready only selects
+  // between values prepared without it, to keep the path from the port short.
   cell_t out_cell;
-  cell_t skid_cell;
-  logic  skid_valid;
-  cell_t hold_out;
-  cell_t hold_skid;
-  logic  hold_out_valid;
-  logic  hold_skid_valid;
-  cell_t move_out;
-  cell_t move_skid;
-  logic  move_out_valid;
-  logic  move_skid_valid;
+  logic  waiting;
+  logic  offered;
+  logic  hold_valid;
+  logic  hold_waiting;
+  cell_t hold_cell;
+  cell_t move_cell;
 
-  assign hold_out        = dmp_valid ? out_cell : result;
-  assign hold_out_valid  = dmp_valid | valid_s7;
-  assign hold_skid       = (dmp_valid & valid_s7) ? result : skid_cell;
-  assign hold_skid_valid = skid_valid | (dmp_valid & valid_s7);
-  assign move_out        = skid_valid ? skid_cell : result;
-  assign move_out_valid  = skid_valid | valid_s7;
-  assign move_skid       = result;
-  assign move_skid_valid = skid_valid & valid_s7;
+  assign offered      = valid_s7 | waiting;
+  assign hold_valid   = dmp_valid | offered;
+  assign hold_waiting = dmp_valid & offered;
+  assign hold_cell    = dmp_valid ? out_cell : result;
+  assign move_cell    = offered ? result : out_cell;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dmp_valid  <= 1'b0;
-      out_cell   <= '0;
-      skid_valid <= 1'b0;
-      skid_cell  <= '0;
-      cell_done  <= 1'b0;
+      dmp_valid <= 1'b0;
+      out_cell  <= '0;
+      waiting   <= 1'b0;
+      cell_done <= 1'b0;
     end else begin
-      dmp_valid  <= dmp_ready ? move_out_valid : hold_out_valid;
-      out_cell   <= dmp_ready ? move_out : hold_out;
-      skid_valid <= dmp_ready ? move_skid_valid : hold_skid_valid;
-      skid_cell  <= dmp_ready ? move_skid : hold_skid;
-      cell_done  <= dmp_valid & dmp_ready;
+      dmp_valid <= dmp_ready ? offered : hold_valid;
+      out_cell  <= dmp_ready ? move_cell : hold_cell;
+      waiting   <= dmp_ready ? 1'b0 : hold_waiting;
+      cell_done <= dmp_valid & dmp_ready;
     end
   end
 
@@ -222,10 +215,10 @@ module dcf_combiner (
   assign dmp_csi     = out_cell.csi;
   assign dmp_carrier = out_cell.carrier;
 
-  // the input credit leaves room for every cell in flight
+  // the input credit keeps a waiting cell from being overwritten
   always_ff @(posedge clk) begin
-    if (valid_s7 & dmp_valid & ~dmp_ready) begin
-      assert (!skid_valid);
+    if (waiting & valid_s6) begin
+      assert (dmp_valid & dmp_ready);
     end
   end
 
