@@ -1,0 +1,479 @@
+4.7 Cell path
+-------------
+
+The cell path takes the cells of both branches from the FFT engine, estimates
+the channel of each branch from its pilots, interpolates the estimates to
+every carrier and combines the two branches for the demapper. The cell
+sequencer (``dcf_cell_seq``, ``u_cell_seq``) registers the FFT input port,
+pops the tag of each symbol, classes each carrier and runs the interpolation
+window control for both branches. Each branch has a pilot estimator
+(``dcf_pilot_est``, ``u_pilot_a``, ``u_pilot_b``), which forms the LS
+estimate of a pilot and keeps the newest estimate of each grid point in its
+pilot store, and a frequency interpolator (``dcf_freq_interp``,
+``u_interp_a``, ``u_interp_b``), which holds the window of grid estimates
+around the carrier and forms the channel estimate of every carrier. The
+combiner (``dcf_combiner``, ``u_combiner``) forms the maximum-ratio
+combination and the CSI and drives the demapper port.
+
+Both branches pass through the same pipeline stages in the same cycles, with
+one set of controls from the sequencer. A cell accepted at ``fft_in`` gives
+exactly one cell at ``dmp``, in the same order, unless it is dropped
+(section 4.7.6). Pilot cells are passed on like data cells, and the demapper
+skips them by carrier index. The Python model ``model/cell_path.py`` (class
+``CellPath``) is bit-accurate with the RTL for every combined cell and CSI,
+for every ``FI_TAPS`` from 2 to 8.
+
+4.7.1 Carrier classes and reference sign
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Carrier k of symbol l is classed from the symbol kind in its tag and from
+the pilot pattern (Dx, Dy) and Kmax of the configuration in use, as listed
+in the following table. The classes follow section 1.1.
+
+============== ================ ===================================================
+Symbol kind    Class            Carriers
+============== ================ ===================================================
+SYM_P2         P2 pilot         k mod 3 = 0, and k = Kmax
+SYM_P2         data             every other carrier
+SYM_DATA       scattered pilot  k mod (Dx Dy) = Dx (l mod Dy)
+SYM_DATA       edge pilot       k = 0 and k = Kmax
+SYM_DATA       data             every other carrier, continual pilots included
+============== ================ ===================================================
+
+A pilot on the grid (k mod Dx = 0) gives an estimate. Every Dx is a multiple
+of 3, so every grid point is a P2 pilot. The edge pilot at Kmax is on the
+grid for every combination but 1K with PP6 or PP7, where Kmax = 852 lies 12
+carriers past the last grid point and gives no estimate.
+
+The reference bit of a pilot is r(l,k) = w(k) XOR pn(l). w(k) comes from an
+11-bit register that starts at all ones at carrier 0 and steps once a
+carrier, so that w(k) = 1 for k < 11 and w(k) = w(k-11) XOR w(k-9) after, the
+generator X^11 + X^2 + 1 of section 1.1 with its output taken from the last
+stage. pn(l) is taken from the 64 chips of section 1.1 with l modulo 64. The
+block therefore uses the right chip only for l < 64. A frame of more than 64
+symbols gets the chip of l - 64 for symbols 64 to 127, and so on, and its
+estimates are inverted wherever that chip differs from the standard's. The
+configuration must keep N_P2 + ``data_symbols`` at or below 64 for correct
+estimates.
+
+4.7.2 LS estimate
+^^^^^^^^^^^^^^^^^
+
+For a pilot cell y (12 bits signed per part) the estimate of each part is
+
+  e = sat8( floor( (s y R + 1024) / 2048 ) )
+
+with s = +1 for r = 0 and s = -1 for r = 1, and sat8 limiting to -128 to 127.
+R is 1/A in units of 2^-8, as listed in the following table. The estimate is
+therefore about y / (8 A), and one estimate step is 8 steps of a cell of unit
+amplitude.
+
+================= =========== ===== ========
+Pilot             A           R     R / 256
+================= =========== ===== ========
+P2 pilot          sqrt(31)/5  230   0.8984
+PP1, PP2          4/3         192   0.75
+PP3, PP4          7/4         146   0.5703
+PP5 to PP8        7/3         110   0.4297
+================= =========== ===== ========
+
+An estimate saturates when the pilot part exceeds about 1,135 (P2), 1,360
+(PP1, PP2), 1,788 (PP3, PP4) or 2,374 (PP5 to PP8, never) in magnitude.
+
+4.7.3 Grid and pilot store
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Grid point g stands for carrier Dx g, for g = 0 to G_last = floor(Kmax/Dx).
+Each pilot store keeps the newest estimate of every grid point of its
+branch, which is the time interpolation of the block. The store is two
+512 x 32 macros, ``u_store0`` for g = 0 to 1023 and ``u_store1`` for 1024 to
+2047, with the layout listed in the following table. The largest grid served
+is 1,137 points (4K PP1, 8K PP2, PP3 and PP8). PP1 in 8K needs 2,273 points
+and is refused by the configuration unit.
+
+=============== =================================================
+Item            Value
+=============== =================================================
+Macro           g[10]
+Word address    g[9:1]
+Half            g[0] = 0 in bits 15:0, g[0] = 1 in bits 31:16
+Half contents   imaginary part in bits 15:8, real part in bits 7:0
+Write mask      4'b0011 for g[0] = 0, 4'b1100 for g[0] = 1
+=============== =================================================
+
+After a core reset, and at the first cell of a symbol whose configuration
+changes the FFT size or the pilot pattern, the store is cleared. The clear
+takes no time because it only resets a fill pointer F, the number of leading
+grid points written since. A grid point g at or above F reads as zero. A P2
+estimate of grid point g = F raises F by one, so the first P2 symbol after a
+clear fills every grid point in order. A data-symbol estimate of a grid point
+at or above F is discarded. Data symbols before the first P2 symbol after a
+clear therefore use zero estimates and give zero combined cells and zero CSI.
+P2 symbols refresh every grid point, and data symbols refresh every Dy-th.
+
+4.7.4 Frequency interpolation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The channel estimate of carrier k is formed from a window of T = ``FI_TAPS``
+consecutive grid points g0 to g0 + T - 1, with
+
+  g = floor(k / Dx),  c = floor((T - 1) / 2),  g0 = min(max(g - c, 0), G_last - T + 1)
+
+so the window is centered where it can be and one-sided at both band edges,
+and no grid point outside 0 to G_last is ever addressed. The position of the
+carrier in the window, in 1/24 of a grid spacing, is
+
+  u = 24 (g - g0) + (k mod Dx) (24 / Dx)
+
+except that u = 24 (T - 1) whenever g - g0 = T - 1. That exception matters
+only for the carriers past the last grid point in 1K PP6 and PP7, which
+take the estimate of grid point G_last. The estimate of each part is
+
+  h = sat8( floor( (sum over j of w_j(u) e_j + 512) / 1024 ) )
+
+with e_j the estimate of grid point g0 + j as seen at this carrier
+(section 4.7.3 and below). The weight w_j(u) is the Lagrange weight of node
+j over the nodes 0 to T - 1 at x = u / 24, in units of 2^-10 and rounded by
+floor(1024 L + 1/2):
+
+  L_j(x) = product over m /= j of (x - m) / (j - m)
+
+One table of these weights serves every pilot spacing, because each Dx
+divides 24. It has 24 (T - 1) + 1 rows of T weights of 12 bits signed, is
+computed from the formula by a constant function in ``dcf_cell_seq``, and
+is shared by both interpolators. Every weight lies in -2048 to 2047 for T up
+to 8 (the largest is 1,703 at T = 8). The model computes the same integers
+with the same rounding.
+
+An estimate written by the current symbol is used from its own carrier on.
+A carrier ahead of a grid pilot not yet received in the current symbol uses
+the estimate of that grid point from an earlier symbol. In the model each
+cell first writes its own estimate and then reads the window from the store
+through the fill-pointer rule.
+
+The window is held in registers in each interpolator. At carrier 0 it is
+loaded from T head registers, which keep grid points 0 to T - 1 and are
+written with every estimate of those grid points, so the first window of a
+symbol needs no store read. The window moves by one grid point at each
+carrier where g0 grows, taking the next grid point from a prefetch register.
+That register is loaded from the store after each move and at carrier 0,
+with grid point g0 + T, and only while g0 + T is at most G_last. It is filled
+at least 20 cycles before the next move can use it, so the window never
+waits on a store read. The estimate of the current cell is written into its
+window slot and head register in the same edge that loads the window, which
+is the bypass of estimates written in the current symbol.
+
+A store write and a prefetch read of one grid point in one cycle never
+occur. The write of a cell goes to the store at the end of its cycle 3 and
+its prefetch read is taken at the end of cycle 4, and cells are at least 8
+cycles apart. A prefetch read therefore returns every earlier write. The
+prefetched grid point lies ahead of the window, and the only write that can
+reach it before it enters the window comes from a later cell, after the
+window has moved, so that write lands in the window itself. The pilot
+estimator asserts that its two store ports never address one word in one
+cycle.
+
+4.7.5 Combining and CSI
+^^^^^^^^^^^^^^^^^^^^^^^
+
+With h the channel estimate and y the cell of branch b, the combined cell
+and the CSI are
+
+  dmp_re = sat12( floor( (sum over b of (Re h Re y + Im h Im y) + 32) / 64 ) )
+
+  dmp_im = sat12( floor( (sum over b of (Re h Im y - Im h Re y) + 32) / 64 ) )
+
+  dmp_csi = min( 255, floor( (sum over b of (Re h^2 + Im h^2) + 32) / 64 ) )
+
+Both use the same scaling, so a transmitted cell x is recovered as about
+dmp / (8 dmp_csi) while neither saturates. With cells at 300 steps for unit
+amplitude, as in the bench cases, a branch of unit gain gives a CSI of about
+22 and combined data cells of about 180 x.
+
+4.7.6 Symbol tags and configuration
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tag FIFO holds 4 tags. A tag pushed while the FIFO is full is lost and
+sets ``tag_overflow``, which stays high until a core reset, unless a tag is
+popped in the same cycle. The sequencer keeps the kind, the generation,
+l mod 16 and pn(l) of each tag, and does not use ``frame_start``. A tag must
+be pushed no later than the cycle in which carrier 0 of its symbol is
+accepted at ``fft_in``.
+
+Carrier 0 pops the tag at the head of the FIFO. If the FIFO is empty,
+``tag_missing`` is high for one cycle (in cycle 2 of that cell) and the cells
+of the symbol are dropped. If the tag is SYM_VOID the cells are dropped. If
+the tag's generation differs from the one held, or it is the first tag kept
+after a core reset, ``fft_size`` and ``pilot`` are loaded from ``frame_cfg``
+in cycle 1 of carrier 0, and the store is cleared when either differs from
+the values held or none were held. A void tag loads nothing.
+
+After carrier 0 a cell is kept only when its carrier index is the next one
+of the symbol and at most Kmax. The first cell that breaks this is dropped
+with every later cell up to the next carrier 0. Dropped cells give no
+demapper cell and raise no flag.
+
+4.7.7 Ports and flow control
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``fft_in_valid`` and the cell are captured in port registers every cycle, and
+``fft_in_ready`` comes from a register. A cell is accepted at a rising edge
+with ``fft_in_valid`` and ``fft_in_ready`` high. The sequencer raises ready
+for one cycle at a time, because it only sees a handshake through the port
+register one cycle later. Ready is high in a cycle only when
+
+* it was low in the previous cycle,
+* no cell was accepted in the 7 cycles before, and
+* at most one cell is outstanding, counting kept cells from their cycle 1
+  until the cycle after their transfer at ``dmp``.
+
+With ``fft_in_valid`` held high and ``dmp_ready`` high, a cell is accepted
+every 8 cycles. An idle port raises ready every other cycle. Ready is low
+during a core reset and in the cycle after it.
+
+The demapper port is driven from the output register, which holds a cell
+until ``dmp_valid`` and ``dmp_ready`` are both high at an edge. A combined
+cell that finds the output register full waits in the stage 7 registers of
+the combiner, which form the second entry. The credit above keeps the next
+cell out of stage 7 until the waiting cell has moved on, which an assertion
+checks. ``dmp_ready`` only selects between the next values prepared for
+ready high and for ready low, so its path from the port is one multiplexer
+to the output and waiting registers. ``cell_done`` is a registered copy of
+the transfer that returns the credit.
+
+4.7.8 Latency
+^^^^^^^^^^^^^
+
+The pipeline is listed in the following table. Cycle 0 is the cycle of the
+handshake at ``fft_in``, and each step ends in registers at the end of its
+cycle.
+
+====== ====================== ==============================================================
+Cycle  Unit                   Step
+====== ====================== ==============================================================
+0      dcf_cell_seq           handshake, cell into the port registers
+1      dcf_cell_seq           tag pop, configuration load, class, sign, grid, window control
+1      dcf_pilot_est          cell times R in two halves (R[3:0] and R[7:4])
+2      dcf_pilot_est          sign, rounding and saturation of the LS estimate
+2      dcf_freq_interp        window move, bypass of the estimate, head registers
+2      dcf_cell_seq           weights of position u
+3      dcf_pilot_est          store write
+3      dcf_freq_interp        tap products in two halves (weight bits 5:0 and 11:6)
+4      dcf_freq_interp        tap products summed in pairs
+4      dcf_pilot_est          prefetch read taken by the store
+5      dcf_freq_interp        tap sum, rounding and saturation, estimate at 8+8 bits
+6      dcf_combiner           wire from both interpolators, conjugate products in halves,
+                              squares of the estimate parts
+6      dcf_pilot_est          prefetch data into the next register of the interpolator
+7      dcf_combiner           conjugate products and squared magnitude per branch
+8      dcf_combiner           branch sums, scaling and saturation, into the output register
+9      dcf_combiner           ``dmp_valid`` high
+====== ====================== ==============================================================
+
+A cell therefore reaches the demapper port 9 cycles after its handshake when
+``dmp_ready`` is high, one cycle inside the limit of 10.
+
+4.7.9 Resets
+^^^^^^^^^^^^
+
+A core reset empties the tag FIFO, clears ``tag_overflow``, the credit, the
+fill pointer and the configuration held, and drops every cell in flight.
+``fft_in_ready`` and ``dmp_valid`` are low during the reset. The store
+contents remain but read as zero until written again (section 4.7.3). The
+first symbol kept after the reset loads its configuration and clears the
+store. The cell path has no sample-domain logic. A sample reset reaches it
+only as void tags, whose cells are dropped.
+
+4.7.10 Unit ports
+^^^^^^^^^^^^^^^^^
+
+Every unit has ``clk`` (``clk_core``), ``rst_n`` (the synchronized core
+reset) and ``scan_en``, which enables every clock gate. The pilot estimator
+also has ``test_mode`` for its store wrappers. Cycle numbers are those of
+section 4.7.8 and say when a signal is valid. The ports of
+``dcf_cell_seq`` (parameter ``FI_TAPS``) are listed in the following table.
+
+=================== ==== ============ =============================================================
+Port                Dir. Width        Function
+=================== ==== ============ =============================================================
+fft_in_valid        in   1            FFT input port
+fft_in_ready        out  1            FFT input port, from a register
+fft_in_a_re         in   12           FFT input port, branch A real part
+fft_in_a_im         in   12           FFT input port, branch A imaginary part
+fft_in_b_re         in   12           FFT input port, branch B real part
+fft_in_b_im         in   12           FFT input port, branch B imaginary part
+fft_in_carrier      in   13           FFT input port, carrier index
+tag_push            in   1            a tag is pushed
+tag                 in   16           dcf_pkg::symbol_tag_t
+frame_cfg           in   20           dcf_pkg::frame_cfg_t, fft_size and pilot are read
+tag_missing         out  1            pulse, carrier 0 found no tag
+tag_overflow        out  1            level, a tag was lost
+cell_valid          out  1            cycle 1, a kept cell
+cell_a_re ... b_im  out  4 x 12       cycle 1, the cell from the port registers
+cell_recip          out  8            cycle 1, R of section 4.7.2
+ctrl_valid          out  1            cycle 2, the controls below are valid
+ctrl_negate         out  1            cycle 2, s = -1
+ctrl_write          out  1            cycle 2, the estimate is written
+ctrl_grid           out  11           cycle 2, grid point of the estimate
+ctrl_head           out  1            cycle 2, the estimate also goes to head register ctrl_grid[2:0]
+ctrl_slot           out  3            cycle 2, window slot g - g0 of the estimate
+ctrl_start          out  1            cycle 2, carrier 0, window from the head registers
+ctrl_shift          out  1            cycle 2, window moves by one grid point
+ctrl_clear          out  1            cycle 2, store cleared, window and head registers to zero
+ctrl_fetch          out  1            cycle 2, prefetch grid point ctrl_fetch_grid
+ctrl_fetch_grid     out  11           cycle 2, g0 + T
+ctrl_fetch_valid    out  1            cycle 2, ctrl_fetch_grid lies below the fill pointer
+weights             out  12 x T       cycle 3, weight j in bits 12j + 11 to 12j
+comb_valid          out  1            cycle 6, a cell reaches the combiner
+comb_carrier        out  13           cycle 6, its carrier index
+cell_done           in   1            a cell left the demapper port in the previous cycle
+=================== ==== ============ =============================================================
+
+The ports of ``dcf_pilot_est`` are listed in the following table. Its
+control inputs are those of the sequencer with the same names.
+
+=================== ==== ======= ============================================================
+Port                Dir. Width   Function
+=================== ==== ======= ============================================================
+test_mode           in   1       to both store wrappers
+cell_valid          in   1       cycle 1
+cell_re, cell_im    in   12      cycle 1, the cell of this branch
+cell_recip          in   8       cycle 1
+ctrl_valid          in   1       cycle 2
+ctrl_negate         in   1       cycle 2
+ctrl_write          in   1       cycle 2
+ctrl_grid           in   11      cycle 2
+ctrl_fetch          in   1       cycle 2
+ctrl_fetch_grid     in   11      cycle 2
+ctrl_fetch_valid    in   1       cycle 2
+est_re, est_im      out  8       cycle 2, LS estimate, combinational
+sample_re/im        out  12      cycle 3, the cell, registered
+fetch_load          out  1       cycle 6, load the prefetch register
+fetch_re, fetch_im  out  8       cycle 6, prefetched estimate, zero at or above the fill pointer
+=================== ==== ======= ============================================================
+
+The ports of ``dcf_freq_interp`` (parameter ``FI_TAPS``) are listed in the
+following table. ``ctrl_head_slot`` is ``ctrl_grid[2:0]`` of the sequencer.
+
+=================== ==== ======= ============================================================
+Port                Dir. Width   Function
+=================== ==== ======= ============================================================
+ctrl_valid          in   1       cycle 2
+ctrl_write          in   1       cycle 2
+ctrl_head           in   1       cycle 2
+ctrl_head_slot      in   3       cycle 2
+ctrl_slot           in   3       cycle 2
+ctrl_start          in   1       cycle 2
+ctrl_shift          in   1       cycle 2
+ctrl_clear          in   1       cycle 2
+est_re, est_im      in   8       cycle 2, from the pilot estimator of this branch
+sample_re/im        in   12      cycle 3, from the pilot estimator of this branch
+weights             in   12 x T  cycle 3
+fetch_load          in   1       cycle 6
+fetch_re, fetch_im  in   8       cycle 6
+chan_re, chan_im    out  8       cycle 6, channel estimate, from registers
+cell_re, cell_im    out  12      cycle 6, the cell, from registers
+=================== ==== ======= ============================================================
+
+The ports of ``dcf_combiner`` are listed in the following table.
+
+=================== ==== ======= ============================================================
+Port                Dir. Width   Function
+=================== ==== ======= ============================================================
+comb_valid          in   1       cycle 6
+comb_carrier        in   13      cycle 6
+chan_a_re ... b_im  in   4 x 8   cycle 6, channel estimates of both branches
+cell_a_re ... b_im  in   4 x 12  cycle 6, cells of both branches
+dmp_valid           out  1       demapper port, from a register
+dmp_ready           in   1       demapper port, selects the next output in the same cycle
+dmp_re, dmp_im      out  12      demapper port, from registers
+dmp_csi             out  8       demapper port, from a register
+dmp_carrier         out  13      demapper port, from a register
+cell_done           out  1       registered copy of the transfer, to the sequencer
+=================== ==== ======= ============================================================
+
+``FI_TAPS`` is passed from the top to ``dcf_cell_seq`` and both
+``dcf_freq_interp`` instances and must be the same in all three. It sets the
+window length, the weight table and the width of ``weights``.
+
+4.7.11 Size
+^^^^^^^^^^^
+
+Each unit was synthesized alone with ``make synth-unit`` and
+``constraints/dcf_unit.sdc`` for T = 2, 4 and 8. The cell counts are listed
+in the following table. They are estimates before layout, and the pilot
+estimator count excludes its two macros.
+
+=================== ======= ======= ======= =========================
+Unit                T = 2   T = 4   T = 8   Copies
+=================== ======= ======= ======= =========================
+dcf_cell_seq        992     1,360   2,386   1
+dcf_pilot_est       895     895     895     2
+dcf_freq_interp     1,447   2,866   5,596   2
+dcf_combiner        3,006   3,006   3,006   1
+Cell path           8,682   11,888  18,374
+=================== ======= ======= ======= =========================
+
+Each tap adds about 690 cells to each interpolator and about 230 to the
+weight table of the sequencer, about 1,600 cells in all.
+
+4.7.12 Verification
+^^^^^^^^^^^^^^^^^^^
+
+``tb/unit/cell_path_cases.py`` writes the cases from the model into
+``tests/cases`` (files ``cell_path_*``), and ``tb/unit/run_cell_path.sh``
+builds ``tb/unit/dcf_cell_path_tb.sv`` for T = 2, 3, 4, 5 and 8 and runs it.
+The bench connects the four units as the top does. It offers every cell of
+a case back to back, compares every demapper cell (real, imaginary, CSI,
+carrier) with the model, counts ``tag_missing`` pulses, reads
+``tag_overflow`` at the end and measures the latency of every cell from its
+handshake to its first cycle with ``dmp_valid``. The cells are QAM-16 data
+and pilots with their signs and boosts through a different three- or
+two-path channel per branch that turns from symbol to symbol, with noise.
+The main case holds the symbols listed in the following table.
+
+=================== ========================= ================================================
+Configuration       Symbols (kind and l)      Point
+=================== ========================= ================================================
+2K PP7              P2 0 to 2, data 3 to 7    P2 pilots, pn(1) = 1, three tags ahead
+2K PP7              void, then no tag         dropped cells, tag_missing
+8K PP2              P2 0 and 1, data 2 to 7   data symbols 4 and 5 with pn = 1
+1K PP6              P2 0, data 1 to 3         carriers past the last grid point
+4K PP1              P2 0, data 1 to 4         1,137 grid points over both stores
+1K PP8              P2 0, data 1 to 17        Dy = 16
+1K PP8, new gen.    data 18 to 20             generation change that keeps the store
+2K PP3              data 5, 6, P2 0, data 1,2 data symbols before the first P2 after a clear
+2K PP3              data 3, 4                 random full-scale cells, saturation
+2K PP3              data 5, carrier 700 lost  a carrier out of order drops the rest
+2K PP3, new gen.    P2 0, first 301 carriers  core reset with the last cell in flight
+1K PP4, new gen.    5 tags pushed, 5 symbols  fifth tag lost, tag_overflow, tag_missing
+=================== ========================= ================================================
+
+The short case (1K PP4, 2K PP7 and 1K PP6, 12 symbols with P2 symbols) is
+run for T = 2, 3, 5 and 8. The results of the last run are listed in the
+following table.
+
+======================= ====== ===================================================
+Run                     Result Compared
+======================= ====== ===================================================
+main, ready high        pass   122,893 cells, latency 9 cycles, 8.000 cycles a cell
+main, ready toggled     pass   122,893 cells
+main, ready 50%         pass   122,893 cells
+main, ready 10%         pass   122,893 cells
+short, T = 2, 3, 5, 8   pass   13,644 cells each, latency 9 cycles
+======================= ====== ===================================================
+
+Each check was also seen to fail. The bench failed on an expected file of
+another T, and on a copy of the RTL with each of these faults: no bypass into
+the window, pn(l) left out of the sign, no store clear, no read mask at the
+fill pointer, data estimates kept above the fill pointer, a shift limit one
+grid point late, no position limit in the last window slot, and no waiting
+entry in the combiner (10% ready only). The credit limit raised to two cells
+tripped the combiner assertion at 10% ready, and a read port driven from the
+write address tripped the store assertion. A first combiner with a separate
+skid register passed with that register bypassed, because the stage 7
+registers already held the same cell, and the register was removed.
+
+The following were not run in this bench: a sample-domain reset (it reaches
+the cell path only as a void tag, which is covered), the four-state start
+with random register contents, the gate-level netlist and scan.
