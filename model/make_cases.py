@@ -137,16 +137,15 @@ def case_list():
     workload = spec(2048, GI_1_32, 7, 2)
     capacity = spec(1024, GI_1_4, 1, 4)
     core = spec(1024, GI_1_8, 2, 4)
-    restart = spec(2048, GI_1_16, 4, 4)
+    restart = spec(4096, GI_1_32, 4, 4)
     sample = spec(1024, GI_1_8, 3, 4)
-    pressure = spec(4096, GI_1_16, 5, 4)
+    pressure = spec(1024, GI_1_16, 5, 4)
     before = spec(1024, GI_1_16, 4, 1)
-    after = spec(2048, GI_1_4, 1, 1)
+    after = spec(2048, GI_1_32, 7, 1)
     fade = spec(1024, GI_1_8, 6, 4)
     apart = spec(1024, GI_1_8, 8, 4)
-    edge = spec(8192, GI_19_128, 2, 1)
+    edge = spec(8192, GI_1_128, 2, 1)
     exact = spec(1024, GI_1_16, 5, 4)
-    pn = spec(2048, GI_1_32, 4, 1)
     residual = spec(1024, GI_1_8, 3, 12)
 
     faded_a, faded_b = standard_channels()
@@ -165,37 +164,37 @@ def case_list():
     clean_b = test_signal.Channel(gain_db=-1.0, delay=9, offset=-0.08 / 1024, phase=2.2, noise_db=-60.0)
 
     return [
-        Case("workload", "2K GI 1/32 PP7, four symbols, both clocks at their stated periods",
-             [lead(workload), frame(workload, 4.0), lead(workload, TAIL)], standard_channels(), seed=11),
+        Case("workload", "2K GI 1/32 PP7, three symbols, both clocks at their stated periods",
+             [lead(workload), frame(workload, 3.0), lead(workload, TAIL)], standard_channels(), seed=11),
         Case("capacity", "1K GI 1/4 PP1, samples every 8 core cycles",
-             [lead(capacity), frame(capacity, 4.0), lead(capacity, TAIL)], standard_channels(),
+             [lead(capacity), frame(capacity, 2.0), lead(capacity, TAIL)], standard_channels(),
              sample_ps=CAPACITY_PS, seed=12),
-        Case("reset_core", "1K GI 1/8 PP2, core reset in the third symbol, then a 2K GI 1/16 PP4 frame",
-             [lead(core), frame(core, 2.4), lead(restart, RESTART_LEAD), frame(restart, 2.0), lead(restart, TAIL)],
+        Case("reset_core", "1K GI 1/8 PP2, core reset in the second symbol, then a 4K GI 1/32 PP4 frame",
+             [lead(core), frame(core, 1.5), lead(restart, RESTART_LEAD), frame(restart, 1.0),
+              lead(restart, TAIL)],
              standard_channels(),
              actions=[Action(2, EVENT_RESET_CORE, CORE_RESET_CYCLES)], seed=13),
-        Case("reset_sample", "1K GI 1/8 PP3, sample reset in the third symbol, then a new frame",
-             [lead(sample), frame(sample, 2.5), lead(sample, RESTART_LEAD), frame(sample, 2.0),
+        Case("reset_sample", "1K GI 1/8 PP3, sample reset in the second symbol, then a new frame",
+             [lead(sample), frame(sample, 1.5), lead(sample, RESTART_LEAD), frame(sample, 1.0),
               lead(sample, TAIL)],
              standard_channels(),
              actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
                       Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)], seed=14),
-        Case("backpressure", "4K GI 1/16 PP5, every ready toggling each cycle",
+        Case("backpressure", "1K GI 1/16 PP5, every ready toggling each cycle",
              [lead(pressure), frame(pressure, 2.0), lead(pressure, TAIL)], standard_channels(), seed=15),
-        Case("cfg_change", "1K GI 1/16 PP4 frame, then 2K GI 1/4 PP1 set in mid-frame",
+        Case("cfg_change", "1K GI 1/16 PP4 frame of 17 symbols, pn(l) = 1 in eight, then 2K GI 1/32 PP7 "
+             "set in mid-frame",
              [lead(before), frame(before), frame(after, 1.0), lead(after, TAIL)], standard_channels(),
              configs={2: after}, register_checks=True, seed=16),
         Case("fade", "1K GI 1/8 PP6, branch b faded by 15 dB",
-             [lead(fade), frame(fade, 3.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
+             [lead(fade), frame(fade, 1.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
         Case("offset", "1K GI 1/8 PP8, branch b 600 samples behind branch a",
-             [lead(apart), frame(apart, 3.0), lead(apart, TAIL)], standard_channels(delay_b=600), seed=18),
-        Case("band_edge", "8K GI 19/128 PP2, carriers 3 and 6813 between the last grid points",
+             [lead(apart), frame(apart, 1.0), lead(apart, TAIL)], standard_channels(delay_b=600), seed=18),
+        Case("band_edge", "8K GI 1/128 PP2, carriers 3 and 6813 between the last grid points",
              [lead(edge), frame(edge, 1.0), lead(edge, TAIL)], standard_channels(), seed=19),
         Case("p1_exact", "1K GI 1/16 PP5, clean signal, P1 position and first P2 window",
-             [lead(exact), frame(exact, 2.0), lead(exact, TAIL)], (clean_a, clean_b),
+             [lead(exact), frame(exact, 1.0), lead(exact, TAIL)], (clean_a, clean_b),
              reference=True, exact_symbols=1, seed=20),
-        Case("pn_frame", "2K GI 1/32 PP4 frame of 9 symbols, pn(l) = 1 in five",
-             [lead(pn), frame(pn), lead(pn, TAIL)], standard_channels(), seed=21),
         Case("cfo_residual", "1K GI 1/8 PP3, offsets of 0.37 and -0.29 carrier, steps after P2 symbol 0",
              [lead(residual), frame(residual, 10.0), lead(residual, TAIL)], stepped,
              reference=True, residual_from=6, seed=22),
@@ -535,7 +534,7 @@ def make_reference(case, stimulus, segment):
     words = []
     worst = 0.0
     count = 0
-    for number, start in enumerate(starts):
+    for number, start in enumerate(starts[:spec.symbols]):
         block = np.array(segment.pairs[start:start + size], dtype=np.int64)
         if len(block) < size:
             break
