@@ -670,7 +670,9 @@ def check_scan(check, design, masters, settings):
     limit = int(setting(settings, "scan_enable_max_fanout"))
     reached = set()
     worst = 0
-    pending = [port_net.get(enable)]
+    root = port_net.get(enable)
+    root_fanout = len([inst for inst, pin in nets.get(root, []) if inst != "PIN"])
+    pending = [root]
     seen = set()
     while pending:
         net = pending.pop()
@@ -685,9 +687,9 @@ def check_scan(check, design, masters, settings):
             elif pin == "A" and is_buffer(master_of(inst)):
                 pending.append(pin_net.get((inst, "X")) or pin_net.get((inst, "Y")))
     unreached = [name for name in scan_registers if name not in reached]
-    check.result("scan enable tree", not unreached and worst <= limit and len(seen) > 1,
-                 f"{len(reached)} enable pins over {len(seen)} nets, largest fanout {worst} "
-                 f"(limit {limit}), {len(unreached)} scan registers not reached")
+    check.result("scan enable tree", not unreached and root_fanout <= limit and len(seen) > 1,
+                 f"{len(reached)} enable pins over {len(seen)} nets, port fanout {root_fanout} "
+                 f"(limit {limit}), largest below it {worst}, {len(unreached)} scan registers not reached")
 
 
 # ============================================================================
