@@ -1,6 +1,6 @@
-==========================================
-Run record: first synthesis of the units
-==========================================
+===============================
+Run record: first synthesis
+===============================
 
 1 Runs
 ======
@@ -43,22 +43,62 @@ against the 37,000 of the requirements. The frequency interpolator alone gave
 the block by about 1,400 cells over both branches, before the cell sequencer's
 share. Every unit netlist passed the approved-list check.
 
-2 First synthesis of the top
-============================
+2 Synthesis of the top
+======================
 
-``make synth`` on the top as first written (the cell path not yet connected,
-so ``dmp_*`` and ``fft_in_ready`` had no driver) gave 27,422 cells, 6,249 of
-them registers, and six of the ten macros. The estimate met 12.5 ns with
-0.16 ns to spare. Synthesis took 15 s on 4 threads, and the proof against the
-RTL 66 s. ``make check-equiv-mutant`` turned one NAND into a NOR and the proof
-then failed, as it must.
+``make synth`` on the complete top (commit b08504e, ``FI_TAPS`` 4) gave
+39,954 cells, 8,702 of them registers, with the ten SRAM macros among them. The
+estimate met 12.5 ns with 0.08 ns to spare. The latest path runs between two
+iterations of the rotation CORDIC of ``u_nco_b``, and the path from
+``fft_out_ready`` into the skid stage of ``dcf_fft_out`` had 1.97 ns to spare.
+Synthesis took 27 s on 4 threads. Every instance passed the approved-list
+check, and the proof against the RTL passed in 71 s with the ten macros
+compared at their pins. On the first, unfinished top (27,422 cells, the cell
+path not yet joined) ``make check-equiv-mutant`` turned one NAND into a NOR,
+and the proof then failed, as it must.
 
-The early sign-off run (lock, sdc, constrained, exceptions) passed on this
-netlist in 40 s. It ran through a configuration under ``build/`` that names the
-RTL files, since ``design.json`` did not exist yet. An earlier run on a
-stand-in top under ``build/`` had failed the exceptions check, because the two
-core-to-sample crossing bounds matched no path there. The real sample FIFO
-returns its read pointer to the sample side, and both bounds match paths.
+The cells of each unit instance (``build/synth/cells_by_unit.txt``) are listed
+in the following table.
+
+================== ================ ============== =======
+Instance           Module           Cells (a / b)  Macros
+================== ================ ============== =======
+u_fifo_a/b         dcf_smp_fifo     489 / 486      0
+u_pacer            dcf_pacer        76             0
+u_p1_a/b           dcf_p1_detect    4,638 / 4,606  1 each
+u_cfo_a/b          dcf_cfo_cordic   1,645 / 1,631  0
+u_nco_a/b          dcf_nco_derot    3,992 / 4,004  0
+u_gi_a/b           dcf_gi_corr      1,840 / 1,835  1 each
+u_align_a/b        dcf_aligner      201 / 208      1 each
+u_fft_out          dcf_fft_out      994            0
+u_cell_seq         dcf_cell_seq     1,378          0
+u_pilot_a/b        dcf_pilot_est    987 / 984      2 each
+u_interp_a/b       dcf_freq_interp  2,978 / 3,063  0
+u_combiner         dcf_combiner     3,247          0
+u_cfg              dcf_cfg          622            0
+u_rst_core/sample  dcf_reset_sync   3 each         0
+================== ================ ============== =======
+
+The same top was synthesized with other tap counts, giving the cell totals in
+the following table (macros included).
+
+======= ======= ========= ===========
+FI_TAPS Cells   Registers Slack (ns)
+======= ======= ========= ===========
+2       36,464  8,200     +0.04
+4       39,954  8,702     +0.08
+6       43,339  9,166     +0.13
+======= ======= ========= ===========
+
+Two taps come nearest the 37,000 cells of the requirements (536 below), and
+four taps lie 2,954 above.
+
+The early sign-off run (``make early``: lock, sdc, constrained, exceptions)
+passed on the 4-tap netlist in 55 s, with 24,296 timed endpoints and 8
+exceptions. An earlier run on a stand-in top under ``build/`` had failed the
+exceptions check, because the two core-to-sample crossing bounds matched no
+path there. The real sample FIFO returns its read pointer to the sample side,
+and both bounds match paths.
 
 3 Faults found and fixed
 ========================
