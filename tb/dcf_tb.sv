@@ -824,7 +824,7 @@ module dcf_tb;
       fft_in_gap = 1'b1;
     end
 
-    // latency from the first cycle of dmp_valid for a cell
+    // latency counts the handshake edge as cycle 0 and the first edge that samples dmp_valid high
     if (dmp_valid && !demap_waiting && !core_in_reset) begin
       carrier = int'(dmp_carrier);
       while (handshake_carrier.size() > 0 && handshake_carrier[0] != carrier) begin
@@ -834,7 +834,7 @@ module dcf_tb;
       if (handshake_carrier.size() == 0) begin
         fail($sformatf("demapper cell for carrier %0d with no cell taken at fft_in", carrier));
       end else begin
-        latency = core_cycle - handshake_cycle[0] - 1;
+        latency = core_cycle - handshake_cycle[0];
         void'(handshake_carrier.pop_front());
         void'(handshake_cycle.pop_front());
         if (!back_pressure) begin
