@@ -217,7 +217,7 @@ module dcf_combiner (
 
   // the input credit keeps a waiting cell from being overwritten
   always_ff @(posedge clk) begin
-    if (waiting & valid_s6) begin
+    if (rst_n & waiting & valid_s6) begin
       assert (dmp_valid & dmp_ready);
     end
   end

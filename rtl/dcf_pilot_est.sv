@@ -235,7 +235,7 @@ module dcf_pilot_est (
   );
 
   always_ff @(posedge clk) begin
-    if (|(write_enable & read_enable)) begin
+    if (rst_n && |(write_enable & read_enable)) begin
       assert (write_address != read_address);
     end
   end

@@ -461,7 +461,14 @@ main, ready toggled     pass   122,893 cells
 main, ready 50%         pass   122,893 cells
 main, ready 10%         pass   122,893 cells
 short, T = 2, 3, 5, 8   pass   13,644 cells each, latency 9 cycles
+main, random start 1, 2 pass   122,893 cells, ready 50%, registers and memories
+                               random before reset
 ======================= ====== ===================================================
+
+The bench also checks from the second cycle on that ``fft_in_ready``,
+``dmp_valid``, ``tag_missing`` and ``tag_overflow`` are never unknown. The
+short case was run once in four-state simulation (T = 4, ready at 50%) and
+passed with every demapper cell compared as a four-state value.
 
 Each check was also seen to fail. The bench failed on an expected file of
 another T, and on a copy of the RTL with each of these faults: no bypass into
@@ -470,10 +477,13 @@ fill pointer, data estimates kept above the fill pointer, a shift limit one
 grid point late, no position limit in the last window slot, and no waiting
 entry in the combiner (10% ready only). The credit limit raised to two cells
 tripped the combiner assertion at 10% ready, and a read port driven from the
-write address tripped the store assertion. A first combiner with a separate
+write address tripped the store assertion. The four-state run failed on a copy
+with ``tag_overflow`` left out of the reset. The first random-start run
+failed because both assertions were judged during reset, and they were
+gated by ``rst_n``. A first combiner with a separate
 skid register passed with that register bypassed, because the stage 7
 registers already held the same cell, and the register was removed.
 
 The following were not run in this bench: a sample-domain reset (it reaches
-the cell path only as a void tag, which is covered), the four-state start
-with random register contents, the gate-level netlist and scan.
+the cell path only as a void tag, which is covered), the main case in
+four-state simulation, the gate-level netlist and scan.

@@ -348,8 +348,16 @@ module dcf_cell_path_tb;
     end
   end
 
+  // control outputs known from the first cycle of reset on
+  always @(negedge clk) begin
+    if (cycle > 1 && $isunknown({fft_in_ready, dmp_valid, tag_missing, tag_overflow})) begin
+      $display("ERROR unknown control output at cycle %0d", cycle);
+      errors++;
+    end
+  end
+
   always @(posedge clk) begin
-    if (tag_missing) begin
+    if (rst_n && tag_missing) begin
       missing_seen++;
     end
   end

@@ -22,20 +22,24 @@ if [ ! -f "$models" ]; then
 fi
 mkdir -p "$out"
 
-# build, one binary for each interpolator size
+# build, one binary for each interpolator size and one with random start values
 build() {
     taps=$1
-    verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style \
-        -GFI_TAPS="$taps" --top-module dcf_cell_path_tb -Mdir "$out/obj_taps$taps" \
+    name=$2
+    shift 2
+    verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style "$@" \
+        -GFI_TAPS="$taps" --top-module dcf_cell_path_tb -Mdir "$out/$name" \
         "$models" rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv \
         rtl/dcf_cell_seq.sv rtl/dcf_pilot_est.sv rtl/dcf_freq_interp.sv rtl/dcf_combiner.sv \
         tb/unit/dcf_cell_path_tb.sv \
-        > "$out/taps$taps.build.log" 2>&1 || { tail -20 "$out/taps$taps.build.log"; echo "FAIL: build with $taps taps"; exit 1; }
+        > "$out/$name.build.log" 2>&1 || { tail -20 "$out/$name.build.log"; echo "FAIL: build of $name"; exit 1; }
 }
 
 for taps in 2 3 4 5 8; do
-    build $taps
+    build $taps obj_taps$taps
 done
+build 4 obj_random --x-initial unique --x-assign unique
+random="$out/obj_random/Vdcf_cell_path_tb"
 
 # runs
 run() {
@@ -58,6 +62,9 @@ run "main ready=50%" "$sim4" +case=main +ready=50 +seed=2
 run "main ready=10%" "$sim4" +case=main +ready=10 +seed=3
 for taps in 2 3 5 8; do
     run "short taps=$taps" "$out/obj_taps$taps/Vdcf_cell_path_tb" +case=short
+done
+for seed in 1 2; do
+    run "main random start=$seed" "$random" +case=main +ready=50 +verilator+rand+reset+2 +verilator+seed+$seed
 done
 
 exit $failed
