@@ -6,7 +6,8 @@
 module dcf
   import dcf_pkg::*;
 #(
-  parameter int FI_TAPS = 4
+  // two taps bring the block nearest its planned 37,000 cells
+  parameter int FI_TAPS = 2
 ) (
   // clocks, resets and test
   input  logic        clk_core,
