@@ -120,9 +120,19 @@ that shift mode makes through the reset     sign-off mode keeps the bound
 bypass would not be repaired
 =========================================== ===========================================================
 
-4 Not run
+4 Placed netlist
+================
+
+The netlist written by the first placement of the complete top
+(``build/layout/placed.v``, after scan swap and stitching, 8,093 scan
+flip-flops) was proved equal to the RTL by ``make equiv-placed`` in 104 s, with
+``scan_en`` held at 0 and ``scan_out`` taken off both designs. The placed DEF
+(``build/layout/5_place.def``, 95,704 instances with taps and repair buffers)
+passed the approved-list check (``make check-cells
+CHECKED=build/layout/5_place.def``).
+
+5 Not run
 =========
 
-Scan insertion and layout had not run, so the proof of the placed netlist
-(``make equiv-placed``) and the approved-list count of the routed netlist are
-still open. No sign-off run beyond the early checks was made.
+The routed netlist has not been counted against the approved list, and no
+sign-off run beyond the early checks was made.
