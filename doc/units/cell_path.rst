@@ -449,8 +449,9 @@ Configuration       Symbols (kind and l)      Point
 1K PP4, new gen.    5 tags pushed, 5 symbols  fifth tag lost, tag_overflow, tag_missing
 =================== ========================= ================================================
 
-The short case (1K PP4, 2K PP7 and 1K PP6, 12 symbols with P2 symbols) is
-run for T = 2, 3, 5 and 8. The results of the last run are listed in the
+The main case is run for T = 4 and T = 2, and the short case (1K PP4, 2K
+PP7 and 1K PP6, 12 symbols with P2 symbols) for T = 2, 3, 5 and 8. Unless
+named, a run uses T = 4. The results of the last run are listed in the
 following table.
 
 ======================= ====== ===================================================
@@ -460,6 +461,8 @@ main, ready high        pass   122,893 cells, latency 9 cycles, 8.000 cycles a c
 main, ready toggled     pass   122,893 cells
 main, ready 50%         pass   122,893 cells
 main, ready 10%         pass   122,893 cells
+main, T = 2, ready high pass   122,893 cells, latency 9 cycles, 8.000 cycles a cell
+main, T = 2, ready 10%  pass   122,893 cells
 short, T = 2, 3, 5, 8   pass   13,644 cells each, latency 9 cycles
 main, random start 1, 2 pass   122,893 cells, ready 50%, registers and memories
                                random before reset

@@ -258,8 +258,9 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     arguments = parser.parse_args()
     CASES.mkdir(parents=True, exist_ok=True)
-    main_case(4, arguments.seed).write("cell_path_main.stim", "cell_path_main_4.expect",
-                                       overflow=True)
+    for taps in (2, 4):
+        main_case(taps, arguments.seed).write("cell_path_main.stim",
+                                              f"cell_path_main_{taps}.expect", overflow=True)
     for taps in (2, 3, 4, 5, 8):
         short_case(taps, arguments.seed + 1).write("cell_path_short.stim",
                                                    f"cell_path_short_{taps}.expect",

@@ -60,6 +60,8 @@ run "main ready=high" "$sim4" +case=main
 run "main ready=toggle" "$sim4" +case=main +ready=-1
 run "main ready=50%" "$sim4" +case=main +ready=50 +seed=2
 run "main ready=10%" "$sim4" +case=main +ready=10 +seed=3
+run "main taps=2" "$out/obj_taps2/Vdcf_cell_path_tb" +case=main
+run "main taps=2 ready=10%" "$out/obj_taps2/Vdcf_cell_path_tb" +case=main +ready=10 +seed=4
 for taps in 2 3 5 8; do
     run "short taps=$taps" "$out/obj_taps$taps/Vdcf_cell_path_tb" +case=short
 done
