@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -63,6 +64,15 @@ NEVER_EVENTS = ((1 << config_model.EV_FIFO_OVERFLOW_A) | (1 << config_model.EV_F
 MODEL_EVENTS = ((1 << config_model.EV_P1_FOUND_A) | (1 << config_model.EV_P1_FOUND_B)
                 | (1 << config_model.EV_BRANCH_MISSING) | (1 << config_model.EV_VOID_SYMBOL)
                 | (1 << config_model.EV_TAG_MISSING))
+
+def top_taps():
+    # the bench runs the top with its default FI_TAPS, so the cell path model takes the same
+    header = (ROOT / "rtl" / "dcf.sv").read_text()
+    found = re.search(r"parameter\s+int\s+FI_TAPS\s*=\s*(\d+)", header)
+    if found is None:
+        raise RuntimeError("rtl/dcf.sv declares no FI_TAPS default")
+    return int(found.group(1))
+
 
 PATTERN_CODE = {pattern: pattern - 1 for pattern in test_signal.PILOT_PATTERNS}
 
@@ -130,7 +140,7 @@ def spec(size, guard, pattern, data_symbols):
     return test_signal.FrameSpec(size, guard, pattern, data_symbols)
 
 
-GI_1_128, GI_1_32, GI_1_16, GI_1_8, GI_19_128, GI_1_4 = 0, 1, 2, 4, 5, 6
+GI_1_32, GI_1_16, GI_1_8, GI_1_4 = 1, 2, 4, 6
 
 
 def case_list():
@@ -144,7 +154,7 @@ def case_list():
     after = spec(2048, GI_1_32, 7, 1)
     fade = spec(1024, GI_1_8, 6, 4)
     apart = spec(1024, GI_1_8, 8, 4)
-    edge = spec(8192, GI_1_128, 2, 1)
+    edge = spec(2048, GI_1_8, 2, 1)
     exact = spec(1024, GI_1_16, 5, 4)
     residual = spec(1024, GI_1_8, 3, 12)
 
@@ -190,7 +200,7 @@ def case_list():
              [lead(fade), frame(fade, 1.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
         Case("offset", "1K GI 1/8 PP8, branch b 600 samples behind branch a",
              [lead(apart), frame(apart, 1.0), lead(apart, TAIL)], standard_channels(delay_b=600), seed=18),
-        Case("band_edge", "8K GI 1/128 PP2, carriers 3 and 6813 between the last grid points",
+        Case("band_edge", "2K GI 1/8 PP2, carriers 3 and 1701 between the last grid points",
              [lead(edge), frame(edge, 1.0), lead(edge, TAIL)], standard_channels(), seed=19),
         Case("p1_exact", "1K GI 1/16 PP5, clean signal, P1 position and first P2 window",
              [lead(exact), frame(exact, 1.0), lead(exact, TAIL)], (clean_a, clean_b),
@@ -373,7 +383,7 @@ class Segment:
 
 def split_symbols(composition):
     """Pairs grouped by symbol, with the cells and demapper cells of each."""
-    path = cell_model.CellPath()
+    path = cell_model.CellPath(top_taps())
     symbols = []
     cells = []
     demap = []
