@@ -91,7 +91,9 @@ FI_TAPS Cells   Registers Slack (ns)
 ======= ======= ========= ===========
 
 Two taps come nearest the 37,000 cells of the requirements (536 below), and
-four taps lie 2,954 above.
+four taps lie 2,954 above, so the top was set to two taps. At two taps
+``make synth check-cells equiv`` passed (36,464 cells, slack +0.04 ns, proof
+about 70 s), and so did ``make early`` (48 s).
 
 The early sign-off run (``make early``: lock, sdc, constrained, exceptions)
 passed on the 4-tap netlist in 55 s, with 24,296 timed endpoints and 8
