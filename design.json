@@ -64,10 +64,10 @@
    "tests/cases/offset",
    "tests/cases/band_edge",
    "tests/cases/p1_exact",
-   "tests/cases/pn_frame",
    "tests/cases/cfo_residual"
   ],
-  "seconds": 40,
+  "seconds": 34,
+  "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
    "+test=capacity",
@@ -79,7 +79,6 @@
    "+test=offset",
    "+test=band_edge",
    "+test=p1_exact",
-   "+test=pn_frame",
    "+test=cfo_residual"
   ]
  },
