@@ -94,6 +94,7 @@ module dcf_aligner (
 
   dcf_sram_512x32 u_delay_line (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .wr_en     (write),
     .wr_addr   (write_pointer),

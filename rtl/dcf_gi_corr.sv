@@ -223,6 +223,7 @@ module dcf_gi_corr (
 
   dcf_sram_512x32 u_window (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .wr_en     (store_write),
     .wr_addr   (stage1_n[12:4]),

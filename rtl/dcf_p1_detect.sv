@@ -141,6 +141,7 @@ module dcf_p1_detect (
 
   dcf_sram_1024x8 u_delay_line (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .wr_en     (stage[2]),
     .wr_addr   (index_now[9:0]),

@@ -212,6 +212,7 @@ module dcf_pilot_est (
 
   dcf_sram_512x32 u_store0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .wr_en     (write_enable[0]),
     .wr_addr   (write_address),
@@ -224,6 +225,7 @@ module dcf_pilot_est (
 
   dcf_sram_512x32 u_store1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .wr_en     (write_enable[1]),
     .wr_addr   (write_address),

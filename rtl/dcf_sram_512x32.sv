@@ -5,6 +5,7 @@
 
 module dcf_sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
@@ -50,7 +51,7 @@ module dcf_sram_512x32 (
   dcf_clock_gate u_capture_gate (
     .clk     (clk),
     .enable  (read_issued),
-    .scan_en (1'b0),
+    .scan_en (scan_en),
     .gclk    (capture_clock)
   );
 
