@@ -92,8 +92,7 @@
  "flow": {
   "config": "flow/settings.tcl",
   "sdc": [
-   "constraints/dcf_func.sdc",
-   "constraints/dcf_shift.sdc"
+   "constraints/dcf_flow.sdc"
   ]
  },
  "goal": null,
