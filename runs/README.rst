@@ -1,0 +1,17 @@
+===========
+Layout runs
+===========
+
+Each run that decided something has a record in this folder. The runs are
+listed in the following table. WNS, TNS and hold are at the slow corner for
+setup and the named corner for hold, in ns. Area is the standard-cell area
+after the stage.
+
+=============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
+Run             Commit   Stage reached WNS     TNS     Hold      Overflow DRC   Area (um2)   Record
+=============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
+synthesis       848615f  synthesis     +0.08   0       n/a       n/a      n/a   n/a          synthesis_first.rst
+place, 2 taps   8a7dad5  placement     +0.27   0       -0.379    1 edge   n/a   580,742      place_first.rst
+=============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
+
+The hold figure of the placement is taken with ideal clocks before the tree.
