@@ -197,3 +197,95 @@ A cell reaches the demapper port at most 10 core cycles after its handshake at
 the FFT input when ``dmp_ready`` is high. The cell path accepts one cell every
 8 cycles, so at most two cells are in flight, and ``fft_in_ready`` is low
 whenever the output buffer could not take every cell in flight.
+
+6 Floorplan and power
+=====================
+
+6.1 Outline
+-----------
+
+The outline is a rectangle with a core of width to height 1.25:1. Its starting
+utilization is 48%, counted as the area of standard cells and macros over the
+core area at the floorplan. The outline follows from the synthesized cell area
+as shown in the following table (two-tap netlist of the first placement).
+
+=============================== ===================== ===============================
+Quantity                        Value                 Derivation
+=============================== ===================== ===============================
+Standard-cell area              449,627 um2           synthesis
+Macro area                      2,682,854 um2         2 x 455.3 x 446.46 + 8 x 683.1 x 416.54
+Core area                       6,526,000 um2         (cells + macros) / 0.48
+Core height                     2,287.5 um            sqrt(core area / 1.25), on the row grid
+Core width                      2,856.1 um            1.25 x height, on the site grid
+Die                             2,876.4 x 2,309.3 um  core plus 10 um margin
+Top row of macros               2,804.6 um            455.3 + 3 x 683.1 + 5 x 60 um channels
+=============================== ===================== ===============================
+
+The top row fits the core width with 51.5 um to spare, so both aligners stay on
+the north edge.
+
+6.2 Macro placement
+-------------------
+
+The macros follow the data flow. The P1 delay lines and guard windows of each
+branch stand on the west edge near the sample pins, branch A above the middle
+and branch B mirrored below it. The aligners stand on the north edge under the
+FFT output pins. The four pilot stores stand in one column on the east edge,
+branch A above and branch B below, with the cell path and the combiner between
+them and the demapper pins at mid-height. Both macro types have pins on every
+edge, so every macro edge with pins in use keeps a channel of at least 60 um,
+and the channels carry soft placement blockages so that the placer leaves them
+to the router. Each macro is turned so that its read port faces the logic.
+
+6.3 Pins
+--------
+
+The ports stand on the edges of their interfaces: samples west, FFT output and
+input north, demapper east, and configuration, clocks, resets and test ports
+south.
+
+6.4 Power grid
+--------------
+
+The grid uses met1 rails, met4 straps over the standard-cell areas and met5
+straps over the whole block. The met4 supply pins of each macro (``vccd1``,
+``vssd1``) are joined to the met5 straps. The block's supply pins are its met5
+straps. Signals are routed on met1 to met4 only, so met5 stays free for the
+chip above the grid. The static IR drop limit of 3% per rail (54 mV at the
+typical corner) belongs to this level alone. Each macro is taken as 5 mW, 50 mW
+in all, as the requirements estimate.
+
+7 Budgets and margins
+=====================
+
+The main budgets follow from the clock and the port delays as shown in the
+following table.
+
+=============================== ============= =======================================
+Budget                          Value         Derivation
+=============================== ============= =======================================
+Line rate                       8.75 cycles   4 x 27.34 ns / 12.5 ns per sample
+Unit capacity                   8 cycles      one sample pair or cell per 8 cycles
+fft_out_ready to skid select    7.12 ns       12.5 - 5.0 - 0.38 ns
+dmp_ready to skid select        5.87 ns       12.5 - 6.25 - 0.38 ns
+cfg_out_ready to skid select    5.22 ns       12.5 - 6.9 - 0.38 ns
+Cell latency                    10 cycles     9 used (section 4.7)
+Pilot store                     2,048 points  8+8 bits, two a word, two 512 x 32 macros
+Largest grid served             1,137 points  4K PP1 or 8K PP2 (PP1 in 8K needs 2,273)
+Guard window                    8,192 samples two sign bits a sample, 16 a word, 512 words
+Hold buffers                    8 % of cells  requirements
+=============================== ============= =======================================
+
+8 Cell list
+===========
+
+The approved list is derived at build time by ``scripts/cell_list.py`` from the
+installed sky130_fd_sc_hd views, by removal alone. It removes every 4-input
+NAND and NOR, every cell with a four-high series stack (found from each cell's
+function and transistor netlist, so AND4, OR4 and the non-inverting four-high
+AO and OA cells go too), the lowest drive strength of each logic function
+(inverters, buffers, tie cells and sequential cells are kept), every delay cell
+and the flow's standing exclusions. Tap, fill and decap cells stay. The same
+list is applied as dont-use to synthesis and to every layout step that adds or
+resizes cells, and ``scripts/check_cell_list.py`` counts every instance of a
+netlist or DEF against it.
