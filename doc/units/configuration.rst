@@ -10,7 +10,7 @@ the event bits are given in section 5 of *Contrail-DCF interface*. This
 section describes how the unit produces them.
 
 4.8.1 Ports
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The unit has no clock gate and no memory, so it takes neither ``scan_en`` nor
 ``test_mode``. Its ports are listed in the following table. The ``cfg_`` ports
@@ -42,7 +42,7 @@ tag_overflow    in    1      level, sticky tag FIFO overflow
 =============== ===== ====== ==================================================
 
 4.8.2 Packet path
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 ``cfg_in_valid`` and ``cfg_in_data`` are captured in registers at every edge,
 with no logic in front, together with a copy of ``cfg_in_ready``. A captured
@@ -86,7 +86,7 @@ p1_accept high, new frame_cfg                    1
 ================================================ ===========================
 
 4.8.3 Applying a configuration
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Writes to ``MODE`` and ``SYMBOLS`` load the pending registers. In a cycle in
 which ``p1_accept`` is high, the pending values are compared with
@@ -108,7 +108,7 @@ its data word is taken, without waiting for a P1, so that the detectors can be
 tuned while they search.
 
 4.8.4 Refused settings
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 A ``MODE`` write is taken whole or not at all. It is refused when its guard
 code is not served at its FFT size (section 1.1, code 7 included) or when it
@@ -118,7 +118,7 @@ pending field as it was and raises ``cfg_refused``. Because the FFT size and
 the pattern travel in one word, no order of writes can form PP1 in 8K.
 
 4.8.5 Status events
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
 Each event sets its own bit in a pending-event register. Pulse inputs set
 their bit in the cycle they are high. Level inputs (the sticky overflow flags)
@@ -135,7 +135,7 @@ event packet both wait, the kind that was not sent last goes first, starting
 with the read response after reset, so neither kind can hold the other off.
 
 4.8.6 Reset
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 A core reset returns every register of the unit to its reset value, including
 the pending and applied settings and ``p1_threshold``, with ``generation`` 0.
@@ -151,7 +151,7 @@ reach the unit only as status events (``void_symbol`` from the aligner, and
 the overflow levels when they change).
 
 4.8.7 Verification
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 ``model/config.py`` holds the packet helpers, the reset values and a cycle
 model of the unit. The same file writes the unit testbench cases
