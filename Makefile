@@ -15,6 +15,7 @@ CELL_LEF     := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 MACROS       := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
 MACRO_LEFS   := $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/lef/$(macro).lef)
 MACRO_LIBS   := $(foreach macro,$(MACROS),$(BUILD)/kit/lib/$(macro)_TT_1p8V_25C.lib)
+MACRO_LEF_COPIES := $(foreach macro,$(MACROS),$(BUILD)/kit/lef/$(macro).lef)
 SYNTH_LEFS   := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # design.json gives the source order once it exists
@@ -68,12 +69,20 @@ check-cell-list-cases: $(CELLS_DIR)/approved.txt
 
 # Run-time copies of the SRAM timing views without their 0.04 ns pin slew
 # limit, which no cell can meet; the constraints set the limit instead.
-kit-views: $(MACRO_LIBS)
+kit-views: $(MACRO_LIBS) $(MACRO_LEF_COPIES)
 
 $(BUILD)/kit/lib/%_TT_1p8V_25C.lib: $(KIT_REF)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(dir $@)
 	sed '/^ *max_transition *: *0\.04 *; *$$/d' $< > $@
 	! grep -q 'max_transition *: *0\.04' $@
+
+# Run-time copies of the SRAM LEF files with a gate area on every input pin.
+# The kit's views state none, so antenna checks and repair would not see the
+# gates that the nets end on.
+$(BUILD)/kit/lef/%.lef: $(KIT_REF)/sky130_sram_macros/lef/%.lef
+	mkdir -p $(dir $@)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
 
 # ============================================================================
 # Synthesis
@@ -162,7 +171,7 @@ LAYOUT_NETLIST ?= $(SYNTH_DIR)/dcf.v
 LAYOUT_ENV      = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
                   LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)
 LAYOUT_INPUTS  := flow/settings.tcl flow/common.tcl constraints/dcf_flow.sdc constraints/dcf_common.sdc \
-                  $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS)
+                  $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) $(MACRO_LEF_COPIES)
 
 include tools/layout.mk
 
@@ -186,6 +195,65 @@ $(LAYOUT_DIR)/4_scan_stitch.odb: $(LAYOUT_DIR)/3_pdn.odb flow/scan_stitch.tcl fl
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl
 	$(call run_layout,place)
+
+# ============================================================================
+# Layout: clock tree, routing, ECO and GDS
+# ============================================================================
+
+.PHONY: cts route final gds
+
+cts: $(LAYOUT_DIR)/6_cts.odb
+
+route: $(LAYOUT_DIR)/8_drt.odb
+
+final: $(LAYOUT_DIR)/final.def
+
+gds: $(LAYOUT_DIR)/dcf.gds
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl
+	$(call run_layout,cts)
+
+$(LAYOUT_DIR)/7_grt.odb: $(LAYOUT_DIR)/6_cts.odb flow/grt.tcl
+	$(call run_layout,grt)
+
+$(LAYOUT_DIR)/8_drt.odb: $(LAYOUT_DIR)/7_grt.odb flow/drt.tcl
+	$(call run_layout,drt)
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/8_drt.odb flow/eco.tcl
+	$(call run_layout,eco)
+
+# written by the same stage, for the picture
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def ;
+
+# the kit's cell layouts and the SRAMs' are merged by KLayout
+$(LAYOUT_DIR)/dcf.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=dcf \
+	  -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(MACRO_LEF_COPIES))" \
+	  -rd cell_gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+	    $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/gds/$(macro).gds)" \
+	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	tail -1 $(LAYOUT_DIR)/gds.log
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff
+
+# Builds every result from the RTL up, then runs the sign-off command and the
+# project's own checks. Both run even if the first fails, and either fails it.
+signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
+	status=0; \
+	signoff run signoff/dcf.toml || status=1; \
+	$(MAKE) -q own-checks > /dev/null 2>&1; \
+	if [ $$? -eq 2 ]; then \
+	  echo "make signoff: there is no own-checks target, so the project's own checks did not run"; status=1; \
+	else \
+	  $(MAKE) own-checks || status=1; \
+	fi; \
+	exit $$status
 
 # the picture is drawn by OpenROAD's viewer from the DEF
 layout-picture: $(LAYOUT_DIR)/5_place.png

@@ -12,9 +12,9 @@ proc require_file {path} {
   }
 }
 
-proc load_libraries {} {
-  global tech_lef cell_lef sram_lefs slow_lib sram_libs thread_count
-  foreach path [concat [list $tech_lef $cell_lef $slow_lib] $sram_lefs $sram_libs] {
+proc load_libraries {{corners single}} {
+  global tech_lef cell_lef sram_lefs slow_lib fast_lib sram_libs thread_count
+  foreach path [concat [list $tech_lef $cell_lef $slow_lib $fast_lib] $sram_lefs $sram_libs] {
     require_file $path
   }
   read_lef $tech_lef
@@ -22,9 +22,21 @@ proc load_libraries {} {
   foreach lef $sram_lefs {
     read_lef $lef
   }
-  read_liberty $slow_lib
-  foreach lib $sram_libs {
-    read_liberty $lib
+
+  # The SRAMs have a typical view only, which serves both corners.
+  if {$corners eq "slow_fast"} {
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+    foreach lib $sram_libs {
+      read_liberty -corner slow $lib
+      read_liberty -corner fast $lib
+    }
+  } else {
+    read_liberty $slow_lib
+    foreach lib $sram_libs {
+      read_liberty $lib
+    }
   }
   set_thread_count $thread_count
 }
@@ -78,10 +90,10 @@ proc load_timing {} {
   source $platform_dir/setRC.tcl
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners single}} {
   global layout_dir
   require_file $layout_dir/$stage.odb
-  load_libraries
+  load_libraries $corners
   read_db $layout_dir/$stage.odb
   apply_dont_use
 }
@@ -91,4 +103,49 @@ proc save_stage {stage} {
   write_db $layout_dir/$stage.odb
   write_def $layout_dir/$stage.def
   puts "saved $layout_dir/$stage.odb and .def"
+}
+
+# Hold buffers against the cell area; the specification allows under 8 %.
+proc report_hold_buffers {} {
+  global hold_buffer_prefix fill_masters
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set hold_area 0.0
+  set cell_area 0.0
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$master getName] in $fill_masters} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp "(^|/)$hold_buffer_prefix\[0-9\]+\$" [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  puts [format "hold buffers: %d cells, %.0f um2 of %.0f um2 cell area (%.2f %%)" \
+    $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+}
+
+# Slack of each path group at both corners, and the worst paths in files
+proc report_stage_timing {stage} {
+  global report_dir
+  foreach corner {slow fast} {
+    puts "$stage: setup at the $corner corner"
+    report_checks -path_delay max -corner $corner -format slack_only
+    puts "$stage: hold at the $corner corner"
+    report_checks -path_delay min -corner $corner -format slack_only
+  }
+  report_tns -max
+  report_tns -min
+  report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew capacitance fanout} \
+    -digits 3 > $report_dir/${stage}_setup.txt
+  report_checks -path_delay max -format end -group_path_count 40 -corner slow > $report_dir/${stage}_setup_ends.txt
+  report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > $report_dir/${stage}_hold_fast.txt
+  report_checks -path_delay min -group_path_count 10 -corner slow -digits 3 > $report_dir/${stage}_hold_slow.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.txt
+  report_design_area
+  report_hold_buffers
 }

@@ -41,10 +41,37 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 # ============================================================================
 
 # Each SRAM's vccd1 and vssd1 columns on met4 are joined to the met5 straps
-# that cross them. Core met4 straps stop at the macro outline.
-define_pdn_grid -name sram_grid -macro -cells [join $sram_masters "|"] \
-  -starts_with POWER -grid_over_boundary
-add_pdn_connect -grid sram_grid -layers {met4 met5}
+# that cross them. Core met4 straps stop short of the macro's top and bottom
+# edges, by up to $sram_strap_gap um where the rows leave room, because a
+# strap that ends on the edge blocks the met4 pin beside it.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set above [expr {round($sram_strap_gap * $dbu)}]
+  set below $above
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$row_box yMin] >= [$box yMax]} {
+      set above [expr {min($above, [$row_box yMin] - [$box yMax])}]
+    }
+    if {[$row_box yMax] <= [$box yMin]} {
+      set below [expr {min($below, [$box yMin] - [$row_box yMax])}]
+    }
+  }
+  set halo [list 0 [expr {double($below) / $dbu}] 0 [expr {double($above) / $dbu}]]
+  set grid sram_[string map {/ _} [$inst getName]]
+  define_pdn_grid -name $grid -macro -instances "^[$inst getName]\$" \
+    -starts_with POWER -grid_over_boundary -halo $halo
+  add_pdn_connect -grid $grid -layers {met4 met5}
+  puts "sram grid $grid, strap gap below and above: $halo"
+}
 
 pdngen
 check_power_grid -net $power_net

@@ -40,12 +40,14 @@ set slow_lib      $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib      $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # The SRAM Liberty views set a 0.04 ns slew limit on address and mask pins
-# that no cell meets, so the flow reads the build's run-time copies without it.
+# that no cell meets, and their LEF files give no gate area for the antenna
+# rules, so the flow reads the build's run-time copies of both.
 set view_dir      [setting_from_env KIT_VIEW_DIR $project_root/build/kit/lib]
+set lef_copy_dir  [setting_from_env KIT_LEF_DIR  $project_root/build/kit/lef]
 set sram_lefs     {}
 set sram_libs     {}
 foreach master $sram_masters {
-  lappend sram_lefs $sram_dir/lef/$master.lef
+  lappend sram_lefs $lef_copy_dir/$master.lef
   lappend sram_libs $view_dir/${master}_TT_1p8V_25C.lib
 }
 
@@ -82,6 +84,7 @@ set strap4_width      1.6
 set strap4_pitch      50.0
 set strap5_width      3.2
 set strap5_pitch      50.0
+set sram_strap_gap    2.0
 
 # ============================================================================
 # Routing layers
@@ -112,3 +115,50 @@ set place_seed        1
 # Capacity taken off each layer in the congestion estimate, as a flat block
 # with six SRAMs on this kit routed with
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+set clock_layer_min        met3
+set clock_layer_max        met4
+set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
+set clock_cluster_size     24
+set clock_cluster_diameter 150
+set sram_clock_pin_names   {clk0 clk1}
+set sram_clock_buffer      sky130_fd_sc_hd__clkbuf_8
+set cts_setup_margin       0.05
+set cts_hold_margin        0.1
+set hold_buffer_percent    8
+set hold_buffer_prefix     hold
+
+# ============================================================================
+# Global route and antennas
+# ============================================================================
+
+set grt_setup_margin      0.05
+set grt_hold_margin       0.1
+set antenna_diode         sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin  30
+set antenna_rounds        3
+
+# ============================================================================
+# Fill and detailed route
+# ============================================================================
+
+# Decap first, widest first, and plain fill for what is left. No delay cell
+# may serve as fill.
+set fill_masters {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+set eco_setup_margin  0.0
+set eco_hold_margin   0.02
+set eco_rounds        2
