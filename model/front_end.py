@@ -27,7 +27,7 @@ VECTOR_SHIFT = 7
 
 APPLY_DELAY = 64
 STEP_BITS = 24
-LOOP_GAIN_SHIFT = 1
+SMALL_ANGLE = 1 << 15
 
 VECTOR_ITERATIONS = 18
 VECTOR_ANGLE_BITS = 20
@@ -277,7 +277,10 @@ class OffsetEstimator:
 
     def gi(self, index, real, imag):
         angle = vector_angle(real, imag)
-        shift = VECTOR_ANGLE_BITS - 14 + self.fft_size + LOOP_GAIN_SHIFT
+        shift = VECTOR_ANGLE_BITS - 14 + self.fft_size
+        if -SMALL_ANGLE <= angle < SMALL_ANGLE:
+            # half weight near lock
+            shift += 1
         self.target = wrap(self.target + rounded_shift(angle, shift), STEP_BITS)
         self.apply_index = (index + APPLY_DELAY) & INDEX_MASK
 

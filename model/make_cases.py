@@ -426,6 +426,7 @@ class Result:
     reference: list
     reference_symbols: int
     residual_bound: float
+    residuals: list
     compositions: list
 
 
@@ -515,11 +516,11 @@ def run_case(case):
     if len(compositions) > 1:
         # cells in return across a core reset may or may not start a symbol
         never &= ~(1 << config_model.EV_TAG_MISSING)
-    reference, count, bound = make_reference(case, stimulus, segments[0])
+    reference, count, bound, residuals = make_reference(case, stimulus, segments[0])
     return Result(case, stimulus, stimulus.samples, events, segments, seen, never,
                   sum(c.accepts for c in compositions),
                   sum(c.registers.applied_count for c in compositions), reads, reference, count,
-                  bound, compositions)
+                  bound, residuals, compositions)
 
 
 # ============================================================================
@@ -536,7 +537,7 @@ def residual_of(reference, output):
 
 def make_reference(case, stimulus, segment):
     if not case.reference:
-        return [], 0, 0.0
+        return [], 0, 0.0, []
     position, whole = stimulus.frames[0]
     spec = whole.spec
     size = spec.fft_size
@@ -544,6 +545,7 @@ def make_reference(case, stimulus, segment):
     words = []
     worst = 0.0
     count = 0
+    residuals = []
     for number, start in enumerate(starts[:spec.symbols]):
         block = np.array(segment.pairs[start:start + size], dtype=np.int64)
         if len(block) < size:
@@ -562,6 +564,7 @@ def make_reference(case, stimulus, segment):
             residual = residual_of(clean[REF_MARGIN + lag:REF_MARGIN + lag + size], output)
             print(f"  {case.name} symbol {number} branch {'ab'[branch]}: model window lag {lag}, "
                   f"residual {residual:+.5f} carrier")
+            residuals.append((number, branch, residual))
             if number >= case.residual_from:
                 worst = max(worst, abs(residual))
         for sample in range(size + 2 * REF_MARGIN):
@@ -573,7 +576,7 @@ def make_reference(case, stimulus, segment):
             words.append(word)
         count += 1
     bound = min(1.5 * worst + 0.002, RESIDUAL_LIMIT) if case.residual_from else 0.0
-    return words, count, bound
+    return words, count, bound, residuals
 
 
 # ============================================================================

@@ -91,6 +91,7 @@ module dcf_cfo_cordic (
     ESTIMATE_IDLE,
     ESTIMATE_SHIFT,
     ESTIMATE_ADD,
+    ESTIMATE_SCALE,
     ESTIMATE_ROUND,
     ESTIMATE_STEP
   } estimate_state_t;
@@ -129,6 +130,8 @@ module dcf_cfo_cordic (
   logic [ANGLE_BITS-1:0]   angle_step;
   logic                    turn_up;
   logic [ANGLE_BITS-1:0]   angle;
+  logic                    angle_small;
+  logic [3:0]              gi_shift;
   logic signed [WIDTH-1:0] load_x;
   logic signed [WIDTH-1:0] load_y;
   logic [15:0]             load_re;
@@ -140,6 +143,9 @@ module dcf_cfo_cordic (
   assign load_im  = start_p1 ? p1_vector_im : gi_vector_im;
   assign load_x   = WIDTH'($signed(load_re)) <<< 3;
   assign load_y   = WIDTH'($signed(load_im)) <<< 3;
+
+  // guard angle from -2^15 to 2^15 - 1
+  assign angle_small = (angle[ANGLE_BITS-1:15] == '0) | (angle[ANGLE_BITS-1:15] == '1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,6 +160,7 @@ module dcf_cfo_cordic (
       angle_step  <= '0;
       turn_up     <= 1'b0;
       angle       <= '0;
+      gi_shift    <= 4'd6;
     end else begin
       case (state)
         ESTIMATE_IDLE: begin
@@ -192,7 +199,11 @@ module dcf_cfo_cordic (
             angle <= angle + angle_step;
           end
           step  <= step + 5'd1;
-          state <= (step == 5'(STEPS - 1)) ? ESTIMATE_ROUND : ESTIMATE_SHIFT;
+          state <= (step == 5'(STEPS - 1)) ? ESTIMATE_SCALE : ESTIMATE_SHIFT;
+        end
+        ESTIMATE_SCALE: begin
+          gi_shift <= 4'd6 + 4'(fft_size) + 4'(angle_small);
+          state    <= ESTIMATE_ROUND;
         end
         ESTIMATE_ROUND: begin
           state <= ESTIMATE_STEP;
@@ -208,8 +219,10 @@ module dcf_cfo_cordic (
   // Phase step
   // ==========================================================================
 
-  // A P1 angle covers 1024 samples, a guard angle one FFT length, and a
-  // guard correction is taken at half weight.
+  // A P1 angle covers 1024 samples and a guard angle one FFT length. A guard
+  // angle of 1/32 cycle or more is taken at full weight, so a frequency step
+  // is pulled in within one symbol, and a smaller one at half weight, so the
+  // noise of the sign-bit correlation is not passed on in full near lock.
   logic [23:0]             target;
   logic [15:0]             apply_last;
   logic                    armed;
@@ -217,12 +230,10 @@ module dcf_cfo_cordic (
   logic signed [ANGLE_BITS:0] rounded_p1;
   logic signed [ANGLE_BITS:0] rounded_gi;
   logic signed [ANGLE_BITS:0] correction;
-  logic [3:0]              gi_shift;
   logic [15:0]             apply_distance;
   logic                    apply_now;
 
   assign angle_wide = (ANGLE_BITS+1)'($signed(angle));
-  assign gi_shift   = 4'd7 + 4'(fft_size);
   assign rounded_p1 = (angle_wide + 21'sd32) >>> 6;
   assign rounded_gi = (angle_wide + (21'sd1 <<< (gi_shift - 4'd1))) >>> gi_shift;
 

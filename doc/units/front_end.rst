@@ -174,28 +174,30 @@ p1_corr_re, p1_corr_im   out  correlation vector, 16 bits signed, held
 vector or a guard vector with a vectoring CORDIC. The vector is shifted left
 by 3, turned by half a cycle when its real part is negative, and run through
 18 iterations on 22-bit parts. The angle is in units of 2^-20 cycles, wrapping
-modulo one cycle. Each iteration takes two cycles, so a new step is ready 39
+modulo one cycle. Each iteration takes two cycles, so a new step is ready 40
 cycles after its event strobe. Events are estimated one at a time, and a P1
-event is served first when both are waiting. The phase step is updated as follows, with rounding by adding half
-before the arithmetic shift.
+event is served first when both are waiting. A guard angle is small when it
+lies from -2^15 to 2^15 - 1 (within 1/32 cycle). The phase step is updated as
+follows, with rounding by adding half before the arithmetic shift.
 
-=========== ====================================== ===========================================
+=========== ====================================== ==============================================
 Event       New phase step                         Meaning
-=========== ====================================== ===========================================
+=========== ====================================== ==============================================
 P1          round(angle / 2^6)                     angle over 1,024 samples
-Guard       step + round(angle / 2^(7 + fft_size)) angle over N samples, loop gain 1/2
-=========== ====================================== ===========================================
+Guard       step + round(angle / 2^(6 + fft_size)) angle over N samples, loop gain 1
+Guard       step + round(angle / 2^(7 + fft_size)) small angle over N samples, loop gain 1/2
+=========== ====================================== ==============================================
 
 The guard update adds to the newest step, including one that has not yet
 taken effect, and wraps modulo 2^24. The P1 estimate covers offsets within
 half a P1 carrier spacing (1/2048 cycles per sample). A new step applies to
 every sample whose index is at least the event index plus 64, modulo 2^16.
 The event index is ``p1_index`` for a P1 and ``gi_n`` for a guard vector. The
-event strobe must therefore come at least 40 cycles before the pop of sample
+event strobe must therefore come at least 41 cycles before the pop of sample
 event index + 63, and an assertion checks that no estimate is still running
-at that pop. An event that arrives before the
-previous step has taken effect replaces it. The phase step is not reset at a
-P1. The ports are listed in the following table.
+at that pop. An event that arrives before the previous step has taken effect
+replaces it. The phase step is not reset at a P1. The ports are listed in the
+following table.
 
 ======================== ==== ==========================================================
 Port                     Dir. Function
@@ -209,6 +211,43 @@ fft_size[1:0]            in   FFT size code of the current frame
 smp_valid, smp_n         in   sample strobe and index
 phase_step[23:0]         out  cycles per sample x 2^24, signed
 ======================== ==== ==========================================================
+
+Loop gain
+"""""""""
+
+The guard vector is a sum of sign products, so its angle is biased toward
+zero. By the arcsine law of hard-limited correlation, a residual of df
+carrier spacings at high SNR reads as about 0.93 df at 0.1 spacing and as
+about 2/pi df (0.64 df) when df is small. With a loop gain of 1/2 on every
+angle the loop therefore removed only a third of a small residual per symbol.
+In the ``cfo_residual`` run of the top-level testbench, branch A read 0.098,
+0.051, 0.032, 0.025, 0.017, 0.011, 0.008 and 0.001 spacing in symbols 1 to 8
+after a step of 0.1 spacing, and failed its bound of 0.01 at symbol 6. The
+full gain on an angle of 1/32 cycle or more removes most of such a step in
+one symbol. Near lock the noise of the vector itself dominates, and the half
+gain passes less of it on. The product of gain and bias stays between about
+0.3 and 1.1, so without noise every update shrinks the residual and the loop
+cannot oscillate.
+
+With these gains the same run reads 0.098, 0.006, 0.006, 0.006, 0.006, 0.005,
+0.005 and -0.001 spacing on branch A in symbols 1 to 8, and its worst residual
+from symbol 6 on is 0.0048 spacing on either branch.
+``tb/unit/loop_residual.py`` runs the model on the case of that run over 32
+seeds at two noise levels. Its results are given in the following table,
+where the mean is that of the absolute residual over both branches and all
+seeds, in carrier spacings.
+
+============== ============= ============= ==================== ===============
+SNR, A and B   Mean, sym. 2  Mean, sym. 6  Worst from symbol 6  Seeds over 0.01
+============== ============= ============= ==================== ===============
+24 and 22 dB   0.0125        0.0028        0.0116               2 of 32
+18 and 16 dB   0.0121        0.0049        0.0155               11 of 32
+============== ============= ============= ==================== ===============
+
+Most of the step is removed in one symbol on every seed, but the limit of 0.01
+is not met on every seed, because the tail of the vector noise alone can
+exceed it in the four symbols checked. In the bench case the worst residual
+is 0.0048 against a bound of 0.0092.
 
 4.5.5 NCO derotator
 ^^^^^^^^^^^^^^^^^^^
@@ -257,7 +296,9 @@ on the pins in the first sample cycle after a core reset is lost.
 
 ``tb/unit/front_end_case.py`` writes a case from a test signal of two P1
 symbols among OFDM-like noise, with a frequency offset and added noise, and
-three guard vectors injected after the first P1. ``tb/unit/front_end_tb.sv``
+four guard vectors injected after the P1 symbols. Two of them have angles
+drawn within 0.4 cycle and two within 0.03 cycle, across the step of the loop
+gain at 1/32 cycle. ``tb/unit/front_end_tb.sv``
 runs branch A's FIFO, the pacer, the P1 detector, the offset estimator and the
 NCO on it, with a second FIFO fed one sample edge later. It compares every
 derotated sample, P1 event and popped sample with the case, checks the pop
@@ -282,12 +323,14 @@ overflow      case 1, samples every 72 ns           pass   overflow held through
                                                            cleared by a core reset
 ============= ===================================== ====== =============================================
 
-The runs used the Verilator build of the script. The runs stream_case1,
-stream_case3, core_reset, sample_reset and overflow also passed in the team's
-four-state simulator. Each
-check was seen to fail on a bad input: a corrupted expected sample, a FIFO
-whose sample side ignores the core reset, a P1 confirmation of 32 samples, an
-overflow flag that is not sticky and a pop spacing of 7 cycles. A blanking of
+The runs used the Verilator build of the script, and all seven also passed
+in the team's four-state simulator. Each check was seen to fail on a bad
+input: a corrupted expected sample, a FIFO whose sample side ignores the core
+reset, a P1 confirmation of 32 samples, an overflow flag that is not sticky
+and a pop spacing of 7 cycles. The derotated samples of every stream run
+differ when the guard gain is 1 for every angle or when the small range ends
+at 1/64 cycle, and those of stream_case1 and stream_case3 when it ends at
+1/16 cycle. A blanking of
 one sample instead of four after a detection is not seen by any run, because
 no hold or candidate forms in the samples after a P1 of these cases.
 
@@ -314,9 +357,10 @@ exceed the mismatch of an unrelated pair of small samples, and at 150 rms most
 codes are the two smallest levels.
 
 Each unit was synthesized alone for the slow corner with the approved cell
-list (``make synth-unit UNIT=...``). The figures of that run are given in the
-following table. The slack is the synthesis estimate with the layout estimate,
-before placement. The delay-line macro counts as one cell.
+list (``make synth-unit UNIT=...``), and ``dcf_cfo_cordic`` again after the
+change of its loop gain. The figures of those runs are given in the following
+table. The slack is the synthesis estimate with the layout estimate, before
+placement. The delay-line macro counts as one cell.
 
 ============== ======== ========= ============== ==========
 Unit           Cells    Registers Planned cells  Slack (ns)
@@ -324,6 +368,6 @@ Unit           Cells    Registers Planned cells  Slack (ns)
 dcf_smp_fifo   484      257       600            +7.33
 dcf_pacer      65       20        (in FIFO)      +4.91
 dcf_p1_detect  4,585    847       2,800          +0.04
-dcf_cfo_cordic 1,637    338       1,200          +0.01
+dcf_cfo_cordic 1,757    342       1,200          +0.008
 dcf_nco_derot  3,725    1,018     2,600          +0.002
 ============== ======== ========= ============== ==========

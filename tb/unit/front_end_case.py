@@ -81,10 +81,12 @@ def main():
     layout = [("data", 1500), ("p1", 2048), ("data", 3100), ("p1", 2048), ("data", 900)]
     samples_i, samples_q, p1_ends = make_signal(rng, layout, args.rms, args.offset, args.snr)
 
-    # guard vectors injected at chosen sample indices
+    # guard vectors injected at chosen sample indices, two of them small and
+    # drawn across the 1/32-cycle step of the loop gain
     gi_events = {}
-    for index in (p1_ends[0] + 1300, p1_ends[0] + 2500, p1_ends[1] + 400):
-        angle = rng.uniform(-0.4, 0.4) * 2 * np.pi
+    for index, span in ((p1_ends[0] + 1300, 0.4), (p1_ends[0] + 1900, 0.03),
+                        (p1_ends[0] + 2500, 0.4), (p1_ends[1] + 400, 0.03)):
+        angle = rng.uniform(-span, span) * 2 * np.pi
         gi_events[index] = (int(3000 * np.cos(angle)), int(3000 * np.sin(angle)))
 
     branch = front_end.BranchFrontEnd(p1_threshold=args.threshold, fft_size=args.fft_size)
