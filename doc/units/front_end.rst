@@ -283,8 +283,11 @@ reset carried across through a ``dcf_sync``, so a reset of either domain
 empties the FIFO and both pointers restart at 0 together. A reset of the
 sample domain alone empties both FIFOs and raises ``sample_in_reset`` until
 two core edges after the release. Samples on the pins during that reset are
-lost, and the first sample on the pins after the release is kept. The core
-units run on, ``n`` continues, and the P1 detector finds the next P1 once its
+lost. The port register leaves reset with the write side and first captures
+at the ``clk_sample`` edge after the release of its synchronized reset. At the
+block's ports that is the third rising edge after ``rst_sample_n`` rises, so a
+sample offered at the first or second edge after the release is lost. The
+core units run on, ``n`` continues, and the P1 detector finds the next P1 once its
 taps hold samples after the gap. A reset of the core domain alone clears
 ``n``, the delay-line fill count, the sums, the hold and candidate, the phase
 step and the phase, and empties both FIFOs. The sample side of each FIFO
