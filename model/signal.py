@@ -65,7 +65,7 @@ def guard_length(fft_size, guard_code):
 # ============================================================================
 
 def pilot_prbs(count):
-    # X^11 + X^2 + 1 with stages 9 and 11 fed back, all ones, output from stage 11
+    # w(k) = w(k-11) xor w(k-9), the generator X^11 + X^2 + 1 from all ones
     state = [1] * 11
     bits = np.zeros(count, dtype=np.int64)
     for k in range(count):
