@@ -15,11 +15,19 @@ foreach lef $sram_lefs {
 }
 read_def $layout_dir/$stage.def
 
-# Cells and macros as outlines, without the power grid and routing layers
+# Cells and macros as outlines, without the power grid and routing layers.
+# A routed stage also shows its signal wires on met3 and met4.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
+if {$stage in {8_drt final}} {
+  gui::set_display_controls "Layers/met3" visible true
+  gui::set_display_controls "Layers/met4" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+}
 
 # The offscreen renderer has no window size, so the area is given.
 set die [[ord::get_db_block] getDieArea]

@@ -57,6 +57,11 @@ foreach inst [$block getInsts] {
   }
 }
 set register_count [llength $registers]
+
+# The scan outputs are timed on the core clock, so the core domain closes
+# every chain and no scan output is driven from another clock.
+set domains [concat [lsearch -all -inline -not -glob $domains "$scan_out_clock:*"] \
+                    [lsearch -all -inline -glob $domains "$scan_out_clock:*"]]
 puts "scan: $register_count registers in domains $domains"
 
 # ============================================================================
@@ -106,6 +111,145 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
   }
   lappend chains $ordered
+}
+
+# ============================================================================
+# Synchronizer pairs
+# ============================================================================
+
+# Each first stage is followed in its chain by the stage that it feeds, so
+# that its output reaches no register but that one. The register that came
+# after the first stage changes place with that next stage, which keeps the
+# chain lengths and the clock of every place.
+proc next_stage {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set place_of [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set index 0
+  foreach register [lindex $chains $chain] {
+    dict set place_of [[lindex $register 0] getName] [list $chain $index]
+    incr index
+  }
+}
+
+# Pairs a first stage with its next stage. In one chain the next stage moves
+# up behind the first stage. Across chains, which must keep their lengths,
+# the register that follows the first stage changes place with the next
+# stage, or else the register ahead of the next stage changes place with the
+# first stage. No swap may take a first stage or the next stage of another
+# pair, or change a place's clock.
+proc movable {register clock} {
+  return [expr {$register ne "" && [lindex $register 3] eq $clock && ![lindex $register 4]
+                && [lindex $register 5] eq ""}]
+}
+
+proc pair_first_stage {chain index} {
+  global chains place_of
+  set register [lindex $chains $chain $index]
+  set next [lindex $register 5]
+  lassign [dict get $place_of [$next getName]] next_chain next_index
+  if {$next_chain == $chain && $next_index == $index + 1} {
+    return 1
+  }
+  set next_register [lindex $chains $next_chain $next_index]
+  if {$next_chain == $chain && [lindex $next_register 3] eq [lindex $register 3]} {
+    set members [lreplace [lindex $chains $chain] $next_index $next_index]
+    if {$next_index < $index} {
+      incr index -1
+    }
+    lset chains $chain [linsert $members [expr {$index + 1}] $next_register]
+    set place 0
+    foreach member [lindex $chains $chain] {
+      dict set place_of [[lindex $member 0] getName] [list $chain $place]
+      incr place
+    }
+    return 1
+  }
+  set follower [lindex $chains $chain [expr {$index + 1}]]
+  set ahead ""
+  if {$next_index > 0} {
+    set ahead [lindex $chains $next_chain [expr {$next_index - 1}]]
+  }
+  if {[movable $follower [lindex $next_register 3]]} {
+    lset chains $chain [expr {$index + 1}] $next_register
+    lset chains $next_chain $next_index $follower
+    dict set place_of [$next getName] [list $chain [expr {$index + 1}]]
+    dict set place_of [[lindex $follower 0] getName] [list $next_chain $next_index]
+    return 1
+  }
+  if {[movable $ahead [lindex $register 3]]} {
+    lset chains $next_chain [expr {$next_index - 1}] $register
+    lset chains $chain $index $ahead
+    dict set place_of [[lindex $register 0] getName] [list $next_chain [expr {$next_index - 1}]]
+    dict set place_of [[lindex $ahead 0] getName] [list $chain $index]
+    return 1
+  }
+  return 0
+}
+
+# The next stage of each first stage is kept as the sixth field of its entry,
+# and every next stage is marked as one in the fifth field of its own.
+set next_stages {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  for {set index 0} {$index < [llength [lindex $chains $chain]]} {incr index} {
+    set register [lindex $chains $chain $index]
+    set next ""
+    if {[lindex $register 4]} {
+      set next [next_stage [lindex $register 0]]
+    }
+    if {$next ne ""} {
+      lappend next_stages [$next getName]
+    }
+    lset chains $chain $index [lrange [concat $register [list $next]] 0 5]
+  }
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  for {set index 0} {$index < [llength [lindex $chains $chain]]} {incr index} {
+    set register [lindex $chains $chain $index]
+    if {[[lindex $register 0] getName] in $next_stages && [lindex $register 5] eq ""} {
+      lset chains $chain $index 5 next_stage
+    }
+  }
+}
+
+set first_stages {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  foreach register [lindex $chains $chain] {
+    if {[lindex $register 4] && [lindex $register 5] ne ""} {
+      lappend first_stages [[lindex $register 0] getName]
+    }
+  }
+}
+set apart $first_stages
+for {set pass 0} {$pass < 4 && [llength $apart] > 0} {incr pass} {
+  foreach name $apart {
+    lassign [dict get $place_of $name] chain index
+    pair_first_stage $chain $index
+  }
+  set apart {}
+  foreach name $first_stages {
+    lassign [dict get $place_of $name] chain index
+    set next [lindex $chains $chain $index 5]
+    if {[lindex $chains $chain [expr {$index + 1}] 0] ne $next} {
+      lappend apart $name
+    }
+  }
+}
+puts "scan: [llength $first_stages] synchronizer first stages, [llength $apart] not followed by their next stage"
+if {[llength $apart] > 0} {
+  puts stderr "ERROR: first stages without their next stage behind them: [join [lrange $apart 0 9] {, }]"
+  exit 1
 }
 
 # ============================================================================

@@ -102,6 +102,7 @@ set scan_chain_count  8
 set scan_enable_port  scan_en
 set scan_in_prefix    scan_in
 set scan_out_prefix   scan_out
+set scan_out_clock    clk_core
 set lockup_master     sky130_fd_sc_hd__dlxtn_1
 set scan_enable_max_fanout 20
 
