@@ -274,3 +274,48 @@ check-floorplan-case: $(LAYOUT_DIR)/5_place.odb
 	     --placed $(LAYOUT_DIR)/5_place.def --settings tests/cases/floorplan/bad_settings.tcl; then \
 	  echo "check_floorplan passed settings that break the layer and chain targets"; exit 1; \
 	fi
+
+# ============================================================================
+# Flow checks
+# ============================================================================
+
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+FLOW_CASES := unconstrained.sdc:constraints unmatched.sdc:checks macro_overlap.tcl:placement \
+              macro_offgrid.tcl:macros supply_pin.tcl:supplies supply_grid.tcl:grid
+
+.PHONY: check-flow check-flow-cases early-placed
+
+$(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/5_place.odb ;
+
+# constraints, macros and supplies of the placed block, then the stage logs
+check-flow: $(LAYOUT_DIR)/5_place.odb flow/checks.tcl
+	status=0; \
+	$(call run_layout_check,$(abspath $(LAYOUT_DIR)),$(abspath $(SYNTH_SDC)),$(LAYOUT_DIR)/checks.log) || status=1; \
+	grep -E '^(PASS|FAIL)  |^flow checks' $(LAYOUT_DIR)/checks.log || { echo "FAIL  flow checks: no result in $(LAYOUT_DIR)/checks.log"; status=1; }; \
+	python3 scripts/check_flow_logs.py $(LAYOUT_DIR) || status=1; \
+	exit $$status
+
+# Each case must fail on the check named after its colon. An SDC case is read
+# with the placed block as it is, and a Tcl case saves a damaged copy of it.
+check-flow-cases: $(LAYOUT_DIR)/5_place.odb flow/checks.tcl scripts/check_flow_logs.py
+	status=0; \
+	for entry in $(FLOW_CASES); do \
+	  file=$${entry%%:*}; check=$${entry#*:}; folder=$(abspath $(CHECKS_DIR))/flow_cases/$${file%.*}; \
+	  rm -rf $$folder; mkdir -p $$folder; sdc=$(abspath $(SYNTH_SDC)); \
+	  case $$file in \
+	    *.sdc) ln -s $(abspath $(LAYOUT_DIR))/5_place.odb $$folder/5_place.odb; sdc=$(CURDIR)/tests/cases/flow/$$file ;; \
+	    *.tcl) $(call run_layout_script,tests/cases/flow/$$file,$$folder/damage.log,LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) CASE_DIR=$$folder) \
+	           || { echo "FAIL  $$file could not be applied (see $$folder/damage.log)"; status=1; continue; } ;; \
+	  esac; \
+	  $(call run_layout_check,$$folder,$$sdc,$$folder/checks.log); \
+	  python3 scripts/check_flow_logs.py $$folder --stages checks > $$folder/logs.txt; \
+	  found=$$(grep -h "^FAIL  $$check " $$folder/checks.log $$folder/logs.txt | head -1); \
+	  if [ -n "$$found" ]; then echo "PASS  $$file fails as it must: $$found"; \
+	  else echo "FAIL  $$file passed the $$check check (see $$folder)"; status=1; fi; \
+	done; \
+	exit $$status
+
+early-placed: $(LAYOUT_DIR)/5_place.odb
+	signoff run signoff/dcf.toml --early $(LAYOUT_DIR)/5_place.def
