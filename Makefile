@@ -319,3 +319,122 @@ check-flow-cases: $(LAYOUT_DIR)/5_place.odb flow/checks.tcl scripts/check_flow_l
 
 early-placed: $(LAYOUT_DIR)/5_place.odb
 	signoff run signoff/dcf.toml --early $(LAYOUT_DIR)/5_place.def
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+KIT_VERILOG    := $(KIT_REF)/sky130_fd_sc_hd/verilog
+KIT_MODELS     := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+                  $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/verilog/$(macro).v)
+ROUTED_DEF     ?= $(LAYOUT_DIR)/final.def
+ROUTED_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_NETLIST   ?= $(ROUTED_NETLIST)
+SCAN_REPORT    := $(LAYOUT_DIR)/reports/scan_chains.txt
+SCAN_SEED      ?= 1
+SCAN_DIR       := $(CHECKS_DIR)/scan
+RESET_DIR      := $(CHECKS_DIR)/reset
+OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed
+
+.PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases
+
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
+
+# Registers get a unit clock-to-output delay in the kit's models, so no bit
+# races through two registers on one edge behind the clock tree's buffers.
+# $(call scan_shift,netlist,folder)
+define scan_shift
+mkdir -p $(2); \
+status=0; \
+python3 scripts/scan_chains.py $(1) --report $(SCAN_REPORT) --plusargs $(2)/chains.f || status=1; \
+if [ -s $(2)/chains.f ]; then \
+  { echo -DFUNCTIONAL; echo '-DUNIT_DELAY=#1'; cat $(2)/chains.f; echo +seed=$(SCAN_SEED); \
+    for file in $(KIT_MODELS) $(1) tb/scan/dcf_scan_tb.sv; do echo $$file; done; } > $(2)/bench.f; \
+  $(call run_simulation,dcf_scan_tb,$(2)/bench.f,$(2)/shift.log) || status=1; \
+  grep -E '^(PASS|FAIL)  |^scan shift' $(2)/shift.log || { echo "FAIL  scan shift: no result in $(2)/shift.log"; status=1; }; \
+else \
+  echo "FAIL  scan shift: no chain lengths to shift with"; status=1; \
+fi; \
+exit $$status
+endef
+
+# $(call reset_check,rtl_files,folder)
+define reset_check
+mkdir -p $(2); \
+status=0; \
+{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
+  for file in $(KIT_MODELS) $(1) tb/reset/dcf_reset_tb.sv; do echo $$file; done; } > $(2)/bench.f; \
+$(call run_simulation,dcf_reset_tb,$(2)/bench.f,$(2)/reset.log) || status=1; \
+grep -E '^(PASS|FAIL)  |^four-state|^note' $(2)/reset.log || { echo "FAIL  four-state reset check: no result in $(2)/reset.log"; status=1; }; \
+exit $$status
+endef
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks: PASS"; else echo "own checks: FAIL:$$failed"; fi; \
+	exit $$status
+
+own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-hold-cases check-cell-list-cases
+
+check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))))
+
+# each damaged netlist must fail the trace or the shift
+check-scan-cases: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
+	status=0; \
+	for case in tests/cases/scan/skip_register.py tests/cases/scan/enable_low.py; do \
+	  folder=$(SCAN_DIR)/cases/$$(basename $$case .py); mkdir -p $$folder; \
+	  python3 $$case $(SCAN_NETLIST) $$folder/netlist.v || { echo "FAIL  $$case could not be applied"; status=1; continue; }; \
+	  if ( $(call scan_shift,$$folder/netlist.v,$$folder) ) > $$folder/check.txt 2>&1; then \
+	    echo "FAIL  $$case passed the scan check (see $$folder/check.txt)"; status=1; \
+	  else \
+	    echo "PASS  $$case fails as it must: $$(grep -h '^FAIL' $$folder/check.txt | head -1)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+check-reset-x: $(RTL_FILES) tb/reset/dcf_reset_tb.sv
+	$(call reset_check,$(RTL_FILES),$(RESET_DIR)/rtl)
+
+# each sed script edits the RTL file of its name, and the copy must fail
+check-reset-x-case: $(RTL_FILES) tb/reset/dcf_reset_tb.sv
+	status=0; \
+	for case in tests/cases/reset_x/*.sed; do \
+	  name=$$(basename $$case .sed); folder=$(RESET_DIR)/cases/$$name; mkdir -p $$folder; \
+	  sed -f $$case rtl/$$name.sv > $$folder/$$name.sv; \
+	  if cmp -s rtl/$$name.sv $$folder/$$name.sv; then echo "FAIL  $$case changed nothing"; status=1; continue; fi; \
+	  files=$$(echo $(RTL_FILES) | sed "s|rtl/$$name.sv|$$folder/$$name.sv|"); \
+	  if ( $(call reset_check,$$files,$$folder) ) > $$folder/check.txt 2>&1; then \
+	    echo "FAIL  $$case passed the four-state reset check (see $$folder/check.txt)"; status=1; \
+	  else \
+	    echo "PASS  $$case fails as it must: $$(grep -h '^FAIL' $$folder/check.txt | head -1)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+check-hold: $(ROUTED_DEF) scripts/check_hold_buffers.py
+	python3 scripts/check_hold_buffers.py $(ROUTED_DEF)
+
+# the good case must pass and the others fail
+check-hold-cases: scripts/check_hold_buffers.py
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	python3 scripts/check_hold_buffers.py tests/cases/hold/good.def || status=1; \
+	for case in tests/cases/hold/over.def tests/cases/hold/delay.def; do \
+	  if python3 scripts/check_hold_buffers.py $$case > $(CHECKS_DIR)/hold_case.txt; then \
+	    echo "FAIL  $$case passed the hold-buffer check"; status=1; \
+	  else \
+	    echo "PASS  $$case fails as it must: $$(grep -h '^FAIL' $(CHECKS_DIR)/hold_case.txt | head -1)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
+	status=0; \
+	for design in $(ROUTED_DEF) $(ROUTED_NETLIST); do \
+	  python3 scripts/check_cell_list.py $$design --approved $(CELLS_DIR)/approved.txt --macro 'sky130_sram_*' || status=1; \
+	done; \
+	exit $$status
