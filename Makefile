@@ -438,3 +438,33 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 	  python3 scripts/check_cell_list.py $$design --approved $(CELLS_DIR)/approved.txt --macro 'sky130_sram_*' || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Mutants join the sign-off part once the bench passes.
+CI_SIGNOFF := lock,design,bench,mutants
+CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
+              check-floorplan check-floorplan-case check-cell-list-cases
+
+.PHONY: ci ci-signoff ci-flow
+
+# Every part runs even when one before it failed, and the wall time of each
+# is listed at the end.
+ci:
+	mkdir -p $(CHECKS_DIR)/ci
+	rm -f $(CHECKS_DIR)/ci/parts.txt
+	status=0; \
+	for part in $(CI_PARTS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
+	  printf '%s  %-24s %5d s\n' $$result $$part $$(( $$(date +%s) - start )) >> $(CHECKS_DIR)/ci/parts.txt; \
+	done; \
+	cat $(CHECKS_DIR)/ci/parts.txt; \
+	exit $$status
+
+ci-signoff:
+	signoff run signoff/dcf.toml --only $(CI_SIGNOFF) -j $(THREADS)
+
+ci-flow: cells kit-views synth floorplan place
