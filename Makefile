@@ -170,7 +170,8 @@ LAYOUT_DIR     := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/dcf.v
 LAYOUT_ENV      = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
                   LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)
-LAYOUT_INPUTS  := flow/settings.tcl flow/common.tcl constraints/dcf_flow.sdc constraints/dcf_common.sdc \
+LAYOUT_INPUTS  := flow/settings.tcl flow/common.tcl constraints/dcf_flow.sdc constraints/dcf_shift.sdc \
+                  constraints/dcf_common.sdc \
                   $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) $(MACRO_LEF_COPIES)
 
 include tools/layout.mk

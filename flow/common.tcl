@@ -12,8 +12,8 @@ proc require_file {path} {
   }
 }
 
-proc load_libraries {{corners single}} {
-  global tech_lef cell_lef sram_lefs slow_lib fast_lib sram_libs thread_count
+proc load_libraries {{scenes single}} {
+  global tech_lef cell_lef sram_lefs slow_lib fast_lib sram_libs thread_count timing_scenes
   foreach path [concat [list $tech_lef $cell_lef $slow_lib $fast_lib] $sram_lefs $sram_libs] {
     require_file $path
   }
@@ -22,22 +22,14 @@ proc load_libraries {{corners single}} {
   foreach lef $sram_lefs {
     read_lef $lef
   }
-
-  # The SRAMs have a typical view only, which serves both corners.
-  if {$corners eq "slow_fast"} {
-    define_corners slow fast
-    read_liberty -corner slow $slow_lib
-    read_liberty -corner fast $fast_lib
-    foreach lib $sram_libs {
-      read_liberty -corner slow $lib
-      read_liberty -corner fast $lib
-    }
-  } else {
-    read_liberty $slow_lib
-    foreach lib $sram_libs {
-      read_liberty $lib
-    }
+  read_liberty $slow_lib
+  if {$scenes eq "modes_corners"} {
+    read_liberty $fast_lib
   }
+  foreach lib $sram_libs {
+    read_liberty $lib
+  }
+  set timing_scenes $scenes
   set_thread_count $thread_count
 }
 
@@ -83,17 +75,35 @@ proc find_site {name} {
   exit 1
 }
 
+# From the clock tree on, every step times four scenes: the flow's functional
+# constraints and the sign-off shift constraints, each at the slow and the
+# fast corner. Shift times both clocks as one, so only there do paths between
+# the clocks get hold checks. The SRAMs have a typical view only, which
+# serves both corners.
 proc load_timing {} {
-  global sdc_file platform_dir
+  global sdc_file shift_sdc_file platform_dir timing_scenes slow_lib fast_lib sram_libs
   require_file $sdc_file
-  read_sdc $sdc_file
+  if {$timing_scenes ne "modes_corners"} {
+    read_sdc $sdc_file
+  } else {
+    require_file $shift_sdc_file
+    read_sdc -mode func $sdc_file
+    read_sdc -mode shift $shift_sdc_file
+    if {[llength [info globals scenes_defined]] == 0} {
+      foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty [concat [list $slow_lib] $sram_libs]
+        define_scene ${mode}_fast -mode $mode -liberty [concat [list $fast_lib] $sram_libs]
+      }
+      set ::scenes_defined 1
+    }
+  }
   source $platform_dir/setRC.tcl
 }
 
-proc load_stage {stage {corners single}} {
+proc load_stage {stage {scenes single}} {
   global layout_dir
   require_file $layout_dir/$stage.odb
-  load_libraries $corners
+  load_libraries $scenes
   read_db $layout_dir/$stage.odb
   apply_dont_use
 }
@@ -129,22 +139,22 @@ proc report_hold_buffers {} {
     $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 }
 
-# Slack of each path group at both corners, and the worst paths in files
+# Slack of each path group in every scene, and the worst paths in files
 proc report_stage_timing {stage} {
   global report_dir
-  foreach corner {slow fast} {
-    puts "$stage: setup at the $corner corner"
-    report_checks -path_delay max -corner $corner -format slack_only
-    puts "$stage: hold at the $corner corner"
-    report_checks -path_delay min -corner $corner -format slack_only
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts "$stage: setup in $scene"
+    report_checks -path_delay max -scene $scene -format slack_only
+    puts "$stage: hold in $scene"
+    report_checks -path_delay min -scene $scene -format slack_only
   }
   report_tns -max
   report_tns -min
-  report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew capacitance fanout} \
+  report_checks -path_delay max -group_path_count 10 -scene func_slow -fields {slew capacitance fanout} \
     -digits 3 > $report_dir/${stage}_setup.txt
-  report_checks -path_delay max -format end -group_path_count 40 -corner slow > $report_dir/${stage}_setup_ends.txt
-  report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > $report_dir/${stage}_hold_fast.txt
-  report_checks -path_delay min -group_path_count 10 -corner slow -digits 3 > $report_dir/${stage}_hold_slow.txt
+  report_checks -path_delay max -format end -group_path_count 40 -scene func_slow > $report_dir/${stage}_setup_ends.txt
+  report_checks -path_delay min -group_path_count 10 -scene func_fast -digits 3 > $report_dir/${stage}_hold_fast.txt
+  report_checks -path_delay min -group_path_count 10 -scene shift_slow -digits 3 > $report_dir/${stage}_hold_shift.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.txt
   report_design_area
   report_hold_buffers

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_place slow_fast
+load_stage 5_place modes_corners
 load_timing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
   -clock $clock_layer_min-$clock_layer_max
@@ -157,9 +157,9 @@ set ::clock_tree_built 1
 load_timing
 estimate_parasitics -placement
 
-report_clock_skew -corner slow > $report_dir/cts_skew.txt
-report_clock_skew -corner fast >> $report_dir/cts_skew.txt
-report_checks -path_delay min -group_path_count 5 -corner fast -digits 3 > $report_dir/cts_hold_before.txt
+report_clock_skew -scene func_slow > $report_dir/cts_skew.txt
+report_clock_skew -scene func_fast >> $report_dir/cts_skew.txt
+report_checks -path_delay min -group_path_count 5 -scene shift_slow -digits 3 > $report_dir/cts_hold_before.txt
 
 # ============================================================================
 # Timing and hold repair

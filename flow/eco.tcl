@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 8_drt slow_fast
+load_stage 8_drt modes_corners
 set ::clock_tree_built 1
 load_timing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \

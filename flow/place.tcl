@@ -21,11 +21,14 @@ global_placement -timing_driven -skip_initial_place \
 # Design repair
 # ============================================================================
 
-# A fanout bound on the scan_en port starts its buffer tree, and the slew
-# and load limits shape the levels below. The same bound on the whole design
-# put 1,700 small fanout buffers on data nets and cost the combiner path.
+# Every port that switches gets a buffer of its own, so that the port sees
+# one known cell. A fanout bound on the scan_en port starts its buffer tree,
+# and the slew and load limits shape the levels below. The same bound on the
+# whole design put 1,700 small fanout buffers on data nets and cost the
+# combiner path.
 set_max_fanout $scan_enable_max_fanout [get_ports $scan_enable_port]
 estimate_parasitics -placement
+buffer_ports
 repair_design
 
 # ============================================================================

@@ -19,6 +19,7 @@ set project_root  [file normalize [file join [file dirname [info script]] ..]]
 set layout_dir    [file normalize [setting_from_env LAYOUT_DIR $project_root/build/layout]]
 set netlist_file  [setting_from_env NETLIST       $project_root/build/synth/dcf.v]
 set sdc_file      [setting_from_env LAYOUT_SDC    $project_root/constraints/dcf_flow.sdc]
+set shift_sdc_file [setting_from_env LAYOUT_SHIFT_SDC $project_root/constraints/dcf_shift.sdc]
 set dont_use_file [setting_from_env DONT_USE_FILE $project_root/build/cells/dont_use.txt]
 set thread_count  [setting_from_env THREADS       4]
 set report_dir    $layout_dir/reports
