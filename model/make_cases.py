@@ -57,9 +57,25 @@ SAMPLE_RESET_CYCLES  = 12
 DRAIN_SLOTS          = 48
 RESUME_SLOTS         = 8
 
+# reset_core runs its first frame at a threshold other than the reset value,
+# so that the register reads after the core reset tell the two apart
+EARLY_THRESHOLD = 80
+
 NEVER_EVENTS = ((1 << config_model.EV_FIFO_OVERFLOW_A) | (1 << config_model.EV_FIFO_OVERFLOW_B)
                 | (1 << config_model.EV_FFT_OVERRUN) | (1 << config_model.EV_TAG_OVERFLOW)
                 | (1 << config_model.EV_CFG_REFUSED) | (1 << config_model.EV_BAD_PACKET))
+
+RESET_VALUES = {
+    config_model.ADDR_MODE: config_model.mode_word(config_model.DEFAULT_FFT_SIZE, config_model.DEFAULT_GUARD,
+                                                   config_model.DEFAULT_PILOT),
+    config_model.ADDR_SYMBOLS: config_model.DEFAULT_SYMBOLS,
+    config_model.ADDR_THRESHOLD: config_model.DEFAULT_THRESHOLD,
+    config_model.ADDR_APPLIED_MODE: config_model.mode_word(config_model.DEFAULT_FFT_SIZE, config_model.DEFAULT_GUARD,
+                                                           config_model.DEFAULT_PILOT)
+    | (config_model.DEFAULT_GENERATION << 15),
+    config_model.ADDR_APPLIED_SYMBOLS: config_model.DEFAULT_SYMBOLS,
+    config_model.ADDR_STATUS: 0,
+}
 
 MODEL_EVENTS = ((1 << config_model.EV_P1_FOUND_A) | (1 << config_model.EV_P1_FOUND_B)
                 | (1 << config_model.EV_BRANCH_MISSING) | (1 << config_model.EV_VOID_SYMBOL)
@@ -110,6 +126,8 @@ class Case:
     exact_symbols: int = 0
     residual_from: int = 0
     register_checks: bool = False
+    reset_reads: bool = False
+    threshold: int = front_end_model.P1_THRESHOLD_DEFAULT
 
 
 def frame_config(spec, threshold=front_end_model.P1_THRESHOLD_DEFAULT):
@@ -179,11 +197,13 @@ def case_list():
         Case("capacity", "1K GI 1/4 PP1, samples every 8 core cycles",
              [lead(capacity), frame(capacity, 2.0), lead(capacity, TAIL)], standard_channels(),
              sample_ps=CAPACITY_PS, seed=12),
-        Case("reset_core", "1K GI 1/8 PP2, core reset in the second symbol, then a 4K GI 1/32 PP4 frame",
+        Case("reset_core", "1K GI 1/8 PP2 at threshold 80, core reset in the second symbol, then a 4K GI 1/32 "
+             "PP4 frame",
              [lead(core), frame(core, 1.5), lead(restart, RESTART_LEAD), frame(restart, 1.0),
               lead(restart, TAIL)],
              standard_channels(),
-             actions=[Action(2, EVENT_RESET_CORE, CORE_RESET_CYCLES)], seed=13),
+             actions=[Action(2, EVENT_RESET_CORE, CORE_RESET_CYCLES)], reset_reads=True,
+             threshold=EARLY_THRESHOLD, seed=13),
         Case("reset_sample", "1K GI 1/8 PP3, sample reset in the second symbol, then a new frame",
              [lead(sample), frame(sample, 1.5), lead(sample, RESTART_LEAD), frame(sample, 1.0),
               lead(sample, TAIL)],
@@ -268,9 +288,15 @@ class Registers:
         self.applied_count = 0
 
     def write(self, words):
-        for position in range(0, len(words), 2):
+        position = 0
+        while position < len(words):
+            opcode = words[position] >> 12
             address = (words[position] >> 8) & 0xF
+            if opcode != config_model.OP_WRITE:
+                position += 1
+                continue
             value = words[position + 1]
+            position += 2
             if address == config_model.ADDR_MODE:
                 size, guard, pilot = config_model.split_mode(value)
                 self.pending.update(fft_size=size, guard=guard, pilot=pilot)
@@ -434,9 +460,18 @@ def run_case(case):
     rng = np.random.default_rng(case.seed)
     stimulus = build_stimulus(case, rng)
     first = case.pieces[1].spec if case.pieces[0].kind == "filler" else case.pieces[0].spec
-    words = frame_config(first)
+    words = frame_config(first, threshold=case.threshold)
 
-    events = [(0, EVENT_CFG_WORD, word) for word in words]
+    # every register read back at its reset value before the first write after each core reset
+    reset_words = []
+    reset_reads = []
+    if case.reset_reads:
+        for address in config_model.READABLE:
+            reset_words += config_model.read_packet(address)
+            reset_reads.append((address, RESET_VALUES[address]))
+
+    events = [(0, EVENT_CFG_WORD, word) for word in reset_words + words]
+    early_reads = list(reset_reads)
     for piece, update in case.configs.items():
         start = stimulus.piece_start[piece]
         middle = stimulus.piece_start[piece - 1] + (start - stimulus.piece_start[piece - 1]) // 2
@@ -445,7 +480,9 @@ def run_case(case):
         index = stimulus.piece_start[action.piece]
         events.append((index, action.code, action.argument))
         if action.code == EVENT_RESET_CORE:
-            events += [(index, EVENT_CFG_WORD, word) for word in frame_config(case.pieces[action.piece + 1].spec)]
+            events += [(index, EVENT_CFG_WORD, word)
+                       for word in reset_words + frame_config(case.pieces[action.piece + 1].spec)]
+            early_reads += reset_reads
             events.append((index, EVENT_PAUSE, RESUME_SLOTS))
     events.sort(key=lambda item: item[0])
 
@@ -485,6 +522,8 @@ def run_case(case):
     if case.register_checks:
         words += config_model.write_packet(config_model.ADDR_MODE, config_model.mode_word(
             config_model.FFT_8K, config_model.GI_1_8, config_model.PP1))
+        words += config_model.write_packet(config_model.ADDR_MODE, config_model.mode_word(
+            config_model.FFT_8K, 7, config_model.PP2))
         words += config_model.write_packet(config_model.ADDR_SYMBOLS, 0)
         words += config_model.write_packet(config_model.ADDR_APPLIED_MODE, 0x1234)
         addresses = list(config_model.READABLE)
@@ -499,7 +538,7 @@ def run_case(case):
         config_model.ADDR_APPLIED_SYMBOLS: last.applied["data_symbols"],
         config_model.ADDR_STATUS: 0,
     }
-    reads = [(address, values[address]) for address in addresses]
+    reads = early_reads + [(address, values[address]) for address in addresses]
     for address in addresses:
         words += config_model.read_packet(address)
     events += [(len(stimulus.samples), EVENT_CFG_WORD, word) for word in words]
@@ -652,7 +691,7 @@ def write_case(result, directory):
         (16, int(round(result.residual_bound * 1e6)), "residual bound, 1e-6 carrier"),
         (17, result.accepts, "event packets with P1 accepted"),
         (18, result.applied, "event packets with a configuration applied"),
-        (19, len(read_words), "register reads at the end"),
+        (19, len(read_words), "register reads"),
     ]
     for number, (pairs, symbols, demap, cells) in enumerate(segment_info):
         base = 32 + 4 * number
