@@ -64,7 +64,8 @@
    "tests/cases/offset",
    "tests/cases/band_edge",
    "tests/cases/p1_exact",
-   "tests/cases/cfo_residual"
+   "tests/cases/cfo_residual",
+   "tests/cases/early_b"
   ],
   "seconds": 34,
   "timescale": "1ns/1ps",
@@ -79,7 +80,8 @@
    "+test=offset",
    "+test=band_edge",
    "+test=p1_exact",
-   "+test=cfo_residual"
+   "+test=cfo_residual",
+   "+test=early_b"
   ]
  },
  "spec": "doc/specification.rst",

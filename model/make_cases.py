@@ -51,19 +51,27 @@ EVENT_CFG_WORD     = 1
 EVENT_RESET_CORE   = 2
 EVENT_RESET_SAMPLE = 3
 EVENT_PAUSE        = 4
+EVENT_BURST        = 5
 
 CORE_RESET_CYCLES    = 24
 SAMPLE_RESET_CYCLES  = 12
 DRAIN_SLOTS          = 48
 RESUME_SLOTS         = 8
+BURST_EDGES          = 32
 
 # reset_core runs its first frame at a threshold other than the reset value,
 # so that the register reads after the core reset tell the two apart
 EARLY_THRESHOLD = 80
 
+# early_b takes its cells at this gain, so that strong P2 pilots saturate the estimate
+STRONG_CELL_GAIN = 2.0
+
 NEVER_EVENTS = ((1 << config_model.EV_FIFO_OVERFLOW_A) | (1 << config_model.EV_FIFO_OVERFLOW_B)
                 | (1 << config_model.EV_FFT_OVERRUN) | (1 << config_model.EV_TAG_OVERFLOW)
                 | (1 << config_model.EV_CFG_REFUSED) | (1 << config_model.EV_BAD_PACKET))
+
+OVERFLOW_EVENTS = (1 << config_model.EV_FIFO_OVERFLOW_A) | (1 << config_model.EV_FIFO_OVERFLOW_B)
+OVERFLOW_STATUS = (1 << 7) | (1 << 8)
 
 RESET_VALUES = {
     config_model.ADDR_MODE: config_model.mode_word(config_model.DEFAULT_FFT_SIZE, config_model.DEFAULT_GUARD,
@@ -128,6 +136,7 @@ class Case:
     register_checks: bool = False
     reset_reads: bool = False
     threshold: int = front_end_model.P1_THRESHOLD_DEFAULT
+    cell_gain: float = CELL_GAIN
 
 
 def frame_config(spec, threshold=front_end_model.P1_THRESHOLD_DEFAULT):
@@ -175,6 +184,7 @@ def case_list():
     edge = spec(2048, GI_1_8, 2, 1)
     exact = spec(1024, GI_1_16, 5, 4)
     residual = spec(1024, GI_1_8, 3, 12)
+    early = spec(1024, GI_1_8, 2, 4)
 
     faded_a, faded_b = standard_channels()
     faded_b.gain_db = -15.0
@@ -187,6 +197,12 @@ def case_list():
     stepped[0].step_at = step_at
     stepped[1].step = -0.08 / residual.fft_size
     stepped[1].step_at = step_at + stepped[1].delay
+
+    # branch b leads, and branch a turns the other way, so its phase step is negative
+    late_a = test_signal.Channel(gain_db=0.0, delay=57, echoes=[(4, 0.2 * np.exp(0.9j))],
+                                 offset=-0.23 / 1024, phase=3.1, noise_db=-30.0)
+    early_b = test_signal.Channel(gain_db=0.0, delay=0, echoes=[(6, 0.25 * np.exp(-1.4j))],
+                                  offset=0.16 / 1024, phase=4.2, noise_db=-30.0)
 
     clean_a = test_signal.Channel(offset=0.17 / 1024, phase=0.4, noise_db=-60.0)
     clean_b = test_signal.Channel(gain_db=-1.0, delay=9, offset=-0.08 / 1024, phase=2.2, noise_db=-60.0)
@@ -228,6 +244,10 @@ def case_list():
         Case("cfo_residual", "1K GI 1/8 PP3, offsets of 0.37 and -0.29 carrier, steps after P2 symbol 0",
              [lead(residual), frame(residual, 10.0), lead(residual, TAIL)], stepped,
              reference=True, residual_from=6, seed=22),
+        Case("early_b", "1K GI 1/8 PP2, branch a 57 samples behind branch b with a negative offset, cells at "
+             "four times the usual scale, then a sample burst",
+             [lead(early), frame(early, 1.0), lead(early, TAIL)], (late_a, early_b),
+             actions=[Action(3, EVENT_BURST, BURST_EDGES)], cell_gain=STRONG_CELL_GAIN, seed=23),
     ]
 
 
@@ -384,14 +404,14 @@ class Composition:
         self.collect(self.framing.sample_reset())
 
 
-def symbol_cells(pairs, fft_size_code):
+def symbol_cells(pairs, fft_size_code, gain):
     size = framing_model.fft_length(fft_size_code)
     carriers = cell_model.KMAX[fft_size_code] + 1
     data = np.array(pairs, dtype=np.int64)
     bins = test_signal.carrier_bins(size, carriers)
     cells = []
     for column in (0, 2):
-        spectrum = np.fft.fft(data[:, column] + 1j * data[:, column + 1]) / np.sqrt(size) * CELL_GAIN
+        spectrum = np.fft.fft(data[:, column] + 1j * data[:, column + 1]) / np.sqrt(size) * gain
         chosen = spectrum[bins]
         cells.append(np.stack([np.clip(np.round(chosen.real), -CELL_LIMIT - 1, CELL_LIMIT),
                                np.clip(np.round(chosen.imag), -CELL_LIMIT - 1, CELL_LIMIT)],
@@ -407,7 +427,7 @@ class Segment:
     demap: list
 
 
-def split_symbols(composition):
+def split_symbols(composition, gain):
     """Pairs grouped by symbol, with the cells and demapper cells of each."""
     path = cell_model.CellPath(top_taps())
     symbols = []
@@ -425,7 +445,7 @@ def split_symbols(composition):
         tag = dict(composition.tags[number])
         if number == composition.padded:
             tag["kind"] = cell_model.SYM_VOID
-        cells_a, cells_b = symbol_cells([pair[:4] for pair in block], cfg["fft_size"])
+        cells_a, cells_b = symbol_cells([pair[:4] for pair in block], cfg["fft_size"], gain)
         outputs = path.symbol(tag, cfg, cells_a, cells_b)
         symbols.append((size, len(cells_a), len(outputs) == 0))
         cells.extend(zip(cells_a.tolist(), cells_b.tolist()))
@@ -513,9 +533,10 @@ def run_case(case):
         if index < len(stimulus.samples) and index not in lost:
             compositions[-1].push(stimulus.samples[index])
 
-    segments = [split_symbols(composition) for composition in compositions]
+    segments = [split_symbols(composition, case.cell_gain) for composition in compositions]
 
     # end-of-run register reads, after refused and bad packets where the case asks
+    burst = any(action.code == EVENT_BURST for action in case.actions)
     last = compositions[-1].registers
     words = []
     addresses = [config_model.ADDR_APPLIED_MODE, config_model.ADDR_STATUS]
@@ -536,7 +557,7 @@ def run_case(case):
                                                                last.applied["pilot"])
         | (last.applied["generation"] << 15),
         config_model.ADDR_APPLIED_SYMBOLS: last.applied["data_symbols"],
-        config_model.ADDR_STATUS: 0,
+        config_model.ADDR_STATUS: OVERFLOW_STATUS if burst else 0,
     }
     reads = early_reads + [(address, values[address]) for address in addresses]
     for address in addresses:
@@ -552,6 +573,9 @@ def run_case(case):
         packet_events = (1 << config_model.EV_CFG_REFUSED) | (1 << config_model.EV_BAD_PACKET)
         seen |= packet_events
         never &= ~packet_events
+    if burst:
+        seen |= OVERFLOW_EVENTS
+        never &= ~OVERFLOW_EVENTS
     if len(compositions) > 1:
         # cells in return across a core reset may or may not start a symbol
         never &= ~(1 << config_model.EV_TAG_MISSING)

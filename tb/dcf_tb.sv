@@ -55,6 +55,7 @@ module dcf_tb;
   localparam int EVENT_RESET_CORE   = 2;
   localparam int EVENT_RESET_SAMPLE = 3;
   localparam int EVENT_PAUSE        = 4;
+  localparam int EVENT_BURST        = 5;
 
   localparam int FORMAT_VERSION  = 1;
   localparam int ENGINE_DELAY    = 64;
@@ -398,6 +399,22 @@ module dcf_tb;
     repeat (3) @(posedge clk_sample);
   endtask
 
+  task automatic offer_burst(input int edges);
+    // a sample on every edge, four times the line rate, to overflow both FIFOs
+    for (int edge_index = 0; edge_index < edges; edge_index++) begin
+      @(posedge clk_sample);
+      smp_a_i     <= 12'($urandom);
+      smp_a_q     <= 12'($urandom);
+      smp_b_i     <= 12'($urandom);
+      smp_b_q     <= 12'($urandom);
+      smp_a_valid <= 1'b1;
+      smp_b_valid <= 1'b1;
+    end
+    @(posedge clk_sample);
+    smp_a_valid <= 1'b0;
+    smp_b_valid <= 1'b0;
+  endtask
+
   task automatic run_events(input int index);
     logic [63:0] event_word;
     int          code;
@@ -413,6 +430,7 @@ module dcf_tb;
         EVENT_RESET_CORE: reset_core(argument);
         EVENT_RESET_SAMPLE: reset_sample(argument);
         EVENT_PAUSE: repeat (argument) offer_slot(1'b0, '0);
+        EVENT_BURST: offer_burst(argument);
         default: fail($sformatf("event %0d: unknown code %0d", next_event - 1, code));
       endcase
     end
