@@ -106,10 +106,32 @@ proc tree_leaf_nets {root} {
   return $leaves
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the net
-# one level above the nearest register leaf, so that it sees about the leaf
-# latency with a sharp edge in spite of the wire across the channel.
+# Net some levels up the tree from a leaf net, and the location of its driver,
+# or an empty list where the tree ends sooner.
+proc tree_ancestor {leaf levels} {
+  set net $leaf
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "" || ![is_clock_buffer $driver]} {
+      return {}
+    }
+    set net [pin_net $driver INPUT]
+  }
+  set driver [net_driver_inst $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  return [list $net [$driver getLocation]]
+}
+
+# Each SRAM clock pin gets a chain of clock buffers from a net of the register
+# tree near it. The chain replaces as many levels of the tree as it has
+# buffers, so the pin sees about the latency of the nearest leaf, and its
+# buffers stand at most $sram_clock_spacing um apart, so that no tree net
+# drives the wire across the channel. The chain starts at the lowest level
+# from which that spacing is met.
 set dbu [$block getDefUnits]
+set spacing [expr {$sram_clock_spacing * $dbu}]
 set leaves_of [dict create]
 set sram_buffer_count 0
 foreach entry $sram_clock_pins {
@@ -133,16 +155,43 @@ foreach entry $sram_clock_pins {
       set best_distance $distance
     }
   }
-  set parent [pin_net [net_driver_inst $best] INPUT]
-  $iterm connect $parent
+
+  set source {}
+  for {set levels 1} {$levels <= $sram_clock_levels} {incr levels} {
+    set ancestor [tree_ancestor $best $levels]
+    if {$ancestor eq ""} {
+      break
+    }
+    lassign $ancestor net location
+    lassign $location start_x start_y
+    set length [expr {abs($start_x - $x) + abs($start_y - $y)}]
+    set source [list $net $start_x $start_y $levels]
+    if {$length <= $levels * $spacing} {
+      break
+    }
+  }
+  if {$source eq ""} {
+    puts stderr "ERROR: no tree net above [$best getName] for [[$iterm getInst] getName]"
+    exit 1
+  }
+  lassign $source net start_x start_y levels
+  $iterm connect $net
+
+  # buffers from the pin back toward the source, each driving the one before
   set pin  [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set name [string map {/ _} $pin]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
-  incr sram_buffer_count
-  puts [format "sram clock %s from %s, its leaf driver %.1f um away" $pin [$parent getName] \
-    [expr {double($best_distance) / $dbu}]]
+  set load [get_pins $pin]
+  for {set step $levels} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / $levels}]
+    set location [list [expr {($start_x + ($x - $start_x) * $share) / $dbu}] \
+                       [expr {($start_y + ($y - $start_y) * $share) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load -location $location \
+      -buffer_name clkbuf_sram_${name}_$step -net_name clknet_sram_${name}_$step]
+    set load [get_pins [get_full_name $buffer]/A]
+    incr sram_buffer_count
+  }
+  puts [format "sram clock %s: %d buffers from %s, %.1f um" $pin $levels [$net getName] \
+    [expr {double(abs($start_x - $x) + abs($start_y - $y)) / $dbu}]]
 }
 detailed_placement
 puts "sram clock pins: $sram_buffer_count buffers on the register tree"

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set stage    [setting_from_env PICTURE_STAGE 5_place]
 set picture  [setting_from_env PICTURE_FILE $layout_dir/$stage.png]
+set width    [setting_from_env PICTURE_WIDTH 1200]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -33,5 +34,5 @@ if {$stage in {8_drt final}} {
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 1200 $picture
+save_image -area $area -width $width $picture
 puts "picture $picture"

@@ -130,6 +130,8 @@ set clock_cluster_size     24
 set clock_cluster_diameter 150
 set sram_clock_pin_names   {clk0 clk1}
 set sram_clock_buffer      sky130_fd_sc_hd__clkbuf_8
+set sram_clock_spacing     300
+set sram_clock_levels      6
 set cts_setup_margin       0.05
 set cts_hold_margin        0.1
 set hold_buffer_percent    8
