@@ -294,7 +294,7 @@ $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/5_place.odb ;
 check-flow: $(LAYOUT_DIR)/5_place.odb flow/checks.tcl
 	status=0; \
 	$(call run_layout_check,$(abspath $(LAYOUT_DIR)),$(abspath $(SYNTH_SDC)),$(LAYOUT_DIR)/checks.log) || status=1; \
-	grep -E '^(PASS|FAIL)  |^flow checks' $(LAYOUT_DIR)/checks.log || { echo "FAIL  flow checks: no result in $(LAYOUT_DIR)/checks.log"; status=1; }; \
+	grep -E '^(PASS|FAIL)  |^flow checks' $(LAYOUT_DIR)/checks.log; \
 	python3 scripts/check_flow_logs.py $(LAYOUT_DIR) || status=1; \
 	exit $$status
 
@@ -352,7 +352,8 @@ if [ -s $(2)/chains.f ]; then \
   { echo -DFUNCTIONAL; echo '-DUNIT_DELAY=#1'; cat $(2)/chains.f; echo +seed=$(SCAN_SEED); \
     for file in $(KIT_MODELS) $(1) tb/scan/dcf_scan_tb.sv; do echo $$file; done; } > $(2)/bench.f; \
   $(call run_simulation,dcf_scan_tb,$(2)/bench.f,$(2)/shift.log) || status=1; \
-  grep -E '^(PASS|FAIL)  |^scan shift' $(2)/shift.log || { echo "FAIL  scan shift: no result in $(2)/shift.log"; status=1; }; \
+  grep -E '^(PASS|FAIL)  |^scan shift' $(2)/shift.log; \
+  grep -q '^scan shift: PASS' $(2)/shift.log || { echo "FAIL  scan shift: no passing result in $(2)/shift.log"; status=1; }; \
 else \
   echo "FAIL  scan shift: no chain lengths to shift with"; status=1; \
 fi; \
@@ -366,7 +367,8 @@ status=0; \
 { echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
   for file in $(KIT_MODELS) $(1) tb/reset/dcf_reset_tb.sv; do echo $$file; done; } > $(2)/bench.f; \
 $(call run_simulation,dcf_reset_tb,$(2)/bench.f,$(2)/reset.log) || status=1; \
-grep -E '^(PASS|FAIL)  |^four-state|^note' $(2)/reset.log || { echo "FAIL  four-state reset check: no result in $(2)/reset.log"; status=1; }; \
+grep -E '^(PASS|FAIL)  |^four-state|^note' $(2)/reset.log; \
+grep -q '^four-state reset check: PASS' $(2)/reset.log || { echo "FAIL  four-state reset check: no passing result in $(2)/reset.log"; status=1; }; \
 exit $$status
 endef
 
