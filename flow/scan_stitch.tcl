@@ -342,4 +342,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 close $report
 puts "scan: $scan_chain_count chains, $lockup_count lock-up latches (see $report_dir/scan_chains.txt)"
 
+# lock-up latches join the supply nets here, not at routing
+global_connect
+
 save_stage 4_scan_stitch
