@@ -120,10 +120,21 @@ set_output_delay {*}$core_outside -min 0.0         $cfg_outputs
 # scan ports, south
 set scan_inputs  [get_ports scan_in]
 set scan_outputs [get_ports scan_out]
-set_input_delay  {*}$core_outside -max $test_budget $scan_inputs
-set_input_delay  {*}$core_outside -min 0.0          $scan_inputs
-set_output_delay {*}$core_outside -max $test_budget $scan_outputs
-set_output_delay {*}$core_outside -min 0.0          $scan_outputs
+if {$dcf_mode eq "func" && $dcf_test_ports eq "held"} {
+  # the tester drives scan_in only in shift, so in functional mode it is static and only its wires are bounded
+  set_max_delay 12.5 -ignore_clock_latency -from $scan_inputs
+  # static in functional mode, so there is no hold check
+  set_false_path -hold -from $scan_inputs
+  # the tester reads scan_out only in shift, so in functional mode only its wires are bounded
+  set_max_delay 12.5 -ignore_clock_latency -to $scan_outputs
+  # not read in functional mode, so there is no hold check
+  set_false_path -hold -to $scan_outputs
+} else {
+  set_input_delay  {*}$core_outside -max $test_budget $scan_inputs
+  set_input_delay  {*}$core_outside -min 0.0          $scan_inputs
+  set_output_delay {*}$core_outside -max $test_budget $scan_outputs
+  set_output_delay {*}$core_outside -min 0.0          $scan_outputs
+}
 if {$dcf_test_ports eq "free"} {
   set_input_delay {*}$core_outside -max $test_budget [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_outside -min 0.0          [get_ports {scan_en test_mode}]
