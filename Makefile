@@ -245,14 +245,20 @@ $(LAYOUT_DIR)/dcf.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
 
 # Builds every result from the RTL up, then runs the sign-off command and the
 # project's own checks. Both run even if the first fails, and either fails it.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. The inner
+# make is named through a variable of its own, so that make -n does not run
+# the recipe.
+SIGNOFF_FLAGS ?=
+OWN_MAKE      := $(MAKE)
+
 signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
 	status=0; \
-	signoff run signoff/dcf.toml || status=1; \
-	$(MAKE) -q own-checks > /dev/null 2>&1; \
+	signoff run signoff/dcf.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(OWN_MAKE) -q own-checks > /dev/null 2>&1; \
 	if [ $$? -eq 2 ]; then \
 	  echo "make signoff: there is no own-checks target, so the project's own checks did not run"; status=1; \
 	else \
-	  $(MAKE) own-checks || status=1; \
+	  $(OWN_MAKE) --no-print-directory own-checks || status=1; \
 	fi; \
 	exit $$status
 
