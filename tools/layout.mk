@@ -14,3 +14,10 @@ env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>
   || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
 echo "layout $(1): $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/times.txt
 endef
+
+# $(call run_handoff,log,settings): flow/handoff.tcl for one view, with
+# settings given as NAME=VALUE
+define run_handoff
+mkdir -p $(dir $(1))
+env $(2) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit flow/handoff.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
