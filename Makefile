@@ -238,6 +238,102 @@ $(LAYOUT_DIR)/dcf.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
 	tail -1 $(LAYOUT_DIR)/gds.log
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each timing corner is paired with the RC corner of its parasitics.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_PAIRS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+corner_of        = $(word 1,$(subst :, ,$(1)))
+rc_of            = $(word 2,$(subst :, ,$(1)))
+HANDOFF_LIBS    := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/dcf_$(call corner_of,$(pair)).lib)
+HANDOFF_SPEFS   := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/dcf_$(call rc_of,$(pair)).spef)
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/,dcf.gds dcf.lef dcf.v dcf.sdc) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+HANDOFF_ENV     := LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_INPUTS  := $(LAYOUT_DIR)/final.odb flow/handoff.tcl flow/settings.tcl flow/common.tcl \
+                   $(MACRO_LIBS) $(MACRO_LEF_COPIES)
+HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
+HANDOFF_SECONDS ?= 900
+
+.PHONY: handoff check-handoff check-handoff-cases
+
+# the views, each checked
+handoff: check-handoff
+
+$(HANDOFF_DIR)/dcf_%.spef: $(HANDOFF_INPUTS)
+	$(call run_handoff,$(HANDOFF_DIR)/logs/parasitics_$*.log,$(HANDOFF_ENV) HANDOFF_VIEW=parasitics HANDOFF_RC=$*)
+
+# the constraints are read on the block extracted at the slow corner
+$(HANDOFF_DIR)/dcf.lef $(HANDOFF_DIR)/dcf.v $(HANDOFF_DIR)/dcf.sdc &: $(HANDOFF_DIR)/dcf_max.spef \
+    constraints/dcf_func.sdc constraints/dcf_common.sdc $(HANDOFF_INPUTS)
+	$(call run_handoff,$(HANDOFF_DIR)/logs/abstract.log,$(HANDOFF_ENV) HANDOFF_VIEW=abstract HANDOFF_SPEF=$(abspath $<))
+
+$(foreach pair,$(HANDOFF_PAIRS),$(eval \
+  $(HANDOFF_DIR)/dcf_$(call corner_of,$(pair)).lib: $(HANDOFF_DIR)/dcf_$(call rc_of,$(pair)).spef))
+
+$(HANDOFF_DIR)/dcf_%.lib: $(HANDOFF_DIR)/dcf.sdc $(HANDOFF_INPUTS)
+	$(call run_handoff,$(HANDOFF_DIR)/logs/timing_$*.log,$(HANDOFF_ENV) HANDOFF_VIEW=timing HANDOFF_CORNER=$* \
+	  HANDOFF_SPEF=$(abspath $(filter %.spef,$^)))
+
+$(HANDOFF_DIR)/dcf.gds: $(LAYOUT_DIR)/dcf.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# $(call check_corner,corner,model,parasitics,log): the model, netlist,
+# parasitics and constraints of one corner read back by OpenSTA
+define check_corner
+env CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_CELL_LIB=$(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+    CHECK_MACRO_LIBS='$(MACRO_LIBS)' CHECK_NETLIST=$(HANDOFF_DIR)/dcf.v CHECK_SPEF=$(3) \
+    CHECK_SDC=$(HANDOFF_DIR)/dcf.sdc CHECK_MODEL_SDC=$(HANDOFF_DIR)/work/dcf_model.sdc CHECK_WORK_DIR=$(HANDOFF_CHECKS) \
+  timeout $(HANDOFF_SECONDS) sta -no_splash -threads $(THREADS) -exit scripts/check_handoff.tcl > $(4) 2>&1; \
+status=$$?; \
+grep -E '^(PASS|FAIL|note)  ' $(4); \
+if ! grep -q '^views check: PASS' $(4); then echo "FAIL  $(1): no passing result in $(4)"; status=1; fi; \
+[ $$status -eq 0 ]
+endef
+
+check-handoff: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.def scripts/check_abstract.py scripts/check_handoff.tcl \
+               scripts/check_liberty_corners.py
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	python3 scripts/check_abstract.py $(HANDOFF_DIR)/dcf.lef $(LAYOUT_DIR)/final.def || status=1; \
+	for pair in $(HANDOFF_PAIRS); do \
+	  corner=$${pair%%:*}; rc=$${pair#*:}; \
+	  ( $(call check_corner,$$corner,$(HANDOFF_DIR)/dcf_$$corner.lib,$(HANDOFF_DIR)/dcf_$$rc.spef,$(HANDOFF_CHECKS)/$$corner.log) ) \
+	    || status=1; \
+	done; \
+	python3 scripts/check_liberty_corners.py $(HANDOFF_LIBS) || status=1; \
+	if cmp -s $(LAYOUT_DIR)/dcf.gds $(HANDOFF_DIR)/dcf.gds; then echo "PASS  gds: the copy equals $(LAYOUT_DIR)/dcf.gds"; \
+	else echo "FAIL  gds: the copy differs from $(LAYOUT_DIR)/dcf.gds"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "handoff checks: PASS"; else echo "handoff checks: FAIL"; fi; \
+	exit $$status
+
+# $(call expect_failure,case,command,report): passes only when the command fails
+define expect_failure
+if ( $(2) ) > $(3) 2>&1; then echo "FAIL  $(1) passed its check (see $(3))"; status=1; \
+else echo "PASS  $(1) fails as it must: $$(grep -m1 '^FAIL' $(3))"; fi
+endef
+
+# Each damaged view must fail its check. The unfiltered abstract keeps the
+# met5 obstruction, and a model from another corner must miss flat timing.
+check-handoff-cases: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.def scripts/check_abstract.py scripts/check_handoff.tcl \
+                     scripts/check_liberty_corners.py
+	mkdir -p $(HANDOFF_CHECKS)/cases
+	cases=$(HANDOFF_CHECKS)/cases; status=0; \
+	for entry in pin_inside:dcf.lef hold_missing:dcf_ss_100C_1v60.lib net_missing:dcf_max.spef; do \
+	  name=$${entry%%:*}; view=$${entry#*:}; \
+	  sed -f tests/cases/handoff/$$name.sed $(HANDOFF_DIR)/$$view > $$cases/$$view; \
+	  if cmp -s $(HANDOFF_DIR)/$$view $$cases/$$view; then echo "FAIL  $$name.sed changed nothing"; status=1; fi; \
+	done; \
+	$(call expect_failure,pin_inside.sed,python3 scripts/check_abstract.py $$cases/dcf.lef $(LAYOUT_DIR)/final.def,$$cases/pin_inside.txt); \
+	$(call expect_failure,met5 obstruction,python3 scripts/check_abstract.py $(HANDOFF_DIR)/work/dcf_full.lef $(LAYOUT_DIR)/final.def,$$cases/obstruction.txt); \
+	$(call expect_failure,hold_missing.sed,$(call check_corner,ss_100C_1v60,$$cases/dcf_ss_100C_1v60.lib,$(HANDOFF_DIR)/dcf_max.spef,$$cases/hold_missing.log),$$cases/hold_missing.txt); \
+	$(call expect_failure,net_missing.sed,$(call check_corner,ss_100C_1v60,$(HANDOFF_DIR)/dcf_ss_100C_1v60.lib,$$cases/dcf_max.spef,$$cases/net_missing.log),$$cases/net_missing.txt); \
+	$(call expect_failure,slow model at the typical corner,$(call check_corner,tt_025C_1v80,$(HANDOFF_DIR)/dcf_ss_100C_1v60.lib,$(HANDOFF_DIR)/dcf_nom.spef,$$cases/wrong_corner.log),$$cases/wrong_corner.txt); \
+	$(call expect_failure,slow model as the fast one,python3 scripts/check_liberty_corners.py $(wordlist 1,2,$(HANDOFF_LIBS)) $(firstword $(HANDOFF_LIBS)),$$cases/corners.txt); \
+	exit $$status
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
