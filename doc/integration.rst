@@ -80,23 +80,142 @@ are not on the list, with macros named by ``--macro``.
 7 Hand-off views
 ================
 
-The views handed to the chip are listed in the following table with their
-state. Each will be built by the Makefile from a clean checkout.
+``make handoff`` writes the views of the routed block to ``build/handoff``
+and then checks each of them. It reads ``build/layout/final.odb`` and rebuilds
+no layout stage. Each view is written in a session of its own, and every
+timing view is written with one corner loaded, so that no view takes delays
+from another corner. The views are listed in the following table.
 
-=========== ===================================================== ===============
-View        Content                                               State
-=========== ===================================================== ===============
-GDS         routed block with fill                                not built yet
-LEF         abstract with pins on their edges and met5 straps     not built yet
-Liberty     timing model of the block, slow and fast corners      not built yet
-netlist     routed Verilog netlist with scan chains               not built yet
-SPEF        parasitics of the routed block                        not built yet
-SDC         constraints by mode (``constraints/``)                written, not
-                                                                  signed off
-cell list   ``scripts/cell_list.py``                              written
-=========== ===================================================== ===============
+================================ ============================================= =====================
+File                             Content                                       Corner
+================================ ============================================= =====================
+``dcf.gds``                      copy of ``build/layout/dcf.gds``              none
+``dcf.lef``                      abstract: size, pins, supply straps,          none
+                                 obstructions
+``dcf.v``                        routed netlist with scan chains, without      none
+                                 supply pins, tap and fill cells
+``dcf_ss_100C_1v60.lib``         timing model of the block                     ss, 1.60 V, 100 C
+``dcf_tt_025C_1v80.lib``         timing model of the block                     tt, 1.80 V, 25 C
+``dcf_ff_n40C_1v95.lib``         timing model of the block                     ff, 1.95 V, -40 C
+``dcf_max.spef``                 parasitics of the routed block                max RC
+``dcf_nom.spef``                 parasitics of the routed block                nominal RC
+``dcf_min.spef``                 parasitics of the routed block                min RC
+``dcf.sdc``                      functional constraints, resolved              ss, max RC
+================================ ============================================= =====================
 
-No layout of the block exists yet, so the outline, pin positions and every
-timing and power figure of the block are still open. The Liberty model and
-every timing figure through the SRAMs will rest on the macros' typical view,
-and are estimates for that reason.
+7.1 Abstract
+------------
+
+The abstract has the die size and every pin of the routed DEF. The signal
+pins lie on the edges given in section 1 of the interface document, on met2
+and met3. ``VPWR`` and ``VGND`` are the met5 straps, 3.2 um wide at a pitch of
+50 um across the whole width, and the chip joins its grid to them. Met1 to
+met4, li1 and the wells are obstructed over the whole block. Met5 carries no
+obstruction, because it holds nothing but the straps, so the chip may route
+on met5 between them.
+
+7.2 Timing models
+-----------------
+
+Each model pairs a cell corner with the RC corner of its parasitics: ss with
+max RC, tt with nominal RC and ff with min RC. The models are written from
+the functional constraints without their ``set_driving_cell`` commands,
+because the model would otherwise count the clock port's driver into every
+arc. Each output has a clock-to-output arc from ``clk_core``, late and early,
+and each data input has setup and hold arcs against the clock of its
+interface. The arcs start at the clock port, so they hold the clock latency
+of the block's tree. The reset ports and ``scan_in`` carry only the bound of
+their maximum delay, as a setup arc. ``scan_en`` and ``test_mode`` carry no
+arc, because the functional constraints hold them at 0.
+
+The models hold underated delays. The model writer leaves out the 5% and 10%
+derates of the constraints, so the chip must apply its own on-chip variation
+to the block's instance. The model also leaves out the two exceptions that end
+on ``scan_out``, its bound and its removed hold check.
+
+No port arc passes through an SRAM, because every data port meets a
+register. The SRAMs have a typical view only, which serves at every corner,
+so every path through them is an estimate. The clock tree also drives the
+SRAM clock pins, whose load comes from that view, so the clock latency in
+every arc rests on it too.
+
+7.3 Parasitics, netlist and constraints
+---------------------------------------
+
+The parasitics are extracted by the layout tool with the kit's ``*.calibre``
+rules of each RC corner. Every corner takes the cut resistances of the kit's
+nominal technology LEF (9.3 ohm for mcon down to 0.38 ohm for via4), because
+the flow's technology LEF gives via3 and via4 far lower values. On the routed
+block of commit efecf57 the total capacitance was 431 pF at max RC and 346 pF
+at min RC. The sign-off command's own extraction of the same block, with the
+same rules and resistances, read 390 pF and 327 pF, with less ground and
+more coupling capacitance. Flat timing of the chip with these files is
+therefore slower than the sign-off figures of the block. Hold at the fast
+corner can look better than sign-off found it.
+
+The netlist holds every cell that has a timing view, decap cells and
+antenna diodes included. Tap and fill cells have no timing view and are left
+out.
+
+``dcf.sdc`` holds ``constraints/dcf_func.sdc`` as the timer reads it, with
+every command resolved to ports, pins and numbers. Each port budget is held
+against one register clock pin of the block (``-reference_pin``), the one
+nearest the mean arrival at the port registers, found on the block extracted
+at max RC. The chip reads the file with the block's instance path. The
+reasons for its exceptions stand in ``constraints/dcf_common.sdc``, and the
+scan shift mode stays in ``constraints/dcf_shift.sdc``.
+
+7.4 Checks
+----------
+
+The checks of ``make handoff`` are listed in the following table. Each check
+prints one line per result, and the target fails on any failed line or any
+check that did not run to its end.
+
+================================= ===========================================================
+View                              Check
+================================= ===========================================================
+LEF                               size, pin names, directions, uses and shapes equal the
+                                  DEF's, every signal pin on an edge, supply pins on met5
+                                  only, every met5 wire of the DEF inside a supply pin of
+                                  its net, met1 to met4 obstructed and met5 not
+Liberty, each corner              read by OpenSTA without warnings, every port with the arcs
+                                  of its interface, the same ports as the netlist
+Liberty, each corner              clock-to-output arrivals of the model alone within 50 ps
+                                  of underated flat timing of the netlist with the same
+                                  corner's parasitics and constraints
+Liberty, all corners              every clock-to-output delay lower at tt than at ss and at
+                                  ff than at tt, early not above late
+netlist                           linked by OpenSTA with the kit's views without warnings
+SPEF, each RC corner              read back by OpenSTA on the netlist without warnings, every
+                                  net with a load annotated
+SDC                               read by OpenSTA on the netlist without warnings
+GDS                               equal to ``build/layout/dcf.gds`` byte for byte
+================================= ===========================================================
+
+``make check-handoff-cases`` shows each check failing on a damaged view. The
+cases are listed in the following table. The sed scripts stand in
+``tests/cases/handoff``.
+
+================================== ================================================ ===============================
+Case                               Damage                                           Failing check
+================================== ================================================ ===============================
+``pin_inside.sed``                 ``dmp_valid`` moved into the middle of the LEF   pin shapes against the DEF
+met5 obstruction                   the abstract as written, before met5 is cleared  obstructions
+``hold_missing.sed``               every hold arc taken out of the slow model       model read and arcs
+``net_missing.sed``                the first net taken out of the max RC SPEF       annotation of loaded nets
+slow model at the typical corner   ``dcf_ss_100C_1v60.lib`` timed against tt        arrivals against flat timing
+slow model as the fast one         ``dcf_ss_100C_1v60.lib`` given as the ff model   order of the corners
+================================== ================================================ ===============================
+
+The run of ``make handoff`` on the routed block of commit efecf57 took
+2 min 10 s with 4 threads, of which the views took about 40 s. Every check
+passed, and every case failed as it must. The model arrivals came within
+10 ps of flat timing at ss, 6 ps at tt and 2 ps at ff. The early arrivals
+of ``scan_out`` have no flat path to compare with, because the constraints
+remove its hold check in functional mode.
+
+Some things are not checked. The setup and hold arcs of the inputs are checked
+for presence, not against flat timing. The GDS is compared only with the
+layout's own, and the abstract has not been read by a chip-level router. No
+view is written for the scan shift mode.
