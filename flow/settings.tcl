@@ -134,6 +134,7 @@ set sram_clock_spacing     300
 set sram_clock_levels      6
 set cts_setup_margin       0.05
 set cts_hold_margin        0.1
+# hold buffers are capped at the specification's share of the cell area
 set hold_buffer_percent    8
 set hold_buffer_prefix     hold
 

@@ -12,6 +12,10 @@ Run             Commit   Stage reached WNS     TNS     Hold      Overflow DRC   
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 synthesis       848615f  synthesis     +0.08   0       n/a       n/a      n/a   n/a          synthesis_first.rst
 place, 2 taps   8a7dad5  placement     +0.27   0       -0.379    1 edge   n/a   580,742      place_first.rst
+route, 2 taps   efecf57  sign-off      +0.489  0       +0.046 ff 0        0     559,005      route_first.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
+The figures of the routed block are those of sign-off, and its overflow is
+that of global routing, where two gcell edges exceed the adjusted capacity
+but still have free tracks.
