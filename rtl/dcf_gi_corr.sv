@@ -283,9 +283,13 @@ module dcf_gi_corr (
     end
   end
 
+  // Each offset's sums are registers of their own generate block, because
+  // one array written under five gated clocks reads as a memory to some tools.
   for (genvar k = 0; k < 5; k++) begin : gen_sum
-    logic sum_enable;
-    logic sum_clock;
+    logic                sum_enable;
+    logic                sum_clock;
+    logic [SUM_BITS-1:0] offset_re;
+    logic [SUM_BITS-1:0] offset_im;
 
     assign sum_enable = clear_sums | (stage2_valid & stage2_flags[k]);
 
@@ -298,13 +302,16 @@ module dcf_gi_corr (
 
     always_ff @(posedge sum_clock) begin
       if (clear_sums) begin
-        sum_re[k] <= '0;
-        sum_im[k] <= '0;
+        offset_re <= '0;
+        offset_im <= '0;
       end else begin
-        sum_re[k] <= sum_re[k] + term_re;
-        sum_im[k] <= sum_im[k] + term_im;
+        offset_re <= offset_re + term_re;
+        offset_im <= offset_im + term_im;
       end
     end
+
+    assign sum_re[k] = offset_re;
+    assign sum_im[k] = offset_im;
   end
 
   // ==========================================================================
