@@ -8,6 +8,9 @@ THREADS   ?= 4
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
+# the layout scripts read the kit and platform locations from the environment
+export PDK_ROOT FLOW_HOME
+
 KIT_REF      := $(PDK_ROOT)/sky130A/libs.ref
 STD_LIB_SLOW := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF     := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
