@@ -133,7 +133,7 @@ class CellPath:
         return np.array(result, dtype=np.int64)
 
     def symbol(self, tag, frame_cfg, cells_a, cells_b):
-        # tag: None (no tag) or dict(kind, index, generation)
+        # tag: None (no tag) or dict(frame_start, kind, index, generation)
         if tag is None or tag["kind"] == SYM_VOID:
             return []
         if not self.loaded or tag["generation"] != self.generation:
@@ -149,6 +149,12 @@ class CellPath:
         top = last - self.taps + 1
         recip = RECIP_P2 if p2 else RECIP_PATTERN[self.pilot]
         count = min(len(cells[0]), len(cells[1]), kmax + 1)
+
+        # The first P2 symbol of a frame holds the newest pilot estimate
+        # instead of interpolating, because the grid points ahead of a carrier
+        # are not yet written in this frame.
+        holding = p2 and bool(tag["frame_start"])
+        held = np.zeros((2, 2), dtype=np.int64)
 
         outputs = []
         for k in range(count):
@@ -168,11 +174,15 @@ class CellPath:
             negate = bool(self.prbs[k] ^ pn)
             write = pilot and on_grid and (p2 or grid < self.fill)
 
-            # LS estimate and store
-            if write:
+            # LS estimate, store and hold register
+            if pilot and (write or holding):
                 for branch in range(2):
-                    self.store[branch, grid] = self.estimate(cells[branch][k], negate, recip)
-                if p2 and grid == self.fill:
+                    estimate = self.estimate(cells[branch][k], negate, recip)
+                    if write:
+                        self.store[branch, grid] = estimate
+                    if holding:
+                        held[branch] = estimate
+                if write and p2 and grid == self.fill:
                     self.fill += 1
 
             # interpolation and combining
@@ -181,12 +191,15 @@ class CellPath:
             total_im = 0
             power = 0
             for branch in range(2):
-                channel = np.zeros(2, dtype=np.int64)
-                for tap in range(self.taps):
-                    channel += weights[tap] * self.view(branch, first + tap)
-                half = 1 << (COEF_FRAC - 1)
-                h_re = saturate((int(channel[0]) + half) >> COEF_FRAC, 8)
-                h_im = saturate((int(channel[1]) + half) >> COEF_FRAC, 8)
+                if holding:
+                    h_re, h_im = (int(v) for v in held[branch])
+                else:
+                    channel = np.zeros(2, dtype=np.int64)
+                    for tap in range(self.taps):
+                        channel += weights[tap] * self.view(branch, first + tap)
+                    half = 1 << (COEF_FRAC - 1)
+                    h_re = saturate((int(channel[0]) + half) >> COEF_FRAC, 8)
+                    h_im = saturate((int(channel[1]) + half) >> COEF_FRAC, 8)
                 y_re, y_im = (int(v) for v in cells[branch][k])
                 total_re += h_re * y_re + h_im * y_im
                 total_im += h_re * y_im - h_im * y_re

@@ -49,6 +49,8 @@ module dcf_cell_seq
   output logic                  ctrl_fetch,
   output logic [10:0]           ctrl_fetch_grid,
   output logic                  ctrl_fetch_valid,
+  output logic                  ctrl_hold,
+  output logic                  ctrl_hold_load,
 
   // cycle 3 to the interpolators
   output logic [12*FI_TAPS-1:0] weights,
@@ -167,6 +169,7 @@ module dcf_cell_seq
   // ==========================================================================
 
   typedef struct packed {
+    logic       frame_start;
     logic [1:0] kind;
     logic       generation;
     logic [3:0] index;
@@ -188,10 +191,11 @@ module dcf_cell_seq
 
   always_ff @(posedge clk) begin
     if (push_taken) begin
-      entries[write_pointer].kind       <= tag.kind;
-      entries[write_pointer].generation <= tag.generation;
-      entries[write_pointer].index      <= tag.index[3:0];
-      entries[write_pointer].pn         <= PN_CHIPS[6'd63 - tag.index[5:0]];
+      entries[write_pointer].frame_start <= tag.frame_start;
+      entries[write_pointer].kind        <= tag.kind;
+      entries[write_pointer].generation  <= tag.generation;
+      entries[write_pointer].index       <= tag.index[3:0];
+      entries[write_pointer].pn          <= PN_CHIPS[6'd63 - tag.index[5:0]];
     end
   end
 
@@ -275,6 +279,7 @@ module dcf_cell_seq
 
   logic        sym_active;
   logic        sym_p2;
+  logic        sym_hold;
   logic [3:0]  sym_index;
   logic        sym_pn;
   logic [12:0] expect_carrier;
@@ -288,6 +293,7 @@ module dcf_cell_seq
   logic [10:0] fill;
 
   logic        cur_p2;
+  logic        cur_hold;
   logic [3:0]  cur_index;
   logic        cur_pn;
   logic [1:0]  cur_third;
@@ -303,6 +309,7 @@ module dcf_cell_seq
   always_comb begin
     if (start) begin
       cur_p2    = (head.kind == SYM_P2);
+      cur_hold  = (head.kind == SYM_P2) & head.frame_start;
       cur_index = head.index;
       cur_pn    = head.pn;
       cur_third = 2'd0;
@@ -314,6 +321,7 @@ module dcf_cell_seq
       cur_prbs  = PRBS_INIT;
     end else begin
       cur_p2    = sym_p2;
+      cur_hold  = sym_hold;
       cur_index = sym_index;
       cur_pn    = sym_pn;
       cur_third = third;
@@ -399,6 +407,7 @@ module dcf_cell_seq
   always_ff @(posedge clk) begin
     if (keep) begin
       sym_p2         <= cur_p2;
+      sym_hold       <= cur_hold;
       sym_index      <= cur_index;
       sym_pn         <= cur_pn;
       expect_carrier <= in_carrier + 13'd1;
@@ -478,6 +487,8 @@ module dcf_cell_seq
     ctrl_fetch       <= fetch;
     ctrl_fetch_grid  <= fetch_grid;
     ctrl_fetch_valid <= fetch_valid;
+    ctrl_hold        <= cur_hold;
+    ctrl_hold_load   <= cur_hold & pilot;
     position_s1      <= position;
     carrier_s1       <= in_carrier;
   end

@@ -19,6 +19,8 @@ module dcf_freq_interp #(
   input  logic                  ctrl_start,
   input  logic                  ctrl_shift,
   input  logic                  ctrl_clear,
+  input  logic                  ctrl_hold,
+  input  logic                  ctrl_hold_load,
   input  logic [7:0]            est_re,
   input  logic [7:0]            est_im,
 
@@ -111,6 +113,25 @@ module dcf_freq_interp #(
         head_re[tap] <= 8'd0;
         head_im[tap] <= 8'd0;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Hold register
+  // ==========================================================================
+
+  // In the first P2 symbol of a frame the channel estimate is the newest P2
+  // pilot estimate. These registers are read in cycle 5 of a cell, which is
+  // safe only because the next cell loads them at least 8 cycles later.
+  logic       hold_used;
+  logic [7:0] hold_re;
+  logic [7:0] hold_im;
+
+  always_ff @(posedge window_clock) begin
+    hold_used <= ctrl_hold;
+    if (ctrl_hold_load) begin
+      hold_re <= est_re;
+      hold_im <= est_im;
     end
   end
 
@@ -249,10 +270,17 @@ module dcf_freq_interp #(
   end
 
   always_ff @(posedge output_clock) begin
-    chan_re <= finish(total_re);
-    chan_im <= finish(total_im);
+    chan_re <= hold_used ? hold_re : finish(total_re);
+    chan_im <= hold_used ? hold_im : finish(total_im);
     cell_re <= sample_re_s4;
     cell_im <= sample_im_s4;
+  end
+
+  // no new cell while an earlier one is in cycles 3 to 5
+  always_ff @(posedge clk) begin
+    if (rst_n && ctrl_valid) begin
+      assert (!(valid_s3 | valid_s4 | valid_s5));
+    end
   end
 
 endmodule

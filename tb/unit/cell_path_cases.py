@@ -90,7 +90,8 @@ class Case:
 
     def push(self, kind, index, generation):
         self.stimulus.append(f"T {int(index == 0)} {kind} {index} {generation}")
-        self.pending.append(dict(kind=kind, index=index, generation=generation))
+        self.pending.append(dict(frame_start=int(index == 0), kind=kind, index=index,
+                                 generation=generation))
 
     def idle(self, cycles):
         self.stimulus.append(f"W {cycles}")
@@ -163,26 +164,30 @@ def main_case(taps, seed):
     # 8K PP2: data symbols 4 and 5 carry pn = 1
     frame(case, rng, 3, 1, 1, [(P2, 0), (P2, 1)] + [(DATA, l) for l in range(2, 8)], ch)
 
+    # 8K PP7: first P2 symbol after a store clear, then a next frame on the kept store
+    frame(case, rng, 3, 6, 0, [(P2, 0), (P2, 1), (DATA, 2)], ch)
+    frame(case, rng, 3, 6, 0, [(P2, 0), (P2, 1), (DATA, 2)], ch)
+
     # 1K PP6: last carrier beyond the last grid point
-    frame(case, rng, 0, 5, 0, [(P2, 0), (DATA, 1), (DATA, 2), (DATA, 3)], ch)
+    frame(case, rng, 0, 5, 1, [(P2, 0), (DATA, 1), (DATA, 2), (DATA, 3)], ch)
 
     # 4K PP1: grid points in both stores
-    frame(case, rng, 2, 0, 1, [(P2, 0), (DATA, 1), (DATA, 2), (DATA, 3), (DATA, 4)], ch)
+    frame(case, rng, 2, 0, 0, [(P2, 0), (DATA, 1), (DATA, 2), (DATA, 3), (DATA, 4)], ch)
 
     # 1K PP8, then a new generation of the same size and pattern keeps the store
-    frame(case, rng, 0, 7, 0, [(P2, 0)] + [(DATA, l) for l in range(1, 18)], ch, ahead=2)
-    frame(case, rng, 0, 7, 1, [(DATA, l) for l in range(18, 21)], ch)
+    frame(case, rng, 0, 7, 1, [(P2, 0)] + [(DATA, l) for l in range(1, 18)], ch, ahead=2)
+    frame(case, rng, 0, 7, 0, [(DATA, l) for l in range(18, 21)], ch)
 
     # data symbols of a new pattern before its first P2, then full scale cells
     loud = channels_for(rng, 1400.0)
-    frame(case, rng, 1, 2, 0, [(DATA, 5), (DATA, 6), (P2, 0), (DATA, 1), (DATA, 2)], loud)
-    case.configure(1, 4, 2, 0)
+    frame(case, rng, 1, 2, 1, [(DATA, 5), (DATA, 6), (P2, 0), (DATA, 1), (DATA, 2)], loud)
+    case.configure(1, 4, 2, 1)
     for index in (3, 4):
-        case.push(DATA, index, 0)
+        case.push(DATA, index, 1)
         case.send(random_cells(1705, rng), random_cells(1705, rng))
 
     # a carrier out of order drops the rest of its symbol
-    case.push(DATA, 5, 0)
+    case.push(DATA, 5, 1)
     cells = transmitted(1, 2, DATA, 5, rng)
     order = list(range(0, 700)) + list(range(701, 1705))
     received = (ch[0].apply(cells), ch[1].apply(cells))
@@ -203,8 +208,8 @@ def main_case(taps, seed):
 
 
 def reset_mid_symbol(case, rng, channels, count):
-    case.configure(1, 4, 2, 1)
-    case.push(P2, 0, 1)
+    case.configure(1, 4, 2, 0)
+    case.push(P2, 0, 0)
     cells = transmitted(1, 2, P2, 0, rng)
     received = (channels[0].apply(cells)[:count], channels[1].apply(cells)[:count])
     tag = case.pending.pop(0)

@@ -65,6 +65,8 @@ module dcf_cell_path_tb;
   logic                  ctrl_fetch;
   logic [10:0]           ctrl_fetch_grid;
   logic                  ctrl_fetch_valid;
+  logic                  ctrl_hold;
+  logic                  ctrl_hold_load;
   logic [12*FI_TAPS-1:0] weights;
   logic                  comb_valid;
   logic [12:0]           comb_carrier;
@@ -127,6 +129,8 @@ module dcf_cell_path_tb;
     .ctrl_fetch       (ctrl_fetch),
     .ctrl_fetch_grid  (ctrl_fetch_grid),
     .ctrl_fetch_valid (ctrl_fetch_valid),
+    .ctrl_hold        (ctrl_hold),
+    .ctrl_hold_load   (ctrl_hold_load),
     .weights          (weights),
     .comb_valid       (comb_valid),
     .comb_carrier     (comb_carrier),
@@ -195,6 +199,8 @@ module dcf_cell_path_tb;
     .ctrl_start     (ctrl_start),
     .ctrl_shift     (ctrl_shift),
     .ctrl_clear     (ctrl_clear),
+    .ctrl_hold      (ctrl_hold),
+    .ctrl_hold_load (ctrl_hold_load),
     .est_re         (est_a_re),
     .est_im         (est_a_im),
     .sample_re      (sample_a_re),
@@ -221,6 +227,8 @@ module dcf_cell_path_tb;
     .ctrl_start     (ctrl_start),
     .ctrl_shift     (ctrl_shift),
     .ctrl_clear     (ctrl_clear),
+    .ctrl_hold      (ctrl_hold),
+    .ctrl_hold_load (ctrl_hold_load),
     .est_re         (est_b_re),
     .est_im         (est_b_im),
     .sample_re      (sample_b_re),
