@@ -56,12 +56,18 @@ EVENT_BURST        = 5
 CORE_RESET_CYCLES    = 24
 SAMPLE_RESET_CYCLES  = 12
 DRAIN_SLOTS          = 48
-RESUME_SLOTS         = 8
 BURST_EDGES          = 32
 
 # reset_core runs its first frame at a threshold other than the reset value,
 # so that the register reads after the core reset tell the two apart
 EARLY_THRESHOLD = 80
+
+# reset_sample cuts the first data symbol of a 2K frame a quarter of the way in
+SAMPLE_CUT = 8.25
+
+# cfg_change writes MODE between the P1 of branch a and the later one of branch b
+CHANGE_DELAY = 300
+CHANGE_WRITE = 100
 
 # early_b takes its cells at this gain, so that strong P2 pilots saturate the estimate
 STRONG_CELL_GAIN = 2.0
@@ -134,6 +140,7 @@ class Case:
     exact_symbols: int = 0
     residual_from: int = 0
     register_checks: bool = False
+    mode_after_p1: int = None
     reset_reads: bool = False
     threshold: int = front_end_model.P1_THRESHOLD_DEFAULT
     cell_gain: float = CELL_GAIN
@@ -175,7 +182,7 @@ def case_list():
     capacity = spec(1024, GI_1_4, 1, 4)
     core = spec(1024, GI_1_8, 2, 4)
     restart = spec(4096, GI_1_32, 4, 4)
-    sample = spec(1024, GI_1_8, 3, 4)
+    sample = spec(2048, GI_1_32, 3, 4)
     pressure = spec(1024, GI_1_16, 5, 4)
     before = spec(1024, GI_1_16, 4, 1)
     after = spec(2048, GI_1_32, 7, 1)
@@ -220,8 +227,8 @@ def case_list():
              standard_channels(),
              actions=[Action(2, EVENT_RESET_CORE, CORE_RESET_CYCLES)], reset_reads=True,
              threshold=EARLY_THRESHOLD, seed=13),
-        Case("reset_sample", "1K GI 1/8 PP3, sample reset in the second symbol, then a new frame",
-             [lead(sample), frame(sample, 1.5), lead(sample, RESTART_LEAD), frame(sample, 1.0),
+        Case("reset_sample", "2K GI 1/32 PP3, sample reset in the first data symbol, then a new frame",
+             [lead(sample), frame(sample, SAMPLE_CUT), lead(sample, RESTART_LEAD), frame(sample, 1.0),
               lead(sample, TAIL)],
              standard_channels(),
              actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
@@ -229,9 +236,10 @@ def case_list():
         Case("backpressure", "1K GI 1/16 PP5, every ready toggling each cycle",
              [lead(pressure), frame(pressure, 2.0), lead(pressure, TAIL)], standard_channels(), seed=15),
         Case("cfg_change", "1K GI 1/16 PP4 frame of 17 symbols, pn(l) = 1 in eight, then 2K GI 1/32 PP7 "
-             "set in mid-frame",
-             [lead(before), frame(before), frame(after, 1.0), lead(after, TAIL)], standard_channels(),
-             configs={2: after}, register_checks=True, seed=16),
+             "set between the two P1s",
+             [lead(before), frame(before), frame(after, 1.0), lead(after, TAIL + CHANGE_DELAY)],
+             standard_channels(delay_b=CHANGE_DELAY),
+             configs={2: after}, mode_after_p1=CHANGE_WRITE, register_checks=True, seed=16),
         Case("fade", "1K GI 1/8 PP6, branch b faded by 15 dB",
              [lead(fade), frame(fade, 1.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
         Case("offset", "1K GI 1/8 PP8, branch b 600 samples behind branch a",
@@ -440,14 +448,16 @@ def split_symbols(composition, gain):
         size = framing_model.fft_length(cfg["fft_size"])
         block = pairs[start:start + size]
         if len(block) < size:
-            symbols.append((size, 0, True))
+            symbols.append((size, 0, True, False))
             continue
         tag = dict(composition.tags[number])
+        # a padded symbol keeps the index of its place in the frame
+        data = tag["index"] >= framing_model.p2_symbols(cfg["fft_size"])
         if number == composition.padded:
             tag["kind"] = cell_model.SYM_VOID
         cells_a, cells_b = symbol_cells([pair[:4] for pair in block], cfg["fft_size"], gain)
         outputs = path.symbol(tag, cfg, cells_a, cells_b)
-        symbols.append((size, len(cells_a), len(outputs) == 0))
+        symbols.append((size, len(cells_a), len(outputs) == 0, data))
         cells.extend(zip(cells_a.tolist(), cells_b.tolist()))
         demap.extend(outputs)
     return Segment(list(pairs), symbols, cells, demap)
@@ -495,7 +505,13 @@ def run_case(case):
     for piece, update in case.configs.items():
         start = stimulus.piece_start[piece]
         middle = stimulus.piece_start[piece - 1] + (start - stimulus.piece_start[piece - 1]) // 2
-        events += [(middle, EVENT_CFG_WORD, word) for word in frame_config(update)]
+        update_words = frame_config(update)
+        if case.mode_after_p1 is not None:
+            # the MODE packet goes first, after the P1 of branch a, which has no delay
+            mode_at = stimulus.piece_start[piece - 1] + test_signal.P1_LENGTH + case.mode_after_p1
+            events += [(mode_at, EVENT_CFG_WORD, word) for word in update_words[:2]]
+            update_words = update_words[2:]
+        events += [(middle, EVENT_CFG_WORD, word) for word in update_words]
     for action in case.actions:
         index = stimulus.piece_start[action.piece]
         events.append((index, action.code, action.argument))
@@ -503,7 +519,6 @@ def run_case(case):
             events += [(index, EVENT_CFG_WORD, word)
                        for word in reset_words + frame_config(case.pieces[action.piece + 1].spec)]
             early_reads += reset_reads
-            events.append((index, EVENT_PAUSE, RESUME_SLOTS))
     events.sort(key=lambda item: item[0])
 
     compositions = [Composition(words)]
@@ -576,9 +591,6 @@ def run_case(case):
     if burst:
         seen |= OVERFLOW_EVENTS
         never &= ~OVERFLOW_EVENTS
-    if len(compositions) > 1:
-        # cells in return across a core reset may or may not start a symbol
-        never &= ~(1 << config_model.EV_TAG_MISSING)
     reference, count, bound, residuals = make_reference(case, stimulus, segments[0])
     return Result(case, stimulus, stimulus.samples, events, segments, seen, never,
                   sum(c.accepts for c in compositions),
@@ -677,8 +689,8 @@ def write_case(result, directory):
         for pair in segment.pairs:
             pair_words.append((pair[4] << 48) | (signed(pair[0], 12) << 36) | (signed(pair[1], 12) << 24)
                               | (signed(pair[2], 12) << 12) | signed(pair[3], 12))
-        for size, count, dropped in segment.symbols:
-            symbol_words.append((int(dropped) << 30) | (size << 16) | count)
+        for size, count, dropped, data in segment.symbols:
+            symbol_words.append((int(data) << 31) | (int(dropped) << 30) | (size << 16) | count)
         for cell_a, cell_b in segment.cells:
             cell_words.append((signed(cell_a[0], 12) << 36) | (signed(cell_a[1], 12) << 24)
                               | (signed(cell_b[0], 12) << 12) | signed(cell_b[1], 12))
@@ -690,7 +702,7 @@ def write_case(result, directory):
     # the last symbol's cells come back at one every 8 cycles after the stimulus ends
     slot_cycles = 4 * case.sample_ps / CORE_PS
     pauses = sum(argument for _, code, argument in result.events if code == EVENT_PAUSE)
-    longest = max([count for segment in result.segments for _, count, _ in segment.symbols], default=0)
+    longest = max([count for segment in result.segments for _, count, _, _ in segment.symbols], default=0)
     watchdog = int(1.25 * ((len(result.samples) + pauses) * slot_cycles + 8 * longest)) + 20000
 
     info = [0] * 64
@@ -733,7 +745,7 @@ def write_case(result, directory):
 
     write_words(directory / "samples.hex", sample_words, 12, "a_i a_q b_i b_q")
     write_words(directory / "pairs.hex", pair_words, 13, "symbol a_re a_im b_re b_im")
-    write_words(directory / "symbols.hex", symbol_words, 8, "dropped, N, cells")
+    write_words(directory / "symbols.hex", symbol_words, 8, "data, dropped, N, cells")
     write_words(directory / "cells.hex", cell_words, 12, "a_re a_im b_re b_im")
     write_words(directory / "demap.hex", demap_words, 12, "carrier csi re im")
     write_words(directory / "events.hex", event_words, 16, "sample index, code, argument")

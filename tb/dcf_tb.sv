@@ -62,6 +62,7 @@ module dcf_tb;
   localparam int LATENCY_LIMIT   = 10;
   localparam int DRAIN_CYCLES    = 1000;
   localparam int SETTLE_CYCLES   = 64;
+  localparam int RESTART_EDGES   = 16;
   localparam int REPORT_LIMIT    = 12;
 
   // ==========================================================================
@@ -338,19 +339,25 @@ module dcf_tb;
   endtask
 
   task automatic reset_core(input int length);
-    // wait for a symbol in return from the FFT engine, so that a cell transfer is pending
-    for (int wait_cycles = 0; wait_cycles < 40000 && !engine_busy; wait_cycles++) begin
+    // the reset must find one symbol in return and the next one partly sent
+    for (int wait_cycles = 0; wait_cycles < 40000 && !(engine_holds_symbol() && in_symbol); wait_cycles++) begin
       @(posedge clk_core);
     end
-    if (!engine_busy) begin
-      fail("core reset: the FFT engine had no cells to return");
-    end
     @(negedge clk_core);
+    if (!engine_holds_symbol()) begin
+      fail("core reset: the FFT engine holds no complete symbol still to return");
+    end
+    if (!in_symbol) begin
+      fail("core reset: the FFT engine holds no pairs of a partial symbol");
+    end
     rst_core_n = 1'b0;
-    $display("core reset asserted at %0t", $time);
+    $display("core reset asserted at %0t: symbol %0d returned to carrier %0d of %0d, %0d more waiting, %0d pairs of symbol %0d",
+             $time, engine_symbol, engine_busy ? engine_carrier : 0, engine_busy ? engine_cells : 0,
+             completed.size(), in_symbol ? pairs_in_symbol : 0, symbol_index);
 
     // configuration words that follow the reset are offered while it lasts
-    while (next_event < event_count && int'(events[next_event][31:24]) == EVENT_CFG_WORD) begin
+    while (next_event < event_count && int'(events[next_event][31:24]) == EVENT_CFG_WORD
+           && events[next_event][63:32] == events[next_event - 1][63:32]) begin
       cfg_queue.push_back(events[next_event][15:0]);
       next_event++;
     end
@@ -374,15 +381,21 @@ module dcf_tb;
         end
       end
     join_none
+
+    // The FIFO write side starts a few sample edges after a release, so the next
+    // sample is taken at edge 16, by the slot that follows.
+    repeat (RESTART_EDGES - 2) @(posedge clk_sample);
   endtask
 
   task automatic reset_sample(input int length);
     @(negedge clk_sample);
+    check_sample_cut();
     rst_sample_n = 1'b0;
-    $display("sample reset asserted at %0t", $time);
+    $display("sample reset asserted at %0t: %0d of %0d pairs of symbol %0d sent", $time, pairs_in_symbol,
+             symbol_size, symbol_index);
     repeat (length) @(posedge clk_sample);
 
-    // the next sample is offered on the first edge after the release
+    // one sample at the first edge after the release, which the block must not take
     #(sample_period_ns / 4.0);
     rst_sample_n = 1'b1;
     $display("sample reset released at %0t", $time);
@@ -396,7 +409,17 @@ module dcf_tb;
     @(posedge clk_sample);
     smp_a_valid <= 1'b0;
     smp_b_valid <= 1'b0;
-    repeat (3) @(posedge clk_sample);
+
+    // next sample taken at edge 16, as after a core reset
+    repeat (RESTART_EDGES - 3) @(posedge clk_sample);
+  endtask
+
+  task automatic check_sample_cut();
+    if (!in_symbol || pairs_in_symbol == 0) begin
+      fail("sample reset: no symbol in progress at fft_out");
+    end else if (!symbols[symbol_index][31]) begin
+      fail($sformatf("sample reset: symbol %0d in progress is not a data symbol", symbol_index));
+    end
   endtask
 
   task automatic offer_burst(input int edges);
@@ -655,6 +678,9 @@ module dcf_tb;
     if (core_in_reset && fft_out_valid) begin
       fail("fft_out_valid high while the core is in reset");
     end
+    if (core_in_reset) begin
+      in_symbol = 1'b0;
+    end
 
     if (fft_out_valid && fft_out_ready && !core_in_reset) begin
       got = {3'd0, fft_out_symbol, fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im};
@@ -741,12 +767,24 @@ module dcf_tb;
     end
   end
 
+  function automatic bit engine_holds_symbol();
+    return engine_busy || completed.size() > 0;
+  endfunction
+
   always @(posedge clk_core) begin : fft_engine
     bit accepted;
 
     accepted = fft_in_valid && fft_in_ready;
     if (core_in_reset && fft_in_ready) begin
       fail("fft_in_ready high while the core is in reset");
+    end
+
+    // the engine drops every symbol of the block, whole or partial, while the core is in reset
+    if (core_in_reset) begin
+      completed.delete();
+      completed_cycle.delete();
+      engine_busy = 1'b0;
+      accepted    = 1'b0;
     end
     if (accepted) begin
       cells_returned++;
@@ -767,8 +805,8 @@ module dcf_tb;
       engine_base    = symbol_cell_base[engine_symbol];
       engine_busy    = (engine_cells > 0);
 
-      // cells of a void symbol, or of one sent before a core reset, give no demapper cells
-      engine_counted = !symbols[engine_symbol][30] && engine_symbol >= segment_symbol[core_segment];
+      // cells of a void symbol give no demapper cells
+      engine_counted = !symbols[engine_symbol][30];
     end
 
     if (engine_busy) begin
