@@ -151,6 +151,24 @@ the estimate of that grid point from an earlier symbol. In the model each
 cell first writes its own estimate and then reads the window from the store
 through the fill-pointer rule.
 
+The first P2 symbol of a frame (kind SYM_P2 with ``frame_start`` set) is not
+interpolated. The channel estimate of carrier k is the LS estimate of the P2
+pilot at 3 floor(k / 3), the newest pilot of the symbol at or below k, two
+carriers back at most. Kmax is a multiple of 3 in every FFT size, so the
+edge pilot is covered by the same rule. Interpolation is avoided here because
+the grid points ahead of a carrier have not yet been written in this frame.
+After a store clear they read as zero, and with two taps and PP7 a carrier
+half-way between grid points then gets half the channel and a quarter of the
+CSI. After a new P1 position they hold estimates taken through the previous
+frame's FFT window, and a window moved by d samples turns carrier k by
+2 pi (k - Kmax/2) d / N, about 150 degrees at the band edges of 8K for
+d = 1. The held estimate has the scale of an interpolated one, so the CSI
+and combining rules do not change. The symbol still writes the store, the
+head registers and the fill pointer as above, so the later symbols of the
+frame interpolate from a grid filled in this frame only. A held estimate
+lags the channel by up to two carriers, which for an echo of delay tau
+samples and relative gain a is an error of at most 4 pi tau a / N.
+
 The window is held in registers in each interpolator. At carrier 0 it is
 loaded from T head registers, which keep grid points 0 to T - 1 and are
 written with every estimate of those grid points, so the first window of a
@@ -163,6 +181,14 @@ waits on a store read. The estimate of the current cell is written into its
 window slot and head register in the same edge that loads the window, which
 is the bypass of estimates written in the current symbol.
 
+For the first P2 symbol of a frame each interpolator has a hold register. It
+is loaded with the LS estimate in cycle 2 of every P2 pilot of that symbol
+(``ctrl_hold_load``), and the output register takes it in place of the tap
+sum in cycle 5 (``ctrl_hold``, registered with the window in cycle 2). Both
+registers are read three cycles after they are loaded, which is safe because
+cells are at least 8 cycles apart. The interpolator asserts that no cell
+enters cycle 2 while another is in cycles 3 to 5.
+
 A store write and a prefetch read of one grid point in one cycle never
 occur. The write of a cell goes to the store at the end of its cycle 3 and
 its prefetch read is taken at the end of cycle 4, and cells are at least 8
@@ -172,6 +198,16 @@ reach it before it enters the window comes from a later cell, after the
 window has moved, so that write lands in the window itself. The pilot
 estimator asserts that its two store ports never address one word in one
 cycle.
+
+Fine timing can move the FFT window inside a frame, by one sample per symbol
+at most. Estimates already in the store keep the phase of the old window
+until their grid point is refreshed, which takes Dy data symbols, and an
+interpolation between refreshed and stale grid points is wrong, most at the
+band edges. This weakness is open. The fix that is planned carries the
+accumulated move of each branch in the symbol tag, removes the phase ramp
+from every estimate written to the store and applies the ramp of the current
+symbol at prefetch, outside the 10-cycle path. Section 4.7.12 lists the
+check that shows it.
 
 4.7.5 Combining and CSI
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -195,8 +231,9 @@ amplitude, as in the bench cases, a branch of unit gain gives a CSI of about
 
 The tag FIFO holds 4 tags. A tag pushed while the FIFO is full is lost and
 sets ``tag_overflow``, which stays high until a core reset, unless a tag is
-popped in the same cycle. The sequencer keeps the kind, the generation,
-l mod 16 and pn(l) of each tag, and does not use ``frame_start``. A tag must
+popped in the same cycle. The sequencer keeps ``frame_start``, the kind, the
+generation, l mod 16 and pn(l) of each tag. ``frame_start`` of a SYM_P2 tag
+marks the first P2 symbol of a frame (section 4.7.4). A tag must
 be pushed no later than the cycle in which carrier 0 of its symbol is
 accepted at ``fft_in``.
 
@@ -255,13 +292,14 @@ Cycle  Unit                   Step
 1      dcf_cell_seq           tag pop, configuration load, class, sign, grid, window control
 1      dcf_pilot_est          cell times R in two halves (R[3:0] and R[7:4])
 2      dcf_pilot_est          sign, rounding and saturation of the LS estimate
-2      dcf_freq_interp        window move, bypass of the estimate, head registers
+2      dcf_freq_interp        window move, bypass of the estimate, head and hold registers
 2      dcf_cell_seq           weights of position u
 3      dcf_pilot_est          store write
 3      dcf_freq_interp        tap products in two halves (weight bits 5:0 and 11:6)
 4      dcf_freq_interp        tap products summed in pairs
 4      dcf_pilot_est          prefetch read taken by the store
-5      dcf_freq_interp        tap sum, rounding and saturation, estimate at 8+8 bits
+5      dcf_freq_interp        tap sum, rounding and saturation, or the held estimate,
+                              estimate at 8+8 bits
 6      dcf_combiner           wire from both interpolators, conjugate products in halves,
                               squares of the estimate parts
 6      dcf_pilot_est          prefetch data into the next register of the interpolator
@@ -323,6 +361,8 @@ ctrl_clear          out  1            cycle 2, store cleared, window and head re
 ctrl_fetch          out  1            cycle 2, prefetch grid point ctrl_fetch_grid
 ctrl_fetch_grid     out  11           cycle 2, g0 + T
 ctrl_fetch_valid    out  1            cycle 2, ctrl_fetch_grid lies below the fill pointer
+ctrl_hold           out  1            cycle 2, first P2 symbol of a frame, the held estimate is used
+ctrl_hold_load      out  1            cycle 2, P2 pilot of such a symbol, its estimate is held
 weights             out  12 x T       cycle 3, weight j in bits 12j + 11 to 12j
 comb_valid          out  1            cycle 6, a cell reaches the combiner
 comb_carrier        out  13           cycle 6, its carrier index
@@ -366,6 +406,8 @@ ctrl_slot           in   3       cycle 2
 ctrl_start          in   1       cycle 2
 ctrl_shift          in   1       cycle 2
 ctrl_clear          in   1       cycle 2
+ctrl_hold           in   1       cycle 2
+ctrl_hold_load      in   1       cycle 2
 est_re, est_im      in   8       cycle 2, from the pilot estimator of this branch
 sample_re/im        in   12      cycle 3, from the pilot estimator of this branch
 weights             in   12 x T  cycle 3
@@ -438,6 +480,8 @@ Configuration       Symbols (kind and l)      Point
 2K PP7              P2 0 to 2, data 3 to 7    P2 pilots, pn(1) = 1, three tags ahead
 2K PP7              void, then no tag         dropped cells, tag_missing
 8K PP2              P2 0 and 1, data 2 to 7   data symbols 4 and 5 with pn = 1
+8K PP7              P2 0 and 1, data 2        first P2 symbol after a store clear (Dx = 24)
+8K PP7              P2 0 and 1, data 2        next frame, first P2 symbol on the kept store
 1K PP6              P2 0, data 1 to 3         carriers past the last grid point
 4K PP1              P2 0, data 1 to 4         1,137 grid points over both stores
 1K PP8              P2 0, data 1 to 17        Dy = 16
@@ -451,26 +495,27 @@ Configuration       Symbols (kind and l)      Point
 
 The main case is run for T = 4 and T = 2, and the short case (1K PP4, 2K
 PP7 and 1K PP6, 12 symbols with P2 symbols) for T = 2, 3, 5 and 8. Unless
-named, a run uses T = 4. The results of the last run are listed in the
-following table.
+named, a run uses T = 4. The results of the run on the RTL of commit 5345907
+are listed in the following table.
 
 ======================= ====== ===================================================
 Run                     Result Compared
 ======================= ====== ===================================================
-main, ready high        pass   122,893 cells, latency 9 cycles, 8.000 cycles a cell
-main, ready toggled     pass   122,893 cells
-main, ready 50%         pass   122,893 cells
-main, ready 10%         pass   122,893 cells
-main, T = 2, ready high pass   122,893 cells, latency 9 cycles, 8.000 cycles a cell
-main, T = 2, ready 10%  pass   122,893 cells
+main, ready high        pass   163,795 cells, latency 9 cycles, 8.000 cycles a cell
+main, ready toggled     pass   163,795 cells
+main, ready 50%         pass   163,795 cells
+main, ready 10%         pass   163,795 cells
+main, T = 2, ready high pass   163,795 cells, latency 9 cycles, 8.000 cycles a cell
+main, T = 2, ready 10%  pass   163,795 cells
 short, T = 2, 3, 5, 8   pass   13,644 cells each, latency 9 cycles
-main, random start 1, 2 pass   122,893 cells, ready 50%, registers and memories
+main, random start 1, 2 pass   163,795 cells, ready 50%, registers and memories
                                random before reset
 ======================= ====== ===================================================
 
 The bench also checks from the second cycle on that ``fft_in_ready``,
 ``dmp_valid``, ``tag_missing`` and ``tag_overflow`` are never unknown. The
-short case was run once in four-state simulation (T = 4, ready at 50%) and
+short case (T = 4) and the main case (T = 2 and T = 4), each with ready at
+50%, were run once by hand in four-state simulation on the same RTL and
 passed with every demapper cell compared as a four-state value.
 
 Each check was also seen to fail. The bench failed on an expected file of
@@ -487,6 +532,73 @@ gated by ``rst_n``. A first combiner with a separate
 skid register passed with that register bypassed, because the stage 7
 registers already held the same cell, and the register was removed.
 
+The hold rule of the first P2 symbol was checked the same way. The main case
+at T = 2 and the short case at T = 8 both failed on a copy of the RTL with
+each of these faults: no hold select at the output, the hold register loaded
+at grid pilots only, ``frame_start`` ignored so that every P2 symbol is
+held, the hold register loaded at every cell, the hold flag dropped after
+carrier 0, and the hold flag registered in cycle 5 instead of cycle 2. A
+sequencer copy whose gap counter is loaded with 1 instead of 6 at each
+accepted cell tripped the interpolator assertion. The four-state run of the short case
+failed on the copy without the hold select.
+
+A model written from the same rule as the RTL agrees with it even where the
+rule is wrong, so ``model/ideal_checks.py`` holds the model to the channel.
+It sends known QAM-16 cells and pilots at 300 steps for unit amplitude
+through a known channel on each branch, rounded to integers but without
+noise, and compares the equalized cells dmp / (8 csi) and the CSI with the
+ideal ones. It uses the top's ``FI_TAPS`` and runs in about 11 s. A symbol
+passes when it meets both of these rules:
+
+* the MER of the equalized cells against the sent cells is at least 30 dB
+  in each eighth of the band,
+* the CSI of every carrier is within 10% plus one step of
+  ``(|Ha|^2 + |Hb|^2) (300/8)^2 / 64``, the scaling of section 4.7.5.
+
+The limits follow from the 8-bit estimate. A unit channel gives an estimate
+of 37.5 steps, and its rounding by at most half a step in each part is 1.9%
+of it (-34.5 dB). The rounding of a CSI of 44 by half a step adds 1.1%, so
+an equalized cell of a unit channel is off by about 3% (-30 dB) at worst and
+by less on average over a segment. The same estimate rounding moves
+``|h|^2`` by up to about 3.8%, and the extra step covers the rounding of the
+CSI itself.
+The faults looked for move cells by tens of percent.
+
+The two-path channels are 1 + 0.5j at a delay of 10 samples on branch A and
+1 - 0.4 at 16 samples on branch B, in 8K. Their echoes are short enough
+that the hold over two carriers (at most 1.0%) and the two-tap interpolation
+over 24 carriers (at most a (pi tau Dx / N)^2 / 2, 0.4%) both stay below the
+estimate step. With echoes of 20 and 45 samples the two-tap interpolation of
+PP7 alone missed the CSI by 14% in the second P2 symbol, which measures the
+interpolator and not the faults these cases look for.
+
+The cases and their results are listed in the following table, as the MER
+of the worst eighth in dB. They come from ``python3 model/ideal_checks.py``
+on commit db4d65f and from the same script with ``--model`` on the model of
+commit 5df39de, from before the hold rule. The script prints one line for
+each case and exits 0 only when every case passes except the listed misses,
+and each listed miss must still fail. It exited 1 on the older model, and
+also when a passing case was put on the list of misses.
+
+============================== ============================================ ========== ==========
+Case                           Symbols checked                              Hold rule  Before it
+============================== ============================================ ========== ==========
+first_p2_after_clear           8K PP7 after 8K PP2, P2 0 to data 3, flat    pass, 39.9 fail, -6.4
+first_p2_after_clear_two_paths the same through the two-path channels       pass, 36.6 fail, -7.4
+new_p1_position                8K PP3, next frame one sample later,         pass, 37.0 fail, -4.7
+                               P2 0 to data 3
+timing_move_in_frame           8K PP3, one sample later from data symbol 5, miss, -4.8 miss, -4.8
+                               data 5 to 11
+============================== ============================================ ========== ==========
+
+Before the hold rule, the first P2 symbol after the clear gave carrier 22 a
+CSI of 0 for an ideal 43.9, and the first P2 symbol of the next frame failed
+worst in the lowest eighth of the band. ``timing_move_in_frame`` is a listed
+miss and stays in as the check of the open weakness of section 4.7.4. Its
+data symbols 5 to 8 fail, the Dy symbols until every grid point is
+refreshed, worst at carriers 0 to 851, and symbols 9 to 11 pass.
+
 The following were not run in this bench: a sample-domain reset (it reaches
-the cell path only as a void tag, which is covered), the main case in
-four-state simulation, the gate-level netlist and scan.
+the cell path only as a void tag, which is covered), the gate-level netlist
+and scan. The top-level bench was not run with the hold rule, and the ideal
+checks cover the model only.
