@@ -444,20 +444,25 @@ window length, the weight table and the width of ``weights``.
 Each unit was synthesized alone with ``make synth-unit`` and
 ``constraints/dcf_unit.sdc`` for T = 2, 4 and 8. The cell counts are listed
 in the following table. They are estimates before layout, and the pilot
-estimator count excludes its two macros.
+estimator count excludes its two macros. The sequencer and interpolator
+counts are from the RTL of commit 5345907 with the hold rule, and the other
+two from the earlier synthesis of their unchanged RTL.
 
 =================== ======= ======= ======= =========================
 Unit                T = 2   T = 4   T = 8   Copies
 =================== ======= ======= ======= =========================
-dcf_cell_seq        992     1,360   2,386   1
+dcf_cell_seq        1,009   1,350   2,405   1
 dcf_pilot_est       895     895     895     2
-dcf_freq_interp     1,447   2,866   5,596   2
+dcf_freq_interp     1,452   2,884   5,636   2
 dcf_combiner        3,006   3,006   3,006   1
-Cell path           8,682   11,888  18,374
+Cell path           8,709   11,914  18,473
 =================== ======= ======= ======= =========================
 
 Each tap adds about 690 cells to each interpolator and about 230 to the
-weight table of the sequencer, about 1,600 cells in all.
+weight table of the sequencer, about 1,600 cells in all. The hold rule added
+7 registers to the sequencer and 17 to each interpolator. By the layout
+estimate of synthesis both units meet the 12.5 ns clock at every T, the
+interpolator at T = 4 with the least to spare (0.01 ns).
 
 4.7.12 Verification
 ^^^^^^^^^^^^^^^^^^^
