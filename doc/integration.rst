@@ -25,6 +25,15 @@ block through two synchronizer stages. Either reset may be used alone. What
 the ports show after each one is given in section 4 of the interface
 document.
 
+The shared FFT engine must discard every symbol of this block that it holds,
+whole or partly received, whenever ``rst_core_n`` is asserted, before either
+FFT port restarts. The simplest way is to reset the engine with the same
+reset. Otherwise the engine must be flushed while the core reset is held.
+The block empties its tag FIFO in the reset, so a symbol kept across it would
+return without a tag, and a partial symbol completed with the next frame's
+pairs would take the tag of the first P2 symbol and shift every later tag by
+one symbol (section 3.4 of the interface document).
+
 3 Modes and scan
 ================
 

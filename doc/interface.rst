@@ -125,6 +125,14 @@ symbol. Symbols return in the order in which they were sent. The block takes
 one cell every 8 core cycles at most. Cells of a symbol that the block did not
 send, or sent as void, are dropped.
 
+The FFT engine must discard every symbol of this block that it holds, whole
+or partly received, when ``rst_core_n`` is asserted, and before either FFT
+port restarts. The chip can reset the engine with the same reset or flush it.
+The block empties its tag FIFO in the reset. An engine that kept its symbols
+would return a whole symbol with no tag, and would complete a partial one with
+pairs of the first P2 symbol of the next frame. That symbol would take the P2
+symbol's tag, and the tag of every later symbol would slip by one.
+
 3.5 Demapper output
 -------------------
 
@@ -168,8 +176,10 @@ smp          Both FIFOs are held empty from the read side,    Samples are ignore
 fft_out      Valid is low. Pairs in flight are dropped. The   The symbol in progress is padded to N pairs and
              next symbol sent is the first P2 symbol of a     tagged void. No symbol follows until the next
              frame found after the reset.                     accepted P1.
-fft_in       Ready is low. After the reset, cells of symbols  Unaffected.
-             sent before it have no tag and are dropped.
+fft_in       Ready is low. The FFT engine drops every symbol  Unaffected.
+             sent before the reset (section 3.4). A carrier 0
+             that finds no tag raises ``tag_missing``, and
+             the cells of its symbol are dropped.
 dmp          Valid is low. Cells in flight are dropped.       No cell of the void symbol is sent. The frame
                                                               count restarts at the next P2 symbol.
 cfg_in       Ready is low. It rises at the third rising       Unaffected.
@@ -307,10 +317,12 @@ response goes first.
 ``MODE`` and ``SYMBOLS`` writes are held as pending values. At each accepted
 P1 (event ``p1_accept``), the pending values replace the applied ones if any
 field differs, and the generation bit in ``APPLIED_MODE`` is inverted. The
-frame that this P1 starts uses the new values throughout, at the front end
-and in the cell path. A write that arrives during a frame does not change that
-frame. A write whose data word is decoded in the cycle of the P1 applies at
-the following P1.
+frame that this P1 starts uses the new values throughout, on both branches and
+in the cell path. A packet completed at any other time, including between the
+P1 of the first branch and that of the second, does not change the current
+frame on either branch and applies at the first accepted P1 of the next frame.
+A write whose data word is decoded in the cycle of the P1 applies at the
+following P1.
 
 A ``MODE`` write is refused, with event ``cfg_refused`` and no field
 changed, when its guard is not served at its FFT size or when it sets PP1 in
@@ -331,6 +343,8 @@ pilot store, one grid point estimate write and window prefetch read      defined
 SRAM, one address           write port and read port at one edge        never issued, and every unit that could issue it asserts
                                                                         against it
 frame configuration         packet during a frame                       pending until the next accepted P1
+frame configuration         packet between the P1s of the two branches  pending until the first accepted P1 of the next frame,
+                                                                        for both branches
 frame configuration         data word decoded in the cycle of a P1      applied at the following P1
 one register                write and read in the packet stream         in stream order, a read returns every earlier write
 status port                 events while ``cfg_out_ready`` is low       merged in sticky bits, none lost, all sent in the next
