@@ -492,6 +492,8 @@ module dcf
   logic                  ctrl_fetch;
   logic [10:0]           ctrl_fetch_grid;
   logic                  ctrl_fetch_valid;
+  logic                  ctrl_hold;
+  logic                  ctrl_hold_load;
   logic [12*FI_TAPS-1:0] weights;
   logic                  comb_valid;
   logic [12:0]           comb_carrier;
@@ -555,6 +557,8 @@ module dcf
     .ctrl_fetch       (ctrl_fetch),
     .ctrl_fetch_grid  (ctrl_fetch_grid),
     .ctrl_fetch_valid (ctrl_fetch_valid),
+    .ctrl_hold        (ctrl_hold),
+    .ctrl_hold_load   (ctrl_hold_load),
     .weights          (weights),
     .comb_valid       (comb_valid),
     .comb_carrier     (comb_carrier),
@@ -625,6 +629,8 @@ module dcf
     .ctrl_start     (ctrl_start),
     .ctrl_shift     (ctrl_shift),
     .ctrl_clear     (ctrl_clear),
+    .ctrl_hold      (ctrl_hold),
+    .ctrl_hold_load (ctrl_hold_load),
     .est_re         (est_a_re),
     .est_im         (est_a_im),
     .sample_re      (sample_a_re),
@@ -653,6 +659,8 @@ module dcf
     .ctrl_start     (ctrl_start),
     .ctrl_shift     (ctrl_shift),
     .ctrl_clear     (ctrl_clear),
+    .ctrl_hold      (ctrl_hold),
+    .ctrl_hold_load (ctrl_hold_load),
     .est_re         (est_b_re),
     .est_im         (est_b_im),
     .sample_re      (sample_b_re),
