@@ -442,7 +442,8 @@ SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
 OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed
 
-.PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases
+.PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases \
+        check-ideal check-ideal-case
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
 
@@ -540,6 +541,21 @@ check-hold-cases: scripts/check_hold_buffers.py
 	done; \
 	exit $$status
 
+# cell path model against the ideal channel, with its listed misses
+check-ideal: model/ideal_checks.py model/cell_path.py
+	python3 model/ideal_checks.py
+
+# the model without the hold rule of P2 symbol 0 must fail
+check-ideal-case: model/ideal_checks.py model/cell_path.py tests/cases/ideal/no_hold.sed
+	mkdir -p $(CHECKS_DIR)/ideal
+	sed -f tests/cases/ideal/no_hold.sed model/cell_path.py > $(CHECKS_DIR)/ideal/cell_path.py
+	if cmp -s model/cell_path.py $(CHECKS_DIR)/ideal/cell_path.py; then echo "FAIL  no_hold.sed changed nothing"; exit 1; fi
+	if python3 model/ideal_checks.py --model $(CHECKS_DIR)/ideal/cell_path.py > $(CHECKS_DIR)/ideal/case.txt; then \
+	  echo "FAIL  the model without the hold rule passed the ideal checks"; exit 1; \
+	else \
+	  echo "PASS  the model without the hold rule fails as it must: $$(grep -h '^FAIL' $(CHECKS_DIR)/ideal/case.txt | head -1)"; \
+	fi
+
 check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 	status=0; \
 	for design in $(ROUTED_DEF) $(ROUTED_NETLIST); do \
@@ -554,7 +570,7 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 # Mutants join the sign-off part once the bench passes.
 CI_SIGNOFF := lock,design,bench,mutants
 CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
-              check-floorplan check-floorplan-case check-cell-list-cases
+              check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case
 
 .PHONY: ci ci-signoff ci-flow
 

@@ -300,7 +300,8 @@ def main():
         note = " (listed as a miss, but passes)" if name in KNOWN_MISSES and passed else ""
         print(f"{verdict:4}  {name}: {result.summary()}{note}")
 
-    print("ideal checks: " + ("FAIL" if failed else "PASS"))
+    misses = ", ".join(sorted(KNOWN_MISSES))
+    print("ideal checks: " + ("FAIL" if failed else "PASS") + f" (listed misses, still failing as listed: {misses})")
     return 1 if failed else 0
 
 
