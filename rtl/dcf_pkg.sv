@@ -31,6 +31,8 @@ package dcf_pkg;
     logic [1:0]  kind;
     logic [11:0] index;
     logic        generation;
+    logic [1:0]  move_a;
+    logic [1:0]  move_b;
   } symbol_tag_t;
 
   // Configuration as applied at a P1
