@@ -86,6 +86,7 @@ class GuardCorrelator:
         self.symbol_count = 0
         self.sums = [[0, 0] for _ in OFFSETS]
         self.offset_total = 0
+        self.last_move = 0
 
     def start(self, index, cfg):
         self.fft = fft_length(cfg['fft_size'])
@@ -96,6 +97,7 @@ class GuardCorrelator:
         self.symbol_count = 0
         self.sums = [[0, 0] for _ in OFFSETS]
         self.offset_total = 0
+        self.last_move = 0
         self.active = True
         self.window_open = True
 
@@ -115,19 +117,25 @@ class GuardCorrelator:
         return best
 
     def push(self, n, re, im):
-        """Returns (in_window, gi) for one sample; gi is (gi_n, re, im) or None."""
+        """Returns (in_window, move, gi) for one sample; gi is (gi_n, re, im) or None.
+
+        move is the timing move that started the current window, given with
+        the first window sample of each symbol and 0 with every other sample."""
         own = sign_bits(re, im)
         delayed = self.signs[(n - self.fft) % WINDOW_SAMPLES]
         self.signs[n % WINDOW_SAMPLES] = own
         in_window = False
+        move = 0
         gi = None
         if not self.active:
-            return in_window, gi
+            return in_window, move, gi
 
         # window mark
         position = (n - self.window_start) & INDEX_MASK
         if position < self.fft:
             in_window = True
+            if position == 0:
+                move = self.last_move
             if position == self.fft - 1 and self.symbol_count == self.symbols - 1:
                 self.window_open = False
 
@@ -145,6 +153,7 @@ class GuardCorrelator:
                 gi = (n & INDEX_MASK, real, imag)
                 step = (best > 0) - (best < 0)
                 self.offset_total += step
+                self.last_move = step
                 advance = self.fft + self.guard + step
                 self.window_start = (self.window_start + advance) & INDEX_MASK
                 self.corr_start = (self.corr_start + advance) & INDEX_MASK
@@ -152,7 +161,7 @@ class GuardCorrelator:
                 self.symbol_count += 1
                 if self.symbol_count == self.symbols:
                     self.active = False
-        return in_window, gi
+        return in_window, move, gi
 
 
 # ============================================================================
@@ -180,6 +189,7 @@ class Framing:
         self.pair_count = 0
         self.symbol_index = 0
         self.padding = False
+        self.symbol_moves = (0, 0)
         self.max_fill = 0
         self.reset_events()
 
@@ -205,6 +215,7 @@ class Framing:
         self.pair_count = 0
         self.symbol_index = 0
         self.padding = False
+        self.symbol_moves = (0, 0)
         for branch in (0, 1):
             self.correlators[branch].start(index, self.cfg)
             self.fifos[branch].clear()
@@ -242,13 +253,19 @@ class Framing:
             kind = SYM_P2
         else:
             kind = SYM_DATA
+        move_a, move_b = (0, 0) if self.padding else self.symbol_moves
         return dict(frame_start=int(self.symbol_index == 0), kind=kind,
                     index=self.symbol_index & 0xFFF,
-                    generation=self.cfg['generation'])
+                    generation=self.cfg['generation'],
+                    move_a=move_a, move_b=move_b)
 
-    def pop(self, values):
+    def pop(self, a, b):
+        """One pair of window entries (re, im, move); the moves of a symbol
+        are those marked on its first pair."""
         first = self.pair_count == 0
-        self.events['pairs'].append(values + (int(first),))
+        if first:
+            self.symbol_moves = (a[2], b[2])
+        self.events['pairs'].append(a[:2] + b[:2] + (int(first),))
         self.pair_count += 1
         if self.pair_count == self.fft:
             # the tag goes out with the last pair of its symbol
@@ -266,7 +283,7 @@ class Framing:
     def take(self, branch):
         if self.fifos[branch]:
             return self.fifos[branch].popleft()
-        return (0, 0)
+        return (0, 0, 0)
 
     def drain(self, padding=False):
         while self.state == RUN:
@@ -274,7 +291,7 @@ class Framing:
                 break
             a = self.take(0)
             b = self.take(1)
-            self.pop(a + b)
+            self.pop(a, b)
 
     # per pair
 
@@ -288,9 +305,9 @@ class Framing:
         n &= INDEX_MASK
 
         for branch, sample in ((0, a), (1, b)):
-            in_window, gi = self.correlators[branch].push(n, *sample)
+            in_window, move, gi = self.correlators[branch].push(n, *sample)
             if in_window:
-                self.fifos[branch].append(tuple(sample))
+                self.fifos[branch].append(tuple(sample) + (move,))
             if gi is not None:
                 self.events['gi'].append((branch,) + gi)
 

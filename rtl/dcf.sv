@@ -329,8 +329,10 @@ module dcf
   logic        timing_stop;
   logic        window_valid_a;
   logic        window_open_a;
+  logic [1:0]  window_move_a;
   logic        window_valid_b;
   logic        window_open_b;
+  logic [1:0]  window_move_b;
   logic        take;
   logic        available_a;
   logic        available_b;
@@ -342,6 +344,8 @@ module dcf
   logic [11:0] aligned_a_im;
   logic [11:0] aligned_b_re;
   logic [11:0] aligned_b_im;
+  logic [1:0]  aligned_a_move;
+  logic [1:0]  aligned_b_move;
   logic        tag_push;
   symbol_tag_t tag;
 
@@ -360,6 +364,7 @@ module dcf
     .frame_cfg    (frame_cfg),
     .window_valid (window_valid_a),
     .window_open  (window_open_a),
+    .window_move  (window_move_a),
     .gi_valid     (gi_valid_a),
     .gi_n         (gi_n_a),
     .gi_re        (gi_a_re),
@@ -381,6 +386,7 @@ module dcf
     .frame_cfg    (frame_cfg),
     .window_valid (window_valid_b),
     .window_open  (window_open_b),
+    .window_move  (window_move_b),
     .gi_valid     (gi_valid_b),
     .gi_n         (gi_n_b),
     .gi_re        (gi_b_re),
@@ -396,6 +402,7 @@ module dcf
     .drot_re      (drot_a_re),
     .drot_im      (drot_a_im),
     .window_valid (window_valid_a),
+    .window_move  (window_move_a),
     .window_open  (window_open_a),
     .flush        (timing_start_a),
     .take         (take),
@@ -403,6 +410,7 @@ module dcf
     .not_empty    (aligned_not_empty_a),
     .out_re       (aligned_a_re),
     .out_im       (aligned_a_im),
+    .out_move     (aligned_a_move),
     .overflow     (aligned_overflow_a)
   );
 
@@ -415,6 +423,7 @@ module dcf
     .drot_re      (drot_b_re),
     .drot_im      (drot_b_im),
     .window_valid (window_valid_b),
+    .window_move  (window_move_b),
     .window_open  (window_open_b),
     .flush        (timing_start_b),
     .take         (take),
@@ -422,6 +431,7 @@ module dcf
     .not_empty    (aligned_not_empty_b),
     .out_re       (aligned_b_re),
     .out_im       (aligned_b_im),
+    .out_move     (aligned_b_move),
     .overflow     (aligned_overflow_b)
   );
 
@@ -454,8 +464,10 @@ module dcf
     .take            (take),
     .sample_a_re     (aligned_a_re),
     .sample_a_im     (aligned_a_im),
+    .sample_a_move   (aligned_a_move),
     .sample_b_re     (aligned_b_re),
     .sample_b_im     (aligned_b_im),
+    .sample_b_move   (aligned_b_move),
     .fft_out_valid   (fft_out_valid),
     .fft_out_ready   (fft_out_ready),
     .fft_out_a_re    (fft_out_a_re),

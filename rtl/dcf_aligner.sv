@@ -14,6 +14,7 @@ module dcf_aligner (
   input  logic [11:0] drot_im,
 
   input  logic        window_valid,
+  input  logic [1:0]  window_move,
   input  logic        window_open,
   input  logic        flush,
 
@@ -22,6 +23,7 @@ module dcf_aligner (
   output logic        not_empty,
   output logic [11:0] out_re,
   output logic [11:0] out_im,
+  output logic [1:0]  out_move,
   output logic        overflow
 );
 
@@ -98,8 +100,8 @@ module dcf_aligner (
     .test_mode (test_mode),
     .wr_en     (write),
     .wr_addr   (write_pointer),
-    .wr_data   ({8'd0, held_re, held_im}),
-    .wr_mask   (4'b0111),
+    .wr_data   ({6'd0, window_move, held_re, held_im}),
+    .wr_mask   (4'b1111),
     .rd_en     (read),
     .rd_addr   (read_pointer),
     .rd_data   (line_word)
@@ -124,8 +126,9 @@ module dcf_aligner (
     end
   end
 
-  assign out_re = pad_second ? 12'd0 : line_word[23:12];
-  assign out_im = pad_second ? 12'd0 : line_word[11:0];
+  assign out_re   = pad_second ? 12'd0 : line_word[23:12];
+  assign out_im   = pad_second ? 12'd0 : line_word[11:0];
+  assign out_move = pad_second ? 2'b00 : line_word[25:24];
 
   // Port 0 writes the tail and port 1 reads the head, which meet only when
   // the FIFO is empty or full, and neither case issues both.

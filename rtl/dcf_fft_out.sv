@@ -35,8 +35,10 @@ module dcf_fft_out (
   output logic                  take,
   input  logic [11:0]           sample_a_re,
   input  logic [11:0]           sample_a_im,
+  input  logic [1:0]            sample_a_move,
   input  logic [11:0]           sample_b_re,
   input  logic [11:0]           sample_b_im,
+  input  logic [1:0]            sample_b_move,
 
   output logic                  fft_out_valid,
   input  logic                  fft_out_ready,
@@ -298,6 +300,9 @@ module dcf_fft_out (
   logic [1:0] kind;
   logic       tag_clock;
   logic       port_last;
+  logic [1:0] symbol_move_a;
+  logic [1:0] symbol_move_b;
+  logic       symbol_arriving;
 
   // Every pair taken in pad mode belongs to the one symbol cut by a
   // sample-domain reset, so the kind is decided at its last take.
@@ -308,6 +313,18 @@ module dcf_fft_out (
       kind = dcf_pkg::SYM_P2;
     end else begin
       kind = dcf_pkg::SYM_DATA;
+    end
+  end
+
+  // The moves come with the first pair of the symbol, two cycles after its
+  // take and long before its last take.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_move_a <= 2'b00;
+      symbol_move_b <= 2'b00;
+    end else if (symbol_arriving) begin
+      symbol_move_a <= sample_a_move;
+      symbol_move_b <= sample_b_move;
     end
   end
 
@@ -328,6 +345,8 @@ module dcf_fft_out (
       tag.kind        <= kind;
       tag.index       <= symbol_index[11:0];
       tag.generation  <= generation;
+      tag.move_a      <= (kind == dcf_pkg::SYM_VOID) ? 2'b00 : symbol_move_a;
+      tag.move_b      <= (kind == dcf_pkg::SYM_VOID) ? 2'b00 : symbol_move_b;
     end
   end
 
@@ -373,8 +392,9 @@ module dcf_fft_out (
     end
   end
 
-  assign arriving  = {sample_a_re, sample_a_im, sample_b_re, sample_b_im};
-  assign load_port = ~fft_out_valid | fft_out_ready;
+  assign arriving        = {sample_a_re, sample_a_im, sample_b_re, sample_b_im};
+  assign symbol_arriving = take_second & symbol_second;
+  assign load_port       = ~fft_out_valid | fft_out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

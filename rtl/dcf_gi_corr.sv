@@ -21,6 +21,7 @@ module dcf_gi_corr (
 
   output logic                window_valid,
   output logic                window_open,
+  output logic [1:0]          window_move,
 
   output logic                gi_valid,
   output logic [15:0]         gi_n,
@@ -49,6 +50,7 @@ module dcf_gi_corr (
   logic [12:0] fft_last;
   logic [2:0]  window_high_mask;
   logic [8:0]  fft_words;
+  logic [1:0]  last_move;
 
   // guard length of the incoming configuration
   always_comb begin
@@ -109,6 +111,7 @@ module dcf_gi_corr (
   logic        accepting;
   logic        lag_last;
   logic        in_window;
+  logic        window_first;
   logic        at_window_end;
   logic [4:0]  lag_flags;
   logic        window_last;
@@ -133,6 +136,7 @@ module dcf_gi_corr (
   assign accepting = active & ~timing_start & ~timing_stop;
 
   assign in_window     = accepting & (position[15:13] == 3'd0) & ((position[12:10] & window_high_mask) == 3'd0);
+  assign window_first  = position[12:0] == 13'd0;
   assign at_window_end = (position[12:0] == fft_last) & (symbols_left == 13'd1);
 
   // Offset k of the search takes the samples whose lag lies in k .. k+G-1.
@@ -177,11 +181,13 @@ module dcf_gi_corr (
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       window_valid <= 1'b0;
+      window_move  <= 2'b00;
       window_last  <= 1'b0;
     end else begin
       stage1_valid <= drot_valid;
       stage2_valid <= stage1_valid;
       window_valid <= stage1_valid & in_window;
+      window_move  <= (stage1_valid & in_window & window_first) ? last_move : 2'b00;
       window_last  <= stage1_valid & in_window & at_window_end;
     end
   end
@@ -411,8 +417,9 @@ module dcf_gi_corr (
   // Symbol timing
   // ==========================================================================
 
-  logic timing_load;
-  logic timing_clock;
+  logic       timing_load;
+  logic       timing_clock;
+  logic [1:0] decided_move;
 
   assign timing_load = timing_start | init_pending | (decide_step == 4'd8);
 
@@ -423,6 +430,19 @@ module dcf_gi_corr (
     .gclk    (timing_clock)
   );
 
+  // move of the next window, 2'b11 for -1
+  always_comb begin
+    if (best_slot > 3'd2) begin
+      decided_move = 2'b01;
+    end else if (best_slot < 3'd2) begin
+      decided_move = 2'b11;
+    end else begin
+      decided_move = 2'b00;
+    end
+  end
+
+  // The move is loaded with the window start it produced, so the first
+  // sample of the next window always sees the two together.
   always_ff @(posedge timing_clock) begin
     if (timing_start) begin
       fft_code       <= frame_cfg.fft_size;
@@ -431,6 +451,7 @@ module dcf_gi_corr (
       window_start   <= timing_index;
       corr_start     <= timing_index;
       corr_end       <= timing_index;
+      last_move      <= 2'b00;
     end else if (init_pending) begin
       window_start   <= window_start + 16'(guard_length);
       corr_start     <= corr_start + 16'(fft_length) - 16'd2;
@@ -440,6 +461,7 @@ module dcf_gi_corr (
       window_start   <= window_start + 16'(advance);
       corr_start     <= corr_start + 16'(advance);
       corr_end       <= corr_end + 16'(advance);
+      last_move      <= decided_move;
     end
   end
 

@@ -22,6 +22,7 @@ module dcf_aligner_tb;
   logic [11:0] drot_re;
   logic [11:0] drot_im;
   logic        window_valid;
+  logic [1:0]  window_move;
   logic        window_open;
   logic        flush;
   logic        take;
@@ -29,6 +30,7 @@ module dcf_aligner_tb;
   logic        not_empty;
   logic [11:0] out_re;
   logic [11:0] out_im;
+  logic [1:0]  out_move;
   logic        overflow;
 
   dcf_aligner dut (
@@ -40,6 +42,7 @@ module dcf_aligner_tb;
     .drot_re      (drot_re),
     .drot_im      (drot_im),
     .window_valid (window_valid),
+    .window_move  (window_move),
     .window_open  (window_open),
     .flush        (flush),
     .take         (take),
@@ -47,6 +50,7 @@ module dcf_aligner_tb;
     .not_empty    (not_empty),
     .out_re       (out_re),
     .out_im       (out_im),
+    .out_move     (out_move),
     .overflow     (overflow)
   );
 
@@ -54,10 +58,9 @@ module dcf_aligner_tb;
   // Reference
   // ==========================================================================
 
-  logic [23:0] queue [$];
-  logic [23:0] expected [$];
+  logic [25:0] queue [$];
+  logic [25:0] expected [$];
   logic [23:0] captured;
-  logic [23:0] pending_write;
   logic        write_due;
   logic        expect_overflow;
   logic [1:0]  out_check;
@@ -88,7 +91,9 @@ module dcf_aligner_tb;
 
       // output of a take two cycles back
       if (expected.size() != 0 && out_check[1]) begin
-        if ({out_re, out_im} !== expected[0]) fail($sformatf("read %06h, expected %06h", {out_re, out_im}, expected[0]));
+        if ({out_move, out_re, out_im} !== expected[0]) begin
+          fail($sformatf("read %07h, expected %07h", {out_move, out_re, out_im}, expected[0]));
+        end
         void'(expected.pop_front());
       end
       if (overflow !== expect_overflow) fail($sformatf("overflow %0d, expected %0d", overflow, expect_overflow));
@@ -103,7 +108,7 @@ module dcf_aligner_tb;
             expected.push_back(queue.pop_front());
             reads++;
           end else begin
-            expected.push_back(24'd0);
+            expected.push_back(26'd0);
             pads++;
           end
         end
@@ -112,7 +117,7 @@ module dcf_aligner_tb;
             expect_overflow = 1'b1;
             overflows++;
           end else begin
-            queue.push_back(captured);
+            queue.push_back({window_move, captured});
             writes++;
           end
         end
@@ -144,6 +149,7 @@ module dcf_aligner_tb;
     drot_re      = '0;
     drot_im      = '0;
     window_valid = 1'b0;
+    window_move  = 2'b00;
     window_open  = 1'b1;
     flush        = 1'b0;
     take         = 1'b0;
@@ -158,6 +164,7 @@ module dcf_aligner_tb;
       @(negedge clk);
       drot_valid   = 1'b0;
       window_valid = 1'b0;
+      window_move  = 2'b00;
       flush        = 1'b0;
       take         = 1'b0;
 
@@ -170,6 +177,7 @@ module dcf_aligner_tb;
       end
       if (cycle % 3 == 2 && phase != 2 && ($urandom % 4) != 0) begin
         window_valid = 1'b1;
+        window_move  = 2'($urandom);
       end
 
       case (phase)

@@ -54,6 +54,8 @@ module dcf_fft_out_tb;
   logic                 window_valid_b;
   logic                 window_open_a;
   logic                 window_open_b;
+  logic [1:0]           window_move_a;
+  logic [1:0]           window_move_b;
   logic                 gi_valid_a;
   logic                 gi_valid_b;
   logic [15:0]          gi_n_a;
@@ -73,6 +75,8 @@ module dcf_fft_out_tb;
   logic [11:0]          sample_a_im;
   logic [11:0]          sample_b_re;
   logic [11:0]          sample_b_im;
+  logic [1:0]           sample_a_move;
+  logic [1:0]           sample_b_move;
 
   logic                 fft_out_valid;
   logic                 fft_out_ready;
@@ -92,7 +96,7 @@ module dcf_fft_out_tb;
     .drot_valid (drot_valid), .drot_re (a_re), .drot_im (a_im), .drot_n (drot_n),
     .timing_start (timing_start_a), .timing_index (timing_index_a), .timing_stop (timing_stop),
     .frame_cfg (frame_cfg),
-    .window_valid (window_valid_a), .window_open (window_open_a),
+    .window_valid (window_valid_a), .window_open (window_open_a), .window_move (window_move_a),
     .gi_valid (gi_valid_a), .gi_n (gi_n_a), .gi_re (gi_re_a), .gi_im (gi_im_a)
   );
 
@@ -101,24 +105,26 @@ module dcf_fft_out_tb;
     .drot_valid (drot_valid), .drot_re (b_re), .drot_im (b_im), .drot_n (drot_n),
     .timing_start (timing_start_b), .timing_index (timing_index_b), .timing_stop (timing_stop),
     .frame_cfg (frame_cfg),
-    .window_valid (window_valid_b), .window_open (window_open_b),
+    .window_valid (window_valid_b), .window_open (window_open_b), .window_move (window_move_b),
     .gi_valid (gi_valid_b), .gi_n (gi_n_b), .gi_re (gi_re_b), .gi_im (gi_im_b)
   );
 
   dcf_aligner u_align_a (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0),
     .drot_valid (drot_valid), .drot_re (a_re), .drot_im (a_im),
-    .window_valid (window_valid_a), .window_open (window_open_a), .flush (timing_start_a),
+    .window_valid (window_valid_a), .window_move (window_move_a), .window_open (window_open_a),
+    .flush (timing_start_a),
     .take (take), .available (available_a), .not_empty (not_empty_a),
-    .out_re (sample_a_re), .out_im (sample_a_im), .overflow (overflow_a)
+    .out_re (sample_a_re), .out_im (sample_a_im), .out_move (sample_a_move), .overflow (overflow_a)
   );
 
   dcf_aligner u_align_b (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0),
     .drot_valid (drot_valid), .drot_re (b_re), .drot_im (b_im),
-    .window_valid (window_valid_b), .window_open (window_open_b), .flush (timing_start_b),
+    .window_valid (window_valid_b), .window_move (window_move_b), .window_open (window_open_b),
+    .flush (timing_start_b),
     .take (take), .available (available_b), .not_empty (not_empty_b),
-    .out_re (sample_b_re), .out_im (sample_b_im), .overflow (overflow_b)
+    .out_re (sample_b_re), .out_im (sample_b_im), .out_move (sample_b_move), .overflow (overflow_b)
   );
 
   dcf_fft_out dut (
@@ -135,8 +141,8 @@ module dcf_fft_out_tb;
     .not_empty_a (not_empty_a), .not_empty_b (not_empty_b),
     .overflow_a (overflow_a), .overflow_b (overflow_b),
     .take (take),
-    .sample_a_re (sample_a_re), .sample_a_im (sample_a_im),
-    .sample_b_re (sample_b_re), .sample_b_im (sample_b_im),
+    .sample_a_re (sample_a_re), .sample_a_im (sample_a_im), .sample_a_move (sample_a_move),
+    .sample_b_re (sample_b_re), .sample_b_im (sample_b_im), .sample_b_move (sample_b_move),
     .fft_out_valid (fft_out_valid), .fft_out_ready (fft_out_ready),
     .fft_out_a_re (fft_out_a_re), .fft_out_a_im (fft_out_a_im),
     .fft_out_b_re (fft_out_b_re), .fft_out_b_im (fft_out_b_im),
@@ -151,7 +157,7 @@ module dcf_fft_out_tb;
 
   logic [127:0] steps [MAX_STEPS];
   logic [48:0]  pairs [MAX_PAIRS];
-  logic [15:0]  tags [MAX_TAGS];
+  logic [19:0]  tags [MAX_TAGS];
   logic [47:0]  gi_a [MAX_GI];
   logic [47:0]  gi_b [MAX_GI];
   logic [31:0]  counts [8];
@@ -167,6 +173,7 @@ module dcf_fft_out_tb;
   int void_due = 0;
   int symbol_position = 0;
   int symbol_length = 1024;
+  int moves [4] = '{0, 0, 0, 0};
   bit checking = 1'b1;
 
   task automatic fail(input string what);
@@ -206,9 +213,24 @@ module dcf_fft_out_tb;
       end
       if (tag_push) begin
         if (checking && tag_count < int'(counts[2]) && tags[tag_count] !== tag) begin
-          fail($sformatf("tag %0d is %04h, expected %04h", tag_count, tag, tags[tag_count]));
+          fail($sformatf("tag %0d is %05h, expected %05h", tag_count, tag, tags[tag_count]));
         end
         tag_count++;
+      end
+
+      // moves: none at a frame start or in a void tag, never 2'b10
+      if (tag_push) begin
+        if ((tag.frame_start || tag.kind == dcf_pkg::SYM_VOID) && (tag.move_a != 2'b00 || tag.move_b != 2'b00)) begin
+          fail($sformatf("tag %0d has moves %0d %0d at a frame start or void", tag_count - 1,
+                         $signed(tag.move_a), $signed(tag.move_b)));
+        end
+        if (tag.move_a == 2'b10 || tag.move_b == 2'b10) begin
+          fail($sformatf("tag %0d has a move of -2", tag_count - 1));
+        end
+        moves[0] += int'(tag.move_a == 2'b01);
+        moves[1] += int'(tag.move_a == 2'b11);
+        moves[2] += int'(tag.move_b == 2'b01);
+        moves[3] += int'(tag.move_b == 2'b11);
       end
 
       // tag timing and void rule, independent of the model
@@ -408,6 +430,7 @@ module dcf_fft_out_tb;
     if (void_count != int'(counts[7])) fail($sformatf("%0d void_symbol, expected %0d", void_count, counts[7]));
     if (void_tag_count != void_count) fail($sformatf("%0d void tags for %0d void_symbol", void_tag_count, void_count));
 
+    $display("moves A +1 %0d -1 %0d, B +1 %0d -1 %0d", moves[0], moves[1], moves[2], moves[3]);
     $display("pairs %0d tags %0d void tags %0d gi %0d/%0d accepted %0d missing %0d void %0d overrun %0d",
              pair_count, tag_count, void_tag_count, gi_a_count, gi_b_count, accept_count, missing_count,
              void_count, fft_overrun);

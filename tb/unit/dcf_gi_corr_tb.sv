@@ -29,6 +29,7 @@ module dcf_gi_corr_tb;
   dcf_pkg::frame_cfg_t frame_cfg;
   logic                window_valid;
   logic                window_open;
+  logic [1:0]          window_move;
   logic                gi_valid;
   logic [15:0]         gi_n;
   logic [15:0]         gi_re;
@@ -49,6 +50,7 @@ module dcf_gi_corr_tb;
     .frame_cfg    (frame_cfg),
     .window_valid (window_valid),
     .window_open  (window_open),
+    .window_move  (window_move),
     .gi_valid     (gi_valid),
     .gi_n         (gi_n),
     .gi_re        (gi_re),
@@ -85,6 +87,11 @@ module dcf_gi_corr_tb;
   logic [15:0] seen_n;
   logic [15:0] seen_re;
   logic [15:0] seen_im;
+
+  // The timing never moves on exact prefixes, so every move mark is 0.
+  always @(posedge clk) begin
+    if (rst_n && window_move !== 2'b00) fail($sformatf("move mark %0d with exact prefixes", window_move));
+  end
 
   // the vector is defined only in its valid cycle
   always @(posedge clk) begin

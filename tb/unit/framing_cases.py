@@ -8,7 +8,7 @@
 stimulus.mem  one 128-bit step per line (sample pair, sample reset,
               configuration or core reset), read by tb/unit/dcf_fft_out_tb.sv
 pairs.mem     expected FFT-output pairs {symbol, a_re, a_im, b_re, b_im}
-tags.mem      expected symbol tags
+tags.mem      expected symbol tags {frame_start, kind, index, generation, move_a, move_b}
 gi_a.mem      expected guard vectors of branch A {gi_n, re, im}
 gi_b.mem      the same for branch B
 counts.mem    pairs, tags, gi A, gi B, p1_accept, branch_missing, void_symbol
@@ -168,8 +168,9 @@ class Case:
         dump('pairs.mem', ['%013x' % ((symbol << 48) | (a_re & 0xFFF) << 36 | (a_im & 0xFFF) << 24
                                       | (b_re & 0xFFF) << 12 | (b_im & 0xFFF))
                            for a_re, a_im, b_re, b_im, symbol in self.pairs])
-        dump('tags.mem', ['%04x' % ((tag['frame_start'] << 15) | (tag['kind'] << 13)
-                                    | (tag['index'] << 1) | tag['generation'])
+        dump('tags.mem', ['%05x' % ((tag['frame_start'] << 19) | (tag['kind'] << 17)
+                                    | (tag['index'] << 5) | (tag['generation'] << 4)
+                                    | (tag['move_a'] & 3) << 2 | (tag['move_b'] & 3))
                           for tag in self.tags])
         for branch, name in ((0, 'gi_a.mem'), (1, 'gi_b.mem')):
             dump(name, ['%012x' % ((gi_n << 32) | (re & 0xFFFF) << 16 | (im & 0xFFFF))
@@ -217,7 +218,10 @@ def cfg(fft_size, guard, data_symbols, generation, pilot=0):
 
 
 def case_offset():
-    """B 300 samples late, a one-sample slip mid-frame, two frames across the index wrap."""
+    """B 300 samples late, a one-sample slip mid-frame, two frames across the index wrap.
+
+    B alone also skips a sample in the guard of its symbol 2 and repeats one
+    in the guard of symbol 8, so its moves differ from those of A."""
     case = Case('offset', first_n=65536 - 30000)
     stream = Stream(11)
     first = cfg(0, 2, 2, 1)
@@ -229,8 +233,10 @@ def case_offset():
     p1_two = stream.frame(second)
     stream.noise(4000)
     delay = 300
+    skip = p1_one + delay + 2 * 1088 + 20
+    repeat = p1_one + delay + 8 * 1088 + 20
     a = stream.quantized(0.015 / 1024, 0, False)
-    b = stream.quantized(0.015 / 1024, delay, True)
+    b = stream.quantized(0.015 / 1024, lambda n: delay - 1 if skip <= n < repeat else delay, True)
     events = {}
     report(events, p1_one + 9, 0, p1_one)
     report(events, p1_one + delay + 32, 1, p1_one + delay)
@@ -292,7 +298,10 @@ def case_span():
 
 def case_reset():
     """Sample reset inside a window (cut symbol), inside a guard (void symbol),
-    a core reset inside a frame, then a clean frame."""
+    a core reset inside a frame, then a clean frame.
+
+    B skips a sample in the guard of symbol 2 of the first frame, so the cut
+    symbol starts with a move on B that its void tag must not carry."""
     case = Case('reset')
     stream = Stream(14)
     frame_cfg = cfg(0, 6, 2, 1)
@@ -303,9 +312,10 @@ def case_reset():
     p1_four = stream.frame(frame_cfg)
     stream.noise(3000)
     delay = 200
-    a = stream.quantized(0.0, 0, False)
-    b = stream.quantized(0.0, delay, True)
     symbol = 1024 + 256
+    skip = p1_one + delay + 2 * symbol + 20
+    a = stream.quantized(0.0, 0, False)
+    b = stream.quantized(0.0, lambda n: delay - 1 if skip <= n < p1_two else delay, True)
     events = {}
     report(events, p1_one + 7, 0, p1_one)
     report(events, p1_one + delay + 11, 1, p1_one + delay)
