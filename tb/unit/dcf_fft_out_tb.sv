@@ -275,6 +275,78 @@ module dcf_fft_out_tb;
   end
 
   // ==========================================================================
+  // Move marks, independent of the model
+  // ==========================================================================
+
+  // A window starts at a mark that does not follow a marked sample. The
+  // first window of a start gives move 0, and later ones give their distance
+  // from the previous start less N + G. The start of the first window is the
+  // nominal one, so a branch started in the middle of its first window is
+  // still followed. Every other mark must carry move 0.
+  int guard_table [4][7] = '{
+    '{  8,  32,  64,  76,  128,  152,  256},
+    '{ 16,  64, 128, 152,  256,  304,  512},
+    '{ 32, 128, 256, 304,  512,  608, 1024},
+    '{ 64, 256, 512, 608, 1024, 1216, 2048}
+  };
+
+  int          window_starts [2] = '{0, 0};
+  int          window_moves [2] = '{0, 0};
+  logic [15:0] previous_start [2];
+  logic [15:0] last_marked [2];
+  bit          first_window [2] = '{1'b1, 1'b1};
+  bit          marked_before [2] = '{1'b0, 1'b0};
+  int          symbol_advance [2];
+
+  task automatic check_mark(input int branch, input logic valid, input logic [1:0] move);
+    int distance;
+    if (!valid) begin
+      if (move !== 2'b00) fail($sformatf("branch %0d move mark %0d without a window mark", branch, move));
+      return;
+    end
+    if (marked_before[branch] && drot_n == 16'(last_marked[branch] + 16'd1)) begin
+      if (move !== 2'b00) fail($sformatf("branch %0d move mark %0d inside a window at %0d", branch, move, drot_n));
+    end else begin
+      window_starts[branch]++;
+      if (first_window[branch]) begin
+        distance = 0;
+        first_window[branch] = 1'b0;
+      end else begin
+        distance = int'($signed(16'(drot_n - previous_start[branch]))) - symbol_advance[branch];
+        previous_start[branch] = drot_n;
+      end
+      if (distance < -1 || distance > 1) begin
+        fail($sformatf("branch %0d window at %0d moved by %0d", branch, drot_n, distance));
+      end else if (move !== 2'(distance)) begin
+        fail($sformatf("branch %0d window at %0d marked %0d, moved by %0d", branch, drot_n, $signed(move), distance));
+      end
+      window_moves[branch] += int'(distance != 0);
+    end
+    last_marked[branch]   = drot_n;
+    marked_before[branch] = 1'b1;
+  endtask
+
+  task automatic start_marks(input int branch, input logic [15:0] index);
+    int guard;
+    guard = guard_table[frame_cfg.fft_size][frame_cfg.guard == 3'd7 ? 6 : int'(frame_cfg.guard)];
+    symbol_advance[branch] = (1024 << frame_cfg.fft_size) + guard;
+    previous_start[branch] = index + 16'(guard);
+    first_window[branch]   = 1'b1;
+    marked_before[branch]  = 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      marked_before = '{1'b0, 1'b0};
+    end else begin
+      check_mark(0, window_valid_a, window_move_a);
+      check_mark(1, window_valid_b, window_move_b);
+      if (timing_start_a) start_marks(0, timing_index_a);
+      if (timing_start_b) start_marks(1, timing_index_b);
+    end
+  end
+
+  // ==========================================================================
   // Back-pressure
   // ==========================================================================
 
@@ -430,7 +502,8 @@ module dcf_fft_out_tb;
     if (void_count != int'(counts[7])) fail($sformatf("%0d void_symbol, expected %0d", void_count, counts[7]));
     if (void_tag_count != void_count) fail($sformatf("%0d void tags for %0d void_symbol", void_tag_count, void_count));
 
-    $display("moves A +1 %0d -1 %0d, B +1 %0d -1 %0d", moves[0], moves[1], moves[2], moves[3]);
+    $display("window starts %0d/%0d, moved %0d/%0d", window_starts[0], window_starts[1], window_moves[0], window_moves[1]);
+    $display("tag moves A +1 %0d -1 %0d, B +1 %0d -1 %0d", moves[0], moves[1], moves[2], moves[3]);
     $display("pairs %0d tags %0d void tags %0d gi %0d/%0d accepted %0d missing %0d void %0d overrun %0d",
              pair_count, tag_count, void_tag_count, gi_a_count, gi_b_count, accept_count, missing_count,
              void_count, fft_overrun);
