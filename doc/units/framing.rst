@@ -11,7 +11,9 @@ vector to the offset estimator. The aligner is a FIFO of window samples in its
 512-word delay line. The FFT output unit (``dcf_fft_out``) starts each frame
 from the P1 events of both branches, pops one sample of each branch as a pair,
 counts N pairs a symbol, sends them through a two-entry skid stage to the FFT
-port and pushes the tag of each symbol with its last pair.
+port and pushes the tag of each symbol with its last pair. The tag carries
+the timing move of each branch at the start of its symbol, which travels with
+the first window sample through the aligner.
 
 Both branches are aligned by their FIFOs. The branch whose windows start
 earlier fills its FIFO first, and pairs leave only when both FIFOs hold a
@@ -102,6 +104,11 @@ neighbours. The chosen offset o gives the move m = sign(o), which applies from
 the next symbol on. The move is limited to one sample a symbol and has no
 limit in total, because a frame restarts from its own P1.
 
+The move is held in a register that is loaded together with the new window
+start and cleared by ``timing_start``. The decision of symbol s comes two
+samples after its window ends and at least G - 3 samples before window s + 1
+starts, so the first sample of every window sees the move that placed it.
+
 Residual offset vector
 """"""""""""""""""""""
 
@@ -118,7 +125,12 @@ Window marks
 
 A sample is marked with ``window_valid``, two cycles after its
 ``drot_valid``, when a frame is running and the sample lies in the FFT window
-of the current symbol. ``window_open`` is high from the cycle after
+of the current symbol. ``window_move`` is valid in the same cycle. It gives
+the move m(s - 1) with the first sample of window s, 0 with the first window
+of a start (s = 0), and 0 with every other sample and in every cycle without a
+mark. It is coded as a signed 2-bit value (2'b11 for -1).
+
+``window_open`` is high from the cycle after
 ``timing_start`` until the write of the last window sample of the frame, or
 until ``timing_stop``. A sample whose ``drot_valid`` comes in the cycle before
 ``timing_start``, in the cycle of ``timing_start`` or in the cycle before
@@ -140,6 +152,7 @@ timing_index[15:0]        in   P1 index of the frame for this branch
 timing_stop               in   stops the timing at once
 frame_cfg                 in   dcf_pkg::frame_cfg_t (fft_size, guard, data_symbols)
 window_valid              out  the sample two cycles back lies in an FFT window
+window_move[1:0]          out  move of the window that this mark starts, else 0
 window_open               out  more window samples of the frame are due
 gi_valid                  out  one-cycle pulse per symbol
 gi_n[15:0]                out  index of the last correlated sample, held
@@ -152,11 +165,12 @@ gi_re[15:0], gi_im[15:0]  out  residual offset vector, signed, valid with gi_val
 ``dcf_aligner`` (``u_align_a``, ``u_align_b``) captures each derotated sample
 at ``drot_valid`` and writes it to the tail of a 512-entry FIFO in
 ``u_delay_line`` when ``window_valid`` marks it. The sample is stored as
-{``drot_re``, ``drot_im``} in bits 23 to 0, and the upper byte is never
-written. A ``take`` reads the head and gives it on ``out_re`` and ``out_im``
-two cycles later. A take of an empty FIFO gives a zero sample, which is how a
-cut or short symbol is padded. ``not_empty`` follows the registered fill
-count. ``available`` is ``not_empty`` or ``window_open`` low, so a branch
+{``drot_re``, ``drot_im``} in bits 23 to 0 with ``window_move`` in bits 25 and
+24, and the whole word is written, so no stale move is ever read. A ``take``
+reads the head and gives it on ``out_re``, ``out_im`` and ``out_move`` two
+cycles later. A take of an empty FIFO gives a zero sample with move 0, which
+is how a cut or short symbol is padded. ``not_empty`` follows the registered
+fill count. ``available`` is ``not_empty`` or ``window_open`` low, so a branch
 whose frame has ended is padded and never stalls the other. A mark that finds
 the FIFO full is dropped and gives a one-cycle ``overflow``. ``flush`` (wired
 to ``timing_start`` of the same branch) empties the FIFO and wins over a write
@@ -175,12 +189,14 @@ test_mode                 in   holds the delay-line selects inactive
 drot_valid                in   sample strobe
 drot_re, drot_im          in   derotated sample, 12 bits signed
 window_valid              in   writes the captured sample (from the correlator)
+window_move[1:0]          in   move mark stored with the sample (from the correlator)
 window_open               in   more window samples are due (from the correlator)
 flush                     in   empties the FIFO
 take                      in   reads the head, or a zero sample when empty
 available                 out  not_empty, or window_open low
 not_empty                 out  at least one sample held
 out_re, out_im            out  sample of the take two cycles back, 12 bits signed
+out_move[1:0]             out  move mark of that sample, 0 for a padded one
 overflow                  out  a marked sample was dropped (one-cycle pulse)
 ========================= ==== ===========================================================
 
@@ -293,7 +309,9 @@ not_empty_a, not_empty_b          in   from the aligners
 overflow_a, overflow_b            in   from the aligners
 take                              out  pops one sample of each aligner
 sample_a_re, sample_a_im          in   branch A sample of the take two cycles back
+sample_a_move[1:0]                in   move mark of that branch A sample
 sample_b_re, sample_b_im          in   branch B sample of the take two cycles back
+sample_b_move[1:0]                in   move mark of that branch B sample
 fft_out_valid                     out  port register
 fft_out_ready                     in   port, selects the skid stage in the same cycle
 fft_out_a_re, fft_out_a_im        out  port registers, branch A, 12 bits signed
@@ -317,11 +335,13 @@ p1_found, p1_index of branch x  u_p1_x to u_fft_out
 timing_start_x, timing_index_x  u_fft_out to u_gi_x, and timing_start_x to
                                 flush of u_align_x
 timing_stop                     u_fft_out to u_gi_a and u_gi_b
-window_valid, window_open       u_gi_x to u_align_x
+window_valid, window_move,      u_gi_x to u_align_x
+window_open
 gi_valid, gi_n, gi_re, gi_im    u_gi_x to u_cfo_x
 available, not_empty, overflow  u_align_x to u_fft_out
 take                            u_fft_out to u_align_a and u_align_b
-out_re, out_im                  u_align_x to sample_x_re, sample_x_im
+out_re, out_im, out_move        u_align_x to sample_x_re, sample_x_im,
+                                sample_x_move
 tag_push, tag                   u_fft_out to u_cell_seq
 p1_accept and status            u_fft_out to u_cfg
 =============================== =============================================
@@ -341,11 +361,22 @@ table.
 ============ ====== ===================================================================
 Field        Bits   Value
 ============ ====== ===================================================================
-frame_start  15     1 for symbol l = 0, the first P2 symbol
-kind         14:13  SYM_P2 for l < N_P2, SYM_DATA after, SYM_VOID for a padded symbol
-index        12:1   symbol index l, counted from 0 at the first P2 symbol, modulo 4096
-generation   0      frame_cfg.generation read at the start of the frame
+frame_start  19     1 for symbol l = 0, the first P2 symbol
+kind         18:17  SYM_P2 for l < N_P2, SYM_DATA after, SYM_VOID for a padded symbol
+index        16:5   symbol index l, counted from 0 at the first P2 symbol, modulo 4096
+generation   4      frame_cfg.generation read at the start of the frame
+move_a       3:2    timing move of branch A at the start of this symbol, signed
+move_b       1:0    timing move of branch B at the start of this symbol, signed
 ============ ====== ===================================================================
+
+The move of a branch is -1 (2'b11), 0 or +1 (2'b01). With move m, the FFT
+window of that branch starts N + G + m samples after the window start of the
+previous symbol of the same branch. The move is 0 in the tag of symbol l = 0
+and in a void tag. ``dcf_fft_out`` takes the move of each branch from the
+first pair of the symbol, whose samples arrive two cycles after its take,
+and loads it into the tag at the last take. The cell path uses the moves to
+keep its stored pilot estimates in the phase of the current window
+(section 4.7).
 
 4.6.7 Sample-domain reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -396,6 +427,7 @@ Guard sums                            13 bits signed per part, magnitude at most
 gi_re, gi_im                          guard sums sign-extended to 16 bits
 Indices (n, P, gi_n)                  16 bits, modulo 2^16
 Symbol index l in the tag             12 bits, modulo 4096
+Timing move (mark and tag)            2 bits signed, -1, 0 or +1
 ===================================== ==========================================================
 
 The latencies, in core cycles and measured in the unit testbench, are listed
@@ -426,12 +458,15 @@ testbenches. The cases are listed in the following table.
 Case    Content
 ======= ===================================================================================
 offset  1K 1/16 then 2K 1/32, B 300 samples late and rotated with noise, a one-sample slip
-        and a guard edited so that offsets -1 and +1 tie above 0, indices across the wrap
+        and a guard edited so that offsets -1 and +1 tie above 0, indices across the wrap,
+        and on B alone a skipped sample in the guard of symbol 2 and a repeated one in the
+        guard of symbol 8, so that both branches move by +1 and -1 at different symbols
 early   8K 1/128, B 20 samples early but reported after A
 span    1K 1/8, B at +511 (accepted), then at +512 (refused, fallback), then no P1 on B
 reset   1K 1/4, B 200 late, a sample reset inside a window (cut symbol), one in B's
         guard with A in its window (void symbol), a core reset inside a frame, then a
-        clean frame
+        clean frame, and on B a skipped sample in the first frame, so that the cut symbol
+        starts with a move of B
 late    1K 1/16, B reported after A at P - 512 (refused) and at P - 511 (accepted)
 ======= ===================================================================================
 
@@ -442,12 +477,21 @@ middle of its first window.
 ``dcf_fft_out_tb`` runs both correlators, both aligners and the FFT output
 unit on a case. It compares every pair at the port, every tag, every guard
 vector of both branches and the counts of ``p1_accept``, ``branch_missing``
-and ``void_symbol`` with the model. Two tag rules are also checked without
+and ``void_symbol`` with the model. Three tag rules are also checked without
 the model. ``tag_push`` must be high exactly in the cycles in which the last
 pair of a symbol is transferred, counted from its symbol flag with N taken
 from ``frame_cfg``. Every void tag must follow a ``void_symbol`` pulse that
 no earlier void tag has answered, and the two counts must be equal at the
-end.
+end. A tag with ``frame_start`` or of kind SYM_VOID must carry move 0 on both
+branches.
+
+The move marks of both correlators are also checked without the model. A
+mark that does not follow a marked sample starts a window. The first window
+after a ``timing_start`` must carry move 0, and every later one the distance
+of its first sample from the previous window start less N + G, which must lie
+from -1 to +1. The first window start is taken as ``timing_index`` + G, so a
+branch started inside its first window is still followed. Every other cycle
+must give move 0.
 
 The port ready is held high, toggled every cycle, random at 3 in 4, or held
 low for 12 cycles while the port holds either of the last two pairs of a
@@ -463,23 +507,32 @@ holds the port off for 6,000 cycles and requires ``fft_overrun``.
 prefixes for all 28 combinations of FFT size and guard code. It checks every
 window mark against the guard table of section 4.6.1 typed into it, every
 vector (G and 0 at the index of section 4.6.2) and, for guard code 2 of each
-size, the end of the frame after N_P2 + 1 symbols. ``dcf_aligner_tb`` checks the aligner against a queue under random writes,
+size, the end of the frame after N_P2 + 1 symbols. The timing never moves on
+exact prefixes, so every move mark must be 0 there. ``dcf_aligner_tb`` checks
+the aligner against a queue under random writes with random move marks,
 takes and flushes, filled past full and drained with the window closed.
 
-The results of the last run are given in the following table.
+The results of the last run of ``tb/unit/run_framing.sh`` are given in the
+following table. The window starts and moves are those of branches A and B
+seen by the mark check, and the tag moves count the tags with +1 and -1 on
+each branch.
 
-==================================================== ======== ======================================
-Run                                                  Result   Compared
-==================================================== ======== ======================================
-dcf_aligner_tb, seeds 1 to 3                         pass     every output, fill, overflow
-dcf_gi_corr_tb                                       pass     265,216 marks, 82 vectors
-dcf_fft_out_tb offset, four ready patterns           pass     36,864 pairs, 27 tags, 54 gi
-dcf_fft_out_tb early, four ready patterns            pass     24,576 pairs, 3 tags, 6 gi
-dcf_fft_out_tb span, four ready patterns             pass     52,224 pairs, 51 tags, 102 gi
-dcf_fft_out_tb reset, four ready patterns            pass     33,836 pairs, 33 tags (2 void), 62 gi
-dcf_fft_out_tb late, four ready patterns             pass     32,768 pairs, 32 tags, 64 gi
-dcf_fft_out_tb offset, 6,000-cycle stall             pass     overrun set, counts of events
-==================================================== ======== ======================================
+=========================================== ====== ======================================= ================ ================
+Run                                         Result Compared                                Window starts    Tag moves
+                                                                                           (moved), A and B +1/-1, A and B
+=========================================== ====== ======================================= ================ ================
+dcf_aligner_tb, seeds 1 to 3                pass   every output and move, fill, overflow
+dcf_gi_corr_tb                              pass   265,216 marks, 82 vectors
+dcf_fft_out_tb offset, four ready patterns  pass   36,864 pairs, 27 tags, 54 gi            27 (3), 29 (5)   2/1, 3/2
+dcf_fft_out_tb early, four ready patterns   pass   24,576 pairs, 3 tags, 6 gi              3 (0), 3 (0)     0/0, 0/0
+dcf_fft_out_tb span, four ready patterns    pass   52,224 pairs, 51 tags, 102 gi           51 (0), 52 (11)  0/0, 2/9
+dcf_fft_out_tb reset, four ready patterns   pass   33,836 pairs, 33 tags (2 void), 62 gi   34 (0), 33 (3)   0/0, 1/1
+dcf_fft_out_tb late, four ready patterns    pass   32,768 pairs, 32 tags, 64 gi            32 (0), 32 (7)   0/0, 0/0
+dcf_fft_out_tb offset, 6,000-cycle stall    pass   overrun set, counts of events
+=========================================== ====== ======================================= ================ ================
+
+The seven moves of B in the late case never reach a tag, because B is
+started in the middle of its first window (section 4.6.11).
 
 Each testbench was also run on a fault put into a copy of the RTL or of the
 expected data, and each such run failed. The faults were one flipped bit
@@ -488,6 +541,28 @@ compare that accepts -512, a padding value of 1, a full flag one entry early,
 a wrong 19/128 guard length and a correlator left active by a core reset.
 The swapped search order and the -512 compare first passed, and the tie and
 late cases were added for them.
+
+The move path was run on eight faulty copies. The results on the offset,
+span and reset cases with ready high, with up to 10 errors reported a run,
+are listed in the following table.
+
+=============================================== ======================= =========================================
+Faulty copy                                     Failed                  Checks that failed
+=============================================== ======================= =========================================
+fft_out takes each move from the other branch   offset, span, reset     model tags
+fft_out puts each move in the next symbol's tag offset, span, reset     model tags, frame-start rule (reset)
+fft_out keeps the move in a void tag            reset                   model tag, void rule
+aligner write mask 4'b0111 (upper byte unset)   offset, span, reset     model tags
+correlator keeps the move at timing_start       span, reset             mark check, model tag, frame-start rule
+correlator marks every window sample            offset, span, reset     mark check
+correlator gives the move with its sign flipped offset, span, reset     mark check, model tags
+correlator gives +1 for offset 0                dcf_gi_corr_tb          mark on exact prefixes
+=============================================== ======================= =========================================
+
+The aligner copy with the old write mask also fails ``dcf_aligner_tb`` at the
+first read. The mark on every window sample passed the tag compare on every
+case, because only the first pair of a symbol is read, and the mark check was
+added for it.
 
 The tag checks were run on four faulty copies of ``dcf_fft_out``. The
 copies were a unit that pushes each tag with the first pair of its symbol, a
@@ -503,25 +578,35 @@ added for it. It fails that pattern at all
 33 symbol ends of the reset case.
 
 The three testbenches were also run in the four-state simulator, the
-FFT-output testbench on all five cases with random ready and with ready held
-at symbol ends, both with random gaps. There it also requires every control
-output of the units to be known after reset. All passed. A copy with the
+FFT-output testbench on all five cases with random ready and on the reset
+case with ready held at symbol ends, both with random gaps. There it also
+requires every control output of the units to be known after reset. All passed. A copy with the
 reset of ``fft_out_valid`` removed failed there in an earlier run, and the
 copy whose kind ignores the padding failed there on the void count.
 The gate-level netlists of these units were not simulated.
 
 Each unit was synthesized alone for the slow corner with the approved cell
-list (``make synth-unit UNIT=...``). The figures of that run are given in the
-following table. The slack is the synthesis estimate with the layout
-estimate, before placement, and a macro counts as one cell.
+list (``make synth-unit UNIT=...``), once from the sources before the move
+marks and once with them, in the same synthesis version and settings. The
+figures of both runs are given in the following table. The slack is the
+synthesis estimate with the layout estimate, before placement, and a macro
+counts as one cell.
 
-============ ======= ========== ============ =================
-Unit         Cells   Registers  Plan cells   Slack at 12.5 ns
-============ ======= ========== ============ =================
-dcf_gi_corr  1,719   370        1,400        met, 0.04 ns
-dcf_aligner  196     80         700          met, 0.20 ns
-dcf_fft_out  974     234        300          met, 0.04 ns
-============ ======= ========== ============ =================
+============ ============ ======= ========== ============ =================
+Unit         Sources      Cells   Registers  Plan cells   Slack at 12.5 ns
+============ ============ ======= ========== ============ =================
+dcf_gi_corr  before       1,735   370        1,400        met, 0.04 ns
+dcf_gi_corr  with moves   1,733   374                     met, 0.05 ns
+dcf_aligner  before       197     80         700          met, 0.11 ns
+dcf_aligner  with moves   199     82                      met, 0.08 ns
+dcf_fft_out  before       974     234        300          met, 0.04 ns
+dcf_fft_out  with moves   978     242                     met, 0.10 ns
+============ ============ ======= ========== ============ =================
+
+The moves add four registers to each correlator (the move and its mark),
+two read-data bits to each aligner and eight registers to the FFT output
+(the first-pair moves and the tag fields). None of the worst paths that
+synthesis reports runs through them.
 
 The frame start and the second-P1 window sit in ``dcf_fft_out``, which is why
 it exceeds its plan figure. Its worst path runs through the timeout compare of
@@ -542,8 +627,9 @@ The limits of the framing units are the following.
 * ``tag_push`` is the AND of ``fft_out_valid``, the last-pair flag and the
   ``fft_out_ready`` port, so the path from that port reaches the tag FIFO
   write enable in ``dcf_cell_seq`` within the 7.12 ns of the port budget. In
-  the unit netlist of the table above, with 5.0 ns of input delay and ideal
-  wires at the slow corner, ``tag_push`` leaves 0.74 ns after the port and
+  an earlier unit netlist of ``dcf_fft_out``, before the move fields, with
+  5.0 ns of input delay and ideal wires at the slow corner, ``tag_push``
+  leaves 0.74 ns after the port and
   the slowest skid register input is reached 3.06 ns after it. The path into
   ``dcf_cell_seq`` has not been timed, because the top-level netlist of the
   same synthesis run holds no cell path yet.
@@ -551,3 +637,8 @@ The limits of the framing units are the following.
   before a P1 that is reported late, which cuts the first symbol of that
   branch. Every served combination has G of 64 or more.
 * The tag index wraps at 4096 symbols.
+* The move of a branch reaches the tag only when the first pair of a symbol
+  holds the first window sample of that branch. A branch started inside its
+  first window, which only a P1 reported against the 32-sample rule can do,
+  and a branch shifted by an overrun give move 0 in every tag for the rest of
+  the frame. The late case shows the first.
