@@ -37,6 +37,15 @@ COEF_FRAC   = 10
 EST_SHIFT   = 11
 COMB_SHIFT  = 6
 
+# stored-estimate rotation
+PHASE_BITS  = 13
+PHASE_MASK  = (1 << PHASE_BITS) - 1
+HALF_BAND   = 3408
+ANGLE_SHIFT = 4
+ANGLE_MASK  = 511
+TURN_FRAC   = 9
+OCTANT      = 64
+
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -85,6 +94,63 @@ def coefficient_table(taps):
 
 
 # ============================================================================
+# Rotation of stored estimates
+# ============================================================================
+
+def _table(function):
+    return [int(np.floor(TURN_SCALE * function(2 * np.pi * x / 512) + 0.5))
+            for x in range(OCTANT + 1)]
+
+
+TURN_SCALE = 1 << TURN_FRAC
+COS_TABLE = _table(np.cos)
+SIN_TABLE = _table(np.sin)
+
+
+def turn_coefficients(angle):
+    # cosine and sine of angle / 512 turn, from the first octant
+    quadrant = (angle >> 7) & 3
+    upper = (angle >> 6) & 1
+    step = angle & 63
+    index = OCTANT - step if upper else step
+    near = COS_TABLE[index]
+    far = SIN_TABLE[index]
+    cos_part, sin_part = (far, near) if upper else (near, far)
+    if quadrant == 0:
+        return cos_part, sin_part
+    if quadrant == 1:
+        return -sin_part, cos_part
+    if quadrant == 2:
+        return -cos_part, -sin_part
+    return sin_part, -cos_part
+
+
+def turn(value, angle, conjugate):
+    # value times exp(+-j 2 pi angle / 512), rounded and saturated to 8 bits
+    cos_part, sin_part = turn_coefficients(angle)
+    if conjugate:
+        sin_part = -sin_part
+    re, im = (int(v) for v in value)
+    half = 1 << (TURN_FRAC - 1)
+    out_re = saturate((re * cos_part - im * sin_part + half) >> TURN_FRAC, 8)
+    out_im = saturate((re * sin_part + im * cos_part + half) >> TURN_FRAC, 8)
+    return np.array([out_re, out_im], dtype=np.int64)
+
+
+def grid_angle(fft_size, dx, grid, shift):
+    # phase of grid point g after an accumulated move S, in 2^-13 turn plus
+    # the rounding offset, then its angle in 2^-9 turn
+    slope = (dx * grid) << (3 - fft_size)
+    phase = ((slope - HALF_BAND) * shift + (1 << (ANGLE_SHIFT - 1))) & PHASE_MASK
+    return (phase >> ANGLE_SHIFT) & ANGLE_MASK
+
+
+def head_angle(fft_size, dx, slot):
+    # turn of head slot j for a move of one sample
+    return grid_angle(fft_size, dx, slot, 1)
+
+
+# ============================================================================
 # Cell path
 # ============================================================================
 
@@ -100,13 +166,19 @@ class CellPath:
         self.fft_size = 0
         self.pilot = 0
         self.fill = 0
-        # store[branch, grid, re/im]
+        # store[branch, grid, re/im], with the phase ramp of its own symbol removed
         self.store = np.zeros((2, GRID_WORDS, 2), dtype=np.int64)
+        # head registers of grid points 0 to T - 1, in the phase of the current symbol
+        self.heads = np.zeros((2, fi_taps, 2), dtype=np.int64)
+        # accumulated move S of each branch, modulo 8192
+        self.shift = [0, 0]
+        self.fresh = [{}, {}]
         self.prbs = prbs_bits(KMAX[3] + 1)
 
     def clear(self):
         self.fill = 0
         self.store[:] = 0
+        self.heads[:] = 0
 
     def load(self, frame_cfg):
         changed = (not self.loaded or frame_cfg["fft_size"] != self.fft_size or
@@ -119,9 +191,32 @@ class CellPath:
             self.clear()
 
     def view(self, branch, grid):
-        if grid < self.fill:
-            return self.store[branch, grid]
-        return np.zeros(2, dtype=np.int64)
+        # bypass of the current symbol, head registers, or the store turned
+        # into the phase of the current symbol
+        if grid >= self.fill:
+            return np.zeros(2, dtype=np.int64)
+        if grid in self.fresh[branch]:
+            return self.fresh[branch][grid]
+        if grid < self.taps:
+            return self.heads[branch, grid]
+        angle = grid_angle(self.fft_size, PATTERN[self.pilot][0], grid, self.shift[branch])
+        return turn(self.store[branch, grid], angle, False)
+
+    def move(self, tag):
+        # accumulated move of the frame, and the head registers turned into
+        # the phase of this symbol; slot 0 is always rewritten at carrier 0
+        if tag["frame_start"]:
+            self.shift = [0, 0]
+            return
+        dx = PATTERN[self.pilot][0]
+        for branch, key in enumerate(("move_a", "move_b")):
+            step = tag.get(key, 0)
+            if step == 0:
+                continue
+            self.shift[branch] = (self.shift[branch] + step) & PHASE_MASK
+            for slot in range(1, self.taps):
+                angle = head_angle(self.fft_size, dx, slot)
+                self.heads[branch, slot] = turn(self.heads[branch, slot], angle, step < 0)
 
     def estimate(self, cell, negate, recip):
         result = []
@@ -133,11 +228,14 @@ class CellPath:
         return np.array(result, dtype=np.int64)
 
     def symbol(self, tag, frame_cfg, cells_a, cells_b):
-        # tag: None (no tag) or dict(frame_start, kind, index, generation)
+        # tag: None (no tag) or dict(frame_start, kind, index, generation,
+        # move_a, move_b)
         if tag is None or tag["kind"] == SYM_VOID:
             return []
         if not self.loaded or tag["generation"] != self.generation:
             self.load(frame_cfg)
+        self.move(tag)
+        self.fresh = [{}, {}]
 
         cells = [as_pairs(cells_a), as_pairs(cells_b)]
         p2 = tag["kind"] == SYM_P2
@@ -179,7 +277,11 @@ class CellPath:
                 for branch in range(2):
                     estimate = self.estimate(cells[branch][k], negate, recip)
                     if write:
-                        self.store[branch, grid] = estimate
+                        angle = grid_angle(self.fft_size, dx, grid, self.shift[branch])
+                        self.store[branch, grid] = turn(estimate, angle, True)
+                        self.fresh[branch][grid] = estimate
+                        if grid < self.taps:
+                            self.heads[branch, grid] = estimate
                     if holding:
                         held[branch] = estimate
                 if write and p2 and grid == self.fill:

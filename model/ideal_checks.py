@@ -34,8 +34,8 @@ PP3 = 2
 PP7 = 6
 SIZE_8K = 3
 
-# cases expected to fail until the planned fix lands
-KNOWN_MISSES = {"timing_move_in_frame"}
+# cases expected to fail, each the check of an open weakness
+KNOWN_MISSES = set()
 
 
 def top_taps():
@@ -189,9 +189,9 @@ class Scene:
         self.cfg = dict(fft_size=fft_size, guard=4, pilot=pilot, data_symbols=60,
                         generation=generation)
 
-    def send(self, kind, index, responses):
+    def send(self, kind, index, responses, moves=(0, 0)):
         tag = dict(frame_start=int(index == 0), kind=kind, index=index,
-                   generation=self.cfg["generation"])
+                   generation=self.cfg["generation"], move_a=moves[0], move_b=moves[1])
         cells = transmitted(self.model, self.fft_size, self.pilot, kind, index, self.rng)
         outputs = self.path.symbol(tag, self.cfg, received(cells, responses[0]),
                                    received(cells, responses[1]))
@@ -246,21 +246,35 @@ def new_p1_position(model, taps):
     return result
 
 
-def timing_move_in_frame(model, taps):
-    # fine timing moves the window by one sample from data symbol 5 on
+def moving_windows(model, taps, moves, seed, first_checked):
+    # moves: {symbol index: (move of branch A, move of branch B)}
     kmax = model.KMAX[SIZE_8K]
     responses = echoes(kmax)
-    turn = window_move(kmax, SIZE_8K, 1)
-    moved = (responses[0] * turn, responses[1] * turn)
-    scene = Scene(model, taps, SIZE_8K, PP3, seed=13)
+    scene = Scene(model, taps, SIZE_8K, PP3, seed=seed)
     scene.configure(SIZE_8K, PP3, 0)
+    total = [0, 0]
     result = Result()
     for kind, index in kinds_of(model, 12, 2):
-        now = moved if index >= 5 else responses
-        outputs, cells = scene.send(kind, index, now)
-        if index >= 5:
+        step = moves.get(index, (0, 0))
+        total = [total[0] + step[0], total[1] + step[1]]
+        now = tuple(responses[branch] * window_move(kmax, SIZE_8K, total[branch])
+                    for branch in range(2))
+        outputs, cells = scene.send(kind, index, now, step)
+        if index >= first_checked:
             result.add(f"symbol {index}", outputs, cells, now)
     return result
+
+
+def timing_move_in_frame(model, taps):
+    # fine timing moves both windows one sample later from data symbol 5 on
+    return moving_windows(model, taps, {5: (1, 1)}, seed=13, first_checked=5)
+
+
+def opposite_moves_in_frame(model, taps):
+    # branch A moves later at symbols 5 and 6, branch B earlier at symbols 5
+    # and 8, and A back at symbol 9
+    moves = {5: (1, -1), 6: (1, 0), 8: (0, -1), 9: (-1, 0)}
+    return moving_windows(model, taps, moves, seed=14, first_checked=5)
 
 
 CASES = [
@@ -268,6 +282,7 @@ CASES = [
     ("first_p2_after_clear_two_paths", first_p2_after_clear_two_paths),
     ("new_p1_position", new_p1_position),
     ("timing_move_in_frame", timing_move_in_frame),
+    ("opposite_moves_in_frame", opposite_moves_in_frame),
 ]
 
 
@@ -300,7 +315,7 @@ def main():
         note = " (listed as a miss, but passes)" if name in KNOWN_MISSES and passed else ""
         print(f"{verdict:4}  {name}: {result.summary()}{note}")
 
-    misses = ", ".join(sorted(KNOWN_MISSES))
+    misses = ", ".join(sorted(KNOWN_MISSES)) or "none"
     print("ideal checks: " + ("FAIL" if failed else "PASS") + f" (listed misses, still failing as listed: {misses})")
     return 1 if failed else 0
 
