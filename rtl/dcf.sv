@@ -506,6 +506,13 @@ module dcf
   logic                  ctrl_fetch_valid;
   logic                  ctrl_hold;
   logic                  ctrl_hold_load;
+  logic [1:0]            ctrl_move_a;
+  logic [1:0]            ctrl_move_b;
+  logic                  turn_head;
+  logic [2:0]            turn_slot;
+  logic                  turn_down;
+  logic [8:0]            turn_angle_a;
+  logic [8:0]            turn_angle_b;
   logic [12*FI_TAPS-1:0] weights;
   logic                  comb_valid;
   logic [12:0]           comb_carrier;
@@ -519,11 +526,21 @@ module dcf
   logic [11:0]           sample_b_re;
   logic [11:0]           sample_b_im;
   logic                  fetch_a_load;
-  logic [7:0]            fetch_a_re;
-  logic [7:0]            fetch_a_im;
+  logic                  copy_a_load;
+  logic [2:0]            copy_a_slot;
+  logic                  copy_a_down;
+  logic [7:0]            turn_a_re;
+  logic [7:0]            turn_a_im;
+  logic [7:0]            head_a_re;
+  logic [7:0]            head_a_im;
   logic                  fetch_b_load;
-  logic [7:0]            fetch_b_re;
-  logic [7:0]            fetch_b_im;
+  logic                  copy_b_load;
+  logic [2:0]            copy_b_slot;
+  logic                  copy_b_down;
+  logic [7:0]            turn_b_re;
+  logic [7:0]            turn_b_im;
+  logic [7:0]            head_b_re;
+  logic [7:0]            head_b_im;
   logic [7:0]            chan_a_re;
   logic [7:0]            chan_a_im;
   logic [7:0]            chan_b_re;
@@ -571,7 +588,14 @@ module dcf
     .ctrl_fetch_valid (ctrl_fetch_valid),
     .ctrl_hold        (ctrl_hold),
     .ctrl_hold_load   (ctrl_hold_load),
+    .ctrl_move_a      (ctrl_move_a),
+    .ctrl_move_b      (ctrl_move_b),
     .weights          (weights),
+    .turn_head        (turn_head),
+    .turn_slot        (turn_slot),
+    .turn_down        (turn_down),
+    .turn_angle_a     (turn_angle_a),
+    .turn_angle_b     (turn_angle_b),
     .comb_valid       (comb_valid),
     .comb_carrier     (comb_carrier),
     .cell_done        (cell_done)
@@ -597,9 +621,18 @@ module dcf
     .est_im           (est_a_im),
     .sample_re        (sample_a_re),
     .sample_im        (sample_a_im),
+    .turn_head        (turn_head),
+    .turn_slot        (turn_slot),
+    .turn_down        (turn_down),
+    .turn_angle       (turn_angle_a),
+    .head_re          (head_a_re),
+    .head_im          (head_a_im),
     .fetch_load       (fetch_a_load),
-    .fetch_re         (fetch_a_re),
-    .fetch_im         (fetch_a_im)
+    .copy_load        (copy_a_load),
+    .copy_slot        (copy_a_slot),
+    .copy_down        (copy_a_down),
+    .turn_re          (turn_a_re),
+    .turn_im          (turn_a_im)
   );
 
   dcf_pilot_est u_pilot_b (
@@ -622,9 +655,18 @@ module dcf
     .est_im           (est_b_im),
     .sample_re        (sample_b_re),
     .sample_im        (sample_b_im),
+    .turn_head        (turn_head),
+    .turn_slot        (turn_slot),
+    .turn_down        (turn_down),
+    .turn_angle       (turn_angle_b),
+    .head_re          (head_b_re),
+    .head_im          (head_b_im),
     .fetch_load       (fetch_b_load),
-    .fetch_re         (fetch_b_re),
-    .fetch_im         (fetch_b_im)
+    .copy_load        (copy_b_load),
+    .copy_slot        (copy_b_slot),
+    .copy_down        (copy_b_down),
+    .turn_re          (turn_b_re),
+    .turn_im          (turn_b_im)
   );
 
   dcf_freq_interp #(
@@ -643,14 +685,22 @@ module dcf
     .ctrl_clear     (ctrl_clear),
     .ctrl_hold      (ctrl_hold),
     .ctrl_hold_load (ctrl_hold_load),
+    .ctrl_move      (ctrl_move_a),
     .est_re         (est_a_re),
     .est_im         (est_a_im),
     .sample_re      (sample_a_re),
     .sample_im      (sample_a_im),
     .weights        (weights),
+    .turn_head      (turn_head),
+    .turn_slot      (turn_slot),
+    .head_pick_re   (head_a_re),
+    .head_pick_im   (head_a_im),
     .fetch_load     (fetch_a_load),
-    .fetch_re       (fetch_a_re),
-    .fetch_im       (fetch_a_im),
+    .copy_load      (copy_a_load),
+    .copy_slot      (copy_a_slot),
+    .copy_down      (copy_a_down),
+    .turn_re        (turn_a_re),
+    .turn_im        (turn_a_im),
     .chan_re        (chan_a_re),
     .chan_im        (chan_a_im),
     .cell_re        (comb_a_re),
@@ -673,14 +723,22 @@ module dcf
     .ctrl_clear     (ctrl_clear),
     .ctrl_hold      (ctrl_hold),
     .ctrl_hold_load (ctrl_hold_load),
+    .ctrl_move      (ctrl_move_b),
     .est_re         (est_b_re),
     .est_im         (est_b_im),
     .sample_re      (sample_b_re),
     .sample_im      (sample_b_im),
     .weights        (weights),
+    .turn_head      (turn_head),
+    .turn_slot      (turn_slot),
+    .head_pick_re   (head_b_re),
+    .head_pick_im   (head_b_im),
     .fetch_load     (fetch_b_load),
-    .fetch_re       (fetch_b_re),
-    .fetch_im       (fetch_b_im),
+    .copy_load      (copy_b_load),
+    .copy_slot      (copy_b_slot),
+    .copy_down      (copy_b_down),
+    .turn_re        (turn_b_re),
+    .turn_im        (turn_b_im),
     .chan_re        (chan_b_re),
     .chan_im        (chan_b_im),
     .cell_re        (comb_b_re),

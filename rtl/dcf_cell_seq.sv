@@ -51,9 +51,18 @@ module dcf_cell_seq
   output logic                  ctrl_fetch_valid,
   output logic                  ctrl_hold,
   output logic                  ctrl_hold_load,
+  output logic [1:0]            ctrl_move_a,
+  output logic [1:0]            ctrl_move_b,
 
   // cycle 3 to the interpolators
   output logic [12*FI_TAPS-1:0] weights,
+
+  // rotator operation entering stage F, to the pilot estimators
+  output logic                  turn_head,
+  output logic [2:0]            turn_slot,
+  output logic                  turn_down,
+  output logic [8:0]            turn_angle_a,
+  output logic [8:0]            turn_angle_b,
 
   // cycle 6 to the combiner
   output logic                  comb_valid,
@@ -72,6 +81,13 @@ module dcf_cell_seq
   localparam logic [63:0] PN_CHIPS  = 64'h4DC2AF7BD8C3C9A1;
   localparam logic [7:0]  RECIP_P2  = 8'd230;
   localparam logic [10:0] PRBS_INIT = 11'h7ff;
+
+  // phases in 2^-13 turn: Kmax/2 as a turn per sample of move, the rounding
+  // offset of the 9-bit angle, and the last head operation of a scan
+  localparam logic [12:0] HALF_BAND    = 13'd3408;
+  localparam logic [12:0] ANGLE_ROUND  = 13'd8;
+  localparam logic [12:0] FIRST_HEAD   = 13'(8192 - 3408 + 8);
+  localparam logic [2:0]  LAST_SLOT    = 3'(FI_TAPS - 1);
 
   // 1/A of the scattered and edge pilots, in units of 2^-8
   function automatic logic [7:0] recip_of(input logic [2:0] pilot);
@@ -174,6 +190,8 @@ module dcf_cell_seq
     logic       generation;
     logic [3:0] index;
     logic       pn;
+    logic [1:0] move_a;
+    logic [1:0] move_b;
   } entry_t;
 
   entry_t     entries [4];
@@ -196,6 +214,8 @@ module dcf_cell_seq
       entries[write_pointer].generation  <= tag.generation;
       entries[write_pointer].index       <= tag.index[3:0];
       entries[write_pointer].pn          <= PN_CHIPS[6'd63 - tag.index[5:0]];
+      entries[write_pointer].move_a      <= tag.move_a;
+      entries[write_pointer].move_b      <= tag.move_b;
     end
   end
 
@@ -422,6 +442,51 @@ module dcf_cell_seq
   end
 
   // ==========================================================================
+  // Accumulated move
+  // ==========================================================================
+
+  // Per branch, triple holds 3 S and origin the phase of grid point 0 plus
+  // the rounding offset of the angle, both modulo 2^13. Grid point g of a
+  // symbol then has the phase origin + g step, with step = Dx 2^(3 - size) S.
+  logic        turn_start;
+  logic [2:0]  ramp_shift;
+  logic [12:0] head_step;
+  logic [1:0]  move       [2];
+  logic [12:0] triple     [2];
+  logic [12:0] origin     [2];
+  logic [12:0] step       [2];
+  logic [12:0] write_ramp [2];
+  logic [12:0] fetch_ramp [2];
+
+  assign turn_start = start & keep_symbol;
+  assign ramp_shift = 3'(spacing_of(cfg_pilot)) + 3'd3 - {1'b0, cfg_fft_size};
+  assign head_step  = 13'd3 << ramp_shift;
+  assign move[0]    = head.move_a;
+  assign move[1]    = head.move_b;
+
+  for (genvar branch = 0; branch < 2; branch++) begin : g_move
+    assign step[branch] = triple[branch] << ramp_shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        triple[branch] <= 13'd0;
+        origin[branch] <= ANGLE_ROUND;
+      end else if (turn_start) begin
+        if (head.frame_start) begin
+          triple[branch] <= 13'd0;
+          origin[branch] <= ANGLE_ROUND;
+        end else if (move[branch] == 2'b01) begin
+          triple[branch] <= triple[branch] + 13'd3;
+          origin[branch] <= origin[branch] - HALF_BAND;
+        end else if (move[branch] == 2'b11) begin
+          triple[branch] <= triple[branch] - 13'd3;
+          origin[branch] <= origin[branch] + HALF_BAND;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Input credit
   // ==========================================================================
 
@@ -467,6 +532,8 @@ module dcf_cell_seq
   logic        stage1_clock;
   logic [7:0]  position_s1;
   logic [12:0] carrier_s1;
+  logic [8:0]  write_angle_a_s1;
+  logic [8:0]  write_angle_b_s1;
 
   dcf_clock_gate u_stage1_gate (
     .clk     (clk),
@@ -489,6 +556,10 @@ module dcf_cell_seq
     ctrl_fetch_valid <= fetch_valid;
     ctrl_hold        <= cur_hold;
     ctrl_hold_load   <= cur_hold & pilot;
+    ctrl_move_a      <= (start & ~head.frame_start) ? move[0] : 2'b00;
+    ctrl_move_b      <= (start & ~head.frame_start) ? move[1] : 2'b00;
+    write_angle_a_s1 <= write_ramp[0][12:4];
+    write_angle_b_s1 <= write_ramp[1][12:4];
     position_s1      <= position;
     carrier_s1       <= in_carrier;
   end
@@ -508,6 +579,8 @@ module dcf_cell_seq
   end
 
   logic        stage2_clock;
+  logic        fetch_s2;
+  logic        fetch_s3;
   logic [12:0] carrier_s2;
   logic [12:0] carrier_s3;
   logic [12:0] carrier_s4;
@@ -525,6 +598,7 @@ module dcf_cell_seq
   always_ff @(posedge stage2_clock) begin
     weights    <= weight_table[position_s1[$clog2(ROWS)-1:0]];
     carrier_s2 <= carrier_s1;
+    fetch_s2   <= ctrl_fetch;
   end
 
   // ==========================================================================
@@ -574,6 +648,7 @@ module dcf_cell_seq
 
   always_ff @(posedge stage3_clock) begin
     carrier_s3 <= carrier_s2;
+    fetch_s3   <= fetch_s2;
   end
 
   always_ff @(posedge stage4_clock) begin
@@ -582,6 +657,114 @@ module dcf_cell_seq
 
   always_ff @(posedge stage5_clock) begin
     comb_carrier <= carrier_s4;
+  end
+
+  // ==========================================================================
+  // Rotator schedule
+  // ==========================================================================
+
+  // Stage F of each branch rotator takes the store write of a cell in its
+  // cycle 3 and the prefetch in its cycle 5. Every other cycle may carry a
+  // head operation, which turns head slot j by plus or minus one sample of
+  // move into the copies used when the next symbol starts with a move.
+  logic        scan_restart;
+  logic        scan_issue;
+  logic        scan_busy;
+  logic        scan_ready;
+  logic [2:0]  scan_slot;
+  logic        scan_down;
+  logic [2:0]  scan_drain;
+  logic [12:0] scan_phase;
+
+  // Both ramps are loaded in cycle 2 of carrier 0 from the origin and step
+  // of the new symbol, which is early enough because the next carrier is 8
+  // cycles away and the first prefetch enters stage F in cycle 5.
+  for (genvar branch = 0; branch < 2; branch++) begin : g_ramp
+    logic [12:0] taps_step;
+
+    assign taps_step = 13'(step[branch] * FI_TAPS);
+
+    always_ff @(posedge clk) begin
+      if (ctrl_valid & ctrl_start) begin
+        write_ramp[branch] <= origin[branch];
+      end else if (keep & grid_step) begin
+        write_ramp[branch] <= write_ramp[branch] + step[branch];
+      end
+      if (ctrl_valid & ctrl_start) begin
+        fetch_ramp[branch] <= origin[branch] + taps_step;
+      end else if (valid_s3 & fetch_s3) begin
+        fetch_ramp[branch] <= fetch_ramp[branch] + step[branch];
+      end
+    end
+  end
+
+  // head operations: slot 1 up, slot 1 down, ..., slot T - 1 down
+  assign scan_restart = ctrl_valid & (ctrl_clear | (ctrl_head & (ctrl_grid != 11'd0)) |
+                        (ctrl_start & ((ctrl_move_a != 2'b00) | (ctrl_move_b != 2'b00))));
+  assign scan_issue   = scan_busy & ~ctrl_valid & ~valid_s3;
+  assign scan_ready   = ~scan_busy & ~turn_head & (scan_drain == 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_busy  <= 1'b0;
+      scan_slot  <= 3'd1;
+      scan_down  <= 1'b0;
+      scan_drain <= 3'd0;
+      turn_head  <= 1'b0;
+    end else begin
+      turn_head <= scan_issue;
+      if (scan_restart) begin
+        scan_busy <= 1'b1;
+        scan_slot <= 3'd1;
+        scan_down <= 1'b0;
+      end else if (scan_issue) begin
+        scan_down <= ~scan_down;
+        if (scan_down) begin
+          scan_slot <= scan_slot + 3'd1;
+        end
+        if (scan_down & (scan_slot == LAST_SLOT)) begin
+          scan_busy <= 1'b0;
+        end
+      end
+      if (turn_head) begin
+        scan_drain <= 3'd5;
+      end else if (scan_drain != 3'd0) begin
+        scan_drain <= scan_drain - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_restart) begin
+      scan_phase <= FIRST_HEAD + head_step;
+    end else if (scan_issue & scan_down) begin
+      scan_phase <= scan_phase + head_step;
+    end
+    if (scan_issue) begin
+      turn_slot <= scan_slot;
+      turn_down <= scan_down;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctrl_valid) begin
+      turn_angle_a <= ctrl_start ? origin[0][12:4] : write_angle_a_s1;
+      turn_angle_b <= ctrl_start ? origin[1][12:4] : write_angle_b_s1;
+    end else if (valid_s3) begin
+      turn_angle_a <= fetch_ramp[0][12:4];
+      turn_angle_b <= fetch_ramp[1][12:4];
+    end else begin
+      turn_angle_a <= scan_phase[12:4];
+      turn_angle_b <= scan_phase[12:4];
+    end
+  end
+
+  // the copies must be complete before a symbol starts with a move
+  always_ff @(posedge clk) begin
+    if (rst_n && ctrl_valid && ctrl_start && !ctrl_clear &&
+        (ctrl_move_a != 2'b00 || ctrl_move_b != 2'b00)) begin
+      assert (scan_ready);
+    end
   end
 
 endmodule

@@ -21,6 +21,7 @@ module dcf_freq_interp #(
   input  logic                  ctrl_clear,
   input  logic                  ctrl_hold,
   input  logic                  ctrl_hold_load,
+  input  logic [1:0]            ctrl_move,
   input  logic [7:0]            est_re,
   input  logic [7:0]            est_im,
 
@@ -29,10 +30,19 @@ module dcf_freq_interp #(
   input  logic [11:0]           sample_im,
   input  logic [12*FI_TAPS-1:0] weights,
 
-  // cycle 6
+  // head operation entering the rotator, and the rotator result
+  input  logic                  turn_head,
+  input  logic [2:0]            turn_slot,
+  output logic [7:0]            head_pick_re,
+  output logic [7:0]            head_pick_im,
   input  logic                  fetch_load,
-  input  logic [7:0]            fetch_re,
-  input  logic [7:0]            fetch_im,
+  input  logic                  copy_load,
+  input  logic [2:0]            copy_slot,
+  input  logic                  copy_down,
+  input  logic [7:0]            turn_re,
+  input  logic [7:0]            turn_im,
+
+  // cycle 6
   output logic [7:0]            chan_re,
   output logic [7:0]            chan_im,
   output logic [11:0]           cell_re,
@@ -48,8 +58,15 @@ module dcf_freq_interp #(
   // The window holds the grid points of the current carrier. The head keeps
   // the first FI_TAPS grid points for the next symbol start, and the next
   // register holds the grid point that enters the window at the next shift.
+  // Head slots 1 to FI_TAPS - 1 also have copies turned by one sample of
+  // move either way, which replace them when a symbol starts with a move.
+  // Slot 0 needs none because carrier 0 always rewrites it.
   logic       window_clock;
   logic       fetch_clock;
+  logic       copy_clock;
+  logic       pick_clock;
+  logic       move_up;
+  logic       move_down;
   logic [7:0] window_re [FI_TAPS];
   logic [7:0] window_im [FI_TAPS];
   logic [7:0] head_re   [FI_TAPS];
@@ -71,10 +88,32 @@ module dcf_freq_interp #(
     .gclk    (fetch_clock)
   );
 
+  dcf_clock_gate u_copy_gate (
+    .clk     (clk),
+    .enable  (copy_load),
+    .scan_en (scan_en),
+    .gclk    (copy_clock)
+  );
+
+  dcf_clock_gate u_pick_gate (
+    .clk     (clk),
+    .enable  (turn_head),
+    .scan_en (scan_en),
+    .gclk    (pick_clock)
+  );
+
   always_ff @(posedge fetch_clock) begin
-    next_re <= fetch_re;
-    next_im <= fetch_im;
+    next_re <= turn_re;
+    next_im <= turn_im;
   end
+
+  always_ff @(posedge pick_clock) begin
+    head_pick_re <= head_re[turn_slot];
+    head_pick_im <= head_im[turn_slot];
+  end
+
+  assign move_up   = (ctrl_move == 2'b01);
+  assign move_down = (ctrl_move == 2'b11);
 
   for (genvar tap = 0; tap < FI_TAPS; tap++) begin : g_window
     logic [7:0] held_re;
@@ -92,10 +131,33 @@ module dcf_freq_interp #(
       assign moved_im = window_im[tap + 1];
     end
 
-    assign start_re = ctrl_clear ? 8'd0 : head_re[tap];
-    assign start_im = ctrl_clear ? 8'd0 : head_im[tap];
-    assign held_re  = ctrl_start ? start_re : (ctrl_shift ? moved_re : window_re[tap]);
-    assign held_im  = ctrl_start ? start_im : (ctrl_shift ? moved_im : window_im[tap]);
+    if (tap == 0) begin : g_first
+      assign start_re = ctrl_clear ? 8'd0 : head_re[tap];
+      assign start_im = ctrl_clear ? 8'd0 : head_im[tap];
+    end else begin : g_turned
+      logic [7:0] up_re;
+      logic [7:0] up_im;
+      logic [7:0] down_re;
+      logic [7:0] down_im;
+
+      always_ff @(posedge copy_clock) begin
+        if (copy_slot == 3'(tap)) begin
+          if (copy_down) begin
+            down_re <= turn_re;
+            down_im <= turn_im;
+          end else begin
+            up_re <= turn_re;
+            up_im <= turn_im;
+          end
+        end
+      end
+
+      assign start_re = ctrl_clear ? 8'd0 : (move_up ? up_re : (move_down ? down_re : head_re[tap]));
+      assign start_im = ctrl_clear ? 8'd0 : (move_up ? up_im : (move_down ? down_im : head_im[tap]));
+    end
+
+    assign held_re = ctrl_start ? start_re : (ctrl_shift ? moved_re : window_re[tap]);
+    assign held_im = ctrl_start ? start_im : (ctrl_shift ? moved_im : window_im[tap]);
 
     always_ff @(posedge window_clock) begin
       if (ctrl_write & (ctrl_slot == 3'(tap))) begin
@@ -109,9 +171,9 @@ module dcf_freq_interp #(
       if (ctrl_head & (ctrl_head_slot == 3'(tap))) begin
         head_re[tap] <= est_re;
         head_im[tap] <= est_im;
-      end else if (ctrl_clear) begin
-        head_re[tap] <= 8'd0;
-        head_im[tap] <= 8'd0;
+      end else if (ctrl_start) begin
+        head_re[tap] <= start_re;
+        head_im[tap] <= start_im;
       end
     end
   end

@@ -30,10 +30,21 @@ module dcf_pilot_est (
   output logic [11:0] sample_re,
   output logic [11:0] sample_im,
 
-  // cycle 6
+  // rotator operation entering stage F
+  input  logic        turn_head,
+  input  logic [2:0]  turn_slot,
+  input  logic        turn_down,
+  input  logic [8:0]  turn_angle,
+  input  logic [7:0]  head_re,
+  input  logic [7:0]  head_im,
+
+  // rotator result, cycle 10 for a prefetch
   output logic        fetch_load,
-  output logic [7:0]  fetch_re,
-  output logic [7:0]  fetch_im
+  output logic        copy_load,
+  output logic [2:0]  copy_slot,
+  output logic        copy_down,
+  output logic [7:0]  turn_re,
+  output logic [7:0]  turn_im
 );
 
   // ==========================================================================
@@ -122,8 +133,9 @@ module dcf_pilot_est (
   // Store access sequence
   // ==========================================================================
 
-  // Writes go out in cycle 3 and prefetch reads in cycle 4 of a cell, so the
-  // two ports never meet in one cycle and a read sees every earlier write.
+  // Prefetch reads go out in cycle 4 and writes, through the rotator, in
+  // cycle 8 of a cell. Cells are 8 cycles apart at least, so the two ports
+  // never meet in one cycle and a read sees every earlier write.
   logic        fetch_s3;
   logic [10:0] fetch_grid_s3;
   logic        fetch_valid_s3;
@@ -144,13 +156,11 @@ module dcf_pilot_est (
       fetch_s2   <= 1'b0;
       fetch_s3   <= 1'b0;
       fetch_s4   <= 1'b0;
-      fetch_load <= 1'b0;
     end else begin
       write_s2   <= ctrl_valid & ctrl_write;
       fetch_s2   <= ctrl_valid & ctrl_fetch;
       fetch_s3   <= fetch_s2;
       fetch_s4   <= fetch_s3;
-      fetch_load <= fetch_s4;
     end
   end
 
@@ -205,7 +215,7 @@ module dcf_pilot_est (
   logic [31:0] read_data1;
 
   assign write_mask    = write_grid[0] ? 4'b1100 : 4'b0011;
-  assign write_enable  = {write_s2 & write_grid[10], write_s2 & ~write_grid[10]};
+  assign write_enable  = {store_write & write_grid[10], store_write & ~write_grid[10]};
   assign read_enable   = {fetch_s3 & fetch_grid_s3[10], fetch_s3 & ~fetch_grid_s3[10]};
   assign write_address = write_grid[9:1];
   assign read_address  = fetch_grid_s3[9:1];
@@ -216,7 +226,7 @@ module dcf_pilot_est (
     .test_mode (test_mode),
     .wr_en     (write_enable[0]),
     .wr_addr   (write_address),
-    .wr_data   ({write_data, write_data}),
+    .wr_data   ({turn_im, turn_re, turn_im, turn_re}),
     .wr_mask   (write_mask),
     .rd_en     (read_enable[0]),
     .rd_addr   (read_address),
@@ -229,7 +239,7 @@ module dcf_pilot_est (
     .test_mode (test_mode),
     .wr_en     (write_enable[1]),
     .wr_addr   (write_address),
-    .wr_data   ({write_data, write_data}),
+    .wr_data   ({turn_im, turn_re, turn_im, turn_re}),
     .wr_mask   (write_mask),
     .rd_en     (read_enable[1]),
     .rd_addr   (read_address),
@@ -248,10 +258,307 @@ module dcf_pilot_est (
 
   logic [31:0] read_word;
   logic [15:0] read_half;
+  logic [15:0] fetch_data;
 
-  assign read_word = fetch_store_s5 ? read_data1 : read_data0;
-  assign read_half = fetch_half_s5 ? read_word[31:16] : read_word[15:0];
-  assign fetch_re  = fetch_valid_s5 ? read_half[7:0] : 8'd0;
-  assign fetch_im  = fetch_valid_s5 ? read_half[15:8] : 8'd0;
+  assign read_word  = fetch_store_s5 ? read_data1 : read_data0;
+  assign read_half  = fetch_half_s5 ? read_word[31:16] : read_word[15:0];
+  assign fetch_data = fetch_valid_s5 ? read_half : 16'd0;
+
+  // ==========================================================================
+  // Rotator
+  // ==========================================================================
+
+  // One operation a cycle at most: the store write of a cell (turned back by
+  // the phase of its grid point), its prefetch (turned forward) or a head
+  // copy. Stages F, R, M, S1 and S2 take cycles 3 to 7 for a write and 5 to
+  // 9 for a prefetch.
+  // cos and sin of x / 512 turn in units of 2^-9, x = 0 to 64
+  function automatic logic [19:0] octant(input logic [6:0] index);
+    case (index)
+      7'd0:   octant = {10'd512, 10'd0};
+      7'd1:   octant = {10'd512, 10'd6};
+      7'd2:   octant = {10'd512, 10'd13};
+      7'd3:   octant = {10'd512, 10'd19};
+      7'd4:   octant = {10'd511, 10'd25};
+      7'd5:   octant = {10'd511, 10'd31};
+      7'd6:   octant = {10'd511, 10'd38};
+      7'd7:   octant = {10'd510, 10'd44};
+      7'd8:   octant = {10'd510, 10'd50};
+      7'd9:   octant = {10'd509, 10'd56};
+      7'd10:  octant = {10'd508, 10'd63};
+      7'd11:  octant = {10'd507, 10'd69};
+      7'd12:  octant = {10'd506, 10'd75};
+      7'd13:  octant = {10'd505, 10'd81};
+      7'd14:  octant = {10'd504, 10'd88};
+      7'd15:  octant = {10'd503, 10'd94};
+      7'd16:  octant = {10'd502, 10'd100};
+      7'd17:  octant = {10'd501, 10'd106};
+      7'd18:  octant = {10'd500, 10'd112};
+      7'd19:  octant = {10'd498, 10'd118};
+      7'd20:  octant = {10'd497, 10'd124};
+      7'd21:  octant = {10'd495, 10'd130};
+      7'd22:  octant = {10'd493, 10'd137};
+      7'd23:  octant = {10'd492, 10'd143};
+      7'd24:  octant = {10'd490, 10'd149};
+      7'd25:  octant = {10'd488, 10'd155};
+      7'd26:  octant = {10'd486, 10'd161};
+      7'd27:  octant = {10'd484, 10'd167};
+      7'd28:  octant = {10'd482, 10'd172};
+      7'd29:  octant = {10'd480, 10'd178};
+      7'd30:  octant = {10'd478, 10'd184};
+      7'd31:  octant = {10'd475, 10'd190};
+      7'd32:  octant = {10'd473, 10'd196};
+      7'd33:  octant = {10'd471, 10'd202};
+      7'd34:  octant = {10'd468, 10'd207};
+      7'd35:  octant = {10'd465, 10'd213};
+      7'd36:  octant = {10'd463, 10'd219};
+      7'd37:  octant = {10'd460, 10'd225};
+      7'd38:  octant = {10'd457, 10'd230};
+      7'd39:  octant = {10'd454, 10'd236};
+      7'd40:  octant = {10'd452, 10'd241};
+      7'd41:  octant = {10'd449, 10'd247};
+      7'd42:  octant = {10'd445, 10'd252};
+      7'd43:  octant = {10'd442, 10'd258};
+      7'd44:  octant = {10'd439, 10'd263};
+      7'd45:  octant = {10'd436, 10'd269};
+      7'd46:  octant = {10'd433, 10'd274};
+      7'd47:  octant = {10'd429, 10'd279};
+      7'd48:  octant = {10'd426, 10'd284};
+      7'd49:  octant = {10'd422, 10'd290};
+      7'd50:  octant = {10'd419, 10'd295};
+      7'd51:  octant = {10'd415, 10'd300};
+      7'd52:  octant = {10'd411, 10'd305};
+      7'd53:  octant = {10'd407, 10'd310};
+      7'd54:  octant = {10'd404, 10'd315};
+      7'd55:  octant = {10'd400, 10'd320};
+      7'd56:  octant = {10'd396, 10'd325};
+      7'd57:  octant = {10'd392, 10'd330};
+      7'd58:  octant = {10'd388, 10'd334};
+      7'd59:  octant = {10'd384, 10'd339};
+      7'd60:  octant = {10'd379, 10'd344};
+      7'd61:  octant = {10'd375, 10'd348};
+      7'd62:  octant = {10'd371, 10'd353};
+      7'd63:  octant = {10'd366, 10'd358};
+      7'd64:  octant = {10'd362, 10'd362};
+      default: octant = 20'd0;
+    endcase
+  endfunction
+
+  function automatic logic signed [18:0] signed_sum(input logic signed [13:0] low,
+                                                    input logic signed [13:0] high,
+                                                    input logic               negate);
+    logic signed [18:0] low_term;
+    logic signed [18:0] high_term;
+    // -(a + b) is formed as ~a + ~b + 2 to keep one carry chain
+    low_term   = negate ? ~19'(low) : 19'(low);
+    high_term  = negate ? ~(19'(high) <<< 5) : (19'(high) <<< 5);
+    signed_sum = low_term + high_term + (negate ? 19'sd2 : 19'sd0);
+  endfunction
+
+  function automatic logic [7:0] turn_finish(input logic signed [18:0] first,
+                                             input logic signed [18:0] second);
+    logic signed [19:0] total;
+    logic signed [10:0] scaled;
+    total  = 20'(first) + 20'(second) + 20'sd256;
+    scaled = total[19:9];
+    if (scaled > 11'sd127) begin
+      turn_finish = 8'h7f;
+    end else if (scaled < -11'sd128) begin
+      turn_finish = 8'h80;
+    end else begin
+      turn_finish = scaled[7:0];
+    end
+  endfunction
+
+  // stage F: operation and octant fold. An operation is write, fetch or
+  // copy (bits 0, 1 and 2 of its kind).
+  logic [2:0] kind_f;
+  logic [2:0] kind_r;
+  logic [2:0] kind_m;
+  logic [2:0] kind_s1;
+  logic [2:0] kind_s2;
+  logic [2:0] slot_r;
+  logic [2:0] slot_m;
+  logic [2:0] slot_s1;
+  logic [2:0] slot_s2;
+  logic       down_r;
+  logic       down_m;
+  logic       down_s1;
+  logic       down_s2;
+  logic       conjugate;
+  logic [6:0] fold;
+
+  assign kind_f    = {turn_head, fetch_s4, write_s2};
+  assign conjugate = write_s2 | (turn_head & turn_down);
+  assign fold      = turn_angle[6] ? 7'd64 - {1'b0, turn_angle[5:0]} : {1'b0, turn_angle[5:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind_r  <= 3'd0;
+      kind_m  <= 3'd0;
+      kind_s1 <= 3'd0;
+      kind_s2 <= 3'd0;
+    end else begin
+      kind_r  <= kind_f;
+      kind_m  <= kind_r;
+      kind_s1 <= kind_m;
+      kind_s2 <= kind_s1;
+    end
+  end
+
+  logic       turn_f_clock;
+  logic       turn_r_clock;
+  logic       turn_m_clock;
+  logic       turn_s1_clock;
+  logic       turn_s2_clock;
+  logic [6:0] fold_r;
+  logic       swap_r;
+  logic       negate_cos_r;
+  logic       negate_sin_r;
+
+  dcf_clock_gate u_turn_f_gate (
+    .clk     (clk),
+    .enable  (|kind_f),
+    .scan_en (scan_en),
+    .gclk    (turn_f_clock)
+  );
+
+  dcf_clock_gate u_turn_r_gate (
+    .clk     (clk),
+    .enable  (|kind_r),
+    .scan_en (scan_en),
+    .gclk    (turn_r_clock)
+  );
+
+  dcf_clock_gate u_turn_m_gate (
+    .clk     (clk),
+    .enable  (|kind_m),
+    .scan_en (scan_en),
+    .gclk    (turn_m_clock)
+  );
+
+  dcf_clock_gate u_turn_s1_gate (
+    .clk     (clk),
+    .enable  (|kind_s1),
+    .scan_en (scan_en),
+    .gclk    (turn_s1_clock)
+  );
+
+  dcf_clock_gate u_turn_s2_gate (
+    .clk     (clk),
+    .enable  (|kind_s2),
+    .scan_en (scan_en),
+    .gclk    (turn_s2_clock)
+  );
+
+  // quadrant q = angle[8:7]: cos is negative for q = 1, 2 and sin for q = 2, 3
+  always_ff @(posedge turn_f_clock) begin
+    slot_r       <= turn_slot;
+    down_r       <= turn_down;
+    fold_r       <= fold;
+    swap_r       <= turn_angle[6] ^ turn_angle[7];
+    negate_cos_r <= turn_angle[8] ^ turn_angle[7];
+    negate_sin_r <= turn_angle[8] ^ conjugate;
+  end
+
+  // stage R: coefficient magnitudes and operand
+  logic [19:0] pair;
+  logic [9:0]  cos_m;
+  logic [9:0]  sin_m;
+  logic        negate_cos_m;
+  logic        negate_sin_m;
+  logic [7:0]  operand_re;
+  logic [7:0]  operand_im;
+
+  assign pair = octant(fold_r);
+
+  always_ff @(posedge turn_r_clock) begin
+    slot_m       <= slot_r;
+    down_m       <= down_r;
+    cos_m        <= swap_r ? pair[9:0] : pair[19:10];
+    sin_m        <= swap_r ? pair[19:10] : pair[9:0];
+    negate_cos_m <= negate_cos_r;
+    negate_sin_m <= negate_sin_r;
+    if (kind_r[0]) begin
+      operand_re <= write_data[7:0];
+      operand_im <= write_data[15:8];
+    end else if (kind_r[1]) begin
+      operand_re <= fetch_data[7:0];
+      operand_im <= fetch_data[15:8];
+    end else begin
+      operand_re <= head_re;
+      operand_im <= head_im;
+    end
+  end
+
+  // stage M: products with the low and high five bits of each magnitude
+  logic signed [13:0] re_cos_low;
+  logic signed [13:0] re_cos_high;
+  logic signed [13:0] im_sin_low;
+  logic signed [13:0] im_sin_high;
+  logic signed [13:0] re_sin_low;
+  logic signed [13:0] re_sin_high;
+  logic signed [13:0] im_cos_low;
+  logic signed [13:0] im_cos_high;
+  logic               negate_cos_s1;
+  logic               negate_sin_s1;
+
+  always_ff @(posedge turn_m_clock) begin
+    slot_s1       <= slot_m;
+    down_s1       <= down_m;
+    negate_cos_s1 <= negate_cos_m;
+    negate_sin_s1 <= negate_sin_m;
+    re_cos_low    <= $signed(operand_re) * $signed({1'b0, cos_m[4:0]});
+    re_cos_high   <= $signed(operand_re) * $signed({1'b0, cos_m[9:5]});
+    im_sin_low    <= $signed(operand_im) * $signed({1'b0, sin_m[4:0]});
+    im_sin_high   <= $signed(operand_im) * $signed({1'b0, sin_m[9:5]});
+    re_sin_low    <= $signed(operand_re) * $signed({1'b0, sin_m[4:0]});
+    re_sin_high   <= $signed(operand_re) * $signed({1'b0, sin_m[9:5]});
+    im_cos_low    <= $signed(operand_im) * $signed({1'b0, cos_m[4:0]});
+    im_cos_high   <= $signed(operand_im) * $signed({1'b0, cos_m[9:5]});
+  end
+
+  // stage S1: signed terms of re = Re cos - Im sin and im = Re sin + Im cos
+  logic signed [18:0] re_cos;
+  logic signed [18:0] im_sin;
+  logic signed [18:0] re_sin;
+  logic signed [18:0] im_cos;
+
+  always_ff @(posedge turn_s1_clock) begin
+    slot_s2    <= slot_s1;
+    down_s2    <= down_s1;
+    re_cos     <= signed_sum(re_cos_low, re_cos_high, negate_cos_s1);
+    im_sin     <= signed_sum(im_sin_low, im_sin_high, ~negate_sin_s1);
+    re_sin     <= signed_sum(re_sin_low, re_sin_high, negate_sin_s1);
+    im_cos     <= signed_sum(im_cos_low, im_cos_high, negate_cos_s1);
+  end
+
+  // stage S2: rounding and saturation
+  logic store_write;
+
+  always_ff @(posedge turn_s2_clock) begin
+    turn_re   <= turn_finish(re_cos, im_sin);
+    turn_im   <= turn_finish(re_sin, im_cos);
+    copy_slot <= slot_s2;
+    copy_down <= down_s2;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write <= 1'b0;
+      fetch_load  <= 1'b0;
+      copy_load   <= 1'b0;
+    end else begin
+      store_write <= kind_s2[0];
+      fetch_load  <= kind_s2[1];
+      copy_load   <= kind_s2[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_s2 & fetch_s4) && !(turn_head & (write_s2 | fetch_s4)));
+    end
+  end
 
 endmodule

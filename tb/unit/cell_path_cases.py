@@ -51,13 +51,16 @@ class Channel:
         self.rng = rng
         self.symbol = 0
 
-    def apply(self, cells):
+    def apply(self, cells, turn=None):
+        # turn: the ramp of a window moved inside the frame, if any
         k = np.arange(len(cells))
         response = np.zeros(len(cells), dtype=complex)
         for delay, gain in self.echoes:
             phase = 2 * np.pi * self.doppler * self.symbol * delay
             response += gain * np.exp(-2j * np.pi * k * delay / 8192 + 1j * phase)
         self.symbol += 1
+        if turn is not None:
+            response = response * turn
         noise = self.rng.standard_normal(len(cells)) + 1j * self.rng.standard_normal(len(cells))
         received = self.level * (response * cells + 0.01 * noise)
         re = np.clip(np.round(received.real), -2048, 2047).astype(np.int64)
@@ -88,10 +91,11 @@ class Case:
                               data_symbols=60, generation=generation)
         self.stimulus.append(f"C {fft_size} {guard} {pilot} 60 {generation}")
 
-    def push(self, kind, index, generation):
-        self.stimulus.append(f"T {int(index == 0)} {kind} {index} {generation}")
+    def push(self, kind, index, generation, moves=(0, 0)):
+        self.stimulus.append(f"T {int(index == 0)} {kind} {index} {generation} "
+                             f"{moves[0]} {moves[1]}")
         self.pending.append(dict(frame_start=int(index == 0), kind=kind, index=index,
-                                 generation=generation))
+                                 generation=generation, move_a=moves[0], move_b=moves[1]))
 
     def idle(self, cycles):
         self.stimulus.append(f"W {cycles}")
@@ -134,6 +138,32 @@ def frame(case, rng, fft_size, pilot, generation, kinds, channels, ahead=1):
             case.push(next_kind, next_index, generation)
         cells = transmitted(fft_size, pilot, kind, index, rng)
         case.send(channels[0].apply(cells), channels[1].apply(cells))
+
+
+def window_turn(fft_size, samples):
+    # a window d samples later turns carrier k by 2 pi (k - Kmax/2) d / N
+    kmax = model.KMAX[fft_size]
+    bins = np.arange(kmax + 1) - kmax // 2
+    return np.exp(2j * np.pi * bins * samples / (1024 << fft_size))
+
+
+def moved_frame(case, rng, fft_size, pilot, generation, kinds, moves, channels, offsets,
+                ahead=1):
+    # moves: {symbol index: (move of branch A, move of branch B)}; offsets
+    # holds the window position of each branch and is carried on
+    case.configure(fft_size, 4, pilot, generation)
+    queue = [(kind, index, moves.get(index, (0, 0))) for kind, index in kinds]
+    for kind, index, step in queue[:ahead]:
+        case.push(kind, index, generation, step)
+    for position, (kind, index, step) in enumerate(queue):
+        if position + ahead < len(queue):
+            next_kind, next_index, next_step = queue[position + ahead]
+            case.push(next_kind, next_index, generation, next_step)
+        for branch in range(2):
+            offsets[branch] += step[branch]
+        cells = transmitted(fft_size, pilot, kind, index, rng)
+        case.send(channels[0].apply(cells, window_turn(fft_size, offsets[0])),
+                  channels[1].apply(cells, window_turn(fft_size, offsets[1])))
 
 
 def channels_for(rng, level):
@@ -258,6 +288,39 @@ def short_case(taps, seed):
     return case
 
 
+def move_case(taps, seed):
+    rng = np.random.default_rng(seed)
+    case = Case(taps)
+    ch = channels_for(rng, 300.0)
+    offsets = [0, 0]
+
+    # 8K PP3: moves of both signs on both branches, one on P2 symbol 1
+    moved_frame(case, rng, 3, 2, 0, [(P2, 0), (P2, 1)] + [(DATA, l) for l in range(2, 8)],
+                {1: (1, 0), 3: (1, -1), 4: (1, 0), 6: (-1, 1), 7: (-1, -1)}, ch, offsets)
+
+    # 2K PP7, then its next frame, where the accumulated move starts again
+    moved_frame(case, rng, 1, 6, 1, [(P2, 0), (P2, 1), (P2, 2)] + [(DATA, l) for l in (3, 4, 5, 6)],
+                {4: (-1, 1), 5: (-1, 0), 6: (1, -1)}, ch, offsets, ahead=2)
+    moved_frame(case, rng, 1, 6, 1, [(P2, 0), (P2, 1), (P2, 2), (DATA, 3), (DATA, 4)],
+                {3: (1, 1), 4: (1, -1)}, ch, offsets)
+
+    # 1K PP1 (Dx 3): a move in every data symbol
+    moved_frame(case, rng, 0, 0, 0, [(P2, 0)] + [(DATA, l) for l in range(1, 8)],
+                {1: (1, -1), 2: (1, -1), 3: (1, -1), 4: (-1, 1), 5: (-1, 0), 6: (0, 1), 7: (1, 1)},
+                ch, offsets)
+
+    # 4K PP5, then a new generation of the same size and pattern keeps the
+    # store and the accumulated move
+    moved_frame(case, rng, 2, 4, 1, [(P2, 0)] + [(DATA, l) for l in range(1, 4)],
+                {2: (1, 0), 3: (0, -1)}, ch, offsets)
+    moved_frame(case, rng, 2, 4, 0, [(DATA, 4), (DATA, 5)], {4: (-1, 1), 5: (1, 1)}, ch, offsets)
+
+    # 1K PP8 (Dy 16): stored estimates up to 15 symbols old
+    moved_frame(case, rng, 0, 7, 1, [(P2, 0)] + [(DATA, l) for l in range(1, 18)],
+                {2: (1, 0), 5: (0, 1), 9: (1, 1), 14: (-1, -1)}, ch, offsets)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=7)
@@ -270,6 +333,9 @@ def main():
         short_case(taps, arguments.seed + 1).write("cell_path_short.stim",
                                                    f"cell_path_short_{taps}.expect",
                                                    overflow=False)
+        move_case(taps, arguments.seed + 2).write("cell_path_move.stim",
+                                                  f"cell_path_move_{taps}.expect",
+                                                  overflow=False)
 
 
 if __name__ == "__main__":

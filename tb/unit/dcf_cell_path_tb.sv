@@ -67,6 +67,13 @@ module dcf_cell_path_tb;
   logic                  ctrl_fetch_valid;
   logic                  ctrl_hold;
   logic                  ctrl_hold_load;
+  logic [1:0]            ctrl_move_a;
+  logic [1:0]            ctrl_move_b;
+  logic                  turn_head;
+  logic [2:0]            turn_slot;
+  logic                  turn_down;
+  logic [8:0]            turn_angle_a;
+  logic [8:0]            turn_angle_b;
   logic [12*FI_TAPS-1:0] weights;
   logic                  comb_valid;
   logic [12:0]           comb_carrier;
@@ -81,11 +88,21 @@ module dcf_cell_path_tb;
   logic [11:0] sample_b_re;
   logic [11:0] sample_b_im;
   logic        fetch_a_load;
-  logic [7:0]  fetch_a_re;
-  logic [7:0]  fetch_a_im;
+  logic        copy_a_load;
+  logic [2:0]  copy_a_slot;
+  logic        copy_a_down;
+  logic [7:0]  turn_a_re;
+  logic [7:0]  turn_a_im;
+  logic [7:0]  head_a_re;
+  logic [7:0]  head_a_im;
   logic        fetch_b_load;
-  logic [7:0]  fetch_b_re;
-  logic [7:0]  fetch_b_im;
+  logic        copy_b_load;
+  logic [2:0]  copy_b_slot;
+  logic        copy_b_down;
+  logic [7:0]  turn_b_re;
+  logic [7:0]  turn_b_im;
+  logic [7:0]  head_b_re;
+  logic [7:0]  head_b_im;
   logic [7:0]  chan_a_re;
   logic [7:0]  chan_a_im;
   logic [7:0]  chan_b_re;
@@ -131,7 +148,14 @@ module dcf_cell_path_tb;
     .ctrl_fetch_valid (ctrl_fetch_valid),
     .ctrl_hold        (ctrl_hold),
     .ctrl_hold_load   (ctrl_hold_load),
+    .ctrl_move_a      (ctrl_move_a),
+    .ctrl_move_b      (ctrl_move_b),
     .weights          (weights),
+    .turn_head        (turn_head),
+    .turn_slot        (turn_slot),
+    .turn_down        (turn_down),
+    .turn_angle_a     (turn_angle_a),
+    .turn_angle_b     (turn_angle_b),
     .comb_valid       (comb_valid),
     .comb_carrier     (comb_carrier),
     .cell_done        (cell_done)
@@ -157,9 +181,18 @@ module dcf_cell_path_tb;
     .est_im           (est_a_im),
     .sample_re        (sample_a_re),
     .sample_im        (sample_a_im),
+    .turn_head        (turn_head),
+    .turn_slot        (turn_slot),
+    .turn_down        (turn_down),
+    .turn_angle       (turn_angle_a),
+    .head_re          (head_a_re),
+    .head_im          (head_a_im),
     .fetch_load       (fetch_a_load),
-    .fetch_re         (fetch_a_re),
-    .fetch_im         (fetch_a_im)
+    .copy_load        (copy_a_load),
+    .copy_slot        (copy_a_slot),
+    .copy_down        (copy_a_down),
+    .turn_re          (turn_a_re),
+    .turn_im          (turn_a_im)
   );
 
   dcf_pilot_est u_pilot_b (
@@ -182,9 +215,18 @@ module dcf_cell_path_tb;
     .est_im           (est_b_im),
     .sample_re        (sample_b_re),
     .sample_im        (sample_b_im),
+    .turn_head        (turn_head),
+    .turn_slot        (turn_slot),
+    .turn_down        (turn_down),
+    .turn_angle       (turn_angle_b),
+    .head_re          (head_b_re),
+    .head_im          (head_b_im),
     .fetch_load       (fetch_b_load),
-    .fetch_re         (fetch_b_re),
-    .fetch_im         (fetch_b_im)
+    .copy_load        (copy_b_load),
+    .copy_slot        (copy_b_slot),
+    .copy_down        (copy_b_down),
+    .turn_re          (turn_b_re),
+    .turn_im          (turn_b_im)
   );
 
   dcf_freq_interp #(.FI_TAPS(FI_TAPS)) u_interp_a (
@@ -201,14 +243,22 @@ module dcf_cell_path_tb;
     .ctrl_clear     (ctrl_clear),
     .ctrl_hold      (ctrl_hold),
     .ctrl_hold_load (ctrl_hold_load),
+    .ctrl_move      (ctrl_move_a),
     .est_re         (est_a_re),
     .est_im         (est_a_im),
     .sample_re      (sample_a_re),
     .sample_im      (sample_a_im),
     .weights        (weights),
+    .turn_head      (turn_head),
+    .turn_slot      (turn_slot),
+    .head_pick_re   (head_a_re),
+    .head_pick_im   (head_a_im),
     .fetch_load     (fetch_a_load),
-    .fetch_re       (fetch_a_re),
-    .fetch_im       (fetch_a_im),
+    .copy_load      (copy_a_load),
+    .copy_slot      (copy_a_slot),
+    .copy_down      (copy_a_down),
+    .turn_re        (turn_a_re),
+    .turn_im        (turn_a_im),
     .chan_re        (chan_a_re),
     .chan_im        (chan_a_im),
     .cell_re        (comb_a_re),
@@ -229,14 +279,22 @@ module dcf_cell_path_tb;
     .ctrl_clear     (ctrl_clear),
     .ctrl_hold      (ctrl_hold),
     .ctrl_hold_load (ctrl_hold_load),
+    .ctrl_move      (ctrl_move_b),
     .est_re         (est_b_re),
     .est_im         (est_b_im),
     .sample_re      (sample_b_re),
     .sample_im      (sample_b_im),
     .weights        (weights),
+    .turn_head      (turn_head),
+    .turn_slot      (turn_slot),
+    .head_pick_re   (head_b_re),
+    .head_pick_im   (head_b_im),
     .fetch_load     (fetch_b_load),
-    .fetch_re       (fetch_b_re),
-    .fetch_im       (fetch_b_im),
+    .copy_load      (copy_b_load),
+    .copy_slot      (copy_b_slot),
+    .copy_down      (copy_b_down),
+    .turn_re        (turn_b_re),
+    .turn_im        (turn_b_im),
     .chan_re        (chan_b_re),
     .chan_im        (chan_b_im),
     .cell_re        (comb_b_re),
@@ -443,7 +501,7 @@ module dcf_cell_path_tb;
     int    file;
     string line;
     string kind;
-    int    fields [5];
+    int    fields [6];
     int    count;
     file = $fopen({"tests/cases/cell_path_", case_name, ".stim"}, "r");
     if (file == 0) begin
@@ -466,8 +524,9 @@ module dcf_cell_path_tb;
           send_cell(fields[0], 12'(fields[1]), 12'(fields[2]), 12'(fields[3]), 12'(fields[4]));
         end
         "T": begin
-          count = $sscanf(line, "T %d %d %d %d", fields[0], fields[1], fields[2], fields[3]);
-          if (count != 4) begin
+          count = $sscanf(line, "T %d %d %d %d %d %d", fields[0], fields[1], fields[2],
+                          fields[3], fields[4], fields[5]);
+          if (count != 6) begin
             $display("BENCH FAIL unparsed stimulus line: %s", line);
             $fatal(1);
           end
@@ -475,6 +534,8 @@ module dcf_cell_path_tb;
           tag.kind         <= fields[1][1:0];
           tag.index        <= fields[2][11:0];
           tag.generation   <= fields[3][0];
+          tag.move_a       <= fields[4][1:0];
+          tag.move_b       <= fields[5][1:0];
           tag_push         <= 1'b1;
           @(negedge clk);
           tag_push         <= 1'b0;

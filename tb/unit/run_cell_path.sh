@@ -65,6 +65,11 @@ run "main taps=2 ready=10%" "$out/obj_taps2/Vdcf_cell_path_tb" +case=main +ready
 for taps in 2 3 5 8; do
     run "short taps=$taps" "$out/obj_taps$taps/Vdcf_cell_path_tb" +case=short
 done
+run "move ready=high" "$sim4" +case=move
+run "move ready=50%" "$sim4" +case=move +ready=50 +seed=5
+for taps in 2 3 5 8; do
+    run "move taps=$taps" "$out/obj_taps$taps/Vdcf_cell_path_tb" +case=move
+done
 for seed in 1 2; do
     run "main random start=$seed" "$random" +case=main +ready=50 +verilator+rand+reset+2 +verilator+seed+$seed
 done
