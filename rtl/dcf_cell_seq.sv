@@ -82,12 +82,14 @@ module dcf_cell_seq
   localparam logic [7:0]  RECIP_P2  = 8'd230;
   localparam logic [10:0] PRBS_INIT = 11'h7ff;
 
-  // phases in 2^-13 turn: Kmax/2 as a turn per sample of move, the rounding
-  // offset of the 9-bit angle, and the last head operation of a scan
-  localparam logic [12:0] HALF_BAND    = 13'd3408;
-  localparam logic [12:0] ANGLE_ROUND  = 13'd8;
-  localparam logic [12:0] FIRST_HEAD   = 13'(8192 - 3408 + 8);
-  localparam logic [2:0]  LAST_SLOT    = 3'(FI_TAPS - 1);
+  // Phases are in 2^-13 turn. 2^(3 - size) Kmax/2 is 3408 in every size,
+  // and 8 is the rounding offset of the 9-bit angle.
+  localparam logic [12:0] HALF_BAND   = 13'd3408;
+  localparam logic [12:0] ANGLE_ROUND = 13'd8;
+
+  // head scan: phase of slot 0 at S = 1 with the offset, and the last slot
+  localparam logic [12:0] FIRST_HEAD  = 13'(8192 - 3408 + 8);
+  localparam logic [2:0]  LAST_SLOT   = 3'(FI_TAPS - 1);
 
   // 1/A of the scattered and edge pilots, in units of 2^-8
   function automatic logic [7:0] recip_of(input logic [2:0] pilot);
@@ -448,6 +450,8 @@ module dcf_cell_seq
   // Per branch, triple holds 3 S and origin the phase of grid point 0 plus
   // the rounding offset of the angle, both modulo 2^13. Grid point g of a
   // symbol then has the phase origin + g step, with step = Dx 2^(3 - size) S.
+  // step is a register, so it holds the new symbol's value from cycle 3 of
+  // carrier 0 on.
   logic        turn_start;
   logic [2:0]  ramp_shift;
   logic [12:0] head_step;
@@ -465,7 +469,9 @@ module dcf_cell_seq
   assign move[1]    = head.move_b;
 
   for (genvar branch = 0; branch < 2; branch++) begin : g_move
-    assign step[branch] = triple[branch] << ramp_shift;
+    always_ff @(posedge clk) begin
+      step[branch] <= triple[branch] << ramp_shift;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -579,6 +585,7 @@ module dcf_cell_seq
   end
 
   logic        stage2_clock;
+  logic        start_s2;
   logic        fetch_s2;
   logic        fetch_s3;
   logic [12:0] carrier_s2;
@@ -599,6 +606,7 @@ module dcf_cell_seq
     weights    <= weight_table[position_s1[$clog2(ROWS)-1:0]];
     carrier_s2 <= carrier_s1;
     fetch_s2   <= ctrl_fetch;
+    start_s2   <= ctrl_start;
   end
 
   // ==========================================================================
@@ -664,9 +672,10 @@ module dcf_cell_seq
   // ==========================================================================
 
   // Stage F of each branch rotator takes the store write of a cell in its
-  // cycle 3 and the prefetch in its cycle 5. Every other cycle may carry a
-  // head operation, which turns head slot j by plus or minus one sample of
-  // move into the copies used when the next symbol starts with a move.
+  // cycle 3 and the prefetch in its cycle 5, and operations must be two
+  // cycles apart. A head operation, which turns head slot j by plus or minus
+  // one sample of move into the copies used when the next symbol starts with
+  // a move, therefore only enters when no cell is in cycles 1 to 5.
   logic        scan_restart;
   logic        scan_issue;
   logic        scan_busy;
@@ -676,9 +685,10 @@ module dcf_cell_seq
   logic [2:0]  scan_drain;
   logic [12:0] scan_phase;
 
-  // Both ramps are loaded in cycle 2 of carrier 0 from the origin and step
-  // of the new symbol, which is early enough because the next carrier is 8
-  // cycles away and the first prefetch enters stage F in cycle 5.
+  // The write ramp is loaded in cycle 2 of carrier 0 and the fetch ramp in
+  // cycle 3, once step holds the new symbol's value, which is early enough
+  // because the first prefetch angle is taken in cycle 4 and the next
+  // carrier is 8 cycles away.
   for (genvar branch = 0; branch < 2; branch++) begin : g_ramp
     logic [12:0] taps_step;
 
@@ -690,7 +700,7 @@ module dcf_cell_seq
       end else if (keep & grid_step) begin
         write_ramp[branch] <= write_ramp[branch] + step[branch];
       end
-      if (ctrl_valid & ctrl_start) begin
+      if (valid_s2 & start_s2) begin
         fetch_ramp[branch] <= origin[branch] + taps_step;
       end else if (valid_s3 & fetch_s3) begin
         fetch_ramp[branch] <= fetch_ramp[branch] + step[branch];
@@ -698,10 +708,11 @@ module dcf_cell_seq
     end
   end
 
-  // head operations: slot 1 up, slot 1 down, ..., slot T - 1 down
+  // head operations: slot 1 forward, slot 1 back, ..., slot T - 1 back
   assign scan_restart = ctrl_valid & (ctrl_clear | (ctrl_head & (ctrl_grid != 11'd0)) |
                         (ctrl_start & ((ctrl_move_a != 2'b00) | (ctrl_move_b != 2'b00))));
-  assign scan_issue   = scan_busy & ~ctrl_valid & ~valid_s3;
+  assign scan_issue   = scan_busy & ~turn_head & ~accepted & ~ctrl_valid & ~valid_s2 &
+                        ~valid_s3 & ~valid_s4;
   assign scan_ready   = ~scan_busy & ~turn_head & (scan_drain == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin

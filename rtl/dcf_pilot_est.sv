@@ -206,6 +206,7 @@ module dcf_pilot_est (
   // Pilot stores
   // ==========================================================================
 
+  logic        store_write;
   logic [3:0]  write_mask;
   logic [1:0]  write_enable;
   logic [1:0]  read_enable;
@@ -268,10 +269,11 @@ module dcf_pilot_est (
   // Rotator
   // ==========================================================================
 
-  // One operation a cycle at most: the store write of a cell (turned back by
-  // the phase of its grid point), its prefetch (turned forward) or a head
-  // copy. Stages F, R, M, S1 and S2 take cycles 3 to 7 for a write and 5 to
-  // 9 for a prefetch.
+  // One operation every other cycle at most: the store write of a cell
+  // (turned back by the phase of its grid point), its prefetch (turned
+  // forward) or a head copy. A write enters stage F in cycle 3 and reaches
+  // the store in cycle 8, a prefetch enters in cycle 5 and loads the next
+  // register in cycle 10.
   // cos and sin of x / 512 turn in units of 2^-9, x = 0 to 64
   function automatic logic [19:0] octant(input logic [6:0] index);
     case (index)
@@ -344,23 +346,19 @@ module dcf_pilot_est (
     endcase
   endfunction
 
-  function automatic logic signed [18:0] signed_sum(input logic signed [13:0] low,
-                                                    input logic signed [13:0] high,
-                                                    input logic               negate);
-    logic signed [18:0] low_term;
-    logic signed [18:0] high_term;
-    // -(a + b) is formed as ~a + ~b + 2 to keep one carry chain
-    low_term   = negate ? ~19'(low) : 19'(low);
-    high_term  = negate ? ~(19'(high) <<< 5) : (19'(high) <<< 5);
-    signed_sum = low_term + high_term + (negate ? 19'sd2 : 19'sd0);
-  endfunction
-
-  function automatic logic [7:0] turn_finish(input logic signed [18:0] first,
-                                             input logic signed [18:0] second);
+  // -a is formed as ~a + 1, with both carries added in the one sum
+  function automatic logic [7:0] turn_finish(input logic signed [17:0] first,
+                                             input logic signed [17:0] second,
+                                             input logic               negate_first,
+                                             input logic               negate_second);
+    logic signed [19:0] first_term;
+    logic signed [19:0] second_term;
     logic signed [19:0] total;
     logic signed [10:0] scaled;
-    total  = 20'(first) + 20'(second) + 20'sd256;
-    scaled = total[19:9];
+    first_term  = negate_first ? ~20'(first) : 20'(first);
+    second_term = negate_second ? ~20'(second) : 20'(second);
+    total       = first_term + second_term + 20'sd256 + 20'(negate_first) + 20'(negate_second);
+    scaled      = total[19:9];
     if (scaled > 11'sd127) begin
       turn_finish = 8'h7f;
     end else if (scaled < -11'sd128) begin
@@ -375,16 +373,8 @@ module dcf_pilot_est (
   logic [2:0] kind_f;
   logic [2:0] kind_r;
   logic [2:0] kind_m;
-  logic [2:0] kind_s1;
-  logic [2:0] kind_s2;
-  logic [2:0] slot_r;
-  logic [2:0] slot_m;
-  logic [2:0] slot_s1;
-  logic [2:0] slot_s2;
-  logic       down_r;
-  logic       down_m;
-  logic       down_s1;
-  logic       down_s2;
+  logic [2:0] kind_n;
+  logic [2:0] kind_s;
   logic       conjugate;
   logic [6:0] fold;
 
@@ -394,23 +384,25 @@ module dcf_pilot_est (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kind_r  <= 3'd0;
-      kind_m  <= 3'd0;
-      kind_s1 <= 3'd0;
-      kind_s2 <= 3'd0;
+      kind_r <= 3'd0;
+      kind_m <= 3'd0;
+      kind_n <= 3'd0;
+      kind_s <= 3'd0;
     end else begin
-      kind_r  <= kind_f;
-      kind_m  <= kind_r;
-      kind_s1 <= kind_m;
-      kind_s2 <= kind_s1;
+      kind_r <= kind_f;
+      kind_m <= kind_r;
+      kind_n <= kind_m;
+      kind_s <= kind_n;
     end
   end
 
   logic       turn_f_clock;
   logic       turn_r_clock;
   logic       turn_m_clock;
-  logic       turn_s1_clock;
-  logic       turn_s2_clock;
+  logic       real_clock;
+  logic       imag_clock;
+  logic [2:0] slot_r;
+  logic       down_r;
   logic [6:0] fold_r;
   logic       swap_r;
   logic       negate_cos_r;
@@ -432,23 +424,23 @@ module dcf_pilot_est (
 
   dcf_clock_gate u_turn_m_gate (
     .clk     (clk),
-    .enable  (|kind_m),
+    .enable  (|{kind_m, kind_n}),
     .scan_en (scan_en),
     .gclk    (turn_m_clock)
   );
 
-  dcf_clock_gate u_turn_s1_gate (
+  dcf_clock_gate u_real_gate (
     .clk     (clk),
-    .enable  (|kind_s1),
+    .enable  (|kind_n),
     .scan_en (scan_en),
-    .gclk    (turn_s1_clock)
+    .gclk    (real_clock)
   );
 
-  dcf_clock_gate u_turn_s2_gate (
+  dcf_clock_gate u_imag_gate (
     .clk     (clk),
-    .enable  (|kind_s2),
+    .enable  (|kind_s),
     .scan_en (scan_en),
-    .gclk    (turn_s2_clock)
+    .gclk    (imag_clock)
   );
 
   // quadrant q = angle[8:7]: cos is negative for q = 1, 2 and sin for q = 2, 3
@@ -463,6 +455,8 @@ module dcf_pilot_est (
 
   // stage R: coefficient magnitudes and operand
   logic [19:0] pair;
+  logic [2:0]  slot_m;
+  logic        down_m;
   logic [9:0]  cos_m;
   logic [9:0]  sin_m;
   logic        negate_cos_m;
@@ -491,56 +485,45 @@ module dcf_pilot_est (
     end
   end
 
-  // stage M: products with the low and high five bits of each magnitude
-  logic signed [13:0] re_cos_low;
-  logic signed [13:0] re_cos_high;
-  logic signed [13:0] im_sin_low;
-  logic signed [13:0] im_sin_high;
-  logic signed [13:0] re_sin_low;
-  logic signed [13:0] re_sin_high;
-  logic signed [13:0] im_cos_low;
-  logic signed [13:0] im_cos_high;
-  logic               negate_cos_s1;
-  logic               negate_sin_s1;
+  // Stage M takes two cycles, the products of the real part (Re cos and
+  // Im sin) and then those of the imaginary part (Re sin and Im cos), so
+  // operations enter stage F two cycles apart at least.
+  logic               imag_m;
+  logic [9:0]         re_factor;
+  logic [9:0]         im_factor;
+  logic signed [17:0] re_product;
+  logic signed [17:0] im_product;
+  logic               negate_re;
+  logic               negate_im;
+  logic [2:0]         slot_s;
+  logic               down_s;
+
+  assign imag_m    = |kind_n;
+  assign re_factor = imag_m ? sin_m : cos_m;
+  assign im_factor = imag_m ? cos_m : sin_m;
 
   always_ff @(posedge turn_m_clock) begin
-    slot_s1       <= slot_m;
-    down_s1       <= down_m;
-    negate_cos_s1 <= negate_cos_m;
-    negate_sin_s1 <= negate_sin_m;
-    re_cos_low    <= $signed(operand_re) * $signed({1'b0, cos_m[4:0]});
-    re_cos_high   <= $signed(operand_re) * $signed({1'b0, cos_m[9:5]});
-    im_sin_low    <= $signed(operand_im) * $signed({1'b0, sin_m[4:0]});
-    im_sin_high   <= $signed(operand_im) * $signed({1'b0, sin_m[9:5]});
-    re_sin_low    <= $signed(operand_re) * $signed({1'b0, sin_m[4:0]});
-    re_sin_high   <= $signed(operand_re) * $signed({1'b0, sin_m[9:5]});
-    im_cos_low    <= $signed(operand_im) * $signed({1'b0, cos_m[4:0]});
-    im_cos_high   <= $signed(operand_im) * $signed({1'b0, cos_m[9:5]});
+    re_product <= $signed(operand_re) * $signed({1'b0, re_factor});
+    im_product <= $signed(operand_im) * $signed({1'b0, im_factor});
+    negate_re  <= imag_m ? negate_sin_m : negate_cos_m;
+    negate_im  <= imag_m ? negate_cos_m : ~negate_sin_m;
+    slot_s     <= slot_m;
+    down_s     <= down_m;
   end
 
-  // stage S1: signed terms of re = Re cos - Im sin and im = Re sin + Im cos
-  logic signed [18:0] re_cos;
-  logic signed [18:0] im_sin;
-  logic signed [18:0] re_sin;
-  logic signed [18:0] im_cos;
+  // stage S: signed sum, rounding and saturation, real part first
+  logic [7:0] turn_part;
 
-  always_ff @(posedge turn_s1_clock) begin
-    slot_s2    <= slot_s1;
-    down_s2    <= down_s1;
-    re_cos     <= signed_sum(re_cos_low, re_cos_high, negate_cos_s1);
-    im_sin     <= signed_sum(im_sin_low, im_sin_high, ~negate_sin_s1);
-    re_sin     <= signed_sum(re_sin_low, re_sin_high, negate_sin_s1);
-    im_cos     <= signed_sum(im_cos_low, im_cos_high, negate_cos_s1);
+  assign turn_part = turn_finish(re_product, im_product, negate_re, negate_im);
+
+  always_ff @(posedge real_clock) begin
+    turn_re <= turn_part;
   end
 
-  // stage S2: rounding and saturation
-  logic store_write;
-
-  always_ff @(posedge turn_s2_clock) begin
-    turn_re   <= turn_finish(re_cos, im_sin);
-    turn_im   <= turn_finish(re_sin, im_cos);
-    copy_slot <= slot_s2;
-    copy_down <= down_s2;
+  always_ff @(posedge imag_clock) begin
+    turn_im   <= turn_part;
+    copy_slot <= slot_s;
+    copy_down <= down_s;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -549,15 +532,17 @@ module dcf_pilot_est (
       fetch_load  <= 1'b0;
       copy_load   <= 1'b0;
     end else begin
-      store_write <= kind_s2[0];
-      fetch_load  <= kind_s2[1];
-      copy_load   <= kind_s2[2];
+      store_write <= kind_s[0];
+      fetch_load  <= kind_s[1];
+      copy_load   <= kind_s[2];
     end
   end
 
+  // one operation in stages F and R at a time
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_s2 & fetch_s4) && !(turn_head & (write_s2 | fetch_s4)));
+      assert (!((|kind_f) && (|kind_r)));
     end
   end
 
