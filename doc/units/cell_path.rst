@@ -9,11 +9,13 @@ pops the tag of each symbol, classes each carrier and runs the interpolation
 window control for both branches. Each branch has a pilot estimator
 (``dcf_pilot_est``, ``u_pilot_a``, ``u_pilot_b``), which forms the LS
 estimate of a pilot and keeps the newest estimate of each grid point in its
-pilot store, and a frequency interpolator (``dcf_freq_interp``,
-``u_interp_a``, ``u_interp_b``), which holds the window of grid estimates
-around the carrier and forms the channel estimate of every carrier. The
-combiner (``dcf_combiner``, ``u_combiner``) forms the maximum-ratio
-combination and the CSI and drives the demapper port.
+pilot store. Its rotator turns each estimate between the FFT window of its
+own symbol and that of the current symbol. Each branch also has a frequency
+interpolator (``dcf_freq_interp``, ``u_interp_a``, ``u_interp_b``), which
+holds the window of grid estimates around the carrier and forms the channel
+estimate of every carrier. The combiner (``dcf_combiner``, ``u_combiner``)
+forms the maximum-ratio combination and the CSI and drives the demapper
+port.
 
 Both branches pass through the same pipeline stages in the same cycles, with
 one set of controls from the sequencer. A cell accepted at ``fft_in`` gives
@@ -111,6 +113,49 @@ at or above F is discarded. Data symbols before the first P2 symbol after a
 clear therefore use zero estimates and give zero combined cells and zero CSI.
 P2 symbols refresh every grid point, and data symbols refresh every Dy-th.
 
+Fine timing can start the FFT window of a branch one sample earlier or
+later at a symbol start, and a window that starts d samples later turns
+carrier k by 2 pi (k - Kmax/2) d / N. The store therefore holds every
+estimate with the phase ramp of its own symbol removed, and an estimate read
+from it is turned into the phase of the current symbol (section 4.7.4). Each
+branch keeps the accumulated move S of the frame, the sum of the moves in
+its tags since the last tag with ``frame_start``, modulo 2^13
+(section 4.7.6). Grid point g has the centred bin b_g = Dx g - Kmax/2, and
+its phase in the current symbol, in units of 2^-13 turn, is
+
+  P_g = ( (2^(3-s) Dx g - 3408) S ) mod 2^13
+
+with s = 0 for 1K up to 3 for 8K. The constant 3408 is 2^(3-s) Kmax/2, which
+is the same for every size. The angle of grid point g is
+
+  a_g = floor( (P_g + 8) / 16 ) mod 512
+
+in units of 2^-9 turn. An estimate e is turned forward by an angle a into t,
+with
+
+  Re t = sat8( floor( (Re e C_a - Im e S_a + 256) / 512 ) )
+
+  Im t = sat8( floor( (Re e S_a + Im e C_a + 256) / 512 ) )
+
+and turned back by the same formula with S_a negated. C_a and S_a are the
+cosine and sine of a / 512 turn in units of 2^-9. They come from two tables
+of the first octant, for x = 0 to 64:
+
+  C(x) = floor( 512 cos(2 pi x / 512) + 1/2 ),  S(x) = floor( 512 sin(2 pi x / 512) + 1/2 )
+
+For a = 128 q + 64 h + i, with i from 0 to 63, the table index is x = i for
+h = 0 and x = 64 - i for h = 1. The pair (c, s) is (C(x), S(x)) for h = 0
+and (S(x), C(x)) for h = 1, and (C_a, S_a) is (c, s), (-s, c), (-c, -s) or
+(s, -c) for the quadrant q = 0, 1, 2 or 3.
+
+Every store write is turned back by a_g, so the store holds e turned by
+-P_g. Angle 0 gives C_a = 512 and S_a = 0, which returns every estimate
+unchanged, so a branch whose S is 0 gets exactly the results it had without
+the rotation. The angle is rounded to within 2^-10 turn and the
+coefficients to within 1/1024, which moves the estimate of a unit channel
+(37.5 steps) by about a quarter step and a full-scale estimate by about one
+step, before the result is rounded.
+
 4.7.4 Frequency interpolation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -175,11 +220,37 @@ written with every estimate of those grid points, so the first window of a
 symbol needs no store read. The window moves by one grid point at each
 carrier where g0 grows, taking the next grid point from a prefetch register.
 That register is loaded from the store after each move and at carrier 0,
-with grid point g0 + T, and only while g0 + T is at most G_last. It is filled
-at least 20 cycles before the next move can use it, so the window never
-waits on a store read. The estimate of the current cell is written into its
-window slot and head register in the same edge that loads the window, which
-is the bypass of estimates written in the current symbol.
+with grid point g0 + T turned forward by its angle a_g in the current
+symbol, and only while g0 + T is at most G_last. It is filled in cycle 10 of
+the cell that asked for it, at least 16 cycles before the next move can use
+it, so the window never waits on a store read. The estimate of the current
+cell is written into its window slot and head register in the same edge
+that loads the window, which is the bypass of estimates written in the
+current symbol. These estimates are already in the phase of the current
+symbol and are never turned.
+
+The head registers hold the phase of the current symbol. For each head slot
+j from 1 to T - 1 the interpolator also keeps two copies, the head turned
+forward and turned back by the angle a_j that grid point j has at S = 1.
+When a symbol that does not start a frame starts with a move of +1 or -1 on
+a branch, the window and the head registers of slots 1 to T - 1 of that
+branch take the forward or the backward copy at carrier 0 (``ctrl_move``,
+cycle 2). Slot 0 needs no copy, because carrier 0 is a pilot of every symbol
+and writes grid point 0, or reads zero before the first P2 symbol after a
+clear. A head that is not written for several symbols is turned at each
+move, so it carries the rounding of each turn until it is written again.
+
+The copies are made between cells by the rotator of each branch. The
+sequencer starts a scan of 2 (T - 1) head operations (slot 1 forward, slot 1
+back, and so on up to slot T - 1 back) whenever a head slot other than 0 is
+written, at each symbol start that turns the heads, and at a store clear. A
+head operation enters the rotator only when no cell is in its cycles 1 to 5
+and no operation entered in the cycle before, which leaves two operations in
+every 8 cycles while cells arrive back to back. The scan therefore ends
+about 60 cycles after its last start at T = 8, and the next carrier 0 must
+come at least 8 cells after carrier Dx (T - 1) of a symbol, which every
+symbol of the served sizes allows. The sequencer asserts that no scan is
+running when a symbol starts with a move.
 
 For the first P2 symbol of a frame each interpolator has a hold register. It
 is loaded with the LS estimate in cycle 2 of every P2 pilot of that symbol
@@ -189,25 +260,37 @@ registers are read three cycles after they are loaded, which is safe because
 cells are at least 8 cycles apart. The interpolator asserts that no cell
 enters cycle 2 while another is in cycles 3 to 5.
 
-A store write and a prefetch read of one grid point in one cycle never
-occur. The write of a cell goes to the store at the end of its cycle 3 and
-its prefetch read is taken at the end of cycle 4, and cells are at least 8
-cycles apart. A prefetch read therefore returns every earlier write. The
-prefetched grid point lies ahead of the window, and the only write that can
-reach it before it enters the window comes from a later cell, after the
-window has moved, so that write lands in the window itself. The pilot
-estimator asserts that its two store ports never address one word in one
-cycle.
+The rotator of each branch is in its pilot estimator and has four stages:
+F folds the angle into the first octant, R reads the tables and takes the
+operand, M forms the products of the real part and then those of the
+imaginary part in two cycles, and S adds, rounds and saturates each part in
+the cycle after its products. It therefore takes an operation in every
+second cycle at most. The store write of a cell enters stage F in cycle 3
+and reaches the store in cycle 8. Its prefetch read is taken at the end of
+cycle 4, the read word enters stage F in cycle 5 and the turned estimate
+loads the prefetch register in cycle 10. Head operations take the other
+cycles. All of this lies outside the path of the cell, whose latency is
+unchanged.
 
-Fine timing can move the FFT window inside a frame, by one sample per symbol
-at most. Estimates already in the store keep the phase of the old window
-until their grid point is refreshed, which takes Dy data symbols, and an
-interpolation between refreshed and stale grid points is wrong, most at the
-band edges. This weakness is open. The fix that is planned carries the
-accumulated move of each branch in the symbol tag, removes the phase ramp
-from every estimate written to the store and applies the ramp of the current
-symbol at prefetch, outside the 10-cycle path. Section 4.7.12 lists the
-check that shows it.
+A store write and a prefetch read of one grid point in one cycle never
+occur. A write goes to the store in cycle 8 of its cell and a read in cycle
+4 of its cell, and cells are at least 8 cycles apart, so the two never fall
+in one cycle. Every write also reaches the store before the read of any
+later cell, which comes at least 4 cycles after it. A prefetch read
+therefore returns every earlier write. The prefetched grid point lies ahead
+of the window, and the only write that can reach it before it enters the
+window comes from a later cell, after the window has moved, so that write
+lands in the window itself. The pilot estimator asserts that its two store
+ports never address one word in one cycle and that operations enter its
+rotator at least two cycles apart.
+
+Fine timing can move the FFT window of a branch inside a frame by one sample
+per symbol. Estimates of the current symbol reach the window through the
+bypass in their own phase, and estimates of earlier symbols through the
+prefetch or the head registers, turned into it, so an interpolation never
+mixes the phases of two windows. The first P2 symbol of a frame starts again
+from S = 0, and its hold rule keeps the estimates of the previous frame out
+of use.
 
 4.7.5 Combining and CSI
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -232,10 +315,18 @@ amplitude, as in the bench cases, a branch of unit gain gives a CSI of about
 The tag FIFO holds 4 tags. A tag pushed while the FIFO is full is lost and
 sets ``tag_overflow``, which stays high until a core reset, unless a tag is
 popped in the same cycle. The sequencer keeps ``frame_start``, the kind, the
-generation, l mod 16 and pn(l) of each tag. ``frame_start`` of a SYM_P2 tag
-marks the first P2 symbol of a frame (section 4.7.4). A tag must
-be pushed no later than the cycle in which carrier 0 of its symbol is
-accepted at ``fft_in``.
+generation, l mod 16, pn(l), ``move_a`` and ``move_b`` of each tag.
+``frame_start`` of a SYM_P2 tag marks the first P2 symbol of a frame
+(section 4.7.4). A tag must be pushed no later than the cycle in which
+carrier 0 of its symbol is accepted at ``fft_in``.
+
+``move_a`` and ``move_b`` are the timing moves of the two branches at the
+start of the symbol, as signed 2-bit values (-1, 0 or +1, and the unused
+code 2'b10 counts as 0). At carrier 0 of a kept symbol each branch sets its
+accumulated move S to 0 when ``frame_start`` is set, and otherwise adds its
+move to S modulo 2^13 (section 4.7.3). The moves of a tag with
+``frame_start`` turn nothing. A void tag, or a symbol without a tag, leaves
+S as it was.
 
 Carrier 0 pops the tag at the head of the FIFO. If the FIFO is empty,
 ``tag_missing`` is high for one cycle (in cycle 2 of that cell) and the cells
@@ -293,29 +384,35 @@ Cycle  Unit                   Step
 1      dcf_pilot_est          cell times R in two halves (R[3:0] and R[7:4])
 2      dcf_pilot_est          sign, rounding and saturation of the LS estimate
 2      dcf_freq_interp        window move, bypass of the estimate, head and hold registers
-2      dcf_cell_seq           weights of position u
-3      dcf_pilot_est          store write
+2      dcf_cell_seq           weights of position u, angle of the store write
+3      dcf_pilot_est          store write in rotator stage F
 3      dcf_freq_interp        tap products in two halves (weight bits 5:0 and 11:6)
 4      dcf_freq_interp        tap products summed in pairs
-4      dcf_pilot_est          prefetch read taken by the store
+4      dcf_pilot_est          prefetch read taken by the store, store write in stage R
 5      dcf_freq_interp        tap sum, rounding and saturation, or the held estimate,
                               estimate at 8+8 bits
+5      dcf_pilot_est          prefetch in rotator stage F, store write in stage M
 6      dcf_combiner           wire from both interpolators, conjugate products in halves,
                               squares of the estimate parts
-6      dcf_pilot_est          prefetch data into the next register of the interpolator
+6      dcf_pilot_est          read word of the prefetch in stage R
 7      dcf_combiner           conjugate products and squared magnitude per branch
 8      dcf_combiner           branch sums, scaling and saturation, into the output register
+8      dcf_pilot_est          store write, turned back
 9      dcf_combiner           ``dmp_valid`` high
+10     dcf_freq_interp        prefetch, turned forward, into the next register
 ====== ====================== ==============================================================
 
 A cell therefore reaches the demapper port 9 cycles after its handshake when
-``dmp_ready`` is high, one cycle inside the limit of 10.
+``dmp_ready`` is high, one cycle inside the limit of 10. The store write and
+the prefetch leave the path of the cell after cycle 2, so their later cycles
+do not count against the limit.
 
 4.7.9 Resets
 ^^^^^^^^^^^^
 
 A core reset empties the tag FIFO, clears ``tag_overflow``, the credit, the
-fill pointer and the configuration held, and drops every cell in flight.
+fill pointer, the configuration held, the accumulated move S of both
+branches and the head scan, and drops every cell in flight.
 ``fft_in_ready`` and ``dmp_valid`` are low during the reset. The store
 contents remain but read as zero until written again (section 4.7.3). The
 first symbol kept after the reset loads its configuration and clears the
@@ -342,7 +439,7 @@ fft_in_b_re         in   12           FFT input port, branch B real part
 fft_in_b_im         in   12           FFT input port, branch B imaginary part
 fft_in_carrier      in   13           FFT input port, carrier index
 tag_push            in   1            a tag is pushed
-tag                 in   16           dcf_pkg::symbol_tag_t
+tag                 in   20           dcf_pkg::symbol_tag_t
 frame_cfg           in   20           dcf_pkg::frame_cfg_t, fft_size and pilot are read
 tag_missing         out  1            pulse, carrier 0 found no tag
 tag_overflow        out  1            level, a tag was lost
@@ -363,7 +460,14 @@ ctrl_fetch_grid     out  11           cycle 2, g0 + T
 ctrl_fetch_valid    out  1            cycle 2, ctrl_fetch_grid lies below the fill pointer
 ctrl_hold           out  1            cycle 2, first P2 symbol of a frame, the held estimate is used
 ctrl_hold_load      out  1            cycle 2, P2 pilot of such a symbol, its estimate is held
+ctrl_move_a, _b     out  2            cycle 2, move of the branch at this symbol start, 0 when
+                                      the tag has frame_start
 weights             out  12 x T       cycle 3, weight j in bits 12j + 11 to 12j
+turn_head           out  1            a head operation enters rotator stage F in this cycle
+turn_slot           out  3            its head slot, 1 to T - 1
+turn_down           out  1            it turns back
+turn_angle_a, _b    out  9            angle of the operation in stage F of each branch: store
+                                      write (cycle 3), prefetch (cycle 5) or head operation
 comb_valid          out  1            cycle 6, a cell reaches the combiner
 comb_carrier        out  13           cycle 6, its carrier index
 cell_done           in   1            a cell left the demapper port in the previous cycle
@@ -388,8 +492,17 @@ ctrl_fetch_grid     in   11      cycle 2
 ctrl_fetch_valid    in   1       cycle 2
 est_re, est_im      out  8       cycle 2, LS estimate, combinational
 sample_re/im        out  12      cycle 3, the cell, registered
-fetch_load          out  1       cycle 6, load the prefetch register
-fetch_re, fetch_im  out  8       cycle 6, prefetched estimate, zero at or above the fill pointer
+turn_head           in   1       a head operation enters stage F
+turn_slot           in   3       its head slot
+turn_down           in   1       it turns back
+turn_angle          in   9       angle of the operation in stage F, of this branch
+head_re, head_im    in   8       head register of the operation, one cycle after stage F
+fetch_load          out  1       cycle 10, load the prefetch register
+copy_load           out  1       load a head copy
+copy_slot           out  3       slot of that copy
+copy_down           out  1       the copy turned back, else forward
+turn_re, turn_im    out  8       rotator result, the prefetched estimate (zero at or above the
+                                 fill pointer) or a head copy
 =================== ==== ======= ============================================================
 
 The ports of ``dcf_freq_interp`` (parameter ``FI_TAPS``) are listed in the
@@ -408,11 +521,18 @@ ctrl_shift          in   1       cycle 2
 ctrl_clear          in   1       cycle 2
 ctrl_hold           in   1       cycle 2
 ctrl_hold_load      in   1       cycle 2
+ctrl_move           in   2       cycle 2, ctrl_move_a or ctrl_move_b of the sequencer
 est_re, est_im      in   8       cycle 2, from the pilot estimator of this branch
 sample_re/im        in   12      cycle 3, from the pilot estimator of this branch
 weights             in   12 x T  cycle 3
-fetch_load          in   1       cycle 6
-fetch_re, fetch_im  in   8       cycle 6
+turn_head           in   1       a head operation enters rotator stage F
+turn_slot           in   3       its head slot
+head_pick_re/im     out  8       that head register, from a register, to the pilot estimator
+fetch_load          in   1       cycle 10
+copy_load           in   1       from the pilot estimator of this branch
+copy_slot           in   3       from the pilot estimator of this branch
+copy_down           in   1       from the pilot estimator of this branch
+turn_re, turn_im    in   8       rotator result of the pilot estimator of this branch
 chan_re, chan_im    out  8       cycle 6, channel estimate, from registers
 cell_re, cell_im    out  12      cycle 6, the cell, from registers
 =================== ==== ======= ============================================================
@@ -444,25 +564,41 @@ window length, the weight table and the width of ``weights``.
 Each unit was synthesized alone with ``make synth-unit`` and
 ``constraints/dcf_unit.sdc`` for T = 2, 4 and 8. The cell counts are listed
 in the following table. They are estimates before layout, and the pilot
-estimator count excludes its two macros. The sequencer and interpolator
-counts are from the RTL of commit 5345907 with the hold rule, and the other
-two from the earlier synthesis of their unchanged RTL.
+estimator count excludes its two macros. The sequencer, pilot estimator and
+interpolator counts are from the RTL of commit fc8be82 with the rotation
+of stored estimates, and the combiner count is from an earlier synthesis of
+its unchanged RTL.
 
 =================== ======= ======= ======= =========================
 Unit                T = 2   T = 4   T = 8   Copies
 =================== ======= ======= ======= =========================
-dcf_cell_seq        1,009   1,350   2,405   1
-dcf_pilot_est       895     895     895     2
-dcf_freq_interp     1,452   2,884   5,636   2
+dcf_cell_seq        1,704   2,101   3,134   1
+dcf_pilot_est       1,862   1,862   1,862   2
+dcf_freq_interp     1,557   3,136   6,248   2
 dcf_combiner        3,006   3,006   3,006   1
-Cell path           8,709   11,914  18,473
+Cell path           11,548  15,103  22,360
 =================== ======= ======= ======= =========================
 
-Each tap adds about 690 cells to each interpolator and about 230 to the
-weight table of the sequencer, about 1,600 cells in all. The hold rule added
-7 registers to the sequencer and 17 to each interpolator. By the layout
-estimate of synthesis both units meet the 12.5 ns clock at every T, the
-interpolator at T = 4 with the least to spare (0.01 ns).
+The rotation adds about 2,840 cells to the cell path at T = 2, 3,190 at
+T = 4 and 3,890 at T = 8. Synthesized the same way, the RTL before it gives
+1,009, 891 and 1,452 cells for the sequencer, pilot estimator and
+interpolator at T = 2. Most of the addition is the rotator in each pilot
+estimator, about 970 cells and 132 registers with its octant tables, two
+products of 8 by 10 bits and the sum of each part. The rotator takes an
+operation every second cycle so that it needs two products instead of four.
+A first version with four products and a separate stage for the signed
+terms had 2,591 cells in the pilot estimator. The sequencer adds about 700
+cells for the accumulated moves, the phase ramps and the head scan. Each
+interpolator adds 16 registers for the head value sent to the rotator and
+32 for each head slot from 1 to T - 1.
+
+Each tap adds about 780 cells to each interpolator and about 240 to the
+sequencer, about 1,800 cells in all. By the layout estimate of synthesis
+every unit meets the 12.5 ns clock at every T, the interpolator at T = 4
+with the least to spare (0.01 ns) and the sequencer at T = 4 next (0.03 ns).
+The latest path of the pilot estimator is still the one of its LS estimate
+(0.08 ns to spare), and the latest path of its rotator, through the
+products, has 0.19 ns to spare.
 
 4.7.12 Verification
 ^^^^^^^^^^^^^^^^^^^
@@ -498,10 +634,35 @@ Configuration       Symbols (kind and l)      Point
 1K PP4, new gen.    5 tags pushed, 5 symbols  fifth tag lost, tag_overflow, tag_missing
 =================== ========================= ================================================
 
-The main case is run for T = 4 and T = 2, and the short case (1K PP4, 2K
-PP7 and 1K PP6, 12 symbols with P2 symbols) for T = 2, 3, 5 and 8. Unless
-named, a run uses T = 4. The results of the run on the RTL of commit 5345907
-are listed in the following table.
+No tag of the main case and the short case carries a move. The move case
+holds the symbols listed in the following table, with the moves of branches
+A and B in their tags. The cells of each branch carry the turn
+2 pi (k - Kmax/2) d / N of the window position d of that branch, the sum of
+its moves so far, on top of its channel.
+
+=================== ========================= ========================================
+Configuration       Symbols (kind and l)      Moves (A, B) at symbol l
+=================== ========================= ========================================
+8K PP3              P2 0 and 1, data 2 to 7   (+1, 0) at 1, (+1, -1) at 3, (+1, 0) at
+                                              4, (-1, +1) at 6, (-1, -1) at 7
+2K PP7              P2 0 to 2, data 3 to 6    (-1, +1) at 4, (-1, 0) at 5, (+1, -1)
+                                              at 6, two tags ahead
+2K PP7, next frame  P2 0 to 2, data 3 and 4   (+1, +1) at 3, (+1, -1) at 4, from S = 0
+1K PP1              P2 0, data 1 to 7         a move on one branch or both in every
+                                              data symbol (Dx = 3)
+4K PP5              P2 0, data 1 to 3         (+1, 0) at 2, (0, -1) at 3
+4K PP5, new gen.    data 4 and 5              (-1, +1) at 4, (+1, +1) at 5, store and
+                                              S kept
+1K PP8              P2 0, data 1 to 17        (+1, 0) at 2, (0, +1) at 5, (+1, +1) at
+                                              9, (-1, -1) at 14 (Dy = 16)
+=================== ========================= ========================================
+
+The main case is run for T = 4 and T = 2, the short case (1K PP4, 2K PP7 and
+1K PP6, 12 symbols with P2 symbols) for T = 2, 3, 5 and 8, and the move case
+for T = 2, 3, 4, 5 and 8. Unless named, a run uses T = 4. The results of the
+run on the RTL of commit fc8be82 are listed in the following table. The
+main and short cases written by the model with the rotation are the same,
+cell for cell, as those of the model before it.
 
 ======================= ====== ===================================================
 Run                     Result Compared
@@ -513,6 +674,10 @@ main, ready 10%         pass   163,795 cells
 main, T = 2, ready high pass   163,795 cells, latency 9 cycles, 8.000 cycles a cell
 main, T = 2, ready 10%  pass   163,795 cells
 short, T = 2, 3, 5, 8   pass   13,644 cells each, latency 9 cycles
+move, ready high        pass   117,628 cells, latency 9 cycles, 8.000 cycles a cell
+move, ready 50%         pass   117,628 cells
+move, T = 2, 3, 5, 8    pass   117,628 cells each, latency 9 cycles, 8.000 cycles
+                               a cell
 main, random start 1, 2 pass   163,795 cells, ready 50%, registers and memories
                                random before reset
 ======================= ====== ===================================================
@@ -520,8 +685,10 @@ main, random start 1, 2 pass   163,795 cells, ready 50%, registers and memories
 The bench also checks from the second cycle on that ``fft_in_ready``,
 ``dmp_valid``, ``tag_missing`` and ``tag_overflow`` are never unknown. The
 short case (T = 4) and the main case (T = 2 and T = 4), each with ready at
-50%, were run once by hand in four-state simulation on the same RTL and
-passed with every demapper cell compared as a four-state value.
+50%, were run once by hand in four-state simulation on the RTL of commit
+5345907 and passed with every demapper cell compared as a four-state value.
+The move case at T = 2 with ready at 50% was run the same way on the RTL of
+commit fc8be82 and passed.
 
 Each check was also seen to fail. The bench failed on an expected file of
 another T, and on a copy of the RTL with each of these faults: no bypass into
@@ -547,12 +714,33 @@ sequencer copy whose gap counter is loaded with 1 instead of 6 at each
 accepted cell tripped the interpolator assertion. The four-state run of the short case
 failed on the copy without the hold select.
 
+The rotation was checked the same way on the move case. The bench failed on
+a copy of the RTL of commit fc8be82 with each of these faults, at the T
+given: the direction of every turn inverted (T = 2), the head registers
+never turned (T = 2), the forward and backward copies exchanged (T = 8),
+bins counted from carrier 0 instead of the band centre (T = 4), S not reset
+at ``frame_start`` (T = 3), no new head scan after a head write (T = 4), and
+the fetch ramp loaded in cycle 2 of carrier 0, before step holds the new
+symbol's value (T = 4). A
+scan that never issues an operation tripped the sequencer assertion at the
+first symbol that starts with a move, and head operations allowed in
+consecutive cycles tripped the rotator assertion of the pilot estimator.
+
+Two faulty copies passed. In one, the store write at carrier 0 took the angle
+of the previous symbol's last grid point. The store words of grid points 0
+to T - 1 are never read, because those grid points reach the window from the
+head registers only, so that angle changes no output. In the other, the
+drain count of the head scan ends after one cycle instead of five. No case
+starts a symbol with a move while a scan is running, which only the
+sequencer assertion looks for, so this weakening of the assertion is not
+seen by any case.
+
 A model written from the same rule as the RTL agrees with it even where the
 rule is wrong, so ``model/ideal_checks.py`` holds the model to the channel.
 It sends known QAM-16 cells and pilots at 300 steps for unit amplitude
 through a known channel on each branch, rounded to integers but without
 noise, and compares the equalized cells dmp / (8 csi) and the CSI with the
-ideal ones. It uses the top's ``FI_TAPS`` and runs in about 11 s. A symbol
+ideal ones. It uses the top's ``FI_TAPS`` and runs in about 30 s. A symbol
 passes when it meets both of these rules:
 
 * the MER of the equalized cells against the sent cells is at least 30 dB
@@ -578,32 +766,37 @@ PP7 alone missed the CSI by 14% in the second P2 symbol, which measures the
 interpolator and not the faults these cases look for.
 
 The cases and their results are listed in the following table, as the MER
-of the worst eighth in dB. They come from ``python3 model/ideal_checks.py``
-on commit db4d65f and from the same script with ``--model`` on the model of
-commit 5df39de, from before the hold rule. The script prints one line for
-each case and exits 0 only when every case passes except the listed misses,
-and each listed miss must still fail. It exited 1 on the older model, and
-also when a passing case was put on the list of misses.
+of the worst eighth in dB. The rotation column comes from
+``python3 model/ideal_checks.py`` on commit 6545708, and the column before it
+from the same script with ``--model`` on the model of its parent commit,
+which has the hold rule but no rotation. The script prints one line for each
+case and exits 0 only when every case passes except the listed misses, and
+each listed miss must still fail. No case is a listed miss now. The script
+exited 1 on the model before the rotation.
 
-============================== ============================================ ========== ==========
-Case                           Symbols checked                              Hold rule  Before it
-============================== ============================================ ========== ==========
-first_p2_after_clear           8K PP7 after 8K PP2, P2 0 to data 3, flat    pass, 39.9 fail, -6.4
-first_p2_after_clear_two_paths the same through the two-path channels       pass, 36.6 fail, -7.4
-new_p1_position                8K PP3, next frame one sample later,         pass, 37.0 fail, -4.7
-                               P2 0 to data 3
-timing_move_in_frame           8K PP3, one sample later from data symbol 5, miss, -4.8 miss, -4.8
-                               data 5 to 11
-============================== ============================================ ========== ==========
+=============================== =========================================== ========== ==========
+Case                            Symbols checked                             Rotation   Before it
+=============================== =========================================== ========== ==========
+first_p2_after_clear            8K PP7 after 8K PP2, P2 0 to data 3, flat   pass, 39.9 pass, 39.9
+first_p2_after_clear_two_paths  the same through the two-path channels      pass, 36.6 pass, 36.6
+new_p1_position                 8K PP3, next frame one sample later,        pass, 37.0 pass, 37.0
+                                P2 0 to data 3
+timing_move_in_frame            8K PP3, both windows one sample later from  pass, 36.4 fail, -4.8
+                                data symbol 5, data 5 to 11
+opposite_moves_in_frame         8K PP3, A +1 at data 5 and 6 and -1 at 9,   pass, 35.7 fail, -4.4
+                                B -1 at data 5 and 8, data 5 to 11
+=============================== =========================================== ========== ==========
 
-Before the hold rule, the first P2 symbol after the clear gave carrier 22 a
-CSI of 0 for an ideal 43.9, and the first P2 symbol of the next frame failed
-worst in the lowest eighth of the band. ``timing_move_in_frame`` is a listed
-miss and stays in as the check of the open weakness of section 4.7.4. Its
-data symbols 5 to 8 fail, the Dy symbols until every grid point is
-refreshed, worst at carriers 0 to 851, and symbols 9 to 11 pass.
+Before the rotation, ``timing_move_in_frame`` failed in data symbols 5 to 8,
+the Dy symbols until every grid point is refreshed, worst at carriers 0 to
+851, and ``opposite_moves_in_frame`` in every symbol from 5 on. The first
+three cases have no move and give the same figures with and without the
+rotation. The script also failed both moving cases on a copy of the model
+with the direction of the rotation inverted (-7.3 and -6.3 dB), and on a copy
+that never turns the head registers (13.2 and 14.7 dB, with the CSI of
+carrier 3 at 2 for an ideal 35.9).
 
 The following were not run in this bench: a sample-domain reset (it reaches
 the cell path only as a void tag, which is covered), the gate-level netlist
-and scan. The top-level bench was not run with the hold rule, and the ideal
-checks cover the model only.
+and scan. The top-level bench was not run on this RTL in the runs above, and
+the ideal checks cover the model only.
