@@ -49,7 +49,8 @@ module dcf_freq_interp #(
   output logic [11:0]           cell_im
 );
 
-  localparam int PAIRS = (FI_TAPS + 1) / 2;
+  localparam int PAIRS     = (FI_TAPS + 1) / 2;
+  localparam int SLOT_BITS = $clog2(FI_TAPS);
 
   // ==========================================================================
   // Window, head and prefetch registers
@@ -108,8 +109,8 @@ module dcf_freq_interp #(
   end
 
   always_ff @(posedge pick_clock) begin
-    head_pick_re <= head_re[turn_slot];
-    head_pick_im <= head_im[turn_slot];
+    head_pick_re <= head_re[turn_slot[SLOT_BITS-1:0]];
+    head_pick_im <= head_im[turn_slot[SLOT_BITS-1:0]];
   end
 
   assign move_up   = (ctrl_move == 2'b01);
