@@ -798,5 +798,6 @@ carrier 3 at 2 for an ideal 35.9).
 
 The following were not run in this bench: a sample-domain reset (it reaches
 the cell path only as a void tag, which is covered), the gate-level netlist
-and scan. The top-level bench was not run on this RTL in the runs above, and
-the ideal checks cover the model only.
+and scan. The ideal checks cover the model only. The top-level bench, with
+the top-level cases of commit 3d70f13, passed all 16 of its items on the RTL
+of commit fc8be82 (cell interval 8, latency 9 cycles).
