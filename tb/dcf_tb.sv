@@ -727,7 +727,8 @@ module dcf_tb;
 
     check_stall(PORT_FFT_OUT, "fft_out", fft_out_valid, fft_out_ready,
                 {3'd0, fft_out_symbol, fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im});
-    fft_out_ready <= back_pressure ? !fft_out_ready : 1'b1;
+    // random, so that ready stays low while the skid entry is full
+    fft_out_ready <= back_pressure ? 1'($urandom) : 1'b1;
   end
 
   initial begin
