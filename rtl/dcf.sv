@@ -102,41 +102,64 @@ module dcf
   logic        sample_in_reset_b;
   logic        pop;
   logic [15:0] pop_n;
+  logic        write_open;
+  logic        write_clear;
+  logic        read_up;
+  logic        read_clear;
 
   dcf_smp_fifo u_fifo_a (
-    .clk_sample      (clk_sample),
-    .rst_sample_n    (rst_sample_sync_n),
-    .in_i            (smp_a_i),
-    .in_q            (smp_a_q),
-    .in_valid        (smp_a_valid),
-    .clk             (clk_core),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .test_mode       (test_mode),
-    .pop             (pop),
-    .not_empty       (not_empty_a),
-    .head_i          (head_a_i),
-    .head_q          (head_a_q),
-    .overflow        (fifo_overflow_a),
-    .sample_in_reset (sample_in_reset)
+    .clk_sample         (clk_sample),
+    .rst_sample_n       (rst_sample_sync_n),
+    .in_i               (smp_a_i),
+    .in_q               (smp_a_q),
+    .in_valid           (smp_a_valid),
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .pop                (pop),
+    .not_empty          (not_empty_a),
+    .head_i             (head_a_i),
+    .head_q             (head_a_q),
+    .overflow           (fifo_overflow_a),
+    .sample_in_reset    (sample_in_reset),
+    .write_open         (write_open),
+    .write_clear        (write_clear),
+    .read_up            (read_up),
+    .read_clear         (read_clear),
+    .leader_write_open  (1'b0),
+    .leader_write_clear (1'b0),
+    .leader_read_up     (1'b0),
+    .leader_read_clear  (1'b0)
   );
 
-  dcf_smp_fifo u_fifo_b (
-    .clk_sample      (clk_sample),
-    .rst_sample_n    (rst_sample_sync_n),
-    .in_i            (smp_b_i),
-    .in_q            (smp_b_q),
-    .in_valid        (smp_b_valid),
-    .clk             (clk_core),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .test_mode       (test_mode),
-    .pop             (pop),
-    .not_empty       (not_empty_b),
-    .head_i          (head_b_i),
-    .head_q          (head_b_q),
-    .overflow        (fifo_overflow_b),
-    .sample_in_reset (sample_in_reset_b)
+  // branch B follows the handshake of branch A, so both restart on one sample
+  dcf_smp_fifo #(
+    .FOLLOWER (1'b1)
+  ) u_fifo_b (
+    .clk_sample         (clk_sample),
+    .rst_sample_n       (rst_sample_sync_n),
+    .in_i               (smp_b_i),
+    .in_q               (smp_b_q),
+    .in_valid           (smp_b_valid),
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .pop                (pop),
+    .not_empty          (not_empty_b),
+    .head_i             (head_b_i),
+    .head_q             (head_b_q),
+    .overflow           (fifo_overflow_b),
+    .sample_in_reset    (sample_in_reset_b),
+    .write_open         (),
+    .write_clear        (),
+    .read_up            (),
+    .read_clear         (),
+    .leader_write_open  (write_open),
+    .leader_write_clear (write_clear),
+    .leader_read_up     (read_up),
+    .leader_read_clear  (read_clear)
   );
 
   dcf_pacer u_pacer (
