@@ -67,7 +67,7 @@
    "tests/cases/cfo_residual",
    "tests/cases/early_b"
   ],
-  "seconds": 34,
+  "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
