@@ -53,7 +53,13 @@ on one sample.
 Each domain has an active-low reset port, ``rst_core_n`` and ``rst_sample_n``.
 Each is asserted asynchronously and released through a two-stage synchronizer
 (``dcf_reset_sync``) in its own domain. With ``test_mode`` high the internal
-reset follows its port directly.
+reset follows its port directly. No register is reset by the other domain's
+reset. The sample FIFOs learn of a reset on the other side through a
+handshake of synchronized levels and clear their own side synchronously
+(section 4.5.1), so a reset of either domain empties both FIFOs and restarts
+both branches on the same sample. A sample on the pins is written from the
+13th rising ``clk_sample`` edge after ``rst_sample_n`` rises, and from the 9th
+after ``rst_core_n`` rises.
 
 A reset of the sample domain alone empties both sample FIFOs. The core side
 sees the sample domain in reset, pads the symbol in progress at the FFT output

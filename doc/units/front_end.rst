@@ -21,32 +21,227 @@ for every value named in this section.
 
 ``dcf_smp_fifo`` (``u_fifo_a``, ``u_fifo_b``) captures the sample pins in port
 registers on ``clk_sample``. A captured sample with ``in_valid`` high is
-written into an 8-entry FIFO whose pointers cross in Gray code through two
-register stages in each direction. When the FIFO is full the sample is
-dropped, and ``overflow`` is set in the core domain and held until a core
+written into an 8-entry FIFO whose pointers cross in Gray code, each bit
+through a ``dcf_sync`` in the other clock. When the FIFO is full the sample
+is dropped, and ``overflow`` is set in the core domain and held until a core
 reset. The entry at the read pointer (``head_i``, ``head_q``) is read
 combinationally and is stable while ``not_empty`` is high. A sample on the
 pins at a ``clk_sample`` edge is written at the next one, and ``not_empty``
 rises after the second core edge that follows the write. The ports are listed
 in the following table.
 
-=============== ==== ====== ==========================================================
-Port            Dir. Clock  Function
-=============== ==== ====== ==========================================================
-clk_sample      in          sample clock
-rst_sample_n    in          synchronized sample-domain reset, active low
-in_i, in_q      in   sample sample pins, 12 bits each
-in_valid        in   sample sample strobe
-clk             in          core clock
-rst_n           in          synchronized core reset, active low
-scan_en         in          clock-gate test enable
-test_mode       in          each side takes its own reset port only
-pop             in   core   removes the head entry (ignored when empty)
-not_empty       out  core   at least one entry
-head_i, head_q  out  core   head entry, 12 bits each
-overflow        out  core   a sample was dropped, sticky until a core reset
-sample_in_reset out  core   sample domain in reset, until its release has crossed
-=============== ==== ====== ==========================================================
+================== ==== ====== ===============================================================
+Port               Dir. Clock  Function
+================== ==== ====== ===============================================================
+clk_sample         in          sample clock
+rst_sample_n       in   sample synchronized sample-domain reset, active low, read as data
+in_i, in_q         in   sample sample pins, 12 bits each
+in_valid           in   sample sample strobe
+clk                in          core clock
+rst_n              in          synchronized core reset, active low
+scan_en            in          clock-gate test enable
+test_mode          in          not used, because each side takes only its own reset
+pop                in   core   removes the head entry (ignored when empty)
+not_empty          out  core   at least one entry, low while the read side is down
+head_i, head_q     out  core   head entry, 12 bits each
+overflow           out  core   a sample was dropped, sticky until a core reset
+sample_in_reset    out  core   the read side is down (``read_up`` low)
+write_open         out  sample writes are accepted
+write_clear        out  sample the write pointer and drop flag are cleared at the next edge
+read_up            out  core   the read side is running
+read_clear         out  core   the read pointer is cleared at the next edge
+leader_write_open  in   sample ``write_open`` of the leader, used when ``FOLLOWER`` is 1
+leader_write_clear in   sample ``write_clear`` of the leader
+leader_read_up     in   core   ``read_up`` of the leader
+leader_read_clear  in   core   ``read_clear`` of the leader
+================== ==== ====== ===============================================================
+
+Handshake
+"""""""""
+
+Neither reset reaches a register of the other domain. The write side has no
+asynchronous reset at all, and the core side resets only its own control
+registers from ``rst_n``. Each side learns of the other's reset through a
+four-phase handshake of three levels, each crossing in a ``dcf_sync``.
+
+============ ====== ==================================================================
+Level        Domain Meaning
+============ ====== ==================================================================
+write_down   sample the write side is down (``write_up`` is its inverse)
+read_up      core   the read side is running, the acknowledge of ``write_up``
+core_up      core   the core has seen the write side down since its own reset
+============ ====== ==================================================================
+
+The sample side takes ``rst_sample_n`` through a ``dcf_sync`` (``u_stop``)
+as a synchronous stop. It lowers ``write_up`` on a stop once the core has
+acknowledged the raise (``read_up`` seen high), or at once when ``core_up``
+is seen low. It clears its write pointer and drop flag at every edge while it
+is down and the core is known to hold its read side clear, that is while
+``read_up`` is seen low with ``core_up`` seen high, or ``core_up`` is seen
+low. It raises ``write_up`` when the stop has ended, the core has acknowledged
+the down state (``read_up`` low, ``core_up`` high) and the pointer was already
+cleared at the previous edge. A stop that comes after the raise but before
+its acknowledge is held in ``stop_pending``, which closes the writes and
+lowers ``write_up`` as soon as the acknowledge arrives.
+
+The core keeps ``read_up`` and ``core_up`` at 0 in reset. Its copy of the
+write side's state is ``write_down`` through ``u_write_down``, whose reset
+value 0 reads as "not seen down". ``core_up`` is set when ``write_down`` is
+seen high and stays set until a core reset. ``read_up`` follows
+``core_up`` and ``write_up`` as seen, one edge later. While ``read_up`` is low
+the read side is down: ``not_empty`` is low, ``overflow`` cannot be set and,
+once ``write_down`` is seen high, the read pointer is cleared at every edge.
+The read pointer has no reset, so a core reset never moves it while the write
+side still reads it. The pointer copies and the drop flag copy run freely and
+are read only while ``read_up`` is high.
+
+``u_fifo_b`` is built with ``FOLLOWER`` at 1 and takes ``write_open``,
+``write_clear``, ``read_up`` and ``read_clear`` from ``u_fifo_a``, so both
+FIFOs clear, reopen and fill on the same edges and the pacer pops the same
+pair from both. ``sample_in_reset`` of ``u_fifo_a`` goes to the framing units.
+
+Reset timing
+""""""""""""
+
+The restart bounds are counted in rising ``clk_sample`` edges after the
+release of a reset port, edge 1 being the first. A sample on the pins at the
+bound or at any later edge is written, as long as no reset is asserted again.
+They hold for a sample clock from 25 to 30 ns with the core clock at 12.5 ns,
+and assume that a first synchronizer stage may resolve to the old value. The
+bounds are given in the following table.
+
+================================= ======== ========= ===============================================
+Event                             Bound    Measured  Worst case
+================================= ======== ========= ===============================================
+rst_sample_n rises                13 edges 11 edges  a second sample reset within two edges before
+                                                     the raise, which must be acknowledged and
+                                                     lowered again
+rst_core_n rises, the later       9 edges  8 edges   a short core reset that the write side sees
+release                                              only after the release
+rst_sample_n falls with the       14 core  12 core   stop seen in up to three edges, lowered at the
+handshake up, to                  edges    edges     next, seen by the core in up to four
+``sample_in_reset`` high
+================================= ======== ========= ===============================================
+
+The measured column is the worst of the unit testbench runs at 25, 26.1,
+27.34, 28.7 and 30 ns (``tb/unit/run_smp_fifo.sh``). After a long reset of
+one domain while the other runs, the same derivation gives 5 edges for the
+sample reset and 7 for the core reset. A sample on the pins at
+the first or second edge after ``rst_sample_n`` falls may still be written
+and popped before ``sample_in_reset`` rises. From the third edge until the
+restart no sample is written. After a core reset the samples of the FIFO and
+those on the pins until the restart are lost.
+
+Races
+"""""
+
+Each race of the two resets was argued as follows, and the unit testbench
+exercises them with a synchronizer model that resolves late inputs at random.
+
+* A core reset asserted next to a core edge changes only core registers that
+  are in reset, and ``not_empty``, which they gate. The read pointer can
+  take its next value or keep its old one, which differ in one Gray bit, so
+  the write side sees either. It is cleared before ``read_up`` rises again.
+* A sample reset asserted next to a sample edge reaches only the first stage
+  of ``u_stop``. Every other write-side register changes at ``clk_sample``
+  edges from synchronized levels.
+* The write pointer jumps to 0 only while ``read_up`` is low and cannot rise
+  before the write side comes up again. With ``read_up`` seen low and
+  ``core_up`` seen high, the core lowered ``read_up`` on seeing the write
+  side down and raises it only after seeing it up again. With ``core_up``
+  seen low, the core was reset since its last acknowledge, and ``core_up``
+  stays low until it sees the write side down. After a core reset the two
+  copies can disagree for one edge (``read_up`` low, ``core_up`` still high),
+  which clears the pointer harmlessly, and the raise needs the clear of the
+  edge before, so it waits until ``core_up`` is seen low.
+* ``write_up`` rises one edge after the pointer clear. ``read_up`` rises at
+  the third core edge after that at the earliest, and the pointer copies read
+  then were sampled after the clear, so the core never sees an old pointer.
+* The read pointer is cleared only while ``read_up`` is low and
+  ``write_down`` is seen high. The write side does not read it while down,
+  and comes up only at least two sample edges after the first clear, because
+  it must first see ``read_up`` low or ``core_up`` high. Later clears before
+  ``read_up`` rises find the pointer at 0 already.
+* A short core reset cannot restart against a write pointer that never went
+  to 0, because ``core_up`` needs the write side seen down after the reset.
+* A stop during the raise closes the writes at once and lowers the handshake
+  at the acknowledge, so every sample reset leaves a gap in the stream that
+  ``sample_in_reset`` covers.
+* Both FIFOs share one handshake, so a reset of either kind cannot leave
+  branch A a sample ahead of branch B.
+* With both resets held and both clocks running, ``read_up``, ``core_up`` and
+  the core copies are 0 at once, ``u_stop``, ``read_up`` and ``core_up`` copies
+  are known after two sample edges, ``write_down`` is 1 at the third and the
+  write pointer and drop flag are cleared from the fourth. The read pointer is
+  cleared after the core release. ``not_empty`` and ``overflow`` are known
+  throughout.
+
+Verification
+""""""""""""
+
+``tb/unit/dcf_smp_fifo_tb.sv`` wires both FIFOs, both reset synchronizers and
+the pacer as the top module does. It starts every register at a random value
+with both resets held and both clocks running, offers a pair on one sample
+edge in four with random gaps, and pulses ``rst_sample_n`` and ``rst_core_n``
+at random moments, from a fraction of an edge to 60 edges, alone and
+overlapping. ``tb/unit/dcf_sync_random.sv`` replaces ``dcf_sync`` there and
+takes an input that changed, or a reset released, within 2 ns of the edge at
+its old or new value at random. The scoreboard checks that every popped pair
+was offered, comes after the one popped before, matches on both branches,
+is never popped from an empty FIFO and was not offered from the third edge of
+a sample reset to its release. Pairs may be lost only at a restart, when
+offered from 16 edges before a reset to the bound after its release, and the
+first pair after a restart was offered after ``read_up`` fell. It also checks
+the bounds above, no overflow and that every pair after the last reset is
+popped. ``tb/unit/run_smp_fifo.sh`` runs it with Verilator as follows.
+
+=========== ============================================= ====== ========================
+Run         Clocks and resets                             Result Restart (sample, core)
+=========== ============================================= ====== ========================
+nominal_1-3 27.34 ns, random phase, 300 resets            pass   10, 7 edges at most
+period_*    25.0, 26.1, 28.7 and 30.0 ns, 300 resets      pass   10, 7
+close_1-3   27.34, 25 and 30 ns, 3,000 resets, half of    pass   11, 8
+            them within 20 edges of the one before
+race_1-3    27.34, 25 and 30 ns, 2,000 resets, half with  pass   11, 8
+            a second pulse at the raise and a sample on
+            every edge around it
+fast_10000  10 ns, a pair every 12 edges, bounds 20 and   pass   15, 10
+            16, so that no step is safe by the ratio
+=========== ============================================= ====== ========================
+
+Each check was seen to fail on a bad copy of the FIFO, as the following
+table gives. The previous design was run with the new ports added and left
+unused.
+
+=============================================== =============================== ==========================================
+Bad copy                                        Runs failed                     First failures
+=============================================== =============================== ==========================================
+previous design, each side reset by the other   12 of 14 (not period_25000,     ``not_empty`` and ``sample_in_reset``
+                                                race_2)                         differ between branches, branches popped
+                                                                                different pairs
+``not_empty`` without ``read_up``               14 of 14                        pairs out of order, branches popped
+                                                                                different pairs
+raise without the acknowledge                   10 of 14                        overflow, pairs out of order
+stop during the raise not held                  4 of 14 (race_1-3, fast_10000)  pairs lost while the read side ran
+raise in the edge of the first pointer clear    2 of 14 (race_3, fast_10000)    a pair from before a restart popped
+write pointer cleared without the acknowledge   1 of 14 (fast_10000)            pairs popped out of order
+=============================================== =============================== ==========================================
+
+The last two pass every run at 25 to 30 ns, because at these ratios the core
+lowers ``read_up`` before its copies can show the early pointer change. Only
+fast_10000 sees them, which is why it is run.
+
+The top-level testbench passed its twelve runs with this FIFO, with the next
+sample after each reset offered 16 sample edges after the release. The
+front-end unit testbench (section 4.5.7) fails its sample_reset run, which
+expects ``sample_in_reset`` high and ``not_empty`` low from the first core
+edge after ``rst_sample_n`` falls. ``scripts/check_reset_domains.py`` traces
+the asynchronous reset and set pins of every flip-flop of the synthesized
+netlist to their sources and the clock pin to its clock port, and fails on a
+reset from anything but the flip-flop's own reset synchronizer, its own reset
+port, ``test_mode`` or a constant. It passes on the netlist of this design
+(8,255 flip-flops) and reported 80 offending flip-flops in the netlist of the
+previous FIFO, each reset through the other domain's running flag.
 
 4.5.2 Sample pacer
 ^^^^^^^^^^^^^^^^^^
@@ -278,21 +473,17 @@ drot_n[15:0]             out  index of the derotated sample
 4.5.6 Resets
 ^^^^^^^^^^^^
 
-Each FIFO side is held in reset by its own reset and by the other domain's
-reset carried across through a ``dcf_sync``, so a reset of either domain
-empties the FIFO and both pointers restart at 0 together. A reset of the
-sample domain alone empties both FIFOs and raises ``sample_in_reset`` until
-two core edges after the release. Samples on the pins during that reset are
-lost. The port register leaves reset with the write side and first captures
-at the ``clk_sample`` edge after the release of its synchronized reset. At the
-block's ports that is the third rising edge after ``rst_sample_n`` rises, so a
-sample offered at the first or second edge after the release is lost. The
-core units run on, ``n`` continues, and the P1 detector finds the next P1 once its
-taps hold samples after the gap. A reset of the core domain alone clears
-``n``, the delay-line fill count, the sums, the hold and candidate, the phase
-step and the phase, and empties both FIFOs. The sample side of each FIFO
-leaves that reset two ``clk_sample`` edges after the core release, so a sample
-on the pins in the first sample cycle after a core reset is lost.
+Neither FIFO side is reset by the other domain. A reset of either domain
+lowers the handshake of section 4.5.1, which empties both FIFOs and restarts
+both pointers at 0 together. A reset of the sample domain alone raises
+``sample_in_reset`` at most 14 core edges after ``rst_sample_n`` falls and
+holds it until the restart. A sample on the pins from the 13th rising edge
+after ``rst_sample_n`` rises is written. The core units run on, ``n``
+continues, and the P1 detector finds the next P1 once its taps hold samples
+after the gap. A reset of the core domain alone clears ``n``, the delay-line
+fill count, the sums, the hold and candidate, the phase step and the phase,
+and empties both FIFOs. A sample on the pins from the 9th rising
+``clk_sample`` edge after ``rst_core_n`` rises is written.
 
 4.5.7 Model and unit testbench
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
