@@ -440,10 +440,10 @@ SCAN_REPORT    := $(LAYOUT_DIR)/reports/scan_chains.txt
 SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
-OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed
+OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed check-reset-domains check-ideal
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases \
-        check-ideal check-ideal-case
+        check-ideal check-ideal-case check-reset-domains check-reset-domains-cases
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
 
@@ -486,7 +486,8 @@ own-checks:
 	if [ $$status -eq 0 ]; then echo "own checks: PASS"; else echo "own checks: FAIL:$$failed"; fi; \
 	exit $$status
 
-own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-hold-cases check-cell-list-cases
+own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-hold-cases check-cell-list-cases \
+                 check-reset-domains-cases check-ideal-case
 
 check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))))
@@ -541,6 +542,20 @@ check-hold-cases: scripts/check_hold_buffers.py
 	done; \
 	exit $$status
 
+# asynchronous resets of the synthesized netlist against the clock domains
+check-reset-domains: $(SYNTH_DIR)/dcf.v scripts/check_reset_domains.py $(MACRO_LIBS)
+	python3 scripts/check_reset_domains.py $< --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS))
+
+# the good case must pass and each bad one fail
+check-reset-domains-cases: scripts/check_reset_domains.py
+	python3 scripts/check_reset_domains.py tests/cases/reset_domains/good.v --liberty $(STD_LIB_SLOW)
+	for case in bad_cross bad_clock bad_syntax; do \
+	  if python3 scripts/check_reset_domains.py tests/cases/reset_domains/$$case.v --liberty $(STD_LIB_SLOW) > /dev/null; then \
+	    echo "FAIL  check_reset_domains passed $$case"; exit 1; \
+	  fi; \
+	  echo "PASS  $$case fails as it must"; \
+	done
+
 # cell path model against the ideal channel, with its listed misses
 check-ideal: model/ideal_checks.py model/cell_path.py
 	python3 model/ideal_checks.py
@@ -570,7 +585,8 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 # Mutants join the sign-off part once the bench passes.
 CI_SIGNOFF := lock,design,bench,mutants
 CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
-              check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case
+              check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
+              check-reset-domains check-reset-domains-cases
 
 .PHONY: ci ci-signoff ci-flow
 
