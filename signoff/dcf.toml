@@ -46,13 +46,14 @@ reason = "the typical view limits the slew at these pins to 0.04 ns, which no ce
 # Crossings
 # ============================================================================
 
-# Gray pointers and the overflow flag of each sample FIFO, through two-stage
-# synchronizers in the other clock
+# Gray pointers, drop flags and reset handshake of the sample FIFOs, each bit
+# through a two-stage synchronizer in the other clock
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo_a.write_gray", "u_fifo_b.write_gray", "u_fifo_a.read_gray", "u_fifo_b.read_gray",
-          "u_fifo_a.dropped", "u_fifo_b.dropped"]
-reason = "Gray-coded FIFO pointers, one bit changing per write or read, and a sticky flag"
+          "u_fifo_a.dropped", "u_fifo_b.dropped",
+          "u_fifo_a.g_leader.write_down", "u_fifo_a.read_up", "u_fifo_a.g_leader.core_up"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, a sticky flag, and the three levels of the FIFO reset handshake, each of which changes only after the other side has answered"
 
 # FIFO words read in the core clock
 [[crossing]]
@@ -67,13 +68,6 @@ from   = ["rst_core_n", "rst_sample_n"]
 to     = ["u_rst_core.first_stage", "u_rst_core.second_stage", "u_rst_sample.first_stage", "u_rst_sample.second_stage"]
 modes  = ["func"]
 reason = "each reset is asserted at once and released through a two-stage synchronizer in its own clock"
-
-# Synchronized resets into the other clock's running flags
-[[crossing]]
-scheme = "reset"
-from   = ["u_rst_core.second_stage", "u_rst_sample.second_stage"]
-modes  = ["func"]
-reason = "a reset of either domain clears the running flag that the other side synchronizes, so both FIFO pointers restart together"
 
 # Resets in scan shift
 [[crossing]]
