@@ -164,15 +164,28 @@ While the core domain is in reset, every ready and valid output is low and no
 transfer takes place. While the sample domain is in reset, the sample port
 takes no sample.
 
+The sample FIFOs restart through a handshake between the two domains, so
+capture resumes a few edges after the later release. A sample on the pins is
+written from the 13th rising edge of ``clk_sample`` after ``rst_sample_n``
+rises, and from the 9th after ``rst_core_n`` rises when that is the later
+release. Earlier ones may be lost. A sample at the first or second rising
+edge after ``rst_sample_n`` falls may still be written, and from the third
+edge until the restart none is. Both branches always restart on the same
+sample.
+
 What is seen at each interface when one domain is reset alone is listed in
 the following table.
 
 ============ ================================================ ================================================
 Interface    Core reset alone                                 Sample reset alone
 ============ ================================================ ================================================
-smp          Both FIFOs are held empty from the read side,    Samples are ignored and both FIFOs are emptied.
-             so samples are lost until the core leaves        Capture starts again when the sample side
-             reset.                                           leaves reset.
+smp          Both FIFOs are emptied. Samples until the 9th    Samples from the third edge after
+             rising edge of ``clk_sample`` after              ``rst_sample_n`` falls are ignored, and both
+             ``rst_core_n`` rises may be lost.                FIFOs are emptied once the core has seen the
+                                                              reset (at most 14 core edges after the fall).
+                                                              Capture starts again by the 13th rising edge
+                                                              of ``clk_sample`` after ``rst_sample_n``
+                                                              rises.
 fft_out      Valid is low. Pairs in flight are dropped. The   The symbol in progress is padded to N pairs and
              next symbol sent is the first P2 symbol of a     tagged void. No symbol follows until the next
              frame found after the reset.                     accepted P1.
