@@ -195,6 +195,27 @@ proc pair_first_stage {chain index} {
     dict set place_of [[lindex $ahead 0] getName] [list $chain $index]
     return 1
   }
+
+  # Where both neighbours are taken by other pairs, the next stage moves in
+  # behind the first stage and a free register of its clock from further down
+  # this chain takes its old place, so both chains keep their lengths.
+  set members [lindex $chains $chain]
+  for {set spare [expr {[llength $members] - 1}]} {$spare > $index + 1} {incr spare -1} {
+    set candidate [lindex $members $spare]
+    if {[movable $candidate [lindex $next_register 3]]} {
+      set members [lreplace $members $spare $spare]
+      set members [linsert $members [expr {$index + 1}] $next_register]
+      lset chains $chain $members
+      lset chains $next_chain $next_index $candidate
+      set place 0
+      foreach member $members {
+        dict set place_of [[lindex $member 0] getName] [list $chain $place]
+        incr place
+      }
+      dict set place_of [[lindex $candidate 0] getName] [list $next_chain $next_index]
+      return 1
+    }
+  }
   return 0
 }
 
