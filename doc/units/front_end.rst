@@ -233,9 +233,12 @@ fast_10000 sees them, which is why it is run.
 
 The top-level testbench passed its twelve runs with this FIFO, with the next
 sample after each reset offered 16 sample edges after the release. The
-front-end unit testbench (section 4.5.7) fails its sample_reset run, which
-expects ``sample_in_reset`` high and ``not_empty`` low from the first core
-edge after ``rst_sample_n`` falls. ``scripts/check_reset_domains.py`` traces
+sample_reset run of the front-end unit testbench (section 4.5.7) expects
+``sample_in_reset`` high and ``not_empty`` low from the 15th core edge after
+``rst_sample_n`` falls, compares the pops before it with the samples fed
+before the reset, and takes the first sample kept after the restart from the
+first four offered after the release. It failed on a copy whose
+``sample_in_reset`` stays low. ``scripts/check_reset_domains.py`` traces
 the asynchronous reset and set pins of every flip-flop of the synthesized
 netlist to their sources and the clock pin to its clock port, and fails on a
 reset from anything but the flip-flop's own reset synchronizer, its own reset
@@ -512,13 +515,16 @@ stream_case4  seed 5, threshold 40                  pass   9,596 derotated sampl
 core_reset    case 1, core reset in mid-traffic,    pass   9,596 derotated samples, 2 P1 events after
               a sample in the first cycle after            the reset, no activity during it
 sample_reset  case 1, sample reset in mid-traffic,  pass   5,199 derotated samples, 1 P1 event before
-              the feed going on                            the reset, every pop after it
+              the feed going on                            the reset, every pop after it, in order from
+                                                           one of the first four samples after the
+                                                           release
 overflow      case 1, samples every 72 ns           pass   overflow held through a sample reset,
                                                            cleared by a core reset
 ============= ===================================== ====== =============================================
 
-The runs used the Verilator build of the script, and all seven also passed
-in the team's four-state simulator. Each check was seen to fail on a bad
+The runs used the Verilator build of the script. Before the FIFO reset
+handshake, all seven also passed in the team's four-state simulator, which
+was not run again since. Each check was seen to fail on a bad
 input: a corrupted expected sample, a FIFO whose sample side ignores the core
 reset, a P1 confirmation of 32 samples, an overflow flag that is not sticky
 and a pop spacing of 7 cycles. The derotated samples of every stream run
