@@ -560,16 +560,24 @@ check-reset-domains-cases: scripts/check_reset_domains.py
 check-ideal: model/ideal_checks.py model/cell_path.py
 	python3 model/ideal_checks.py
 
-# the model without the hold rule of P2 symbol 0 must fail
-check-ideal-case: model/ideal_checks.py model/cell_path.py tests/cases/ideal/no_hold.sed
+# the model without the hold rule of P2 symbol 0, and the one that ignores
+# the timing moves, must each fail
+IDEAL_CASES := no_hold no_turn
+
+check-ideal-case: model/ideal_checks.py model/cell_path.py $(foreach case,$(IDEAL_CASES),tests/cases/ideal/$(case).sed)
 	mkdir -p $(CHECKS_DIR)/ideal
-	sed -f tests/cases/ideal/no_hold.sed model/cell_path.py > $(CHECKS_DIR)/ideal/cell_path.py
-	if cmp -s model/cell_path.py $(CHECKS_DIR)/ideal/cell_path.py; then echo "FAIL  no_hold.sed changed nothing"; exit 1; fi
-	if python3 model/ideal_checks.py --model $(CHECKS_DIR)/ideal/cell_path.py > $(CHECKS_DIR)/ideal/case.txt; then \
-	  echo "FAIL  the model without the hold rule passed the ideal checks"; exit 1; \
-	else \
-	  echo "PASS  the model without the hold rule fails as it must: $$(grep -h '^FAIL' $(CHECKS_DIR)/ideal/case.txt | head -1)"; \
-	fi
+	status=0; \
+	for case in $(IDEAL_CASES); do \
+	  folder=$(CHECKS_DIR)/ideal/$$case; mkdir -p $$folder; \
+	  sed -f tests/cases/ideal/$$case.sed model/cell_path.py > $$folder/cell_path.py; \
+	  if cmp -s model/cell_path.py $$folder/cell_path.py; then echo "FAIL  $$case.sed changed nothing"; status=1; continue; fi; \
+	  if python3 model/ideal_checks.py --model $$folder/cell_path.py > $$folder/case.txt; then \
+	    echo "FAIL  the model of $$case.sed passed the ideal checks"; status=1; \
+	  else \
+	    echo "PASS  the model of $$case.sed fails as it must: $$(grep -h '^FAIL' $$folder/case.txt | head -1)"; \
+	  fi; \
+	done; \
+	exit $$status
 
 check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 	status=0; \

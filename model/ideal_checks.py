@@ -315,8 +315,10 @@ def main():
         note = " (listed as a miss, but passes)" if name in KNOWN_MISSES and passed else ""
         print(f"{verdict:4}  {name}: {result.summary()}{note}")
 
-    misses = ", ".join(sorted(KNOWN_MISSES)) or "none"
-    print("ideal checks: " + ("FAIL" if failed else "PASS") + f" (listed misses, still failing as listed: {misses})")
+    verdict = "FAIL" if failed else "PASS"
+    if KNOWN_MISSES:
+        verdict += " (listed misses, still failing as listed: " + ", ".join(sorted(KNOWN_MISSES)) + ")"
+    print("ideal checks: " + verdict)
     return 1 if failed else 0
 
 
