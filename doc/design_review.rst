@@ -2,11 +2,13 @@
 Contrail-DCF design review
 ==========================================================
 
-The plan was reviewed before design work by engineers who were given only the
-requirements and the plan. Each looked for one class of fault (ordinary
-operation, limits and mode changes, budgets) and reported only faults shown
-with a failing case. Every finding was fixed in the plan, and no requirement
-was eased.
+The plan was checked against the requirements before design work, one class
+of fault at a time (ordinary operation, limits and mode changes, budgets),
+and only faults shown with a failing case were kept. Every finding was fixed
+in the plan, and no requirement was eased. A second reading of the plan, made
+after the design was built, gave the cases of section 2. Each was run on the
+design as it stood, fixed where it failed, and settled in the specification
+where the plan left it open.
 
 1 Findings
 ==========
@@ -133,8 +135,9 @@ testbench at commit 9508a98.
      - Serious
      - Each of the three ready inputs selects a two-entry skid stage in the
        same cycle, within 7.12, 5.87 and 5.22 ns.
-     - ``+test=backpressure`` with ready toggling every cycle, no word
-       duplicated or lost (passes), and the port budgets in sign-off.
+     - ``+test=backpressure`` with ``fft_out_ready`` at random and the
+       other readys toggling every cycle, no word duplicated or lost
+       (passes), and the port budgets in sign-off.
        The configuration unit testbench checks the ``cfg_out`` skid stage
        against its model with ready held low, toggling and random (run,
        passes).
@@ -152,3 +155,103 @@ testbench at commit 9508a98.
      - The total was corrected. ``FI_TAPS`` is set from the first synthesis.
      - Cell count of the first synthesis of ``dcf`` (39,954 cells at four
        taps and 36,464 at two, so ``FI_TAPS`` is 2)
+
+2 Second review
+===============
+
+The cases of the second reading are listed in the following table. The bench
+results are those of the testbench at commit @BENCH@, and the ideal checks
+are those of ``model/ideal_checks.py`` (``make check-ideal``), which compares
+the cell path model with the known channel rather than with itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-14
+     - 8K PP3. The guard correlator moves the symbol start by one sample.
+       Every cell of that branch turns by 2 pi b / N for FFT bin b, about
+       150 degrees at the band edges, but only a quarter of the grid is
+       refreshed, so the interpolator mixes old and new phases until the
+       whole grid is refreshed Dy symbols later.
+     - Serious
+     - Each tag carries the timing move of each branch (DR-2). The cell path
+       keeps the accumulated move S of each branch in the frame, stores every
+       estimate turned back by the phase ramp of its own symbol, and turns
+       each estimate read from the store, and the head registers, into the
+       current symbol's phase, outside the 10-cycle path of the cell.
+     - Ideal checks timing_move_in_frame and opposite_moves_in_frame
+       (pass, and fail on the model that ignores the moves). Cell path
+       testbench case with moves of both signs on both branches, 8K PP3
+       among them (passes). ``+test=reset_sample``, ``cfg_change``,
+       ``cfo_residual`` and ``backpressure``, which move inside a frame
+       (pass)
+   * - DR-15
+     - 8K PP7 after a change of pattern, flat channels. In the first P2
+       symbol the grid points ahead of a carrier read as zero, so carrier 36
+       gets half the channel, a quarter of the CSI and twice the amplitude at
+       the demapper in the symbol that carries L1 signalling. A model written
+       from the plan agrees with such RTL.
+     - Serious
+     - P2 symbol 0 of every frame takes, for each carrier, the LS estimate of
+       the newest P2 pilot of its own symbol, at most two carriers back,
+       instead of the interpolation window. Since every frame is timed from
+       its own P1, this also keeps estimates of a frame with another window
+       position out of the next frame.
+     - Ideal checks first_p2_after_clear, with and without an echo, and
+       new_p1_position (pass, and fail on the model without the rule). The
+       cell path testbench runs an 8K PP7 frame after a clear (passes)
+   * - DR-16
+     - ``rst_core_n`` alone while the FFT engine holds a whole symbol and
+       part of the next. The engine returns the whole symbol untagged and
+       completes the partial one with pairs of the next frame's first P2,
+       which then takes that P2's tag, and every later tag slips.
+     - Serious
+     - Interface rule: the FFT engine discards every symbol of the block,
+       whole or partial, when ``rst_core_n`` is asserted, before either FFT
+       port restarts. The block cannot tell a completed partial symbol from a
+       new one.
+     - ``+test=reset_core`` with a symbol in return and the next partly sent
+       at the reset, and an FFT engine that follows the rule, every later
+       symbol against the model and ``tag_missing`` never reported (passes)
+   * - DR-17
+     - ``rst_sample_n`` 3,000 samples into an 8K data symbol whose flag has
+       been sent. A tag pushed with the flag would already say data, and the
+       padded symbol's cells and pilots would be used.
+     - Serious
+     - None needed. Each tag is pushed with the symbol's last pair, when its
+       void state is known (DR-8), so the padded symbol is tagged void.
+     - ``+test=reset_sample`` cutting a 2K data symbol after its first pair,
+       none of its cells at ``dmp`` (passes). Whether its pilots would be
+       written cannot be seen at the ports, because the next symbol is
+       always a P2 symbol 0, which takes no stored estimate and rewrites
+       every grid point
+   * - DR-18
+     - ``rst_sample_n`` alone asynchronously clears the read pointer and
+       ``not_empty`` of the sample FIFOs in the core clock while the front
+       ends run. A clear just before an edge can reach running registers,
+       clock gates and SRAM controls inside their setup window.
+     - Serious
+     - No register is reset by the other domain's reset. The FIFOs restart
+       through a four-phase handshake of synchronized levels, each side
+       clearing its own pointer only while the other cannot read it, and
+       both branches restart on one sample.
+     - Reset-domain check of the synthesized netlist (passes, 80 flip-flops
+       reported on the previous design). FIFO testbench with random resets
+       of both domains and late synchronizer inputs (passes, and fails on
+       six faulty copies). All bench runs with resets (pass)
+   * - DR-19
+     - Branch B's P1 comes 300 samples after branch A's, and a packet
+       changing 8K to 4K completes between them. If each branch switched at
+       its own P1, one frame would join symbols of two sizes.
+     - Serious
+     - None needed. The configuration is applied only at the first accepted
+       P1 of a frame, for both branches, and a later P1 of the frame does not
+       apply it. The interface description now states this.
+     - ``+test=cfg_change`` with branch B 300 samples late and the MODE write
+       100 samples after A's P1 (passes)
