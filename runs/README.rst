@@ -14,6 +14,7 @@ synthesis       848615f  synthesis     +0.08   0       n/a       n/a      n/a   
 place, 2 taps   8a7dad5  placement     +0.27   0       -0.379    1 edge   n/a   580,742      place_first.rst
 route, 2 taps   efecf57  sign-off      +0.489  0       +0.046 ff 0        0     559,005      route_first.rst
 route, 2 taps   401bf1a  sign-off      +0.534  0       +0.069 ff 0        0     561,347      README.rst, section 4
+route, 2 taps   456c53a  sign-off      +0.720  0       +0.070 ff 0        0     617,647      route_review.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -24,3 +25,6 @@ but still have free tracks.
 The run of commit 401bf1a rebuilt the layout after the guard correlator's
 sums were rewritten. Its sign-off run passed every check, the rtl check, DRC
 and LVS included, and failed only on the stale pending row of the rtl check.
+
+The run of commit 456c53a is the layout of the design after the cases of the
+second review of the plan. It gave SIGNOFF PASS, the first whole run to do so.
