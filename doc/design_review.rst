@@ -160,7 +160,7 @@ testbench at commit 9508a98.
 ===============
 
 The cases of the second reading are listed in the following table. The bench
-results are those of the testbench at commit @BENCH@, and the ideal checks
+results are those of the testbench at commit 456c53a, and the ideal checks
 are those of ``model/ideal_checks.py`` (``make check-ideal``), which compares
 the cell path model with the known channel rather than with itself.
 
