@@ -213,22 +213,26 @@ whenever the output buffer could not take every cell in flight.
 The outline is a rectangle with a core of width to height 1.25:1. Its starting
 utilization is 48%, counted as the area of standard cells and macros over the
 core area at the floorplan. The outline follows from the synthesized cell area
-as shown in the following table (two-tap netlist of the first placement).
+as shown in the following table (netlist of commit 456c53a, which holds the
+timing moves of the symbol tags and the FIFO reset handshake).
 
 =============================== ===================== ===============================
 Quantity                        Value                 Derivation
 =============================== ===================== ===============================
-Standard-cell area              449,627 um2           synthesis
+Standard-cell area              491,725 um2           synthesis
 Macro area                      2,682,854 um2         2 x 455.3 x 446.46 + 8 x 683.1 x 416.54
-Core area                       6,526,000 um2         (cells + macros) / 0.48
-Core height                     2,287.5 um            sqrt(core area / 1.25), on the row grid
-Core width                      2,856.1 um            1.25 x height, on the site grid
-Die                             2,876.4 x 2,309.3 um  core plus 10 um margin
+Core area                       6,613,700 um2         (cells + macros) / 0.48
+Core height                     2,301.1 um            sqrt(core area / 1.25), on the row grid
+Core width                      2,875.5 um            1.25 x height, on the site grid
+Die                             2,895.7 x 2,322.9 um  core plus 10 um margin
 Top row of macros               2,804.6 um            455.3 + 3 x 683.1 + 5 x 60 um channels
 =============================== ===================== ===============================
 
-The top row fits the core width with 51.5 um to spare, so both aligners stay on
-the north edge.
+The top row fits the core width with 70.9 um to spare, so both aligners stay on
+the north edge. The outline of the first routed layouts (commits efecf57 and
+401bf1a) was 2,877.3 x 2,309.28 um, from 449,627 um2 of cells. It grew with
+the 3,600 cells added by the hold rule, the rotation of stored estimates and
+the FIFO handshake.
 
 6.2 Macro placement
 -------------------
