@@ -219,10 +219,13 @@ slow model as the fast one         ``dcf_ss_100C_1v60.lib`` given as the ff mode
 
 The run of ``make handoff`` on the routed block of commit efecf57 took
 2 min 10 s with 4 threads, of which the views took about 40 s. Every check
-passed, and every case failed as it must. The model arrivals came within
-10 ps of flat timing at ss, 6 ps at tt and 2 ps at ff. The early arrivals
-of ``scan_out`` have no flat path to compare with, because the constraints
-remove its hold check in functional mode.
+passed, every case failed as it must, and the model arrivals came within
+10 ps of flat timing at ss, 6 ps at tt and 2 ps at ff. On the signed-off
+block of commit 456c53a the run took 2 min 39 s, every check passed again and
+every case failed as it must, with the model arrivals within 11 ps at ss,
+5 ps at tt and 2 ps at ff. The early arrivals of ``scan_out`` have no flat
+path to compare with, because the constraints remove its hold check in
+functional mode.
 
 Some things are not checked. The setup and hold arcs of the inputs are checked
 for presence, not against flat timing. The GDS is compared only with the
