@@ -585,6 +585,66 @@ check-front-end-unit: $(BUILD)/models/kit_models.sv
 	done; \
 	exit $$status
 
+FRAMING_DIR := $(BUILD)/framing_unit
+
+.PHONY: check-framing-unit check-framing-unit-case
+
+# The simulator's exit status carries a failed assertion or $error, after
+# which the bench may still print BENCH PASS, so both must hold.
+# $(call framing_four_state,folder)
+define framing_four_state
+status=0; \
+[ -s $(1)/four_state/runs.txt ] || { echo "FAIL  no four-state runs listed in $(1)/four_state"; exit 1; }; \
+while read top run; do \
+  if $(call run_simulation,$$top,$(1)/four_state/$$run.f,$(1)/four_state/$$run.log) < /dev/null \
+      && grep -q '^BENCH PASS$$' $(1)/four_state/$$run.log; then \
+    echo "pass  $$run four-state"; \
+  else \
+    echo "FAIL  $$run four-state  ($(1)/four_state/$$run.log)"; status=1; \
+  fi; \
+done < $(1)/four_state/runs.txt; \
+exit $$status
+endef
+
+# every run in Verilator, then in four states
+check-framing-unit: $(BUILD)/models/kit_models.sv
+	status=0; \
+	KIT_MODELS=$(BUILD)/models/kit_models.sv tb/unit/run_framing.sh $(FRAMING_DIR)/rtl || status=1; \
+	( $(call framing_four_state,$(FRAMING_DIR)/rtl) ) || status=1; \
+	exit $$status
+
+# each sed script breaks one assertion in a copy of the unit of its name; the
+# runs must fail, and a run of the copy must fail exactly when it reports
+# that line, in both simulators
+check-framing-unit-case: $(BUILD)/models/kit_models.sv $(wildcard tests/cases/framing/*.sed)
+	status=0; \
+	for case in tests/cases/framing/*.sed; do \
+	  name=$$(basename $$case .sed); folder=$(FRAMING_DIR)/cases/$$name; copy=$$folder/$$name.sv; \
+	  mkdir -p $$folder; sed -f $$case rtl/$$name.sv > $$copy; \
+	  line=$$(diff rtl/$$name.sv $$copy | sed -n '1s/^\([0-9]*\).*/\1/p'); \
+	  if [ -z "$$line" ]; then echo "FAIL  $$case changed nothing"; status=1; continue; fi; \
+	  RTL_COPY=$$copy KIT_MODELS=$(BUILD)/models/kit_models.sv tb/unit/run_framing.sh $$folder > $$folder/verilator.txt 2>&1 \
+	    && { echo "FAIL  $$case passed the Verilator runs (see $$folder/verilator.txt)"; status=1; }; \
+	  ( $(call framing_four_state,$$folder) ) > $$folder/four_state.txt 2>&1 \
+	    && { echo "FAIL  $$case passed the four-state runs (see $$folder/four_state.txt)"; status=1; }; \
+	  for file in $$(grep -lx $$copy $$folder/four_state/*.f); do \
+	    run=$$(basename $$file .f); \
+	    for simulator in verilator four_state; do \
+	      grep -q "^FAIL  $$run " $$folder/$$simulator.txt && failed=yes || failed=no; \
+	      grep -q "$$name.sv:$$line:" $$folder/$$simulator/$$run.log && reported=yes || reported=no; \
+	      [ $$failed = $$reported ] \
+	        || { echo "FAIL  $$case: $$run in $$simulator, failed $$failed, line $$line reported $$reported"; status=1; }; \
+	    done; \
+	  done; \
+	  for simulator in verilator four_state; do \
+	    runs=$$(grep -l "$$name.sv:$$line:" $$folder/$$simulator/*.log | wc -l); \
+	    [ $$runs -gt 0 ] || { echo "FAIL  $$case: no $$simulator run reports line $$line"; status=1; }; \
+	    echo "$$case: $$simulator, $$runs of $$(grep -lx $$copy $$folder/four_state/*.f | wc -l) runs of the copy report line $$line:"; \
+	    grep -h -m1 "$$name.sv:$$line:" $$folder/$$simulator/*.log | head -1; \
+	  done; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Own checks
 # ============================================================================

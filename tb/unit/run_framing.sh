@@ -6,12 +6,17 @@
 #
 # Usage: tb/unit/run_framing.sh [build folder], from the repository root.
 # The kit's cell and SRAM simulation models are expected in
-# build/models/kit_models.sv, or in the file named by KIT_MODELS. Exits non-zero on the first failing run.
+# build/models/kit_models.sv, or in the file named by KIT_MODELS. RTL_COPY
+# may name a changed copy of one unit, which then replaces the file of the
+# same name in rtl/. Each run also gets an argument file in four_state/, with
+# its sources and plusargs, and a line "top run" in four_state/runs.txt, for
+# the four-state simulator. Exits non-zero when any run fails.
 
 set -eu
 
 out=${1:-build/framing}
 models=${KIT_MODELS:-build/models/kit_models.sv}
+copy=${RTL_COPY:-}
 threads=4
 failed=0
 
@@ -19,31 +24,60 @@ if [ ! -f "$models" ]; then
     echo "FAIL: $models is missing"
     exit 1
 fi
+if [ -n "$copy" ] && [ ! -f "$copy" ]; then
+    echo "FAIL: $copy is missing"
+    exit 1
+fi
+rm -rf "$out/verilator" "$out/four_state"
+mkdir -p "$out/verilator" "$out/four_state"
 
 # cases from the model
 python3 tb/unit/framing_cases.py "$out/cases"
 
+# sources of each bench
+sources() {
+    top=$1
+    shift
+    for file in "$models" rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv "$@"; do
+        if [ -n "$copy" ] && [ "$file" = "rtl/$(basename "$copy")" ]; then
+            echo "$copy"
+        else
+            echo "$file"
+        fi
+    done > "$out/$top.f"
+}
+
+sources dcf_aligner_tb rtl/dcf_aligner.sv tb/unit/dcf_aligner_tb.sv
+sources dcf_gi_corr_tb rtl/dcf_gi_corr.sv tb/unit/dcf_gi_corr_tb.sv
+sources dcf_fft_out_tb rtl/dcf_gi_corr.sv rtl/dcf_aligner.sv rtl/dcf_pn_rom.sv rtl/dcf_fft_out.sv \
+    tb/unit/dcf_fft_out_tb.sv
+
+if [ -n "$copy" ] && ! grep -qx "$copy" "$out"/dcf_*_tb.f; then
+    echo "FAIL: no bench reads rtl/$(basename "$copy")"
+    exit 1
+fi
+
 # build
 build() {
     top=$1
-    shift
     verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
-        --top-module "$top" -Mdir "$out/obj_$top" \
-        "$models" rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv "$@" \
+        --top-module "$top" -Mdir "$out/obj_$top" -f "$out/$top.f" \
         > "$out/$top.build.log" 2>&1 || { tail -20 "$out/$top.build.log"; echo "FAIL: build of $top"; exit 1; }
 }
 
-build dcf_aligner_tb rtl/dcf_aligner.sv tb/unit/dcf_aligner_tb.sv
-build dcf_gi_corr_tb rtl/dcf_gi_corr.sv tb/unit/dcf_gi_corr_tb.sv
-build dcf_fft_out_tb rtl/dcf_gi_corr.sv rtl/dcf_aligner.sv rtl/dcf_pn_rom.sv rtl/dcf_fft_out.sv \
-    tb/unit/dcf_fft_out_tb.sv
+build dcf_aligner_tb
+build dcf_gi_corr_tb
+build dcf_fft_out_tb
 
-# runs
+# runs, each passing on a zero status and one BENCH PASS
 run() {
     name=$1
-    shift
-    log="$out/$name.log"
-    if "$@" > "$log" 2>&1 && [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS$')" = 1 ] \
+    top=$2
+    shift 2
+    log="$out/verilator/$name.log"
+    { cat "$out/$top.f"; for argument in "$@"; do echo "$argument"; done; } > "$out/four_state/$name.f"
+    echo "$top $name" >> "$out/four_state/runs.txt"
+    if "$out/obj_$top/V$top" "$@" > "$log" 2>&1 && [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS$')" = 1 ] \
             && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
         echo "pass  $name"
     else
@@ -53,15 +87,15 @@ run() {
 }
 
 for seed in 1 2 3; do
-    run "aligner seed=$seed" "$out/obj_dcf_aligner_tb/Vdcf_aligner_tb" +seed=$seed
+    run "aligner_seed_$seed" dcf_aligner_tb +seed=$seed
 done
-run "gi_corr" "$out/obj_dcf_gi_corr_tb/Vdcf_gi_corr_tb"
+run gi_corr dcf_gi_corr_tb
 for case in offset early span reset late long; do
-    run "$case ready=high" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/$case"
-    run "$case ready=toggle" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/$case" +ready=1 +gap=1 +seed=2
-    run "$case ready=random" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/$case" +ready=2 +gap=1 +seed=3
-    run "$case ready=ends" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/$case" +ready=4 +gap=1 +seed=4
+    run "${case}_ready_high" dcf_fft_out_tb +case="$out/cases/$case"
+    run "${case}_ready_toggle" dcf_fft_out_tb +case="$out/cases/$case" +ready=1 +gap=1 +seed=2
+    run "${case}_ready_random" dcf_fft_out_tb +case="$out/cases/$case" +ready=2 +gap=1 +seed=3
+    run "${case}_ready_ends" dcf_fft_out_tb +case="$out/cases/$case" +ready=4 +gap=1 +seed=4
 done
-run "offset ready=stall" "$out/obj_dcf_fft_out_tb/Vdcf_fft_out_tb" +case="$out/cases/offset" +ready=3
+run offset_ready_stall dcf_fft_out_tb +case="$out/cases/offset" +ready=3
 
 exit $failed
