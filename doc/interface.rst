@@ -248,7 +248,7 @@ event          out       0x9    0x9000              event bits (section 5.4)
 A read response carries the value of the register after every word taken
 before the read header and before any word taken after it. Responses are
 sent in the order of the reads. A header with another opcode, a read of an
-address above 5 and a write to an address above 2 raise the ``bad_packet``
+address above 7 and a write to an address above 2 raise the ``bad_packet``
 event and change no register. A read of an unknown address gets no response.
 A write to an unknown or read-only address still takes its data word, so the
 next word is a header.
@@ -273,6 +273,10 @@ Address Name            Access Bits                               Reset    Takes
 5       STATUS          R      7 fifo_overflow_a,                 0x0000
                                8 fifo_overflow_b, 9 fft_overrun,
                                10 tag_overflow, 15 update waiting
+6       OFFSET_A        R      15:0 branch A frequency word,      0x0000   at the estimates of branch A
+                               two's complement (section 5.6)              (section 5.6)
+7       OFFSET_B        R      15:0 branch B frequency word,      0x0000   at the estimates of branch B
+                               two's complement (section 5.6)              (section 5.6)
 ======= =============== ====== ================================== ======== ===============================
 
 The reset configuration is therefore 8K, guard 1/8, PP2 and 60 data
@@ -350,6 +354,58 @@ are 0 or above 2,608, which keeps every frame within 2,624 symbols at every
 FFT size (section 1.2 of the specification). Bits 15:12 play no part, so a
 write of 0xFA30 is taken as 2,608.
 
+5.6 Frequency words
+-------------------
+
+``OFFSET_A`` and ``OFFSET_B`` return bits 23:8 of the phase step that the
+derotator of branch A or B adds for each sample (``phase_step`` of
+``u_cfo_a`` and ``u_cfo_b``), as they are when the read header is decoded.
+The phase step is a 24-bit fraction of a turn per sample, and the derotator
+turns every sample by minus its accumulated phase. A positive word therefore
+stands for a received carrier above its nominal frequency. The figures of the
+word at the line rate of the 8 MHz channel (9.142857 Msps, one sample every
+8.75 core cycles) are listed in the following table.
+
+============================== ==============================================
+Figure                         Value
+============================== ==============================================
+one LSB                        139.51 Hz (line rate / 2^16, 1/64 of the 1K
+                               carrier spacing)
+field range                    -32,768 to 32,767 (-4.571 MHz to +4.571 MHz)
+word set by a P1 estimate      -32 to 32 (-4.46 kHz to +4.46 kHz)
+change at one guard estimate   at most half the carrier spacing of the FFT
+                               size (32, 16, 8 or 4 in 1K, 2K, 4K or 8K)
+reset value                    0
+============================== ==============================================
+
+The eight bits below the word are dropped, so the offset that the step
+removes lies between word x 139.51 Hz and (word + 1) x 139.51 Hz, and is
+(word + 1/2) x 139.51 Hz within half an LSB.
+
+Each word changes only at its own branch's estimates, in the cycle in which a
+sample pair is popped, as listed in the following table. Between them the word
+is held, and after the last symbol of a frame it is held until the next P1 of
+that branch. Here ``p1_index`` is the index of the first sample after the P1
+and ``gi_n`` the index of the last sample correlated for the guard interval of
+a symbol (section 4.6.2 of the specification), both counted in popped pairs.
+
+=========================== ====================================== ==================== ====================
+Estimate                    New word                               Loaded at the pop of Used from the sample
+=========================== ====================================== ==================== ====================
+P1 found on the branch      the P1 angle over 1,024 samples,       p1_index + 63        p1_index + 64
+                            replacing the word
+guard interval, once a      the word plus the guard angle over N   gi_n + 63            gi_n + 64
+symbol                      samples, at half weight below 1/32
+                            of a turn
+=========================== ====================================== ==================== ====================
+
+A core reset alone clears both words to 0, which turns derotation off, and a
+read from the first cycle after the reset returns 0. Each word stays 0 until
+the first P1 of its branch after the reset has been estimated. A sample reset
+alone keeps both words. An estimate made before it is still loaded at its
+sample index, because the index counts popped pairs and runs on across the
+sample reset, and the next P1 found on the branch replaces it.
+
 6 Requests that meet
 ====================
 
@@ -368,6 +424,8 @@ frame configuration         packet between the P1s of the two branches  pending 
                                                                         for both branches
 frame configuration         data word decoded in the cycle of a P1      applied at the following P1
 one register                write and read in the packet stream         in stream order, a read returns every earlier write
+``OFFSET_A``, ``OFFSET_B``  read header decoded in the cycle in which   the word from before the load
+                            the word is loaded
 status port                 events while ``cfg_out_ready`` is low       merged in sticky bits, none lost, all sent in the next
                                                                         event packet
 status port                 read response and event packet waiting      the kind not sent last goes first
