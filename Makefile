@@ -257,22 +257,162 @@ $(LAYOUT_DIR)/final.def: $(call signature,$(LAYOUT_DIR)/8_drt.odb flow/eco.tcl)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def ;
 
 # the kit's cell layouts and the SRAMs' are merged by KLayout
+# $(call stream_gds,def,gds,log)
+define stream_gds
+klayout -zz -r flow/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd top=dcf \
+  -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+  -rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(MACRO_LEF_COPIES))" \
+  -rd cell_gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+    $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/gds/$(macro).gds)" \
+  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+tail -1 $(3)
+endef
+
 $(LAYOUT_DIR)/dcf.gds: $(call signature,$(LAYOUT_DIR)/final.def flow/stream_gds.py)
-	klayout -zz -r flow/stream_gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ -rd top=dcf \
-	  -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-	  -rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(MACRO_LEF_COPIES))" \
-	  -rd cell_gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
-	    $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/gds/$(macro).gds)" \
-	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
-	tail -1 $(LAYOUT_DIR)/gds.log
+	$(call stream_gds,$(LAYOUT_DIR)/final.def,$@,$(LAYOUT_DIR)/gds.log)
+
+# ============================================================================
+# ECO 1: frequency-offset read-back
+# ============================================================================
+
+# rtl/ stays as released. The change is a patch to a copy of the sources,
+# benches, model and cases in the build folder, and the ECO stage builds it
+# into the released routed database, which make rebuilds from rtl/.
+ECO_PATCH     := eco/offset_readback.patch
+ECO_DIR       := $(BUILD)/eco
+ECO_SOURCE    := $(ECO_DIR)/source
+ECO_SYNTH     := $(ECO_DIR)/synth
+ECO_LAYOUT    := $(ECO_DIR)/layout
+ECO_CHECKS    := $(ECO_DIR)/checks
+ECO_DESIGN    := $(ECO_DIR)/design.json
+ECO_RTL       := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_COPIED    := rtl tb model tests design.json
+
+# Registers of the configuration unit whose next state the change touches:
+# the read queue with its count and ready flag (read_header and read_value),
+# and the bad_packet event bit (header_bad). Their cones are taken from the
+# patched netlist; the equivalence checks of the ECO's sign-off prove that
+# no other register changed.
+ECO_MODULE    := dcf_cfg
+ECO_INSTANCE  := u_cfg
+ECO_REGISTERS := 'queue_value*' 'queue_address*' 'queue_count*' cfg_in_ready 'events[[]12]'
+ECO_ENV        = LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_START_DB=$(abspath $(LAYOUT_DIR)/final.odb) \
+                 ECO_CONES=$(abspath $(ECO_LAYOUT)/cones.tcl) LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) \
+                 THREADS=$(THREADS)
+
+.PHONY: eco-source eco-synth eco eco-picture eco-own-checks ci-eco check-cfg-unit-eco check-eco-cases
+
+eco-source: $(ECO_DESIGN)
+
+eco-synth: $(ECO_SYNTH)/dcf.v
+
+eco: $(ECO_LAYOUT)/dcf.gds $(ECO_LAYOUT)/final.png
+
+# The copy is made anew at every call. Stages after it depend on the
+# signatures of its files, so an equal copy redoes nothing.
+$(ECO_DESIGN): $(ECO_PATCH) scripts/eco_design.py FORCE
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE) < $(ECO_PATCH)
+	test -z "$$(find $(ECO_SOURCE) -name '*.rej')"
+	python3 -c 'import json, sys; sys.exit(json.load(open("$(ECO_SOURCE)/design.json"))["files"] != json.load(open("design.json"))["files"])' \
+	  || { echo "the patched design.json lists other sources than design.json"; exit 1; }
+	python3 scripts/eco_design.py $(ECO_SOURCE) --out $@
+
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+$(ECO_SYNTH)/dcf.v: $(call signature,$(ECO_RTL) $(wildcard constraints/*.sdc) $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) \
+                      tools/synth.tcl tools/tools.mk)
+	mkdir -p $(ECO_SYNTH)
+	$(call run_synthesis,dcf,$(ECO_SYNTH),$(ECO_RTL),$(SYNTH_SDC),rst_core_n rst_sample_n,$(ECO_SYNTH)/synth.log)
+	$(synthesis_summary) $(ECO_SYNTH)
+
+$(ECO_LAYOUT)/cones.tcl: $(call signature,$(ECO_SYNTH)/dcf.v $(SYNTH_DIR)/dcf.v scripts/eco_cones.py)
+	mkdir -p $(ECO_LAYOUT)
+	python3 scripts/eco_cones.py --new $(ECO_SYNTH)/dcf.v --old $(SYNTH_DIR)/dcf.v --module $(ECO_MODULE) \
+	  --instance $(ECO_INSTANCE) --registers $(ECO_REGISTERS) --out $@ > $(ECO_LAYOUT)/cones.txt \
+	  || { cat $(ECO_LAYOUT)/cones.txt; exit 1; }
+	head -1 $(ECO_LAYOUT)/cones.txt
+
+$(ECO_LAYOUT)/final.def: $(call signature,$(LAYOUT_DIR)/final.odb $(ECO_LAYOUT)/cones.tcl flow/eco1.tcl $(LAYOUT_INPUTS))
+	$(call run_layout_stage,eco1,$(ECO_LAYOUT),$(ECO_ENV))
+	grep -E '^eco1( after)?: ' $(ECO_LAYOUT)/eco1.log
+
+$(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.def ;
+
+$(ECO_LAYOUT)/dcf.gds: $(call signature,$(ECO_LAYOUT)/final.def flow/stream_gds.py)
+	$(call stream_gds,$(ECO_LAYOUT)/final.def,$@,$(ECO_LAYOUT)/gds.log)
+
+# the whole die and the configuration unit's area, the new cells marked
+$(ECO_LAYOUT)/final.png: $(call signature,$(ECO_LAYOUT)/final.def flow/eco1_picture.tcl)
+	env LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -gui flow/eco1_picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/picture.log; exit 1; }
+	test -s $@ && test -s $(ECO_LAYOUT)/final_zoom.png
+
+eco-picture: $(ECO_LAYOUT)/final.png
+
+# the project's own checks on the ECO layout and the patched sources
+eco-own-checks: $(ECO_LAYOUT)/final.def $(ECO_SYNTH)/dcf.v
+	$(MAKE) --no-print-directory own-checks ROUTED_DEF=$(ECO_LAYOUT)/final.def ROUTED_NETLIST=$(ECO_LAYOUT)/final.v \
+	  OWN_RTL_FILES='$(ECO_RTL)' CHECKED_SYNTH=$(ECO_SYNTH)/dcf.v CHECKS_DIR=$(ECO_CHECKS)
+
+# $(call cfg_unit_bench,dcf_cfg source,folder): the configuration unit bench
+# of the patched copy, built and run from the copy's root
+define cfg_unit_bench
+mkdir -p $(2) && \
+( cd $(ECO_SOURCE) && verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --top-module dcf_cfg_tb \
+  --Mdir $(abspath $(2))/obj rtl/dcf_pkg.sv $(abspath $(1)) tb/unit/dcf_cfg_tb.sv > $(abspath $(2))/build.log 2>&1 ) \
+  || { tail -20 $(abspath $(2))/build.log; exit 1; }; \
+( cd $(ECO_SOURCE) && $(abspath $(2))/obj/Vdcf_cfg_tb > $(abspath $(2))/bench.log 2>&1 ); \
+status=$$?; grep -E '^(BENCH|error)' $(abspath $(2))/bench.log | head -4; \
+[ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(abspath $(2))/bench.log && ! grep -q 'BENCH FAIL' $(abspath $(2))/bench.log
+endef
+
+check-cfg-unit-eco: $(ECO_DESIGN)
+	$(call cfg_unit_bench,$(ECO_SOURCE)/rtl/dcf_cfg.sv,$(ECO_DIR)/cfg_unit)
+
+# The patched benches must fail on the released RTL: the unit bench on the
+# released unit given only the two inputs, and the top-level bench's offset
+# run on rtl/ as it stands.
+ECO_CASES := $(ECO_DIR)/cases
+
+check-eco-cases: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv tests/cases/eco/released_cfg.sed
+	mkdir -p $(ECO_CASES)/top
+	sed -f tests/cases/eco/released_cfg.sed rtl/dcf_cfg.sv > $(ECO_CASES)/dcf_cfg.sv
+	status=0; \
+	if ( $(call cfg_unit_bench,$(ECO_CASES)/dcf_cfg.sv,$(ECO_CASES)/cfg_unit) ) > $(ECO_CASES)/cfg_unit.txt 2>&1; then \
+	  echo "FAIL  the patched unit bench passed the released unit"; status=1; \
+	else \
+	  echo "PASS  the patched unit bench fails on the released unit: $$(grep -m1 -E 'BENCH FAIL|differ' $(ECO_CASES)/cfg_unit/bench.log)"; \
+	fi; \
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dcf_tb \
+	  --Mdir $(ECO_CASES)/top/obj $(BUILD)/models/kit_models.sv $(RTL_FILES) $(ECO_SOURCE)/tb/dcf_tb.sv \
+	  > $(ECO_CASES)/top/build.log 2>&1 || { tail -20 $(ECO_CASES)/top/build.log; exit 1; }; \
+	$(ECO_CASES)/top/obj/Vdcf_tb +test=offset +cases=$(ECO_SOURCE)/tests/cases +period_ns=12.5 > $(ECO_CASES)/top/offset.log 2>&1; \
+	if grep -q '^BENCH PASS$$' $(ECO_CASES)/top/offset.log; then \
+	  echo "FAIL  the patched offset run passed the released RTL"; status=1; \
+	elif ! grep -q 'not answered' $(ECO_CASES)/top/offset.log; then \
+	  echo "FAIL  the patched offset run failed on the released RTL, but not on the offset reads"; status=1; \
+	else \
+	  echo "PASS  the patched offset run fails on the released RTL:"; grep -E 'not answered|BENCH FAIL' $(ECO_CASES)/top/offset.log; \
+	fi; \
+	exit $$status
+
+# the ECO configuration's lock, design and bench checks on the patched copy
+ci-eco: $(ECO_DESIGN)
+	signoff run signoff/dcf_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-eco
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-# Each timing corner is paired with the RC corner of its parasitics, and
-# each mode gets its own constraints and models.
+# The views are built from the layout of the current release, the ECO on
+# the released database. Each timing corner is paired with the RC corner of
+# its parasitics, and each mode gets its own constraints and models.
+HANDOFF_LAYOUT  := $(ECO_LAYOUT)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_PAIRS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
@@ -284,8 +424,8 @@ HANDOFF_LIBS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/dcf_$(mode).sdc)
 HANDOFF_SPEFS   := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/dcf_$(call rc_of,$(pair)).spef)
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/,dcf.gds dcf.lef dcf.v) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
-HANDOFF_ENV     := LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
-HANDOFF_INPUTS  := $(call signature,$(LAYOUT_DIR)/final.odb flow/handoff.tcl flow/settings.tcl flow/common.tcl \
+HANDOFF_ENV     := LAYOUT_DIR=$(abspath $(HANDOFF_LAYOUT)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_INPUTS  := $(call signature,$(HANDOFF_LAYOUT)/final.odb flow/handoff.tcl flow/settings.tcl flow/common.tcl \
                    $(MACRO_LIBS) $(MACRO_LEF_COPIES))
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 HANDOFF_SCRIPTS := scripts/check_abstract.py scripts/check_floorplan.py scripts/check_handoff.tcl \
@@ -320,7 +460,7 @@ $(HANDOFF_DIR)/dcf_%.lib: $(HANDOFF_INPUTS)
 	  HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(patsubst $(call mode_of,$*)_%,%,$*) \
 	  HANDOFF_SPEF=$(abspath $(filter %.spef,$^)))
 
-$(HANDOFF_DIR)/dcf.gds: $(LAYOUT_DIR)/dcf.gds
+$(HANDOFF_DIR)/dcf.gds: $(HANDOFF_LAYOUT)/dcf.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -344,10 +484,10 @@ define check_corners
 python3 scripts/check_liberty_corners.py --label $(1) $(2)
 endef
 
-check-handoff: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.def $(HANDOFF_SCRIPTS)
+check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRIPTS)
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
-	python3 scripts/check_abstract.py $(HANDOFF_DIR)/dcf.lef $(LAYOUT_DIR)/final.def || status=1; \
+	python3 scripts/check_abstract.py $(HANDOFF_DIR)/dcf.lef $(HANDOFF_LAYOUT)/final.def || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  for pair in $(HANDOFF_PAIRS); do \
 	    corner=$${pair%%:*}; rc=$${pair#*:}; \
@@ -356,16 +496,16 @@ check-handoff: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.def $(HANDOFF_SCRIPTS)
 	  done; \
 	  $(call check_corners,$$mode,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dcf_$${mode}_$(corner).lib)) || status=1; \
 	done; \
-	python3 scripts/check_gds.py $(HANDOFF_DIR)/dcf.gds $(LAYOUT_DIR)/final.def $(MACRO_GDS_ARGS) || status=1; \
-	if cmp -s $(LAYOUT_DIR)/dcf.gds $(HANDOFF_DIR)/dcf.gds; then echo "PASS  gds: the copy equals $(LAYOUT_DIR)/dcf.gds"; \
-	else echo "FAIL  gds: the copy differs from $(LAYOUT_DIR)/dcf.gds"; status=1; fi; \
+	python3 scripts/check_gds.py $(HANDOFF_DIR)/dcf.gds $(HANDOFF_LAYOUT)/final.def $(MACRO_GDS_ARGS) || status=1; \
+	if cmp -s $(HANDOFF_LAYOUT)/dcf.gds $(HANDOFF_DIR)/dcf.gds; then echo "PASS  gds: the copy equals $(HANDOFF_LAYOUT)/dcf.gds"; \
+	else echo "FAIL  gds: the copy differs from $(HANDOFF_LAYOUT)/dcf.gds"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "handoff checks: PASS"; else echo "handoff checks: FAIL"; fi; \
 	exit $$status
 
 # Times the hand-off netlist with the hand-off parasitics and with those of a
 # sign-off run of the same layout, in functional mode at every corner, and
 # lists the worst paths under both. It needs that run's folder.
-SIGNOFF_OUT   ?= $(BUILD)/signoff/dcf
+SIGNOFF_OUT   ?= $(BUILD)/signoff/dcf-eco1
 COMPARE_PATHS ?= 20
 
 compare-parasitics: $(HANDOFF_VIEWS) scripts/compare_parasitics.tcl
@@ -402,7 +542,7 @@ SED_CASES := pin_inside:dcf.lef hold_missing:dcf_func_ss_100C_1v60.lib net_missi
              scan_hold_missing:dcf_shift_ss_100C_1v60.lib output_late:dcf_shift_ff_n40C_1v95.lib \
              unknown_port:dcf_shift.sdc sourced:dcf_shift.sdc
 
-check-handoff-cases: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.def $(HANDOFF_SCRIPTS) tests/cases/handoff/sram_hollow.py \
+check-handoff-cases: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRIPTS) tests/cases/handoff/sram_hollow.py \
                      tests/cases/handoff/wrong_layer.sed \
                      $(foreach entry,$(SED_CASES),tests/cases/handoff/$(firstword $(subst :, ,$(entry))).sed)
 	mkdir -p $(CASES_DIR)
@@ -414,12 +554,12 @@ check-handoff-cases: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.def $(HANDOFF_SCRIPTS)
 	done; \
 	mkdir -p $$cases/wrong_layer; \
 	sed -f tests/cases/handoff/wrong_layer.sed $(HANDOFF_DIR)/dcf.lef > $$cases/wrong_layer/dcf.lef; \
-	sed -f tests/cases/handoff/wrong_layer.sed $(LAYOUT_DIR)/final.def > $$cases/wrong_layer/final.def; \
-	if cmp -s $(LAYOUT_DIR)/final.def $$cases/wrong_layer/final.def; then echo "FAIL  wrong_layer.sed changed nothing"; status=1; fi; \
+	sed -f tests/cases/handoff/wrong_layer.sed $(HANDOFF_LAYOUT)/final.def > $$cases/wrong_layer/final.def; \
+	if cmp -s $(HANDOFF_LAYOUT)/final.def $$cases/wrong_layer/final.def; then echo "FAIL  wrong_layer.sed changed nothing"; status=1; fi; \
 	python3 tests/cases/handoff/sram_hollow.py $(HANDOFF_DIR)/dcf.gds $$cases/dcf.gds || status=1; \
-	$(call expect_failure,pin_inside.sed,direction.*shapes,python3 scripts/check_abstract.py $$cases/pin_inside/dcf.lef $(LAYOUT_DIR)/final.def,$$cases/pin_inside.txt); \
+	$(call expect_failure,pin_inside.sed,direction.*shapes,python3 scripts/check_abstract.py $$cases/pin_inside/dcf.lef $(HANDOFF_LAYOUT)/final.def,$$cases/pin_inside.txt); \
 	$(call expect_failure,wrong_layer.sed,edge of their interface,python3 scripts/check_abstract.py $$cases/wrong_layer/dcf.lef $$cases/wrong_layer/final.def,$$cases/wrong_layer.txt); \
-	$(call expect_failure,met5 obstruction,obstruction,python3 scripts/check_abstract.py $(HANDOFF_DIR)/work/dcf_full.lef $(LAYOUT_DIR)/final.def,$$cases/obstruction.txt); \
+	$(call expect_failure,met5 obstruction,obstruction,python3 scripts/check_abstract.py $(HANDOFF_DIR)/work/dcf_full.lef $(HANDOFF_LAYOUT)/final.def,$$cases/obstruction.txt); \
 	$(call expect_failure,hold_missing.sed,arcs,$(call check_corner,func,ss_100C_1v60,$$cases/hold_missing/dcf_func_ss_100C_1v60.lib,$(HANDOFF_DIR)/dcf_max.spef,$(HANDOFF_DIR)/dcf_func.sdc,$$cases/hold_missing.log),$$cases/hold_missing.txt); \
 	$(call expect_failure,net_missing.sed,parasitics on every loaded net,$(call check_corner,func,ss_100C_1v60,$(HANDOFF_DIR)/dcf_func_ss_100C_1v60.lib,$$cases/net_missing/dcf_max.spef,$(HANDOFF_DIR)/dcf_func.sdc,$$cases/net_missing.log),$$cases/net_missing.txt); \
 	$(call expect_failure,slow model at the typical corner,output arrivals,$(call check_corner,func,tt_025C_1v80,$(HANDOFF_DIR)/dcf_func_ss_100C_1v60.lib,$(HANDOFF_DIR)/dcf_nom.spef,$(HANDOFF_DIR)/dcf_func.sdc,$$cases/wrong_corner.log),$$cases/wrong_corner.txt); \
@@ -429,7 +569,7 @@ check-handoff-cases: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.def $(HANDOFF_SCRIPTS)
 	$(call expect_failure,output_late.sed in corner order,corners,$(call check_corners,shift,$(HANDOFF_DIR)/dcf_shift_ss_100C_1v60.lib $(HANDOFF_DIR)/dcf_shift_tt_025C_1v80.lib $$cases/output_late/dcf_shift_ff_n40C_1v95.lib),$$cases/output_order.txt); \
 	$(call expect_failure,unknown_port.sed,read on the netlist,$(call check_corner,shift,ss_100C_1v60,$(HANDOFF_DIR)/dcf_shift_ss_100C_1v60.lib,$(HANDOFF_DIR)/dcf_max.spef,$$cases/unknown_port/dcf_shift.sdc,$$cases/unknown_port.log),$$cases/unknown_port.txt); \
 	$(call expect_failure,sourced.sed,stands alone,$(call check_corner,shift,ss_100C_1v60,$(HANDOFF_DIR)/dcf_shift_ss_100C_1v60.lib,$(HANDOFF_DIR)/dcf_max.spef,$$cases/sourced/dcf_shift.sdc,$$cases/sourced.log),$$cases/sourced.txt); \
-	$(call expect_failure,sram_hollow.py,none without shapes,python3 scripts/check_gds.py $$cases/dcf.gds $(LAYOUT_DIR)/final.def $(MACRO_GDS_ARGS),$$cases/sram_hollow.txt); \
+	$(call expect_failure,sram_hollow.py,none without shapes,python3 scripts/check_gds.py $$cases/dcf.gds $(HANDOFF_LAYOUT)/final.def $(MACRO_GDS_ARGS),$$cases/sram_hollow.txt); \
 	exit $$status
 
 # ============================================================================
@@ -438,15 +578,17 @@ check-handoff-cases: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.def $(HANDOFF_SCRIPTS)
 
 .PHONY: signoff
 
-# Builds every result from the RTL up, then runs the sign-off command and the
-# project's own checks. Both run even if the first fails, and either fails it.
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. The inner
-# make is named through a variable of its own, so that make -n does not run
-# the recipe.
+# Builds every result from the RTL up: the released layout of rtl/ and the
+# ECO on it. Then runs the sign-off command on the configuration of each and
+# the project's own checks on each layout. Every part runs even if one before
+# it fails, and any failure fails the target. SIGNOFF_FLAGS=--record writes
+# the figures to runs/signoff.csv. The inner make is named through a variable
+# of its own, so that make -n does not run the recipe.
 SIGNOFF_FLAGS ?=
 OWN_MAKE      := $(MAKE)
 
-signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
+signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png \
+         $(ECO_SYNTH)/dcf.v $(ECO_LAYOUT)/dcf.gds $(ECO_LAYOUT)/final.png
 	status=0; \
 	signoff run signoff/dcf.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_MAKE) -q own-checks > /dev/null 2>&1; \
@@ -455,6 +597,8 @@ signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
 	else \
 	  $(OWN_MAKE) --no-print-directory own-checks || status=1; \
 	fi; \
+	signoff run signoff/dcf_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(OWN_MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # the picture is drawn by OpenROAD's viewer from the DEF
@@ -655,6 +799,8 @@ KIT_MODELS     := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
 ROUTED_DEF     ?= $(LAYOUT_DIR)/final.def
 ROUTED_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_NETLIST   ?= $(ROUTED_NETLIST)
+OWN_RTL_FILES  ?= $(RTL_FILES)
+CHECKED_SYNTH  ?= $(SYNTH_DIR)/dcf.v
 SCAN_REPORT    := $(LAYOUT_DIR)/reports/scan_chains.txt
 SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
@@ -725,8 +871,8 @@ check-scan-cases: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/
 	done; \
 	exit $$status
 
-check-reset-x: $(RTL_FILES) tb/reset/dcf_reset_tb.sv
-	$(call reset_check,$(RTL_FILES),$(RESET_DIR)/rtl)
+check-reset-x: $(OWN_RTL_FILES) tb/reset/dcf_reset_tb.sv
+	$(call reset_check,$(OWN_RTL_FILES),$(RESET_DIR)/rtl)
 
 # each sed script edits the RTL file of its name, and the copy must fail
 check-reset-x-case: $(RTL_FILES) tb/reset/dcf_reset_tb.sv
@@ -762,7 +908,7 @@ check-hold-cases: scripts/check_hold_buffers.py
 	exit $$status
 
 # asynchronous resets of the synthesized netlist against the clock domains
-check-reset-domains: $(SYNTH_DIR)/dcf.v scripts/check_reset_domains.py $(MACRO_LIBS)
+check-reset-domains: $(CHECKED_SYNTH) scripts/check_reset_domains.py $(MACRO_LIBS)
 	python3 scripts/check_reset_domains.py $< --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS))
 
 # the good case must pass and each bad one fail
@@ -813,7 +959,7 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 CI_SIGNOFF := lock,design,bench,mutants
 CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
-              check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case
+              check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case ci-eco
 
 .PHONY: ci ci-signoff ci-flow
 
