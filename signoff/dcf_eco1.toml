@@ -21,13 +21,14 @@ gds   = "build/eco/layout/dcf.gds"
 
 # No register is added, so the clock tree is kept as well. The released
 # gates of the configuration unit that fed only the changed registers are
-# taken out as dead logic; they are the unit's synthesized gates, named
-# u_cfg._N_, and none of them may move, which cells_moved below holds to 0.
+# taken out as dead logic: the unit's synthesized gates, named u_cfg._N_,
+# and the layout's buffers between them, named u_cfg.rebufferN. No start
+# cell may move, which cells_moved below holds to 0.
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds the frequency-offset read-back to the released layout of release 1.0"
-except = ["u_cfg._*_"]
+except = ["u_cfg._*_", "u_cfg.rebuffer*"]
 
 # ============================================================================
 # Goals of the ECO
