@@ -309,9 +309,10 @@ eco-synth: $(ECO_SYNTH)/dcf.v
 
 eco: $(ECO_LAYOUT)/dcf.gds $(ECO_LAYOUT)/final.png
 
-# The copy is made anew at every call. Stages after it depend on the
-# signatures of its files, so an equal copy redoes nothing.
-$(ECO_DESIGN): $(ECO_PATCH) scripts/eco_design.py FORCE
+# The copy is made anew when the patch or a copied file changes content.
+ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null)
+
+$(ECO_DESIGN): $(call signature,$(ECO_PATCH) scripts/eco_design.py $(ECO_COPIED_FILES))
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -379,14 +380,22 @@ check-cfg-unit-eco: $(ECO_DESIGN)
 # run on rtl/ as it stands.
 ECO_CASES := $(ECO_DIR)/cases
 
-check-eco-cases: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv tests/cases/eco/released_cfg.sed
-	mkdir -p $(ECO_CASES)/top
+check-eco-cases: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv tests/cases/eco/released_cfg.sed tests/cases/eco/reads_to_8.sed
+	mkdir -p $(ECO_CASES)/top $(ECO_CASES)/reads_to_8
 	sed -f tests/cases/eco/released_cfg.sed rtl/dcf_cfg.sv > $(ECO_CASES)/dcf_cfg.sv
+	sed -f tests/cases/eco/reads_to_8.sed $(ECO_SOURCE)/rtl/dcf_cfg.sv > $(ECO_CASES)/reads_to_8/dcf_cfg.sv
 	status=0; \
 	if ( $(call cfg_unit_bench,$(ECO_CASES)/dcf_cfg.sv,$(ECO_CASES)/cfg_unit) ) > $(ECO_CASES)/cfg_unit.txt 2>&1; then \
 	  echo "FAIL  the patched unit bench passed the released unit"; status=1; \
 	else \
 	  echo "PASS  the patched unit bench fails on the released unit: $$(grep -m1 -E 'BENCH FAIL|differ' $(ECO_CASES)/cfg_unit/bench.log)"; \
+	fi; \
+	if cmp -s $(ECO_SOURCE)/rtl/dcf_cfg.sv $(ECO_CASES)/reads_to_8/dcf_cfg.sv; then \
+	  echo "FAIL  reads_to_8.sed changed nothing"; status=1; \
+	elif ( $(call cfg_unit_bench,$(ECO_CASES)/reads_to_8/dcf_cfg.sv,$(ECO_CASES)/reads_to_8) ) > $(ECO_CASES)/reads_to_8.txt 2>&1; then \
+	  echo "FAIL  the patched unit bench passed a unit that reads address 8"; status=1; \
+	else \
+	  echo "PASS  the patched unit bench fails on a unit that reads address 8: $$(grep -m1 -E 'BENCH FAIL|differ' $(ECO_CASES)/reads_to_8/bench.log)"; \
 	fi; \
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dcf_tb \
 	  --Mdir $(ECO_CASES)/top/obj $(BUILD)/models/kit_models.sv $(RTL_FILES) $(ECO_SOURCE)/tb/dcf_tb.sv \
