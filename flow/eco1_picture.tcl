@@ -52,8 +52,9 @@ set die [$block getDieArea]
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   -width $width $layout_dir/final.png
 
+# the area of the new cells, which is about three times as tall as wide
 set border [expr {40.0 * $dbu}]
 save_image -area [list [expr {($x_min - $border) / $dbu}] [expr {($y_min - $border) / $dbu}] \
                        [expr {($x_max + $border) / $dbu}] [expr {($y_max + $border) / $dbu}]] \
-  -width $width $layout_dir/final_zoom.png
+  -width [expr {$width / 2}] $layout_dir/final_zoom.png
 puts "pictures $layout_dir/final.png and final_zoom.png"
