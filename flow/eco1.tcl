@@ -418,20 +418,20 @@ puts "eco1: violations after the edits: [expr {[llength $violations] ? [join $vi
 # resized, taken out or moved, and so are the start nets that the edits did
 # not touch. The first round always repairs slew and capacitance of the
 # ECO's nets with the margins above.
-set eco_nets [dict create]
+set changed_nets [dict create]
 foreach name $touched {
-  dict set eco_nets $name 1
+  dict set changed_nets $name 1
 }
 foreach inst $added {
   foreach iterm [signal_iterms $inst] {
     if {[$iterm getNet] ne "NULL"} {
-      dict set eco_nets [[$iterm getNet] getName] 1
+      dict set changed_nets [[$iterm getNet] getName] 1
     }
   }
 }
 set start_nets [dict create]
 foreach net [$block getNets] {
-  if {![dict exists $eco_nets [$net getName]]} {
+  if {![dict exists $changed_nets [$net getName]]} {
     dict set start_nets [$net getName] 1
   }
 }
