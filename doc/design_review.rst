@@ -330,3 +330,67 @@ sequence was compared with a second, independent copy of the standard's table.
 The fixed core is 846 rows of 6,251 sites with whole-site and whole-row
 margins, and both macro columns fit its height. The die area meets the
 specification's goal of 6,726,364 um2 with 0.4 um2 to spare.
+
+4 ECO 1, frequency-offset read-back
+===================================
+
+The ECO of release 1.1 (specification, section 9) was worked through against
+the requirements, the interface document and the released layout in the same
+way. The cases are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-23
+     - A read header of ``OFFSET_A`` decoded in the cycle in which a P1 or
+       guard estimate loads ``phase_step``. Without a rule the response may
+       carry either word.
+     - Minor
+     - The word is sampled at the edge that decodes the header, so the
+       response carries the word from before the load. The interface
+       document states it as a request that meets (section 6).
+     - Configuration unit bench of the patch, read-back with inputs that
+       change every cycle (passes, and fails on the released unit)
+   * - DR-24
+     - The cones of the new read values join the ``phase_step`` registers of
+       ``u_cfo_a`` and ``u_cfo_b``, hundreds of microns from the
+       configuration unit, to its read queue. The released registers
+       (``sdfrtp_1``) and the buffers that the layout put on some unit inputs
+       were sized for their old loads. A layout repaired to the limits by
+       the flow's own extraction still broke 42 slew and 7 capacitance
+       limits at sign-off.
+     - Serious
+     - Sources are joined ahead of the released buffers, and a first repair
+       round buffers the ECO's nets alone to 20% inside their limits, with
+       every start cell and untouched start net held.
+     - Sign-off electrical check of the ECO layout (passes, and failed on
+       the layout repaired without the margins)
+   * - DR-25
+     - A repair round run over the whole design after the edits added hold
+       buffers on released nets far from the change, and legalization moved
+       them into the ECO's free sites, 1 mm from their loads.
+     - Serious
+     - A round runs only the repairs that its violations call for, on the
+       ECO's nets, with the untouched start nets dont_touch.
+     - ECO stage report (cells moved 0) and the frozen check's placement
+       and cells_moved goal
+   * - DR-26
+     - A read of address 8 to 15 after the change. Were ``readable`` widened
+       past 7, the read would queue a response of the status word.
+     - Minor
+     - ``readable`` covers 0 to 7 alone, and a read above it raises
+       ``bad_packet`` with no response (interface, section 5.2).
+     - ``+test=offset`` read of address 8, and unit reads of 8 and 15 (pass,
+       and fail on a copy that reads up to 8)
+
+The following cases were worked through and held. No register is added, so
+the scan chains, the clock tree and the reset domains of release 1.0 stand,
+and the own checks on the ECO layout confirm them. The new words cross no
+clock domain, since ``phase_step`` and the read queue are both clocked by
+``clk_core`` and reset by the core reset.

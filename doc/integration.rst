@@ -54,7 +54,8 @@ them. A chain that passes from one clock domain to the other does so through
 a lock-up latch, so the chip may run both clocks from one tester clock in
 ``shift``. The chains of the routed block of commit 6e06d8f are listed in the
 following table. Every one of the 8,846 registers of the netlist is on a
-chain.
+chain. ECO 1 of release 1.1 adds no register, and its layout keeps these
+chains as they are.
 
 ===== ========== ============ =================================================
 Chain Registers  Lock-up      First register
@@ -347,8 +348,9 @@ part of this repository.
 7 Hand-off views
 ================
 
-``make handoff`` writes the views of the routed block to ``build/handoff``
-from ``build/layout/final.odb`` and then checks each of them. Make rebuilds
+``make handoff`` writes the views of the routed block of release 1.1 to
+``build/handoff`` from ``build/eco/layout/final.odb``, the released layout
+with ECO 1 (specification, section 9), and then checks each of them. Make rebuilds
 the layout first only when the content of one of its sources has changed,
 because every stage depends on checksums of its inputs rather than on their
 dates (``build/signatures``), so a layout copied from another build is used
@@ -359,7 +361,7 @@ from another corner. The views are listed in the following table.
 ============================== ========================================== ========================
 File                           Content                                    Mode and corner
 ============================== ========================================== ========================
-``dcf.gds``                    copy of ``build/layout/dcf.gds``, with the none
+``dcf.gds``                    copy of ``build/eco/layout/dcf.gds``, with none
                                cell and SRAM layouts merged
 ``dcf.lef``                    abstract: size, pins, supply straps,       none
                                obstructions
@@ -537,7 +539,7 @@ SDC, each mode                loads no other file, and is read by OpenSTA on the
 GDS                           one top cell, no cell without shapes or children, each SRAM
                               cell with its LEF extent, the DEF's instance count and every
                               cell and shape of the kit's layout, and equal to
-                              ``build/layout/dcf.gds`` byte for byte
+                              ``build/eco/layout/dcf.gds`` byte for byte
 ============================= ============================================================
 
 ``make check-handoff-cases`` shows each check failing on a damaged view, on

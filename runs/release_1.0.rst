@@ -5,7 +5,7 @@ Run record: release 1.0, commit 6ea8037
 1 Run
 =====
 
-Release 1.0 is commit 6ea8037, tagged ``v1.0``. It holds the RTL, the flow
+Release 1.0 is commit 6ea8037 (the repository holds no tag for it). It holds the RTL, the flow
 and the constraints of the sign-off run of commit 6e06d8f
 (``closure_outline.rst``), the bench with the test-mode part and the frame
 past symbol 64 in ``p1_exact``, the hand-off views of both modes and the

@@ -163,9 +163,10 @@ compares every output of the unit with the model in every cycle. It also
 checks that a status word held against a low ``cfg_out_ready`` does not
 change and that both ports are idle in reset. The cases are written by
 ``python3 model/config.py tests/cases``. The testbench is built with
-``verilator --binary --timing --top-module dcf_cfg_tb rtl/dcf_pkg.sv
-rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv`` and run from the project root, where
-it finds its cases.
+``verilator --binary --timing --timescale 1ns/1ps --top-module dcf_cfg_tb
+rtl/dcf_pkg.sv rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv`` and run from the project
+root, where it finds its cases. Verilator 5.046 refuses the build without
+the timescale.
 
 The cases of commit 981b532 run 2,141 cycles. They read every address after
 reset, write served and refused settings, write ``SYMBOLS`` at the limit
@@ -203,6 +204,17 @@ let ``cfg_in_ready`` stay high with one read queued, fixed ``generation`` at
 held status word. The queue assertion of the unit caught the ready change,
 the port check of the testbench caught the overwrite, and the comparison with
 the model caught the others.
+
+In release 1.1 the unit gains ``OFFSET_A`` and ``OFFSET_B`` (specification,
+section 9), and its testbench and cases are those of the ECO patch. ``make
+check-cfg-unit-eco`` builds and runs that testbench in the patched copy, and
+its cases run 2,249 cycles: read-back of both words with inputs that change
+in every cycle, reads of addresses 8 and 15, and reads from the first cycle
+after a core reset. ``make check-eco-cases`` runs it on the released unit
+given only the two inputs, where it fails. The case after the core reset is
+weak at this level, since the unit only selects its inputs and the 0 comes
+from the stimulus; the top-level offset run reads the word after a core
+reset too.
 
 A synthesis of the unit alone with the approved cell list at ss 1.60 V
 100 C (``make synth-unit UNIT=dcf_cfg``), from the RTL before commit
