@@ -83,10 +83,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout; the RTL ties scan_out low"
-
-# ============================================================================
-# Power
-# ============================================================================
-
-[power]
-workload = "test=workload"

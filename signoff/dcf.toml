@@ -11,3 +11,6 @@ patience = 3
 synth = "build/synth/dcf.v"
 def   = "build/layout/final.def"
 gds   = "build/layout/dcf.gds"
+
+[power]
+workload = "test=workload"

@@ -15,6 +15,10 @@ synth = "build/eco/synth/dcf.v"
 def   = "build/eco/layout/final.def"
 gds   = "build/eco/layout/dcf.gds"
 
+# The workload run of the patched bench reads its cases from the copy.
+[power]
+workload = "+test=workload +cases=build/eco/source/tests/cases"
+
 # ============================================================================
 # Frozen start
 # ============================================================================
