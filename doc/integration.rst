@@ -572,7 +572,23 @@ a sign-off run of the same layout.
 7.5 Runs
 --------
 
-The views and figures of this section were made from the routed layout of
+The views of release 1.1 were made from the ECO layout by ``make handoff
+THREADS=4``, in the clean checkout of commit f2dfa2a after its ``make
+signoff`` run, and every check passed. That layout is the one of the release
+run of commit 507d063, byte for byte in its DEF. The abstract has the same
+271 pins on the same edges and layers as that of release 1.0, and the GDS
+the same 474 cells. The models of both modes keep 269 pins with their arcs,
+and their clock-to-output arrivals lie within 12 ps of flat timing at ss, 6
+ps at tt and 2 ps at ff. With the hand-off parasitics and the models'
+constraints, the flat worst slacks are those of release 1.0 listed below but
+for the setup slack in ``func`` at tt and ff, 3.408 ns and 4.088 ns in place
+of 3.410 ns and 4.097 ns. ``make
+check-handoff-cases`` failed each of its 12 cases on the result line of its
+check. The comparison of parasitics below was not
+repeated on the ECO layout, whose wiring differs from that of release 1.0 in
+662 of about 51,700 nets.
+
+The views and figures below were made from the routed layout of
 release 1.0 (commit 6ea8037), in the clean checkout that the release run of
 the sign-off command signed off, by ``make handoff THREADS=4`` after that
 run. No layout stage ran again.
