@@ -17,6 +17,8 @@ route, 2 taps   401bf1a  sign-off      +0.534  0       +0.069 ff 0        0     
 route, 2 taps   456c53a  sign-off      +0.720  0       +0.070 ff 0        0     617,647      route_review.rst
 route, fixed    6e06d8f  sign-off      +0.387  0       +0.064 ff 0        0     602,022      closure_outline.rst
 release 1.0     6ea8037  sign-off      +0.387  0       +0.064 ff 0        0     602,022      release_1.0.rst
+ECO 1           f2dfa2a  sign-off      +0.387  0       +0.063 ff 0        0     603,102      eco_1.rst
+ECO 1, release  507d063  sign-off      +0.387  0       +0.063 ff 0        0     603,102      eco_1.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -36,3 +38,11 @@ with the frame PN table of the whole sequence. It gave SIGNOFF PASS.
 Release 1.0, commit 6ea8037, was signed off again from a clean checkout with
 the release bars on the same layout, and its figures equal those of
 ``signoff.csv``.
+
+The run of commit f2dfa2a built the ECO of release 1.1 on the released
+database, which ``make signoff`` rebuilt equal to that of release 1.0. Every
+check of both configurations passed but the ECO configuration's power and IR
+drop, which could not run on the name of its workload run. Its overflow is
+that of the released database, since the ECO routes its nets from an
+incremental global route. The release run of commit 507d063 signed off the
+ECO configuration with the release bars.
