@@ -273,155 +273,12 @@ $(LAYOUT_DIR)/dcf.gds: $(call signature,$(LAYOUT_DIR)/final.def flow/stream_gds.
 	$(call stream_gds,$(LAYOUT_DIR)/final.def,$@,$(LAYOUT_DIR)/gds.log)
 
 # ============================================================================
-# ECO 1: frequency-offset read-back
-# ============================================================================
-
-# rtl/ stays as released. The change is a patch to a copy of the sources,
-# benches, model and cases in the build folder, and the ECO stage builds it
-# into the released routed database, which make rebuilds from rtl/.
-ECO_PATCH     := eco/offset_readback.patch
-ECO_DIR       := $(BUILD)/eco
-ECO_SOURCE    := $(ECO_DIR)/source
-ECO_SYNTH     := $(ECO_DIR)/synth
-ECO_LAYOUT    := $(ECO_DIR)/layout
-ECO_CHECKS    := $(ECO_DIR)/checks
-ECO_DESIGN    := $(ECO_DIR)/design.json
-ECO_RTL       := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_COPIED    := rtl tb model tests design.json
-
-# Registers of the configuration unit whose next state the change touches:
-# the read queue with its count and ready flag (read_header and read_value),
-# and the bad_packet event bit (header_bad). Their cones are taken from the
-# patched netlist; the equivalence checks of the ECO's sign-off prove that
-# no other register changed.
-ECO_MODULE    := dcf_cfg
-ECO_INSTANCE  := u_cfg
-ECO_REGISTERS := 'queue_value*' 'queue_address*' 'queue_count*' cfg_in_ready 'events[[]12]'
-ECO_ENV        = LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_START_DB=$(abspath $(LAYOUT_DIR)/final.odb) \
-                 ECO_CONES=$(abspath $(ECO_LAYOUT)/cones.tcl) LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) \
-                 THREADS=$(THREADS)
-
-.PHONY: eco-source eco-synth eco eco-picture eco-own-checks ci-eco check-cfg-unit-eco check-eco-cases
-
-eco-source: $(ECO_DESIGN)
-
-eco-synth: $(ECO_SYNTH)/dcf.v
-
-eco: $(ECO_LAYOUT)/dcf.gds $(ECO_LAYOUT)/final.png
-
-# The copy is made anew when the patch or a copied file changes content.
-ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null)
-
-$(ECO_DESIGN): $(call signature,$(ECO_PATCH) scripts/eco_design.py $(ECO_COPIED_FILES))
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE) < $(ECO_PATCH)
-	test -z "$$(find $(ECO_SOURCE) -name '*.rej')"
-	python3 -c 'import json, sys; sys.exit(json.load(open("$(ECO_SOURCE)/design.json"))["files"] != json.load(open("design.json"))["files"])' \
-	  || { echo "the patched design.json lists other sources than design.json"; exit 1; }
-	python3 scripts/eco_design.py $(ECO_SOURCE) --out $@
-
-$(ECO_RTL): $(ECO_DESIGN) ;
-
-$(ECO_SYNTH)/dcf.v: $(call signature,$(ECO_RTL) $(wildcard constraints/*.sdc) $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) \
-                      tools/synth.tcl tools/tools.mk)
-	mkdir -p $(ECO_SYNTH)
-	$(call run_synthesis,dcf,$(ECO_SYNTH),$(ECO_RTL),$(SYNTH_SDC),rst_core_n rst_sample_n,$(ECO_SYNTH)/synth.log)
-	$(synthesis_summary) $(ECO_SYNTH)
-
-$(ECO_LAYOUT)/cones.tcl: $(call signature,$(ECO_SYNTH)/dcf.v $(SYNTH_DIR)/dcf.v scripts/eco_cones.py)
-	mkdir -p $(ECO_LAYOUT)
-	python3 scripts/eco_cones.py --new $(ECO_SYNTH)/dcf.v --old $(SYNTH_DIR)/dcf.v --module $(ECO_MODULE) \
-	  --instance $(ECO_INSTANCE) --registers $(ECO_REGISTERS) --out $@ > $(ECO_LAYOUT)/cones.txt \
-	  || { cat $(ECO_LAYOUT)/cones.txt; exit 1; }
-	head -1 $(ECO_LAYOUT)/cones.txt
-
-$(ECO_LAYOUT)/final.def: $(call signature,$(LAYOUT_DIR)/final.odb $(ECO_LAYOUT)/cones.tcl flow/eco1.tcl $(LAYOUT_INPUTS))
-	$(call run_layout_stage,eco1,$(ECO_LAYOUT),$(ECO_ENV))
-	grep -E '^eco1( after)?: ' $(ECO_LAYOUT)/eco1.log
-
-$(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.def ;
-
-$(ECO_LAYOUT)/dcf.gds: $(call signature,$(ECO_LAYOUT)/final.def flow/stream_gds.py)
-	$(call stream_gds,$(ECO_LAYOUT)/final.def,$@,$(ECO_LAYOUT)/gds.log)
-
-# the whole die and the configuration unit's area, the new cells marked
-$(ECO_LAYOUT)/final.png: $(call signature,$(ECO_LAYOUT)/final.def flow/eco1_picture.tcl)
-	env LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -gui flow/eco1_picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT)/picture.log; exit 1; }
-	test -s $@ && test -s $(ECO_LAYOUT)/final_zoom.png
-
-eco-picture: $(ECO_LAYOUT)/final.png
-
-# the project's own checks on the ECO layout and the patched sources
-eco-own-checks: $(ECO_LAYOUT)/final.def $(ECO_SYNTH)/dcf.v
-	$(MAKE) --no-print-directory own-checks ROUTED_DEF=$(ECO_LAYOUT)/final.def ROUTED_NETLIST=$(ECO_LAYOUT)/final.v \
-	  OWN_RTL_FILES='$(ECO_RTL)' CHECKED_SYNTH=$(ECO_SYNTH)/dcf.v CHECKS_DIR=$(ECO_CHECKS)
-
-# $(call cfg_unit_bench,dcf_cfg source,folder): the configuration unit bench
-# of the patched copy, built and run from the copy's root
-define cfg_unit_bench
-mkdir -p $(2) && \
-( cd $(ECO_SOURCE) && verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --top-module dcf_cfg_tb \
-  --Mdir $(abspath $(2))/obj rtl/dcf_pkg.sv $(abspath $(1)) tb/unit/dcf_cfg_tb.sv > $(abspath $(2))/build.log 2>&1 ) \
-  || { tail -20 $(abspath $(2))/build.log; exit 1; }; \
-( cd $(ECO_SOURCE) && $(abspath $(2))/obj/Vdcf_cfg_tb > $(abspath $(2))/bench.log 2>&1 ); \
-status=$$?; grep -E '^(BENCH|error)' $(abspath $(2))/bench.log | head -4; \
-[ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(abspath $(2))/bench.log && ! grep -q 'BENCH FAIL' $(abspath $(2))/bench.log
-endef
-
-check-cfg-unit-eco: $(ECO_DESIGN)
-	$(call cfg_unit_bench,$(ECO_SOURCE)/rtl/dcf_cfg.sv,$(ECO_DIR)/cfg_unit)
-
-# The patched benches must fail on the released RTL: the unit bench on the
-# released unit given only the two inputs, and the top-level bench's offset
-# run on rtl/ as it stands.
-ECO_CASES := $(ECO_DIR)/cases
-
-check-eco-cases: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv tests/cases/eco/released_cfg.sed tests/cases/eco/reads_to_8.sed
-	mkdir -p $(ECO_CASES)/top $(ECO_CASES)/reads_to_8
-	sed -f tests/cases/eco/released_cfg.sed rtl/dcf_cfg.sv > $(ECO_CASES)/dcf_cfg.sv
-	sed -f tests/cases/eco/reads_to_8.sed $(ECO_SOURCE)/rtl/dcf_cfg.sv > $(ECO_CASES)/reads_to_8/dcf_cfg.sv
-	status=0; \
-	if ( $(call cfg_unit_bench,$(ECO_CASES)/dcf_cfg.sv,$(ECO_CASES)/cfg_unit) ) > $(ECO_CASES)/cfg_unit.txt 2>&1; then \
-	  echo "FAIL  the patched unit bench passed the released unit"; status=1; \
-	else \
-	  echo "PASS  the patched unit bench fails on the released unit: $$(grep -m1 -E 'BENCH FAIL|differ' $(ECO_CASES)/cfg_unit/bench.log)"; \
-	fi; \
-	if cmp -s $(ECO_SOURCE)/rtl/dcf_cfg.sv $(ECO_CASES)/reads_to_8/dcf_cfg.sv; then \
-	  echo "FAIL  reads_to_8.sed changed nothing"; status=1; \
-	elif ( $(call cfg_unit_bench,$(ECO_CASES)/reads_to_8/dcf_cfg.sv,$(ECO_CASES)/reads_to_8) ) > $(ECO_CASES)/reads_to_8.txt 2>&1; then \
-	  echo "FAIL  the patched unit bench passed a unit that reads address 8"; status=1; \
-	else \
-	  echo "PASS  the patched unit bench fails on a unit that reads address 8: $$(grep -m1 -E 'BENCH FAIL|differ' $(ECO_CASES)/reads_to_8/bench.log)"; \
-	fi; \
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dcf_tb \
-	  --Mdir $(ECO_CASES)/top/obj $(BUILD)/models/kit_models.sv $(RTL_FILES) $(ECO_SOURCE)/tb/dcf_tb.sv \
-	  > $(ECO_CASES)/top/build.log 2>&1 || { tail -20 $(ECO_CASES)/top/build.log; exit 1; }; \
-	$(ECO_CASES)/top/obj/Vdcf_tb +test=offset +cases=$(ECO_SOURCE)/tests/cases +period_ns=12.5 > $(ECO_CASES)/top/offset.log 2>&1; \
-	if grep -q '^BENCH PASS$$' $(ECO_CASES)/top/offset.log; then \
-	  echo "FAIL  the patched offset run passed the released RTL"; status=1; \
-	elif ! grep -q 'not answered' $(ECO_CASES)/top/offset.log; then \
-	  echo "FAIL  the patched offset run failed on the released RTL, but not on the offset reads"; status=1; \
-	else \
-	  echo "PASS  the patched offset run fails on the released RTL:"; grep -E 'not answered|BENCH FAIL' $(ECO_CASES)/top/offset.log; \
-	fi; \
-	exit $$status
-
-# the ECO configuration's lock, design and bench checks on the patched copy
-ci-eco: $(ECO_DESIGN)
-	signoff run signoff/dcf_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-eco
-
-# ============================================================================
 # Hand-off views
 # ============================================================================
 
-# The views are built from the layout of the current release, the ECO on
-# the released database. Each timing corner is paired with the RC corner of
+# Each timing corner is paired with the RC corner of
 # its parasitics, and each mode gets its own constraints and models.
-HANDOFF_LAYOUT  := $(ECO_LAYOUT)
+HANDOFF_LAYOUT  := $(LAYOUT_DIR)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_PAIRS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
@@ -514,7 +371,7 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRIPTS)
 # Times the hand-off netlist with the hand-off parasitics and with those of a
 # sign-off run of the same layout, in functional mode at every corner, and
 # lists the worst paths under both. It needs that run's folder.
-SIGNOFF_OUT   ?= $(BUILD)/signoff/dcf-eco1
+SIGNOFF_OUT   ?= $(BUILD)/signoff/dcf
 COMPARE_PATHS ?= 20
 
 compare-parasitics: $(HANDOFF_VIEWS) scripts/compare_parasitics.tcl
@@ -587,17 +444,15 @@ check-handoff-cases: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRI
 
 .PHONY: signoff
 
-# Builds every result from the RTL up: the released layout of rtl/ and the
-# ECO on it. Then runs the sign-off command on the configuration of each and
-# the project's own checks on each layout. Every part runs even if one before
-# it fails, and any failure fails the target. SIGNOFF_FLAGS=--record writes
+# Builds every result from the RTL up, then runs the sign-off command and
+# the project's own checks on the layout. Both run even if the first fails,
+# and any failure fails the target. SIGNOFF_FLAGS=--record writes
 # the figures to runs/signoff.csv. The inner make is named through a variable
 # of its own, so that make -n does not run the recipe.
 SIGNOFF_FLAGS ?=
 OWN_MAKE      := $(MAKE)
 
-signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png \
-         $(ECO_SYNTH)/dcf.v $(ECO_LAYOUT)/dcf.gds $(ECO_LAYOUT)/final.png
+signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
 	status=0; \
 	signoff run signoff/dcf.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_MAKE) -q own-checks > /dev/null 2>&1; \
@@ -606,8 +461,6 @@ signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png \
 	else \
 	  $(OWN_MAKE) --no-print-directory own-checks || status=1; \
 	fi; \
-	signoff run signoff/dcf_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(OWN_MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # the picture is drawn by OpenROAD's viewer from the DEF
@@ -721,6 +574,35 @@ check-pn-rom-case: rtl/dcf_pn_rom.sv tb/unit/dcf_pn_rom_tb.sv model/pn_sequence.
 	  echo "the table bench passed a table with one chip inverted"; exit 1; \
 	fi
 	grep -E 'addresses differ' $(PN_ROM_DIR)/flip/bench.log
+
+CFG_UNIT_DIR := $(BUILD)/cfg_unit
+
+.PHONY: check-cfg-unit check-cfg-unit-case
+
+# $(call cfg_unit_bench,dcf_cfg source,folder): the configuration unit bench
+define cfg_unit_bench
+mkdir -p $(2) && \
+verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --top-module dcf_cfg_tb \
+  --Mdir $(2)/obj rtl/dcf_pkg.sv $(1) tb/unit/dcf_cfg_tb.sv > $(2)/build.log 2>&1 \
+  || { tail -20 $(2)/build.log; exit 1; }; \
+$(2)/obj/Vdcf_cfg_tb > $(2)/bench.log 2>&1; \
+status=$$?; grep -E '^(BENCH|error)' $(2)/bench.log | head -4; \
+[ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(2)/bench.log && ! grep -q 'BENCH FAIL' $(2)/bench.log
+endef
+
+# every packet of the unit case, cycle by cycle
+check-cfg-unit: rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv tests/cases/cfg_unit_stimulus.mem tests/cases/cfg_unit_expected.mem
+	$(call cfg_unit_bench,rtl/dcf_cfg.sv,$(CFG_UNIT_DIR)/rtl)
+
+# a unit that also answers reads of address 8 must fail
+check-cfg-unit-case: rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv tests/cases/cfg_unit/reads_to_8.sed
+	mkdir -p $(CFG_UNIT_DIR)/reads_to_8
+	sed -f tests/cases/cfg_unit/reads_to_8.sed rtl/dcf_cfg.sv > $(CFG_UNIT_DIR)/reads_to_8/dcf_cfg.sv
+	if cmp -s rtl/dcf_cfg.sv $(CFG_UNIT_DIR)/reads_to_8/dcf_cfg.sv; then echo "reads_to_8.sed changed nothing"; exit 1; fi
+	if ( $(call cfg_unit_bench,$(CFG_UNIT_DIR)/reads_to_8/dcf_cfg.sv,$(CFG_UNIT_DIR)/reads_to_8) ); then \
+	  echo "the unit bench passed a unit that reads address 8"; exit 1; \
+	fi
+	grep -m1 -E 'BENCH FAIL|differ' $(CFG_UNIT_DIR)/reads_to_8/bench.log
 
 FRONT_END_DIR  := $(BUILD)/front_end_unit
 FRONT_END_RUNS := stream_case1 stream_case2 stream_case3 stream_case4 core_reset sample_reset overflow
@@ -968,7 +850,7 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 CI_SIGNOFF := lock,design,bench,mutants
 CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
-              check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case ci-eco
+              check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case
 
 .PHONY: ci ci-signoff ci-flow
 

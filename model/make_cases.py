@@ -59,11 +59,18 @@ EVENT_BURST        = 5
 EVENT_TEST_CELLS   = 6
 EVENT_TEST_PAIRS   = 7
 EVENT_TEST_RESET   = 8
+EVENT_RESET_IDLE   = 9
 
 CORE_RESET_CYCLES    = 24
 SAMPLE_RESET_CYCLES  = 12
 DRAIN_SLOTS          = 48
 BURST_EDGES          = 32
+
+# The line rate of the 8 MHz channel, one sample every 8.75 core cycles. The
+# frequency words read back are held to the offset applied in Hz at this rate.
+LINE_RATE_HZ = 80.0e6 / 8.75
+OFFSET_CHECK = 1 << 20
+BAD_ADDRESS  = 8
 
 # reset_core runs its first frame at a threshold other than the reset value,
 # so that the register reads after the core reset tell the two apart
@@ -102,6 +109,8 @@ RESET_VALUES = {
     | (config_model.DEFAULT_GENERATION << 15),
     config_model.ADDR_APPLIED_SYMBOLS: config_model.DEFAULT_SYMBOLS,
     config_model.ADDR_STATUS: 0,
+    config_model.ADDR_OFFSET_A: config_model.DEFAULT_OFFSET,
+    config_model.ADDR_OFFSET_B: config_model.DEFAULT_OFFSET,
 }
 
 MODEL_EVENTS = ((1 << config_model.EV_P1_FOUND_A) | (1 << config_model.EV_P1_FOUND_B)
@@ -156,6 +165,7 @@ class Case:
     register_checks: bool = False
     mode_after_p1: int = None
     reset_reads: bool = False
+    offset_reads: bool = False
     threshold: int = front_end_model.P1_THRESHOLD_DEFAULT
     cell_gain: float = CELL_GAIN
     reference_count: int = None
@@ -280,8 +290,10 @@ def case_list():
              configs={2: after}, mode_after_p1=CHANGE_WRITE, register_checks=True, seed=16),
         Case("fade", "1K GI 1/8 PP6, branch b faded by 15 dB",
              [lead(fade), frame(fade, 1.0), lead(fade, TAIL)], (faded_a, faded_b), seed=17),
-        Case("offset", "1K GI 1/8 PP8, branch b 600 samples behind branch a",
-             [lead(apart), frame(apart, 1.0), lead(apart, TAIL)], standard_channels(delay_b=600), seed=18),
+        Case("offset", "1K GI 1/8 PP8, branch b 600 samples behind branch a, frequency words read back, "
+             "then a core reset with the block idle",
+             [lead(apart), frame(apart, 1.0), lead(apart, TAIL)], standard_channels(delay_b=600),
+             offset_reads=True, seed=18),
         Case("band_edge", "2K GI 1/8 PP2, carriers 3 and 1701 between the last grid points",
              [lead(edge), frame(edge, 1.0), lead(edge, TAIL)], standard_channels(), seed=19),
         Case("p1_exact", "1K GI 1/16 PP5 frame of 80 symbols, clean signal, P1 position and first P2 window, "
@@ -464,6 +476,11 @@ class Composition:
         self.collect(self.framing.sample_reset())
 
 
+def offset_word(front_end):
+    """OFFSET_A or OFFSET_B, the top 16 bits of the branch's phase step."""
+    return (front_end.estimator.step >> 8) & 0xFFFF
+
+
 def symbol_cells(pairs, fft_size_code, gain):
     size = framing_model.fft_length(fft_size_code)
     carriers = cell_model.KMAX[fft_size_code] + 1
@@ -567,7 +584,7 @@ def run_case(case):
     reset_words = []
     reset_reads = []
     if case.reset_reads:
-        for address in config_model.READABLE:
+        for address in config_model.CONFIG_REGISTERS:
             reset_words += config_model.read_packet(address)
             reset_reads.append((address, RESET_VALUES[address]))
 
@@ -639,7 +656,7 @@ def run_case(case):
             config_model.FFT_8K, 7, config_model.PP2))
         words += config_model.write_packet(config_model.ADDR_SYMBOLS, 0)
         words += config_model.write_packet(config_model.ADDR_APPLIED_MODE, 0x1234)
-        addresses = list(config_model.READABLE)
+        addresses = list(config_model.CONFIG_REGISTERS)
     values = {
         config_model.ADDR_MODE: config_model.mode_word(last.pending["fft_size"], last.pending["guard"],
                                                        last.pending["pilot"]),
@@ -656,6 +673,23 @@ def run_case(case):
         words += config_model.read_packet(address)
     events += [(len(stimulus.samples), EVENT_CFG_WORD, word) for word in words]
 
+    # frequency words after the last estimate, a read above the registers, then
+    # OFFSET_A again from the first cycle after a core reset
+    if case.offset_reads:
+        final = [offset_word(front_end) for front_end in compositions[-1].front_ends]
+        words = config_model.read_packet(config_model.ADDR_OFFSET_A)
+        words += config_model.read_packet(BAD_ADDRESS)
+        words += config_model.read_packet(config_model.ADDR_OFFSET_B)
+        reads += [(config_model.ADDR_OFFSET_A, final[0] | OFFSET_CHECK),
+                  (config_model.ADDR_OFFSET_B, final[1] | OFFSET_CHECK)]
+        events += [(len(stimulus.samples), EVENT_CFG_WORD, word) for word in words]
+        events.append((len(stimulus.samples), EVENT_RESET_IDLE, CORE_RESET_CYCLES))
+        events += [(len(stimulus.samples), EVENT_CFG_WORD, word)
+                   for word in config_model.read_packet(config_model.ADDR_OFFSET_A)]
+        reads.append((config_model.ADDR_OFFSET_A, RESET_VALUES[config_model.ADDR_OFFSET_A]))
+        compositions.append(Composition([]))
+        segments.append(split_symbols(compositions[-1], case.cell_gain))
+
     flags = 0
     for composition in compositions:
         flags |= composition.flags
@@ -668,6 +702,9 @@ def run_case(case):
     if burst:
         seen |= OVERFLOW_EVENTS
         never &= ~OVERFLOW_EVENTS
+    if case.offset_reads:
+        seen |= 1 << config_model.EV_BAD_PACKET
+        never &= ~(1 << config_model.EV_BAD_PACKET)
     reference, count, bound, residuals = make_reference(case, stimulus, segments[0])
     return Result(case, stimulus, stimulus.samples, events, segments, seen, never,
                   sum(c.accepts for c in compositions),
@@ -751,6 +788,10 @@ def write_words(path, words, digits, comment=""):
     path.write_text("".join(lines))
 
 
+def applied_offset(channel):
+    return int(round(channel.offset * LINE_RATE_HZ * 1000))
+
+
 def write_case(result, directory):
     case = result.case
     directory.mkdir(parents=True, exist_ok=True)
@@ -815,6 +856,9 @@ def write_case(result, directory):
         (19, len(read_words), "register reads"),
         (20, held_symbol, "symbol whose cells come back in test mode, plus one"),
     ]
+    if case.offset_reads:
+        entries += [(21, applied_offset(case.channels[0]), "frequency offset applied on branch a, mHz"),
+                    (22, applied_offset(case.channels[1]), "frequency offset applied on branch b, mHz")]
     for number, (pairs, symbols, demap, cells) in enumerate(segment_info):
         base = 32 + 4 * number
         entries += [(base, pairs, f"segment {number}: first pair"),

@@ -185,6 +185,8 @@ module dcf
   logic        tag_overflow;
   logic        p1_found_a;
   logic        p1_found_b;
+  logic [15:0] offset_a;
+  logic [15:0] offset_b;
 
   dcf_cfg u_cfg (
     .clk             (clk_core),
@@ -206,7 +208,9 @@ module dcf
     .fft_overrun     (fft_overrun),
     .void_symbol     (void_symbol),
     .tag_missing     (tag_missing),
-    .tag_overflow    (tag_overflow)
+    .tag_overflow    (tag_overflow),
+    .offset_a        (offset_a),
+    .offset_b        (offset_b)
   );
 
   // ==========================================================================
@@ -259,6 +263,8 @@ module dcf
     .smp_n      (pop_n),
     .phase_step (phase_step_a)
   );
+
+  assign offset_a = phase_step_a[23:8];
 
   dcf_nco_derot u_nco_a (
     .clk        (clk_core),
@@ -325,6 +331,8 @@ module dcf
     .smp_n      (pop_n),
     .phase_step (phase_step_b)
   );
+
+  assign offset_b = phase_step_b[23:8];
 
   dcf_nco_derot u_nco_b (
     .clk        (clk_core),

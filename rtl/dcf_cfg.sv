@@ -27,7 +27,9 @@ module dcf_cfg (
   input  logic                fft_overrun,
   input  logic                void_symbol,
   input  logic                tag_missing,
-  input  logic                tag_overflow
+  input  logic                tag_overflow,
+  input  logic [15:0]         offset_a,
+  input  logic [15:0]         offset_b
 );
 
   import dcf_pkg::*;
@@ -47,6 +49,8 @@ module dcf_cfg (
   localparam logic [3:0] ADDR_APPLIED_MODE    = 4'h3;
   localparam logic [3:0] ADDR_APPLIED_SYMBOLS = 4'h4;
   localparam logic [3:0] ADDR_STATUS          = 4'h5;
+  localparam logic [3:0] ADDR_OFFSET_A        = 4'h6;
+  localparam logic [3:0] ADDR_OFFSET_B        = 4'h7;
 
   localparam logic [1:0]  DEFAULT_FFT_SIZE  = FFT_8K;
   localparam logic [2:0]  DEFAULT_GUARD     = GI_1_8;
@@ -118,7 +122,7 @@ module dcf_cfg (
   assign header_taken = word_taken & ~expect_data;
   assign data_taken   = word_taken & expect_data;
   assign write_header = header_taken & (word_opcode == OP_WRITE);
-  assign readable     = (word_address <= ADDR_STATUS);
+  assign readable     = (word_address <= ADDR_OFFSET_B);
   assign read_header  = header_taken & (word_opcode == OP_READ) & readable;
   assign header_bad   = header_taken & ~write_header & ~read_header;
 
@@ -268,6 +272,12 @@ module dcf_cfg (
       end
       ADDR_APPLIED_SYMBOLS: begin
         read_value[11:0] = frame_cfg.data_symbols;
+      end
+      ADDR_OFFSET_A: begin
+        read_value = offset_a;
+      end
+      ADDR_OFFSET_B: begin
+        read_value = offset_b;
       end
       default: begin
         read_value[EV_FIFO_OVERFLOW_A] = fifo_overflow_a;

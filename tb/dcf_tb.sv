@@ -43,6 +43,8 @@ module dcf_tb;
   localparam int INFO_APPLIED       = 18;
   localparam int INFO_READS         = 19;
   localparam int INFO_HELD_SYMBOL   = 20;
+  localparam int INFO_OFFSET_A      = 21;
+  localparam int INFO_OFFSET_B      = 22;
   localparam int INFO_SEGMENT_BASE  = 32;
 
   // status packets
@@ -60,6 +62,7 @@ module dcf_tb;
   localparam int EVENT_TEST_CELLS   = 6;
   localparam int EVENT_TEST_PAIRS   = 7;
   localparam int EVENT_TEST_RESET   = 8;
+  localparam int EVENT_RESET_IDLE   = 9;
 
   localparam int FORMAT_VERSION  = 1;
   localparam int ENGINE_DELAY    = 64;
@@ -71,6 +74,15 @@ module dcf_tb;
   localparam int HELD_SETTLE     = 16;
   localparam int FROZEN_SKIP     = 2;
   localparam int FROZEN_PAIRS    = 64;
+  localparam int IDLE_CYCLES     = 64;
+  localparam int IDLE_WAIT_LIMIT = 40000;
+
+  // frequency words, top 16 bits of a 24-bit turn per sample at the line rate of the 8 MHz channel
+  localparam real LINE_RATE_HZ  = 80.0e6 / 8.75;
+  localparam real OFFSET_LSB_HZ = LINE_RATE_HZ / 65536.0;
+  localparam int  ADDR_OFFSET_A = 6;
+  localparam int  ADDR_OFFSET_B = 7;
+  localparam int  OFFSET_CHECK  = 20;
 
   // ==========================================================================
   // Ports of the block
@@ -180,6 +192,7 @@ module dcf_tb;
   logic [31:0] reads      [READ_DEPTH];
 
   string test_name;
+  string case_folder;
   string case_path;
   real   core_period_ns;
   real   sample_period_ns;
@@ -289,7 +302,10 @@ module dcf_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 12.5;
     end
-    case_path = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    case_path = {case_folder, "/", test_name};
     load_case();
 
     sample_period_ns    = info[INFO_SAMPLE_PS] / 1000.0;
@@ -364,7 +380,37 @@ module dcf_tb;
     $display("core reset asserted at %0t: symbol %0d returned to carrier %0d of %0d, %0d more waiting, %0d pairs of symbol %0d",
              $time, engine_symbol, engine_busy ? engine_carrier : 0, engine_busy ? engine_cells : 0,
              completed.size(), in_symbol ? pairs_in_symbol : 0, symbol_index);
+    release_core(length);
+  endtask
 
+  task automatic reset_idle(input int length);
+    // every port quiet and every output of the segment checked before the reset
+    int quiet;
+
+    quiet = 0;
+    for (int wait_cycles = 0; wait_cycles < IDLE_WAIT_LIMIT && quiet < IDLE_CYCLES; wait_cycles++) begin
+      @(posedge clk_core);
+      quiet = (fft_out_valid || fft_in_valid || dmp_valid || cfg_in_valid || cfg_out_valid
+               || engine_busy || completed.size() > 0 || cfg_queue.size() > 0) ? 0 : quiet + 1;
+    end
+    @(negedge clk_core);
+    if (quiet < IDLE_CYCLES) begin
+      fail("idle core reset: the block did not go quiet");
+    end
+    if (pair_index != segment_pair[core_segment + 1]) begin
+      fail($sformatf("idle core reset: fft_out stopped at pair %0d of the model's %0d", pair_index,
+                     segment_pair[core_segment + 1]));
+    end
+    if (demap_index != segment_demap[core_segment + 1]) begin
+      fail($sformatf("idle core reset: dmp stopped at cell %0d of the model's %0d", demap_index,
+                     segment_demap[core_segment + 1]));
+    end
+    rst_core_n = 1'b0;
+    $display("core reset with the block idle asserted at %0t, %0d register reads answered", $time, read_index);
+    release_core(length);
+  endtask
+
+  task automatic release_core(input int length);
     // configuration words that follow the reset are offered while it lasts
     while (next_event < event_count && int'(events[next_event][31:24]) == EVENT_CFG_WORD
            && events[next_event][63:32] == events[next_event - 1][63:32]) begin
@@ -559,6 +605,7 @@ module dcf_tb;
         EVENT_TEST_CELLS: test_cells();
         EVENT_TEST_PAIRS: test_pairs();
         EVENT_TEST_RESET: test_reset(argument);
+        EVENT_RESET_IDLE: reset_idle(argument);
         default: fail($sformatf("event %0d: unknown code %0d", next_event - 1, code));
       endcase
     end
@@ -665,7 +712,28 @@ module dcf_tb;
         fail($sformatf("cfg_out: register %0h reads %04h, expected register %0h = %04h", status_header[11:8],
                        word, reads[read_index][19:16], reads[read_index][15:0]));
       end
+      if (reads[read_index][OFFSET_CHECK]) begin
+        check_offset(int'(reads[read_index][19:16]), word);
+      end
       read_index++;
+    end
+  endtask
+
+  // The word truncates the phase step, so it stands for the middle of its LSB,
+  // which must lie within one LSB of the offset applied to the branch.
+  task automatic check_offset(input int address, input logic [15:0] word);
+    real read_hz;
+    real applied_hz;
+
+    read_hz    = (real'($signed(word)) + 0.5) * OFFSET_LSB_HZ;
+    applied_hz = real'($signed(info[address == ADDR_OFFSET_A ? INFO_OFFSET_A : INFO_OFFSET_B])) / 1000.0;
+    $display("register %0h: frequency word %04h, %.1f Hz against %.1f Hz applied", address, word, read_hz,
+             applied_hz);
+    if (address != ADDR_OFFSET_A && address != ADDR_OFFSET_B) begin
+      fail($sformatf("register %0h held to an applied offset", address));
+    end else if ((read_hz > applied_hz ? read_hz - applied_hz : applied_hz - read_hz) > OFFSET_LSB_HZ) begin
+      fail($sformatf("register %0h: %.1f Hz read, %.1f Hz applied, more than one LSB (%.1f Hz) apart", address,
+                     read_hz, applied_hz, OFFSET_LSB_HZ));
     end
   endtask
 
@@ -1265,6 +1333,10 @@ module dcf_tb;
     end
     if (read_index != int'(info[INFO_READS])) begin
       fail($sformatf("status: %0d of %0d register reads answered", read_index, info[INFO_READS]));
+      for (int index = read_index; index < int'(info[INFO_READS]) && index < READ_DEPTH; index++) begin
+        fail($sformatf("status: read %0d of register %0h = %04h not answered", index, reads[index][19:16],
+                       reads[index][15:0]));
+      end
     end
     if (status_data_next) begin
       fail("cfg_out: status packet cut short");

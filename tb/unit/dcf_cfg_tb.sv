@@ -35,6 +35,8 @@ module dcf_cfg_tb;
   logic                void_symbol;
   logic                tag_missing;
   logic                tag_overflow;
+  logic [15:0]         offset_a;
+  logic [15:0]         offset_b;
 
   dcf_cfg dut (
     .clk             (clk),
@@ -56,7 +58,9 @@ module dcf_cfg_tb;
     .fft_overrun     (fft_overrun),
     .void_symbol     (void_symbol),
     .tag_missing     (tag_missing),
-    .tag_overflow    (tag_overflow)
+    .tag_overflow    (tag_overflow),
+    .offset_a        (offset_a),
+    .offset_b        (offset_b)
   );
 
   initial clk = 1'b0;
@@ -67,7 +71,7 @@ module dcf_cfg_tb;
   // Cases
   // ==========================================================================
 
-  logic [31:0] stimulus [MAX_CYCLES];
+  logic [63:0] stimulus [MAX_CYCLES];
   logic [47:0] expected [MAX_CYCLES];
   logic [47:0] seen;
   int          cycles;
@@ -99,7 +103,7 @@ module dcf_cfg_tb;
     words_out = 0;
     {rst_n, cfg_in_valid, cfg_in_data, cfg_out_ready, p1_accept} = '0;
     {fifo_overflow_a, fifo_overflow_b, p1_found_a, p1_found_b, branch_missing} = '0;
-    {fft_overrun, void_symbol, tag_missing, tag_overflow} = '0;
+    {fft_overrun, void_symbol, tag_missing, tag_overflow, offset_a, offset_b} = '0;
     #1;
     if (cycles < 100) begin
       $display("BENCH FAIL: %0d cycles read from %s", cycles, STIMULUS);
@@ -113,7 +117,7 @@ module dcf_cfg_tb;
       {rst_n, cfg_in_valid, cfg_in_data, cfg_out_ready, p1_accept,
        fifo_overflow_a, fifo_overflow_b, p1_found_a, p1_found_b,
        branch_missing, fft_overrun, void_symbol, tag_missing,
-       tag_overflow} = stimulus[cycle][28:0];
+       tag_overflow, offset_a, offset_b} = stimulus[cycle][60:0];
       @(negedge clk);
       if (seen !== expected[cycle]) begin
         errors++;
