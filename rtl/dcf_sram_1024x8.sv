@@ -15,27 +15,54 @@ module dcf_sram_1024x8 (
   output logic [7:0]  rd_data
 );
 
-  logic        write_select_n;
-  logic        read_select_n;
+  logic        write_select;
+  logic        read_select;
+  logic        write_issued;
   logic        read_issued;
+  logic        write_clock;
+  logic        read_clock;
   logic        capture_clock;
   logic [7:0]  macro_dout0;
   logic [7:0]  macro_dout1;
 
   // selects held inactive in test mode
-  assign write_select_n = ~(wr_en & ~test_mode);
-  assign read_select_n  = ~(rd_en & ~test_mode);
+  assign write_select = wr_en & ~test_mode;
+  assign read_select  = rd_en & ~test_mode;
+
+  // issued selects, one cycle
+  always_ff @(posedge clk) begin
+    write_issued <= write_select;
+    read_issued  <= read_select;
+  end
+
+  // port clock gates
+  // Each gate also passes the edge after a selected one. The macro registers
+  // its select on every rising edge and drives the word line while the clock
+  // is low, so a clock stopped after a selected edge would leave that row open.
+  dcf_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_select | write_issued),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  dcf_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_select | read_issued),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
 
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
-    .clk0   (clk),
-    .csb0   (write_select_n),
+    .clk0   (write_clock),
+    .csb0   (~write_select),
     .web0   (1'b0),
     .wmask0 (1'b1),
     .addr0  (wr_addr),
     .din0   (wr_data),
     .dout0  (macro_dout0),
-    .clk1   (clk),
-    .csb1   (read_select_n),
+    .clk1   (read_clock),
+    .csb1   (~read_select),
     .addr1  (rd_addr),
     .dout1  (macro_dout1)
   );
@@ -43,10 +70,6 @@ module dcf_sram_1024x8 (
   // read capture
   // The macro drives dout1 after the falling edge, so the capture register
   // sits at the pins with no logic in front and loads one edge after a read.
-  always_ff @(posedge clk) begin
-    read_issued <= ~read_select_n;
-  end
-
   dcf_clock_gate u_capture_gate (
     .clk     (clk),
     .enable  (read_issued),
