@@ -386,90 +386,24 @@ list is applied as dont-use to synthesis and to every layout step that adds or
 resizes cells, and ``scripts/check_cell_list.py`` counts every instance of a
 netlist or DEF against it.
 
-9 ECO 1: frequency-offset read-back
-===================================
+9 Revision history
+==================
 
-9.1 Change
-----------
+The releases of the block are listed in the following table. Each is named by
+its commit, since the repository holds no tags, and each is rebuilt from its
+own commit by ``make signoff``.
 
-Release 1.1 adds two read-only registers to the configuration unit,
-``OFFSET_A`` at address 6 and ``OFFSET_B`` at address 7. Each returns bits
-23:8 of its branch's derotation frequency word (``phase_step`` of ``u_cfo_a``
-and ``u_cfo_b``), sampled when the read header is decoded, as ``STATUS`` is.
-A read of an address above 7 now raises ``bad_packet`` and gets no response.
-Ports, pins, latency and throughput are unchanged. The registers are
-specified in ``doc/interface.rst``, sections 5.3 and 5.6.
+======= =========== ==============================================================
+Release Commit      Change
+======= =========== ==============================================================
+1.0     6ea8037     first release
+1.1     507d063     ``OFFSET_A`` and ``OFFSET_B`` read-back at addresses 6 and 7,
+                    made as an ECO on the routed database of release 1.0 (run
+                    record ``runs/eco_1.rst``)
+2.0     (pending)   offset read-back in the RTL, gated macro clocks and lower
+                    logic power, rebuilt from the RTL with the outline, pins and
+                    targets of release 1.1
+======= =========== ==============================================================
 
-The change is made as an ECO on the routed database of release 1.0. rtl/ and
-the layout scripts stay as released, so make rebuilds that database from
-them. The RTL, model and test changes are the patch ``eco/offset_readback.patch``,
-which make applies to a copy of the sources in the build folder. The patched
-RTL changes ``dcf_cfg`` (two inputs, two read addresses, readable addresses
-up to 7) and ``dcf`` (the two inputs wired to ``phase_step[23:8]``). No
-register is added, because each word is sampled into the read queue's
-existing value registers.
-
-9.2 Netlist edits
------------------
-
-The patched RTL is synthesized with the released script. Its read decode
-and read value now feed 44 registers of ``u_cfg`` in new ways: the two
-16-bit values and two 4-bit addresses of the read queue, its 2-bit count,
-``cfg_in_ready`` and the ``bad_packet`` bit of the event register. The ECO
-stage (``flow/eco1.tcl``) copies the fan-in cones of exactly these registers
-from the patched netlist into the released database, joins each cone to the
-released nets of its sources (registers by name, unit inputs by a pin of the
-released unit that reads them, the new inputs by the ``phase_step`` registers
-of ``u_cfo_a`` and ``u_cfo_b``), moves the data pins of the 44 registers onto
-the new cones and takes out every gate that then drives nothing. The cone
-extraction is ``scripts/eco_cones.py``. The sign-off of the ECO proves the
-resulting netlist equal to the synthesized patched RTL, register by register,
-and matches it against the patched RTL, so a register left out of the list
-would fail there.
-
-9.3 Placement and routing
--------------------------
-
-Every start cell is locked while the new cells are legalized. Each new cell
-starts at the mean place of the cells on its nets, which puts the cones
-between the configuration unit's registers and the ``phase_step`` registers
-of the two frequency estimators. Fill within 10 um of each new cell gives up
-its sites. Only the nets that gained or lost a pin are routed again, from an
-incremental global route.
-
-A source is joined ahead of the buffers that the released layout put on its
-net, since those were sized for the loads it had. The new loads lengthen the
-nets of the ``phase_step`` registers and of some unit inputs, so a repair
-round always follows: it buffers the ECO's nets to 20% inside their slew and
-capacitance limits, because the flow's extraction reads up to about 10% less
-capacitance than sign-off's. Start cells and the start nets that the edits
-did not touch are dont_touch and locked during the round, so that the round
-adds buffers only. Further rounds follow only where setup, hold, a limit or
-an antenna rule is still broken. Fill is then laid again around the new
-cells.
-
-9.4 Targets
------------
-
-The ECO's own targets follow from the change, as listed in the following
-table. They stand as goals in ``signoff/dcf_eco1.toml``, whose limits are
-those of the block.
-
-=========================== ============= ==============================================
-Target                      Value         Derivation
-=========================== ============= ==============================================
-Cells added                 300 at most   241 cone cells of the patched netlist, and a
-                                          quarter more for buffers of the repair rounds
-Cells removed               132 at most   gates of the released netlist that fed only the
-                                          changed registers' data pins
-Start cells moved           0             every start cell locked
-Start cells resized         0             start cells dont_touch
-Nets rerouted               800 at most   447 nets that gain or lose a pin and two for
-                                          each repair buffer, about 510, and half as many
-                                          again for neighbours that the router moves
-Registers added             0             values sampled into existing registers
-Clock tree                  unchanged     no register added
-=========================== ============= ==============================================
-
-The limits of the block (setup, hold, slew, DRC, LVS, IR drop, approved
-cells, hold buffers and the rest) hold for the ECO layout unchanged.
+The offset read-back of release 1.1 is part of the RTL from release 2.0 on.
+The registers are specified in ``doc/interface.rst``, sections 5.3 and 5.6.

@@ -205,16 +205,15 @@ held status word. The queue assertion of the unit caught the ready change,
 the port check of the testbench caught the overwrite, and the comparison with
 the model caught the others.
 
-In release 1.1 the unit gains ``OFFSET_A`` and ``OFFSET_B`` (specification,
-section 9), and its testbench and cases are those of the ECO patch. ``make
-check-cfg-unit-eco`` builds and runs that testbench in the patched copy, and
-its cases run 2,249 cycles: read-back of both words with inputs that change
-in every cycle, reads of addresses 8 and 15, and reads from the first cycle
-after a core reset. ``make check-eco-cases`` runs it on the released unit
-given only the two inputs, where it fails. The case after the core reset is
-weak at this level, since the unit only selects its inputs and the 0 comes
-from the stimulus; the top-level offset run reads the word after a core
-reset too.
+The unit answers ``OFFSET_A`` and ``OFFSET_B`` since release 1.1, and its
+cases run 2,249 cycles: read-back of both words with inputs that change in
+every cycle, reads of addresses 8 and 15, and reads from the first cycle
+after a core reset. ``make check-cfg-unit`` builds and runs the testbench on
+``rtl/dcf_cfg.sv`` and passed on commit 9c21fcb. ``make check-cfg-unit-case``
+runs it on a copy that also reads address 8, where 7 cycles differ from the
+model. The case after the core reset is weak at this level, since the unit
+only selects its inputs and the 0 comes from the stimulus; the top-level
+offset run reads the word after a core reset too.
 
 A synthesis of the unit alone with the approved cell list at ss 1.60 V
 100 C (``make synth-unit UNIT=dcf_cfg``), from the RTL before commit
