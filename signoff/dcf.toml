@@ -16,6 +16,15 @@ gds   = "build/layout/dcf.gds"
 workload = "test=workload"
 
 # ============================================================================
+# Goals
+# ============================================================================
+
+# power of the workload run at tt, a third below release 1.1's 116.7 mW
+[[goal]]
+figure = "power_mw"
+max    = 78
+
+# ============================================================================
 # Modes
 # ============================================================================
 
