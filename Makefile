@@ -212,6 +212,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.png
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(call signature,$(LAYOUT_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+                                  flow/pins_release_1_1.tsv \
                                   $(LAYOUT_INPUTS))
 	$(call run_layout,floorplan)
 
@@ -294,7 +295,7 @@ HANDOFF_ENV     := LAYOUT_DIR=$(abspath $(HANDOFF_LAYOUT)) HANDOFF_DIR=$(abspath
 HANDOFF_INPUTS  := $(call signature,$(HANDOFF_LAYOUT)/final.odb flow/handoff.tcl flow/settings.tcl flow/common.tcl \
                    $(MACRO_LIBS) $(MACRO_LEF_COPIES))
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
-HANDOFF_SCRIPTS := scripts/check_abstract.py scripts/check_floorplan.py scripts/check_handoff.tcl \
+HANDOFF_SCRIPTS := scripts/check_pins.py flow/pins_release_1_1.tsv scripts/check_abstract.py scripts/check_floorplan.py scripts/check_handoff.tcl \
                    scripts/check_liberty_corners.py scripts/check_gds.py
 HANDOFF_SECONDS ?= 900
 MACRO_GDS_ARGS  := $(foreach macro,$(MACROS),--macro $(BUILD)/kit/lef/$(macro).lef \
@@ -354,6 +355,7 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRIPTS)
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
 	python3 scripts/check_abstract.py $(HANDOFF_DIR)/dcf.lef $(HANDOFF_LAYOUT)/final.def || status=1; \
+	python3 scripts/check_pins.py $(PIN_TABLE) $(HANDOFF_DIR)/dcf.lef || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  for pair in $(HANDOFF_PAIRS); do \
 	    corner=$${pair%%:*}; rc=$${pair#*:}; \
@@ -436,6 +438,54 @@ check-handoff-cases: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRI
 	$(call expect_failure,unknown_port.sed,read on the netlist,$(call check_corner,shift,ss_100C_1v60,$(HANDOFF_DIR)/dcf_shift_ss_100C_1v60.lib,$(HANDOFF_DIR)/dcf_max.spef,$$cases/unknown_port/dcf_shift.sdc,$$cases/unknown_port.log),$$cases/unknown_port.txt); \
 	$(call expect_failure,sourced.sed,stands alone,$(call check_corner,shift,ss_100C_1v60,$(HANDOFF_DIR)/dcf_shift_ss_100C_1v60.lib,$(HANDOFF_DIR)/dcf_max.spef,$$cases/sourced/dcf_shift.sdc,$$cases/sourced.log),$$cases/sourced.txt); \
 	$(call expect_failure,sram_hollow.py,none without shapes,python3 scripts/check_gds.py $$cases/dcf.gds $(HANDOFF_LAYOUT)/final.def $(MACRO_GDS_ARGS),$$cases/sram_hollow.txt); \
+	exit $$status
+
+# ============================================================================
+# Pins of release 1.1
+# ============================================================================
+
+# Every pin of the block keeps the name, direction, layer and rectangles that
+# it has in the abstract of release 1.1, as listed in the generated table
+# from which the floorplan places them.
+PIN_TABLE      := flow/pins_release_1_1.tsv
+PIN_SCRIPTS    := scripts/check_pins.py scripts/pin_table.py $(PIN_TABLE)
+PIN_CASES_DIR  := $(BUILD)/checks/pin_cases
+PIN_CASE_VIEWS ?= $(HANDOFF_DIR)/dcf.lef $(LAYOUT_DIR)/5_place.def
+
+.PHONY: check-pins check-pins-placed check-pins-cases check-pins-placed-cases
+
+check-pins: $(HANDOFF_DIR)/dcf.lef $(PIN_SCRIPTS)
+	python3 scripts/check_pins.py $(PIN_TABLE) $(HANDOFF_DIR)/dcf.lef
+
+
+# the placed DEF, so that a moved pin is seen ahead of routing
+check-pins-placed: $(LAYOUT_DIR)/5_place.odb $(PIN_SCRIPTS)
+	python3 scripts/check_pins.py $(PIN_TABLE) $(LAYOUT_DIR)/5_place.def
+
+# the cases on the placed DEF alone, for CI, which builds no abstract
+check-pins-placed-cases:
+	$(MAKE) --no-print-directory check-pins-cases PIN_CASE_VIEWS=$(LAYOUT_DIR)/5_place.def
+
+# Each damaged copy of the abstract and of the DEF must fail on the pin that
+# was damaged. The DEF gives each pin shape as a box around the pin's
+# location, and the abstract as a rectangle of the block, so both are tried.
+check-pins-cases: $(PIN_SCRIPTS) $(wildcard tests/cases/pins/*.sed tests/cases/pins/*.py) \
+                  $(PIN_CASE_VIEWS:.def=.odb)
+	rm -rf $(PIN_CASES_DIR)
+	status=0; \
+	for view in $(PIN_CASE_VIEWS); do \
+	  file=$$(basename $$view); cases=$(PIN_CASES_DIR)/$${file##*.}; mkdir -p $$cases; \
+	  python3 tests/cases/pins/move_pin.py $$view $$cases/moved_$$file > /dev/null || status=1; \
+	  for name in rename_pin direction polygon; do \
+	    sed -f tests/cases/pins/$$name.sed $$view > $$cases/$${name}_$$file; \
+	    if cmp -s $$view $$cases/$${name}_$$file; then echo "FAIL  $$name.sed changed nothing in $$view"; status=1; fi; \
+	  done; \
+	  $(call expect_failure,move_pin.py on $$file,clk_core: 1 of 1 table shapes not in the view,python3 scripts/check_pins.py $(PIN_TABLE) $$cases/moved_$$file,$$cases/moved.txt); \
+	  $(call expect_failure,rename_pin.sed on $$file,missing from the view: (.* )?scan_en\b,python3 scripts/check_pins.py $(PIN_TABLE) $$cases/rename_pin_$$file,$$cases/rename_missing.txt); \
+	  $(call expect_failure,rename_pin.sed on $$file,not in the table: (.* )?scan_enable\b,python3 scripts/check_pins.py $(PIN_TABLE) $$cases/rename_pin_$$file,$$cases/rename_extra.txt); \
+	  $(call expect_failure,direction.sed on $$file,scan_out\[2\]: INPUT SIGNAL in the view,python3 scripts/check_pins.py $(PIN_TABLE) $$cases/direction_$$file,$$cases/direction.txt); \
+	  $(call expect_failure,polygon.sed on $$file,cannot read: .*scan_out\[3\],python3 scripts/check_pins.py $(PIN_TABLE) $$cases/polygon_$$file,$$cases/polygon.txt); \
+	done; \
 	exit $$status
 
 # ============================================================================
@@ -850,7 +900,8 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 CI_SIGNOFF := lock,design,bench,mutants
 CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
-              check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case
+              check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
+              check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case
 
 .PHONY: ci ci-signoff ci-flow
 

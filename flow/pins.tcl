@@ -1,76 +1,60 @@
 # ============================================================================
 # pins.tcl
-# Port placement by interface and edge
+# Port placement from the pins of release 1.1
 # ============================================================================
 
-# Sourced by floorplan.tcl after macros.tcl, whose macro edges bound the spans.
+# Sourced by floorplan.tcl after macros.tcl.
 
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# The pins are frozen at release 1.1. They were first placed by interface and
+# edge (specification, section 6.3) from the netlist of release 1.0, and the
+# pin placer's slots move with the netlist, so each signal pin is put back on
+# its layer and rectangle from the table written from that release's abstract.
+# The rectangles are drawn as they stand, since place_pin rounds a pin's
+# centre and length to the grid and moved 2 nm edges.
+# The supply pins are the grid's met5 straps.
+set pin_table [file join $project_root flow pins_release_1_1.tsv]
+set table [open $pin_table]
+set rows [split [read $table] "\n"]
+close $table
+
+set tech [[ord::get_db] getTech]
+set placed {}
+foreach row $rows {
+  if {$row eq "" || [string index $row 0] eq "#" || [string match "pin\t*" $row]} {
+    continue
   }
-  if {[llength $names] == 0} {
-    puts stderr "ERROR: no port matches $patterns"
+  lassign [split $row "\t"] name direction use layer x1 y1 x2 y2
+  if {$use ne "SIGNAL"} {
+    continue
+  }
+  if {[$block findBTerm $name] eq "NULL"} {
+    puts stderr "ERROR: $pin_table names $name, which is no port of the block"
     exit 1
   }
-  return $names
+  if {[lsearch -exact $placed $name] >= 0} {
+    puts stderr "ERROR: $pin_table gives $name more than one rectangle"
+    exit 1
+  }
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $bpin setPlacementStatus PLACED
+  lappend placed $name
 }
 
-proc span {edge low high} {
-  global dbu
-  return [format "%s:%.2f-%.2f" $edge [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+# every signal port placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[lsearch -exact $placed [$bterm getName]] < 0} {
+    puts stderr "ERROR: port [$bterm getName] is not in $pin_table"
+    exit 1
+  }
 }
-
-set corner [expr {round($pin_corner_keepout * $dbu)}]
-set die    [$block getDieArea]
-
-# ============================================================================
-# West, samples in
-# ============================================================================
-
-# Between the guard windows of the two branches, where the sample FIFOs sit.
-set middle [expr {($west_a_bottom + $west_b_top) / 2}]
-set_io_pin_constraint -group -order -pin_names [port_names {smp_a_*}] \
-  -region [span left $middle $west_a_bottom]
-set_io_pin_constraint -group -order -pin_names [port_names {smp_b_*}] \
-  -region [span left $west_b_top $middle]
-
-# ============================================================================
-# North, FFT out over the aligners and FFT in toward the cell path
-# ============================================================================
-
-set align_left  [[$align_a getBBox] xMin]
-set align_right [expr {max([[$align_a getBBox] xMax], [[$align_b getBBox] xMax])}]
-set_io_pin_constraint -pin_names [port_names {fft_out_*}] \
-  -region [span top $align_left $align_right]
-set_io_pin_constraint -pin_names [port_names {fft_in_*}] \
-  -region [span top [expr {$align_right + $channel}] [expr {[$die xMax] - $corner}]]
-
-# ============================================================================
-# East, demapper
-# ============================================================================
-
-set_io_pin_constraint -group -order -pin_names [port_names {dmp_*}] \
-  -region [span right $east_b_top $east_a_bottom]
-
-# ============================================================================
-# South, configuration, clocks, resets and test
-# ============================================================================
-
-set south_left  [expr {$west_right + $channel}]
-set south_right [expr {$east_left - $channel}]
-set south_third [expr {($south_right - $south_left) / 3}]
-set_io_pin_constraint -pin_names [port_names {cfg_in_* cfg_out_*}] \
-  -region [span bottom [expr {$south_left + $south_third}] [expr {$south_right - $south_third}]]
-set_io_pin_constraint -pin_names \
-  [port_names {clk_core clk_sample rst_core_n rst_sample_n scan_en test_mode scan_in* scan_out*}] \
-  -region [span bottom $south_left [expr {$south_left + $south_third}]]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_keepout
+puts "pins: [llength $placed] placed from $pin_table"

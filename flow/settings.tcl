@@ -72,7 +72,6 @@ set macro_top_offset  0.8
 
 set pin_layer_horizontal met3
 set pin_layer_vertical   met2
-set pin_corner_keepout   80.0
 
 # ============================================================================
 # Taps and power grid
