@@ -312,7 +312,13 @@ to the router. Each macro is turned so that its read port faces the logic.
 
 The ports stand on the edges of their interfaces: samples west, FFT output and
 input north, demapper east, and configuration, clocks, resets and test ports
-south.
+south. Signal pins are on met3 on the west and east edges and on met2 on the
+north and south edges. They were placed by interface and edge for release
+1.0 and are frozen since release 1.1. The floorplan places every signal pin
+on its layer and rectangle from ``flow/pins_release_1_1.tsv``, which
+``scripts/pin_table.py`` wrote from the abstract of release 1.1, and
+``scripts/check_pins.py`` holds the placed DEF and the hand-off abstract to
+the same table.
 
 6.4 Power grid
 --------------
