@@ -746,10 +746,11 @@ SCAN_REPORT    := $(LAYOUT_DIR)/reports/scan_chains.txt
 SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
-OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed check-reset-domains check-ideal
+OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed check-reset-domains check-ideal \
+                  check-macro-clocks
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases \
-        check-ideal check-ideal-case check-reset-domains check-reset-domains-cases
+        check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
 
@@ -793,7 +794,7 @@ own-checks:
 	exit $$status
 
 own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-hold-cases check-cell-list-cases \
-                 check-reset-domains-cases check-ideal-case
+                 check-reset-domains-cases check-ideal-case check-macro-clocks-case
 
 check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))))
@@ -883,6 +884,32 @@ check-ideal-case: model/ideal_checks.py model/cell_path.py $(foreach case,$(IDEA
 	    echo "PASS  the model of $$case.sed fails as it must: $$(grep -h '^FAIL' $$folder/case.txt | head -1)"; \
 	  fi; \
 	done; \
+	exit $$status
+
+# each SRAM clock pin through its own port gate, and that gate on the tree
+MACRO_CLOCK_ARGS := $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) --clock clk_core --clock clk_sample
+MACRO_CLOCK_DIR  := $(CHECKS_DIR)/macro_clocks
+
+check-macro-clocks: $(ROUTED_NETLIST) scripts/check_macro_clocks.py
+	python3 scripts/check_macro_clocks.py $(ROUTED_NETLIST) $(MACRO_CLOCK_ARGS)
+
+# $(call macro_clock_case,case,wrapper,reason)
+define macro_clock_case
+mkdir -p $(MACRO_CLOCK_DIR)/$(1); \
+if python3 tests/cases/macro_clocks/rewire.py $(1) $(2) $(ROUTED_NETLIST) $(MACRO_CLOCK_DIR)/$(1)/final.v; then \
+  $(call expect_failure,$(1) in $(2),$(3),python3 scripts/check_macro_clocks.py $(MACRO_CLOCK_DIR)/$(1)/final.v $(MACRO_CLOCK_ARGS),$(MACRO_CLOCK_DIR)/$(1)/check.txt); \
+else echo "FAIL  $(1) could not be applied to $(ROUTED_NETLIST)"; status=1; fi
+endef
+
+# Each rewired copy of the routed netlist must fail on the pin it changed:
+# a chain fed ahead of its gate, a read chain on the write gate, a gate
+# clocked by another gate, and a gate clock tied low.
+check-macro-clocks-case: $(ROUTED_NETLIST) scripts/check_macro_clocks.py tests/cases/macro_clocks/rewire.py
+	status=0; \
+	$(call macro_clock_case,bypass,u_pilot_a/u_store0,u_pilot_a/u_store0/u_macro/clk0: reaches the port clk_core); \
+	$(call macro_clock_case,other_gate,u_gi_b/u_window,u_gi_b/u_window/u_macro/clk1: driven by the gate .*u_write_gate); \
+	$(call macro_clock_case,gate_behind_gate,u_p1_b/u_delay_line,u_p1_b/u_delay_line/u_macro/clk1: .*not from the clock tree); \
+	$(call macro_clock_case,tied_clock,u_align_a/u_delay_line,u_align_a/u_delay_line/u_macro/clk1: .*tied to); \
 	exit $$status
 
 check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt

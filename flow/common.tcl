@@ -156,6 +156,60 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -group_path_count 10 -scene func_fast -digits 3 > $report_dir/${stage}_hold_fast.txt
   report_checks -path_delay min -group_path_count 10 -scene shift_slow -digits 3 > $report_dir/${stage}_hold_shift.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.txt
+  report_sram_clocks $report_dir/${stage}_sram_clocks.txt
   report_design_area
   report_hold_buffers
+}
+
+# Inputs of one SRAM port: the pins whose name ends in the port's digit
+proc sram_port_inputs {macro port} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+    set base [regsub {\[.*} [get_property $pin lib_pin_name] {}]
+    if {[string index $base end] eq $port && ![string match clk* $base]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Worst hold into each SRAM port at the fast corner and the worst read-data
+# path at the slow one, with both clock paths, so that each macro clock pin
+# can be compared with the registers that launch into it
+proc report_sram_clocks {file} {
+  global sram_clock_pin_names
+  set handle [open $file w]
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getName]
+    }
+  }
+  foreach macro [lsort $macros] {
+    foreach port {0 1} {
+      set ends [find_timing_paths -path_delay min -to [sram_port_inputs $macro $port] -scene func_fast]
+      foreach path_end $ends {
+        puts $handle [format "hold  ff %-34s port %d %8.3f ns from %s" $macro $port \
+          [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]]]
+      }
+    }
+    foreach clock_pin $sram_clock_pin_names {
+      puts $handle [format "slew     %-34s %-6s %8.3f ns" $macro $clock_pin \
+        [get_property [get_pins $macro/$clock_pin] slew_max_rise]]
+    }
+    set ends [find_timing_paths -path_delay max -from [get_pins $macro/clk1] -scene func_slow]
+    foreach path_end $ends {
+      puts $handle [format "setup ss %-34s read   %8.3f ns to %s" $macro \
+        [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  close $handle
+  foreach macro [lsort $macros] {
+    foreach port {0 1} {
+      report_checks -path_delay min -to [sram_port_inputs $macro $port] -scene func_fast \
+        -format full_clock_expanded -digits 3 >> $file
+    }
+    report_checks -path_delay max -from [get_pins $macro/clk1] -scene func_slow \
+      -format full_clock_expanded -digits 3 >> $file
+  }
 }

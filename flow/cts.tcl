@@ -12,45 +12,11 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max \
 set block [ord::get_db_block]
 
 # ============================================================================
-# SRAM clock pins
-# ============================================================================
-
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the registers that drive their address and data. Their clock
-# pins are taken off the clock net here and joined to the register tree once
-# it is built.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin $sram_clock_pin_names {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      puts stderr "ERROR: [$inst getName]/$pin has no clock net"
-      exit 1
-    }
-    lappend sram_clock_pins [list $iterm $net]
-    $iterm disconnect
-  }
-}
-puts "sram clock pins: [llength $sram_clock_pins] taken off their nets"
-
-# ============================================================================
-# Clock trees
-# ============================================================================
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-
-# ============================================================================
-# SRAM clock pins on the register tree
+# Clock network queries
 # ============================================================================
 
 proc is_clock_buffer {inst} {
-  return [regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]
+  return [regexp {__clkbuf_} [[$inst getMaster] getName]]
 }
 
 proc pin_net {inst direction} {
@@ -71,8 +37,24 @@ proc net_driver_inst {net} {
   return ""
 }
 
+proc net_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[$inst findITerm $::sram_gate_output_pin] ne "NULL"}]
+}
+
 # Leaf nets of the tree that starts at a net: nets driven by a tree buffer
-# that reach a register clock pin directly. Gated branches are not entered.
+# that reach a register clock pin directly. Gated branches are not entered,
+# and a net that feeds clock gates alone is no leaf, because the tree clocks
+# gates ahead of the registers behind them.
 proc tree_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -95,7 +77,7 @@ proc tree_leaf_nets {root} {
         if {$output ne ""} {
           lappend pending $output
         }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
         set drives_register 1
       }
     }
@@ -107,7 +89,7 @@ proc tree_leaf_nets {root} {
 }
 
 # Net some levels up the tree from a leaf net, and the location of its driver,
-# or an empty list where the tree ends sooner.
+# or an empty list where the tree ends sooner or turns through an inverter.
 proc tree_ancestor {leaf levels} {
   set net $leaf
   for {set level 0} {$level < $levels} {incr level} {
@@ -124,18 +106,77 @@ proc tree_ancestor {leaf levels} {
   return [list $net [$driver getLocation]]
 }
 
-# Each SRAM clock pin gets a chain of clock buffers from a net of the register
-# tree near it. The chain replaces as many levels of the tree as it has
-# buffers, so the pin sees about the latency of the nearest leaf, and its
-# buffers stand at most $sram_clock_spacing um apart, so that no tree net
-# drives the wire across the channel. The chain starts at the lowest level
-# from which that spacing is met.
+# ============================================================================
+# SRAM clock gates
+# ============================================================================
+
+# Each macro clock pin is driven by a clock gate of its own. Left on the clock
+# net, a gate would be clocked at the leaf latency and its macro pin a gate
+# and a long wire later than the registers that drive the macro's address,
+# data and select. The gates are taken off the clock net here and joined to
+# the register tree once it is built.
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $sram_clock_pin_names {
+    set macro_pin [$inst findITerm $pin]
+    set gated_net [$macro_pin getNet]
+    if {$gated_net eq "NULL"} {
+      puts stderr "ERROR: [$inst getName]/$pin has no clock net"
+      exit 1
+    }
+    set gate [net_driver_inst $gated_net]
+    if {$gate eq "" || [$gate findITerm $sram_gate_output_pin] eq "NULL"
+        || [[$gate findITerm $sram_gate_output_pin] getNet] ne $gated_net} {
+      puts stderr "ERROR: [$inst getName]/$pin is not driven by a clock gate"
+      exit 1
+    }
+    if {[net_load_count $gated_net] != 1} {
+      puts stderr "ERROR: the gate [$gate getName] drives more than [$inst getName]/$pin"
+      exit 1
+    }
+    set gate_clock [$gate findITerm $sram_gate_clock_pin]
+    set root [$gate_clock getNet]
+    if {$root eq "NULL"} {
+      puts stderr "ERROR: the gate [$gate getName] has no clock net"
+      exit 1
+    }
+    lappend sram_gates [list $gate $macro_pin $root]
+    $gate_clock disconnect
+  }
+}
+puts "sram clock gates: [llength $sram_gates] taken off their clock nets"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# ============================================================================
+# SRAM clock gates on the register tree
+# ============================================================================
+
+# Each gate is clocked from a net of the register tree above the leaf nearest
+# its macro pin, and placed at that net's driver. The gate drives only a clock
+# buffer beside it, which keeps its output edge sharp, and further buffers take
+# the clock across to the macro pin, so the whole chain stops with the macro
+# clock. The gate and its buffers replace as many tree levels as they have
+# cells, so the macro pin sees about the latency of the nearest leaf, and no
+# buffer drives more than $sram_clock_spacing um of wire. The chain starts at
+# the lowest level from which that spacing is met. Where no level within
+# $sram_clock_levels meets it, the chain gets the buffers that the spacing
+# needs, and its macro pin comes later than the leaf.
 set dbu [$block getDefUnits]
 set spacing [expr {$sram_clock_spacing * $dbu}]
 set leaves_of [dict create]
 set sram_buffer_count 0
-foreach entry $sram_clock_pins {
-  lassign $entry iterm root
+foreach entry $sram_gates {
+  lassign $entry gate macro_pin root
   if {![dict exists $leaves_of [$root getName]]} {
     dict set leaves_of [$root getName] [tree_leaf_nets $root]
   }
@@ -144,7 +185,7 @@ foreach entry $sram_clock_pins {
     puts stderr "ERROR: the tree of [$root getName] has no leaf net"
     exit 1
   }
-  lassign [$iterm getAvgXY] found x y
+  lassign [$macro_pin getAvgXY] found x y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -157,7 +198,7 @@ foreach entry $sram_clock_pins {
   }
 
   set source {}
-  for {set levels 1} {$levels <= $sram_clock_levels} {incr levels} {
+  for {set levels 2} {$levels <= $sram_clock_levels} {incr levels} {
     set ancestor [tree_ancestor $best $levels]
     if {$ancestor eq ""} {
       break
@@ -166,23 +207,26 @@ foreach entry $sram_clock_pins {
     lassign $location start_x start_y
     set length [expr {abs($start_x - $x) + abs($start_y - $y)}]
     set source [list $net $start_x $start_y $levels]
-    if {$length <= $levels * $spacing} {
+    if {$length <= ($levels - 1) * $spacing} {
       break
     }
   }
   if {$source eq ""} {
-    puts stderr "ERROR: no tree net above [$best getName] for [[$iterm getInst] getName]"
+    puts stderr "ERROR: no tree net above [$best getName] for [[$macro_pin getInst] getName]"
     exit 1
   }
   lassign $source net start_x start_y levels
-  $iterm connect $net
+  set length [expr {abs($start_x - $x) + abs($start_y - $y)}]
+  set buffers [expr {max($levels - 1, int(ceil(double($length) / $spacing)))}]
+  [$gate findITerm $sram_gate_clock_pin] connect $net
+  place_inst -name [$gate getName] -location [list [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}]]
 
-  # buffers from the pin back toward the source, each driving the one before
-  set pin  [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  # buffers from the macro pin back toward the gate, each driving the one before
+  set pin  [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
   set name [string map {/ _} $pin]
   set load [get_pins $pin]
-  for {set step $levels} {$step >= 1} {incr step -1} {
-    set share [expr {double($step) / $levels}]
+  for {set step $buffers} {$step >= 1} {incr step -1} {
+    set share [expr {double($step - 1) / $buffers}]
     set location [list [expr {($start_x + ($x - $start_x) * $share) / $dbu}] \
                        [expr {($start_y + ($y - $start_y) * $share) / $dbu}]]
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load -location $location \
@@ -190,11 +234,11 @@ foreach entry $sram_clock_pins {
     set load [get_pins [get_full_name $buffer]/A]
     incr sram_buffer_count
   }
-  puts [format "sram clock %s: %d buffers from %s, %.1f um" $pin $levels [$net getName] \
-    [expr {double(abs($start_x - $x) + abs($start_y - $y)) / $dbu}]]
+  puts [format "sram clock %s: gate %s and %d buffers from %s, %d levels up, %.1f um" $pin [$gate getName] \
+    $buffers [$net getName] $levels [expr {double($length) / $dbu}]]
 }
 detailed_placement
-puts "sram clock pins: $sram_buffer_count buffers on the register tree"
+puts "sram clock gates: $sram_buffer_count buffers between the gates and the macro pins"
 
 # ============================================================================
 # Port budgets on the built tree

@@ -130,9 +130,13 @@ set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size     24
 set clock_cluster_diameter 150
 set sram_clock_pin_names   {clk0 clk1}
-set sram_clock_buffer      sky130_fd_sc_hd__clkbuf_8
+set sram_gate_clock_pin    CLK
+set sram_gate_output_pin   GCLK
+# Each SRAM chain buffer drives up to the spacing of wire, over which
+# clkbuf_8 left some macro clock pins at twice the slew of the registers.
+set sram_clock_buffer      sky130_fd_sc_hd__clkbuf_16
 set sram_clock_spacing     300
-set sram_clock_levels      6
+set sram_clock_levels      8
 set cts_setup_margin       0.05
 set cts_hold_margin        0.1
 # hold buffers are capped at the specification's share of the cell area
