@@ -183,7 +183,7 @@ for reads. The wrapper ports are listed in the following table.
 ============ ===== ===========================================================
 Port         Dir.  Function
 ============ ===== ===========================================================
-clk          in    core clock, to both macro clock pins
+clk          in    core clock, to the port clock gates and the wrapper's registers
 test_mode    in    holds both selects inactive
 wr_en        in    write enable
 wr_addr      in    write address
@@ -200,6 +200,21 @@ following falling edge. The wrapper captures it in a register at edge E+1, so
 capture. The capture register loads only after a read. A write and a read of
 one address at the same edge give undefined read data. No unit issues both,
 and each unit that could asserts against it.
+
+Each macro port is clocked through a clock gate of its own (``u_write_gate``,
+``u_read_gate``). A gate is enabled by its port's select (``wr_en &
+~test_mode`` or ``rd_en & ~test_mode``) or by the issued register that holds
+that select for one cycle (``write_issued``, ``read_issued``), so a port sees
+the edge of every cycle in which it is selected and the edge of the cycle
+after. The trailing edge is needed because the macro registers its select on
+each rising edge and drives the word line while the clock is low with that
+register set. With the clock stopped after a selected edge, the last row
+would stay open, and a later write through the other port to a cell of that
+row would meet bit lines held by it. The unselected edge clears the register,
+so the macro sees the same edges around every access as with a free clock.
+In scan shift the gates are open through ``scan_en`` and both selects are
+held inactive. The read-issued register and the capture gate stay on the
+wrapper's clock. Section 9.2 gives the timing of the gates.
 
 4.3 Clock gates
 ---------------
