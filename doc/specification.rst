@@ -221,7 +221,57 @@ wrapper's clock. Section 9.2 gives the timing of the gates.
 
 Every register group that loads only with a sample or cell strobe is clocked
 through ``dcf_clock_gate`` (enable, ``scan_en``), which holds a kit
-integrated clock gate with a test enable.
+integrated clock gate with a test enable. Every gate is open in scan shift.
+
+A register on the free-running core clock draws most of its power at its
+clock pin, whether it loads or not. From release 2.0 on, a group that changes
+only in known cycles therefore has a gate of its own, whose enable is high in
+every cycle in which a register of the group can take a new value. Each
+enable is the group's load condition, or a wider condition under which the
+registers keep their values, so every register holds the same value in every
+cycle in which it is read as on the free-running clock. The groups gated in
+release 2.0 are listed in the following table.
+
+================= =================== =================================== ==========================================
+Unit              Gate                Enable                              Registers
+================= =================== =================================== ==========================================
+dcf_cfo_cordic    u_estimate_gate     estimate running, a P1 or guard     estimate sequence, correction, target,
+                                      vector waiting, or a step armed     ``apply_last``, ``armed``, ``phase_step``
+dcf_p1_detect     u_hold_gate         ``stage[12]`` or ``declare``        ``hold_valid``, ``hold_age``,
+                                                                          ``hold_metric``
+dcf_p1_detect     u_peak_gate         ``stage[13]``                       peak and blank registers
+dcf_p1_detect     u_vector_gate       vector sequence busy or ``declare`` vector sequence, ``p1_index``,
+                                                                          ``p1_corr_*``
+dcf_gi_corr       u_decide_gate       ``decide_step`` not 0               metric, best metric and slot, advance
+dcf_nco_derot     u_output_gate       ``valid[18]``                       ``drot_re``, ``drot_im``, ``drot_n``
+dcf_cell_seq      u_port_gate         ``fft_in_valid`` and ready          FFT input carrier and cell registers
+dcf_cell_seq      u_tag_gate          ``tag_push`` or pop                 tag FIFO entries, pointers, count,
+                                                                          ``tag_overflow``
+dcf_cell_seq      u_symbol_gate       symbol start                        configuration copy, ``triple``,
+                                                                          ``origin``
+dcf_cell_seq      u_stage1_gate       ``keep``                            carrier position, ``fill`` and stage 1
+dcf_cell_seq      u_step_gate         ``ctrl_valid`` and ``ctrl_start``   ``step``
+dcf_cell_seq      u_write_ramp_gate   symbol start, or a kept grid step   ``write_ramp``
+dcf_cell_seq      u_fetch_ramp_gate   a start or fetch at stage 2 or 3    ``fetch_ramp``
+dcf_cell_seq      u_head_scan_gate    ``scan_restart`` or ``scan_issue``  ``scan_phase``, ``turn_slot``,
+                                                                          ``turn_down``
+dcf_fft_out       u_index_gate        ``accept`` or ``retime``            ``first_b``, ``first_index``,
+                                                                          ``timing_index_*``
+dcf_fft_out       u_count_gate        ``frame_load`` or ``take``          ``pair_count``, ``symbol_index``
+dcf_fft_out       u_skid_gate         ``take_second``                     skid entry of the FFT output port
+================= =================== =================================== ==========================================
+
+The FFT input registers of the cell sequencer load only on a handshake,
+because they are read only in the following cycle, with ``accepted`` high.
+``step`` loads in the cycle after a kept carrier 0, once ``triple``,
+``origin`` and the configuration copy hold their new values, and it holds no
+defined value before the first symbol, when it is not read. The skid entry
+of the FFT output port is gated by the arriving pair alone, and
+``fft_out_ready`` stays in its load select, so the ready path is still one
+gate deep to the register inputs. The configuration unit was left on the
+free-running clock (0.75 mW), and so were the port output registers that
+reload while their valid is low, since gating them would change the port
+values in those cycles.
 
 4.4 Unit interfaces
 -------------------

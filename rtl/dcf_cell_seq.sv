@@ -170,7 +170,18 @@ module dcf_cell_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The cell is read only in the cycle after its handshake, when accepted is
+  // high, so the data registers load on the handshake alone.
+  logic port_clock;
+
+  dcf_clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (fft_in_valid & ready_q),
+    .scan_en (scan_en),
+    .gclk    (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
     in_carrier <= fft_in_carrier;
     in_a_re    <= fft_in_a_re;
     in_a_im    <= fft_in_a_im;
@@ -208,7 +219,16 @@ module dcf_cell_seq
   assign have_tag   = (count != 3'd0);
   assign push_taken = tag_push & ((count != 3'd4) | pop);
 
-  always_ff @(posedge clk) begin
+  logic tag_clock;
+
+  dcf_clock_gate u_tag_gate (
+    .clk     (clk),
+    .enable  (tag_push | pop),
+    .scan_en (scan_en),
+    .gclk    (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
     if (push_taken) begin
       entries[write_pointer].frame_start <= tag.frame_start;
       entries[write_pointer].kind        <= tag.kind;
@@ -220,7 +240,7 @@ module dcf_cell_seq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tag_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
@@ -265,7 +285,16 @@ module dcf_cell_seq
   assign size_now    = load ? frame_cfg.fft_size : cfg_fft_size;
   assign pilot_now   = load ? frame_cfg.pilot : cfg_pilot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic symbol_clock;
+
+  dcf_clock_gate u_symbol_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock or negedge rst_n) begin
     if (!rst_n) begin
       cfg_loaded     <= 1'b0;
       cfg_generation <= 1'b0;
@@ -411,35 +440,45 @@ module dcf_cell_seq
   assign grid_next  = cur_grid + {10'd0, grid_step};
   assign shift_next = grid_step & (grid_next > 11'(CENTER)) & (grid_next <= shift_limit);
 
+  // the carrier position and the stage 1 registers load with each kept cell
+  logic stage1_clock;
+
+  dcf_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (keep),
+    .scan_en (scan_en),
+    .gclk    (stage1_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_active <= 1'b0;
-      fill       <= 11'd0;
-    end else begin
-      if (accepted) begin
-        sym_active <= keep & ~at_kmax;
-      end
-      if (keep) begin
-        fill <= fill_next;
-      end
+    end else if (accepted) begin
+      sym_active <= keep & ~at_kmax;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      sym_p2         <= cur_p2;
-      sym_hold       <= cur_hold;
-      sym_index      <= cur_index;
-      sym_pn         <= cur_pn;
-      expect_carrier <= in_carrier + 13'd1;
-      third          <= (cur_third == 2'd2) ? 2'd0 : cur_third + 2'd1;
-      phase          <= grid_step ? 5'd0 : phase_sum[4:0];
-      grid           <= grid_next;
-      first          <= cur_first + {10'd0, shift_next};
-      slot           <= cur_slot + {2'd0, grid_step & ~shift_next};
-      shift_due      <= shift_next;
-      prbs           <= {cur_prbs[0] ^ cur_prbs[2], cur_prbs[10:1]};
+  always_ff @(posedge stage1_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= 11'd0;
+    end else begin
+      fill <= fill_next;
     end
+  end
+
+  always_ff @(posedge stage1_clock) begin
+    sym_p2         <= cur_p2;
+    sym_hold       <= cur_hold;
+    sym_index      <= cur_index;
+    sym_pn         <= cur_pn;
+    expect_carrier <= in_carrier + 13'd1;
+    third          <= (cur_third == 2'd2) ? 2'd0 : cur_third + 2'd1;
+    phase          <= grid_step ? 5'd0 : phase_sum[4:0];
+    grid           <= grid_next;
+    first          <= cur_first + {10'd0, shift_next};
+    slot           <= cur_slot + {2'd0, grid_step & ~shift_next};
+    shift_due      <= shift_next;
+    prbs           <= {cur_prbs[0] ^ cur_prbs[2], cur_prbs[10:1]};
   end
 
   // ==========================================================================
@@ -467,12 +506,24 @@ module dcf_cell_seq
   assign move[0]    = head.move_a;
   assign move[1]    = head.move_b;
 
+  // Triple, origin and the configuration change only with a kept carrier 0,
+  // which is followed by ctrl_valid and ctrl_start a cycle later, so step
+  // loads then. Before the first symbol step is not read.
+  logic step_clock;
+
+  dcf_clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (ctrl_valid & ctrl_start),
+    .scan_en (scan_en),
+    .gclk    (step_clock)
+  );
+
   for (genvar branch = 0; branch < 2; branch++) begin : g_move
-    always_ff @(posedge clk) begin
+    always_ff @(posedge step_clock) begin
       step[branch] <= triple[branch] << ramp_shift;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge symbol_clock or negedge rst_n) begin
       if (!rst_n) begin
         triple[branch] <= 13'd0;
         origin[branch] <= ANGLE_ROUND;
@@ -534,18 +585,10 @@ module dcf_cell_seq
   // Stage 1 registers
   // ==========================================================================
 
-  logic        stage1_clock;
   logic [7:0]  position_s1;
   logic [12:0] carrier_s1;
   logic [8:0]  write_angle_a_s1;
   logic [8:0]  write_angle_b_s1;
-
-  dcf_clock_gate u_stage1_gate (
-    .clk     (clk),
-    .enable  (keep),
-    .scan_en (scan_en),
-    .gclk    (stage1_clock)
-  );
 
   always_ff @(posedge stage1_clock) begin
     ctrl_negate      <= negate;
@@ -688,20 +731,40 @@ module dcf_cell_seq
   // cycle 3, once step holds the new symbol's value, which is early enough
   // because the first prefetch angle is taken in cycle 4 and the next
   // carrier is 8 cycles away.
+  logic write_ramp_clock;
+  logic fetch_ramp_clock;
+
+  dcf_clock_gate u_write_ramp_gate (
+    .clk     (clk),
+    .enable  ((ctrl_valid & ctrl_start) | (keep & grid_step)),
+    .scan_en (scan_en),
+    .gclk    (write_ramp_clock)
+  );
+
+  dcf_clock_gate u_fetch_ramp_gate (
+    .clk     (clk),
+    .enable  ((valid_s2 & start_s2) | (valid_s3 & fetch_s3)),
+    .scan_en (scan_en),
+    .gclk    (fetch_ramp_clock)
+  );
+
   for (genvar branch = 0; branch < 2; branch++) begin : g_ramp
     logic [12:0] taps_step;
 
     assign taps_step = 13'(step[branch] * FI_TAPS);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_ramp_clock) begin
       if (ctrl_valid & ctrl_start) begin
         write_ramp[branch] <= origin[branch];
-      end else if (keep & grid_step) begin
+      end else begin
         write_ramp[branch] <= write_ramp[branch] + step[branch];
       end
+    end
+
+    always_ff @(posedge fetch_ramp_clock) begin
       if (valid_s2 & start_s2) begin
         fetch_ramp[branch] <= origin[branch] + taps_step;
-      end else if (valid_s3 & fetch_s3) begin
+      end else begin
         fetch_ramp[branch] <= fetch_ramp[branch] + step[branch];
       end
     end
@@ -744,7 +807,16 @@ module dcf_cell_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic head_scan_clock;
+
+  dcf_clock_gate u_head_scan_gate (
+    .clk     (clk),
+    .enable  (scan_restart | scan_issue),
+    .scan_en (scan_en),
+    .gclk    (head_scan_clock)
+  );
+
+  always_ff @(posedge head_scan_clock) begin
     if (scan_restart) begin
       scan_phase <= FIRST_HEAD + head_step;
     end else if (scan_issue & scan_down) begin

@@ -120,6 +120,7 @@ module dcf_cfo_cordic (
   endfunction
 
   estimate_state_t         state;
+  logic                    armed;
   logic [4:0]              step;
   logic                    event_is_p1;
   logic [15:0]             event_index;
@@ -137,6 +138,15 @@ module dcf_cfo_cordic (
   logic [15:0]             load_re;
   logic [15:0]             load_im;
 
+  // Every register below changes only while an estimate runs or a step waits
+  // for its sample, so the whole sequence is clocked through one gate.
+  logic busy;
+  logic estimate_clock;
+
+  assign busy = (state != ESTIMATE_IDLE) | p1_waiting | gi_waiting | armed;
+
+  dcf_clock_gate u_estimate_gate (.clk(clk), .enable(busy), .scan_en(scan_en), .gclk(estimate_clock));
+
   assign start_p1 = (state == ESTIMATE_IDLE) & p1_waiting;
   assign start_gi = (state == ESTIMATE_IDLE) & ~p1_waiting & gi_waiting;
   assign load_re  = start_p1 ? p1_vector_re : gi_vector_re;
@@ -147,7 +157,7 @@ module dcf_cfo_cordic (
   // guard angle from -2^15 to 2^15 - 1
   assign angle_small = (angle[ANGLE_BITS-1:15] == '0) | (angle[ANGLE_BITS-1:15] == '1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clock or negedge rst_n) begin
     if (!rst_n) begin
       state       <= ESTIMATE_IDLE;
       step        <= '0;
@@ -225,7 +235,6 @@ module dcf_cfo_cordic (
   // noise of the sign-bit correlation is not passed on in full near lock.
   logic [23:0]             target;
   logic [15:0]             apply_last;
-  logic                    armed;
   logic signed [ANGLE_BITS:0] angle_wide;
   logic signed [ANGLE_BITS:0] rounded_p1;
   logic signed [ANGLE_BITS:0] rounded_gi;
@@ -240,7 +249,7 @@ module dcf_cfo_cordic (
   assign apply_distance = smp_n - apply_last;
   assign apply_now      = armed & smp_valid & ~apply_distance[15];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clock or negedge rst_n) begin
     if (!rst_n) begin
       correction <= '0;
       target     <= '0;

@@ -180,13 +180,42 @@ module dcf_fft_out (
   // Control
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the P1 indices change only at an accepted P1 and at a retime
+  logic index_clock;
+
+  dcf_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (accept | retime),
+    .scan_en (scan_en),
+    .gclk    (index_clock)
+  );
+
+  always_ff @(posedge index_clock or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
       first_b        <= 1'b0;
       first_index    <= 16'd0;
       timing_index_a <= 16'd0;
       timing_index_b <= 16'd0;
+    end else if (accept) begin
+      first_b        <= ~p1_found_a;
+      first_index    <= p1_found_a ? p1_index_a : p1_index_b;
+      timing_index_a <= p1_found_a ? p1_index_a : p1_index_b;
+      timing_index_b <= p1_found_a ? p1_index_a : p1_index_b;
+      if (p1_found_a && p1_found_b && pair_in_span) begin
+        timing_index_b <= p1_index_b;
+      end
+    end else if (retime) begin
+      if (first_b) begin
+        timing_index_a <= other_index;
+      end else begin
+        timing_index_b <= other_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
       launch         <= 1'b0;
       frame_load     <= 1'b0;
       timing_start_a <= 1'b0;
@@ -226,14 +255,9 @@ module dcf_fft_out (
       case (state)
         IDLE: begin
           if (accept) begin
-            first_b        <= ~p1_found_a;
-            first_index    <= p1_found_a ? p1_index_a : p1_index_b;
-            timing_index_a <= p1_found_a ? p1_index_a : p1_index_b;
-            timing_index_b <= p1_found_a ? p1_index_a : p1_index_b;
-            state          <= WAIT;
+            state <= WAIT;
             if (p1_found_a && p1_found_b && pair_in_span) begin
-              timing_index_b <= p1_index_b;
-              state          <= RUN;
+              state <= RUN;
             end
           end
         end
@@ -241,11 +265,6 @@ module dcf_fft_out (
           if (abort) begin
             state <= IDLE;
           end else if (retime) begin
-            if (first_b) begin
-              timing_index_a <= other_index;
-            end else begin
-              timing_index_b <= other_index;
-            end
             state <= RUN;
           end else if (timeout) begin
             state <= RUN;
@@ -276,7 +295,16 @@ module dcf_fft_out (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clock;
+
+  dcf_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (frame_load | take),
+    .scan_en (scan_en),
+    .gclk    (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       pair_count   <= 13'd0;
       symbol_index <= 13'd0;
@@ -421,9 +449,6 @@ module dcf_fft_out (
       fft_out_b_re   <= 12'd0;
       fft_out_b_im   <= 12'd0;
       skid_valid     <= 1'b0;
-      skid_symbol    <= 1'b0;
-      skid_last      <= 1'b0;
-      skid_data      <= 48'd0;
     end else if (load_port) begin
       if (skid_valid) begin
         fft_out_valid  <= 1'b1;
@@ -438,7 +463,27 @@ module dcf_fft_out (
         {fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im} <= arriving;
       end
     end else if (take_second) begin
-      skid_valid  <= 1'b1;
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // The skid entry loads only with an arriving pair. The ready input stays
+  // out of the gate enable to keep the port path short.
+  logic skid_clock;
+
+  dcf_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (take_second),
+    .scan_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_symbol <= 1'b0;
+      skid_last   <= 1'b0;
+      skid_data   <= 48'd0;
+    end else if (!load_port) begin
       skid_symbol <= symbol_second;
       skid_last   <= last_second;
       skid_data   <= arriving;

@@ -367,9 +367,19 @@ module dcf_gi_corr (
     endcase
   end
 
+  // metric, best and advance registers change only in the decision steps
+  logic decide_clock;
+
+  dcf_clock_gate u_decide_gate (
+    .clk     (clk),
+    .enable  (decide_step != 4'd0),
+    .scan_en (scan_en),
+    .gclk    (decide_clock)
+  );
+
   // One's-complement magnitudes of 13-bit sums stay below 4096, so the
   // metric fits 13 bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decide_clock) begin
     if (decide_step >= 4'd1 && decide_step <= 4'd5) begin
       metric      <= {1'b0, search_re[SUM_BITS-2:0] ^ {(SUM_BITS - 1){search_re[SUM_BITS-1]}}}
                    + {1'b0, search_im[SUM_BITS-2:0] ^ {(SUM_BITS - 1){search_im[SUM_BITS-1]}}};
@@ -377,7 +387,7 @@ module dcf_gi_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decide_clock or negedge rst_n) begin
     if (!rst_n) begin
       best_metric <= '0;
       best_slot   <= 3'd2;
@@ -387,7 +397,7 @@ module dcf_gi_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decide_clock) begin
     if (decide_step == 4'd7) begin
       if (best_slot > 3'd2) begin
         advance <= fft_length + 14'(guard_length) + 14'd1;

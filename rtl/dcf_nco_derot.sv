@@ -223,19 +223,27 @@ module dcf_nco_derot (
     return rounded[11:0];
   endfunction
 
+  logic output_clock;
+
+  dcf_clock_gate u_output_gate (.clk(clk), .enable(valid[LAST_STAGE]), .scan_en(scan_en), .gclk(output_clock));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drot_valid <= 1'b0;
-      drot_re    <= '0;
-      drot_im    <= '0;
-      drot_n     <= '0;
     end else begin
       drot_valid <= valid[LAST_STAGE];
-      if (valid[LAST_STAGE]) begin
-        drot_re <= round_saturate(stage_x[ITERATIONS]);
-        drot_im <= round_saturate(stage_y[ITERATIONS]);
-        drot_n  <= index_last;
-      end
+    end
+  end
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      drot_re <= '0;
+      drot_im <= '0;
+      drot_n  <= '0;
+    end else begin
+      drot_re <= round_saturate(stage_x[ITERATIONS]);
+      drot_im <= round_saturate(stage_y[ITERATIONS]);
+      drot_n  <= index_last;
     end
   end
 

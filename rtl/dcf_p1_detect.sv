@@ -596,8 +596,15 @@ module dcf_p1_detect (
   assign peak_take  = decide_ba & pass & hold_valid & (~peak_valid | (metric > peak_metric));
   assign declare    = decide_ba & ~peak_take & peak_valid & (peak_wait == CONFIRM_LAST);
 
+  // hold, peak and blank registers change only at their decision stages
+  logic hold_clock;
+  logic peak_clock;
+
+  dcf_clock_gate u_hold_gate (.clk(clk), .enable(stage[12] | declare), .scan_en(scan_en), .gclk(hold_clock));
+  dcf_clock_gate u_peak_gate (.clk(clk), .enable(stage[13]), .scan_en(scan_en), .gclk(peak_clock));
+
   // hold of the C-A plateau
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge hold_clock or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid  <= 1'b0;
       hold_age    <= '0;
@@ -617,7 +624,7 @@ module dcf_p1_detect (
   end
 
   // peak candidate
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clock or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid  <= 1'b0;
       peak_wait   <= '0;
@@ -636,7 +643,7 @@ module dcf_p1_detect (
   end
 
   // blanking of the samples that follow a detection
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clock or negedge rst_n) begin
     if (!rst_n) begin
       blank <= '0;
     end else if (declare) begin
@@ -693,7 +700,12 @@ module dcf_p1_detect (
     term_next_im = (hold_im[10] ? from_re : 12'sd0) + (hold_re[10] ? from_im : 12'sd0);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the sequence and the vector outputs change only from a declare on
+  logic vector_clock;
+
+  dcf_clock_gate u_vector_gate (.clk(clk), .enable(vector_busy | declare), .scan_en(scan_en), .gclk(vector_clock));
+
+  always_ff @(posedge vector_clock or negedge rst_n) begin
     if (!rst_n) begin
       vector_state   <= VECTOR_IDLE;
       bit_count      <= '0;
@@ -796,12 +808,18 @@ module dcf_p1_detect (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p1_found   <= 1'b0;
+      p1_found <= 1'b0;
+    end else begin
+      p1_found <= (vector_state == VECTOR_DONE);
+    end
+  end
+
+  always_ff @(posedge vector_clock or negedge rst_n) begin
+    if (!rst_n) begin
       p1_index   <= '0;
       p1_corr_re <= '0;
       p1_corr_im <= '0;
     end else begin
-      p1_found <= (vector_state == VECTOR_DONE);
       if (declare) begin
         p1_index <= peak_index + 16'd1;
       end
