@@ -654,6 +654,16 @@ check-cfg-unit-case: rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv tests/cases/cfg_unit/r
 	fi
 	grep -m1 -E 'BENCH FAIL|differ' $(CFG_UNIT_DIR)/reads_to_8/bench.log
 
+SRAM_UNIT_DIR := $(BUILD)/sram_unit
+
+.PHONY: check-sram-unit
+
+# Both wrappers at five seeds and access densities, and every fault patch of
+# a wrapper in tests/cases/faults, which must fail
+check-sram-unit: $(BUILD)/models/kit_models.sv rtl/dcf_sram_512x32.sv rtl/dcf_sram_1024x8.sv rtl/dcf_clock_gate.sv \
+                 tb/unit/dcf_sram_tb.sv tb/unit/run_sram.sh $(wildcard tests/cases/faults/*.patch)
+	KIT_MODELS=$(BUILD)/models/kit_models.sv THREADS=$(THREADS) tb/unit/run_sram.sh $(SRAM_UNIT_DIR)
+
 FRONT_END_DIR  := $(BUILD)/front_end_unit
 FRONT_END_RUNS := stream_case1 stream_case2 stream_case3 stream_case4 core_reset sample_reset overflow
 
@@ -928,7 +938,7 @@ CI_SIGNOFF := lock,design,bench,mutants
 CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
               check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
-              check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case
+              check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case check-sram-unit
 
 .PHONY: ci ci-signoff ci-flow
 

@@ -82,4 +82,18 @@ module dcf_sram_512x32 (
     rd_data <= macro_dout1;
   end
 
+  // macro clock edges
+  // Sampled at the falling edge, where a gated clock is still high if the
+  // rising edge of the cycle passed its gate, and an issued register holds the
+  // select of that edge. Sampled at the rising edge, the gated clock would race
+  // its gate. The checks are implications so that the unknown values before
+  // reset pass in four states. The third check of each port finds a gate held
+  // open, which costs only power and shows at no output.
+  assert property (@(negedge clk) disable iff (scan_en) write_issued |-> write_clock);
+  assert property (@(negedge clk) disable iff (scan_en) write_issued |=> write_clock);
+  assert property (@(negedge clk) disable iff (scan_en) !write_issued |=> write_issued || !write_clock);
+  assert property (@(negedge clk) disable iff (scan_en) read_issued |-> read_clock);
+  assert property (@(negedge clk) disable iff (scan_en) read_issued |=> read_clock);
+  assert property (@(negedge clk) disable iff (scan_en) !read_issued |=> read_issued || !read_clock);
+
 endmodule

@@ -104,3 +104,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout; the RTL ties scan_out low"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# a macro port gate enabled by the select alone, with no trailing edge
+[[fault]]
+patch = "tests/cases/faults/select_only_gate.patch"
+fails = "bench"
+
+# a macro port gate held open, a fault that costs only power
+[[fault]]
+patch = "tests/cases/faults/open_gate.patch"
+fails = "bench"
