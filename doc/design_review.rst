@@ -9,7 +9,8 @@ in the plan, and no requirement was eased. A second reading of the plan, made
 after the design was built, gave the cases of section 2. Each was run on the
 design as it stood, fixed where it failed, and settled in the specification
 where the plan left it open. The fix of the frame PN table and the outline
-fixed at freeze were read in the same way, with the cases of section 3.
+fixed at freeze were read in the same way, with the cases of section 3, and
+so were ECO 1 (section 4) and the power recovery of release 2.0 (section 5).
 
 1 Findings
 ==========
@@ -334,7 +335,7 @@ specification's goal of 6,726,364 um2 with 0.4 um2 to spare.
 4 ECO 1, frequency-offset read-back
 ===================================
 
-The ECO of release 1.1 (specification, section 9) was worked through against
+The ECO of release 1.1 (run record ``runs/eco_1.rst``) was worked through against
 the requirements, the interface document and the released layout in the same
 way. The cases are listed in the following table.
 
@@ -394,3 +395,86 @@ the scan chains, the clock tree and the reset domains of release 1.0 stand,
 and the own checks on the ECO layout confirm them. The new words cross no
 clock domain, since ``phase_step`` and the read queue are both clocked by
 ``clk_core`` and reset by the core reset.
+
+5 Release 2.0, power recovery
+=============================
+
+The plan of release 2.0 (gated macro clocks and lower logic power, with the
+function, outline, pins and targets of release 1.1) was read against the
+requirements, the specification and the macro's control netlist and Liberty
+files in the same way. The cases are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-27
+     - The aligner of the branch that is not delayed runs nearly empty, so
+       word w is read on port 1 and word w+1, in the same row in three cases
+       of four, is written on port 0 about nine cycles later with no port-1
+       edge between. In 8K the guard window reads word b and writes it 15
+       samples later. The macro registers its select on the rising edge and
+       drives the word line while the clock is low with that register set,
+       so with the read clock stopped after the read the row stays open and
+       the write meets bit lines held by it. No model or testbench shows it.
+     - Serious
+     - Each gate also passes the edge after every selected edge (enable =
+       select or a one-cycle issued register), so the macro pins see the
+       edges of release 1.1 around every access. The ten macros' model
+       figure rises from about 3.4 to about 5.8 mW, and the power goal from
+       75 to 78 mW.
+     - Assertions in each wrapper, three per port, in every bench run; the
+       faults ``select_only_gate.patch`` and ``open_gate.patch`` of the
+       sign-off configuration fail the top-level bench (12 of 12 runs each);
+       the wrapper unit testbench (``make check-sram-unit``) counts the
+       edges at both macro clock pins
+   * - DR-28
+     - The clock-tree stage of release 1.1 takes each macro clock pin off its
+       net and looks for the tree's leaves on that net to start the pin's
+       buffer chain. Behind a gate that net is the gate's output, whose only
+       load was the pin, so no leaf is found and the stage stops. Pointed at
+       the gate's input, the chain would bypass the gate and save nothing.
+     - Serious
+     - The chain starts at the gate's clock output, and the gate is fed from
+       the tree net that the chain of release 1.1 started from
+       (specification, section 9.2).
+     - ``scripts/check_macro_clocks.py`` on the routed netlist (each macro
+       clock pin through its own gate, the gate on the tree; fails on four
+       rewired netlists), equivalence of the routed netlist with the RTL,
+       and hold at the macro pins at ff in sign-off
+   * - DR-29
+     - The P1 delay line's read port is selected four cycles in 8.75, not
+       once per sample.
+     - Minor
+     - The plan's duty was corrected. The estimate still holds, because the
+       guard-window ports run at about one cycle in 140.
+     - Specification, section 9.1
+   * - DR-30
+     - The read-issued register as a candidate for logic power. Gated by the
+       read select it could only load 1, the capture gate would then open in
+       every cycle, and with the trailing edge it would reload the read data
+       that the guard correlator indexes for 16 samples.
+     - Minor
+     - It stays on the wrapper's clock and is no candidate.
+     - Top-level bench (the capture register's data are compared at the
+       ports)
+   * - DR-31
+     - The gate enable named as the active-low select (``csb``), and the
+       release 1.1 power figures quoted without the layout they belong to.
+     - Minor
+     - The enables are ``wr_en & ~test_mode`` and ``rd_en & ~test_mode``.
+       The figures are 116.7 mW for the layout of release 1.0 and 116.8 mW
+       for that of release 1.1, and 8,861 register and gate instances in the
+       power check against 8,846 scan registers.
+     - Wrapper RTL, and the power figures of ``runs/signoff.csv``
+
+The following were worked through and held: the gate's enable setup (+4.34
+ns at ss on the layout, specification section 9.2), the read data to the capture register
+at ss, the macro's hold with balanced pins, the hold-buffer share, scan shift
+and capture, the first cycle after each reset, and back-to-back reads at RTL.
+A transistor-level run of the bit cell for DR-27 was not made.

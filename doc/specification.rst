@@ -457,8 +457,92 @@ list is applied as dont-use to synthesis and to every layout step that adds or
 resizes cells, and ``scripts/check_cell_list.py`` counts every instance of a
 netlist or DEF against it.
 
-9 Revision history
-==================
+9 Power
+=======
+
+9.1 Power by group
+------------------
+
+Power is taken from the sign-off power check: the routed netlist with its
+extracted parasitics at tt 1.80 V 25 C, and the activity of the workload run
+of the top-level testbench. The groups of release 1.1 and of each step of
+release 2.0 are listed in the following table, in mW.
+
+=============================== ============= ============== ============== ==============
+Group                           Release 1.1   Macro clocks   Register gates Release 2.0
+=============================== ============= ============== ============== ==============
+Macros, fixed estimate          50.0          50.0           50.0           REL_FIXED
+Macros, Liberty model           41.5          3.55           3.55           REL_MACRO
+Clock tree                      10.2          9.80           7.52           REL_CLOCK
+Registers and clock gates       11.1          11.16          5.75           REL_SEQ
+Combinational                   3.8           3.85           3.76           REL_COMB
+Total                           116.7         78.36          70.57          REL_TOTAL
+=============================== ============= ============== ============== ==============
+
+The fixed figure is the 5 mW per macro that the specification's limits add
+for IR drop, whatever the activity. Every macro figure is an estimate. The
+kit gives the macros a typical timing view with no power view of its own,
+and the Liberty model charges an unselected clock edge as much as a selected
+one, so it overstates both the cost of release 1.1 and the saving of the
+macro clock gates. The column "Macro clocks" is the layout with the port
+gates of section 4.2 alone (commit 1deb895), "Register gates" adds the
+gated groups of section 4.3 (commit 2c8900f), and "Release 2.0" is the
+release run. The power goal of 78 mW stands in ``signoff/dcf.toml``.
+
+9.2 Macro clock gates
+---------------------
+
+Each of the 20 port gates is a ``sky130_fd_sc_hd__sdlclkp_2`` inside its
+wrapper. Its latch is open while its clock is low, so the enable must settle
+before the gate's clock rises. The enable is a port select, which comes from
+the unit's registers through at most a few gates, or'ed with the issued
+register, and it has the whole cycle less the gate's early clock.
+
+The clock-tree stage takes every port gate off the clock net before the tree
+is built. Once the tree stands, each gate is clocked from a tree net some
+levels above the register leaf nearest its macro pin and placed at that
+net's driver, and ``clkbuf_16`` buffers at most 300 um apart carry the gated
+clock to the macro pin. The gate and its buffers take the place of as many
+tree levels as they have cells, so the macro pin sees about the latency of
+that leaf, as the registers that launch the macro's address, data and select
+do. The buffers stand after the gate, so that they stop with the macro
+clock. A chain ahead of the gate would give the same latency at the macro pin
+and a later clock at the gate, which the enable does not need, and its
+buffers would switch in every cycle. The write pins face away from the logic,
+so their chains start near the root and run up to 3.4 mm with 12 buffers.
+
+The timing at the gates and macros on the layout of commit 2c8900f is listed
+in the following table. The enable slack is from OpenSTA on the sign-off
+parasitics at ss. The other figures are from the flow's final report
+(``build/layout/reports/final_sram_clocks.txt``), on the flow's own
+extraction.
+
+=================================== ============ =========================================
+Check                               Worst slack  Path
+=================================== ============ =========================================
+Gate enable, setup at ss            +4.34 ns     select of ``u_align_b`` read port
+Macro address, data, select, hold   +0.231 ns    ``u_pilot_b/write_grid`` to the
+at ff                                            ``u_pilot_b/u_store0`` write port
+Read data to capture register, ss   +4.22 ns     ``u_pilot_b/u_store1`` to ``rd_data[5]``
+Macro clock pin slew, ss            0.136 ns     ``u_p1_a`` read port (highest)
+=================================== ============ =========================================
+
+The gate of the earliest chain is clocked about 2.9 ns ahead of the
+registers that launch its enable, which the enable meets with more than 4 ns
+to spare.
+
+9.3 Logic power
+---------------
+
+After the macro clocks, the registers and gates of the units drew 11.16 mW,
+most of it at the clock pins of registers on the free-running clock that
+load once a sample, a cell or an event. The gated groups of section 4.3 took
+that share to 5.75 mW and the clock tree, whose buffers below the new gates
+now stop, from 9.80 to 7.52 mW. The block's synthesized netlist grew from
+40,466 to 40,539 cells. CLOCK_TREE_STEP
+
+10 Revision history
+===================
 
 The releases of the block are listed in the following table. Each is named by
 its commit, since the repository holds no tags, and each is rebuilt from its
