@@ -348,9 +348,8 @@ part of this repository.
 7 Hand-off views
 ================
 
-``make handoff`` writes the views of the routed block of release 1.1 to
-``build/handoff`` from ``build/eco/layout/final.odb``, the released layout
-with ECO 1 (specification, section 9), and then checks each of them. Make rebuilds
+``make handoff`` writes the views of the routed block to ``build/handoff``
+from ``build/layout/final.odb`` and then checks each of them. Make rebuilds
 the layout first only when the content of one of its sources has changed,
 because every stage depends on checksums of its inputs rather than on their
 dates (``build/signatures``), so a layout copied from another build is used
@@ -361,7 +360,7 @@ from another corner. The views are listed in the following table.
 ============================== ========================================== ========================
 File                           Content                                    Mode and corner
 ============================== ========================================== ========================
-``dcf.gds``                    copy of ``build/eco/layout/dcf.gds``, with none
+``dcf.gds``                    copy of ``build/layout/dcf.gds``, with     none
                                cell and SRAM layouts merged
 ``dcf.lef``                    abstract: size, pins, supply straps,       none
                                obstructions
@@ -522,6 +521,9 @@ LEF                           size, pin names, directions, uses and shapes equal
                               that edge's pin layer of the layout settings, supply pins on
                               met5 only, every met5 wire of the DEF inside a supply pin of
                               its net, met1 to met4 obstructed and met5 not
+LEF, against release 1.1      every pin of ``flow/pins_release_1_1.tsv`` with the same
+                              direction, use, layer and rectangles, and no other pin
+                              (``scripts/check_pins.py``)
 Liberty, each mode and corner read by OpenSTA without warnings, every port with the arcs
                               of its interface in that mode, the same ports as the netlist
 Liberty, each mode and corner clock-to-output arrivals of the model alone within 50 ps
@@ -539,7 +541,7 @@ SDC, each mode                loads no other file, and is read by OpenSTA on the
 GDS                           one top cell, no cell without shapes or children, each SRAM
                               cell with its LEF extent, the DEF's instance count and every
                               cell and shape of the kit's layout, and equal to
-                              ``build/eco/layout/dcf.gds`` byte for byte
+                              ``build/layout/dcf.gds`` byte for byte
 ============================= ============================================================
 
 ``make check-handoff-cases`` shows each check failing on a damaged view, on
