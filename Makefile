@@ -199,6 +199,8 @@ LAYOUT_DIR     := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/dcf.v
 LAYOUT_ENV      = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
                   LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)
+# Every stage reads the settings, the shared procedures, the constraints and
+# the cell and macro views, so each depends on them, not only the floorplan.
 LAYOUT_INPUTS  := flow/settings.tcl flow/common.tcl constraints/dcf_flow.sdc constraints/dcf_shift.sdc \
                   constraints/dcf_common.sdc \
                   $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) $(MACRO_LEF_COPIES)
@@ -216,16 +218,16 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(call signature,$(LAYOUT_NETLIST) flow/floorplan
                                   $(LAYOUT_INPUTS))
 	$(call run_layout,floorplan)
 
-$(LAYOUT_DIR)/2_scan_swap.odb: $(call signature,$(LAYOUT_DIR)/1_floorplan.odb flow/scan_swap.tcl flow/scan_trace.tcl)
+$(LAYOUT_DIR)/2_scan_swap.odb: $(call signature,$(LAYOUT_DIR)/1_floorplan.odb flow/scan_swap.tcl flow/scan_trace.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,scan_swap)
 
-$(LAYOUT_DIR)/3_pdn.odb: $(call signature,$(LAYOUT_DIR)/2_scan_swap.odb flow/pdn.tcl)
+$(LAYOUT_DIR)/3_pdn.odb: $(call signature,$(LAYOUT_DIR)/2_scan_swap.odb flow/pdn.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,pdn)
 
-$(LAYOUT_DIR)/4_scan_stitch.odb: $(call signature,$(LAYOUT_DIR)/3_pdn.odb flow/scan_stitch.tcl flow/scan_trace.tcl)
+$(LAYOUT_DIR)/4_scan_stitch.odb: $(call signature,$(LAYOUT_DIR)/3_pdn.odb flow/scan_stitch.tcl flow/scan_trace.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,scan_stitch)
 
-$(LAYOUT_DIR)/5_place.odb: $(call signature,$(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl)
+$(LAYOUT_DIR)/5_place.odb: $(call signature,$(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,place)
 
 # ============================================================================
@@ -242,16 +244,16 @@ final: $(LAYOUT_DIR)/final.def
 
 gds: $(LAYOUT_DIR)/dcf.gds
 
-$(LAYOUT_DIR)/6_cts.odb: $(call signature,$(LAYOUT_DIR)/5_place.odb flow/cts.tcl)
+$(LAYOUT_DIR)/6_cts.odb: $(call signature,$(LAYOUT_DIR)/5_place.odb flow/cts.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,cts)
 
-$(LAYOUT_DIR)/7_grt.odb: $(call signature,$(LAYOUT_DIR)/6_cts.odb flow/grt.tcl)
+$(LAYOUT_DIR)/7_grt.odb: $(call signature,$(LAYOUT_DIR)/6_cts.odb flow/grt.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,grt)
 
-$(LAYOUT_DIR)/8_drt.odb: $(call signature,$(LAYOUT_DIR)/7_grt.odb flow/drt.tcl)
+$(LAYOUT_DIR)/8_drt.odb: $(call signature,$(LAYOUT_DIR)/7_grt.odb flow/drt.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,drt)
 
-$(LAYOUT_DIR)/final.def: $(call signature,$(LAYOUT_DIR)/8_drt.odb flow/eco.tcl)
+$(LAYOUT_DIR)/final.def: $(call signature,$(LAYOUT_DIR)/8_drt.odb flow/eco.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,eco)
 
 # written by the same stage, for the picture
