@@ -506,7 +506,7 @@ OWN_MAKE      := $(MAKE)
 
 signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
 	status=0; \
-	signoff run signoff/dcf.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dcf.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_MAKE) -q own-checks > /dev/null 2>&1; \
 	if [ $$? -eq 2 ]; then \
 	  echo "make signoff: there is no own-checks target, so the project's own checks did not run"; status=1; \
