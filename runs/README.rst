@@ -19,6 +19,8 @@ route, fixed    6e06d8f  sign-off      +0.387  0       +0.064 ff 0        0     
 release 1.0     6ea8037  sign-off      +0.387  0       +0.064 ff 0        0     602,022      release_1.0.rst
 ECO 1           f2dfa2a  sign-off      +0.387  0       +0.063 ff 0        0     603,102      eco_1.rst
 ECO 1, release  507d063  sign-off      +0.387  0       +0.063 ff 0        0     603,102      eco_1.rst
+2.0, macros     1deb895  routed, part  +0.484  0       +0.052 ff 1 edge   n/a   604,828      power_2_0.rst
+2.0, registers  2c8900f  routed, part  +0.405  0       +0.056 ff 1 edge   n/a   600,209      power_2_0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -46,3 +48,8 @@ drop, which could not run on the name of its workload run. Its overflow is
 that of the released database, since the ECO routes its nets from an
 incremental global route. The release run of commit 507d063 signed off the
 ECO configuration with the release bars.
+
+The runs of commits 1deb895 and 2c8900f are the steps of release 2.0's
+power (``power_2_0.rst``). Each ran the sign-off slack, clocks, electrical,
+routing, antenna, placement, macros and power checks, all of which passed,
+and no DRC, LVS or bench check, so their DRC column is empty.
