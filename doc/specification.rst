@@ -538,8 +538,16 @@ After the macro clocks, the registers and gates of the units drew 11.16 mW,
 most of it at the clock pins of registers on the free-running clock that
 load once a sample, a cell or an event. The gated groups of section 4.3 took
 that share to 5.75 mW and the clock tree, whose buffers below the new gates
-now stop, from 9.80 to 7.52 mW. The block's synthesized netlist grew from
-40,466 to 40,539 cells. CLOCK_TREE_STEP
+now stop, from 9.80 to 7.52 mW. The synthesized netlist of release 2.0
+holds 40,539 cells, 8,856 of them registers, against 40,466 for the RTL of
+release 1.1.
+
+The clock tree was then the largest logic share. Most of it is the free
+tree, which reaches the gates and about 750 ungated registers across the die.
+Leaf buffers without ``clkbuf_16`` broke the clock slew limit, and a cluster
+diameter of 300 um in place of 150 um saved 0.21 mW for 29 ps of setup, 7 ps
+of hold and 169 more hold buffers, so it was not kept. The runs are recorded
+in ``runs/power_2_0.rst``.
 
 10 Revision history
 ===================
