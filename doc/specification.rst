@@ -416,6 +416,10 @@ Fixes of the second review          about 3,600  stored-estimate rotators of bot
 Frame PN table                      573          2,624-chip table and tag bit, from 40,041 cells
                                                  at commit 456c53a
 Netlist of commit 981b532           40,614       synthesis, of which 8,846 registers
+Offset read-back of release 1.1     -148         40,466 cells, synthesis of the RTL of release 1.1
+Gates of release 2.0                73           20 port gates, 10 write-issued registers and 17
+                                                 register group gates (section 4.3), 40,539 cells
+                                                 of which 8,856 registers
 =================================== ============ ==================================================
 
 The largest units are the two P1 detectors (4,639 and 4,646 cells), the two
