@@ -52,22 +52,24 @@ the ports on the south edge. The chains are stitched by location in the
 layout, so the RTL ties ``scan_out`` low and only the routed netlist carries
 them. A chain that passes from one clock domain to the other does so through
 a lock-up latch, so the chip may run both clocks from one tester clock in
-``shift``. The chains of the routed block of commit 6e06d8f are listed in the
-following table. Every one of the 8,846 registers of the netlist is on a
-chain. ECO 1 of release 1.1 adds no register, and its layout keeps these
-chains as they are.
+``shift``. The chains of the routed block of release 2.0 are listed in the
+following table, from the own checks on the layout of commit 2c8900f, which
+the release run rebuilt byte for byte. Every one of the 8,856 registers of
+the netlist is on a chain. Each clock gate is open in ``shift`` through
+``scan_en``, the port gates of the SRAMs included, and the SRAMs stay
+deselected.
 
 ===== ========== ============ =================================================
 Chain Registers  Lock-up      First register
 ===== ========== ============ =================================================
-0     1,105      1            ``u_rst_sample/first_stage``
-1     1,106      0            ``u_p1_b/index_late[8]``
-2     1,106      1            ``u_fifo_b/g_entry[3].word[23]``
-3     1,106      1            ``u_fifo_b/port_i[7]``
-4     1,105      1            ``u_fifo_a/port_i[5]``
-5     1,106      1            ``u_fifo_a/g_entry[5].word[9]``
-6     1,106      0            ``u_p1_a/index_now[7]``
-7     1,106      0            ``u_gi_a/sign_shift[4]``
+0     1,107      1            ``u_rst_sample/first_stage``
+1     1,107      0            ``u_p1_b/newest_code[0]``
+2     1,107      1            ``u_fifo_b/port_i[10]``
+3     1,107      1            ``u_fifo_b/port_i[1]``
+4     1,107      1            ``u_fifo_a/port_i[2]``
+5     1,107      1            ``u_fifo_a/g_entry[5].word[10]``
+6     1,107      0            ``u_p1_a/newest_code[2]``
+7     1,107      0            ``u_gi_a/sign_shift[4]``
 ===== ========== ============ =================================================
 
 4 Pins and port budgets
@@ -75,7 +77,11 @@ Chain Registers  Lock-up      First register
 
 The pins are placed by interface on the edges listed in the following table.
 Pins on the west and east edges are on met3, and pins on the north and south
-edges on met2. No pin lies within 80 um of a corner.
+edges on met2. No pin lies within 80 um of a corner. The pins are those of
+release 1.1 by name, direction, layer and rectangle. The floorplan places
+them from ``flow/pins_release_1_1.tsv``, which was generated from the
+abstract of release 1.1, and ``make handoff`` checks the abstract against
+the same table.
 
 ====== ======= ============================================================================
 Edge   Layer   Ports
@@ -120,6 +126,31 @@ pin shapes of ``VPWR`` and 138 of ``VGND``), so the chip's grid must join
 every strap. Fed at fewer points, the block's own drop rises. Each SRAM
 macro is taken as 5 mW for the IR-drop analysis (50 mW for the ten), as an
 estimate, because the kit gives no power view of the macros.
+
+The block's power in the sign-off workload run at tt 1.80 V 25 C is listed
+by group in the following table, in mW, for release 2.0 (RELEASE_RUN) and
+release 1.1. The macro figures are estimates, and the macros' Liberty model
+charges an unselected clock edge as much as a selected one, so it overstates
+what release 2.0 saves there.
+
+=============================== ============= ==============
+Group                           Release 2.0   Release 1.1
+=============================== ============= ==============
+Macros, fixed estimate          50.0          50.0
+Macros, Liberty model           3.55          41.5
+Clock tree and clock gates      7.52          10.2
+Registers                       5.75          11.1
+Combinational                   3.76          3.8
+Total                           70.57         116.7
+=============================== ============= ==============
+
+Each SRAM port is clocked through a clock gate of its own inside its wrapper,
+which passes the edge of every cycle in which the port is selected and of the
+cycle after it (specification, sections 4.2 and 9.2). The chip sees no
+change at the ports: every cycle at the ports is that of release 1.1, and
+the block's clock port still drives one tree. The gated branches make the
+block's current at the core clock vary with the traffic more than in release
+1.1, by up to about the macros' share of the table.
 
 6 Cell list
 ===========

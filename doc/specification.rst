@@ -469,16 +469,18 @@ netlist or DEF against it.
 
 Power is taken from the sign-off power check: the routed netlist with its
 extracted parasitics at tt 1.80 V 25 C, and the activity of the workload run
-of the top-level testbench. The groups of release 1.1 and of each step of
-release 2.0 are listed in the following table, in mW.
+of the top-level testbench. The groups are those of that check, whose clock
+group holds the tree's buffers and every clock gate. The groups of release
+1.1 and of each step of release 2.0 are listed in the following table, in
+mW.
 
 =============================== ============= ============== ============== ==============
 Group                           Release 1.1   Macro clocks   Register gates Release 2.0
 =============================== ============= ============== ============== ==============
 Macros, fixed estimate          50.0          50.0           50.0           REL_FIXED
 Macros, Liberty model           41.5          3.55           3.55           REL_MACRO
-Clock tree                      10.2          9.80           7.52           REL_CLOCK
-Registers and clock gates       11.1          11.16          5.75           REL_SEQ
+Clock tree and clock gates      10.2          9.80           7.52           REL_CLOCK
+Registers                       11.1          11.16          5.75           REL_SEQ
 Combinational                   3.8           3.85           3.76           REL_COMB
 Total                           116.7         78.36          70.57          REL_TOTAL
 =============================== ============= ============== ============== ==============
@@ -538,7 +540,7 @@ to spare.
 9.3 Logic power
 ---------------
 
-After the macro clocks, the registers and gates of the units drew 11.16 mW,
+After the macro clocks, the registers of the units drew 11.16 mW,
 most of it at the clock pins of registers on the free-running clock that
 load once a sample, a cell or an event. The gated groups of section 4.3 took
 that share to 5.75 mW and the clock tree, whose buffers below the new gates

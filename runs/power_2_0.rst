@@ -51,7 +51,7 @@ commit 1deb895 is the first 2.0 layout::
 2 Register groups
 =================
 
-In the first 2.0 layout the registers and clock gates drew 11.16 mW, most of
+In the first 2.0 layout the registers drew 11.16 mW, most of
 it at the clock pins of registers on the free-running clock that load once
 a sample, a cell or an event. Summed by group from the power by instance of
 release 1.1's layout, whose logic is the same, the frequency estimators drew
@@ -118,8 +118,8 @@ Group                           Release 1.1   1deb895        2c8900f
 =============================== ============= ============== ==============
 Macros, fixed estimate          50.0          50.0           50.0
 Macros, Liberty model           41.5          3.55           3.55
-Clock tree                      10.2          9.80           7.52
-Registers and clock gates       11.1          11.16          5.75
+Clock tree and clock gates      10.2          9.80           7.52
+Registers                       11.1          11.16          5.75
 Combinational                   3.8           3.85           3.76
 Total                           116.7         78.36          70.57
 =============================== ============= ============== ==============
