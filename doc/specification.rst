@@ -474,16 +474,16 @@ group holds the tree's buffers and every clock gate. The groups of release
 1.1 and of each step of release 2.0 are listed in the following table, in
 mW.
 
-=============================== ============= ============== ============== ==============
-Group                           Release 1.1   Macro clocks   Register gates Release 2.0
-=============================== ============= ============== ============== ==============
-Macros, fixed estimate          50.0          50.0           50.0           REL_FIXED
-Macros, Liberty model           41.5          3.55           3.55           REL_MACRO
-Clock tree and clock gates      10.2          9.80           7.52           REL_CLOCK
-Registers                       11.1          11.16          5.75           REL_SEQ
-Combinational                   3.8           3.85           3.76           REL_COMB
-Total                           116.7         78.36          70.57          REL_TOTAL
-=============================== ============= ============== ============== ==============
+=============================== ============= ============== ==============
+Group                           Release 1.1   Macro clocks   Release 2.0
+=============================== ============= ============== ==============
+Macros, fixed estimate          50.0          50.0           50.0
+Macros, Liberty model           41.5          3.55           3.55
+Clock tree and clock gates      10.2          9.80           7.52
+Registers                       11.1          11.16          5.75
+Combinational                   3.8           3.85           3.76
+Total                           116.7         78.36          70.57
+=============================== ============= ============== ==============
 
 The fixed figure is the 5 mW per macro that the specification's limits add
 for IR drop, whatever the activity. Every macro figure is an estimate. The
@@ -491,9 +491,9 @@ kit gives the macros a typical timing view with no power view of its own,
 and the Liberty model charges an unselected clock edge as much as a selected
 one, so it overstates both the cost of release 1.1 and the saving of the
 macro clock gates. The column "Macro clocks" is the layout with the port
-gates of section 4.2 alone (commit 1deb895), "Register gates" adds the
-gated groups of section 4.3 (commit 2c8900f), and "Release 2.0" is the
-release run. The power goal of 78 mW stands in ``signoff/dcf.toml``.
+gates of section 4.2 alone (commit 1deb895), and "Release 2.0" adds the
+gated groups of section 4.3 (commit 2c8900f, whose layout the runs of
+release 2.0 rebuilt byte for byte). The power goal of 78 mW stands in ``signoff/dcf.toml``.
 
 9.2 Macro clock gates
 ---------------------
