@@ -128,8 +128,9 @@ macro is taken as 5 mW for the IR-drop analysis (50 mW for the ten), as an
 estimate, because the kit gives no power view of the macros.
 
 The block's power in the sign-off workload run at tt 1.80 V 25 C is listed
-by group in the following table, in mW, for release 2.0 (RELEASE_RUN) and
-release 1.1. The macro figures are estimates, and the macros' Liberty model
+by group in the following table, in mW, for release 2.0 (the layout of
+commit 2c8900f, rebuilt by its release run) and release 1.1 (its release
+run). The macro figures are estimates, and the macros' Liberty model
 charges an unselected clock edge as much as a selected one, so it overstates
 what release 2.0 saves there.
 
@@ -138,10 +139,10 @@ Group                           Release 2.0   Release 1.1
 =============================== ============= ==============
 Macros, fixed estimate          50.0          50.0
 Macros, Liberty model           3.55          41.5
-Clock tree and clock gates      7.52          10.2
+Clock tree and clock gates      7.52          10.3
 Registers                       5.75          11.1
-Combinational                   3.76          3.8
-Total                           70.57         116.7
+Combinational                   3.76          3.9
+Total                           70.57         116.8
 =============================== ============= ==============
 
 Each SRAM port is clocked through a clock gate of its own inside its wrapper,

@@ -479,10 +479,10 @@ Group                           Release 1.1   Macro clocks   Release 2.0
 =============================== ============= ============== ==============
 Macros, fixed estimate          50.0          50.0           50.0
 Macros, Liberty model           41.5          3.55           3.55
-Clock tree and clock gates      10.2          9.80           7.52
+Clock tree and clock gates      10.3          9.80           7.52
 Registers                       11.1          11.16          5.75
-Combinational                   3.8           3.85           3.76
-Total                           116.7         78.36          70.57
+Combinational                   3.9           3.85           3.76
+Total                           116.8         78.36          70.57
 =============================== ============= ============== ==============
 
 The fixed figure is the 5 mW per macro that the specification's limits add

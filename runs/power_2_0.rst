@@ -2,7 +2,7 @@
 Release 2.0 power: macro clocks and logic
 ==========================================
 
-The layout of release 1.1 read 116.7 mW in the sign-off workload run at tt
+The layout of release 1.1 read 116.8 mW in the sign-off workload run at tt
 1.80 V 25 C. Of it, 41.5 mW was the SRAMs' Liberty model, almost all on
 their clock pins, because every port's clock ran on every core edge. This
 record gives the runs that took the block to its power of release 2.0, in
@@ -118,10 +118,10 @@ Group                           Release 1.1   1deb895        2c8900f
 =============================== ============= ============== ==============
 Macros, fixed estimate          50.0          50.0           50.0
 Macros, Liberty model           41.5          3.55           3.55
-Clock tree and clock gates      10.2          9.80           7.52
+Clock tree and clock gates      10.3          9.80           7.52
 Registers                       11.1          11.16          5.75
-Combinational                   3.8           3.85           3.76
-Total                           116.7         78.36          70.57
+Combinational                   3.9           3.85           3.76
+Total                           116.8         78.36          70.57
 =============================== ============= ============== ==============
 
 The Liberty model of the macros charges an unselected edge as much as a
