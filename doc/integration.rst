@@ -606,26 +606,41 @@ a sign-off run of the same layout.
 7.5 Runs
 --------
 
-The views of release 1.1 were made from the ECO layout by ``make handoff
-THREADS=4``, in the clean checkout of commit f2dfa2a after its ``make
-signoff`` run, and every check passed. That layout is the one of the release
-run of commit 507d063, byte for byte in its DEF. The abstract has the same
-271 pins on the same edges and layers as that of release 1.0, and the GDS
-the same 474 cells. The models of both modes keep 269 pins with their arcs,
-and their clock-to-output arrivals lie within 12 ps of flat timing at ss, 6
-ps at tt and 2 ps at ff. With the hand-off parasitics and the models'
-constraints, the flat worst slacks are those of release 1.0 listed below but
-for the setup slack in ``func`` at tt and ff, 3.408 ns and 4.088 ns in place
-of 3.410 ns and 4.097 ns. ``make
+The views of release 2.0 were made by ``make handoff THREADS=4`` in the
+clean checkout of commit ec0b28f after its ``make signoff --record`` run,
+from the same layout, which the release run rebuilt byte for byte. Every
+check passed. The abstract has the 271 pins of release 1.1, equal in name,
+direction, layer and rectangle to ``flow/pins_release_1_1.tsv``, and the GDS
+the same 474 cells. The models of both modes keep 269 pins, with 524 arcs in
+``func`` and 534 in ``shift``, and their clock-to-output arrivals lie within
+10 ps of flat timing at ss, 5 ps at tt and 3 ps at ff. ``make
 check-handoff-cases`` failed each of its 12 cases on the result line of its
-check. The comparison of parasitics below was not
-repeated on the ECO layout, whose wiring differs from that of release 1.0 in
-662 of about 51,700 nets.
+check.
+
+``make compare-parasitics`` on the record run's extraction gave that run's
+worst setup and hold slacks to the picosecond at every corner. The
+comparison is listed in the following table for the worst 20 paths of each
+kind in ``func``, as the hand-off slack minus the sign-off slack.
+
+====== ============== ============================== ==============================
+Corner Capacitance    Setup, mean (range)            Hold, mean (range)
+====== ============== ============================== ==============================
+ss     +10.7 %        -0.167 ns (-0.352 to -0.090)   +0.031 ns (-0.065 to +0.096)
+tt     +7.1 %         -0.000 ns (-0.019 to +0.010)   +0.008 ns (-0.043 to +0.041)
+ff     +5.7 %         -0.015 ns (-0.020 to -0.009)   +0.002 ns (-0.046 to +0.024)
+====== ============== ============================== ==============================
+
+With the hand-off parasitics, the worst hold slack at ff is 0.046 ns against
+sign-off's 0.056 ns, so the chip should keep the block's own hold margin
+when it times the block with the hand-off SPEF. Against release 1.1, the
+pins, cells of the GDS and model pins are the same, the setup slack at ss is
+0.018 ns better and the hold slack at ff 0.007 ns worse.
 
 The views and figures below were made from the routed layout of
 release 1.0 (commit 6ea8037), in the clean checkout that the release run of
 the sign-off command signed off, by ``make handoff THREADS=4`` after that
-run. No layout stage ran again.
+run. No layout stage ran again. The views of release 1.1 were made the same
+way from its ECO layout, and every check passed.
 
 The run of ``make handoff`` took 5 min 12 s, and every check passed. The
 abstract has 271 pins, 269 signal pins and the two supply pins, and covers
