@@ -493,7 +493,8 @@ one, so it overstates both the cost of release 1.1 and the saving of the
 macro clock gates. The column "Macro clocks" is the layout with the port
 gates of section 4.2 alone (commit 1deb895), and "Release 2.0" adds the
 gated groups of section 4.3 (commit 2c8900f, whose layout the runs of
-release 2.0 rebuilt byte for byte). The power goal of 78 mW stands in ``signoff/dcf.toml``.
+release 2.0 rebuilt byte for byte). The power goal of 78 mW stands in
+``signoff/dcf.toml``.
 
 9.2 Macro clock gates
 ---------------------
