@@ -21,6 +21,8 @@ ECO 1           f2dfa2a  sign-off      +0.387  0       +0.063 ff 0        0     
 ECO 1, release  507d063  sign-off      +0.387  0       +0.063 ff 0        0     603,102      eco_1.rst
 2.0, macros     1deb895  routed, part  +0.484  0       +0.052 ff 1 edge   n/a   604,828      power_2_0.rst
 2.0, registers  2c8900f  routed, part  +0.405  0       +0.056 ff 1 edge   n/a   600,209      power_2_0.rst
+2.0, record     ec0b28f  sign-off      +0.405  0       +0.056 ff 1 edge   0     600,209      release_2.0.rst
+release 2.0     9173036  sign-off      +0.405  0       +0.056 ff 1 edge   0     600,209      release_2.0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -53,3 +55,7 @@ The runs of commits 1deb895 and 2c8900f are the steps of release 2.0's
 power (``power_2_0.rst``). Each ran the sign-off slack, clocks, electrical,
 routing, antenna, placement, macros and power checks, all of which passed,
 and no DRC, LVS or bench check, so their DRC column is empty.
+
+The record run of commit ec0b28f and the release run of commit 9173036
+rebuilt the layout of commit 2c8900f byte for byte, and both gave SIGNOFF
+PASS, the second with the release bars (``release_2.0.rst``).
