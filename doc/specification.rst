@@ -570,7 +570,7 @@ Release Commit      Change
 1.1     507d063     ``OFFSET_A`` and ``OFFSET_B`` read-back at addresses 6 and 7,
                     made as an ECO on the routed database of release 1.0 (run
                     record ``runs/eco_1.rst``)
-2.0     (pending)   offset read-back in the RTL, gated macro clocks and lower
+2.0     9173036     offset read-back in the RTL, gated macro clocks and lower
                     logic power, rebuilt from the RTL with the outline, pins and
                     targets of release 1.1
 ======= =========== ==============================================================
