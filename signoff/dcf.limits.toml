@@ -37,6 +37,7 @@ top_supply_layer = "met5"
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 macro_mw.sky130_sram_1kbyte_1rw1r_8x1024_8 = 5.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 
 # ============================================================================
 # Clocks
@@ -140,11 +141,12 @@ figure = "bench_max_cell_latency"
 max    = 10
 
 # ============================================================================
-# Outline, fixed at RTL freeze
+# Outline
 # ============================================================================
 
-# 2,895.7 x 2,322.88 um die (core 2,875.46 x 2,301.12 um, 1.25:1), set by the
-# 48% starting utilization of the frozen netlist
+# Ceiling for the outline of the twelve-macro block at 48% starting
+# utilization and 1.25:1, with at most 520,000 um2 of cells at RTL freeze
+# (core 3,055.32 x 2,445.28 um); the outline derived at freeze replaces it
 [[goal]]
 figure = "die_area_um2"
-max    = 6726364
+max    = 7590000
