@@ -478,3 +478,85 @@ ns at ss on the layout, specification section 9.2), the read data to the capture
 at ss, the macro's hold with balanced pins, the hold-buffer share, scan shift
 and capture, the first cycle after each reset, and back-to-back reads at RTL.
 A transistor-level run of the bit cell for DR-27 was not made.
+
+6 Release 3.0, full pilot coverage
+==================================
+
+The plan of release 3.0 (a third pilot store per branch so that PP1 in 8K is
+served, twelve macros and a new outline, everything else of release 2.0
+kept) was read against the requirements, the specification of release 2.0
+and the kit's macro views. 8K PP1 operation, the store boundaries, mode
+changes and the budgets were worked through it. No serious fault was found.
+The cases are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-32
+     - The power goal was set below the plan's own estimate: 70.57 mW of
+       release 2.0, 10 mW of fixed estimate for the two added macros and
+       1.5 mW for the added logic give 82.07 mW against a goal of 82 mW,
+       before the clock tree grows over a die 12% larger (about 0.45 mW
+       if the free tree scales with the square root of the area).
+     - Minor
+     - Goal of 84 mW, which is 82.6 mW with the tree plus 1.4 mW of
+       margin (specification, section 9).
+     - Power goal of the sign-off configuration, in the sign-off run of the
+       3.0 layout
+   * - DR-33
+     - The 3:1 read select was planned in cycle 5. The prefetch read is
+       taken at the edge that ends cycle 4 and the capture register loads
+       one edge later, so read data exist from cycle 6, and a select in
+       cycle 5 would stand between the macro pins and the capture register
+       in the half-cycle path.
+     - Minor
+     - The select is in rotator stage R in cycle 6, driven by a registered
+       copy of g[11:10].
+     - Cell path unit testbench at the store boundaries, and the read data
+       path at ss in sign-off
+   * - DR-34
+     - The macro area was summed with six 512 x 32 macros (2,495,203 um2),
+       0.57 mm2 short of the stated 3,064,280 um2.
+     - Minor
+     - Eight 512 x 32 macros in the sum.
+     - Outline derivation (specification, section 6.1) and the floorplan
+       check
+   * - DR-35
+     - The gap between the two second stores in the east column was given
+       as 532 um, which includes the 60 um channels at both stores' read
+       faces, so only 412 um is placeable.
+     - Minor
+     - 412 um is the figure used for the combiner's region.
+     - First placement's congestion map and the combiner's placed timing
+   * - DR-36
+     - The third store of branch A, placed 60 um below the top row, covers
+       with its channel x = 1,704 to 2,304 um, under the B aligner's read
+       data pins (x = 1,462 to 1,849 um on its south edge), so read data
+       bits 20 to 31 have no register site below them. Bit 31 would need
+       about 42 fF of wire and pin against the macro's 27.56 fF output
+       limit, and repair would put buffers between the pins and the
+       capture registers.
+     - Minor
+     - The third store of branch A stands clear of the aligner's read
+       face, and the floorplan check holds placeable register sites within
+       reach of every read-data pin of every macro.
+     - Floorplan check, seen to fail on a floorplan whose store covers an
+       aligner's read face, and the capacitance check at the macro pins in
+       sign-off
+
+The following were worked through and held: store select and word address
+at g = 1023 and 1024, 2047 and 2048, and 2,272, the 12-bit grid index and
+fill pointer, phase and ramp, the band-edge window, prefetch lead and rate,
+rotator occupancy, the hold of the first P2 symbol, latency, the trailing
+edge, test mode and scan on the new wrapper, the outline arithmetic against
+the ceiling, the top row and the east column, pin counts on the new edges,
+IR drop, the cell estimate and the GDS merge of the third macro type. The
+routing capacity of the channels around the second stores, the CI run time
+with an 8K PP1 run, chip-level effects of the moved pins and anything at
+transistor level were not worked through.

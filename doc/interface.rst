@@ -347,11 +347,12 @@ A write whose data word is decoded in the cycle of the P1 applies at the
 following P1.
 
 A ``MODE`` write is refused, with event ``cfg_refused`` and no field
-changed, when its guard is not served at its FFT size or when it sets PP1 in
-8K. The guard intervals served are listed in section 1.1 of the
-specification. A ``SYMBOLS`` write is refused in the same way when bits 11:0
-are 0 or above 2,608, which keeps every frame within 2,624 symbols at every
-FFT size (section 1.2 of the specification). Bits 15:12 play no part, so a
+changed, when its guard is not served at its FFT size. Every pilot pattern
+is served at every FFT size, PP1 in 8K included. The guard intervals served
+are listed in section 1.1 of the specification. A ``SYMBOLS`` write is
+refused in the same way when bits 11:0 are 0 or above 2,608, which keeps
+every frame within 2,624 symbols at every FFT size (section 1.2 of the
+specification). Bits 15:12 play no part, so a
 write of 0xFA30 is taken as 2,608.
 
 5.6 Frequency words

@@ -15,7 +15,7 @@ the branches by maximum-ratio combining and passes each combined cell with its
 CSI to the demapper.
 
 The block is one flat level on sky130hd with the approved cell list, clocked at
-80 MHz. It holds ten SRAM macros. The signal format follows ETSI EN 302 755,
+80 MHz. It holds twelve SRAM macros. The signal format follows ETSI EN 302 755,
 *Frame structure channel coding and modulation for a second generation digital
 terrestrial television broadcasting system (DVB-T2)*, which is cited below by
 clause.
@@ -166,7 +166,8 @@ Branch aligner         dcf_aligner     u_align_a, u_align_b     u_delay_line (dc
 FFT output             dcf_fft_out     u_fft_out
 PN table               dcf_pn_rom      u_pn_rom (in u_fft_out)
 Cell sequencer         dcf_cell_seq    u_cell_seq
-Pilot estimator        dcf_pilot_est   u_pilot_a, u_pilot_b     u_store0, u_store1 (dcf_sram_512x32)
+Pilot estimator        dcf_pilot_est   u_pilot_a, u_pilot_b     u_store0, u_store1 (dcf_sram_512x32),
+                                                                u_store2 (dcf_sram_256x32)
 Frequency interpolator dcf_freq_interp u_interp_a, u_interp_b
 Combiner               dcf_combiner    u_combiner
 Configuration unit     dcf_cfg         u_cfg
@@ -177,8 +178,11 @@ Inside each SRAM wrapper the kit macro is instance ``u_macro``.
 4.2 Memory wrappers
 -------------------
 
-Each wrapper holds one 1RW+1R kit macro. Port 0 is used for writes and port 1
-for reads. The wrapper ports are listed in the following table.
+Each wrapper holds one 1RW+1R kit macro: ``dcf_sram_1024x8``
+(sky130_sram_1kbyte_1rw1r_8x1024_8), ``dcf_sram_512x32``
+(sky130_sram_2kbyte_1rw1r_32x512_8) and, from release 3.0 on,
+``dcf_sram_256x32`` (sky130_sram_1kbyte_1rw1r_32x256_8). The three wrappers
+are built alike. Port 0 is used for writes and port 1 for reads. The wrapper ports are listed in the following table.
 
 ============ ===== ===========================================================
 Port         Dir.  Function
@@ -188,7 +192,7 @@ test_mode    in    holds both selects inactive
 wr_en        in    write enable
 wr_addr      in    write address
 wr_data      in    write data
-wr_mask      in    byte write mask (dcf_sram_512x32 only)
+wr_mask      in    byte write mask (dcf_sram_512x32 and dcf_sram_256x32)
 rd_en        in    read enable
 rd_addr      in    read address
 rd_data      out   read data, registered at the macro pins
@@ -441,8 +445,9 @@ fft_out_ready to skid select    7.12 ns       12.5 - 5.0 - 0.38 ns
 dmp_ready to skid select        5.87 ns       12.5 - 6.25 - 0.38 ns
 cfg_out_ready to skid select    5.22 ns       12.5 - 6.9 - 0.38 ns
 Cell latency                    10 cycles     9 used (section 4.7)
-Pilot store                     2,048 points  8+8 bits, two a word, two 512 x 32 macros
-Largest grid served             1,137 points  4K PP1 or 8K PP2 (PP1 in 8K needs 2,273)
+Pilot store                     2,560 points  8+8 bits, two a word, two 512 x 32 and one
+                                              256 x 32 macro
+Largest grid served             2,273 points  8K PP1
 Guard window                    8,192 samples two sign bits a sample, 16 a word, 512 words
 Hold buffers                    8 % of cells  requirements
 =============================== ============= =======================================

@@ -87,21 +87,33 @@ An estimate saturates when the pilot part exceeds about 1,135 (P2), 1,360
 
 Grid point g stands for carrier Dx g, for g = 0 to G_last = floor(Kmax/Dx).
 Each pilot store keeps the newest estimate of every grid point of its
-branch, which is the time interpolation of the block. The store is two
-512 x 32 macros, ``u_store0`` for g = 0 to 1023 and ``u_store1`` for 1024 to
-2047, with the layout listed in the following table. The largest grid served
-is 1,137 points (4K PP1, 8K PP2, PP3 and PP8). PP1 in 8K needs 2,273 points
-and is refused by the configuration unit.
+branch, which is the time interpolation of the block. From release 3.0 on the
+store is three macros and holds 2,560 points: ``u_store0`` (512 x 32) for
+g = 0 to 1023, ``u_store1`` (512 x 32) for 1024 to 2047 and ``u_store2``
+(256 x 32) for 2048 to 2559. The stores are split by range, not interleaved,
+so the reads and writes of one symbol fall in one or two macros at a time and
+the port gates keep the others stopped. The largest grid is 2,273 points
+(8K PP1, Dx = 3 and Kmax = 6,816), and only an 8K PP1 grid reaches
+``u_store2``. The layout is listed in the following table.
 
 =============== =================================================
 Item            Value
 =============== =================================================
-Macro           g[10]
-Word address    g[9:1]
+Macro           g[11:10], 0 to 2 (3 never occurs)
+Word address    g[9:1] in ``u_store0`` and ``u_store1``, g[8:1] in ``u_store2``
 Half            g[0] = 0 in bits 15:0, g[0] = 1 in bits 31:16
 Half contents   imaginary part in bits 15:8, real part in bits 7:0
 Write mask      4'b0011 for g[0] = 0, 4'b1100 for g[0] = 1
+Grid index      12 bits, G_last up to 2,272
+Fill pointer F  12 bits, up to 2,273
 =============== =================================================
+
+The grid index and the fill pointer are 12 bits wide through the cell
+sequencer, both pilot estimators and both frequency interpolators, because an
+11-bit G_last would wrap 2,272 to 224. The read words of the three macros are
+joined after their capture registers by a 3:1 select in rotator stage R in
+cycle 6, driven by a registered copy of g[11:10], so no logic stands between
+a macro's read-data pins and its capture register (section 4.7.4).
 
 After a core reset, and at the first cell of a symbol whose configuration
 changes the FFT size or the pilot pattern, the store is cleared. The clear
@@ -268,8 +280,9 @@ the cycle after its products. It therefore takes an operation in every
 second cycle at most. The store write of a cell enters stage F in cycle 3
 and reaches the store in cycle 8. Its prefetch read is taken at the end of
 cycle 4, the read word enters stage F in cycle 5 and the turned estimate
-loads the prefetch register in cycle 10. Head operations take the other
-cycles. All of this lies outside the path of the cell, whose latency is
+loads the prefetch register in cycle 10. The read word is taken from the
+capture register of the macro that holds the grid point in stage R in cycle
+6, through the 3:1 select. Head operations take the other cycles. All of this lies outside the path of the cell, whose latency is
 unchanged.
 
 A store write and a prefetch read of one grid point in one cycle never
@@ -449,14 +462,14 @@ cell_recip          out  8            cycle 1, R of section 4.7.2
 ctrl_valid          out  1            cycle 2, the controls below are valid
 ctrl_negate         out  1            cycle 2, s = -1
 ctrl_write          out  1            cycle 2, the estimate is written
-ctrl_grid           out  11           cycle 2, grid point of the estimate
+ctrl_grid           out  12           cycle 2, grid point of the estimate
 ctrl_head           out  1            cycle 2, the estimate also goes to head register ctrl_grid[2:0]
 ctrl_slot           out  3            cycle 2, window slot g - g0 of the estimate
 ctrl_start          out  1            cycle 2, carrier 0, window from the head registers
 ctrl_shift          out  1            cycle 2, window moves by one grid point
 ctrl_clear          out  1            cycle 2, store cleared, window and head registers to zero
 ctrl_fetch          out  1            cycle 2, prefetch grid point ctrl_fetch_grid
-ctrl_fetch_grid     out  11           cycle 2, g0 + T
+ctrl_fetch_grid     out  12           cycle 2, g0 + T
 ctrl_fetch_valid    out  1            cycle 2, ctrl_fetch_grid lies below the fill pointer
 ctrl_hold           out  1            cycle 2, first P2 symbol of a frame, the held estimate is used
 ctrl_hold_load      out  1            cycle 2, P2 pilot of such a symbol, its estimate is held
@@ -486,9 +499,9 @@ cell_recip          in   8       cycle 1
 ctrl_valid          in   1       cycle 2
 ctrl_negate         in   1       cycle 2
 ctrl_write          in   1       cycle 2
-ctrl_grid           in   11      cycle 2
+ctrl_grid           in   12      cycle 2
 ctrl_fetch          in   1       cycle 2
-ctrl_fetch_grid     in   11      cycle 2
+ctrl_fetch_grid     in   12      cycle 2
 ctrl_fetch_valid    in   1       cycle 2
 est_re, est_im      out  8       cycle 2, LS estimate, combinational
 sample_re/im        out  12      cycle 3, the cell, registered

@@ -111,13 +111,13 @@ tuned while they search.
 ^^^^^^^^^^^^^^^^^^^^^^
 
 A ``MODE`` write is taken whole or not at all. It is refused when its guard
-code is not served at its FFT size (section 1.1, code 7 included) or when it
-sets PP1 in 8K. PP1 in 8K needs 2,273 grid points, and the pilot store holds
-2,048. A ``SYMBOLS`` write is refused when bits 11:0 are 0 or above 2,608,
+code is not served at its FFT size (section 1.1, code 7 included). Every
+pilot pattern is served at every FFT size from release 3.0 on, PP1 in 8K
+included, and the pattern is not held to the guards that the standard pairs
+it with. A ``SYMBOLS`` write is refused when bits 11:0 are 0 or above 2,608,
 which keeps every frame within the 2,624 chips of pn(l) (section 1.2). Bits
 15:12 are ignored before the compare. A refused write leaves every
-pending field as it was and raises ``cfg_refused``. Because the FFT size and
-the pattern travel in one word, no order of writes can form PP1 in 8K.
+pending field as it was and raises ``cfg_refused``.
 
 4.8.5 Status events
 ^^^^^^^^^^^^^^^^^^^

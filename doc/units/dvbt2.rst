@@ -45,6 +45,26 @@ PP7     24   4    7/3
 PP8     6    16   7/3
 ======= ==== ==== =========
 
+The standard allows each pattern only with some guard intervals (clause
+9.2.3.1, the table of the scattered pilot pattern for each allowed
+combination of FFT size and guard interval in SISO mode). PP1, the densest
+pattern, goes with the longest guard, as listed in the following table for
+the sizes that the block serves.
+
+======= ========== ===========================
+Pattern FFT size   Guard interval allowed
+======= ========== ===========================
+PP1     1K         1/4
+PP1     2K         1/4
+PP1     4K         1/4
+PP1     8K         1/4
+======= ========== ===========================
+
+In 8K, PP1 has Kmax = 6,816 and Dx = 3, so its grid is the largest of the
+block, 2,273 points. The block does not hold a pattern to the guards that
+the standard pairs it with, and serves every pattern with every guard that it
+serves at the FFT size.
+
 P2 pilots (clause 9.2.6) stand on every carrier with k mod 3 = 0 of a P2
 symbol, and at both edges, with amplitude A_P2 = sqrt(31)/5 in single-input
 transmission. Continual pilots (clause 9.2.4) have A_CP = 4/3 in 1K and 2K,
