@@ -19,10 +19,12 @@ workload = "test=workload"
 # Goals
 # ============================================================================
 
-# power of the workload run at tt, a third below release 1.1's 116.7 mW
+# power of the workload run at tt: release 2.0's 70.57 mW, 10 mW of fixed
+# estimate for the two added macros, about 2 mW for the added logic, wire and
+# a clock tree over a larger die, and 1.4 mW of margin
 [[goal]]
 figure = "power_mw"
-max    = 78
+max    = 84
 
 # ============================================================================
 # Modes
@@ -49,6 +51,10 @@ lef  = "build/kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/kit/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
