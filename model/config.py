@@ -114,9 +114,7 @@ def split_mode(word):
 
 
 def mode_served(fft_size, guard, pilot):
-    if guard not in GUARDS_SERVED[fft_size]:
-        return False
-    return not (fft_size == FFT_8K and pilot == PP1)
+    return guard in GUARDS_SERVED[fft_size]
 
 
 def symbols_legal(value):
@@ -559,7 +557,7 @@ def make_unit_cases(seed=1):
 
     # served and refused writes, read back
     host.queue(config_packets(FFT_1K, GI_1_16, PP3, 24, threshold=0x5A))
-    host.queue(write_packet(ADDR_MODE, mode_word(FFT_8K, GI_1_8, PP1)))
+    host.queue(write_packet(ADDR_MODE, mode_word(FFT_4K, GI_19_128, PP1)))
     host.queue(write_packet(ADDR_MODE, mode_word(FFT_2K, GI_1_128, PP2)))
     host.queue(write_packet(ADDR_MODE, mode_word(FFT_8K, 7, PP4)))
     host.queue(write_packet(ADDR_SYMBOLS, 0))
