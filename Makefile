@@ -15,7 +15,7 @@ KIT_REF      := $(PDK_ROOT)/sky130A/libs.ref
 STD_LIB_SLOW := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF     := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF     := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-MACROS       := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACROS       := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_LEFS   := $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/lef/$(macro).lef)
 MACRO_LIBS   := $(foreach macro,$(MACROS),$(BUILD)/kit/lib/$(macro)_TT_1p8V_25C.lib)
 MACRO_LEF_COPIES := $(foreach macro,$(MACROS),$(BUILD)/kit/lef/$(macro).lef)
@@ -660,10 +660,10 @@ SRAM_UNIT_DIR := $(BUILD)/sram_unit
 
 .PHONY: check-sram-unit
 
-# Both wrappers at five seeds and access densities, and every fault patch of
+# Every wrapper at five seeds and access densities, and every fault patch of
 # a wrapper in tests/cases/faults, which must fail
-check-sram-unit: $(BUILD)/models/kit_models.sv rtl/dcf_sram_512x32.sv rtl/dcf_sram_1024x8.sv rtl/dcf_clock_gate.sv \
-                 tb/unit/dcf_sram_tb.sv tb/unit/run_sram.sh $(wildcard tests/cases/faults/*.patch)
+check-sram-unit: $(BUILD)/models/kit_models.sv rtl/dcf_sram_512x32.sv rtl/dcf_sram_256x32.sv rtl/dcf_sram_1024x8.sv \
+                 rtl/dcf_clock_gate.sv tb/unit/dcf_sram_tb.sv tb/unit/run_sram.sh $(wildcard tests/cases/faults/*.patch)
 	KIT_MODELS=$(BUILD)/models/kit_models.sv THREADS=$(THREADS) tb/unit/run_sram.sh $(SRAM_UNIT_DIR)
 
 FRONT_END_DIR  := $(BUILD)/front_end_unit

@@ -7,6 +7,7 @@
   "rtl/dcf_reset_sync.sv",
   "rtl/dcf_sram_1024x8.sv",
   "rtl/dcf_sram_512x32.sv",
+  "rtl/dcf_sram_256x32.sv",
   "rtl/dcf_smp_fifo.sv",
   "rtl/dcf_pacer.sv",
   "rtl/dcf_p1_detect.sv",
@@ -89,7 +90,8 @@
  "model": "model/make_cases.py",
  "macros": [
   "sky130_sram_1kbyte_1rw1r_8x1024_8",
-  "sky130_sram_2kbyte_1rw1r_32x512_8"
+  "sky130_sram_2kbyte_1rw1r_32x512_8",
+  "sky130_sram_1kbyte_1rw1r_32x256_8"
  ],
  "platform": "sky130hd",
  "flow": {

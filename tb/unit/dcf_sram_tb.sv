@@ -7,14 +7,15 @@
 
 module dcf_sram_tb;
 
-  localparam int WRAPPERS = 2;
+  localparam int WRAPPERS = 3;
   localparam int WIDE     = 0;
   localparam int NARROW   = 1;
+  localparam int SHALLOW  = 2;
   localparam int WRITE    = 0;
   localparam int READ     = 1;
 
-  localparam int DEPTH [WRAPPERS] = '{512, 1024};
-  localparam int BITS  [WRAPPERS] = '{32, 8};
+  localparam int DEPTH [WRAPPERS] = '{512, 1024, 256};
+  localparam int BITS  [WRAPPERS] = '{32, 8, 32};
 
   logic clk = 1'b0;
   int   seed = 1;
@@ -37,6 +38,7 @@ module dcf_sram_tb;
   logic [9:0]  rd_addr [WRAPPERS];
   logic [31:0] wide_rd_data;
   logic [7:0]  narrow_rd_data;
+  logic [31:0] shallow_rd_data;
 
   dcf_sram_512x32 wide (
     .clk       (clk),
@@ -63,13 +65,34 @@ module dcf_sram_tb;
     .rd_data   (narrow_rd_data)
   );
 
+  dcf_sram_256x32 shallow (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .wr_en     (wr_en[SHALLOW]),
+    .wr_addr   (wr_addr[SHALLOW][7:0]),
+    .wr_data   (wr_data[SHALLOW]),
+    .wr_mask   (wr_mask),
+    .rd_en     (rd_en[SHALLOW]),
+    .rd_addr   (rd_addr[SHALLOW][7:0]),
+    .rd_data   (shallow_rd_data)
+  );
+
   function automatic logic [31:0] read_data(input int wrapper);
-    return wrapper == WIDE ? wide_rd_data : {24'd0, narrow_rd_data};
+    case (wrapper)
+      WIDE:    return wide_rd_data;
+      NARROW:  return {24'd0, narrow_rd_data};
+      default: return shallow_rd_data;
+    endcase
   endfunction
 
   function automatic string macro_name(input int wrapper);
     string name;
-    name = wrapper == WIDE ? "512x32" : "1024x8";
+    case (wrapper)
+      WIDE:    name = "512x32";
+      NARROW:  name = "1024x8";
+      default: name = "256x32";
+    endcase
     return name;
   endfunction
 
@@ -98,6 +121,8 @@ module dcf_sram_tb;
   always @(posedge wide.u_macro.clk1) edges[WIDE][READ]++;
   always @(posedge narrow.u_macro.clk0) edges[NARROW][WRITE]++;
   always @(posedge narrow.u_macro.clk1) edges[NARROW][READ]++;
+  always @(posedge shallow.u_macro.clk0) edges[SHALLOW][WRITE]++;
+  always @(posedge shallow.u_macro.clk1) edges[SHALLOW][READ]++;
 
   // ==========================================================================
   // Reference
@@ -190,7 +215,7 @@ module dcf_sram_tb;
   // Stimulus
   // ==========================================================================
 
-  // one cycle of both wrappers, driven at the falling edge
+  // one cycle of every wrapper, driven at the falling edge
   task automatic drive(input bit write, input bit read, input int write_address, input int read_address);
     for (int wrapper = 0; wrapper < WRAPPERS; wrapper++) begin
       wr_en[wrapper]   = write;

@@ -30,8 +30,8 @@ build() {
     name=$2
     verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
         --x-assign unique --x-initial unique --top-module dcf_sram_tb -Mdir "$out/obj_$name" \
-        "$models" "$folder/dcf_clock_gate.sv" "$folder/dcf_sram_512x32.sv" "$folder/dcf_sram_1024x8.sv" \
-        tb/unit/dcf_sram_tb.sv > "$out/$name.build.log" 2>&1
+        "$models" "$folder/dcf_clock_gate.sv" "$folder/dcf_sram_512x32.sv" "$folder/dcf_sram_256x32.sv" \
+        "$folder/dcf_sram_1024x8.sv" tb/unit/dcf_sram_tb.sv > "$out/$name.build.log" 2>&1
 }
 
 # A failed RTL assertion counts as an error but does not stop the run, so
@@ -72,7 +72,7 @@ for patch in tests/cases/faults/*.patch; do
     name=$(basename "$patch" .patch)
     copy="$out/$name/rtl"
     mkdir -p "$copy"
-    cp rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv rtl/dcf_sram_1024x8.sv "$copy"
+    cp rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv rtl/dcf_sram_256x32.sv rtl/dcf_sram_1024x8.sv "$copy"
     if ! patch -s -p1 -d "$out/$name" < "$patch"; then
         echo "FAIL  $name: the patch does not apply"
         failed=1
