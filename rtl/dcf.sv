@@ -526,14 +526,14 @@ module dcf
   logic                  ctrl_valid;
   logic                  ctrl_negate;
   logic                  ctrl_write;
-  logic [10:0]           ctrl_grid;
+  logic [11:0]           ctrl_grid;
   logic                  ctrl_head;
   logic [2:0]            ctrl_slot;
   logic                  ctrl_start;
   logic                  ctrl_shift;
   logic                  ctrl_clear;
   logic                  ctrl_fetch;
-  logic [10:0]           ctrl_fetch_grid;
+  logic [11:0]           ctrl_fetch_grid;
   logic                  ctrl_fetch_valid;
   logic                  ctrl_hold;
   logic                  ctrl_hold_load;

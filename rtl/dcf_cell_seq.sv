@@ -40,14 +40,14 @@ module dcf_cell_seq
   output logic                  ctrl_valid,
   output logic                  ctrl_negate,
   output logic                  ctrl_write,
-  output logic [10:0]           ctrl_grid,
+  output logic [11:0]           ctrl_grid,
   output logic                  ctrl_head,
   output logic [2:0]            ctrl_slot,
   output logic                  ctrl_start,
   output logic                  ctrl_shift,
   output logic                  ctrl_clear,
   output logic                  ctrl_fetch,
-  output logic [10:0]           ctrl_fetch_grid,
+  output logic [11:0]           ctrl_fetch_grid,
   output logic                  ctrl_fetch_valid,
   output logic                  ctrl_hold,
   output logic                  ctrl_hold_load,
@@ -311,15 +311,15 @@ module dcf_cell_seq
   // band and grid limits of the configuration in use
   logic [12:0] kmax;
   logic [11:0] grid_third;
-  logic [10:0] grid_last;
-  logic [10:0] shift_limit;
+  logic [11:0] grid_last;
+  logic [11:0] shift_limit;
   logic [4:0]  phase_step;
   logic [3:0]  period_mask;
 
   assign kmax        = 13'd852 << size_now;
   assign grid_third  = 12'd284 << size_now;
-  assign grid_last   = 11'(grid_third >> spacing_of(pilot_now));
-  assign shift_limit = grid_last - 11'(FI_TAPS - 1 - CENTER);
+  assign grid_last   = grid_third >> spacing_of(pilot_now);
+  assign shift_limit = grid_last - 12'(FI_TAPS - 1 - CENTER);
   assign phase_step  = 5'd8 >> spacing_of(pilot_now);
   assign period_mask = period_mask_of(pilot_now);
 
@@ -335,12 +335,12 @@ module dcf_cell_seq
   logic [12:0] expect_carrier;
   logic [1:0]  third;
   logic [4:0]  phase;
-  logic [10:0] grid;
-  logic [10:0] first;
+  logic [11:0] grid;
+  logic [11:0] first;
   logic [2:0]  slot;
   logic        shift_due;
   logic [10:0] prbs;
-  logic [10:0] fill;
+  logic [11:0] fill;
 
   logic        cur_p2;
   logic        cur_hold;
@@ -348,12 +348,12 @@ module dcf_cell_seq
   logic        cur_pn;
   logic [1:0]  cur_third;
   logic [4:0]  cur_phase;
-  logic [10:0] cur_grid;
-  logic [10:0] cur_first;
+  logic [11:0] cur_grid;
+  logic [11:0] cur_first;
   logic [2:0]  cur_slot;
   logic        cur_shift;
   logic [10:0] cur_prbs;
-  logic [10:0] fill_now;
+  logic [11:0] fill_now;
   logic        keep;
 
   always_comb begin
@@ -364,8 +364,8 @@ module dcf_cell_seq
       cur_pn    = head.pn;
       cur_third = 2'd0;
       cur_phase = 5'd0;
-      cur_grid  = 11'd0;
-      cur_first = 11'd0;
+      cur_grid  = 12'd0;
+      cur_first = 12'd0;
       cur_slot  = 3'd0;
       cur_shift = 1'b0;
       cur_prbs  = PRBS_INIT;
@@ -385,7 +385,7 @@ module dcf_cell_seq
   end
 
   assign keep     = start ? keep_symbol : (accepted & sym_active & (in_carrier == expect_carrier));
-  assign fill_now = clear ? 11'd0 : fill;
+  assign fill_now = clear ? 12'd0 : fill;
 
   // ==========================================================================
   // Carrier class and reference sign
@@ -413,14 +413,14 @@ module dcf_cell_seq
   // Window control
   // ==========================================================================
 
-  logic [10:0] fill_next;
-  logic [10:0] fetch_grid;
+  logic [11:0] fill_next;
+  logic [11:0] fetch_grid;
   logic        fetch;
   logic        fetch_valid;
   logic [7:0]  position;
 
-  assign fill_next   = fill_now + {10'd0, fill_step};
-  assign fetch_grid  = cur_first + 11'(FI_TAPS);
+  assign fill_next   = fill_now + {11'd0, fill_step};
+  assign fetch_grid  = cur_first + 12'(FI_TAPS);
   assign fetch       = start | (cur_shift & (fetch_grid <= grid_last));
   assign fetch_valid = (fetch_grid < fill_next);
   assign position    = (cur_slot == 3'(FI_TAPS - 1)) ? 8'(24 * (FI_TAPS - 1)) :
@@ -432,13 +432,13 @@ module dcf_cell_seq
 
   logic [5:0]  phase_sum;
   logic        grid_step;
-  logic [10:0] grid_next;
+  logic [11:0] grid_next;
   logic        shift_next;
 
   assign phase_sum  = {1'b0, cur_phase} + {1'b0, phase_step};
   assign grid_step  = (phase_sum == 6'd24);
-  assign grid_next  = cur_grid + {10'd0, grid_step};
-  assign shift_next = grid_step & (grid_next > 11'(CENTER)) & (grid_next <= shift_limit);
+  assign grid_next  = cur_grid + {11'd0, grid_step};
+  assign shift_next = grid_step & (grid_next > 12'(CENTER)) & (grid_next <= shift_limit);
 
   // the carrier position and the stage 1 registers load with each kept cell
   logic stage1_clock;
@@ -460,7 +460,7 @@ module dcf_cell_seq
 
   always_ff @(posedge stage1_clock or negedge rst_n) begin
     if (!rst_n) begin
-      fill <= 11'd0;
+      fill <= 12'd0;
     end else begin
       fill <= fill_next;
     end
@@ -475,7 +475,7 @@ module dcf_cell_seq
     third          <= (cur_third == 2'd2) ? 2'd0 : cur_third + 2'd1;
     phase          <= grid_step ? 5'd0 : phase_sum[4:0];
     grid           <= grid_next;
-    first          <= cur_first + {10'd0, shift_next};
+    first          <= cur_first + {11'd0, shift_next};
     slot           <= cur_slot + {2'd0, grid_step & ~shift_next};
     shift_due      <= shift_next;
     prbs           <= {cur_prbs[0] ^ cur_prbs[2], cur_prbs[10:1]};
@@ -594,7 +594,7 @@ module dcf_cell_seq
     ctrl_negate      <= negate;
     ctrl_write       <= grid_write;
     ctrl_grid        <= cur_grid;
-    ctrl_head        <= grid_write & (cur_grid < 11'(FI_TAPS));
+    ctrl_head        <= grid_write & (cur_grid < 12'(FI_TAPS));
     ctrl_slot        <= cur_slot;
     ctrl_start       <= start;
     ctrl_shift       <= cur_shift;
@@ -771,7 +771,7 @@ module dcf_cell_seq
   end
 
   // head operations: slot 1 forward, slot 1 back, ..., slot T - 1 back
-  assign scan_restart = ctrl_valid & (ctrl_clear | (ctrl_head & (ctrl_grid != 11'd0)) |
+  assign scan_restart = ctrl_valid & (ctrl_clear | (ctrl_head & (ctrl_grid != 12'd0)) |
                         (ctrl_start & ((ctrl_move_a != 2'b00) | (ctrl_move_b != 2'b00))));
   assign scan_issue   = scan_busy & ~turn_head & ~accepted & ~ctrl_valid & ~valid_s2 &
                         ~valid_s3 & ~valid_s4;

@@ -19,9 +19,9 @@ module dcf_pilot_est (
   input  logic        ctrl_valid,
   input  logic        ctrl_negate,
   input  logic        ctrl_write,
-  input  logic [10:0] ctrl_grid,
+  input  logic [11:0] ctrl_grid,
   input  logic        ctrl_fetch,
-  input  logic [10:0] ctrl_fetch_grid,
+  input  logic [11:0] ctrl_fetch_grid,
   input  logic        ctrl_fetch_valid,
   output logic [7:0]  est_re,
   output logic [7:0]  est_im,
@@ -108,9 +108,9 @@ module dcf_pilot_est (
   logic        stage2_clock;
   logic [15:0] write_data;
   logic        write_s2;
-  logic [10:0] write_grid;
+  logic [11:0] write_grid;
   logic        fetch_s2;
-  logic [10:0] fetch_grid_s2;
+  logic [11:0] fetch_grid_s2;
   logic        fetch_valid_s2;
 
   dcf_clock_gate u_stage2_gate (
@@ -137,14 +137,14 @@ module dcf_pilot_est (
   // cycle 8 of a cell. Cells are 8 cycles apart at least, so the two ports
   // never meet in one cycle and a read sees every earlier write.
   logic        fetch_s3;
-  logic [10:0] fetch_grid_s3;
+  logic [11:0] fetch_grid_s3;
   logic        fetch_valid_s3;
   logic        fetch_s4;
   logic        fetch_half_s4;
-  logic        fetch_store_s4;
+  logic [1:0]  fetch_store_s4;
   logic        fetch_valid_s4;
   logic        fetch_half_s5;
-  logic        fetch_store_s5;
+  logic [1:0]  fetch_store_s5;
   logic        fetch_valid_s5;
   logic        stage3_clock;
   logic        stage4_clock;
@@ -192,7 +192,7 @@ module dcf_pilot_est (
 
   always_ff @(posedge stage4_clock) begin
     fetch_half_s4  <= fetch_grid_s3[0];
-    fetch_store_s4 <= fetch_grid_s3[10];
+    fetch_store_s4 <= fetch_grid_s3[11:10];
     fetch_valid_s4 <= fetch_valid_s3;
   end
 
@@ -206,18 +206,31 @@ module dcf_pilot_est (
   // Pilot stores
   // ==========================================================================
 
+  function automatic logic [2:0] store_select(input logic [1:0] macro);
+    case (macro)
+      2'd0:    store_select = 3'b001;
+      2'd1:    store_select = 3'b010;
+      2'd2:    store_select = 3'b100;
+      default: store_select = 3'b000;
+    endcase
+  endfunction
+
+  // Grid points 0 to 1023 lie in u_store0, 1024 to 2047 in u_store1 and
+  // 2048 to 2559 in u_store2, two to a word. Only an 8K PP1 grid reaches
+  // u_store2, and select 3 never occurs.
   logic        store_write;
   logic [3:0]  write_mask;
-  logic [1:0]  write_enable;
-  logic [1:0]  read_enable;
+  logic [2:0]  write_enable;
+  logic [2:0]  read_enable;
   logic [8:0]  write_address;
   logic [8:0]  read_address;
   logic [31:0] read_data0;
   logic [31:0] read_data1;
+  logic [31:0] read_data2;
 
   assign write_mask    = write_grid[0] ? 4'b1100 : 4'b0011;
-  assign write_enable  = {store_write & write_grid[10], store_write & ~write_grid[10]};
-  assign read_enable   = {fetch_s3 & fetch_grid_s3[10], fetch_s3 & ~fetch_grid_s3[10]};
+  assign write_enable  = {3{store_write}} & store_select(write_grid[11:10]);
+  assign read_enable   = {3{fetch_s3}} & store_select(fetch_grid_s3[11:10]);
   assign write_address = write_grid[9:1];
   assign read_address  = fetch_grid_s3[9:1];
 
@@ -247,6 +260,19 @@ module dcf_pilot_est (
     .rd_data   (read_data1)
   );
 
+  dcf_sram_256x32 u_store2 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .wr_en     (write_enable[2]),
+    .wr_addr   (write_address[7:0]),
+    .wr_data   ({turn_im, turn_re, turn_im, turn_re}),
+    .wr_mask   (write_mask),
+    .rd_en     (read_enable[2]),
+    .rd_addr   (read_address[7:0]),
+    .rd_data   (read_data2)
+  );
+
   always_ff @(posedge clk) begin
     if (rst_n && |(write_enable & read_enable)) begin
       assert (write_address != read_address);
@@ -261,7 +287,15 @@ module dcf_pilot_est (
   logic [15:0] read_half;
   logic [15:0] fetch_data;
 
-  assign read_word  = fetch_store_s5 ? read_data1 : read_data0;
+  // 3:1 select in stage R, after the capture registers of the wrappers
+  always_comb begin
+    case (fetch_store_s5)
+      2'd0:    read_word = read_data0;
+      2'd1:    read_word = read_data1;
+      default: read_word = read_data2;
+    endcase
+  end
+
   assign read_half  = fetch_half_s5 ? read_word[31:16] : read_word[15:0];
   assign fetch_data = fetch_valid_s5 ? read_half : 16'd0;
 

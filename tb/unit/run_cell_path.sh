@@ -13,7 +13,7 @@ set -eu
 
 out=${1:-build/cell_path}
 models=${KIT_MODELS:-build/models/kit_models.sv}
-threads=4
+threads=${THREADS:-3}
 failed=0
 
 if [ ! -f "$models" ]; then
@@ -29,7 +29,7 @@ build() {
     shift 2
     verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style "$@" \
         -GFI_TAPS="$taps" --top-module dcf_cell_path_tb -Mdir "$out/$name" \
-        "$models" rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv \
+        "$models" rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv rtl/dcf_sram_256x32.sv \
         rtl/dcf_cell_seq.sv rtl/dcf_pilot_est.sv rtl/dcf_freq_interp.sv rtl/dcf_combiner.sv \
         tb/unit/dcf_cell_path_tb.sv \
         > "$out/$name.build.log" 2>&1 || { tail -20 "$out/$name.build.log"; echo "FAIL: build of $name"; exit 1; }
