@@ -567,6 +567,16 @@ def make_unit_cases(seed=1):
         host.queue(read_packet(address))
     drain()
 
+    # PP1 in 8K taken, then every guard that its FFT size does not serve
+    host.queue(write_packet(ADDR_MODE, mode_word(FFT_8K, GI_1_4, PP1)) + read_packet(ADDR_MODE))
+    for fft_size in (FFT_1K, FFT_2K, FFT_4K, FFT_8K):
+        for guard in range(8):
+            if guard not in GUARDS_SERVED[fft_size]:
+                host.queue(write_packet(ADDR_MODE, mode_word(fft_size, guard, PP1)))
+                host.queue(write_packet(ADDR_MODE, mode_word(fft_size, guard, PP8)))
+    host.queue(read_packet(ADDR_MODE))
+    drain()
+
     # longest data part taken, one more and the largest field refused
     host.queue(write_packet(ADDR_SYMBOLS, MAX_DATA_SYMBOLS) + read_packet(ADDR_SYMBOLS))
     host.queue(write_packet(ADDR_SYMBOLS, MAX_DATA_SYMBOLS + 1) + read_packet(ADDR_SYMBOLS))

@@ -146,7 +146,6 @@ module dcf_cfg (
   logic [2:0] data_guard;
   logic [2:0] data_pilot;
   logic       guard_served;
-  logic       mode_served;
   logic       symbols_legal;
 
   assign data_fft_size   = word_data[1:0];
@@ -166,19 +165,16 @@ module dcf_cfg (
     endcase
   end
 
-  // PP1 in 8K needs more grid points than the pilot store holds
-  assign mode_served = guard_served & ~((data_fft_size == FFT_8K) & (data_pilot == 3'd0));
-
   logic       write_mode;
   logic       write_symbols;
   logic       write_threshold;
   logic       write_refused;
   logic       write_bad;
 
-  assign write_mode      = data_taken & (write_address == ADDR_MODE) & mode_served;
+  assign write_mode      = data_taken & (write_address == ADDR_MODE) & guard_served;
   assign write_symbols   = data_taken & (write_address == ADDR_SYMBOLS) & symbols_legal;
   assign write_threshold = data_taken & (write_address == ADDR_THRESHOLD);
-  assign write_refused   = data_taken & (((write_address == ADDR_MODE) & ~mode_served) |
+  assign write_refused   = data_taken & (((write_address == ADDR_MODE) & ~guard_served) |
                                          ((write_address == ADDR_SYMBOLS) & ~symbols_legal));
   assign write_bad       = data_taken & (write_address > ADDR_THRESHOLD);
 
