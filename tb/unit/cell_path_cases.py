@@ -202,7 +202,7 @@ def main_case(taps, seed):
     # 1K PP6: last carrier beyond the last grid point
     frame(case, rng, 0, 5, 1, [(P2, 0), (DATA, 1), (DATA, 2), (DATA, 3)], ch)
 
-    # 4K PP1: grid points in both stores
+    # 4K PP1: grid points in u_store0 and u_store1
     frame(case, rng, 2, 0, 0, [(P2, 0), (DATA, 1), (DATA, 2), (DATA, 3), (DATA, 4)], ch)
 
     # 1K PP8, then a new generation of the same size and pattern keeps the store
@@ -322,6 +322,25 @@ def move_case(taps, seed):
     return case
 
 
+def pp1_8k_case(taps, seed):
+    rng = np.random.default_rng(seed)
+    case = Case(taps)
+    ch = channels_for(rng, 300.0)
+    offsets = [0, 0]
+
+    # 8K PP2, then 8K PP1 on the cleared store: a data symbol before the
+    # first P2, which fills all 2,273 grid points over the three macros
+    frame(case, rng, 3, 1, 0, [(P2, 0), (P2, 1), (DATA, 2)], ch)
+    moved_frame(case, rng, 3, 0, 1, [(DATA, 5), (P2, 0), (P2, 1), (DATA, 2), (DATA, 3), (DATA, 4)],
+                {1: (1, 0), 3: (1, -1), 4: (-1, 1)}, ch, offsets)
+
+    # to 8K PP2 and back to 8K PP1, each change clearing the store
+    frame(case, rng, 3, 1, 0, [(P2, 0), (P2, 1), (DATA, 2)], ch)
+    moved_frame(case, rng, 3, 0, 1, [(P2, 0), (P2, 1), (DATA, 2), (DATA, 3)],
+                {2: (-1, 0), 3: (0, 1)}, ch, offsets)
+    return case
+
+
 def long_case(taps, seed):
     rng = np.random.default_rng(seed)
     case = Case(taps)
@@ -354,6 +373,10 @@ def main():
         long_case(taps, arguments.seed + 3).write("cell_path_long.stim",
                                                   f"cell_path_long_{taps}.expect",
                                                   overflow=False)
+    for taps in (2, 4):
+        pp1_8k_case(taps, arguments.seed + 4).write("cell_path_pp1_8k.stim",
+                                                    f"cell_path_pp1_8k_{taps}.expect",
+                                                    overflow=False)
 
 
 if __name__ == "__main__":

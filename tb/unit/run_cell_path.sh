@@ -73,6 +73,9 @@ done
 run "long ready=high" "$sim4" +case=long
 run "long ready=50%" "$sim4" +case=long +ready=50 +seed=6
 run "long taps=2" "$out/obj_taps2/Vdcf_cell_path_tb" +case=long
+run "pp1_8k ready=high" "$sim4" +case=pp1_8k
+run "pp1_8k ready=50%" "$sim4" +case=pp1_8k +ready=50 +seed=7
+run "pp1_8k taps=2" "$out/obj_taps2/Vdcf_cell_path_tb" +case=pp1_8k
 for seed in 1 2; do
     run "main random start=$seed" "$random" +case=main +ready=50 +verilator+rand+reset+2 +verilator+seed+$seed
 done
