@@ -277,6 +277,10 @@ module dcf_pilot_est (
     if (rst_n && |(write_enable & read_enable)) begin
       assert (write_address != read_address);
     end
+    if (rst_n) begin
+      assert (!(store_write && write_grid[11:10] == 2'd3));
+      assert (!(fetch_s3 && fetch_grid_s3[11:10] == 2'd3));
+    end
   end
 
   // ==========================================================================
