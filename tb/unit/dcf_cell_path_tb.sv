@@ -15,7 +15,7 @@ module dcf_cell_path_tb;
   // ==========================================================================
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   longint      cycle = 0;
 
   always #6.25 clk = ~clk;
@@ -599,6 +599,11 @@ module dcf_cell_path_tb;
     int overflow_expected;
     missing_expected  = -1;
     overflow_expected = -1;
+
+    // Reset falls 1 ns into the run, not at time 0, because a register with
+    // an asynchronous reset on a gated clock takes its reset value in
+    // simulation only from the falling edge, and its gate stays closed in reset.
+    #1 rst_n = 1'b0;
     load_expected();
     repeat (4) @(negedge clk);
     if (fft_in_ready !== 1'b0 || dmp_valid !== 1'b0) begin
