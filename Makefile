@@ -666,6 +666,17 @@ check-sram-unit: $(BUILD)/models/kit_models.sv rtl/dcf_sram_512x32.sv rtl/dcf_sr
                  rtl/dcf_clock_gate.sv tb/unit/dcf_sram_tb.sv tb/unit/run_sram.sh $(wildcard tests/cases/faults/*.patch)
 	KIT_MODELS=$(BUILD)/models/kit_models.sv THREADS=$(THREADS) tb/unit/run_sram.sh $(SRAM_UNIT_DIR)
 
+CELL_PATH_UNIT_DIR := $(BUILD)/cell_path_unit
+
+.PHONY: check-cell-path-unit
+
+# every cell path case at each interpolator size, and two random starts
+check-cell-path-unit: $(BUILD)/models/kit_models.sv rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv \
+                      rtl/dcf_sram_256x32.sv rtl/dcf_cell_seq.sv rtl/dcf_pilot_est.sv rtl/dcf_freq_interp.sv \
+                      rtl/dcf_combiner.sv tb/unit/dcf_cell_path_tb.sv tb/unit/run_cell_path.sh \
+                      $(wildcard tests/cases/cell_path_*)
+	KIT_MODELS=$(BUILD)/models/kit_models.sv THREADS=$(THREADS) tb/unit/run_cell_path.sh $(CELL_PATH_UNIT_DIR)
+
 FRONT_END_DIR  := $(BUILD)/front_end_unit
 FRONT_END_RUNS := stream_case1 stream_case2 stream_case3 stream_case4 core_reset sample_reset overflow
 
