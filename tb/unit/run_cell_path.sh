@@ -13,7 +13,7 @@ set -eu
 
 out=${1:-build/cell_path}
 models=${KIT_MODELS:-build/models/kit_models.sv}
-threads=4
+threads=${THREADS:-3}
 failed=0
 
 if [ ! -f "$models" ]; then
@@ -29,7 +29,7 @@ build() {
     shift 2
     verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style "$@" \
         -GFI_TAPS="$taps" --top-module dcf_cell_path_tb -Mdir "$out/$name" \
-        "$models" rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv \
+        "$models" rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv rtl/dcf_sram_256x32.sv \
         rtl/dcf_cell_seq.sv rtl/dcf_pilot_est.sv rtl/dcf_freq_interp.sv rtl/dcf_combiner.sv \
         tb/unit/dcf_cell_path_tb.sv \
         > "$out/$name.build.log" 2>&1 || { tail -20 "$out/$name.build.log"; echo "FAIL: build of $name"; exit 1; }
@@ -73,6 +73,9 @@ done
 run "long ready=high" "$sim4" +case=long
 run "long ready=50%" "$sim4" +case=long +ready=50 +seed=6
 run "long taps=2" "$out/obj_taps2/Vdcf_cell_path_tb" +case=long
+run "pp1_8k ready=high" "$sim4" +case=pp1_8k
+run "pp1_8k ready=50%" "$sim4" +case=pp1_8k +ready=50 +seed=7
+run "pp1_8k taps=2" "$out/obj_taps2/Vdcf_cell_path_tb" +case=pp1_8k
 for seed in 1 2; do
     run "main random start=$seed" "$random" +case=main +ready=50 +verilator+rand+reset+2 +verilator+seed+$seed
 done
