@@ -593,7 +593,8 @@ early-placed: $(LAYOUT_DIR)/5_place.odb
 # ============================================================================
 
 # Kit cell and SRAM models for the unit benches, with the SRAM read messages off
-$(BUILD)/models/kit_models.sv:
+# the model file follows the macro list, which the Makefile holds
+$(BUILD)/models/kit_models.sv: $(call signature,Makefile)
 	mkdir -p $(@D)
 	{ echo '`define FUNCTIONAL'; echo '`define UNIT_DELAY'; \
 	  cat $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v; \
