@@ -3,8 +3,8 @@
 # Clocks, port budgets and crossings of the dcf block
 # ============================================================================
 
-# The mode file sets dcf_mode (func or shift) and dcf_test_ports (held or free)
-# before it sources this file.
+# The mode file sets dcf_mode (func or shift) and dcf_test_ports (held, or
+# free for the layout, which leaves scan_en free) before it sources this file.
 
 source /opt/signoff/sdc.tcl
 
@@ -35,17 +35,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ============================================================================
 
-# case analysis holds the test ports only in the sign-off modes, so that the
-# layout also times and repairs the shift paths
+if {$dcf_mode eq "shift"} {
+  set test_value 1
+} else {
+  set test_value 0
+}
+
+# test_mode is static within a mode and is held in every mode, the layout's
+# included. Left free, it made the layout time and repair paths from test_mode
+# into the SRAM selects, and the reset bypass at the functional period, which
+# no mode has. The layout still times the bypass in its shift scenes.
+set_case_analysis $test_value [get_ports test_mode]
+
+# scan_en is static within a mode too, but is held only in the sign-off modes,
+# so that the layout also times and repairs the scan shift paths
 if {$dcf_test_ports eq "held"} {
-  if {$dcf_mode eq "shift"} {
-    set test_value 1
-  } else {
-    set test_value 0
-  }
-  # scan_en and test_mode are static within a mode
   set_case_analysis $test_value [get_ports scan_en]
-  set_case_analysis $test_value [get_ports test_mode]
 }
 
 # ============================================================================
@@ -136,8 +141,8 @@ if {$dcf_mode eq "func" && $dcf_test_ports eq "held"} {
   set_output_delay {*}$core_outside -min 0.0          $scan_outputs
 }
 if {$dcf_test_ports eq "free"} {
-  set_input_delay {*}$core_outside -max $test_budget [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_outside -min 0.0          [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -max $test_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0          [get_ports scan_en]
 }
 
 # ============================================================================
@@ -167,9 +172,10 @@ if {$dcf_mode eq "shift"} {
   set_input_delay {*}$sample_outside -max 20.0 [get_ports rst_sample_n]
   set_input_delay {*}$sample_outside -min 0.0  [get_ports rst_sample_n]
 } elseif {$dcf_test_ports eq "free"} {
-  # In the layout the reset ports are timed like the test ports, because in
-  # shift the bypass takes them straight to every register, whose recovery and
-  # removal checks the layout must repair.
+  # In the layout the reset ports get input delays like the test ports, so
+  # that its constraint check finds every input constrained. With test_mode
+  # held low they reach only their synchronizers here, and the layout times
+  # the bypass to every register in its shift scenes.
   set_input_delay {*}$core_outside   -max $test_budget [get_ports rst_core_n]
   set_input_delay {*}$core_outside   -min 0.0          [get_ports rst_core_n]
   set_input_delay {*}$sample_outside -max $test_budget [get_ports rst_sample_n]
