@@ -524,24 +524,58 @@ $(LAYOUT_DIR)/%.png: $(SIG_DIR)/$(LAYOUT_DIR)/%.odb.sha256 $(call signature,flow
 	  || { tail -20 $(LAYOUT_DIR)/picture_$*.log; exit 1; }
 	test -s $@
 
-check-floorplan: $(LAYOUT_DIR)/5_place.odb
-	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
-	  --placed $(LAYOUT_DIR)/5_place.def --settings flow/settings.tcl
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl
+FLOORPLAN_CASES := $(BUILD)/cases/floorplan
 
-# the check must fail on settings that route signals on met5 with four chains,
-# and on a die of another size than the fixed outline
-check-floorplan-case: $(LAYOUT_DIR)/5_place.odb
-	if python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
-	     --placed $(LAYOUT_DIR)/5_place.def --settings tests/cases/floorplan/bad_settings.tcl; then \
-	  echo "check_floorplan passed settings that break the layer and chain targets"; exit 1; \
-	fi
-	mkdir -p $(BUILD)/cases/floorplan
-	sed -f tests/cases/floorplan/other_die.sed $(LAYOUT_DIR)/1_floorplan.def > $(BUILD)/cases/floorplan/1_floorplan.def
-	sed -f tests/cases/floorplan/other_die.sed $(LAYOUT_DIR)/5_place.def > $(BUILD)/cases/floorplan/5_place.def
-	if python3 scripts/check_floorplan.py --floorplan $(BUILD)/cases/floorplan/1_floorplan.def \
-	     --placed $(BUILD)/cases/floorplan/5_place.def --settings flow/settings.tcl; then \
-	  echo "check_floorplan passed a die of another size"; exit 1; \
-	fi
+check-floorplan: $(LAYOUT_DIR)/5_place.odb
+	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/5_place.def
+
+# $(call floorplan_case,name,floorplan DEF,placed DEF,options,check that must fail)
+define floorplan_case
+$(FLOORPLAN_CHECK) $(4) --floorplan $(2) --placed $(3) > $(FLOORPLAN_CASES)/$(1).txt; \
+found=$$(grep -m1 '^FAIL  $(5) ' $(FLOORPLAN_CASES)/$(1).txt); \
+if [ -n "$$found" ]; then echo "PASS  $(1) fails as it must: $$found"; \
+else echo "FAIL  $(1) passed the $(5) check (see $(FLOORPLAN_CASES)/$(1).txt)"; status=1; fi
+endef
+
+# Each case must fail on the check that it names: settings that route signals
+# on met5 and ask for four chains, a die of another size than the settings
+# give, the third store of branch A under the read face of aligner B, and
+# aligner A mirrored so that its read data face the die edge.
+check-floorplan-case: $(LAYOUT_DIR)/5_place.odb tests/cases/floorplan/store_under_aligner.py \
+                      tests/cases/floorplan/aligner_upside_down.py
+	rm -rf $(FLOORPLAN_CASES)
+	mkdir -p $(FLOORPLAN_CASES)
+	status=0; \
+	$(call floorplan_case,bad_settings_layers,$(LAYOUT_DIR)/1_floorplan.def,$(LAYOUT_DIR)/5_place.def,\
+	  --settings tests/cases/floorplan/bad_settings.tcl,routing layers); \
+	$(call floorplan_case,bad_settings_chains,$(LAYOUT_DIR)/1_floorplan.def,$(LAYOUT_DIR)/5_place.def,\
+	  --settings tests/cases/floorplan/bad_settings.tcl,scan chains); \
+	for stage in 1_floorplan 5_place; do \
+	  sed -f tests/cases/floorplan/other_die.sed $(LAYOUT_DIR)/$$stage.def > $(FLOORPLAN_CASES)/other_die_$$stage.def; \
+	done; \
+	$(call floorplan_case,other_die,$(FLOORPLAN_CASES)/other_die_1_floorplan.def,\
+	  $(FLOORPLAN_CASES)/other_die_5_place.def,,outline at floorplan); \
+	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/5_place.def \
+	  > $(FLOORPLAN_CASES)/unchanged.txt; \
+	if ! grep -q '^[A-Z]*  read-data reach ' $(FLOORPLAN_CASES)/unchanged.txt; then \
+	  echo "FAIL  no read-data reach result in $(FLOORPLAN_CASES)/unchanged.txt"; status=1; \
+	elif grep -q '^FAIL  read-data reach .*u_align_b/u_delay_line/u_macro ' $(FLOORPLAN_CASES)/unchanged.txt; then \
+	  echo "FAIL  aligner B is beyond reach before the store moves, so store_under_aligner shows nothing"; status=1; \
+	fi; \
+	for stage in 1_floorplan 5_place; do \
+	  python3 tests/cases/floorplan/store_under_aligner.py $(LAYOUT_DIR)/$$stage.def \
+	    $(FLOORPLAN_CASES)/store_under_aligner_$$stage.def || status=1; \
+	done; \
+	$(call floorplan_case,store_under_aligner,$(FLOORPLAN_CASES)/store_under_aligner_1_floorplan.def,\
+	  $(FLOORPLAN_CASES)/store_under_aligner_5_place.def,,read-data reach .*u_align_b/u_delay_line/u_macro); \
+	for stage in 1_floorplan 5_place; do \
+	  python3 tests/cases/floorplan/aligner_upside_down.py $(LAYOUT_DIR)/$$stage.def \
+	    $(FLOORPLAN_CASES)/aligner_upside_down_$$stage.def || status=1; \
+	done; \
+	$(call floorplan_case,aligner_upside_down,$(FLOORPLAN_CASES)/aligner_upside_down_1_floorplan.def,\
+	  $(FLOORPLAN_CASES)/aligner_upside_down_5_place.def,,macro orientation .*u_align_a/u_delay_line/u_macro); \
+	exit $$status
 
 # ============================================================================
 # Flow checks

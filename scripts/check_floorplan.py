@@ -8,15 +8,16 @@ import argparse
 import math
 import os
 import re
+import subprocess
 import sys
+import tempfile
+import tomllib
 from collections import defaultdict
 
 # ============================================================================
 # Targets of the specification
 # ============================================================================
 
-DIE_UM = (2895.70, 2322.88)
-CORE_UM = (2875.46, 2301.12)
 UTILIZATION_MIN_PCT = 47.5
 UTILIZATION_MAX_PCT = 50.0
 ASPECT = 1.25
@@ -28,22 +29,48 @@ POWER_LAYERS = {"met1", "met4", "met5"}
 SUPPLY_PIN_LAYER = "met5"
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 MANUFACTURING_GRID = 5
+OUTLINE_SETTINGS = ("die_width", "die_height", "core_width", "core_height")
 
-# Macro, its place in the data flow and its orientation
+# Macro and its place in the data flow (column, half)
 MACROS = {
-    "u_p1_a/u_delay_line/u_macro":   ("west", "north", "MX"),
-    "u_gi_a/u_window/u_macro":       ("west", "north", "MX"),
-    "u_p1_b/u_delay_line/u_macro":   ("west", "south", "R0"),
-    "u_gi_b/u_window/u_macro":       ("west", "south", "R0"),
-    "u_align_a/u_delay_line/u_macro": ("top", "north", "MX"),
-    "u_align_b/u_delay_line/u_macro": ("top", "north", "MX"),
-    "u_pilot_a/u_store0/u_macro":    ("east", "north", "R180"),
-    "u_pilot_a/u_store1/u_macro":    ("east", "north", "R180"),
-    "u_pilot_b/u_store1/u_macro":    ("east", "south", "MY"),
-    "u_pilot_b/u_store0/u_macro":    ("east", "south", "MY"),
+    "u_p1_a/u_delay_line/u_macro":    ("west", "north"),
+    "u_gi_a/u_window/u_macro":        ("west", "north"),
+    "u_p1_b/u_delay_line/u_macro":    ("west", "south"),
+    "u_gi_b/u_window/u_macro":        ("west", "south"),
+    "u_align_a/u_delay_line/u_macro": ("top", "north"),
+    "u_align_b/u_delay_line/u_macro": ("top", "north"),
+    "u_pilot_a/u_store0/u_macro":     ("east", "north"),
+    "u_pilot_a/u_store1/u_macro":     ("east", "north"),
+    "u_pilot_a/u_store2/u_macro":     ("inner", "north"),
+    "u_pilot_b/u_store2/u_macro":     ("inner", "south"),
+    "u_pilot_b/u_store1/u_macro":     ("east", "south"),
+    "u_pilot_b/u_store0/u_macro":     ("east", "south"),
 }
 EAST_ORDER = ["u_pilot_a/u_store0/u_macro", "u_pilot_a/u_store1/u_macro",
               "u_pilot_b/u_store1/u_macro", "u_pilot_b/u_store0/u_macro"]
+MACRO_MASTERS = ("sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8",
+                 "sky130_sram_1kbyte_1rw1r_32x256_8")
+ROW_ORIENTATIONS = ("R0", "MX", "MY", "R180")
+
+# A macro edge faces into the core when a channel and a band of register rows
+# lie before the core edge, the band as narrow as the floorplan leaves one.
+REGISTER_BAND_UM = 40.0
+
+# Read-data reach
+# The read data leave the macro after the falling edge and must reach their
+# capture registers unbuffered, within the 27.56 fF output limit of the
+# macros' timing views. Less the 1.62 fF of a scan register's D pin at ss,
+# 25.94 fF remain, which is 120 um of wire at 0.215 fF/um (met3, the highest
+# of met1 to met4 in the layout's layer RC). The distance is taken as the
+# Manhattan distance from the pin to the centre of the nearest register that
+# fits between the macros, their channels and the blockages.
+READ_PIN = re.compile(r"^dout1\[\d+\]$")
+CLOCK_PINS = (re.compile(r"^clk0$"), re.compile(r"^clk1$"))
+READ_LOAD_LIMIT_FF = 27.56
+CAPTURE_PIN_FF = 1.62
+WIRE_FF_PER_UM = 0.215
+READ_REACH_UM = math.floor((READ_LOAD_LIMIT_FF - CAPTURE_PIN_FF) / WIRE_FF_PER_UM)
+CAPTURE_MASTER = "sky130_fd_sc_hd__sdfxtp_1"
 
 # Port edge by interface
 PIN_SIDES = [
@@ -101,14 +128,19 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?", body)
             pins = {}
-            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
+            shapes = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1(?=\s)", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+                shapes[pin.group(1)] = [tuple(float(value) for value in rect) for rect in
+                                        re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)",
+                                                   pin.group(2))]
             masters[name] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": " ".join(part for part in kind.groups() if part) if kind else "",
                 "pins": pins,
+                "shapes": shapes,
             }
     return masters
 
@@ -211,17 +243,51 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
-    if not os.path.exists(path):
-        fatal(f"missing settings {path}")
+# The settings are Tcl, and some are derived there (the outline), so they are
+# evaluated by tclsh in a scratch layout folder and every global is read back.
+SETTINGS_DUMP = r"""
+foreach path $argv {
+  source $path
+}
+foreach name [lsort [info globals]] {
+  if {[array exists ::$name] || [lsearch -exact {argv argv0 argc env tcl_interactive} $name] >= 0} {
+    continue
+  }
+  set value [set ::$name]
+  if {[catch {llength $value} count]} {
+    set count 1
+  }
+  puts [join [concat [list $name $count] [expr {$count > 1 ? $value : [list $value]}]] "\t"]
+}
+"""
+
+
+def read_settings(paths):
+    # a later file overrides an earlier one
+    for path in paths:
+        if not os.path.exists(path):
+            fatal(f"missing settings {path}")
+    with tempfile.TemporaryDirectory() as scratch:
+        environment = dict(os.environ, LAYOUT_DIR=scratch)
+        environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+        environment.setdefault("PDK_ROOT", "/opt/pdk")
+        script = os.path.join(scratch, "dump.tcl")
+        with open(script, "w") as handle:
+            handle.write(SETTINGS_DUMP)
+        try:
+            result = subprocess.run(["tclsh", script] + [os.path.abspath(path) for path in paths],
+                                    capture_output=True, text=True, env=environment, timeout=60)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            fatal(f"tclsh could not read the settings: {error}")
+    if result.returncode != 0:
+        fatal(f"tclsh could not read the settings: {result.stderr.strip().splitlines()[-1:]}")
     settings = {}
-    for line in open(path):
-        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            value = match.group(2)
-            if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1].split()
-            settings[match.group(1)] = value
+    for line in result.stdout.splitlines():
+        fields = line.split("\t")
+        if len(fields) < 2:
+            continue
+        name, count, values = fields[0], fields[1], fields[2:]
+        settings[name] = values if count != "1" else (values[0] if values else "")
     return settings
 
 
@@ -229,6 +295,24 @@ def setting(settings, name):
     if name not in settings:
         fatal(f"settings have no {name}")
     return settings[name]
+
+
+def read_outline(settings, limits_path):
+    outline = {}
+    for name in OUTLINE_SETTINGS:
+        try:
+            outline[name] = float(setting(settings, name))
+        except ValueError:
+            fatal(f"setting {name} is not a number")
+    if not os.path.exists(limits_path):
+        fatal(f"missing limits {limits_path}")
+    with open(limits_path, "rb") as handle:
+        limits = tomllib.load(handle)
+    ceilings = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(ceilings) != 1:
+        fatal(f"{limits_path} has {len(ceilings)} die_area_um2 goals")
+    outline["ceiling"] = float(ceilings[0])
+    return outline
 
 
 # ============================================================================
@@ -302,18 +386,21 @@ def check_floorplan(check, floorplan, masters):
                  f"macros {macro_area:.0f} um2), band {UTILIZATION_MIN_PCT} to {UTILIZATION_MAX_PCT} %")
 
 
-def check_outline(check, design, stage):
+def check_outline(check, design, stage, outline):
     dbu = design["dbu"]
     left, bottom, right, top, _ = core_box(design)
     die = design["die"]
     die_um = ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu)
     core_um = ((right - left) / dbu, (top - bottom) / dbu)
-    exact = all(abs(measured - fixed) < 0.005 for measured, fixed in zip(die_um + core_um, DIE_UM + CORE_UM))
+    fixed = tuple(outline[name] for name in OUTLINE_SETTINGS)
+    exact = all(abs(measured - wanted) < 0.005 for measured, wanted in zip(die_um + core_um, fixed))
     aspect = die_um[0] / die_um[1]
-    check.result(f"outline at {stage}", exact and abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-                 f"die {die_um[0]:.2f} x {die_um[1]:.2f} um, core {core_um[0]:.2f} x {core_um[1]:.2f} um, "
-                 f"width:height {aspect:.4f}, fixed die {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um, "
-                 f"core {CORE_UM[0]:.2f} x {CORE_UM[1]:.2f} um")
+    area = die_um[0] * die_um[1]
+    check.result(f"outline at {stage}",
+                 exact and abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and area <= outline["ceiling"],
+                 f"die {die_um[0]:.2f} x {die_um[1]:.2f} um ({area:.0f} um2, ceiling {outline['ceiling']:.0f}), "
+                 f"core {core_um[0]:.2f} x {core_um[1]:.2f} um, width:height {aspect:.4f}, "
+                 f"settings die {fixed[0]:.2f} x {fixed[1]:.2f} um, core {fixed[2]:.2f} x {fixed[3]:.2f} um")
 
 
 def find_macros(check, design, masters):
@@ -344,10 +431,38 @@ def check_macros(check, design, masters, found):
         boxes[path] = placed_box(component, masters[component["master"]])
 
     # orientation and status
-    wrong = [f"{path} {DEF_ORIENT.get(design['components'][name]['orient'])} (not {MACROS[path][2]})"
-             for path, name in found.items()
-             if DEF_ORIENT.get(design["components"][name]["orient"]) != MACROS[path][2]]
-    check.result("macro orientation", not wrong, "; ".join(wrong) or "every macro turned toward its logic")
+    facing_depth = channel + round(REGISTER_BAND_UM * dbu)
+    wrong = []
+    for path, name in found.items():
+        component = design["components"][name]
+        orient = DEF_ORIENT.get(component["orient"])
+        if orient not in ROW_ORIENTATIONS:
+            wrong.append(f"{path} {orient} (not in the row orientations)")
+            continue
+        # Of the row orientations that keep the read data facing into the
+        # core, the macro must take one with the most clock pins facing it too.
+        box = boxes[path]
+        depths = {"W": box[0] - left, "S": box[1] - bottom, "E": right - box[2], "N": top - box[3]}
+        master = masters[component["master"]]
+
+        def inward(turned):
+            read = depths[pin_face(turned, master)] >= facing_depth
+            clocks = [pattern.pattern.strip("^$") for pattern in CLOCK_PINS
+                      if depths[pin_face(turned, master, pattern)] >= facing_depth]
+            return read, clocks
+
+        read, clocks = inward(component)
+        choices = [inward(dict(component, orient=def_orient)) for def_orient, row_orient in DEF_ORIENT.items()
+                   if row_orient in ROW_ORIENTATIONS]
+        best = max((len(turned_clocks) for turned_read, turned_clocks in choices if turned_read), default=0)
+        if not read:
+            wrong.append(f"{path} {orient} has its read data toward the core edge")
+        elif len(clocks) < best:
+            wrong.append(f"{path} {orient} has {len(clocks)} clock pins facing into the core where "
+                         f"{best} can")
+    check.result("macro orientation", not wrong,
+                 "; ".join(wrong) or "every macro in a row orientation, with its read data facing into the "
+                 "core and as many clock pins as its read data allow")
     loose = [path for path, name in found.items()
              if design["components"][name]["status"] not in ("FIXED", "FIRM")]
     check.result("macro status", not loose, ", ".join(loose) or "every macro fixed")
@@ -387,8 +502,9 @@ def check_macros(check, design, masters, found):
     # data-flow positions
     middle = (bottom + top) / 2
     misplaced = []
+    east_left = min((boxes[path][0] for path in EAST_ORDER if path in boxes), default=right)
     for path, box in boxes.items():
-        column, half, _ = MACROS[path]
+        column, half = MACROS[path]
         centre = (box[1] + box[3]) / 2
         if half == "north" and centre < middle or half == "south" and centre > middle:
             misplaced.append(f"{path} not in the {half} half")
@@ -396,6 +512,8 @@ def check_macros(check, design, masters, found):
             misplaced.append(f"{path} not in the west column")
         if column == "east" and not channel <= right - box[2] < channel + dbu:
             misplaced.append(f"{path} not in the east column")
+        if column == "inner" and not ((left + right) / 2 <= box[0] and box[2] + channel <= east_left):
+            misplaced.append(f"{path} not between the middle and the east column")
     east = [boxes[path][1] for path in EAST_ORDER if path in boxes]
     if east != sorted(east, reverse=True):
         misplaced.append("pilot stores not ordered A0, A1, B1, B0 from the top")
@@ -412,7 +530,117 @@ def check_macros(check, design, masters, found):
         misplaced.append(f"top row needs {row_need:.1f} um but both aligners are in it")
     check.result("macro data flow", not misplaced,
                  "; ".join(misplaced) or f"front ends west, aligners north ({len(top_row)} in the top row, "
-                 f"which needs {row_need:.1f} of {(right - left) / dbu:.1f} um), pilot stores east")
+                 f"which needs {row_need:.1f} of {(right - left) / dbu:.1f} um), pilot stores east, "
+                 f"third stores inward of the east column")
+
+
+def read_pins(component, master, pattern=READ_PIN):
+    # pin centres of a placed macro, in database units
+    width = master["width"]
+    height = master["height"]
+    orient = DEF_ORIENT.get(component["orient"], "R0")
+    pins = {}
+    for pin, rects in master["shapes"].items():
+        if not pattern.match(pin) or not rects:
+            continue
+        x = (rects[0][0] + rects[0][2]) / 2
+        y = (rects[0][1] + rects[0][3]) / 2
+        if orient in ("MY", "R180"):
+            x = width - x
+        if orient in ("MX", "R180"):
+            y = height - y
+        pins[pin] = (component["x"] + round(x * 1000), component["y"] + round(y * 1000))
+    return pins
+
+
+def pin_face(component, master, pattern=READ_PIN):
+    # the macro edge that the matching pins lie on
+    pins = read_pins(component, master, pattern)
+    if not pins:
+        fatal(f"{component['master']} has no pin matching {pattern.pattern}")
+    box = placed_box(component, master)
+    x = sum(point[0] for point in pins.values()) / len(pins)
+    y = sum(point[1] for point in pins.values()) / len(pins)
+    distances = {"W": x - box[0], "E": box[2] - x, "S": y - box[1], "N": box[3] - y}
+    return min(distances, key=distances.get)
+
+
+def nearest_register(point, obstacles, bounds, limit):
+    # Manhattan distance from a point to the nearest free register centre. The
+    # nearest point of a region bounded by rectangles lies on one of their edge
+    # coordinates or on the point's own, so only those are tried.
+    px, py = point
+    xs = {px, bounds[0], bounds[2]}
+    ys = {py, bounds[1], bounds[3]}
+    for box in obstacles:
+        xs.update((box[0], box[2]))
+        ys.update((box[1], box[3]))
+    candidates = sorted((abs(x - px) + abs(y - py), x, y) for x in xs for y in ys
+                        if abs(x - px) + abs(y - py) <= limit
+                        and bounds[0] <= x <= bounds[2] and bounds[1] <= y <= bounds[3])
+
+    def blocked(x, y):
+        return any(box[0] < x < box[2] and box[1] < y < box[3] for box in obstacles)
+
+    for distance, x, y in candidates:
+        # a corner or edge point is free when one of its quadrants is
+        if any(not blocked(x + dx, y + dy)
+               and bounds[0] <= x + dx <= bounds[2] and bounds[1] <= y + dy <= bounds[3]
+               for dx in (-1, 1) for dy in (-1, 1)):
+            return distance
+    return None
+
+
+def check_read_reach(check, design, masters, found):
+    dbu = design["dbu"]
+    channel = round(CHANNEL_UM * dbu)
+    left, bottom, right, top, _ = core_box(design)
+    capture = masters[CAPTURE_MASTER]
+    half_width = round(capture["width"] * dbu / 2)
+    half_height = round(capture["height"] * dbu / 2)
+    reach = READ_REACH_UM * dbu
+
+    # Registers stay out of every macro, its channel and every placement
+    # blockage, so each is grown by half a register and the rest is free.
+    obstacles = []
+    for name in found.values():
+        component = design["components"][name]
+        box = placed_box(component, masters[component["master"]])
+        obstacles.append((box[0] - channel - half_width, box[1] - channel - half_height,
+                          box[2] + channel + half_width, box[3] + channel + half_height))
+    for blockage in design["blockages"]:
+        obstacles.append((blockage[0] - half_width, blockage[1] - half_height,
+                          blockage[2] + half_width, blockage[3] + half_height))
+    bounds = (left + half_width, bottom + half_height, right - half_width, top - half_height)
+
+    pin_nets = defaultdict(int)
+    for connections in design["nets"].values():
+        for inst, pin in connections:
+            pin_nets[(inst, pin)] = len(connections)
+
+    far = []
+    count = 0
+    worst = 0
+    for path, name in sorted(found.items()):
+        component = design["components"][name]
+        beyond = []
+        for pin, point in read_pins(component, masters[component["master"]]).items():
+            if pin_nets[(name, pin)] < 2:
+                continue
+            count += 1
+            distance = nearest_register(point, obstacles, bounds, 4 * reach)
+            if distance is None or distance > reach:
+                beyond.append((distance if distance is not None else math.inf, pin))
+            else:
+                worst = max(worst, distance)
+        if beyond:
+            farthest = max(beyond)
+            shown = f"over {4 * READ_REACH_UM} um" if farthest[0] == math.inf else f"{farthest[0] / dbu:.1f} um"
+            far.append(f"{path} {len(beyond)} pins beyond reach, {farthest[1]} {shown}")
+    check.result("read-data reach", count > 0 and not far,
+                 "; ".join(far) or
+                 f"{count} connected read-data pins, nearest register site at most {worst / dbu:.1f} um "
+                 f"away (reach {READ_REACH_UM} um)")
 
 
 def check_cells_in_channels(check, design, masters, found):
@@ -710,16 +938,18 @@ def main():
     parser = argparse.ArgumentParser(description="Holds the layout to its floorplan and scan targets.")
     parser.add_argument("--floorplan", default="build/layout/1_floorplan.def")
     parser.add_argument("--placed", default="build/layout/5_place.def")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, repeated for files that override earlier ones")
+    parser.add_argument("--limits", default="signoff/dcf.limits.toml")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd", "lef")
     srams = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_sram_macros", "lef")
-    masters = read_lef([os.path.join(platform, "sky130_fd_sc_hd_merged.lef"),
-                        os.path.join(srams, "sky130_sram_1kbyte_1rw1r_8x1024_8.lef"),
-                        os.path.join(srams, "sky130_sram_2kbyte_1rw1r_32x512_8.lef")])
+    masters = read_lef([os.path.join(platform, "sky130_fd_sc_hd_merged.lef")] +
+                       [os.path.join(srams, f"{macro}.lef") for macro in MACRO_MASTERS])
     SITES.update(read_sites(os.path.join(platform, "sky130_fd_sc_hd.tlef")))
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or ["flow/settings.tcl"])
+    outline = read_outline(settings, args.limits)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     for design in (floorplan, placed):
@@ -729,10 +959,11 @@ def main():
 
     check = Check()
     check_floorplan(check, floorplan, masters)
-    check_outline(check, floorplan, "floorplan")
-    check_outline(check, placed, "placement")
+    check_outline(check, floorplan, "floorplan", outline)
+    check_outline(check, placed, "placement", outline)
     found = find_macros(check, placed, masters)
     check_macros(check, placed, masters, found)
+    check_read_reach(check, placed, masters, found)
     check_cells_in_channels(check, placed, masters, found)
     check_pins(check, placed)
     check_layers(check, placed, settings)
