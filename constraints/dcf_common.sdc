@@ -47,9 +47,10 @@ if {$dcf_mode eq "shift"} {
 # no mode has. The layout still times the bypass in its shift scenes.
 set_case_analysis $test_value [get_ports test_mode]
 
-# scan_en is static within a mode too, but is held only in the sign-off modes,
-# so that the layout also times and repairs the scan shift paths
+# scan_en is held only in the sign-off modes, so that the layout also times
+# and repairs the scan shift paths
 if {$dcf_test_ports eq "held"} {
+  # scan_en is static within a mode too
   set_case_analysis $test_value [get_ports scan_en]
 }
 
