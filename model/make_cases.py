@@ -236,6 +236,7 @@ def case_list():
     fade = spec(1024, GI_1_8, 6, 4)
     apart = spec(1024, GI_1_8, 8, 4)
     edge = spec(2048, GI_1_8, 2, 1)
+    full = spec(8192, GI_1_4, 1, 1)
     exact = spec(1024, GI_1_16, 5, LONG_DATA_SYMBOLS)
     held = spec(4096, GI_1_32, 1, 4)
     residual = spec(1024, GI_1_8, 3, 12)
@@ -294,8 +295,10 @@ def case_list():
              "then a core reset with the block idle",
              [lead(apart), frame(apart, 1.0), lead(apart, TAIL)], standard_channels(delay_b=600),
              offset_reads=True, seed=18),
-        Case("band_edge", "2K GI 1/8 PP2, carriers 3 and 1701 between the last grid points",
-             [lead(edge), frame(edge, 1.0), lead(edge, TAIL)], standard_channels(), seed=19),
+        Case("band_edge", "8K GI 1/4 PP1 frame over all 2,273 grid points, then 2K GI 1/8 PP2 with carriers 3 "
+             "and 1701 between the last grid points",
+             [lead(full), frame(full), frame(edge, 1.0), lead(edge, TAIL)], standard_channels(),
+             configs={2: edge}, sample_ps=CAPACITY_PS, seed=19),
         Case("p1_exact", "1K GI 1/16 PP5 frame of 80 symbols, clean signal, P1 position and first P2 window, "
              "then a 4K GI 1/32 PP1 frame with test mode",
              [lead(exact), frame(exact), lead(exact, TAIL), frame(held, TEST_FRAME_CUT), lead(held, TAIL)],
@@ -651,7 +654,7 @@ def run_case(case):
     addresses = [config_model.ADDR_APPLIED_MODE, config_model.ADDR_STATUS]
     if case.register_checks:
         words += config_model.write_packet(config_model.ADDR_MODE, config_model.mode_word(
-            config_model.FFT_8K, config_model.GI_1_8, config_model.PP1))
+            config_model.FFT_4K, config_model.GI_19_128, config_model.PP1))
         words += config_model.write_packet(config_model.ADDR_MODE, config_model.mode_word(
             config_model.FFT_8K, 7, config_model.PP2))
         words += config_model.write_packet(config_model.ADDR_SYMBOLS, 0)
