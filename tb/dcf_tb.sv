@@ -1229,6 +1229,17 @@ module dcf_tb;
   endtask
 
   // ==========================================================================
+  // Macro port clocks
+  // ==========================================================================
+
+  // Each macro's checker in tb/dcf_port_clocks.sv counts itself here. Its
+  // runs name the number of macros, which a renamed wrapper or a macro of
+  // another type would leave short.
+  int     macros_expected;
+  int     macros_checked;
+  longint port_edges_checked;
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
 
@@ -1279,6 +1290,12 @@ module dcf_tb;
       fail($sformatf("%0d of %0d reference symbols checked", reference_symbol, info[INFO_REF_SYMBOLS]));
     end
     check_status();
+    if ($value$plusargs("port_clocks=%d", macros_expected)) begin
+      $display("macro port clocks: %0d macros, %0d edges checked", macros_checked, port_edges_checked);
+      if (macros_checked != macros_expected) begin
+        fail($sformatf("macro port clocks: %0d macros checked, %0d expected", macros_checked, macros_expected));
+      end
+    end
 
     $display("run %s: %0d pairs, %0d symbols, %0d cells returned, %0d demapper cells, %0d status words, %0d errors",
              test_name, pair_index, received_symbols, cells_returned, demap_received, status_words.size(), error_count);
