@@ -15,6 +15,14 @@ gds   = "build/layout/dcf.gds"
 [power]
 workload = "test=workload"
 
+# The macro port clock checker is bound inside the block, which the bench of
+# design.json must not do, so it runs in a bench of its own on the run that
+# reaches every pilot store.
+[[extra_bench]]
+top      = "dcf_tb"
+files    = ["tb/dcf_tb.sv", "tb/dcf_port_clocks.sv"]
+plusargs = ["+test=band_edge +port_clocks=12"]
+
 # ============================================================================
 # Goals
 # ============================================================================
@@ -117,4 +125,13 @@ fails = "bench"
 # a macro port gate held open, a fault that costs only power
 [[fault]]
 patch = "tests/cases/faults/open_gate.patch"
+fails = "bench"
+
+# the same faults in the 256x32 wrapper of the third pilot stores
+[[fault]]
+patch = "tests/cases/faults/select_only_gate_256x32.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/open_gate_256x32.patch"
 fails = "bench"
