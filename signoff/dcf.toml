@@ -58,6 +58,10 @@ lef  = "build/kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/kit/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
 [[timing.macro_pin]]
 name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the typical view limits the slew at these pins to 0.04 ns, which no cell of the kit meets at any load; they are held to the 1.5 ns of the constraints"
