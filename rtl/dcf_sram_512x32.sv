@@ -96,4 +96,21 @@ module dcf_sram_512x32 (
   assert property (@(negedge clk) disable iff (scan_en) read_issued |=> read_clock);
   assert property (@(negedge clk) disable iff (scan_en) !read_issued |=> read_issued || !read_clock);
 
+  // select history
+  // Kept apart from the issued registers, so that a gate enable that ignores
+  // its issued register (held open, or closed early) still fails a check.
+  // Only the checks read these registers, and synthesis removes them.
+  logic [1:0] write_history;
+  logic [1:0] read_history;
+
+  always_ff @(posedge clk) begin
+    write_history <= {write_history[0], write_select};
+    read_history  <= {read_history[0], read_select};
+  end
+
+  assert property (@(negedge clk) disable iff (scan_en) write_history != 2'b00 |-> write_clock);
+  assert property (@(negedge clk) disable iff (scan_en) write_history == 2'b00 |-> !write_clock);
+  assert property (@(negedge clk) disable iff (scan_en) read_history != 2'b00 |-> read_clock);
+  assert property (@(negedge clk) disable iff (scan_en) read_history == 2'b00 |-> !read_clock);
+
 endmodule
