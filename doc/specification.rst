@@ -424,7 +424,17 @@ Offset read-back of release 1.1     -148         40,466 cells, synthesis of the 
 Gates of release 2.0                73           20 port gates, 10 write-issued registers and 17
                                                  register group gates (section 4.3), 40,539 cells
                                                  of which 8,856 registers
+Third pilot stores of release 3.0   about 150    two wrappers of 41 cells and 3 gates each, the 3:1
+                                                 read selects and the 12-bit grid index, 40,676
+                                                 cells at commit 5f734ba against 40,529 for the RTL
+                                                 of release 2.0 in the same synthesis
 =================================== ============ ==================================================
+
+The plan estimated about 400 cells for the third stores. The synthesis of
+the same RTL repeats exactly, but it moves by up to about 250 cells when
+unrelated RTL or constraints change, so differences of a few tens of cells
+in one unit are not significant. The netlist at the RTL freeze of release 3.0
+(section 6.1) holds 40,445 cells and twelve macros.
 
 The largest units are the two P1 detectors (4,639 and 4,646 cells), the two
 derotators (4,047 and 3,978) and the combiner (3,266). Tap, fill and decap
