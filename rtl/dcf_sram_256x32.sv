@@ -97,20 +97,24 @@ module dcf_sram_256x32 (
   assert property (@(negedge clk) disable iff (scan_en) !read_issued |=> read_issued || !read_clock);
 
   // select history
-  // Kept apart from the issued registers, so that a gate enable that ignores
-  // its issued register (held open, or closed early) still fails a check.
-  // Only the checks read these registers, and synthesis removes them.
+  // The edges judged again from the selects of the last two cycles, kept
+  // apart from the issued registers, so that an issued register that is
+  // stuck or wrong fails a check that does not read it. The scan enable of
+  // the last edge is kept as well, since the gates pass every edge in shift.
+  // Only these checks read the history, and synthesis removes it.
   logic [1:0] write_history;
   logic [1:0] read_history;
+  logic       shift_history;
 
   always_ff @(posedge clk) begin
     write_history <= {write_history[0], write_select};
     read_history  <= {read_history[0], read_select};
+    shift_history <= scan_en;
   end
 
   assert property (@(negedge clk) disable iff (scan_en) write_history != 2'b00 |-> write_clock);
-  assert property (@(negedge clk) disable iff (scan_en) write_history == 2'b00 |-> !write_clock);
+  assert property (@(negedge clk) disable iff (scan_en) write_clock |-> write_history != 2'b00 || shift_history);
   assert property (@(negedge clk) disable iff (scan_en) read_history != 2'b00 |-> read_clock);
-  assert property (@(negedge clk) disable iff (scan_en) read_history == 2'b00 |-> !read_clock);
+  assert property (@(negedge clk) disable iff (scan_en) read_clock |-> read_history != 2'b00 || shift_history);
 
 endmodule

@@ -141,3 +141,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/open_gate_256x32.patch"
 fails = "bench"
+
+# a read-issued register stuck at 1, which holds a read gate open
+[[fault]]
+patch = "tests/cases/faults/read_issued_stuck.patch"
+fails = "bench"

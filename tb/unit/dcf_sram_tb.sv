@@ -259,9 +259,14 @@ module dcf_sram_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("density=%d", density));
     void'($urandom(seed));
-    scan_en   = 1'b0;
+    // Two edges of shift first load the issued registers, which power up
+    // unknown and could pass one unselected edge before any access.
+    scan_en   = 1'b1;
     test_mode = 1'b0;
     drive(1'b0, 1'b0, 0, 0);
+    idle(2);
+    @(negedge clk);
+    scan_en = 1'b0;
     idle(4);
 
     // isolated writes and reads

@@ -70,6 +70,12 @@ for patch in tests/cases/faults/*.patch; do
     [ -e "$patch" ] || continue
     grep -q '^+++ b/rtl/dcf_\(sram_\|clock_gate\)' "$patch" || continue
     name=$(basename "$patch" .patch)
+
+    # a fault planted through another unit needs that unit, which this bench lacks
+    if grep '^+++ b/' "$patch" | grep -qv '^+++ b/rtl/dcf_\(sram_\|clock_gate\)'; then
+        echo "skip  $name: it also changes a unit outside the wrappers"
+        continue
+    fi
     copy="$out/$name/rtl"
     mkdir -p "$copy"
     cp rtl/dcf_clock_gate.sv rtl/dcf_sram_512x32.sv rtl/dcf_sram_256x32.sv rtl/dcf_sram_1024x8.sv "$copy"
