@@ -216,6 +216,30 @@ proc pair_first_stage {chain index} {
       return 1
     }
   }
+
+  # Otherwise the first stage moves in ahead of the next stage, and a free
+  # register of its clock from further down that chain takes its old place.
+  # A next stage at the head of a chain behind a first stage of another
+  # chain, whose follower is a first stage too, leaves no other move.
+  if {$next_chain != $chain} {
+    set members [lindex $chains $next_chain]
+    for {set spare [expr {[llength $members] - 1}]} {$spare > $next_index} {incr spare -1} {
+      set candidate [lindex $members $spare]
+      if {[movable $candidate [lindex $register 3]]} {
+        set members [lreplace $members $spare $spare]
+        set members [linsert $members $next_index $register]
+        lset chains $next_chain $members
+        lset chains $chain $index $candidate
+        set place 0
+        foreach member $members {
+          dict set place_of [[lindex $member 0] getName] [list $next_chain $place]
+          incr place
+        }
+        dict set place_of [[lindex $candidate 0] getName] [list $chain $index]
+        return 1
+      }
+    }
+  }
   return 0
 }
 
