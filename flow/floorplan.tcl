@@ -49,6 +49,17 @@ foreach {name value step} [list core_width $core_width $site_width core_height $
 }
 
 puts [format "netlist area: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "outline from the settings: cells %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
+  $outline_cell_area $die_width $die_height $core_width $core_height]
+set derived [outline_from_area $cell_area]
+puts [format "outline from this netlist: die %.2f x %.2f um, core %.2f x %.2f um (%d rows of %d sites)" \
+  [dict get $derived die_width] [dict get $derived die_height] [dict get $derived core_width] \
+  [dict get $derived core_height] [dict get $derived rows] [dict get $derived sites]]
+if {abs($macro_area - $outline_macro_area) > 1.0} {
+  puts stderr [format "ERROR: the netlist holds %.0f um2 of macros, the outline counts %.0f um2" \
+    $macro_area $outline_macro_area]
+  exit 1
+}
 puts [format "die: %.2f x %.2f um, core: %.2f x %.2f um (%d rows of %d sites)" \
   $die_width $die_height $core_width $core_height $row_count $site_count]
 puts [format "utilization at the fixed outline: %.2f %%" \

@@ -75,6 +75,14 @@ proc put_macro {inst x y orientation toward_top {toward_west 0}} {
   return $box
 }
 
+# In R0 the read port lies along the north edge and up the east edge, and
+# the write port up the west edge and along the west half of the south edge,
+# so the two clock pins sit at opposite corners. Every macro keeps its read
+# data toward the logic, which leaves two orientations. Of those, the one is
+# taken that sets both clock pins on edges facing placeable rows. A clock pin
+# in a corner closed by the die edge and a neighbouring macro lies far from
+# every register, and the chain that carries its gated clock then crosses
+# the die.
 set p1_a     [find_macro u_p1_a/u_delay_line/u_macro]
 set p1_b     [find_macro u_p1_b/u_delay_line/u_macro]
 set gi_a     [find_macro u_gi_a/u_window/u_macro]
@@ -83,26 +91,29 @@ set align_a  [find_macro u_align_a/u_delay_line/u_macro]
 set align_b  [find_macro u_align_b/u_delay_line/u_macro]
 set pilot_a0 [find_macro u_pilot_a/u_store0/u_macro]
 set pilot_a1 [find_macro u_pilot_a/u_store1/u_macro]
+set pilot_a2 [find_macro u_pilot_a/u_store2/u_macro]
 set pilot_b0 [find_macro u_pilot_b/u_store0/u_macro]
 set pilot_b1 [find_macro u_pilot_b/u_store1/u_macro]
+set pilot_b2 [find_macro u_pilot_b/u_store2/u_macro]
 
 # ============================================================================
 # Front-end column, west
 # ============================================================================
 
-# Read data (dout1) sits on the north edge in R0. Each macro is turned so that
-# it faces the logic toward the middle of the core, branch A flipped (MX) in
-# the north half and branch B upright (R0) in the south half.
+# Read data face the middle of the core. The read clock pins face the die
+# edge at the mouths of the channels between the macros of the column, and
+# the write clock pins face the logic east of the column. Branch B mirrors
+# branch A about the middle.
 set box [put_macro $p1_a [expr {$core_left + $channel}] \
-  [expr {$core_top - $channel - [macro_height $p1_a]}] MX 0]
+  [expr {$core_top - $channel - [macro_height $p1_a]}] R180 0]
 set box [put_macro $gi_a [expr {$core_left + $channel}] \
-  [expr {[$box yMin] - $channel - [macro_height $gi_a]}] MX 0]
+  [expr {[$box yMin] - $channel - [macro_height $gi_a]}] R180 0]
 set west_a_bottom [$box yMin]
 
 set box [put_macro $p1_b [expr {$core_left + $channel}] \
-  [expr {$core_bottom + $channel}] R0 1]
+  [expr {$core_bottom + $channel}] MY 1]
 set box [put_macro $gi_b [expr {$core_left + $channel}] \
-  [expr {[$box yMax] + $channel}] R0 1]
+  [expr {[$box yMax] + $channel}] MY 1]
 set west_b_top [$box yMax]
 
 if {$west_b_top + $channel > $west_a_bottom} {
@@ -115,17 +126,18 @@ set west_right [expr {$core_left + $channel + max([macro_width $p1_a], [macro_wi
 # Pilot store column, east
 # ============================================================================
 
-# Read data faces the cell path between the branches, and the read port's
-# east pins are mirrored to the west (R180 for branch A, MY for branch B).
+# Read data face the next store of the column or the middle, where the
+# combiner stands. The write pins face west, toward the pilot estimator, and
+# the read clock pins the east edge at the mouths of the channels.
 set east_x [expr {$core_right - $channel - [macro_width $pilot_a0]}]
 set box [put_macro $pilot_a0 $east_x \
-  [expr {$core_top - $channel - [macro_height $pilot_a0]}] R180 0 1]
+  [expr {$core_top - $channel - [macro_height $pilot_a0]}] MX 0 1]
 set box [put_macro $pilot_a1 $east_x \
-  [expr {[$box yMin] - $channel - [macro_height $pilot_a1]}] R180 0 1]
+  [expr {[$box yMin] - $channel - [macro_height $pilot_a1]}] MX 0 1]
 set east_a_bottom [$box yMin]
 
-set box [put_macro $pilot_b0 $east_x [expr {$core_bottom + $channel}] MY 1 1]
-set box [put_macro $pilot_b1 $east_x [expr {[$box yMax] + $channel}] MY 1 1]
+set box [put_macro $pilot_b0 $east_x [expr {$core_bottom + $channel}] R0 1 1]
+set box [put_macro $pilot_b1 $east_x [expr {[$box yMax] + $channel}] R0 1 1]
 set east_b_top [$box yMax]
 
 if {$east_b_top + $channel > $east_a_bottom} {
@@ -138,27 +150,50 @@ set east_left [$box xMin]
 # Aligners, north
 # ============================================================================
 
-# Both aligners sit under the FFT output pins when the top row fits. If it
-# does not, the branch B aligner moves down one tier, centred between the
-# west and east columns.
+# Both aligners sit under the FFT output pins, read data facing down. The
+# read pins lie toward the west end of each aligner and the write pins toward
+# the east end, each at the mouth of a channel.
 set align_y [expr {$core_top - $channel - [macro_height $align_a]}]
-set box [put_macro $align_a [expr {[[$p1_a getBBox] xMax] + $channel}] $align_y MX 0]
+set box [put_macro $align_a [expr {[[$p1_a getBBox] xMax] + $channel}] $align_y R180 0]
 
 set top_row_need [expr {[$box xMax] + $channel + [macro_width $align_b] + $channel}]
 if {$top_row_need <= $east_left} {
-  put_macro $align_b [expr {[$box xMax] + $channel}] $align_y MX 0
+  set align_b_box [put_macro $align_b [expr {[$box xMax] + $channel}] $align_y R180 0]
   puts "top row fits: [expr {($east_left - $top_row_need) / $dbu}] um to spare"
 } else {
-  puts "top row short by [expr {($top_row_need - $east_left) / $dbu}] um, aligner B moves down a tier"
-  set gap_left  [expr {$west_right + $channel}]
-  set gap_right [expr {$east_left - $channel}]
-  if {$gap_right - $gap_left < [macro_width $align_b]} {
-    puts stderr "ERROR: no room for aligner B between the macro columns"
-    exit 1
-  }
-  set x [expr {($gap_left + $gap_right - [macro_width $align_b]) / 2}]
-  put_macro $align_b $x [expr {[$box yMin] - $channel - [macro_height $align_b]}] MX 0
+  puts stderr "ERROR: the top row is short by [expr {($top_row_need - $east_left) / $dbu}] um"
+  exit 1
 }
+
+# ============================================================================
+# Third pilot stores
+# ============================================================================
+
+# Each third store stands one channel west of its branch's second store. The
+# store of branch A would cover the read face of the B aligner if it stood
+# one channel below the top row, so it drops by a band of placeable rows, in
+# which the aligner's read data registers sit. The store of branch B stands
+# level with its second store, since nothing reads across its south face.
+# The read port of each faces the window logic of its branch, which lies
+# toward the middle and the west.
+set third_x [expr {[[$pilot_a1 getBBox] xMin] - $channel - [macro_width $pilot_a2]}]
+set band [expr {round($macro_register_band * $dbu)}]
+set box [put_macro $pilot_a2 $third_x \
+  [expr {[$align_b_box yMin] - 2 * $channel - $band - [macro_height $pilot_a2]}] R180 0 1]
+set third_a_bottom [$box yMin]
+set box [put_macro $pilot_b2 $third_x [[$pilot_b1 getBBox] yMin] MY 1 1]
+set third_b_top [$box yMax]
+
+if {$third_b_top + 2 * $channel > $third_a_bottom} {
+  puts stderr "ERROR: the third stores leave no placeable rows between them"
+  exit 1
+}
+if {$third_x - $channel < $west_right + $channel} {
+  puts stderr "ERROR: the third stores reach the west column"
+  exit 1
+}
+puts [format "middle of the core: %.1f um between the second stores, %.1f um between the third stores" \
+  [expr {double($east_a_bottom - $east_b_top) / $dbu}] [expr {double($third_a_bottom - $third_b_top) / $dbu}]]
 
 # ============================================================================
 # Channels
@@ -177,7 +212,8 @@ proc blockage_edge {edge limit direction} {
   return $edge
 }
 
-foreach inst [list $p1_a $p1_b $gi_a $gi_b $align_a $align_b $pilot_a0 $pilot_a1 $pilot_b0 $pilot_b1] {
+foreach inst [list $p1_a $p1_b $gi_a $gi_b $align_a $align_b \
+                   $pilot_a0 $pilot_a1 $pilot_a2 $pilot_b0 $pilot_b1 $pilot_b2] {
   set box [$inst getBBox]
   set blockage [odb::dbBlockage_create $block \
     [blockage_edge [expr {max($core_left,   [$box xMin] - $channel)}] $core_left   -1] \

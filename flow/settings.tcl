@@ -36,7 +36,7 @@ set sram_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set sram_masters  {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set sram_masters  {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set slow_lib      $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib      $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
@@ -56,15 +56,47 @@ foreach master $sram_masters {
 # Floorplan
 # ============================================================================
 
-# Outline frozen with the RTL, from the 48 % starting utilization and 1.25:1
-set site_name         unithd
-set die_width         2895.70
-set die_height        2322.88
-set core_width        2875.46
-set core_height       2301.12
-set macro_channel     60.0
-set macro_top_grid    6.9
-set macro_top_offset  0.8
+# Outline from the cells and macros at 48 % of the core and 1.25:1. The
+# height is rounded up to whole rows and the width to whole sites, and each
+# margin is 10 um rounded up the same way. The cell area is that of the
+# synthesized netlist of commit 5e2c2cd. The floorplan prints the outline
+# that its own netlist would give, so that it can be derived again.
+set site_name           unithd
+set site_width_nm       460
+set row_height_nm       2720
+set outline_cell_area   496407.0
+set outline_macro_area  [expr {2 * 455.3 * 446.46 + 8 * 683.1 * 416.54 + 2 * 479.78 * 397.5}]
+set outline_utilization 0.48
+set outline_aspect      1.25
+set outline_margin      10.0
+
+proc outline_from_area {cell_area} {
+  global outline_macro_area outline_utilization outline_aspect outline_margin site_width_nm row_height_nm
+  set core_area [expr {($cell_area + $outline_macro_area) / $outline_utilization}]
+  set height    [expr {sqrt($core_area / $outline_aspect)}]
+  set rows      [expr {int(ceil($height * 1000 / $row_height_nm))}]
+  set sites     [expr {int(ceil($outline_aspect * $height * 1000 / $site_width_nm))}]
+  set margin_x  [expr {int(ceil($outline_margin * 1000 / $site_width_nm)) * $site_width_nm}]
+  set margin_y  [expr {int(ceil($outline_margin * 1000 / $row_height_nm)) * $row_height_nm}]
+  set core_w    [expr {$sites * $site_width_nm}]
+  set core_h    [expr {$rows * $row_height_nm}]
+  return [dict create core_area $core_area rows $rows sites $sites \
+    core_width [expr {$core_w / 1000.0}] core_height [expr {$core_h / 1000.0}] \
+    die_width [expr {($core_w + 2 * $margin_x) / 1000.0}] die_height [expr {($core_h + 2 * $margin_y) / 1000.0}]]
+}
+
+set outline     [outline_from_area $outline_cell_area]
+set die_width   [dict get $outline die_width]
+set die_height  [dict get $outline die_height]
+set core_width  [dict get $outline core_width]
+set core_height [dict get $outline core_height]
+
+# Macro channels, and the band of rows between the read face of the B
+# aligner and the channel of the third store of branch A below it
+set macro_channel       60.0
+set macro_register_band 40.0
+set macro_top_grid      6.9
+set macro_top_offset    0.8
 
 # ============================================================================
 # Pins
