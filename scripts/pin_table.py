@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # pin_table.py
-# Pin table of the block from its LEF abstract
+# Pin table of the block from its abstract or DEF
 # ============================================================================
 
 import argparse
@@ -324,26 +324,26 @@ def read_table(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes the pin table of a LEF abstract.")
-    parser.add_argument("lef")
+    parser = argparse.ArgumentParser(description="Writes the pin table of a LEF abstract or of a DEF.")
+    parser.add_argument("view", help="a .lef abstract or a .def layout")
     parser.add_argument("--macro", default="dcf")
-    parser.add_argument("--source", required=True, help="what the LEF is, for the table's header")
+    parser.add_argument("--source", required=True, help="what the view is, for the table's header")
     parser.add_argument("--output", "-o", required=True)
     args = parser.parse_args()
 
     try:
-        pins = read_lef(args.lef, args.macro)
+        pins = read_view(args.view, args.macro)
     except (OSError, ParseError, ValueError, IndexError) as error:
         print("pin_table: %s" % error, file=sys.stderr)
         return 1
     rows = table_rows(pins)
-    digest = hashlib.sha256(open(args.lef, "rb").read()).hexdigest()
+    digest = hashlib.sha256(open(args.view, "rb").read()).hexdigest()
     command = shlex.join(["python3"] + sys.argv)
 
     with open(args.output, "w") as table:
         table.write("# " + "=" * 76 + "\n")
         table.write("# %s\n" % os.path.basename(args.output))
-        table.write("# Pins of the %s abstract, generated\n" % args.macro)
+        table.write("# Pins of the %s block, generated\n" % args.macro)
         table.write("# " + "=" * 76 + "\n")
         table.write("# Written by scripts/pin_table.py and not edited by hand.\n")
         table.write("# source:  %s\n" % args.source)
