@@ -51,12 +51,15 @@ proc is_clock_gate {inst} {
   return [expr {[$inst findITerm $::sram_gate_output_pin] ne "NULL"}]
 }
 
-# Leaf nets of the tree that starts at a net: nets driven by a tree buffer
-# that reach a register clock pin directly. Gated branches are not entered,
-# and a net that feeds clock gates alone is no leaf, because the tree clocks
-# gates ahead of the registers behind them.
-proc tree_leaf_nets {root} {
-  set leaves {}
+# Height of each net of the tree that starts at a net: the number of tree
+# buffers between the net and the register clock pins below it, 0 for a leaf
+# net. Gated branches are not entered, and a net that feeds clock gates alone
+# is no leaf, because the tree clocks gates ahead of the registers behind
+# them. Nets that reach no register are left out.
+proc tree_heights {root} {
+  set order {}
+  set children [dict create]
+  set leaf [dict create]
   set pending [list $root]
   set seen [dict create]
   while {[llength $pending] > 0} {
@@ -66,7 +69,8 @@ proc tree_leaf_nets {root} {
       continue
     }
     dict set seen [$net getId] 1
-    set drives_register 0
+    lappend order $net
+    dict set children [$net getId] {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -75,35 +79,37 @@ proc tree_leaf_nets {root} {
       if {[is_clock_buffer $inst]} {
         set output [pin_net $inst OUTPUT]
         if {$output ne ""} {
+          dict lappend children [$net getId] $output
           lappend pending $output
         }
       } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
-        set drives_register 1
+        dict set leaf [$net getId] 1
       }
     }
-    if {$drives_register && $net ne $root} {
-      lappend leaves $net
-    }
   }
-  return $leaves
-}
 
-# Net some levels up the tree from a leaf net, and the location of its driver,
-# or an empty list where the tree ends sooner or turns through an inverter.
-proc tree_ancestor {leaf levels} {
-  set net $leaf
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver [net_driver_inst $net]
-    if {$driver eq "" || ![is_clock_buffer $driver]} {
-      return {}
+  set heights [dict create]
+  foreach net [lreverse $order] {
+    set id [$net getId]
+    if {[dict exists $leaf $id]} {
+      dict set heights $id [list $net 0]
+      continue
     }
-    set net [pin_net $driver INPUT]
+    set lowest ""
+    foreach child [dict get $children $id] {
+      if {[dict exists $heights [$child getId]]} {
+        set height [lindex [dict get $heights [$child getId]] 1]
+        if {$lowest eq "" || $height < $lowest} {
+          set lowest $height
+        }
+      }
+    }
+    if {$lowest ne ""} {
+      dict set heights $id [list $net [expr {$lowest + 1}]]
+    }
   }
-  set driver [net_driver_inst $net]
-  if {$driver eq ""} {
-    return {}
-  }
-  return [list $net [$driver getLocation]]
+  dict unset heights [$root getId]
+  return [dict values $heights]
 }
 
 # ============================================================================
@@ -161,58 +167,81 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # SRAM clock gates on the register tree
 # ============================================================================
 
-# Each gate is clocked from a net of the register tree above the leaf nearest
-# its macro pin, and placed at that net's driver. The gate drives only a clock
-# buffer beside it, which keeps its output edge sharp, and further buffers take
-# the clock across to the macro pin, so the whole chain stops with the macro
-# clock. The gate and its buffers replace as many tree levels as they have
-# cells, so the macro pin sees about the latency of the nearest leaf, and no
-# buffer drives more than $sram_clock_spacing um of wire. The chain starts at
-# the lowest level from which that spacing is met. Where no level within
-# $sram_clock_levels meets it, the chain gets the buffers that the spacing
-# needs, and its macro pin comes later than the leaf.
+# Each gate is clocked from a net of the register tree some levels above
+# the registers, the net of that height nearest its macro pin, and placed at
+# that net's driver. The gate drives only a clock buffer beside it, which
+# keeps its output edge sharp, and further buffers take the clock across to
+# the macro pin, so the whole chain stops with the macro clock. The gate and
+# its buffers replace as many tree levels as they have cells, so the macro
+# pin sees about the latency of the registers, and no buffer drives more
+# than $sram_clock_spacing um of wire. The chain starts at the lowest height
+# from which that spacing is met. Where no height within $sram_clock_levels
+# meets it, the chain gets the buffers that the spacing needs, and its macro
+# pin comes later than the registers. It then starts at the nearest net
+# from which the macro pin comes at most $sram_clock_late_stages buffers
+# later, because nets higher up lie toward the root and a chain from there
+# crosses the die. Hold repair covers the later macro pin. Any net of a
+# height serves, not only those above the nearest leaf.
 set dbu [$block getDefUnits]
 set spacing [expr {$sram_clock_spacing * $dbu}]
-set leaves_of [dict create]
+set heights_of [dict create]
 set sram_buffer_count 0
+set longest_chain 0
 foreach entry $sram_gates {
   lassign $entry gate macro_pin root
-  if {![dict exists $leaves_of [$root getName]]} {
-    dict set leaves_of [$root getName] [tree_leaf_nets $root]
+  if {![dict exists $heights_of [$root getName]]} {
+    dict set heights_of [$root getName] [tree_heights $root]
   }
-  set leaves [dict get $leaves_of [$root getName]]
-  if {[llength $leaves] == 0} {
-    puts stderr "ERROR: the tree of [$root getName] has no leaf net"
+  set tree_nets [dict get $heights_of [$root getName]]
+  if {[llength $tree_nets] == 0} {
+    puts stderr "ERROR: the tree of [$root getName] reaches no register"
     exit 1
   }
   lassign [$macro_pin getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [[net_driver_inst $leaf] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
 
   set source {}
+  set candidates {}
   for {set levels 2} {$levels <= $sram_clock_levels} {incr levels} {
-    set ancestor [tree_ancestor $best $levels]
-    if {$ancestor eq ""} {
-      break
+    set nearest {}
+    foreach entry_net $tree_nets {
+      lassign $entry_net net height
+      if {$height != $levels} {
+        continue
+      }
+      lassign [[net_driver_inst $net] getLocation] start_x start_y
+      set length [expr {abs($start_x - $x) + abs($start_y - $y)}]
+      if {$nearest eq "" || $length < [lindex $nearest 3]} {
+        set nearest [list $net $start_x $start_y $length]
+      }
     }
-    lassign $ancestor net location
-    lassign $location start_x start_y
-    set length [expr {abs($start_x - $x) + abs($start_y - $y)}]
-    set source [list $net $start_x $start_y $levels]
-    if {$length <= ($levels - 1) * $spacing} {
+    if {$nearest eq ""} {
+      continue
+    }
+    lassign $nearest net start_x start_y length
+    set extra [expr {max(0, int(ceil(double($length) / $spacing)) - ($levels - 1))}]
+    lappend candidates [list $extra $length $net $start_x $start_y $levels]
+    if {$extra == 0} {
       break
     }
   }
+  set allowed {}
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] <= $sram_clock_late_stages} {
+      lappend allowed $candidate
+    }
+  }
+  if {[llength $candidates] > 0} {
+    if {[lindex $candidates end 0] == 0} {
+      set chosen [lindex $candidates end]
+    } elseif {[llength $allowed] > 0} {
+      set chosen [lindex [lsort -integer -index 1 $allowed] 0]
+    } else {
+      set chosen [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0]
+    }
+    set source [lrange $chosen 2 end]
+  }
   if {$source eq ""} {
-    puts stderr "ERROR: no tree net above [$best getName] for [[$macro_pin getInst] getName]"
+    puts stderr "ERROR: no tree net of height 2 to $sram_clock_levels for [[$macro_pin getInst] getName]"
     exit 1
   }
   lassign $source net start_x start_y levels
@@ -234,11 +263,13 @@ foreach entry $sram_gates {
     set load [get_pins [get_full_name $buffer]/A]
     incr sram_buffer_count
   }
+  set longest_chain [expr {max($longest_chain, $length)}]
   puts [format "sram clock %s: gate %s and %d buffers from %s, %d levels up, %.1f um" $pin [$gate getName] \
     $buffers [$net getName] $levels [expr {double($length) / $dbu}]]
 }
 detailed_placement
 puts "sram clock gates: $sram_buffer_count buffers between the gates and the macro pins"
+puts [format "sram clock gates: longest chain %.1f um" [expr {double($longest_chain) / $dbu}]]
 
 # ============================================================================
 # Port budgets on the built tree

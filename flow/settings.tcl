@@ -169,6 +169,7 @@ set sram_gate_output_pin   GCLK
 set sram_clock_buffer      sky130_fd_sc_hd__clkbuf_16
 set sram_clock_spacing     300
 set sram_clock_levels      8
+set sram_clock_late_stages 2
 set cts_setup_margin       0.05
 set cts_hold_margin        0.1
 # hold buffers are capped at the specification's share of the cell area
