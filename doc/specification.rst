@@ -327,37 +327,34 @@ whenever the output buffer could not take every cell in flight.
 6.1 Outline
 -----------
 
-The outline is a rectangle, fixed at RTL freeze from the netlist of commit
-456c53a (which holds the timing moves of the symbol tags and the FIFO reset
-handshake) at a starting utilization of 48%, counted as the area of standard
-cells and macros over the core area at the floorplan. The floorplan takes the
-die and core from the layout settings and no longer sizes them from the
-netlist. Its derivation is shown in the following table.
+The outline is a rectangle derived from the synthesized netlist at a
+starting utilization of 48%, counted as the area of standard cells and macros
+over the core area at the floorplan, and a width to height of 1.25:1. The
+layout settings hold the cell area and derive the die and core from it, and
+the floorplan prints the outline that its own netlist would give, so the
+derivation can be repeated. The outline of release 3.0 is derived from the
+netlist of commit 5e2c2cd, as shown in the following table.
 
 =============================== ======================== ==================================================
 Quantity                        Value                    Derivation
 =============================== ======================== ==================================================
-Standard-cell area at freeze    491,725 um2              synthesis of commit 456c53a
-Macro area                      2,682,854 um2            2 x 455.3 x 446.46 + 8 x 683.1 x 416.54
-Core area needed                6,613,700 um2            (cells + macros) / 0.48
-Core height                     2,301.12 um (846 rows)   sqrt(core area / 1.25) = 2,300.2 um, rounded up to
-                                                         whole 2.72 um rows
-Core width                      2,875.46 um (6,251       1.25 x 2,300.2 um, rounded up to whole 0.46 um
+Standard-cell area              496,407 um2              synthesis of commit 5e2c2cd
+Macro area                      3,064,279 um2            2 x 455.3 x 446.46 + 8 x 683.1 x 416.54
+                                                         + 2 x 479.78 x 397.5
+Core area needed                7,418,097 um2            (cells + macros) / 0.48
+Core height                     2,437.12 um (896 rows)   sqrt(core area / 1.25) = 2,436.08 um, rounded up
+                                                         to whole 2.72 um rows
+Core width                      3,045.20 um (6,620       1.25 x 2,436.08 um, rounded up to whole 0.46 um
                                 sites)                   sites
 Margins                         10.12 um, 10.88 um       10 um rounded up to 22 sites and 4 rows
-Die                             2,895.70 x 2,322.88 um   core plus margins, 6,726,364 um2 (the
-                                                         specification's die-area goal)
+Die                             3,065.44 x 2,458.88 um   core plus margins, 7,537,549 um2, under the
+                                                         specification's die-area ceiling of 7,590,000 um2
 Top row of macros               2,804.6 um               455.3 + 3 x 683.1 + 5 x 60 um channels
 =============================== ======================== ==================================================
 
-The core is 1.2496:1 and the die 1.2466:1. The top row fits the core width
-with 69.7 um to spare once each macro is snapped to the site grid, so both
-aligners stay on the north edge. Because the outline is frozen, utilization
-follows the netlist. The floorplan check holds the floorplan and the placed
-block to the die and core above, their ratio to 1.25:1 within 1%, and the
-utilization to 47.5% to 50%, and fails on a die of another size. With the
-frame PN table of commit 981b532 the netlist holds 496,232 um2 of cells, and
-the utilization at the floorplan is 48.05%.
+The core is 1.2495:1 and the die 1.2467:1, and the utilization at the
+floorplan is 47.98%. The top row fits the core width with 239 um to spare
+once each macro is snapped to the site grid.
 
 6.2 Macro placement
 -------------------
@@ -365,12 +362,59 @@ the utilization at the floorplan is 48.05%.
 The macros follow the data flow. The P1 delay lines and guard windows of each
 branch stand on the west edge near the sample pins, branch A above the middle
 and branch B mirrored below it. The aligners stand on the north edge under the
-FFT output pins. The four pilot stores stand in one column on the east edge,
-branch A above and branch B below, with the cell path and the combiner between
-them and the demapper pins at mid-height. Both macro types have pins on every
-edge, so every macro edge with pins in use keeps a channel of at least 60 um,
-and the channels carry soft placement blockages so that the placer leaves them
-to the router. Each macro is turned so that its read port faces the logic.
+FFT output pins. The first two pilot stores of each branch stand in one column
+on the east edge, branch A above and branch B below, with the cell path and
+the combiner between them and the demapper pins at mid-height. The third
+store of each branch stands one channel west of its second store, so the
+three stores of a branch lie within about 1.2 mm of each other and of the
+branch's window logic.
+
+The third store of branch A would cover the read face of the B aligner if it
+stood one channel below the top row. It stands lower by a band of 40 um of
+placeable rows (43.1 um once its top is snapped to the grid below), which
+holds the registers of the aligner's read data. The third store of branch B
+stands level with its second store, since no macro reads across its south
+face.
+
+Every macro edge with pins in use keeps a channel of at least 60 um, the die
+side included, and the channels carry soft placement blockages so that the
+placer leaves them to the router. The top edge of each macro stands 0.8 um
+above a multiple of 6.9 um, where columns of these macros routed cleanly on
+this kit. The east column leaves 508 um between the second stores (388 um
+placeable) and 444 um between the third stores (324 um placeable).
+
+Each macro has its read port along the north edge and up the east edge in
+R0, and its write port up the west edge and along the west half of the south
+edge, so the two clock pins (``clk1`` and ``clk0``) sit at opposite corners.
+Every macro keeps its read data (``dout1``) toward the logic, which leaves
+two orientations for each. Of those, the one is taken that sets both clock
+pins on edges facing placeable rows. In release 2.0 every write clock pin
+stood in a corner closed by the die edge and a neighbouring macro, far from
+any register, so its gated clock chain started near the root and ran up to
+3.4 mm. The orientations are listed in the following table.
+
+================================== ====== ==================== =========================== ==========================
+Macro                              Turn   Read data face       Read clock pin              Write clock pin
+================================== ====== ==================== =========================== ==========================
+``u_p1_a/u_delay_line/u_macro``    R180   south                west edge, bottom           east edge, top
+``u_gi_a/u_window/u_macro``        R180   south                south edge, west end        east edge, top
+``u_p1_b/u_delay_line/u_macro``    MY     north                west edge, top              east edge, bottom
+``u_gi_b/u_window/u_macro``        MY     north                north edge, west end        east edge, bottom
+``u_align_a/u_delay_line/u_macro`` R180   south                south edge, west end        east edge, top
+``u_align_b/u_delay_line/u_macro`` R180   south                south edge, west end        east edge, top
+``u_pilot_a/u_store0/u_macro``     MX     south                south edge, east end        west edge, top
+``u_pilot_a/u_store1/u_macro``     MX     south                south edge, east end        west edge, top
+``u_pilot_a/u_store2/u_macro``     R180   south                south edge, west end        north edge, east end
+``u_pilot_b/u_store1/u_macro``     R0     north                north edge, east end        west edge, bottom
+``u_pilot_b/u_store0/u_macro``     R0     north                north edge, east end        west edge, bottom
+``u_pilot_b/u_store2/u_macro``     MY     north                north edge, west end        south edge, east end
+================================== ====== ==================== =========================== ==========================
+
+The macros of the two core corners of each column (``u_p1_a``, ``u_p1_b``,
+``u_pilot_a/u_store0``, ``u_pilot_b/u_store0``) keep one clock pin at the die
+side in either orientation, so their chains stay the longest (section 9.2).
+The third stores face their read ports toward the window logic of their
+branch, which lies toward the middle and the west.
 
 6.3 Pins
 --------
@@ -379,11 +423,14 @@ The ports stand on the edges of their interfaces: samples west, FFT output and
 input north, demapper east, and configuration, clocks, resets and test ports
 south. Signal pins are on met3 on the west and east edges and on met2 on the
 north and south edges. They were placed by interface and edge for release
-1.0 and are frozen since release 1.1. The floorplan places every signal pin
-on its layer and rectangle from ``flow/pins_release_1_1.tsv``, which
-``scripts/pin_table.py`` wrote from the abstract of release 1.1, and
-``scripts/check_pins.py`` holds the placed DEF and the hand-off abstract to
-the same table.
+1.0 and kept from release 1.1 to 2.0. Release 3.0 keeps each pin's edge,
+layer and order by interface and places it along the longer edges. Each run
+of adjacent pins (pins less than 5 um apart) keeps its pitch, and its centre
+moves in proportion to the length of its edge, snapped to a track of its
+layer. Each rectangle keeps its size and its distance to the die edge. Both
+edges grow by 5.9%, so the FFT output pins stay over the aligners, the FFT
+input pins over the gap east of them, and the sample and demapper pins at
+mid-height.
 
 6.4 Power grid
 --------------
@@ -393,8 +440,8 @@ straps over the whole block. The met4 supply pins of each macro (``vccd1``,
 ``vssd1``) are joined to the met5 straps. The block's supply pins are its met5
 straps. Signals are routed on met1 to met4 only, so met5 stays free for the
 chip above the grid. The static IR drop limit of 3% per rail (54 mV at the
-typical corner) belongs to this level alone. Each macro is taken as 5 mW, 50 mW
-in all, as the requirements estimate.
+typical corner) belongs to this level alone. Each macro is taken as 5 mW, 60 mW
+for the twelve, as the requirements estimate.
 
 6.5 Cell count
 --------------
@@ -499,24 +546,36 @@ release 2.0 rebuilt byte for byte). The power goal of 78 mW stands in
 9.2 Macro clock gates
 ---------------------
 
-Each of the 20 port gates is a ``sky130_fd_sc_hd__sdlclkp_2`` inside its
+Each of the 24 port gates is a ``sky130_fd_sc_hd__sdlclkp_2`` inside its
 wrapper. Its latch is open while its clock is low, so the enable must settle
 before the gate's clock rises. The enable is a port select, which comes from
 the unit's registers through at most a few gates, or'ed with the issued
 register, and it has the whole cycle less the gate's early clock.
 
 The clock-tree stage takes every port gate off the clock net before the tree
-is built. Once the tree stands, each gate is clocked from a tree net some
-levels above the register leaf nearest its macro pin and placed at that
-net's driver, and ``clkbuf_16`` buffers at most 300 um apart carry the gated
-clock to the macro pin. The gate and its buffers take the place of as many
-tree levels as they have cells, so the macro pin sees about the latency of
-that leaf, as the registers that launch the macro's address, data and select
-do. The buffers stand after the gate, so that they stop with the macro
-clock. A chain ahead of the gate would give the same latency at the macro pin
-and a later clock at the gate, which the enable does not need, and its
-buffers would switch in every cycle. The write pins face away from the logic,
-so their chains start near the root and run up to 3.4 mm with 12 buffers.
+is built. Once the tree stands, each gate is clocked from a tree net a few
+buffer levels above the registers, the net of that height nearest its macro
+pin, and placed at that net's driver, and ``clkbuf_16`` buffers at most
+300 um apart carry the gated clock to the macro pin. The gate and its
+buffers take the place of as many tree levels as they have cells, so the
+macro pin sees about the latency of the registers that launch the macro's
+address, data and select. The chain starts at the lowest height from which
+the 300 um spacing is met. Where no height up to 8 meets it, the chain
+starts at the nearest net from which the macro pin comes at most two
+buffers later than the registers, and hold repair covers the difference.
+The buffers stand after the gate, so that they stop with the macro clock. A
+chain ahead of the gate would give the same latency at the macro pin and a
+later clock at the gate, which the enable does not need, and its buffers
+would switch in every cycle.
+
+In release 2.0 the write pins faced away from the logic, and each chain
+climbed the tree from the leaf nearest its pin, so the write chains started
+near the root and ran up to 3.4 mm with 12 buffers. With the orientations of
+section 6.2 and the chain source above, the longest chain of the first
+layout of release 3.0 (netlist of commit 5e2c2cd, flow of commit ab70aae)
+is 1.89 mm with 7 buffers, at the read port of ``u_pilot_b/u_store0``, whose
+read clock pin faces the die side. The chains of the third stores run 0.27
+to 0.74 mm, and half of all chains are under 0.9 mm.
 
 The timing at the gates and macros on the layout of commit 2c8900f is listed
 in the following table. The enable slack is from OpenSTA on the sign-off
