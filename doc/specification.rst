@@ -404,7 +404,7 @@ Macro                              Turn   Read data face       Read clock pin   
 ``u_align_b/u_delay_line/u_macro`` R180   south                south edge, west end        east edge, top
 ``u_pilot_a/u_store0/u_macro``     MX     south                south edge, east end        west edge, top
 ``u_pilot_a/u_store1/u_macro``     MX     south                south edge, east end        west edge, top
-``u_pilot_a/u_store2/u_macro``     R180   south                south edge, west end        north edge, east end
+``u_pilot_a/u_store2/u_macro``     MX     south                south edge, east end        north edge, west end
 ``u_pilot_b/u_store1/u_macro``     R0     north                north edge, east end        west edge, bottom
 ``u_pilot_b/u_store0/u_macro``     R0     north                north edge, east end        west edge, bottom
 ``u_pilot_b/u_store2/u_macro``     MY     north                north edge, west end        south edge, east end
@@ -413,8 +413,13 @@ Macro                              Turn   Read data face       Read clock pin   
 The macros of the two core corners of each column (``u_p1_a``, ``u_p1_b``,
 ``u_pilot_a/u_store0``, ``u_pilot_b/u_store0``) keep one clock pin at the die
 side in either orientation, so their chains stay the longest (section 9.2).
-The third stores face their read ports toward the window logic of their
-branch, which lies toward the middle and the west.
+The third stores face their read data toward the window logic of their
+branch, which lies toward the middle and the west. The third store of branch
+A turns its write address west (MX rather than R180), because the channel
+east of it also carries the FFT input bus, whose pins stand above it, and the
+read data of the first store. Turned the other way, the first layout's
+global route overflowed two gcell edges in that channel, and turned west
+one edge elsewhere.
 
 6.3 Pins
 --------
