@@ -1,0 +1,117 @@
+=========================================
+Release 3.0 layout: twelve macros
+=========================================
+
+Release 3.0 adds a third pilot store to each branch, a 256 x 32 macro of
+479.78 x 397.5 um, which brings the block to twelve macros of 3,064,279 um2.
+This record gives the runs that set the outline, the floorplan, the pins and
+the macro clock chains. Every figure is the flow's own report on its own
+extraction at ss for setup and ff for hold, with THREADS=8, unless a section
+names the sign-off command. Every path through a macro rests on the macros'
+typical view and is an estimate.
+
+1 Outline and first floorplan
+=============================
+
+The early netlist of commit 5e2c2cd (40,440 cells, 496,407 um2 of cells)
+gave the outline of the specification, section 6.1: a die of 3,065.44 x
+2,458.88 um (7,537,549 um2, under the die-area ceiling of 7,590,000 um2) and
+47.98% at the floorplan. The floorplan kept release 2.0's data flow. The
+third store of branch A stands 43.1 um lower than one channel below the top
+row, so that a band of rows lies between the B aligner's read face and the
+store's channel. In the placed layout the aligner's capture registers stand
+in that band, 82 to 148 um from their read data pins.
+
+2 Macro orientations
+====================
+
+Release 2.0 turned every macro so that its read port faced the logic, which
+left each write clock pin in a corner closed by the die edge and a
+neighbouring macro, and its gated clock chain ran up to 3.4 mm from near the
+root. Two trial layouts of the netlist of commit 5e2c2cd were taken to the
+clock tree, one with release 2.0's orientations and one with each macro
+turned the other way that keeps its read data toward the logic (the
+orientation was set per run, in a copy of the floorplan script that was not
+committed). The distance from each clock pin to the 20th nearest register of
+the placement, which a chain must reach, decided the choice. The figures are
+listed in the following table (um, read clock pin / write clock pin).
+
+============================= ============= ============= ==============
+Macro                         Release 2.0   Turned        Taken
+============================= ============= ============= ==============
+``u_p1_a``                    401 / 1,070   858 / 758     turned (R180)
+``u_gi_a``                    126 / 580     512 / 127     turned (R180)
+``u_p1_b``                    237 / 854     578 / 480     turned (MY)
+``u_gi_b``                    98 / 473      496 / 141     turned (MY)
+``u_align_a``                 114 / 710     294 / 475     turned (R180)
+``u_align_b``                 241 / 481     127 / 363     turned (R180)
+``u_pilot_a/u_store0``        156 / 1,146   823 / 351     turned (MX)
+``u_pilot_a/u_store1``        157 / 818     519 / 136     turned (MX)
+``u_pilot_a/u_store2``        118 / 114     117 / 97      see section 3
+``u_pilot_b/u_store0``        143 / 1,147   766 / 463     turned (R0)
+``u_pilot_b/u_store1``        145 / 892     502 / 221     turned (R0)
+``u_pilot_b/u_store2``        106 / 104     130 / 484     release 2.0's (MY)
+============================= ============= ============= ==============
+
+Turned, each macro's farther clock pin comes closer to the registers, except
+``u_gi_b``, where the two are level and the turn keeps the branches mirrored,
+and the third store of branch B, which stays as it was. The macros in the
+corners of the core keep one clock pin at the die side either way.
+
+3 Clock chains and the third store of branch A
+==============================================
+
+The chain rule of release 2.0 climbed the tree from the leaf nearest the
+macro pin until the chain met the buffer spacing, and where no level did,
+started at the last level tried, near the root. In a trial with part of the
+macros turned, that rule still gave chains of 2.2 to 3.6 mm at the corner
+macros and the top row. The
+clock-tree stage now takes the nearest tree net of each height, and where no
+height meets the spacing, the nearest from which the macro pin comes at most
+two buffers late (specification, section 9.2).
+
+The first full layout (flow of commit ab70aae) overflowed two gcell edges in
+global routing, both in the channel between the third and second stores of
+branch A::
+
+    violation type: Vertical congestion
+    comment: capacity:11 usage:12 congestion:1
+    bbox = (2256.3000, 1573.2000) - (2263.2000, 1580.1000) on Layer -
+
+The nets there were the shared write address of the three stores, the FFT
+input bus on its way from its pins above the channel to the cell sequencer,
+and the read data of the first store. The third store of branch A was turned
+MX, which puts its write address on its west edge, and the overflow fell to
+one edge, in the middle of the block, with the same timing. The figures of
+both runs are listed in the following table (slack in ns).
+
+=================== ==================== ==================== ====================
+Figure              First layout         Third store MX       Release 2.0 layout
+=================== ==================== ==================== ====================
+Commit              ab70aae              a7f121e              9173036
+Setup, placement    +0.10 (ideal)        +0.11 (ideal)        -0.05 (ideal)
+Setup, clock tree   +0.30                +0.29                +0.41
+Hold ff, clock tree +0.10                +0.10                +0.10
+Setup, global route +0.20                +0.23                +0.24
+Hold ff, global     +0.03                +0.11                +0.04
+Overflow            2 edges              1 edge               1 edge
+Setup, routed       +1.03                +0.14                +0.31
+Hold ff, routed     +0.06                +0.07                +0.10
+DRC, routed         0                    0                    0
+Hold buffers        1.40 %               1.62 %               1.23 %
+Cell area           634,043 um2          609,333 um2          600,077 um2
+Longest chain       1.89 mm              1.73 mm              3.40 mm
+=================== ==================== ==================== ====================
+
+The release 2.0 column is read from the flow reports of that release's
+build. TNS is 0 at every stage of both runs, and antenna repair left no
+violation.
+The setup figure after routing moves by up to 0.9 ns between the two runs on
+the flow's extraction, against 0.03 ns at global route, so it is read as the
+extraction's spread and sign-off is the measure.
+
+4 Not checked
+=============
+
+The trial layouts were not routed. No sign-off run was made on these
+layouts.
