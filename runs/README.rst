@@ -23,6 +23,8 @@ ECO 1, release  507d063  sign-off      +0.387  0       +0.063 ff 0        0     
 2.0, registers  2c8900f  routed, part  +0.405  0       +0.056 ff 1 edge   n/a   600,209      power_2_0.rst
 2.0, record     ec0b28f  sign-off      +0.405  0       +0.056 ff 1 edge   0     600,209      release_2.0.rst
 release 2.0     9173036  sign-off      +0.405  0       +0.056 ff 1 edge   0     600,209      release_2.0.rst
+3.0, early      ab70aae  routed, flow  +1.03   0       +0.06 ff  2 edges  0     634,043      layout_3_0.rst
+3.0, early      a7f121e  routed, flow  +0.14   0       +0.07 ff  1 edge   0     609,333      layout_3_0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -59,3 +61,8 @@ and no DRC, LVS or bench check, so their DRC column is empty.
 The record run of commit ec0b28f and the release run of commit 9173036
 rebuilt the layout of commit 2c8900f byte for byte, and both gave SIGNOFF
 PASS, the second with the release bars (``release_2.0.rst``).
+
+The runs of commits ab70aae and a7f121e are the first layouts of release
+3.0, on the early netlist of commit 5e2c2cd with twelve macros
+(``layout_3_0.rst``). Their figures are the flow's own, on its extraction,
+since no sign-off run was made on them.
