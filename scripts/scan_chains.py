@@ -31,7 +31,8 @@ def default_lefs():
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     sram_dir = os.path.join(pdk_root, "sky130A/libs.ref/sky130_sram_macros/lef")
     lefs = [os.path.join(flow_home, "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef")]
-    for name in ("sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8"):
+    for name in ("sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8",
+                 "sky130_sram_1kbyte_1rw1r_32x256_8"):
         lefs.append(os.path.join(sram_dir, name + ".lef"))
     return lefs
 
