@@ -443,26 +443,33 @@ check-handoff-cases: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRI
 	exit $$status
 
 # ============================================================================
-# Pins of release 1.1
+# Pins
 # ============================================================================
 
 # Every pin of the block keeps the name, direction, layer and rectangles that
-# it has in the abstract of release 1.1, as listed in the generated table
-# from which the floorplan places them.
-PIN_TABLE      := flow/pins_release_1_1.tsv
-PIN_SCRIPTS    := scripts/check_pins.py scripts/pin_table.py $(PIN_TABLE)
-PIN_CASES_DIR  := $(BUILD)/checks/pin_cases
-PIN_CASE_VIEWS ?= $(HANDOFF_DIR)/dcf.lef $(LAYOUT_DIR)/5_place.def
+# it has in the generated table from which the floorplan places them, and the
+# edge, direction, layer, size and order along the edge that it has in the
+# abstract of release 1.1.
+PIN_TABLE       := flow/pins_release_1_1.tsv
+PIN_ORDER_TABLE := flow/pins_release_1_1.tsv
+PIN_SCRIPTS     := scripts/check_pins.py scripts/pin_table.py $(PIN_TABLE) $(PIN_ORDER_TABLE)
+PIN_CASES_DIR   := $(BUILD)/checks/pin_cases
+PIN_CASE_VIEWS  ?= $(HANDOFF_DIR)/dcf.lef $(LAYOUT_DIR)/5_place.def
 
 .PHONY: check-pins check-pins-placed check-pins-cases check-pins-placed-cases
 
 check-pins: $(HANDOFF_DIR)/dcf.lef $(PIN_SCRIPTS)
-	python3 scripts/check_pins.py $(PIN_TABLE) $(HANDOFF_DIR)/dcf.lef
-
+	status=0; \
+	python3 scripts/check_pins.py $(PIN_TABLE) $(HANDOFF_DIR)/dcf.lef || status=1; \
+	python3 scripts/check_pins.py --order $(PIN_ORDER_TABLE) $(HANDOFF_DIR)/dcf.lef || status=1; \
+	exit $$status
 
 # the placed DEF, so that a moved pin is seen ahead of routing
 check-pins-placed: $(LAYOUT_DIR)/5_place.odb $(PIN_SCRIPTS)
-	python3 scripts/check_pins.py $(PIN_TABLE) $(LAYOUT_DIR)/5_place.def
+	status=0; \
+	python3 scripts/check_pins.py $(PIN_TABLE) $(LAYOUT_DIR)/5_place.def || status=1; \
+	python3 scripts/check_pins.py --order $(PIN_ORDER_TABLE) $(LAYOUT_DIR)/5_place.def || status=1; \
+	exit $$status
 
 # the cases on the placed DEF alone, for CI, which builds no abstract
 check-pins-placed-cases:
@@ -478,7 +485,7 @@ check-pins-cases: $(PIN_SCRIPTS) $(wildcard tests/cases/pins/*.sed tests/cases/p
 	for view in $(PIN_CASE_VIEWS); do \
 	  file=$$(basename $$view); cases=$(PIN_CASES_DIR)/$${file##*.}; mkdir -p $$cases; \
 	  python3 tests/cases/pins/move_pin.py $$view $$cases/moved_$$file > /dev/null || status=1; \
-	  for name in rename_pin direction polygon; do \
+	  for name in rename_pin direction polygon swap_pins; do \
 	    sed -f tests/cases/pins/$$name.sed $$view > $$cases/$${name}_$$file; \
 	    if cmp -s $$view $$cases/$${name}_$$file; then echo "FAIL  $$name.sed changed nothing in $$view"; status=1; fi; \
 	  done; \
@@ -487,6 +494,9 @@ check-pins-cases: $(PIN_SCRIPTS) $(wildcard tests/cases/pins/*.sed tests/cases/p
 	  $(call expect_failure,rename_pin.sed on $$file,not in the table: (.* )?scan_enable\b,python3 scripts/check_pins.py $(PIN_TABLE) $$cases/rename_pin_$$file,$$cases/rename_extra.txt); \
 	  $(call expect_failure,direction.sed on $$file,scan_out\[2\]: INPUT SIGNAL in the view,python3 scripts/check_pins.py $(PIN_TABLE) $$cases/direction_$$file,$$cases/direction.txt); \
 	  $(call expect_failure,polygon.sed on $$file,cannot read: .*scan_out\[3\],python3 scripts/check_pins.py $(PIN_TABLE) $$cases/polygon_$$file,$$cases/polygon.txt); \
+	  $(call expect_failure,swap_pins.sed on $$file,smp_a_i\[0\]: 1 of 1 table shapes not in the view,python3 scripts/check_pins.py $(PIN_TABLE) $$cases/swap_pins_$$file,$$cases/swap.txt); \
+	  $(call expect_failure,swap_pins.sed on $$file in order,W edge: pin [0-9]+ along the edge is smp_a_i\[1\],python3 scripts/check_pins.py --order $(PIN_ORDER_TABLE) $$cases/swap_pins_$$file,$$cases/swap_order.txt); \
+	  $(call expect_failure,rename_pin.sed on $$file in order,S edge: 1 pins of the reference not on it: scan_en,python3 scripts/check_pins.py --order $(PIN_ORDER_TABLE) $$cases/rename_pin_$$file,$$cases/rename_order.txt); \
 	done; \
 	exit $$status
 
