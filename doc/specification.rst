@@ -381,7 +381,10 @@ side included, and the channels carry soft placement blockages so that the
 placer leaves them to the router. The top edge of each macro stands 0.8 um
 above a multiple of 6.9 um, where columns of these macros routed cleanly on
 this kit. The east column leaves 508 um between the second stores (388 um
-placeable) and 444 um between the third stores (324 um placeable).
+placeable) and 444 um between the third stores (324 um placeable). Snapping
+the tops to the grid takes 22 um from the 530 um of the unsnapped column. The
+combiner's worst placed path (ideal clocks, ss) has +0.30 ns in the first
+layout of release 3.0, against -0.05 ns in the placement of release 2.0.
 
 Each macro has its read port along the north edge and up the east edge in
 R0, and its write port up the west edge and along the west half of the south
