@@ -382,7 +382,7 @@ placer leaves them to the router. The top edge of each macro stands 0.8 um
 above a multiple of 6.9 um, where columns of these macros routed cleanly on
 this kit. The east column leaves 508 um between the second stores (388 um
 placeable) and 444 um between the third stores (324 um placeable). Snapping
-the tops to the grid takes 22 um from the 530 um of the unsnapped column. The
+the tops to the grid takes 23 um from the 531 um of the unsnapped column. The
 combiner's worst placed path (ideal clocks, ss) has +0.30 ns in the first
 layout of release 3.0, against -0.05 ns in the placement of release 2.0.
 
