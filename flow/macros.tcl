@@ -16,6 +16,7 @@ set channel     [expr {round($macro_channel * $dbu)}]
 set site_step   [[find_site $site_name] getWidth]
 set top_grid    [expr {round($macro_top_grid * $dbu)}]
 set top_offset  [expr {round($macro_top_offset * $dbu)}]
+set band        [expr {round($macro_register_band * $dbu)}]
 
 proc find_macro {path} {
   set pattern "^[string map {/ {[./]}} $path]\$"
@@ -100,18 +101,21 @@ set pilot_b2 [find_macro u_pilot_b/u_store2/u_macro]
 # Front-end column, west
 # ============================================================================
 
-# Read data face the middle of the core. The read clock pins face the die
-# edge at the mouths of the channels between the macros of the column, and
-# the write clock pins face the logic east of the column. Branch B mirrors
-# branch A about the middle.
+# A macro whose read data faced the next macro of its column across one
+# channel would have no register site within reach of its read data pins.
+# The corner macro therefore turns its read data toward the die edge and
+# stands a band of rows further in, so that its capture registers fit
+# between its channel and the core edge. The guard window below it reads
+# toward the middle. The write clock pins face the logic east of the column.
+# Branch B mirrors branch A about the middle.
 set box [put_macro $p1_a [expr {$core_left + $channel}] \
-  [expr {$core_top - $channel - [macro_height $p1_a]}] R180 0]
+  [expr {$core_top - $channel - $band - [macro_height $p1_a]}] MY 0]
 set box [put_macro $gi_a [expr {$core_left + $channel}] \
   [expr {[$box yMin] - $channel - [macro_height $gi_a]}] R180 0]
 set west_a_bottom [$box yMin]
 
 set box [put_macro $p1_b [expr {$core_left + $channel}] \
-  [expr {$core_bottom + $channel}] MY 1]
+  [expr {$core_bottom + $channel + $band}] R180 1]
 set box [put_macro $gi_b [expr {$core_left + $channel}] \
   [expr {[$box yMax] + $channel}] MY 1]
 set west_b_top [$box yMax]
@@ -126,17 +130,17 @@ set west_right [expr {$core_left + $channel + max([macro_width $p1_a], [macro_wi
 # Pilot store column, east
 # ============================================================================
 
-# Read data face the next store of the column or the middle, where the
-# combiner stands. The write pins face west, toward the pilot estimator, and
-# the read clock pins the east edge at the mouths of the channels.
+# As in the west column, the corner store reads toward the die edge across a
+# band of rows, and the second store toward the middle, where the combiner
+# stands. The write pins face west, toward the pilot estimator.
 set east_x [expr {$core_right - $channel - [macro_width $pilot_a0]}]
 set box [put_macro $pilot_a0 $east_x \
-  [expr {$core_top - $channel - [macro_height $pilot_a0]}] MX 0 1]
+  [expr {$core_top - $channel - $band - [macro_height $pilot_a0]}] R0 0 1]
 set box [put_macro $pilot_a1 $east_x \
   [expr {[$box yMin] - $channel - [macro_height $pilot_a1]}] MX 0 1]
 set east_a_bottom [$box yMin]
 
-set box [put_macro $pilot_b0 $east_x [expr {$core_bottom + $channel}] R0 1 1]
+set box [put_macro $pilot_b0 $east_x [expr {$core_bottom + $channel + $band}] MX 1 1]
 set box [put_macro $pilot_b1 $east_x [expr {[$box yMax] + $channel}] R0 1 1]
 set east_b_top [$box yMax]
 
@@ -179,7 +183,6 @@ if {$top_row_need <= $east_left} {
 # address west (MX), because the channel to its east already carries the FFT
 # input bus, which enters above it, and the read data of the first store.
 set third_x [expr {[[$pilot_a1 getBBox] xMin] - $channel - [macro_width $pilot_a2]}]
-set band [expr {round($macro_register_band * $dbu)}]
 set box [put_macro $pilot_a2 $third_x \
   [expr {[$align_b_box yMin] - 2 * $channel - $band - [macro_height $pilot_a2]}] MX 0 1]
 set third_a_bottom [$box yMin]
@@ -204,11 +207,11 @@ puts [format "middle of the core: %.1f um between the second stores, %.1f um bet
 # Every macro edge has pins in use, so each macro keeps a channel of
 # $macro_channel um on all sides. A soft blockage over it keeps the placer
 # from filling the channel, and buffers may still go there. Where less than a
-# channel would be left between the blockage and the core edge, the blockage
-# runs on to the edge.
+# band of rows would be left between the blockage and the core edge, the
+# blockage runs on to the edge.
 proc blockage_edge {edge limit direction} {
-  global channel
-  if {$direction * ($limit - $edge) < $channel} {
+  global band
+  if {$direction * ($limit - $edge) < $band} {
     return $limit
   }
   return $edge

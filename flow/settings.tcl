@@ -91,8 +91,8 @@ set die_height  [dict get $outline die_height]
 set core_width  [dict get $outline core_width]
 set core_height [dict get $outline core_height]
 
-# Macro channels, and the band of rows between the read face of the B
-# aligner and the channel of the third store of branch A below it
+# Macro channels, and the band of placeable rows that a read face needs
+# beyond its channel where another macro or the die edge stands close
 set macro_channel       60.0
 set macro_register_band 40.0
 set macro_top_grid      6.9
