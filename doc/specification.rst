@@ -369,53 +369,63 @@ store of each branch stands one channel west of its second store, so the
 three stores of a branch lie within about 1.2 mm of each other and of the
 branch's window logic.
 
-The third store of branch A would cover the read face of the B aligner if it
-stood one channel below the top row. It stands lower by a band of 40 um of
-placeable rows (43.1 um once its top is snapped to the grid below), which
-holds the registers of the aligner's read data. The third store of branch B
-stands level with its second store, since no macro reads across its south
-face.
+Every read-data pin (``dout1``) must have register sites within 120 um, so
+that the read data reach their capture registers unbuffered within the
+macros' 27.56 fF output limit. A read face that looks across one channel at
+another macro has none. The corner macro of each column (``u_p1_a``,
+``u_p1_b``, ``u_pilot_a/u_store0``, ``u_pilot_b/u_store0``) therefore reads
+toward the die edge, and stands a band of 40 um of placeable rows further in
+than one channel, so that its capture registers fit between its channel and
+the core edge. The macro below it in the column reads toward the middle. The
+third store of branch A would cover the read face of the B aligner if it
+stood one channel below the top row. It stands lower by the same band (43.1
+um once its top is snapped to the grid below), which holds the registers of
+the aligner's read data. The third store of branch B stands level with its
+second store, since no macro reads across its south face. Every read-data
+pin then has a register site within 62 um.
 
 Every macro edge with pins in use keeps a channel of at least 60 um, the die
 side included, and the channels carry soft placement blockages so that the
 placer leaves them to the router. The top edge of each macro stands 0.8 um
 above a multiple of 6.9 um, where columns of these macros routed cleanly on
-this kit. The east column leaves 508 um between the second stores (388 um
-placeable) and 444 um between the third stores (324 um placeable). Snapping
-the tops to the grid takes 23 um from the 531 um of the unsnapped column. The
-combiner's worst placed path (ideal clocks, ss) has +0.30 ns in the first
-layout of release 3.0, against -0.05 ns in the placement of release 2.0.
+this kit. The east column leaves 432 um between the second stores (312 um
+placeable) and 403 um between the third stores (283 um placeable). Of the
+531 um that an east column of stores with one channel between them would
+leave, the bands at the die edges take 80 um and the snapping of the tops
+19 um. The combiner's worst placed path (ideal clocks, ss) has +0.32 ns in
+the layout of commit 6b20919, against -0.05 ns in the placement of release
+2.0, and global routing overflows one gcell edge, as in release 2.0.
 
 Each macro has its read port along the north edge and up the east edge in
 R0, and its write port up the west edge and along the west half of the south
 edge, so the two clock pins (``clk1`` and ``clk0``) sit at opposite corners.
-Every macro keeps its read data (``dout1``) toward the logic, which leaves
-two orientations for each. Of those, the one is taken that sets both clock
-pins on edges facing placeable rows. In release 2.0 every write clock pin
-stood in a corner closed by the die edge and a neighbouring macro, far from
-any register, so its gated clock chain started near the root and ran up to
-3.4 mm. The orientations are listed in the following table.
+Every macro keeps its read data toward the logic or its band of rows, which
+leaves two orientations for each. Of those, the one is taken that sets both
+clock pins on edges facing placeable rows. In release 2.0 every write clock
+pin stood in a corner closed by the die edge and a neighbouring macro, far
+from any register, so its gated clock chain started near the root and ran up
+to 3.4 mm. The orientations are listed in the following table.
 
 ================================== ====== ==================== =========================== ==========================
 Macro                              Turn   Read data face       Read clock pin              Write clock pin
 ================================== ====== ==================== =========================== ==========================
-``u_p1_a/u_delay_line/u_macro``    R180   south                west edge, bottom           east edge, top
+``u_p1_a/u_delay_line/u_macro``    MY     north, to the band   west edge, top              east edge, bottom
 ``u_gi_a/u_window/u_macro``        R180   south                south edge, west end        east edge, top
-``u_p1_b/u_delay_line/u_macro``    MY     north                west edge, top              east edge, bottom
+``u_p1_b/u_delay_line/u_macro``    R180   south, to the band   west edge, bottom           east edge, top
 ``u_gi_b/u_window/u_macro``        MY     north                north edge, west end        east edge, bottom
 ``u_align_a/u_delay_line/u_macro`` R180   south                south edge, west end        east edge, top
 ``u_align_b/u_delay_line/u_macro`` R180   south                south edge, west end        east edge, top
-``u_pilot_a/u_store0/u_macro``     MX     south                south edge, east end        west edge, top
+``u_pilot_a/u_store0/u_macro``     R0     north, to the band   north edge, east end        west edge, bottom
 ``u_pilot_a/u_store1/u_macro``     MX     south                south edge, east end        west edge, top
 ``u_pilot_a/u_store2/u_macro``     MX     south                south edge, east end        north edge, west end
 ``u_pilot_b/u_store1/u_macro``     R0     north                north edge, east end        west edge, bottom
-``u_pilot_b/u_store0/u_macro``     R0     north                north edge, east end        west edge, bottom
+``u_pilot_b/u_store0/u_macro``     MX     south, to the band   south edge, east end        west edge, top
 ``u_pilot_b/u_store2/u_macro``     MY     north                north edge, west end        south edge, east end
 ================================== ====== ==================== =========================== ==========================
 
-The macros of the two core corners of each column (``u_p1_a``, ``u_p1_b``,
-``u_pilot_a/u_store0``, ``u_pilot_b/u_store0``) keep one clock pin at the die
-side in either orientation, so their chains stay the longest (section 9.2).
+Every write clock pin faces placeable rows. The read clock pins of the west
+column and of the corner stores stand at the die side, where the band holds
+only the capture registers, so their chains are the longest (section 9.2).
 The third stores face their read data toward the window logic of their
 branch, which lies toward the middle and the west. The third store of branch
 A turns its write address west (MX rather than R180), because the channel
@@ -579,11 +589,14 @@ would switch in every cycle.
 In release 2.0 the write pins faced away from the logic, and each chain
 climbed the tree from the leaf nearest its pin, so the write chains started
 near the root and ran up to 3.4 mm with 12 buffers. With the orientations of
-section 6.2 and the chain source above, the longest chain of the first
-layout of release 3.0 (netlist of commit 5e2c2cd, flow of commit ab70aae)
-is 1.89 mm with 7 buffers, at the read port of ``u_pilot_b/u_store0``, whose
-read clock pin faces the die side. The chains of the third stores run 0.27
-to 0.74 mm, and half of all chains are under 0.9 mm.
+section 6.2 and the chain source above, the write chains of the layout of
+commit 6b20919 (netlist of commit 5e2c2cd) are at most 0.86 mm long, at
+``u_align_a``, and 19 of the 24 chains are under 0.9 mm. The longest chain
+is 1.77 mm with 6 buffers, at the read port of ``u_p1_a``, whose read clock
+pin stands at the die side. The chains of the third stores run 0.16 to 0.71
+mm. A long chain also costs the enable path, because the gate stands at the
+chain's source, away from the select logic at the macro. Before repair the
+worst setup path of the clock-tree stage ends at such a gate.
 
 The timing at the gates and macros on the layout of commit 2c8900f is listed
 in the following table. The enable slack is from OpenSTA on the sign-off
