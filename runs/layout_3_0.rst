@@ -110,8 +110,67 @@ The setup figure after routing moves by up to 0.9 ns between the two runs on
 the flow's extraction, against 0.03 ns at global route, so it is read as the
 extraction's spread and sign-off is the measure.
 
-4 Not checked
+4 Read-data reach
+=================
+
+The floorplan check of release 3.0 holds a register site within 120 um of
+every read-data pin, from the macros' 27.56 fF output limit. The layout of
+commit a7f121e failed it on the four corner macros, whose read data faced
+the next macro of their column across one channel::
+
+    FAIL  read-data reach  u_p1_a/u_delay_line/u_macro 8 pins beyond reach, dout1[7] over 480 um;
+          u_p1_b/u_delay_line/u_macro 8 pins beyond reach, dout1[7] 368.3 um;
+          u_pilot_a/u_store0/u_macro 32 pins beyond reach, dout1[31] over 480 um;
+          u_pilot_b/u_store0/u_macro 32 pins beyond reach, dout1[31] over 480 um
+
+Release 2.0's floorplan has the same four faces. Two remedies were tried
+to global route. A band of 40 um of rows between the two macros of each
+column left 315 um between the second stores and overflowed 17 gcell edges,
+most of them in the combiner. Turning each corner macro to read toward the
+die edge, across a band of 40 um between its channel and the core edge,
+costs the middle only the band, since the die-side channel is needed anyway.
+That run passed the check, with every read-data pin within 62 um of a
+register site, and was taken (commit 6b20919). Its figures are listed in
+the following table (slack in ns, worst over the path groups).
+
+=================== ==================== ====================
+Figure              Commit a7f121e       Commit 6b20919
+=================== ==================== ====================
+Middle of the core  508 um               432 um
+Setup, clock tree   +0.29                +0.22 (clk_core +1.57)
+Hold ff, clock tree +0.10                +0.10
+Setup, global route +0.23                +0.25 (clk_core +1.01)
+Hold ff, global     +0.11                +0.11
+Overflow            1 edge               1 edge
+Setup, routed       +0.14                +0.71 (clk_core +1.18)
+Hold ff, routed     +0.07                +0.09
+DRC, routed         0                    0
+Hold buffers        1.62 %               1.51 %
+Cell area           609,333 um2          643,654 um2
+Longest chain       1.73 mm              1.77 mm
+Longest write chain 1.38 mm              0.86 mm
+=================== ==================== ====================
+
+The worst path of both at the clock-tree stage, before repair, ends at a
+macro port gate at the source of a long chain (``u_p1_a`` read port, -3.09
+ns, in commit 6b20919), because the gate stands far from its select logic.
+Repair resized 10,021 cells there against 4,444, which accounts for most of
+the larger cell area. The placed capture registers of ``u_p1_a`` stand in
+its band, those of ``u_pilot_a/u_store0`` in the rows west of it, toward
+the pilot estimator, so the band gives the sites that the check asks for
+but the placer does not always use them.
+
+On commit 6b20919, the combiner's path from ``partial_a[0]`` to
+``branch_a[16]`` has its launch register 2.716 ns below
+``u_stage6_gate`` and its capture register 2.580 ns below ``u_stage7_gate``
+on the flow's extraction at ss, 0.14 ns of skew, against 0.10 ns on the same
+extraction of the release 2.0 layout and 0.40 ns at its sign-off. The
+combiner's worst routed path (``partial_a[112]`` to ``branch_a[58]``) has
++2.47 ns on the flow's extraction.
+
+5 Not checked
 =============
 
-The trial layouts were not routed. No sign-off run was made on these
-layouts.
+The trial layouts were not routed. The floorplan check of release 3.0 was
+run from its work in progress, not from a commit of this repository. No
+sign-off run was made on these layouts.
