@@ -173,16 +173,18 @@ if {$top_row_need <= $east_left} {
 # Third pilot stores
 # ============================================================================
 
-# Each third store stands one channel west of its branch's second store. The
-# store of branch A would cover the read face of the B aligner if it stood
-# one channel below the top row, so it drops by a band of placeable rows, in
-# which the aligner's read data registers sit. The store of branch B stands
-# level with its second store, since nothing reads across its south face.
-# The read data of each face the window logic of its branch, which lies
-# toward the middle and the west. The store of branch A turns its write
-# address west (MX), because the channel to its east already carries the FFT
-# input bus, which enters above it, and the read data of the first store.
-set third_x [expr {[[$pilot_a1 getBBox] xMin] - $channel - [macro_width $pilot_a2]}]
+# Each third store stands west of its branch's second store, with a band of
+# rows between their channels. The gap carries the FFT input bus, which
+# enters above it, the read data of the first store and the stores' write
+# addresses, and one channel alone overflowed. The store of branch A would
+# cover the read face of the B aligner if it stood one channel below the top
+# row, so it drops by a band of placeable rows, in which the aligner's read
+# data registers sit. The store of branch B stands level with its second
+# store, since nothing reads across its south face. The read data of each
+# face the window logic of its branch, which lies toward the middle and the
+# west. The store of branch A turns its write address west (MX), away from
+# the crowded gap.
+set third_x [expr {[[$pilot_a1 getBBox] xMin] - 2 * $channel - $band - [macro_width $pilot_a2]}]
 set box [put_macro $pilot_a2 $third_x \
   [expr {[$align_b_box yMin] - 2 * $channel - $band - [macro_height $pilot_a2]}] MX 0 1]
 set third_a_bottom [$box yMin]
