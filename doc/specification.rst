@@ -365,9 +365,9 @@ and branch B mirrored below it. The aligners stand on the north edge under the
 FFT output pins. The first two pilot stores of each branch stand in one column
 on the east edge, branch A above and branch B below, with the cell path and
 the combiner between them and the demapper pins at mid-height. The third
-store of each branch stands one channel west of its second store, so the
-three stores of a branch lie within about 1.2 mm of each other and of the
-branch's window logic.
+store of each branch stands west of its second store, with a band of rows
+between their channels, so the three stores of a branch lie within about
+1.2 mm of each other and of the branch's window logic.
 
 Every read-data pin (``dout1``) must have register sites within 120 um, so
 that the read data reach their capture registers unbuffered within the
@@ -427,12 +427,12 @@ Every write clock pin faces placeable rows. The read clock pins of the west
 column and of the corner stores stand at the die side, where the band holds
 only the capture registers, so their chains are the longest (section 9.2).
 The third stores face their read data toward the window logic of their
-branch, which lies toward the middle and the west. The third store of branch
-A turns its write address west (MX rather than R180), because the channel
-east of it also carries the FFT input bus, whose pins stand above it, and the
-read data of the first store. Turned the other way, the first layout's
-global route overflowed two gcell edges in that channel, and turned west
-one edge elsewhere.
+branch, which lies toward the middle and the west. The gap between the third
+and second stores of branch A carries the FFT input bus, whose pins stand
+above it, the read data of the first store and the write addresses of the
+stores. With one channel there, global routing overflowed in that gap, so
+the gap holds two channels and a band of rows, and the third store of
+branch A turns its write address west (MX rather than R180).
 
 6.3 Pins
 --------
