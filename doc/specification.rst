@@ -417,7 +417,7 @@ Macro                              Turn   Read data face       Read clock pin   
 ``u_align_b/u_delay_line/u_macro`` R180   south                south edge, west end        east edge, top
 ``u_pilot_a/u_store0/u_macro``     R0     north, to the band   north edge, east end        west edge, bottom
 ``u_pilot_a/u_store1/u_macro``     MX     south                south edge, east end        west edge, top
-``u_pilot_a/u_store2/u_macro``     MX     south                south edge, east end        north edge, west end
+``u_pilot_a/u_store2/u_macro``     R180   south                south edge, west end        north edge, east end
 ``u_pilot_b/u_store1/u_macro``     R0     north                north edge, east end        west edge, bottom
 ``u_pilot_b/u_store0/u_macro``     MX     south, to the band   south edge, east end        west edge, top
 ``u_pilot_b/u_store2/u_macro``     MY     north                north edge, west end        south edge, east end
@@ -426,13 +426,12 @@ Macro                              Turn   Read data face       Read clock pin   
 Every write clock pin faces placeable rows. The read clock pins of the west
 column and of the corner stores stand at the die side, where the band holds
 only the capture registers, so their chains are the longest (section 9.2).
-The third stores face their read data toward the window logic of their
+The third stores face their read ports toward the window logic of their
 branch, which lies toward the middle and the west. The gap between the third
 and second stores of branch A carries the FFT input bus, whose pins stand
 above it, the read data of the first store and the write addresses of the
 stores. With one channel there, global routing overflowed in that gap, so
-the gap holds two channels and a band of rows, and the third store of
-branch A turns its write address west (MX rather than R180).
+the gap holds two channels and a band of rows.
 
 6.3 Pins
 --------

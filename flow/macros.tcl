@@ -180,13 +180,12 @@ if {$top_row_need <= $east_left} {
 # cover the read face of the B aligner if it stood one channel below the top
 # row, so it drops by a band of placeable rows, in which the aligner's read
 # data registers sit. The store of branch B stands level with its second
-# store, since nothing reads across its south face. The read data of each
-# face the window logic of its branch, which lies toward the middle and the
-# west. The store of branch A turns its write address west (MX), away from
-# the crowded gap.
+# store, since nothing reads across its south face. The read port of each
+# faces the window logic of its branch, which lies toward the middle and the
+# west.
 set third_x [expr {[[$pilot_a1 getBBox] xMin] - 2 * $channel - $band - [macro_width $pilot_a2]}]
 set box [put_macro $pilot_a2 $third_x \
-  [expr {[$align_b_box yMin] - 2 * $channel - $band - [macro_height $pilot_a2]}] MX 0 1]
+  [expr {[$align_b_box yMin] - 2 * $channel - $band - [macro_height $pilot_a2]}] R180 0 1]
 set third_a_bottom [$box yMin]
 set box [put_macro $pilot_b2 $third_x [[$pilot_b1 getBBox] yMin] MY 1 1]
 set third_b_top [$box yMax]
