@@ -160,13 +160,12 @@ its band, those of ``u_pilot_a/u_store0`` in the rows west of it, toward
 the pilot estimator, so the band gives the sites that the check asks for
 but the placer does not always use them.
 
-On commit 6b20919, the combiner's path from ``partial_a[0]`` to
-``branch_a[16]`` has its launch register 2.716 ns below
-``u_stage6_gate`` and its capture register 2.580 ns below ``u_stage7_gate``
-on the flow's extraction at ss, 0.14 ns of skew, against 0.10 ns on the same
-extraction of the release 2.0 layout and 0.40 ns at its sign-off. The
-combiner's worst routed path (``partial_a[112]`` to ``branch_a[58]``) has
-+2.47 ns on the flow's extraction.
+The skew between the combiner's gated trees is measured on the flow's own
+extraction with coupling (``extract_parasitics -for_timing``, as the routing
+stage reports it). On the release 2.0 layout the path from ``partial_a[0]``
+to ``branch_a[16]`` has its launch register 4.008 ns below
+``u_stage6_gate`` and its capture register 3.659 ns below ``u_stage7_gate``
+there, 0.35 ns of skew (0.40 ns at its sign-off).
 
 5 Not checked
 =============
