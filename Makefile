@@ -214,7 +214,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/5_place.png
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(call signature,$(LAYOUT_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-                                  flow/pins_release_1_1.tsv \
+                                  flow/pins_release_3_0.tsv \
                                   $(LAYOUT_INPUTS))
 	$(call run_layout,floorplan)
 
@@ -297,7 +297,7 @@ HANDOFF_ENV     := LAYOUT_DIR=$(abspath $(HANDOFF_LAYOUT)) HANDOFF_DIR=$(abspath
 HANDOFF_INPUTS  := $(call signature,$(HANDOFF_LAYOUT)/final.odb flow/handoff.tcl flow/settings.tcl flow/common.tcl \
                    $(MACRO_LIBS) $(MACRO_LEF_COPIES))
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
-HANDOFF_SCRIPTS := scripts/check_pins.py flow/pins_release_1_1.tsv scripts/check_abstract.py scripts/check_floorplan.py scripts/check_handoff.tcl \
+HANDOFF_SCRIPTS := scripts/check_pins.py flow/pins_release_3_0.tsv flow/pins_release_1_1.tsv scripts/check_abstract.py scripts/check_floorplan.py scripts/check_handoff.tcl \
                    scripts/check_liberty_corners.py scripts/check_gds.py
 HANDOFF_SECONDS ?= 900
 MACRO_GDS_ARGS  := $(foreach macro,$(MACROS),--macro $(BUILD)/kit/lef/$(macro).lef \
@@ -358,6 +358,7 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRIPTS)
 	status=0; \
 	python3 scripts/check_abstract.py $(HANDOFF_DIR)/dcf.lef $(HANDOFF_LAYOUT)/final.def || status=1; \
 	python3 scripts/check_pins.py $(PIN_TABLE) $(HANDOFF_DIR)/dcf.lef || status=1; \
+	python3 scripts/check_pins.py --order $(PIN_ORDER_TABLE) $(HANDOFF_DIR)/dcf.lef || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  for pair in $(HANDOFF_PAIRS); do \
 	    corner=$${pair%%:*}; rc=$${pair#*:}; \
@@ -447,10 +448,10 @@ check-handoff-cases: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRI
 # ============================================================================
 
 # Every pin of the block keeps the name, direction, layer and rectangles that
-# it has in the generated table from which the floorplan places them, and the
-# edge, direction, layer, size and order along the edge that it has in the
-# abstract of release 1.1.
-PIN_TABLE       := flow/pins_release_1_1.tsv
+# it has in the table of release 3.0, from which the floorplan places them,
+# and the edge, direction, layer, size and order along the edge that it has
+# in the abstract of release 1.1.
+PIN_TABLE       := flow/pins_release_3_0.tsv
 PIN_ORDER_TABLE := flow/pins_release_1_1.tsv
 PIN_SCRIPTS     := scripts/check_pins.py scripts/pin_table.py $(PIN_TABLE) $(PIN_ORDER_TABLE)
 PIN_CASES_DIR   := $(BUILD)/checks/pin_cases

@@ -449,6 +449,14 @@ edges grow by 5.9%, so the FFT output pins stay over the aligners, the FFT
 input pins over the gap east of them, and the sample and demapper pins at
 mid-height.
 
+``scripts/pin_table.py`` wrote the pins of the first layout of release 3.0
+placed so into ``flow/pins_release_3_0.tsv``, from which the floorplan now
+places every signal pin on its layer and rectangle. ``scripts/check_pins.py``
+holds the placed DEF and the hand-off abstract to that table, and with
+``--order`` holds the edge, direction, layer, size and order along the edge
+of every signal pin to the table of release 1.1,
+``flow/pins_release_1_1.tsv``.
+
 6.4 Power grid
 --------------
 
