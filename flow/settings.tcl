@@ -59,12 +59,12 @@ foreach master $sram_masters {
 # Outline from the cells and macros at 48 % of the core and 1.25:1. The
 # height is rounded up to whole rows and the width to whole sites, and each
 # margin is 10 um rounded up the same way. The cell area is that of the
-# synthesized netlist of commit 5e2c2cd. The floorplan prints the outline
+# synthesized netlist of commit 753374c. The floorplan prints the outline
 # that its own netlist would give, so that it can be derived again.
 set site_name           unithd
 set site_width_nm       460
 set row_height_nm       2720
-set outline_cell_area   496407.0
+set outline_cell_area   495141.0
 set outline_macro_area  [expr {2 * 455.3 * 446.46 + 8 * 683.1 * 416.54 + 2 * 479.78 * 397.5}]
 set outline_utilization 0.48
 set outline_aspect      1.25
