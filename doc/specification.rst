@@ -333,28 +333,31 @@ over the core area at the floorplan, and a width to height of 1.25:1. The
 layout settings hold the cell area and derive the die and core from it, and
 the floorplan prints the outline that its own netlist would give, so the
 derivation can be repeated. The outline of release 3.0 is derived from the
-netlist of commit 5e2c2cd, as shown in the following table.
+netlist of commit 753374c, the RTL with its full function, as shown in the
+following table.
 
 =============================== ======================== ==================================================
 Quantity                        Value                    Derivation
 =============================== ======================== ==================================================
-Standard-cell area              496,407 um2              synthesis of commit 5e2c2cd
+Standard-cell area              495,141 um2              synthesis of commit 753374c
 Macro area                      3,064,279 um2            2 x 455.3 x 446.46 + 8 x 683.1 x 416.54
                                                          + 2 x 479.78 x 397.5
-Core area needed                7,418,097 um2            (cells + macros) / 0.48
-Core height                     2,437.12 um (896 rows)   sqrt(core area / 1.25) = 2,436.08 um, rounded up
+Core area needed                7,415,459 um2            (cells + macros) / 0.48
+Core height                     2,437.12 um (896 rows)   sqrt(core area / 1.25) = 2,435.65 um, rounded up
                                                          to whole 2.72 um rows
-Core width                      3,045.20 um (6,620       1.25 x 2,436.08 um, rounded up to whole 0.46 um
+Core width                      3,044.74 um (6,619       1.25 x 2,435.65 um, rounded up to whole 0.46 um
                                 sites)                   sites
 Margins                         10.12 um, 10.88 um       10 um rounded up to 22 sites and 4 rows
-Die                             3,065.44 x 2,458.88 um   core plus margins, 7,537,549 um2, under the
+Die                             3,064.98 x 2,458.88 um   core plus margins, 7,536,418 um2, under the
                                                          specification's die-area ceiling of 7,590,000 um2
 Top row of macros               2,804.6 um               455.3 + 3 x 683.1 + 5 x 60 um channels
 =============================== ======================== ==================================================
 
-The core is 1.2495:1 and the die 1.2467:1, and the utilization at the
-floorplan is 47.98%. The top row fits the core width with 239 um to spare
-once each macro is snapped to the site grid.
+The core is 1.2493:1 and the die 1.2465:1, and the utilization at the
+floorplan is 47.97%. The early netlist of commit 5e2c2cd (496,407 um2 of
+cells) gave a core one site wider, on which the first layouts were made. The
+top row fits the core width with 239 um to spare once each macro is snapped
+to the site grid.
 
 6.2 Macro placement
 -------------------
@@ -392,9 +395,11 @@ this kit. The east column leaves 432 um between the second stores (312 um
 placeable) and 403 um between the third stores (283 um placeable). Of the
 531 um that an east column of stores with one channel between them would
 leave, the bands at the die edges take 80 um and the snapping of the tops
-19 um. The combiner's worst placed path (ideal clocks, ss) has +0.32 ns in
-the layout of commit 6b20919, against -0.05 ns in the placement of release
-2.0, and global routing overflows one gcell edge, as in release 2.0.
+19 um. The middle region is still wider than release 2.0's 377 um. In the
+layout of commit dbe8bbc the placed timing of the combiner (ideal clocks,
+ss) has its worst path at +0.49 ns, against -0.05 ns in the placement of
+release 2.0, and global routing overflows one gcell edge by one track, as in
+release 2.0.
 
 Each macro has its read port along the north edge and up the east edge in
 R0, and its write port up the west edge and along the west half of the south
@@ -597,13 +602,13 @@ In release 2.0 the write pins faced away from the logic, and each chain
 climbed the tree from the leaf nearest its pin, so the write chains started
 near the root and ran up to 3.4 mm with 12 buffers. With the orientations of
 section 6.2 and the chain source above, the write chains of the layout of
-commit 6b20919 (netlist of commit 5e2c2cd) are at most 0.86 mm long, at
-``u_align_a``, and 19 of the 24 chains are under 0.9 mm. The longest chain
-is 1.77 mm with 6 buffers, at the read port of ``u_p1_a``, whose read clock
-pin stands at the die side. The chains of the third stores run 0.16 to 0.71
-mm. A long chain also costs the enable path, because the gate stands at the
-chain's source, away from the select logic at the macro. Before repair the
-worst setup path of the clock-tree stage ends at such a gate.
+commit dbe8bbc are at most 0.60 mm long, at ``u_align_a``, and 19 of the 24
+chains are under 0.9 mm. The longest chain is 1.75 mm with 6 buffers, at
+the read port of ``u_p1_a``, whose read clock pin stands at the die side.
+The chains of the third stores run 0.16 to 0.38 mm. A long chain also costs
+the enable path, because the gate stands at the chain's source, away from
+the select logic at the macro. Before repair the worst setup path of the
+clock-tree stage can end at such a gate.
 
 The timing at the gates and macros on the layout of commit 2c8900f is listed
 in the following table. The enable slack is from OpenSTA on the sign-off
