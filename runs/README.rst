@@ -26,6 +26,7 @@ release 2.0     9173036  sign-off      +0.405  0       +0.056 ff 1 edge   0     
 3.0, early      ab70aae  routed, flow  +1.03   0       +0.06 ff  2 edges  0     634,043      layout_3_0.rst
 3.0, early      a7f121e  routed, flow  +0.14   0       +0.07 ff  1 edge   0     609,333      layout_3_0.rst
 3.0, early      6b20919  routed, flow  +0.71   0       +0.09 ff  1 edge   0     643,654      layout_3_0.rst
+3.0, final RTL  dbe8bbc  routed, flow  +0.15   0       +0.05 ff  1 edge   0     609,552      layout_3_0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -64,6 +65,7 @@ rebuilt the layout of commit 2c8900f byte for byte, and both gave SIGNOFF
 PASS, the second with the release bars (``release_2.0.rst``).
 
 The runs of commits ab70aae, a7f121e and 6b20919 are the first layouts of
-release 3.0, on the early netlist of commit 5e2c2cd with twelve macros
+release 3.0, on the early netlist of commit 5e2c2cd with twelve macros, and
+the run of commit dbe8bbc is the layout of the full RTL on its own outline
 (``layout_3_0.rst``). Their figures are the flow's own, on its extraction,
 since no sign-off run was made on them.

@@ -167,9 +167,53 @@ to ``branch_a[16]`` has its launch register 4.008 ns below
 ``u_stage6_gate`` and its capture register 3.659 ns below ``u_stage7_gate``
 there, 0.35 ns of skew (0.40 ns at its sign-off).
 
-5 Not checked
+5 Congestion between the stores and the final outline
+=====================================================
+
+The checks' constraints of release 3.0 hold ``test_mode`` at its value in
+the flow too. With them, the layout of commit 6b20919 overflowed six gcell
+edges, four of them in the channel between the third and second stores of
+branch A, which carries the FFT input bus from its pins above it, the first
+store's read data and the stores' write addresses. The third stores moved
+one band further west, so that the gap holds two channels and a band of
+rows, and the overflow fell to two edges in the interpolator's logic (commit
+76cd273). With the gap that wide, the third store of branch A was turned
+back to R180, its read port toward the window logic: one overflow edge, hold
+buffers 2.25 -> 1.67% and cell area 645,195 -> 609,336 um2 (commit
+b9485ab). The pin table of release 3.0 was written from that layout.
+
+The RTL with its full function (commit 5f734ba) and the checks' constraints
+give the netlist of commit 753374c: 40,445 cells and 495,141 um2, one site
+narrower than the early outline. The outline and the pin table were derived
+again from it (commit dbe8bbc), and the layout was taken to GDS. Its figures
+by stage are listed in the following table (slack in ns at ss for setup and
+ff for hold, worst over the path groups, flow extraction).
+
+=============== ================ ========== ====== ================ ===== ==============
+Stage           Setup            Hold ff    TNS    Overflow         DRC   Cell area
+=============== ================ ========== ====== ================ ===== ==============
+Placement       +0.27 (ideal)    n/a        0      1 edge, estimate n/a   n/a
+Clock tree      +0.12            +0.10      0      n/a              n/a   606,224 um2
+Global route    +0.29            +0.10      0      1 edge, 1 track  n/a   609,552 um2
+Routed, final   +0.15            +0.05      0      n/a              0     609,552 um2
+=============== ================ ========== ====== ================ ===== ==============
+
+Utilization is 47.97% at the floorplan and 51% after placement, hold buffers
+are 2.11% of the cell area, and no antenna violation is left. The worst
+routed path runs from ``u_combiner/partial_b[80]`` to ``branch_b[37]`` at +0.15
+ns. The path from ``partial_a[0]`` to ``branch_a[16]`` has +0.231 ns, with
+its launch register 4.836 ns below ``u_stage6_gate`` and its capture register
+4.309 ns below ``u_stage7_gate``: 0.53 ns of skew against the path, of which
+0.23 ns comes back as clock reconvergence pessimism, where release 2.0's
+layout has 0.35 ns on the same extraction. The gates' own clock pins arrive
+0.22 ns apart and the trees below them differ by 0.27 ns. The write clock
+chains are at most 0.60 mm and the longest chain 1.75 mm. Every read-data
+pin has a register site within 62 um, and the floorplan check passes.
+
+6 Not checked
 =============
 
-The trial layouts were not routed. The floorplan check of release 3.0 was
-run from its work in progress, not from a commit of this repository. No
-sign-off run was made on these layouts.
+The trial layouts were not routed. No sign-off run was made on these
+layouts, and the sign-off configuration does not yet name the 256 x 32 macro,
+so ``signoff run --early`` stopped on it. The skew between the combiner's
+gated trees was not reduced.
