@@ -208,7 +208,10 @@ its launch register 4.836 ns below ``u_stage6_gate`` and its capture register
 layout has 0.35 ns on the same extraction. The gates' own clock pins arrive
 0.22 ns apart and the trees below them differ by 0.27 ns. The write clock
 chains are at most 0.60 mm and the longest chain 1.75 mm. Every read-data
-pin has a register site within 62 um, and the floorplan check passes.
+pin has a register site within 62 um, and the floorplan check passes. The
+placement of that layout is shown below (``make layout-picture``).
+
+.. image:: layout_3_0.png
 
 6 Not checked
 =============
