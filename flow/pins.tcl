@@ -1,18 +1,18 @@
 # ============================================================================
 # pins.tcl
-# Port placement from the pins of release 1.1
+# Port placement from the pin table of release 3.0
 # ============================================================================
 
 # Sourced by floorplan.tcl after macros.tcl.
 
-# The pins are frozen at release 1.1. They were first placed by interface and
-# edge (specification, section 6.3) from the netlist of release 1.0, and the
-# pin placer's slots move with the netlist, so each signal pin is put back on
-# its layer and rectangle from the table written from that release's abstract.
+# The pins of release 3.0 keep the edge, layer and order by interface of
+# release 1.1 and stand along the longer edges of the new outline. Each
+# signal pin is put back on its layer and rectangle from the table written
+# from the placed layout in which they were first moved.
 # The rectangles are drawn as they stand, since place_pin rounds a pin's
 # centre and length to the grid and moved 2 nm edges.
 # The supply pins are the grid's met5 straps.
-set pin_table [file join $project_root flow pins_release_1_1.tsv]
+set pin_table [file join $project_root flow pins_release_3_0.tsv]
 set table [open $pin_table]
 set rows [split [read $table] "\n"]
 close $table
