@@ -10,12 +10,73 @@ load_timing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 # ============================================================================
+# Read capture registers
+# ============================================================================
+
+# Each macro drives its read data straight into the wrapper's capture
+# register, within half a cycle and under the pin's load limit of 27.56 fF.
+# The placer leaves some of these registers hundreds of um away, and its
+# timing mode and design repair then put a buffer at the pin. Each capture
+# register is therefore moved to the register sites just outside the channel
+# in front of its pin and held there through global placement. Legalization
+# then finds it a site.
+set block        [ord::get_db_block]
+set dbu          [$block getDefUnits]
+set capture_gap  [expr {round(($macro_channel + $capture_offset) * $dbu)}]
+set capture_registers {}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    if {![string match $sram_read_data_pins [[$pin getMTerm] getName]]} {
+      continue
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # out through the nearest macro edge
+    set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    switch $side {
+      0 { set x [expr {[$box xMin] - $capture_gap}] }
+      1 { set x [expr {[$box xMax] + $capture_gap}] }
+      2 { set y [expr {[$box yMin] - $capture_gap}] }
+      3 { set y [expr {[$box yMax] + $capture_gap}] }
+    }
+
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend capture_registers $inst
+    }
+  }
+}
+puts "read capture registers moved to their macro pins: [llength $capture_registers]"
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
 # Goes on from the placement that the chains were stitched on.
 global_placement -timing_driven -skip_initial_place \
   -density $place_density -random_seed $place_seed
+
+foreach inst $capture_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # ============================================================================
 # Design repair

@@ -147,6 +147,11 @@ set scan_enable_max_fanout 20
 set place_density     0.55
 set place_seed        1
 
+# Read capture registers stand this far beyond the channel in front of their
+# macro read-data pins, inside the band of register sites
+set sram_read_data_pins {dout1*}
+set capture_offset      3.0
+
 # Capacity taken off each layer in the congestion estimate, as a flat block
 # with six SRAMs on this kit routed with
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
