@@ -715,6 +715,32 @@ main, random start 1, 2 pass   163,795 cells, ready 50%, registers and memories
                                random before reset
 ======================= ====== ===================================================
 
+The 8K PP1 case of release 3.0 (``cell_path_pp1_8k``) holds the symbols
+listed in the following table. Its windows with moves cross the store
+boundaries at g = 1023 and 1024 and at g = 2047 and 2048 and reach the last
+grid point, 2,272, within one window.
+
+=================== ============================== ========================================
+Configuration       Symbols (kind and l)           Point
+=================== ============================== ========================================
+8K PP2              P2 0 and 1, data 2             store filled in two macros
+8K PP1              data 5, P2 0 and 1, data 2     data symbol on the cleared store, then
+                    to 4                           all 2,273 grid points over the three
+                                                   stores, moves (+1, 0), (+1, -1),
+                                                   (-1, +1)
+8K PP2              P2 0 and 1, data 2             change of pattern, store cleared
+8K PP1              P2 0 and 1, data 2 and 3       store cleared and filled again, moves
+                                                   (-1, 0), (0, +1)
+=================== ============================== ========================================
+
+It is run at T = 4 with ready high and at 50%, and at T = 2. With the main,
+short, move and long cases, the unit testbench has 24 runs
+(``make check-cell-path-unit``), which all passed on the RTL of commit
+5f734ba. The 8K PP1 case failed on copies of that RTL with a 2:1 read select,
+an 11-bit last grid point, an 11-bit fill pointer and the third store read
+in place of the second, and the main case passed all four. The pilot
+estimator asserts that no store write or prefetch read selects macro 3.
+
 The bench also checks from the second cycle on that ``fft_in_ready``,
 ``dmp_valid``, ``tag_missing`` and ``tag_overflow`` are never unknown. The
 short case (T = 4) and the main case (T = 2 and T = 4), each with ready at
