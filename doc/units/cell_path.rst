@@ -737,8 +737,8 @@ It is run at T = 4 with ready high and at 50%, and at T = 2. With the main,
 short, move and long cases, the unit testbench has 24 runs
 (``make check-cell-path-unit``), which all passed on the RTL of commit
 5f734ba. The 8K PP1 case failed on copies of that RTL with a 2:1 read select,
-an 11-bit last grid point, an 11-bit fill pointer and the third store read
-in place of the second, and the main case passed all four. The pilot
+an 11-bit last grid point, an 11-bit fill pointer and the grid points of the
+third store sent to the second, and the main case passed all four. The pilot
 estimator asserts that no store write or prefetch read selects macro 3.
 
 The bench also checks from the second cycle on that ``fft_in_ready``,
