@@ -213,3 +213,51 @@ proc report_sram_clocks {file} {
       -format full_clock_expanded -digits 3 >> $file
   }
 }
+
+# Each macro drives its read data straight into the wrapper's capture
+# register, within half a cycle and under the pin's load limit of 27.56 fF.
+# The place of each capture register lies just outside the channel in front
+# of its read-data pin. Returns a list of {instance x y} in database units.
+proc read_capture_places {} {
+  global macro_channel capture_offset sram_read_data_pins
+  set block [ord::get_db_block]
+  set gap   [expr {round(($macro_channel + $capture_offset) * [$block getDefUnits])}]
+  set places {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach pin [$macro getITerms] {
+      if {![string match $sram_read_data_pins [[$pin getMTerm] getName]]} {
+        continue
+      }
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+      # out through the nearest macro edge
+      set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                          [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      switch $side {
+        0 { set x [expr {[$box xMin] - $gap}] }
+        1 { set x [expr {[$box xMax] + $gap}] }
+        2 { set y [expr {[$box yMin] - $gap}] }
+        3 { set y [expr {[$box yMax] + $gap}] }
+      }
+
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst ne $macro && [[$inst getMaster] isSequential]} {
+          lappend places [list $inst $x $y]
+        }
+      }
+    }
+  }
+  return $places
+}

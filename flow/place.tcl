@@ -13,58 +13,16 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 # Read capture registers
 # ============================================================================
 
-# Each macro drives its read data straight into the wrapper's capture
-# register, within half a cycle and under the pin's load limit of 27.56 fF.
-# The placer leaves some of these registers hundreds of um away, and its
-# timing mode and design repair then put a buffer at the pin. Each capture
-# register is therefore moved to the register sites just outside the channel
-# in front of its pin and held there through global placement. Legalization
-# then finds it a site.
-set block        [ord::get_db_block]
-set dbu          [$block getDefUnits]
-set capture_gap  [expr {round(($macro_channel + $capture_offset) * $dbu)}]
+# The capture registers keep the places in front of their macro pins that
+# the first placement gave them (scan_stitch.tcl) through global placement.
+# Legalization then finds each a site.
 set capture_registers {}
-
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set box [$macro getBBox]
-  foreach pin [$macro getITerms] {
-    if {![string match $sram_read_data_pins [[$pin getMTerm] getName]]} {
-      continue
-    }
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set pin_box [$pin getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-    # out through the nearest macro edge
-    set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
-                        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-    set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-    switch $side {
-      0 { set x [expr {[$box xMin] - $capture_gap}] }
-      1 { set x [expr {[$box xMax] + $capture_gap}] }
-      2 { set y [expr {[$box yMin] - $capture_gap}] }
-      3 { set y [expr {[$box yMax] + $capture_gap}] }
-    }
-
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {$inst eq $macro || ![[$inst getMaster] isSequential]} {
-        continue
-      }
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend capture_registers $inst
-    }
-  }
+foreach place [read_capture_places] {
+  lassign $place inst x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend capture_registers $inst
 }
-puts "read capture registers moved to their macro pins: [llength $capture_registers]"
 
 # ============================================================================
 # Global placement
@@ -90,7 +48,40 @@ foreach inst $capture_registers {
 set_max_fanout $scan_enable_max_fanout [get_ports $scan_enable_port]
 estimate_parasitics -placement
 buffer_ports
+
+# test_mode is held by case analysis, as in every mode, so timing sees no
+# transition on its nets and design repair would leave them unbuffered. Its
+# nets run across the die to every SRAM wrapper and reset bypass, and
+# sign-off still holds their slew and load to the limits, so design repair
+# runs with the case analysis lifted.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+# Timing repair in the later stages sees those buffers and inverters as
+# doing nothing on a constant net and takes them out again, so the tree of
+# buffers and inverters behind test_mode is kept as it stands.
+set mode_nets [list [[ord::get_db_block] findNet test_mode]]
+set mode_cells 0
+while {[llength $mode_nets] > 0} {
+  set net [lindex $mode_nets 0]
+  set mode_nets [lrange $mode_nets 1 end]
+  $net setDoNotTouch 1
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr mode_cells
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend mode_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "test_mode tree kept: $mode_cells buffers and inverters"
 
 # ============================================================================
 # Detailed placement

@@ -18,6 +18,18 @@ set dbu   [$block getDefUnits]
 
 global_placement -density $place_density -random_seed $place_seed
 
+# Each read capture register goes in front of its macro read-data pin, where
+# placement will hold it, before the chains are cut by location. Moved later,
+# its scan neighbours would lie far off. Design repair otherwise buffers the
+# pins of the registers that the placer leaves far away.
+set capture_count 0
+foreach place [read_capture_places] {
+  lassign $place inst x y
+  $inst setLocation $x $y
+  incr capture_count
+}
+puts "read capture registers placed at their macro pins: $capture_count"
+
 # ============================================================================
 # Registers by clock
 # ============================================================================
