@@ -27,6 +27,8 @@ release 2.0     9173036  sign-off      +0.405  0       +0.056 ff 1 edge   0     
 3.0, early      a7f121e  routed, flow  +0.14   0       +0.07 ff  1 edge   0     609,333      layout_3_0.rst
 3.0, early      6b20919  routed, flow  +0.71   0       +0.09 ff  1 edge   0     643,654      layout_3_0.rst
 3.0, final RTL  dbe8bbc  routed, flow  +0.15   0       +0.05 ff  1 edge   0     609,552      layout_3_0.rst
+3.0, capture    08ef0bd  routed, flow  +0.43   0       +0.11 ff  3 edges  0     637,192      closure_3_0.rst
+3.0, capture    486816c  routed, flow  +0.52   0       +0.09 ff  2 edges  0     625,491      closure_3_0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
