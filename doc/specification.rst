@@ -126,6 +126,15 @@ clock gate whatever ``test_mode`` is, so it must be low outside ``shift``.
 Full scan uses 8 chains, stitched in the layout. A chain that passes from one
 clock domain to the other does so through a lock-up latch.
 
+Both pins are static within a mode. From release 3.0 on, the layout's
+constraints hold ``test_mode`` at its mode's value as the sign-off modes do,
+so the layout does not time or repair paths from it, which no mode has. Its
+buffer tree is still repaired for slew and load, with the case analysis
+lifted for that step, and kept as repaired. ``scan_en`` stays free in the
+layout's constraints, so that the scan-enable paths and the hold of the
+shift paths are timed and repaired there, and sign-off times the shift mode
+with its own constraints.
+
 ``test_mode`` may change while both resets are inactive, and apart from these
 effects it changes no state. With ``test_mode`` high no SRAM is written or
 read, so from the fourth pair on each pair at ``fft_out`` repeats the one
@@ -389,7 +398,13 @@ stood one channel below the top row. It stands lower by the same band (43.1
 um once its top is snapped to the grid below), which holds the registers of
 the aligner's read data. The third store of branch B stands level with its
 second store, since no macro reads across its south face. Every read-data
-pin then has a register site within 62 um.
+pin then has a register site within 62 um. The sites alone do not keep the
+placer from leaving a capture register far from its pin, where design repair
+would buffer the pin. After the first placement each capture register is
+therefore moved to the row just outside the channel in front of its pin,
+before the scan chains are stitched by location, and global placement holds
+it there. Every read-data pin in use then drives its capture register
+directly (``runs/closure_3_0.rst``).
 
 Every macro edge with pins in use keeps a channel of at least 60 um, the die
 side included, and the channels carry soft placement blockages so that the
