@@ -6,7 +6,7 @@ Contrail-DCF integration notes
 =======
 
 ``dcf`` is one flat hard block on sky130hd, built only from the approved cell
-list and ten SRAM macros of the kit. It sits between the two digital front
+list and twelve SRAM macros of the kit. It sits between the two digital front
 ends (west), the shared FFT engine (north) and the demapper (east), with its
 configuration port to the L1 decoder on the south edge. Every port, budget,
 register and packet is specified in *Contrail-DCF interface*, and these notes
@@ -77,11 +77,14 @@ Chain Registers  Lock-up      First register
 
 The pins are placed by interface on the edges listed in the following table.
 Pins on the west and east edges are on met3, and pins on the north and south
-edges on met2. No pin lies within 80 um of a corner. The pins are those of
-release 1.1 by name, direction, layer and rectangle. The floorplan places
-them from ``flow/pins_release_1_1.tsv``, which was generated from the
-abstract of release 1.1, and ``make handoff`` checks the abstract against
-the same table.
+edges on met2. No pin lies within 80 um of a corner. Release 3.0 keeps every
+pin of release 1.1 with its name, direction, edge, layer and order along the
+edge, and places the pins along the longer edges of its own die. Each run of
+adjacent pins keeps its pitch, and its centre moves in proportion to the
+edge. The floorplan places them from ``flow/pins_release_3_0.tsv``, which
+``scripts/pin_table.py`` generated from the placed DEF of the 3.0 layout, and
+``make handoff`` checks the abstract against that table and against the
+order of ``flow/pins_release_1_1.tsv``.
 
 ====== ======= ============================================================================
 Edge   Layer   Ports
