@@ -578,19 +578,19 @@ Power is taken from the sign-off power check: the routed netlist with its
 extracted parasitics at tt 1.80 V 25 C, and the activity of the workload run
 of the top-level testbench. The groups are those of that check, whose clock
 group holds the tree's buffers and every clock gate. The groups of release
-1.1 and of each step of release 2.0 are listed in the following table, in
-mW.
+1.1, of each step of release 2.0 and of release 3.0 are listed in the
+following table, in mW.
 
-=============================== ============= ============== ==============
-Group                           Release 1.1   Macro clocks   Release 2.0
-=============================== ============= ============== ==============
-Macros, fixed estimate          50.0          50.0           50.0
-Macros, Liberty model           41.5          3.55           3.55
-Clock tree and clock gates      10.3          9.80           7.52
-Registers                       11.1          11.16          5.75
-Combinational                   3.9           3.85           3.76
-Total                           116.8         78.36          70.57
-=============================== ============= ============== ==============
+=============================== ============= ============== ============== ==============
+Group                           Release 1.1   Macro clocks   Release 2.0    Release 3.0
+=============================== ============= ============== ============== ==============
+Macros, fixed estimate          50.0          50.0           50.0           60.0
+Macros, Liberty model           41.5          3.55           3.55           3.57
+Clock tree and clock gates      10.3          9.80           7.52           7.48
+Registers                       11.1          11.16          5.75           5.80
+Combinational                   3.9           3.85           3.76           4.07
+Total                           116.8         78.36          70.57          80.92
+=============================== ============= ============== ============== ==============
 
 The fixed figure is the 5 mW per macro that the specification's limits add
 for IR drop, whatever the activity. Every macro figure is an estimate. The
@@ -600,8 +600,16 @@ one, so it overstates both the cost of release 1.1 and the saving of the
 macro clock gates. The column "Macro clocks" is the layout with the port
 gates of section 4.2 alone (commit 1deb895), and "Release 2.0" adds the
 gated groups of section 4.3 (commit 2c8900f, whose layout the runs of
-release 2.0 rebuilt byte for byte). The power goal of 78 mW stands in
-``signoff/dcf.toml``.
+release 2.0 rebuilt byte for byte). "Release 3.0" is the layout of commit
+172a2f6 in its record run. The two added macros bring 10 mW of fixed
+estimate, and the workload run does not reach ``u_store2``, so the Liberty
+model charges those macros only for their stopped ports. The rest of the
+block changes by 0.33 mW on a die 12% larger: the clock group draws
+0.04 mW less, the registers 0.05 mW more and the combinational group
+0.31 mW more. The causes were not separated. The power goal of
+release 3.0 is 84 mW in ``signoff/dcf.toml`` (DR-32): the 70.57 mW of release
+2.0, 10 mW for the two macros, about 2 mW for the added logic, wire and clock
+tree, and 1.4 mW of margin.
 
 9.2 Macro clock gates
 ---------------------
@@ -635,7 +643,10 @@ section 6.2 and the chain source above, the write chains of the layout of
 commit dbe8bbc are at most 0.60 mm long, at ``u_align_a``, and 19 of the 24
 chains are under 0.9 mm. The longest chain is 1.75 mm with 6 buffers, at
 the read port of ``u_p1_a``, whose read clock pin stands at the die side.
-The chains of the third stores run 0.16 to 0.38 mm. A long chain also costs
+The chains of the third stores run 0.16 to 0.38 mm. In the layout of
+commit 172a2f6, where the capture registers stand at their macro pins, the
+write chains are at most 0.89 mm (``u_align_b``) and the longest chain is
+1.05 mm with 4 buffers, at the read port of ``u_gi_b``. A long chain also costs
 the enable path, because the gate stands at the chain's source, away from
 the select logic at the macro. Before repair the worst setup path of the
 clock-tree stage can end at such a gate.
@@ -659,6 +670,20 @@ Macro clock pin slew, ss            0.136 ns     ``u_p1_a`` read port (highest)
 The gate of the earliest chain is clocked about 2.9 ns ahead of the
 registers that launch its enable, which the enable meets with more than 4 ns
 to spare.
+
+On the layout of commit 172a2f6 of release 3.0 the same report gives the
+figures in the following table. The gate enables were not timed apart on
+that layout. They are among the paths of the sign-off timing check, which
+passed.
+
+=================================== ============ =========================================
+Check                               Worst slack  Path
+=================================== ============ =========================================
+Macro address, data, select, hold   +0.154 ns    ``u_gi_a/sign_shift[26]`` to the
+at ff                                            ``u_gi_a/u_window`` write port
+Read data to capture register, ss   +4.556 ns    ``u_p1_b/u_delay_line`` to ``rd_data[5]``
+Macro clock pin slew, ss            0.130 ns     ``u_pilot_a/u_store2`` read port (highest)
+=================================== ============ =========================================
 
 9.3 Logic power
 ---------------
