@@ -367,9 +367,9 @@ Top row of macros               2,804.6 um               455.3 + 3 x 683.1 + 5 x
 =============================== ======================== ==================================================
 
 The RTL of release 3.0 is frozen at commit f8edad5, after its benches passed
-and the first layouts called for no change to it. The later changes of the
-RTL from commit 753374c on are checks that synthesis removes, and the
-netlist of the frozen RTL has the same 40,445 cells and cell area. The die of
+and the first layouts called for no change to it. After commit 753374c the
+RTL changed only in checks that synthesis removes, so the netlist of the
+frozen RTL has the same 40,445 cells and cell area. The die of
 3,064.98 x 2,458.88 um (7,536,418 um2) is fixed from then on.
 
 The core is 1.2493:1 and the die 1.2465:1, and the utilization at the
