@@ -550,6 +550,20 @@ The cases are listed in the following table.
        aligner's read face, and the capacitance check at the macro pins in
        sign-off
 
+The covers were run on release 3.0 as follows. The sign-off run of the
+layout of commit 172a2f6 measured 80.92 mW against the goal of 84 mW
+(DR-32). The cell path unit testbench passed its 24 runs, the 8K PP1 case
+among them, and failed on a 2:1 read select and on an 11-bit grid index
+(DR-33). The outline of specification section 6.1 sums eight 512 x 32
+macros, and the floorplan check holds the layout to it (DR-34). The east
+column leaves 312 um placeable between the second stores, because the corner
+macros stand a band of rows further in (specification, section 6.2), and
+the combiner's worst placed path has +0.49 ns in the layout of commit
+dbe8bbc (DR-35). The floorplan check holds a register site within 120 um of
+every read-data pin and fails on ``tests/cases/floorplan/store_under_aligner.py``,
+and in the layout every read-data pin in use drives its capture register
+with no buffer between (DR-36, ``runs/closure_3_0.rst``).
+
 The following were worked through and held: store select and word address
 at g = 1023 and 1024, 2047 and 2048, and 2,272, the 12-bit grid index and
 fill pointer, phase and ramp, the band-edge window, prefetch lead and rate,
