@@ -124,28 +124,30 @@ chip.
 
 The IR-drop limit of 3% per rail is this block's own share. The chip's drop
 down to the met5 straps adds to it, and must be budgeted separately. The
-block's figure assumes ideal supplies at every met5 strap of each rail (138
-pin shapes of ``VPWR`` and 138 of ``VGND``), so the chip's grid must join
-every strap. Fed at fewer points, the block's own drop rises. Each SRAM
-macro is taken as 5 mW for the IR-drop analysis (50 mW for the ten), as an
-estimate, because the kit gives no power view of the macros.
+block's figure assumes ideal supplies at every met5 strap of each rail (147
+pin shapes of ``VPWR`` and 144 of ``VGND`` in release 3.0), so the chip's
+grid must join every strap. Fed at fewer points, the block's own drop rises.
+Each SRAM macro is taken as 5 mW for the IR-drop analysis (60 mW for the
+twelve), as an estimate, because the kit gives no power view of the
+macros.
 
 The block's power in the sign-off workload run at tt 1.80 V 25 C is listed
-by group in the following table, in mW, for release 2.0 (the layout of
-commit 2c8900f, rebuilt by its release run) and release 1.1 (its release
-run). The macro figures are estimates, and the macros' Liberty model
-charges an unselected clock edge as much as a selected one, so it overstates
-what release 2.0 saves there.
+by group in the following table, in mW, for release 3.0 (the layout of
+commit 172a2f6 in its record run) and release 2.0 (the layout of commit
+2c8900f, rebuilt by its release run). The macro figures are estimates, and
+the macros' Liberty model charges an unselected clock edge as much as a
+selected one. The workload does not reach the third pilot stores, so they
+add their fixed estimate and the power of their stopped ports.
 
 =============================== ============= ==============
-Group                           Release 2.0   Release 1.1
+Group                           Release 3.0   Release 2.0
 =============================== ============= ==============
-Macros, fixed estimate          50.0          50.0
-Macros, Liberty model           3.55          41.5
-Clock tree and clock gates      7.52          10.3
-Registers                       5.75          11.1
-Combinational                   3.76          3.9
-Total                           70.57         116.8
+Macros, fixed estimate          60.0          50.0
+Macros, Liberty model           3.57          3.55
+Clock tree and clock gates      7.48          7.52
+Registers                       5.80          5.75
+Combinational                   4.07          3.76
+Total                           80.92         70.57
 =============================== ============= ==============
 
 Each SRAM port is clocked through a clock gate of its own inside its wrapper,
