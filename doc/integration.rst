@@ -690,3 +690,32 @@ layouts, and its design rules and connectivity are left to sign-off. The
 abstract has not been read by a chip-level router. The hand-off parasitics
 are not the sign-off command's, and their difference is measured only where
 a sign-off run of the same layout exists.
+
+8 Release 3.0 against release 2.0
+=================================
+
+Release 3.0 serves PP1 in 8K, which release 2.0 refuses, and otherwise has
+the function, ports, budgets, clocks and modes of release 2.0. For the chip
+it differs in the items listed in the following table.
+
+====================== ================================== ==================================
+Item                   Release 3.0                        Release 2.0
+====================== ================================== ==================================
+Die                    3,064.98 x 2,458.88 um,            2,895.70 x 2,322.88 um,
+                       7,536,418 um2                      6,726,364 um2
+Core                   3,044.74 x 2,437.12 um             2,875.46 x 2,301.12 um
+SRAM macros            twelve, the two added are          ten
+                       sky130_sram_1kbyte_1rw1r_32x256_8
+Pins                   the 271 pins of release 1.1 by     the 271 pins of release 1.1 by
+                       name, direction, edge, layer and   name, direction, layer and
+                       order, placed along the new edges  rectangle
+Power, workload at tt  80.92 mW                           70.57 mW
+IR-drop estimate       60 mW for the macros               50 mW for the macros
+Synthesized cells      40,445                             40,539
+====================== ================================== ==================================
+
+The LEF abstract of release 3.0 therefore differs from that of release 2.0
+in its size and its pin positions only. Every pin keeps its edge, so the
+chip's routes to the block keep their direction, but each pin moves along
+its edge by up to the growth of that edge, and the chip must place the block
+and route to it again.
