@@ -211,7 +211,12 @@ every cycle, reads of addresses 8 and 15, and reads from the first cycle
 after a core reset. ``make check-cfg-unit`` builds and runs the testbench on
 ``rtl/dcf_cfg.sv`` and passed on commit 9c21fcb. ``make check-cfg-unit-case``
 runs it on a copy that also reads address 8, where 7 cycles differ from the
-model. The case after the core reset is weak at this level, since the unit
+model. From release 3.0 on the cases write PP1 in 8K, which is
+taken and read back, and then every guard that an FFT size does not serve,
+with PP1 and with PP8, each refused. The cases of release 3.0 differ from
+the unit of release 2.0 in 1,224 cycles, so that unit fails them, and two
+altered copies of the unit that serve guard code 7 in 8K or GI 19/128 in 4K
+fail them as well. The case after the core reset is weak at this level, since the unit
 only selects its inputs and the 0 comes from the stimulus; the top-level
 offset run reads the word after a core reset too.
 
