@@ -9,7 +9,9 @@ load_stage 5_place
 
 foreach inst [[ord::get_db_block] getInsts] {
   set pin [$inst findITerm VPWR]
-  if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![[$inst getMaster] isBlock]} {
+  # the database refuses to change a cell marked not to be touched
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![[$inst getMaster] isBlock]
+      && ![$inst isDoNotTouch]} {
     $pin disconnect
     puts "disconnected [$inst getName]/VPWR"
     break
