@@ -94,7 +94,6 @@ at ss.
 =============
 
 The mutant check of the release counts the main bench only, so mutant 94,
-which the extra bench catches, survives there. The DRC deck leaves out the
-SRAM macros' interiors as the kit's layouts, and LVS treats them as black
-boxes. The static IR drop is fed over every met5 strap. No run was made at
+which the extra bench catches, survives there. LVS treats the SRAM macros
+as black boxes and checks them at their edges only. The static IR drop is fed over every met5 strap. No run was made at
 transistor level.
