@@ -726,6 +726,10 @@ Release Commit      Change
 2.0     9173036     offset read-back in the RTL, gated macro clocks and lower
                     logic power, rebuilt from the RTL with the outline, pins and
                     targets of release 1.1
+3.0     dd6acf7     PP1 in 8K served with a third pilot store per branch
+                    (sections 4.2 and 4.7), RTL frozen at commit f8edad5, twelve
+                    macros in a new outline (section 6.1), the pins of release
+                    1.1 along its edges, power goal 84 mW
 ======= =========== ==============================================================
 
 The offset read-back of release 1.1 is part of the RTL from release 2.0 on.

@@ -29,7 +29,7 @@ release 2.0     9173036  sign-off      +0.405  0       +0.056 ff 1 edge   0     
 3.0, final RTL  dbe8bbc  routed, flow  +0.15   0       +0.05 ff  1 edge   0     609,552      layout_3_0.rst
 3.0, capture    08ef0bd  routed, flow  +0.43   0       +0.11 ff  3 edges  0     637,192      closure_3_0.rst
 3.0, capture    486816c  routed, flow  +0.52   0       +0.09 ff  2 edges  0     625,491      closure_3_0.rst
-3.0, record     172a2f6  sign-off, part +0.831 0       +0.061 ff 2 edges  n/a   625,565      release_3.0.rst
+3.0, record     172a2f6  sign-off part +0.831  0       +0.061 ff 2 edges  n/a   625,565      release_3.0.rst
 release 3.0     dd6acf7  sign-off      +0.831  0       +0.061 ff 2 edges  0     625,565      release_3.0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
