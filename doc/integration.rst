@@ -52,24 +52,23 @@ the ports on the south edge. The chains are stitched by location in the
 layout, so the RTL ties ``scan_out`` low and only the routed netlist carries
 them. A chain that passes from one clock domain to the other does so through
 a lock-up latch, so the chip may run both clocks from one tester clock in
-``shift``. The chains of the routed block of release 2.0 are listed in the
-following table, from the own checks on the layout of commit 2c8900f, which
-the release run rebuilt byte for byte. Every one of the 8,856 registers of
-the netlist is on a chain. Each clock gate is open in ``shift`` through
-``scan_en``, the port gates of the SRAMs included, and the SRAMs stay
-deselected.
+``shift``. The chains of the routed block of release 3.0 are listed in the
+following table, from the own checks of the release run of commit dd6acf7.
+Every one of the 8,939 registers of the netlist is on a chain. Each clock
+gate is open in ``shift`` through ``scan_en``, the port gates of the SRAMs
+included, and the SRAMs stay deselected.
 
 ===== ========== ============ =================================================
 Chain Registers  Lock-up      First register
 ===== ========== ============ =================================================
-0     1,107      1            ``u_rst_sample/first_stage``
-1     1,107      0            ``u_p1_b/newest_code[0]``
-2     1,107      1            ``u_fifo_b/port_i[10]``
-3     1,107      1            ``u_fifo_b/port_i[1]``
-4     1,107      1            ``u_fifo_a/port_i[2]``
-5     1,107      1            ``u_fifo_a/g_entry[5].word[10]``
-6     1,107      0            ``u_p1_a/newest_code[2]``
-7     1,107      0            ``u_gi_a/sign_shift[4]``
+0     1,117      1            ``u_rst_sample/first_stage``
+1     1,117      0            ``u_p1_b/newest_code[7]``
+2     1,118      1            ``u_fifo_b/g_entry[3].word[11]``
+3     1,117      1            ``u_fifo_b/port_q[5]``
+4     1,117      1            ``u_fifo_a/port_i[2]``
+5     1,118      1            ``u_fifo_a/port_q[9]``
+6     1,117      0            ``u_p1_a/index_late[7]``
+7     1,118      0            ``u_p1_a/filled[3]``
 ===== ========== ============ =================================================
 
 4 Pins and port budgets
