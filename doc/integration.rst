@@ -610,6 +610,38 @@ a sign-off run of the same layout.
 7.5 Runs
 --------
 
+The views of release 3.0 were made by ``make handoff THREADS=8`` in the
+clean checkout of commit dd6acf7 after its release run, from the same
+layout, in 472 s. Every check passed. The abstract is 3,064.98 x 2,458.88
+um and has the 271 pins of ``flow/pins_release_3_0.tsv``, equal in name,
+direction, layer and rectangle, in the order of release 1.1 along each
+edge, and its 269 signal pins lie on the edges of their interfaces. The
+GDS has 631 cells, and its three SRAM types equal the kit's layouts (the
+two 32x256 macros refer to a cell with 161 cells and 137,719 shapes). The
+models of both modes keep 269 pins, with 524 arcs in ``func`` and 534 in
+``shift``, and their clock-to-output arrivals lie within 12 ps of flat
+timing at ss, 5 ps at tt and 2 ps at ff. ``make check-handoff-cases``
+failed each of its 13 cases on the result line of its check.
+
+``make compare-parasitics SIGNOFF_OUT=build/signoff/dcf`` on the release
+run's extraction gave that run's worst setup and hold slacks to the
+picosecond at every corner. The comparison is listed in the following table
+for the worst 20 paths of each kind in ``func``, as the hand-off slack minus
+the sign-off slack.
+
+====== ============== ============================== ==============================
+Corner Capacitance    Setup, mean (range)            Hold, mean (range)
+====== ============== ============================== ==============================
+ss     +10.4 %        -0.309 ns (-2.154 to -0.032)   +0.002 ns (-0.087 to +0.054)
+tt     +6.9 %         -0.016 ns (-0.035 to +0.020)   +0.001 ns (-0.048 to +0.022)
+ff     +5.6 %         -0.000 ns (-0.014 to +0.019)   -0.004 ns (-0.050 to +0.018)
+====== ============== ============================== ==============================
+
+With the hand-off parasitics the worst setup slack at ss is 0.616 ns
+against sign-off's 0.831 ns, and the worst hold slack at ff 0.070 ns against
+0.061 ns. Against release 2.0 the abstract differs in its size and pin
+positions only (section 8).
+
 The views of release 2.0 were made by ``make handoff THREADS=4`` in the
 clean checkout of commit ec0b28f after its ``make signoff --record`` run,
 from the same layout, which the release run rebuilt byte for byte. Every
