@@ -28,13 +28,13 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 12.5,
-   "target_ns": 12.5
+   "period_ns": 10.0,
+   "target_ns": 10.0
   },
   {
    "port": "clk_sample",
-   "period_ns": 27.34,
-   "target_ns": 27.34
+   "period_ns": 21.875,
+   "target_ns": 21.875
   }
  ],
  "reset": {

@@ -12,8 +12,8 @@ if {$dcf_mode eq "shift"} {
   set core_period    50.0
   set sample_period  50.0
 } else {
-  set core_period    12.5
-  set sample_period  27.34
+  set core_period    10.0
+  set sample_period  21.875
 }
 
 # ============================================================================
@@ -92,11 +92,13 @@ if {$dcf_mode eq "shift"} {
   set cfg_budget  20.0
   set test_budget 20.0
 } else {
-  set fft_budget  5.0
-  set dmp_budget  6.25
+  set fft_budget  4.0
+  set dmp_budget  5.0
+  # the configuration ports reach the far side of the chip, whose flight time
+  # does not shrink with the period, so their delay stays as at 80 MHz
   set cfg_budget  6.9
   # test ports keep the share of the period that shift gives them
-  set test_budget 5.0
+  set test_budget 4.0
 }
 
 # FFT out and in, north
@@ -128,11 +130,11 @@ set scan_inputs  [get_ports scan_in]
 set scan_outputs [get_ports scan_out]
 if {$dcf_mode eq "func" && $dcf_test_ports eq "held"} {
   # the tester drives scan_in only in shift, so in functional mode it is static and only its wires are bounded
-  set_max_delay 12.5 -ignore_clock_latency -from $scan_inputs
+  set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
   # static in functional mode, so there is no hold check
   set_false_path -hold -from $scan_inputs
   # the tester reads scan_out only in shift, so in functional mode only its wires are bounded
-  set_max_delay 12.5 -ignore_clock_latency -to $scan_outputs
+  set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
   # not read in functional mode, so there is no hold check
   set_false_path -hold -to $scan_outputs
 } else {
@@ -155,7 +157,7 @@ set sample_outside [at_mean_arrival clk_sample]
 if {$dcf_mode eq "shift"} {
   set smp_budget 20.0
 } else {
-  set smp_budget 12.3
+  set smp_budget 9.84
 }
 
 # samples in, west
@@ -183,7 +185,7 @@ if {$dcf_mode eq "shift"} {
   set_input_delay {*}$sample_outside -min 0.0          [get_ports rst_sample_n]
 } else {
   # asserted asynchronously and released through the reset synchronizers, so only the wire to them is bounded
-  set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_sample_n}]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_sample_n}]
   # the synchronizers remove any relation to a clock edge, so there is no hold check
   set_false_path -hold -from [get_ports {rst_core_n rst_sample_n}]
 }
@@ -196,11 +198,11 @@ if {$dcf_mode eq "shift"} {
 # into synchronizers and FIFO words that a synchronized pointer qualifies.
 if {$dcf_mode ne "shift"} {
   # sample to core, bounded to one core period so a pointer settles before the next capture
-  set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
   # sample to core, asynchronous, so there is no hold check
   set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
   # core to sample, the read pointer and reset state, bounded like the forward direction
-  set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
   # core to sample, asynchronous, so there is no hold check
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]
 }

@@ -44,18 +44,19 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 # ============================================================================
 
 [timing]
-max_delay_ns = 12.5                    # sample to core crossings and reset inputs
+max_delay_ns = 10.0                    # crossings, reset inputs and scan ports
 
+# 100 MHz grade for 10 MHz channels, 8.75 core cycles a sample as at 80 MHz
 [[timing.clock]]
 name           = "clk_core"
 modes          = ["func"]
-period_ns      = 12.5
+period_ns      = 10.0
 uncertainty_ns = [0.05, 0.38]
 
 [[timing.clock]]
 name           = "clk_sample"
 modes          = ["func"]
-period_ns      = 27.34
+period_ns      = 21.875
 uncertainty_ns = [0.05, 0.8]
 
 [[timing.clock]]
@@ -78,7 +79,7 @@ uncertainty_ns = [0.05, 0.8]
 [[timing.port]]
 name     = "smp_*"
 modes    = ["func"]
-input_ns = [0.0, 12.3]
+input_ns = [0.0, 9.84]
 driver   = "sky130_fd_sc_hd__buf_4"
 load_ff  = 10
 
@@ -86,8 +87,8 @@ load_ff  = 10
 [[timing.port]]
 name      = "fft_*"
 modes     = ["func"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10
 
@@ -95,12 +96,13 @@ load_ff   = 10
 [[timing.port]]
 name      = "dmp_*"
 modes     = ["func"]
-input_ns  = [0.0, 6.25]
-output_ns = [0.0, 6.25]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10
 
-# configuration and status, south
+# configuration and status, south: the far side of the chip, so the flight
+# time and this delay stay as at 80 MHz
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
@@ -144,9 +146,9 @@ max    = 10
 # Outline
 # ============================================================================
 
-# Ceiling for the outline of the twelve-macro block at 48% starting
-# utilization and 1.25:1, with at most 520,000 um2 of cells at RTL freeze
-# (core 3,055.32 x 2,445.28 um); the outline derived at freeze replaces it
+# Outline of the twelve-macro block fixed at the RTL freeze of release
+# 3.0: 48% starting utilization and 1.25:1, die 3,064.98 x 2,458.88 um
+# (7,536,418.02 um2), by specification section 6.1
 [[goal]]
 figure = "die_area_um2"
-max    = 7590000
+max    = 7536419
