@@ -101,7 +101,7 @@ tree, the test pins of the gates missed by up to 3.47 ns, because the flow's
 constraints leave ``scan_en`` free with a functional input delay, which
 sign-off holds constant.
 
-The release of the core reset reaches 2,422 recovery endpoints. The worst is
+The recovery checks of both reset releases reach 2,422 endpoints. The worst is
 ``u_rst_core/second_stage`` to ``u_align_a/read_pointer[6]``, +4.09 ns at
 placement and +1.96 ns after routing with propagated clocks, through
 18 buffers of the tree that the placement repair built.

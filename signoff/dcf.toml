@@ -27,12 +27,13 @@ plusargs = ["+test=band_edge +port_clocks=12"]
 # Goals
 # ============================================================================
 
-# power of the workload run at tt: release 2.0's 70.57 mW, 10 mW of fixed
-# estimate for the two added macros, about 2 mW for the added logic, wire and
-# a clock tree over a larger die, and 1.4 mW of margin
+# power of the workload run at tt at 100 MHz: release 3.0's 20.92 mW of
+# dynamic power scaled to 26.15 mW, the fixed 60 mW of the macros, about
+# 2 mW for the pipeline registers, their clock and the upsized logic, and
+# 0.85 mW of margin
 [[goal]]
 figure = "power_mw"
-max    = 84
+max    = 89
 
 # ============================================================================
 # Modes
