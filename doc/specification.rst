@@ -14,11 +14,12 @@ block estimates the channel of each branch from the scattered pilots, combines
 the branches by maximum-ratio combining and passes each combined cell with its
 CSI to the demapper.
 
-The block is one flat level on sky130hd with the approved cell list, clocked at
-80 MHz. It holds twelve SRAM macros. The signal format follows ETSI EN 302 755,
-*Frame structure channel coding and modulation for a second generation digital
-terrestrial television broadcasting system (DVB-T2)*, which is cited below by
-clause.
+The block is one flat level on sky130hd with the approved cell list. It holds
+twelve SRAM macros. Release 4.0 is clocked at 100 MHz for 10 MHz channels,
+and runs at 80 MHz, the clock of release 3.0, for 8 MHz channels (section
+2.4). The signal format follows ETSI EN 302 755, *Frame structure channel
+coding and modulation for a second generation digital terrestrial television
+broadcasting system (DVB-T2)*, which is cited below by clause.
 
 The figures below are typed in from that standard where a unit or a test needs
 them.
@@ -41,29 +42,36 @@ description, section 5.5). The largest N_P2 is 16, in 1K, and 16 + 2,608 =
 2,624, so no frame passes 2,624 symbols at any FFT size.
 
 The standard limits a T2-frame, its P1 included, to 250 ms (clause on the
-duration of the T2-frame). With the P1 of 2,048 samples, the longest legal
-frame L_F follows from
+duration of the T2-frame). With the P1 of 2,048 elementary periods, the
+longest legal frame L_F follows from
 
   L_F (N + G) T + 2048 T <= 250 ms
 
-At T = 7/64 us, 250 ms is 2,285,714 periods, so L_F (N + G) may reach
-2,283,666 samples. This gives the values of L_F in the following table, for
-the guard fractions that the block serves.
+At T = 7/64 us (8 MHz channels), 250 ms is 2,285,714 periods, so L_F (N + G)
+may reach 2,283,666 samples. At T = 7/80 us (10 MHz channels), 250 ms is
+2,857,142 periods, so L_F (N + G) may reach 2,855,094 samples. This gives the
+values of L_F in the following table, for the guard fractions that the block
+serves.
 
-======== ====== ====== ====== ======
-Guard    1K     2K     4K     8K
-======== ====== ====== ====== ======
-1/128                         276
-1/32            1,081  540    270
-1/16     2,098  1,049  524    262
-19/256                        259
-1/8      1,982  991    495    247
-19/128                        242
-1/4      1,784  892    446    223
-======== ====== ====== ====== ======
+============ ====== ====== ====== ====== ====== ====== ======
+Size, T      1/128  1/32   1/16   19/256 1/8    19/128 1/4
+============ ====== ====== ====== ====== ====== ====== ======
+1K, 7/64 us                2,098         1,982         1,784
+1K, 7/80 us                2,624         2,478         2,230
+2K, 7/64 us         1,081  1,049         991           892
+2K, 7/80 us         1,351  1,312         1,239         1,115
+4K, 7/64 us         540    524           495           446
+4K, 7/80 us         675    656           619           557
+8K, 7/64 us  276    270    262    259    247    242    223
+8K, 7/80 us  345    337    328    324    309    303    278
+============ ====== ====== ====== ====== ====== ====== ======
 
-The longest legal frame, 2,098 symbols in 1K 1/16, stays 526 symbols inside
-the table, so every frame that the standard allows gets the right pn(l). The
+The longest legal frame is in 1K 1/16 in both grades. For 8 MHz channels it
+has 2,098 symbols and stays 526 symbols inside the table. For 10 MHz channels
+it has 2,624 symbols (2,624 x 1,088 = 2,854,912 samples, where 2,625 symbols
+would need 2,856,000). That is the length of the table, which 16 P2
+symbols and the ``SYMBOLS`` limit of 2,608 reach exactly. Every frame that the
+standard allows therefore gets the right pn(l) in both grades. The
 ``SYMBOLS`` register is not checked against the 250 ms rule. It takes every
 value from 1 to 2,608 at every FFT size, including values that no legal
 frame has, and such frames also stay inside the table and get no wrong sign.
@@ -75,20 +83,22 @@ frame has, and such frames also stay inside the table and get no wrong sign.
 ----------
 
 The block has two clocks, asynchronous to each other in functional mode. They
-are listed in the following table.
+are listed in the following table, with their periods in the 100 MHz grade of
+release 4.0. The periods of the 80 MHz grade are given in section 2.4, and the
+uncertainties are the same in both grades.
 
 ========== ========= ============ =========== ===========================================
 Clock      Period    Setup unc.   Hold unc.   Use
 ========== ========= ============ =========== ===========================================
-clk_core   12.5 ns   0.38 ns      0.05 ns     every unit after the sample FIFOs
-clk_sample 27.34 ns  0.8 ns       0.05 ns     sample capture, write side of sample FIFOs
+clk_core   10 ns     0.38 ns      0.05 ns     every unit after the sample FIFOs
+clk_sample 21.875 ns 0.8 ns       0.05 ns     sample capture, write side of sample FIFOs
 ========== ========= ============ =========== ===========================================
 
 A sample arrives on every fourth ``clk_sample`` edge for each branch, so the
-line rate is one sample per 8.75 core cycles. Every unit takes one sample pair
-and one cell at most every 8 core cycles. The sample pacer never pops a pair
-sooner than 8 cycles after the previous one, so a unit may spend up to 8 cycles
-on one sample.
+line rate is one sample per 8.75 core cycles in both grades. Every unit takes
+one sample pair and one cell at most every 8 core cycles. The sample pacer
+never pops a pair sooner than 8 cycles after the previous one, so a unit may
+spend up to 8 cycles on one sample.
 
 2.2 Resets
 ----------
@@ -141,6 +151,131 @@ read, so from the fourth pair on each pair at ``fft_out`` repeats the one
 before. A symbol whose cells return in test mode writes no pilot estimate.
 Each of its cells still reaches ``dmp`` with its carrier index, and the cell
 values are undefined.
+
+2.4 Speed grades
+----------------
+
+Release 4.0 serves channels of 10 MHz and of 8 MHz with the same function,
+registers, packets, ports, modes, memories, die and pins. In both grades the
+core clock gives 8.75 core cycles to a sample, so every budget in cycles is
+the same. The block is signed off in the 100 MHz grade. The 80 MHz grade is
+that of release 3.0, and section 2.5 gives the reasons why the sign-off at
+100 MHz covers it. The grades are listed in the following table. The port
+delays are those of the ``func`` mode, held against the mean clock arrival at
+the port registers (interface description, section 2).
+
+================================= ====================== ======================
+Item                              100 MHz grade          80 MHz grade
+================================= ====================== ======================
+Channel bandwidth                 10 MHz                 8 MHz
+Elementary period T               7/80 us (87.5 ns)      7/64 us (109.375 ns)
+Line rate, 1/T                    11.43 Msps             9.143 Msps
+``clk_core``                      10 ns (100 MHz)        12.5 ns (80 MHz)
+``clk_sample``, T/4               21.875 ns (45.714 MHz) 27.34 ns (36.571 MHz)
+Core cycles per sample            8.75                   8.75
+``smp_*`` delay                   9.84 ns                12.3 ns
+``fft_out_*``, ``fft_in_*`` delay 4.0 ns                 5.0 ns
+``dmp_*`` delay                   5.0 ns                 6.25 ns
+``cfg_in_*``, ``cfg_out_*`` delay 6.9 ns                 6.9 ns
+``fft_out_ready`` to skid select  5.62 ns                7.12 ns
+``dmp_ready`` to skid select      4.62 ns                5.87 ns
+``cfg_out_ready`` to skid select  2.72 ns                5.22 ns
+Maximum delay in ``func``         10 ns                  12.5 ns
+================================= ====================== ======================
+
+The sample, FFT and demapper delays keep their share of the period (45%, 40%
+and 50%). The configuration delay stays 6.9 ns in both grades, because the
+configuration ports reach the far side of the chip, and that flight time does
+not shrink with the period. A ready input has the period less its port delay
+and the setup uncertainty of 0.38 ns to reach its skid select, before the
+register's setup time and OCV. The maximum delay is one core period and
+bounds the crossings between the clocks, the reset inputs and, in ``func``,
+the scan ports. The 27.34 ns of the 80 MHz grade is T/4 (27.34375 ns)
+rounded, so the cases of that grade give 8.7488 core cycles to a sample.
+
+The setup uncertainty stays 0.38 ns on ``clk_core`` and 0.8 ns on
+``clk_sample``, and the hold uncertainty 50 ps on both, since the jitter of
+the chip's clocks does not shrink with the period. The ``shift`` mode is the
+same in both grades, with both clocks at 50 ns as one synchronous pair and
+20 ns at every port. The reset edge counts of section 2.2 hold in both
+grades, because they depend on the ratio of the clock periods alone, and
+section 4.5.1 derives them for sample periods of 2.0 to 2.4 core periods.
+
+The figures in hertz and seconds that follow from the line rate are listed
+in the following table. The frequency word of the interface description
+(section 5.6) is bits 23:8 of the phase step, which is in turns per sample
+scaled by 2^24 (section 4.5.4). One LSB of the word is therefore
+2^8 / 2^24 = 2^-16 turn per sample, or the line rate divided by 65,536:
+9,142,857 / 65,536 = 139.51 Hz for 8 MHz channels and
+11,428,571 / 65,536 = 174.39 Hz for 10 MHz channels.
+
+=============================== ============== ============== ===========================
+Figure                          100 MHz grade  80 MHz grade   Derivation
+=============================== ============== ============== ===========================
+Frequency word, one LSB         174.39 Hz      139.51 Hz      1 / (65,536 T)
+Frequency word, field range     +-5.714 MHz    +-4.571 MHz    +-32,768 LSB, 1 / (2 T)
+Frequency word set by a P1      +-5.58 kHz     +-4.46 kHz     +-32 LSB, 1 / (2,048 T)
+1K carrier spacing, P1 shift    11.161 kHz     8.929 kHz      1 / (1,024 T), 64 LSB
+8K carrier spacing              1.395 kHz      1.116 kHz      1 / (8,192 T), 8 LSB
+Sample of one branch            87.5 ns        109.375 ns     T
+Shortest pop interval           80 ns          100 ns         8 core cycles
+New phase step applied after    5.6 us         7.0 us         64 samples (section 4.5.4)
+Longest T2-frame, 250 ms        2,857,142 T    2,285,714 T    section 1.2
+=============================== ============== ============== ===========================
+
+2.5 Sign-off of the 80 MHz grade
+--------------------------------
+
+Release 4.0 is signed off in the 100 MHz grade alone. No bench run, timing
+check or power check is made at 80 MHz, for the reasons that follow.
+
+The bench of release 4.0 runs twelve cases derived from the released cases
+of release 3.0 by a committed script. The script changes only the sample
+clock period of each case (27,340 ps to 21,875 ps, and 25,000 ps to
+20,000 ps where samples are offered every 8 core cycles) and the generator
+line, and the core clock runs at 10 ns. Every count in core cycles that the
+cases hold stays, because the ratios of the periods, 27.34/12.5 = 2.1872
+and 21.875/10 = 2.1875, differ by 0.01%. A sample of one branch takes 8.7488
+core cycles in a released case and 8.75 in its derived case, so both sets
+load the block to the same budgets in cycles. In simulation only the ratio
+of the periods acts. The arrival phase of the samples against the core clock
+drifts by one core cycle in about 830 samples between the two sets, and the
+block takes samples at any phase through its sample FIFOs, whose testbench
+runs sample periods of 2.0 to 2.4 core periods at random phase (section
+4.5.1).
+
+Setup at 10 ns covers setup at 12.5 ns. The cells, wires, OCV derates and
+setup uncertainties are the same in both grades, and every kind of path has
+more time inside the block at 80 MHz, as listed in the following table. The
+time of a port path is the period less its port delay.
+
+============================================= ============= ============ ==========
+Path                                          100 MHz grade 80 MHz grade Difference
+============================================= ============= ============ ==========
+Register to register, ``clk_core``            10 ns         12.5 ns      2.5 ns
+Register to register, ``clk_sample``          21.875 ns     27.34 ns     5.465 ns
+SRAM read data, falling edge to capture       5.0 ns        6.25 ns      1.25 ns
+Sample inputs                                 12.035 ns     15.04 ns     3.005 ns
+FFT ports, ``fft_out_ready`` included         6.0 ns        7.5 ns       1.5 ns
+Demapper ports, ``dmp_ready`` included        5.0 ns        6.25 ns      1.25 ns
+Configuration ports, ``cfg_out_ready``        3.1 ns        5.6 ns       2.5 ns
+included
+Crossings, reset inputs, scan ports in        10 ns         12.5 ns      2.5 ns
+``func``
+Recovery of the reset releases                10 ns         12.5 ns      2.5 ns
+Clock gate enables                            10 ns         12.5 ns      2.5 ns
+============================================= ============= ============ ==========
+
+A path that meets setup at 10 ns therefore meets it at 12.5 ns with at least
+1.25 ns more slack. Hold does not depend on the period. A hold check compares
+a launch with the capture edge of the same instant, and the hold uncertainty
+of 50 ps is the same in both grades. Removal is checked in the same way, and
+the crossings and reset inputs have no hold check. A path launched at a
+falling edge, such as the read data of an SRAM, has half a period more hold
+margin, which is longer at 80 MHz. The dynamic power scales with the clock
+and the fixed macro estimate stays, so the power goal of section 9.4 covers
+80 MHz. The layout, and with it the outline, pins, DRC, LVS and IR-drop
+figures, is the same in both grades.
 
 3 Ports
 =======
@@ -378,6 +513,12 @@ cells) gave a core one site wider, on which the first layouts were made. The
 top row fits the core width with 239 um to spare once each macro is snapped
 to the site grid.
 
+Release 4.0 keeps the outline and die of release 3.0 and its pin table
+(section 6.3), so its abstract has the same size and pins. Its pipeline
+registers and the logic sized for 10 ns raise the cell area, and the
+utilization at the floorplan must stay inside the band of 47.5% to 50% that
+the floorplan check holds.
+
 6.2 Macro placement
 -------------------
 
@@ -485,7 +626,8 @@ places every signal pin on its layer and rectangle. ``scripts/check_pins.py``
 holds the placed DEF and the hand-off abstract to that table, and with
 ``--order`` holds the edge, direction, layer, size and order along the edge
 of every signal pin to the table of release 1.1,
-``flow/pins_release_1_1.tsv``.
+``flow/pins_release_1_1.tsv``. Release 4.0 places its pins from the table of
+release 3.0 unchanged.
 
 6.4 Power grid
 --------------
@@ -541,24 +683,28 @@ cells are not counted.
 7 Budgets and margins
 =====================
 
-The main budgets follow from the clock and the port delays as shown in the
-following table.
+The main budgets follow from the clocks and the port delays of section 2.4 as
+shown in the following table. Where the grades differ, the 100 MHz figure is
+given first.
 
-=============================== ============= =======================================
-Budget                          Value         Derivation
-=============================== ============= =======================================
-Line rate                       8.75 cycles   4 x 27.34 ns / 12.5 ns per sample
-Unit capacity                   8 cycles      one sample pair or cell per 8 cycles
-fft_out_ready to skid select    7.12 ns       12.5 - 5.0 - 0.38 ns
-dmp_ready to skid select        5.87 ns       12.5 - 6.25 - 0.38 ns
-cfg_out_ready to skid select    5.22 ns       12.5 - 6.9 - 0.38 ns
-Cell latency                    10 cycles     9 used (section 4.7)
-Pilot store                     2,560 points  8+8 bits, two a word, two 512 x 32 and one
-                                              256 x 32 macro
-Largest grid served             2,273 points  8K PP1
-Guard window                    8,192 samples two sign bits a sample, 16 a word, 512 words
-Hold buffers                    8 % of cells  requirements
-=============================== ============= =======================================
+=============================== ================ =========================================
+Budget                          Value            Derivation
+=============================== ================ =========================================
+Line rate                       8.75 cycles      4 x 21.875 ns / 10 ns, or 4 x 27.34 ns /
+                                                 12.5 ns, per sample
+Unit capacity                   8 cycles         one sample pair or cell per 8 cycles
+fft_out_ready to skid select    5.62, 7.12 ns    10 - 4.0 - 0.38 ns, 12.5 - 5.0 - 0.38 ns
+dmp_ready to skid select        4.62, 5.87 ns    10 - 5.0 - 0.38 ns, 12.5 - 6.25 - 0.38 ns
+cfg_out_ready to skid select    2.72, 5.22 ns    10 - 6.9 - 0.38 ns, 12.5 - 6.9 - 0.38 ns
+Cell latency                    10 cycles        10 used in release 4.0, where the
+                                                 combiner's branch sum takes the spare
+                                                 cycle, and 9 in release 3.0 (section 4.7)
+Pilot store                     2,560 points     8+8 bits, two a word, two 512 x 32 and one
+                                                 256 x 32 macro
+Largest grid served             2,273 points     8K PP1
+Guard window                    8,192 samples    two sign bits a sample, 16 a word, 512 words
+Hold buffers                    8 % of cell area requirements
+=============================== ================ =========================================
 
 8 Cell list
 ===========
@@ -613,9 +759,9 @@ model charges those macros only for their stopped ports. The rest of the
 block changes by 0.33 mW on a die 12% larger: the clock group draws
 0.04 mW less, the registers 0.05 mW more and the combinational group
 0.31 mW more. The causes were not separated. The power goal of
-release 3.0 is 84 mW in ``signoff/dcf.toml`` (DR-32): the 70.57 mW of release
-2.0, 10 mW for the two macros, about 2 mW for the added logic, wire and clock
-tree, and 1.4 mW of margin.
+release 3.0 was 84 mW (DR-32): the 70.57 mW of release 2.0, 10 mW for the
+two macros, about 2 mW for the added logic, wire and clock tree, and 1.4 mW
+of margin. That of release 4.0 is given in section 9.4.
 
 9.2 Macro clock gates
 ---------------------
@@ -709,6 +855,31 @@ diameter of 300 um in place of 150 um saved 0.21 mW for 29 ps of setup, 7 ps
 of hold and 169 more hold buffers, so it was not kept. The runs are recorded
 in ``runs/power_2_0.rst``.
 
+9.4 Power goal of release 4.0
+-----------------------------
+
+The power goal of release 4.0 is 89 mW in the workload run at tt, in
+``signoff/dcf.toml``. The workload run is the workload case of the bench of
+release 4.0, with both clocks at the periods of the 100 MHz grade. The goal
+is derived from the figures of release 3.0 in section 9.1, as shown in the
+following table. The dynamic part is taken to scale with the clock, because
+the workload case of release 4.0 has the same activity in each core cycle.
+
+====================================== ============ ======================================
+Part                                   Power        Derivation
+====================================== ============ ======================================
+Dynamic power of release 3.0 at 80 MHz 20.92 mW     80.92 mW less the fixed 60 mW
+                                                    (3.57 + 7.48 + 5.80 + 4.07 mW)
+Same at 100 MHz                        26.15 mW     20.92 mW x 100 / 80
+Fixed macro estimate                   60.0 mW      5 mW for each of the twelve macros
+Pipeline registers and their clock     about 1.5 mW
+Logic upsized for 10 ns                about 0.5 mW
+Margin                                 0.85 mW
+Goal                                   89 mW        26.15 + 60.0 + 1.5 + 0.5 + 0.85 mW
+====================================== ============ ======================================
+
+Every macro figure is an estimate, as in release 3.0.
+
 10 Revision history
 ===================
 
@@ -730,6 +901,13 @@ Release Commit      Change
                     (sections 4.2 and 4.7), RTL frozen at commit f8edad5, twelve
                     macros in a new outline (section 6.1), the pins of release
                     1.1 along its edges, power goal 84 mW
+4.0     this        100 MHz grade for 10 MHz channels (``clk_core`` 10 ns,
+        release     ``clk_sample`` 21.875 ns) with the port delays of the grade,
+                    the configuration delay kept at 6.9 ns, the combiner's
+                    branch sum in its own cycle so that the cell path takes 10
+                    cycles, a bench of cases derived from those of release 3.0,
+                    power goal 89 mW, and the function, registers, ports, die
+                    and pins of release 3.0 (sections 2.4, 2.5 and 9.4)
 ======= =========== ==============================================================
 
 The offset read-back of release 1.1 is part of the RTL from release 2.0 on.

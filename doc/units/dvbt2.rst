@@ -1,10 +1,11 @@
 1.1 Signal figures
 ------------------
 
-The block serves the normal carrier mode with FFT sizes 1K to 8K, at the 8 MHz
-elementary period T = 7/64 us (9.143 Msps). The figures in the following table
-come from ETSI EN 302 755, clause 9.5 (OFDM parameters) and clause 9.8 (P2
-symbols).
+The block serves the normal carrier mode with FFT sizes 1K to 8K, at the
+elementary periods of 10 MHz channels, T = 7/80 us (11.43 Msps), and of 8 MHz
+channels, T = 7/64 us (9.143 Msps), as given in section 2.4. The figures in
+the following table come from ETSI EN 302 755, clause 9.5 (OFDM parameters)
+and clause 9.8 (P2 symbols).
 
 ====== ====== =========== ==================== ======================================
 Size   N      Carriers    P2 symbols (N_P2)    Guard fractions served
