@@ -7,57 +7,80 @@ Contrail-DCF interface
 
 The block ``dcf`` has four data interfaces, one on each edge, and a group of
 clock, reset and test ports on the south edge. Every port is listed in the
-following table. The budget is the external delay, held against the mean
-clock arrival at the port registers, and applies to inputs and outputs alike.
-Samples are signed two's complement.
+following table, and the port budgets of each speed grade are given in
+section 2. Samples are signed two's complement.
 
 ============== ===== ===== ========== ===== =========================================
-Port           Width Dir.  Clock      Edge  Budget and function
+Port           Width Dir.  Clock      Edge  Function
 ============== ===== ===== ========== ===== =========================================
-smp_a_i        12    in    clk_sample West  12.3 ns, branch A in-phase sample
-smp_a_q        12    in    clk_sample West  12.3 ns, branch A quadrature sample
-smp_a_valid    1     in    clk_sample West  12.3 ns, branch A sample valid
-smp_b_i        12    in    clk_sample West  12.3 ns, branch B in-phase sample
-smp_b_q        12    in    clk_sample West  12.3 ns, branch B quadrature sample
-smp_b_valid    1     in    clk_sample West  12.3 ns, branch B sample valid
-fft_out_valid  1     out   clk_core   North 5.0 ns, pair valid
-fft_out_ready  1     in    clk_core   North 5.0 ns, pair ready
-fft_out_a_re   12    out   clk_core   North 5.0 ns, branch A real part
-fft_out_a_im   12    out   clk_core   North 5.0 ns, branch A imaginary part
-fft_out_b_re   12    out   clk_core   North 5.0 ns, branch B real part
-fft_out_b_im   12    out   clk_core   North 5.0 ns, branch B imaginary part
-fft_out_symbol 1     out   clk_core   North 5.0 ns, first pair of a symbol
-fft_in_valid   1     in    clk_core   North 5.0 ns, cell valid
-fft_in_ready   1     out   clk_core   North 5.0 ns, cell ready
-fft_in_a_re    12    in    clk_core   North 5.0 ns, branch A cell real part
-fft_in_a_im    12    in    clk_core   North 5.0 ns, branch A cell imaginary part
-fft_in_b_re    12    in    clk_core   North 5.0 ns, branch B cell real part
-fft_in_b_im    12    in    clk_core   North 5.0 ns, branch B cell imaginary part
-fft_in_carrier 13    in    clk_core   North 5.0 ns, carrier index k
-dmp_valid      1     out   clk_core   East  6.25 ns, combined cell valid
-dmp_ready      1     in    clk_core   East  6.25 ns, combined cell ready
-dmp_re         12    out   clk_core   East  6.25 ns, combined cell real part
-dmp_im         12    out   clk_core   East  6.25 ns, combined cell imaginary part
-dmp_csi        8     out   clk_core   East  6.25 ns, channel state information
-dmp_carrier    13    out   clk_core   East  6.25 ns, carrier index k
-cfg_in_valid   1     in    clk_core   South 6.9 ns, packet word valid
-cfg_in_ready   1     out   clk_core   South 6.9 ns, packet word ready
-cfg_in_data    16    in    clk_core   South 6.9 ns, packet word
-cfg_out_valid  1     out   clk_core   South 6.9 ns, status word valid
-cfg_out_ready  1     in    clk_core   South 6.9 ns, status word ready
-cfg_out_data   16    out   clk_core   South 6.9 ns, status word
-clk_core       1     in               South 12.5 ns period (80 MHz)
-clk_sample     1     in               South 27.34 ns period (36.571 MHz)
+smp_a_i        12    in    clk_sample West  branch A in-phase sample
+smp_a_q        12    in    clk_sample West  branch A quadrature sample
+smp_a_valid    1     in    clk_sample West  branch A sample valid
+smp_b_i        12    in    clk_sample West  branch B in-phase sample
+smp_b_q        12    in    clk_sample West  branch B quadrature sample
+smp_b_valid    1     in    clk_sample West  branch B sample valid
+fft_out_valid  1     out   clk_core   North pair valid
+fft_out_ready  1     in    clk_core   North pair ready
+fft_out_a_re   12    out   clk_core   North branch A real part
+fft_out_a_im   12    out   clk_core   North branch A imaginary part
+fft_out_b_re   12    out   clk_core   North branch B real part
+fft_out_b_im   12    out   clk_core   North branch B imaginary part
+fft_out_symbol 1     out   clk_core   North first pair of a symbol
+fft_in_valid   1     in    clk_core   North cell valid
+fft_in_ready   1     out   clk_core   North cell ready
+fft_in_a_re    12    in    clk_core   North branch A cell real part
+fft_in_a_im    12    in    clk_core   North branch A cell imaginary part
+fft_in_b_re    12    in    clk_core   North branch B cell real part
+fft_in_b_im    12    in    clk_core   North branch B cell imaginary part
+fft_in_carrier 13    in    clk_core   North carrier index k
+dmp_valid      1     out   clk_core   East  combined cell valid
+dmp_ready      1     in    clk_core   East  combined cell ready
+dmp_re         12    out   clk_core   East  combined cell real part
+dmp_im         12    out   clk_core   East  combined cell imaginary part
+dmp_csi        8     out   clk_core   East  channel state information
+dmp_carrier    13    out   clk_core   East  carrier index k
+cfg_in_valid   1     in    clk_core   South packet word valid
+cfg_in_ready   1     out   clk_core   South packet word ready
+cfg_in_data    16    in    clk_core   South packet word
+cfg_out_valid  1     out   clk_core   South status word valid
+cfg_out_ready  1     in    clk_core   South status word ready
+cfg_out_data   16    out   clk_core   South status word
+clk_core       1     in               South core clock
+clk_sample     1     in               South sample clock
 rst_core_n     1     in    async      South core reset, active low
 rst_sample_n   1     in    async      South sample reset, active low
 scan_en        1     in    static     South scan shift enable
 test_mode      1     in    static     South test mode
-scan_in        8     in    clk_core   South 20 ns of 50 ns in shift, chain inputs
-scan_out       8     out   clk_core   South 20 ns of 50 ns in shift, chain outputs
+scan_in        8     in    clk_core   South scan chain inputs
+scan_out       8     out   clk_core   South scan chain outputs
 ============== ===== ===== ========== ===== =========================================
 
 2 Port timing
 =============
+
+The block is built in two speed grades, with the same ports, cycles and
+function. The 100 MHz grade serves 10 MHz channels and is the one signed off.
+The 80 MHz grade serves 8 MHz channels and has the clocks and budgets of
+release 3.0 (specification, sections 2.4 and 2.5). The clock periods and
+port budgets of the ``func`` mode in each grade are listed in the following
+table. A budget is the external delay, held against the mean clock arrival
+at the port registers, and applies to inputs and outputs alike.
+
+=========================================== ====================== ======================
+Ports                                       100 MHz grade          80 MHz grade
+=========================================== ====================== ======================
+``clk_core``, period                        10 ns (100 MHz)        12.5 ns (80 MHz)
+``clk_sample``, period                      21.875 ns (45.714 MHz) 27.34 ns (36.571 MHz)
+``smp_*``                                   9.84 ns                12.3 ns
+``fft_out_*``, ``fft_in_*``                 4.0 ns                 5.0 ns
+``dmp_*``                                   5.0 ns                 6.25 ns
+``cfg_in_*``, ``cfg_out_*``                 6.9 ns                 6.9 ns
+=========================================== ====================== ======================
+
+The configuration budget is the same in both grades, because these ports
+reach the far side of the chip. The clock uncertainties are also the same in
+both grades: 0.38 ns of setup uncertainty on ``clk_core``, 0.8 ns on
+``clk_sample`` and 50 ps of hold uncertainty on both.
 
 Every data and valid input is captured by a register with no logic in front,
 and every output is driven by a register with no logic behind. Inputs are
@@ -70,18 +93,18 @@ registers advances. The time left inside the block for that path is the
 period less the budget and the setup uncertainty of 0.38 ns, as listed in the
 following table. The ready outputs come from registers.
 
-============= ===========
-Ready input   Time inside
-============= ===========
-fft_out_ready 7.12 ns
-dmp_ready     5.87 ns
-cfg_out_ready 5.22 ns
-============= ===========
+============= ============= ============
+Ready input   100 MHz grade 80 MHz grade
+============= ============= ============
+fft_out_ready 5.62 ns       7.12 ns
+dmp_ready     4.62 ns       5.87 ns
+cfg_out_ready 2.72 ns       5.22 ns
+============= ============= ============
 
-In the ``shift`` mode both clocks are driven at 20 MHz as one synchronous
-pair, every port has a budget of 20 ns of the 50 ns period, and ``scan_en``
-and ``test_mode`` are both high. In the ``func`` mode both are low. Neither
-changes within a mode.
+In the ``shift`` mode, which is the same in both grades, both clocks are
+driven at 20 MHz as one synchronous pair, every port has a budget of 20 ns
+of the 50 ns period, and ``scan_en`` and ``test_mode`` are both high. In the
+``func`` mode both are low. Neither changes within a mode.
 
 3 Handshakes
 ============
@@ -101,10 +124,11 @@ edge ahead and never withdraws a word it has offered.
 The sample port has no ready. Each branch is captured at every rising edge of
 ``clk_sample`` at which its valid is high. The line rate is one sample per
 branch every fourth edge, and the block removes one pair every 8 core cycles
-at most (100 ns). A branch that delivers faster fills its 8-entry FIFO and
-sets the sticky ``fifo_overflow`` event of that branch, and the samples that
-do not fit are lost. The two branches are popped together, so they must
-deliver at the same mean rate.
+at most (80 ns in the 100 MHz grade, 100 ns in the 80 MHz grade). A branch
+that delivers faster fills its 8-entry FIFO and sets the sticky
+``fifo_overflow`` event of that branch, and the samples that do not fit are
+lost. The two branches are popped together, so they must deliver at the same
+mean rate.
 
 3.3 FFT output
 --------------
@@ -175,7 +199,8 @@ rises, and from the 9th after ``rst_core_n`` rises when that is the later
 release. Earlier ones may be lost. A sample at the first or second rising
 edge after ``rst_sample_n`` falls may still be written, and from the third
 edge until the restart none is. Both branches always restart on the same
-sample.
+sample. These counts are the same in both speed grades, because the two
+grades have the same ratio of clock periods.
 
 What is seen at each interface when one domain is reset alone is listed in
 the following table.
@@ -363,25 +388,30 @@ derotator of branch A or B adds for each sample (``phase_step`` of
 ``u_cfo_a`` and ``u_cfo_b``), as they are when the read header is decoded.
 The phase step is a 24-bit fraction of a turn per sample, and the derotator
 turns every sample by minus its accumulated phase. A positive word therefore
-stands for a received carrier above its nominal frequency. The figures of the
-word at the line rate of the 8 MHz channel (9.142857 Msps, one sample every
-8.75 core cycles) are listed in the following table.
+stands for a received carrier above its nominal frequency. One LSB of the word
+is 2^-16 turn per sample, or the line rate divided by 65,536. The figures of
+the word at the line rate of each grade are listed in the following table:
+11.43 Msps for 10 MHz channels in the 100 MHz grade, and 9.143 Msps for
+8 MHz channels in the 80 MHz grade, one sample every 8.75 core cycles in
+both.
 
-============================== ==============================================
-Figure                         Value
-============================== ==============================================
-one LSB                        139.51 Hz (line rate / 2^16, 1/64 of the 1K
-                               carrier spacing)
-field range                    -32,768 to 32,767 (-4.571 MHz to +4.571 MHz)
-word set by a P1 estimate      -32 to 32 (-4.46 kHz to +4.46 kHz)
-change at one guard estimate   at most half the carrier spacing of the FFT
-                               size (32, 16, 8 or 4 in 1K, 2K, 4K or 8K)
-reset value                    0
-============================== ==============================================
+============================== ================= ===================== =====================
+Figure                         Word              100 MHz grade         80 MHz grade
+============================== ================= ===================== =====================
+one LSB                        1                 174.39 Hz             139.51 Hz
+field range                    -32,768 to 32,767 -5.714 to +5.714 MHz  -4.571 to +4.571 MHz
+word set by a P1 estimate      -32 to 32         -5.58 to +5.58 kHz    -4.46 to +4.46 kHz
+change at one guard estimate,  at most 32, 16, 8 at most 5.58, 2.79,   at most 4.46, 2.23,
+half the carrier spacing of    or 4              1.40 or 0.70 kHz      1.12 or 0.56 kHz
+1K, 2K, 4K or 8K
+reset value                    0                 0 Hz                  0 Hz
+============================== ================= ===================== =====================
 
-The eight bits below the word are dropped, so the offset that the step
-removes lies between word x 139.51 Hz and (word + 1) x 139.51 Hz, and is
-(word + 1/2) x 139.51 Hz within half an LSB.
+One LSB is 1/64 of the 1K carrier spacing in both grades. The eight bits
+below the word are dropped, so the offset that the step removes lies between
+word x LSB and (word + 1) x LSB, and is (word + 1/2) x LSB within half an
+LSB: (word + 1/2) x 174.39 Hz in the 100 MHz grade and
+(word + 1/2) x 139.51 Hz in the 80 MHz grade.
 
 Each word changes only at its own branch's estimates, in the cycle in which a
 sample pair is popped, as listed in the following table. Between them the word
@@ -399,6 +429,10 @@ guard interval, once a      the word plus the guard angle over N   gi_n + 63    
 symbol                      samples, at half weight below 1/32
                             of a turn
 =========================== ====================================== ==================== ====================
+
+The load points are counted in popped pairs and are the same in both grades.
+The 64 samples from an event to the first sample that uses its word last
+5.6 us in the 100 MHz grade and 7.0 us in the 80 MHz grade.
 
 A core reset alone clears both words to 0, which turns derotation off, and a
 read from the first cycle after the reset returns 0. Each word stays 0 until
