@@ -16,7 +16,9 @@ give only what the chip team needs beyond it.
 ===================
 
 The block takes two clocks that are asynchronous to each other in functional
-mode: ``clk_core`` at 80 MHz and ``clk_sample`` at 36.571 MHz. Every crossing
+mode. In the 100 MHz grade of release 4.0, for 10 MHz channels, ``clk_core``
+runs at 100 MHz and ``clk_sample`` at 45.714 MHz. In the 80 MHz grade, for
+8 MHz channels, they run at 80 MHz and 36.571 MHz (section 9). Every crossing
 between them lies inside the block, in the sample FIFOs and the reset
 synchronizers, so the chip needs no timing relation between them. Each
 domain has its own active-low reset port (``rst_core_n``, ``rst_sample_n``),
@@ -96,21 +98,25 @@ South  met2    ``cfg_in_*`` and ``cfg_out_*`` in the middle third, and the clock
                western third
 ====== ======= ============================================================================
 
-The clocks come from the chip: ``clk_core`` at 80 MHz and ``clk_sample`` at
-36.571 MHz, the clock of the digital front ends, in ``func``, and both from
-one 20 MHz tester clock in ``shift``. In ``func`` the budgets of the ports
-are those of section 1 of the interface document (samples 12.3 ns, FFT 5.0
-ns each way, demapper 6.25 ns and configuration 6.9 ns outside the block).
-In ``shift`` every port has 20 ns of the 50 ns period.
+The clocks come from the chip. In ``func``, ``clk_core`` runs at 100 or
+80 MHz and ``clk_sample``, the clock of the digital front ends, at 45.714 or
+36.571 MHz, by speed grade. In ``shift`` both come from one 20 MHz tester
+clock. In ``func`` the budgets of the ports are those of section 2 of the
+interface document. In the 100 MHz grade they are 9.84 ns for the samples,
+4.0 ns each way for the FFT, 5.0 ns for the demapper and 6.9 ns for the
+configuration ports outside the block, and in the 80 MHz grade 12.3, 5.0,
+6.25 and 6.9 ns. In ``shift`` every port has 20 ns of the 50 ns period.
 
-Each port budget in section 1 of the interface document is the share of the
+Each port budget in section 2 of the interface document is the share of the
 period that belongs to the logic and wires outside the block. It is held
 against the mean arrival of the port's clock at the block's port registers,
 and the block's Liberty model will carry that clock latency to the chip's
 timing. Inputs are timed as driven by ``sky130_fd_sc_hd__buf_4`` and outputs
 as loaded with 10 fF. The three ready inputs reach logic inside the block in
 the same cycle, which is why they leave less time inside the block than the
-other inputs (section 2 of the interface document).
+other inputs (section 2 of the interface document). The configuration
+budget stays 6.9 ns in the 100 MHz grade, because these ports reach the far
+side of the chip, so ``cfg_out_ready`` leaves 2.72 ns inside the block.
 
 5 Power
 =======
@@ -750,3 +756,47 @@ in its size and its pin positions only. Every pin keeps its edge, so the
 chip's routes to the block keep their direction, but each pin moves along
 its edge by up to the growth of that edge, and the chip must place the block
 and route to it again.
+
+9 Release 4.0 against release 3.0
+=================================
+
+Release 4.0 is a faster grade of release 3.0 for 10 MHz channels. It keeps
+the function, registers, packets, ports, modes and memories of release 3.0,
+and every budget in core cycles. The grade that each release serves is
+listed in the following table.
+
+======= ============================================================
+Release Channels served
+======= ============================================================
+3.0     8 MHz channels, with ``clk_core`` at 80 MHz
+4.0     10 MHz channels, with ``clk_core`` at 100 MHz, and 8 MHz
+        channels when run at 80 MHz with the clocks of release 3.0
+======= ============================================================
+
+Release 4.0 at 80 MHz has the clocks and port budgets of release 3.0. For
+the chip, the 100 MHz grade differs from release 3.0 in the items listed in
+the following table.
+
+============================== ============================= =============================
+Item                           Release 4.0, 100 MHz grade    Release 3.0, and release 4.0
+                                                             at 80 MHz
+============================== ============================= =============================
+``clk_core``                   10 ns (100 MHz)               12.5 ns (80 MHz)
+``clk_sample``                 21.875 ns (45.714 MHz)        27.34 ns (36.571 MHz)
+``smp_*`` budget               9.84 ns                       12.3 ns
+``fft_out_*``, ``fft_in_*``    4.0 ns                        5.0 ns
+budget
+``dmp_*`` budget               5.0 ns                        6.25 ns
+``cfg_in_*``, ``cfg_out_*``    6.9 ns                        6.9 ns
+budget
+Ready input to skid select     5.62, 4.62 and 2.72 ns        7.12, 5.87 and 5.22 ns
+(FFT, demapper, configuration)
+Power goal, workload at tt     89 mW                         84 mW (release 3.0)
+============================== ============================= =============================
+
+The clock uncertainties, the ``shift`` mode and the reset edge counts of
+section 4 of the interface document are the same in both releases and both
+grades. Release 4.0 keeps the die of release 3.0 and places its pins from
+the same table, ``flow/pins_release_3_0.tsv``, so its LEF abstract has the
+size and the 271 pins of release 3.0 listed in section 7.5. A chip can
+take either release in the same place, with the same routes to the block.
