@@ -10,7 +10,9 @@ after the design was built, gave the cases of section 2. Each was run on the
 design as it stood, fixed where it failed, and settled in the specification
 where the plan left it open. The fix of the frame PN table and the outline
 fixed at freeze were read in the same way, with the cases of section 3, and
-so were ECO 1 (section 4) and the power recovery of release 2.0 (section 5).
+so were ECO 1 (section 4), the power recovery of release 2.0 (section 5), the
+full pilot coverage of release 3.0 (section 6) and the 100 MHz grade of
+release 4.0 (section 7).
 
 1 Findings
 ==========
@@ -574,3 +576,149 @@ IR drop, the cell estimate and the GDS merge of the third macro type. The
 routing capacity of the channels around the second stores, the CI run time
 with an 8K PP1 run, chip-level effects of the moved pins and anything at
 transistor level were not worked through.
+
+7 Release 4.0, 100 MHz speed grade
+==================================
+
+The plan of release 4.0 (a faster grade of release 3.0 for 10 MHz channels,
+with ``clk_core`` at 10 ns and ``clk_sample`` at 21.875 ns, every budget in
+cycles kept, and the function, registers, packets, ports, modes, memories,
+die and pins of release 3.0) was read against the requirements, the
+specification's limits, the sign-off command's rules for benches, ports and
+timing, and the specification, interface description, testbench, case files,
+constraints and run records of release 3.0. Operation, resets, scan, mode
+changes and the budgets were worked through it. Every fault was fixed in the
+plan, and no requirement was eased. The cases are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-37
+     - The twelve bench runs of release 4.0 would read a 100 MHz case set
+       written afresh by the model, which nothing locks, and no sign-off run
+       would read the released cases, so a wrong ``demap.hex`` in the new
+       set would pass.
+     - Serious
+     - A committed script derives the 100 MHz set from the released cases
+       and changes only the sample clock period word of each ``info.hex``
+       (27,340 to 21,875 ps, 25,000 to 20,000 ps) and its generator line.
+       CI derives the set again and compares it byte for byte with the
+       committed one. The derived set joins the locked stimulus at release.
+     - ``make check-grade-cases`` in CI, seen to fail on a changed cell by
+       ``make check-grade-cases-case``
+   * - DR-38
+     - The worst recovery path of release 3.0, ``u_rst_core/second_stage``
+       to ``u_align_a/read_pointer[4]``, had +1.155 ns at 12.5 ns and would
+       miss by about 1.35 ns at 10 ns. The release net spans the die, so no
+       cut in a unit's schedule reaches it, and another release stage would
+       change the reset edge counts of the interface description.
+     - Serious
+     - The release net is a buffered tree timed for recovery at 10 ns, and
+       the edge counts stay as they are.
+     - Recovery and removal paths at ss in the sign-off slack check, and
+       ``+test=reset_core`` and ``+test=reset_sample``, which hold the edge
+       counts
+   * - DR-39
+     - The combiner's branch sum (``partial_a`` to ``branch_a``, about
+       -1.22 ns at 10 ns) needs the one spare cycle of the cell path by
+       itself, and the plan also let the interpolator's tap sums take a
+       stage, which gives 11 cycles against the specification's 10.
+     - Serious
+     - Only the combiner gains a stage, so the cell path takes 10 cycles,
+       and every other step closes inside its own cycle. The first run at
+       10 ns reports the slack of each cycle.
+     - The latency goal of at most 10 cycles in sign-off, and the latency
+       check of the testbench
+   * - DR-40
+     - The functional constraints bound ``scan_in`` and ``scan_out`` with a
+       maximum delay of 12.5 ns, above the specification's longest maximum
+       delay of 10 ns, so the sign-off constraints check fails.
+     - Serious
+     - Every maximum delay of ``func``, on the crossings, the reset inputs
+       and the scan ports, is one core period, 10 ns.
+     - Constraints check (sdc) in sign-off
+   * - DR-41
+     - An 80 MHz bench run cannot be added and would test nothing new. The
+       derived set takes all twelve runs that the sign-off command allows,
+       the command sets one core period for every run, the two case sets
+       exercise the same cycles (27.34/12.5 and 21.875/10 differ by 0.01%),
+       and CI already takes 26 minutes.
+     - Serious
+     - No 80 MHz run. The 80 MHz grade rests on the equal ratio of the
+       clocks and on setup at 10 ns covering setup at 12.5 ns for port,
+       half-cycle, crossing and recovery paths, with hold independent of the
+       period.
+     - The argument of the specification, section 2.5
+   * - DR-42
+     - The frequency word and the frame length were given for 8 MHz
+       channels only. One LSB of the word is 139.51 Hz at 9.143 Msps and
+       174.39 Hz at 11.43 Msps, and at T = 7/80 us the 250 ms frame of 1K
+       1/16 has 2,624 symbols, which the PN table and the ``SYMBOLS`` limit
+       hold exactly.
+     - Minor
+     - Both grades in the interface description (sections 2, 3.2 and 5.6)
+       and in the specification (sections 1.2 and 2.4).
+     - The documents, and ``+test=offset``, which checks the words in LSB
+       and so holds in both grades
+   * - DR-43
+     - The extra bench and the power workload named runs of the released
+       set. The extra bench would run ``band_edge`` with a sample every 10
+       core cycles, and the workload would not run at the stated periods.
+     - Minor
+     - Both name runs of the derived set.
+     - The workload figure of the power check, and the extra bench in the
+       mutant check
+   * - DR-44
+     - Scaled to 55% of 10 ns, the configuration delay would fall to
+       5.5 ns. These ports reach the far side of the chip, whose flight time
+       does not shrink with the period, so the block would be given time
+       that the chip cannot spare.
+     - Minor
+     - The configuration delays stay 6.9 ns, which leaves 2.72 ns from
+       ``cfg_out_ready`` to the skid select.
+     - Port budgets in sign-off
+   * - DR-45
+     - The enables of the SRAM port gates were not among the paths expected
+       to fail, though they missed by 3.09 ns before repair at 12.5 ns on
+       the first placement of release 3.0, and no pipeline register can cut
+       them.
+     - Minor
+     - The first run at 10 ns lists them.
+     - Their list in the first run's record (``runs/first_4_0.rst``), and
+       the clock-gating checks at ss in sign-off
+   * - DR-46
+     - Figures of release 3.0 were quoted wrongly in the plan. The 0.51 ns
+       on the combiner path was the skew between its launch and capture
+       registers, and the gates ``u_stage6_gate`` and ``u_stage7_gate`` were
+       0.343 ns apart. The cause of the extra hold buffers on shift paths
+       was given as found, though it was not. The die-area goal was called
+       exact, and 520,000 um2, the estimate for release 4.0, was given as
+       the cell area of release 3.0, which is 495,141 um2.
+     - Minor
+     - The plan was corrected.
+     - None needed
+
+The following were worked through and held: the port budgets and the
+ready-to-skid times of both grades, 8.75 core cycles to a sample at 100 MHz,
+the SRAM read data in half a cycle (about +3.3 ns at 10 ns), the arithmetic
+of the power goal, a utilization of about 48.3% inside the band of the
+floorplan check, the cell ceiling, and the derived set against the sign-off
+command's rules for benches (twelve runs, one core period for every run,
+each clock's period applied within 1%). The register-transfer code, the flow
+scripts, the unit testbenches, most unit documents and every Liberty view
+other than the timing arcs of the 512 x 32 macro were not read.
+
+Of the covers, the documents of DR-42 and the first run's list of DR-45 have
+been made. The first run at 10 ns (``runs/first_4_0.rst``) found every port
+gate enable meeting its clock-gating check, by at least 2.49 ns at
+placement and 1.53 ns after routing, and the worst recovery path,
+``u_rst_core/second_stage`` to ``u_align_a/read_pointer[6]``, at +1.96 ns
+after routing on the flow's extraction. The other covers are checks of the
+CI and sign-off runs of release 4.0, which have not yet been made.
