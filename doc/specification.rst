@@ -234,15 +234,15 @@ of release 3.0 by a committed script. The script changes only the sample
 clock period of each case (27,340 ps to 21,875 ps, and 25,000 ps to
 20,000 ps where samples are offered every 8 core cycles) and the generator
 line, and the core clock runs at 10 ns. Every count in core cycles that the
-cases hold stays, because the ratios of the periods, 27.34/12.5 = 2.1872
-and 21.875/10 = 2.1875, differ by 0.01%. A sample of one branch takes 8.7488
-core cycles in a released case and 8.75 in its derived case, so both sets
-load the block to the same budgets in cycles. In simulation only the ratio
-of the periods acts. The arrival phase of the samples against the core clock
-drifts by one core cycle in about 830 samples between the two sets, and the
-block takes samples at any phase through its sample FIFOs, whose testbench
-runs sample periods of 2.0 to 2.4 core periods at random phase (section
-4.5.1).
+cases hold stays valid, because the ratios of the periods, 27.34/12.5 =
+2.1872 and 21.875/10 = 2.1875, differ by 0.01%. A sample of one branch takes
+8.7488 core cycles in a released case and 8.75 in its derived case, so both
+sets load the block to the same budgets in cycles. In simulation only the
+ratio of the periods acts. The arrival phase of the samples against the core
+clock drifts by one core cycle in about 830 samples between the two sets,
+and the block takes samples at any phase through its sample FIFOs, whose
+testbench runs sample periods of 25 to 30 ns against a 12.5 ns core clock,
+with random phase at 27.34 ns (section 4.5.1).
 
 Setup at 10 ns covers setup at 12.5 ns. The cells, wires, OCV derates and
 setup uncertainties are the same in both grades, and every kind of path has
