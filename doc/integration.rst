@@ -765,13 +765,13 @@ the function, registers, packets, ports, modes and memories of release 3.0,
 and every budget in core cycles. The grade that each release serves is
 listed in the following table.
 
-======= ============================================================
-Release Channels served
-======= ============================================================
-3.0     8 MHz channels, with ``clk_core`` at 80 MHz
-4.0     10 MHz channels, with ``clk_core`` at 100 MHz, and 8 MHz
-        channels when run at 80 MHz with the clocks of release 3.0
-======= ============================================================
+======== ===========================================================
+Release  Channels served
+======== ===========================================================
+3.0      8 MHz channels, with ``clk_core`` at 80 MHz
+4.0      10 MHz channels, with ``clk_core`` at 100 MHz, and 8 MHz
+         channels when run at 80 MHz with the clocks of release 3.0
+======== ===========================================================
 
 Release 4.0 at 80 MHz has the clocks and port budgets of release 3.0. For
 the chip, the 100 MHz grade differs from release 3.0 in the items listed in

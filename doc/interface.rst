@@ -58,7 +58,7 @@ scan_out       8     out   clk_core   South scan chain outputs
 2 Port timing
 =============
 
-The block is built in two speed grades, with the same ports, cycles and
+The block runs in two speed grades, with the same ports, cycles and
 function. The 100 MHz grade serves 10 MHz channels and is the one signed off.
 The 80 MHz grade serves 8 MHz channels and has the clocks and budgets of
 release 3.0 (specification, sections 2.4 and 2.5). The clock periods and
@@ -389,11 +389,11 @@ derotator of branch A or B adds for each sample (``phase_step`` of
 The phase step is a 24-bit fraction of a turn per sample, and the derotator
 turns every sample by minus its accumulated phase. A positive word therefore
 stands for a received carrier above its nominal frequency. One LSB of the word
-is 2^-16 turn per sample, or the line rate divided by 65,536. The figures of
-the word at the line rate of each grade are listed in the following table:
-11.43 Msps for 10 MHz channels in the 100 MHz grade, and 9.143 Msps for
+is 2^-16 turn per sample, or the line rate divided by 65,536. The line rate
+is 11.43 Msps for 10 MHz channels in the 100 MHz grade and 9.143 Msps for
 8 MHz channels in the 80 MHz grade, one sample every 8.75 core cycles in
-both.
+both. The figures of the word in each grade are listed in the following
+table.
 
 ============================== ================= ===================== =====================
 Figure                         Word              100 MHz grade         80 MHz grade
@@ -410,7 +410,7 @@ reset value                    0                 0 Hz                  0 Hz
 One LSB is 1/64 of the 1K carrier spacing in both grades. The eight bits
 below the word are dropped, so the offset that the step removes lies between
 word x LSB and (word + 1) x LSB, and is (word + 1/2) x LSB within half an
-LSB: (word + 1/2) x 174.39 Hz in the 100 MHz grade and
+LSB. That is (word + 1/2) x 174.39 Hz in the 100 MHz grade and
 (word + 1/2) x 139.51 Hz in the 80 MHz grade.
 
 Each word changes only at its own branch's estimates, in the cycle in which a

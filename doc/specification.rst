@@ -205,8 +205,8 @@ The figures in hertz and seconds that follow from the line rate are listed
 in the following table. The frequency word of the interface description
 (section 5.6) is bits 23:8 of the phase step, which is in turns per sample
 scaled by 2^24 (section 4.5.4). One LSB of the word is therefore
-2^8 / 2^24 = 2^-16 turn per sample, or the line rate divided by 65,536:
-9,142,857 / 65,536 = 139.51 Hz for 8 MHz channels and
+2^8 / 2^24 = 2^-16 turn per sample, or the line rate divided by 65,536,
+which gives 9,142,857 / 65,536 = 139.51 Hz for 8 MHz channels and
 11,428,571 / 65,536 = 174.39 Hz for 10 MHz channels.
 
 =============================== ============== ============== ===========================
