@@ -59,12 +59,13 @@ scan_out       8     out   clk_core   South scan chain outputs
 =============
 
 The block runs in two speed grades, with the same ports, cycles and
-function. The 100 MHz grade serves 10 MHz channels and is the one signed off.
-The 80 MHz grade serves 8 MHz channels and has the clocks and budgets of
-release 3.0 (specification, sections 2.4 and 2.5). The clock periods and
-port budgets of the ``func`` mode in each grade are listed in the following
-table. A budget is the external delay, held against the mean clock arrival
-at the port registers, and applies to inputs and outputs alike.
+function. The 100 MHz grade serves 10 MHz channels, and the sign-off of
+release 4.0 is made in it. The 80 MHz grade serves 8 MHz channels and has
+the clocks and budgets of release 3.0 (specification, sections 2.4 and 2.5).
+The clock periods and port budgets of the ``func`` mode in each grade are
+listed in the following table. A budget is the external delay, held against
+the mean clock arrival at the port registers, and applies to inputs and
+outputs alike.
 
 =========================================== ====================== ======================
 Ports                                       100 MHz grade          80 MHz grade

@@ -158,9 +158,9 @@ values are undefined.
 Release 4.0 serves channels of 10 MHz and of 8 MHz with the same function,
 registers, packets, ports, modes, memories, die and pins. In both grades the
 core clock gives 8.75 core cycles to a sample, so every budget in cycles is
-the same. The block is signed off in the 100 MHz grade. The 80 MHz grade is
-that of release 3.0, and section 2.5 gives the reasons why the sign-off at
-100 MHz covers it. The grades are listed in the following table. The port
+the same. The sign-off of release 4.0 is made in the 100 MHz grade. The
+80 MHz grade is that of release 3.0, and section 2.5 gives the reasons why
+the sign-off at 100 MHz covers it. The grades are listed in the following table. The port
 delays are those of the ``func`` mode, held against the mean clock arrival at
 the port registers (interface description, section 2).
 
@@ -226,8 +226,9 @@ Longest T2-frame, 250 ms        2,857,142 T    2,285,714 T    section 1.2
 2.5 Sign-off of the 80 MHz grade
 --------------------------------
 
-Release 4.0 is signed off in the 100 MHz grade alone. No bench run, timing
-check or power check is made at 80 MHz, for the reasons that follow.
+The sign-off of release 4.0 is made in the 100 MHz grade alone. No bench
+run, timing check or power check is made at 80 MHz, for the reasons that
+follow.
 
 The bench of release 4.0 runs twelve cases derived from the released cases
 of release 3.0 by a committed script. The script changes only the sample
