@@ -634,6 +634,48 @@ early-placed: $(LAYOUT_DIR)/5_place.odb
 	signoff run signoff/dcf.toml --early $(LAYOUT_DIR)/5_place.def
 
 # ============================================================================
+# Bench cases of the 100 MHz grade
+# ============================================================================
+
+GRADE_CASES     := tests/cases/grade_100
+GRADE_CASES_DIR := $(BUILD)/grade_cases
+
+.PHONY: check-grade-cases check-grade-cases-case
+
+# $(call grade_compare,committed set,folder): derive the set again and compare
+# it byte for byte with the committed one
+define grade_compare
+rm -rf $(2) && mkdir -p $(2) && \
+python3 scripts/derive_cases.py $(2)/derived > $(2)/derive.log 2>&1 \
+  || { cat $(2)/derive.log; echo "FAIL  the cases could not be derived"; exit 1; }; \
+if diff -r -q $(1) $(2)/derived > $(2)/diff.txt 2>&1; then \
+  echo "PASS  $(1) equals the set derived from tests/cases"; \
+else \
+  head -5 $(2)/diff.txt; echo "FAIL  $(1) differs from the set derived from tests/cases"; exit 1; \
+fi
+endef
+
+check-grade-cases: scripts/derive_cases.py
+	$(call grade_compare,$(GRADE_CASES),$(GRADE_CASES_DIR)/check)
+
+# a copy of the committed set with one cell changed must fail the comparison
+check-grade-cases-case: scripts/derive_cases.py tests/cases/grade_cases/changed_cell.sed
+	rm -rf $(GRADE_CASES_DIR)/changed_cell
+	mkdir -p $(GRADE_CASES_DIR)/changed_cell
+	cp -r $(GRADE_CASES) $(GRADE_CASES_DIR)/changed_cell/committed
+	sed -i -f tests/cases/grade_cases/changed_cell.sed $(GRADE_CASES_DIR)/changed_cell/committed/band_edge/cells.hex
+	if cmp -s $(GRADE_CASES)/band_edge/cells.hex $(GRADE_CASES_DIR)/changed_cell/committed/band_edge/cells.hex; then \
+	  echo "FAIL  changed_cell.sed changed nothing"; exit 1; \
+	fi
+	if ( $(call grade_compare,$(GRADE_CASES_DIR)/changed_cell/committed,$(GRADE_CASES_DIR)/changed_cell/check) ) \
+	    > $(GRADE_CASES_DIR)/changed_cell/compare.txt 2>&1; then \
+	  cat $(GRADE_CASES_DIR)/changed_cell/compare.txt; echo "FAIL  the comparison passed a set with one cell changed"; exit 1; \
+	fi
+	grep -q 'band_edge/cells.hex' $(GRADE_CASES_DIR)/changed_cell/compare.txt \
+	  || { cat $(GRADE_CASES_DIR)/changed_cell/compare.txt; echo "FAIL  the comparison failed without naming the changed file"; exit 1; }
+	echo "PASS  the comparison fails on the changed cell: $$(grep -m1 'band_edge/cells.hex' $(GRADE_CASES_DIR)/changed_cell/compare.txt)"
+
+# ============================================================================
 # Unit testbenches
 # ============================================================================
 
@@ -997,7 +1039,8 @@ CI_SIGNOFF := lock,design,bench,mutants
 CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
               check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
-              check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case check-sram-unit
+              check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case check-sram-unit \
+              check-grade-cases check-grade-cases-case
 
 .PHONY: ci ci-signoff ci-flow
 
