@@ -56,34 +56,34 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases/workload",
-   "tests/cases/capacity",
-   "tests/cases/reset_core",
-   "tests/cases/reset_sample",
-   "tests/cases/backpressure",
-   "tests/cases/cfg_change",
-   "tests/cases/fade",
-   "tests/cases/offset",
-   "tests/cases/band_edge",
-   "tests/cases/p1_exact",
-   "tests/cases/cfo_residual",
-   "tests/cases/early_b"
+   "tests/cases/grade_100/workload",
+   "tests/cases/grade_100/capacity",
+   "tests/cases/grade_100/reset_core",
+   "tests/cases/grade_100/reset_sample",
+   "tests/cases/grade_100/backpressure",
+   "tests/cases/grade_100/cfg_change",
+   "tests/cases/grade_100/fade",
+   "tests/cases/grade_100/offset",
+   "tests/cases/grade_100/band_edge",
+   "tests/cases/grade_100/p1_exact",
+   "tests/cases/grade_100/cfo_residual",
+   "tests/cases/grade_100/early_b"
   ],
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=p1_exact",
-   "+test=workload",
-   "+test=capacity",
-   "+test=reset_core",
-   "+test=reset_sample",
-   "+test=backpressure",
-   "+test=cfg_change",
-   "+test=fade",
-   "+test=offset",
-   "+test=band_edge",
-   "+test=cfo_residual",
-   "+test=early_b"
+   "+test=p1_exact +cases=tests/cases/grade_100",
+   "+test=workload +cases=tests/cases/grade_100",
+   "+test=capacity +cases=tests/cases/grade_100",
+   "+test=reset_core +cases=tests/cases/grade_100",
+   "+test=reset_sample +cases=tests/cases/grade_100",
+   "+test=backpressure +cases=tests/cases/grade_100",
+   "+test=cfg_change +cases=tests/cases/grade_100",
+   "+test=fade +cases=tests/cases/grade_100",
+   "+test=offset +cases=tests/cases/grade_100",
+   "+test=band_edge +cases=tests/cases/grade_100",
+   "+test=cfo_residual +cases=tests/cases/grade_100",
+   "+test=early_b +cases=tests/cases/grade_100"
   ]
  },
  "spec": "doc/specification.rst",

@@ -12,8 +12,9 @@ synth = "build/synth/dcf.v"
 def   = "build/layout/final.def"
 gds   = "build/layout/dcf.gds"
 
+# the workload run of the 100 MHz cases, at the periods of design.json
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=tests/cases/grade_100"
 
 # The macro port clock checker is bound inside the block, which the bench of
 # design.json must not do, so it runs in a bench of its own on the run that
@@ -21,7 +22,7 @@ workload = "test=workload"
 [[extra_bench]]
 top      = "dcf_tb"
 files    = ["tb/dcf_tb.sv", "tb/dcf_port_clocks.sv"]
-plusargs = ["+test=band_edge +port_clocks=12"]
+plusargs = ["+test=band_edge +cases=tests/cases/grade_100 +port_clocks=12"]
 
 # ============================================================================
 # Goals
