@@ -14,7 +14,7 @@ gds   = "build/layout/dcf.gds"
 
 # the workload run of the 100 MHz cases, at the periods of design.json
 [power]
-workload = "test=workload,cases=tests/cases/grade_100"
+workload = "test=workload,cases=grade_100"
 
 # The macro port clock checker is bound inside the block, which the bench of
 # design.json must not do, so it runs in a bench of its own on the run that
