@@ -16,13 +16,14 @@ module dcf_sram_tb;
 
   localparam int DEPTH [WRAPPERS] = '{512, 1024, 256};
   localparam int BITS  [WRAPPERS] = '{32, 8, 32};
+  localparam int WORDS = 1024;
 
   logic clk = 1'b0;
   int   seed = 1;
   int   density = 30;
   int   errors = 0;
 
-  always #6.25 clk = ~clk;
+  always #5.0 clk = ~clk;
 
   // ==========================================================================
   // Units under test
@@ -137,6 +138,7 @@ module dcf_sram_tb;
   logic [31:0] read_known [WRAPPERS];
   logic [31:0] held_word  [WRAPPERS];
   logic [31:0] held_known [WRAPPERS];
+  bit          read_back  [WRAPPERS][1024];
   int          cycle = 0;
   int          trailing_edges = 0;
   int          idle_cycles = 0;
@@ -171,6 +173,7 @@ module dcf_sram_tb;
       if (read_due[wrapper]) begin
         read_word[wrapper]  = memory[wrapper][rd_addr[wrapper]];
         read_known[wrapper] = written[wrapper][rd_addr[wrapper]];
+        if (read_known[wrapper] != 0) read_back[wrapper][rd_addr[wrapper]] = 1'b1;
       end
       if (scan_en) held_known[wrapper] = '0;
 
@@ -234,16 +237,17 @@ module dcf_sram_tb;
     end
   endtask
 
-  // random traffic on a small address range, no read of the word written in
-  // the same cycle, since the two ports then race in the macro model
+  // Random traffic over every address. No word is read in the cycle it is
+  // written, since the two ports then race in the macro model, and addresses
+  // equal modulo 256 are the same word of the 256x32 wrapper.
   task automatic traffic(input int cycles, input int percent);
     int write_address;
     int read_address;
     repeat (cycles) begin
       @(negedge clk);
-      write_address = $urandom % 64;
-      read_address  = $urandom % 64;
-      if (read_address == write_address) read_address = (read_address + 1) % 64;
+      write_address = $urandom % WORDS;
+      read_address  = $urandom % WORDS;
+      if (read_address % 256 == write_address % 256) read_address = (read_address + 1) % WORDS;
       drive(($urandom % 100) < percent, ($urandom % 100) < percent, write_address, read_address);
       wr_mask = 4'hf;
       if (($urandom % 4) == 0) wr_mask = 4'($urandom);
@@ -305,6 +309,18 @@ module dcf_sram_tb;
       idle(1);
     end
 
+    // every word of every wrapper written with all lanes, then read back
+    for (int address = 0; address < WORDS; address++) begin
+      @(negedge clk);
+      drive(1'b1, 1'b0, address, 0);
+      wr_mask = 4'hf;
+    end
+    for (int address = 0; address < WORDS; address++) begin
+      @(negedge clk);
+      drive(1'b0, 1'b1, 0, address);
+    end
+    idle(2);
+
     traffic(4000, density);
     traffic(1000, 5);
     traffic(1000, 90);
@@ -347,6 +363,14 @@ module dcf_sram_tb;
 
     $display("cycles %0d, trailing edges %0d, idle port cycles %0d, reads checked %0d, held words checked %0d, requests in test mode %0d",
              cycle, trailing_edges, idle_cycles, reads_checked, holds_checked, blocked);
+    for (int wrapper = 0; wrapper < WRAPPERS; wrapper++) begin
+      int words_read;
+      words_read = 0;
+      for (int address = 0; address < DEPTH[wrapper]; address++) words_read += int'(read_back[wrapper][address]);
+      $display("%s: %0d of %0d words read back", macro_name(wrapper), words_read, DEPTH[wrapper]);
+      if (words_read != DEPTH[wrapper]) fail($sformatf("%s: only %0d of %0d words read back", macro_name(wrapper),
+                                                       words_read, DEPTH[wrapper]));
+    end
     if (trailing_edges == 0 || idle_cycles == 0) fail("no trailing edge or no idle cycle was checked");
     if (reads_checked < 100) fail($sformatf("only %0d reads checked", reads_checked));
     if (blocked == 0) fail("no request was made in test mode");
