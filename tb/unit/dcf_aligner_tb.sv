@@ -8,11 +8,16 @@
 module dcf_aligner_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   int   seed = 1;
   int   errors = 0;
 
-  always #6.25 clk = ~clk;
+  always #5.0 clk = ~clk;
+
+  // Reset falls 1 ns into the run, not at time 0, because a register with an
+  // asynchronous reset on a gated clock is reset in simulation only by the
+  // falling edge, and its gate stays closed in reset.
+  initial #1 rst_n = 1'b0;
 
   // ==========================================================================
   // Unit under test

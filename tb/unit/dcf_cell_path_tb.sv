@@ -18,7 +18,7 @@ module dcf_cell_path_tb;
   logic        rst_n = 1'b1;
   longint      cycle = 0;
 
-  always #6.25 clk = ~clk;
+  always #5.0 clk = ~clk;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;

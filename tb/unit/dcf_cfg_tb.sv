@@ -65,7 +65,7 @@ module dcf_cfg_tb;
 
   initial clk = 1'b0;
 
-  always #6.25 clk = ~clk;
+  always #5.0 clk = ~clk;
 
   // ==========================================================================
   // Cases
@@ -101,10 +101,15 @@ module dcf_cfg_tb;
   initial begin
     errors    = 0;
     words_out = 0;
-    {rst_n, cfg_in_valid, cfg_in_data, cfg_out_ready, p1_accept} = '0;
+    {cfg_in_valid, cfg_in_data, cfg_out_ready, p1_accept} = '0;
     {fifo_overflow_a, fifo_overflow_b, p1_found_a, p1_found_b, branch_missing} = '0;
     {fft_overrun, void_symbol, tag_missing, tag_overflow, offset_a, offset_b} = '0;
+
+    // Reset falls 1 ns into the run, not at time 0, so that an asynchronous
+    // reset sees its falling edge in simulation.
+    rst_n = 1'b1;
     #1;
+    rst_n = 1'b0;
     if (cycles < 100) begin
       $display("BENCH FAIL: %0d cycles read from %s", cycles, STIMULUS);
       $error("no cases");
@@ -170,7 +175,7 @@ module dcf_cfg_tb;
 
   // watchdog
   initial begin
-    #(12.5 * (MAX_CYCLES + 100));
+    #(10.0 * (MAX_CYCLES + 100));
     $display("BENCH FAIL: watchdog");
     $error("watchdog");
     $finish;

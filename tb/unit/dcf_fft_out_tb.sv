@@ -17,14 +17,19 @@ module dcf_fft_out_tb;
   // ==========================================================================
 
   logic  clk = 1'b0;
-  logic  rst_n = 1'b0;
+  logic  rst_n = 1'b1;
   string case_path = "build/framing/cases/offset";
   int    ready_mode = 0;
   int    seed = 1;
   int    gap_mode = 0;
   int    errors = 0;
 
-  always #6.25 clk = ~clk;
+  always #5.0 clk = ~clk;
+
+  // Reset falls 1 ns into the run, not at time 0, because a register with an
+  // asynchronous reset on a gated clock is reset in simulation only by the
+  // falling edge, and its gate stays closed in reset.
+  initial #1 rst_n = 1'b0;
 
   // ==========================================================================
   // Units under test
@@ -517,7 +522,7 @@ module dcf_fft_out_tb;
 
   // watchdog
   initial begin
-    #(12.5 * 4000000);
+    #(10.0 * 4000000);
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -41,7 +41,7 @@ module dcf_smp_fifo_tb;
       slot_edges = 4;
     end
     if (!$value$plusargs("sample_ps=%f", sample_period)) begin
-      sample_period = 27340.0;
+      sample_period = 21875.0;
     end
     if (!$value$plusargs("sample_bound=%d", sample_bound)) begin
       sample_bound = 13;
@@ -62,10 +62,18 @@ module dcf_smp_fifo_tb;
 
   logic clk_core     = 1'b0;
   logic clk_sample   = 1'b0;
-  logic rst_core_n   = 1'b0;
-  logic rst_sample_n = 1'b0;
+  logic rst_core_n   = 1'b1;
+  logic rst_sample_n = 1'b1;
 
-  always #6.25 clk_core = ~clk_core;
+  always #5.0 clk_core = ~clk_core;
+
+  // Both resets fall 1 ns into the run, not at time 0, so that the reset
+  // synchronizers and every register behind them see a falling edge.
+  initial begin
+    #1;
+    rst_core_n   = 1'b0;
+    rst_sample_n = 1'b0;
+  end
 
   initial begin
     #1;
@@ -470,7 +478,7 @@ module dcf_smp_fifo_tb;
     if (stop_watch && (!rst_core_n || resets_done == 0)) begin
       stop_watch = 1'b0;
     end else if (stop_watch && sample_in_reset) begin
-      delay = int'(($realtime - stop_time) / 12.5 + 0.999);
+      delay = int'(($realtime - stop_time) / 10.0 + 0.999);
       worst_stop = (delay > worst_stop) ? delay : worst_stop;
       stop_watch = 1'b0;
     end

@@ -16,12 +16,12 @@ module front_end_tb;
 
   logic clk        = 1'b0;
   logic clk_sample = 1'b0;
-  logic rst_n;
-  logic rst_sample_n;
+  logic rst_n        = 1'b1;
+  logic rst_sample_n = 1'b1;
 
-  real sample_half = 13.67;
+  real sample_half = 10.9375;
 
-  always #6.25 clk = ~clk;
+  always #5.0 clk = ~clk;
   always #(sample_half) clk_sample = ~clk_sample;
 
   // ==========================================================================
@@ -468,7 +468,7 @@ module front_end_tb;
     void'($value$plusargs("threshold=%d", p1_threshold));
     void'($value$plusargs("fft_size=%d", fft_size));
     if (test_name == "overflow") begin
-      sample_half = 9.0;
+      sample_half = 7.2;
     end
     branch_lag = test_name == "stream";
     $readmemh({case_dir, "/counts.hex"}, counts);
@@ -488,7 +488,10 @@ module front_end_tb;
     end
     $display("case %s: %0d samples, %0d P1, %0d guard vectors, test %s", case_dir, sample_count, p1_count, gi_count, test_name);
 
-    // both domains from reset
+    // Both domains from reset, which falls 1 ns into the run, not at time 0,
+    // because a register with an asynchronous reset on a gated clock is reset
+    // in simulation only by the falling edge, and its gate stays closed in reset.
+    #1;
     rst_n        = 1'b0;
     rst_sample_n = 1'b0;
     repeat (5) @(posedge clk);
@@ -563,7 +566,7 @@ module front_end_tb;
         check_pops    = 1'b0;
         wait (overflow_a & overflow_b);
         // the flag survives a sample reset and clears with a core reset
-        sample_half = 13.67;
+        sample_half = 10.9375;
         @(posedge clk_sample);
         #5 rst_sample_n = 1'b0;
         repeat (10) @(posedge clk_sample);
