@@ -124,7 +124,9 @@ handshake up, to                  edges    edges     next, seen by the core in u
 ================================= ======== ========= ===============================================
 
 The measured column is the worst of the unit testbench runs at 25, 26.1,
-27.34, 28.7 and 30 ns (``tb/unit/run_smp_fifo.sh``). After a long reset of
+27.34, 28.7 and 30 ns with the core clock at 12.5 ns, and the same figures
+came from the runs at 20, 20.88, 21.875, 22.96 and 24 ns with the core clock
+at 10 ns (``tb/unit/run_smp_fifo.sh``). After a long reset of
 one domain while the other runs, the same derivation gives 5 edges for the
 sample reset and 7 for the core reset. A sample on the pins at
 the first or second edge after ``rst_sample_n`` falls may still be written
@@ -193,21 +195,30 @@ a sample reset to its release. Pairs may be lost only at a restart, when
 offered from 16 edges before a reset to the bound after its release, and the
 first pair after a restart was offered after ``read_up`` fell. It also checks
 the bounds above, no overflow and that every pair after the last reset is
-popped. ``tb/unit/run_smp_fifo.sh`` runs it with Verilator as follows.
+popped. ``tb/unit/run_smp_fifo.sh`` runs it with Verilator, with the core
+clock at 10 ns and the periods of the 100 MHz grade, as follows. Every
+period is that of the earlier runs at 12.5 ns scaled by 0.8, so each run
+keeps the ratio of its clocks. The figures are from the runs of commit
+3f845ac.
 
 =========== ============================================= ====== ========================
 Run         Clocks and resets                             Result Restart (sample, core)
 =========== ============================================= ====== ========================
-nominal_1-3 27.34 ns, random phase, 300 resets            pass   10, 7 edges at most
-period_*    25.0, 26.1, 28.7 and 30.0 ns, 300 resets      pass   10, 7
-close_1-3   27.34, 25 and 30 ns, 3,000 resets, half of    pass   11, 8
+nominal_1-3 21.875 ns, random phase, 300 resets           pass   10, 7 edges at most
+period_*    20.0, 20.88, 22.96 and 24.0 ns, 300 resets    pass   11, 7
+close_1-3   21.875, 20 and 24 ns, 3,000 resets, half of   pass   10, 7
             them within 20 edges of the one before
-race_1-3    27.34, 25 and 30 ns, 2,000 resets, half with  pass   11, 8
+race_1-3    21.875, 20 and 24 ns, 2,000 resets, half with pass   11, 8
             a second pulse at the raise and a sample on
             every edge around it
-fast_10000  10 ns, a pair every 12 edges, bounds 20 and   pass   15, 10
+fast_8000   8 ns, a pair every 12 edges, bounds 20 and    pass   15, 10
             16, so that no step is safe by the ratio
 =========== ============================================= ====== ========================
+
+At 12.5 ns, with the periods above divided by 0.8, the same runs gave 10 and
+7 edges at most in nominal and period, 11 and 8 in close and race, and 15 and
+10 in fast_10000. The bad copies of the following table were run at those
+periods and have not been run at the new ones.
 
 Each check was seen to fail on a bad copy of the FIFO, as the following
 table gives. The previous design was run with the new ports added and left
