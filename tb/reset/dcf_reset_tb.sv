@@ -7,8 +7,8 @@
 
 module dcf_reset_tb;
 
-  localparam real CORE_HALF_NS   = 6.25;
-  localparam real SAMPLE_HALF_NS = 13.67;
+  localparam real CORE_HALF_NS   = 5.0;
+  localparam real SAMPLE_HALF_NS = 10.9375;
   localparam int  RESET_CYCLES   = 8;
   localparam int  CHECKED_CYCLES = 400;
 
