@@ -36,7 +36,7 @@ module dcf_combiner (
   // ==========================================================================
 
   // Each 8-bit channel estimate is split into a low unsigned and a high
-  // signed nibble, so a conjugate product spans stages 6 and 7.
+  // signed nibble, so a conjugate product spans stages 6 to 8.
   typedef struct packed {
     logic signed [15:0] re_by_re_low;
     logic signed [15:0] re_by_re_high;
@@ -88,34 +88,40 @@ module dcf_combiner (
   end
 
   // ==========================================================================
-  // Stage 7: conjugate products and squared magnitudes per branch
+  // Stage 7: pair sums per branch
   // ==========================================================================
 
   typedef struct packed {
-    logic signed [20:0] re;
-    logic signed [20:0] im;
+    logic signed [16:0] re_low;
+    logic signed [16:0] re_high;
+    logic signed [16:0] im_low;
+    logic signed [16:0] im_high;
     logic [16:0]        power;
-  } branch_t;
+  } pair_t;
 
-  function automatic branch_t branch_sum(input partial_t terms);
-    branch_sum.re    = 21'(terms.re_by_re_low) + (21'(terms.re_by_re_high) <<< 4) +
-                       21'(terms.im_by_im_low) + (21'(terms.im_by_im_high) <<< 4);
-    branch_sum.im    = 21'(terms.im_by_re_low) + (21'(terms.im_by_re_high) <<< 4) -
-                       21'(terms.re_by_im_low) - (21'(terms.re_by_im_high) <<< 4);
-    branch_sum.power = 17'(unsigned'(terms.square_re)) + 17'(unsigned'(terms.square_im));
+  function automatic pair_t pair_sum(input partial_t terms);
+    pair_sum.re_low  = 17'(terms.re_by_re_low) + 17'(terms.im_by_im_low);
+    pair_sum.re_high = 17'(terms.re_by_re_high) + 17'(terms.im_by_im_high);
+    pair_sum.im_low  = 17'(terms.im_by_re_low) - 17'(terms.re_by_im_low);
+    pair_sum.im_high = 17'(terms.im_by_re_high) - 17'(terms.re_by_im_high);
+    pair_sum.power   = 17'(unsigned'(terms.square_re)) + 17'(unsigned'(terms.square_im));
   endfunction
 
-  branch_t     branch_a;
-  branch_t     branch_b;
+  logic        valid_s8;
+  logic        stage8_clock;
+  pair_t       pair_a;
+  pair_t       pair_b;
   logic [12:0] carrier_s7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_s6 <= 1'b0;
       valid_s7 <= 1'b0;
+      valid_s8 <= 1'b0;
     end else begin
       valid_s6 <= comb_valid;
       valid_s7 <= valid_s6;
+      valid_s8 <= valid_s7;
     end
   end
 
@@ -127,13 +133,46 @@ module dcf_combiner (
   );
 
   always_ff @(posedge stage7_clock) begin
-    branch_a   <= branch_sum(partial_a);
-    branch_b   <= branch_sum(partial_b);
+    pair_a     <= pair_sum(partial_a);
+    pair_b     <= pair_sum(partial_b);
     carrier_s7 <= carrier_s6;
   end
 
   // ==========================================================================
-  // Stage 8: branch sum, scaling and saturation
+  // Stage 8: conjugate products and squared magnitudes per branch
+  // ==========================================================================
+
+  typedef struct packed {
+    logic signed [20:0] re;
+    logic signed [20:0] im;
+    logic [16:0]        power;
+  } branch_t;
+
+  function automatic branch_t branch_sum(input pair_t pair);
+    branch_sum.re    = 21'(pair.re_low) + (21'(pair.re_high) <<< 4);
+    branch_sum.im    = 21'(pair.im_low) + (21'(pair.im_high) <<< 4);
+    branch_sum.power = pair.power;
+  endfunction
+
+  branch_t     branch_a;
+  branch_t     branch_b;
+  logic [12:0] carrier_s8;
+
+  dcf_clock_gate u_stage8_gate (
+    .clk     (clk),
+    .enable  (valid_s7),
+    .scan_en (scan_en),
+    .gclk    (stage8_clock)
+  );
+
+  always_ff @(posedge stage8_clock) begin
+    branch_a   <= branch_sum(pair_a);
+    branch_b   <= branch_sum(pair_b);
+    carrier_s8 <= carrier_s7;
+  end
+
+  // ==========================================================================
+  // Stage 9: branch sum, scaling and saturation
   // ==========================================================================
 
   typedef struct packed {
@@ -172,25 +211,27 @@ module dcf_combiner (
   assign result.re      = scale_cell(branch_a.re, branch_b.re);
   assign result.im      = scale_cell(branch_a.im, branch_b.im);
   assign result.csi     = scale_csi(branch_a.power, branch_b.power);
-  assign result.carrier = carrier_s7;
+  assign result.carrier = carrier_s8;
 
   // ==========================================================================
   // Output register and waiting entry
   // ==========================================================================
 
-  // The stage 7 registers are the second entry: a cell that finds the
+  // The stage 8 registers are the second entry: a cell that finds the
   // output register full waits there, and the input credit keeps the next
-  // cell out of stage 7 until it has moved on. dmp_ready only selects
-  // between values prepared without it, to keep the path from the port short.
+  // cell out of stage 8 until it has moved on. dmp_ready only picks one of
+  // two next states prepared without it. The keep attributes hold the two
+  // candidate cells as nets, because synthesis otherwise folds the choice
+  // into the saturation logic, several gates ahead of the register.
   cell_t out_cell;
   logic  waiting;
   logic  offered;
   logic  hold_valid;
   logic  hold_waiting;
-  cell_t hold_cell;
-  cell_t move_cell;
+  (* keep *) cell_t hold_cell;
+  (* keep *) cell_t move_cell;
 
-  assign offered      = valid_s7 | waiting;
+  assign offered      = valid_s8 | waiting;
   assign hold_valid   = dmp_valid | offered;
   assign hold_waiting = dmp_valid & offered;
   assign hold_cell    = dmp_valid ? out_cell : result;
@@ -217,7 +258,7 @@ module dcf_combiner (
 
   // the input credit keeps a waiting cell from being overwritten
   always_ff @(posedge clk) begin
-    if (rst_n & waiting & valid_s6) begin
+    if (rst_n & waiting & valid_s7) begin
       assert (dmp_valid & dmp_ready);
     end
   end

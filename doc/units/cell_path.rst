@@ -374,12 +374,14 @@ during a core reset and in the cycle after it.
 
 The demapper port is driven from the output register, which holds a cell
 until ``dmp_valid`` and ``dmp_ready`` are both high at an edge. A combined
-cell that finds the output register full waits in the stage 7 registers of
-the combiner, which form the second entry. The credit above keeps the next
-cell out of stage 7 until the waiting cell has moved on, which an assertion
-checks. ``dmp_ready`` only selects between the next values prepared for
-ready high and for ready low, so its path from the port is one multiplexer
-to the output and waiting registers. ``cell_done`` is a registered copy of
+cell that finds the output register full waits in the stage 8 registers of
+the combiner (``branch_a``, ``branch_b``), which form the second entry. The
+credit above keeps the next cell out of stage 8 until the waiting cell has
+moved on, which an assertion checks. ``dmp_ready`` only selects between the
+next values prepared for ready high and for ready low, so its path from the
+port is one multiplexer to the output and waiting registers. The two
+candidate cells are kept as nets in synthesis, so the choice is not merged
+into the saturation logic ahead of it. ``cell_done`` is a registered copy of
 the transfer that returns the credit.
 
 4.7.8 Latency
@@ -408,17 +410,23 @@ Cycle  Unit                   Step
 6      dcf_combiner           wire from both interpolators, conjugate products in halves,
                               squares of the estimate parts
 6      dcf_pilot_est          read word of the prefetch in stage R
-7      dcf_combiner           conjugate products and squared magnitude per branch
-8      dcf_combiner           branch sums, scaling and saturation, into the output register
+7      dcf_combiner           halves of each conjugate product summed in pairs, squared
+                              magnitude per branch
+8      dcf_combiner           conjugate products per branch (low pair sum plus the high
+                              pair sum shifted by 4)
 8      dcf_pilot_est          store write, turned back
-9      dcf_combiner           ``dmp_valid`` high
+9      dcf_combiner           sum of the branches, scaling and saturation, into the
+                              output register
+10     dcf_combiner           ``dmp_valid`` high
 10     dcf_freq_interp        prefetch, turned forward, into the next register
 ====== ====================== ==============================================================
 
-A cell therefore reaches the demapper port 9 cycles after its handshake when
-``dmp_ready`` is high, one cycle inside the limit of 10. The store write and
-the prefetch leave the path of the cell after cycle 2, so their later cycles
-do not count against the limit.
+A cell therefore reaches the demapper port 10 cycles after its handshake
+when ``dmp_ready`` is high, which is the limit of the specification. Cycles
+7 and 8 were one cycle at 12.5 ns. At 10 ns the four-term sum of each
+conjugate product does not fit one cycle, so it was split after the pair
+sums. The store write and the prefetch leave the path of the cell after
+cycle 2, so their later cycles do not count against the limit.
 
 4.7.9 Resets
 ^^^^^^^^^^^^
@@ -623,7 +631,8 @@ The bench connects the four units as the top does. It offers every cell of
 a case back to back, compares every demapper cell (real, imaginary, CSI,
 carrier) with the model, counts ``tag_missing`` pulses, reads
 ``tag_overflow`` at the end and measures the latency of every cell from its
-handshake to its first cycle with ``dmp_valid``. The cells are QAM-16 data
+handshake to its first cycle with ``dmp_valid``, which must be exactly 10
+cycles for every cell of a run with ready high. The cells are QAM-16 data
 and pilots with their signs and boosts through a different three- or
 two-path channel per branch that turns from symbol to symbol, with noise.
 The main case holds the symbols listed in the following table.

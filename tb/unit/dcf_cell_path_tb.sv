@@ -10,6 +10,9 @@ module dcf_cell_path_tb;
 
   parameter int FI_TAPS = 4;
 
+  // cycles from the handshake at fft_in to the first cycle of dmp_valid
+  localparam int LATENCY = 10;
+
   // ==========================================================================
   // Clock, reset and ports
   // ==========================================================================
@@ -397,6 +400,7 @@ module dcf_cell_path_tb;
   int     received = 0;
   int     missing_seen = 0;
   longint latency_max = 0;
+  longint latency_min = 1000;
   longint first_seen = 0;
   bit     seen_current = 1'b0;
   longint last_output = -1;
@@ -448,6 +452,9 @@ module dcf_cell_path_tb;
         latency = (seen_current ? first_seen : cycle) - handshake_cycle[item.number];
         if (latency > latency_max) begin
           latency_max = latency;
+        end
+        if (latency < latency_min) begin
+          latency_min = latency;
         end
         if (dmp_re !== item.re || dmp_im !== item.im || dmp_csi !== item.csi ||
             dmp_carrier !== 13'(item.carrier)) begin
@@ -626,8 +633,8 @@ module dcf_cell_path_tb;
       $display("ERROR tag_overflow %b, expected %0d", tag_overflow, overflow_expected);
       errors++;
     end
-    if (ready_percent == 100 && latency_max > 10) begin
-      $display("ERROR latency %0d cycles", latency_max);
+    if (ready_percent == 100 && (latency_min != LATENCY || latency_max != LATENCY)) begin
+      $display("ERROR latency %0d to %0d cycles, expected %0d", latency_min, latency_max, LATENCY);
       errors++;
     end
     $display("cells in %0d, out %0d of %0d", sequence_number, received, expect_count);
