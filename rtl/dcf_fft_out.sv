@@ -413,7 +413,6 @@ module dcf_fft_out (
   logic        skid_symbol;
   logic        skid_last;
   logic [47:0] arriving;
-  logic        load_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -437,7 +436,31 @@ module dcf_fft_out (
 
   assign arriving        = {sample_a_re, sample_a_im, sample_b_re, sample_b_im};
   assign symbol_arriving = take_second & symbol_second;
-  assign load_port       = ~fft_out_valid | fft_out_ready;
+
+  // fft_out_ready picks one of two next states prepared without it. The keep
+  // attributes hold the candidate pairs as nets, so that synthesis leaves the
+  // choice as the last gate ahead of the port registers.
+  logic        ready_valid;
+  logic        ready_symbol;
+  logic        ready_last;
+  logic        wait_valid;
+  logic        wait_symbol;
+  logic        wait_last;
+  logic        wait_skid;
+  (* keep *) logic [47:0] ready_pair;
+  (* keep *) logic [47:0] wait_pair;
+  logic [47:0] port_pair;
+
+  assign port_pair    = {fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im};
+  assign ready_valid  = skid_valid | take_second;
+  assign ready_symbol = skid_valid ? skid_symbol : symbol_second;
+  assign ready_last   = skid_valid ? skid_last : last_second;
+  assign ready_pair   = skid_valid ? skid_data : arriving;
+  assign wait_valid   = fft_out_valid | ready_valid;
+  assign wait_symbol  = fft_out_valid ? fft_out_symbol : ready_symbol;
+  assign wait_last    = fft_out_valid ? port_last : ready_last;
+  assign wait_pair    = fft_out_valid ? port_pair : ready_pair;
+  assign wait_skid    = fft_out_valid & ready_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -449,26 +472,17 @@ module dcf_fft_out (
       fft_out_b_re   <= 12'd0;
       fft_out_b_im   <= 12'd0;
       skid_valid     <= 1'b0;
-    end else if (load_port) begin
-      if (skid_valid) begin
-        fft_out_valid  <= 1'b1;
-        fft_out_symbol <= skid_symbol;
-        port_last      <= skid_last;
-        {fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im} <= skid_data;
-        skid_valid     <= 1'b0;
-      end else begin
-        fft_out_valid  <= take_second;
-        fft_out_symbol <= symbol_second;
-        port_last      <= last_second;
-        {fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im} <= arriving;
-      end
-    end else if (take_second) begin
-      skid_valid <= 1'b1;
+    end else begin
+      fft_out_valid  <= fft_out_ready ? ready_valid : wait_valid;
+      fft_out_symbol <= fft_out_ready ? ready_symbol : wait_symbol;
+      port_last      <= fft_out_ready ? ready_last : wait_last;
+      {fft_out_a_re, fft_out_a_im, fft_out_b_re, fft_out_b_im} <= fft_out_ready ? ready_pair : wait_pair;
+      skid_valid     <= fft_out_ready ? 1'b0 : wait_skid;
     end
   end
 
-  // The skid entry loads only with an arriving pair. The ready input stays
-  // out of the gate enable to keep the port path short.
+  // The skid entry loads with every arriving pair, which always finds it
+  // empty. The ready input stays out of its gate and enable.
   logic skid_clock;
 
   dcf_clock_gate u_skid_gate (
@@ -483,7 +497,7 @@ module dcf_fft_out (
       skid_symbol <= 1'b0;
       skid_last   <= 1'b0;
       skid_data   <= 48'd0;
-    end else if (!load_port) begin
+    end else begin
       skid_symbol <= symbol_second;
       skid_last   <= last_second;
       skid_data   <= arriving;

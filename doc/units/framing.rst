@@ -266,9 +266,12 @@ of pair N - 1 of each symbol and travels with the pair, beside the symbol
 flag, through the read pipeline and both entries. ``fft_out_ready``
 selects, in the same cycle, whether the port registers load (from the second
 entry when it is full, otherwise from the arriving pair) or hold, in which
-case an arriving pair goes to the second entry. The path from
-``fft_out_ready`` is one OR gate to the load select of the port registers and
-the second entry. Because the take decision counts the pairs on their way, an
+case an arriving pair stays in the second entry. Both next states of the
+port registers and of the second entry's valid flag are prepared without
+the ready input, which is the select of the last multiplexer ahead of them.
+The two candidate pairs are kept as nets in synthesis. The second entry
+loads every arriving pair, because an arriving pair always finds it empty,
+so the ready input stays out of its clock gate. Because the take decision counts the pairs on their way, an
 arriving pair always finds a free entry, and no take depends on the ready
 input in the same cycle. An assertion checks that a pair never arrives while
 the second entry is full. A pair is transferred on a rising edge with
