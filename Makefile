@@ -681,7 +681,8 @@ CFG_UNIT_DIR := $(BUILD)/cfg_unit
 define cfg_unit_bench
 mkdir -p $(2) && \
 verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --top-module dcf_cfg_tb \
-  --Mdir $(2)/obj rtl/dcf_pkg.sv $(1) tb/unit/dcf_cfg_tb.sv > $(2)/build.log 2>&1 \
+  --Mdir $(2)/obj $(BUILD)/models/kit_models.sv rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv $(1) \
+  tb/unit/dcf_cfg_tb.sv > $(2)/build.log 2>&1 \
   || { tail -20 $(2)/build.log; exit 1; }; \
 $(2)/obj/Vdcf_cfg_tb > $(2)/bench.log 2>&1; \
 status=$$?; grep -E '^(BENCH|error)' $(2)/bench.log | head -4; \
@@ -689,11 +690,11 @@ status=$$?; grep -E '^(BENCH|error)' $(2)/bench.log | head -4; \
 endef
 
 # every packet of the unit case, cycle by cycle
-check-cfg-unit: rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv tests/cases/cfg_unit_stimulus.mem tests/cases/cfg_unit_expected.mem
+check-cfg-unit: $(BUILD)/models/kit_models.sv rtl/dcf_clock_gate.sv rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv tests/cases/cfg_unit_stimulus.mem tests/cases/cfg_unit_expected.mem
 	$(call cfg_unit_bench,rtl/dcf_cfg.sv,$(CFG_UNIT_DIR)/rtl)
 
 # a unit that also answers reads of address 8 must fail
-check-cfg-unit-case: rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv tests/cases/cfg_unit/reads_to_8.sed
+check-cfg-unit-case: $(BUILD)/models/kit_models.sv rtl/dcf_clock_gate.sv rtl/dcf_cfg.sv tb/unit/dcf_cfg_tb.sv tests/cases/cfg_unit/reads_to_8.sed
 	mkdir -p $(CFG_UNIT_DIR)/reads_to_8
 	sed -f tests/cases/cfg_unit/reads_to_8.sed rtl/dcf_cfg.sv > $(CFG_UNIT_DIR)/reads_to_8/dcf_cfg.sv
 	if cmp -s rtl/dcf_cfg.sv $(CFG_UNIT_DIR)/reads_to_8/dcf_cfg.sv; then echo "reads_to_8.sed changed nothing"; exit 1; fi

@@ -191,6 +191,7 @@ module dcf
   dcf_cfg u_cfg (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_in_valid    (cfg_in_valid),
     .cfg_in_ready    (cfg_in_ready),
     .cfg_in_data     (cfg_in_data),

@@ -6,6 +6,7 @@
 module dcf_cfg (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                cfg_in_valid,
   output logic                cfg_in_ready,
@@ -452,32 +453,55 @@ module dcf_cfg (
   // Skid and output registers
   // ==========================================================================
 
-  // cfg_out_ready selects the advance in the same cycle. It reaches only the
-  // output and skid registers, because the builder pushes on skid_valid alone.
-  logic advance;
+  // The output word loads through its own clock gate, so cfg_out_ready
+  // drives that gate's enable and the 2:1 choices of the two flags, three
+  // inputs instead of 18 multiplexer selects. The port budget leaves this
+  // path only 2.72 ns.
+  logic ready_valid;
+  logic wait_valid;
+  logic wait_skid;
+  logic word_load;
+  logic word_clock;
 
-  assign advance = ~cfg_out_valid | cfg_out_ready;
+  assign ready_valid = skid_valid | push;
+  assign wait_valid  = cfg_out_valid | ready_valid;
+  assign wait_skid   = cfg_out_valid & ready_valid;
+  assign word_load   = (cfg_out_ready | ~cfg_out_valid) & ready_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_out_valid <= 1'b0;
-      cfg_out_data  <= '0;
       skid_valid    <= 1'b0;
-      skid_data     <= '0;
-    end else if (advance) begin
-      if (skid_valid) begin
-        cfg_out_valid <= 1'b1;
-        cfg_out_data  <= skid_data;
-        skid_valid    <= 1'b0;
-      end else if (push) begin
-        cfg_out_valid <= 1'b1;
-        cfg_out_data  <= up_data;
-      end else begin
-        cfg_out_valid <= 1'b0;
-      end
+    end else begin
+      cfg_out_valid <= cfg_out_ready ? ready_valid : wait_valid;
+      skid_valid    <= cfg_out_ready ? 1'b0 : wait_skid;
+    end
+  end
+
+  dcf_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (word_load),
+    .scan_en (scan_en),
+    .gclk    (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_out_data <= '0;
+    end else if (skid_valid) begin
+      cfg_out_data <= skid_data;
+    end else begin
+      cfg_out_data <= up_data;
+    end
+  end
+
+  // The skid word loads at every push, since a push always finds the skid
+  // entry empty. Ready then stays off its enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
     end else if (push) begin
-      skid_valid    <= 1'b1;
-      skid_data     <= up_data;
+      skid_data <= up_data;
     end
   end
 

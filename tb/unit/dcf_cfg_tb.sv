@@ -41,6 +41,7 @@ module dcf_cfg_tb;
   dcf_cfg dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .cfg_in_valid    (cfg_in_valid),
     .cfg_in_ready    (cfg_in_ready),
     .cfg_in_data     (cfg_in_data),
