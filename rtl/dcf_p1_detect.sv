@@ -410,6 +410,22 @@ module dcf_p1_detect (
     end
   end
 
+  // Taps A and D are both held in stage 4, so their energies are summed
+  // there, which leaves stage 5 one square pair and two sums.
+  logic [9:0] leaving_energy;
+  logic       leaving_energy_clock;
+
+  dcf_clock_gate u_leaving_energy_gate (
+    .clk     (clk),
+    .enable  (stage[4]),
+    .scan_en (scan_en),
+    .gclk    (leaving_energy_clock)
+  );
+
+  always_ff @(posedge leaving_energy_clock) begin
+    leaving_energy <= 10'(power(tap_a_re, tap_a_im)) + 10'(power(tap_d_re, tap_d_im));
+  end
+
   // energy changes, C-A in stage 5 and B-A in stage 6, added a stage later
   logic signed [10:0] energy_change;
   logic signed [10:0] energy_change_next;
@@ -418,7 +434,7 @@ module dcf_p1_detect (
   always_comb begin
     if (stage[5]) begin
       energy_change_next = 11'(power(newest_re, newest_im)) + 11'(power(tap_b_re, tap_b_im))
-                         - 11'(power(tap_a_re, tap_a_im)) - 11'(power(tap_d_re, tap_d_im));
+                         - 11'(leaving_energy);
     end else begin
       energy_change_next = 11'(power(newest_re, newest_im)) - 11'(power(tap_c_re, tap_c_im));
     end
