@@ -750,6 +750,17 @@ an 11-bit last grid point, an 11-bit fill pointer and the grid points of the
 third store sent to the second, and the main case passed all four. The pilot
 estimator asserts that no store write or prefetch read selects macro 3.
 
+With the four combiner stages of commit 74b339d, the 22 runs of the main,
+short, move, long and 8K PP1 cases passed, and every run with ready high
+gave a latency of exactly 10 cycles and 8.000 cycles a cell. The exact
+latency check failed, as it must, on the short case with the combiner of
+release 3.0 (latency 9). The two random-start runs failed at the first
+falling edge of the clock, on a port clock assertion of the pilot store
+wrapper (``dcf_sram_512x32``, line 117), which judges its select history
+before the reset has set it. They fail the same way on the RTL of commit
+b9309a1, before the combiner change, and stay in the script as listed
+misses.
+
 The bench also checks from the second cycle on that ``fft_in_ready``,
 ``dmp_valid``, ``tag_missing`` and ``tag_overflow`` are never unknown. The
 short case (T = 4) and the main case (T = 2 and T = 4), each with ready at
