@@ -3,8 +3,9 @@
 # Clocks, port budgets and crossings of the dcf block
 # ============================================================================
 
-# The mode file sets dcf_mode (func or shift) and dcf_test_ports (held, or
-# free for the layout, which leaves scan_en free) before it sources this file.
+# The mode file sets dcf_mode (func or shift) and dcf_test_ports (held for
+# sign-off, or free for synthesis and layout, which time the scan and reset
+# ports against the core clock) before it sources this file.
 
 source /opt/signoff/sdc.tcl
 
@@ -47,12 +48,13 @@ if {$dcf_mode eq "shift"} {
 # no mode has. The layout still times the bypass in its shift scenes.
 set_case_analysis $test_value [get_ports test_mode]
 
-# scan_en is held only in the sign-off modes, so that the layout also times
-# and repairs the scan shift paths
-if {$dcf_test_ports eq "held"} {
-  # scan_en is static within a mode too
-  set_case_analysis $test_value [get_ports scan_en]
-}
+# scan_en is static within a mode too, and is held in every mode as well.
+# Left free in the layout, it was timed against the functional clock into
+# every scan flop and clock gate, and the crossing bounds then ran from it
+# into the clk_sample registers, paths that sign-off never times. The hold of
+# the shift paths is repaired in the layout's shift scenes, where scan_en is
+# held high.
+set_case_analysis $test_value [get_ports scan_en]
 
 # ============================================================================
 # Derates and limits
@@ -142,10 +144,6 @@ if {$dcf_mode eq "func" && $dcf_test_ports eq "held"} {
   set_input_delay  {*}$core_outside -min 0.0          $scan_inputs
   set_output_delay {*}$core_outside -max $test_budget $scan_outputs
   set_output_delay {*}$core_outside -min 0.0          $scan_outputs
-}
-if {$dcf_test_ports eq "free"} {
-  set_input_delay {*}$core_outside -max $test_budget [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0.0          [get_ports scan_en]
 }
 
 # ============================================================================

@@ -1,6 +1,6 @@
 # ============================================================================
 # dcf_flow.sdc
-# Functional constraints for synthesis and layout, scan enable free
+# Functional constraints for synthesis and layout
 # ============================================================================
 
 set dcf_mode       func
