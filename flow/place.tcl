@@ -40,6 +40,17 @@ foreach inst $capture_registers {
 # Design repair
 # ============================================================================
 
+# test_mode and scan_en are held by case analysis, as in every mode, so
+# timing sees no transition on their nets, and port buffering and design
+# repair would leave them alone. Their nets run across the die to every SRAM
+# wrapper, reset bypass, clock gate and scan flop, and sign-off still holds
+# their slew and load to the limits, so both steps run with the case
+# analysis lifted.
+set static_ports [list test_mode $scan_enable_port]
+foreach port $static_ports {
+  unset_case_analysis [get_ports $port]
+}
+
 # Every port that switches gets a buffer of its own, so that the port sees
 # one known cell. A fanout bound on the scan_en port starts its buffer tree,
 # and the slew and load limits shape the levels below. The same bound on the
@@ -48,20 +59,16 @@ foreach inst $capture_registers {
 set_max_fanout $scan_enable_max_fanout [get_ports $scan_enable_port]
 estimate_parasitics -placement
 buffer_ports
-
-# test_mode is held by case analysis, as in every mode, so timing sees no
-# transition on its nets and design repair would leave them unbuffered. Its
-# nets run across the die to every SRAM wrapper and reset bypass, and
-# sign-off still holds their slew and load to the limits, so design repair
-# runs with the case analysis lifted.
-unset_case_analysis [get_ports test_mode]
 repair_design
-set_case_analysis 0 [get_ports test_mode]
+
+foreach port $static_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # Timing repair in the later stages sees those buffers and inverters as
-# doing nothing on a constant net and takes them out again, so the tree of
-# buffers and inverters behind test_mode is kept as it stands.
-set mode_nets [list [[ord::get_db_block] findNet test_mode]]
+# doing nothing on a constant net and takes them out again, so the trees of
+# buffers and inverters behind both ports are kept as they stand.
+set mode_nets [lmap port $static_ports {[ord::get_db_block] findNet $port}]
 set mode_cells 0
 while {[llength $mode_nets] > 0} {
   set net [lindex $mode_nets 0]
@@ -81,7 +88,7 @@ while {[llength $mode_nets] > 0} {
     }
   }
 }
-puts "test_mode tree kept: $mode_cells buffers and inverters"
+puts "test_mode and scan_en trees kept: $mode_cells buffers and inverters"
 
 # ============================================================================
 # Detailed placement
