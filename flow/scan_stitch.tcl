@@ -252,6 +252,29 @@ proc pair_first_stage {chain index} {
       }
     }
   }
+
+  # Where the runs of the clock are too short to hold both pairs, as when
+  # the next stage is the only register of its clock in its chain, the next
+  # stage moves in behind the first stage, and the last register of this
+  # chain goes to the end of the other, so both chains keep their lengths.
+  # The other chain's run of that clock may then vanish, with its lock-up.
+  set members [lindex $chains $chain]
+  set last [lindex $members end]
+  set others [lindex $chains $next_chain]
+  if {$next_chain != $chain && [movable $last [lindex $others end 3]] && ![lindex $members end-1 4]} {
+    set members [linsert [lrange $members 0 end-1] [expr {$index + 1}] $next_register]
+    set others [concat [lreplace $others $next_index $next_index] [list $last]]
+    lset chains $chain $members
+    lset chains $next_chain $others
+    foreach changed [list $chain $next_chain] {
+      set place 0
+      foreach member [lindex $chains $changed] {
+        dict set place_of [[lindex $member 0] getName] [list $changed $place]
+        incr place
+      }
+    }
+    return 1
+  }
   return 0
 }
 
