@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 load_timing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
   -clock $clock_layer_min-$clock_layer_max
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # ============================================================================
@@ -49,12 +48,18 @@ puts "eco: violations on the routed block: [expr {[llength $violations] ? [join 
 # again before routing.
 for {set round 1} {[llength $violations] > 0 && $round <= $eco_rounds} {incr round} {
   remove_fillers
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -end_incremental
+
+  # The padding is dropped once the cells are legal. Fill takes the padded
+  # sites beside each conb_1, as in the drt stage, and check_placement would
+  # otherwise fail the padding (DPL-0011).
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement $fill_masters
   global_connect
   check_placement
