@@ -201,7 +201,7 @@ LAYOUT_ENV      = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT
                   LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)
 # Every stage reads the settings, the shared procedures, the constraints and
 # the cell and macro views, so each depends on them, not only the floorplan.
-LAYOUT_INPUTS  := flow/settings.tcl flow/common.tcl constraints/dcf_flow.sdc constraints/dcf_shift.sdc \
+LAYOUT_INPUTS  := flow/settings.tcl flow/common.tcl flow/clock_report.tcl constraints/dcf_flow.sdc constraints/dcf_shift.sdc \
                   constraints/dcf_common.sdc \
                   $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) $(MACRO_LEF_COPIES)
 

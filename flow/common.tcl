@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 proc require_file {path} {
   if {![file exists $path]} {
@@ -157,6 +158,7 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -group_path_count 10 -scene shift_slow -digits 3 > $report_dir/${stage}_hold_shift.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.txt
   report_sram_clocks $report_dir/${stage}_sram_clocks.txt
+  report_clock_trees $report_dir/${stage}_clocks.txt
   report_design_area
   report_hold_buffers
 }

@@ -272,6 +272,44 @@ puts "sram clock gates: $sram_buffer_count buffers between the gates and the mac
 puts [format "sram clock gates: longest chain %.1f um" [expr {double($longest_chain) / $dbu}]]
 
 # ============================================================================
+# Sample clock insertion
+# ============================================================================
+
+# In shift both clocks are one synchronous pair, so every path between them
+# has a hold check there. The core tree, with its gates and its reach across
+# the die, comes out about 2.7 ns later than the sample tree at ss, and hold
+# repair then strung chains of 20 to 30 buffers on the sample-to-core paths
+# (the FIFO words into the core registers), which share their last stages
+# with core paths that are short of setup. Clock buffers at the root of the
+# sample tree bring its mean register latency up to that of the core tree.
+set core_pins   [clock_register_pins clk_core]
+set sample_pins [clock_register_pins clk_sample]
+set sample_port_net [[$block findBTerm clk_sample] getNet]
+estimate_parasitics -placement
+set core_latency   [mean_late_latency $core_pins]
+set sample_latency [mean_late_latency $sample_pins]
+puts [format "sample clock insertion: core %.3f ns, sample %.3f ns at ss before" $core_latency $sample_latency]
+set delay_buffers {}
+set step_delay 0.0
+while {$core_latency - $sample_latency > $step_delay / 2 && [llength $delay_buffers] < $sample_delay_limit} {
+  set root [lindex [$sample_port_net getITerms] 0]
+  lassign [[$root getInst] getLocation] root_x root_y
+  set buffer [insert_buffer -buffer_cell $sample_delay_buffer -net [get_nets [$sample_port_net getName]] \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name clkbuf_sample_delay_[llength $delay_buffers] -net_name clknet_sample_delay_[llength $delay_buffers]]
+  lappend delay_buffers $buffer
+  estimate_parasitics -placement
+  set latency [mean_late_latency $sample_pins]
+  set step_delay [expr {$latency - $sample_latency}]
+  set sample_latency $latency
+}
+set_dont_touch $delay_buffers
+detailed_placement
+estimate_parasitics -placement
+puts [format "sample clock insertion: %d buffers, core %.3f ns, sample %.3f ns at ss after" \
+  [llength $delay_buffers] [mean_late_latency $core_pins] [mean_late_latency $sample_pins]]
+
+# ============================================================================
 # Port budgets on the built tree
 # ============================================================================
 

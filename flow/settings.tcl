@@ -175,6 +175,10 @@ set sram_clock_buffer      sky130_fd_sc_hd__clkbuf_16
 set sram_clock_spacing     300
 set sram_clock_levels      8
 set sram_clock_late_stages 2
+# The sample tree is delayed at its root by buffers of this size to the
+# insertion of the core tree, with at most this many buffers.
+set sample_delay_buffer    sky130_fd_sc_hd__clkbuf_2
+set sample_delay_limit     40
 set cts_setup_margin       0.05
 set cts_hold_margin        0.1
 # hold buffers are capped at the specification's share of the cell area
