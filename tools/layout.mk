@@ -5,12 +5,19 @@
 
 LAYOUT_TOOL := laypnr
 
+# Options of the tree builder beyond OpenROAD's. Without a bound it spends
+# skew on setup paths, which left the gated trees of a unit up to 0.2 ns
+# apart and the worst combiner path of release 3.0 launched 0.51 ns after its
+# capture.
+LAYOUT_TOOL_ENV := CTS_TOOL_OPTIONS='-max_skew 0.1'
+LAYOUT_INPUTS   += tools/layout.mk
+
 # $(call run_layout,stage): runs flow/STAGE.tcl, logs to the layout folder
 # and prints the stage's wall time
 define run_layout
 mkdir -p $(LAYOUT_DIR)
 start=$$(date +%s); \
-env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+env $(LAYOUT_ENV) $(LAYOUT_TOOL_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
   || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
 echo "layout $(1): $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/times.txt
 endef
