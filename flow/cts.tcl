@@ -161,7 +161,8 @@ puts "sram clock gates: [llength $sram_gates] taken off their clock nets"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$clock_tool_options
 
 # ============================================================================
 # SRAM clock gates on the register tree

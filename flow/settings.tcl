@@ -166,6 +166,8 @@ set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 
 set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size     24
 set clock_cluster_diameter 150
+# options of the tree builder that the tool's make include adds
+set clock_tool_options     [setting_from_env CTS_TOOL_OPTIONS ""]
 set sram_clock_pin_names   {clk0 clk1}
 set sram_gate_clock_pin    CLK
 set sram_gate_output_pin   GCLK
