@@ -130,7 +130,7 @@ set_output_delay {*}$core_outside -min 0.0         $cfg_outputs
 # scan ports, south
 set scan_inputs  [get_ports scan_in]
 set scan_outputs [get_ports scan_out]
-if {$dcf_mode eq "func" && $dcf_test_ports eq "held"} {
+if {$dcf_mode eq "func"} {
   # the tester drives scan_in only in shift, so in functional mode it is static and only its wires are bounded
   set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
   # static in functional mode, so there is no hold check
@@ -139,6 +139,15 @@ if {$dcf_mode eq "func" && $dcf_test_ports eq "held"} {
   set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
   # not read in functional mode, so there is no hold check
   set_false_path -hold -to $scan_outputs
+  if {$dcf_test_ports eq "free"} {
+    # The layout's constraint check wants a delay on every port. The scan
+    # ports get one of zero on the ideal core clock, so the bounds above time
+    # them as sign-off does. A delay at the core latency made scan_in into the
+    # clk_sample heads of the chains 0.02 ns short of its bound in the layout,
+    # which then could not repair their hold in shift.
+    set_input_delay  0.0 -clock clk_core $scan_inputs
+    set_output_delay 0.0 -clock clk_core $scan_outputs
+  }
 } else {
   set_input_delay  {*}$core_outside -max $test_budget $scan_inputs
   set_input_delay  {*}$core_outside -min 0.0          $scan_inputs
