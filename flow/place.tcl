@@ -76,7 +76,7 @@ while {[llength $mode_nets] > 0} {
   $net setDoNotTouch 1
   foreach load [$net getITerms] {
     set inst [$load getInst]
-    if {![$load isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+    if {![$load isInputSignal] || ![regexp {__(buf|bufbuf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
       continue
     }
     $inst setDoNotTouch 1
@@ -112,6 +112,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay max -format end -group_path_count 40 > $report_dir/place_setup_ends.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
+report_release_trees $report_dir/place_release.txt
 
 save_stage 5_place
 write_verilog $layout_dir/placed.v
