@@ -190,3 +190,69 @@ proc clock_register_pins {clock} {
 proc mean_late_latency {pins} {
   return [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
+
+# ============================================================================
+# Reset release trees
+# ============================================================================
+
+# The release of each reset synchronizer runs through the test_mode bypass
+# and a buffer tree to every reset pin of its domain. Each tree is listed with
+# its cells, depth and reset pins, and with its worst recovery and removal
+# slack in each scene given (the current scene where none is).
+proc report_release_trees {file {scenes {}}} {
+  set block [ord::get_db_block]
+  set handle [open $file w]
+  set synchronizers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_rst_[a-z]+/second_stage} [$inst getName]]} {
+      lappend synchronizers [$inst getName]
+    }
+  }
+  foreach sync [lsort $synchronizers] {
+    set inst [$block findInst $sync]
+    set pending [list [list [[$inst findITerm Q] getNet] 0]]
+    set seen [dict create]
+    set cells 0
+    set depth 0
+    set sinks 0
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending 0] net level
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {RESET_B SET_B}} {
+          incr sinks
+          set depth [expr {max($depth, $level)}]
+        } elseif {[regexp {__(buf|bufbuf|inv|clkbuf|clkinv|mux2|mux2i)_} [[$load getMaster] getName]]} {
+          incr cells
+          foreach output [$load getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend pending [list [$output getNet] [expr {$level + 1}]]
+            }
+          }
+        }
+      }
+    }
+    puts $handle [format "%-32s %5d cells, depth %2d, %5d reset pins" $sync $cells $depth $sinks]
+    set from [get_pins $sync/CLK]
+    foreach scene [expr {[llength $scenes] ? $scenes : {{}}}] {
+      set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+      foreach {delay check} {max recovery min removal} {
+        set ends [find_timing_paths -from $from -path_delay $delay -path_group asynchronous {*}$options]
+        set slack [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+        set to [expr {[llength $ends] ? [get_full_name [get_property [lindex $ends 0] endpoint]] : ""}]
+        puts $handle [format "  %-10s %-9s %8s ns  %s" [expr {$scene eq "" ? "current" : $scene}] $check $slack $to]
+      }
+    }
+  }
+  close $handle
+  puts "reset release trees: reported in $file"
+}

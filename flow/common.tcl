@@ -159,6 +159,7 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.txt
   report_sram_clocks $report_dir/${stage}_sram_clocks.txt
   report_clock_trees $report_dir/${stage}_clocks.txt
+  report_release_trees $report_dir/${stage}_release.txt {func_slow func_fast shift_slow shift_fast}
   report_design_area
   report_hold_buffers
 }
