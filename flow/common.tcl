@@ -116,6 +116,34 @@ proc save_stage {stage} {
   puts "saved $layout_dir/$stage.odb and .def"
 }
 
+# Marks the buffers and inverters behind ports held by case analysis, and
+# the nets between them, as not to be touched (flag 1) or frees them again
+# (flag 0). Returns the number of cells.
+proc keep_static_trees {ports flag} {
+  set block [ord::get_db_block]
+  set pending [lmap port $ports {$block findNet $port}]
+  set cells 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    $net setDoNotTouch $flag
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![regexp {__(buf|bufbuf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      $inst setDoNotTouch $flag
+      incr cells
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 # Hold buffers against the cell area; the specification allows under 8 %.
 proc report_hold_buffers {} {
   global hold_buffer_prefix fill_masters

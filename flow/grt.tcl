@@ -31,6 +31,23 @@ estimate_parasitics -global_routing
 report_stage_timing grt_before_repair
 
 repair_design
+
+# The trees behind test_mode and scan_en were repaired on the placement, and
+# the clock tree and routing have lengthened their wires since (1.67 ns of
+# slew at a clock gate's SCE pin in sign-off). They are repaired again on the
+# routes, freed for the step and with their case analysis lifted. The step
+# keeps a share of every slew limit in hand for the detailed routes. The
+# constraints are then read again, which holds both ports once more.
+set static_ports [list test_mode $scan_enable_port]
+keep_static_trees $static_ports 0
+foreach port $static_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $static_slew_margin
+load_timing
+set static_cells [keep_static_trees $static_ports 1]
+puts "test_mode and scan_en trees kept: $static_cells buffers and inverters"
+
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental

@@ -68,26 +68,7 @@ foreach port $static_ports {
 # Timing repair in the later stages sees those buffers and inverters as
 # doing nothing on a constant net and takes them out again, so the trees of
 # buffers and inverters behind both ports are kept as they stand.
-set mode_nets [lmap port $static_ports {[ord::get_db_block] findNet $port}]
-set mode_cells 0
-while {[llength $mode_nets] > 0} {
-  set net [lindex $mode_nets 0]
-  set mode_nets [lrange $mode_nets 1 end]
-  $net setDoNotTouch 1
-  foreach load [$net getITerms] {
-    set inst [$load getInst]
-    if {![$load isInputSignal] || ![regexp {__(buf|bufbuf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    $inst setDoNotTouch 1
-    incr mode_cells
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend mode_nets [$output getNet]
-      }
-    }
-  }
-}
+set mode_cells [keep_static_trees $static_ports 1]
 puts "test_mode and scan_en trees kept: $mode_cells buffers and inverters"
 
 # ============================================================================

@@ -193,6 +193,8 @@ set hold_buffer_prefix     hold
 
 set grt_setup_margin      0.05
 set grt_hold_margin       0.1
+# share of the slew limit, in percent, kept on the test_mode and scan_en trees
+set static_slew_margin    15
 set antenna_diode         sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin  30
 set antenna_rounds        3
