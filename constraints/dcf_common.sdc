@@ -3,8 +3,9 @@
 # Clocks, port budgets and crossings of the dcf block
 # ============================================================================
 
-# The mode file sets dcf_mode (func or shift) and dcf_test_ports (held, or
-# free for the layout, which leaves scan_en free) before it sources this file.
+# The mode file sets dcf_mode (func or shift) and dcf_test_ports (held for
+# sign-off, or free for synthesis and layout, which time the scan and reset
+# ports against the core clock) before it sources this file.
 
 source /opt/signoff/sdc.tcl
 
@@ -47,12 +48,13 @@ if {$dcf_mode eq "shift"} {
 # no mode has. The layout still times the bypass in its shift scenes.
 set_case_analysis $test_value [get_ports test_mode]
 
-# scan_en is held only in the sign-off modes, so that the layout also times
-# and repairs the scan shift paths
-if {$dcf_test_ports eq "held"} {
-  # scan_en is static within a mode too
-  set_case_analysis $test_value [get_ports scan_en]
-}
+# scan_en is static within a mode too, and is held in every mode as well.
+# Left free in the layout, it was timed against the functional clock into
+# every scan flop and clock gate, and the crossing bounds then ran from it
+# into the clk_sample registers, paths that sign-off never times. The hold of
+# the shift paths is repaired in the layout's shift scenes, where scan_en is
+# held high.
+set_case_analysis $test_value [get_ports scan_en]
 
 # ============================================================================
 # Derates and limits
@@ -128,7 +130,7 @@ set_output_delay {*}$core_outside -min 0.0         $cfg_outputs
 # scan ports, south
 set scan_inputs  [get_ports scan_in]
 set scan_outputs [get_ports scan_out]
-if {$dcf_mode eq "func" && $dcf_test_ports eq "held"} {
+if {$dcf_mode eq "func"} {
   # the tester drives scan_in only in shift, so in functional mode it is static and only its wires are bounded
   set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
   # static in functional mode, so there is no hold check
@@ -137,15 +139,20 @@ if {$dcf_mode eq "func" && $dcf_test_ports eq "held"} {
   set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
   # not read in functional mode, so there is no hold check
   set_false_path -hold -to $scan_outputs
+  if {$dcf_test_ports eq "free"} {
+    # The layout's constraint check wants a delay on every port. The scan
+    # ports get one of zero on the ideal core clock, so the bounds above time
+    # them as sign-off does. A delay at the core latency made scan_in into the
+    # clk_sample heads of the chains 0.02 ns short of its bound in the layout,
+    # which then could not repair their hold in shift.
+    set_input_delay  0.0 -clock clk_core $scan_inputs
+    set_output_delay 0.0 -clock clk_core $scan_outputs
+  }
 } else {
   set_input_delay  {*}$core_outside -max $test_budget $scan_inputs
   set_input_delay  {*}$core_outside -min 0.0          $scan_inputs
   set_output_delay {*}$core_outside -max $test_budget $scan_outputs
   set_output_delay {*}$core_outside -min 0.0          $scan_outputs
-}
-if {$dcf_test_ports eq "free"} {
-  set_input_delay {*}$core_outside -max $test_budget [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0.0          [get_ports scan_en]
 }
 
 # ============================================================================

@@ -166,6 +166,8 @@ set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 
 set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size     24
 set clock_cluster_diameter 150
+# options of the tree builder that the tool's make include adds
+set clock_tool_options     [setting_from_env CTS_TOOL_OPTIONS ""]
 set sram_clock_pin_names   {clk0 clk1}
 set sram_gate_clock_pin    CLK
 set sram_gate_output_pin   GCLK
@@ -175,6 +177,10 @@ set sram_clock_buffer      sky130_fd_sc_hd__clkbuf_16
 set sram_clock_spacing     300
 set sram_clock_levels      8
 set sram_clock_late_stages 2
+# The sample tree is delayed at its root by buffers of this size to the
+# insertion of the core tree, with at most this many buffers.
+set sample_delay_buffer    sky130_fd_sc_hd__clkbuf_2
+set sample_delay_limit     40
 set cts_setup_margin       0.05
 set cts_hold_margin        0.1
 # hold buffers are capped at the specification's share of the cell area
@@ -187,6 +193,8 @@ set hold_buffer_prefix     hold
 
 set grt_setup_margin      0.05
 set grt_hold_margin       0.1
+# share of the slew limit, in percent, kept on the test_mode and scan_en trees
+set static_slew_margin    15
 set antenna_diode         sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin  30
 set antenna_rounds        3
