@@ -106,8 +106,8 @@ Reset timing
 The restart bounds are counted in rising ``clk_sample`` edges after the
 release of a reset port, edge 1 being the first. A sample on the pins at the
 bound or at any later edge is written, as long as no reset is asserted again.
-They hold for a sample clock from 25 to 30 ns with the core clock at 12.5 ns,
-and assume that a first synchronizer stage may resolve to the old value. The
+They hold for a sample clock from 25 to 30 ns with the core clock at 12.5 ns
+and from 20 to 24 ns with the core clock at 10 ns, and assume that a first synchronizer stage may resolve to the old value. The
 bounds are given in the following table.
 
 ================================= ======== ========= ===============================================
