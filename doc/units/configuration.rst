@@ -67,14 +67,16 @@ builder.
 
 The output is a two-entry skid stage: the output registers that drive
 ``cfg_out_valid`` and ``cfg_out_data``, and one skid register behind them.
-The next values of the output registers and of the skid valid flag are
-prepared from registers for ready high and for ready low, and
-``cfg_out_ready`` selects between them in the same cycle, as the last
-multiplexer ahead of those 18 registers. The two candidate words are kept as
-nets in synthesis, so the choice is not merged into the builder's select. The
-builder pushes a word only when the skid register is empty, and the skid
-word loads at every push, so ``cfg_out_ready`` reaches no other logic. The
-port budget leaves this path 2.72 ns before setup and OCV at 10 ns.
+The output word (``cfg_out_data``) loads through a clock gate of its own
+(``u_word_gate``), whose enable is the only word-wide logic that
+``cfg_out_ready`` reaches. The next values of ``cfg_out_valid`` and of the
+skid valid flag are prepared from registers for ready high and for ready
+low, and ``cfg_out_ready`` selects between them in the same cycle as the last
+multiplexer ahead of those two registers. The builder pushes a word only when
+the skid register is empty, and the skid word loads at every push, so
+``cfg_out_ready`` reaches no other logic. The port budget leaves this path
+2.72 ns before setup and OCV at 10 ns, and the gate enable is held to the
+clock-gating check of the gate.
 
 The latencies in the following table hold when ``cfg_out_ready`` is high and
 the builder is idle. Cycle 0 is the cycle of the handshake or of the input

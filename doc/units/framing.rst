@@ -684,7 +684,8 @@ The limits of the framing units are the following.
   take more than one symbol to be followed.
 * ``tag_push`` is the AND of ``fft_out_valid``, the last-pair flag and the
   ``fft_out_ready`` port, so the path from that port reaches the tag FIFO
-  write enable in ``dcf_cell_seq`` within the 7.12 ns of the port budget. In
+  write enable in ``dcf_cell_seq`` within the 5.62 ns of the port budget at
+  10 ns (7.12 ns at 12.5 ns). In
   an earlier unit netlist of ``dcf_fft_out``, before the move fields, with
   5.0 ns of input delay and ideal wires at the slow corner, ``tag_push``
   leaves 0.74 ns after the port and
