@@ -707,6 +707,47 @@ Guard window                    8,192 samples    two sign bits a sample, 16 a wo
 Hold buffers                    8 % of cell area requirements
 =============================== ================ =========================================
 
+7.1 Pipeline of the 100 MHz grade
+---------------------------------
+
+The first run of release 4.0 synthesized and placed the RTL of release 3.0 at
+10 ns (``runs/first_4_0.rst``). Only the configuration unit missed, on the
+path from ``cfg_out_ready``, and 1,013 register endpoints lay within 1 ns of
+their clock. The RTL was then changed in the four places listed in the
+following table, and no unit took a stage that its 8-cycle schedule did not
+have free, except the combiner, which takes the one spare cycle of the cell
+path. The slacks are at ss with ideal clocks after placement (``make place``),
+before the change in the first run and after it at commit 1ed76ca.
+
+=================== ==================================================== ============ ============
+Unit                Change                                               Before       After
+=================== ==================================================== ============ ============
+``dcf_combiner``    pair sums of the product halves in a new stage 7     +0.17 ns     +0.33 ns
+                    (``pair_a``, ``pair_b``), per-branch products in
+                    stage 8 (``branch_a``, ``branch_b``, the waiting
+                    entry), branch sum, scaling and saturation in
+                    stage 9
+``dcf_combiner``    ``dmp_ready`` selects one of two prepared cells as   -0.02 ns     +1.35 ns
+                    the last multiplexer ahead of ``out_cell``           (routed)
+``dcf_cfg``         output word through its own clock gate              -0.43 ns     +1.12 ns
+                    (``u_word_gate``), ``cfg_out_ready`` selects the
+                    next valid and skid flags only
+``dcf_fft_out``     both next states of the port registers prepared,    n/a          +0.95 ns
+                    ``fft_out_ready`` as the last multiplexer, the
+                    second entry loads every arriving pair
+``dcf_p1_detect``   energies of taps A and D summed in stage 4           +0.16 ns     +0.47 ns
+                    (``leaving_energy``), where both are held
+=================== ==================================================== ============ ============
+
+The cell path therefore takes 10 cycles, one more than in release 3.0, and
+the cycle table of section 4.7 gives its steps. Throughput, the sample
+schedules and every port's cycle behaviour are unchanged, which the locked
+top-level testbench checks. The clock gate of ``u_cfg/u_word_gate`` is
+enabled by ``cfg_out_ready``, so the port budget of 2.72 ns also binds its
+clock-gating check. The enables of the 24 SRAM port gates cannot be cut by a
+register, and they met their clock-gating checks by at least 2.49 ns at
+placement and 1.53 ns after routing in the first run.
+
 8 Cell list
 ===========
 
