@@ -4,8 +4,9 @@
 # ============================================================================
 
 # The mode file sets dcf_mode (func or shift) and dcf_test_ports (held for
-# sign-off, or free for synthesis and layout, which time the scan and reset
-# ports against the core clock) before it sources this file.
+# sign-off, or free for synthesis and layout, which give the scan and reset
+# ports a delay for the layout's constraint check) before it sources this
+# file.
 
 source /opt/signoff/sdc.tcl
 
