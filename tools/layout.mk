@@ -6,9 +6,8 @@
 LAYOUT_TOOL := laypnr
 
 # Options of the tree builder beyond OpenROAD's. Without a bound it spends
-# skew on setup paths, which left the gated trees of a unit up to 0.2 ns
-# apart and the worst combiner path of release 3.0 launched 0.51 ns after its
-# capture.
+# skew on setup paths. On one placement a bound of 0.1 ns took the worst
+# register spread inside a unit from 0.43 to 0.29 ns at ss.
 LAYOUT_TOOL_ENV := CTS_TOOL_OPTIONS='-max_skew 0.1'
 LAYOUT_INPUTS   += tools/layout.mk
 
