@@ -278,11 +278,14 @@ puts [format "sram clock gates: longest chain %.1f um" [expr {double($longest_ch
 
 # In shift both clocks are one synchronous pair, so every path between them
 # has a hold check there. The core tree, with its gates and its reach across
-# the die, comes out about 2.7 ns later than the sample tree at ss, and hold
-# repair then strung chains of 20 to 30 buffers on the sample-to-core paths
-# (the FIFO words into the core registers), which share their last stages
-# with core paths that are short of setup. Clock buffers at the root of the
+# the die, comes out about 3 ns later than the sample tree at ss, and hold
+# repair then strung long chains of buffers on the sample-to-core paths (the
+# FIFO words into the core registers), which share their last stages with
+# core paths that are short of setup. Clock buffers at the root of the
 # sample tree bring its mean register latency up to that of the core tree.
+# The balance is struck on the placement estimate, on which the core tree
+# reads about 0.5 ns longer than once it is routed, so the sample tree ends
+# later, which favours the many sample-to-core paths.
 set core_pins   [clock_register_pins clk_core]
 set sample_pins [clock_register_pins clk_sample]
 set sample_port_net [[$block findBTerm clk_sample] getNet]
