@@ -31,6 +31,8 @@ release 2.0     9173036  sign-off      +0.405  0       +0.056 ff 1 edge   0     
 3.0, capture    486816c  routed, flow  +0.52   0       +0.09 ff  2 edges  0     625,491      closure_3_0.rst
 3.0, record     172a2f6  sign-off part +0.831  0       +0.061 ff 2 edges  n/a   625,565      release_3.0.rst
 release 3.0     dd6acf7  sign-off      +0.831  0       +0.061 ff 2 edges  0     625,565      release_3.0.rst
+4.0, 3.0 RTL    b9309a1  routed, flow  -1.08   -489.15 +0.07 ff  2 edges  0     637,453      flow_4_0.rst
+4.0, 3.0 RTL    e12855e  sign-off part +0.154  0       +0.049 ff 1 edge   0     634,555      flow_4_0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
