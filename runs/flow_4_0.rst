@@ -269,7 +269,10 @@ On the layout of commit e12855e the floorplan, pin, flow and flow-case
 checks of CI passed (``make check-floorplan check-pins-placed check-flow
 check-flow-cases``), the placed netlist was proved equal to the RTL (``make
 equiv-placed``), and the scan trace and shift simulation of the routed
-netlist passed on all 8 chains (``make check-scan``). No other sign-off
+netlist passed on all 8 chains (``make check-scan``). The flow of commit
+cd77470, whose changes are only in notes, rebuilt the same ``final.def``
+byte for byte, and ``signoff run signoff/dcf.toml --only slack`` on it gave
+the same figures. No other sign-off
 group was run: routing, antennas, DRC, LVS, power, IR drop and the routed
 equivalence are unchecked on this layout.
 
