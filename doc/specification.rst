@@ -140,10 +140,14 @@ Both pins are static within a mode. From release 3.0 on, the layout's
 constraints hold ``test_mode`` at its mode's value as the sign-off modes do,
 so the layout does not time or repair paths from it, which no mode has. Its
 buffer tree is still repaired for slew and load, with the case analysis
-lifted for that step, and kept as repaired. ``scan_en`` stays free in the
-layout's constraints, so that the scan-enable paths and the hold of the
-shift paths are timed and repaired there, and sign-off times the shift mode
-with its own constraints.
+lifted for that step, and kept as repaired. From release 4.0 on the layout
+holds ``scan_en`` in the same way. Left free, it was timed at the functional
+period into every scan flip-flop and clock gate, paths that no mode has. The
+hold of the shift paths is repaired in the layout's shift scenes, which read
+the sign-off shift constraints. Both static trees are repaired for slew and
+load with their case analysis lifted, at placement and again on the global
+routes, and kept. The layout's functional mode bounds the scan ports as
+sign-off does.
 
 ``test_mode`` may change while both resets are inactive, and apart from these
 effects it changes no state. With ``test_mode`` high no SRAM is written or
@@ -680,6 +684,51 @@ in one unit are not significant. The netlist at the RTL freeze of release 3.0
 The largest units are the two P1 detectors (4,639 and 4,646 cells), the two
 derotators (4,047 and 3,978) and the combiner (3,266). Tap, fill and decap
 cells are not counted.
+
+6.6 Clock trees
+---------------
+
+Each clock is built as one tree from its port, with a skew bound of 0.1 ns
+given to the tree builder. The clock gates of the pipeline enables and of
+the SRAM ports are leaves of the ``clk_core`` tree, and each gate drives a
+tree of its own. In ``shift`` both clocks form one synchronous pair, so every
+path from the sample domain to the core domain has a hold check there. The
+``clk_sample`` tree has 484 registers and the ``clk_core`` tree 8,664, so
+the core tree is built about 2.7 ns deeper at ss. Hold repair then made up
+that difference on every sample-to-core path of ``shift``, mostly the FIFO
+words into ``u_nco_*`` and ``u_p1_*``, with chains of up to 15 buffers that
+lengthened the functional paths through the same gates. This is also the
+cause of the rise of release 2.0's hold buffers from 1,339 to 1,726 once
+``test_mode`` was held in the layout. From release 4.0 the clock-tree stage
+therefore puts ``clkbuf_2`` cells at the root of the ``clk_sample`` tree
+until its mean register latency at ss on the placement estimate matches that
+of ``clk_core``.
+
+The latencies and spreads of the release layout are listed in the following
+table, from the route stage's report (``final_clocks.txt``, late arrival at
+ss and early at ff, derates included). The gated spread is that of the mean
+latencies of a unit's gated trees.
+
+================================== ============== ==============
+Figure                             ss             ff
+================================== ============== ==============
+Mean latency, ``clk_core``         6.241 ns       2.215 ns
+Mean latency, ``clk_sample``       7.030 ns       2.376 ns
+Core minus sample                  -0.790 ns      -0.161 ns
+Combiner, gated spread             0.099 ns       0.023 ns
+Worst gated spread of a unit       0.335 ns       0.140 ns
+                                   (``u_p1_a``)
+================================== ============== ==============
+
+The combiner's gates ``u_stage6_gate`` to ``u_stage8_gate`` lie within
+0.099 ns of each other at ss, against 0.343 ns between ``u_stage6_gate`` and
+``u_stage7_gate`` in release 3.0. The balance of the two trees is struck on
+the placement estimate, and the core tree comes out shorter on the extracted
+wires, so the sample tree ends later at ss. That favours the many
+sample-to-core paths, and the few core-to-sample paths (Gray read pointers,
+scan inputs) take their hold buffers. The spreads inside units grow between
+the clock-tree stage and routing, because the trees are not balanced again
+on the routed wires.
 
 7 Budgets and margins
 =====================
