@@ -31,8 +31,9 @@ release 2.0     9173036  sign-off      +0.405  0       +0.056 ff 1 edge   0     
 3.0, capture    486816c  routed, flow  +0.52   0       +0.09 ff  2 edges  0     625,491      closure_3_0.rst
 3.0, record     172a2f6  sign-off part +0.831  0       +0.061 ff 2 edges  n/a   625,565      release_3.0.rst
 release 3.0     dd6acf7  sign-off      +0.831  0       +0.061 ff 2 edges  0     625,565      release_3.0.rst
-4.0, 3.0 RTL    b9309a1  routed, flow  -1.08   -489.15 +0.07 ff  2 edges  0     637,453      flow_4_0.rst
+4.0, 3.0 RTL    b9309a1  routed, flow  -1.08   -489.15 +0.07 ff  2 edges  0     637,453      first_4_0.rst
 4.0, 3.0 RTL    e12855e  sign-off part +0.154  0       +0.049 ff 1 edge   0     634,555      flow_4_0.rst
+4.0, 4.0 RTL    0d7b7c7  sign-off part +0.167  0       +0.036 ff 1 edge   0     638,258      first_4_0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -75,3 +76,13 @@ release 3.0, on the early netlist of commit 5e2c2cd with twelve macros, and
 the run of commit dbe8bbc is the layout of the full RTL on its own outline
 (``layout_3_0.rst``). Their figures are the flow's own, on its extraction,
 since no sign-off run was made on them.
+
+The run of commit b9309a1 is the first layout of release 4.0, the RTL of
+release 3.0 at the constraints of the 100 MHz grade (``first_4_0.rst``). Its
+WNS is that of the functional paths from ``scan_en``, which the flow then
+timed and sign-off does not, and its clk_core paths had -0.08 ns. The run of
+commit e12855e is the flow of release 4.0 on the same RTL
+(``flow_4_0.rst``), and the run of commit 0d7b7c7 the pipelined RTL of
+release 4.0 on that flow. Both ran the sign-off slack, clocks and electrical
+checks, which passed (0d7b7c7 also the constraint checks), and no DRC check,
+but the routed DRC column gives the router's count.
