@@ -1,6 +1,6 @@
-=======================================
-Release 4.0: RTL cuts for the 10 ns clock
-=======================================
+===========================================
+ Release 4.0: RTL cuts for the 10 ns clock
+===========================================
 
 1 Cuts
 ======
