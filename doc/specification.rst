@@ -778,10 +778,10 @@ Unit                Change                                               Before 
                     stage 9
 ``dcf_combiner``    ``dmp_ready`` selects one of two prepared cells as   -0.02 ns     +1.35 ns
                     the last multiplexer ahead of ``out_cell``           (routed)
-``dcf_cfg``         output word through its own clock gate              -0.43 ns     +1.12 ns
+``dcf_cfg``         output word through its own clock gate               -0.43 ns     +1.12 ns
                     (``u_word_gate``), ``cfg_out_ready`` selects the
                     next valid and skid flags only
-``dcf_fft_out``     both next states of the port registers prepared,    n/a          +0.95 ns
+``dcf_fft_out``     both next states of the port registers prepared,     n/a          +0.95 ns
                     ``fft_out_ready`` as the last multiplexer, the
                     second entry loads every arriving pair
 ``dcf_p1_detect``   energies of taps A and D summed in stage 4           +0.16 ns     +0.47 ns
