@@ -73,6 +73,230 @@ for {set round 1} {[llength $violations] > 0 && $round <= $eco_rounds} {incr rou
   set violations [routed_violations]
   puts "eco round $round: violations left: [expr {[llength $violations] ? [join $violations {, }] : {none}}]"
 }
+
+# ============================================================================
+# SRAM input pins
+# ============================================================================
+
+# Length in um of the met3 and met4 shapes that touch an SRAM input pin or
+# each other. A met3 and a met4 shape that overlap are taken as joined by a
+# via, so the figure can only err long.
+proc sram_pin_wire {iterm} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set upper {met3 met4}
+  set pin_box [$iterm getBBox]
+  set shapes {}
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  $walker begin [[$iterm getNet] getWire]
+  while {[$walker next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni $upper} {
+      continue
+    }
+    lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  set joined [list [list pin [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set left {}
+    foreach candidate $shapes {
+      lassign $candidate layer x0 y0 x1 y1
+      set hit 0
+      foreach member $joined {
+        lassign $member other a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend joined $candidate
+        set grown 1
+      } else {
+        lappend left $candidate
+      }
+    }
+    set shapes $left
+  }
+  set length [dict create met3 0.0 met4 0.0]
+  foreach member [lrange $joined 1 end] {
+    lassign $member layer x0 y0 x1 y1
+    dict set length $layer [expr {[dict get $length $layer] + max($x1 - $x0, $y1 - $y0) / double($dbu)}]
+  }
+  return $length
+}
+
+# SRAM inputs over the limit, clock pins left out
+proc long_sram_inputs {} {
+  global sram_input_wire_limit
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        continue
+      }
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set length [sram_pin_wire $iterm]
+      if {[dict get $length met3] > $sram_input_wire_limit || [dict get $length met4] > $sram_input_wire_limit} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+set long_inputs [long_sram_inputs]
+puts "sram inputs: [llength $long_inputs] with more than $sram_input_wire_limit um of met3 or met4 near the pin"
+
+# Nearest free site to a point, taken off the free row segments
+proc take_nearest_site {x y width} {
+  global free_segments
+  set best {}
+  set best_distance 1e30
+  dict for {row segments} $free_segments {
+    lassign $row row_y site_width orient
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    foreach segment $segments {
+      lassign $segment x0 x1
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      set sites [expr {round(double($x - $x0) / $site_width)}]
+      set left [expr {min(max($x0 + $sites * $site_width, $x0), $x1 - $width)}]
+      set left [expr {$x0 + (($left - $x0) / $site_width) * $site_width}]
+      set distance [expr {abs($left - $x) + $dy}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $row $segment $left]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  lassign $best row segment left
+  lassign $segment x0 x1
+  set kept [lsearch -all -inline -not -exact [dict get $free_segments $row] $segment]
+  if {$left > $x0} {
+    lappend kept [list $x0 $left]
+  }
+  if {$left + $width < $x1} {
+    lappend kept [list [expr {$left + $width}] $x1]
+  }
+  dict set free_segments $row $kept
+  return [list $left [lindex $row 0] [lindex $row 2] $best_distance]
+}
+
+# Each such pin gets its own buffer on the free site nearest to it. The old
+# nets lose their wires, since those still reach the pins.
+if {[llength $long_inputs] > 0} {
+  remove_fillers
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+
+  # Decap cells count as free, since remove_fillers keeps them. Those under
+  # a buffer are taken out, and fill is laid again after legalization.
+  set taken [dict create]
+  set decaps [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] in $fill_masters} {
+      dict lappend decaps [$box yMin] [list [$box xMin] [$box xMax] $inst]
+      continue
+    }
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set free_segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set key [list [$box yMin] [[$row getSite] getWidth] [$row getOrient]]
+    set cells [lsort -integer -index 0 [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]]
+    set cursor [$box xMin]
+    set segments {}
+    foreach cell $cells {
+      lassign $cell x0 x1
+      if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} {
+        continue
+      }
+      if {$x0 > $cursor} {
+        lappend segments [list $cursor $x0]
+      }
+      set cursor [expr {max($cursor, $x1)}]
+    }
+    if {$cursor < [$box xMax]} {
+      lappend segments [list $cursor [$box xMax]]
+    }
+    dict lappend free_segments $key {*}$segments
+  }
+
+  set buffer_master [[ord::get_db] findMaster $sram_input_buffer]
+  set buffer_width  [$buffer_master getWidth]
+  set farthest 0.0
+  global_route -start_incremental
+  foreach iterm $long_inputs {
+    set old_net [$iterm getNet]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set site [take_nearest_site $x $y $buffer_width]
+    if {$site eq ""} {
+      puts "sram inputs: no free site for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    lassign $site left bottom orient distance
+    set farthest [expr {max($farthest, $distance / double($dbu))}]
+    insert_buffer -buffer_cell $sram_input_buffer \
+      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]] \
+      -buffer_name sram_input -net_name sram_input
+    set buffer_inst [[[$iterm getNet] getFirstOutput] getInst]
+    $buffer_inst setOrient $orient
+    $buffer_inst setLocation $left $bottom
+    $buffer_inst setPlacementStatus PLACED
+    set kept {}
+    foreach decap [expr {[dict exists $decaps $bottom] ? [dict get $decaps $bottom] : {}}] {
+      lassign $decap x0 x1 decap_inst
+      if {$x0 < $left + $buffer_width && $left < $x1} {
+        odb::dbInst_destroy $decap_inst
+      } else {
+        lappend kept $decap
+      }
+    }
+    dict set decaps $bottom $kept
+    if {[$old_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$old_net getWire]
+    }
+  }
+  puts "sram inputs: farthest buffer [format %.1f $farthest] um from its pin"
+  detailed_placement
+  global_route -end_incremental
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement $fill_masters
+  global_connect
+  check_placement
+  detailed_route -output_drc $report_dir/eco_sram_violations.rpt \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+  global_connect
+  set antenna_count [check_antennas -report_file $report_dir/eco_antennas.txt]
+  puts "sram inputs: [llength $long_inputs] buffered, antenna violations $antenna_count"
+  puts "sram inputs: [llength [long_sram_inputs]] still over the limit"
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+}
+
 report_stage_timing final
 
 # ============================================================================

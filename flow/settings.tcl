@@ -218,3 +218,10 @@ set fill_masters {
 set eco_setup_margin  0.0
 set eco_hold_margin   0.02
 set eco_rounds        2
+
+# SRAM inputs carry 0.06 um2 of gate, and sign-off may credit them no
+# diffusion. A lone input may then collect 400 x 0.06 um2 of side area, which
+# is 15 um of met3 or met4 at 0.8 um thickness. The limit keeps a fifth of
+# that in hand.
+set sram_input_buffer     sky130_fd_sc_hd__buf_2
+set sram_input_wire_limit 12.0
