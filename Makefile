@@ -253,7 +253,7 @@ $(LAYOUT_DIR)/7_grt.odb: $(call signature,$(LAYOUT_DIR)/6_cts.odb flow/grt.tcl $
 $(LAYOUT_DIR)/8_drt.odb: $(call signature,$(LAYOUT_DIR)/7_grt.odb flow/drt.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,drt)
 
-$(LAYOUT_DIR)/final.def: $(call signature,$(LAYOUT_DIR)/8_drt.odb flow/eco.tcl $(LAYOUT_INPUTS))
+$(LAYOUT_DIR)/final.def: $(call signature,$(LAYOUT_DIR)/8_drt.odb flow/eco.tcl flow/sram_inputs.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,eco)
 
 # written by the same stage, for the picture
@@ -859,7 +859,7 @@ SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
 OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed check-reset-domains check-ideal \
-                  check-macro-clocks
+                  check-macro-clocks check-sram-inputs
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases \
         check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
@@ -906,7 +906,7 @@ own-checks:
 	exit $$status
 
 own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-hold-cases check-cell-list-cases \
-                 check-reset-domains-cases check-ideal-case check-macro-clocks-case
+                 check-reset-domains-cases check-ideal-case check-macro-clocks-case check-sram-inputs-case
 
 check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))))
@@ -999,6 +999,32 @@ check-ideal-case: model/ideal_checks.py model/cell_path.py $(foreach case,$(IDEA
 	exit $$status
 
 # each SRAM clock pin through its own port gate, and that gate on the tree
+# ============================================================================
+# SRAM input wiring
+# ============================================================================
+
+SRAM_INPUT_DIR := $(CHECKS_DIR)/sram_inputs
+
+.PHONY: check-sram-inputs check-sram-inputs-case
+
+# no SRAM input of the routed block keeps long met3 or met4 wiring
+check-sram-inputs: $(LAYOUT_DIR)/final.def flow/check_sram_inputs.tcl flow/sram_inputs.tcl
+	mkdir -p $(SRAM_INPUT_DIR)
+	$(call run_layout_script,flow/check_sram_inputs.tcl,$(SRAM_INPUT_DIR)/final.log,LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) CHECK_STAGE=final); \
+	status=$$?; \
+	grep -E '^(PASS|FAIL)  |^  ' $(SRAM_INPUT_DIR)/final.log; \
+	grep -q '^PASS  sram inputs' $(SRAM_INPUT_DIR)/final.log || status=1; \
+	exit $$status
+
+# the routed block before its SRAM inputs are buffered must fail
+check-sram-inputs-case: $(LAYOUT_DIR)/final.def flow/check_sram_inputs.tcl flow/sram_inputs.tcl
+	mkdir -p $(SRAM_INPUT_DIR)
+	$(call run_layout_script,flow/check_sram_inputs.tcl,$(SRAM_INPUT_DIR)/8_drt.log,LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) CHECK_STAGE=8_drt); \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  sram inputs: [0-9]* pins' $(SRAM_INPUT_DIR)/8_drt.log; then \
+	  echo "PASS  the unbuffered routed block fails as it must: $$(grep '^FAIL  sram inputs' $(SRAM_INPUT_DIR)/8_drt.log)"; \
+	else echo "FAIL  the unbuffered routed block passed the SRAM input check (see $(SRAM_INPUT_DIR)/8_drt.log)"; exit 1; fi
+
 MACRO_CLOCK_ARGS := $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) --clock clk_core --clock clk_sample
 MACRO_CLOCK_DIR  := $(CHECKS_DIR)/macro_clocks
 
