@@ -524,6 +524,12 @@ registers and the logic sized for 10 ns raise the cell area, and the
 utilization at the floorplan must stay inside the band of 47.5% to 50% that
 the floorplan check holds.
 
+The RTL of release 4.0 is frozen at commit 01f5509, after its benches passed
+at 10 ns and its first layout met timing. The netlist of the frozen RTL has
+45,381 cells and 522,437 um2 of standard cells (495,141 um2 in release 3.0),
+so the utilization at the fixed outline is 48.34% against the 48% of the
+outline's derivation, inside the band.
+
 6.2 Macro placement
 -------------------
 

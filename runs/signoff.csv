@@ -1,17 +1,17 @@
 name,figure,value
 dcf,bench_cell_interval,8
-dcf,bench_cell_latency,9
+dcf,bench_cell_latency,10
 dcf,bench_sample_interval,8
-dcf,cell_area_um2,625565
+dcf,cell_area_um2,639950
 dcf,core_area_um2,7.4204e+06
 dcf,die_area_um2,7.53642e+06
-dcf,excepted_endpoints,226
+dcf,excepted_endpoints,224
 dcf,exceptions,12
-dcf,hold_slack_ns,0.060777
-dcf,max_delays_ns,12.5
-dcf,period_ns,12.5
-dcf,power_mw,80.9192
-dcf,setup_slack_ns,0.83064
-dcf,synth_cells,40445
-dcf,timed_endpoints,43279
-dcf,wire_length_um,2.68027e+06
+dcf,hold_slack_ns,0.036229
+dcf,max_delays_ns,10
+dcf,period_ns,10
+dcf,power_mw,88.0855
+dcf,setup_slack_ns,0.167434
+dcf,synth_cells,45369
+dcf,timed_endpoints,44104
+dcf,wire_length_um,2.74417e+06
