@@ -720,5 +720,10 @@ been made. The first run at 10 ns (``runs/first_4_0.rst``) found every port
 gate enable meeting its clock-gating check, by at least 2.49 ns at
 placement and 1.53 ns after routing, and the worst recovery path,
 ``u_rst_core/second_stage`` to ``u_align_a/read_pointer[6]``, at +1.96 ns
-after routing on the flow's extraction. The other covers are checks of the
-CI and sign-off runs of release 4.0, which have not yet been made.
+after routing on the flow's extraction. The other covers ran in the record
+run of commit 1455764 (every sign-off check but the antenna check passed,
+with a cell latency of 10, recovery at +1.45 ns at ss and removal at
++0.37 ns at ff), in the record and release runs of release 4.0
+(``runs/release_4.0.rst``) and in CI, where ``make check-grade-cases``
+derives the 100 MHz cases again and ``make check-grade-cases-case`` fails
+on a changed cell.

@@ -54,23 +54,24 @@ the ports on the south edge. The chains are stitched by location in the
 layout, so the RTL ties ``scan_out`` low and only the routed netlist carries
 them. A chain that passes from one clock domain to the other does so through
 a lock-up latch, so the chip may run both clocks from one tester clock in
-``shift``. The chains of the routed block of release 3.0 are listed in the
-following table, from the own checks of the release run of commit dd6acf7.
-Every one of the 8,939 registers of the netlist is on a chain. Each clock
+``shift``. The chains of the routed block of release 4.0 are listed in the
+following table, from the own checks of the sign-off run of commit 1455764,
+whose chains the layout of the release keeps. Every one of the 9,143
+registers of the netlist is on a chain (8,939 in release 3.0). Each clock
 gate is open in ``shift`` through ``scan_en``, the port gates of the SRAMs
 included, and the SRAMs stay deselected.
 
 ===== ========== ============ =================================================
 Chain Registers  Lock-up      First register
 ===== ========== ============ =================================================
-0     1,117      1            ``u_rst_sample/first_stage``
-1     1,117      0            ``u_p1_b/newest_code[7]``
-2     1,118      1            ``u_fifo_b/g_entry[3].word[11]``
-3     1,117      1            ``u_fifo_b/port_q[5]``
-4     1,117      1            ``u_fifo_a/port_i[2]``
-5     1,118      1            ``u_fifo_a/port_q[9]``
-6     1,117      0            ``u_p1_a/index_late[7]``
-7     1,118      0            ``u_p1_a/filled[3]``
+0     1,142      1            ``u_rst_sample/first_stage``
+1     1,143      0            ``u_p1_b/index_now[6]``
+2     1,143      1            ``u_fifo_b/g_entry[4].word[10]``
+3     1,143      1            ``u_fifo_b/port_i[6]``
+4     1,143      1            ``u_fifo_a/port_valid``
+5     1,143      1            ``u_fifo_a/port_i[5]``
+6     1,143      0            ``u_gi_a/u_window/rd_data[31]``
+7     1,143      0            ``u_nco_a/g_iteration[2].next_x[17]``
 ===== ========== ============ =================================================
 
 4 Pins and port budgets
@@ -130,30 +131,36 @@ chip.
 The IR-drop limit of 3% per rail is this block's own share. The chip's drop
 down to the met5 straps adds to it, and must be budgeted separately. The
 block's figure assumes ideal supplies at every met5 strap of each rail (147
-pin shapes of ``VPWR`` and 144 of ``VGND`` in release 3.0), so the chip's
+pin shapes of ``VPWR`` and 144 of ``VGND`` in releases 3.0 and 4.0), so the chip's
 grid must join every strap. Fed at fewer points, the block's own drop rises.
 Each SRAM macro is taken as 5 mW for the IR-drop analysis (60 mW for the
 twelve), as an estimate, because the kit gives no power view of the
 macros.
 
 The block's power in the sign-off workload run at tt 1.80 V 25 C is listed
-by group in the following table, in mW, for release 3.0 (the layout of
-commit 172a2f6 in its record run) and release 2.0 (the layout of commit
-2c8900f, rebuilt by its release run). The macro figures are estimates, and
+by group in the following table, in mW, for release 4.0 at 100 MHz (the
+layout of commit 1e947c8 in its record run), release 3.0 at 80 MHz (the
+layout of commit 172a2f6 in its record run) and release 2.0 (the layout of
+commit 2c8900f, rebuilt by its release run). Run at 80 MHz, release 4.0
+would draw the fixed 60 mW and about four fifths of the other 28.09 mW,
+about 82.5 mW, since that part scales with the clock. No run measured it. The macro figures are estimates, and
 the macros' Liberty model charges an unselected clock edge as much as a
 selected one. The workload does not reach the third pilot stores, so they
 add their fixed estimate and the power of their stopped ports.
 
-=============================== ============= ==============
-Group                           Release 3.0   Release 2.0
-=============================== ============= ==============
-Macros, fixed estimate          60.0          50.0
-Macros, Liberty model           3.57          3.55
-Clock tree and clock gates      7.48          7.52
-Registers                       5.80          5.75
-Combinational                   4.07          3.76
-Total                           80.92         70.57
-=============================== ============= ==============
+=============================== ============= ============= ==============
+Group                           Release 4.0   Release 3.0   Release 2.0
+=============================== ============= ============= ==============
+Macros, fixed estimate          60.0          60.0          50.0
+Macros, Liberty model           4.42          3.57          3.55
+Clock tree and clock gates      11.30         7.48          7.52
+Registers                       7.23          5.80          5.75
+Combinational                   5.14          4.07          3.76
+Total                           88.09         80.92         70.57
+=============================== ============= ============= ==============
+
+The static IR drop of release 4.0 is 0.041% on ``VGND`` and 0.034% on
+``VPWR``, with 5 mW taken for each macro.
 
 Each SRAM port is clocked through a clock gate of its own inside its wrapper,
 which passes the edge of every cycle in which the port is selected and of the
