@@ -977,6 +977,28 @@ Goal                                   89 mW        26.15 + 60.0 + 1.5 + 0.5 + 0
 
 Every macro figure is an estimate, as in release 3.0.
 
+The layout of release 4.0 draws 88.09 mW in that run (commit 1e947c8,
+``runs/signoff.csv``), 0.91 mW under the goal. Its groups are listed in the
+following table against release 3.0 scaled to 100 MHz, in mW.
+
+=============================== ============== ============== ==============
+Group                           Release 3.0    Release 3.0 at Release 4.0
+                                               100 MHz
+=============================== ============== ============== ==============
+Macros, fixed estimate          60.0           60.0           60.0
+Macros, Liberty model           3.57           4.46           4.42
+Clock tree and clock gates      7.48           9.35           11.30
+Registers                       5.80           7.25           7.23
+Combinational                   4.07           5.09           5.14
+Total                           80.92          86.15          88.09
+=============================== ============== ============== ==============
+
+The registers and the logic draw what the scaling gives, the pipeline
+registers and the upsizing included. The clock tree draws 1.95 mW more. Its
+skew bound of 0.1 ns inserts about 0.5 ns more buffering at ss, and the
+``clk_sample`` tree carries the root buffers of section 6.6. The causes were
+not separated further.
+
 10 Revision history
 ===================
 
