@@ -623,6 +623,37 @@ a sign-off run of the same layout.
 7.5 Runs
 --------
 
+The views of release 4.0 were made by ``make handoff THREADS=2`` from the
+layout of commit 1e947c8, which its release run rebuilt (``runs/release_4.0.rst``).
+Every check passed. The abstract is 3,064.98 x 2,458.88 um, as in release
+3.0, and has the 271 pins of ``flow/pins_release_3_0.tsv``, equal in name,
+direction, layer and rectangle, in the order of release 1.1 along each
+edge. The GDS has 624 cells, and its three SRAM types equal the kit's
+layouts. The models of both modes keep 269 pins, with 524 arcs in ``func``
+and 534 in ``shift``, at the periods of the 100 MHz grade, and their
+clock-to-output arrivals lie within 13 ps of flat timing at ss, 6 ps at tt
+and 3 ps at ff. ``make check-handoff-cases`` failed each of its 13 cases on
+the result line of its check.
+
+``make compare-parasitics`` on the extraction of the record run of the same
+layout gave that run's worst setup and hold slacks to the picosecond at
+every corner. The comparison is listed in the following table for the worst
+20 paths of each kind in ``func``, as the hand-off slack minus the sign-off
+slack.
+
+====== ============== ============================== ==============================
+Corner Capacitance    Setup, mean (range)            Hold, mean (range)
+====== ============== ============================== ==============================
+ss     +10.7 %        -0.112 ns (-0.185 to +0.068)   +0.018 ns (-0.045 to +0.084)
+tt     +7.3 %         -0.022 ns (-0.048 to +0.037)   +0.005 ns (-0.029 to +0.038)
+ff     +5.9 %         +0.009 ns (-0.008 to +0.045)   -0.005 ns (-0.036 to +0.013)
+====== ============== ============================== ==============================
+
+With the hand-off parasitics the worst setup slack at ss is 0.097 ns
+against sign-off's 0.167 ns, and the worst hold slack at ff 0.042 ns against
+0.036 ns. The chip should therefore time the block with its own margins in
+hand. Against release 3.0 the abstract is unchanged in size and pins.
+
 The views of release 3.0 were made by ``make handoff THREADS=8`` in the
 clean checkout of commit dd6acf7 after its release run, from the same
 layout, in 472 s. Every check passed. The abstract is 3,064.98 x 2,458.88
