@@ -736,6 +736,17 @@ scan inputs) take their hold buffers. The spreads inside units grow between
 the clock-tree stage and routing, because the trees are not balanced again
 on the routed wires.
 
+The layout stages close against different parasitics. Placement and the
+clock-tree stage use the placement estimate, global routing the
+global-route estimate, and detailed routing and the repair stage the
+router's extraction with the platform's rules, one model for both corners.
+Sign-off extracts each corner with the kit's rules. On the release layout
+the repair stage reads +0.17 ns of setup at ss and sign-off +0.167 ns. On
+the rebuilt layout of release 3.0 the global-route estimate before repair
+read +0.52 ns, the routed block +0.75 ns and sign-off +0.831 ns, so the
+estimates before detailed routing read pessimistic and the routed figure is
+the one that sign-off confirms.
+
 7 Budgets and margins
 =====================
 
