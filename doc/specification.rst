@@ -1031,13 +1031,16 @@ Release Commit      Change
                     (sections 4.2 and 4.7), RTL frozen at commit f8edad5, twelve
                     macros in a new outline (section 6.1), the pins of release
                     1.1 along its edges, power goal 84 mW
-4.0     this        100 MHz grade for 10 MHz channels (``clk_core`` 10 ns,
-        release     ``clk_sample`` 21.875 ns) with the port delays of the grade,
+4.0     1e947c8     100 MHz grade for 10 MHz channels (``clk_core`` 10 ns,
+                    ``clk_sample`` 21.875 ns) with the port delays of the grade,
                     the configuration delay kept at 6.9 ns, the combiner's
                     branch sum in its own cycle so that the cell path takes 10
-                    cycles, a bench of cases derived from those of release 3.0,
-                    power goal 89 mW, and the function, registers, ports, die
-                    and pins of release 3.0 (sections 2.4, 2.5 and 9.4)
+                    cycles, the ready inputs as the last choice ahead of their
+                    registers, a bench of cases derived from those of release
+                    3.0, RTL frozen at commit 01f5509, clock trees balanced
+                    between the two clocks, power goal 89 mW, and the function,
+                    registers, ports, die and pins of release 3.0 (sections
+                    2.4, 2.5, 6.1, 6.6, 7.1 and 9.4)
 ======= =========== ==============================================================
 
 The offset read-back of release 1.1 is part of the RTL from release 2.0 on.
