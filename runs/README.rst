@@ -34,6 +34,9 @@ release 3.0     dd6acf7  sign-off      +0.831  0       +0.061 ff 2 edges  0     
 4.0, 3.0 RTL    b9309a1  routed, flow  -1.08   -489.15 +0.07 ff  2 edges  0     637,453      first_4_0.rst
 4.0, 3.0 RTL    e12855e  sign-off part +0.154  0       +0.049 ff 1 edge   0     634,555      flow_4_0.rst
 4.0, 4.0 RTL    0d7b7c7  sign-off part +0.167  0       +0.036 ff 1 edge   0     638,258      first_4_0.rst
+4.0, record     1455764  sign-off      +0.167  0       +0.036 ff 1 edge   0     638,394      release_4.0.rst
+4.0, buffers    ba0187f  sign-off part +0.167  0       +0.036 ff 1 edge   n/a   639,950      release_4.0.rst
+release 4.0     1e947c8  sign-off      +0.167  0       +0.036 ff 1 edge   0     639,950      release_4.0.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -86,3 +89,10 @@ commit e12855e is the flow of release 4.0 on the same RTL
 release 4.0 on that flow. Both ran the sign-off slack, clocks and electrical
 checks, which passed (0d7b7c7 also the constraint checks), and no DRC check,
 but the routed DRC column gives the router's count.
+
+The whole sign-off run of commit 1455764, on the layout of commit 0d7b7c7,
+failed only its antenna check, at one SRAM address pin. The repair stage of
+commit ba0187f buffers every SRAM input pin with long met3 or met4 wiring,
+and its layout was recorded with every check but DRC and LVS. The release
+run of commit 1e947c8 rebuilt that layout and judged it with the release
+bars (``release_4.0.rst``).
