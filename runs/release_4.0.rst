@@ -26,7 +26,9 @@ following runs decided it, each beside the project's locked limits.
 * ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean checkout of
   commit 1e947c8, with an empty HOME, which builds the block from its RTL
   and runs every check with the release bars, the recorded figures
-  included. RELEASE_VERDICT
+  included. SIGNOFF PASS with 31 checks, and the project's own checks
+  passed. The run took 42 minutes, and its final DEF equals that of the
+  record runs byte for byte.
 * ``make handoff``, ``make check-handoff-cases`` and ``make
   compare-parasitics`` on the same layout (``doc/integration.rst``,
   section 7.5), and ``.ci/run`` in a clean clone of commit ba0187f, which
@@ -39,7 +41,24 @@ The lines below are from the report of the release run.
 
 ::
 
-RELEASE_LINES
+    PASS  antenna      1 of 1 items passed, 136 s
+    PASS  bench        16 of 16 items passed, 140 s
+        note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 177 s
+    PASS  electrical   19 of 19 items passed, 235 s
+    PASS  slack        48 of 48 items passed, 243 s
+    PASS  power        4 of 4 items passed, 776 s
+    PASS  lvs          12 of 12 items passed, 1195 s
+    PASS  ir           2 of 2 items passed, 1305 s
+    PASS  mutants      2 of 2 items passed, 1990 s
+        note: survivor 94 (control): rtl/dcf_sram_512x32.sv:34: u_pilot_a.u_store1.read_issued stuck at 1
+    PASS  rtl          7 of 7 items passed, 2147 s
+        note: not a full proof: 243 of 28230 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 2264 s
+    PASS  faults       5 of 5 items passed, 83 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=88.086 period_ns=10 setup_slack_ns=0.16743 hold_slack_ns=0.036229
+    SIGNOFF PASS dcf: 31 passed; not applicable: frozen, rebuilt, levels
 
 The figures of the release against release 3.0 are listed in the following
 table.
@@ -57,11 +76,11 @@ Cell area, routed               625,565 um2           639,950 um2
 Wire length                     2,680,270 um          2,744,170 um
 Static IR drop, worst rail      0.039 %               0.041 %
 Registers on the 8 chains       8,939                 9,143
-Routed instances, approved      430,943               ROUTED_INSTANCES
+Routed instances, approved      430,943               435,427
 Hold buffers                    1.78 %                1.80 %
 Cell latency                    9 cycles              10 cycles
-Coverage, lines and branches    98.4 %, 97.2 %        COVERAGE
-Mutants, all and control        93 %, 85 %            MUTANTS
+Coverage, lines and branches    98.4 %, 97.2 %        98.4 %, 97.3 %
+Mutants, all and control        93 %, 85 %            96.7 %, 85 %
 =============================== ===================== =====================
 
 3 Worst paths
