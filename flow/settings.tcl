@@ -219,6 +219,10 @@ set eco_setup_margin  0.0
 set eco_hold_margin   0.02
 set eco_rounds        2
 
+# A metal-only ECO routes its changed nets below the layers that carry the
+# power grid and the long routes, so that those masks stay as in the base.
+set eco_layer_max     met3
+
 # SRAM inputs carry 0.06 um2 of gate, and sign-off may credit them no
 # diffusion. A lone input may then collect 400 x 0.06 um2 of side area, which
 # is 15 um of met3 or met4 at 0.8 um thickness. The limit keeps a fifth of
