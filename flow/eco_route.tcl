@@ -35,7 +35,6 @@ foreach lef $sram_lefs {
 set_thread_count $thread_count
 read_def $patched_def
 set block [ord::get_db_block]
-set instance_count [llength [$block getInsts]]
 
 # ============================================================================
 # Changed nets
@@ -144,23 +143,72 @@ set held_before [held_shape_list]
 # Global and detailed route
 # ============================================================================
 
+# Placement of every instance, to be compared after routing. An antenna cure
+# may swap a fill cell for a diode, which keeps the count.
+proc instance_list {} {
+  set instances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend instances [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $instances
+}
+set instances_before [instance_list]
+
+proc changed_pin_list {} {
+  global changed
+  set pins {}
+  dict for {name net} $changed {
+    foreach iterm [$net getITerms] {
+      lappend pins [list $name [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return [lsort $pins]
+}
+set pins_before [changed_pin_list]
+
 set start [clock milliseconds]
 set_routing_layers -signal $signal_layer_min-$eco_layer_max -clock $signal_layer_min-$eco_layer_max
 global_route -verbose
 puts "eco_route: global route [expr {[clock milliseconds] - $start}] ms"
 
-set start [clock milliseconds]
-detailed_route -output_drc $report_dir/eco_route_violations.rpt \
-  -bottom_routing_layer $signal_layer_min -top_routing_layer $eco_layer_max -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco_route: detailed route [expr {[clock milliseconds] - $start}] ms, $violations violations"
+proc route_changed_nets {} {
+  global report_dir signal_layer_min eco_layer_max eco_route_options
+  set start [clock milliseconds]
+  detailed_route -output_drc $report_dir/eco_route_violations.rpt \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $eco_layer_max -verbose 1 {*}$eco_route_options
+  set violations [detailed_route_num_drvs]
+  puts "eco_route: detailed route [expr {[clock milliseconds] - $start}] ms, $violations violations"
+  return $violations
+}
+set violations [route_changed_nets]
 
 # ============================================================================
 # Antennas
 # ============================================================================
 
-set antenna_count [check_antennas -report_file $report_dir/eco_route_antennas.txt]
-puts "eco_route: antenna violations after detailed route: $antenna_count"
+# Only the changed nets are counted, because the held nets are special and
+# the base has passed its own antenna check.
+proc antenna_nets {} {
+  global changed
+  set nets {}
+  foreach name [dict keys $changed] {
+    if {[check_antennas -net $name] > 0} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+# Layer jumps alone, within the ECO layers, since no cell may be added
+set antenna_list [antenna_nets]
+puts "eco_route: changed nets with antenna violations after detailed route: [llength $antenna_list] [join $antenna_list { }]"
+for {set round 1} {[llength $antenna_list] > 0 && $round <= $antenna_rounds} {incr round} {
+  repair_antennas $antenna_diode -jumper_only -ratio_margin $antenna_ratio_margin
+  set violations [route_changed_nets]
+  set antenna_list [antenna_nets]
+  puts "eco_route: changed nets with antenna violations after layer jumps $round: [llength $antenna_list] [join $antenna_list { }]"
+}
+check_antennas -report_file $report_dir/eco_route_antennas.txt
 
 # ============================================================================
 # Results
@@ -188,8 +236,15 @@ if {[llength $unrouted] > 0} {
 if {![design_is_routed -verbose]} {
   lappend failures "the changed nets are not all joined"
 }
-if {[llength [$block getInsts]] != $instance_count} {
-  lappend failures "the instance count went from $instance_count to [llength [$block getInsts]]"
+if {[llength $antenna_list] > 0} {
+  lappend failures "[llength $antenna_list] changed nets break an antenna rule (see $report_dir/eco_route_antennas.txt);\
+    the spare diode of the nearest group can be joined to each: [join $antenna_list { }]"
+}
+if {[instance_list] ne $instances_before} {
+  lappend failures "instances were added, removed, swapped or moved"
+}
+if {[changed_pin_list] ne $pins_before} {
+  lappend failures "the pins of the changed nets changed"
 }
 if {[held_shape_list] ne $held_before} {
   lappend failures "the wiring of held nets changed"

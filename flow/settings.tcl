@@ -222,6 +222,8 @@ set eco_rounds        2
 # A metal-only ECO routes its changed nets below the layers that carry the
 # power grid and the long routes, so that those masks stay as in the base.
 set eco_layer_max     met3
+# options of the router that the tool's make include adds
+set eco_route_options [setting_from_env ECO_ROUTE_TOOL_OPTIONS ""]
 
 # SRAM inputs carry 0.06 um2 of gate, and sign-off may credit them no
 # diffusion. A lone input may then collect 400 x 0.06 um2 of side area, which
