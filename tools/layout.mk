@@ -9,6 +9,10 @@ LAYOUT_TOOL := laypnr
 # skew on setup paths. On one placement a bound of 0.1 ns took the worst
 # register spread inside a unit from 0.43 to 0.29 ns at ss.
 LAYOUT_TOOL_ENV := CTS_TOOL_OPTIONS='-max_skew 0.1'
+
+# The router cures antennas at the end of detailed routing, and by default
+# it may swap fill cells for diodes. A metal-only ECO allows bridges alone.
+LAYOUT_TOOL_ENV += ECO_ROUTE_TOOL_OPTIONS='-bridge_antennas'
 LAYOUT_INPUTS   += tools/layout.mk
 
 # $(call run_layout,stage): runs flow/STAGE.tcl, logs to the layout folder
