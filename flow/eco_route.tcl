@@ -228,7 +228,7 @@ dict for {name net} $changed {
   }
 }
 if {[llength $single] > 0} {
-  puts "eco_route: [llength $single] changed nets have one pin and no wiring: [join $single { }]"
+  puts "eco_route: [llength $single] changed nets have fewer than two pins and no wiring: [join $single { }]"
 }
 if {[llength $unrouted] > 0} {
   lappend failures "[llength $unrouted] changed nets without wiring: [join $unrouted { }]"

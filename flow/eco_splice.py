@@ -64,7 +64,8 @@ class DefFile:
         return self.lines[first:last]
 
     def outside(self):
-        return self.lines[:self.nets_start + 1], self.lines[self.nets_end:]
+        """Lines ahead of the net count and from the end of the nets on."""
+        return self.lines[:self.nets_start], self.lines[self.nets_end:]
 
 
 def split_block(lines):
@@ -144,7 +145,7 @@ def main():
     # ========================================================================
 
     head, tail = patched.outside()
-    output = list(head)
+    output = head + [patched.lines[patched.nets_start]]
     for name in patched.order:
         output.extend(replacement.get(name, patched.block(name)))
     output.extend(tail)
@@ -163,9 +164,13 @@ def main():
     base_head, base_tail = base.outside()
     final_head, final_tail = final.outside()
     if final_head != base_head or final_tail != base_tail:
-        differing = sum(1 for a, b in zip(final_head + final_tail, base_head + base_tail) if a != b)
-        failures.append(f"the DEF differs from the base outside its nets ({differing} lines, "
-                        f"{len(final_head) + len(final_tail)} against {len(base_head) + len(base_tail)})")
+        outside = final_head + final_tail
+        base_outside = base_head + base_tail
+        differing = sum(1 for line, base_line in zip(outside, base_outside) if line != base_line)
+        if len(outside) == len(base_outside):
+            failures.append(f"{differing} of {len(outside)} lines outside the nets differ from the base")
+        else:
+            failures.append(f"the DEF has {len(outside)} lines outside its nets and the base {len(base_outside)}")
     changed_wiring = []
     changed_pins = []
     added = []
@@ -179,7 +184,7 @@ def main():
         base_header, base_wiring = split_block(base.block(name))
         if final_wiring != base_wiring:
             changed_wiring.append(name)
-        if final_header != base_header:
+        if header_text(final_header) != header_text(base_header):
             changed_pins.append(name)
     removed = [name for name in base.order if name not in final.blocks and name not in changed_set]
     report(failures, "unlisted nets whose wiring differs from the base", changed_wiring)
