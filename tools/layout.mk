@@ -27,3 +27,13 @@ define run_handoff
 mkdir -p $(dir $(1))
 env $(2) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit flow/handoff.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
+
+# $(call run_layout_stage,stage,folder,settings): flow/STAGE.tcl for a layout
+# kept in its own folder, with settings given as NAME=VALUE
+define run_layout_stage
+mkdir -p $(2)
+start=$$(date +%s); \
+env $(3) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 \
+  || { tail -20 $(2)/$(1).log; exit 1; }; \
+echo "layout $(1): $$(( $$(date +%s) - start )) s" | tee -a $(2)/times.txt
+endef
