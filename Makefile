@@ -858,10 +858,10 @@ SCAN_REPORT    := $(LAYOUT_DIR)/reports/scan_chains.txt
 SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
-OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed check-reset-domains check-ideal \
+OWN_CHECKS     := check-scan check-reset-x check-reset-x-netlist check-hold check-cells-routed check-reset-domains check-ideal \
                   check-macro-clocks check-sram-inputs
 
-.PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases \
+.PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases \
         check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
@@ -885,11 +885,11 @@ fi; \
 exit $$status
 endef
 
-# $(call reset_check,rtl_files,folder)
+# $(call reset_check,rtl_files,folder[,defines])
 define reset_check
 mkdir -p $(2); \
 status=0; \
-{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
+{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=; for define in $(3); do echo $$define; done; \
   for file in $(KIT_MODELS) $(1) tb/reset/dcf_reset_tb.sv; do echo $$file; done; } > $(2)/bench.f; \
 $(call run_simulation,dcf_reset_tb,$(2)/bench.f,$(2)/reset.log) || status=1; \
 grep -E '^(PASS|FAIL)  |^four-state|^note' $(2)/reset.log; \
@@ -905,7 +905,7 @@ own-checks:
 	if [ $$status -eq 0 ]; then echo "own checks: PASS"; else echo "own checks: FAIL:$$failed"; fi; \
 	exit $$status
 
-own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-hold-cases check-cell-list-cases \
+own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases check-cell-list-cases \
                  check-reset-domains-cases check-ideal-case check-macro-clocks-case check-sram-inputs-case
 
 check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
@@ -927,6 +927,20 @@ check-scan-cases: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/
 
 check-reset-x: $(OWN_RTL_FILES) tb/reset/dcf_reset_tb.sv
 	$(call reset_check,$(OWN_RTL_FILES),$(RESET_DIR)/rtl)
+
+# the same check on the routed netlist, with the kit's cell models
+check-reset-x-netlist: $(ROUTED_NETLIST) tb/reset/dcf_reset_tb.sv
+	$(call reset_check,$(ROUTED_NETLIST),$(RESET_DIR)/netlist,-DFLAT_NETLIST)
+
+# the routed netlist with the configuration unit held out of reset must fail
+check-reset-x-netlist-case: $(ROUTED_NETLIST) tb/reset/dcf_reset_tb.sv tests/cases/reset_x/netlist_cfg_unreset.py
+	mkdir -p $(RESET_DIR)/netlist_case
+	python3 tests/cases/reset_x/netlist_cfg_unreset.py $(ROUTED_NETLIST) $(RESET_DIR)/netlist_case/final.v
+	if ( $(call reset_check,$(RESET_DIR)/netlist_case/final.v,$(RESET_DIR)/netlist_case,-DFLAT_NETLIST) ) \
+	     > $(RESET_DIR)/netlist_case/check.txt 2>&1; then \
+	  echo "FAIL  netlist_cfg_unreset.py passed the four-state reset check"; exit 1; \
+	fi
+	echo "PASS  netlist_cfg_unreset.py fails as it must: $$(grep -h '^FAIL' $(RESET_DIR)/netlist_case/check.txt | head -1)"
 
 # each sed script edits the RTL file of its name, and the copy must fail
 check-reset-x-case: $(RTL_FILES) tb/reset/dcf_reset_tb.sv

@@ -47,8 +47,9 @@ close $handle
 puts "eco2: [llength $gates] spare gates and [llength $loads] moved register pins in [file tail $patch_file]"
 
 # Every base net that the table names must exist, with a driver.
+# Bus bits of flattened names carry escaped brackets in the database.
 proc base_net {name} {
-  set net [[ord::get_db_block] findNet $name]
+  set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
   if {$net eq "NULL"} {
     puts stderr "ERROR: eco2: net $name of the patch table is not in the base"
     exit 1
@@ -83,7 +84,7 @@ dict for {gate pins} $gate_pins {
 }
 foreach load $loads {
   lassign $load register pin name
-  set iterm [[$block findInst $register] findITerm $pin]
+  set iterm [[$block findInst [string map {[ \\[ ] \\]} $register]] findITerm $pin]
   set old [[$iterm getNet] getName]
   if {$old ni $touched_names} {
     lappend touched_names $old
@@ -143,48 +144,67 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The gate goes where the pins of the base nets it joins lie on average.
-proc gate_target {pins} {
-  global block
-  set x 0
-  set y 0
-  set count 0
+# Pin places of each base net that the table names
+set net_points [dict create]
+dict for {gate pins} $gate_pins {
   dict for {pin name} $pins {
-    if {[string match new:* $name]} {
+    if {[string match new:* $name] || [dict exists $net_points $name]} {
       continue
     }
+    set points {}
     foreach iterm [[base_net $name] getITerms] {
-      lassign [inst_center [$iterm getInst]] ix iy
-      incr x $ix
-      incr y $iy
-      incr count
+      lappend points [inst_center [$iterm getInst]]
     }
+    dict set net_points $name $points
   }
-  if {$count == 0} {
-    return {}
-  }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-set chosen [dict create]
-set report [open $report_dir/eco2_spares.txt w]
-puts $report [format "%-12s %-6s %-22s %-30s %9s %9s" gate kind spare master "x, y (um)" "distance"]
-foreach gate $gates {
-  set kind [dict get $gate_kind $gate]
-  set target [gate_target [dict get $gate_pins $gate]]
-  if {$target eq ""} {
-    # a gate that joins only new nets goes beside the gate that feeds it
-    set target [dict get $chosen [lindex [dict keys $chosen] end] location]
+# Wire a spare at (x, y) would add: to the nearest pin of each net it reads,
+# to the pins of a net it takes over, and to the gates it shares a new net
+# with once they are placed.
+proc gate_cost {gate x y} {
+  global gate_pins net_points chosen gate_kind
+  set cost 0
+  dict for {pin name} [dict get $gate_pins $gate] {
+    set output [expr {$pin in {X Y}}]
+    if {[string match new:* $name]} {
+      dict for {other pins} $gate_pins {
+        if {$other eq $gate || ![dict exists $chosen $other]} {
+          continue
+        }
+        dict for {other_pin other_name} $pins {
+          if {$other_name eq $name} {
+            lassign [dict get $chosen $other location] ox oy
+            incr cost [expr {abs($ox - $x) + abs($oy - $y)}]
+          }
+        }
+      }
+      continue
+    }
+    set nearest 1e30
+    set total 0
+    foreach point [dict get $net_points $name] {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      set nearest [expr {min($nearest, $distance)}]
+      incr total $distance
+    }
+    set cost [expr {$cost + ($output ? $total : $nearest)}]
   }
-  lassign $target tx ty
+  return $cost
+}
+
+proc choose_spare {gate} {
+  global gate_kind free_spares chosen
+  set kind [dict get $gate_kind $gate]
   set best NULL
-  set best_distance 1e30
+  set best_cost 1e30
   foreach inst [dict get $free_spares $kind] {
-    lassign [inst_center $inst] ix iy
-    set distance [expr {abs($ix - $tx) + abs($iy - $ty)}]
-    if {$distance < $best_distance} {
+    lassign [inst_center $inst] x y
+    set cost [gate_cost $gate $x $y]
+    if {$cost < $best_cost} {
       set best $inst
-      set best_distance $distance
+      set best_cost $cost
     }
   }
   if {$best eq "NULL"} {
@@ -194,9 +214,29 @@ foreach gate $gates {
   dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
   dict set chosen $gate inst $best
   dict set chosen $gate location [inst_center $best]
-  lassign [inst_center $best] ix iy
-  puts $report [format "%-12s %-6s %-22s %-30s %9s %9.1f" $gate $kind [$best getName] [[$best getMaster] getName] \
-    [format "%.1f, %.1f" [expr {double($ix) / $dbu}] [expr {double($iy) / $dbu}]] [expr {double($best_distance) / $dbu}]]
+}
+
+# A first pass in table order, then each gate is chosen again with the
+# others in place.
+set chosen [dict create]
+foreach gate $gates {
+  choose_spare $gate
+}
+foreach gate $gates {
+  set kind [dict get $gate_kind $gate]
+  dict lappend free_spares $kind [dict get $chosen $gate inst]
+  dict unset chosen $gate
+  choose_spare $gate
+}
+
+set report [open $report_dir/eco2_spares.txt w]
+puts $report [format "%-12s %-6s %-18s %-26s %16s %11s" gate kind spare master "x, y (um)" "wire (um)"]
+foreach gate $gates {
+  set inst [dict get $chosen $gate inst]
+  lassign [dict get $chosen $gate location] x y
+  puts $report [format "%-12s %-6s %-18s %-26s %16s %11.1f" $gate [dict get $gate_kind $gate] [$inst getName] \
+    [[$inst getMaster] getName] [format "%.1f, %.1f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    [expr {double([gate_cost $gate $x $y]) / $dbu}]]
 }
 close $report
 
@@ -263,7 +303,7 @@ foreach gate $gates {
 
 foreach load $loads {
   lassign $load register pin name
-  set iterm [[$block findInst $register] findITerm $pin]
+  set iterm [[$block findInst [string map {[ \\[ ] \\]} $register]] findITerm $pin]
   touch [$iterm getNet]
   $iterm disconnect
   set net [table_net $name]
@@ -290,6 +330,42 @@ foreach net $touched_nets {
 }
 close $handle
 puts "eco2: [llength $touched_nets] nets touched, listed in eco2_nets.txt"
+
+# The touched nets are routed again on met1 to met3 alone, so one with
+# wiring on a frozen layer would change that layer. The stage stops then,
+# and the table must take the signal from another net.
+set frozen_layers {met4 met5}
+set shapes [odb::dbWireShapeItr]
+set shape  [odb::dbShape]
+set frozen_nets {}
+foreach net $touched_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    switch [$shape getType] {
+      0 {
+        set layer [[$shape getVia] getTopLayer]
+      }
+      1 {
+        set layer [[$shape getTechVia] getTopLayer]
+      }
+      default {
+        set layer [$shape getTechLayer]
+      }
+    }
+    if {[$layer getName] in $frozen_layers} {
+      lappend frozen_nets [$net getName]
+      break
+    }
+  }
+}
+if {[llength $frozen_nets] > 0} {
+  puts stderr "ERROR: eco2: touched nets with met4 or met5 wiring in the base: [join $frozen_nets {, }]"
+  exit 1
+}
 
 # The touched nets lose their wires here and are routed again from the DEF
 # with every other net held.

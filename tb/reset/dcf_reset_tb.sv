@@ -88,7 +88,20 @@ module dcf_reset_tb;
     .cfg_out_data   (cfg_out_data)
   );
 
-  // The kit's SRAM models print every access unless told otherwise.
+  // The kit's SRAM models print every access unless told otherwise. A flat
+  // netlist names each macro by its whole path.
+`ifdef FLAT_NETLIST
+  defparam dut.\u_p1_a/u_delay_line/u_macro .VERBOSE = 0;
+  defparam dut.\u_p1_b/u_delay_line/u_macro .VERBOSE = 0;
+  defparam dut.\u_gi_a/u_window/u_macro .VERBOSE = 0;
+  defparam dut.\u_gi_b/u_window/u_macro .VERBOSE = 0;
+  defparam dut.\u_align_a/u_delay_line/u_macro .VERBOSE = 0;
+  defparam dut.\u_align_b/u_delay_line/u_macro .VERBOSE = 0;
+  defparam dut.\u_pilot_a/u_store0/u_macro .VERBOSE = 0;
+  defparam dut.\u_pilot_a/u_store1/u_macro .VERBOSE = 0;
+  defparam dut.\u_pilot_b/u_store0/u_macro .VERBOSE = 0;
+  defparam dut.\u_pilot_b/u_store1/u_macro .VERBOSE = 0;
+`else
   defparam dut.u_p1_a.u_delay_line.u_macro.VERBOSE = 0;
   defparam dut.u_p1_b.u_delay_line.u_macro.VERBOSE = 0;
   defparam dut.u_gi_a.u_window.u_macro.VERBOSE = 0;
@@ -99,12 +112,20 @@ module dcf_reset_tb;
   defparam dut.u_pilot_a.u_store1.u_macro.VERBOSE = 0;
   defparam dut.u_pilot_b.u_store0.u_macro.VERBOSE = 0;
   defparam dut.u_pilot_b.u_store1.u_macro.VERBOSE = 0;
+`endif
 
   // ==========================================================================
   // Control outputs
   // ==========================================================================
 
+  // In a netlist each scan output is the last register of its chain, a data
+  // register without reset in functional mode, so only the RTL's tied scan
+  // outputs count as controls. The scan shift check covers the chains.
+`ifdef FLAT_NETLIST
+  localparam int CONTROLS = 5;
+`else
   localparam int CONTROLS = 13;
+`endif
 
   string      control_name [CONTROLS];
   logic       control      [CONTROLS];
@@ -117,9 +138,11 @@ module dcf_reset_tb;
     control_name[2] = "dmp_valid";
     control_name[3] = "cfg_in_ready";
     control_name[4] = "cfg_out_valid";
+`ifndef FLAT_NETLIST
     for (int chain = 0; chain < 8; chain++) begin
       control_name[5 + chain] = $sformatf("scan_out[%0d]", chain);
     end
+`endif
   end
 
   always_comb begin
@@ -128,9 +151,11 @@ module dcf_reset_tb;
     control[2] = dmp_valid;
     control[3] = cfg_in_ready;
     control[4] = cfg_out_valid;
+`ifndef FLAT_NETLIST
     for (int chain = 0; chain < 8; chain++) begin
       control[5 + chain] = scan_out[chain];
     end
+`endif
   end
 
   function automatic string padded(string text, int width);
