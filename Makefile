@@ -843,6 +843,134 @@ check-framing-unit-case: $(BUILD)/models/kit_models.sv $(wildcard tests/cases/fr
 	exit $$status
 
 # ============================================================================
+# ECO 2: reads of unknown addresses answered
+# ============================================================================
+
+# rtl/ and the locked testbench stay as in release 4.0. The change is a patch
+# to a copy of the sources, benches, model and cases in the build folder.
+ECO_PATCH   := eco/unknown_read_response.patch
+ECO_DIR     := $(BUILD)/eco
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_COPIED  := rtl tb model tests design.json
+ECO_SIGNOFF := signoff/dcf_eco2.toml
+
+.PHONY: eco-source eco-synth eco-bench check-cfg-unit-eco check-cfg-unit-eco-case check-eco-directions
+
+eco-source: $(ECO_DESIGN)
+
+eco-synth: $(ECO_SYNTH)/dcf.v
+
+# The copy is made anew when the patch or a copied file changes content.
+ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null)
+
+$(ECO_DESIGN): $(call signature,$(ECO_PATCH) scripts/eco_design.py $(ECO_COPIED_FILES))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE) < $(ECO_PATCH) \
+	  || { echo "FAIL  $(ECO_PATCH) does not apply to the sources"; exit 1; }
+	test -z "$$(find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig')" \
+	  || { echo "FAIL  $(ECO_PATCH) left rejected hunks"; exit 1; }
+	python3 -c 'import json, sys; sys.exit(json.load(open("$(ECO_SOURCE)/design.json"))["files"] != json.load(open("design.json"))["files"])' \
+	  || { echo "FAIL  the patched design.json lists other sources than design.json"; exit 1; }
+	python3 scripts/eco_design.py $(ECO_SOURCE) --out $@
+
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+# the base's synthesis recipe on the patched RTL
+$(ECO_SYNTH)/dcf.v: $(call signature,$(ECO_RTL) $(wildcard constraints/*.sdc) $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) \
+                      tools/synth.tcl tools/tools.mk)
+	mkdir -p $(ECO_SYNTH)
+	$(call run_synthesis,dcf,$(ECO_SYNTH),$(ECO_RTL),$(SYNTH_SDC),rst_core_n rst_sample_n,$(ECO_SYNTH)/synth.log)
+	$(synthesis_summary) $(ECO_SYNTH)
+	python3 scripts/check_cell_list.py $@ --by-instance > $(ECO_SYNTH)/cells_by_unit.txt
+	cat $(ECO_SYNTH)/cells_by_unit.txt
+
+# The twelve runs of the patched bench on the patched RTL, run by the
+# sign-off command itself, so that they are built, run and judged exactly as
+# in the ECO's sign-off.
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF) --only design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
+
+# $(call eco_unit_bench,dcf_cfg source,folder): the patched configuration
+# unit bench, built and run from the copy's root
+define eco_unit_bench
+mkdir -p $(2) && \
+( cd $(ECO_SOURCE) && verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --top-module dcf_cfg_tb \
+  --Mdir $(abspath $(2))/obj $(abspath $(BUILD)/models/kit_models.sv) rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv \
+  $(abspath $(1)) tb/unit/dcf_cfg_tb.sv > $(abspath $(2))/build.log 2>&1 ) \
+  || { tail -20 $(abspath $(2))/build.log; exit 1; }; \
+( cd $(ECO_SOURCE) && $(abspath $(2))/obj/Vdcf_cfg_tb > $(abspath $(2))/bench.log 2>&1 ); \
+status=$$?; grep -E '^(BENCH|error|read order|FIGURE)' $(abspath $(2))/bench.log | head -6; \
+[ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(abspath $(2))/bench.log && ! grep -q 'BENCH FAIL' $(abspath $(2))/bench.log
+endef
+
+check-cfg-unit-eco: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
+	$(call eco_unit_bench,$(ECO_SOURCE)/rtl/dcf_cfg.sv,$(ECO_DIR)/cfg_unit/eco)
+
+# The patched unit bench must fail on the base unit, and on a patched unit
+# that takes address 8 for a register.
+check-cfg-unit-eco-case: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv tests/cases/cfg_unit/reads_to_8.sed
+	mkdir -p $(ECO_DIR)/cfg_unit/reads_to_8
+	sed -f tests/cases/cfg_unit/reads_to_8.sed $(ECO_SOURCE)/rtl/dcf_cfg.sv > $(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv
+	if cmp -s $(ECO_SOURCE)/rtl/dcf_cfg.sv $(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv; then \
+	  echo "FAIL  reads_to_8.sed changed nothing"; exit 1; \
+	fi
+	status=0; \
+	for unit in base:rtl/dcf_cfg.sv reads_to_8:$(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv; do \
+	  name=$${unit%%:*}; source=$${unit#*:}; \
+	  if ( $(call eco_unit_bench,$$source,$(ECO_DIR)/cfg_unit/$$name) ) > $(ECO_DIR)/cfg_unit/$$name.txt 2>&1; then \
+	    echo "FAIL  the patched unit bench passed the $$name unit"; status=1; \
+	  else \
+	    echo "PASS  the patched unit bench fails on the $$name unit: $$(grep -m1 -E 'BENCH FAIL' $(ECO_DIR)/cfg_unit/$$name/bench.log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# $(call eco_top_bench,bench file,files of the design,folder): the top-level
+# bench built as the sign-off command builds it
+define eco_top_bench
+mkdir -p $(3) && \
+verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dcf_tb \
+  --Mdir $(3)/obj $(BUILD)/models/kit_models.sv $(2) $(1) > $(3)/build.log 2>&1 \
+  || { tail -20 $(3)/build.log; echo "FAIL  the bench of $(3) was not built"; exit 1; }
+endef
+
+# $(call eco_expect_failure,folder,run,case folder,message): one run that must
+# end in BENCH FAIL and report the message
+define eco_expect_failure
+$(1)/obj/Vdcf_tb +test=$(2) +cases=$(3) +period_ns=10 > $(1)/$(2).log 2>&1; \
+if grep -q '^BENCH PASS$$' $(1)/$(2).log; then \
+  echo "FAIL  $(1): run $(2) passed"; status=1; \
+elif ! grep -q 'BENCH FAIL' $(1)/$(2).log; then \
+  echo "FAIL  $(1): run $(2) ended without a verdict"; tail -3 $(1)/$(2).log; status=1; \
+elif ! grep -q '$(4)' $(1)/$(2).log; then \
+  echo "FAIL  $(1): run $(2) failed, but not with '$(4)'"; grep -m3 '^error' $(1)/$(2).log; status=1; \
+else \
+  echo "PASS  $(1): run $(2) fails at: $$(grep -m1 '$(4)' $(1)/$(2).log)"; \
+fi
+endef
+
+# Both directions of the change. The patched bench must fail on the base RTL
+# at the first read above address 7 of its backpressure and offset runs, and
+# the locked bench must fail on the patched design at the offset run's read of
+# address 8. ECO_DUT_FILES names that design: the patched RTL, or a netlist
+# of it with the kit's cell models (ECO_DUT_FILES=build/eco/layout/final.v).
+ECO_DUT_FILES ?= $(ECO_RTL)
+
+check-eco-directions: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
+	status=0; \
+	$(call eco_top_bench,$(ECO_SOURCE)/tb/dcf_tb.sv,$(RTL_FILES),$(ECO_DIR)/directions/patched_on_base); \
+	$(call eco_expect_failure,$(ECO_DIR)/directions/patched_on_base,backpressure,$(ECO_SOURCE)/tests/cases/grade_100,expected register 9 = 0000); \
+	$(call eco_expect_failure,$(ECO_DIR)/directions/patched_on_base,offset,$(ECO_SOURCE)/tests/cases/grade_100,expected register 8 = 0000); \
+	$(call eco_top_bench,tb/dcf_tb.sv,$(ECO_DUT_FILES),$(ECO_DIR)/directions/locked_on_eco); \
+	$(call eco_expect_failure,$(ECO_DIR)/directions/locked_on_eco,offset,tests/cases/grade_100,register 8 reads 0000); \
+	exit $$status
+
+# ============================================================================
 # Own checks
 # ============================================================================
 
