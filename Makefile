@@ -971,6 +971,85 @@ check-eco-directions: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
 	exit $$status
 
 # ============================================================================
+# ECO 2 layout: spare gates rewired on the routed base
+# ============================================================================
+
+# The base is build/layout, the layout of release 4.0 with spare groups. The
+# table names the spare gates of the change. The edit stage takes spares
+# for them and rewires them, the changed nets are routed on met1 to met3 in
+# a scratch session with every other net held, and their wiring is spliced
+# into the base's DEF. No cell is added, removed, moved or resized.
+ECO_TABLE      := eco/cfg_read_response.tsv
+ECO_LAYOUT     := $(ECO_DIR)/layout
+ECO_LAYOUT_ENV  = LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_BASE_DIR=$(abspath $(LAYOUT_DIR)) \
+                  ECO_PATCH=$(abspath $(ECO_TABLE)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+                  LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)
+ECO_ROUTE_ENV   = $(ECO_LAYOUT_ENV) ECO_PATCHED_DEF=$(abspath $(ECO_LAYOUT))/eco2_edit.def \
+                  ECO_NETS=$(abspath $(ECO_LAYOUT))/eco2_nets.txt ECO_ROUTED_DEF=$(abspath $(ECO_LAYOUT))/eco2_routed.def
+ECO_MAP         = python3 scripts/eco_map.py --base $(SYNTH_DIR)/dcf.v --patched $(ECO_SYNTH)/dcf.v \
+                  --module dcf_cfg --instance u_cfg --liberty $(STD_LIB_SLOW)
+ECO_CHECKS     := $(ECO_DIR)/checks
+
+.PHONY: eco eco-map check-eco-map-case eco-own-checks
+
+eco: $(ECO_LAYOUT)/dcf.gds
+
+eco-map: $(ECO_LAYOUT)/map.txt
+
+# the table against the patched synthesis, on the base's names
+$(ECO_LAYOUT)/map.txt: $(call signature,$(SYNTH_DIR)/dcf.v $(ECO_SYNTH)/dcf.v $(LAYOUT_DIR)/final.v $(ECO_TABLE) \
+                         scripts/eco_map.py)
+	mkdir -p $(ECO_LAYOUT)
+	$(ECO_MAP) --routed $(LAYOUT_DIR)/final.v --patch $(ECO_TABLE) > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+	grep -v '^  changed' $@
+
+# a table whose entry 1 loads the wrong address bit must fail the mapping
+check-eco-map-case: $(ECO_SYNTH)/dcf.v $(ECO_TABLE) scripts/eco_map.py tests/cases/eco/wrong_select.sed
+	mkdir -p $(ECO_CHECKS)/map
+	sed -f tests/cases/eco/wrong_select.sed $(ECO_TABLE) > $(ECO_CHECKS)/map/wrong_select.tsv
+	if cmp -s $(ECO_TABLE) $(ECO_CHECKS)/map/wrong_select.tsv; then echo "FAIL  wrong_select.sed changed nothing"; exit 1; fi
+	if $(ECO_MAP) --patch $(ECO_CHECKS)/map/wrong_select.tsv > $(ECO_CHECKS)/map/wrong_select.txt 2>&1; then \
+	  echo "FAIL  the mapping passed wrong_select.sed"; exit 1; \
+	fi
+	echo "PASS  wrong_select.sed fails as it must: $$(grep -m1 FAIL $(ECO_CHECKS)/map/wrong_select.txt)"
+
+$(ECO_LAYOUT)/eco2_edit.def: $(call signature,$(LAYOUT_DIR)/final.odb $(ECO_LAYOUT)/map.txt flow/eco2_edit.tcl \
+                               $(LAYOUT_INPUTS))
+	$(call run_layout_stage,eco2_edit,$(ECO_LAYOUT),$(ECO_LAYOUT_ENV))
+	cat $(ECO_LAYOUT)/reports/eco2_spares.txt
+
+$(ECO_LAYOUT)/eco2_nets.txt: $(ECO_LAYOUT)/eco2_edit.def ;
+
+$(ECO_LAYOUT)/eco2_routed.def: $(call signature,$(ECO_LAYOUT)/eco2_edit.def $(ECO_LAYOUT)/eco2_nets.txt \
+                                 flow/eco_route.tcl $(LAYOUT_INPUTS))
+	$(call run_layout_stage,eco_route,$(ECO_LAYOUT),$(ECO_ROUTE_ENV))
+	grep '^eco_route: .*nets routed' $(ECO_LAYOUT)/eco_route.log
+
+$(ECO_LAYOUT)/final.def: $(call signature,$(ECO_LAYOUT)/eco2_routed.def $(LAYOUT_DIR)/final.def flow/eco_splice.py)
+	python3 flow/eco_splice.py --base $(LAYOUT_DIR)/final.def --patched $(ECO_LAYOUT)/eco2_edit.def \
+	  --routed $(ECO_LAYOUT)/eco2_routed.def --nets $(ECO_LAYOUT)/eco2_nets.txt --output $@ \
+	  > $(ECO_LAYOUT)/splice.log 2>&1 || { cat $(ECO_LAYOUT)/splice.log; rm -f $@; exit 1; }
+	cat $(ECO_LAYOUT)/splice.log
+
+$(ECO_LAYOUT)/final.odb: $(call signature,$(ECO_LAYOUT)/final.def flow/eco2_finish.tcl scripts/eco_layers.py $(LAYOUT_INPUTS))
+	$(call run_layout_stage,eco2_finish,$(ECO_LAYOUT),$(ECO_LAYOUT_ENV))
+	grep '^eco2: ' $(ECO_LAYOUT)/eco2_finish.log | grep -v 'in func\|in shift'
+	python3 scripts/eco_layers.py --base $(LAYOUT_DIR)/final.def --eco $(ECO_LAYOUT)/final.def --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  --report $(ECO_LAYOUT)/reports/eco2_layers.txt > /dev/null
+	tail -3 $(ECO_LAYOUT)/reports/eco2_layers.txt
+
+$(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb ;
+
+$(ECO_LAYOUT)/dcf.gds: $(call signature,$(ECO_LAYOUT)/final.odb flow/stream_gds.py)
+	$(call stream_gds,$(ECO_LAYOUT)/final.def,$@,$(ECO_LAYOUT)/gds.log)
+
+# the project's own checks on the ECO layout and the patched sources
+eco-own-checks: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/dcf.v
+	$(MAKE) --no-print-directory own-checks ROUTED_DEF=$(ECO_LAYOUT)/final.def ROUTED_NETLIST=$(ECO_LAYOUT)/final.v \
+	  OWN_RTL_FILES='$(ECO_RTL)' CHECKED_SYNTH=$(ECO_SYNTH)/dcf.v CHECKS_DIR=$(ECO_CHECKS)
+
+# ============================================================================
 # Own checks
 # ============================================================================
 
