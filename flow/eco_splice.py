@@ -160,8 +160,12 @@ def main():
     with open(scratch, "w", encoding="latin-1", newline="") as handle:
         handle.writelines(output)
     final = DefFile(scratch)
+    # New nets of the ECO raise the count of the NETS line alone, and the
+    # parse above holds that count to the nets that follow it.
     base_head, base_tail = base.outside()
     final_head, final_tail = final.outside()
+    base_head = [line for line in base_head if not line.startswith("NETS ")]
+    final_head = [line for line in final_head if not line.startswith("NETS ")]
     if final_head != base_head or final_tail != base_tail:
         differing = sum(1 for a, b in zip(final_head + final_tail, base_head + base_tail) if a != b)
         failures.append(f"the DEF differs from the base outside its nets ({differing} lines, "
