@@ -843,6 +843,213 @@ check-framing-unit-case: $(BUILD)/models/kit_models.sv $(wildcard tests/cases/fr
 	exit $$status
 
 # ============================================================================
+# ECO 2: reads of unknown addresses answered
+# ============================================================================
+
+# rtl/ and the locked testbench stay as in release 4.0. The change is a patch
+# to a copy of the sources, benches, model and cases in the build folder.
+ECO_PATCH   := eco/unknown_read_response.patch
+ECO_DIR     := $(BUILD)/eco
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_COPIED  := rtl tb model tests design.json
+ECO_SIGNOFF := signoff/dcf_eco2.toml
+
+.PHONY: eco-source eco-synth eco-bench check-cfg-unit-eco check-cfg-unit-eco-case check-eco-directions
+
+eco-source: $(ECO_DESIGN)
+
+eco-synth: $(ECO_SYNTH)/dcf.v
+
+# The copy is made anew when the patch or a copied file changes content.
+ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null)
+
+$(ECO_DESIGN): $(call signature,$(ECO_PATCH) scripts/eco_design.py $(ECO_COPIED_FILES))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE) < $(ECO_PATCH) \
+	  || { echo "FAIL  $(ECO_PATCH) does not apply to the sources"; exit 1; }
+	test -z "$$(find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig')" \
+	  || { echo "FAIL  $(ECO_PATCH) left rejected hunks"; exit 1; }
+	python3 -c 'import json, sys; sys.exit(json.load(open("$(ECO_SOURCE)/design.json"))["files"] != json.load(open("design.json"))["files"])' \
+	  || { echo "FAIL  the patched design.json lists other sources than design.json"; exit 1; }
+	python3 scripts/eco_design.py $(ECO_SOURCE) --out $@
+
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+# the base's synthesis recipe on the patched RTL
+$(ECO_SYNTH)/dcf.v: $(call signature,$(ECO_RTL) $(wildcard constraints/*.sdc) $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) \
+                      tools/synth.tcl tools/tools.mk)
+	mkdir -p $(ECO_SYNTH)
+	$(call run_synthesis,dcf,$(ECO_SYNTH),$(ECO_RTL),$(SYNTH_SDC),rst_core_n rst_sample_n,$(ECO_SYNTH)/synth.log)
+	$(synthesis_summary) $(ECO_SYNTH)
+	python3 scripts/check_cell_list.py $@ --by-instance > $(ECO_SYNTH)/cells_by_unit.txt
+	cat $(ECO_SYNTH)/cells_by_unit.txt
+
+# The twelve runs of the patched bench on the patched RTL, run by the
+# sign-off command itself, so that they are built, run and judged exactly as
+# in the ECO's sign-off.
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF) --only design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
+
+# $(call eco_unit_bench,dcf_cfg source,folder): the patched configuration
+# unit bench, built and run from the copy's root
+define eco_unit_bench
+mkdir -p $(2) && \
+( cd $(ECO_SOURCE) && verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --top-module dcf_cfg_tb \
+  --Mdir $(abspath $(2))/obj $(abspath $(BUILD)/models/kit_models.sv) rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv \
+  $(abspath $(1)) tb/unit/dcf_cfg_tb.sv > $(abspath $(2))/build.log 2>&1 ) \
+  || { tail -20 $(abspath $(2))/build.log; exit 1; }; \
+( cd $(ECO_SOURCE) && $(abspath $(2))/obj/Vdcf_cfg_tb > $(abspath $(2))/bench.log 2>&1 ); \
+status=$$?; grep -E '^(BENCH|error|read order|FIGURE)' $(abspath $(2))/bench.log | head -6; \
+[ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(abspath $(2))/bench.log && ! grep -q 'BENCH FAIL' $(abspath $(2))/bench.log
+endef
+
+check-cfg-unit-eco: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
+	$(call eco_unit_bench,$(ECO_SOURCE)/rtl/dcf_cfg.sv,$(ECO_DIR)/cfg_unit/eco)
+
+# The patched unit bench must fail on the base unit, and on a patched unit
+# that takes address 8 for a register.
+check-cfg-unit-eco-case: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv tests/cases/cfg_unit/reads_to_8.sed
+	mkdir -p $(ECO_DIR)/cfg_unit/reads_to_8
+	sed -f tests/cases/cfg_unit/reads_to_8.sed $(ECO_SOURCE)/rtl/dcf_cfg.sv > $(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv
+	if cmp -s $(ECO_SOURCE)/rtl/dcf_cfg.sv $(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv; then \
+	  echo "FAIL  reads_to_8.sed changed nothing"; exit 1; \
+	fi
+	status=0; \
+	for unit in base:rtl/dcf_cfg.sv reads_to_8:$(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv; do \
+	  name=$${unit%%:*}; source=$${unit#*:}; \
+	  if ( $(call eco_unit_bench,$$source,$(ECO_DIR)/cfg_unit/$$name) ) > $(ECO_DIR)/cfg_unit/$$name.txt 2>&1; then \
+	    echo "FAIL  the patched unit bench passed the $$name unit"; status=1; \
+	  else \
+	    echo "PASS  the patched unit bench fails on the $$name unit: $$(grep -m1 -E 'BENCH FAIL' $(ECO_DIR)/cfg_unit/$$name/bench.log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# $(call eco_top_bench,bench file,files of the design,folder): the top-level
+# bench built as the sign-off command builds it
+define eco_top_bench
+mkdir -p $(3) && \
+verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dcf_tb \
+  --Mdir $(3)/obj $(BUILD)/models/kit_models.sv $(2) $(1) > $(3)/build.log 2>&1 \
+  || { tail -20 $(3)/build.log; echo "FAIL  the bench of $(3) was not built"; exit 1; }
+endef
+
+# $(call eco_expect_failure,folder,run,case folder,message): one run that must
+# end in BENCH FAIL and report the message
+define eco_expect_failure
+$(1)/obj/Vdcf_tb +test=$(2) +cases=$(3) +period_ns=10 > $(1)/$(2).log 2>&1; \
+if grep -q '^BENCH PASS$$' $(1)/$(2).log; then \
+  echo "FAIL  $(1): run $(2) passed"; status=1; \
+elif ! grep -q 'BENCH FAIL' $(1)/$(2).log; then \
+  echo "FAIL  $(1): run $(2) ended without a verdict"; tail -3 $(1)/$(2).log; status=1; \
+elif ! grep -q '$(4)' $(1)/$(2).log; then \
+  echo "FAIL  $(1): run $(2) failed, but not with '$(4)'"; grep -m3 '^error' $(1)/$(2).log; status=1; \
+else \
+  echo "PASS  $(1): run $(2) fails at: $$(grep -m1 '$(4)' $(1)/$(2).log)"; \
+fi
+endef
+
+# Both directions of the change. The patched bench must fail on the base RTL
+# at the first read above address 7 of its backpressure and offset runs, and
+# the locked bench must fail on the patched design at the offset run's read of
+# address 8. ECO_DUT_FILES names that design: the patched RTL, or a netlist
+# of it with the kit's cell models (ECO_DUT_FILES=build/eco/layout/final.v).
+ECO_DUT_FILES ?= $(ECO_RTL)
+
+check-eco-directions: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
+	status=0; \
+	$(call eco_top_bench,$(ECO_SOURCE)/tb/dcf_tb.sv,$(RTL_FILES),$(ECO_DIR)/directions/patched_on_base); \
+	$(call eco_expect_failure,$(ECO_DIR)/directions/patched_on_base,backpressure,$(ECO_SOURCE)/tests/cases/grade_100,expected register 9 = 0000); \
+	$(call eco_expect_failure,$(ECO_DIR)/directions/patched_on_base,offset,$(ECO_SOURCE)/tests/cases/grade_100,expected register 8 = 0000); \
+	$(call eco_top_bench,tb/dcf_tb.sv,$(ECO_DUT_FILES),$(ECO_DIR)/directions/locked_on_eco); \
+	$(call eco_expect_failure,$(ECO_DIR)/directions/locked_on_eco,offset,tests/cases/grade_100,register 8 reads 0000); \
+	exit $$status
+
+# ============================================================================
+# ECO 2 layout: spare gates rewired on the routed base
+# ============================================================================
+
+# The base is build/layout, the layout of release 4.0 with spare groups. The
+# table names the spare gates of the change. The edit stage takes spares
+# for them and rewires them, the changed nets are routed on met1 to met3 in
+# a scratch session with every other net held, and their wiring is spliced
+# into the base's DEF. No cell is added, removed, moved or resized.
+ECO_TABLE      := eco/cfg_read_response.tsv
+ECO_LAYOUT     := $(ECO_DIR)/layout
+ECO_LAYOUT_ENV  = LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_BASE_DIR=$(abspath $(LAYOUT_DIR)) \
+                  ECO_PATCH=$(abspath $(ECO_TABLE)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+                  LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)
+ECO_ROUTE_ENV   = $(ECO_LAYOUT_ENV) ECO_PATCHED_DEF=$(abspath $(ECO_LAYOUT))/eco2_edit.def \
+                  ECO_NETS=$(abspath $(ECO_LAYOUT))/eco2_nets.txt ECO_ROUTED_DEF=$(abspath $(ECO_LAYOUT))/eco2_routed.def
+ECO_MAP         = python3 scripts/eco_map.py --base $(SYNTH_DIR)/dcf.v --patched $(ECO_SYNTH)/dcf.v \
+                  --module dcf_cfg --instance u_cfg --liberty $(STD_LIB_SLOW)
+ECO_CHECKS     := $(ECO_DIR)/checks
+
+.PHONY: eco eco-map check-eco-map-case eco-own-checks
+
+eco: $(ECO_LAYOUT)/dcf.gds
+
+eco-map: $(ECO_LAYOUT)/map.txt
+
+# the table against the patched synthesis, on the base's names
+$(ECO_LAYOUT)/map.txt: $(call signature,$(SYNTH_DIR)/dcf.v $(ECO_SYNTH)/dcf.v $(LAYOUT_DIR)/final.v $(ECO_TABLE) \
+                         scripts/eco_map.py)
+	mkdir -p $(ECO_LAYOUT)
+	$(ECO_MAP) --routed $(LAYOUT_DIR)/final.v --patch $(ECO_TABLE) > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+	grep -v '^  changed' $@
+
+# a table whose entry 1 loads the wrong address bit must fail the mapping
+check-eco-map-case: $(ECO_SYNTH)/dcf.v $(ECO_TABLE) scripts/eco_map.py tests/cases/eco/wrong_select.sed
+	mkdir -p $(ECO_CHECKS)/map
+	sed -f tests/cases/eco/wrong_select.sed $(ECO_TABLE) > $(ECO_CHECKS)/map/wrong_select.tsv
+	if cmp -s $(ECO_TABLE) $(ECO_CHECKS)/map/wrong_select.tsv; then echo "FAIL  wrong_select.sed changed nothing"; exit 1; fi
+	if $(ECO_MAP) --patch $(ECO_CHECKS)/map/wrong_select.tsv > $(ECO_CHECKS)/map/wrong_select.txt 2>&1; then \
+	  echo "FAIL  the mapping passed wrong_select.sed"; exit 1; \
+	fi
+	echo "PASS  wrong_select.sed fails as it must: $$(grep -m1 FAIL $(ECO_CHECKS)/map/wrong_select.txt)"
+
+$(ECO_LAYOUT)/eco2_edit.def: $(call signature,$(LAYOUT_DIR)/final.odb $(ECO_LAYOUT)/map.txt flow/eco2_edit.tcl \
+                               $(LAYOUT_INPUTS))
+	$(call run_layout_stage,eco2_edit,$(ECO_LAYOUT),$(ECO_LAYOUT_ENV))
+	cat $(ECO_LAYOUT)/reports/eco2_spares.txt
+
+$(ECO_LAYOUT)/eco2_nets.txt: $(ECO_LAYOUT)/eco2_edit.def ;
+
+$(ECO_LAYOUT)/eco2_routed.def: $(call signature,$(ECO_LAYOUT)/eco2_edit.def $(ECO_LAYOUT)/eco2_nets.txt \
+                                 flow/eco_route.tcl $(LAYOUT_INPUTS))
+	$(call run_layout_stage,eco_route,$(ECO_LAYOUT),$(ECO_ROUTE_ENV))
+	grep '^eco_route: .*nets routed' $(ECO_LAYOUT)/eco_route.log
+
+$(ECO_LAYOUT)/final.def: $(call signature,$(ECO_LAYOUT)/eco2_routed.def $(LAYOUT_DIR)/final.def flow/eco_splice.py)
+	python3 flow/eco_splice.py --base $(LAYOUT_DIR)/final.def --patched $(ECO_LAYOUT)/eco2_edit.def \
+	  --routed $(ECO_LAYOUT)/eco2_routed.def --nets $(ECO_LAYOUT)/eco2_nets.txt --output $@ \
+	  > $(ECO_LAYOUT)/splice.log 2>&1 || { cat $(ECO_LAYOUT)/splice.log; rm -f $@; exit 1; }
+	cat $(ECO_LAYOUT)/splice.log
+
+$(ECO_LAYOUT)/final.odb: $(call signature,$(ECO_LAYOUT)/final.def flow/eco2_finish.tcl scripts/eco_layers.py $(LAYOUT_INPUTS))
+	$(call run_layout_stage,eco2_finish,$(ECO_LAYOUT),$(ECO_LAYOUT_ENV))
+	grep '^eco2: ' $(ECO_LAYOUT)/eco2_finish.log | grep -v 'in func\|in shift'
+	python3 scripts/eco_layers.py --base $(LAYOUT_DIR)/final.def --eco $(ECO_LAYOUT)/final.def --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  --report $(ECO_LAYOUT)/reports/eco2_layers.txt > /dev/null
+	tail -3 $(ECO_LAYOUT)/reports/eco2_layers.txt
+
+$(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb ;
+
+$(ECO_LAYOUT)/dcf.gds: $(call signature,$(ECO_LAYOUT)/final.odb flow/stream_gds.py)
+	$(call stream_gds,$(ECO_LAYOUT)/final.def,$@,$(ECO_LAYOUT)/gds.log)
+
+# the project's own checks on the ECO layout and the patched sources
+eco-own-checks: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/dcf.v
+	$(MAKE) --no-print-directory own-checks ROUTED_DEF=$(ECO_LAYOUT)/final.def ROUTED_NETLIST=$(ECO_LAYOUT)/final.v \
+	  OWN_RTL_FILES='$(ECO_RTL)' CHECKED_SYNTH=$(ECO_SYNTH)/dcf.v CHECKS_DIR=$(ECO_CHECKS)
+
+# ============================================================================
 # Own checks
 # ============================================================================
 
@@ -858,10 +1065,10 @@ SCAN_REPORT    := $(LAYOUT_DIR)/reports/scan_chains.txt
 SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
-OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed check-reset-domains check-ideal \
+OWN_CHECKS     := check-scan check-reset-x check-reset-x-netlist check-hold check-cells-routed check-reset-domains check-ideal \
                   check-macro-clocks check-sram-inputs
 
-.PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases \
+.PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases \
         check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
@@ -885,11 +1092,11 @@ fi; \
 exit $$status
 endef
 
-# $(call reset_check,rtl_files,folder)
+# $(call reset_check,rtl_files,folder[,defines])
 define reset_check
 mkdir -p $(2); \
 status=0; \
-{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
+{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=; for define in $(3); do echo $$define; done; \
   for file in $(KIT_MODELS) $(1) tb/reset/dcf_reset_tb.sv; do echo $$file; done; } > $(2)/bench.f; \
 $(call run_simulation,dcf_reset_tb,$(2)/bench.f,$(2)/reset.log) || status=1; \
 grep -E '^(PASS|FAIL)  |^four-state|^note' $(2)/reset.log; \
@@ -905,7 +1112,7 @@ own-checks:
 	if [ $$status -eq 0 ]; then echo "own checks: PASS"; else echo "own checks: FAIL:$$failed"; fi; \
 	exit $$status
 
-own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-hold-cases check-cell-list-cases \
+own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases check-cell-list-cases \
                  check-reset-domains-cases check-ideal-case check-macro-clocks-case check-sram-inputs-case
 
 check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
@@ -927,6 +1134,20 @@ check-scan-cases: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/
 
 check-reset-x: $(OWN_RTL_FILES) tb/reset/dcf_reset_tb.sv
 	$(call reset_check,$(OWN_RTL_FILES),$(RESET_DIR)/rtl)
+
+# the same check on the routed netlist, with the kit's cell models
+check-reset-x-netlist: $(ROUTED_NETLIST) tb/reset/dcf_reset_tb.sv
+	$(call reset_check,$(ROUTED_NETLIST),$(RESET_DIR)/netlist,-DFLAT_NETLIST)
+
+# the routed netlist with the configuration unit held out of reset must fail
+check-reset-x-netlist-case: $(ROUTED_NETLIST) tb/reset/dcf_reset_tb.sv tests/cases/reset_x/netlist_cfg_unreset.py
+	mkdir -p $(RESET_DIR)/netlist_case
+	python3 tests/cases/reset_x/netlist_cfg_unreset.py $(ROUTED_NETLIST) $(RESET_DIR)/netlist_case/final.v
+	if ( $(call reset_check,$(RESET_DIR)/netlist_case/final.v,$(RESET_DIR)/netlist_case,-DFLAT_NETLIST) ) \
+	     > $(RESET_DIR)/netlist_case/check.txt 2>&1; then \
+	  echo "FAIL  netlist_cfg_unreset.py passed the four-state reset check"; exit 1; \
+	fi
+	echo "PASS  netlist_cfg_unreset.py fails as it must: $$(grep -h '^FAIL' $(RESET_DIR)/netlist_case/check.txt | head -1)"
 
 # each sed script edits the RTL file of its name, and the copy must fail
 check-reset-x-case: $(RTL_FILES) tb/reset/dcf_reset_tb.sv
