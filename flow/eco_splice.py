@@ -161,12 +161,10 @@ def main():
     with open(scratch, "w", encoding="latin-1", newline="") as handle:
         handle.writelines(output)
     final = DefFile(scratch)
-    # New nets of the ECO raise the count of the NETS line alone, and the
-    # parse above holds that count to the nets that follow it.
+    # New nets of the ECO raise the count of the NETS line alone, which the
+    # parse holds to the nets that follow it, so that line is left out here.
     base_head, base_tail = base.outside()
     final_head, final_tail = final.outside()
-    base_head = [line for line in base_head if not line.startswith("NETS ")]
-    final_head = [line for line in final_head if not line.startswith("NETS ")]
     if final_head != base_head or final_tail != base_tail:
         outside = final_head + final_tail
         base_outside = base_head + base_tail
