@@ -37,7 +37,7 @@ endef
 define run_layout_stage
 mkdir -p $(2)
 start=$$(date +%s); \
-env $(3) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 \
+env $(3) $(LAYOUT_TOOL_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 \
   || { tail -20 $(2)/$(1).log; exit 1; }; \
 echo "layout $(1): $$(( $$(date +%s) - start )) s" | tee -a $(2)/times.txt
 endef
