@@ -37,6 +37,7 @@ release 3.0     dd6acf7  sign-off      +0.831  0       +0.061 ff 2 edges  0     
 4.0, record     1455764  sign-off      +0.167  0       +0.036 ff 1 edge   0     638,394      release_4.0.rst
 4.0, buffers    ba0187f  sign-off part +0.167  0       +0.036 ff 1 edge   n/a   639,950      release_4.0.rst
 release 4.0     1e947c8  sign-off      +0.167  0       +0.036 ff 1 edge   0     639,950      release_4.0.rst
+ECO route trial 2552716  sign-off part n/a     n/a     n/a       n/a      0     n/a          eco_route_trial.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
 The hold figure of the placement is taken with ideal clocks before the tree.
@@ -96,3 +97,8 @@ commit ba0187f buffers every SRAM input pin with long met3 or met4 wiring,
 and its layout was recorded with every check but DRC and LVS. The release
 run of commit 1e947c8 rebuilt that layout and judged it with the release
 bars (``release_4.0.rst``).
+
+The ECO route trial rerouted changed nets on the layout of release 4.0 with
+the scripts of the metal-only ECO, and ran the sign-off routing, antenna and
+frozen checks on the result (``eco_route_trial.rst``). It has no timing
+figures, and its area is that of the base, since no cell changed.
