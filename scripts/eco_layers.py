@@ -21,13 +21,13 @@ def fail(message):
 # ============================================================================
 
 def read_technology(lef_path):
-    """Routing and cut layers in order, and the layers of each LEF via."""
+    """Type of each routing and cut layer in order, and the layers of each LEF via."""
     with open(lef_path, encoding="latin-1") as handle:
         text = handle.read()
-    layers = []
+    layers = {}
     for match in re.finditer(r"^LAYER (\S+)\s*\n\s*TYPE (\S+) ;", text, re.M):
         if match.group(2) in ("ROUTING", "CUT"):
-            layers.append(match.group(1))
+            layers[match.group(1)] = match.group(2)
     vias = {}
     for match in re.finditer(r"^VIA (\S+)[^\n]*\n(.*?)^END \1", text, re.M | re.S):
         vias[match.group(1)] = re.findall(r"^\s*LAYER (\S+) ;", match.group(2), re.M)
@@ -39,11 +39,16 @@ def read_def_vias(text, vias):
     if section:
         for entry in section.group(1).split(";"):
             name = re.search(r"-\s+(\S+)", entry)
+            if not name:
+                continue
             layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", entry)
-            if name and layers:
+            shapes = re.findall(r"\+ (?:RECT|POLYGON) (\S+)", entry)
+            if layers:
                 vias[name.group(1)] = list(layers.groups())
-            elif name:
-                fail(f"via {name.group(1)} of the DEF gives no LAYERS")
+            elif shapes:
+                vias[name.group(1)] = sorted(set(shapes))
+            else:
+                fail(f"via {name.group(1)} of the DEF gives no layers")
 
 
 # ============================================================================
@@ -201,7 +206,7 @@ def main():
                     if element[0] == "segment":
                         (added if sign > 0 else removed)[element[1]] += count * element[-1]
                     elif element[0] == "via":
-                        cut = [layer for layer in vias[element[1]] if layers.index(layer) % 2 == 1]
+                        cut = [layer for layer in vias[element[1]] if layers.get(layer) == "CUT"]
                         (vias_added if sign > 0 else vias_removed)[cut[0] if cut else element[1]] += count
                     else:
                         (patches_added if sign > 0 else patches_removed)[element[1]] += count
