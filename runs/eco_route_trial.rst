@@ -157,10 +157,13 @@ ratios divided by 40, router cure with diodes            session fails: instance
 list without one destroyed net                           splice fails: unlisted net whose wiring differs
 one component moved in the patched DEF                   splice fails: 1 line outside the nets differs
 routed DEF without the changed nets' wiring              splice fails: 24 changed nets without wiring
+one held shape removed after detailed routing            session fails: the wiring of held nets changed
+wiring of one changed net removed after detailed routing session fails: one changed net without wiring, and
+                                                         the changed nets are not all joined
 ======================================================== ======================================================
 
-The comparison of the held shapes after routing was never seen to fail,
-because no input made the router move a special shape.
+The last two inputs were made by a scratch script that wraps the detailed
+route of the session and then removes the shape or the wiring.
 
 7 Not covered
 =============
