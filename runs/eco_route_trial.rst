@@ -135,11 +135,11 @@ of ``repair_antennas -jumper_only`` cleared 19 of the 24 nets, and the
 routing session failed and named them. Such a net is fixed by joining the
 ``DIODE`` pin of its group's spare diode to it and routing again.
 
-Without ``-bridge_antennas`` the router's cure swapped 21 ``fill_2`` cells
-for ``diode_2`` cells on the changed nets and kept the instance count. The
+Without the router option that limits its cure to metal bridges, which the
+tool's make include now passes, the cure swapped 21 ``fill_2`` cells for
+``diode_2`` cells on the changed nets and kept the instance count. The
 routing session therefore compares the master, place and orientation of
-every instance before and after routing, and the tool's make include passes
-that option.
+every instance before and after routing.
 
 6 Failing inputs
 ================
