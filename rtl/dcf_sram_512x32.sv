@@ -101,20 +101,24 @@ module dcf_sram_512x32 (
   // apart from the issued registers, so that an issued register that is
   // stuck or wrong fails a check that does not read it. The scan enable of
   // the last edge is kept as well, since the gates pass every edge in shift.
-  // Only these checks read the history, and synthesis removes it.
+  // Only these checks read the history, and synthesis removes it. The
+  // history has no reset, so the checks wait for the two edges that fill it,
+  // counted by a marker whose start value serves simulation alone.
   logic [1:0] write_history;
   logic [1:0] read_history;
   logic       shift_history;
+  logic [1:0] history_filled = 2'b00;
 
   always_ff @(posedge clk) begin
-    write_history <= {write_history[0], write_select};
-    read_history  <= {read_history[0], read_select};
-    shift_history <= scan_en;
+    write_history  <= {write_history[0], write_select};
+    read_history   <= {read_history[0], read_select};
+    shift_history  <= scan_en;
+    history_filled <= {history_filled[0], 1'b1};
   end
 
-  assert property (@(negedge clk) disable iff (scan_en) write_history != 2'b00 |-> write_clock);
-  assert property (@(negedge clk) disable iff (scan_en) write_clock |-> write_history != 2'b00 || shift_history);
-  assert property (@(negedge clk) disable iff (scan_en) read_history != 2'b00 |-> read_clock);
-  assert property (@(negedge clk) disable iff (scan_en) read_clock |-> read_history != 2'b00 || shift_history);
+  assert property (@(negedge clk) disable iff (scan_en || !history_filled[1]) write_history != 2'b00 |-> write_clock);
+  assert property (@(negedge clk) disable iff (scan_en || !history_filled[1]) write_clock |-> write_history != 2'b00 || shift_history);
+  assert property (@(negedge clk) disable iff (scan_en || !history_filled[1]) read_history != 2'b00 |-> read_clock);
+  assert property (@(negedge clk) disable iff (scan_en || !history_filled[1]) read_clock |-> read_history != 2'b00 || shift_history);
 
 endmodule
