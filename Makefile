@@ -1067,7 +1067,7 @@ CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
               check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
               check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case check-sram-unit \
-              check-grade-cases check-grade-cases-case
+              check-cell-path-unit check-grade-cases check-grade-cases-case
 
 .PHONY: ci ci-signoff ci-flow
 
