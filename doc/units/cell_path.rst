@@ -757,9 +757,17 @@ latency check failed, as it must, on the short case with the combiner of
 release 3.0 (latency 9). The two random-start runs failed at the first
 falling edge of the clock, on a port clock assertion of the pilot store
 wrapper (``dcf_sram_512x32``, line 117), which judges its select history
-before the reset has set it. They fail the same way on the RTL of commit
-b9309a1, before the combiner change, and stay in the script as listed
-misses.
+before the reset has set it. They failed the same way on the RTL of commit
+b9309a1, before the combiner change.
+
+The fault was in the checker. The select history has no reset and is read
+only by the wrappers' assertions, and at a random start it disagrees with the
+issued registers until two rising edges have loaded it. From commit d67d0e8
+the four select-history assertions of each wrapper wait for those two edges,
+and synthesis gives the same netlist, byte for byte. All 24 runs then passed,
+the two random-start runs included. The same runs on a copy with
+``read_issued_stuck.patch`` applied all failed, at the first judged edge
+(20 ns), on the select-history assertion of ``u_pilot_a.u_store1``.
 
 The bench also checks from the second cycle on that ``fft_in_ready``,
 ``dmp_valid``, ``tag_missing`` and ``tag_overflow`` are never unknown. The
