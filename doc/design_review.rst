@@ -11,8 +11,9 @@ design as it stood, fixed where it failed, and settled in the specification
 where the plan left it open. The fix of the frame PN table and the outline
 fixed at freeze were read in the same way, with the cases of section 3, and
 so were ECO 1 (section 4), the power recovery of release 2.0 (section 5), the
-full pilot coverage of release 3.0 (section 6) and the 100 MHz grade of
-release 4.0 (section 7).
+full pilot coverage of release 3.0 (section 6), the 100 MHz grade of
+release 4.0 (section 7) and the spare cells and metal-only ECO of release 4.1
+(section 8).
 
 1 Findings
 ==========
@@ -727,3 +728,126 @@ with a cell latency of 10, recovery at +1.45 ns at ss and removal at
 (``runs/release_4.0.rst``) and in CI, where ``make check-grade-cases``
 derives the 100 MHz cases again and ``make check-grade-cases-case`` fails
 on a changed cell.
+
+8 Release 4.1, spare cells and a metal-only ECO
+===============================================
+
+Release 4.1 rebuilds the layout of release 4.0 from its frozen RTL with
+groups of spare cells placed in it, and then changes the configuration unit
+in the metal and via layers alone, so that a read of an address above 7 gets
+a response with the data word 0x0000. Its plan is section 13 of the
+*Contrail-DCF architecture plan*. The plan was read against the
+requirements, the whole plan and the sign-off command's rules. The spare
+cells, the ECO stage, the changed read and both sign-off configurations were
+worked through operation, limits, mode changes and the budgets. Every fault
+was fixed in the plan, and no requirement was eased. The cases are listed in
+the following table, in which a section number is one of that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-47
+     - A group of the planned kinds takes about 100 um2. At 1% of the cell
+       area the block holds about 52 groups, on a grid of about 280 um over
+       the placeable area, and the farthest register is then about 200 um
+       from a group, where 150 um is asked for.
+     - Serious
+     - About 100 groups on a grid of about 200 um, which is about 2% of the
+       cell area and puts every register within about 150 um of a group
+       (section 13.2).
+     - The largest register-to-group distance, the group count and the
+       spare share in ``make check-floorplan``, and the failing case of
+       ``make check-floorplan-case``
+   * - DR-48
+     - Every spare was to be dont_touch. The clock-tree builder stops on a
+       dont_touch flip-flop, so the base build would end at the clock tree.
+     - Serious
+     - Only the combinational spares are dont_touch. The spare flip-flops
+       are left free with their clock tied inactive, and the ECO clears
+       dont_touch on each spare that it takes (section 13.2).
+     - The base build and its sign-off in ``make signoff``
+   * - DR-49
+     - The timing of the ECO was argued from the cycle, about 9 ns after
+       uncertainty, and not from the slack of the base. A spare gate
+       reached over a detour of a few hundred micrometres costs about
+       0.5 ns at ss, and no repair may follow it.
+     - Serious
+     - The ECO stage reports the base's setup and hold slack on every path
+       that the change touches, before and after the change, and chooses
+       each spare by its distance and that slack (section 13.3).
+     - The stage's slack report of every touched path, before and after,
+       and the slack check of the ECO's sign-off
+   * - DR-50
+     - The change was counted in the RTL, not in the routed netlist that the
+       ECO edits. Release 4.0 never loads a 1 into address bit 3 of a
+       read-queue entry, so synthesis may have removed that bit, and the
+       ``readable`` term may be folded into several enables. A read of
+       address 12 would then carry address 4 in its response header, and
+       the change would need flip-flops that the count left out.
+     - Serious
+     - The change is counted by mapping the synthesis of the patched RTL
+       onto the routed netlist of the base. A register bit that the base
+       lacks is rebuilt from a spare flip-flop, joined to its clock tree in
+       metal and listed under the exceptions of the ``[frozen]`` table
+       (sections 13.1 and 13.3).
+     - Equivalence of the ECO netlist with the patched RTL in the ECO's
+       sign-off, and the run of the patched bench that reads addresses
+       above 7
+   * - DR-51
+     - With ``cfg_out_ready`` low, a read of address 9 now holds a
+       read-queue entry, so ``cfg_in_ready`` falls earlier and a following
+       write waits, where release 4.0 takes it at once.
+     - Minor
+     - The plan states that a read of an unknown address takes a queue
+       entry, and that only packet sequences without such a read keep the
+       timing of release 4.0 (section 13.1).
+     - The run of the patched bench with ``cfg_out_ready`` toggling
+   * - DR-52
+     - A rerouted net of the ECO can break the antenna rule. The usual
+       repair inserts diode cells, which adds cells and changes the frozen
+       base layers.
+     - Minor
+     - Each group holds an unconnected antenna diode, and the ECO mends a
+       violation by a layer change or by that diode (sections 13.2 and
+       13.3).
+     - The antenna check of the ECO's sign-off
+   * - DR-53
+     - A spare flip-flop whose clock pin is joined to a leaf net adds a sink
+       to the clock tree, which the kept tree of the frozen check does not
+       allow.
+     - Minor
+     - Such a flip-flop is listed under ``except`` in the ``[frozen]``
+       table with its reason, and the skew and hold at that sink are
+       reported (section 13.3).
+     - The frozen check of the ECO's sign-off
+   * - DR-54
+     - The plan placed the groups on a regular grid, in proportion to each
+       unit's logic and where the routes of release 4.0 leave room, which
+       give three different counts. The routes of release 4.0 do not exist
+       in a full rebuild.
+     - Minor
+     - The regular grid alone (section 13.2).
+     - The group count, spacing and share that the floorplan script reports
+
+A configuration under a name of its own that includes the locked limits of
+``dcf`` was checked against the lock rule. The configuration of ECO 1 does
+so and passed the lock check in the release run of release 1.1, so the ECO
+configuration of release 4.1 is built the same way.
+
+The following were worked through and held: the port budgets and the
+ready-to-skid times, the macro area, a utilization of about 48.4% with the
+spares, the cell ceiling, the approved kinds of each spare, the ``[frozen]``
+items and the ECO's figures against the sign-off command's own, the spares
+in scan shift and in ``test_mode``, a read of an unknown address in the
+first cycle after reset, hold after rerouting, power and the CI time. The
+register-transfer code, the flow scripts, the testbench and the case files
+were not read.
+
+The covers of this section belong to the runs of release 4.1, and none of
+them has been run yet.
