@@ -7,7 +7,9 @@ Run record: ECO 1, frequency-offset read-back
 
 ECO 1 adds ``OFFSET_A`` and ``OFFSET_B`` to the configuration unit
 (specification, section 9) as netlist edits on the routed database of
-release 1.0. A clean checkout of commit f2dfa2a, beside the project's
+release 1.0. The two read-only registers, at addresses 6 and 7, return the
+top 16 bits of each branch's derotation frequency word, and a read of an
+address above 7 raises ``bad_packet`` (interface, sections 5.3 and 5.6). A clean checkout of commit f2dfa2a, beside the project's
 locked limits, was built and signed off with an empty HOME by ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record``. It rebuilt the database of release 1.0
 from rtl/ (equal byte for byte to the release's DEF), applied the patch to a
@@ -24,6 +26,11 @@ THREADS=8``, which gave the same DEF of release 1.0 and of the ECO byte for
 byte, and signed off by ``signoff run signoff/dcf_eco1.toml --release``,
 which runs every check with the release bars, followed by ``make
 eco-own-checks``.
+
+``make signoff`` in a clean checkout of commit 507d063 rebuilds the database
+of release 1.0 and the ECO on it, and ``make eco`` builds the ECO alone
+there. A clean checkout of commit ed8d733 later gave SIGNOFF PASS on both
+configurations in one ``make signoff SIGNOFF_FLAGS=--release``.
 
 2 Changes
 =========
@@ -136,9 +143,10 @@ The first attempts of the stage failed in ways that set its present form.
 5 Not checked
 =============
 
-* No single ``make signoff`` run has passed both configurations. The
-  configuration of the released layout was not run again after commit
-  28a2c82 moved its power workload, unchanged, out of the shared file.
+* Before the run of commit ed8d733, no single ``make signoff`` run had
+  passed both configurations, and the configuration of the released layout
+  had not been run again since commit 28a2c82 moved its power workload,
+  unchanged, out of the shared file.
 * The repair round's setup, hold and antenna repairs did not run, because
   nothing called for them, so those branches of the stage are untried.
 * The dead-gate sweep stops at a net that still carries an antenna diode, so

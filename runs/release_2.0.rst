@@ -25,7 +25,37 @@ The final DEF of every run was byte for byte that of commit 2c8900f, whose
 layout was the last one built while the power work was under way
 (``power_2_0.rst``).
 
-2 Results
+2 Changes
+=========
+
+Release 2.0 is built from its RTL, in which the offset read-back of release
+1.1 is folded, so make builds the function of release 1.1 with no patch.
+The outline, pins and pin order, clocks, modes, ports, latency, throughput
+and limits are those of release 1.1, and the locked top-level testbench and
+stimulus of release 1.1 judge it unchanged. The changes are listed in the
+following table.
+
+=============================== ====================================================================
+Change                          Effect
+=============================== ====================================================================
+SRAM port clock gates           20 gates, each passing the edges of its port's selected cycles and
+                                of the cycle after, with three assertions per port (specification,
+                                sections 4.2 and 9.2)
+Register group gates            17 groups that load once a sample, cell or event clocked through
+                                gates of their own (specification, section 4.3)
+Clock-tree stage                the SRAM chains start at the gates, and never bypass them
+Pins                            placed from the table of release 1.1 and checked against it
+Power goal                      78 mW at most in ``signoff/dcf.toml``, 70.57 mW measured
+=============================== ====================================================================
+
+The hand-off views are built by ``make handoff`` and listed in the
+integration notes, section 7: the GDS with the SRAM layouts merged, the LEF
+abstract, Liberty models of both modes at ss 1.60 V 100 C, tt 1.80 V 25 C
+and ff 1.95 V -40 C, the routed netlist, SPEF at three RC corners and the
+SDC of each mode. The cell-list script for the chip's other blocks is
+``scripts/cell_list.py`` (integration notes, section 6).
+
+3 Results
 =========
 
 The lines below are from the report of the release run.
@@ -71,7 +101,7 @@ The power by group is in the specification, section 9.1. Every macro figure
 is an estimate, since the macros' Liberty model charges an unselected clock
 edge as much as a selected one and overstates what the gates save there.
 
-3 Worst paths
+4 Worst paths
 =============
 
 The worst setup path of release 1.1 ran from ``u_combiner/partial_a[144]``
@@ -86,7 +116,7 @@ The worst setup path of release 2.0 is the neighbouring one from
 The tree did not reduce that skew: the gain in slack comes from the data
 paths. Hold is met by +0.056 ns at ff in both modes and by +0.365 ns at ss.
 
-4 Own checks
+5 Own checks
 ============
 
 On the same layout all 8 chains shifted, 1,107 registers each (8,856 scan
@@ -97,7 +127,7 @@ asynchronous reset comes from another clock domain, every ideal check
 passed, and every SRAM clock pin is driven through its own gate, which the
 register tree clocks.
 
-5 Not checked, and open
+6 Not checked, and open
 =======================
 
 The bench's processor time grew by about 10% against release 1.1, which

@@ -23,7 +23,39 @@ an empty HOME, decided it.
   compare-parasitics`` in the same checkout, on the same layout
   (``doc/integration.rst``, section 7.5).
 
-2 Results
+2 Changes
+=========
+
+Release 3.0 is a derivative of release 2.0 that serves PP1 in 8K, whose grid
+of 2,273 points exceeds the 2,048 that two 512 x 32 macros hold per branch.
+The top-level testbench and its stimulus are no longer locked, since the
+function changes, and the locked limits add the 32 x 256 macro and a
+die-area ceiling of 7,590,000 um2. The changes against release 2.0 are
+listed in the following table.
+
+=============================== ====================================================================
+Change                          Effect
+=============================== ====================================================================
+Third pilot store per branch    ``u_store2`` (256 x 32) behind ``dcf_sram_256x32``, macro select
+                                g[11:10], 12-bit grid index and fill pointer, 3:1 read select in
+                                rotator stage R (specification, section 4.7.3)
+Configuration                   a ``MODE`` write of PP1 in 8K is taken; only a guard that the FFT
+                                size does not serve is refused (interface, section 5)
+Tests                           an 8K PP1 frame over all three stores in ``band_edge``, the cell path
+                                unit case at the store boundaries, wrapper checks on a select
+                                history of their own, two fault patches of the new wrapper and the
+                                read-issued fault in the sign-off configuration
+Outline and floorplan           die 3,064.98 x 2,458.88 um from the frozen netlist at 48% and
+                                1.25:1, twelve macros placed and turned from the data flow, read
+                                capture registers at their macro pins (specification, section 6)
+Pins                            release 1.1's pins by name, edge, layer and order, placed along the
+                                new edges from a table generated from the 3.0 layout
+test_mode in the layout         held by case analysis as in sign-off, its buffer tree repaired
+                                for slew and load
+Power goal                      84 mW at most in ``signoff/dcf.toml``, 80.92 mW measured
+=============================== ====================================================================
+
+3 Results
 =========
 
 The lines below are from the report of the release run.
@@ -69,7 +101,18 @@ Coverage, lines and branches    98.3 %, 97.2 %        98.4 %, 97.2 %
 Mutants, all and control        93 %, 80 %            93 %, 85 %
 =============================== ===================== =====================
 
-3 Worst paths
+4 Own checks
+============
+
+The project's own checks passed on the layout of the release run. The 8
+chains shift with their 8,939 registers (1,117 or 1,118 each), no control
+output is unknown after reset, hold buffers are 1.78% of the cell area,
+every one of the 430,943 instances is approved, the reset domains hold, the
+ideal checks pass, and every one of the 24 SRAM clock pins is driven through
+its own gate. ``make handoff`` then built every view from the same layout,
+and every check of the views passed (integration notes, section 7).
+
+5 Worst paths
 =============
 
 The worst setup path in ``func`` at ss runs from ``u_gi_b/advance[0]`` to
@@ -90,7 +133,7 @@ skew on that path, so the floorplan and tree of release 3.0 did not reduce
 it. These combiner figures are from OpenSTA on the record run's parasitics
 at ss.
 
-4 Not checked
+6 Not checked
 =============
 
 The mutant check of the release counts the main bench only, so mutant 94,

@@ -34,7 +34,43 @@ following runs decided it, each beside the project's locked limits.
   section 7.5), and ``.ci/run`` in a clean clone of commit ba0187f, which
   passed all 22 parts in 721 s.
 
-2 Results
+2 Changes
+=========
+
+Release 4.0 is the grade of release 3.0 for 10 MHz channels, whose line rate
+of 11.43 Msps leaves the same 8.75 core cycles a sample at 100 MHz. The
+locked limits set the functional clocks to 10 ns and 21.875 ns, the port
+budgets of the grade and the die area of release 3.0, and the locked
+top-level testbench is that of release 3.0. The changes against release 3.0
+are listed in the following table.
+
+=============================== ====================================================================
+Change                          Effect
+=============================== ====================================================================
+Constraints                     ``clk_core`` 10 ns, ``clk_sample`` 21.875 ns, port delays of 9.84,
+                                4.0, 5.0 and 6.9 ns, every functional maximum delay at 10 ns
+Bench cases                     the twelve released cases with the sample clock of the grade, derived
+                                by ``scripts/derive_cases.py`` into ``tests/cases/grade_100`` and
+                                compared in CI (testbench cases, section 13)
+Combiner                        one more stage: pair sums, per-branch products, then the branch sum
+                                with scaling and saturation; the cell path takes 10 cycles
+Ready inputs                    each of ``fft_out_ready``, ``dmp_ready`` and ``cfg_out_ready``
+                                selects between prepared next states as the last choice; the
+                                configuration unit's output word loads through a gate of its own
+P1 detector                     energies of taps A and D summed one stage earlier
+Layout constraints              ``scan_en`` held at its mode's value as in sign-off, the scan ports
+                                bounded as in sign-off
+Clock trees                     a skew bound of 0.1 ns, ``clk_sample`` delayed at its root to the
+                                latency of ``clk_core``, which removed the long hold chains on the
+                                shift paths between the trees (3,509 hold buffers to about 2,500)
+Repair stage                    SRAM input pins with long met3 or met4 wiring get a buffer of
+                                their own, for the antenna rule at the macro pins
+Unit testbenches                10 ns core clock, reset 1 ns into the run, every address of each
+                                SRAM wrapper
+Power goal                      89 mW at most in ``signoff/dcf.toml``, 88.09 mW measured
+=============================== ====================================================================
+
+3 Results
 =========
 
 The lines below are from the report of the release run.
@@ -79,11 +115,40 @@ Registers on the 8 chains       8,939                 9,143
 Routed instances, approved      430,943               435,427
 Hold buffers                    1.78 %                1.80 %
 Cell latency                    9 cycles              10 cycles
+Cell and sample interval        8.0 cycles each       8.0 cycles each
+Cells, synthesized netlist      40,445                45,369
+Logic cells, sign-off size      40,237                45,109
+count
+Pins against release 3.0's      every pin, placed     every pin, placed
+table                           DEF and LEF           DEF and LEF
+DRC markers, LVS                0, clean              0, clean
 Coverage, lines and branches    98.4 %, 97.2 %        98.4 %, 97.3 %
 Mutants, all and control        93 %, 85 %            96.7 %, 85 %
 =============================== ===================== =====================
 
-3 Worst paths
+The power of each group is listed in the specification, section 9.4. The
+dynamic part, 28.09 mW, is 34% above the 20.92 mW of release 3.0, where the
+faster clock alone gives 25%. The clock group grew by 51%, more than the
+clock, because the ``clk_core`` tree is built with a skew bound of 0.1 ns and
+inserts about 6.2 ns at ss against about 5.7 ns, and the ``clk_sample`` tree
+carries the root buffers that balance it against ``clk_core``
+(specification, section 6.6). The causes within the groups were not
+separated further.
+
+4 Own checks
+============
+
+The project's own checks passed on the layout of the release run. The 8
+chains shift with their 9,143 registers (1,142 or 1,143 each), no control
+output is unknown after reset, hold buffers are 1.80% of the cell area,
+every one of the 435,427 instances is approved, the reset domains hold, the
+ideal checks pass, every one of the 24 SRAM clock pins is driven through its
+own gate, and no SRAM input pin keeps long met3 or met4 wiring. ``make
+handoff`` built every view from the same layout, with Liberty models of both
+modes at the periods of the grade, and every check of the views passed
+(integration notes, section 7.5).
+
+5 Worst paths
 =============
 
 The worst setup path in ``func`` at ss runs from the port ``cfg_out_ready``
@@ -100,7 +165,13 @@ expected the release of the core reset to miss by about 1.35 ns at 10 ns.
 Design and setup repair build its net as a buffer tree of about 200 cells,
 so no release stage was added and the edge counts of the interface stand.
 
-4 Flow extraction against sign-off
+The combiner's three gated trees lie within 0.099 ns of each other at ss,
+against 0.343 ns between two of them in release 3.0. The rtl check of the
+release run proved 27,987 of the 28,230 compare points of the routed netlist
+and ran the other 243 on 20,000 random cycles. That split depends on the
+proof's time limits and on the load of the machine.
+
+6 Flow extraction against sign-off
 ==================================
 
 On the layout of release 4.0 the flow's last report reads +0.17 ns of setup
@@ -135,7 +206,37 @@ into the FIFO words (+0.78 ns at the end), which sign-off never times. From
 release 4.0 the flow holds ``scan_en`` as sign-off does, so both time the
 same paths.
 
-5 What was not run
+7 Bench run times
+=================
+
+The bench's runs took the wall times listed in the following table, in the
+bench checks of the release runs of release 4.0 (the 100 MHz cases) and of
+release 3.0, as the simulator reports them.
+
+======================= =========== ===========
+Run                     Release 4.0 Release 3.0
+======================= =========== ===========
+p1_exact                24.7 s      30.9 s
+workload                2.8 s       3.8 s
+capacity                1.1 s       1.8 s
+reset_core              3.9 s       5.2 s
+reset_sample            6.2 s       9.8 s
+backpressure            1.0 s       2.2 s
+cfg_change              7.7 s       10.1 s
+fade                    1.1 s       1.5 s
+offset                  1.3 s       1.6 s
+band_edge, 8K PP1 first 7.2 s       12.6 s
+cfo_residual            3.5 s       6.1 s
+early_b                 0.8 s       1.6 s
+All runs                61.3 s      87.1 s
+======================= =========== ===========
+
+The release run of release 4.0 shared the machine with other runs. Each run
+of the 100 MHz cases simulates a fifth less time for the same cycles, so it
+ends sooner. The extra bench (``band_edge`` with the macro port clock
+checker bound in) adds about 6 s to the bench and mutant checks.
+
+8 What was not run
 ==================
 
 The release run is the only whole sign-off run of commit 1e947c8. The
