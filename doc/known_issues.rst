@@ -1,0 +1,320 @@
+==========================================================
+Contrail-DCF known issues
+==========================================================
+
+Release 4.0 of ``dcf`` (commit 1e947c8) is signed off, and no row stands in
+``signoff/pending``. The weaknesses listed here were found by the tests, by
+the checks and by reasoning, and stay open. Each is given once, with the
+document that holds its detail. Figures are those of the release run of
+commit 1e947c8 unless another run is named.
+
+1 Timing and power margins
+==========================
+
+The margins that are thin, or that rest on estimates, are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Issue
+     - Detail
+   * - 1.1
+     - Hold at ff has +0.036 ns on the port path ``smp_a_valid`` to
+       ``u_fifo_a/port_valid``, and less than 0.1 ns on several other sample
+       and configuration input ports. The layout repairs hold to 0.02 ns on
+       its own extraction, which uses one model for both corners, while
+       sign-off reads the min-RC parasitics at ff.
+     - Run record of release 4.0, sections 5 and 6
+   * - 1.2
+     - The workload draws 88.09 mW against the goal of 89 mW, which leaves
+       0.91 mW. Every macro figure in it is an estimate.
+     - Specification, section 9.4
+   * - 1.3
+     - Every timing and power figure through the SRAMs rests on their
+       typical-only view and is an estimate.
+     - Integration notes, section 7
+   * - 1.4
+     - The clock trees are balanced on the placement estimate and not again
+       on the routed wires. After routing the gated trees of one unit spread
+       by up to 0.335 ns at ss (``u_p1_a``), and the ``clk_sample`` tree ends
+       0.79 ns later than ``clk_core`` at ss. The sample-to-core paths of
+       ``shift`` gain from that offset, and the few core-to-sample paths pay
+       for it in hold buffers.
+     - Specification, section 6.6
+   * - 1.5
+     - The combiner's stages were planned at about 6.5 ns of logic each and
+       reach 8.5 to 8.8 ns in the netlist, because synthesis builds ripple
+       adders wherever its estimate shows time to spare. They meet setup.
+     - Run record of the RTL cuts of release 4.0, section 2
+   * - 1.6
+     - The release of the core reset is a buffer tree of about 200 cells
+       that design and setup repair built, not a planned tree. Its worst
+       recovery slack is +1.45 ns at ss.
+     - Run record of release 4.0, section 5
+   * - 1.7
+     - The free part of the clock tree draws most of the tree's power, to
+       reach the gates and about 750 ungated registers. The configuration
+       unit and the port registers that reload while their valid is low stay
+       on the free clock.
+     - Specification, section 9.3
+
+2 Layout
+========
+
+The weaknesses of the routed block are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Issue
+     - Detail
+   * - 2.1
+     - The repair stage buffers every SRAM input pin with more than 12 um of
+       met3 or met4 joined to it (311 pins). That rule is cruder than the
+       sign-off antenna check, which had failed on one such pin. No timing
+       repair follows the buffers, so only the sign-off slack check judges
+       them.
+     - Run record of release 4.0, section 1
+   * - 2.2
+     - Global routing ends with one gcell edge one track over its adjusted
+       capacity, with physical tracks still free. Detailed routing is clean.
+     - Layout runs, run table
+   * - 2.3
+     - The scan stitch moves a synchronizer pair whose clock runs are too
+       short into one chain. No test case holds that step.
+     - Run record of the flow of release 4.0, section 1
+   * - 2.4
+     - The corner macros stand a band of rows in from the die edge so that
+       their read data have register sites. This leaves 312 um placeable
+       between the second pilot stores, against 412 um in the plan. The
+       combiner meets timing there with the margins of section 1.
+     - Specification, section 6.2
+   * - 2.5
+     - The static IR drop is fed over every met5 strap of the block, which
+       are its supply pins. No chip feed points were given, so the figure is
+       optimistic.
+     - Integration notes, section 5
+   * - 2.6
+     - No model shows the open word line of a stopped macro clock, and no
+       transistor-level run of the bit cell was made. The wrapper assertions
+       check the edges that the fix provides, not the hazard itself.
+     - Design review, DR-27
+
+3 Top-level testbench and sign-off checks
+=========================================
+
+The limits of the top-level testbench and of the checks that judge it are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Issue
+     - Detail
+   * - 3.1
+     - The sign-off command allows at most twelve bench runs, so the 8K PP1
+       frame that fills all 2,273 grid points and reads all three pilot
+       stores is the first frame of the ``band_edge`` run, not a run of its
+       own.
+     - Testbench cases, section 6
+   * - 3.2
+     - No bench run is made at 80 MHz. The 80 MHz grade rests on the equal
+       ratio of its clocks to those of the 100 MHz cases and on setup at
+       10 ns covering every budget at 12.5 ns.
+     - Specification, section 2.5
+   * - 3.3
+     - The bench runs took 59 s in the release run's bench check, over the
+       40 s for which the sign-off command plans its gate-level and mutant
+       checks. Both checks passed.
+     - Run record of release 4.0, section 3
+   * - 3.4
+     - The macro port clock checker (``tb/dcf_port_clocks.sv``) is bound
+       into the macros, which the sign-off design check forbids in the main
+       bench. It runs in an extra bench, which the mutant check runs and
+       which catches mutant 94 (a read-issued register stuck at 1), but which
+       does not count at a release. The main bench catches the same fault
+       planted in the RTL through the wrappers' select-history checks (the
+       fault check caught all five faults), but the mutant check simulates a
+       netlist without assertions. In the release run mutant 94 therefore
+       survives, with mutants 5, 95 and 98 of release 1.0, which no output
+       can show, and control mutants reach 17 of 20. Mutant 29, a survivor
+       of release 3.0, is caught at 10 ns by the ``early_b`` run.
+     - Testbench cases, section 7
+   * - 3.5
+     - The main bench has no way to see a port clock gate held open at the
+       block's ports.
+     - Testbench cases, section 10
+   * - 3.6
+     - No top-level run goes past symbol 79. The whole PN table is read by
+       its own bench, and the cell path testbench covers symbols 2,600 to
+       2,623 with pn(l) from the model.
+     - Specification, sections 4.6 and 4.7
+   * - 3.7
+     - The read of a frequency word after a core reset is tested after an
+       idle reset at the end of the ``offset`` run, not in mid-traffic, and
+       no bench reads the words across a sample reset. The load time of the
+       word, and the rule that a read in the load cycle returns the old word,
+       are checked by the configuration unit testbench alone. The check of
+       the word against the applied offset rests on one noisy case per
+       branch.
+     - Interface, sections 5.3 and 5.6
+   * - 3.8
+     - Whether the pilots of a padded symbol are written to the store cannot
+       be seen at the ports, because the symbol after a sample reset is
+       always a P2 symbol 0, which takes no stored estimate and rewrites
+       every grid point. Two faulty copies of the cell path passed its
+       testbench for the same kind of reason, and one FIFO fault is caught
+       only by the 10 ns clock run of its testbench.
+     - Specification, sections 4.5.1 and 4.7.12
+
+4 Unit testbenches
+==================
+
+The limits of the unit testbenches are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Issue
+     - Detail
+   * - 4.1
+     - The SRAM wrapper testbench starts with two edges of scan shift,
+       because the wrappers' issued registers power up unknown and may pass
+       one unselected edge before any access. Such a first edge selects no
+       row and was not otherwise examined.
+     - Testbench cases, section 10
+   * - 4.2
+     - The select-history assertions of the SRAM wrappers judge no edge
+       before the second rising edge of the clock, because the history has
+       no reset and holds real selects only from then on.
+     - Specification, section 4.7.12
+   * - 4.3
+     - Six unit testbenches (aligner, guard correlator, FFT output, front
+       end, FIFO and configuration) dropped reset at time 0. Reset now falls
+       1 ns into every run. In the guard correlator, FFT output and front-end
+       testbenches some registers had not been reset before.
+     - This list only
+   * - 4.4
+     - The faulty copies of the sample FIFO in the front-end unit document
+       were run at the periods of release 3.0 only.
+     - Specification, section 4.5.1
+   * - 4.5
+     - The framing unit testbench reaches the aligner's FIFO assertion in
+       only 12 of the 28 runs that read the aligner, so a fault that only
+       that assertion shows would pass the other 16.
+     - Testbench cases, section 8
+   * - 4.6
+     - The changed skid stages of the FFT output and configuration units
+       keep their port behaviour by simulation alone (unit and top-level
+       testbenches). A bounded formal comparison of the old and new
+       configuration units found no difference in about 15 cycles after
+       reset and then ran out of time.
+     - Specification, section 7.1
+
+5 Function
+==========
+
+The known limits of the signal processing are listed in the following
+table. None of them breaks a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Issue
+     - Detail
+   * - 5.1
+     - On clean signals the P1 detector gives the exact position on about
+       97% of P1 symbols and is one sample off on the rest, because of the
+       4-bit delay line. The bench's ``p1_exact`` case is one of the exact
+       ones.
+     - Specification, section 4.5
+   * - 5.2
+     - The offset loop meets the residual bound of the ``cfo_residual`` run,
+       but the model exceeds it on 2 of 32 noise seeds at 24 dB SNR and on
+       11 of 32 at 18 dB.
+     - Specification, section 4.5
+   * - 5.3
+     - P2 symbol 0 of a frame holds the newest P2 pilot estimate, up to two
+       carriers back, instead of interpolating. With echoes of 10 and 16
+       samples it still meets the ideal checks (36.6 dB), but long echoes
+       lower its MER.
+     - Specification, sections 4.6 and 4.7
+   * - 5.4
+     - A head register of the cell path that is not rewritten carries one
+       rounding per timing move until it is.
+     - Specification, section 4.7
+   * - 5.5
+     - A branch started in the middle of its first window gives no timing
+       move to the tag.
+     - Specification, section 4.6
+   * - 5.6
+     - The register ``step`` of the cell sequencer holds no defined value
+       from reset until the first kept carrier 0. It is not read before
+       then, and no port shows it.
+     - Specification, section 4.3
+
+6 Integration and hand-off
+==========================
+
+The points that the chip must take into account are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Issue
+     - Detail
+   * - 6.1
+     - The block relies on the FFT engine to discard every symbol of the
+       block, whole or partial, when ``rst_core_n`` is asserted. The block
+       cannot detect an engine that does not.
+     - Interface, section 3.4
+   * - 6.2
+     - The hand-off timing models carry no derates, so the chip must add 5%
+       OCV and 10% on the SRAM arcs.
+     - Integration notes, section 7
+   * - 6.3
+     - The hand-off SPEF reads more capacitance than the sign-off
+       extraction.
+     - Integration notes, section 7
+   * - 6.4
+     - The cell list removes AND4, OR4 and the four-high AO and OA cells as
+       four-high stacks. It has not been compared with the fab's decided
+       list.
+     - Integration notes, section 6
+
+7 Closed since release 4.0
+==========================
+
+The items that were open at release 4.0 and have since been closed are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Issue and fix
+     - Detail
+   * - 7.1
+     - The two random-start runs of the cell path unit testbench failed at
+       the first falling edge, on a select-history assertion of the 512 x 32
+       wrapper, because the history has no reset and starts at random
+       values. The fault was in the checker. From commit d67d0e8 the
+       select-history assertions wait for two edges (item 4.2), the
+       synthesized netlist is the same byte for byte, and all 24 runs of
+       ``make check-cell-path-unit`` pass. The target is now a part of CI.
+     - Specification, section 4.7.12
