@@ -173,6 +173,21 @@ listed in the following table.
        testbench for the same kind of reason, and one FIFO fault is caught
        only by the 10 ns clock run of its testbench.
      - Specification, sections 4.5.1 and 4.7.12
+   * - 3.9
+     - The bench runs take more processor time than those of release 1.1.
+       On the RTL of release 2.0 the simulator counted 9.76 G instructions
+       for the workload run against 8.67 G for release 1.1 (+12.5%), and
+       3.90 G against 3.55 G for the fade run (+10.1%). About three quarters
+       of the fade run's increase is the scheduling of the 22 gated clocks of
+       the register groups and a quarter the gate assertions of the SRAM
+       wrappers, while the SRAM port gates alone saved 3%. The bound that the
+       bench's run time may not grow was therefore not met. No later count
+       is recorded.
+     - Run record of release 2.0, section 6
+   * - 3.10
+     - The top-level bench holds ``scan_en`` low, so the port clock gates in
+       scan shift are tested by the SRAM wrapper testbench alone.
+     - Testbench cases, section 10
 
 4 Unit testbenches
 ==================

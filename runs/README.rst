@@ -13,7 +13,7 @@ Run             Commit   Stage reached WNS     TNS     Hold      Overflow DRC   
 synthesis       848615f  synthesis     +0.08   0       n/a       n/a      n/a   n/a          synthesis_first.rst
 place, 2 taps   8a7dad5  placement     +0.27   0       -0.379    1 edge   n/a   580,742      place_first.rst
 route, 2 taps   efecf57  sign-off      +0.489  0       +0.046 ff 0        0     559,005      route_first.rst
-route, 2 taps   401bf1a  sign-off      +0.534  0       +0.069 ff 0        0     561,347      README.rst, section 4
+route, 2 taps   401bf1a  sign-off      +0.534  0       +0.069 ff 0        0     561,347      notes below
 route, 2 taps   456c53a  sign-off      +0.720  0       +0.070 ff 0        0     617,647      route_review.rst
 route, fixed    6e06d8f  sign-off      +0.387  0       +0.064 ff 0        0     602,022      closure_outline.rst
 release 1.0     6ea8037  sign-off      +0.387  0       +0.064 ff 0        0     602,022      release_1.0.rst

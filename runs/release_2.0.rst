@@ -131,7 +131,7 @@ register tree clocks.
 =======================
 
 The bench's processor time grew by about 10% against release 1.1, which
-the README lists as an open item with its measurement. The rtl check proved
+the known-issues document lists as an open item with its measurement. The rtl check proved
 26,474 of 27,251 compare points and ran the rest on 20,000 random cycles.
 DRC, LVS and IR drop rest on the kit's SRAM layouts and the limits' fixed
 5 mW per macro. No transistor-level run of the SRAM bit cell was made for
