@@ -208,9 +208,10 @@ The limits of the unit testbenches are listed in the following table.
        row and was not otherwise examined.
      - Testbench cases, section 10
    * - 4.2
-     - The select-history assertions of the SRAM wrappers judge no edge
-       before the second rising edge of the clock, because the history has
-       no reset and holds real selects only from then on.
+     - The select-history assertions of the SRAM wrappers are not evaluated
+       until two rising edges of the clock have passed, because the history
+       has no reset and holds real selects only from then on. A port clock
+       edge before that is judged by the issued-register assertions alone.
      - Specification, section 4.7.12
    * - 4.3
      - Six unit testbenches (aligner, guard correlator, FFT output, front
