@@ -1283,7 +1283,7 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 # ============================================================================
 
 # Mutants join the sign-off part once the bench passes.
-CI_SIGNOFF := lock,design,bench,mutants
+CI_SIGNOFF := lock,design,bench,mutants,coverage
 CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-placed \
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
               check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
