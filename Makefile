@@ -857,7 +857,8 @@ ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_COPIED  := rtl tb model tests design.json
 ECO_SIGNOFF := signoff/dcf_eco2.toml
 
-.PHONY: eco-source eco-synth eco-bench check-cfg-unit-eco check-cfg-unit-eco-case check-eco-directions
+.PHONY: eco-source eco-synth eco-bench check-eco-generated check-cfg-unit-eco check-cfg-unit-eco-case \
+        check-eco-directions
 
 eco-source: $(ECO_DESIGN)
 
@@ -894,6 +895,22 @@ $(ECO_SYNTH)/dcf.v: $(call signature,$(ECO_RTL) $(wildcard constraints/*.sdc) $(
 # in the ECO's sign-off.
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF) --only design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
+
+# The case files of the patch must be exactly those that the patched
+# generators write, run again in a copy of the patched sources.
+check-eco-generated: $(ECO_DESIGN) scripts/derive_cases.py
+	rm -rf $(ECO_DIR)/generated
+	mkdir -p $(ECO_DIR)/generated
+	cp -r $(ECO_SOURCE) $(ECO_DIR)/generated/source
+	cd $(ECO_DIR)/generated/source && python3 model/make_cases.py > ../make_cases.log 2>&1 \
+	  && python3 model/config.py tests/cases > ../config.log 2>&1 \
+	  && python3 $(abspath scripts/derive_cases.py) tests/cases/grade_100 > ../derive.log 2>&1 \
+	  || { tail -5 ../*.log; echo "FAIL  the patched generators did not run"; exit 1; }
+	if diff -r -q -x __pycache__ $(ECO_SOURCE) $(ECO_DIR)/generated/source > $(ECO_DIR)/generated/diff.txt; then \
+	  echo "PASS  the patched cases equal those that the patched generators write"; \
+	else \
+	  head -5 $(ECO_DIR)/generated/diff.txt; echo "FAIL  the patched cases differ from those that the patched generators write"; exit 1; \
+	fi
 
 # $(call eco_unit_bench,dcf_cfg source,folder): the patched configuration
 # unit bench, built and run from the copy's root
