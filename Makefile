@@ -956,35 +956,57 @@ verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-li
   || { tail -20 $(3)/build.log; echo "FAIL  the bench of $(3) was not built"; exit 1; }
 endef
 
-# $(call eco_expect_failure,folder,run,case folder,message): one run that must
-# end in BENCH FAIL and report the message
-define eco_expect_failure
-$(1)/obj/Vdcf_tb +test=$(2) +cases=$(3) +period_ns=10 > $(1)/$(2).log 2>&1; \
-if grep -q '^BENCH PASS$$' $(1)/$(2).log; then \
-  echo "FAIL  $(1): run $(2) passed"; status=1; \
-elif ! grep -q 'BENCH FAIL' $(1)/$(2).log; then \
-  echo "FAIL  $(1): run $(2) ended without a verdict"; tail -3 $(1)/$(2).log; status=1; \
-elif ! grep -q '$(4)' $(1)/$(2).log; then \
-  echo "FAIL  $(1): run $(2) failed, but not with '$(4)'"; grep -m3 '^error' $(1)/$(2).log; status=1; \
+# $(call eco_judge,log,message): a run that must end in BENCH FAIL and report
+# the message
+define eco_judge
+if grep -q '^BENCH PASS$$' $(1); then \
+  echo "FAIL  $(1): the run passed"; status=1; \
+elif ! grep -q 'BENCH FAIL' $(1); then \
+  echo "FAIL  $(1): the run ended without a verdict"; tail -3 $(1); status=1; \
+elif ! grep -q "$(2)" $(1); then \
+  echo "FAIL  $(1): the run failed, but not with '$(2)'"; grep -m3 '^error' $(1); status=1; \
 else \
-  echo "PASS  $(1): run $(2) fails at: $$(grep -m1 '$(4)' $(1)/$(2).log)"; \
+  echo "PASS  $(1) fails at: $$(grep -m1 "$(2)" $(1))"; \
 fi
+endef
+
+# $(call eco_top_run,folder,run,case folder): one run of a bench built by eco_top_bench
+define eco_top_run
+$(1)/obj/Vdcf_tb +test=$(2) +cases=$(3) +period_ns=10 > $(1)/$(2).log 2>&1
+endef
+
+# $(call eco_netlist_run,netlist,folder,run): one run of the locked bench on a
+# netlist with the kit's cell models and a unit delay in every register, in
+# the simulator of the own checks, which keeps a routed clock tree free of
+# races where the bench's own build does not
+define eco_netlist_run
+mkdir -p $(2) && \
+{ echo -DFUNCTIONAL; echo '-DUNIT_DELAY=#1'; echo +test=$(3); echo +cases=tests/cases/grade_100; echo +period_ns=10; \
+  for file in $(KIT_MODELS) $(1) tb/dcf_tb.sv; do echo $$file; done; } > $(2)/$(3).f; \
+$(call run_simulation,dcf_tb,$(2)/$(3).f,$(2)/$(3).log)
 endef
 
 # Both directions of the change. The patched bench must fail on the base RTL
 # at the first read above address 7 of its backpressure and offset runs, and
-# the locked bench must fail on the patched design at the offset run's read of
-# address 8. ECO_DUT_FILES names that design: the patched RTL, or a netlist
-# of it with the kit's cell models (ECO_DUT_FILES=build/eco/layout/final.v).
-ECO_DUT_FILES ?= $(ECO_RTL)
+# the locked bench must fail on the patched RTL at the offset run's read of
+# address 8, and on ECO_NETLIST too where it is given (a synthesized or
+# routed netlist of the patched design, ECO_NETLIST=build/eco/layout/final.v).
+ECO_NETLIST ?=
 
 check-eco-directions: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
 	status=0; \
 	$(call eco_top_bench,$(ECO_SOURCE)/tb/dcf_tb.sv,$(RTL_FILES),$(ECO_DIR)/directions/patched_on_base); \
-	$(call eco_expect_failure,$(ECO_DIR)/directions/patched_on_base,backpressure,$(ECO_SOURCE)/tests/cases/grade_100,expected register 9 = 0000); \
-	$(call eco_expect_failure,$(ECO_DIR)/directions/patched_on_base,offset,$(ECO_SOURCE)/tests/cases/grade_100,expected register 8 = 0000); \
-	$(call eco_top_bench,tb/dcf_tb.sv,$(ECO_DUT_FILES),$(ECO_DIR)/directions/locked_on_eco); \
-	$(call eco_expect_failure,$(ECO_DIR)/directions/locked_on_eco,offset,tests/cases/grade_100,register 8 reads 0000); \
+	for run in backpressure:9 offset:8; do \
+	  $(call eco_top_run,$(ECO_DIR)/directions/patched_on_base,$${run%:*},$(ECO_SOURCE)/tests/cases/grade_100); \
+	  $(call eco_judge,$(ECO_DIR)/directions/patched_on_base/$${run%:*}.log,expected register $${run#*:} = 0000); \
+	done; \
+	$(call eco_top_bench,tb/dcf_tb.sv,$(ECO_RTL),$(ECO_DIR)/directions/locked_on_eco); \
+	$(call eco_top_run,$(ECO_DIR)/directions/locked_on_eco,offset,tests/cases/grade_100); \
+	$(call eco_judge,$(ECO_DIR)/directions/locked_on_eco/offset.log,register 8 reads 0000); \
+	if [ -n "$(ECO_NETLIST)" ]; then \
+	  $(call eco_netlist_run,$(ECO_NETLIST),$(ECO_DIR)/directions/locked_on_netlist,offset); \
+	  $(call eco_judge,$(ECO_DIR)/directions/locked_on_netlist/offset.log,register 8 reads 0000); \
+	fi; \
 	exit $$status
 
 # ============================================================================
