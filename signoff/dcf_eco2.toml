@@ -30,8 +30,45 @@ plusargs = ["+test=band_edge +cases=build/eco/source/tests/cases/grade_100 +port
 # Frozen start and goals of the ECO
 # ============================================================================
 
-# The [frozen] table and the goals of the ECO are set with the ECO layout
-# stage and belong in this section.
+# The change rewires spare gates of the base and nothing else, so every
+# cell of the base keeps its master and place, fill included, and met4, met5
+# and the vias that reach them keep their shapes. No spare flip-flop is
+# taken, so the clock tree keeps its sinks and nothing is listed under
+# except.
+[frozen]
+start  = "build/layout/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["met4", "met5", "via3", "via4"]
+reason = "ECO 2 answers reads of addresses 8 to 15 by rewiring eight spare gates of the base on met1 to met3"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# 13 base nets that the spares read or drive, 5 new nets between spares and
+# the tie nets of the groups whose spares are taken (up to 8), with room for
+# a hold buffer or a diode
+[[goal]]
+figure = "nets_rerouted"
+max    = 30
+
+# the base's power goal, which the change of eight gates on the
+# configuration path leaves unchanged
+[[goal]]
+figure = "power_mw"
+max    = 89
 
 # ============================================================================
 # Modes
