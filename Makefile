@@ -227,7 +227,7 @@ $(LAYOUT_DIR)/3_pdn.odb: $(call signature,$(LAYOUT_DIR)/2_scan_swap.odb flow/pdn
 $(LAYOUT_DIR)/4_scan_stitch.odb: $(call signature,$(LAYOUT_DIR)/3_pdn.odb flow/scan_stitch.tcl flow/scan_trace.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,scan_stitch)
 
-$(LAYOUT_DIR)/5_place.odb: $(call signature,$(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl $(LAYOUT_INPUTS))
+$(LAYOUT_DIR)/5_place.odb: $(call signature,$(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl flow/spares.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,place)
 
 # ============================================================================

@@ -190,6 +190,7 @@ proc report_stage_timing {stage} {
   report_release_trees $report_dir/${stage}_release.txt {func_slow func_fast shift_slow shift_fast}
   report_design_area
   report_hold_buffers
+  report_spares
 }
 
 # Inputs of one SRAM port: the pins whose name ends in the port's digit
@@ -291,4 +292,119 @@ proc read_capture_places {} {
     }
   }
   return $places
+}
+
+# Spare groups with their area, share of the cell area and farthest
+# register. A stage stops here if a group is gone, or a spare has lost its
+# master, its tie or its open output.
+proc report_spares {} {
+  global spare_tie_master spare_cells spare_high_pins spare_open_pins
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set expected [concat [list tie $spare_tie_master] $spare_cells]
+  set members [dict create]
+  set cell_area 0.0
+  set spare_area 0.0
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__(tapvpwrvgnd|fill|decap)} [$master getName]]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+      set spare_area [expr {$spare_area + $area}]
+      dict set members $group $kind $inst
+    } elseif {[regexp {__(s?e?df|dl[xr])[a-z]*_[0-9]+$} [$master getName]]} {
+      lappend registers $inst
+    }
+  }
+
+  set faults {}
+  set property [odb::dbIntProperty_find $block spare_groups]
+  set planned [expr {$property eq "NULL" ? -1 : [$property getValue]}]
+  if {[dict size $members] != $planned} {
+    lappend faults "[dict size $members] groups where $planned were placed"
+  }
+  set centres {}
+  dict for {group kinds} $members {
+    set low  spare_${group}_low
+    set high spare_${group}_high
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {kind master_name} $expected {
+      if {![dict exists $kinds $kind]} {
+        lappend faults "spare_${group}_$kind is gone"
+        continue
+      }
+      set inst [dict get $kinds $kind]
+      if {[[$inst getMaster] getName] ne $master_name} {
+        lappend faults "spare_${group}_$kind is [[$inst getMaster] getName]"
+      }
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set pin [$mterm getName]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {$kind eq "tie"} {
+          set wanted [expr {$pin eq "HI" ? $high : $low}]
+        } elseif {[$mterm getIoType] ne "INPUT" || $pin in $spare_open_pins} {
+          set wanted ""
+        } elseif {$pin in $spare_high_pins} {
+          set wanted $high
+        } else {
+          set wanted $low
+        }
+        if {$net_name ne $wanted} {
+          lappend faults "spare_${group}_$kind/$pin on '$net_name', not '$wanted'"
+        }
+      }
+    }
+    foreach net_name [list $low $high] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![string match spare_${group}_* [[$iterm getInst] getName]]} {
+          lappend faults "$net_name reaches [[$iterm getInst] getName]"
+        }
+      }
+    }
+    set count [expr {[dict size $kinds]}]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  set farthest 0.0
+  set farthest_name none
+  foreach inst $registers {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set shortest 1e30
+    foreach centre $centres {
+      set shortest [expr {min($shortest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+    if {$shortest > $farthest} {
+      set farthest $shortest
+      set farthest_name [$inst getName]
+    }
+  }
+  puts [format "spare cells: %d groups, %.0f um2 of %.0f um2 cell area (%.2f %%), farthest register %.1f um (%s)" \
+    [dict size $members] $spare_area $cell_area [expr {100.0 * $spare_area / $cell_area}] \
+    [expr {$farthest / $dbu}] $farthest_name]
+  if {[llength $faults] > 0} {
+    foreach fault [lrange $faults 0 9] {
+      puts stderr "ERROR: $fault"
+    }
+    puts stderr "ERROR: [llength $faults] faults in the spare cells"
+    exit 1
+  }
 }

@@ -164,6 +164,18 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$clock_tool_options
 
+# The spare flip-flops were left free for the tree builder, which stops on a
+# dont_touch register. Timing repair sizes every cell, so they are kept from
+# here on like the rest of their groups.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flip-flops kept: $spare_flops"
+
 # ============================================================================
 # SRAM clock gates on the register tree
 # ============================================================================

@@ -72,6 +72,12 @@ set mode_cells [keep_static_trees $static_ports 1]
 puts "test_mode and scan_en trees kept: $mode_cells buffers and inverters"
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ============================================================================
 # Detailed placement
 # ============================================================================
 
@@ -94,6 +100,7 @@ report_checks -path_delay max -format end -group_path_count 40 > $report_dir/pla
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
 report_release_trees $report_dir/place_release.txt
+report_spares
 
 save_stage 5_place
 write_verilog $layout_dir/placed.v

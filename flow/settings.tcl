@@ -157,6 +157,43 @@ set capture_offset      3.0
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# One group holds a tie cell and the cells below, 112.6 um2 in all. The logic
+# drives are the smallest on the approved list that take a few hundred um of
+# wire at ss, and the flip-flop is a scan flop with asynchronous reset.
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_cells {
+  inv0   sky130_fd_sc_hd__inv_4
+  inv1   sky130_fd_sc_hd__inv_4
+  nand2  sky130_fd_sc_hd__nand2_2
+  nor2   sky130_fd_sc_hd__nor2_2
+  and2   sky130_fd_sc_hd__and2_2
+  or2    sky130_fd_sc_hd__or2_2
+  xor2   sky130_fd_sc_hd__xor2_2
+  mux2   sky130_fd_sc_hd__mux2_2
+  buf    sky130_fd_sc_hd__buf_4
+  diode  sky130_fd_sc_hd__diode_2
+  flop   sky130_fd_sc_hd__sdfrtp_2
+}
+# Inputs go to the tie cell's low output, these to its high one, so that
+# the flip-flop stays out of reset. The diode pin stays open.
+set spare_high_pins  {RESET_B}
+set spare_open_pins  {DIODE}
+
+# Groups stand on a grid of about this pitch. A grid point in a macro's
+# keep-out moves to the nearest free place within half a pitch, or is
+# dropped. A register that is still farther than the reach from every group
+# gets a group beside it, in its channel if it stands in one. The reach is
+# kept under the floorplan check's 150 um, because legalization moves the
+# cells a little.
+set spare_pitch      200.0
+set spare_reach      145.0
+set spare_row_width  16.0
+set spare_macro_clearance 10.0
+
+# ============================================================================
 # Clock tree and repair
 # ============================================================================
 
