@@ -596,7 +596,8 @@ include tools/checks.mk
 
 CHECKS_DIR := $(BUILD)/checks
 FLOW_CASES := unconstrained.sdc:constraints unmatched.sdc:checks macro_overlap.tcl:placement \
-              macro_offgrid.tcl:macros supply_pin.tcl:supplies supply_grid.tcl:grid
+              macro_offgrid.tcl:macros supply_pin.tcl:supplies supply_grid.tcl:grid \
+              spare_clock_open.tcl:constraints register_clock_tied.tcl:constraints
 
 .PHONY: check-flow check-flow-cases early-placed
 

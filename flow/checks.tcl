@@ -42,18 +42,47 @@ check_setup -verbose > $setup_report
 if {![file exists $setup_report]} {
   result constraints 0 "check_setup wrote no report"
 } else {
+  # A spare flip-flop has its clock tied low by its group's tie cell, so it
+  # is unclocked on purpose. Exactly those pins are taken off the report.
   set handle [open $setup_report]
   set lines {}
+  set spare_clocks 0
+  set header ""
   foreach line [split [read $handle] "\n"] {
-    if {[string trim $line] ne ""} {
-      lappend lines [string trim $line]
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
     }
+    if {[string match "Warning:*" $line]} {
+      set header $line
+      lappend lines $line
+      continue
+    }
+    if {[string match "*unclocked register/latch pin*" $header]
+        && [regexp {^spare_([0-9]+)_flop/CLK$} $line -> group]} {
+      set iterm [[$block findInst spare_${group}_flop] findITerm CLK]
+      set net [$iterm getNet]
+      set tie [$block findInst spare_${group}_tie]
+      if {$net ne "NULL" && $tie ne "NULL" && [$net getName] eq "spare_${group}_low"
+          && [[$tie findITerm LO] getNet] eq $net} {
+        incr spare_clocks
+        continue
+      }
+    }
+    lappend lines $line
   }
   close $handle
-  if {[llength $lines] == 0} {
-    result constraints 1 "every endpoint and port constrained, no loop or unclocked register ([llength [all_clocks]] clocks)"
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:are|is) ([0-9]+) unclocked register/latch pin} $line -> count] && $count == $spare_clocks} {
+      continue
+    }
+    lappend kept $line
+  }
+  if {[llength $kept] == 0} {
+    result constraints 1 "every endpoint and port constrained, no loop or unclocked register ([llength [all_clocks]] clocks, $spare_clocks spare flip-flops tied off)"
   } else {
-    result constraints 0 [first_of $lines]
+    result constraints 0 [first_of $kept]
   }
 }
 
