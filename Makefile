@@ -551,10 +551,12 @@ endef
 
 # Each case must fail on the check that it names: settings that route signals
 # on met5 and ask for four chains, a die of another size than the settings
-# give, the third store of branch A under the read face of aligner B, and
-# aligner A mirrored so that its read data face the die edge.
+# give, the third store of branch A under the read face of aligner B, aligner
+# A mirrored so that its read data face the die edge, the spare group nearest
+# to most registers taken out, and one spare input taken off its tie net.
 check-floorplan-case: $(LAYOUT_DIR)/5_place.odb tests/cases/floorplan/store_under_aligner.py \
-                      tests/cases/floorplan/aligner_upside_down.py
+                      tests/cases/floorplan/aligner_upside_down.py tests/cases/floorplan/spare_group_removed.py \
+                      tests/cases/floorplan/spare_input_open.py
 	rm -rf $(FLOORPLAN_CASES)
 	mkdir -p $(FLOORPLAN_CASES)
 	status=0; \
@@ -586,6 +588,13 @@ check-floorplan-case: $(LAYOUT_DIR)/5_place.odb tests/cases/floorplan/store_unde
 	done; \
 	$(call floorplan_case,aligner_upside_down,$(FLOORPLAN_CASES)/aligner_upside_down_1_floorplan.def,\
 	  $(FLOORPLAN_CASES)/aligner_upside_down_5_place.def,,macro orientation .*u_align_a/u_delay_line/u_macro); \
+	for case in spare_group_removed spare_input_open; do \
+	  python3 tests/cases/floorplan/$$case.py $(LAYOUT_DIR)/5_place.def $(FLOORPLAN_CASES)/$${case}_5_place.def || status=1; \
+	done; \
+	$(call floorplan_case,spare_group_removed,$(LAYOUT_DIR)/1_floorplan.def,\
+	  $(FLOORPLAN_CASES)/spare_group_removed_5_place.def,,spare reach); \
+	$(call floorplan_case,spare_input_open,$(LAYOUT_DIR)/1_floorplan.def,\
+	  $(FLOORPLAN_CASES)/spare_input_open_5_place.def,,spare ties); \
 	exit $$status
 
 # ============================================================================

@@ -72,6 +72,21 @@ WIRE_FF_PER_UM = 0.215
 READ_REACH_UM = math.floor((READ_LOAD_LIMIT_FF - CAPTURE_PIN_FF) / WIRE_FF_PER_UM)
 CAPTURE_MASTER = "sky130_fd_sc_hd__sdfxtp_1"
 
+# Spare groups
+# The specification asks for a group within about 150 um of every register,
+# from about 100 groups on a grid of about 200 um taking about 2 % of the
+# cell area. The grid cell of the flow is 203 um square, whose corners lie
+# 143.6 um from its centre, so the bound of 150 um leaves 6.4 um for
+# legalization. The count and share bands are wide, since the reach already
+# fails on a lost group, and catch a grid of another pitch or group mix.
+# Registers are the flip-flops and latches that are no spares, and the
+# distance is straight from a register centre to a group's mean cell centre.
+SPARE_REACH_UM = 150.0
+SPARE_GROUPS = (80, 130)
+SPARE_SHARE_PCT = (1.5, 3.0)
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
+REGISTER = re.compile(r"__(s?e?df|dl[xr])[a-z]*_\d+$")
+
 # Port edge by interface
 PIN_SIDES = [
     (r"^smp_", "W"),
@@ -736,6 +751,127 @@ def check_layers(check, design, settings):
 
 
 # ============================================================================
+# Spare checks
+# ============================================================================
+
+def as_list(value):
+    return value if isinstance(value, list) else [value]
+
+
+def spare_groups(design, masters, settings):
+    """Spare instances by group and kind, the faults of their masters and
+    ties, and the flip-flops whose every input is tied as it must be."""
+    cells = as_list(setting(settings, "spare_cells"))
+    expected = {"tie": setting(settings, "spare_tie_master")}
+    expected.update(zip(cells[0::2], cells[1::2]))
+    high_pins = set(as_list(setting(settings, "spare_high_pins")))
+    open_pins = set(as_list(setting(settings, "spare_open_pins")))
+
+    groups = defaultdict(dict)
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match.group(1))][match.group(2)] = name
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+
+    faults = []
+    tied_flops = set()
+    for group, kinds in sorted(groups.items()):
+        tie = kinds.get("tie")
+        tie_nets = {"LO": pin_net.get((tie, "LO")), "HI": pin_net.get((tie, "HI"))}
+        for kind in sorted(set(kinds) - set(expected)):
+            faults.append(f"{kinds[kind]} is no spare kind of the settings")
+        for kind, master_name in expected.items():
+            name = kinds.get(kind)
+            if name is None:
+                faults.append(f"spare_{group}_{kind} is missing")
+                continue
+            master = design["components"][name]["master"]
+            if master != master_name:
+                faults.append(f"{name} is {master}, not {master_name}")
+                continue
+            if kind == "tie":
+                continue
+            tied = True
+            for pin, direction in masters[master]["pins"].items():
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" and pin not in open_pins:
+                    wanted = tie_nets["HI" if pin in high_pins else "LO"]
+                    if wanted is None or net != wanted:
+                        faults.append(f"{name}/{pin} on {net or 'no net'}, not on the "
+                                      f"{'high' if pin in high_pins else 'low'} output of spare_{group}_tie")
+                        tied = False
+                elif net is not None:
+                    faults.append(f"{name}/{pin} is not open ({net})")
+                    tied = False
+            if tied and masters[master]["class"] == "CORE" and REGISTER.search(master):
+                tied_flops.add(name)
+        for output, net in tie_nets.items():
+            if net is None:
+                continue
+            strangers = [inst for inst, _ in design["nets"][net] if inst != "PIN"
+                         and not inst.startswith(f"spare_{group}_")]
+            strangers += [pin for inst, pin in design["nets"][net] if inst == "PIN"]
+            if strangers:
+                faults.append(f"spare_{group}_tie/{output} also drives {strangers[0]}")
+    return groups, faults, tied_flops
+
+
+def component_centre(component, master):
+    box = placed_box(component, master)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(check, design, masters, settings):
+    dbu = design["dbu"]
+    components = design["components"]
+    groups, faults, _ = spare_groups(design, masters, settings)
+
+    cell_area = 0.0
+    spare_area = 0.0
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if master["class"].startswith("BLOCK") or re.search(r"__(tapvpwrvgnd|fill|decap)", component["master"]):
+            continue
+        cell_area += master["width"] * master["height"]
+        if SPARE_NAME.match(name):
+            spare_area += master["width"] * master["height"]
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    check.result("spare groups", SPARE_GROUPS[0] <= len(groups) <= SPARE_GROUPS[1],
+                 f"{len(groups)} groups, band {SPARE_GROUPS[0]} to {SPARE_GROUPS[1]}")
+    check.result("spare share", SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+                 f"{spare_area:.0f} um2 of {cell_area:.0f} um2 standard-cell area ({share:.2f} %), "
+                 f"band {SPARE_SHARE_PCT[0]} to {SPARE_SHARE_PCT[1]} %")
+
+    centres = []
+    for kinds in groups.values():
+        points = [component_centre(components[name], masters[components[name]["master"]])
+                  for name in kinds.values() if components[name]["x"] is not None]
+        if points:
+            centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    farthest = (0.0, None)
+    registers = 0
+    for name, component in components.items():
+        if not REGISTER.search(component["master"]) or SPARE_NAME.match(name) or component["x"] is None:
+            continue
+        registers += 1
+        x, y = component_centre(component, masters[component["master"]])
+        distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    reach = farthest[0] / dbu
+    check.result("spare reach", registers > 0 and reach <= SPARE_REACH_UM,
+                 f"farthest of {registers} registers {reach:.1f} um from a group ({farthest[1]}), "
+                 f"bound {SPARE_REACH_UM} um")
+    check.result("spare ties", groups and not faults,
+                 "; ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else "")
+                 or f"every input of {len(groups)} groups on its tie cell, outputs and diodes open")
+
+
+# ============================================================================
 # Scan checks
 # ============================================================================
 
@@ -839,7 +975,9 @@ def check_scan(check, design, masters, settings):
     chain_count = int(setting(settings, "scan_chain_count"))
     scan_in_prefix = setting(settings, "scan_in_prefix")
     scan_out_prefix = setting(settings, "scan_out_prefix")
-    scan_registers = [name for name in components if is_scan_flop(name)]
+    # spare flip-flops with every input tied stay out of the chains
+    _, _, tied_spares = spare_groups(design, masters, settings)
+    scan_registers = [name for name in components if is_scan_flop(name) and name not in tied_spares]
     problems = []
     if chain_count != SCAN_CHAINS:
         problems.append(f"settings ask for {chain_count} chains")
@@ -901,7 +1039,7 @@ def check_scan(check, design, masters, settings):
     check.result("scan chains", not problems and len(lengths) == SCAN_CHAINS,
                  "; ".join(problems[:8]) or
                  f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} registers, "
-                 f"{len(stitched)} registers, {lockups} lock-up latches")
+                 f"{len(stitched)} registers, {lockups} lock-up latches, {len(tied_spares)} tied spares outside")
 
     # scan enable tree
     enable = setting(settings, "scan_enable_port")
@@ -968,6 +1106,7 @@ def main():
     check_pins(check, placed)
     check_layers(check, placed, settings)
     check_scan(check, placed, masters, settings)
+    check_spares(check, placed, masters, settings)
 
     print(f"{'FAIL' if check.failures else 'PASS'}  floorplan check, {check.failures} failed")
     return 1 if check.failures else 0
