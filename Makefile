@@ -971,14 +971,23 @@ check-hold-cases: scripts/check_hold_buffers.py
 	done; \
 	exit $$status
 
-# asynchronous resets of the synthesized netlist against the clock domains
-check-reset-domains: $(CHECKED_SYNTH) scripts/check_reset_domains.py $(MACRO_LIBS)
-	python3 scripts/check_reset_domains.py $< --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS))
+# Asynchronous resets of the synthesized and the routed netlist against the
+# clock domains. The routed netlist adds the reset trees and the spare
+# flip-flops, which must be tied off.
+check-reset-domains: $(CHECKED_SYNTH) $(ROUTED_NETLIST) scripts/check_reset_domains.py $(MACRO_LIBS)
+	status=0; \
+	for netlist in $(CHECKED_SYNTH) $(ROUTED_NETLIST); do \
+	  echo "$$netlist:"; \
+	  python3 scripts/check_reset_domains.py $$netlist --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS)) \
+	    || status=1; \
+	done; \
+	exit $$status
 
-# the good case must pass and each bad one fail
+# the good case, with a tied spare and a fill cell, must pass and each bad
+# one fail
 check-reset-domains-cases: scripts/check_reset_domains.py
 	python3 scripts/check_reset_domains.py tests/cases/reset_domains/good.v --liberty $(STD_LIB_SLOW)
-	for case in bad_cross bad_clock bad_syntax; do \
+	for case in bad_cross bad_clock bad_syntax spare_in_reset tied_register; do \
 	  if python3 scripts/check_reset_domains.py tests/cases/reset_domains/$$case.v --liberty $(STD_LIB_SLOW) > /dev/null; then \
 	    echo "FAIL  check_reset_domains passed $$case"; exit 1; \
 	  fi; \

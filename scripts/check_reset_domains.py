@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -12,6 +13,9 @@ from collections import defaultdict
 
 class Untraced(Exception):
     pass
+
+
+SPARE = re.compile(r'^spare_\d+_[a-z0-9]+$')
 
 
 def fail_parse(path, line, message):
@@ -51,7 +55,7 @@ def read_liberty(paths):
                 argument = match.group('args').strip().strip('"')
                 stack.append(kind)
                 if kind == 'cell' and len(stack) == 2:
-                    cell = {'pins': {}, 'clock': set(), 'async': set(), 'sequential': False,
+                    cell = {'pins': {}, 'clock': set(), 'async': set(), 'async_functions': [], 'sequential': False,
                             'gate_clock': None, 'gate_out': None}
                     cells[argument] = cell
                 elif kind in ('pin', 'bus') and cell is not None and len(stack) == 3:
@@ -83,6 +87,7 @@ def read_liberty(paths):
                         cell['clock'] |= pin_names(value)
                     elif name in ('clear', 'preset'):
                         cell['async'] |= pin_names(value)
+                        cell['async_functions'].append(value)
                 elif name == 'clock_gating_integrated_cell':
                     cell['icg'] = True
     for cell in cells.values():
@@ -345,10 +350,11 @@ def bit_name(prefix, net, index):
 
 
 class Design:
-    def __init__(self, path, modules, cells, top):
+    def __init__(self, path, modules, cells, top, physical=()):
         self.path = path
         self.modules = modules
         self.cells = cells
+        self.physical = physical
         self.nets = Nets()
         self.constants = {}
         self.ports = {}
@@ -429,6 +435,8 @@ class Design:
                         fail_parse(self.path, line, f"cell {cell} has no pin {pin}")
                     pins[pin] = self.resolve(module, prefix, local, bits, line)
                 self.instances.append((path, cell, pins))
+            elif not connections and any(fnmatch.fnmatchcase(cell, pattern) for pattern in self.physical):
+                continue
             else:
                 fail_parse(self.path, line, f"unknown cell or module {cell}")
 
@@ -547,6 +555,44 @@ def reset_sources(design, node, memo, active):
     return leaves
 
 
+def is_true(function, values):
+    """Value of a Liberty function of constant pins, or None if it cannot be read."""
+    text = re.sub(r'[A-Za-z_]\w*', lambda match: str(values.get(match.group(), 'x')), function)
+    text = text.replace('!', ' not ').replace('&', ' and ').replace('*', ' and ')
+    text = text.replace('|', ' or ').replace('+', ' or ')
+    if 'x' in text or re.search(r"[^01()\sandortn]", text):
+        return None
+    try:
+        return bool(eval(text, {'__builtins__': {}}))
+    except SyntaxError:
+        return None
+
+
+def tied_spare_fault(design, number, memo):
+    """Why a spare flip-flop is not tied off, or None: every input a constant,
+    the clock low and no asynchronous clear or preset asserted."""
+    path, cell, pins = design.instances[number]
+    model = design.cells[cell]
+    values = {}
+    for pin, node in design.inputs(number):
+        leaves = reset_sources(design, node, memo, set())
+        if len(leaves) != 1 or next(iter(leaves))[0] != 'const' or next(iter(leaves))[1] not in ('0', '1'):
+            return f"input {pin} is not tied"
+        values[pin] = int(next(iter(leaves))[1])
+    for pin in model['clock'] | model['async']:
+        if pin not in values:
+            return f"pin {pin} is not connected"
+    if any(values[pin] != 0 for pin in model['clock']):
+        return "clock tied high"
+    for function in model['async_functions']:
+        active = is_true(function, values)
+        if active is None:
+            return f"asynchronous function {function} cannot be read"
+        if active:
+            return f"asynchronous function {function} is asserted"
+    return None
+
+
 def describe(design, leaf):
     if leaf[0] == 'port':
         return f"input {leaf[1]}"
@@ -574,6 +620,8 @@ def main():
     parser.add_argument('--domain', action='append', default=None,
                         help='CLOCK=SYNCHRONIZER:RESET_PORT, for example clk_core=u_rst_core:rst_core_n')
     parser.add_argument('--test-mode', default='test_mode')
+    parser.add_argument('--physical', action='append', default=None,
+                        help='pattern of a cell without Liberty view that may stand unconnected (fill, taps)')
     arguments = parser.parse_args()
 
     domains = {}
@@ -589,24 +637,36 @@ def main():
     if top not in modules:
         print(f"top module {top} not found")
         return 1
-    design = Design(arguments.netlist, modules, cells, top)
+    physical = arguments.physical or ['sky130_fd_sc_hd__fill_*', 'sky130_fd_sc_hd__tapvpwrvgnd_*']
+    design = Design(arguments.netlist, modules, cells, top, physical)
     design.index_drivers()
 
-    # the second stage of each reset synchronizer, by the name of its output
+    # the second stage of each reset synchronizer, by the name of its output,
+    # which a flat netlist of the layout spells with a slash
     second_stage = {}
     for number, (path, cell, pins) in enumerate(design.instances):
         if is_sequential(cells[cell]):
+            names = flop_output_names(design, number)
             for clock, (synchronizer, port) in domains.items():
-                if f"{synchronizer}.second_stage" in flop_output_names(design, number):
+                if f"{synchronizer}.second_stage" in names or f"{synchronizer}/second_stage" in names:
                     second_stage[number] = clock
 
     memo = {}
     counts = defaultdict(int)
     offending = []
     untraced = []
+    spares = 0
     for number, (path, cell, pins) in enumerate(design.instances):
         model = cells[cell]
         if not is_sequential(model):
+            continue
+        # a spare flip-flop belongs to no domain while it is tied off
+        if SPARE.match(path):
+            fault = tied_spare_fault(design, number, memo)
+            if fault is None:
+                spares += 1
+            else:
+                offending.append(f"{path} ({cell}) spare not tied off: {fault}")
             continue
         try:
             clock_pins = [pin for pin in model['clock'] if pin in pins]
@@ -636,7 +696,8 @@ def main():
         print(f"untraced    {line}")
     total = sum(counts.values())
     per_clock = ', '.join(f"{counts[clock]} on {clock}" for clock in domains)
-    print(f"{total} flip-flops ({per_clock}), {len(offending)} offending, {len(untraced)} untraced")
+    print(f"{total} flip-flops ({per_clock}), {spares} spares tied off, {len(offending)} offending, "
+          f"{len(untraced)} untraced")
     for clock, (synchronizer, port) in domains.items():
         if not any(stage_clock == clock for stage_clock in second_stage.values()):
             print(f"no second stage of {synchronizer} found")

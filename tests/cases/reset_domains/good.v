@@ -1,6 +1,6 @@
 // ============================================================================
 // good.v
-// Reset-domain case: every reset from its own domain
+// Reset-domain case: every reset from its own domain, a spare tied off
 // ============================================================================
 
 module reset_sync(clk, rst_in_n, test_mode, rst_out_n, one);
@@ -41,4 +41,9 @@ module dcf(clk_core, clk_sample, rst_core_n, rst_sample_n, test_mode, data, resu
   sky130_fd_sc_hd__dfrtp_1 core_reg (.CLK(gated_clock), .D(sample_copy), .Q(result[0]), .RESET_B(rst_n_buffered));
   sky130_fd_sc_hd__dfrtp_1 sample_reg (.CLK(clk_sample), .D(data[1]), .Q(sample_copy), .RESET_B(high));
   sky130_fd_sc_hd__dfrtp_1 sample_reset_reg (.CLK(clk_sample), .D(data[1]), .Q(result[1]), .RESET_B(rst_sample_sync_n));
+  wire spare_0_low;
+  wire spare_0_high;
+  sky130_fd_sc_hd__conb_1 spare_0_tie (.HI(spare_0_high), .LO(spare_0_low));
+  sky130_fd_sc_hd__sdfrtp_2 spare_0_flop (.CLK(spare_0_low), .D(spare_0_low), .SCD(spare_0_low), .SCE(spare_0_low), .RESET_B(spare_0_high));
+  sky130_fd_sc_hd__fill_1 FILLER_0_0 ();
 endmodule
