@@ -922,9 +922,9 @@ check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_sc
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))))
 
 # each damaged netlist must fail the trace or the shift
-check-scan-cases: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
+check-scan-cases: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv tests/cases/scan/spare_clocked.py
 	status=0; \
-	for case in tests/cases/scan/skip_register.py tests/cases/scan/enable_low.py; do \
+	for case in tests/cases/scan/skip_register.py tests/cases/scan/enable_low.py tests/cases/scan/spare_clocked.py; do \
 	  folder=$(SCAN_DIR)/cases/$$(basename $$case .py); mkdir -p $$folder; \
 	  python3 $$case $(SCAN_NETLIST) $$folder/netlist.v || { echo "FAIL  $$case could not be applied"; status=1; continue; }; \
 	  if ( $(call scan_shift,$$folder/netlist.v,$$folder) ) > $$folder/check.txt 2>&1; then \

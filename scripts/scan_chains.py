@@ -14,6 +14,12 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+$")
 LATCH     = re.compile(r"^sky130_fd_sc_hd__dl[a-z]*_[0-9]+$")
 BUFFER    = re.compile(r"^sky130_fd_sc_hd__(clk|dly)?(buf|bufbuf|dlygate[0-9a-z]*)_[0-9]+$")
 INVERTER  = re.compile(r"^sky130_fd_sc_hd__(clk)?(inv|invlp|bufinv)_[0-9]+$")
+TIE       = re.compile(r"^sky130_fd_sc_hd__conb_[0-9]+$")
+SPARE     = re.compile(r"^spare_[0-9]+_[a-z0-9]+$")
+ZERO      = re.compile(r"^[0-9]*'[bB]0+$")
+
+# Spare flip-flops stay out of the chains with these pins tied low
+SPARE_TIED_PINS = ("CLK", "D", "SCD", "SCE")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -221,6 +227,17 @@ def trace_chain(netlist, chain, scan_in, scan_out, limit=100000):
     return registers, latches, buffers, inverted, "no end after %d cells" % limit
 
 
+def tied_low(netlist, inst, pin):
+    """True for a pin on a constant 0 or on the low output of a tie cell."""
+    net = netlist.net(inst, pin)
+    if net is None:
+        return False
+    if ZERO.match(net):
+        return True
+    driver = netlist.drivers.get(net)
+    return driver is not None and TIE.match(netlist.masters[driver[0]]) is not None and driver[1] == "LO"
+
+
 def read_report(path):
     """Chain lengths and end registers that the stitch stage wrote."""
     chains = {}
@@ -303,11 +320,14 @@ def main():
                 lengths[chain] = claimed["registers"]
 
     scan_flops = [inst for inst, master in netlist.masters.items() if SCAN_FLOP.match(master)]
-    missing = [inst for inst in scan_flops if on_chain[inst] == 0]
+    spares = [inst for inst in scan_flops if on_chain[inst] == 0 and SPARE.match(inst)
+              and all(tied_low(netlist, inst, pin) for pin in SPARE_TIED_PINS)]
+    missing = [inst for inst in scan_flops if on_chain[inst] == 0 and inst not in spares]
     repeated = [inst for inst, count in on_chain.items() if count > 1]
     result(not missing and not repeated, "every scan register",
-           "%d scan registers, %d on no chain%s, %d on more than one" % (
-               len(scan_flops), len(missing), " (first %s)" % missing[0] if missing else "", len(repeated)))
+           "%d scan registers, %d on no chain%s, %d on more than one, %d tied spares outside the chains" % (
+               len(scan_flops), len(missing), " (first %s)" % missing[0] if missing else "", len(repeated),
+               len(spares)))
     if not scan_flops:
         result(False, "scan registers", "the netlist holds no scan register")
 
