@@ -869,7 +869,7 @@ SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
 OWN_CHECKS     := check-scan check-reset-x check-hold check-cells-routed check-reset-domains check-ideal \
-                  check-macro-clocks check-sram-inputs
+                  check-macro-clocks check-sram-inputs check-spares
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-hold-cases \
         check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
@@ -916,7 +916,8 @@ own-checks:
 	exit $$status
 
 own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-hold-cases check-cell-list-cases \
-                 check-reset-domains-cases check-ideal-case check-macro-clocks-case check-sram-inputs-case
+                 check-reset-domains-cases check-ideal-case check-macro-clocks-case check-sram-inputs-case \
+                 check-spares-cases
 
 check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))))
@@ -1074,6 +1075,37 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 	for design in $(ROUTED_DEF) $(ROUTED_NETLIST); do \
 	  python3 scripts/check_cell_list.py $$design --approved $(CELLS_DIR)/approved.txt --macro 'sky130_sram_*' || status=1; \
 	done; \
+	exit $$status
+
+# ============================================================================
+# Spare cells of the routed block
+# ============================================================================
+
+SPARE_CHECK := python3 scripts/check_spares.py --settings flow/settings.tcl --placed $(LAYOUT_DIR)/5_place.def
+SPARE_DIR   := $(CHECKS_DIR)/spares
+
+.PHONY: check-spares check-spares-cases
+
+# every spare of the placement still there with its master and its ties, and
+# every tie cell padded as the placement left it
+check-spares: $(ROUTED_DEF) $(LAYOUT_DIR)/5_place.odb scripts/check_spares.py scripts/check_floorplan.py
+	$(SPARE_CHECK) $(ROUTED_DEF)
+
+# Each damaged copy of the routed DEF must fail the check it names: a spare
+# NAND of another drive, a spare input taken off its tie net, and a spare tie
+# cell moved against the logic cell on its left.
+check-spares-cases: $(ROUTED_DEF) $(LAYOUT_DIR)/5_place.odb scripts/check_spares.py scripts/check_floorplan.py \
+                    tests/cases/floorplan/spare_input_open.py tests/cases/spares/tie_abutting.py
+	rm -rf $(SPARE_DIR)
+	mkdir -p $(SPARE_DIR)
+	status=0; \
+	sed 's/^\( *- spare_5_nand2 \)sky130_fd_sc_hd__nand2_2 /\1sky130_fd_sc_hd__nand2_4 /' $(ROUTED_DEF) > $(SPARE_DIR)/resized.def; \
+	if cmp -s $(ROUTED_DEF) $(SPARE_DIR)/resized.def; then echo "FAIL  the resized case changed nothing"; status=1; fi; \
+	python3 tests/cases/floorplan/spare_input_open.py $(ROUTED_DEF) $(SPARE_DIR)/input_open.def || status=1; \
+	python3 tests/cases/spares/tie_abutting.py $(ROUTED_DEF) $(SPARE_DIR)/tie_abutting.def || status=1; \
+	$(call expect_failure,resized,spares kept .*spare_5_nand2,$(SPARE_CHECK) $(SPARE_DIR)/resized.def,$(SPARE_DIR)/resized.txt); \
+	$(call expect_failure,input_open,spare ties .*spare_0_nand2/B,$(SPARE_CHECK) $(SPARE_DIR)/input_open.def,$(SPARE_DIR)/input_open.txt); \
+	$(call expect_failure,tie_abutting,tie padding .*spare_[0-9]*_tie,$(SPARE_CHECK) $(SPARE_DIR)/tie_abutting.def,$(SPARE_DIR)/tie_abutting.txt); \
 	exit $$status
 
 # ============================================================================
