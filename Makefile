@@ -1078,6 +1078,30 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 	exit $$status
 
 # ============================================================================
+# Hold against sign-off
+# ============================================================================
+
+HOLD_COMPARE_DIR := $(CHECKS_DIR)/hold_compare
+
+.PHONY: compare-hold
+
+# The flow's hold slack of every endpoint of the routed block at ff and ss,
+# from its own extraction, against a sign-off run of the slack check on the
+# same layout in SIGNOFF_OUT. The hold margins of the settings are derived
+# from it.
+compare-hold: $(LAYOUT_DIR)/final.def flow/report_endpoints.tcl scripts/compare_hold.py
+	mkdir -p $(HOLD_COMPARE_DIR)
+	status=0; \
+	for scene in func_fast func_slow; do \
+	  $(call run_layout_script,flow/report_endpoints.tcl,$(HOLD_COMPARE_DIR)/$$scene.log,LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+	    REPORT_STAGE=final REPORT_SCENE=$$scene REPORT_DELAY=min REPORT_SLACK_MAX=1.0 \
+	    REPORT_FILE=$(abspath $(HOLD_COMPARE_DIR))/$$scene.txt) || status=1; \
+	done; \
+	python3 scripts/compare_hold.py --signoff $(SIGNOFF_OUT) --flow ff_n40C_1v95=$(HOLD_COMPARE_DIR)/func_fast.txt \
+	  --flow ss_100C_1v60=$(HOLD_COMPARE_DIR)/func_slow.txt || status=1; \
+	exit $$status
+
+# ============================================================================
 # Spare cells of the routed block
 # ============================================================================
 

@@ -218,8 +218,22 @@ set sram_clock_late_stages 2
 # insertion of the core tree, with at most this many buffers.
 set sample_delay_buffer    sky130_fd_sc_hd__clkbuf_2
 set sample_delay_limit     40
+# Hold margins, kept at ff, where hold binds (0.29 ns was the worst hold at
+# ss). On the routed layout of release 4.0 the flow's own extraction, one RC
+# model for both corners, read hold at most 0.053 ns above sign-off's on the
+# 200 worst sign-off endpoints, 0.013 ns on average (make compare-hold). The
+# eco stage keeps that and 0.03 ns for the rerouting of a later metal-only
+# ECO, which mends hold only with spare cells: 0.085 ns. The global-route
+# estimate read up to 0.058 ns above the flow's extraction of the same
+# netlist after detailed routing, 0.046 ns on 95 % of those endpoints, so the
+# grt stage keeps 0.085 + 0.046 = 0.13 ns and leaves the rest to the eco
+# stage. The placement estimate read 0.10 ns above global routing on 95 % of
+# the 200 worst endpoints but 0.015 ns on average over the 1,000 worst,
+# mostly from clock paths that the two estimates time differently, so the
+# tree stage takes the grt stage's margin rather than padding every path for
+# those few.
 set cts_setup_margin       0.05
-set cts_hold_margin        0.1
+set cts_hold_margin        0.13
 # hold buffers are capped at the specification's share of the cell area
 set hold_buffer_percent    8
 set hold_buffer_prefix     hold
@@ -229,7 +243,8 @@ set hold_buffer_prefix     hold
 # ============================================================================
 
 set grt_setup_margin      0.05
-set grt_hold_margin       0.1
+# derived with the clock-tree stage's
+set grt_hold_margin       0.13
 # share of the slew limit, in percent, kept on the test_mode and scan_en trees
 set static_slew_margin    15
 set antenna_diode         sky130_fd_sc_hd__diode_2
@@ -253,7 +268,8 @@ set fill_masters {
 # ============================================================================
 
 set eco_setup_margin  0.0
-set eco_hold_margin   0.02
+# derived with the clock-tree stage's
+set eco_hold_margin   0.085
 set eco_rounds        2
 
 # SRAM inputs carry 0.06 um2 of gate, and sign-off may credit them no
