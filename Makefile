@@ -527,7 +527,15 @@ signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
 	exit $$status
 
 # the picture is drawn by OpenROAD's viewer from the DEF
-layout-picture: $(LAYOUT_DIR)/5_place.png
+layout-picture: $(LAYOUT_DIR)/5_place.png $(LAYOUT_DIR)/spares.png
+
+# the placed block with its spare groups alone over the macros and keep-outs
+$(LAYOUT_DIR)/spares.png: $(SIG_DIR)/$(LAYOUT_DIR)/5_place.odb.sha256 $(call signature,flow/picture.tcl)
+	env LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=5_place PICTURE_FILE=$(abspath $@) \
+	  PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -gui flow/picture.tcl > $(LAYOUT_DIR)/picture_spares.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture_spares.log; exit 1; }
+	test -s $@
 
 $(LAYOUT_DIR)/%.png: $(SIG_DIR)/$(LAYOUT_DIR)/%.odb.sha256 $(call signature,flow/picture.tcl)
 	env LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \

@@ -30,6 +30,14 @@ if {$stage in {8_drt final}} {
   gui::set_display_controls "Instances/StdCells/*" visible false
 }
 
+# Instances matching the highlight pattern (spare_* for the spare groups)
+# stand out over the other cells, which are left out.
+set highlight [setting_from_env PICTURE_HIGHLIGHT ""]
+if {$highlight ne ""} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  select -type Inst -name $highlight -highlight 0
+}
+
 # The offscreen renderer has no window size, so the area is given.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
