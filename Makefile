@@ -227,7 +227,7 @@ $(LAYOUT_DIR)/3_pdn.odb: $(call signature,$(LAYOUT_DIR)/2_scan_swap.odb flow/pdn
 $(LAYOUT_DIR)/4_scan_stitch.odb: $(call signature,$(LAYOUT_DIR)/3_pdn.odb flow/scan_stitch.tcl flow/scan_trace.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,scan_stitch)
 
-$(LAYOUT_DIR)/5_place.odb: $(call signature,$(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl $(LAYOUT_INPUTS))
+$(LAYOUT_DIR)/5_place.odb: $(call signature,$(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl flow/spares.tcl $(LAYOUT_INPUTS))
 	$(call run_layout,place)
 
 # ============================================================================
@@ -527,7 +527,15 @@ signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
 	exit $$status
 
 # the picture is drawn by OpenROAD's viewer from the DEF
-layout-picture: $(LAYOUT_DIR)/5_place.png
+layout-picture: $(LAYOUT_DIR)/5_place.png $(LAYOUT_DIR)/spares.png
+
+# the placed block with its spare groups alone over the macros and keep-outs
+$(LAYOUT_DIR)/spares.png: $(SIG_DIR)/$(LAYOUT_DIR)/5_place.odb.sha256 $(call signature,flow/picture.tcl)
+	env LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=5_place PICTURE_FILE=$(abspath $@) \
+	  PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -gui flow/picture.tcl > $(LAYOUT_DIR)/picture_spares.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture_spares.log; exit 1; }
+	test -s $@
 
 $(LAYOUT_DIR)/%.png: $(SIG_DIR)/$(LAYOUT_DIR)/%.odb.sha256 $(call signature,flow/picture.tcl)
 	env LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
@@ -551,10 +559,12 @@ endef
 
 # Each case must fail on the check that it names: settings that route signals
 # on met5 and ask for four chains, a die of another size than the settings
-# give, the third store of branch A under the read face of aligner B, and
-# aligner A mirrored so that its read data face the die edge.
+# give, the third store of branch A under the read face of aligner B, aligner
+# A mirrored so that its read data face the die edge, the spare group nearest
+# to most registers taken out, and one spare input taken off its tie net.
 check-floorplan-case: $(LAYOUT_DIR)/5_place.odb tests/cases/floorplan/store_under_aligner.py \
-                      tests/cases/floorplan/aligner_upside_down.py
+                      tests/cases/floorplan/aligner_upside_down.py tests/cases/floorplan/spare_group_removed.py \
+                      tests/cases/floorplan/spare_input_open.py
 	rm -rf $(FLOORPLAN_CASES)
 	mkdir -p $(FLOORPLAN_CASES)
 	status=0; \
@@ -586,6 +596,13 @@ check-floorplan-case: $(LAYOUT_DIR)/5_place.odb tests/cases/floorplan/store_unde
 	done; \
 	$(call floorplan_case,aligner_upside_down,$(FLOORPLAN_CASES)/aligner_upside_down_1_floorplan.def,\
 	  $(FLOORPLAN_CASES)/aligner_upside_down_5_place.def,,macro orientation .*u_align_a/u_delay_line/u_macro); \
+	for case in spare_group_removed spare_input_open; do \
+	  python3 tests/cases/floorplan/$$case.py $(LAYOUT_DIR)/5_place.def $(FLOORPLAN_CASES)/$${case}_5_place.def || status=1; \
+	done; \
+	$(call floorplan_case,spare_group_removed,$(LAYOUT_DIR)/1_floorplan.def,\
+	  $(FLOORPLAN_CASES)/spare_group_removed_5_place.def,,spare reach); \
+	$(call floorplan_case,spare_input_open,$(LAYOUT_DIR)/1_floorplan.def,\
+	  $(FLOORPLAN_CASES)/spare_input_open_5_place.def,,spare ties); \
 	exit $$status
 
 # ============================================================================
@@ -596,7 +613,8 @@ include tools/checks.mk
 
 CHECKS_DIR := $(BUILD)/checks
 FLOW_CASES := unconstrained.sdc:constraints unmatched.sdc:checks macro_overlap.tcl:placement \
-              macro_offgrid.tcl:macros supply_pin.tcl:supplies supply_grid.tcl:grid
+              macro_offgrid.tcl:macros supply_pin.tcl:supplies supply_grid.tcl:grid \
+              spare_clock_open.tcl:constraints register_clock_tied.tcl:constraints
 
 .PHONY: check-flow check-flow-cases early-placed
 
@@ -1105,7 +1123,7 @@ SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
 OWN_CHECKS     := check-scan check-reset-x check-reset-x-netlist check-hold check-cells-routed check-reset-domains check-ideal \
-                  check-macro-clocks check-sram-inputs
+                  check-macro-clocks check-sram-inputs check-spares
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases \
         check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
@@ -1152,15 +1170,16 @@ own-checks:
 	exit $$status
 
 own-check-cases: check-flow-cases check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases check-cell-list-cases \
-                 check-reset-domains-cases check-ideal-case check-macro-clocks-case check-sram-inputs-case
+                 check-reset-domains-cases check-ideal-case check-macro-clocks-case check-sram-inputs-case \
+                 check-spares-cases
 
 check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))))
 
 # each damaged netlist must fail the trace or the shift
-check-scan-cases: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv
+check-scan-cases: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py tb/scan/dcf_scan_tb.sv tests/cases/scan/spare_clocked.py
 	status=0; \
-	for case in tests/cases/scan/skip_register.py tests/cases/scan/enable_low.py; do \
+	for case in tests/cases/scan/skip_register.py tests/cases/scan/enable_low.py tests/cases/scan/spare_clocked.py; do \
 	  folder=$(SCAN_DIR)/cases/$$(basename $$case .py); mkdir -p $$folder; \
 	  python3 $$case $(SCAN_NETLIST) $$folder/netlist.v || { echo "FAIL  $$case could not be applied"; status=1; continue; }; \
 	  if ( $(call scan_shift,$$folder/netlist.v,$$folder) ) > $$folder/check.txt 2>&1; then \
@@ -1221,14 +1240,23 @@ check-hold-cases: scripts/check_hold_buffers.py
 	done; \
 	exit $$status
 
-# asynchronous resets of the synthesized netlist against the clock domains
-check-reset-domains: $(CHECKED_SYNTH) scripts/check_reset_domains.py $(MACRO_LIBS)
-	python3 scripts/check_reset_domains.py $< --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS))
+# Asynchronous resets of the synthesized and the routed netlist against the
+# clock domains. The routed netlist adds the reset trees and the spare
+# flip-flops, which must be tied off.
+check-reset-domains: $(CHECKED_SYNTH) $(ROUTED_NETLIST) scripts/check_reset_domains.py $(MACRO_LIBS)
+	status=0; \
+	for netlist in $(CHECKED_SYNTH) $(ROUTED_NETLIST); do \
+	  echo "$$netlist:"; \
+	  python3 scripts/check_reset_domains.py $$netlist --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS)) \
+	    || status=1; \
+	done; \
+	exit $$status
 
-# the good case must pass and each bad one fail
+# the good case, with a tied spare and a fill cell, must pass and each bad
+# one fail
 check-reset-domains-cases: scripts/check_reset_domains.py
 	python3 scripts/check_reset_domains.py tests/cases/reset_domains/good.v --liberty $(STD_LIB_SLOW)
-	for case in bad_cross bad_clock bad_syntax; do \
+	for case in bad_cross bad_clock bad_syntax spare_in_reset tied_register; do \
 	  if python3 scripts/check_reset_domains.py tests/cases/reset_domains/$$case.v --liberty $(STD_LIB_SLOW) > /dev/null; then \
 	    echo "FAIL  check_reset_domains passed $$case"; exit 1; \
 	  fi; \
@@ -1315,6 +1343,61 @@ check-cells-routed: $(ROUTED_DEF) $(ROUTED_NETLIST) $(CELLS_DIR)/approved.txt
 	for design in $(ROUTED_DEF) $(ROUTED_NETLIST); do \
 	  python3 scripts/check_cell_list.py $$design --approved $(CELLS_DIR)/approved.txt --macro 'sky130_sram_*' || status=1; \
 	done; \
+	exit $$status
+
+# ============================================================================
+# Hold against sign-off
+# ============================================================================
+
+HOLD_COMPARE_DIR := $(CHECKS_DIR)/hold_compare
+
+.PHONY: compare-hold
+
+# The flow's hold slack of every endpoint of the routed block at ff and ss,
+# from its own extraction, against a sign-off run of the slack check on the
+# same layout in SIGNOFF_OUT. The hold margins of the settings are derived
+# from it.
+compare-hold: $(LAYOUT_DIR)/final.def flow/report_endpoints.tcl scripts/compare_hold.py
+	mkdir -p $(HOLD_COMPARE_DIR)
+	status=0; \
+	for scene in func_fast func_slow; do \
+	  $(call run_layout_script,flow/report_endpoints.tcl,$(HOLD_COMPARE_DIR)/$$scene.log,LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+	    REPORT_STAGE=final REPORT_SCENE=$$scene REPORT_DELAY=min REPORT_SLACK_MAX=1.0 \
+	    REPORT_FILE=$(abspath $(HOLD_COMPARE_DIR))/$$scene.txt) || status=1; \
+	done; \
+	python3 scripts/compare_hold.py --signoff $(SIGNOFF_OUT) --flow ff_n40C_1v95=$(HOLD_COMPARE_DIR)/func_fast.txt \
+	  --flow ss_100C_1v60=$(HOLD_COMPARE_DIR)/func_slow.txt || status=1; \
+	exit $$status
+
+# ============================================================================
+# Spare cells of the routed block
+# ============================================================================
+
+SPARE_CHECK := python3 scripts/check_spares.py --settings flow/settings.tcl --placed $(LAYOUT_DIR)/5_place.def
+SPARE_DIR   := $(CHECKS_DIR)/spares
+
+.PHONY: check-spares check-spares-cases
+
+# every spare of the placement still there with its master and its ties, and
+# every tie cell padded as the placement left it
+check-spares: $(ROUTED_DEF) $(LAYOUT_DIR)/5_place.odb scripts/check_spares.py scripts/check_floorplan.py
+	$(SPARE_CHECK) $(ROUTED_DEF)
+
+# Each damaged copy of the routed DEF must fail the check it names: a spare
+# NAND of another drive, a spare input taken off its tie net, and a spare tie
+# cell moved against the logic cell on its left.
+check-spares-cases: $(ROUTED_DEF) $(LAYOUT_DIR)/5_place.odb scripts/check_spares.py scripts/check_floorplan.py \
+                    tests/cases/floorplan/spare_input_open.py tests/cases/spares/tie_abutting.py
+	rm -rf $(SPARE_DIR)
+	mkdir -p $(SPARE_DIR)
+	status=0; \
+	sed 's/^\( *- spare_5_nand2 \)sky130_fd_sc_hd__nand2_2 /\1sky130_fd_sc_hd__nand2_4 /' $(ROUTED_DEF) > $(SPARE_DIR)/resized.def; \
+	if cmp -s $(ROUTED_DEF) $(SPARE_DIR)/resized.def; then echo "FAIL  the resized case changed nothing"; status=1; fi; \
+	python3 tests/cases/floorplan/spare_input_open.py $(ROUTED_DEF) $(SPARE_DIR)/input_open.def || status=1; \
+	python3 tests/cases/spares/tie_abutting.py $(ROUTED_DEF) $(SPARE_DIR)/tie_abutting.def || status=1; \
+	$(call expect_failure,resized,spares kept .*spare_5_nand2,$(SPARE_CHECK) $(SPARE_DIR)/resized.def,$(SPARE_DIR)/resized.txt); \
+	$(call expect_failure,input_open,spare ties .*spare_0_nand2/B,$(SPARE_CHECK) $(SPARE_DIR)/input_open.def,$(SPARE_DIR)/input_open.txt); \
+	$(call expect_failure,tie_abutting,tie padding .*spare_[0-9]*_tie,$(SPARE_CHECK) $(SPARE_DIR)/tie_abutting.def,$(SPARE_DIR)/tie_abutting.txt); \
 	exit $$status
 
 # ============================================================================
