@@ -1104,7 +1104,8 @@ $(ECO_LAYOUT)/dcf.gds: $(call signature,$(ECO_LAYOUT)/final.odb flow/stream_gds.
 # the project's own checks on the ECO layout and the patched sources
 eco-own-checks: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/dcf.v
 	$(MAKE) --no-print-directory own-checks ROUTED_DEF=$(ECO_LAYOUT)/final.def ROUTED_NETLIST=$(ECO_LAYOUT)/final.v \
-	  OWN_RTL_FILES='$(ECO_RTL)' CHECKED_SYNTH=$(ECO_SYNTH)/dcf.v CHECKS_DIR=$(ECO_CHECKS)
+	  OWN_RTL_FILES='$(ECO_RTL)' CHECKED_SYNTH=$(ECO_SYNTH)/dcf.v CHECKS_DIR=$(ECO_CHECKS) \
+	  SPARE_USED=$(ECO_LAYOUT)/reports/eco2_spares.txt
 
 # ============================================================================
 # Own checks
@@ -1373,7 +1374,9 @@ compare-hold: $(LAYOUT_DIR)/final.def flow/report_endpoints.tcl scripts/compare_
 # Spare cells of the routed block
 # ============================================================================
 
-SPARE_CHECK := python3 scripts/check_spares.py --settings flow/settings.tcl --placed $(LAYOUT_DIR)/5_place.def
+SPARE_USED  ?=
+SPARE_CHECK := python3 scripts/check_spares.py --settings flow/settings.tcl --placed $(LAYOUT_DIR)/5_place.def \
+               $(if $(SPARE_USED),--used $(SPARE_USED))
 SPARE_DIR   := $(CHECKS_DIR)/spares
 
 .PHONY: check-spares check-spares-cases

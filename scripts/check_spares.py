@@ -60,7 +60,16 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("--placed", default="build/layout/5_place.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used", help="spare report of an ECO: the spares it took may leave their ties")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                used.update(word for word in line.split() if floorplan.SPARE_NAME.match(word))
+        if not used:
+            floorplan.fatal(f"{args.used} names no spare")
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd", "lef")
     masters = floorplan.read_lef([os.path.join(platform, "sky130_fd_sc_hd_merged.lef")])
@@ -87,6 +96,13 @@ def main():
                  "; ".join(problems[:6]) or f"{len(after)} spares of the placement, each with its master")
 
     groups, faults, _ = floorplan.spare_groups(routed, masters, settings)
+    taken = [fault for fault in faults if fault.split("/")[0] in used]
+    faults = [fault for fault in faults if fault.split("/")[0] not in used]
+    if used:
+        untouched = sorted(name for name in used if not any(fault.startswith(name + "/") for fault in taken))
+        check.result("spares taken", not untouched,
+                     f"{len(untouched)} spares of the ECO still tied: {' '.join(untouched[:6])}" if untouched
+                     else f"{len(used)} spares of the ECO off their ties")
     check.result("spare ties", groups and not faults,
                  "; ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else "")
                  or f"every input of {len(groups)} groups on its tie cell, outputs and diodes open")
