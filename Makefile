@@ -1047,7 +1047,7 @@ ECO_MAP         = python3 scripts/eco_map.py --base $(SYNTH_DIR)/dcf.v --patched
                   --module dcf_cfg --instance u_cfg --liberty $(STD_LIB_SLOW)
 ECO_CHECKS     := $(ECO_DIR)/checks
 
-.PHONY: eco eco-map check-eco-map-case eco-own-checks
+.PHONY: eco eco-map check-eco-map check-eco-map-case eco-own-checks
 
 eco: $(ECO_LAYOUT)/dcf.gds
 
@@ -1060,6 +1060,13 @@ $(ECO_LAYOUT)/map.txt: $(call signature,$(SYNTH_DIR)/dcf.v $(ECO_SYNTH)/dcf.v $(
 	$(ECO_MAP) --routed $(LAYOUT_DIR)/final.v --patch $(ECO_TABLE) > $@.log || { cat $@.log; exit 1; }
 	mv $@.log $@
 	grep -v '^  changed' $@
+
+# the same mapping on the synthesized netlists alone, for CI, which has no
+# routed base
+check-eco-map: $(SYNTH_DIR)/dcf.v $(ECO_SYNTH)/dcf.v $(ECO_TABLE) scripts/eco_map.py
+	mkdir -p $(ECO_CHECKS)/map
+	$(ECO_MAP) --patch $(ECO_TABLE) > $(ECO_CHECKS)/map/map.txt || { cat $(ECO_CHECKS)/map/map.txt; exit 1; }
+	grep -v '^  changed' $(ECO_CHECKS)/map/map.txt
 
 # a table whose entry 1 loads the wrong address bit must fail the mapping
 check-eco-map-case: $(ECO_SYNTH)/dcf.v $(ECO_TABLE) scripts/eco_map.py tests/cases/eco/wrong_select.sed
@@ -1413,9 +1420,11 @@ CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
               check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
               check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case check-sram-unit \
-              check-cell-path-unit check-grade-cases check-grade-cases-case
+              check-cell-path-unit check-grade-cases check-grade-cases-case \
+              ci-signoff-eco check-eco-map check-eco-map-case check-eco-generated check-cfg-unit-eco \
+              check-cfg-unit-eco-case check-eco-directions
 
-.PHONY: ci ci-signoff ci-flow
+.PHONY: ci ci-signoff ci-signoff-eco ci-flow
 
 # Every part runs even when one before it failed, and the wall time of each
 # is listed at the end.
@@ -1433,5 +1442,9 @@ ci:
 
 ci-signoff:
 	signoff run signoff/dcf.toml --only $(CI_SIGNOFF) -j $(THREADS)
+
+# the ECO's configuration: its lock, design and patched bench
+ci-signoff-eco: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/ci
 
 ci-flow: cells kit-views synth floorplan place
