@@ -21,6 +21,12 @@ MACRO_LIBS   := $(foreach macro,$(MACROS),$(BUILD)/kit/lib/$(macro)_TT_1p8V_25C.
 MACRO_LEF_COPIES := $(foreach macro,$(MACROS),$(BUILD)/kit/lef/$(macro).lef)
 SYNTH_LEFS   := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
+# the ECO of release 4.1 is built in a folder of its own beside the base
+ECO_DIR      := $(BUILD)/eco
+ECO_SYNTH    := $(ECO_DIR)/synth
+ECO_LAYOUT   := $(ECO_DIR)/layout
+ECO_SIGNOFF  := signoff/dcf_eco2.toml
+
 # design.json gives the source order once it exists
 ifneq ($(wildcard design.json),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -507,15 +513,16 @@ check-pins-cases: $(PIN_SCRIPTS) $(wildcard tests/cases/pins/*.sed tests/cases/p
 
 .PHONY: signoff
 
-# Builds every result from the RTL up, then runs the sign-off command and
-# the project's own checks on the layout. Both run even if the first fails,
-# and any failure fails the target. SIGNOFF_FLAGS=--record writes
-# the figures to runs/signoff.csv. The inner make is named through a variable
+# Builds every result from the RTL up, the base and its ECO, then runs the
+# sign-off command and the project's own checks on each, and both directions
+# of the ECO's change on its routed netlist. Every part runs even if one
+# before it fails, and any failure fails the target. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv. The inner make is named through a variable
 # of its own, so that make -n does not run the recipe.
 SIGNOFF_FLAGS ?=
 OWN_MAKE      := $(MAKE)
 
-signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
+signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png $(ECO_SYNTH)/dcf.v $(ECO_LAYOUT)/dcf.gds
 	status=0; \
 	signoff run signoff/dcf.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_MAKE) -q own-checks > /dev/null 2>&1; \
@@ -524,6 +531,9 @@ signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
 	else \
 	  $(OWN_MAKE) --no-print-directory own-checks || status=1; \
 	fi; \
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(OWN_MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(OWN_MAKE) --no-print-directory check-eco-directions ECO_NETLIST=$(ECO_LAYOUT)/final.v || status=1; \
 	exit $$status
 
 # the picture is drawn by OpenROAD's viewer from the DEF
@@ -867,13 +877,10 @@ check-framing-unit-case: $(BUILD)/models/kit_models.sv $(wildcard tests/cases/fr
 # rtl/ and the locked testbench stay as in release 4.0. The change is a patch
 # to a copy of the sources, benches, model and cases in the build folder.
 ECO_PATCH   := eco/unknown_read_response.patch
-ECO_DIR     := $(BUILD)/eco
 ECO_SOURCE  := $(ECO_DIR)/source
-ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_DESIGN  := $(ECO_DIR)/design.json
 ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_COPIED  := rtl tb model tests design.json
-ECO_SIGNOFF := signoff/dcf_eco2.toml
 
 .PHONY: eco-source eco-synth eco-bench check-eco-generated check-cfg-unit-eco check-cfg-unit-eco-case \
         check-eco-directions
@@ -1037,7 +1044,6 @@ check-eco-directions: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
 # a scratch session with every other net held, and their wiring is spliced
 # into the base's DEF. No cell is added, removed, moved or resized.
 ECO_TABLE      := eco/cfg_read_response.tsv
-ECO_LAYOUT     := $(ECO_DIR)/layout
 ECO_LAYOUT_ENV  = LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_BASE_DIR=$(abspath $(LAYOUT_DIR)) \
                   ECO_PATCH=$(abspath $(ECO_TABLE)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
                   LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)

@@ -169,7 +169,7 @@ proc report_hold_buffers {} {
 }
 
 # Slack of each path group in every scene, and the worst paths in files
-proc report_stage_timing {stage} {
+proc report_stage_timing {stage {spare_arguments {}}} {
   global report_dir
   foreach scene {func_slow func_fast shift_slow shift_fast} {
     puts "$stage: setup in $scene"
@@ -190,7 +190,7 @@ proc report_stage_timing {stage} {
   report_release_trees $report_dir/${stage}_release.txt {func_slow func_fast shift_slow shift_fast}
   report_design_area
   report_hold_buffers
-  report_spares
+  report_spares {*}$spare_arguments
 }
 
 # Inputs of one SRAM port: the pins whose name ends in the port's digit
@@ -296,8 +296,10 @@ proc read_capture_places {} {
 
 # Spare groups with their area, share of the cell area and farthest
 # register. A stage stops here if a group is gone, or a spare has lost its
-# master, its tie or its open output.
-proc report_spares {} {
+# master, its tie or its open output. The spares that an ECO took are
+# named in taken, and a database read from DEF, which has lost the group
+# count of the placement, is given it in planned.
+proc report_spares {{taken {}} {planned {}}} {
   global spare_tie_master spare_cells spare_high_pins spare_open_pins
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -323,7 +325,9 @@ proc report_spares {} {
 
   set faults {}
   set property [odb::dbIntProperty_find $block spare_groups]
-  set planned [expr {$property eq "NULL" ? -1 : [$property getValue]}]
+  if {$planned eq ""} {
+    set planned [expr {$property eq "NULL" ? -1 : [$property getValue]}]
+  }
   if {[dict size $members] != $planned} {
     lappend faults "[dict size $members] groups where $planned were placed"
   }
@@ -362,7 +366,7 @@ proc report_spares {} {
         } else {
           set wanted $low
         }
-        if {$net_name ne $wanted} {
+        if {$net_name ne $wanted && "spare_${group}_$kind" ni $taken} {
           lappend faults "spare_${group}_$kind/$pin on '$net_name', not '$wanted'"
         }
       }

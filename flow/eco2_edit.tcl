@@ -229,12 +229,26 @@ foreach gate $gates {
   choose_spare $gate
 }
 
+# the spares taken and the group count, for the finish stage, which reads
+# the layout from DEF
+set property [odb::dbIntProperty_find $block spare_groups]
+if {$property eq "NULL"} {
+  puts stderr "ERROR: eco2: the base holds no spare group count"
+  exit 1
+}
+set handle [open $layout_dir/eco2_spares.tsv w]
+puts $handle "groups [$property getValue]"
+foreach gate $gates {
+  puts $handle "$gate [[dict get $chosen $gate inst] getName]"
+}
+close $handle
+
 set report [open $report_dir/eco2_spares.txt w]
-puts $report [format "%-12s %-6s %-18s %-26s %16s %11s" gate kind spare master "x, y (um)" "wire (um)"]
+puts $report [format "%-12s %-6s %-18s %-26s %16s %14s" gate kind spare master "x, y (um)" "distance (um)"]
 foreach gate $gates {
   set inst [dict get $chosen $gate inst]
   lassign [dict get $chosen $gate location] x y
-  puts $report [format "%-12s %-6s %-18s %-26s %16s %11.1f" $gate [dict get $gate_kind $gate] [$inst getName] \
+  puts $report [format "%-12s %-6s %-18s %-26s %16s %14.1f" $gate [dict get $gate_kind $gate] [$inst getName] \
     [[$inst getMaster] getName] [format "%.1f, %.1f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     [expr {double([gate_cost $gate $x $y]) / $dbu}]]
 }

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] common.tcl]
 set eco_def $layout_dir/final.def
 require_file $eco_def
 require_file $layout_dir/eco2_nets.txt
+require_file $layout_dir/eco2_spares.tsv
 
 load_libraries modes_corners
 read_def $eco_def
@@ -50,7 +51,19 @@ foreach name $touched_names {
 close $handle
 puts "eco2: slack of [llength $touched_names] touched nets after the change in eco2_slack_after.txt"
 
-report_stage_timing eco2
+# the spares that the edit stage took, and the base's group count
+set handle [open $layout_dir/eco2_spares.tsv]
+set taken {}
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line key value
+  if {$key eq "groups"} {
+    set planned $value
+  } else {
+    lappend taken $value
+  }
+}
+close $handle
+report_stage_timing eco2 [list $taken $planned]
 
 set misses {}
 foreach scene {func_slow func_fast shift_slow shift_fast} {
