@@ -287,7 +287,8 @@ $(LAYOUT_DIR)/dcf.gds: $(call signature,$(LAYOUT_DIR)/final.def flow/stream_gds.
 
 # Each timing corner is paired with the RC corner of
 # its parasitics, and each mode gets its own constraints and models.
-HANDOFF_LAYOUT  := $(LAYOUT_DIR)
+# the views of release 4.1 are those of the ECO's layout
+HANDOFF_LAYOUT  := $(ECO_LAYOUT)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_PAIRS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
@@ -382,7 +383,7 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRIPTS)
 # Times the hand-off netlist with the hand-off parasitics and with those of a
 # sign-off run of the same layout, in functional mode at every corner, and
 # lists the worst paths under both. It needs that run's folder.
-SIGNOFF_OUT   ?= $(BUILD)/signoff/dcf
+SIGNOFF_OUT   ?= $(BUILD)/signoff/dcf-eco2
 COMPARE_PATHS ?= 20
 
 compare-parasitics: $(HANDOFF_VIEWS) scripts/compare_parasitics.tcl

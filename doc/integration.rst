@@ -398,7 +398,9 @@ part of this repository.
 ================
 
 ``make handoff`` writes the views of the routed block to ``build/handoff``
-from ``build/layout/final.odb`` and then checks each of them. Make rebuilds
+and then checks each of them. From release 4.1 the views are those of the
+ECO's layout, ``build/eco/layout/final.odb``, which is the base layout of
+``build/layout`` with the ECO of section 10 applied. Make rebuilds
 the layout first only when the content of one of its sources has changed,
 because every stage depends on checksums of its inputs rather than on their
 dates (``build/signatures``), so a layout copied from another build is used
@@ -409,7 +411,7 @@ from another corner. The views are listed in the following table.
 ============================== ========================================== ========================
 File                           Content                                    Mode and corner
 ============================== ========================================== ========================
-``dcf.gds``                    copy of ``build/layout/dcf.gds``, with     none
+``dcf.gds``                    copy of the layout's ``dcf.gds``, with     none
                                cell and SRAM layouts merged
 ``dcf.lef``                    abstract: size, pins, supply straps,       none
                                obstructions
@@ -838,3 +840,73 @@ grades. Release 4.0 keeps the die of release 3.0 and places its pins from
 the same table, ``flow/pins_release_3_0.tsv``, so its LEF abstract has the
 size and the 271 pins of release 3.0 listed in section 7.5. A chip can
 take either release in the same place, with the same routes to the block.
+
+10 Release 4.1: spare cells and the ECO
+=======================================
+
+Release 4.1 is release 4.0 with spare cells in its layout and a metal-only
+ECO made on them. For the chip it differs from release 4.0 only in the read
+of a configuration address from 8 to 15, which now gets a response of
+0x0000 in its turn and still raises ``bad_packet``. The configuration
+driver may therefore wait for a response to every read. A packet sequence
+that holds such a read can see ``cfg_in_ready`` fall earlier and later
+packets move by the cycles of that response. A sequence without one is
+timed exactly as in release 4.0 (``doc/interface.rst``, section 5.2). The
+ports, clocks, modes, port budgets, power goal and die are those of release
+4.0, and the LEF abstract has the size and the 271 pins of release 4.0.
+
+10.1 Masks
+----------
+
+The ECO changes wires and vias on met1, met2 and met3, with the contacts
+between li1 and met1 where it reaches a cell pin, and nothing else. The
+cells, their places and the fill are those of the base, and met4, met5,
+via3 and via4 keep every shape of the base. Sign-off's frozen check of the
+ECO holds the cells, the places and those four layers to the base's routed
+DEF, and the layer report of the ECO stage lists the wiring that changed, as
+summarized in the following table for the release layout.
+
+=========== ======================================================
+Layer       Change
+=========== ======================================================
+li1         none in wiring (contacts to cell pins only)
+mcon        contacts added and removed at the pins of 23 nets
+met1        wires of 23 nets rerouted
+via         vias of 23 nets
+met2        wires of 23 nets rerouted
+via2        vias of 20 nets
+met3        wires of 20 nets rerouted
+via3, met4, via4, met5   unchanged
+=========== ======================================================
+
+A chip that takes release 4.1 in place of release 4.0 therefore needs new
+masks for mcon, met1, via, met2, via2 and met3 alone, if its own layers
+above the block do not change.
+
+10.2 Spare cells for later changes
+----------------------------------
+
+The block holds 114 spare groups on a grid of about 203 um, each within
+145 um of every register near it, and each with a tie cell, two inverters,
+two-input NAND, NOR, AND, OR and XOR gates, a 2:1 multiplexer, a buffer, an
+antenna diode and a scan flip-flop with asynchronous reset
+(specification, section 6.7). The ECO of release 4.1 took eight of them.
+The others remain tied and can be used by a later change in the same way.
+
+1. Synthesize the changed RTL with the block's synthesis recipe, and list
+   the registers whose next state changed with ``scripts/eco_map.py``.
+2. Write the gates of the change in spare kinds as a table like
+   ``eco/cfg_read_response.tsv``, taking signals from nets that have no
+   met4 wiring in the base, and check it with the same script.
+3. Run the ECO stage, which takes the nearest free spares, rewires them,
+   routes the changed nets on met1 to met3 with every other net held, and
+   fails on any timing or antenna miss. A hold miss takes a spare buffer or
+   an inverter pair, and an antenna miss a layer jump or the group's diode.
+4. A change that needs a new register takes the group's spare flip-flop.
+   Its clock pin joins the leaf net of the nearest tree of its clock, its
+   reset the domain's reset net and its scan pins its chain, all in metal.
+   That adds a sink to a clock tree, so the flip-flop is listed under
+   ``except`` of the ``[frozen]`` table, and the skew and hold at that sink
+   must be reported.
+5. Sign the result off with a configuration of its own, like
+   ``signoff/dcf_eco2.toml``, against the layout it started from.

@@ -747,6 +747,72 @@ read +0.52 ns, the routed block +0.75 ns and sign-off +0.831 ns, so the
 estimates before detailed routing read pessimistic and the routed figure is
 the one that sign-off confirms.
 
+6.7 Spare cells
+---------------
+
+From release 4.1 the layout carries spare cells, so that a later change of
+function can be made in the metal and via masks alone. They stand in 114
+groups. The placement stage creates them after global placement on a grid
+of 15 x 12 points at a pitch of about 203 um over the core. A point that
+falls on a macro keep-out moves to the nearest free place within half a
+pitch, and one under a macro or in a channel too narrow for a group is
+dropped. Five groups are added where a register was still more than 145 um
+from a group, four of them in macro channels. Detailed placement then makes
+the groups legal, three rows of about 16 um each. Each group holds the
+cells of the following table.
+
+=================== ============================ ======== ==========================================
+Instance            Cell                         Area     Pins
+=================== ============================ ======== ==========================================
+``spare_N_tie``     ``conb_1``                   3.75     ``LO`` drives ``spare_N_low``, ``HI``
+                                                          drives ``spare_N_high``
+``spare_N_inv0/1``  ``inv_4``, two               12.51    input low
+``spare_N_nand2``   ``nand2_2``                  6.26     inputs low
+``spare_N_nor2``    ``nor2_2``                   6.26     inputs low
+``spare_N_and2``    ``and2_2``                   7.51     inputs low
+``spare_N_or2``     ``or2_2``                    6.26     inputs low
+``spare_N_xor2``    ``xor2_2``                   16.27    inputs low
+``spare_N_mux2``    ``mux2_2``                   11.26    inputs low
+``spare_N_buf``     ``buf_4``                    7.51     input low
+``spare_N_diode``   ``diode_2``                  2.50     open
+``spare_N_flop``    ``sdfrtp_2``                 32.53    ``CLK``, ``D``, ``SCD``, ``SCE`` low,
+                                                          ``RESET_B`` high
+Group                                            112.6 um2
+=================== ============================ ======== ==========================================
+
+Every spare input is tied in metal to its group's tie cell and every output
+is open, so a spare changes state never and a change can take it with the
+metal and via masks alone. The drives of 2 and 4 can drive a few hundred
+micrometres of met2 and met3 at ss. The flip-flop is a scan cell with an
+asynchronous reset, clocked by the tie net, so it stays off the clock tree
+and out of the chains, which are stitched before placement. The logic
+spares, the tie cells and the tie nets are marked dont_touch, so that no
+repair step resizes, removes or rewires them. The flip-flops are left free
+until the clock tree is built, because the tree builder stops on a
+dont_touch register, and are marked dont_touch after it, since timing
+repair would otherwise take them down to ``sdfrtp_1``. Every later stage
+checks that each group is whole and tied.
+
+The floorplan check (``make check-floorplan``) holds the placed block to the
+bounds of the following table, and fails on a placement with one group
+removed or one spare input left open. The figures are those of the base
+layout of release 4.1.
+
+=================================== ================== =============== ================
+Figure                              Bound              Placed          Routed
+=================================== ================== =============== ================
+Groups                              80 to 130          114             114
+Spare area                          n/a                12,837 um2      12,837 um2
+Share of the standard-cell area     1.5 to 3 %         2.11 %          1.99 %
+Farthest register from a group      150 um             144.8 um        145.1 um
+=================================== ================== =============== ================
+
+The bound of 150 um is half the diagonal of the 203 um grid with 5 um for
+the group's own extent, so that a late fix needs no wire much longer than a
+register's own nets. The spare cells raise the utilization of the core from
+49.92 % to 50.00 % of its area with the macros, which leaves the outline of
+release 4.0 unchanged.
+
 7 Budgets and margins
 =====================
 
@@ -813,6 +879,47 @@ enabled by ``cfg_out_ready``, so the port budget of 2.72 ns also binds its
 clock-gating check. The enables of the 24 SRAM port gates cannot be cut by a
 register, and they met their clock-gating checks by at least 2.49 ns at
 placement and 1.53 ns after routing in the first run.
+
+7.2 Hold margins
+----------------
+
+The layout repairs hold on its own timing, which is not sign-off's. Detailed
+routing and the repair stage read the router's extraction with one model
+for both corners, global routing reads the global-route estimate, and the
+clock-tree stage the placement estimate. Each stage's hold margin is set
+from the measured difference between its figure and the next stage's, and
+the last from the difference to sign-off. The differences were measured on
+the 200 endpoints with the least hold slack at ff in functional mode, on
+the layout of release 4.0, with ``make compare-hold``, as listed in the
+following table.
+
+=============================================== ========= ========= =========
+Difference at ff                                Mean      95 %      Largest
+=============================================== ========= ========= =========
+Router's extraction minus sign-off              +0.013 ns +0.034 ns +0.053 ns
+Global-route estimate minus router's extraction +0.003 ns +0.046 ns +0.058 ns
+Placement estimate minus global-route estimate  +0.051 ns +0.104 ns +0.152 ns
+=============================================== ========= ========= =========
+
+The margins are derived in the following table. The repair stage takes the
+largest difference to sign-off and 0.03 ns for a later metal-only ECO, which
+can mend hold only with spare buffers. The global-route stage adds the 95 %
+figure of its estimate's difference, and the repair stage mends the rest.
+The clock-tree stage takes the same margin as global routing, because the
+placement estimate differs most on a few paths whose clocks it times
+differently, and global routing repairs those.
+
+=================== ========== ================================================
+Stage               Margin     Derivation
+=================== ========== ================================================
+Repair (eco)        0.085 ns   0.053 + 0.03 ns
+Global route        0.13 ns    0.085 + 0.046 ns
+Clock tree          0.13 ns    as global route
+=================== ========== ================================================
+
+On the base of release 4.1 the router's extraction read hold within
+0.057 ns of sign-off, and sign-off's hold at ff rose from +0.036 ns in
+release 4.0 to +0.079 ns, with hold buffers at 1.29 % of the cell area.
 
 8 Cell list
 ===========
@@ -1010,7 +1117,117 @@ skew bound of 0.1 ns inserts about 0.5 ns more buffering at ss, and the
 ``clk_sample`` tree carries the root buffers of section 6.6. The causes were
 not separated further.
 
-10 Revision history
+10 Metal-only ECO of release 4.1
+================================
+
+Release 4.1 answers every read of the configuration port. A read of an
+address from 8 to 15 takes a read-queue entry like any other read and is
+answered in its turn with its address and the data word 0x0000, and it
+still raises ``bad_packet`` (``doc/interface.rst``, section 5.2). The change
+is made on the routed base of section 6.7 by rewiring spare gates in the
+metal and via masks alone. The RTL of release 4.0 stays in ``rtl/``. The
+change of the RTL, the model, the cases and the benches is the patch
+``eco/unknown_read_response.patch``, which ``make`` applies to a copy in
+``build/eco/source``.
+
+10.1 The change in the netlist
+------------------------------
+
+In the RTL the change touches three terms of ``dcf_cfg``: ``read_header``
+loses its ``readable`` term, ``header_bad`` is raised for a read header
+that is not readable, and the status bits of the read multiplexer's
+``default`` arm are forced to 0 above address 7. The gates of the change
+are not counted from the RTL but from the netlists. ``scripts/eco_map.py``
+simulates the configuration unit of the base's synthesized netlist and that
+of the patched RTL on 65,536 random vectors of its inputs and registers,
+and lists the registers whose next state differs: 43 of them
+(``cfg_in_ready``, ``queue_count``, both queue entries' addresses and
+values). No register of the patched synthesis is missing from the base.
+Synthesis kept bit 3 of both queue entries' addresses, which release 4.0
+never loads with a 1, because registers keep their names and values, but
+it dropped its load term. No spare flip-flop is therefore needed.
+
+The change is made by the eight spare gates of the following table
+(``eco/cfg_read_response.tsv``). The same script applies the table to the
+base's netlist and finds every register and output pin of the unit equal
+to the patched synthesis on the same vectors, and it fails on a table whose
+entry 1 loads address bit 2 (``tests/cases/eco/wrong_select.sed``). The
+proof is sign-off's equivalence check of the ECO's routed netlist against
+the patched synthesis.
+
+=============== ======== ============================================= ===============================
+Gate            Kind     Inputs                                        Output
+=============== ======== ============================================= ===============================
+read_opcode     or2      ``word_data[14]``, ``word_data[15]``          new net
+read_or         or2      ``_0096_`` (header not taken), read_opcode    new net
+read_nor        nor2     read_or, ``word_data[12]``                    new net
+read_nand       nand2    ``word_data[13]``, read_nor                   ``_0099_``, read header
+                                                                       inverted, without the
+                                                                       ``readable`` term
+status_or       or2      ``_0010_``, ``_0109_`` (address decode)       new net
+status_nor      nor2     status_or, ``word_data[11]``                  ``_0139_``, status arm for
+                                                                       addresses below 8
+entry0_mux      mux2     ``_0323_`` (held or shifted bit), address     D of ``queue_address[0][3]``
+                         bit 3, select ``_0314_`` (load of entry 0)
+entry1_mux      mux2     ``queue_address[1][3]``, address bit 3,       ``_0364_``, D of
+                         select ``_0257_`` (load of entry 1)           ``queue_address[1][3]``
+=============== ======== ============================================= ===============================
+
+The read header is rebuilt from the opcode registers and not from the
+base's OR of bits 14 and 15, and entry 1 selects on the inverted hold
+term, because both of those base nets run on met4, which a rerouted net
+would change. The old drivers of ``_0099_``, ``_0139_`` and ``_0364_``
+(``u_cfg/_0537_``, ``_0577_`` and ``_0796_``) are left in place without a
+load, since removing them would change the base layers.
+
+10.2 ECO stage
+--------------
+
+The ECO is the scripted stage ``make eco`` on the routed database of the
+base that ``make`` builds from the committed files. Its steps are the
+following.
+
+1. ``flow/eco2_edit.tcl`` reads the base, reports the setup and hold slack
+   of every path through a base net that the table names, at ss and ff on
+   the router's extraction, and takes for each gate the free spare of its
+   kind that adds the least wire: to the nearest pin of each net it reads,
+   to the pins of the net it drives, and to the spares it shares a new net
+   with, chosen twice in turn. It clears the spare's dont_touch, moves its
+   inputs from the tie net to the functional nets, connects its output,
+   disconnects the replaced drivers and removes the wiring of every
+   touched net. It stops if a touched net has wiring on met4 or met5.
+2. ``flow/eco_route.tcl`` reads that DEF in a session of its own, in which
+   every other net becomes special with exactly its own shapes, so that
+   the router can neither move a neighbour nor a clock trunk. It routes the
+   touched nets on met1 to met3 and fails on a violation, an open net or an
+   antenna violation. The router's own antenna cure is limited to bridges,
+   because its diodes would replace fill cells.
+3. ``flow/eco_splice.py`` puts the routed nets into the base's DEF and
+   fails if any other net or line differs from the base.
+4. ``flow/eco2_finish.tcl`` times the result on the router's extraction at
+   both corners of both modes and fails on any setup, hold, slew,
+   capacitance or fanout miss and on any antenna violation, since no
+   repair may follow. ``scripts/eco_layers.py`` lists the wiring that
+   changed by layer.
+
+The spares taken, their distances and the slack of the touched nets before
+and after the change are in ``runs/eco_2.rst``. No hold or antenna repair
+was needed, so no spare buffer or diode was taken.
+
+10.3 Sign-off of the ECO
+------------------------
+
+The ECO has its own configuration, ``signoff/dcf_eco2.toml``, with the
+locked limits, the patched bench and the base's power goal. Its
+``[frozen]`` table keeps the base's ports, pins, pin order, outline,
+placement, base layers and clock tree, and holds met4, met5, via3 and via4
+to the base's shapes. Its goals are no cell added, removed, moved or
+resized, and at most 30 nets rerouted. Equivalence compares the ECO's
+routed netlist with the patched synthesis, and the rtl check with the
+patched RTL. The own checks run on the ECO's layout as on the base's, the
+spare check with the spares that the ECO took.
+
+11 Revision history
 ===================
 
 The releases of the block are listed in the following table. Each is named by
