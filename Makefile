@@ -1054,7 +1054,7 @@ ECO_MAP         = python3 scripts/eco_map.py --base $(SYNTH_DIR)/dcf.v --patched
                   --module dcf_cfg --instance u_cfg --liberty $(STD_LIB_SLOW)
 ECO_CHECKS     := $(ECO_DIR)/checks
 
-.PHONY: eco eco-map check-eco-map check-eco-map-case eco-own-checks
+.PHONY: eco eco-map check-eco-map check-eco-map-case eco-masks eco-own-checks
 
 eco: $(ECO_LAYOUT)/dcf.gds
 
@@ -1114,6 +1114,12 @@ $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb ;
 
 $(ECO_LAYOUT)/dcf.gds: $(call signature,$(ECO_LAYOUT)/final.odb flow/stream_gds.py)
 	$(call stream_gds,$(ECO_LAYOUT)/final.def,$@,$(ECO_LAYOUT)/gds.log)
+
+# the drawn layers of the ECO's GDS that differ from the base's, as a report
+eco-masks: $(ECO_LAYOUT)/dcf.gds $(LAYOUT_DIR)/dcf.gds scripts/eco_masks.py
+	python3 scripts/eco_masks.py $(LAYOUT_DIR)/dcf.gds $(ECO_LAYOUT)/dcf.gds --threads $(THREADS) \
+	  > $(ECO_LAYOUT)/reports/eco2_masks.txt
+	cat $(ECO_LAYOUT)/reports/eco2_masks.txt
 
 # the project's own checks on the ECO layout and the patched sources
 eco-own-checks: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/dcf.v

@@ -863,21 +863,25 @@ between li1 and met1 where it reaches a cell pin, and nothing else. The
 cells, their places and the fill are those of the base, and met4, met5,
 via3 and via4 keep every shape of the base. Sign-off's frozen check of the
 ECO holds the cells, the places and those four layers to the base's routed
-DEF, and the layer report of the ECO stage lists the wiring that changed, as
-summarized in the following table for the release layout.
+DEF. ``make eco-masks`` compares every drawn layer of the two GDS files, and
+on the release layout it found the changes of the following table, as the
+area of the two files' difference on each layer.
 
-=========== ======================================================
-Layer       Change
-=========== ======================================================
-li1         none in wiring (contacts to cell pins only)
-mcon        contacts added and removed at the pins of 23 nets
-met1        wires of 23 nets rerouted
-via         vias of 23 nets
-met2        wires of 23 nets rerouted
-via2        vias of 20 nets
-met3        wires of 20 nets rerouted
-via3, met4, via4, met5   unchanged
-=========== ======================================================
+=========== ================= ==========================================
+Layer       Changed area      Wiring that changed
+=========== ================= ==========================================
+li1         none
+mcon        1.76 um2          contacts at the pins of 23 nets
+met1        53.46 um2         wires of 23 nets
+via         2.88 um2          vias of 23 nets
+met2        391.12 um2        wires of 23 nets
+via2        5.24 um2          vias of 20 nets
+met3        240.74 um2        wires of 20 nets
+via3        none
+met4        none
+via4        none
+met5        none
+=========== ================= ==========================================
 
 A chip that takes release 4.1 in place of release 4.0 therefore needs new
 masks for mcon, met1, via, met2, via2 and met3 alone, if its own layers

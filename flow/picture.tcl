@@ -22,7 +22,7 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
-if {$stage in {8_drt final}} {
+if {$stage in {8_drt final} || [string match eco* $stage]} {
   gui::set_display_controls "Layers/met3" visible true
   gui::set_display_controls "Layers/met4" visible true
   gui::set_display_controls "Nets/Power" visible false
@@ -35,12 +35,26 @@ if {$stage in {8_drt final}} {
 set highlight [setting_from_env PICTURE_HIGHLIGHT ""]
 if {$highlight ne ""} {
   gui::set_display_controls "Instances/StdCells/*" visible false
-  select -type Inst -name $highlight -highlight 0
+  foreach pattern $highlight {
+    select -type Inst -name $pattern -highlight 0
+  }
 }
 
-# The offscreen renderer has no window size, so the area is given.
+# nets to show in a second colour, listed one a line in a file
+set net_file [setting_from_env PICTURE_NET_FILE ""]
+if {$net_file ne ""} {
+  set handle [open $net_file]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    select -type Net -name $name -highlight 1
+  }
+  close $handle
+}
+
+# The offscreen renderer has no window size, so the area is given: the die,
+# or a window in um.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
-set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set area [setting_from_env PICTURE_AREA \
+  [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]]
 save_image -area $area -width $width $picture
 puts "picture $picture"
