@@ -1143,8 +1143,8 @@ SCAN_REPORT    := $(LAYOUT_DIR)/reports/scan_chains.txt
 SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
-OWN_CHECKS     := check-scan check-reset-x check-reset-x-netlist check-hold check-cells-routed check-reset-domains check-ideal \
-                  check-macro-clocks check-sram-inputs check-spares
+OWN_CHECKS     := check-scan check-reset-x check-reset-x-netlist check-hold check-cells-routed check-reset-domains \
+                  check-reset-domains-routed check-ideal check-macro-clocks check-sram-inputs check-spares
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases \
         check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
@@ -1261,17 +1261,14 @@ check-hold-cases: scripts/check_hold_buffers.py
 	done; \
 	exit $$status
 
-# Asynchronous resets of the synthesized and the routed netlist against the
-# clock domains. The routed netlist adds the reset trees and the spare
-# flip-flops, which must be tied off.
-check-reset-domains: $(CHECKED_SYNTH) $(ROUTED_NETLIST) scripts/check_reset_domains.py $(MACRO_LIBS)
-	status=0; \
-	for netlist in $(CHECKED_SYNTH) $(ROUTED_NETLIST); do \
-	  echo "$$netlist:"; \
-	  python3 scripts/check_reset_domains.py $$netlist --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS)) \
-	    || status=1; \
-	done; \
-	exit $$status
+# asynchronous resets of the synthesized netlist against the clock domains
+check-reset-domains: $(CHECKED_SYNTH) scripts/check_reset_domains.py $(MACRO_LIBS)
+	python3 scripts/check_reset_domains.py $< --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS))
+
+# the same on the routed netlist, which adds the reset trees and the spare
+# flip-flops, and those must be tied off
+check-reset-domains-routed: $(ROUTED_NETLIST) scripts/check_reset_domains.py $(MACRO_LIBS)
+	python3 scripts/check_reset_domains.py $< --liberty $(STD_LIB_SLOW) $(addprefix --liberty ,$(MACRO_LIBS))
 
 # the good case, with a tied spare and a fill cell, must pass and each bad
 # one fail
