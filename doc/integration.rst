@@ -625,6 +625,22 @@ a sign-off run of the same layout.
 7.5 Runs
 --------
 
+The views of release 4.1 were made by ``make handoff THREADS=4`` from the
+ECO's layout, in the build of the record run of release 4.1
+(``runs/release_4.1.rst``). Every check passed. The abstract is 3,064.98 x
+2,458.88 um and has the 271 pins of ``flow/pins_release_3_0.tsv``, equal in
+name, direction, layer and rectangle, in the order of release 1.1 along
+each edge. Against the abstract written by the same script from the layout
+of release 4.0, every pin shape, the size and the obstructions are equal.
+Only the antenna figures of 193 signal pins differ, because they describe
+the wiring inside the block behind each pin, which the rebuild of the base
+changed. The GDS has 620 cells, and its three SRAM types equal the kit's
+layouts. The models of both modes keep 269 pins, with 524 arcs in ``func``
+and 534 in ``shift``, and their clock-to-output arrivals lie within 11 ps of
+underated flat timing at ss, 6 ps at tt and 3 ps at ff. The parasitics
+list 1,642 drivers without a load, among them the outputs of the unused
+spare cells and of the three gates that the ECO left without a load.
+
 The views of release 4.0 were made by ``make handoff THREADS=2`` from the
 layout of commit 1e947c8, which its release run rebuilt (``runs/release_4.0.rst``).
 Every check passed. The abstract is 3,064.98 x 2,458.88 um, as in release
