@@ -312,7 +312,75 @@ following table.
        list.
      - Integration notes, section 6
 
-7 Closed since release 4.0
+7 Spare cells and the ECO of release 4.1
+========================================
+
+The limits of the spare cells and of the ECO of release 4.1 are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - No.
+     - Issue
+     - Detail
+   * - 7.1
+     - The mapping of the spare-gate table compares the base with the patch
+       against the patched synthesis on 65,536 random vectors, which is no
+       proof. The proof is sign-off's equivalence check of the ECO's routed
+       netlist against the patched synthesis.
+     - Specification, section 10.1
+   * - 7.2
+     - The ECO stage takes each spare by the wire that it adds, not by the
+       slack of its paths. It reports the slack of every touched net before
+       and after the change and fails on any miss, and the touched paths
+       kept at least 1.46 ns of setup, so the slack never had to decide.
+     - Run record of the ECO, section 2
+   * - 7.3
+     - A changed net is routed again whole, so no net that the change
+       touches may carry met4 wiring in the base. Two such nets of the
+       first table were replaced by others that carry the same signal, and
+       a later change must do the same; the stage stops otherwise. Tie
+       nets that lose a pin are routed again for all their pins.
+     - Specification, section 10.1
+   * - 7.4
+     - No hold repair, antenna diode or spare flip-flop was needed, so the
+       stage's use of a spare buffer, inverter pair or diode, and the joining
+       of a spare flip-flop to a clock tree, a reset and a chain, have never
+       run. The stage fails on a miss instead.
+     - Integration notes, section 10.2
+   * - 7.5
+     - The patched top-level bench checks only that ``bad_packet`` is
+       reported once in a run, not after each unknown read. The patched
+       unit testbench checks it after each, but an event packet already on
+       its way can clear that check.
+     - Testbench cases, section 14
+   * - 7.6
+     - The kit's cell models in Verilator fail the locked ``offset`` run on
+       a routed netlist, that of release 4.0 too, so the run of the locked
+       bench on the ECO's routed netlist uses the own checks' simulator with
+       a unit delay.
+     - Testbench cases, section 14
+   * - 7.7
+     - The spare flip-flops are marked dont_touch from the clock tree on,
+       because timing repair would take them down to ``sdfrtp_1``. Five
+       groups stand off the grid, four of them in macro channels, to keep
+       every register within 145.1 um of a group.
+     - Specification, section 6.7
+   * - 7.8
+     - The reset-domain check accepts any constant on the reset pin of an
+       ordinary register, one that holds it in reset too. The four-state
+       reset check on the routed netlist leaves the scan outputs to the
+       scan check, because they are chain registers there.
+     - Run record of the base of release 4.1
+   * - 7.9
+     - The hand-off abstract of release 4.1 equals that of release 4.0 in
+       size, pins and obstructions, but the antenna figures of 193 pins
+       differ, because the rebuilt base wires them differently inside.
+     - Integration notes, section 7.5
+
+8 Closed since release 4.0
 ==========================
 
 The items that were open at release 4.0 and have since been closed are
@@ -325,7 +393,7 @@ listed in the following table.
    * - No.
      - Issue and fix
      - Detail
-   * - 7.1
+   * - 8.1
      - The two random-start runs of the cell path unit testbench failed at
        the first falling edge, on a select-history assertion of the 512 x 32
        wrapper, because the history has no reset and starts at random
