@@ -243,8 +243,10 @@ foreach gate $gates {
 }
 close $handle
 
+# The wire figure is the sum of the distances from the spare to the pins it
+# joins, as the choice counts them.
 set report [open $report_dir/eco2_spares.txt w]
-puts $report [format "%-12s %-6s %-18s %-26s %16s %14s" gate kind spare master "x, y (um)" "distance (um)"]
+puts $report [format "%-12s %-6s %-18s %-26s %16s %14s" gate kind spare master "x, y (um)" "wire (um)"]
 foreach gate $gates {
   set inst [dict get $chosen $gate inst]
   lassign [dict get $chosen $gate location] x y
