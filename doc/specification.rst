@@ -759,7 +759,7 @@ pitch, and one under a macro or in a channel too narrow for a group is
 dropped. Five groups are added where a register was still more than 145 um
 from a group, four of them in macro channels. Detailed placement then makes
 the groups legal, three rows of about 16 um each. Each group holds the
-cells of the following table.
+cells of the following table, with their areas in um2.
 
 =================== ============================ ======== ==========================================
 Instance            Cell                         Area     Pins
@@ -777,7 +777,7 @@ Instance            Cell                         Area     Pins
 ``spare_N_diode``   ``diode_2``                  2.50     open
 ``spare_N_flop``    ``sdfrtp_2``                 32.53    ``CLK``, ``D``, ``SCD``, ``SCE`` low,
                                                           ``RESET_B`` high
-Group                                            112.6 um2
+Group                                            112.6
 =================== ============================ ======== ==========================================
 
 Every spare input is tied in metal to its group's tie cell and every output
