@@ -849,5 +849,28 @@ first cycle after reset, hold after rerouting, power and the CI time. The
 register-transfer code, the flow scripts, the testbench and the case files
 were not read.
 
-The covers of this section belong to the runs of release 4.1, and none of
-them has been run yet.
+The covers were run in the record run of release 4.1 (commit 54957c0) and
+its release run (commit cbf468a), with the results of the following table.
+DR-49 is met in part: the stage reports the slack before and after and
+fails on any miss, but it chooses each spare by the wire it adds, not by
+its slack, which never bound (known issues, item 7.2). DR-50 found no
+removed bit, since synthesis keeps every register, so no spare flip-flop
+was needed, and DR-52 and DR-53 had nothing to mend or list.
+
+====== ======================================================================
+Case   Result of its cover
+====== ======================================================================
+DR-47  114 groups, 1.99 % of the cell area, farthest register 145.1 um;
+       the case without the busiest group fails the floorplan check
+DR-48  the base built through the clock tree and passed sign-off
+DR-49  least setup slack of a touched net 1.938 ns before and 1.461 ns
+       after the change; ECO sign-off setup +0.335 ns
+DR-50  43 registers changed, none missing from the base, 8 spare gates;
+       sign-off equivalence of the ECO's netlist with the patched
+       synthesis passed
+DR-51  the patched backpressure run, with every ready toggling, passed
+DR-52  no antenna violation on the rerouted nets; sign-off antenna passed
+DR-53  no spare flip-flop taken, nothing under ``except``; frozen passed
+DR-54  the regular grid of 15 x 12 points, with 5 groups added beside
+       registers out of reach
+====== ======================================================================

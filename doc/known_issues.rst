@@ -2,11 +2,12 @@
 Contrail-DCF known issues
 ==========================================================
 
-Release 4.0 of ``dcf`` (commit 1e947c8) is signed off, and no row stands in
-``signoff/pending``. The weaknesses listed here were found by the tests, by
-the checks and by reasoning, and stay open. Each is given once, with the
-document that holds its detail. Figures are those of the release run of
-commit 1e947c8 unless another run is named.
+Release 4.1 of ``dcf`` (commit cbf468a), the base with spare cells and its
+metal-only ECO, is signed off, and no row stands in ``signoff/pending``. The
+weaknesses listed here were found by the tests, by the checks and by
+reasoning, and stay open. Each is given once, with the document that holds
+its detail. Figures are those of the runs of release 4.1 unless another run
+is named.
 
 1 Timing and power margins
 ==========================
@@ -22,15 +23,17 @@ following table.
      - Issue
      - Detail
    * - 1.1
-     - Hold at ff has +0.036 ns on the port path ``smp_a_valid`` to
-       ``u_fifo_a/port_valid``, and less than 0.1 ns on several other sample
-       and configuration input ports. The layout repairs hold to 0.02 ns on
-       its own extraction, which uses one model for both corners, while
-       sign-off reads the min-RC parasitics at ff.
-     - Run record of release 4.0, sections 5 and 6
+     - Hold at ff has +0.079 ns on the port path ``smp_a_valid`` to
+       ``u_fifo_a/port_valid`` (+0.036 ns in release 4.0). The layout's
+       hold margins are now derived from the measured gap between its own
+       extraction, which uses one model for both corners, and sign-off's at
+       ff (at most 0.057 ns on the 200 worst endpoints), so the figure is
+       planned, but it stays under 0.1 ns.
+     - Specification, section 7.2
    * - 1.2
-     - The workload draws 88.09 mW against the goal of 89 mW, which leaves
-       0.91 mW. Every macro figure in it is an estimate.
+     - The workload draws 88.21 mW on the base and 88.23 mW on the ECO
+       against the goal of 89 mW, which leaves 0.77 mW. Every macro figure
+       in it is an estimate.
      - Specification, section 9.4
    * - 1.3
      - Every timing and power figure through the SRAMs rests on their
@@ -130,10 +133,11 @@ listed in the following table.
        10 ns covering every budget at 12.5 ns.
      - Specification, section 2.5
    * - 3.3
-     - The bench runs took 59 s in the release run's bench check, over the
-       40 s for which the sign-off command plans its gate-level and mutant
-       checks. Both checks passed.
-     - Run record of release 4.0, section 3
+     - The twelve bench runs take about 53 s alone and took 75 s in the
+       bench check of the record run of release 4.1, over the 40 s for which
+       the sign-off command plans its gate-level and mutant checks. Both
+       checks passed. The patched bench of the ECO takes as long.
+     - Run record of release 4.1
    * - 3.4
      - The macro port clock checker (``tb/dcf_port_clocks.sv``) is bound
        into the macros, which the sign-off design check forbids in the main

@@ -1258,6 +1258,12 @@ Release Commit      Change
                     between the two clocks, power goal 89 mW, and the function,
                     registers, ports, die and pins of release 3.0 (sections
                     2.4, 2.5, 6.1, 6.6, 7.1 and 9.4)
+4.1     cbf468a     114 spare-cell groups in the layout of release 4.0 (the
+                    base), hold margins derived from the measured gap to
+                    sign-off, and a metal-only ECO on the routed base that
+                    answers a read of addresses 8 to 15 with 0x0000 and
+                    changes mcon, met1, via, met2, via2 and met3 alone
+                    (sections 6.7, 7.2 and 10)
 ======= =========== ==============================================================
 
 The offset read-back of release 1.1 is part of the RTL from release 2.0 on.
