@@ -21,12 +21,6 @@ MACRO_LIBS   := $(foreach macro,$(MACROS),$(BUILD)/kit/lib/$(macro)_TT_1p8V_25C.
 MACRO_LEF_COPIES := $(foreach macro,$(MACROS),$(BUILD)/kit/lef/$(macro).lef)
 SYNTH_LEFS   := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-# the ECO of release 4.1 is built in a folder of its own beside the base
-ECO_DIR      := $(BUILD)/eco
-ECO_SYNTH    := $(ECO_DIR)/synth
-ECO_LAYOUT   := $(ECO_DIR)/layout
-ECO_SIGNOFF  := signoff/dcf_eco2.toml
-
 # design.json gives the source order once it exists
 ifneq ($(wildcard design.json),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -287,8 +281,7 @@ $(LAYOUT_DIR)/dcf.gds: $(call signature,$(LAYOUT_DIR)/final.def flow/stream_gds.
 
 # Each timing corner is paired with the RC corner of
 # its parasitics, and each mode gets its own constraints and models.
-# the views of release 4.1 are those of the ECO's layout
-HANDOFF_LAYOUT  := $(ECO_LAYOUT)
+HANDOFF_LAYOUT  := $(LAYOUT_DIR)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_PAIRS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
@@ -383,7 +376,7 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SCRIPTS)
 # Times the hand-off netlist with the hand-off parasitics and with those of a
 # sign-off run of the same layout, in functional mode at every corner, and
 # lists the worst paths under both. It needs that run's folder.
-SIGNOFF_OUT   ?= $(BUILD)/signoff/dcf-eco2
+SIGNOFF_OUT   ?= $(BUILD)/signoff/dcf
 COMPARE_PATHS ?= 20
 
 compare-parasitics: $(HANDOFF_VIEWS) scripts/compare_parasitics.tcl
@@ -514,16 +507,15 @@ check-pins-cases: $(PIN_SCRIPTS) $(wildcard tests/cases/pins/*.sed tests/cases/p
 
 .PHONY: signoff
 
-# Builds every result from the RTL up, the base and its ECO, then runs the
-# sign-off command and the project's own checks on each, and both directions
-# of the ECO's change on its routed netlist. Every part runs even if one
-# before it fails, and any failure fails the target. SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv. The inner make is named through a variable
-# of its own, so that make -n does not run the recipe.
+# Builds every result from the RTL up, then runs the sign-off command and the
+# project's own checks. Both run even if the first fails, and any failure
+# fails the target. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv. The inner make is named through a variable of its own, so
+# that make -n does not run the recipe.
 SIGNOFF_FLAGS ?=
 OWN_MAKE      := $(MAKE)
 
-signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png $(ECO_SYNTH)/dcf.v $(ECO_LAYOUT)/dcf.gds
+signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png
 	status=0; \
 	signoff run signoff/dcf.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_MAKE) -q own-checks > /dev/null 2>&1; \
@@ -532,9 +524,6 @@ signoff: $(SYNTH_DIR)/dcf.v $(LAYOUT_DIR)/dcf.gds $(LAYOUT_DIR)/final.png $(ECO_
 	else \
 	  $(OWN_MAKE) --no-print-directory own-checks || status=1; \
 	fi; \
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(OWN_MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(OWN_MAKE) --no-print-directory check-eco-directions ECO_NETLIST=$(ECO_LAYOUT)/final.v || status=1; \
 	exit $$status
 
 # the picture is drawn by OpenROAD's viewer from the DEF
@@ -872,262 +861,6 @@ check-framing-unit-case: $(BUILD)/models/kit_models.sv $(wildcard tests/cases/fr
 	exit $$status
 
 # ============================================================================
-# ECO 2: reads of unknown addresses answered
-# ============================================================================
-
-# rtl/ and the locked testbench stay as in release 4.0. The change is a patch
-# to a copy of the sources, benches, model and cases in the build folder.
-ECO_PATCH   := eco/unknown_read_response.patch
-ECO_SOURCE  := $(ECO_DIR)/source
-ECO_DESIGN  := $(ECO_DIR)/design.json
-ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_COPIED  := rtl tb model tests design.json
-
-.PHONY: eco-source eco-synth eco-bench check-eco-generated check-cfg-unit-eco check-cfg-unit-eco-case \
-        check-eco-directions
-
-eco-source: $(ECO_DESIGN)
-
-eco-synth: $(ECO_SYNTH)/dcf.v
-
-# The copy is made anew when the patch or a copied file changes content.
-ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null)
-
-$(ECO_DESIGN): $(call signature,$(ECO_PATCH) scripts/eco_design.py $(ECO_COPIED_FILES))
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE) < $(ECO_PATCH) \
-	  || { echo "FAIL  $(ECO_PATCH) does not apply to the sources"; exit 1; }
-	test -z "$$(find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig')" \
-	  || { echo "FAIL  $(ECO_PATCH) left rejected hunks"; exit 1; }
-	python3 -c 'import json, sys; sys.exit(json.load(open("$(ECO_SOURCE)/design.json"))["files"] != json.load(open("design.json"))["files"])' \
-	  || { echo "FAIL  the patched design.json lists other sources than design.json"; exit 1; }
-	python3 scripts/eco_design.py $(ECO_SOURCE) --out $@
-
-$(ECO_RTL): $(ECO_DESIGN) ;
-
-# the base's synthesis recipe on the patched RTL
-$(ECO_SYNTH)/dcf.v: $(call signature,$(ECO_RTL) $(wildcard constraints/*.sdc) $(CELLS_DIR)/dont_use.txt $(MACRO_LIBS) \
-                      tools/synth.tcl tools/tools.mk)
-	mkdir -p $(ECO_SYNTH)
-	$(call run_synthesis,dcf,$(ECO_SYNTH),$(ECO_RTL),$(SYNTH_SDC),rst_core_n rst_sample_n,$(ECO_SYNTH)/synth.log)
-	$(synthesis_summary) $(ECO_SYNTH)
-	python3 scripts/check_cell_list.py $@ --by-instance > $(ECO_SYNTH)/cells_by_unit.txt
-	cat $(ECO_SYNTH)/cells_by_unit.txt
-
-# The twelve runs of the patched bench on the patched RTL, run by the
-# sign-off command itself, so that they are built, run and judged exactly as
-# in the ECO's sign-off.
-eco-bench: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF) --only design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/bench
-
-# The case files of the patch must be exactly those that the patched
-# generators write, run again in a copy of the patched sources.
-check-eco-generated: $(ECO_DESIGN) scripts/derive_cases.py
-	rm -rf $(ECO_DIR)/generated
-	mkdir -p $(ECO_DIR)/generated
-	cp -r $(ECO_SOURCE) $(ECO_DIR)/generated/source
-	cd $(ECO_DIR)/generated/source && python3 model/make_cases.py > ../make_cases.log 2>&1 \
-	  && python3 model/config.py tests/cases > ../config.log 2>&1 \
-	  && python3 $(abspath scripts/derive_cases.py) tests/cases/grade_100 > ../derive.log 2>&1 \
-	  || { tail -5 ../*.log; echo "FAIL  the patched generators did not run"; exit 1; }
-	if diff -r -q -x __pycache__ $(ECO_SOURCE) $(ECO_DIR)/generated/source > $(ECO_DIR)/generated/diff.txt; then \
-	  echo "PASS  the patched cases equal those that the patched generators write"; \
-	else \
-	  head -5 $(ECO_DIR)/generated/diff.txt; echo "FAIL  the patched cases differ from those that the patched generators write"; exit 1; \
-	fi
-
-# $(call eco_unit_bench,dcf_cfg source,folder): the patched configuration
-# unit bench, built and run from the copy's root
-define eco_unit_bench
-mkdir -p $(2) && \
-( cd $(ECO_SOURCE) && verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --top-module dcf_cfg_tb \
-  --Mdir $(abspath $(2))/obj $(abspath $(BUILD)/models/kit_models.sv) rtl/dcf_pkg.sv rtl/dcf_clock_gate.sv \
-  $(abspath $(1)) tb/unit/dcf_cfg_tb.sv > $(abspath $(2))/build.log 2>&1 ) \
-  || { tail -20 $(abspath $(2))/build.log; exit 1; }; \
-( cd $(ECO_SOURCE) && $(abspath $(2))/obj/Vdcf_cfg_tb > $(abspath $(2))/bench.log 2>&1 ); \
-status=$$?; grep -E '^(BENCH|error|read order|FIGURE)' $(abspath $(2))/bench.log | head -6; \
-[ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(abspath $(2))/bench.log && ! grep -q 'BENCH FAIL' $(abspath $(2))/bench.log
-endef
-
-check-cfg-unit-eco: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
-	$(call eco_unit_bench,$(ECO_SOURCE)/rtl/dcf_cfg.sv,$(ECO_DIR)/cfg_unit/eco)
-
-# The patched unit bench must fail on the base unit, and on a patched unit
-# that takes address 8 for a register.
-check-cfg-unit-eco-case: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv tests/cases/cfg_unit/reads_to_8.sed
-	mkdir -p $(ECO_DIR)/cfg_unit/reads_to_8
-	sed -f tests/cases/cfg_unit/reads_to_8.sed $(ECO_SOURCE)/rtl/dcf_cfg.sv > $(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv
-	if cmp -s $(ECO_SOURCE)/rtl/dcf_cfg.sv $(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv; then \
-	  echo "FAIL  reads_to_8.sed changed nothing"; exit 1; \
-	fi
-	status=0; \
-	for unit in base:rtl/dcf_cfg.sv reads_to_8:$(ECO_DIR)/cfg_unit/reads_to_8/dcf_cfg.sv; do \
-	  name=$${unit%%:*}; source=$${unit#*:}; \
-	  if ( $(call eco_unit_bench,$$source,$(ECO_DIR)/cfg_unit/$$name) ) > $(ECO_DIR)/cfg_unit/$$name.txt 2>&1; then \
-	    echo "FAIL  the patched unit bench passed the $$name unit"; status=1; \
-	  else \
-	    echo "PASS  the patched unit bench fails on the $$name unit: $$(grep -m1 -E 'BENCH FAIL' $(ECO_DIR)/cfg_unit/$$name/bench.log)"; \
-	  fi; \
-	done; \
-	exit $$status
-
-# $(call eco_top_bench,bench file,files of the design,folder): the top-level
-# bench built as the sign-off command builds it
-define eco_top_bench
-mkdir -p $(3) && \
-verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dcf_tb \
-  --Mdir $(3)/obj $(BUILD)/models/kit_models.sv $(2) $(1) > $(3)/build.log 2>&1 \
-  || { tail -20 $(3)/build.log; echo "FAIL  the bench of $(3) was not built"; exit 1; }
-endef
-
-# $(call eco_judge,log,message): a run that must end in BENCH FAIL and report
-# the message
-define eco_judge
-if grep -q '^BENCH PASS$$' $(1); then \
-  echo "FAIL  $(1): the run passed"; status=1; \
-elif ! grep -q 'BENCH FAIL' $(1); then \
-  echo "FAIL  $(1): the run ended without a verdict"; tail -3 $(1); status=1; \
-elif ! grep -q "$(2)" $(1); then \
-  echo "FAIL  $(1): the run failed, but not with '$(2)'"; grep -m3 '^error' $(1); status=1; \
-else \
-  echo "PASS  $(1) fails at: $$(grep -m1 "$(2)" $(1))"; \
-fi
-endef
-
-# $(call eco_top_run,folder,run,case folder): one run of a bench built by eco_top_bench
-define eco_top_run
-$(1)/obj/Vdcf_tb +test=$(2) +cases=$(3) +period_ns=10 > $(1)/$(2).log 2>&1
-endef
-
-# $(call eco_netlist_run,netlist,folder,run): one run of the locked bench on a
-# netlist with the kit's cell models and a unit delay in every register, in
-# the simulator of the own checks, which keeps a routed clock tree free of
-# races where the bench's own build does not
-define eco_netlist_run
-mkdir -p $(2) && \
-{ echo -DFUNCTIONAL; echo '-DUNIT_DELAY=#1'; echo +test=$(3); echo +cases=tests/cases/grade_100; echo +period_ns=10; \
-  for file in $(KIT_MODELS) $(1) tb/dcf_tb.sv; do echo $$file; done; } > $(2)/$(3).f; \
-$(call run_simulation,dcf_tb,$(2)/$(3).f,$(2)/$(3).log)
-endef
-
-# Both directions of the change. The patched bench must fail on the base RTL
-# at the first read above address 7 of its backpressure and offset runs, and
-# the locked bench must fail on the patched RTL at the offset run's read of
-# address 8, and on ECO_NETLIST too where it is given (a synthesized or
-# routed netlist of the patched design, ECO_NETLIST=build/eco/layout/final.v).
-ECO_NETLIST ?=
-
-check-eco-directions: $(ECO_DESIGN) $(BUILD)/models/kit_models.sv
-	status=0; \
-	$(call eco_top_bench,$(ECO_SOURCE)/tb/dcf_tb.sv,$(RTL_FILES),$(ECO_DIR)/directions/patched_on_base); \
-	for run in backpressure:9 offset:8; do \
-	  $(call eco_top_run,$(ECO_DIR)/directions/patched_on_base,$${run%:*},$(ECO_SOURCE)/tests/cases/grade_100); \
-	  $(call eco_judge,$(ECO_DIR)/directions/patched_on_base/$${run%:*}.log,expected register $${run#*:} = 0000); \
-	done; \
-	$(call eco_top_bench,tb/dcf_tb.sv,$(ECO_RTL),$(ECO_DIR)/directions/locked_on_eco); \
-	$(call eco_top_run,$(ECO_DIR)/directions/locked_on_eco,offset,tests/cases/grade_100); \
-	$(call eco_judge,$(ECO_DIR)/directions/locked_on_eco/offset.log,register 8 reads 0000); \
-	if [ -n "$(ECO_NETLIST)" ]; then \
-	  $(call eco_netlist_run,$(ECO_NETLIST),$(ECO_DIR)/directions/locked_on_netlist,offset); \
-	  $(call eco_judge,$(ECO_DIR)/directions/locked_on_netlist/offset.log,register 8 reads 0000); \
-	fi; \
-	exit $$status
-
-# ============================================================================
-# ECO 2 layout: spare gates rewired on the routed base
-# ============================================================================
-
-# The base is build/layout, the layout of release 4.0 with spare groups. The
-# table names the spare gates of the change. The edit stage takes spares
-# for them and rewires them, the changed nets are routed on met1 to met3 in
-# a scratch session with every other net held, and their wiring is spliced
-# into the base's DEF. No cell is added, removed, moved or resized.
-ECO_TABLE      := eco/cfg_read_response.tsv
-ECO_LAYOUT_ENV  = LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_BASE_DIR=$(abspath $(LAYOUT_DIR)) \
-                  ECO_PATCH=$(abspath $(ECO_TABLE)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
-                  LAYOUT_SDC=$(abspath constraints/dcf_flow.sdc) THREADS=$(THREADS)
-ECO_ROUTE_ENV   = $(ECO_LAYOUT_ENV) ECO_PATCHED_DEF=$(abspath $(ECO_LAYOUT))/eco2_edit.def \
-                  ECO_NETS=$(abspath $(ECO_LAYOUT))/eco2_nets.txt ECO_ROUTED_DEF=$(abspath $(ECO_LAYOUT))/eco2_routed.def
-ECO_MAP         = python3 scripts/eco_map.py --base $(SYNTH_DIR)/dcf.v --patched $(ECO_SYNTH)/dcf.v \
-                  --module dcf_cfg --instance u_cfg --liberty $(STD_LIB_SLOW)
-ECO_CHECKS     := $(ECO_DIR)/checks
-
-.PHONY: eco eco-map check-eco-map check-eco-map-case eco-masks eco-own-checks
-
-eco: $(ECO_LAYOUT)/dcf.gds
-
-eco-map: $(ECO_LAYOUT)/map.txt
-
-# the table against the patched synthesis, on the base's names
-$(ECO_LAYOUT)/map.txt: $(call signature,$(SYNTH_DIR)/dcf.v $(ECO_SYNTH)/dcf.v $(LAYOUT_DIR)/final.v $(ECO_TABLE) \
-                         scripts/eco_map.py)
-	mkdir -p $(ECO_LAYOUT)
-	$(ECO_MAP) --routed $(LAYOUT_DIR)/final.v --patch $(ECO_TABLE) > $@.log || { cat $@.log; exit 1; }
-	mv $@.log $@
-	grep -v '^  changed' $@
-
-# the same mapping on the synthesized netlists alone, for CI, which has no
-# routed base
-check-eco-map: $(SYNTH_DIR)/dcf.v $(ECO_SYNTH)/dcf.v $(ECO_TABLE) scripts/eco_map.py
-	mkdir -p $(ECO_CHECKS)/map
-	$(ECO_MAP) --patch $(ECO_TABLE) > $(ECO_CHECKS)/map/map.txt || { cat $(ECO_CHECKS)/map/map.txt; exit 1; }
-	grep -v '^  changed' $(ECO_CHECKS)/map/map.txt
-
-# a table whose entry 1 loads the wrong address bit must fail the mapping
-check-eco-map-case: $(ECO_SYNTH)/dcf.v $(ECO_TABLE) scripts/eco_map.py tests/cases/eco/wrong_select.sed
-	mkdir -p $(ECO_CHECKS)/map
-	sed -f tests/cases/eco/wrong_select.sed $(ECO_TABLE) > $(ECO_CHECKS)/map/wrong_select.tsv
-	if cmp -s $(ECO_TABLE) $(ECO_CHECKS)/map/wrong_select.tsv; then echo "FAIL  wrong_select.sed changed nothing"; exit 1; fi
-	if $(ECO_MAP) --patch $(ECO_CHECKS)/map/wrong_select.tsv > $(ECO_CHECKS)/map/wrong_select.txt 2>&1; then \
-	  echo "FAIL  the mapping passed wrong_select.sed"; exit 1; \
-	fi
-	echo "PASS  wrong_select.sed fails as it must: $$(grep -m1 FAIL $(ECO_CHECKS)/map/wrong_select.txt)"
-
-$(ECO_LAYOUT)/eco2_edit.def: $(call signature,$(LAYOUT_DIR)/final.odb $(ECO_LAYOUT)/map.txt flow/eco2_edit.tcl \
-                               $(LAYOUT_INPUTS))
-	$(call run_layout_stage,eco2_edit,$(ECO_LAYOUT),$(ECO_LAYOUT_ENV))
-	cat $(ECO_LAYOUT)/reports/eco2_spares.txt
-
-$(ECO_LAYOUT)/eco2_nets.txt: $(ECO_LAYOUT)/eco2_edit.def ;
-
-$(ECO_LAYOUT)/eco2_routed.def: $(call signature,$(ECO_LAYOUT)/eco2_edit.def $(ECO_LAYOUT)/eco2_nets.txt \
-                                 flow/eco_route.tcl $(LAYOUT_INPUTS))
-	$(call run_layout_stage,eco_route,$(ECO_LAYOUT),$(ECO_ROUTE_ENV))
-	grep '^eco_route: .*nets routed' $(ECO_LAYOUT)/eco_route.log
-
-$(ECO_LAYOUT)/final.def: $(call signature,$(ECO_LAYOUT)/eco2_routed.def $(LAYOUT_DIR)/final.def flow/eco_splice.py)
-	python3 flow/eco_splice.py --base $(LAYOUT_DIR)/final.def --patched $(ECO_LAYOUT)/eco2_edit.def \
-	  --routed $(ECO_LAYOUT)/eco2_routed.def --nets $(ECO_LAYOUT)/eco2_nets.txt --output $@ \
-	  > $(ECO_LAYOUT)/splice.log 2>&1 || { cat $(ECO_LAYOUT)/splice.log; rm -f $@; exit 1; }
-	cat $(ECO_LAYOUT)/splice.log
-
-$(ECO_LAYOUT)/final.odb: $(call signature,$(ECO_LAYOUT)/final.def flow/eco2_finish.tcl scripts/eco_layers.py $(LAYOUT_INPUTS))
-	$(call run_layout_stage,eco2_finish,$(ECO_LAYOUT),$(ECO_LAYOUT_ENV))
-	grep '^eco2: ' $(ECO_LAYOUT)/eco2_finish.log | grep -v 'in func\|in shift'
-	python3 scripts/eco_layers.py --base $(LAYOUT_DIR)/final.def --eco $(ECO_LAYOUT)/final.def --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	  --report $(ECO_LAYOUT)/reports/eco2_layers.txt > /dev/null
-	tail -3 $(ECO_LAYOUT)/reports/eco2_layers.txt
-
-$(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb ;
-
-$(ECO_LAYOUT)/dcf.gds: $(call signature,$(ECO_LAYOUT)/final.odb flow/stream_gds.py)
-	$(call stream_gds,$(ECO_LAYOUT)/final.def,$@,$(ECO_LAYOUT)/gds.log)
-
-# the drawn layers of the ECO's GDS that differ from the base's, as a report
-eco-masks: $(ECO_LAYOUT)/dcf.gds $(LAYOUT_DIR)/dcf.gds scripts/eco_masks.py
-	python3 scripts/eco_masks.py $(LAYOUT_DIR)/dcf.gds $(ECO_LAYOUT)/dcf.gds --threads $(THREADS) \
-	  > $(ECO_LAYOUT)/reports/eco2_masks.txt
-	cat $(ECO_LAYOUT)/reports/eco2_masks.txt
-
-# the project's own checks on the ECO layout and the patched sources
-eco-own-checks: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/dcf.v
-	$(MAKE) --no-print-directory own-checks ROUTED_DEF=$(ECO_LAYOUT)/final.def ROUTED_NETLIST=$(ECO_LAYOUT)/final.v \
-	  OWN_RTL_FILES='$(ECO_RTL)' CHECKED_SYNTH=$(ECO_SYNTH)/dcf.v CHECKS_DIR=$(ECO_CHECKS) \
-	  SPARE_USED=$(ECO_LAYOUT)/reports/eco2_spares.txt
-
-# ============================================================================
 # Own checks
 # ============================================================================
 
@@ -1430,11 +1163,9 @@ CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
               check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
               check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case check-sram-unit \
-              check-cell-path-unit check-grade-cases check-grade-cases-case \
-              ci-signoff-eco check-eco-map check-eco-map-case check-eco-generated check-cfg-unit-eco \
-              check-cfg-unit-eco-case check-eco-directions
+              check-cell-path-unit check-grade-cases check-grade-cases-case
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-flow
+.PHONY: ci ci-signoff ci-flow
 
 # Every part runs even when one before it failed, and the wall time of each
 # is listed at the end.
@@ -1452,9 +1183,5 @@ ci:
 
 ci-signoff:
 	signoff run signoff/dcf.toml --only $(CI_SIGNOFF) -j $(THREADS)
-
-# the ECO's configuration: its lock, design and patched bench
-ci-signoff-eco: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/signoff/ci
 
 ci-flow: cells kit-views synth floorplan place

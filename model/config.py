@@ -31,6 +31,10 @@ OFFSET_REGISTERS = (ADDR_OFFSET_A, ADDR_OFFSET_B)
 READABLE = CONFIG_REGISTERS + OFFSET_REGISTERS
 WRITABLE = (ADDR_MODE, ADDR_SYMBOLS, ADDR_THRESHOLD)
 
+# A read of an unknown address is answered with this value, in its turn, and
+# still raises bad_packet.
+UNKNOWN_READ_VALUE = 0x0000
+
 # ============================================================================
 # Codes and defaults
 # ============================================================================
@@ -225,6 +229,8 @@ class ConfigUnit:
         return any(self.pending[key] != self.applied[key] for key in self.pending)
 
     def read_value(self, address, inputs):
+        if address not in READABLE:
+            return UNKNOWN_READ_VALUE
         if address == ADDR_MODE:
             return mode_word(self.pending["fft_size"], self.pending["guard"],
                              self.pending["pilot"])
@@ -277,8 +283,10 @@ class ConfigUnit:
             if opcode == OP_WRITE:
                 expect_data = 1
                 write_address = address
-            elif opcode == OP_READ and address in READABLE:
+            elif opcode == OP_READ:
                 read_push = (address, self.read_value(address, inputs))
+                if address not in READABLE:
+                    new_events |= 1 << EV_BAD_PACKET
             else:
                 new_events |= 1 << EV_BAD_PACKET
         elif word:
@@ -626,7 +634,7 @@ def make_unit_cases(seed=1):
         cycle()
     drain()
 
-    # reads above the last register are bad packets and get no response
+    # reads above the last register are bad packets and are answered with 0
     host.queue(read_packet(8) + read_packet(ADDR_OFFSET_B) + read_packet(15) + read_packet(ADDR_OFFSET_A))
     drain()
 
@@ -666,6 +674,60 @@ def make_unit_cases(seed=1):
     reset(2)
     host.queue([0x2200] + read_packet(ADDR_THRESHOLD))
     drain()
+
+    # Unknown reads between known ones while cfg_out_ready is low, then
+    # toggling. Every unknown read holds a queue entry until its response is
+    # built, so the queue fills behind it and the write after it waits. The
+    # overflow flags and update waiting are high, which the response of an
+    # unknown read must not show.
+    levels.update(fft_overrun=1, tag_overflow=1)
+    host.ready_rate = 0.0
+    host.queue(read_packet(ADDR_MODE) + read_packet(9) + read_packet(ADDR_SYMBOLS))
+    host.queue(write_packet(ADDR_SYMBOLS, 200) + read_packet(12) + read_packet(ADDR_STATUS))
+    host.queue(read_packet(13) + read_packet(14) + read_packet(ADDR_SYMBOLS))
+    run(80)
+    for step in range(160):
+        host.ready_rate = float(step % 2)
+        cycle()
+    host.ready_rate = 1.0
+    drain()
+
+    # unknown reads back to back, with the queue full and the port toggling
+    for step in range(8, 16):
+        host.queue(read_packet(step) + read_packet(step - 8))
+    host.queue(write_packet(ADDR_THRESHOLD, 0x3C) + read_packet(ADDR_THRESHOLD))
+    for step in range(200):
+        host.ready_rate = float(step % 2)
+        cycle()
+    host.ready_rate = 1.0
+    drain()
+    reset(2)
+
+    # an unknown read in the first cycle after a core reset
+    host.queue(read_packet(10) + read_packet(ADDR_THRESHOLD) + read_packet(11))
+    drain()
+
+    # a core reset while unknown reads wait in the queue
+    host.ready_rate = 0.0
+    host.queue(read_packet(15) + read_packet(ADDR_MODE) + read_packet(8) + read_packet(ADDR_STATUS))
+    run(30)
+    reset(3)
+    host.ready_rate = 1.0
+    host.queue(read_packet(9) + read_packet(ADDR_SYMBOLS))
+    drain()
+
+    # random traffic with unknown reads at several rates
+    for offer, ready, rate in ((1.0, 0.5, 0.05), (1.0, 0.1, 0.1), (0.6, 0.7, 0.02)):
+        host.offer_rate, host.ready_rate = offer, ready
+        for _ in range(60):
+            if rng.random() < 0.3:
+                host.queue(read_packet(rng.randrange(8, 16)))
+            else:
+                host.queue(random_word(rng))
+        for _ in range(300):
+            cycle(p1_accept=int(rng.random() < 0.02), rate=rate)
+    host.offer_rate, host.ready_rate = 1.0, 1.0
+    drain()
     run(10)
     host.segments[-1]["drained"] = idle()
 
@@ -687,6 +749,9 @@ def expected_reads(sent):
         position += 1
         if opcode == OP_READ and address in READABLE:
             reads.append((address, registers.get(address)))
+        elif opcode == OP_READ:
+            reads.append((address, UNKNOWN_READ_VALUE))
+            flagged.append((position - 1, EV_BAD_PACKET))
         elif opcode == OP_WRITE and position < len(sent):
             value = sent[position]
             position += 1

@@ -72,6 +72,10 @@ LINE_RATE_HZ = 80.0e6 / 8.75
 OFFSET_CHECK = 1 << 20
 BAD_ADDRESS  = 8
 
+# backpressure reads unknown addresses between known ones this many symbols
+# after its P1, while every interface is busy
+UNKNOWN_READS_AT = 1.5
+
 # reset_core runs its first frame at a threshold other than the reset value,
 # so that the register reads after the core reset tell the two apart
 EARLY_THRESHOLD = 80
@@ -166,6 +170,7 @@ class Case:
     mode_after_p1: int = None
     reset_reads: bool = False
     offset_reads: bool = False
+    unknown_reads: float = None
     threshold: int = front_end_model.P1_THRESHOLD_DEFAULT
     cell_gain: float = CELL_GAIN
     reference_count: int = None
@@ -282,8 +287,10 @@ def case_list():
              standard_channels(),
              actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
                       Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)], seed=14),
-        Case("backpressure", "1K GI 1/16 PP5, every ready toggling each cycle",
-             [lead(pressure), frame(pressure, 2.0), lead(pressure, TAIL)], standard_channels(), seed=15),
+        Case("backpressure", "1K GI 1/16 PP5, every ready toggling each cycle, reads of unknown addresses "
+             "between register reads and writes in the second symbol",
+             [lead(pressure), frame(pressure, 2.0), lead(pressure, TAIL)], standard_channels(),
+             unknown_reads=UNKNOWN_READS_AT, seed=15),
         Case("cfg_change", "1K GI 1/16 PP4 frame of 17 symbols, pn(l) = 1 in eight, then 2K GI 1/32 PP7 "
              "set between the two P1s",
              [lead(before), frame(before), frame(after, 1.0), lead(after, TAIL + CHANGE_DELAY)],
@@ -479,6 +486,50 @@ class Composition:
         self.collect(self.framing.sample_reset())
 
 
+def register_value(registers, address):
+    """A register as a read returns it, for the registers that follow from the packets alone."""
+    if address not in config_model.READABLE:
+        return config_model.UNKNOWN_READ_VALUE
+    values = {
+        config_model.ADDR_MODE: config_model.mode_word(registers.pending["fft_size"], registers.pending["guard"],
+                                                       registers.pending["pilot"]),
+        config_model.ADDR_SYMBOLS: registers.pending["data_symbols"],
+        config_model.ADDR_THRESHOLD: registers.threshold,
+        config_model.ADDR_APPLIED_MODE: config_model.mode_word(registers.applied["fft_size"],
+                                                               registers.applied["guard"],
+                                                               registers.applied["pilot"])
+        | (registers.applied["generation"] << 15),
+        config_model.ADDR_APPLIED_SYMBOLS: registers.applied["data_symbols"],
+        config_model.ADDR_STATUS: int(registers.pending != {key: registers.applied[key]
+                                                            for key in registers.pending})
+        << config_model.STATUS_UPDATE_WAITING,
+    }
+    if address not in values:
+        raise ValueError(f"register {address} does not follow from the packets")
+    return values[address]
+
+
+def stream_reads(registers, words):
+    """Responses to the reads among words, each after the writes before it."""
+    state = Registers()
+    state.applied = dict(registers.applied)
+    state.pending = dict(registers.pending)
+    state.threshold = registers.threshold
+    reads = []
+    position = 0
+    while position < len(words):
+        opcode = words[position] >> 12
+        address = (words[position] >> 8) & 0xF
+        if opcode == config_model.OP_WRITE:
+            state.write(words[position:position + 2])
+            position += 2
+            continue
+        if opcode == config_model.OP_READ:
+            reads.append((address, register_value(state, address)))
+        position += 1
+    return reads
+
+
 def offset_word(front_end):
     """OFFSET_A or OFFSET_B, the top 16 bits of the branch's phase step."""
     return (front_end.estimator.step >> 8) & 0xFFFF
@@ -615,9 +666,30 @@ def run_case(case):
             events += [(index, EVENT_CFG_WORD, word)
                        for word in config_model.read_packet(config_model.ADDR_THRESHOLD)]
             early_reads.append((config_model.ADDR_THRESHOLD, RESET_VALUES[config_model.ADDR_THRESHOLD]))
+
+    # Unknown reads between known ones, with the writes after them read back.
+    # The first SYMBOLS write sets update waiting, which the STATUS read shows
+    # and the unknown read after it must not.
+    unknown_at = None
+    unknown_words = []
+    if case.unknown_reads is not None:
+        frame_spec = case.pieces[1].spec
+        unknown_at = (stimulus.piece_start[1] + test_signal.P1_LENGTH
+                      + int(case.unknown_reads * (frame_spec.fft_size + frame_spec.guard)))
+        symbols = frame_spec.data_symbols
+        unknown_words = (config_model.read_packet(config_model.ADDR_MODE) + config_model.read_packet(9)
+                         + config_model.read_packet(config_model.ADDR_APPLIED_SYMBOLS)
+                         + config_model.write_packet(config_model.ADDR_SYMBOLS, symbols + 3)
+                         + config_model.read_packet(config_model.ADDR_STATUS) + config_model.read_packet(13)
+                         + config_model.read_packet(config_model.ADDR_SYMBOLS) + config_model.read_packet(15)
+                         + config_model.write_packet(config_model.ADDR_SYMBOLS, symbols)
+                         + config_model.read_packet(config_model.ADDR_STATUS)
+                         + config_model.read_packet(config_model.ADDR_SYMBOLS))
+        events += [(unknown_at, EVENT_CFG_WORD, word) for word in unknown_words]
     events.sort(key=lambda item: item[0])
 
     compositions = [Composition(words)]
+    unknown_expected = []
     scheduled = {}
     for index, code, argument in events:
         scheduled.setdefault(index, []).append((code, argument))
@@ -639,6 +711,8 @@ def run_case(case):
             compositions[-1] = Composition(pending_words)
             pending_words = []
         elif pending_words:
+            if index == unknown_at:
+                unknown_expected = stream_reads(compositions[-1].registers, pending_words)
             compositions[-1].write(pending_words)
             pending_words = []
         if index < len(stimulus.samples) and index not in lost:
@@ -671,19 +745,23 @@ def run_case(case):
         config_model.ADDR_APPLIED_SYMBOLS: last.applied["data_symbols"],
         config_model.ADDR_STATUS: OVERFLOW_STATUS if burst else 0,
     }
-    reads = early_reads + [(address, values[address]) for address in addresses]
+    if unknown_at is not None and len(unknown_expected) != sum(word >> 12 == config_model.OP_READ
+                                                              for word in unknown_words):
+        raise RuntimeError(f"{case.name}: the reads at sample {unknown_at} were not run through the model")
+    reads = early_reads + unknown_expected + [(address, values[address]) for address in addresses]
     for address in addresses:
         words += config_model.read_packet(address)
     events += [(len(stimulus.samples), EVENT_CFG_WORD, word) for word in words]
 
-    # frequency words after the last estimate, a read above the registers, then
-    # OFFSET_A again from the first cycle after a core reset
+    # frequency words after the last estimate, a read above the registers,
+    # answered with 0, then OFFSET_A again from the first cycle after a core reset
     if case.offset_reads:
         final = [offset_word(front_end) for front_end in compositions[-1].front_ends]
         words = config_model.read_packet(config_model.ADDR_OFFSET_A)
         words += config_model.read_packet(BAD_ADDRESS)
         words += config_model.read_packet(config_model.ADDR_OFFSET_B)
         reads += [(config_model.ADDR_OFFSET_A, final[0] | OFFSET_CHECK),
+                  (BAD_ADDRESS, config_model.UNKNOWN_READ_VALUE),
                   (config_model.ADDR_OFFSET_B, final[1] | OFFSET_CHECK)]
         events += [(len(stimulus.samples), EVENT_CFG_WORD, word) for word in words]
         events.append((len(stimulus.samples), EVENT_RESET_IDLE, CORE_RESET_CYCLES))
@@ -705,7 +783,7 @@ def run_case(case):
     if burst:
         seen |= OVERFLOW_EVENTS
         never &= ~OVERFLOW_EVENTS
-    if case.offset_reads:
+    if case.offset_reads or case.unknown_reads is not None:
         seen |= 1 << config_model.EV_BAD_PACKET
         never &= ~(1 << config_model.EV_BAD_PACKET)
     reference, count, bound, residuals = make_reference(case, stimulus, segments[0])

@@ -124,8 +124,8 @@ module dcf_cfg (
   assign data_taken   = word_taken & expect_data;
   assign write_header = header_taken & (word_opcode == OP_WRITE);
   assign readable     = (word_address <= ADDR_OFFSET_B);
-  assign read_header  = header_taken & (word_opcode == OP_READ) & readable;
-  assign header_bad   = header_taken & ~write_header & ~read_header;
+  assign read_header  = header_taken & (word_opcode == OP_READ);
+  assign header_bad   = header_taken & ~write_header & ~(read_header & readable);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,11 +277,11 @@ module dcf_cfg (
         read_value = offset_b;
       end
       default: begin
-        read_value[EV_FIFO_OVERFLOW_A] = fifo_overflow_a;
-        read_value[EV_FIFO_OVERFLOW_B] = fifo_overflow_b;
-        read_value[EV_FFT_OVERRUN]     = fft_overrun;
-        read_value[EV_TAG_OVERFLOW]    = tag_overflow;
-        read_value[15]                 = update_waiting;
+        read_value[EV_FIFO_OVERFLOW_A] = fifo_overflow_a & readable;
+        read_value[EV_FIFO_OVERFLOW_B] = fifo_overflow_b & readable;
+        read_value[EV_FFT_OVERRUN]     = fft_overrun & readable;
+        read_value[EV_TAG_OVERFLOW]    = tag_overflow & readable;
+        read_value[15]                 = update_waiting & readable;
       end
     endcase
   end

@@ -94,6 +94,89 @@ module dcf_cfg_tb;
   end
 
   // ==========================================================================
+  // Read order
+  // ==========================================================================
+
+  // Independent of the model, every read header taken gets one response in
+  // its turn with its address, a read above address 7 gets 0x0000, and a
+  // later event packet carries its bad_packet bit. A core reset drops them.
+  // Status words are taken before the packet words of the same edge. An
+  // event packet built before the read was decoded can still clear its
+  // bad_packet here, which the comparison with the model does not allow.
+  logic [3:0] reads_asked [$];
+  logic       data_expected;
+  logic       status_data_next;
+  logic       response_next;
+  logic [3:0] response_address;
+  logic       bad_waiting;
+  int         order_errors;
+  int         unknown_answered;
+
+  task automatic order_error(input string message);
+    order_errors++;
+    if (order_errors <= 10) begin
+      $display("read order: %s (at %0t)", message, $time);
+    end
+  endtask
+
+  initial begin
+    data_expected    = 1'b0;
+    status_data_next = 1'b0;
+    response_next    = 1'b0;
+    bad_waiting      = 1'b0;
+    order_errors     = 0;
+    unknown_answered = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reads_asked.delete();
+      data_expected    = 1'b0;
+      status_data_next = 1'b0;
+      bad_waiting      = 1'b0;
+    end else begin
+      if (cfg_out_valid && cfg_out_ready) begin
+        if (!status_data_next) begin
+          status_data_next = 1'b1;
+          response_next    = (cfg_out_data[15:12] == 4'h8);
+          response_address = cfg_out_data[11:8];
+          if (response_next && reads_asked.size() == 0) begin
+            order_error($sformatf("response to address %0h with no read waiting", response_address));
+          end else if (response_next) begin
+            if (response_address != reads_asked[0]) begin
+              order_error($sformatf("response to address %0h, address %0h read first", response_address,
+                                    reads_asked[0]));
+            end
+            void'(reads_asked.pop_front());
+          end
+        end else begin
+          status_data_next = 1'b0;
+          if (response_next && response_address > 4'd7) begin
+            unknown_answered++;
+            if (cfg_out_data != 16'h0000) begin
+              order_error($sformatf("read of address %0h answered %04x", response_address, cfg_out_data));
+            end
+          end
+          if (!response_next && cfg_out_data[12]) begin
+            bad_waiting = 1'b0;
+          end
+        end
+      end
+
+      if (cfg_in_valid && cfg_in_ready) begin
+        if (data_expected) begin
+          data_expected = 1'b0;
+        end else if (cfg_in_data[15:12] == 4'h1) begin
+          data_expected = 1'b1;
+        end else if (cfg_in_data[15:12] == 4'h2) begin
+          reads_asked.push_back(cfg_in_data[11:8]);
+          if (cfg_in_data[11]) bad_waiting = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Drive and compare
   // ==========================================================================
 
@@ -142,10 +225,20 @@ module dcf_cfg_tb;
 
     $display("FIGURE cfg_cycles %0d", cycles);
     $display("FIGURE cfg_words_out %0d", words_out);
-    if (errors == 0 && words_out > 0) begin
+    $display("FIGURE cfg_unknown_reads %0d", unknown_answered);
+    if (reads_asked.size() != 0) begin
+      order_error($sformatf("%0d reads not answered at the end", reads_asked.size()));
+    end
+    if (bad_waiting) begin
+      order_error("an unknown read raised no bad_packet event");
+    end
+    if (unknown_answered == 0) begin
+      order_error("no read above address 7 answered");
+    end
+    if (errors == 0 && order_errors == 0 && words_out > 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d cycles differ from the model", errors);
+      $display("BENCH FAIL: %0d cycles differ from the model, %0d read order errors", errors, order_errors);
       $error("mismatch");
     end
     $finish;
