@@ -75,6 +75,12 @@ puts "test_mode and scan_en trees kept: $mode_cells buffers and inverters"
 # Spare cells
 # ============================================================================
 
+# Global placement can leave a register over a macro. The cells are made
+# legal first, so that the spare groups are sought from the places that the
+# registers keep.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 source [file join [file dirname [info script]] spares.tcl]
 
 # ============================================================================

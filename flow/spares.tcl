@@ -202,7 +202,8 @@ while {1} {
     set kind channel
   }
   if {$place eq ""} {
-    puts stderr "ERROR: no place for a spare group within reach of [$inst getName]"
+    puts stderr [format "ERROR: no place for a spare group within reach of %s at (%.1f, %.1f) um, %.1f um from the nearest group" \
+      [$inst getName] [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}] [expr {$farthest / $dbu}]]
     exit 1
   }
   lassign $place x y
