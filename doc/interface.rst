@@ -136,10 +136,12 @@ mean rate.
 
 Each symbol is sent as N pairs, one sample of each branch in a pair, in
 time order, with the guard interval removed. ``fft_out_symbol`` is high on the
-first pair of each symbol and low on the others. With samples offered at the
-line rate and ``fft_out_ready`` high, the pairs of one symbol leave at one pair
-every 8 core cycles on average. The scaling of the samples, and the content
-of a padded void symbol, are given in section 4.6 of the specification.
+first pair of each symbol and low on the others. With ``fft_out_ready`` high,
+the pairs of a symbol leave at the rate at which its window samples arrive,
+one every 8.75 core cycles at the line rate. Pairs held back in the aligners,
+and the pairs that pad a cut symbol, leave faster, at most two in any four
+cycles. The scaling of the samples, and the content of a padded void symbol,
+are given in section 4.6 of the specification.
 
 3.4 FFT input
 -------------

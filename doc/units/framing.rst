@@ -251,10 +251,12 @@ symbol even after an overrun.
 
 The aligners answer a take two cycles later, and the pair is registered at
 the port in the cycle after that. With ``fft_out_ready`` high, a pair leaves
-six cycles after the ``drot_valid`` of the later branch's sample, so in steady
-flow the port carries one pair every 8 cycles within each symbol, at the
-sample rate. The output can take at most one pair every two cycles, which is
-how the backlog of the fallback timing drains.
+six cycles after the ``drot_valid`` of the later branch's sample, so the pairs
+of a symbol leave at the rate at which its window samples arrive, one every
+8.75 cycles at the line rate. A take waits while two pairs are in flight or
+in the skid stage, and a pair reaches the port three cycles after its take,
+so the port carries at most two pairs in any four cycles. A backlog, such as
+that of the fallback timing, drains at that rate.
 
 Skid stage
 """"""""""
