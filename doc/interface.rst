@@ -192,8 +192,7 @@ so ``cfg_in_ready`` rises at the first rising edge of ``clk_core`` after
 of the sample domain in test mode cannot be seen at the ports, because sample
 data reaches them only through the SRAMs, which test mode holds.
 While the core domain is in reset, every ready and valid output is low and no
-transfer takes place. While the sample domain is in reset, the sample port
-takes no sample.
+transfer takes place.
 
 The sample FIFOs restart through a handshake between the two domains, so
 capture resumes a few edges after the later release. A sample on the pins is
