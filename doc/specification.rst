@@ -151,10 +151,16 @@ sign-off does.
 
 ``test_mode`` may change while both resets are inactive, and apart from these
 effects it changes no state. With ``test_mode`` high no SRAM is written or
-read, so from the fourth pair on each pair at ``fft_out`` repeats the one
-before. A symbol whose cells return in test mode writes no pilot estimate.
-Each of its cells still reaches ``dmp`` with its carrier index, and the cell
-values are undefined.
+read, and an aligner answers a take with the last word that it read, or with
+zero when it is empty. Up to two pairs taken earlier are still on their way
+when ``test_mode`` rises, and the rise is not timed against ``clk_core``, so
+from the fourth pair that leaves ``fft_out`` after it, each pair repeats the
+one before unless a branch is padded. A symbol whose cells return in test mode
+writes no pilot estimate. Each of its cells still reaches ``dmp`` with its
+carrier index. The P1 detectors and guard correlators read delay lines that
+are no longer written, so P1 events, frame starts, the frequency words and the
+cell values at ``dmp`` are undefined while ``test_mode`` is high. These and the
+pairs at ``fft_out`` stay undefined after it falls, until the next core reset.
 
 2.4 Speed grades
 ----------------
