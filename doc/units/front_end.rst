@@ -382,12 +382,17 @@ p1_corr_re, p1_corr_im   out  correlation vector, 16 bits signed, held
 ``dcf_cfo_cordic`` (``u_cfo_a``, ``u_cfo_b``) measures the angle of a P1
 vector or a guard vector with a vectoring CORDIC. The vector is shifted left
 by 3, turned by half a cycle when its real part is negative, and run through
-18 iterations on 22-bit parts. The angle is in units of 2^-20 cycles, wrapping
-modulo one cycle. Each iteration takes two cycles, so a new step is ready 40
-cycles after its event strobe. Events are estimated one at a time, and a P1
-event is served first when both are waiting. A guard angle is small when it
-lies from -2^15 to 2^15 - 1 (within 1/32 cycle). The phase step is updated as
-follows, with rounding by adding half before the arithmetic shift.
+18 iterations on 22-bit parts. Iteration i, for i = 0 to 17, takes d = +1
+when the imaginary part y is zero or positive and d = -1 when it is negative,
+and sets the real part x to x + d (y >> i), y to y - d (x >> i) and the angle
+to angle + d round(2^20 atan(2^-i) / 2 pi). Both shifts are arithmetic
+(floor) and read the parts from before the iteration. The angle is in units
+of 2^-20 cycles, wrapping modulo one cycle. Each iteration takes two cycles,
+so a new step is ready 40 cycles after its event strobe. Events are estimated
+one at a time, and a P1 event is served first when both are waiting. A guard
+angle is small when it lies from -2^15 to 2^15 - 1 (within 1/32 cycle). The
+phase step is updated as follows, with rounding by adding half before the
+arithmetic shift.
 
 =========== ====================================== ==============================================
 Event       New phase step                         Meaning
