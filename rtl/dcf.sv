@@ -597,7 +597,6 @@ module dcf
     .fft_in_carrier   (fft_in_carrier),
     .tag_push         (tag_push),
     .tag              (tag),
-    .frame_cfg        (frame_cfg),
     .tag_missing      (tag_missing),
     .tag_overflow     (tag_overflow),
     .cell_valid       (cell_valid),

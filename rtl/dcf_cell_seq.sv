@@ -21,10 +21,9 @@ module dcf_cell_seq
   input  logic [11:0]           fft_in_b_im,
   input  logic [12:0]           fft_in_carrier,
 
-  // tags and configuration
+  // symbol tags
   input  logic                  tag_push,
   input  symbol_tag_t           tag,
-  input  frame_cfg_t            frame_cfg,
   output logic                  tag_missing,
   output logic                  tag_overflow,
 
@@ -78,8 +77,13 @@ module dcf_cell_seq
   localparam int POSITIONS = 24 * (FI_TAPS - 1) + 1;
   localparam int ROWS      = 2 ** $clog2(POSITIONS);
 
-  localparam logic [7:0]  RECIP_P2  = 8'd230;
-  localparam logic [10:0] PRBS_INIT = 11'h7ff;
+  localparam logic [7:0]  RECIP_P2 = 8'd230;
+
+  // Reference register at carrier 0, with w(k) in bit 0. The sequence runs
+  // over the carriers of the extended mode, so carrier 0 of 8K takes w(48),
+  // the state 48 steps after all ones.
+  localparam logic [10:0] PRBS_START    = 11'h7ff;
+  localparam logic [10:0] PRBS_START_8K = 11'h37f;
 
   // Phases are in 2^-13 turn. 2^(3 - size) Kmax/2 is 3408 in every size,
   // and 8 is the rounding offset of the 9-bit angle.
@@ -199,9 +203,10 @@ module dcf_cell_seq
   typedef struct packed {
     logic       frame_start;
     logic [1:0] kind;
-    logic       generation;
     logic [3:0] index;
     logic       pn;
+    logic [1:0] fft_size;
+    logic [2:0] pilot;
     logic [1:0] move_a;
     logic [1:0] move_b;
   } entry_t;
@@ -232,9 +237,10 @@ module dcf_cell_seq
     if (push_taken) begin
       entries[write_pointer].frame_start <= tag.frame_start;
       entries[write_pointer].kind        <= tag.kind;
-      entries[write_pointer].generation  <= tag.generation;
       entries[write_pointer].index       <= tag.index[3:0];
       entries[write_pointer].pn          <= tag.pn;
+      entries[write_pointer].fft_size    <= tag.fft_size;
+      entries[write_pointer].pilot       <= tag.pilot;
       entries[write_pointer].move_a      <= tag.move_a;
       entries[write_pointer].move_b      <= tag.move_b;
     end
@@ -265,7 +271,6 @@ module dcf_cell_seq
   // ==========================================================================
 
   logic        cfg_loaded;
-  logic        cfg_generation;
   logic [1:0]  cfg_fft_size;
   logic [2:0]  cfg_pilot;
 
@@ -273,17 +278,17 @@ module dcf_cell_seq
   logic        keep_symbol;
   logic        load;
   logic        clear;
-  logic [1:0]  size_now;
   logic [2:0]  pilot_now;
 
   assign start       = accepted & (in_carrier == 13'd0);
   assign pop         = start & have_tag;
   assign keep_symbol = have_tag & (head.kind != SYM_VOID);
-  assign load        = start & keep_symbol & (~cfg_loaded | (head.generation != cfg_generation));
-  assign clear       = load & (~cfg_loaded | (frame_cfg.fft_size != cfg_fft_size) |
-                               (frame_cfg.pilot != cfg_pilot));
-  assign size_now    = load ? frame_cfg.fft_size : cfg_fft_size;
-  assign pilot_now   = load ? frame_cfg.pilot : cfg_pilot;
+
+  // Every kept symbol takes the size and pattern of its own frame from its
+  // tag, whatever the configuration unit holds by the time it arrives.
+  assign load        = start & keep_symbol;
+  assign clear       = load & (~cfg_loaded | (head.fft_size != cfg_fft_size) | (head.pilot != cfg_pilot));
+  assign pilot_now   = load ? head.pilot : cfg_pilot;
 
   logic symbol_clock;
 
@@ -296,15 +301,13 @@ module dcf_cell_seq
 
   always_ff @(posedge symbol_clock or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_loaded     <= 1'b0;
-      cfg_generation <= 1'b0;
-      cfg_fft_size   <= 2'd0;
-      cfg_pilot      <= 3'd0;
+      cfg_loaded   <= 1'b0;
+      cfg_fft_size <= 2'd0;
+      cfg_pilot    <= 3'd0;
     end else if (load) begin
-      cfg_loaded     <= 1'b1;
-      cfg_generation <= head.generation;
-      cfg_fft_size   <= frame_cfg.fft_size;
-      cfg_pilot      <= frame_cfg.pilot;
+      cfg_loaded   <= 1'b1;
+      cfg_fft_size <= head.fft_size;
+      cfg_pilot    <= head.pilot;
     end
   end
 
@@ -316,9 +319,13 @@ module dcf_cell_seq
   logic [4:0]  phase_step;
   logic [3:0]  period_mask;
 
-  assign kmax        = 13'd852 << size_now;
-  assign grid_third  = 12'd284 << size_now;
-  assign grid_last   = grid_third >> spacing_of(pilot_now);
+  // The limits come from the held configuration, which changes only at the
+  // end of carrier 0. None of them matters at carrier 0 (no cell is at Kmax,
+  // fetch is forced and the window does not shift), and this keeps the tag
+  // FIFO read off their compares.
+  assign kmax        = 13'd852 << cfg_fft_size;
+  assign grid_third  = 12'd284 << cfg_fft_size;
+  assign grid_last   = grid_third >> spacing_of(cfg_pilot);
   assign shift_limit = grid_last - 12'(FI_TAPS - 1 - CENTER);
   assign phase_step  = 5'd8 >> spacing_of(pilot_now);
   assign period_mask = period_mask_of(pilot_now);
@@ -368,7 +375,7 @@ module dcf_cell_seq
       cur_first = 12'd0;
       cur_slot  = 3'd0;
       cur_shift = 1'b0;
-      cur_prbs  = PRBS_INIT;
+      cur_prbs  = (head.fft_size == FFT_8K) ? PRBS_START_8K : PRBS_START;
     end else begin
       cur_p2    = sym_p2;
       cur_hold  = sym_hold;

@@ -120,8 +120,8 @@ module dcf_fft_out (
   // ==========================================================================
 
   logic [1:0]  fft_code;
+  logic [2:0]  pilot_code;
   logic [12:0] symbol_last;
-  logic        generation;
   logic [12:0] fft_last;
   logic [4:0]  p2_symbols;
   logic [4:0]  cfg_p2_symbols;
@@ -141,8 +141,8 @@ module dcf_fft_out (
 
   always_ff @(posedge frame_clock) begin
     fft_code    <= frame_cfg.fft_size;
+    pilot_code  <= frame_cfg.pilot;
     symbol_last <= 13'(cfg_p2_symbols) + frame_cfg.data_symbols - 13'd1;
-    generation  <= frame_cfg.generation;
   end
 
   // ==========================================================================
@@ -380,7 +380,8 @@ module dcf_fft_out (
       tag.kind        <= kind;
       tag.index       <= symbol_index[11:0];
       tag.pn          <= pn_chip;
-      tag.generation  <= generation;
+      tag.fft_size    <= fft_code;
+      tag.pilot       <= pilot_code;
       tag.move_a      <= (kind == dcf_pkg::SYM_VOID) ? 2'b00 : symbol_move_a;
       tag.move_b      <= (kind == dcf_pkg::SYM_VOID) ? 2'b00 : symbol_move_b;
     end
