@@ -15,6 +15,9 @@ SYM_P2, SYM_DATA, SYM_VOID = 0, 1, 2
 
 KMAX = {0: 852, 1: 1704, 2: 3408, 3: 6816}
 
+# bit of the reference sequence taken by carrier 0, 48 in 8K
+PRBS_OFFSET = {0: 0, 1: 0, 2: 0, 3: 48}
+
 # pilot code: (Dx, Dy), code = pattern number less one
 PATTERN = {
     0: (3, 4),
@@ -58,6 +61,12 @@ def prbs_bits(count):
     for k in range(11, count):
         bits[k] = bits[k - 11] ^ bits[k - 9]
     return np.array(bits[:count], dtype=np.int64)
+
+
+def reference_bits(fft_size):
+    # w of carriers 0 to Kmax
+    offset = PRBS_OFFSET[fft_size]
+    return prbs_bits(offset + KMAX[fft_size] + 1)[offset:]
 
 
 def pn_bit(index):
@@ -162,7 +171,6 @@ class CellPath:
         self.center = (fi_taps - 1) // 2
         self.table = coefficient_table(fi_taps)
         self.loaded = False
-        self.generation = 0
         self.fft_size = 0
         self.pilot = 0
         self.fill = 0
@@ -173,20 +181,19 @@ class CellPath:
         # accumulated move S of each branch, modulo 8192
         self.shift = [0, 0]
         self.fresh = [{}, {}]
-        self.prbs = prbs_bits(KMAX[3] + 1)
+        self.references = {size: reference_bits(size) for size in KMAX}
 
     def clear(self):
         self.fill = 0
         self.store[:] = 0
         self.heads[:] = 0
 
-    def load(self, frame_cfg):
-        changed = (not self.loaded or frame_cfg["fft_size"] != self.fft_size or
-                   frame_cfg["pilot"] != self.pilot)
+    def load(self, tag):
+        changed = (not self.loaded or tag["fft_size"] != self.fft_size or
+                   tag["pilot"] != self.pilot)
         self.loaded = True
-        self.generation = frame_cfg["generation"]
-        self.fft_size = frame_cfg["fft_size"]
-        self.pilot = frame_cfg["pilot"]
+        self.fft_size = tag["fft_size"]
+        self.pilot = tag["pilot"]
         if changed:
             self.clear()
 
@@ -227,13 +234,12 @@ class CellPath:
             result.append(saturate((product + (1 << (EST_SHIFT - 1))) >> EST_SHIFT, 8))
         return np.array(result, dtype=np.int64)
 
-    def symbol(self, tag, frame_cfg, cells_a, cells_b):
-        # tag: None (no tag) or dict(frame_start, kind, index, generation,
-        # move_a, move_b)
+    def symbol(self, tag, cells_a, cells_b):
+        # tag: None (no tag) or dict(frame_start, kind, index, fft_size,
+        # pilot, move_a, move_b)
         if tag is None or tag["kind"] == SYM_VOID:
             return []
-        if not self.loaded or tag["generation"] != self.generation:
-            self.load(frame_cfg)
+        self.load(tag)
         self.move(tag)
         self.fresh = [{}, {}]
 
@@ -247,6 +253,7 @@ class CellPath:
         top = last - self.taps + 1
         recip = RECIP_P2 if p2 else RECIP_PATTERN[self.pilot]
         count = min(len(cells[0]), len(cells[1]), kmax + 1)
+        reference = self.references[self.fft_size]
 
         # The first P2 symbol of a frame holds the newest pilot estimate
         # instead of interpolating, because the grid points ahead of a carrier
@@ -269,7 +276,7 @@ class CellPath:
             else:
                 scattered = on_grid and grid % dy == index % dy
                 pilot = scattered or k == 0 or k == kmax
-            negate = bool(self.prbs[k] ^ pn)
+            negate = bool(reference[k] ^ pn)
             write = pilot and on_grid and (p2 or grid < self.fill)
 
             # LS estimate, store and hold register

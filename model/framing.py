@@ -256,7 +256,7 @@ class Framing:
         move_a, move_b = (0, 0) if self.padding else self.symbol_moves
         return dict(frame_start=int(self.symbol_index == 0), kind=kind,
                     index=self.symbol_index & 0xFFF,
-                    generation=self.cfg['generation'],
+                    fft_size=self.cfg['fft_size'], pilot=self.cfg['pilot'],
                     move_a=move_a, move_b=move_b)
 
     def pop(self, a, b):

@@ -62,14 +62,28 @@ def load_model(path):
 # Transmitted cells and channels
 # ============================================================================
 
-# The transmitter takes pn(l) from the sequence itself, never from the model
-# under check, so a model with a wrong sequence is seen.
+# w(k) runs over the carriers of the extended mode, so carrier k of 8K takes
+# bit k + 48
+PRBS_OFFSET = {0: 0, 1: 0, 2: 0, 3: 48}
+
+
+def reference_bits(fft_size, count):
+    # w(k) = w(k-11) xor w(k-9), w(0..10) = 1
+    offset = PRBS_OFFSET[fft_size]
+    bits = [1] * 11
+    for k in range(11, offset + count):
+        bits.append(bits[k - 11] ^ bits[k - 9])
+    return np.array(bits[offset:offset + count], dtype=np.int64)
+
+
+# The transmitter takes w(k) and pn(l) from their definitions, never from the
+# model under check, so a model with a wrong sequence is seen.
 def transmitted(model, fft_size, pilot, kind, index, rng):
     kmax = model.KMAX[fft_size]
     k = np.arange(kmax + 1)
     levels = np.array([-3, -1, 1, 3])
     cells = (rng.choice(levels, kmax + 1) + 1j * rng.choice(levels, kmax + 1)) / np.sqrt(10)
-    sign = 1 - 2 * (model.prbs_bits(kmax + 1) ^ pn_chip(index))
+    sign = 1 - 2 * (reference_bits(fft_size, kmax + 1) ^ pn_chip(index))
     if kind == model.SYM_P2:
         pilots = (k % 3 == 0) | (k == kmax)
         cells[pilots] = A_P2 * sign[pilots]
@@ -187,21 +201,17 @@ class Scene:
         self.pilot = pilot
         self.kmax = model.KMAX[fft_size]
         self.rng = np.random.default_rng(seed)
-        self.cfg = dict(fft_size=fft_size, guard=4, pilot=pilot, data_symbols=60, generation=0)
 
-    def configure(self, fft_size, pilot, generation):
+    def configure(self, fft_size, pilot):
         self.fft_size = fft_size
         self.pilot = pilot
         self.kmax = self.model.KMAX[fft_size]
-        self.cfg = dict(fft_size=fft_size, guard=4, pilot=pilot, data_symbols=60,
-                        generation=generation)
 
     def send(self, kind, index, responses, moves=(0, 0)):
-        tag = dict(frame_start=int(index == 0), kind=kind, index=index,
-                   generation=self.cfg["generation"], move_a=moves[0], move_b=moves[1])
+        tag = dict(frame_start=int(index == 0), kind=kind, index=index, fft_size=self.fft_size,
+                   pilot=self.pilot, move_a=moves[0], move_b=moves[1])
         cells = transmitted(self.model, self.fft_size, self.pilot, kind, index, self.rng)
-        outputs = self.path.symbol(tag, self.cfg, received(cells, responses[0]),
-                                   received(cells, responses[1]))
+        outputs = self.path.symbol(tag, received(cells, responses[0]), received(cells, responses[1]))
         return outputs, cells
 
 
@@ -219,7 +229,7 @@ def after_clear(model, taps, responses):
     scene = Scene(model, taps, SIZE_8K, 1, seed=11)
     for kind, index in kinds_of(model, 3, 2):
         scene.send(kind, index, responses)
-    scene.configure(SIZE_8K, PP7, 1)
+    scene.configure(SIZE_8K, PP7)
     result = Result()
     for kind, index in kinds_of(model, 4, 2):
         outputs, cells = scene.send(kind, index, responses)
@@ -241,7 +251,7 @@ def new_p1_position(model, taps):
     kmax = model.KMAX[SIZE_8K]
     responses = echoes(kmax)
     scene = Scene(model, taps, SIZE_8K, PP3, seed=12)
-    scene.configure(SIZE_8K, PP3, 0)
+    scene.configure(SIZE_8K, PP3)
     for kind, index in kinds_of(model, 6, 2):
         scene.send(kind, index, responses)
     turn = window_move(kmax, SIZE_8K, 1)
@@ -258,7 +268,7 @@ def moving_windows(model, taps, moves, seed, first_checked):
     kmax = model.KMAX[SIZE_8K]
     responses = echoes(kmax)
     scene = Scene(model, taps, SIZE_8K, PP3, seed=seed)
-    scene.configure(SIZE_8K, PP3, 0)
+    scene.configure(SIZE_8K, PP3)
     total = [0, 0]
     result = Result()
     for kind, index in kinds_of(model, 12, 2):
@@ -290,7 +300,7 @@ def frame_past_64(model, taps):
     kmax = model.KMAX[SIZE_1K]
     responses = (two_path(kmax, 10, 0.5j), two_path(kmax, 16, -0.4))
     scene = Scene(model, taps, SIZE_1K, PP4, seed=15)
-    scene.configure(SIZE_1K, PP4, 0)
+    scene.configure(SIZE_1K, PP4)
     result = Result()
     for kind, index in kinds_of(model, 101, 16):
         outputs, cells = scene.send(kind, index, responses)

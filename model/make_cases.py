@@ -594,11 +594,11 @@ def split_symbols(composition, gain, held_index=None):
         cells_a, cells_b = symbol_cells([pair[:4] for pair in block], cfg["fft_size"], gain)
         if number == held:
             store = path.store.copy()
-            outputs = path.symbol(tag, cfg, cells_a, cells_b)
+            outputs = path.symbol(tag, cells_a, cells_b)
             path.store[:] = store
             free = range(len(demap), len(demap) + len(outputs))
         else:
-            outputs = path.symbol(tag, cfg, cells_a, cells_b)
+            outputs = path.symbol(tag, cells_a, cells_b)
         symbols.append((size, len(cells_a), len(outputs) == 0, data))
         cells.extend(zip(cells_a.tolist(), cells_b.tolist()))
         demap.extend(outputs)

@@ -65,15 +65,20 @@ def guard_length(fft_size, guard_code):
 # Pilot references
 # ============================================================================
 
-def pilot_prbs(count):
+# The sequence is defined on the carriers of the extended mode, so carrier k
+# of the normal mode takes bit k + 48 in 8K.
+PRBS_OFFSET = {1024: 0, 2048: 0, 4096: 0, 8192: 48}
+
+
+def pilot_prbs(count, offset=0):
     # w(k) = w(k-11) xor w(k-9), the generator X^11 + X^2 + 1 from all ones
     state = [1] * 11
-    bits = np.zeros(count, dtype=np.int64)
-    for k in range(count):
+    bits = np.zeros(offset + count, dtype=np.int64)
+    for k in range(offset + count):
         bits[k] = state[10]
         feedback = state[10] ^ state[8]
         state = [feedback] + state[:10]
-    return bits
+    return bits[offset:]
 
 
 def pn_bit(symbol_index):
@@ -142,7 +147,7 @@ def symbol_cells(spec, symbol_index, rng):
     carriers = spec.carriers
     kmax = carriers - 1
     k = np.arange(carriers)
-    reference = pilot_prbs(carriers) ^ pn_bit(symbol_index)
+    reference = pilot_prbs(carriers, PRBS_OFFSET[spec.fft_size]) ^ pn_bit(symbol_index)
     sign = 1.0 - 2.0 * reference
 
     cells = qam_cells(carriers, spec.qam_order, rng)
