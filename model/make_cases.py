@@ -90,6 +90,9 @@ CHANGE_WRITE = 100
 # early_b takes its cells at this gain, so that strong P2 pilots saturate the estimate
 STRONG_CELL_GAIN = 2.0
 
+# cfg_alias cuts the first symbol of its second frame a quarter of the way in
+ALIAS_CUT = 0.25
+
 # p1_exact runs its clean 1K frame past symbol 64, where pn(l) leaves its first
 # 64 chips, and then a 4K PP1 frame whose grid reaches the upper store macro
 LONG_DATA_SYMBOLS = 64
@@ -246,6 +249,9 @@ def case_list():
     held = spec(4096, GI_1_32, 1, 4)
     residual = spec(1024, GI_1_8, 3, 12)
     early = spec(1024, GI_1_8, 2, 4)
+    alias_first = spec(2048, GI_1_32, 3, 1)
+    alias_cut = spec(2048, GI_1_8, 1, 1)
+    alias_next = spec(2048, GI_1_32, 7, 1)
 
     faded_a, faded_b = standard_channels()
     faded_b.gain_db = -15.0
@@ -267,6 +273,9 @@ def case_list():
 
     clean_a = test_signal.Channel(offset=0.17 / 1024, phase=0.4, noise_db=-60.0)
     clean_b = test_signal.Channel(gain_db=-1.0, delay=9, offset=-0.08 / 1024, phase=2.2, noise_db=-60.0)
+
+    flat_a = test_signal.Channel(offset=0.06 / 1024, phase=0.8, noise_db=-40.0)
+    flat_b = test_signal.Channel(delay=5, offset=0.06 / 1024, phase=2.6, noise_db=-40.0)
 
     return [
         Case("workload", "2K GI 1/32 PP7, three symbols, both clocks at their stated periods",
@@ -322,6 +331,14 @@ def case_list():
              "four times the usual scale, then a sample burst",
              [lead(early), frame(early, 1.0), lead(early, TAIL)], (late_a, early_b),
              actions=[Action(3, EVENT_BURST, BURST_EDGES)], cell_gain=STRONG_CELL_GAIN, seed=23),
+        Case("cfg_alias", "2K GI 1/32 PP3, then 2K GI 1/8 PP1 applied at a P1 whose first symbol a sample "
+             "reset cuts, then 2K GI 1/32 PP7 written after the restart",
+             [lead(alias_first), frame(alias_first), frame(alias_cut, ALIAS_CUT), lead(alias_next, RESTART_LEAD),
+              frame(alias_next, 2.0), lead(alias_next, TAIL)],
+             (flat_a, flat_b),
+             actions=[Action(3, EVENT_PAUSE, DRAIN_SLOTS),
+                      Action(3, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)],
+             configs={2: alias_cut, 4: alias_next}, sample_ps=CAPACITY_PS, seed=24),
     ]
 
 
@@ -587,8 +604,10 @@ def split_symbols(composition, gain, held_index=None):
             symbols.append((size, 0, True, False))
             continue
         tag = dict(composition.tags[number])
-        # a padded symbol keeps the index of its place in the frame
-        data = tag["index"] >= framing_model.p2_symbols(cfg["fft_size"])
+        # A padded symbol keeps the index of its place in the frame, and is
+        # marked with the data symbols as one that a sample reset may cut.
+        data = (tag["index"] >= framing_model.p2_symbols(cfg["fft_size"])
+                or number == composition.padded)
         if number == composition.padded:
             tag["kind"] = cell_model.SYM_VOID
         cells_a, cells_b = symbol_cells([pair[:4] for pair in block], cfg["fft_size"], gain)

@@ -36,7 +36,6 @@ module dcf_cell_path_tb;
   logic [12:0] fft_in_carrier = '0;
   logic        tag_push = 1'b0;
   symbol_tag_t tag = '0;
-  frame_cfg_t  frame_cfg = '0;
   logic        tag_missing;
   logic        tag_overflow;
   logic        dmp_valid;
@@ -128,7 +127,6 @@ module dcf_cell_path_tb;
     .fft_in_carrier   (fft_in_carrier),
     .tag_push         (tag_push),
     .tag              (tag),
-    .frame_cfg        (frame_cfg),
     .tag_missing      (tag_missing),
     .tag_overflow     (tag_overflow),
     .cell_valid       (cell_valid),
@@ -508,7 +506,7 @@ module dcf_cell_path_tb;
     int    file;
     string line;
     string kind;
-    int    fields [7];
+    int    fields [8];
     int    count;
     file = $fopen({"tests/cases/cell_path_", case_name, ".stim"}, "r");
     if (file == 0) begin
@@ -531,35 +529,23 @@ module dcf_cell_path_tb;
           send_cell(fields[0], 12'(fields[1]), 12'(fields[2]), 12'(fields[3]), 12'(fields[4]));
         end
         "T": begin
-          count = $sscanf(line, "T %d %d %d %d %d %d %d", fields[0], fields[1], fields[2],
-                          fields[3], fields[4], fields[5], fields[6]);
-          if (count != 7) begin
+          count = $sscanf(line, "T %d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2],
+                          fields[3], fields[4], fields[5], fields[6], fields[7]);
+          if (count != 8) begin
             $display("BENCH FAIL unparsed stimulus line: %s", line);
             $fatal(1);
           end
-          tag.frame_start  <= fields[0][0];
-          tag.kind         <= fields[1][1:0];
-          tag.index        <= fields[2][11:0];
-          tag.generation   <= fields[3][0];
-          tag.move_a       <= fields[4][1:0];
-          tag.move_b       <= fields[5][1:0];
-          tag.pn           <= fields[6][0];
-          tag_push         <= 1'b1;
+          tag.frame_start <= fields[0][0];
+          tag.kind        <= fields[1][1:0];
+          tag.index       <= fields[2][11:0];
+          tag.move_a      <= fields[3][1:0];
+          tag.move_b      <= fields[4][1:0];
+          tag.pn          <= fields[5][0];
+          tag.fft_size    <= fields[6][1:0];
+          tag.pilot       <= fields[7][2:0];
+          tag_push        <= 1'b1;
           @(negedge clk);
-          tag_push         <= 1'b0;
-        end
-        "C": begin
-          count = $sscanf(line, "C %d %d %d %d %d", fields[0], fields[1], fields[2],
-                          fields[3], fields[4]);
-          if (count != 5) begin
-            $display("BENCH FAIL unparsed stimulus line: %s", line);
-            $fatal(1);
-          end
-          frame_cfg.fft_size     <= fields[0][1:0];
-          frame_cfg.guard        <= fields[1][2:0];
-          frame_cfg.pilot        <= fields[2][2:0];
-          frame_cfg.data_symbols <= fields[3][11:0];
-          frame_cfg.generation   <= fields[4][0];
+          tag_push        <= 1'b0;
         end
         "W": begin
           count = $sscanf(line, "W %d", fields[0]);

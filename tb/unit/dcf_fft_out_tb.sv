@@ -162,7 +162,7 @@ module dcf_fft_out_tb;
 
   logic [127:0] steps [MAX_STEPS];
   logic [48:0]  pairs [MAX_PAIRS];
-  logic [20:0]  tags [MAX_TAGS];
+  logic [24:0]  tags [MAX_TAGS];
   logic [47:0]  gi_a [MAX_GI];
   logic [47:0]  gi_b [MAX_GI];
   logic [31:0]  counts [8];
@@ -218,7 +218,7 @@ module dcf_fft_out_tb;
       end
       if (tag_push) begin
         if (checking && tag_count < int'(counts[2]) && tags[tag_count] !== tag) begin
-          fail($sformatf("tag %0d is %06h, expected %06h", tag_count, tag, tags[tag_count]));
+          fail($sformatf("tag %0d is %07h, expected %07h", tag_count, tag, tags[tag_count]));
         end
         tag_count++;
       end

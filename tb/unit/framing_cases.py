@@ -8,7 +8,7 @@
 stimulus.mem  one 128-bit step per line (sample pair, sample reset,
               configuration or core reset), read by tb/unit/dcf_fft_out_tb.sv
 pairs.mem     expected FFT-output pairs {symbol, a_re, a_im, b_re, b_im}
-tags.mem      expected symbol tags {frame_start, kind, index, pn, generation, move_a, move_b}
+tags.mem      expected symbol tags {frame_start, kind, index, pn, fft_size, pilot, move_a, move_b}
 gi_a.mem      expected guard vectors of branch A {gi_n, re, im}
 gi_b.mem      the same for branch B
 counts.mem    pairs, tags, gi A, gi B, p1_accept, branch_missing, void_symbol
@@ -169,9 +169,9 @@ class Case:
         dump('pairs.mem', ['%013x' % ((symbol << 48) | (a_re & 0xFFF) << 36 | (a_im & 0xFFF) << 24
                                       | (b_re & 0xFFF) << 12 | (b_im & 0xFFF))
                            for a_re, a_im, b_re, b_im, symbol in self.pairs])
-        dump('tags.mem', ['%06x' % ((tag['frame_start'] << 20) | (tag['kind'] << 18)
-                                    | (tag['index'] << 6) | (pn_chip(tag['index']) << 5)
-                                    | (tag['generation'] << 4)
+        dump('tags.mem', ['%07x' % ((tag['frame_start'] << 24) | (tag['kind'] << 22)
+                                    | (tag['index'] << 10) | (pn_chip(tag['index']) << 9)
+                                    | (tag['fft_size'] << 7) | (tag['pilot'] << 4)
                                     | (tag['move_a'] & 3) << 2 | (tag['move_b'] & 3))
                           for tag in self.tags])
         for branch, name in ((0, 'gi_a.mem'), (1, 'gi_b.mem')):
@@ -226,8 +226,8 @@ def case_offset():
     in the guard of symbol 8, so its moves differ from those of A."""
     case = Case('offset', first_n=65536 - 30000)
     stream = Stream(11)
-    first = cfg(0, 2, 2, 1)
-    second = cfg(1, 1, 1, 0)
+    first = cfg(0, 2, 2, 1, pilot=2)
+    second = cfg(1, 1, 1, 0, pilot=6)
     stream.noise(1500)
     p1_one = stream.frame(first)
     stream.tie(p1_one + 10 * 1088)
@@ -260,7 +260,7 @@ def case_early():
     """8K frame, B 20 samples early but reported after A."""
     case = Case('early')
     stream = Stream(12)
-    frame_cfg = cfg(3, 0, 1, 1)
+    frame_cfg = cfg(3, 0, 1, 1, pilot=4)
     stream.noise(600)
     p1 = stream.frame(frame_cfg)
     stream.noise(3000)
@@ -279,7 +279,7 @@ def case_span():
     """B at the 511-sample limit, then at 512 (refused), then no P1 on B at all."""
     case = Case('span')
     stream = Stream(13)
-    frame_cfg = cfg(0, 4, 1, 0)
+    frame_cfg = cfg(0, 4, 1, 0, pilot=5)
     stream.noise(800)
     p1_one = stream.frame(frame_cfg)
     p1_two = stream.frame(frame_cfg)
@@ -306,7 +306,7 @@ def case_reset():
     symbol starts with a move on B that its void tag must not carry."""
     case = Case('reset')
     stream = Stream(14)
-    frame_cfg = cfg(0, 6, 2, 1)
+    frame_cfg = cfg(0, 6, 2, 1, pilot=1)
     stream.noise(700)
     p1_one = stream.frame(frame_cfg)
     p1_two = stream.frame(frame_cfg)
@@ -342,7 +342,7 @@ def case_late():
     case only checks the span compare on its negative side."""
     case = Case('late')
     stream = Stream(15)
-    frame_cfg = cfg(0, 2, 0, 0)
+    frame_cfg = cfg(0, 2, 0, 0, pilot=3)
     stream.noise(900)
     p1_one = stream.frame(frame_cfg)
     p1_two = stream.frame(frame_cfg)
@@ -363,7 +363,7 @@ def case_long():
     """1K frame of 76 symbols, so the tags pass symbol 64 where pn(l) is not pn(l mod 64)."""
     case = Case('long')
     stream = Stream(16)
-    frame_cfg = cfg(0, 2, 60, 1)
+    frame_cfg = cfg(0, 2, 60, 1, pilot=7)
     stream.noise(700)
     p1 = stream.frame(frame_cfg)
     stream.noise(3000)

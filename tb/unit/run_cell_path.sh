@@ -76,6 +76,10 @@ run "long taps=2" "$out/obj_taps2/Vdcf_cell_path_tb" +case=long
 run "pp1_8k ready=high" "$sim4" +case=pp1_8k
 run "pp1_8k ready=50%" "$sim4" +case=pp1_8k +ready=50 +seed=7
 run "pp1_8k taps=2" "$out/obj_taps2/Vdcf_cell_path_tb" +case=pp1_8k
+run "sign_8k ready=high" "$sim4" +case=sign_8k
+run "sign_8k taps=2" "$out/obj_taps2/Vdcf_cell_path_tb" +case=sign_8k
+run "late ready=high" "$sim4" +case=late
+run "late ready=50%" "$sim4" +case=late +ready=50 +seed=8
 for seed in 1 2; do
     run "main random start=$seed" "$random" +case=main +ready=50 +verilator+rand+reset+2 +verilator+seed+$seed
 done
