@@ -388,9 +388,13 @@ response goes first.
 P1 (event ``p1_accept``), the pending values replace the applied ones if any
 field differs, and the generation bit in ``APPLIED_MODE`` is inverted. The
 frame that this P1 starts uses the new values throughout, on both branches and
-in the cell path. A packet completed at any other time, including between the
-P1 of the first branch and that of the second, does not change the current
-frame on either branch and applies at the first accepted P1 of the next frame.
+in the cell path. This holds whatever the latency of the FFT engine, as long
+as no more than four symbols sent at ``fft_out`` wait for their carrier 0 at
+``fft_in``, the depth of the tag FIFO, and whatever frames without a kept
+symbol come between. A packet completed at any other time, including between
+the P1 of the first branch and that of the second, does not change the
+current frame on either branch and applies at the first accepted P1 of the
+next frame.
 A write whose data word is decoded in the cycle of the P1 applies at the
 following P1.
 

@@ -28,9 +28,9 @@ for every ``FI_TAPS`` from 2 to 8.
 4.7.1 Carrier classes and reference sign
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Carrier k of symbol l is classed from the symbol kind in its tag and from
-the pilot pattern (Dx, Dy) and Kmax of the configuration in use, as listed
-in the following table. The classes follow section 1.1.
+Carrier k of symbol l is classed from the symbol kind, the pilot pattern
+(Dx, Dy) and the FFT size (Kmax) in its tag, as listed in the following
+table. The classes follow section 1.1.
 
 ============== ================ ===================================================
 Symbol kind    Class            Carriers
@@ -47,12 +47,22 @@ of 3, so every grid point is a P2 pilot. The edge pilot at Kmax is on the
 grid for every combination but 1K with PP6 or PP7, where Kmax = 852 lies 12
 carriers past the last grid point and gives no estimate.
 
-The reference bit of a pilot is r(l,k) = w(k) XOR pn(l). w(k) comes from an
-11-bit register that starts at all ones at carrier 0 and steps once a
-carrier, so that w(k) = 1 for k < 11 and w(k) = w(k-11) XOR w(k-9) after, the
-generator X^11 + X^2 + 1 of section 1.1 with its output taken from the last
-stage. pn(l) comes with the symbol in the ``pn`` bit of its tag. The FFT
-output unit reads it from the table of all 2,624 chips when it builds the tag
+The reference bit of a pilot is r(l,k) = w(k + K_ext) XOR pn(l), with
+K_ext = 48 in 8K and 0 in the other sizes (section 1.1). It holds for P2,
+scattered and edge pilots alike. The bits come from an 11-bit register that
+steps once a carrier with the generator X^11 + X^2 + 1 and gives w in bit 0.
+At carrier 0 it is loaded with w(K_ext) to w(K_ext + 10) for the FFT size in
+the symbol's tag, as listed in the following table.
+
+=========== ======== =================================
+Size        K_ext    Register at carrier 0
+=========== ======== =================================
+1K, 2K, 4K  0        11'h7ff, all ones
+8K          48       11'h37f, 48 steps after all ones
+=========== ======== =================================
+
+pn(l) comes with the symbol in the ``pn`` bit of its tag. The FFT output
+unit reads it from the table of all 2,624 chips when it builds the tag
 (section 4.6.6), so every symbol of a frame of up to 2,624 symbols
 (section 1.2) gets the chip of the standard. The table lies outside the cell
 path and off its timing, and the latency and cell interval of the cell path
@@ -327,8 +337,9 @@ amplitude, as in the bench cases, a branch of unit gain gives a CSI of about
 
 The tag FIFO holds 4 tags. A tag pushed while the FIFO is full is lost and
 sets ``tag_overflow``, which stays high until a core reset, unless a tag is
-popped in the same cycle. The sequencer keeps ``frame_start``, the kind, the
-generation, l mod 16, the ``pn`` bit, ``move_a`` and ``move_b`` of each tag.
+popped in the same cycle. The sequencer keeps ``frame_start``, the kind,
+l mod 16, the ``pn`` bit, ``fft_size``, ``pilot``, ``move_a`` and ``move_b``
+of each tag.
 ``frame_start`` of a SYM_P2 tag marks the first P2 symbol of a frame
 (section 4.7.4). A tag must be pushed no later than the cycle in which
 carrier 0 of its symbol is accepted at ``fft_in``.
@@ -343,11 +354,16 @@ S as it was.
 
 Carrier 0 pops the tag at the head of the FIFO. If the FIFO is empty,
 ``tag_missing`` is high for one cycle (in cycle 2 of that cell) and the cells
-of the symbol are dropped. If the tag is SYM_VOID the cells are dropped. If
-the tag's generation differs from the one held, or it is the first tag kept
-after a core reset, ``fft_size`` and ``pilot`` are loaded from ``frame_cfg``
-in cycle 1 of carrier 0, and the store is cleared when either differs from
-the values held or none were held. A void tag loads nothing.
+of the symbol are dropped. If the tag is SYM_VOID the cells are dropped and
+nothing is loaded. Every other symbol takes ``fft_size`` and ``pilot`` from
+its tag in cycle 1 of carrier 0, and the store is cleared when either
+differs from the values held or none are held, as after a core reset.
+
+The tag carries the configuration of the symbol's own frame (section 4.6.6),
+and the cell path does not read ``frame_cfg``. A symbol is therefore classed
+and estimated with the size and pattern of its frame however late the FFT
+engine returns it, as long as its tag is in the FIFO, and frames whose tags
+are all void or never pushed change nothing in the cell path.
 
 After carrier 0 a cell is kept only when its carrier index is the next one
 of the symbol and at most Kmax. The first cell that breaks this is dropped
@@ -460,8 +476,7 @@ fft_in_b_re         in   12           FFT input port, branch B real part
 fft_in_b_im         in   12           FFT input port, branch B imaginary part
 fft_in_carrier      in   13           FFT input port, carrier index
 tag_push            in   1            a tag is pushed
-tag                 in   21           dcf_pkg::symbol_tag_t
-frame_cfg           in   21           dcf_pkg::frame_cfg_t, fft_size and pilot are read
+tag                 in   25           dcf_pkg::symbol_tag_t
 tag_missing         out  1            pulse, carrier 0 found no tag
 tag_overflow        out  1            level, a tag was lost
 cell_valid          out  1            cycle 1, a kept cell
@@ -648,12 +663,12 @@ Configuration       Symbols (kind and l)      Point
 1K PP6              P2 0, data 1 to 3         carriers past the last grid point
 4K PP1              P2 0, data 1 to 4         1,137 grid points over both stores
 1K PP8              P2 0, data 1 to 17        Dy = 16
-1K PP8, new gen.    data 18 to 20             generation change that keeps the store
+1K PP8, next P1     data 18 to 20             same size and pattern, store kept
 2K PP3              data 5, 6, P2 0, data 1,2 data symbols before the first P2 after a clear
 2K PP3              data 3, 4                 random full-scale cells, saturation
 2K PP3              data 5, carrier 700 lost  a carrier out of order drops the rest
-2K PP3, new gen.    P2 0, first 301 carriers  core reset with the last cell in flight
-1K PP4, new gen.    5 tags pushed, 5 symbols  fifth tag lost, tag_overflow, tag_missing
+2K PP3, next P1     P2 0, first 301 carriers  core reset with the last cell in flight
+1K PP4, next P1     5 tags pushed, 5 symbols  fifth tag lost, tag_overflow, tag_missing
 =================== ========================= ================================================
 
 No tag of the main case and the short case carries a move. The move case
@@ -673,7 +688,7 @@ Configuration       Symbols (kind and l)      Moves (A, B) at symbol l
 1K PP1              P2 0, data 1 to 7         a move on one branch or both in every
                                               data symbol (Dx = 3)
 4K PP5              P2 0, data 1 to 3         (+1, 0) at 2, (0, -1) at 3
-4K PP5, new gen.    data 4 and 5              (-1, +1) at 4, (+1, +1) at 5, store and
+4K PP5, next P1     data 4 and 5              (-1, +1) at 4, (+1, +1) at 5, store and
                                               S kept
 1K PP8              P2 0, data 1 to 17        (+1, 0) at 2, (0, +1) at 5, (+1, +1) at
                                               9, (-1, -1) at 14 (Dy = 16)
@@ -688,7 +703,7 @@ P2 symbol 0 to any l.
 Configuration       Symbols (kind and l)           Point
 =================== ============================== ========================================
 1K PP4              P2 0, data 60 to 130           across l = 64
-1K PP2, new gen.    P2 0, data 2,600 to 2,623      the last chips of pn(l), store
+1K PP2, next P1     P2 0, data 2,600 to 2,623      the last chips of pn(l), store
                                                    cleared by the new pattern, two tags
                                                    ahead
 =================== ============================== ========================================
@@ -834,8 +849,10 @@ rule is wrong, so ``model/ideal_checks.py`` holds the model to the channel.
 It sends known QAM-16 cells and pilots at 300 steps for unit amplitude
 through a known channel on each branch, rounded to integers but without
 noise, and compares the equalized cells dmp / (8 csi) and the CSI with the
-ideal ones. It uses the top's ``FI_TAPS`` and runs in about 30 s. A symbol
-passes when it meets both of these rules:
+ideal ones. The sent pilots take w(k + K_ext) and pn(l) from their
+definitions in ``model/ideal_checks.py`` and ``model/pn_sequence.py``, never
+from the model under check. It uses the top's ``FI_TAPS`` and runs in about
+30 s. A symbol passes when it meets both of these rules:
 
 * the MER of the equalized cells against the sent cells is at least 30 dB
   in each eighth of the band,
@@ -911,10 +928,41 @@ pn(l mod 64) for l = 79, 80 and 81, which are the symbols whose estimates
 symbol 81 uses in PP4. On the model of commit 981b532 the five earlier cases
 gave the figures of the rotation column above again.
 
+The model of commit 0f6b37f gives the same figures for all six cases. A copy
+of it with K_ext = 0 in 8K failed the five 8K cases, from -8.0 to -5.7 dB in
+the worst eighth, and passed frame_past_64, which is 1K.
+
+Two cases cover the reference sequence of section 4.7.1 and the
+configuration of each symbol of section 4.7.6. Their symbols are listed in
+the following table.
+
+=========== =============================== ================================================
+Case        Symbols                         Point
+=========== =============================== ================================================
+sign_8k     8K PP2, P2 0 and 1, data 2 and  w(k + 48) on every P2, scattered and edge pilot
+            3, then 8K PP1, P2 0 and 1,     of 8K, through unit channels on both branches
+            data 2 to 5
+late        four 8K frames of P2 0 and 1    each symbol returned after the next frame's
+            and data 2, PP4 and PP5 in      P1, with three tags waiting in the first two
+            turn                            frames and four in the last two, so that only
+                                            the tag gives the symbol's own pattern
+=========== =============================== ================================================
+
+In the stimulus of every case a comment line marks where the top would apply
+each frame's configuration at its P1. sign_8k runs at T = 4 and T = 2 with
+ready high, and late at T = 4 with ready high and at 50%, which makes 28 runs
+of ``make check-cell-path-unit``. All 28 passed on the RTL of commit 80b71a8.
+On the RTL of commit 16b3ef7, run with a copy of the bench that drives
+``frame_cfg`` from those comment lines and gives each tag its generation,
+sign_8k failed in 51,397 of 68,170 cells, the first at carrier 18 of P2
+symbol 0 (0x191, 0x002 for 0xe6f, 0xffe). late failed there too, and on a
+copy of that RTL with only the 8K start state changed it failed from carrier
+0 of the first frame's data symbol on (CSI 0x0c for 0x15).
+
 The following were not run in this bench: a sample-domain reset (it reaches
 the cell path only as a void tag, which is covered), the gate-level netlist
-and scan. The ``pn`` bit of every tag of this bench comes from the model and
-not from the table of ``dcf_fft_out`` (section 4.6.10). The ideal checks
-cover the model only. The top-level bench, with
-the top-level cases of commit 3d70f13, passed all 16 of its items on the RTL
-of commit fc8be82 (cell interval 8, latency 9 cycles).
+and scan. The ``pn``, ``fft_size`` and ``pilot`` fields of every tag of this
+bench come from the model and not from ``dcf_fft_out`` (section 4.6.10). The
+ideal checks cover the model only. The top-level bench, with the top-level
+cases of commit 3d70f13, passed all 16 of its items on the RTL of commit
+fc8be82 (cell interval 8, latency 9 cycles).

@@ -100,8 +100,12 @@ which ``p1_accept`` is high, the pending values are compared with
 the end of that cycle, its ``generation`` bit is inverted and the
 ``cfg_applied`` event is raised. If none differs, ``frame_cfg`` keeps its
 value and its generation. The framing units read ``frame_cfg`` from the cycle
-after ``p1_accept`` for the frame that this P1 starts, and the cell path
-switches when it pops the first tag that carries the new generation.
+after ``p1_accept`` for the frame that this P1 starts. The FFT output unit
+copies its FFT size and pilot pattern into the tag of every symbol of the
+frame, and the cell path takes them from the tag (section 4.7.6), so a
+later change of ``frame_cfg`` never reaches a symbol of an earlier frame.
+The generation bit is read back in ``APPLIED_MODE`` and plays no part in the
+data path.
 
 A data word decoded in the same cycle as ``p1_accept`` becomes pending and is
 applied at the following P1, because the comparison uses the pending values

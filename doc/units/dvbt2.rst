@@ -74,10 +74,21 @@ pilots. They reach the demapper like data cells, and the demapper skips them
 by carrier index.
 
 Each pilot is real. Its value is 2 A (1/2 - r(l,k)), with the reference bit
-r(l,k) = w(k) XOR pn(l) (clause 9.2.2). w(k) is the sequence of the generator
-X^11 + X^2 + 1 started from all ones, one bit for each carrier from k = 0, so
-w(k) = 1 for k < 11 and w(k) = w(k-11) XOR w(k-9) after. Its first 32 bits,
-from w(0), are 1111 1111 1110 0000 0000 1100 0000 0111.
+r(l,k) = w(k + K_ext) XOR pn(l) (clause 9.2.2). w(i) is the sequence of the
+generator X^11 + X^2 + 1 started from all ones, so w(i) = 1 for i < 11 and
+w(i) = w(i-11) XOR w(i-9) after. The standard runs it over the carriers of
+the extended carrier mode, which has K_ext more carriers at each edge, so
+carrier k of the normal mode takes bit k + K_ext. The offset and the first
+32 bits at carrier 0 are listed in the following table. 1K, 2K and 4K have
+no extended mode.
+
+=========== ===== ========================================
+Size        K_ext w(K_ext) to w(K_ext + 31)
+=========== ===== ========================================
+1K, 2K, 4K  0     1111 1111 1110 0000 0000 1100 0000 0111
+8K          48    1111 1110 1100 0000 1011 1000 0100 1011
+=========== ===== ========================================
+
 pn(l) is the frame-level PN sequence of clause 9.2.2.2, indexed by the symbol
 index l in the frame, from l = 0 at the first P2 symbol. The standard defines
 it for l = 0 to 2,623, and the block holds all 2,624 chips (section 1.2).

@@ -364,14 +364,20 @@ table.
 ============ ====== ===================================================================
 Field        Bits   Value
 ============ ====== ===================================================================
-frame_start  20     1 for symbol l = 0, the first P2 symbol
-kind         19:18  SYM_P2 for l < N_P2, SYM_DATA after, SYM_VOID for a padded symbol
-index        17:6   symbol index l, counted from 0 at the first P2 symbol
-pn           5      pn(l), the chip of the frame-level PN sequence for this symbol
-generation   4      frame_cfg.generation read at the start of the frame
+frame_start  24     1 for symbol l = 0, the first P2 symbol
+kind         23:22  SYM_P2 for l < N_P2, SYM_DATA after, SYM_VOID for a padded symbol
+index        21:10  symbol index l, counted from 0 at the first P2 symbol
+pn           9      pn(l), the chip of the frame-level PN sequence for this symbol
+fft_size     8:7    frame_cfg.fft_size read at the start of the frame
+pilot        6:4    frame_cfg.pilot read at the start of the frame
 move_a       3:2    timing move of branch A at the start of this symbol, signed
 move_b       1:0    timing move of branch B at the start of this symbol, signed
 ============ ====== ===================================================================
+
+``fft_size`` and ``pilot`` are loaded with N and the frame length in the
+cycle after ``p1_accept`` and held to the end of the frame, so every tag of a
+frame carries the configuration of that frame, even when ``frame_cfg`` has
+changed again by the time the cell path reaches the symbol (section 4.7.6).
 
 The move of a branch is -1 (2'b11), 0 or +1 (2'b01). With move m, the FFT
 window of that branch starts N + G + m samples after the window start of the
