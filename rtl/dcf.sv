@@ -232,19 +232,20 @@ module dcf
   logic [15:0] drot_n_a;
 
   dcf_p1_detect u_p1_a (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .smp_valid    (pop),
-    .smp_n        (pop_n),
-    .smp_i        (head_a_i),
-    .smp_q        (head_a_q),
-    .p1_threshold (p1_threshold),
-    .p1_found     (p1_found_a),
-    .p1_index     (p1_index_a),
-    .p1_corr_re   (p1_corr_a_re),
-    .p1_corr_im   (p1_corr_a_im)
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .smp_valid       (pop),
+    .smp_n           (pop_n),
+    .smp_i           (head_a_i),
+    .smp_q           (head_a_q),
+    .sample_in_reset (sample_in_reset),
+    .p1_threshold    (p1_threshold),
+    .p1_found        (p1_found_a),
+    .p1_index        (p1_index_a),
+    .p1_corr_re      (p1_corr_a_re),
+    .p1_corr_im      (p1_corr_a_im)
   );
 
   dcf_cfo_cordic u_cfo_a (
@@ -300,19 +301,20 @@ module dcf
   logic [15:0] drot_n_b;
 
   dcf_p1_detect u_p1_b (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .smp_valid    (pop),
-    .smp_n        (pop_n),
-    .smp_i        (head_b_i),
-    .smp_q        (head_b_q),
-    .p1_threshold (p1_threshold),
-    .p1_found     (p1_found_b),
-    .p1_index     (p1_index_b),
-    .p1_corr_re   (p1_corr_b_re),
-    .p1_corr_im   (p1_corr_b_im)
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .smp_valid       (pop),
+    .smp_n           (pop_n),
+    .smp_i           (head_b_i),
+    .smp_q           (head_b_q),
+    .sample_in_reset (sample_in_reset_b),
+    .p1_threshold    (p1_threshold),
+    .p1_found        (p1_found_b),
+    .p1_index        (p1_index_b),
+    .p1_corr_re      (p1_corr_b_re),
+    .p1_corr_im      (p1_corr_b_im)
   );
 
   dcf_cfo_cordic u_cfo_b (

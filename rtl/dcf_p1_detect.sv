@@ -13,6 +13,7 @@ module dcf_p1_detect (
   input  logic [15:0] smp_n,
   input  logic [11:0] smp_i,
   input  logic [11:0] smp_q,
+  input  logic        sample_in_reset,
 
   input  logic [7:0]  p1_threshold,
 
@@ -41,8 +42,13 @@ module dcf_p1_detect (
   // next sample changes it in its stage 5.
   logic [13:1] stage;
 
+  // A sample-domain reset restarts the search as a core reset does. Samples
+  // still in the stages are dropped with it, and nothing is popped while
+  // sample_in_reset is high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage <= '0;
+    end else if (sample_in_reset) begin
       stage <= '0;
     end else begin
       stage <= {stage[12:1], smp_valid};
@@ -79,7 +85,7 @@ module dcf_p1_detect (
 
   dcf_clock_gate u_sample_gate (
     .clk     (clk),
-    .enable  (smp_valid),
+    .enable  (smp_valid | sample_in_reset),
     .scan_en (scan_en),
     .gclk    (sample_clock)
   );
@@ -94,7 +100,9 @@ module dcf_p1_detect (
       newest_code <= {code_i, code_q};
       index_now   <= smp_n;
       tap_present <= {filled >= 11'd1024, filled >= 11'd964, filled >= 11'd542, filled >= 11'd482};
-      if (!filled[10]) begin
+      if (sample_in_reset) begin
+        filled <= '0;
+      end else if (!filled[10]) begin
         filled <= filled + 11'd1;
       end
     end
@@ -381,11 +389,25 @@ module dcf_p1_detect (
     return 9'(re * re) + 9'(im * im);
   endfunction
 
-  dcf_clock_gate u_sum_ba_gate (.clk(clk), .enable(stage[5] | stage[8]), .scan_en(scan_en), .gclk(sum_ba_clock));
-  dcf_clock_gate u_sum_ca_gate (.clk(clk), .enable(stage[6] | stage[7]), .scan_en(scan_en), .gclk(sum_ca_clock));
+  dcf_clock_gate u_sum_ba_gate (
+    .clk     (clk),
+    .enable  (stage[5] | stage[8] | sample_in_reset),
+    .scan_en (scan_en),
+    .gclk    (sum_ba_clock)
+  );
+
+  dcf_clock_gate u_sum_ca_gate (
+    .clk     (clk),
+    .enable  (stage[6] | stage[7] | sample_in_reset),
+    .scan_en (scan_en),
+    .gclk    (sum_ca_clock)
+  );
 
   always_ff @(posedge sum_ba_clock or negedge rst_n) begin
     if (!rst_n) begin
+      sum_ba_re <= '0;
+      sum_ba_im <= '0;
+    end else if (sample_in_reset) begin
       sum_ba_re <= '0;
       sum_ba_im <= '0;
     end else if (stage[5]) begin
@@ -399,6 +421,9 @@ module dcf_p1_detect (
 
   always_ff @(posedge sum_ca_clock or negedge rst_n) begin
     if (!rst_n) begin
+      sum_ca_re <= '0;
+      sum_ca_im <= '0;
+    end else if (sample_in_reset) begin
       sum_ca_re <= '0;
       sum_ca_im <= '0;
     end else if (stage[6]) begin
@@ -451,11 +476,24 @@ module dcf_p1_detect (
     energy_change <= energy_change_next;
   end
 
-  dcf_clock_gate u_energy_ca_gate (.clk(clk), .enable(stage[6]), .scan_en(scan_en), .gclk(energy_ca_clock));
-  dcf_clock_gate u_energy_ba_gate (.clk(clk), .enable(stage[7]), .scan_en(scan_en), .gclk(energy_ba_clock));
+  dcf_clock_gate u_energy_ca_gate (
+    .clk     (clk),
+    .enable  (stage[6] | sample_in_reset),
+    .scan_en (scan_en),
+    .gclk    (energy_ca_clock)
+  );
+
+  dcf_clock_gate u_energy_ba_gate (
+    .clk     (clk),
+    .enable  (stage[7] | sample_in_reset),
+    .scan_en (scan_en),
+    .gclk    (energy_ba_clock)
+  );
 
   always_ff @(posedge energy_ca_clock or negedge rst_n) begin
     if (!rst_n) begin
+      energy_ca <= '0;
+    end else if (sample_in_reset) begin
       energy_ca <= '0;
     end else begin
       energy_ca <= energy_ca + ENERGY_BITS'(energy_change);
@@ -464,6 +502,8 @@ module dcf_p1_detect (
 
   always_ff @(posedge energy_ba_clock or negedge rst_n) begin
     if (!rst_n) begin
+      energy_ba <= '0;
+    end else if (sample_in_reset) begin
       energy_ba <= '0;
     end else begin
       energy_ba <= energy_ba + ENERGY_BITS'(energy_change);
@@ -612,12 +652,24 @@ module dcf_p1_detect (
   assign peak_take  = decide_ba & pass & hold_valid & (~peak_valid | (metric > peak_metric));
   assign declare    = decide_ba & ~peak_take & peak_valid & (peak_wait == CONFIRM_LAST);
 
-  // hold, peak and blank registers change only at their decision stages
+  // hold, peak and blank registers change only at their decision stages, and
+  // hold and peak also in a sample-domain reset
   logic hold_clock;
   logic peak_clock;
 
-  dcf_clock_gate u_hold_gate (.clk(clk), .enable(stage[12] | declare), .scan_en(scan_en), .gclk(hold_clock));
-  dcf_clock_gate u_peak_gate (.clk(clk), .enable(stage[13]), .scan_en(scan_en), .gclk(peak_clock));
+  dcf_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (stage[12] | declare | sample_in_reset),
+    .scan_en (scan_en),
+    .gclk    (hold_clock)
+  );
+
+  dcf_clock_gate u_peak_gate (
+    .clk     (clk),
+    .enable  (stage[13] | sample_in_reset),
+    .scan_en (scan_en),
+    .gclk    (peak_clock)
+  );
 
   // hold of the C-A plateau
   always_ff @(posedge hold_clock or negedge rst_n) begin
@@ -625,6 +677,8 @@ module dcf_p1_detect (
       hold_valid  <= 1'b0;
       hold_age    <= '0;
       hold_metric <= '0;
+    end else if (sample_in_reset) begin
+      hold_valid <= 1'b0;
     end else if (declare) begin
       hold_valid <= 1'b0;
     end else if (decide_ca) begin
@@ -646,6 +700,8 @@ module dcf_p1_detect (
       peak_wait   <= '0;
       peak_metric <= '0;
       peak_index  <= '0;
+    end else if (sample_in_reset) begin
+      peak_valid <= 1'b0;
     end else if (peak_take) begin
       peak_valid  <= 1'b1;
       peak_wait   <= '0;
@@ -719,7 +775,12 @@ module dcf_p1_detect (
   // the sequence and the vector outputs change only from a declare on
   logic vector_clock;
 
-  dcf_clock_gate u_vector_gate (.clk(clk), .enable(vector_busy | declare), .scan_en(scan_en), .gclk(vector_clock));
+  dcf_clock_gate u_vector_gate (
+    .clk     (clk),
+    .enable  (vector_busy | declare | sample_in_reset),
+    .scan_en (scan_en),
+    .gclk    (vector_clock)
+  );
 
   always_ff @(posedge vector_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -768,6 +829,12 @@ module dcf_p1_detect (
           vector_state <= VECTOR_IDLE;
         end
       endcase
+
+      // A vector in progress at a sample-domain reset is dropped. Only the
+      // state is cleared, which keeps the clear off the multiply path.
+      if (sample_in_reset) begin
+        vector_state <= VECTOR_IDLE;
+      end
     end
   end
 
@@ -826,7 +893,7 @@ module dcf_p1_detect (
     if (!rst_n) begin
       p1_found <= 1'b0;
     end else begin
-      p1_found <= (vector_state == VECTOR_DONE);
+      p1_found <= (vector_state == VECTOR_DONE) & ~sample_in_reset;
     end
   end
 

@@ -133,19 +133,20 @@ module front_end_tb;
   );
 
   dcf_p1_detect u_p1_a (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .test_mode    (1'b0),
-    .smp_valid    (pop),
-    .smp_n        (n),
-    .smp_i        (head_i),
-    .smp_q        (head_q),
-    .p1_threshold (p1_threshold),
-    .p1_found     (p1_found),
-    .p1_index     (p1_index),
-    .p1_corr_re   (p1_corr_re),
-    .p1_corr_im   (p1_corr_im)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .smp_valid       (pop),
+    .smp_n           (n),
+    .smp_i           (head_i),
+    .smp_q           (head_q),
+    .sample_in_reset (sample_in_reset),
+    .p1_threshold    (p1_threshold),
+    .p1_found        (p1_found),
+    .p1_index        (p1_index),
+    .p1_corr_re      (p1_corr_re),
+    .p1_corr_im      (p1_corr_im)
   );
 
   dcf_cfo_cordic u_cfo_a (
