@@ -141,6 +141,11 @@ class P1Detector:
     def __init__(self, threshold=P1_THRESHOLD_DEFAULT):
         self.threshold = threshold
         self.line = [(0, 0)] * DELAY_LINE
+        self.trace = None
+        self.restart()
+
+    def restart(self):
+        # a core reset, and a sample reset alone, start the search afresh
         self.filled = 0
         self.sum_ba = (0, 0)
         self.sum_ca = (0, 0)
@@ -156,7 +161,6 @@ class P1Detector:
         self.peak_index = 0
         self.peak_wait = 0
         self.blank = 0
-        self.trace = None
 
     def tap(self, index, delay):
         if self.filled < delay:
@@ -361,3 +365,7 @@ class BranchFrontEnd:
 
     def gi_vector(self, gi_n, re, im):
         self.estimator.gi(gi_n, re, im)
+
+    def sample_reset(self):
+        # the offset estimate and the NCO phase run on across the gap
+        self.detector.restart()

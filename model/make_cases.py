@@ -484,6 +484,8 @@ class Composition:
         if self.framing.state == framing_model.RUN and self.framing.pair_count:
             self.padded = len(self.symbol_cfg) - 1
         self.collect(self.framing.sample_reset())
+        for front_end in self.front_ends:
+            front_end.sample_reset()
 
 
 def register_value(registers, address):
