@@ -785,7 +785,8 @@ check-cell-path-unit: $(BUILD)/models/kit_models.sv rtl/dcf_pkg.sv rtl/dcf_clock
 	KIT_MODELS=$(BUILD)/models/kit_models.sv THREADS=$(THREADS) tb/unit/run_cell_path.sh $(CELL_PATH_UNIT_DIR)
 
 FRONT_END_DIR  := $(BUILD)/front_end_unit
-FRONT_END_RUNS := stream_case1 stream_case2 stream_case3 stream_case4 core_reset sample_reset overflow
+FRONT_END_RUNS := stream_case1 stream_case2 stream_case3 stream_case4 core_reset sample_reset overflow \
+                  p1_cut p1_cut_inside p1_cut_vector
 
 .PHONY: check-front-end-unit
 

@@ -83,6 +83,18 @@ EARLY_THRESHOLD = 80
 # reset_sample cuts the first data symbol of a 2K frame a quarter of the way in
 SAMPLE_CUT = 8.25
 
+# p1_cut and p1_cut_inside stop both branches in the next frame's P1, after
+# branch a's P1 was found or inside it on both branches, while the first data
+# symbol of the frame before is still being sent. The few pairs left of that
+# symbol are padded before a P1 kept from before the gap could be reported.
+CUT_DELAY         = 300
+CUT_RECEIVED      = 2148
+INSIDE_DELAY      = 200
+INSIDE_RECEIVED   = 2000
+CUT_PAIRS_LEFT    = 40
+CUT_NOISE         = 2500
+CUT_STEP_DB       = 6.0
+
 # cfg_change writes MODE between the P1 of branch a and the later one of branch b
 CHANGE_DELAY = 300
 CHANGE_WRITE = 100
@@ -193,6 +205,10 @@ def frame(spec, symbols=None):
     return Piece("frame", spec, symbols=symbols)
 
 
+def frame_head(spec, length):
+    return Piece("frame", spec, length=length)
+
+
 def standard_channels(offset_a=0.21, offset_b=-0.13, delay_b=23, noise_db=-30.0):
     branch_a = test_signal.Channel(gain_db=0.0, delay=0,
                                    echoes=[(3, 0.25 * np.exp(0.7j)), (11, 0.12 * np.exp(-2.0j))],
@@ -201,6 +217,22 @@ def standard_channels(offset_a=0.21, offset_b=-0.13, delay_b=23, noise_db=-30.0)
                                    echoes=[(5, 0.3 * np.exp(2.1j))],
                                    offset=offset_b / 1024, phase=1.9, noise_db=noise_db + 2)
     return branch_a, branch_b
+
+
+def stepped_channels(delay_b):
+    # the tuners come back from the sample reset 6 dB quieter
+    louder = standard_channels(delay_b=delay_b)
+    for channel in louder:
+        channel.gain_db += CUT_STEP_DB
+    return louder, standard_channels(delay_b=delay_b)
+
+
+def cut_frame(spec, delay, received):
+    # the frame runs until branch b has CUT_PAIRS_LEFT samples of its first
+    # data window to go when branch a has received that many of the next P1
+    span = spec.fft_size + spec.guard
+    after_p1 = delay + (spec.p2_symbols + 1) * span - received - CUT_PAIRS_LEFT
+    return frame_head(spec, test_signal.P1_LENGTH + after_p1)
 
 
 def spec(size, guard, pattern, data_symbols):
@@ -246,6 +278,7 @@ def case_list():
     held = spec(4096, GI_1_32, 1, 4)
     residual = spec(1024, GI_1_8, 3, 12)
     early = spec(1024, GI_1_8, 2, 4)
+    cut = spec(2048, GI_1_32, 3, 4)
 
     faded_a, faded_b = standard_channels()
     faded_b.gain_db = -15.0
@@ -264,6 +297,9 @@ def case_list():
                                  offset=-0.23 / 1024, phase=3.1, noise_db=-30.0)
     early_b = test_signal.Channel(gain_db=0.0, delay=0, echoes=[(6, 0.25 * np.exp(-1.4j))],
                                   offset=0.16 / 1024, phase=4.2, noise_db=-30.0)
+
+    cut_louder, cut_quieter = stepped_channels(CUT_DELAY)
+    inside_louder, inside_quieter = stepped_channels(INSIDE_DELAY)
 
     clean_a = test_signal.Channel(offset=0.17 / 1024, phase=0.4, noise_db=-60.0)
     clean_b = test_signal.Channel(gain_db=-1.0, delay=9, offset=-0.08 / 1024, phase=2.2, noise_db=-60.0)
@@ -322,6 +358,22 @@ def case_list():
              "four times the usual scale, then a sample burst",
              [lead(early), frame(early, 1.0), lead(early, TAIL)], (late_a, early_b),
              actions=[Action(3, EVENT_BURST, BURST_EDGES)], cell_gain=STRONG_CELL_GAIN, seed=23),
+        Case("p1_cut", "2K GI 1/32 PP3, sample reset in the next P1 after branch a found it and before it ends "
+             "on branch b 300 samples behind, then noise 6 dB down and a new frame",
+             [lead(cut), cut_frame(cut, CUT_DELAY, CUT_RECEIVED), frame_head(cut, CUT_RECEIVED),
+              lead(cut, CUT_NOISE), frame(cut, 1.0), lead(cut, TAIL + CUT_DELAY)],
+             cut_louder,
+             actions=[Action(3, EVENT_PAUSE, DRAIN_SLOTS),
+                      Action(3, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)],
+             late_channels=cut_quieter, late_piece=4, sample_ps=CAPACITY_PS, seed=24),
+        Case("p1_cut_inside", "2K GI 1/32 PP3, sample reset inside the next P1 on both branches, branch b 200 "
+             "samples behind, then noise 6 dB down and a new frame",
+             [lead(cut), cut_frame(cut, INSIDE_DELAY, INSIDE_RECEIVED), frame_head(cut, INSIDE_RECEIVED),
+              lead(cut, CUT_NOISE), frame(cut, 1.0), lead(cut, TAIL + INSIDE_DELAY)],
+             inside_louder,
+             actions=[Action(3, EVENT_PAUSE, DRAIN_SLOTS),
+                      Action(3, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)],
+             late_channels=inside_quieter, late_piece=4, sample_ps=CAPACITY_PS, seed=25),
     ]
 
 
@@ -352,6 +404,8 @@ def build_stimulus(case, rng):
             length = len(whole.samples)
             if piece.symbols is not None:
                 length = test_signal.P1_LENGTH + int(piece.symbols * (spec.fft_size + spec.guard))
+            elif piece.length:
+                length = piece.length
             signal = whole.samples[:length]
             frames.append((position, whole))
         transmitted.append(signal)

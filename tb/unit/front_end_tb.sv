@@ -56,6 +56,10 @@ module front_end_tb;
   logic [15:0] p1_index;
   logic [15:0] p1_corr_re;
   logic [15:0] p1_corr_im;
+  logic        p1_found_b;
+  logic [15:0] p1_index_b;
+  logic [15:0] p1_corr_b_re;
+  logic [15:0] p1_corr_b_im;
   logic        gi_valid;
   logic [15:0] gi_n;
   logic [15:0] gi_re;
@@ -149,6 +153,24 @@ module front_end_tb;
     .p1_corr_im      (p1_corr_im)
   );
 
+  // branch B's detector, as in the top module
+  dcf_p1_detect u_p1_b (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .smp_valid       (pop),
+    .smp_n           (n),
+    .smp_i           (head_b_i),
+    .smp_q           (head_b_q),
+    .sample_in_reset (sample_in_reset_b),
+    .p1_threshold    (p1_threshold),
+    .p1_found        (p1_found_b),
+    .p1_index        (p1_index_b),
+    .p1_corr_re      (p1_corr_b_re),
+    .p1_corr_im      (p1_corr_b_im)
+  );
+
   dcf_cfo_cordic u_cfo_a (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -187,15 +209,21 @@ module front_end_tb;
   // ==========================================================================
 
   logic [23:0] samples     [MAX_SAMPLES];
+  logic [23:0] samples_b   [MAX_SAMPLES];
   logic [39:0] drot_expect [MAX_SAMPLES];
   logic [47:0] p1_expect   [MAX_EVENTS];
+  logic [47:0] p1_b_expect [MAX_EVENTS];
   logic [47:0] gi_list     [MAX_EVENTS];
-  logic [31:0] counts      [3];
+  logic [31:0] counts      [5];
   string       case_dir;
   string       test_name;
   int          sample_count;
   int          p1_count;
+  int          p1_b_count;
   int          gi_count;
+  int          cut_index;
+  bit          cut_run;
+  int          sample_reset_cycles;
   int          corrupt;
   int          errors;
 
@@ -208,6 +236,7 @@ module front_end_tb;
   // The runs with a reset feed both branches on one edge, because only then
   // do both restart on the same sample.
   int          feed_index;
+  int          feed_limit;
   int          feed_phase;
   bit          feed_enable;
   bit          feed_marker;
@@ -219,29 +248,35 @@ module front_end_tb;
   logic [11:0] late_i;
   logic [11:0] late_q;
   logic        late_valid;
+  logic [11:0] feed_b_i;
+  logic [11:0] feed_b_q;
 
   assign in_b_valid = branch_lag ? late_valid : in_valid;
-  assign in_b_i     = branch_lag ? late_i : in_i;
-  assign in_b_q     = branch_lag ? late_q : in_q;
+  assign in_b_i     = branch_lag ? late_i : feed_b_i;
+  assign in_b_q     = branch_lag ? late_q : feed_b_q;
 
   always @(posedge clk_sample) begin
     in_valid       <= 1'b0;
     marker_on_port <= 1'b0;
     late_valid     <= in_valid & ~marker_on_port;
-    late_i         <= in_i;
-    late_q         <= in_q;
+    late_i         <= feed_b_i;
+    late_q         <= feed_b_q;
     if (feed_marker) begin
       in_valid       <= 1'b1;
       in_i           <= 12'h5A5;
       in_q           <= 12'hA5A;
+      feed_b_i       <= 12'h5A5;
+      feed_b_q       <= 12'hA5A;
       marker_on_port <= 1'b1;
       feed_marker    <= 1'b0;
-    end else if (feed_enable && feed_index < sample_count) begin
+    end else if (feed_enable && feed_index < feed_limit) begin
       feed_phase <= (feed_phase + 1) % 4;
       if (feed_phase == 0) begin
         in_valid        <= 1'b1;
         in_i            <= samples[feed_index][23:12];
         in_q            <= samples[feed_index][11:0];
+        feed_b_i        <= samples_b[feed_index][23:12];
+        feed_b_q        <= samples_b[feed_index][11:0];
         presented_index <= feed_index;
         feed_index      <= feed_index + 1;
       end
@@ -293,8 +328,8 @@ module front_end_tb;
         $display("BENCH FAIL pop n=%0d head %h expected sample %0d %h", n, {head_i, head_q}, expected, samples[expected]);
         errors++;
       end
-      if (check_pops && {head_b_i, head_b_q} !== samples[expected]) begin
-        $display("BENCH FAIL branch B pop n=%0d head %h expected %h", n, {head_b_i, head_b_q}, samples[expected]);
+      if (check_pops && {head_b_i, head_b_q} !== samples_b[expected]) begin
+        $display("BENCH FAIL branch B pop n=%0d head %h expected %h", n, {head_b_i, head_b_q}, samples_b[expected]);
         errors++;
       end
       pop_expect     <= expected + 1;
@@ -314,11 +349,11 @@ module front_end_tb;
 
   always @(posedge clk) begin
     if (check_known && $isunknown({pop, n, not_empty_a, not_empty_b, sample_in_reset, sample_in_reset_b,
-                                   overflow_a, overflow_b, p1_found, drot_valid, phase_step})) begin
+                                   overflow_a, overflow_b, p1_found, p1_found_b, drot_valid, phase_step})) begin
       if (errors < 10) begin
-        $display("BENCH FAIL unknown control output: pop %b not_empty %b %b in_reset %b %b overflow %b %b p1_found %b drot_valid %b",
+        $display("BENCH FAIL unknown control output: pop %b not_empty %b %b in_reset %b %b overflow %b %b p1_found %b %b drot_valid %b",
                  pop, not_empty_a, not_empty_b, sample_in_reset, sample_in_reset_b, overflow_a, overflow_b,
-                 p1_found, drot_valid);
+                 p1_found, p1_found_b, drot_valid);
       end
       errors++;
     end
@@ -405,6 +440,51 @@ module front_end_tb;
     end
   end
 
+  // branch B's P1 events, with the same bound
+  int p1_b_k;
+
+  always @(posedge clk) begin
+    if (p1_found_b) begin
+      if (cycle - pop_cycle[16'(p1_index_b + 16'd23)] > 38) begin
+        $display("BENCH FAIL branch B p1_found %0d cycles after the pop of p1_index + 23",
+                 cycle - pop_cycle[16'(p1_index_b + 16'd23)]);
+        errors++;
+      end
+      if (compare_all || int'(p1_index_b) < compare_below) begin
+        if (p1_b_k >= p1_b_count || {p1_index_b, p1_corr_b_re, p1_corr_b_im} !== p1_b_expect[p1_b_k]) begin
+          $display("BENCH FAIL branch B p1 %0d: got %0d %0d %0d expected %h", p1_b_k, p1_index_b,
+                   $signed(p1_corr_b_re), $signed(p1_corr_b_im), p1_b_expect[p1_b_k]);
+          errors++;
+        end else begin
+          $display("branch B p1 %0d at index %0d vector %0d %0d", p1_b_k, p1_index_b,
+                   $signed(p1_corr_b_re), $signed(p1_corr_b_im));
+        end
+        p1_b_k <= p1_b_k + 1;
+      end
+    end
+  end
+
+  // No P1 while the sample domain is in reset. After the sample reset of a
+  // cut run, every tap of a P1's peak must hold a sample from after the gap,
+  // which begins at sample cut_index.
+  bit restarted;
+
+  always @(posedge clk) begin
+    if ((p1_found && sample_in_reset) || (p1_found_b && sample_in_reset_b)) begin
+      $display("BENCH FAIL p1_found %b %b while the sample domain is in reset", p1_found, p1_found_b);
+      errors++;
+    end
+    if (restarted && p1_found && $signed(16'(p1_index - 16'(cut_index))) < 16'sd1025) begin
+      $display("BENCH FAIL branch A P1 at index %0d from taps that reach before the gap at %0d", p1_index, cut_index);
+      errors++;
+    end
+    if (restarted && p1_found_b && $signed(16'(p1_index_b - 16'(cut_index))) < 16'sd1025) begin
+      $display("BENCH FAIL branch B P1 at index %0d from taps that reach before the gap at %0d", p1_index_b,
+               cut_index);
+      errors++;
+    end
+  end
+
   // ==========================================================================
   // Sequences
   // ==========================================================================
@@ -422,6 +502,7 @@ module front_end_tb;
   task automatic clear_expectations();
     drot_k      = 0;
     p1_k        = 0;
+    p1_b_k      = 0;
     gi_k        = 0;
     pop_expect  = 0;
     drot_seen   = 1'b0;
@@ -446,6 +527,7 @@ module front_end_tb;
     feed_enable   = 1'b0;
     feed_marker   = 1'b0;
     check_known   = 1'b0;
+    restarted     = 1'b0;
     last_pop_cycle = -100;
     cycle         = 0;
     in_valid      = 1'b0;
@@ -476,13 +558,19 @@ module front_end_tb;
     sample_count = int'(counts[0]);
     p1_count     = int'(counts[1]);
     gi_count     = int'(counts[2]);
-    if (sample_count == 0 || sample_count > MAX_SAMPLES) begin
-      $display("BENCH FAIL case %s not readable", case_dir);
+    cut_index    = int'(counts[3]);
+    p1_b_count   = int'(counts[4]);
+    cut_run      = test_name == "cut" || test_name == "cut_declare";
+    if (sample_count == 0 || sample_count > MAX_SAMPLES || $isunknown(counts[4]) || cut_run != (cut_index != 0)) begin
+      $display("BENCH FAIL case %s not readable or not for test %s", case_dir, test_name);
       $fatal(1);
     end
+    feed_limit = cut_run ? cut_index : sample_count;
     $readmemh({case_dir, "/samples.hex"}, samples);
+    $readmemh({case_dir, "/samples_b.hex"}, samples_b);
     $readmemh({case_dir, "/drot.hex"}, drot_expect);
     $readmemh({case_dir, "/p1.hex"}, p1_expect);
+    $readmemh({case_dir, "/p1_b.hex"}, p1_b_expect);
     $readmemh({case_dir, "/gi.hex"}, gi_list);
     if (corrupt >= 0) begin
       drot_expect[corrupt][0] = ~drot_expect[corrupt][0];
@@ -559,6 +647,50 @@ module front_end_tb;
         end
       end
 
+      "cut", "cut_declare": begin
+        // Both branches stop after the same sample, which lies in a P1, and
+        // the sample domain alone is reset once every sample is through.
+        wait (feed_index == cut_index);
+        if (test_name == "cut") begin
+          repeat (400) @(posedge clk);
+          @(posedge clk_sample);
+          #5 rst_sample_n = 1'b0;
+          restarted = 1'b1;
+          repeat (14) @(posedge clk);
+          repeat (16) begin
+            @(posedge clk);
+            if (!sample_in_reset || !sample_in_reset_b || not_empty_a || pop) begin
+              $display("BENCH FAIL sample reset: in_reset %b %b not_empty %b pop %b", sample_in_reset,
+                       sample_in_reset_b, not_empty_a, pop);
+              errors++;
+            end
+          end
+          @(posedge clk_sample);
+          rst_sample_n <= 1'b1;
+        end else begin
+          // The last sample declares branch A's P1. A reset of two sample
+          // edges, 8 cycles after its pop, ends before the vector would.
+          wait (pop && n == 16'(cut_index - 1));
+          repeat (8) @(posedge clk);
+          #5 rst_sample_n = 1'b0;
+          restarted = 1'b1;
+          repeat (2) @(posedge clk_sample);
+          rst_sample_n <= 1'b1;
+          wait (sample_in_reset);
+          sample_reset_cycles = 0;
+          while (sample_in_reset) begin
+            @(posedge clk);
+            sample_reset_cycles++;
+          end
+          $display("sample_in_reset high for %0d cycles", sample_reset_cycles);
+        end
+
+        // the rest of the case from the restart bound on, every sample kept
+        repeat (11) @(posedge clk_sample);
+        feed_limit = sample_count;
+        wait_drained();
+      end
+
       "overflow": begin
         // samples every 72 ns against pops every 100 ns: the FIFOs must
         // fill, drop samples and hold the flag
@@ -606,11 +738,15 @@ module front_end_tb;
       $display("BENCH FAIL %0d P1 events, %0d expected", p1_k, p1_count);
       errors++;
     end
+    if (compare_all && p1_b_k != p1_b_count) begin
+      $display("BENCH FAIL %0d P1 events on branch B, %0d expected", p1_b_k, p1_b_count);
+      errors++;
+    end
     if (!compare_all && drot_total == 0) begin
       $display("BENCH FAIL no samples after the sample reset");
       errors++;
     end
-    $display("%0d derotated samples compared, %0d P1 events, %0d errors", drot_k, p1_k, errors);
+    $display("%0d derotated samples compared, %0d and %0d P1 events, %0d errors", drot_k, p1_k, p1_b_k, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;

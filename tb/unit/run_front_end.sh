@@ -21,11 +21,16 @@ fi
 mkdir -p "$work"
 
 # cases from the model: nominal, full scale with clipping, small samples in
-# 8K, low threshold
+# 8K, low threshold, and a P1 cut by a sample reset after branch A found it,
+# inside it on both branches and right after the sample that declares it on
+# branch A, each 6 dB louder before the gap than after it
 python3 tb/unit/front_end_case.py "$work/case1" --seed 1
 python3 tb/unit/front_end_case.py "$work/case2" --seed 3 --offset=-0.45e-3 --rms 1200 --snr 15
 python3 tb/unit/front_end_case.py "$work/case3" --seed 4 --rms 150 --fft-size 3
 python3 tb/unit/front_end_case.py "$work/case4" --seed 5 --offset=0.2e-3 --threshold 40
+python3 tb/unit/front_end_case.py "$work/cut" --seed 6 --cut 2148 --lag 300 --step 6
+python3 tb/unit/front_end_case.py "$work/inside" --seed 7 --cut 2000 --lag 200 --step 6
+python3 tb/unit/front_end_case.py "$work/declare" --seed 8 --cut-at-declare --lag 300 --step 6
 
 # sources
 for file in "$models" rtl/dcf_clock_gate.sv rtl/dcf_sync.sv rtl/dcf_sram_1024x8.sv \
@@ -50,11 +55,14 @@ run() {
   echo "$name: ${result:-no result}"
   [ "$result" = "BENCH PASS" ] || failed=1
 }
-run stream_case1 +case="$work/case1" +test=stream
-run stream_case2 +case="$work/case2" +test=stream
-run stream_case3 +case="$work/case3" +test=stream +fft_size=3
-run stream_case4 +case="$work/case4" +test=stream +threshold=40
-run core_reset   +case="$work/case1" +test=core_reset
-run sample_reset +case="$work/case1" +test=sample_reset
-run overflow     +case="$work/case1" +test=overflow
+run stream_case1  +case="$work/case1" +test=stream
+run stream_case2  +case="$work/case2" +test=stream
+run stream_case3  +case="$work/case3" +test=stream +fft_size=3
+run stream_case4  +case="$work/case4" +test=stream +threshold=40
+run core_reset    +case="$work/case1" +test=core_reset
+run sample_reset  +case="$work/case1" +test=sample_reset
+run overflow      +case="$work/case1" +test=overflow
+run p1_cut        +case="$work/cut" +test=cut
+run p1_cut_inside +case="$work/inside" +test=cut
+run p1_cut_vector +case="$work/declare" +test=cut_declare
 exit $failed
