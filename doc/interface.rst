@@ -218,7 +218,8 @@ smp          Both FIFOs are emptied. Samples until the 9th    Samples from the t
                                                               rises.
 fft_out      Valid is low. Pairs in flight are dropped. The   The symbol in progress is padded to N pairs and
              next symbol sent is the first P2 symbol of a     tagged void. No symbol follows until the next
-             frame found after the reset.                     accepted P1.
+             frame found after the reset.                     accepted P1, which is found from samples taken
+                                                              after the reset alone.
 fft_in       Ready is low. The FFT engine drops every symbol  Unaffected.
              sent before the reset (section 3.4). A carrier 0
              that finds no tag raises ``tag_missing``, and

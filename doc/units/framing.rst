@@ -411,9 +411,12 @@ for marks in flight and decides as follows.
   start.
 
 A symbol whose remaining pairs all find a held sample on both sides is
-completed before the decision and keeps its P2 or data tag. A reset before the second P1 was decided ends the
-frame with no pair sent. While ``sample_in_reset`` is high no P1 is accepted,
-and the next P1 after it starts a new frame.
+completed before the decision and keeps its P2 or data tag. A reset before the
+second P1 was decided ends the frame with no pair sent. While
+``sample_in_reset`` is high no P1 is accepted, and the next P1 after it starts
+a new frame. Both P1 detectors restart their search at the reset (section
+4.5.6), so that P1 is found from samples after the gap alone, even when the
+reset cut a P1 that one branch had already reported or was about to report.
 
 4.6.8 Core reset
 ^^^^^^^^^^^^^^^^

@@ -290,7 +290,8 @@ The codes of the last 1,024 samples are held in ``u_delay_line``
 (``dcf_sram_1024x8``, I code in bits 7:4, Q code in bits 3:0) at address
 n mod 1024. Four taps are read for every sample, A at n-482, B at n-542, C at
 n-964 and D at n-1024, and the new code is written afterwards. A tap that lies
-before the first sample after a core reset reads as level 0.
+before the first sample after a core reset or a sample-domain reset reads as
+level 0.
 
 Correlations
 """"""""""""
@@ -370,6 +371,7 @@ scan_en, test_mode       in   clock-gate test enable, SRAM selects held in test 
 smp_valid                in   sample strobe (``pop``)
 smp_n[15:0]              in   index of the sample
 smp_i[11:0], smp_q[11:0] in   raw sample (FIFO head)
+sample_in_reset          in   sample domain in reset, restarts the search
 p1_threshold[7:0]        in   threshold, applies from the next sample
 p1_found                 out  one-cycle pulse per P1
 p1_index[15:0]           out  first sample after the P1 symbol, held
@@ -492,12 +494,21 @@ lowers the handshake of section 4.5.1, which empties both FIFOs and restarts
 both pointers at 0 together. A reset of the sample domain alone raises
 ``sample_in_reset`` at most 14 core edges after ``rst_sample_n`` falls and
 holds it until the restart. A sample on the pins from the 13th rising edge
-after ``rst_sample_n`` rises is written. The core units run on, ``n``
-continues, and the P1 detector finds the next P1 once its taps hold samples
-after the gap. A reset of the core domain alone clears ``n``, the delay-line
-fill count, the sums, the hold and candidate, the phase step and the phase,
-and empties both FIFOs. A sample on the pins from the 9th rising
-``clk_sample`` edge after ``rst_core_n`` rises is written.
+after ``rst_sample_n`` rises is written. The core units run on and ``n``
+continues. The P1 detector of each branch takes the ``sample_in_reset`` of its
+own FIFO. While it is high, the detector clears the delay-line fill count, the
+sums and energies, the hold and the candidate, as a core reset does, drops the
+samples in its stages and a vector in progress, and gives no ``p1_found``. It
+therefore finds the next P1 once its taps hold samples after the gap, and no
+P1 is reported from taps that hold samples before it. A P1 is lost with its
+vector when ``sample_in_reset`` rises before its ``p1_found``, which comes at
+most 38 cycles after the pop of sample p1_index + 23. The model still reports
+such a P1, so the cases of the top-level testbench pause the samples before
+every sample reset. The offset estimate, the phase step and the NCO phase are
+kept. A reset of the core domain alone clears ``n``, the delay-line fill
+count, the sums, the hold and candidate, the phase step and the phase, and
+empties both FIFOs. A sample on the pins from the 9th rising ``clk_sample``
+edge after ``rst_core_n`` rises is written.
 
 4.5.7 Model and unit testbench
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -506,20 +517,21 @@ and empties both FIFOs. A sample on the pins from the 9th rising
 symbols among OFDM-like noise, with a frequency offset and added noise, and
 four guard vectors injected after the P1 symbols. Two of them have angles
 drawn within 0.4 cycle and two within 0.03 cycle, across the step of the loop
-gain at 1/32 cycle. ``tb/unit/front_end_tb.sv``
-runs branch A's FIFO, the pacer, the P1 detector, the offset estimator and the
-NCO on it. Branch B's FIFO is built as a follower of branch A's handshake, as
-in the top module. In the stream runs it gets every sample one sample edge
-after branch A, so that the pacer waits for the later FIFO. The runs with a
-reset offer both branches on the same edge, because only samples offered on
-one edge are paired across a restart. The testbench compares every derotated
-sample, P1 event and popped sample of both branches with the case, checks the
-pop spacing, the NCO latency of 19 cycles and the P1 strobe bound, and stops
-on an unexpected overflow. From the core release after the first reset on,
-``pop``, ``n``, both ``not_empty``, ``sample_in_reset`` and ``overflow``
-flags, ``p1_found``, ``drot_valid`` and ``phase_step`` must be known at every
-core edge. A failed run ends with ``$fatal``, so that either simulator exits
-with an error.
+gain at 1/32 cycle. ``tb/unit/front_end_tb.sv`` runs both FIFOs, the pacer,
+both P1 detectors and branch A's offset estimator and NCO on it. Branch B's
+FIFO is built as a follower of branch A's handshake, as in the top module. In
+the stream runs it gets every sample one sample edge after branch A, so that
+the pacer waits for the later FIFO. The runs with a reset offer both branches
+on the same edge, because only samples offered on one edge are paired across
+a restart. The testbench compares every derotated sample of branch A and
+every P1 event and popped sample of both branches with the case, checks the
+pop spacing, the NCO latency of 19 cycles and the P1 strobe bound on both
+detectors, and stops on an unexpected overflow. No ``p1_found`` may come
+while ``sample_in_reset`` is high. From the core release after the first
+reset on, ``pop``, ``n``, both ``not_empty``, ``sample_in_reset`` and
+``overflow`` flags, both ``p1_found``, ``drot_valid`` and ``phase_step`` must
+be known at every core edge. A failed run ends with ``$fatal``, so that either
+simulator exits with an error.
 
 Both resets are released at the start of every run, the sample reset first,
 and the first sample reaches the pins at the 13th sample edge after that
@@ -528,7 +540,22 @@ release, the restart bound of section 4.5.1. The sample_reset run releases
 the next edge, so that a sample is offered in the first cycle after the
 release.
 
-``tb/unit/run_front_end.sh`` writes four cases, builds the testbench with
+The cut cases give branch B a stream of its own, the signal of branch A
+delayed by 200 or 300 samples. Both branches stop after the same sample
+inside the second P1, the sample domain alone is reset, and the samples
+resume at the restart bound with 2,500 samples of noise and a third P1, all
+6 dB quieter than before the gap, so that energies kept across the reset
+would hide the third P1. Every sample is kept and compared, and the model
+restarts both detectors at the gap. After the reset a P1 fails the run when
+its index is less than 1,025 samples after the first sample after the gap,
+since a tap of its peak then reaches before the gap. The p1_cut_vector run
+stops the feed after the sample that declares branch A's second P1, and
+holds ``rst_sample_n`` low for two sample edges from 8 cycles after the pop
+of that sample, so that ``sample_in_reset`` rises while the vector is being
+formed and falls, 12 cycles later, before it would be out. The case drops
+that P1 from the model's events and from its offset estimate.
+
+``tb/unit/run_front_end.sh`` writes seven cases, builds the testbench with
 Verilator and runs the runs below. It also writes an argument file for each
 run (``RUN.f``, the sources and the run's plusargs), from which the four-state
 simulator runs the same bench. ``MODELS`` names one file that holds the kit's
@@ -557,6 +584,44 @@ These results are from the front-end RTL of commit 1465cc8, which is the
 same as that of commit c31abad, the sample FIFO with the reset handshake.
 Each four-state run compiled and ran in 0.3 to 3.6 s, and each Verilator run
 took at most 1.2 s after a build of 11 s.
+
+With branch B's detector in the bench, all ten runs passed in both
+simulators on the RTL of commit 68876f6, whose detectors restart their
+search at a sample reset. The three cut runs are given in the following
+table, with their first failure on the RTL of commit 16b3ef7 (Verilator,
+the new port left unconnected), where the seven earlier runs still pass.
+Each cut run took about 2.2 s in Verilator.
+
+============= ======================================= =========================== ===========================================
+Run           Case                                    Compared on commit 68876f6  First failure on commit 16b3ef7
+============= ======================================= =========================== ===========================================
+p1_cut        seed 6, B 300 behind, reset after A's   14,244 derotated samples,   ``branch B P1 at index 8990 from taps that
+              P1 was found (2,148 of its samples on   3 and 2 P1 events           reach before the gap at 8796``
+              A, 1,848 on B)
+p1_cut_inside seed 7, B 200 behind, reset inside the  14,096 derotated samples,   ``branch A P1 at index 8696 from taps that
+              P1 (2,000 and 1,800 samples)            2 and 2 P1 events           reach before the gap at 8648``
+p1_cut_vector seed 8, B 300 behind, reset while A's   14,168 derotated samples,   ``branch A P1 at index 8696 from taps that
+              P1 vector is formed                     2 and 2 P1 events           reach before the gap at 8720``
+============= ======================================= =========================== ===========================================
+
+Copies of the detector of commit 68876f6 with one clear removed were run on
+the three cut runs in Verilator, with the results of the following table.
+The stage clear and the ``p1_found`` gate matter only for a
+``sample_in_reset`` pulse shorter than a sample's 13 stages or the vector,
+and the FIFO handshake gave 12 cycles for the shortest reset tried, so no
+run checks them.
+
+================================= ================= ==========================================================
+Clear removed                     Runs failed       First failure
+================================= ================= ==========================================================
+hold and candidate                all three         a P1 of branch B from the candidate formed before the gap
+sums                              all three         a P1 of branch B from the sums before the gap
+energies                          all three         the third P1 missed under the energy from before the gap
+fill count, counting on in reset  all three         a P1 from taps before the gap, or derotated samples
+vector sequence                   p1_cut_vector     the P1 before the gap reported after the reset ended
+stage register                    none
+``p1_found`` gate                 none
+================================= ================= ==========================================================
 
 The four-state runs before and after the change of the bench are given in the
 following table. Before it, the bench built branch B's FIFO as a second leader
