@@ -694,6 +694,78 @@ check-grade-cases-case: scripts/derive_cases.py tests/cases/grade_cases/changed_
 	echo "PASS  the comparison fails on the changed cell: $$(grep -m1 'band_edge/cells.hex' $(GRADE_CASES_DIR)/changed_cell/compare.txt)"
 
 # ============================================================================
+# Runs beyond the twelve
+# ============================================================================
+
+.PHONY: check-extra-runs check-extra-runs-case
+
+# The locked testbench runs the cases that design.json's twelve runs cannot
+# take, on the 100 MHz set at the period of design.json. A run passes as the
+# sign-off bench check counts it: its last line before the simulator's own
+# report is BENCH PASS, with no BENCH FAIL, error or failed assertion, and it
+# ends within its time.
+EXTRA_RUNS    := cfg_alias p1_cut p1_cut_inside
+EXTRA_DIR     := $(CHECKS_DIR)/extra_runs
+EXTRA_SECONDS ?= 300
+
+# $(call top_bench,files of the design,folder)
+define top_bench
+mkdir -p $(2) && \
+verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dcf_tb \
+  --Mdir $(2)/obj $(BUILD)/models/kit_models.sv $(1) tb/dcf_tb.sv > $(2)/build.log 2>&1 \
+  || { tail -20 $(2)/build.log; echo "FAIL  the bench of $(2) was not built"; exit 1; }
+endef
+
+# $(call top_run,folder,run): sets passed to yes or no, and line to the
+# first failure line
+define top_run
+timeout $(EXTRA_SECONDS) $(1)/obj/Vdcf_tb +test=$(2) +cases=$(GRADE_CASES) +period_ns=10 > $(1)/$(2).log 2>&1; \
+code=$$?; \
+line=$$(grep -m1 -E 'BENCH FAIL|%Error|[Aa]ssertion' $(1)/$(2).log); \
+last=$$(grep -v '^- ' $(1)/$(2).log | tail -1); \
+if [ $$code -eq 0 ] && [ -z "$$line" ] && [ "$$last" = "BENCH PASS" ]; then \
+  passed=yes; \
+else \
+  passed=no; [ -n "$$line" ] || line="exit $$code, last line: $$last"; \
+fi
+endef
+
+check-extra-runs: $(BUILD)/models/kit_models.sv $(RTL_FILES) tb/dcf_tb.sv
+	$(call top_bench,$(RTL_FILES),$(EXTRA_DIR)/rtl)
+	status=0; \
+	for run in $(EXTRA_RUNS); do \
+	  $(call top_run,$(EXTRA_DIR)/rtl,$$run); \
+	  if [ $$passed = yes ]; then echo "PASS  $$run"; else echo "FAIL  $$run: $$line"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Each patch puts one fault of release 4.1 back into a copy of the RTL, and
+# the runs named with it must fail there.
+EXTRA_CASES := generation_tag:cfg_alias p1_no_restart:p1_cut,p1_cut_inside
+
+check-extra-runs-case: $(BUILD)/models/kit_models.sv $(RTL_FILES) tb/dcf_tb.sv $(wildcard tests/cases/extra_runs/*.patch)
+	status=0; \
+	for entry in $(EXTRA_CASES); do \
+	  patch_name=$${entry%%:*}; \
+	  runs=$$(echo $${entry#*:} | tr , ' '); \
+	  folder=$(EXTRA_DIR)/$$patch_name; \
+	  rm -rf $$folder && mkdir -p $$folder/source && cp -r rtl $$folder/source/; \
+	  if ! patch -p1 --quiet --no-backup-if-mismatch -d $$folder/source < tests/cases/extra_runs/$$patch_name.patch; then \
+	    echo "FAIL  $$patch_name.patch does not apply"; status=1; continue; \
+	  fi; \
+	  ( $(call top_bench,$(addprefix $$folder/source/,$(RTL_FILES)),$$folder) ) || { status=1; continue; }; \
+	  for run in $$runs; do \
+	    $(call top_run,$$folder,$$run); \
+	    if [ $$passed = no ]; then \
+	      echo "PASS  $$run fails with $$patch_name.patch: $$line"; \
+	    else \
+	      echo "FAIL  $$run passes with $$patch_name.patch"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Unit testbenches
 # ============================================================================
 
@@ -878,7 +950,7 @@ SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
 OWN_CHECKS     := check-scan check-reset-x check-reset-x-netlist check-hold check-cells-routed check-reset-domains \
-                  check-reset-domains-routed check-ideal check-macro-clocks check-sram-inputs check-spares
+                  check-reset-domains-routed check-ideal check-macro-clocks check-sram-inputs check-spares check-extra-runs
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases \
         check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
@@ -1164,7 +1236,8 @@ CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
               check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
               check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case check-sram-unit \
-              check-cell-path-unit check-grade-cases check-grade-cases-case
+              check-cell-path-unit check-grade-cases check-grade-cases-case check-extra-runs \
+              check-extra-runs-case
 
 .PHONY: ci ci-signoff ci-flow
 

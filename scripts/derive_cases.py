@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # derive_cases.py
-# Bench cases of the 100 MHz grade from the locked cases
+# Bench cases of the 100 MHz grade from the 80 MHz cases
 # ============================================================================
 
 import argparse
@@ -11,7 +11,8 @@ import shutil
 import sys
 
 CASES = ["workload", "capacity", "reset_core", "reset_sample", "backpressure", "cfg_change",
-         "fade", "offset", "band_edge", "p1_exact", "cfo_residual", "early_b"]
+         "fade", "offset", "band_edge", "p1_exact", "cfo_residual", "early_b",
+         "cfg_alias", "p1_cut", "p1_cut_inside"]
 
 # sample clock periods in ps, 80 MHz grade to 100 MHz grade
 PERIODS = {27340: 21875, 25000: 20000}
@@ -83,7 +84,7 @@ def main():
     parser = argparse.ArgumentParser(description="Derive the bench cases of the 100 MHz grade.")
     parser.add_argument("destination", help="folder that receives one folder per case")
     parser.add_argument("--source", default="tests/cases",
-                        help="folder of the locked cases, as named in the generator lines (default tests/cases)")
+                        help="folder of the 80 MHz cases, as named in the generator lines (default tests/cases)")
     arguments = parser.parse_args()
 
     if os.path.realpath(arguments.source) == os.path.realpath(arguments.destination):

@@ -148,3 +148,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/read_issued_stuck.patch"
 fails = "bench"
+
+# 8K pilots with the reference from carrier 0, which the 8K PP1 frame of the
+# band_edge run shows
+[[fault]]
+patch = "tests/cases/faults/reference_start_all_ones.patch"
+fails = "bench"
