@@ -90,9 +90,11 @@ testbench at commit 9508a98.
        symbol of the old frame returns from the FFT thousands of cycles after
        that P1 and would be handled with the new configuration.
      - Serious
-     - The front ends switch at the P1. The cell path switches at the first
-       cell of the first symbol whose tag carries the new generation, and
-       clears the pilot store on a change of size or pattern.
+     - The front ends switch at the P1. Each symbol's tag carries the FFT
+       size and pilot pattern of its own frame, the cell path takes them at
+       the symbol's first cell, and it clears the pilot store on a change of
+       size or pattern (release 4.2, DR-55 to DR-58; release 4.1 tagged a
+       one-bit generation instead).
      - ``+test=cfg_change`` with a packet in mid-frame (passes). The
        configuration unit testbench checks that ``frame_cfg`` changes only in
        the cycle after ``p1_accept`` (run, passes).

@@ -281,11 +281,12 @@ event and change no register. A write to an unknown or read-only address
 still takes its data word, so the next word is a header.
 
 A read of an address from 8 to 15 is treated differently in release 4.0 and
-in release 4.1, which changes it by a metal-only ECO. The two rules are
-listed in the following table.
+from release 4.1 on. Release 4.1 made the change by a metal-only ECO, and
+release 4.2 has it in its RTL. The two rules are listed in the following
+table.
 
 ================ ================================ ==============================================
-Read of 8 to 15  Release 4.0                      Release 4.1
+Read of 8 to 15  Release 4.0                      Release 4.1 and 4.2
 ================ ================================ ==============================================
 Read queue       takes no entry                   takes an entry like any other read
 Response         none                             header 0x8A00 with the address read, data
@@ -296,8 +297,8 @@ Later packets    timed as if the read were absent ``cfg_in_ready`` and every lat
                                                   move by the cycles that the response takes
 ================ ================================ ==============================================
 
-In release 4.1 the response holds its queue entry until it has been built,
-like the response to a known register. While ``cfg_out_ready`` is low,
+From release 4.1 on the response holds its queue entry until it has been
+built, like the response to a known register. While ``cfg_out_ready`` is low,
 ``cfg_in_ready`` therefore falls earlier than in release 4.0 and a following
 write can wait where release 4.0 would have taken it at once. A packet
 sequence without a read of 8 to 15 behaves exactly as in release 4.0, cycle
@@ -495,8 +496,8 @@ status port                 events while ``cfg_out_ready`` is low       merged i
 status port                 read response and event packet waiting      the kind not sent last goes first
 read queue                  read header while a response is queued      cannot occur, ``cfg_in_ready`` is low until the response
                                                                         has been built
-read queue                  read of an address from 8 to 15             release 4.0: no entry and no response. Release 4.1: an
-                                                                        entry, answered in turn with 0x0000 (section 5.2)
+read queue                  read of an address from 8 to 15             release 4.0: no entry and no response. From release 4.1:
+                                                                        an entry, answered in turn with 0x0000 (section 5.2)
 cfg_in                      core reset between a write header and its   the write is forgotten, the next word is a header
                             data word
 =========================== =========================================== ==========================================================
