@@ -12,8 +12,8 @@ where the plan left it open. The fix of the frame PN table and the outline
 fixed at freeze were read in the same way, with the cases of section 3, and
 so were ECO 1 (section 4), the power recovery of release 2.0 (section 5), the
 full pilot coverage of release 3.0 (section 6), the 100 MHz grade of
-release 4.0 (section 7) and the spare cells and metal-only ECO of release 4.1
-(section 8).
+release 4.0 (section 7), the spare cells and metal-only ECO of release 4.1
+(section 8) and the repairs of release 4.2 (section 9).
 
 1 Findings
 ==========
@@ -876,3 +876,92 @@ DR-53  no spare flip-flop taken, nothing under ``except``; frozen passed
 DR-54  the regular grid of 15 x 12 points, with 5 groups added beside
        registers out of reach
 ====== ======================================================================
+
+9 Release 4.2, repairs of the cell path and the P1 detectors
+=============================================================
+
+Release 4.2 mends three faults of release 4.1 that legal input shows at the
+ports. In 8K the pilots take the reference sequence from carrier 48 of the
+extended carrier grid. Each symbol tag carries the FFT size and pilot
+pattern of its frame, so that the cell path never takes another frame's
+configuration. Both P1 detectors restart their search while the sample
+domain is in reset. The repair plan was read against the requirements, the
+architecture plan, the specification with its unit chapters and the
+interface description, and the register-transfer code of the P1 detector,
+the sample FIFO, the reset synchronizer, the FFT output unit and the cell
+sequencer. Tag occupancy, configuration writes around a P1, resets of each
+domain and the cell path's cycles were worked through by hand. The cases
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-55
+     - ``rst_sample_n`` pulsed low for one sample period within about one
+       sample period of branch A's declaration. ``sample_in_reset`` is high
+       for about 11 core cycles, while ``p1_found`` follows the declaration
+       by 14 to 25 cycles, so a restart of the fill count, sums, hold and
+       candidate alone lets the vector sequence finish after the gap.
+       ``dcf_fft_out`` then starts a frame from an index before the gap, and
+       the real frame is lost as in the fault being mended.
+     - Serious
+     - While ``sample_in_reset`` is high each detector also clears its stage
+       register, returns the vector sequence to idle and holds ``p1_found``
+       low. A guard in ``dcf_fft_out`` that ignores P1 events for 1,024
+       pairs after a restart was not added, because the restarted fill count
+       already keeps any declaration away until the taps hold samples after
+       the gap.
+     - The ``p1_cut_vector`` run of the front-end unit testbench, which
+       resets while branch A's vector is formed and fails on a copy without
+       the vector clear
+   * - DR-56
+     - The 8K start state of the reference register chosen from the held
+       FFT size, which is loaded only at the end of carrier 0. The first P2
+       symbol of an 8K frame after a 2K frame then negates 1,136 of its
+       2,273 pilot estimates, and the 2K symbol after an 8K frame fails the
+       same way.
+     - Minor
+     - The start state is chosen from the size of the tag popped in the
+       same cycle.
+     - The ``band_edge`` run (2K after 8K) and the main case of the cell
+       path unit testbench (8K PP2 after 2K PP7)
+   * - DR-57
+     - The mended model changes the 8K ``band_edge`` case of both case sets,
+       and the failing cases of the other faults need runs that the twelve
+       runs of design.json cannot take.
+     - Minor
+     - Both case sets are generated again by the committed generators and
+       no longer locked. The new runs ``cfg_alias``, ``p1_cut`` and
+       ``p1_cut_inside`` read the locked testbench through an extra bench
+       and ``make check-extra-runs``, and the late FFT engine is a case of
+       the cell path unit testbench.
+     - ``make check-grade-cases``, ``make check-extra-runs`` and its failing
+       cases
+   * - DR-58
+     - The plan pushed the tag at the symbol flag. The specification and
+       the RTL push it with the symbol's last pair. At the flag, an engine
+       that returns carrier 0 of a symbol 3.1 symbol durations after its
+       last pair would need a fifth entry, and a tag would be lost.
+     - Minor
+     - The tag is pushed with the last pair, as before, and takes the size
+       and pattern that the FFT output unit latched at the frame start.
+     - The FFT output unit testbench, which checks each tag at the last
+       pair with its size and pattern
+
+The following were worked through and held: the start state 11'h37f, which
+is the state 48 steps after all ones in the register's bit order, the
+cycle-1 logic of the reference sign, the tag cases of the plan (a void
+frame between two configurations and an FFT engine 2.25 symbols late), a
+configuration write in the cycle of a P1, a core reset alone, the offset
+estimator's read of the live FFT size, samples in flight through the P1
+detector at a restart, and the tag FIFO's depth with four more bits an
+entry. The text of the standard's clause on the reference sequence was not
+at hand, so the offset of 48 carriers rests on its citation in the
+specification. No timing and no simulation were run in the review.
+

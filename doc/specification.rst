@@ -1129,12 +1129,16 @@ not separated further.
 Release 4.1 answers every read of the configuration port. A read of an
 address from 8 to 15 takes a read-queue entry like any other read and is
 answered in its turn with its address and the data word 0x0000, and it
-still raises ``bad_packet`` (``doc/interface.rst``, section 5.2). The change
-is made on the routed base of section 6.7 by rewiring spare gates in the
-metal and via masks alone. The RTL of release 4.0 stays in ``rtl/``. The
-change of the RTL, the model, the cases and the benches is the patch
-``eco/unknown_read_response.patch``, which ``make`` applies to a copy in
-``build/eco/source``.
+still raises ``bad_packet`` (``doc/interface.rst``, section 5.2). Release
+4.1 made the change on the routed base of section 6.7 by rewiring spare
+gates in the metal and via masks alone. Release 4.2 has the change in its
+RTL, model, cases and benches and builds its layout anew, so the ECO below
+is no longer part of the build or of CI. Its patch
+``eco/unknown_read_response.patch``, its table, its stages and its
+configuration ``signoff/dcf_eco2.toml`` stay in the tree as the method for a
+later metal-only change, and ``make eco`` runs them at commit cbf468a, the
+commit of release 4.1. The rest of this section describes that ECO as
+release 4.1 made it.
 
 10.1 The change in the netlist
 ------------------------------

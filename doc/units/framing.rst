@@ -285,7 +285,8 @@ Back-pressure and overrun
 
 While the port is held off, window samples collect in the aligner FIFOs. The
 earlier branch's FIFO already holds the branch difference d, so the port can
-be held off for about 512 - d samples (8 cycles each) before a FIFO is full.
+be held off for about 512 - d samples (8.75 core cycles each at the line
+rate) before a FIFO is full.
 The next mark then overflows, the sample is dropped and ``fft_overrun`` is
 set and held until a core reset. The symbol count is unaffected. The short
 branch is shifted by the dropped samples for the rest of the frame and is
