@@ -398,9 +398,9 @@ part of this repository.
 ================
 
 ``make handoff`` writes the views of the routed block to ``build/handoff``
-and then checks each of them. From release 4.1 the views are those of the
-ECO's layout, ``build/eco/layout/final.odb``, which is the base layout of
-``build/layout`` with the ECO of section 10 applied. Make rebuilds
+and then checks each of them. The views are those of the routed layout
+``build/layout/final.odb`` (release 4.1 took them from the layout of its
+ECO, section 10). Make rebuilds
 the layout first only when the content of one of its sources has changed,
 because every stage depends on checksums of its inputs rather than on their
 dates (``build/signatures``), so a layout copied from another build is used
@@ -930,3 +930,32 @@ The others remain tied and can be used by a later change in the same way.
    must be reported.
 5. Sign the result off with a configuration of its own, like
    ``signoff/dcf_eco2.toml``, against the layout it started from.
+
+11 Release 4.2 against release 4.1
+==================================
+
+Release 4.2 mends three faults of release 4.1 in the RTL and builds its
+layout anew from that RTL, with the spare groups of release 4.1. Its ports,
+clocks, modes, port budgets, power goal, die and pin table are those of
+release 4.1, and a read of an address from 8 to 15 is answered as in
+release 4.1, now by the RTL. What the chip sees at the ports changes in the
+following cases only.
+
+* In 8K every pilot takes the sign of the reference sequence at carrier
+  k + 48, as the standard defines it for the normal carrier mode, so the
+  channel estimates and the combined cells of 8K frames with the standard's
+  pilots are right. Release 4.1 negated about half of the 8K pilot
+  estimates.
+* Each symbol reaches the cell path with the FFT size and pilot pattern of
+  its own frame, whatever the FFT engine's latency within the four tags and
+  whatever frames without kept symbols come between. Release 4.1 could
+  combine a frame with the configuration of another.
+* After a reset of the sample domain alone, no P1 is reported from samples
+  before the gap, and the next P1 after the restart starts the next frame.
+  Release 4.1 could report a P1 formed before the gap just after the
+  restart and lose the real frame.
+
+The layout is new, so every mask of the block changes, and the hand-off
+views are written again. The abstract keeps the size and the 271 pins of
+release 4.1.
+
