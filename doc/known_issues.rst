@@ -192,6 +192,14 @@ listed in the following table.
      - The top-level bench holds ``scan_en`` low, so the port clock gates in
        scan shift are tested by the SRAM wrapper testbench alone.
      - Testbench cases, section 10
+   * - 3.11
+     - The runs cfg_alias, p1_cut and p1_cut_inside cannot join the twelve
+       runs of the sign-off bench. They run in an extra bench, which counts
+       for coverage and mutants but not at a release, and in ``make
+       check-extra-runs``. Each takes 7 to 15 s, because every FFT size
+       spends about 16,900 samples in P2 symbols before its first data
+       symbol.
+     - Testbench cases, section 6.3
 
 4 Unit testbenches
 ==================
@@ -239,6 +247,39 @@ The limits of the unit testbenches are listed in the following table.
        configuration units found no difference in about 15 cycles after
        reset and then ran out of time.
      - Specification, section 7.1
+   * - 4.7
+     - An FFT engine later than the locked testbench's fixed delay is tested
+       only in the cell path unit testbench (the ``late`` case), whose tags
+       come from the model and not from ``dcf_fft_out``.
+     - Run record of the repairs of release 4.2, section 4
+   * - 4.8
+     - The framing unit testbench cannot tell the size and pattern that
+       ``dcf_fft_out`` latches at the frame start from the live
+       configuration, because the configuration never changes within a
+       frame there.
+     - Run record of the repairs of release 4.2, section 4
+   * - 4.9
+     - No run sweeps a sample reset of one sample period across the cycles
+       around a P1 declaration. The ``p1_cut_vector`` run of the front-end
+       unit testbench resets once while the vector is formed. The clear of
+       the detector's stage register and the hold of ``p1_found`` matter only
+       for a reset shorter than the shortest that any run makes (12 cycles
+       of ``sample_in_reset``).
+     - Design review, DR-55
+   * - 4.10
+     - In Verilator the synchronizer model of the sample FIFO unit testbench
+       (``tb/unit/dcf_sync_random.sv``) never applies its random late
+       resolution, so those runs never test a late-resolving synchronizer.
+       In the four-state simulator, where the model works, the testbench
+       fails its check that ``not_empty`` agrees between the branches,
+       because the two FIFOs' synchronizers resolve independently while the
+       pacer pops only when both hold a sample. The check looks too strict,
+       but it has not been settled.
+     - Specification, section 4.5.1
+   * - 4.11
+     - The front-end unit cases are generated into the build folder when the
+       testbench runs, not committed under ``tests/cases``.
+     - Specification, section 4.5.7
 
 5 Function
 ==========
@@ -283,6 +324,30 @@ table. None of them breaks a target.
        from reset until the first kept carrier 0. It is not read before
        then, and no port shows it.
      - Specification, section 4.3
+   * - 5.7
+     - The model still reports a P1 whose vector is not out when a sample
+       reset begins, where the RTL drops it. The cases pause the samples
+       before every sample reset, so none meets that window.
+     - This list only
+   * - 5.8
+     - If a sample reset cuts an 8K symbol near its start while
+       ``fft_out_ready`` is held low, padding the symbol can take longer
+       than receiving and finding a whole P1 after the gap, and that P1
+       would then be ignored. No case holds the port off that long.
+     - Specification, section 4.6.7
+   * - 5.9
+     - A sample reset one cycle after both branches' P1s are accepted
+       together cancels the launch of the frame without a flush, and
+       samples left in the aligners by an earlier cut frame can then leave
+       as a void symbol of the old FFT size, which the model does not
+       predict. Found by reasoning, not run.
+     - Specification, section 4.6.7
+   * - 5.10
+     - The offset of 48 carriers of the 8K reference sequence rests on the
+       standard's clause on the reference sequence as the specification
+       cites it. The start state 11'h37f was computed from the generator,
+       but the text of the clause was not read here.
+     - DVB-T2 figures, section 1.1
 
 6 Integration and hand-off
 ==========================
