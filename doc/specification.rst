@@ -757,14 +757,16 @@ the one that sign-off confirms.
 ---------------
 
 From release 4.1 the layout carries spare cells, so that a later change of
-function can be made in the metal and via masks alone. They stand in 114
-groups. The placement stage creates them after global placement on a grid
-of 15 x 12 points at a pitch of about 203 um over the core. A point that
-falls on a macro keep-out moves to the nearest free place within half a
-pitch, and one under a macro or in a channel too narrow for a group is
-dropped. Five groups are added where a register was still more than 145 um
-from a group, four of them in macro channels. Detailed placement then makes
-the groups legal, three rows of about 16 um each. Each group holds the
+function can be made in the metal and via masks alone. In release 4.2 they
+stand in 113 groups. The placement stage first makes the cells of global
+placement legal, so that every register is measured where it stays, and
+then creates the groups on a grid of 15 x 12 points at a pitch of about
+203 um over the core. A point that falls on a macro keep-out moves to the
+nearest free place within half a pitch, and one under a macro or in a
+channel too narrow for a group is dropped. Four groups are added where a
+register was still more than 145 um from a group, three of them in macro
+channels. Detailed placement then makes the groups legal, three rows of
+about 16 um each. Each group holds the
 cells of the following table, with their areas in um2.
 
 =================== ============================ ======== ==========================================
@@ -801,23 +803,23 @@ checks that each group is whole and tied.
 
 The floorplan check (``make check-floorplan``) holds the placed block to the
 bounds of the following table, and fails on a placement with one group
-removed or one spare input left open. The figures are those of the base
-layout of release 4.1.
+removed or one spare input left open. The figures are those of the layout
+of release 4.2 (114 groups and 145.1 um in the base of release 4.1).
 
 =================================== ================== =============== ================
 Figure                              Bound              Placed          Routed
 =================================== ================== =============== ================
-Groups                              80 to 130          114             114
-Spare area                          n/a                12,837 um2      12,837 um2
-Share of the standard-cell area     1.5 to 3 %         2.11 %          1.99 %
-Farthest register from a group      150 um             144.8 um        145.1 um
+Groups                              80 to 130          113             113
+Spare area                          n/a                12,725 um2      12,725 um2
+Share of the standard-cell area     1.5 to 3 %         2.08 %          1.95 %
+Farthest register from a group      150 um             141.6 um        141.6 um
 =================================== ================== =============== ================
 
 The bound of 150 um is half the diagonal of the 203 um grid with 5 um for
 the group's own extent, so that a late fix needs no wire much longer than a
 register's own nets. The spare cells raise the utilization of the core from
-49.92 % to 50.00 % of its area with the macros, which leaves the outline of
-release 4.0 unchanged.
+49.92 % to 50.00 % of its area with the macros in release 4.1, which leaves
+the outline of release 4.0 unchanged.
 
 7 Budgets and margins
 =====================
