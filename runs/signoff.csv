@@ -2,19 +2,19 @@ name,figure,value
 dcf,bench_cell_interval,8
 dcf,bench_cell_latency,10
 dcf,bench_sample_interval,8
-dcf,cell_area_um2,645946
+dcf,cell_area_um2,652722
 dcf,core_area_um2,7.4204e+06
 dcf,die_area_um2,7.53642e+06
 dcf,excepted_endpoints,226
 dcf,exceptions,12
-dcf,hold_slack_ns,0.079056
+dcf,hold_slack_ns,0.081034
 dcf,max_delays_ns,10
 dcf,period_ns,10
-dcf,power_mw,88.211
-dcf,setup_slack_ns,0.326756
-dcf,synth_cells,45369
-dcf,timed_endpoints,44105
-dcf,wire_length_um,2.69636e+06
+dcf,power_mw,87.3469
+dcf,setup_slack_ns,0.220023
+dcf,synth_cells,45563
+dcf,timed_endpoints,44227
+dcf,wire_length_um,2.7806e+06
 dcf-eco2,bench_cell_interval,8
 dcf-eco2,bench_cell_latency,10
 dcf-eco2,bench_sample_interval,8
