@@ -2,12 +2,11 @@
 Contrail-DCF known issues
 ==========================================================
 
-Release 4.1 of ``dcf`` (commit cbf468a), the base with spare cells and its
-metal-only ECO, is signed off, and no row stands in ``signoff/pending``. The
-weaknesses listed here were found by the tests, by the checks and by
-reasoning, and stay open. Each is given once, with the document that holds
-its detail. Figures are those of the runs of release 4.1 unless another run
-is named.
+Release 4.2 of ``dcf`` (commit f29e757) is signed off, and no row stands in
+``signoff/pending``. The weaknesses listed here were found by the tests, by
+the checks and by reasoning, and stay open. Each is given once, with the
+document that holds its detail. Figures are those of the runs of release
+4.2 unless another run is named.
 
 1 Timing and power margins
 ==========================
@@ -23,17 +22,17 @@ following table.
      - Issue
      - Detail
    * - 1.1
-     - Hold at ff has +0.079 ns on the port path ``smp_a_valid`` to
-       ``u_fifo_a/port_valid`` (+0.036 ns in release 4.0). The layout's
+     - Hold at ff has +0.081 ns on the port path ``smp_a_valid`` to
+       ``u_fifo_a/port_valid`` (+0.079 ns in release 4.1, +0.036 ns in
+       release 4.0). The layout's
        hold margins are now derived from the measured gap between its own
        extraction, which uses one model for both corners, and sign-off's at
        ff (at most 0.057 ns on the 200 worst endpoints), so the figure is
        planned, but it stays under 0.1 ns.
      - Specification, section 7.2
    * - 1.2
-     - The workload draws 88.21 mW on the base and 88.23 mW on the ECO
-       against the goal of 89 mW, which leaves 0.77 mW. Every macro figure
-       in it is an estimate.
+     - The workload draws 87.35 mW against the goal of 89 mW, which leaves
+       1.65 mW. Every macro figure in it is an estimate.
      - Specification, section 9.4
    * - 1.3
      - Every timing and power figure through the SRAMs rests on their
@@ -133,11 +132,11 @@ listed in the following table.
        10 ns covering every budget at 12.5 ns.
      - Specification, section 2.5
    * - 3.3
-     - The twelve bench runs take about 53 s alone and took 75 s in the
-       bench check of the record run of release 4.1, over the 40 s for which
-       the sign-off command plans its gate-level and mutant checks. Both
-       checks passed. The patched bench of the ECO takes as long.
-     - Run record of release 4.1
+     - The twelve bench runs took 88 s in the bench check of the record run
+       of release 4.2, on a loaded machine, over the 40 s for which the
+       sign-off command plans its gate-level and mutant checks. Both checks
+       passed.
+     - Run record of release 4.2
    * - 3.4
      - The macro port clock checker (``tb/dcf_port_clocks.sv``) is bound
        into the macros, which the sign-off design check forbids in the main
@@ -385,7 +384,9 @@ following table.
 ========================================
 
 The limits of the spare cells and of the ECO of release 4.1 are listed in
-the following table.
+the following table. Release 4.2 holds that change in its RTL, and the ECO
+stage runs at commit cbf468a, so the items on the stage describe the method
+that a later metal-only change would start from.
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +434,9 @@ the following table.
      - Testbench cases, section 14
    * - 7.7
      - The spare flip-flops are marked dont_touch from the clock tree on,
-       because timing repair would take them down to ``sdfrtp_1``. Five
-       groups stand off the grid, four of them in macro channels, to keep
-       every register within 145.1 um of a group.
+       because timing repair would take them down to ``sdfrtp_1``. Four
+       groups stand off the grid, three of them in macro channels, to keep
+       every register within 141.6 um of a group.
      - Specification, section 6.7
    * - 7.8
      - The reset-domain check accepts any constant on the reset pin of an
@@ -452,8 +453,8 @@ the following table.
 8 Closed since release 4.0
 ==========================
 
-The items that were open at release 4.0 and have since been closed are
-listed in the following table.
+The items that were open at release 4.0 or 4.1 and have since been closed
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +472,11 @@ listed in the following table.
        synthesized netlist is the same byte for byte, and all 24 runs of
        ``make check-cell-path-unit`` pass. The target is now a part of CI.
      - Specification, section 4.7.12
+   * - 8.2
+     - Release 4.1 took the 8K pilot reference from carrier 0 of the normal
+       grid, could combine a frame with another frame's configuration, and
+       could report a P1 formed before a sample reset just after it.
+       Release 4.2 mends all three in the RTL and tests each with a run that
+       fails on the RTL before the mend.
+     - Run record of the repairs of release 4.2
+

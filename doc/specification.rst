@@ -1276,6 +1276,14 @@ Release Commit      Change
                     answers a read of addresses 8 to 15 with 0x0000 and
                     changes mcon, met1, via, met2, via2 and met3 alone
                     (sections 6.7, 7.2 and 10)
+4.2     f29e757     the read of addresses 8 to 15 in the RTL, 8K pilots with
+                    the reference from carrier 48 of the extended grid, the
+                    FFT size and pilot pattern of each frame in its symbol
+                    tags, P1 detectors that restart at a sample-domain reset,
+                    and a new layout with 113 spare groups, legalized before
+                    the groups are sought (sections 6.7 and 10, DVB-T2
+                    figures 1.1, front end 4.5.6, framing 4.6.6 and 4.6.7,
+                    cell path 4.7.1 and 4.7.6)
 ======= =========== ==============================================================
 
 The offset read-back of release 1.1 is part of the RTL from release 2.0 on.
