@@ -135,7 +135,8 @@ listed in the following table.
      - The twelve bench runs took 88 s in the bench check of the record run
        of release 4.2, on a loaded machine, over the 40 s for which the
        sign-off command plans its gate-level and mutant checks. Both checks
-       passed.
+       passed. CI took 35 min 28 s with the release run on 8 other cores,
+       its sign-off part 952 s, against an aim of 20 minutes.
      - Run record of release 4.2
    * - 3.4
      - The macro port clock checker (``tb/dcf_port_clocks.sv``) is bound
