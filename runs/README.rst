@@ -41,8 +41,8 @@ release 4.0     1e947c8  sign-off      +0.167  0       +0.036 ff 1 edge   0     
 4.1, record     54957c0  sign-off      +0.327  0       +0.079 ff 1 edge   0     645,946      base_4_1.rst
 ECO 2, record   54957c0  sign-off      +0.335  0       +0.079 ff 1 edge   0     645,946      eco_2.rst
 release 4.1     cbf468a  sign-off      +0.327  0       +0.079 ff 1 edge   0     645,946      release_4.1.rst
-4.2, record     a6fe9e1  sign-off      +0.220  0       +0.081 ff 0        0     652,722      release_4.2.rst
-release 4.2     f29e757  sign-off      +0.220  0       +0.081 ff 0        0     652,722      release_4.2.rst
+4.2, record     a6fe9e1  sign-off      +0.220  0       +0.081 ff 3 edges  0     652,722      release_4.2.rst
+release 4.2     f29e757  sign-off      +0.220  0       +0.081 ff 3 edges  0     652,722      release_4.2.rst
 ECO 2, release  cbf468a  sign-off      +0.335  0       +0.079 ff 1 edge   0     645,946      release_4.1.rst
 ECO route trial 2552716  sign-off part n/a     n/a     n/a       n/a      0     n/a          eco_route_trial.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
