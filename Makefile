@@ -933,6 +933,42 @@ check-framing-unit-case: $(BUILD)/models/kit_models.sv $(wildcard tests/cases/fr
 	done; \
 	exit $$status
 
+.PHONY: check-framing-pad check-framing-pad-case
+
+# the runs of an 8K symbol cut by a sample reset and padded behind a held-off
+# port, in Verilator alone
+check-framing-pad: $(BUILD)/models/kit_models.sv
+	RUNS=pad KIT_MODELS=$(BUILD)/models/kit_models.sv tb/unit/run_framing.sh $(FRAMING_DIR)/pad
+
+# Each patch puts one fault back into a copy of its unit, and the runs named
+# with it must fail there: a P1 found while a cut symbol is padded is dropped,
+# or the padding reads samples of the next frame.
+FRAMING_PAD_CASES := idle_accept:pad_8k_held,pad_2k_held,pad_2k_held_random \
+                     pad_reads_fifo:pad_2k_held,pad_2k_held_random
+
+check-framing-pad-case: $(BUILD)/models/kit_models.sv $(wildcard tests/cases/framing/*.patch)
+	status=0; \
+	for entry in $(FRAMING_PAD_CASES); do \
+	  patch_name=$${entry%%:*}; \
+	  runs=$$(echo $${entry#*:} | tr , ' '); \
+	  folder=$(FRAMING_DIR)/$$patch_name; \
+	  rm -rf $$folder && mkdir -p $$folder/source && cp -r rtl $$folder/source/; \
+	  if ! patch -p1 --quiet --no-backup-if-mismatch -d $$folder/source < tests/cases/framing/$$patch_name.patch; then \
+	    echo "FAIL  $$patch_name.patch does not apply"; status=1; continue; \
+	  fi; \
+	  unit=$$(sed -n 's|^+++ b/||p' tests/cases/framing/$$patch_name.patch | head -1); \
+	  RUNS=pad RTL_COPY=$$folder/source/$$unit KIT_MODELS=$(BUILD)/models/kit_models.sv \
+	    tb/unit/run_framing.sh $$folder/runs > $$folder/runs.txt 2>&1; \
+	  for run in $$runs; do \
+	    if grep -q "^FAIL  $$run " $$folder/runs.txt; then \
+	      echo "PASS  $$run fails with $$patch_name.patch: $$(grep -h -m1 'Error' $$folder/runs/verilator/$$run.log)"; \
+	    else \
+	      echo "FAIL  $$run does not fail with $$patch_name.patch"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Own checks
 # ============================================================================
@@ -950,7 +986,8 @@ SCAN_SEED      ?= 1
 SCAN_DIR       := $(CHECKS_DIR)/scan
 RESET_DIR      := $(CHECKS_DIR)/reset
 OWN_CHECKS     := check-scan check-reset-x check-reset-x-netlist check-hold check-cells-routed check-reset-domains \
-                  check-reset-domains-routed check-ideal check-macro-clocks check-sram-inputs check-spares check-extra-runs
+                  check-reset-domains-routed check-ideal check-macro-clocks check-sram-inputs check-spares check-extra-runs \
+                  check-framing-pad
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) check-scan-cases check-reset-x-case check-reset-x-netlist-case check-hold-cases \
         check-ideal check-ideal-case check-reset-domains check-reset-domains-cases check-macro-clocks-case
@@ -1236,8 +1273,8 @@ CI_PARTS   := ci-signoff ci-flow check-flow check-flow-cases equiv-placed early-
               check-floorplan check-floorplan-case check-cell-list-cases check-ideal check-ideal-case \
               check-reset-domains check-reset-domains-cases check-pn-rom check-pn-rom-case \
               check-pins-placed check-pins-placed-cases check-cfg-unit check-cfg-unit-case check-sram-unit \
-              check-cell-path-unit check-grade-cases check-grade-cases-case check-extra-runs \
-              check-extra-runs-case
+              check-cell-path-unit check-grade-cases check-grade-cases-case check-extra-runs check-framing-pad \
+              check-extra-runs-case check-framing-pad-case
 
 .PHONY: ci ci-signoff ci-flow
 

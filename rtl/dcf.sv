@@ -368,6 +368,7 @@ module dcf
   logic        window_open_b;
   logic [1:0]  window_move_b;
   logic        take;
+  logic        take_zero;
   logic        available_a;
   logic        available_b;
   logic        aligned_not_empty_a;
@@ -440,6 +441,7 @@ module dcf
     .window_open  (window_open_a),
     .flush        (timing_start_a),
     .take         (take),
+    .take_zero    (take_zero),
     .available    (available_a),
     .not_empty    (aligned_not_empty_a),
     .out_re       (aligned_a_re),
@@ -461,6 +463,7 @@ module dcf
     .window_open  (window_open_b),
     .flush        (timing_start_b),
     .take         (take),
+    .take_zero    (take_zero),
     .available    (available_b),
     .not_empty    (aligned_not_empty_b),
     .out_re       (aligned_b_re),
@@ -496,6 +499,7 @@ module dcf
     .overflow_a      (aligned_overflow_a),
     .overflow_b      (aligned_overflow_b),
     .take            (take),
+    .take_zero       (take_zero),
     .sample_a_re     (aligned_a_re),
     .sample_a_im     (aligned_a_im),
     .sample_a_move   (aligned_a_move),

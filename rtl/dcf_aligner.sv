@@ -19,6 +19,7 @@ module dcf_aligner (
   input  logic        flush,
 
   input  logic        take,
+  input  logic        take_zero,
   output logic        available,
   output logic        not_empty,
   output logic [11:0] out_re,
@@ -62,7 +63,7 @@ module dcf_aligner (
   assign not_empty = fill != 10'd0;
   assign available = not_empty | ~window_open;
   assign write     = window_valid & ~flush & ~full;
-  assign read      = take & not_empty & ~flush;
+  assign read      = take & not_empty & ~flush & ~take_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +113,8 @@ module dcf_aligner (
   // ==========================================================================
 
   // An empty FIFO answers a take with a zero sample, so a cut or short symbol
-  // still reaches its full length.
+  // still reaches its full length. take_zero does the same and keeps what the
+  // FIFO holds.
   logic pad_first;
   logic pad_second;
 
@@ -121,7 +123,7 @@ module dcf_aligner (
       pad_first  <= 1'b0;
       pad_second <= 1'b0;
     end else begin
-      pad_first  <= take & ~not_empty;
+      pad_first  <= take & (~not_empty | take_zero);
       pad_second <= pad_first;
     end
   end

@@ -33,6 +33,7 @@ module dcf_fft_out (
   input  logic                  overflow_a,
   input  logic                  overflow_b,
   output logic                  take,
+  output logic                  take_zero,
   input  logic [11:0]           sample_a_re,
   input  logic [11:0]           sample_a_im,
   input  logic [1:0]            sample_a_move,
@@ -76,7 +77,8 @@ module dcf_fft_out (
   logic        launch;
   logic        frame_load;
   logic        go;
-  logic        aborted;
+  logic        queued;
+  logic        cut;
 
   logic        accept;
   logic [15:0] pair_distance;
@@ -104,7 +106,7 @@ module dcf_fft_out (
   assign other_in_span  = (other_distance[15:9] == 7'h00)
                         | ((other_distance[15:9] == 7'h7F) & (other_distance[8:0] != 9'd0));
 
-  assign abort   = sample_in_reset & ~aborted & (state != IDLE);
+  assign abort   = sample_in_reset & (state != IDLE);
   assign retime  = (state == WAIT) & ~abort & other_found & other_in_span;
 
   // samples counted on the branch that found its P1 first
@@ -113,7 +115,7 @@ module dcf_fft_out (
   assign elapsed     = first_n - first_index;
   assign timeout     = (state == WAIT) & ~abort & ~retime & first_valid & (elapsed >= TIMEOUT_SAMPLES);
 
-  assign settle = launch | timing_start_a | timing_start_b;
+  assign settle = launch | frame_load | timing_start_a | timing_start_b;
 
   // ==========================================================================
   // Frame parameters
@@ -158,7 +160,9 @@ module dcf_fft_out (
   logic        first_take;
   logic        last_take;
   logic        drain_end;
+  logic        held;
   logic        frame_end;
+  logic        cut_end;
   logic        fire;
 
   always_comb begin
@@ -169,12 +173,19 @@ module dcf_fft_out (
     endcase
   end
 
+  assign cut        = mode != MODE_NORMAL;
   assign take       = go & (occupancy != 2'd2) & can_take;
   assign first_take = take & (pair_count == 13'd0);
   assign last_take  = take & (pair_count == fft_last);
   assign drain_end  = go & (mode == MODE_DRAIN) & (drain_hold == 2'd0) & ~(not_empty_a & not_empty_b);
-  assign frame_end  = last_take & ((symbol_index == symbol_last) | (mode == MODE_PAD));
+  assign held       = (pair_count != 13'd0) | not_empty_a | not_empty_b;
+  assign frame_end  = last_take & (symbol_index == symbol_last) & ~cut;
+  assign cut_end    = last_take & ((symbol_index == symbol_last) | (mode == MODE_PAD)) & cut;
   assign fire       = fft_out_valid & fft_out_ready;
+
+  // Once a new frame has flushed the aligners, they hold none of the cut
+  // symbol, so its remaining pairs are zeros and its takes read nothing.
+  assign take_zero = queued;
 
   // ==========================================================================
   // Control
@@ -218,11 +229,11 @@ module dcf_fft_out (
       state          <= IDLE;
       launch         <= 1'b0;
       frame_load     <= 1'b0;
+      queued         <= 1'b0;
       timing_start_a <= 1'b0;
       timing_start_b <= 1'b0;
       timing_stop    <= 1'b0;
       go             <= 1'b0;
-      aborted        <= 1'b0;
       mode           <= MODE_NORMAL;
       drain_hold     <= 2'd0;
       p1_accept      <= 1'b0;
@@ -234,13 +245,19 @@ module dcf_fft_out (
       // restarts after it was stopped.
       p1_accept      <= accept;
       launch         <= accept;
-      frame_load     <= launch & ~sample_in_reset;
       timing_start_a <= (launch & ~sample_in_reset) | (retime & first_b);
       timing_start_b <= (launch & ~sample_in_reset) | (retime & ~first_b);
       timing_stop    <= abort;
       branch_missing <= timeout;
-      void_symbol    <= drain_end & ((pair_count != 13'd0) | not_empty_a | not_empty_b);
+      void_symbol    <= drain_end & held;
       fft_overrun    <= fft_overrun | overflow_a | overflow_b;
+
+      // A frame started while a cut symbol is still being padded waits with
+      // its counts and sizes until the last pad pair is taken. Its front
+      // ends start at once, so no window of the new timing is missed.
+      frame_load     <= (launch & ~sample_in_reset & ~cut)
+                      | (queued & ~cut & (state != IDLE) & ~sample_in_reset);
+      queued         <= (launch & ~sample_in_reset & cut) | (queued & cut);
 
       if (mode == MODE_DRAIN && drain_hold != 2'd0) begin
         drain_hold <= drain_hold - 2'd1;
@@ -248,10 +265,11 @@ module dcf_fft_out (
 
       // Pairs flow only once every start and flush has settled, so no
       // provisional sample and no stale window flag is taken.
-      if (state == RUN && !settle) begin
+      if (((state == RUN && !queued) || cut) && !settle) begin
         go <= 1'b1;
       end
 
+      // frame state
       case (state)
         IDLE: begin
           if (accept) begin
@@ -272,26 +290,31 @@ module dcf_fft_out (
         end
         default: begin
           if (abort) begin
-            aborted    <= 1'b1;
-            mode       <= MODE_DRAIN;
-            drain_hold <= 2'd2;
-          end else if (drain_end) begin
-            if (pair_count != 13'd0 || not_empty_a || not_empty_b) begin
-              mode <= MODE_PAD;
-            end else begin
-              state   <= IDLE;
-              go      <= 1'b0;
-              aborted <= 1'b0;
-              mode    <= MODE_NORMAL;
-            end
+            state <= IDLE;
           end else if (frame_end) begin
-            state     <= IDLE;
-            go        <= 1'b0;
-            aborted   <= 1'b0;
-            mode      <= MODE_NORMAL;
+            state <= IDLE;
           end
         end
       endcase
+
+      // Pairs of a frame cut by a reset are drained and padded to the end of
+      // the symbol, whatever frame the state has moved on to.
+      if (abort && state == RUN && !cut && !queued) begin
+        mode       <= MODE_DRAIN;
+        drain_hold <= 2'd2;
+      end else if (drain_end) begin
+        if (held) begin
+          mode <= MODE_PAD;
+        end else begin
+          mode <= MODE_NORMAL;
+          go   <= 1'b0;
+        end
+      end else if (cut_end) begin
+        mode <= MODE_NORMAL;
+        go   <= 1'b0;
+      end else if (frame_end) begin
+        go   <= 1'b0;
+      end
     end
   end
 

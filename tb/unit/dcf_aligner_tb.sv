@@ -1,6 +1,6 @@
 // ============================================================================
 // dcf_aligner_tb.sv
-// Aligner FIFO against a queue, with flush, padding and overflow
+// Aligner FIFO against a queue, with flush, padding, zero takes and overflow
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -31,6 +31,7 @@ module dcf_aligner_tb;
   logic        window_open;
   logic        flush;
   logic        take;
+  logic        take_zero;
   logic        available;
   logic        not_empty;
   logic [11:0] out_re;
@@ -51,6 +52,7 @@ module dcf_aligner_tb;
     .window_open  (window_open),
     .flush        (flush),
     .take         (take),
+    .take_zero    (take_zero),
     .available    (available),
     .not_empty    (not_empty),
     .out_re       (out_re),
@@ -72,6 +74,7 @@ module dcf_aligner_tb;
   int          writes = 0;
   int          reads = 0;
   int          pads = 0;
+  int          zero_takes = 0;
   int          overflows = 0;
   int          flushes = 0;
   int          peak = 0;
@@ -108,7 +111,10 @@ module dcf_aligner_tb;
         queue.delete();
         flushes++;
       end else begin
-        if (take) begin
+        if (take && take_zero) begin
+          expected.push_back(26'd0);
+          zero_takes++;
+        end else if (take) begin
           if (queue.size() != 0) begin
             expected.push_back(queue.pop_front());
             reads++;
@@ -158,6 +164,7 @@ module dcf_aligner_tb;
     window_open  = 1'b1;
     flush        = 1'b0;
     take         = 1'b0;
+    take_zero    = 1'b0;
     expect_overflow = 1'b0;
 
     repeat (4) @(posedge clk);
@@ -172,6 +179,7 @@ module dcf_aligner_tb;
       window_move  = 2'b00;
       flush        = 1'b0;
       take         = 1'b0;
+      take_zero    = 1'b0;
 
       // write: capture, then mark two cycles later
       if (cycle % 3 == 0) begin
@@ -191,6 +199,11 @@ module dcf_aligner_tb;
         default: take = ($urandom % 2) == 0;
       endcase
       window_open = phase != 2;
+
+      // zero takes with samples held, and with the FIFO full
+      if ((cycle >= 3000 && cycle < 3400) || (cycle >= 15000 && cycle < 15200) || (cycle >= 20000 && cycle < 20100)) begin
+        take_zero = ($urandom % 2) == 0;
+      end
       if (cycle == 5000 || cycle == 16500) begin
         flush = 1'b1;
         take  = 1'b0;
@@ -198,9 +211,11 @@ module dcf_aligner_tb;
     end
 
     repeat (4) @(posedge clk);
-    $display("writes %0d reads %0d pads %0d overflows %0d flushes %0d peak %0d", writes, reads, pads, overflows, flushes, peak);
+    $display("writes %0d reads %0d pads %0d zero takes %0d overflows %0d flushes %0d peak %0d",
+             writes, reads, pads, zero_takes, overflows, flushes, peak);
     if (overflows == 0) fail("overflow never reached");
     if (pads == 0) fail("padding never reached");
+    if (zero_takes == 0) fail("no zero take");
     if (peak != 512) fail($sformatf("peak fill %0d, expected 512", peak));
     if (errors == 0) begin
       $display("BENCH PASS");

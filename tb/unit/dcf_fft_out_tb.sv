@@ -22,6 +22,7 @@ module dcf_fft_out_tb;
   int    ready_mode = 0;
   int    seed = 1;
   int    gap_mode = 0;
+  int    hold_cycles = 0;
   int    errors = 0;
 
   always #5.0 clk = ~clk;
@@ -76,6 +77,7 @@ module dcf_fft_out_tb;
   logic                 overflow_a;
   logic                 overflow_b;
   logic                 take;
+  logic                 take_zero;
   logic [11:0]          sample_a_re;
   logic [11:0]          sample_a_im;
   logic [11:0]          sample_b_re;
@@ -119,7 +121,7 @@ module dcf_fft_out_tb;
     .drot_valid (drot_valid), .drot_re (a_re), .drot_im (a_im),
     .window_valid (window_valid_a), .window_move (window_move_a), .window_open (window_open_a),
     .flush (timing_start_a),
-    .take (take), .available (available_a), .not_empty (not_empty_a),
+    .take (take), .take_zero (take_zero), .available (available_a), .not_empty (not_empty_a),
     .out_re (sample_a_re), .out_im (sample_a_im), .out_move (sample_a_move), .overflow (overflow_a)
   );
 
@@ -128,7 +130,7 @@ module dcf_fft_out_tb;
     .drot_valid (drot_valid), .drot_re (b_re), .drot_im (b_im),
     .window_valid (window_valid_b), .window_move (window_move_b), .window_open (window_open_b),
     .flush (timing_start_b),
-    .take (take), .available (available_b), .not_empty (not_empty_b),
+    .take (take), .take_zero (take_zero), .available (available_b), .not_empty (not_empty_b),
     .out_re (sample_b_re), .out_im (sample_b_im), .out_move (sample_b_move), .overflow (overflow_b)
   );
 
@@ -145,7 +147,7 @@ module dcf_fft_out_tb;
     .available_a (available_a), .available_b (available_b),
     .not_empty_a (not_empty_a), .not_empty_b (not_empty_b),
     .overflow_a (overflow_a), .overflow_b (overflow_b),
-    .take (take),
+    .take (take), .take_zero (take_zero),
     .sample_a_re (sample_a_re), .sample_a_im (sample_a_im), .sample_a_move (sample_a_move),
     .sample_b_re (sample_b_re), .sample_b_im (sample_b_im), .sample_b_move (sample_b_move),
     .fft_out_valid (fft_out_valid), .fft_out_ready (fft_out_ready),
@@ -357,11 +359,16 @@ module dcf_fft_out_tb;
 
   int cycle = 0;
   int hold_count = 0;
+  int hold_end = 0;
   int port_position;
 
+  // +hold=N holds the port off for N cycles from each sample reset, as an
+  // FFT engine may while its input buffer is full.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    case (ready_mode)
+    if (cycle < hold_end) begin
+      fft_out_ready <= 1'b0;
+    end else case (ready_mode)
       1:       fft_out_ready <= ~fft_out_ready;
       2:       fft_out_ready <= ($urandom % 4) != 0;
       3:       fft_out_ready <= !(cycle >= 60000 && cycle < 66000);
@@ -407,6 +414,7 @@ module dcf_fft_out_tb;
     void'($value$plusargs("ready=%d", ready_mode));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gap=%d", gap_mode));
+    void'($value$plusargs("hold=%d", hold_cycles));
     void'($urandom(seed));
     checking = ready_mode != 3;
 
@@ -466,6 +474,7 @@ module dcf_fft_out_tb;
           idle_cycles(8);
           @(negedge clk);
           sample_in_reset = 1'b1;
+          hold_end = cycle + hold_cycles;
           idle_cycles(64);
           @(negedge clk);
           sample_in_reset = 1'b0;

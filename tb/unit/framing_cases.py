@@ -378,7 +378,52 @@ def case_long():
     return case
 
 
-CASES = (case_offset, case_early, case_span, case_reset, case_late, case_long)
+def case_cut_8k(name, seed, pairs_sent, p1_after, second, delay_b):
+    """8K frame cut by a sample reset after some pairs of its first P2
+    symbol, and the next frame's P1 soon after the restart.
+
+    The symbol takes 16,382 cycles to pad at two pairs in four cycles, so a
+    port held off from the cut is still padding when that P1 is found."""
+    case = Case(name)
+    stream = Stream(seed)
+    first = cfg(3, 6, 1, 1, pilot=7)
+    guard = framing.guard_length(3, 6)
+    stream.noise(600)
+    p1_one = stream.frame(first, symbols=1)
+    cut = p1_one + guard + pairs_sent
+    del stream.samples[cut:]
+    stream.noise(p1_after)
+    p1_two = stream.frame(second)
+    stream.noise(3000)
+    a = stream.quantized(0.0, 0, False)
+    b = stream.quantized(0.0, lambda n: delay_b if n >= cut + delay_b else 0, True)
+    events = {}
+    report(events, p1_one + 5, 0, p1_one)
+    report(events, p1_one + 5, 1, p1_one)
+    report(events, p1_two + 32, 0, p1_two)
+    report(events, p1_two + delay_b + 32, 1, p1_two + delay_b)
+    case.config(first)
+    for k in range(len(a)):
+        if k == cut:
+            case.sample_reset()
+            case.config(second)
+        p1_a, p1_b = events.get(k, (None, None))
+        case.sample(k, a[k], b[k], p1_a, p1_b)
+    return case
+
+
+def case_pad_8k():
+    """The same 8K frame again, cut after one pair, its P1 7 samples after the restart."""
+    return case_cut_8k('pad_8k', 17, 1, 7, cfg(3, 6, 1, 1, pilot=7), 0)
+
+
+def case_pad_2k():
+    """Cut after 191 pairs, then a 2K frame with a guard of 64 samples whose
+    first windows arrive while the cut symbol is still padded, B 40 samples late."""
+    return case_cut_8k('pad_2k', 18, 191, 68, cfg(1, 1, 3, 0, pilot=3), 40)
+
+
+CASES = (case_offset, case_early, case_span, case_reset, case_late, case_long, case_pad_8k, case_pad_2k)
 
 
 def main():

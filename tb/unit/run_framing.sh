@@ -10,13 +10,16 @@
 # may name a changed copy of one unit, which then replaces the file of the
 # same name in rtl/. Each run also gets an argument file in four_state/, with
 # its sources and plusargs, and a line "top run" in four_state/runs.txt, for
-# the four-state simulator. Exits non-zero when any run fails.
+# the four-state simulator. RUNS=pad builds the FFT output bench alone and
+# runs only the cases of an 8K symbol cut and padded while the port is held
+# off. Exits non-zero when any run fails.
 
 set -eu
 
 out=${1:-build/framing}
 models=${KIT_MODELS:-build/models/kit_models.sv}
 copy=${RTL_COPY:-}
+runs=${RUNS:-all}
 threads=4
 failed=0
 
@@ -32,7 +35,11 @@ rm -rf "$out/verilator" "$out/four_state"
 mkdir -p "$out/verilator" "$out/four_state"
 
 # cases from the model
-python3 tb/unit/framing_cases.py "$out/cases"
+if [ "$runs" = pad ]; then
+    python3 tb/unit/framing_cases.py "$out/cases" pad_8k pad_2k
+else
+    python3 tb/unit/framing_cases.py "$out/cases"
+fi
 
 # sources of each bench
 sources() {
@@ -65,8 +72,10 @@ build() {
         > "$out/$top.build.log" 2>&1 || { tail -20 "$out/$top.build.log"; echo "FAIL: build of $top"; exit 1; }
 }
 
-build dcf_aligner_tb
-build dcf_gi_corr_tb
+if [ "$runs" != pad ]; then
+    build dcf_aligner_tb
+    build dcf_gi_corr_tb
+fi
 build dcf_fft_out_tb
 
 # runs, each passing on a zero status and one BENCH PASS
@@ -86,16 +95,25 @@ run() {
     fi
 }
 
-for seed in 1 2 3; do
-    run "aligner_seed_$seed" dcf_aligner_tb +seed=$seed
-done
-run gi_corr dcf_gi_corr_tb
-for case in offset early span reset late long; do
-    run "${case}_ready_high" dcf_fft_out_tb +case="$out/cases/$case"
-    run "${case}_ready_toggle" dcf_fft_out_tb +case="$out/cases/$case" +ready=1 +gap=1 +seed=2
-    run "${case}_ready_random" dcf_fft_out_tb +case="$out/cases/$case" +ready=2 +gap=1 +seed=3
-    run "${case}_ready_ends" dcf_fft_out_tb +case="$out/cases/$case" +ready=4 +gap=1 +seed=4
-done
-run offset_ready_stall dcf_fft_out_tb +case="$out/cases/offset" +ready=3
+if [ "$runs" != pad ]; then
+    for seed in 1 2 3; do
+        run "aligner_seed_$seed" dcf_aligner_tb +seed=$seed
+    done
+    run gi_corr dcf_gi_corr_tb
+    for case in offset early span reset late long; do
+        run "${case}_ready_high" dcf_fft_out_tb +case="$out/cases/$case"
+        run "${case}_ready_toggle" dcf_fft_out_tb +case="$out/cases/$case" +ready=1 +gap=1 +seed=2
+        run "${case}_ready_random" dcf_fft_out_tb +case="$out/cases/$case" +ready=2 +gap=1 +seed=3
+        run "${case}_ready_ends" dcf_fft_out_tb +case="$out/cases/$case" +ready=4 +gap=1 +seed=4
+    done
+    run offset_ready_stall dcf_fft_out_tb +case="$out/cases/offset" +ready=3
+fi
+
+# the port held off for 3,725 cycles from the sample reset
+run pad_8k_ready_high dcf_fft_out_tb +case="$out/cases/pad_8k"
+run pad_8k_held dcf_fft_out_tb +case="$out/cases/pad_8k" +hold=3725
+run pad_2k_ready_high dcf_fft_out_tb +case="$out/cases/pad_2k"
+run pad_2k_held dcf_fft_out_tb +case="$out/cases/pad_2k" +hold=3725
+run pad_2k_held_random dcf_fft_out_tb +case="$out/cases/pad_2k" +hold=3725 +ready=2 +seed=5
 
 exit $failed
