@@ -943,8 +943,8 @@ check-framing-pad: $(BUILD)/models/kit_models.sv
 # Each patch puts one fault back into a copy of its unit, and the runs named
 # with it must fail there: a P1 found while a cut symbol is padded is dropped,
 # or the padding reads samples of the next frame.
-FRAMING_PAD_CASES := idle_accept:pad_8k_held,pad_2k_held,pad_2k_held_random \
-                     pad_reads_fifo:pad_2k_held,pad_2k_held_random
+FRAMING_PAD_CASES := idle_accept:pad_8k_held,pad_2k_held,pad_2k_random \
+                     pad_reads_fifo:pad_2k_held,pad_2k_random
 
 check-framing-pad-case: $(BUILD)/models/kit_models.sv $(wildcard tests/cases/framing/*.patch)
 	status=0; \
