@@ -23,6 +23,7 @@ module dcf_fft_out_tb;
   int    seed = 1;
   int    gap_mode = 0;
   int    hold_cycles = 0;
+  int    expect_overrun = 0;
   int    errors = 0;
 
   always #5.0 clk = ~clk;
@@ -181,6 +182,7 @@ module dcf_fft_out_tb;
   int symbol_position = 0;
   int symbol_length = 1024;
   int moves [4] = '{0, 0, 0, 0};
+  int peak_fill [2] = '{0, 0};
   bit checking = 1'b1;
 
   task automatic fail(input string what);
@@ -275,6 +277,8 @@ module dcf_fft_out_tb;
         end
         gi_b_count++;
       end
+      if (int'(u_align_a.fill) > peak_fill[0]) peak_fill[0] = int'(u_align_a.fill);
+      if (int'(u_align_b.fill) > peak_fill[1]) peak_fill[1] = int'(u_align_b.fill);
       accept_count  += int'(p1_accept);
       missing_count += int'(branch_missing);
       void_count    += int'(void_symbol);
@@ -415,8 +419,9 @@ module dcf_fft_out_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gap=%d", gap_mode));
     void'($value$plusargs("hold=%d", hold_cycles));
+    void'($value$plusargs("overrun=%d", expect_overrun));
     void'($urandom(seed));
-    checking = ready_mode != 3;
+    checking = ready_mode != 3 && expect_overrun == 0;
 
     $readmemh({case_path, "/counts.mem"}, counts);
     $readmemh({case_path, "/stimulus.mem"}, steps);
@@ -518,6 +523,7 @@ module dcf_fft_out_tb;
 
     $display("window starts %0d/%0d, moved %0d/%0d", window_starts[0], window_starts[1], window_moves[0], window_moves[1]);
     $display("tag moves A +1 %0d -1 %0d, B +1 %0d -1 %0d", moves[0], moves[1], moves[2], moves[3]);
+    $display("aligner peak fill A %0d B %0d", peak_fill[0], peak_fill[1]);
     $display("pairs %0d tags %0d void tags %0d gi %0d/%0d accepted %0d missing %0d void %0d overrun %0d",
              pair_count, tag_count, void_tag_count, gi_a_count, gi_b_count, accept_count, missing_count,
              void_count, fft_overrun);

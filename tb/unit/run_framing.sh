@@ -109,11 +109,16 @@ if [ "$runs" != pad ]; then
     run offset_ready_stall dcf_fft_out_tb +case="$out/cases/offset" +ready=3
 fi
 
-# the port held off for 3,725 cycles from the sample reset, or at random
+# The port is held off from the sample reset. pad_2k overflows the FIFO of
+# branch A once the padding ends 512 samples after its first window sample,
+# at a hold of 5,597 cycles.
 run pad_8k_ready_high dcf_fft_out_tb +case="$out/cases/pad_8k"
 run pad_8k_held dcf_fft_out_tb +case="$out/cases/pad_8k" +hold=3725
 run pad_2k_ready_high dcf_fft_out_tb +case="$out/cases/pad_2k"
 run pad_2k_held dcf_fft_out_tb +case="$out/cases/pad_2k" +hold=3725
+run pad_2k_held_random dcf_fft_out_tb +case="$out/cases/pad_2k" +hold=3725 +ready=2 +seed=5
 run pad_2k_random dcf_fft_out_tb +case="$out/cases/pad_2k" +ready=2 +seed=5
+run pad_2k_held_limit dcf_fft_out_tb +case="$out/cases/pad_2k" +hold=5400
+run pad_2k_held_over dcf_fft_out_tb +case="$out/cases/pad_2k" +hold=5800 +overrun=1
 
 exit $failed
