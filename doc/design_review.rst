@@ -13,7 +13,8 @@ fixed at freeze were read in the same way, with the cases of section 3, and
 so were ECO 1 (section 4), the power recovery of release 2.0 (section 5), the
 full pilot coverage of release 3.0 (section 6), the 100 MHz grade of
 release 4.0 (section 7), the spare cells and metal-only ECO of release 4.1
-(section 8) and the repairs of release 4.2 (section 9).
+(section 8), the repairs of release 4.2 (section 9) and the repair of
+release 4.3 (section 10).
 
 1 Findings
 ==========
@@ -965,3 +966,82 @@ entry. The text of the standard's clause on the reference sequence was not
 at hand, so the offset of 48 carriers rests on its citation in the
 specification. No timing and no simulation were run in the review.
 
+
+10 Release 4.3, P1 accepted while a cut symbol is padded
+=========================================================
+
+Release 4.3 accepts a P1 that is found while the FFT output unit still
+drains or pads a symbol cut by a sample reset. The frame state returns to
+idle at the reset, the padding goes on by itself, the new frame's front
+ends start at once, and its counts and sizes load after the last pad pair.
+The aligners gain ``take_zero``, so the rest of the pad reads none of the
+new frame's samples. The repair plan was read against the requirements,
+the framing chapter, the interface description and the register-transfer
+code of the FFT output unit, the aligner and the guard correlator, and
+resets around the launch, the load and the end of the padding, the second
+P1 window, frame changes, tags, core reset and scan were worked through.
+Scratch copies of the framing unit testbench ran the cases below. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-59
+     - ``pad_2k`` (8K cut after 191 pairs, then a 2K 1/32 frame, B 40
+       samples late) with 3,725 held cycles and random ready overflows
+       branch A's FIFO on 3 of 12 seeds. The new frame's window samples
+       collect there until the last pad pair, so with 3,725 held cycles
+       alone it starts at a fill of 278, and a later hold-off of 312
+       samples overflows it.
+     - Serious
+     - No change of the RTL. The padding of an 8K symbol takes 16,382
+       cycles at the two pairs in four cycles that the interface allows,
+       and the FIFOs are the only store, so the limit is stated instead:
+       the last pad pair must be taken less than 512 sample periods after
+       the new frame's first window sample, about 6,600 held cycles in the
+       worst served case, and the backlog then drains at two pairs in four
+       cycles. The interface description gives the figure.
+     - Runs ``pad_2k_held_limit`` (5,400 cycles, passes) and
+       ``pad_2k_held_over`` (5,800 cycles, overruns as required) of the
+       framing unit testbench. ``pad_2k_held_random`` fails in the
+       four-state simulator and stays as a listed miss
+   * - DR-60
+     - The port held off across the reset for 2,100 to 2,400 samples, until
+       the new P1: the flush drops held samples of the cut symbol. A P2
+       symbol whose samples were all held leaves as a void symbol of zeros,
+       a cut symbol with no pair sent leaves nothing and raises no
+       ``void_symbol``, and 98 held pairs of an 8K symbol become zeros. The
+       model drains them at once.
+     - Minor
+     - No change of the RTL. No pair leaves that the FFT would take as part
+       of a real symbol, and the cut frame is ended by the reset either way.
+       The specification states the outcomes.
+     - Specification, framing 4.6.7, and known issues 5.11. Shown by
+       scratch runs only
+   * - DR-61
+     - A second sample reset 150 samples after a P1 accepted during a
+       held-off padding (``pad_2k`` with 3,725 held cycles) ends the new
+       frame with no pair sent and one void symbol, where the model, which
+       pads at once, has already started the frame and expects a second
+       void symbol and 10,240 pairs.
+     - Minor
+     - No change of the RTL. As a reset before the second P1 is decided,
+       the reset ends a frame of which nothing has been taken. The
+       specification states the rule, and the model's difference is listed.
+     - Specification, framing 4.6.7, and known issues 5.10. Shown by a
+       scratch run only
+
+The following were worked through and held: a sample reset in the cycles
+of the launch, of the deferred load and of the last pad take, a second
+reset before the new P1, the second P1 and the 544-sample timeout during
+the padding, a cut in the last symbol of a frame and one with nothing sent,
+a new frame of another FFT size, the void tag's size and pattern, the read
+of ``frame_cfg`` at the deferred load, a core reset, and the clock gates and
+scan of the new register. Synthesis, equivalence and mutants were not part
+of the review.

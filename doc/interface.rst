@@ -220,7 +220,13 @@ smp          Both FIFOs are emptied. Samples until the 9th    Samples from the t
 fft_out      Valid is low. Pairs in flight are dropped. The   The symbol in progress is padded to N pairs and
              next symbol sent is the first P2 symbol of a     tagged void. No symbol follows until the next
              frame found after the reset.                     accepted P1, which is found from samples taken
-                                                              after the reset alone.
+                                                              after the reset alone. That P1 is accepted even
+                                                              while ``fft_out_ready`` still holds the padding
+                                                              back, and the first P2 symbol of its frame
+                                                              follows the last pad pair. Held back by more
+                                                              than about 6,600 cycles in all, the padding
+                                                              lets the new frame's samples overflow an
+                                                              aligner (specification, section 4.6.7).
 fft_in       Ready is low. The FFT engine drops every symbol  Unaffected.
              sent before the reset (section 3.4). A carrier 0
              that finds no tag raises ``tag_missing``, and

@@ -278,8 +278,24 @@ The limits of the unit testbenches are listed in the following table.
      - Specification, section 4.5.1
    * - 4.11
      - The front-end unit cases are generated into the build folder when the
-       testbench runs, not committed under ``tests/cases``.
+       testbench runs, not committed under ``tests/cases``. The framing unit
+       cases are generated the same way.
      - Specification, section 4.5.7
+   * - 4.12
+     - The framing unit run ``pad_2k_held_random`` fails in the four-state
+       simulator, where its random ready and the 3,725 held cycles hold the
+       padding back by more than the aligner of branch A can absorb, and
+       the FIFO overflows (22,017 errors, peak fill 512). It passes in
+       Verilator, whose draw leaves that FIFO at 510. Its hold-off lies
+       beyond the limit of section 4.6.7, which ``pad_2k_held_limit`` and
+       ``pad_2k_held_over`` test, so ``make check-framing-unit`` fails on it.
+     - Specification, section 4.6.10
+   * - 4.13
+     - The framing unit testbench takes N for its tag-timing check from
+       ``frame_cfg`` at each symbol flag. A void symbol whose first pair
+       leaves after a P1 that changed the FFT size would be judged with the
+       new N. No case sends one.
+     - Specification, section 4.6.10
 
 5 Function
 ==========
@@ -330,24 +346,40 @@ table. None of them breaks a target.
        before every sample reset, so none meets that window.
      - This list only
    * - 5.8
-     - If a sample reset cuts an 8K symbol near its start while
-       ``fft_out_ready`` is held low, padding the symbol can take longer
-       than receiving and finding a whole P1 after the gap, and that P1
-       would then be ignored. No case holds the port off that long.
-     - Specification, section 4.6.7
-   * - 5.9
      - A sample reset one cycle after both branches' P1s are accepted
        together cancels the launch of the frame without a flush, and
        samples left in the aligners by an earlier cut frame can then leave
        as a void symbol of the old FFT size, which the model does not
        predict. Found by reasoning, not run.
      - Specification, section 4.6.7
-   * - 5.10
+   * - 5.9
      - The offset of 48 carriers of the 8K reference sequence rests on the
        standard's clause on the reference sequence as the specification
        cites it. The start state 11'h37f was computed from the generator,
        but the text of the clause was not read here.
      - DVB-T2 figures, section 1.1
+   * - 5.10
+     - The model pads a cut symbol at once. A second sample reset that
+       comes after a P1 accepted during a held-off padding, once that
+       frame's first window samples have arrived and before the padding
+       ends, ends the frame with nothing of it sent in the RTL, while the
+       model has already started the frame and pads one of its symbols as
+       a second void symbol. A run of a scratch copy of the framing unit
+       testbench (``pad_2k`` with a second reset 150 samples after the new
+       P1 and 3,725 held cycles) gave 8,192 pairs and one void symbol
+       against the model's 10,240 and two. No committed case does this.
+     - Specification, section 4.6.7
+   * - 5.11
+     - A port held off from the cut until after the next P1 is accepted,
+       about 2,000 samples, leaves the held samples of the cut symbol in
+       the aligners until the new frame flushes them (section 4.6.7). The
+       model drains them at once. Runs of a scratch copy of the framing
+       unit testbench showed the three outcomes: a P2 symbol whose samples
+       were all held left as a void symbol of zeros where the model keeps
+       it, a cut symbol with no pair sent left nothing and no
+       ``void_symbol`` where the model pads it, and 98 held pairs of an 8K
+       symbol became zeros. No committed case holds the port off that long.
+     - Specification, section 4.6.7
 
 6 Integration and hand-off
 ==========================

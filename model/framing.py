@@ -324,7 +324,12 @@ class Framing:
         return self.events
 
     def sample_reset(self):
-        """Sample domain enters reset after the last pushed pair."""
+        """Sample domain enters reset after the last pushed pair.
+
+        The cut symbol is drained and padded here at once. The RTL may still
+        be padding behind a held-off port when the next P1 is found, and it
+        accepts that P1 all the same and sends its frame after the last pad
+        pair, so the order of pairs, tags and events is the one given here."""
         self.reset_events()
         for correlator in self.correlators:
             correlator.stop()

@@ -169,9 +169,11 @@ at ``drot_valid`` and writes it to the tail of a 512-entry FIFO in
 24, and the whole word is written, so no stale move is ever read. A ``take``
 reads the head and gives it on ``out_re``, ``out_im`` and ``out_move`` two
 cycles later. A take of an empty FIFO gives a zero sample with move 0, which
-is how a cut or short symbol is padded. ``not_empty`` follows the registered
-fill count. ``available`` is ``not_empty`` or ``window_open`` low, so a branch
-whose frame has ended is padded and never stalls the other. A mark that finds
+is how a cut or short symbol is padded. With ``take_zero`` high a take gives
+the same zero sample and reads nothing, so the FIFO keeps its contents.
+``not_empty`` follows the registered fill count. ``available`` is
+``not_empty`` or ``window_open`` low, so a branch whose frame has ended is
+padded and never stalls the other. A mark that finds
 the FIFO full is dropped and gives a one-cycle ``overflow``. ``flush`` (wired
 to ``timing_start`` of the same branch) empties the FIFO and wins over a write
 or read in the same cycle.
@@ -193,6 +195,7 @@ window_move[1:0]          in   move mark stored with the sample (from the correl
 window_open               in   more window samples are due (from the correlator)
 flush                     in   empties the FIFO
 take                      in   reads the head, or a zero sample when empty
+take_zero                 in   a take gives a zero sample and leaves the FIFO as it is
 available                 out  not_empty, or window_open low
 not_empty                 out  at least one sample held
 out_re, out_im            out  sample of the take two cycles back, 12 bits signed
@@ -208,7 +211,9 @@ while ``sample_in_reset`` is low. The first P1, with index P, starts the frame.
 ``p1_accept`` is high in the next cycle, the configuration unit applies its
 pending registers then, and two cycles after ``p1_found`` both correlators get
 ``timing_start`` with index P and both aligners are flushed. Branch A wins
-when both branches report in the same cycle.
+when both branches report in the same cycle. The unit is also idle while it
+drains and pads a symbol cut by a sample reset, so a P1 found then is
+accepted in the same way (section 4.6.7).
 
 The other branch's P1 is accepted when its index lies within 511 samples of P
 on either side (the difference, taken as a signed 16-bit value, from -511 to
@@ -222,7 +227,7 @@ the span of 511 plus the 32 samples by which the P1 detector may report late,
 plus one. Pairs start to leave once every start and flush has taken effect,
 two or more cycles after the decision. Once the second P1 is accepted or the
 wait has timed out, every further P1 is ignored until the last pair of the
-frame has been taken.
+frame has been taken or a sample reset has ended the frame.
 
 A P1 event counts for the samples after the pair with which it is reported.
 Under the 32-sample rule of the P1 detector every window of the new timing
@@ -305,7 +310,8 @@ p1_found_b, p1_index_b[15:0]      in   P1 event of branch B
 drot_valid_a, drot_n_a[15:0]      in   sample strobe and index of branch A
 drot_valid_b, drot_n_b[15:0]      in   sample strobe and index of branch B
 sample_in_reset                   in   sample domain in reset (from u_fifo_a)
-frame_cfg                         in   dcf_pkg::frame_cfg_t, read two cycles after p1_found
+frame_cfg                         in   dcf_pkg::frame_cfg_t, read two cycles after p1_found,
+                                       or after the padding of a cut symbol (section 4.6.7)
 p1_accept                         out  one-cycle pulse, a frame is started
 timing_start_a, timing_start_b    out  start pulse to the correlator and flush to the aligner
 timing_index_a, timing_index_b    out  P1 index for each branch, 16 bits
@@ -314,6 +320,7 @@ available_a, available_b          in   from the aligners
 not_empty_a, not_empty_b          in   from the aligners
 overflow_a, overflow_b            in   from the aligners
 take                              out  pops one sample of each aligner
+take_zero                         out  the takes give zero samples (padding after a flush)
 sample_a_re, sample_a_im          in   branch A sample of the take two cycles back
 sample_a_move[1:0]                in   move mark of that branch A sample
 sample_b_re, sample_b_im          in   branch B sample of the take two cycles back
@@ -345,7 +352,7 @@ window_valid, window_move,      u_gi_x to u_align_x
 window_open
 gi_valid, gi_n, gi_re, gi_im    u_gi_x to u_cfo_x
 available, not_empty, overflow  u_align_x to u_fft_out
-take                            u_fft_out to u_align_a and u_align_b
+take, take_zero                 u_fft_out to u_align_a and u_align_b
 out_re, out_im, out_move        u_align_x to sample_x_re, sample_x_im,
                                 sample_x_move
 tag_push, tag                   u_fft_out to u_cell_seq
@@ -378,8 +385,9 @@ move_b       1:0    timing move of branch B at the start of this symbol, signed
 ============ ====== ===================================================================
 
 ``fft_size`` and ``pilot`` are loaded with N and the frame length in the
-cycle after ``p1_accept`` and held to the end of the frame, so every tag of a
-frame carries the configuration of that frame, even when ``frame_cfg`` has
+cycle after ``p1_accept``, or after the padding of a cut symbol
+(section 4.6.7), and held to the end of the frame, so every tag of a frame
+carries the configuration of that frame, even when ``frame_cfg`` has
 changed again by the time the cell path reaches the symbol (section 4.7.6).
 
 The move of a branch is -1 (2'b11), 0 or +1 (2'b01). With move m, the FFT
@@ -404,7 +412,7 @@ assertion checks at every last take that the symbol count is below 2,624.
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 When ``sample_in_reset`` rises during a frame, ``timing_stop`` follows in the
-next cycle. Every sample whose ``drot_valid`` comes before the first cycle
+next cycle and the frame state returns to idle. Every sample whose ``drot_valid`` comes before the first cycle
 with ``sample_in_reset`` high is kept, and later ones are dropped. Pairs with
 a sample on both sides still leave as usual. The output then waits two cycles
 for marks in flight and decides as follows.
@@ -416,8 +424,8 @@ for marks in flight and decides as follows.
 * The tag of that symbol is SYM_VOID, whether the reset came before its
   first pair or after it. The kind is decided at its last take, which always
   falls in the padding.
-* The frame then ends. Samples left in a FIFO are dropped at the next frame
-  start.
+* The frame ends with that symbol. Samples left in a FIFO are dropped at the
+  next frame start.
 
 A symbol whose remaining pairs all find a held sample on both sides is
 completed before the decision and keeps its P2 or data tag. A reset before the
@@ -426,6 +434,51 @@ second P1 was decided ends the frame with no pair sent. While
 a new frame. Both P1 detectors restart their search at the reset (section
 4.5.6), so that P1 is found from samples after the gap alone, even when the
 reset cut a P1 that one branch had already reported or was about to report.
+
+The drain and the padding go on by themselves at the rate that
+``fft_out_ready`` allows. A P1 found before they end is accepted as after an
+idle port. ``p1_accept``, ``timing_start`` of both branches, the flush of
+both aligners and the wait for the second P1 (section 4.6.4) come at once,
+so no window of the new timing is missed. The pair and symbol counts, N and
+the frame length of the new frame, with the size and pattern for its tags,
+are loaded in the first cycle after the last pad pair is taken, and its
+pairs are taken from the cycle after that. From the flush on, ``take_zero``
+is high, so the rest of the cut symbol is zeros on both branches and its
+takes read none of the new frame's samples, which collect in the FIFOs.
+
+An 8K symbol cut after its first pair takes 16,382 cycles to pad at two
+pairs in four cycles. A P1 that begins at the restart is found about 2,090
+samples later, about 18,300 cycles at the line rate, so the padding is still
+going on at that P1 only when the port has held it off for more than about
+1,900 cycles.
+
+The FIFO of the earlier branch holds the new frame's window samples from the
+first one until the last pad pair is taken, and it overflows
+(``fft_overrun``, section 4.6.5) once it would hold more than 512. The last
+pad pair must therefore be taken less than 512 sample periods after that
+first window sample. The padding of p pairs takes 2p cycles with the port
+ready, and each cycle by which the port holds it back makes it end one cycle
+later. In the worst served case, an 8K symbol cut after its first pair
+(p = 8,191) and the next P1 beginning at the restart with a guard of 64
+samples, the first window sample comes about 18,500 cycles after the reset
+at the line rate. The padding may then be held back by about 6,600 cycles
+in all. After the last pad pair the backlog drains at two pairs in four
+cycles, and until it has drained the port can be held off only for as many
+samples as the FIFO has left. The ``pad_2k`` case of the unit testbench, at
+one sample every 8 cycles, overflows with the port held off for 5,597 cycles
+from the reset.
+
+Held samples of the cut symbol that the port has kept in the FIFOs until the
+new frame's flush are dropped there, which needs the port held off for about
+2,000 samples from the reset. If pairs of the cut symbol have been sent, it
+is then completed with zeros and tagged void, even when every sample that it
+still needed was held. If none has been sent, no pair of it leaves and no
+``void_symbol`` is raised.
+
+A sample reset that comes while the new frame waits for the padding ends
+that frame with no pair sent, as a reset before the second P1 is decided
+does, and the padding goes on. Samples that its windows have left in the
+FIFOs are dropped at the next frame start.
 
 4.6.8 Core reset
 ^^^^^^^^^^^^^^^^
@@ -462,7 +515,9 @@ in the following table.
 From, to                                               Cycles
 ====================================================== ========
 p1_found to p1_accept                                  1
-p1_found to timing_start, frame_cfg read               2
+p1_found to timing_start                               2
+p1_found to frame_cfg read, no symbol being padded     2
+last pad take to frame_cfg read                        2
 drot_valid to window_valid                             2
 drot_valid of the last correlated sample to gi_valid   10
 take to out_re, out_im                                 2
@@ -474,7 +529,7 @@ sample_in_reset to timing_stop                         1
 4.6.10 Model and unit testbenches
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``tb/unit/framing_cases.py`` writes six cases from seeded OFDM-like signals
+``tb/unit/framing_cases.py`` writes eight cases from seeded OFDM-like signals
 (random Gaussian symbols with cyclic prefixes and the model's output) into the
 build folder, and ``tb/unit/run_framing.sh`` builds and runs the three unit
 testbenches. The cases are listed in the following table.
@@ -495,6 +550,12 @@ reset   1K 1/4, B 200 late, a sample reset inside a window (cut symbol), one in 
 late    1K 1/16, B reported after A at P - 512 (refused) and at P - 511 (accepted)
 long    1K 1/16, one frame of 76 symbols (16 P2 and 60 data), B 10 samples late, so that
         the tags pass l = 64, where pn(l) first differs from pn(l mod 64)
+pad_8k  8K 1/4 PP8 with one data symbol, both branches together, a sample reset after
+        the first pair of the first P2 symbol, and the same frame again with its P1
+        beginning 7 samples after the restart
+pad_2k  the same cut after 191 pairs, then a 2K 1/32 frame with its P1 68 samples after
+        the restart and B 40 samples late, whose first windows arrive while the cut
+        symbol is still padded
 ======= ===================================================================================
 
 The reports of the late case break the 32-sample rule on purpose, to reach
@@ -528,7 +589,17 @@ each sample reset and each core reset the next sample, with any P1 event,
 comes in the first cycle after the reset ends. The core reset comes 40
 cycles after the last sample, so no pair is left in flight, and the model
 starts afresh with the pair index counting from 0. A fifth ready pattern
-holds the port off for 6,000 cycles and requires ``fft_overrun``.
+holds the port off for 6,000 cycles and requires ``fft_overrun``. The runs
+``pad_8k_held`` and ``pad_2k_held`` hold the port off for 3,725 cycles from
+the sample reset, so the next P1 is found while the cut symbol is still
+padded, ``pad_2k_held_random`` adds the random ready to that hold, and
+``pad_2k_random`` reaches the overlap with the random ready alone.
+``pad_2k_held_limit`` holds the port off for 5,400 cycles, under the limit
+of 5,597 at which branch A's FIFO overflows in that case, and
+``pad_2k_held_over`` for 5,800 cycles, for which the testbench requires
+``fft_overrun`` and compares only the event counts. The pad cases use the
+sample gap of 8 cycles, at which the padding without hold-off ends before
+that P1 is found.
 
 ``dcf_gi_corr_tb`` runs the correlator alone on a signal with exact cyclic
 prefixes for all 28 combinations of FFT size and guard code. It checks every
@@ -537,10 +608,11 @@ vector (G and 0 at the index of section 4.6.2) and, for guard code 2 of each
 size, the end of the frame after N_P2 + 1 symbols. The timing never moves on
 exact prefixes, so every move mark must be 0 there. ``dcf_aligner_tb`` checks
 the aligner against a queue under random writes with random move marks,
-takes and flushes, filled past full and drained with the window closed.
+takes, zero takes and flushes, filled past full and drained with the window
+closed.
 
-The results of ``tb/unit/run_framing.sh`` on the RTL of commit 981b532 are
-given in the following table. All 29 runs passed. The window starts and
+The results of ``tb/unit/run_framing.sh`` at commit 30821a1 are given in the
+following table. All 37 runs passed. The window starts and
 moves are those of branches A and B seen by the mark check, and the tag
 moves count the tags with +1 and -1 on each branch.
 
@@ -548,7 +620,8 @@ moves count the tags with +1 and -1 on each branch.
 Run                                         Result Compared                                Window starts    Tag moves
                                                                                            (moved), A and B +1/-1, A and B
 =========================================== ====== ======================================= ================ ================
-dcf_aligner_tb, seeds 1 to 3                pass   every output and move, fill, overflow
+dcf_aligner_tb, seeds 1 to 3                pass   every output and move, fill, overflow,
+                                                   zero takes
 dcf_gi_corr_tb                              pass   265,216 marks, 82 vectors
 dcf_fft_out_tb offset, four ready patterns  pass   36,864 pairs, 27 tags, 54 gi            27 (3), 29 (5)   2/1, 3/2
 dcf_fft_out_tb early, four ready patterns   pass   24,576 pairs, 3 tags, 6 gi              3 (0), 3 (0)     0/0, 0/0
@@ -557,6 +630,9 @@ dcf_fft_out_tb reset, four ready patterns   pass   33,836 pairs, 33 tags (2 void
 dcf_fft_out_tb late, four ready patterns    pass   32,768 pairs, 32 tags, 64 gi            32 (0), 32 (7)   0/0, 0/0
 dcf_fft_out_tb long, four ready patterns    pass   77,824 pairs, 76 tags, 152 gi           76 (0), 76 (2)   0/0, 1/1
 dcf_fft_out_tb offset, 6,000-cycle stall    pass   overrun set, counts of events
+dcf_fft_out_tb pad_8k, ready high and held  pass   32,768 pairs, 4 tags (1 void), 6 gi     4 (0), 4 (0)     0/0, 0/0
+dcf_fft_out_tb pad_2k, five patterns        pass   30,720 pairs, 12 tags (1 void), 22 gi   12 (0), 13 (2)   0/0, 1/1
+dcf_fft_out_tb pad_2k, 5,800 held cycles    pass   overrun set, counts of events
 =========================================== ====== ======================================= ================ ================
 
 The seven moves of B in the late case never reach a tag, because B is
@@ -596,6 +672,25 @@ correlator marks every window sample            offset, span, reset     mark che
 correlator gives the move with its sign flipped offset, span, reset     mark check, model tags
 correlator gives +1 for offset 0                dcf_gi_corr_tb          mark on exact prefixes
 =============================================== ======================= =========================================
+
+The peak fills of branch A's FIFO in the ``pad_2k`` runs are 42 with the
+port ready, 45 with the random ready, 278 with 3,725 held cycles, 510 with
+those and the random ready, 487 with 5,400 and 512 with 5,800 (B: 8, 8,
+238, 470, 447 and 497). In the ``pad_8k`` runs the new frame's first window
+comes after the padding, and no FIFO holds more than one sample.
+
+On the RTL of release 4.2 (commit d257da3), with the testbench's
+``take_zero`` connections left out, the ``pad`` runs that hold the port
+off or make it random fail, with 8,192 pairs (the cut symbol's alone) where
+the new frame's are expected, or with no overrun in ``pad_2k_held_over``.
+The two with the port ready pass. On a copy of the
+repaired FFT output unit that accepts no P1 while a cut symbol is drained
+or padded, the held runs fail the same way, and on a copy of the aligner
+whose takes ignore ``take_zero``, ``pad_2k_held`` and ``pad_2k_random``
+fail at the first pad pair read from the new frame's samples (``make
+check-framing-pad-case``). In the four-state simulator every ``pad`` run
+passes except ``pad_2k_held_random``, whose draw there overflows branch A's
+FIFO (known issues, 4.12).
 
 The aligner copy with the old write mask also fails ``dcf_aligner_tb`` at the
 first read. The mark on every window sample passed the tag compare on every
@@ -712,3 +807,6 @@ The limits of the framing units are the following.
   first window, which only a P1 reported against the 32-sample rule can do,
   and a branch shifted by an overrun give move 0 in every tag for the rest of
   the frame. The late case shows the first.
+* A frame accepted while a cut symbol is padded keeps its window samples in
+  the FIFOs until the padding ends, so the port can hold the padding back by
+  only about 6,600 cycles in the worst served case (section 4.6.7).
