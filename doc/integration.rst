@@ -970,3 +970,22 @@ The layout is new, so every mask of the block changes, and the hand-off
 views are written again. The abstract keeps the size and the 271 pins of
 release 4.1.
 
+
+12 Release 4.3 against release 4.2
+==================================
+
+Release 4.3 mends one fault of release 4.2 in the RTL and builds its layout
+anew from that RTL. Its ports, clocks, modes, port budgets, power goal, die
+and pin table are those of release 4.2. What the chip sees at the ports
+changes in one case only. After a reset of the sample domain alone, the next
+P1 is accepted even while ``fft_out_ready`` still holds back the padding of
+the cut symbol, and the first P2 symbol of its frame follows the last pad
+pair. Release 4.2 dropped that P1 and lost its whole frame whenever the FFT
+engine held the padding of an 8K symbol back by more than about 1,900
+cycles. The new frame's window samples wait in the aligners meanwhile, so
+the engine may hold the padding back by about 6,600 cycles in all before
+they overflow (specification, framing 4.6.7).
+
+The layout is new, so every mask of the block changes, and the hand-off
+views are written again. The abstract keeps the size and the 271 pins of
+release 4.2.

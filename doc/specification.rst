@@ -116,8 +116,9 @@ after ``rst_core_n`` rises.
 
 A reset of the sample domain alone empties both sample FIFOs. The core side
 sees the sample domain in reset, pads the symbol in progress at the FFT output
-to its full length, tags it void and restarts acquisition at the next P1. The
-cell path drops the cells of a void symbol and restarts its frame count at the
+to its full length, tags it void and restarts acquisition at the next P1, which
+is accepted even while the port still holds the padding back (section 4.6.7).
+The cell path drops the cells of a void symbol and restarts its frame count at the
 next P2 symbol.
 
 A reset of the core domain alone returns every configuration register to its
