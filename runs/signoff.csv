@@ -2,19 +2,19 @@ name,figure,value
 dcf,bench_cell_interval,8
 dcf,bench_cell_latency,10
 dcf,bench_sample_interval,8
-dcf,cell_area_um2,652722
+dcf,cell_area_um2,648807
 dcf,core_area_um2,7.4204e+06
 dcf,die_area_um2,7.53642e+06
-dcf,excepted_endpoints,226
+dcf,excepted_endpoints,224
 dcf,exceptions,12
-dcf,hold_slack_ns,0.081034
+dcf,hold_slack_ns,0.088301
 dcf,max_delays_ns,10
 dcf,period_ns,10
-dcf,power_mw,87.3469
-dcf,setup_slack_ns,0.220023
-dcf,synth_cells,45563
-dcf,timed_endpoints,44227
-dcf,wire_length_um,2.7806e+06
+dcf,power_mw,87.7478
+dcf,setup_slack_ns,0.300041
+dcf,synth_cells,45714
+dcf,timed_endpoints,44226
+dcf,wire_length_um,2.78966e+06
 dcf-eco2,bench_cell_interval,8
 dcf-eco2,bench_cell_latency,10
 dcf-eco2,bench_sample_interval,8
