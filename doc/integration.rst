@@ -54,8 +54,8 @@ the ports on the south edge. The chains are stitched by location in the
 layout, so the RTL ties ``scan_out`` low and only the routed netlist carries
 them. A chain that passes from one clock domain to the other does so through
 a lock-up latch, so the chip may run both clocks from one tester clock in
-``shift``. The chains of the routed block of release 4.2 are listed in the
-following table, from the own checks of the record run of commit a6fe9e1,
+``shift``. The chains of the routed block of release 4.3 are listed in the
+following table, from the own checks of the record run of commit 4dfb12c,
 whose layout the release rebuilds byte for byte. Every one of the 9,164
 registers of the netlist is on a chain (9,143 in release 4.0). Each clock
 gate is open in ``shift`` through ``scan_en``, the port gates of the SRAMs
@@ -65,13 +65,13 @@ included, and the SRAMs stay deselected.
 Chain Registers  Lock-up      First register
 ===== ========== ============ =================================================
 0     1,145      1            ``u_rst_sample/first_stage``
-1     1,146      0            ``u_p1_b/index_late[1]``
-2     1,145      1            ``u_fifo_b/g_entry[3].word[22]``
-3     1,146      1            ``u_fifo_b/port_q[2]``
-4     1,145      1            ``u_fifo_a/g_entry[3].word[13]``
-5     1,146      1            ``u_fifo_a/port_i[9]``
-6     1,145      0            ``u_nco_a/turned_im[5]``
-7     1,146      0            ``u_nco_a/g_iteration[4].next_y[16]``
+1     1,146      0            ``u_p1_b/newest_code[4]``
+2     1,145      1            ``u_fifo_b/g_entry[7].word[22]``
+3     1,146      1            ``u_fifo_b/port_q[11]``
+4     1,145      1            ``u_fifo_a/port_i[10]``
+5     1,146      1            ``u_fifo_a/port_q[9]``
+6     1,145      0            ``u_gi_a/gen_sum[3].offset_re[10]``
+7     1,146      0            ``u_nco_a/valid[8]``
 ===== ========== ============ =================================================
 
 4 Pins and port budgets
@@ -624,6 +624,18 @@ a sign-off run of the same layout.
 
 7.5 Runs
 --------
+
+The views of release 4.3 were made by ``make handoff THREADS=2`` from a
+``make gds THREADS=8`` layout of the RTL of release 4.3, whose final DEF
+equals that of the record and release runs byte for byte. Every check
+passed. The abstract is 3,064.98 x 2,458.88 um and has the 271 pins of
+``flow/pins_release_3_0.tsv``, equal in name, direction, layer and
+rectangle, in the order of release 1.1 along each edge. The GDS has 633
+cells, and its three SRAM types equal the kit's layouts. The models of both
+modes keep 269 pins, with 524 arcs in ``func`` and 534 in ``shift``, and
+their clock-to-output arrivals lie within 11 ps of underated flat timing at
+ss, 5 ps at tt and 2 ps at ff. The parasitics list 1,580 drivers without a
+load, among them the outputs of the unused spare cells.
 
 The views of release 4.2 were made by ``make handoff THREADS=4`` from the
 layout of commit a6fe9e1, whose final DEF equals that of the record and

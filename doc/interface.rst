@@ -288,11 +288,11 @@ still takes its data word, so the next word is a header.
 
 A read of an address from 8 to 15 is treated differently in release 4.0 and
 from release 4.1 on. Release 4.1 made the change by a metal-only ECO, and
-release 4.2 has it in its RTL. The two rules are listed in the following
+releases 4.2 and 4.3 have it in their RTL. The two rules are listed in the following
 table.
 
 ================ ================================ ==============================================
-Read of 8 to 15  Release 4.0                      Release 4.1 and 4.2
+Read of 8 to 15  Release 4.0                      Release 4.1 on
 ================ ================================ ==============================================
 Read queue       takes no entry                   takes an entry like any other read
 Response         none                             header 0x8A00 with the address read, data

@@ -2,11 +2,11 @@
 Contrail-DCF known issues
 ==========================================================
 
-Release 4.2 of ``dcf`` (commit f29e757) is signed off, and no row stands in
+Release 4.3 of ``dcf`` (commit 5a8d737) is signed off, and no row stands in
 ``signoff/pending``. The weaknesses listed here were found by the tests, by
 the checks and by reasoning, and stay open. Each is given once, with the
 document that holds its detail. Figures are those of the runs of release
-4.2 unless another run is named.
+4.3 unless another run is named.
 
 1 Timing and power margins
 ==========================
@@ -22,8 +22,8 @@ following table.
      - Issue
      - Detail
    * - 1.1
-     - Hold at ff has +0.081 ns on the port path ``smp_a_valid`` to
-       ``u_fifo_a/port_valid`` (+0.079 ns in release 4.1, +0.036 ns in
+     - Hold at ff has +0.088 ns on the port path ``smp_b_i[6]`` to
+       ``u_fifo_b/port_i[6]`` (+0.081 ns in release 4.2, +0.036 ns in
        release 4.0). The layout's
        hold margins are now derived from the measured gap between its own
        extraction, which uses one model for both corners, and sign-off's at
@@ -31,8 +31,8 @@ following table.
        planned, but it stays under 0.1 ns.
      - Specification, section 7.2
    * - 1.2
-     - The workload draws 87.35 mW against the goal of 89 mW, which leaves
-       1.65 mW. Every macro figure in it is an estimate.
+     - The workload draws 87.75 mW against the goal of 89 mW, which leaves
+       1.25 mW. Every macro figure in it is an estimate.
      - Specification, section 9.4
    * - 1.3
      - Every timing and power figure through the SRAMs rests on their
@@ -132,12 +132,12 @@ listed in the following table.
        10 ns covering every budget at 12.5 ns.
      - Specification, section 2.5
    * - 3.3
-     - The twelve bench runs took 88 s in the bench check of the record run
-       of release 4.2, on a loaded machine, over the 40 s for which the
-       sign-off command plans its gate-level and mutant checks. Both checks
-       passed. CI took 35 min 28 s with the release run on 8 other cores,
-       its sign-off part 952 s, against an aim of 20 minutes.
-     - Run record of release 4.2
+     - The twelve bench runs took 45 s in the bench check of the record run
+       of release 4.3, over the 40 s for which the sign-off command plans
+       its gate-level and mutant checks. Both checks passed. CI took 17 min
+       1 s with the release run on 8 other cores, inside its aim of 20
+       minutes.
+     - Run record of release 4.3
    * - 3.4
      - The macro port clock checker (``tb/dcf_port_clocks.sv``) is bound
        into the macros, which the sign-off design check forbids in the main
@@ -512,4 +512,11 @@ are listed in the following table.
        Release 4.2 mends all three in the RTL and tests each with a run that
        fails on the RTL before the mend.
      - Run record of the repairs of release 4.2
+   * - 8.3
+     - Release 4.2 dropped a P1 found while the padding of a symbol cut by
+       a sample reset was still held back by the port, and lost that frame.
+       Release 4.3 accepts it and sends its frame after the last pad pair.
+       The framing unit runs with the port held off fail on the RTL of
+       release 4.2 and pass now.
+     - Run record of the repair of release 4.3
 

@@ -758,15 +758,15 @@ the one that sign-off confirms.
 ---------------
 
 From release 4.1 the layout carries spare cells, so that a later change of
-function can be made in the metal and via masks alone. In release 4.2 they
-stand in 113 groups. The placement stage first makes the cells of global
+function can be made in the metal and via masks alone. In release 4.3 they
+stand in 111 groups. The placement stage first makes the cells of global
 placement legal, so that every register is measured where it stays, and
 then creates the groups on a grid of 15 x 12 points at a pitch of about
 203 um over the core. A point that falls on a macro keep-out moves to the
 nearest free place within half a pitch, and one under a macro or in a
-channel too narrow for a group is dropped. Four groups are added where a
-register was still more than 145 um from a group, three of them in macro
-channels. Detailed placement then makes the groups legal, three rows of
+channel too narrow for a group is dropped. In release 4.3, 109 points are
+kept and two groups are added where a register was still more than 145 um
+from a group, one of them in a macro channel. Detailed placement then makes the groups legal, three rows of
 about 16 um each. Each group holds the
 cells of the following table, with their areas in um2.
 
@@ -805,15 +805,16 @@ checks that each group is whole and tied.
 The floorplan check (``make check-floorplan``) holds the placed block to the
 bounds of the following table, and fails on a placement with one group
 removed or one spare input left open. The figures are those of the layout
-of release 4.2 (114 groups and 145.1 um in the base of release 4.1).
+of release 4.3 (113 groups and 141.6 um in release 4.2, 114 groups and
+145.1 um in the base of release 4.1).
 
 =================================== ================== =============== ================
 Figure                              Bound              Placed          Routed
 =================================== ================== =============== ================
-Groups                              80 to 130          113             113
-Spare area                          n/a                12,725 um2      12,725 um2
-Share of the standard-cell area     1.5 to 3 %         2.08 %          1.95 %
-Farthest register from a group      150 um             141.6 um        141.6 um
+Groups                              80 to 130          111             111
+Spare area                          n/a                12,499 um2      12,499 um2
+Share of the standard-cell area     1.5 to 3 %         2.04 %          1.93 %
+Farthest register from a group      150 um             143.3 um        143.3 um
 =================================== ================== =============== ================
 
 The bound of 150 um is half the diagonal of the 203 um grid with 5 um for
@@ -1285,6 +1286,11 @@ Release Commit      Change
                     the groups are sought (sections 6.7 and 10, DVB-T2
                     figures 1.1, front end 4.5.6, framing 4.6.6 and 4.6.7,
                     cell path 4.7.1 and 4.7.6)
+4.3     5a8d737     a P1 accepted while the padding of a symbol cut by a
+                    sample reset is still held back by the port, the new
+                    frame's load deferred to the last pad pair, zero takes of
+                    the aligners, and a new layout with 111 spare groups
+                    (sections 2.2 and 6.7, framing 4.6.3 to 4.6.7)
 ======= =========== ==============================================================
 
 The offset read-back of release 1.1 is part of the RTL from release 2.0 on.

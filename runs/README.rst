@@ -44,6 +44,8 @@ release 4.1     cbf468a  sign-off      +0.327  0       +0.079 ff 1 edge   0     
 4.2, record     a6fe9e1  sign-off      +0.220  0       +0.081 ff 3 edges  0     652,722      release_4.2.rst
 release 4.2     f29e757  sign-off      +0.220  0       +0.081 ff 3 edges  0     652,722      release_4.2.rst
 ECO 2, release  cbf468a  sign-off      +0.335  0       +0.079 ff 1 edge   0     645,946      release_4.1.rst
+4.3, record     4dfb12c  sign-off      +0.300  0       +0.088 ff 5 edges  0     648,807      release_4.3.rst
+release 4.3     5a8d737  sign-off      +0.300  0       +0.088 ff 5 edges  0     648,807      release_4.3.rst
 ECO route trial 2552716  sign-off part n/a     n/a     n/a       n/a      0     n/a          eco_route_trial.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 
