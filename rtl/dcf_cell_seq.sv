@@ -554,14 +554,16 @@ module dcf_cell_seq
   // ==========================================================================
 
   // Ready is raised for one cycle at a time, so a handshake is always seen
-  // through the port register before ready can rise again.
+  // through the port register before ready can rise again. Only a kept cell
+  // starts the gap, so the cells of a void symbol are taken every other cycle
+  // and an 8K void symbol clears the port before a 1K frame fills the tag FIFO.
   logic [1:0] outstanding;
   logic [1:0] outstanding_next;
   logic [2:0] gap;
   logic [2:0] gap_next;
 
   assign outstanding_next = outstanding + {1'b0, keep} - {1'b0, cell_done};
-  assign gap_next         = accepted ? 3'd6 : (gap - {2'd0, gap != 3'd0});
+  assign gap_next         = keep ? 3'd6 : (gap - {2'd0, gap != 3'd0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,7 +574,7 @@ module dcf_cell_seq
     end else begin
       outstanding <= outstanding_next;
       gap         <= gap_next;
-      ready_q     <= ~ready_q & ~accepted & (gap_next == 3'd0) & (outstanding_next <= 2'd1);
+      ready_q     <= ~ready_q & (gap_next == 3'd0) & (outstanding_next <= 2'd1);
       tag_missing <= start & ~have_tag;
     end
   end
