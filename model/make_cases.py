@@ -105,6 +105,10 @@ STRONG_CELL_GAIN = 2.0
 # cfg_alias cuts the first symbol of its second frame a quarter of the way in
 ALIAS_CUT = 0.25
 
+# void_1k cuts the first P2 symbol of an 8K frame about 190 samples into its
+# window, so that the void symbol's 6,817 cells return ahead of a whole 1K frame
+VOID_CUT = 0.15
+
 # p1_exact runs its clean 1K frame past symbol 64, where pn(l) leaves its first
 # 64 chips, and then a 4K PP1 frame whose grid reaches the upper store macro
 LONG_DATA_SYMBOLS = 64
@@ -242,7 +246,7 @@ def spec(size, guard, pattern, data_symbols):
     return test_signal.FrameSpec(size, guard, pattern, data_symbols)
 
 
-GI_1_32, GI_1_16, GI_1_8, GI_1_4 = 1, 2, 4, 6
+GI_1_32, GI_1_16, GI_1_8, GI_1_4, GI_19_128 = 1, 2, 4, 6, 5
 
 # Test mode starts for the cells of the held symbol in the guard interval that
 # follows it, where neither aligner holds a window sample, and for the pairs
@@ -285,6 +289,8 @@ def case_list():
     alias_cut = spec(2048, GI_1_8, 1, 1)
     alias_next = spec(2048, GI_1_32, 7, 1)
     cut = spec(2048, GI_1_32, 3, 4)
+    void_eight = spec(8192, GI_19_128, 8, 1)
+    void_next = spec(1024, GI_1_16, 7, 1)
 
     faded_a, faded_b = standard_channels()
     faded_b.gain_db = -15.0
@@ -312,6 +318,9 @@ def case_list():
 
     flat_a = test_signal.Channel(offset=0.06 / 1024, phase=0.8, noise_db=-40.0)
     flat_b = test_signal.Channel(delay=5, offset=0.06 / 1024, phase=2.6, noise_db=-40.0)
+
+    even_a = test_signal.Channel(offset=0.05 / 1024, phase=1.1, noise_db=-40.0)
+    even_b = test_signal.Channel(offset=0.05 / 1024, phase=2.9, noise_db=-40.0)
 
     return [
         Case("workload", "2K GI 1/32 PP7, three symbols, both clocks at their stated periods",
@@ -391,6 +400,14 @@ def case_list():
              actions=[Action(3, EVENT_PAUSE, DRAIN_SLOTS),
                       Action(3, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)],
              late_channels=inside_quieter, late_piece=4, sample_ps=CAPACITY_PS, seed=25),
+        Case("void_1k", "8K GI 19/128 PP8 with its first P2 symbol cut by a sample reset and sent void, then "
+             "a 1K GI 1/16 PP7 frame of 17 symbols written after the restart",
+             [lead(void_eight), frame(void_eight, VOID_CUT), lead(void_next, RESTART_LEAD), frame(void_next),
+              lead(void_next, TAIL)],
+             (even_a, even_b),
+             actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
+                      Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)],
+             configs={3: void_next}, seed=26),
     ]
 
 

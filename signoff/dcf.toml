@@ -24,14 +24,15 @@ top      = "dcf_tb"
 files    = ["tb/dcf_tb.sv", "tb/dcf_port_clocks.sv"]
 plusargs = ["+test=band_edge +cases=tests/cases/grade_100 +port_clocks=12"]
 
-# The runs of a frame configuration that a sample reset leaves behind and of
-# a P1 cut by a sample reset, which the twelve runs of design.json cannot
-# take, so that mutants and coverage see them too.
+# The runs of a frame configuration that a sample reset leaves behind, of a
+# P1 cut by a sample reset and of a 1K frame behind an 8K void symbol, which
+# the twelve runs of design.json cannot take, so that mutants and coverage see
+# them too.
 [[extra_bench]]
 top      = "dcf_tb"
 files    = ["tb/dcf_tb.sv"]
 plusargs = ["+test=cfg_alias +cases=tests/cases/grade_100", "+test=p1_cut +cases=tests/cases/grade_100",
-            "+test=p1_cut_inside +cases=tests/cases/grade_100"]
+            "+test=p1_cut_inside +cases=tests/cases/grade_100", "+test=void_1k +cases=tests/cases/grade_100"]
 
 # ============================================================================
 # Goals
