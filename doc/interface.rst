@@ -148,9 +148,12 @@ are given in section 4.6 of the specification.
 
 The FFT engine returns the cells of both branches of one symbol in increasing
 carrier order, from k = 0 to Kmax. A cell with ``fft_in_carrier`` 0 starts a
-symbol. Symbols return in the order in which they were sent. The block takes
-one cell every 8 core cycles at most. Cells of a symbol that the block did not
-send, or sent as void, are dropped.
+symbol. Symbols return in the order in which they were sent. Cells of a
+symbol that the block did not send, or sent as void, are dropped, as are the
+cells of a symbol from the first one out of carrier order. The block takes a
+cell that it keeps every 8 core cycles at most, and a cell that it drops every
+2 cycles at most. With ``fft_in_valid`` held high, an 8K void symbol therefore
+leaves the port 13,634 cycles after its carrier 0 is taken.
 
 The FFT engine must discard every symbol of this block that it holds, whole
 or partly received, when ``rst_core_n`` is asserted, and before either FFT
@@ -227,8 +230,8 @@ fft_out      Valid is low. Pairs in flight are dropped. The   The symbol in prog
                                                               than about 6,600 cycles in all, the padding
                                                               lets the new frame's samples overflow an
                                                               aligner (specification, section 4.6.7).
-fft_in       Ready is low. The FFT engine drops every symbol  Unaffected.
-             sent before the reset (section 3.4). A carrier 0
+fft_in       Ready is low. The FFT engine drops every symbol  The cells of the void symbol are taken every
+             sent before the reset (section 3.4). A carrier 0 other cycle and dropped (section 3.4).
              that finds no tag raises ``tag_missing``, and
              the cells of its symbol are dropped.
 dmp          Valid is low. Cells in flight are dropped.       No cell of the void symbol is sent. The frame
@@ -406,6 +409,12 @@ current frame on either branch and applies at the first accepted P1 of the
 next frame.
 A write whose data word is decoded in the cycle of the P1 applies at the
 following P1.
+
+A void symbol left by a sample reset counts among the four symbols until its
+carrier 0 is taken. Its cells pass at the rate of section 3.4, so the frame
+that follows a cut 8K symbol sends at most three symbols while they are
+taken, with an engine that returns each symbol from the cycle after its last
+pair (specification, section 4.7.6).
 
 A ``MODE`` write is refused, with event ``cfg_refused`` and no field
 changed, when its guard is not served at its FFT size. Every pilot pattern

@@ -96,7 +96,8 @@ clk_sample 21.875 ns 0.8 ns       0.05 ns     sample capture, write side of samp
 
 A sample arrives on every fourth ``clk_sample`` edge for each branch, so the
 line rate is one sample per 8.75 core cycles in both grades. Every unit takes
-one sample pair and one cell at most every 8 core cycles. The sample pacer
+one sample pair and one cell at most every 8 core cycles, and the cell path
+takes a cell that it drops every 2 (section 4.7.7). The sample pacer
 never pops a pair sooner than 8 cycles after the previous one, so a unit may
 spend up to 8 cycles on one sample.
 
@@ -477,8 +478,8 @@ that follow.
 ===================
 
 A cell reaches the demapper port at most 10 core cycles after its handshake at
-the FFT input when ``dmp_ready`` is high. The cell path accepts one cell every
-8 cycles, so at most two cells are in flight, and ``fft_in_ready`` is low
+the FFT input when ``dmp_ready`` is high. The cell path accepts one cell that
+it keeps every 8 cycles, so at most two cells are in flight, and ``fft_in_ready`` is low
 whenever the output buffer could not take every cell in flight.
 
 6 Floorplan and power

@@ -237,6 +237,10 @@ class CellPath:
     def symbol(self, tag, cells_a, cells_b):
         # tag: None (no tag) or dict(frame_start, kind, index, fft_size,
         # pilot, move_a, move_b)
+        # The RTL takes the cells of a symbol that gives no cell here every
+        # other cycle, and those of a kept symbol every 8 cycles, so an 8K
+        # void symbol leaves fft_in in 13,634 cycles and the tags of the
+        # frame behind it stay in the four-entry FIFO.
         if tag is None or tag["kind"] == SYM_VOID:
             return []
         self.load(tag)

@@ -370,6 +370,20 @@ of the symbol and at most Kmax. The first cell that breaks this is dropped
 with every later cell up to the next carrier 0. Dropped cells give no
 demapper cell and raise no flag.
 
+Dropped cells are taken every other cycle (section 4.7.7), so a void symbol
+holds ``fft_in`` for 2 (Kmax + 1) cycles with ``fft_in_valid`` high, 13,634
+for 8K. A symbol cut by a sample reset is the one void symbol in normal
+operation, and the frame that follows it can be sent ahead of the line by no
+more than the aligners hold, about 520 samples. The first symbol of that
+frame follows the last pad pair at the earliest, and each later symbol flag
+comes at least one symbol period after the one before. In a 1K frame at
+GI 1/16 (1,088 samples) the fourth flag therefore comes at least
+3 x 1,088 - 520 = 2,744 samples, 21,952 cycles at one sample every 8 cycles,
+after the last pad pair. With an engine that returns the void symbol from
+the cycle after its last pair, at most three tags of the new frame wait when
+its last cell is taken, and the FIFO keeps one entry for the engine's
+latency.
+
 4.7.7 Ports and flow control
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -380,13 +394,16 @@ for one cycle at a time, because it only sees a handshake through the port
 register one cycle later. Ready is high in a cycle only when
 
 * it was low in the previous cycle,
-* no cell was accepted in the 7 cycles before, and
+* no kept cell was accepted in the 7 cycles before, and
 * at most one cell is outstanding, counting kept cells from their cycle 1
   until the cycle after their transfer at ``dmp``.
 
-With ``fft_in_valid`` held high and ``dmp_ready`` high, a cell is accepted
-every 8 cycles. An idle port raises ready every other cycle. Ready is low
-during a core reset and in the cycle after it.
+With ``fft_in_valid`` held high and ``dmp_ready`` high, a kept cell is
+accepted every 8 cycles and a dropped cell every other cycle, as an idle port
+raises ready every other cycle. A dropped cell needs no cycle of the
+pipeline, so the next kept cell can follow it after two cycles and is still
+at least 8 cycles after the kept cell before it. Ready is low during a core
+reset and in the cycle after it.
 
 The demapper port is driven from the output register, which holds a cell
 until ``dmp_valid`` and ``dmp_ready`` are both high at an edge. A combined
