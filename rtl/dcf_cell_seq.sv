@@ -211,18 +211,34 @@ module dcf_cell_seq
     logic [1:0] move_b;
   } entry_t;
 
-  entry_t     entries [4];
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [2:0] count;
+  // Eight entries cover a kept 8K symbol, the void symbol of a sample reset
+  // after it and the first six symbols of a 1K frame behind them, with two to
+  // spare for the engine's latency. The entries shift toward the head, so
+  // the head is read from a register at carrier 0.
+  localparam int TAGS = 8;
+
+  entry_t     entries [TAGS];
+  entry_t     incoming;
+  logic [3:0] count;
+  logic [3:0] write_index;
   entry_t     head;
   logic       have_tag;
   logic       pop;
   logic       push_taken;
 
-  assign head       = entries[read_pointer];
-  assign have_tag   = (count != 3'd0);
-  assign push_taken = tag_push & ((count != 3'd4) | pop);
+  assign head        = entries[0];
+  assign have_tag    = (count != 4'd0);
+  assign push_taken  = tag_push & ((count != 4'(TAGS)) | pop);
+  assign write_index = count - {3'd0, pop};
+
+  assign incoming.frame_start = tag.frame_start;
+  assign incoming.kind        = tag.kind;
+  assign incoming.index       = tag.index[3:0];
+  assign incoming.pn          = tag.pn;
+  assign incoming.fft_size    = tag.fft_size;
+  assign incoming.pilot       = tag.pilot;
+  assign incoming.move_a      = tag.move_a;
+  assign incoming.move_b      = tag.move_b;
 
   logic tag_clock;
 
@@ -233,33 +249,28 @@ module dcf_cell_seq
     .gclk    (tag_clock)
   );
 
+  for (genvar slot = 0; slot < TAGS - 1; slot++) begin : g_tag
+    always_ff @(posedge tag_clock) begin
+      if (push_taken && (write_index == 4'(slot))) begin
+        entries[slot] <= incoming;
+      end else if (pop) begin
+        entries[slot] <= entries[slot + 1];
+      end
+    end
+  end
+
   always_ff @(posedge tag_clock) begin
-    if (push_taken) begin
-      entries[write_pointer].frame_start <= tag.frame_start;
-      entries[write_pointer].kind        <= tag.kind;
-      entries[write_pointer].index       <= tag.index[3:0];
-      entries[write_pointer].pn          <= tag.pn;
-      entries[write_pointer].fft_size    <= tag.fft_size;
-      entries[write_pointer].pilot       <= tag.pilot;
-      entries[write_pointer].move_a      <= tag.move_a;
-      entries[write_pointer].move_b      <= tag.move_b;
+    if (push_taken && (write_index == 4'(TAGS - 1))) begin
+      entries[TAGS - 1] <= incoming;
     end
   end
 
   always_ff @(posedge tag_clock or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
-      tag_overflow  <= 1'b0;
+      count        <= 4'd0;
+      tag_overflow <= 1'b0;
     end else begin
-      if (push_taken) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      count <= count + {2'd0, push_taken} - {2'd0, pop};
+      count <= count + {3'd0, push_taken} - {3'd0, pop};
       if (tag_push & ~push_taken) begin
         tag_overflow <= 1'b1;
       end
@@ -556,7 +567,7 @@ module dcf_cell_seq
   // Ready is raised for one cycle at a time, so a handshake is always seen
   // through the port register before ready can rise again. Only a kept cell
   // starts the gap, so the cells of a void symbol are taken every other cycle
-  // and an 8K void symbol clears the port before a 1K frame fills the tag FIFO.
+  // and an 8K void symbol holds the port for 13,634 cycles.
   logic [1:0] outstanding;
   logic [1:0] outstanding_next;
   logic [2:0] gap;
