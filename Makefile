@@ -704,7 +704,7 @@ check-grade-cases-case: scripts/derive_cases.py tests/cases/grade_cases/changed_
 # sign-off bench check counts it: its last line before the simulator's own
 # report is BENCH PASS, with no BENCH FAIL, error or failed assertion, and it
 # ends within its time.
-EXTRA_RUNS    := cfg_alias p1_cut p1_cut_inside void_1k
+EXTRA_RUNS    := cfg_alias p1_cut p1_cut_inside void_1k kept_void kept_void_fast
 EXTRA_DIR     := $(CHECKS_DIR)/extra_runs
 EXTRA_SECONDS ?= 300
 
@@ -739,9 +739,10 @@ check-extra-runs: $(BUILD)/models/kit_models.sv $(RTL_FILES) tb/dcf_tb.sv
 	done; \
 	exit $$status
 
-# Each patch puts one fault of release 4.1 back into a copy of the RTL, and
+# Each patch puts one fault of release 4.1 or 4.3 back into a copy of the RTL, and
 # the runs named with it must fail there.
-EXTRA_CASES := generation_tag:cfg_alias p1_no_restart:p1_cut,p1_cut_inside void_credit:void_1k
+EXTRA_CASES := generation_tag:cfg_alias p1_no_restart:p1_cut,p1_cut_inside tags_4_3:void_1k,kept_void,kept_void_fast \
+               void_credit:kept_void,kept_void_fast tag_depth_4:kept_void,kept_void_fast
 
 check-extra-runs-case: $(BUILD)/models/kit_models.sv $(RTL_FILES) tb/dcf_tb.sv $(wildcard tests/cases/extra_runs/*.patch)
 	status=0; \

@@ -109,6 +109,13 @@ ALIAS_CUT = 0.25
 # window, so that the void symbol's 6,817 cells return ahead of a whole 1K frame
 VOID_CUT = 0.15
 
+# kept_void and kept_void_fast cut the second P2 symbol of an 8K GI 1/128 frame
+# 8 samples into its window, so that the kept first P2 symbol and the void
+# symbol both return ahead of the 1K frame, whose P1 follows kept_void's
+# restart after 16 samples
+KEPT_CUT  = 1 + 72 / 8256
+KEPT_LEAD = 16
+
 # p1_exact runs its clean 1K frame past symbol 64, where pn(l) leaves its first
 # 64 chips, and then a 4K PP1 frame whose grid reaches the upper store macro
 LONG_DATA_SYMBOLS = 64
@@ -246,7 +253,7 @@ def spec(size, guard, pattern, data_symbols):
     return test_signal.FrameSpec(size, guard, pattern, data_symbols)
 
 
-GI_1_32, GI_1_16, GI_1_8, GI_1_4, GI_19_128 = 1, 2, 4, 6, 5
+GI_1_128, GI_1_32, GI_1_16, GI_1_8, GI_1_4, GI_19_128 = 0, 1, 2, 4, 6, 5
 
 # Test mode starts for the cells of the held symbol in the guard interval that
 # follows it, where neither aligner holds a window sample, and for the pairs
@@ -291,6 +298,7 @@ def case_list():
     cut = spec(2048, GI_1_32, 3, 4)
     void_eight = spec(8192, GI_19_128, 8, 1)
     void_next = spec(1024, GI_1_16, 7, 1)
+    kept_eight = spec(8192, GI_1_128, 7, 1)
 
     faded_a, faded_b = standard_channels()
     faded_b.gain_db = -15.0
@@ -408,6 +416,22 @@ def case_list():
              actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
                       Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)],
              configs={3: void_next}, seed=26),
+        Case("kept_void", "8K GI 1/128 PP7 with its second P2 symbol cut by a sample reset and sent void, then "
+             "a 1K GI 1/16 PP7 frame of 17 symbols whose P1 follows the restart after 16 samples",
+             [lead(kept_eight), frame(kept_eight, KEPT_CUT), lead(void_next, KEPT_LEAD), frame(void_next),
+              lead(void_next, TAIL)],
+             (even_a, even_b),
+             actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
+                      Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)],
+             configs={3: void_next}, seed=27),
+        Case("kept_void_fast", "8K GI 1/128 PP7 with its second P2 symbol cut by a sample reset and sent void, "
+             "then a 1K GI 1/16 PP7 frame of 17 symbols, samples every 8 core cycles",
+             [lead(kept_eight), frame(kept_eight, KEPT_CUT), lead(void_next, RESTART_LEAD), frame(void_next),
+              lead(void_next, TAIL)],
+             (even_a, even_b),
+             actions=[Action(2, EVENT_PAUSE, DRAIN_SLOTS),
+                      Action(2, EVENT_RESET_SAMPLE, SAMPLE_RESET_CYCLES)],
+             configs={3: void_next}, sample_ps=CAPACITY_PS, seed=28),
     ]
 
 

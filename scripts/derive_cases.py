@@ -12,7 +12,8 @@ import sys
 
 CASES = ["workload", "capacity", "reset_core", "reset_sample", "backpressure", "cfg_change",
          "fade", "offset", "band_edge", "p1_exact", "cfo_residual", "early_b",
-         "cfg_alias", "p1_cut", "p1_cut_inside", "void_1k"]
+         "cfg_alias", "p1_cut", "p1_cut_inside", "void_1k",
+         "kept_void", "kept_void_fast"]
 
 # sample clock periods in ps, 80 MHz grade to 100 MHz grade
 PERIODS = {27340: 21875, 25000: 20000}

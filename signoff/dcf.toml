@@ -32,7 +32,8 @@ plusargs = ["+test=band_edge +cases=tests/cases/grade_100 +port_clocks=12"]
 top      = "dcf_tb"
 files    = ["tb/dcf_tb.sv"]
 plusargs = ["+test=cfg_alias +cases=tests/cases/grade_100", "+test=p1_cut +cases=tests/cases/grade_100",
-            "+test=p1_cut_inside +cases=tests/cases/grade_100", "+test=void_1k +cases=tests/cases/grade_100"]
+            "+test=p1_cut_inside +cases=tests/cases/grade_100", "+test=void_1k +cases=tests/cases/grade_100",
+            "+test=kept_void +cases=tests/cases/grade_100", "+test=kept_void_fast +cases=tests/cases/grade_100"]
 
 # ============================================================================
 # Goals

@@ -21,6 +21,9 @@ CASES = ROOT / "tests" / "cases"
 A_P2 = np.sqrt(31) / 5
 A_SP = {0: 4 / 3, 1: 4 / 3, 2: 7 / 4, 3: 7 / 4, 4: 7 / 3, 5: 7 / 3, 6: 7 / 3, 7: 7 / 3}
 
+# entries of the sequencer's tag FIFO
+TAG_DEPTH = 8
+
 
 # ============================================================================
 # Cells
@@ -230,12 +233,12 @@ def main_case(taps, seed):
     # core reset four cycles after the handshake of carrier 300
     reset_mid_symbol(case, rng, ch, 301)
 
-    # five tags with none popped: the fifth is lost
+    # one tag more than the FIFO holds, with none popped: the last is lost
     case.configure(0, 3)
-    for index in range(1, 6):
+    for index in range(1, TAG_DEPTH + 2):
         case.push(DATA, index)
     case.pending.pop()
-    for index in range(1, 6):
+    for index in range(1, TAG_DEPTH + 2):
         cells = transmitted(0, 3, DATA, index, rng)
         case.send(ch[0].apply(cells), ch[1].apply(cells))
     return case
@@ -364,10 +367,10 @@ def late_case(taps, seed):
     # symbol durations: a frame lasts 3.2 with its P1, each tag goes out at
     # the end of its symbol, and the engine returns the cells of a symbol
     # lag symbols later, when the next frame's P1 has already passed. Lags
-    # of 2.25 keep three tags waiting and lags of 3.3 keep four.
+    # of 2.25 keep three tags waiting, lags of 3.3 four and lags of 8.2 six.
     kinds = [(P2, 0), (P2, 1), (DATA, 2)]
-    patterns = (3, 4, 3, 4)
-    lags = (2.25, 2.25, 3.3, 3.3)
+    patterns = (3, 4, 3, 4, 3, 4)
+    lags = (2.25, 2.25, 3.3, 3.3, 8.2, 8.2)
     P1_EVENT, TAG_EVENT, CELL_EVENT = 0, 1, 2
     events = []
     for number, pilot in enumerate(patterns):
@@ -384,7 +387,7 @@ def late_case(taps, seed):
             case.configure(3, pilot)
         elif event == TAG_EVENT:
             case.push(*symbol)
-            if len(case.pending) > 4:
+            if len(case.pending) > TAG_DEPTH:
                 raise RuntimeError("late case: more tags waiting than the tag FIFO holds")
         else:
             cells = transmitted(3, pilot, symbol[0], symbol[1], rng)
