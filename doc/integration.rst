@@ -970,7 +970,7 @@ following cases only.
   pilots are right. Release 4.1 negated about half of the 8K pilot
   estimates.
 * Each symbol reaches the cell path with the FFT size and pilot pattern of
-  its own frame, whatever the FFT engine's latency within the four tags and
+  its own frame, whatever the FFT engine's latency within the eight tags and
   whatever frames without kept symbols come between. Release 4.1 could
   combine a frame with the configuration of another.
 * After a reset of the sample domain alone, no P1 is reported from samples

@@ -401,7 +401,7 @@ P1 (event ``p1_accept``), the pending values replace the applied ones if any
 field differs, and the generation bit in ``APPLIED_MODE`` is inverted. The
 frame that this P1 starts uses the new values throughout, on both branches and
 in the cell path. This holds whatever the latency of the FFT engine, as long
-as no more than four symbols sent at ``fft_out`` wait for their carrier 0 at
+as no more than eight symbols sent at ``fft_out`` wait for their carrier 0 at
 ``fft_in``, the depth of the tag FIFO, and whatever frames without a kept
 symbol come between. A packet completed at any other time, including between
 the P1 of the first branch and that of the second, does not change the
@@ -410,11 +410,12 @@ next frame.
 A write whose data word is decoded in the cycle of the P1 applies at the
 following P1.
 
-A void symbol left by a sample reset counts among the four symbols until its
-carrier 0 is taken. Its cells pass at the rate of section 3.4, so the frame
-that follows a cut 8K symbol sends at most three symbols while they are
-taken, with an engine that returns each symbol from the cycle after its last
-pair (specification, section 4.7.6).
+A void symbol left by a sample reset counts among the eight until its
+carrier 0 is taken, and its cells pass at the rate of section 3.4. With an
+engine that returns each symbol from the cycle after its last pair, at most
+six symbols then wait, in the worst case a 1K frame that follows at once
+behind a kept 8K symbol and the void symbol of a reset that cuts the next
+(specification, section 4.7.6).
 
 A ``MODE`` write is refused, with event ``cfg_refused`` and no field
 changed, when its guard is not served at its FFT size. Every pilot pattern

@@ -406,7 +406,7 @@ dcf_p1_detect     u_vector_gate       vector sequence busy or ``declare`` vector
 dcf_gi_corr       u_decide_gate       ``decide_step`` not 0               metric, best metric and slot, advance
 dcf_nco_derot     u_output_gate       ``valid[18]``                       ``drot_re``, ``drot_im``, ``drot_n``
 dcf_cell_seq      u_port_gate         ``fft_in_valid`` and ready          FFT input carrier and cell registers
-dcf_cell_seq      u_tag_gate          ``tag_push`` or pop                 tag FIFO entries, pointers, count,
+dcf_cell_seq      u_tag_gate          ``tag_push`` or pop                 tag FIFO entries, count,
                                                                           ``tag_overflow``
 dcf_cell_seq      u_symbol_gate       symbol start                        configuration copy, ``triple``,
                                                                           ``origin``

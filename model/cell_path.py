@@ -239,8 +239,8 @@ class CellPath:
         # pilot, move_a, move_b)
         # The RTL takes the cells of a symbol that gives no cell here every
         # other cycle, and those of a kept symbol every 8 cycles, so an 8K
-        # void symbol leaves fft_in in 13,634 cycles and the tags of the
-        # frame behind it stay in the four-entry FIFO.
+        # void symbol leaves fft_in in 13,634 cycles, and its eight-entry tag
+        # FIFO holds the tags of the frame behind it (cell path, 4.7.6).
         if tag is None or tag["kind"] == SYM_VOID:
             return []
         self.load(tag)

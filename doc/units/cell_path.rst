@@ -270,7 +270,7 @@ head operation enters the rotator only when no cell is in its cycles 1 to 5
 and no operation entered in the cycle before, which leaves two operations in
 every 8 cycles while cells arrive back to back. The scan therefore ends
 about 60 cycles after its last start at T = 8, and the next carrier 0 must
-come at least 8 cells after carrier Dx (T - 1) of a symbol, which every
+come at least 64 cycles after carrier Dx (T - 1) of a symbol, which every
 symbol of the served sizes allows. The sequencer asserts that no scan is
 running when a symbol starts with a move.
 
@@ -335,8 +335,9 @@ amplitude, as in the bench cases, a branch of unit gain gives a CSI of about
 4.7.6 Symbol tags and configuration
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tag FIFO holds 4 tags. A tag pushed while the FIFO is full is lost and
-sets ``tag_overflow``, which stays high until a core reset, unless a tag is
+The tag FIFO holds 8 tags. Its entries move one place toward the head at
+each pop, so the head is read from a register. A tag pushed while the FIFO
+is full is lost and sets ``tag_overflow``, which stays high until a core reset, unless a tag is
 popped in the same cycle. The sequencer keeps ``frame_start``, the kind,
 l mod 16, the ``pn`` bit, ``fft_size``, ``pilot``, ``move_a`` and ``move_b``
 of each tag.
@@ -373,16 +374,22 @@ demapper cell and raise no flag.
 Dropped cells are taken every other cycle (section 4.7.7), so a void symbol
 holds ``fft_in`` for 2 (Kmax + 1) cycles with ``fft_in_valid`` high, 13,634
 for 8K. A symbol cut by a sample reset is the one void symbol in normal
-operation, and the frame that follows it can be sent ahead of the line by no
-more than the aligners hold, about 520 samples. The first symbol of that
-frame follows the last pad pair at the earliest, and each later symbol flag
-comes at least one symbol period after the one before. In a 1K frame at
-GI 1/16 (1,088 samples) the fourth flag therefore comes at least
-3 x 1,088 - 520 = 2,744 samples, 21,952 cycles at one sample every 8 cycles,
-after the last pad pair. With an engine that returns the void symbol from
-the cycle after its last pair, at most three tags of the new frame wait when
-its last cell is taken, and the FIFO keeps one entry for the engine's
-latency.
+operation. The tags of the next frame wait longest behind a kept 8K symbol
+and the void symbol after it, with a 1K frame at GI 1/16 (1,088 samples a
+symbol) behind them. With an engine that returns each symbol from the cycle
+after its last pair, carrier 0 of the first 1K symbol is taken
+54,536 + 13,634 = 68,170 cycles after that of the kept symbol. Between the
+kept symbol's last sample and the first window sample of the 1K frame lie at
+least the 65 samples of the cut symbol (a guard of 1/128 and one pair), the
+P1 and the 1K guard, 2,177 samples in all. The flag of 1K symbol k therefore
+comes at least (2,177 + 1,088 (k - 1)) t cycles after the kept symbol's last
+pair, with t = 8.75 at the line rate and 8 at the fastest rate offered.
+At most six tags wait in either case, and the other two entries leave the
+engine about 18,900 cycles of latency at t = 8 before a ninth tag is pushed.
+A port that holds back the padding delays the void symbol, but the new
+frame's symbols then follow the last pad pair with at most the aligners' 512
+samples waiting, so at most three of their tags wait when its last cell is
+taken.
 
 4.7.7 Ports and flow control
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
