@@ -211,8 +211,8 @@ module dcf_cell_seq
     logic [1:0] move_b;
   } entry_t;
 
-  // Eight entries cover a kept 8K symbol, the void symbol of a sample reset
-  // after it and the first six symbols of a 1K frame behind them, with two to
+  // Eight entries hold the six tags of a 1K frame that can wait behind a kept
+  // 8K symbol and the void symbol of a sample reset after it, with two to
   // spare for the engine's latency. The entries shift toward the head, so
   // the head is read from a register at carrier 0.
   localparam int TAGS = 8;
