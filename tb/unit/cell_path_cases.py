@@ -107,7 +107,9 @@ class Case:
     def idle(self, cycles):
         self.stimulus.append(f"W {cycles}")
 
-    def send(self, cells_a, cells_b, carriers=None):
+    def send(self, cells_a, cells_b, carriers=None, push_after=None):
+        # push_after: a tag pushed in the cycle after carrier 0's handshake,
+        # the cycle in which carrier 0 pops its own tag
         tag = self.pending.pop(0) if self.pending else None
         if tag is None:
             self.missing += 1
@@ -119,6 +121,8 @@ class Case:
             b = cells_b[position]
             self.stimulus.append("D %d %03x %03x %03x %03x" % (
                 carrier, a[0] & 0xfff, a[1] & 0xfff, b[0] & 0xfff, b[1] & 0xfff))
+            if position == 0 and push_after is not None:
+                self.push(*push_after)
         self.cells += count
         outputs = self.path.symbol(tag, cells_a, cells_b)
         for re, im, csi, carrier in outputs:
@@ -232,6 +236,22 @@ def main_case(taps, seed):
 
     # core reset four cycles after the handshake of carrier 300
     reset_mid_symbol(case, rng, ch, 301)
+
+    # a tag pushed in the cycle of each pop, with 1 to TAG_DEPTH tags waiting
+    case.configure(0, 3)
+    pushed = 1
+    case.push(DATA, pushed)
+    for waiting in range(1, TAG_DEPTH + 1):
+        sent = pushed - waiting + 1
+        pushed += 1
+        cells = transmitted(0, 3, DATA, sent, rng)
+        case.send(ch[0].apply(cells), ch[1].apply(cells), push_after=(DATA, pushed))
+        if waiting < TAG_DEPTH:
+            pushed += 1
+            case.push(DATA, pushed)
+    for sent in range(pushed - TAG_DEPTH + 1, pushed + 1):
+        cells = transmitted(0, 3, DATA, sent, rng)
+        case.send(ch[0].apply(cells), ch[1].apply(cells))
 
     # one tag more than the FIFO holds, with none popped: the last is lost
     case.configure(0, 3)
