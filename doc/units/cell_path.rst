@@ -378,18 +378,19 @@ operation. The tags of the next frame wait longest behind a kept 8K symbol
 and the void symbol after it, with a 1K frame at GI 1/16 (1,088 samples a
 symbol) behind them. With an engine that returns each symbol from the cycle
 after its last pair, carrier 0 of the first 1K symbol is taken
-54,536 + 13,634 = 68,170 cycles after that of the kept symbol. Between the
-kept symbol's last sample and the first window sample of the 1K frame lie at
-least the 65 samples of the cut symbol (a guard of 1/128 and one pair), the
-P1 and the 1K guard, 2,177 samples in all. The flag of 1K symbol k therefore
-comes at least (2,177 + 1,088 (k - 1)) t cycles after the kept symbol's last
-pair, with t = 8.75 at the line rate and 8 at the fastest rate offered.
-At most six tags wait in either case, and the other two entries leave the
-engine about 18,900 cycles of latency at t = 8 before a ninth tag is pushed.
-A port that holds back the padding delays the void symbol, but the new
-frame's symbols then follow the last pad pair with at most the aligners' 512
-samples waiting, so at most three of their tags wait when its last cell is
-taken.
+54,536 + 13,634 = 68,170 cycles after the kept symbol's last pair.
+
+A tag is pushed with the last pair of its symbol (section 4.6.6). The last
+window sample of 1K symbol k arrives at least 2,048 + 64 + 1,024 +
+1,088 (k - 1) samples after the kept symbol's last sample, for the P1, the
+guard and the window. The aligners can hold back at most 512 samples, so the
+tag of symbol k follows the kept symbol's last pair by at least
+(2,624 + 1,088 (k - 1)) t cycles, with t = 8.75 at the line rate and 8 at
+the fastest rate offered. At t = 8 that is 20,992 cycles for the first tag
+and 8,704 more for each later one. At most six tags therefore wait when the
+first 1K carrier 0 is taken, and the ninth tag comes no sooner than 90,624
+cycles after the kept symbol's last pair, which leaves the engine more than
+20,000 cycles of latency. The margins are larger at the line rate.
 
 4.7.7 Ports and flow control
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -692,7 +693,9 @@ Configuration       Symbols (kind and l)      Point
 2K PP3              data 3, 4                 random full-scale cells, saturation
 2K PP3              data 5, carrier 700 lost  a carrier out of order drops the rest
 2K PP3, next P1     P2 0, first 301 carriers  core reset with the last cell in flight
-1K PP4, next P1     5 tags pushed, 5 symbols  fifth tag lost, tag_overflow, tag_missing
+1K PP4, next P1     data 1 to 16              a tag pushed in the cycle of each pop, with 1
+                                              to 8 tags waiting, none lost
+1K PP4, next P1     9 tags pushed, 9 symbols  ninth tag lost, tag_overflow, tag_missing
 =================== ========================= ================================================
 
 No tag of the main case and the short case carries a move. The move case
@@ -966,10 +969,11 @@ Case        Symbols                         Point
 sign_8k     8K PP2, P2 0 and 1, data 2 and  w(k + 48) on every P2, scattered and edge pilot
             3, then 8K PP1, P2 0 and 1,     of 8K, through unit channels on both branches
             data 2 to 5
-late        four 8K frames of P2 0 and 1    each symbol returned after the next frame's
+late        six 8K frames of P2 0 and 1     each symbol returned after the next frame's
             and data 2, PP4 and PP5 in      P1, with three tags waiting in the first two
-            turn                            frames and four in the last two, so that only
-                                            the tag gives the symbol's own pattern
+            turn                            frames, four in the next two and six in the
+                                            last two, so that only the tag gives the
+                                            symbol's own pattern
 =========== =============================== ================================================
 
 In the stimulus of every case a comment line marks where the top would apply
