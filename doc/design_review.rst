@@ -13,8 +13,8 @@ fixed at freeze were read in the same way, with the cases of section 3, and
 so were ECO 1 (section 4), the power recovery of release 2.0 (section 5), the
 full pilot coverage of release 3.0 (section 6), the 100 MHz grade of
 release 4.0 (section 7), the spare cells and metal-only ECO of release 4.1
-(section 8), the repairs of release 4.2 (section 9) and the repair of
-release 4.3 (section 10).
+(section 8), the repairs of release 4.2 (section 9) and the repairs of
+releases 4.3 (section 10) and 4.4 (section 11).
 
 1 Findings
 ==========
@@ -1045,3 +1045,96 @@ a new frame of another FFT size, the void tag's size and pattern, the read
 of ``frame_cfg`` at the deferred load, a core reset, and the clock gates and
 scan of the new register. Synthesis, equivalence and mutants were not part
 of the review.
+
+
+11 Release 4.4, tags behind a void symbol
+=========================================
+
+Release 4.4 takes the cells that the cell path drops, a void symbol's among
+them, every other cycle, and holds eight symbol tags, so that a 1K frame
+that follows a sample reset cutting an 8K symbol keeps every tag. The repair
+was read twice against the requirements, the interface description, the
+cell path and framing chapters and the register-transfer code of the cell
+sequencer, and worked through kept and dropped cells in every order, core
+reset, scan and the first cycle after reset, resets at every place in an 8K
+frame followed by 1K frames at every guard, and a port that holds back the
+padding. Scratch cases of the generator, scratch copies of the testbench
+with a monitor of the tag FIFO, and a scratch FIFO testbench against a
+queue model ran the cases below. The first reading found DR-62 and DR-63 in
+the first mend, which took dropped cells faster but kept four tags. The
+second found the others in the repair with eight tags. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-62
+     - 8K GI 1/128 PP7, sample reset 8 samples into the window of P2
+       symbol 1, then 1K GI 1/16 PP7 whose P1 follows the restart after 16
+       samples, at the line rate. The kept P2 symbol 0 needs 54,536 cycles
+       at ``fft_in`` and the void symbol 13,634 more, so the fifth 1K tag
+       is pushed 1,475 cycles before the first 1K carrier 0 can be taken and
+       is lost (11,778 errors). At one sample every 8 cycles the fourth is
+       lost.
+     - Serious
+     - The tag FIFO holds eight tags. No rate of dropping closes the case,
+       because the kept symbol alone takes almost as long as five 1K
+       symbols. The bound is derived in the specification, cell path
+       section 4.7.6.
+     - Runs ``kept_void`` and ``kept_void_fast`` of the locked testbench,
+       which fail with four tags (``tag_depth_4``) and with the credit of
+       release 4.3 (``void_credit``)
+   * - DR-63
+     - The head scan's rule asked for the next carrier 0 at least 8 cells
+       after carrier Dx (T - 1), which assumed 8 cycles a cell. Dropped
+       cells now take 2.
+     - Minor
+     - The rule is given in cycles (64). A legal engine sends hundreds of
+       cells between, so no case fails.
+     - Specification, cell path 4.7.4
+   * - DR-64
+     - No run pushed a tag in the cycle in which carrier 0 pops one. A copy
+       whose write index leaves out the pop (``write_index = count``), which
+       overwrites the tag behind the head, passed every committed run.
+     - Minor
+     - The main case of the cell path unit testbench pushes a tag in the
+       cycle of each pop, with 1 to 8 tags waiting.
+     - Cell path unit testbench, main case. The copy fails 7 of its 8 runs
+   * - DR-65
+     - The first derivation counted each tag from its symbol flag, and
+       stated that a port holding back the padding leaves at most three
+       tags waiting. Tags are pushed with the last pair, and a scratch run
+       of ``kept_void_fast`` with ``fft_out_ready`` held low for 8,866
+       cycles across the kept symbol's last pairs had six tags waiting.
+     - Minor
+     - The derivation starts from the push at the last pair and allows for
+       the 512 samples that the aligners hold back: at most six tags wait,
+       and the engine keeps more than 20,000 cycles of latency.
+     - Specification, cell path 4.7.6. Shown by a scratch run only
+   * - DR-66
+     - No committed top-level run reaches six tags waiting. The committed
+       runs reach five, and the locked testbench cannot hold
+       ``fft_out_ready`` low over a chosen window.
+     - Minor
+     - No change. The locked testbench stays as it is, and the unit
+       testbench reaches six tags from the model in its late case.
+     - Known issues 4.14
+
+The reviews also found stale text, which was mended: the main and late case
+tables of the cell path unit testbench, the comment on the FIFO's depth, and
+documents that still gave every cell 8 cycles. Checked without a fault: the
+8-cycle spacing of kept cells in every order of kept and dropped cells, the
+``outstanding`` credit, ``fft_in_ready`` low in a core reset and the cycle
+after it, the shifting FIFO against a queue model over about 78,000 pushes
+a seed at every count with push and pop together, pushes into a full FIFO,
+``tag_overflow``, unknown values after reset, synthesis of the 136 entry
+registers, the three failing copies, and two resets in a row, 1K at every
+guard and 2K or 4K frames after 8K by arithmetic. Not run in the reviews:
+scan shift, the four-state netlist check, equivalence, static timing of the
+head path, the sign-off command and its mutant check.

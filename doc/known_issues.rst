@@ -296,6 +296,15 @@ The limits of the unit testbenches are listed in the following table.
        leaves after a P1 that changed the FFT size would be judged with the
        new N. No case sends one.
      - Specification, section 4.6.10
+   * - 4.14
+     - No committed run of the locked testbench reaches the six tags
+       waiting that the specification derives behind a kept 8K symbol and a
+       void symbol. ``kept_void`` and ``kept_void_fast`` reach five, the
+       locked testbench cannot hold ``fft_out_ready`` low over a chosen
+       window, and only the cell path unit testbench, whose tags come from
+       the model, keeps six waiting. The largest number waiting was read by
+       a scratch monitor, which is not committed.
+     - Design review, DR-66
 
 5 Function
 ==========
@@ -519,4 +528,13 @@ are listed in the following table.
        The framing unit runs with the port held off fail on the RTL of
        release 4.2 and pass now.
      - Run record of the repair of release 4.3
+   * - 8.4
+     - Release 4.3 took the cells of a void symbol at one in 8 cycles and
+       held four tags, so a 1K frame that followed a sample reset cutting an
+       8K symbol lost a tag and was combined with the tags of other
+       symbols. Release 4.4 takes dropped cells every other cycle and holds
+       eight tags. The runs ``void_1k``, ``kept_void`` and
+       ``kept_void_fast`` fail on the cell sequencer of release 4.3 and pass
+       now.
+     - Run record of the repair of release 4.4
 
