@@ -2,19 +2,19 @@ name,figure,value
 dcf,bench_cell_interval,8
 dcf,bench_cell_latency,10
 dcf,bench_sample_interval,8
-dcf,cell_area_um2,648807
+dcf,cell_area_um2,648147
 dcf,core_area_um2,7.4204e+06
 dcf,die_area_um2,7.53642e+06
-dcf,excepted_endpoints,224
+dcf,excepted_endpoints,228
 dcf,exceptions,12
-dcf,hold_slack_ns,0.088301
+dcf,hold_slack_ns,0.095025
 dcf,max_delays_ns,10
 dcf,period_ns,10
-dcf,power_mw,87.7478
-dcf,setup_slack_ns,0.300041
-dcf,synth_cells,45714
-dcf,timed_endpoints,44226
-dcf,wire_length_um,2.78966e+06
+dcf,power_mw,87.3286
+dcf,setup_slack_ns,0.180097
+dcf,synth_cells,45874
+dcf,timed_endpoints,44618
+dcf,wire_length_um,2.79085e+06
 dcf-eco2,bench_cell_interval,8
 dcf-eco2,bench_cell_latency,10
 dcf-eco2,bench_sample_interval,8
