@@ -54,24 +54,25 @@ the ports on the south edge. The chains are stitched by location in the
 layout, so the RTL ties ``scan_out`` low and only the routed netlist carries
 them. A chain that passes from one clock domain to the other does so through
 a lock-up latch, so the chip may run both clocks from one tester clock in
-``shift``. The chains of the routed block of release 4.3 are listed in the
-following table, from the own checks of the record run of commit 4dfb12c,
-whose layout the release rebuilds byte for byte. Every one of the 9,164
-registers of the netlist is on a chain (9,143 in release 4.0). Each clock
+``shift``. The chains of the routed block of release 4.4 are listed in the
+following table, from the own checks of the record run of commit 3091d86,
+whose layout the release rebuilds byte for byte. Every one of the 9,229
+registers of the netlist is on a chain (9,164 in release 4.3, 9,143 in
+release 4.0). Each clock
 gate is open in ``shift`` through ``scan_en``, the port gates of the SRAMs
 included, and the SRAMs stay deselected.
 
 ===== ========== ============ =================================================
 Chain Registers  Lock-up      First register
 ===== ========== ============ =================================================
-0     1,145      1            ``u_rst_sample/first_stage``
-1     1,146      0            ``u_p1_b/newest_code[4]``
-2     1,145      1            ``u_fifo_b/g_entry[7].word[22]``
-3     1,146      1            ``u_fifo_b/port_q[11]``
-4     1,145      1            ``u_fifo_a/port_i[10]``
-5     1,146      1            ``u_fifo_a/port_q[9]``
-6     1,145      0            ``u_gi_a/gen_sum[3].offset_re[10]``
-7     1,146      0            ``u_nco_a/valid[8]``
+0     1,153      1            ``u_rst_sample/first_stage``
+1     1,154      0            ``u_p1_b/index_late[12]``
+2     1,153      1            ``u_fifo_b/g_entry[6].word[10]``
+3     1,154      1            ``u_fifo_b/port_i[2]``
+4     1,154      1            ``u_fifo_a/port_i[11]``
+5     1,153      1            ``u_fifo_a/port_q[4]``
+6     1,154      0            ``u_gi_a/u_window/write_issued``
+7     1,154      0            ``u_nco_a/g_iteration[4].next_y[13]``
 ===== ========== ============ =================================================
 
 4 Pins and port budgets
@@ -625,6 +626,18 @@ a sign-off run of the same layout.
 7.5 Runs
 --------
 
+The views of release 4.4 were made by ``make handoff THREADS=2`` from a
+``make gds THREADS=8`` layout of the RTL of release 4.4, whose final DEF
+equals that of the record run byte for byte. Every check passed. The
+abstract is 3,064.98 x 2,458.88 um and has the 271 pins of
+``flow/pins_release_3_0.tsv``, equal in name, direction, layer and
+rectangle, in the order of release 1.1 along each edge. The GDS has 621
+cells, and its three SRAM types equal the kit's layouts. The models of both
+modes keep 269 pins, with 524 arcs in ``func`` and 534 in ``shift``, and
+their clock-to-output arrivals lie within 10 ps of underated flat timing at
+ss, 5 ps at tt and 3 ps at ff. The parasitics list 1,645 drivers without a
+load, among them the outputs of the unused spare cells.
+
 The views of release 4.3 were made by ``make handoff THREADS=2`` from a
 ``make gds THREADS=8`` layout of the RTL of release 4.3, whose final DEF
 equals that of the record and release runs byte for byte. Every check
@@ -970,7 +983,7 @@ following cases only.
   pilots are right. Release 4.1 negated about half of the 8K pilot
   estimates.
 * Each symbol reaches the cell path with the FFT size and pilot pattern of
-  its own frame, whatever the FFT engine's latency within the eight tags and
+  its own frame, whatever the FFT engine's latency within the four tags and
   whatever frames without kept symbols come between. Release 4.1 could
   combine a frame with the configuration of another.
 * After a reset of the sample domain alone, no P1 is reported from samples
@@ -1001,3 +1014,31 @@ they overflow (specification, framing 4.6.7).
 The layout is new, so every mask of the block changes, and the hand-off
 views are written again. The abstract keeps the size and the 271 pins of
 release 4.2.
+
+
+13 Release 4.4 against release 4.3
+==================================
+
+Release 4.4 mends one fault of release 4.3 in the RTL and builds its layout
+anew from that RTL. Its ports, clocks, modes, port budgets, power goal, die
+and pin table are those of release 4.3. What the chip sees at the ports
+changes as follows.
+
+* ``fft_in_ready`` rises every other cycle while the block takes cells that
+  it drops, the cells of a void symbol among them, so an 8K void symbol
+  leaves ``fft_in`` 13,634 cycles after its carrier 0 with
+  ``fft_in_valid`` high. Kept cells are taken every 8 cycles as before.
+* The tag FIFO holds eight tags, so the configuration of each frame holds
+  in the cell path whatever the FFT engine's latency, as long as no more
+  than eight symbols sent at ``fft_out`` wait for their carrier 0 at
+  ``fft_in`` (interface description, section 5.5). Release 4.3 allowed
+  four.
+* A 1K frame that follows a sample reset that cut an 8K symbol keeps every
+  tag with an engine at its least latency, and leaves the engine more than
+  20,000 cycles of latency. Release 4.3 lost a tag there whatever the
+  engine's latency, and combined the frame with the tags of other symbols.
+
+The layout is new, so every mask of the block changes, and the hand-off
+views are written again. The abstract keeps the size and the 271 pins of
+release 4.3.
+

@@ -2,11 +2,11 @@
 Contrail-DCF known issues
 ==========================================================
 
-Release 4.3 of ``dcf`` (commit 5a8d737) is signed off, and no row stands in
+Release 4.4 of ``dcf`` (commit 6cefbba) is signed off, and no row stands in
 ``signoff/pending``. The weaknesses listed here were found by the tests, by
 the checks and by reasoning, and stay open. Each is given once, with the
 document that holds its detail. Figures are those of the runs of release
-4.3 unless another run is named.
+4.4 unless another run is named.
 
 1 Timing and power margins
 ==========================
@@ -22,17 +22,19 @@ following table.
      - Issue
      - Detail
    * - 1.1
-     - Hold at ff has +0.088 ns on the port path ``smp_b_i[6]`` to
-       ``u_fifo_b/port_i[6]`` (+0.081 ns in release 4.2, +0.036 ns in
-       release 4.0). The layout's
+     - Hold at ff has +0.095 ns in ``shift`` on the path from
+       ``u_fifo_a/g_leader.core_up`` to the first stage of its synchronizer,
+       and +0.100 ns in ``func`` on the port path ``smp_b_q[9]`` to
+       ``u_fifo_b/port_q[9]`` (+0.088 ns in release 4.3, +0.081 ns in
+       release 4.2, +0.036 ns in release 4.0). The layout's
        hold margins are now derived from the measured gap between its own
        extraction, which uses one model for both corners, and sign-off's at
        ff (at most 0.057 ns on the 200 worst endpoints), so the figure is
        planned, but it stays under 0.1 ns.
      - Specification, section 7.2
    * - 1.2
-     - The workload draws 87.75 mW against the goal of 89 mW, which leaves
-       1.25 mW. Every macro figure in it is an estimate.
+     - The workload draws 87.33 mW against the goal of 89 mW, which leaves
+       1.67 mW. Every macro figure in it is an estimate.
      - Specification, section 9.4
    * - 1.3
      - Every timing and power figure through the SRAMs rests on their
@@ -132,12 +134,14 @@ listed in the following table.
        10 ns covering every budget at 12.5 ns.
      - Specification, section 2.5
    * - 3.3
-     - The twelve bench runs took 45 s in the bench check of the record run
-       of release 4.3, over the 40 s for which the sign-off command plans
-       its gate-level and mutant checks. Both checks passed. CI took 17 min
-       1 s with the release run on 8 other cores, inside its aim of 20
-       minutes.
-     - Run record of release 4.3
+     - The twelve bench runs took 51 s in the bench check of the record run
+       of release 4.4 and 48 to 61 s in its release runs (41 s with less
+       load), over the 40 s for which the sign-off command plans its
+       gate-level and mutant checks. Both checks passed. CI took 21 min 20 s
+       with a release run on 8 other cores, over its aim of 20 minutes,
+       since the mutant check now runs six extra runs and the failing copies
+       of ``make check-extra-runs-case`` build five benches.
+     - Run record of release 4.4
    * - 3.4
      - The macro port clock checker (``tb/dcf_port_clocks.sv``) is bound
        into the macros, which the sign-off design check forbids in the main
@@ -193,13 +197,14 @@ listed in the following table.
        scan shift are tested by the SRAM wrapper testbench alone.
      - Testbench cases, section 10
    * - 3.11
-     - The runs cfg_alias, p1_cut and p1_cut_inside cannot join the twelve
-       runs of the sign-off bench. They run in an extra bench, which counts
-       for coverage and mutants but not at a release, and in ``make
-       check-extra-runs``. Each takes 7 to 15 s, because every FFT size
+     - The runs cfg_alias, p1_cut, p1_cut_inside, void_1k, kept_void and
+       kept_void_fast cannot join the twelve runs of the sign-off bench.
+       They run in an extra bench, which counts for coverage and mutants but
+       not at a release, and in ``make check-extra-runs``. Each takes 6 to
+       15 s, because every FFT size
        spends about 16,900 samples in P2 symbols before its first data
        symbol.
-     - Testbench cases, section 6.3
+     - Testbench cases, sections 6.3 and 6.4
 
 4 Unit testbenches
 ==================

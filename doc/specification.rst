@@ -759,15 +759,15 @@ the one that sign-off confirms.
 ---------------
 
 From release 4.1 the layout carries spare cells, so that a later change of
-function can be made in the metal and via masks alone. In release 4.3 they
+function can be made in the metal and via masks alone. In release 4.4 they
 stand in 111 groups. The placement stage first makes the cells of global
 placement legal, so that every register is measured where it stays, and
 then creates the groups on a grid of 15 x 12 points at a pitch of about
 203 um over the core. A point that falls on a macro keep-out moves to the
 nearest free place within half a pitch, and one under a macro or in a
-channel too narrow for a group is dropped. In release 4.3, 109 points are
+channel too narrow for a group is dropped. In release 4.4, 109 points are
 kept and two groups are added where a register was still more than 145 um
-from a group, one of them in a macro channel. Detailed placement then makes the groups legal, three rows of
+from a group, both in macro channels. Detailed placement then makes the groups legal, three rows of
 about 16 um each. Each group holds the
 cells of the following table, with their areas in um2.
 
@@ -806,8 +806,9 @@ checks that each group is whole and tied.
 The floorplan check (``make check-floorplan``) holds the placed block to the
 bounds of the following table, and fails on a placement with one group
 removed or one spare input left open. The figures are those of the layout
-of release 4.3 (113 groups and 141.6 um in release 4.2, 114 groups and
-145.1 um in the base of release 4.1).
+of release 4.4 (111 groups and 143.3 um in release 4.3, 113 groups and
+141.6 um in release 4.2, 114 groups and 145.1 um in the base of release
+4.1).
 
 =================================== ================== =============== ================
 Figure                              Bound              Placed          Routed
@@ -815,7 +816,7 @@ Figure                              Bound              Placed          Routed
 Groups                              80 to 130          111             111
 Spare area                          n/a                12,499 um2      12,499 um2
 Share of the standard-cell area     1.5 to 3 %         2.04 %          1.93 %
-Farthest register from a group      150 um             143.3 um        143.3 um
+Farthest register from a group      150 um             141.6 um        141.6 um
 =================================== ================== =============== ================
 
 The bound of 150 um is half the diagonal of the 203 um grid with 5 um for
@@ -1292,6 +1293,10 @@ Release Commit      Change
                     frame's load deferred to the last pad pair, zero takes of
                     the aligners, and a new layout with 111 spare groups
                     (sections 2.2 and 6.7, framing 4.6.3 to 4.6.7)
+4.4     6cefbba     the cells of a void symbol taken every other cycle, a tag
+                    FIFO of eight entries, and a new layout with 111 spare
+                    groups (sections 2.1, 5 and 6.7, cell path 4.7.4, 4.7.6
+                    and 4.7.7)
 ======= =========== ==============================================================
 
 The offset read-back of release 1.1 is part of the RTL from release 2.0 on.
