@@ -46,6 +46,9 @@ release 4.2     f29e757  sign-off      +0.220  0       +0.081 ff 3 edges  0     
 ECO 2, release  cbf468a  sign-off      +0.335  0       +0.079 ff 1 edge   0     645,946      release_4.1.rst
 4.3, record     4dfb12c  sign-off      +0.300  0       +0.088 ff 5 edges  0     648,807      release_4.3.rst
 release 4.3     5a8d737  sign-off      +0.300  0       +0.088 ff 5 edges  0     648,807      release_4.3.rst
+4.4, first mend 98bc1e7  sign-off part +0.218  0       +0.067 ff n/a      n/a   643,840      repairs_4_4.rst
+4.4, record     3091d86  sign-off      +0.180  0       +0.095 ff 1 edge   0     648,147      release_4.4.rst
+release 4.4     6cefbba  sign-off      +0.180  0       +0.095 ff 1 edge   0     648,147      release_4.4.rst
 ECO route trial 2552716  sign-off part n/a     n/a     n/a       n/a      0     n/a          eco_route_trial.rst
 =============== ======== ============= ======= ======= ========= ======== ===== ============ =====================
 

@@ -84,7 +84,8 @@ repaired RTL with ``make gds THREADS=8`` met setup by +0.180 ns (the worst
 path again from ``cfg_out_ready`` to the enable of ``u_cfg/u_word_gate``)
 and hold at ff by +0.095 ns in ``signoff run --only`` with slack, clocks,
 electrical, power (87.33 mW), routing, antenna, placement, grid and ir,
-all of which passed.
+all of which passed. A layout of the first mend had given +0.218 ns, +0.067
+ns at ff and 87.36 mW in the same checks.
 
 3 Not run
 =========
