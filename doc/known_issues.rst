@@ -138,9 +138,12 @@ listed in the following table.
        of release 4.4 and 48 to 61 s in its release runs (41 s with less
        load), over the 40 s for which the sign-off command plans its
        gate-level and mutant checks. Both checks passed. CI took 21 min 20 s
-       with a release run on 8 other cores, over its aim of 20 minutes,
-       since the mutant check now runs six extra runs and the failing copies
-       of ``make check-extra-runs-case`` build five benches.
+       on commit 6cefbba with a release run on 8 other cores, and 25 min 27 s
+       on commit 6ad6e9f with the machine otherwise idle, over its aim of 20
+       minutes, since the mutant check now runs six extra runs and the
+       failing copies of ``make check-extra-runs-case`` build five benches.
+       Every part ran slower in the second run, so the machine's speed
+       varies more than the load explains.
      - Run record of release 4.4
    * - 3.4
      - The macro port clock checker (``tb/dcf_port_clocks.sv``) is bound
